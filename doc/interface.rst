@@ -1,0 +1,229 @@
+.. ============================================================================
+.. interface.rst - Troyes-DPLL ports, registers and access rules
+.. ============================================================================
+
+======================================
+Troyes-DPLL interface
+======================================
+
+1 Ports
+=======
+
+The ports are given in the following table. Inputs are sampled and outputs
+launched by registers next to their pins.
+
+===================== ===== ===== ========== ====== ==========================
+port                  dir   width clock      edge   function
+===================== ===== ===== ========== ====== ==========================
+sys_clk               in    1     -          south  main clock, 133 MHz
+rst_n                 in    1     async      south  sys_clk reset, active low
+cfg_clk_o             out   1     -          south  cfg_clk forwarded
+cfg_rst_n             in    1     async      south  cfg_clk reset, active low
+s_axi_awaddr          in    16    cfg_clk_o  south  write address
+s_axi_awvalid         in    1     cfg_clk_o  south
+s_axi_awready         out   1     cfg_clk_o  south
+s_axi_wdata           in    32    cfg_clk_o  south
+s_axi_wstrb           in    4     cfg_clk_o  south  byte strobes
+s_axi_wvalid          in    1     cfg_clk_o  south
+s_axi_wready          out   1     cfg_clk_o  south
+s_axi_bresp           out   2     cfg_clk_o  south  OKAY (0) or SLVERR (2)
+s_axi_bvalid          out   1     cfg_clk_o  south
+s_axi_bready          in    1     cfg_clk_o  south
+s_axi_araddr          in    16    cfg_clk_o  south  read address
+s_axi_arvalid         in    1     cfg_clk_o  south
+s_axi_arready         out   1     cfg_clk_o  south
+s_axi_rdata           out   32    cfg_clk_o  south
+s_axi_rresp           out   2     cfg_clk_o  south  OKAY (0) or SLVERR (2)
+s_axi_rvalid          out   1     cfg_clk_o  south
+s_axi_rready          in    1     cfg_clk_o  south
+ref_clk               in    16    -          west   references, 1 Hz to 156.25 MHz
+ref_fine              in    96    ref_clk[n] west   fine code of input n in 6n+5:6n
+synth_freq_word       out   48    sys_clk    east   frequency word, FW units
+synth_channel         out   4     sys_clk    east   channel of the word
+synth_valid           out   1     sys_clk    east   one cycle per update
+synth_status          in    8     sys_clk    east   bit 0: synthesizer locked
+alarm                 out   1     sys_clk    south  see plan section 5.6
+scan_clk              in    1     -          south  scan shift clock, 25 MHz
+scan_en               in    1     static     south  scan shift enable
+test_mode             in    1     static     south  test clock and reset bypass
+scan_in               in    8     scan_clk   south  chain inputs
+scan_out              out   8     scan_clk   south  chain outputs
+===================== ===== ===== ========== ====== ==========================
+
+The port budgets are given in the following table, counted from the mean
+clock arrival at the port registers.
+
+======================================== ========= =========== ============
+ports                                    clock     input delay output delay
+======================================== ========= =========== ============
+s_axi_*                                  cfg_clk_o 7.5 ns      7.5 ns
+synth_freq_word, synth_channel,          sys_clk               2.6 ns
+synth_valid
+synth_status                             sys_clk   3.0 ns
+alarm                                    sys_clk               3.8 ns
+ref_fine[6n+5:6n]                        ref_clk<n> 0.0 to 2.0 ns
+======================================== ========= =========== ============
+
+2 Synthesizer port
+==================
+
+Every update of an enabled channel that is not in INIT drives
+``synth_freq_word`` and ``synth_channel`` and raises ``synth_valid`` for
+exactly one sys_clk cycle. The word is the channel's new FW (LOCK) or its
+holdover word (HOLD), as a signed fractional offset with 2^-48 per LSB. The
+three outputs change together, from the first cycle of the next channel's
+slot, and hold until the next update. ``synth_valid`` is low while the
+sys_clk reset is active and during INIT. Updates come in channel order, one
+per channel per frame.
+
+3 AXI4-Lite slave
+=================
+
+The slave has no AWPROT or ARPROT. It takes one write and one read at a time.
+A write is accepted when both AWVALID and WVALID are high, with AWREADY and
+WREADY raised together for one cycle. The address is a byte address, and bits
+1:0 are ignored. Byte strobes apply to every writable register and to the
+gains memory. A read is accepted with ARREADY for one cycle. When a write and
+a read are accepted in the same cycle, the write is performed first, so the
+read returns the new value. Every ready output is low while either the
+cfg_clk reset or the cfg_clk copy of the sys_clk reset is active.
+
+An access to an unmapped address is answered with SLVERR, and a write to a
+read-only register is ignored and answered with OKAY.
+
+3.1 Latency
+-----------
+
+The latency is counted in cfg_clk cycles from the cycle in which the request
+is accepted to the first cycle of BVALID or RVALID, with the request always
+accepted in the cycle after the master raises VALID while the slave is idle.
+The ranges are given in the following table for 8 channels (frame of 1,024
+sys_clk cycles).
+
+=============================== ============ ==================================
+access                          latency      reason
+=============================== ============ ==================================
+register write or read          1 to 2       register path
+gains memory, narrow write      2 to 12      waits for a free u_gains cycle
+gains memory, read              2 to 12      waits for a free u_gains cycle
+wide low or high word, idle     2 to 3       staged only
+wide word, staging busy         up to 520    waits for the pending pair to be
+                                             applied in the monitor window
+read of a pending wide pair     up to 520    waits likewise
+=============================== ============ ==================================
+
+The busy and pending waits last at most one frame plus 8 cfg_clk cycles
+(``FRAME / 2 + 8``).
+
+4 Register map
+==============
+
+The registers are given in the following table. RW registers are reset by
+the cfg_clk reset alone. RO registers reflect sys_clk state.
+
+========= =================== ==== ==========================================
+address   name                type contents
+========= =================== ==== ==========================================
+0x0000    ID                  RO   0x54445031
+0x0004    CONFIG              RO   [3:0] CHANNELS, [15:8] version 1
+0x0008    CTRL                RW   [5:0] FINE_SPLIT, reset value 32
+0x000C    STATUS              RO   [7:0] synth_status, [8] alarm
+0x0010    REF_ENABLE          RW   [15:0] input enables
+0x0014    ALARM_MASK          RW   [9:0] channel phase alarms, [16] too
+                                   fast inputs, [17] synthesizer unlocked
+0x0018    REF_QUALIFIED       RO   [15:0] qualified inputs
+0x001C    REF_TOO_FAST        W1C  [15:0] sticky too-fast flags
+0x0040+4n REF_RATIO[n]        RW   [15:0] divide ratio R of input n, reset 1
+0x0100+16c CHAN_CFG[c]        RW   [0] enable, [7:4] primary input,
+                                   [11:8] secondary input, [12] automatic
+                                   switch, [13] forced holdover, [14]
+                                   holdover source (1 estimator, 0 averager)
+0x0104+16c CHAN_STATUS[c]     RO   [1:0] mode, [7:4] stored input, [8]
+                                   stored input valid, [9] phase alarm
+0x0108+16c CHAN_FW_LO[c]      RO   last word sent, [31:0]; a read captures
+                                   bits 47:32 for CHAN_FW_HI
+0x010C+16c CHAN_FW_HI[c]      RO   [15:0] bits 47:32 captured by the last
+                                   read of CHAN_FW_LO
+0x1000+4w GAINS[w]            RW   word w of u_gains, w = 0 to 255
+========= =================== ==== ==========================================
+
+Channel registers exist for c below CHANNELS. REF_TOO_FAST is cleared bit by
+bit by writing 1.
+
+4.1 Gains memory
+----------------
+
+The words of each channel are given in the following table, at word
+``16c + k``. The memory is not cleared by any reset, so every word that a
+channel uses must be written before the channel is enabled.
+
+==== ========== ==============================================================
+k    name       contents
+==== ========== ==============================================================
+0    KP         [23:0] proportional gain, signed
+1    KI         [23:0] integral gain, signed
+2, 3 PN         nominal divided period, fine units: word 2 bits 31:0, word 3
+                bits 47:32 in [15:0] (wide pair)
+4, 5 FWLIM      frequency word limit (wide pair)
+6, 7 ILIM       integrator limit (wide pair)
+8    A          [23:0] estimator phase coefficient, Q8.16
+9    A2         [23:0] A squared, Q8.16
+10   Q0         process noise of p
+11   Q1         process noise of f
+12   Q2         process noise of d
+13   R          measurement noise, at least 1
+14   PLIM       phase alarm limit, compared with ``|p| >>> 16``
+15   AVG_LOG    [2:0] averaging interval, 2^AVG_LOG tracking updates
+==== ========== ==============================================================
+
+The monitor settings of input n are at word ``160 + 4n``, as given in the
+following table.
+
+==== ========== ==============================================================
+k    name       contents
+==== ========== ==============================================================
+0, 1 PNOM       nominal divided period, fine units (wide pair)
+2    TOL        tolerance per divided edge, fine units
+3    QUAL       [5:0] good turns to qualify (at least 1), [23:8] TIMEOUT in
+                frames
+==== ========== ==============================================================
+
+A wide pair is written low word first. The low word is held in the staging
+register and never reaches the memory alone. The high word completes the pair
+if the staged low word belongs to the same pair. Otherwise the high word is
+answered with SLVERR and nothing changes. A completed pair is applied to the
+memory in window cycles 250 and 251 of the next monitor window, and both
+words change between two updates, so no update reads half of a pair.
+
+5 Cases where requests meet
+===========================
+
+The outcome of each case where two requests meet on one address or resource
+is given in the following table.
+
+================================= ===========================================
+case                              outcome
+================================= ===========================================
+AXI and datapath on u_gains       the datapath owns slot cycles 0 to 15 and
+                                  the monitor its turn cycles 0 to 3; an AXI
+                                  access waits for the next free cycle, and
+                                  its read data is held in its own register
+AXI write and read of one         accepted together: write first, the read
+register                          returns the new value; accepted apart: in
+                                  order of acceptance
+reference switch during a         every update decides afresh; a switch in the
+build-out                         update after a build-out is a new build-out
+                                  from the newest snapshot of the new input
+configuration change of a         CHAN_CFG is sampled in slot cycle 0, gains
+running channel                   in slot cycles 0 to 15; a change takes
+                                  effect from the first slot that starts
+                                  after it is written
+48-bit value written as two       staged, applied whole in the monitor
+words                             window; a second wide write waits while
+                                  the first is pending
+write of REF_RATIO while enabled  stored at once, but takes effect in the
+                                  reference domain only after the input is
+                                  disabled and enabled again
+rst_n during a gains access       the access is answered with SLVERR and
+                                  never reaches the memory
+================================= ===========================================
