@@ -1,0 +1,126 @@
+// ============================================================================
+// dpll_phase_detector.sv - reference pre-divider, timestamp and edge count
+// ============================================================================
+
+module dpll_phase_detector (
+  input  logic        ref_clk,
+  input  logic        ref_rst_n,
+  input  logic [5:0]  ref_fine,
+  input  logic [15:0] ratio,
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        enable,
+  input  logic [5:0]  fine_split,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [47:0] time_now,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [47:0] ts,
+  output logic [15:0] cnt
+);
+
+  logic [15:0] ratio_last;
+  logic [15:0] divide_count;
+  logic        divided_edge;
+  logic        edge_toggle;
+  logic [5:0]  fine_held;
+  logic [15:0] count_held;
+
+  logic        sample_enable;
+  logic        rise_sample;
+  logic        fall_sample;
+  logic        rise_previous;
+  logic        fall_previous;
+  logic        chosen_change;
+  logic        load_pending;
+  logic [41:0] edge_cycle;
+
+  // ratio, loaded while the domain is held in reset
+  // ref_rst_n is low for at least two ref_clk edges before release, and
+  // REF_RATIO is static then, so this crossing needs no synchronizer.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge ref_clk) begin
+    if (!ref_rst_n) begin
+      if (ratio == 16'd0)
+        ratio_last <= 16'd0;
+      else
+        ratio_last <= ratio - 16'd1;
+    end
+  end
+  /* verilator lint_on SYNCASYNCNET */
+
+  // pre-divider
+  assign divided_edge = (divide_count == ratio_last);
+
+  always_ff @(posedge ref_clk or negedge ref_rst_n) begin
+    if (!ref_rst_n) begin
+      divide_count <= '0;
+      edge_toggle  <= 1'b0;
+      fine_held    <= '0;
+      count_held   <= '0;
+    end else if (divided_edge) begin
+      divide_count <= '0;
+      edge_toggle  <= ~edge_toggle;
+      fine_held    <= ref_fine;
+      count_held   <= count_held + 16'd1;
+    end else begin
+      divide_count <= divide_count + 16'd1;
+    end
+  end
+
+  // toggle samplers, half a cycle apart
+  assign sample_enable = rst_n & enable;
+
+  sync_cell #(
+    .FALLING_FIRST (1'b0),
+    .ASYNC_CLEAR   (1'b0)
+  ) u_sample_rise (
+    .clk   (clk),
+    .rst_n (sample_enable),
+    .d     (edge_toggle),
+    .q     (rise_sample)
+  );
+
+  sync_cell #(
+    .FALLING_FIRST (1'b1),
+    .ASYNC_CLEAR   (1'b0)
+  ) u_sample_fall (
+    .clk   (clk),
+    .rst_n (sample_enable),
+    .d     (edge_toggle),
+    .q     (fall_sample)
+  );
+
+  // sampler chosen by the fine code
+  // fine_held is read here two cycles after the edge at the latest.  In the
+  // cycle in which it changes, neither sampler shows a change, so the
+  // selection cannot pass a false one.
+  always_comb begin
+    if (fine_held < fine_split)
+      chosen_change = rise_sample ^ rise_previous;
+    else
+      chosen_change = fall_sample ^ fall_previous;
+  end
+
+  // edge cycle k, three cycles back from the load
+  assign edge_cycle = time_now[47:6] - 42'd3;
+
+  // change seen in cycle k+2, outputs loaded for cycle k+4
+  always_ff @(posedge clk) begin
+    if (!sample_enable) begin
+      rise_previous <= 1'b0;
+      fall_previous <= 1'b0;
+      load_pending  <= 1'b0;
+      ts            <= '0;
+      cnt           <= '0;
+    end else begin
+      rise_previous <= rise_sample;
+      fall_previous <= fall_sample;
+      load_pending  <= chosen_change;
+      if (load_pending) begin
+        ts  <= {edge_cycle, fine_held};
+        cnt <= count_held;
+      end
+    end
+  end
+
+endmodule
