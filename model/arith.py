@@ -1,0 +1,299 @@
+# ============================================================================
+# arith.py - bit-exact channel update arithmetic
+# ============================================================================
+
+from dataclasses import dataclass, field
+
+MASK16 = (1 << 16) - 1
+MASK48 = (1 << 48) - 1
+INIT_COVARIANCE = 1 << 40
+HISTORY_SAMPLES = 128
+
+MODE_INIT = 0
+MODE_LOCK = 1
+MODE_HOLD = 2
+
+
+# ----------------------------------------------------------------------------
+# Number formats
+# ----------------------------------------------------------------------------
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def sat(value, bits):
+    low = -(1 << (bits - 1))
+    high = (1 << (bits - 1)) - 1
+    return max(low, min(high, value))
+
+
+def clamp(value, limit):
+    # Limits above 2^47 - 1 would not fit the signed result, so the sum is
+    # saturated to 48 bits as well.
+    return max(-limit, min(limit, sat(value, 48)))
+
+
+def shift_left_sat48(value, amount):
+    return sat(value << amount, 48)
+
+
+def field_bits(value, high, low):
+    return (value >> low) & ((1 << (high - low + 1)) - 1)
+
+
+# ----------------------------------------------------------------------------
+# Gains of one channel
+# ----------------------------------------------------------------------------
+
+@dataclass
+class ChannelGains:
+    KP: int = 0
+    KI: int = 0
+    PN: int = 0
+    FWLIM: int = 0
+    ILIM: int = 0
+    A: int = 0
+    A2: int = 0
+    Q0: int = 0
+    Q1: int = 0
+    Q2: int = 0
+    R: int = 1
+    PLIM: int = 0
+    AVG_LOG: int = 0
+
+    @classmethod
+    def from_words(cls, words):
+        return cls(
+            KP=signed(words[0], 24),
+            KI=signed(words[1], 24),
+            PN=(words[2] | (field_bits(words[3], 15, 0) << 32)) & MASK48,
+            FWLIM=(words[4] | (field_bits(words[5], 15, 0) << 32)) & MASK48,
+            ILIM=(words[6] | (field_bits(words[7], 15, 0) << 32)) & MASK48,
+            A=signed(words[8], 24),
+            A2=signed(words[9], 24),
+            Q0=words[10] & 0xFFFFFFFF,
+            Q1=words[11] & 0xFFFFFFFF,
+            Q2=words[12] & 0xFFFFFFFF,
+            R=words[13] & 0xFFFFFFFF,
+            PLIM=words[14] & 0xFFFFFFFF,
+            AVG_LOG=field_bits(words[15], 2, 0),
+        )
+
+
+# ----------------------------------------------------------------------------
+# Channel memory words
+# ----------------------------------------------------------------------------
+
+@dataclass
+class ChannelState:
+    # u_chan_state
+    E: int = 0
+    LASTCNT: int = 0
+    I: int = 0
+    mode: int = MODE_INIT
+    stored_input: int = 0
+    stored_valid: int = 0
+    FW: int = 0
+    AVG_ACC: int = 0
+    avg_count: int = 0
+    HSUM: int = 0
+    history_pointer: int = 0
+
+    # u_estimator
+    p: int = 0
+    f: int = 0
+    d: int = 0
+    P00: int = INIT_COVARIANCE
+    P01: int = 0
+    P02: int = 0
+    P11: int = INIT_COVARIANCE
+    P12: int = 0
+    P22: int = INIT_COVARIANCE
+
+    # u_history
+    history: list = field(default_factory=lambda: [0] * HISTORY_SAMPLES)
+
+    phase_alarm: int = 0
+
+
+def initial_state():
+    return ChannelState(mode=MODE_HOLD)
+
+
+# ----------------------------------------------------------------------------
+# Tracking update
+# ----------------------------------------------------------------------------
+
+def corrected_period(PN, FW):
+    fw16 = sat(FW >> 16, 24)
+    PH = field_bits(PN, 46, 23)
+    PL = field_bits(PN, 22, 0)
+    return sat(PN + ((PH * fw16) >> 9) + ((PL * fw16) >> 32), 48)
+
+
+def predicted_edge(E, m, Pc):
+    CH = field_bits(Pc, 46, 23)
+    CL = field_bits(Pc, 22, 0)
+    return (E + ((m * CH) << 23) + m * CL) & MASK48
+
+
+def tracking_update(state, gains, ts, cnt):
+    m = (cnt - state.LASTCNT) & MASK16
+    Pc = corrected_period(gains.PN, state.FW)
+    Ep = predicted_edge(state.E, m, Pc)
+    e = sat(signed(ts - Ep, 48), 24)
+
+    state.I = clamp(state.I + gains.KI * e, gains.ILIM)
+    state.FW = clamp(state.I + gains.KP * e, gains.FWLIM)
+    state.E = Ep
+    state.LASTCNT = cnt
+    return e
+
+
+# ----------------------------------------------------------------------------
+# Holdover estimator
+# ----------------------------------------------------------------------------
+
+def estimator_predict(state, gains):
+    A = gains.A
+    A2 = gains.A2
+
+    f16 = sat(state.f >> 16, 24)
+    p1 = sat(state.p + A * f16, 48)
+    f1 = sat(state.f + state.d, 48)
+    d1 = state.d
+
+    h01 = sat(state.P01 >> 24, 24)
+    h11 = sat(state.P11 >> 24, 24)
+    h12 = sat(state.P12 >> 24, 24)
+    P00 = sat(state.P00 + ((A * h01) << 9) + ((A2 * h11) << 8) + gains.Q0, 48)
+    P01 = sat(state.P01 + state.P02 + ((A * h11) << 8) + ((A * h12) << 8), 48)
+    P02 = sat(state.P02 + ((A * h12) << 8), 48)
+    P11 = sat(state.P11 + 2 * state.P12 + state.P22 + gains.Q1, 48)
+    P12 = sat(state.P12 + state.P22, 48)
+    P22 = sat(state.P22 + gains.Q2, 48)
+
+    state.p, state.f, state.d = p1, f1, d1
+    state.P00, state.P01, state.P02 = P00, P01, P02
+    state.P11, state.P12, state.P22 = P11, P12, P22
+
+
+def reciprocal(S):
+    # S is clipped to [1, 2^47 - 1] by the caller
+    z = 48 - S.bit_length()
+    Sn = (S << (z - 1)) >> 24
+    Y = 6111432 - (Sn >> 1)
+    for _ in range(3):
+        t = Sn * Y
+        u = sat(((1 << 45) - t) >> 23, 24)
+        Y = sat((Y * u) >> 21, 24)
+    return z, Sn, Y
+
+
+def kalman_gains(state, gains):
+    S = max(1, min(state.P11 + gains.R, (1 << 47) - 1))
+    z, _, Y = reciprocal(S)
+    N = [sat(shift_left_sat48(P, z - 1) >> 24, 24)
+         for P in (state.P01, state.P11, state.P12)]
+    return [sat((Ni * Y) >> 21, 24) for Ni in N]
+
+
+def estimator_correct(state, gains):
+    K0, K1, K2 = kalman_gains(state, gains)
+
+    v = sat(state.FW - state.f, 24)
+    p = sat(state.p + ((K0 * v) >> 23), 48)
+    f = sat(state.f + ((K1 * v) >> 23), 48)
+    d = sat(state.d + ((K2 * v) >> 23), 48)
+
+    g10 = sat(state.P01 >> 24, 24)
+    g11 = sat(state.P11 >> 24, 24)
+    g12 = sat(state.P12 >> 24, 24)
+    P00 = sat(state.P00 - ((K0 * g10) << 1), 48)
+    P01 = sat(state.P01 - ((K0 * g11) << 1), 48)
+    P02 = sat(state.P02 - ((K0 * g12) << 1), 48)
+    P11 = sat(state.P11 - ((K1 * g11) << 1), 48)
+    P12 = sat(state.P12 - ((K1 * g12) << 1), 48)
+    P22 = sat(state.P22 - ((K2 * g12) << 1), 48)
+
+    state.p, state.f, state.d = p, f, d
+    state.P00, state.P01, state.P02 = P00, P01, P02
+    state.P11, state.P12, state.P22 = P11, P12, P22
+
+
+# ----------------------------------------------------------------------------
+# Frequency-history averager
+# ----------------------------------------------------------------------------
+
+def averager_add(state, gains):
+    state.AVG_ACC += state.FW
+    state.avg_count += 1
+    if state.avg_count < (1 << gains.AVG_LOG):
+        return
+    sample = sat(state.AVG_ACC >> gains.AVG_LOG, 48)
+    old = state.history[state.history_pointer]
+    state.history[state.history_pointer] = sample
+    state.HSUM += sample - old
+    state.history_pointer = (state.history_pointer + 1) % HISTORY_SAMPLES
+    state.AVG_ACC = 0
+    state.avg_count = 0
+
+
+def holdover_word(state, gains, source_estimator):
+    if source_estimator:
+        return clamp(state.f, gains.FWLIM)
+    return clamp(state.HSUM >> 7, gains.FWLIM)
+
+
+def phase_alarm(state, gains):
+    return int((abs(state.p) >> 16) > gains.PLIM)
+
+
+# ----------------------------------------------------------------------------
+# One channel update
+# ----------------------------------------------------------------------------
+
+UPDATE_TRACK = "track"
+UPDATE_PREDICT = "predict"
+UPDATE_BUILDOUT = "buildout"
+UPDATE_HOLD = "hold"
+
+
+def channel_update(state, gains, active, snapshot, source_estimator):
+    """Runs one LOCK or HOLD update; returns (kind, word sent)."""
+    if active is None:
+        if state.mode == MODE_LOCK:
+            state.mode = MODE_HOLD
+            # p clears on entry, before this update's prediction
+            state.p = 0
+        estimator_predict(state, gains)
+        word = holdover_word(state, gains, source_estimator)
+        state.FW = word
+        state.I = word
+        state.phase_alarm = phase_alarm(state, gains)
+        return UPDATE_HOLD, word
+
+    ts, cnt = snapshot
+    state.phase_alarm = 0
+    if active != state.stored_input or state.mode == MODE_HOLD:
+        state.E = ts
+        state.LASTCNT = cnt
+        state.stored_input = active
+        state.stored_valid = 1
+        state.mode = MODE_LOCK
+        estimator_predict(state, gains)
+        return UPDATE_BUILDOUT, state.FW
+
+    if cnt == state.LASTCNT:
+        estimator_predict(state, gains)
+        return UPDATE_PREDICT, state.FW
+
+    tracking_update(state, gains, ts, cnt)
+    estimator_predict(state, gains)
+    estimator_correct(state, gains)
+    averager_add(state, gains)
+    return UPDATE_TRACK, state.FW

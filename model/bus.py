@@ -1,0 +1,464 @@
+# ============================================================================
+# bus.py - register map, AXI timing and gains staging
+# ============================================================================
+
+from dataclasses import dataclass, field
+
+from .reference import AmbiguousStimulus
+from .scenario import (AXI_FLAG_UNCHECKED, AXI_READ, AXI_WRITE, AXI_WRITE_READ, PHASE_ANY,
+                       PIN_BOTH_RST, PIN_CFG_RST, PIN_RST, RESP_OKAY,
+                       RESP_SLVERR, START_RELEASE_CYCLE, frame_cycles)
+from .timeline import Timeline
+
+# ----------------------------------------------------------------------------
+# Register map
+# ----------------------------------------------------------------------------
+
+ADDR_ID = 0x0000
+ADDR_CONFIG = 0x0004
+ADDR_CTRL = 0x0008
+ADDR_STATUS = 0x000C
+ADDR_REF_ENABLE = 0x0010
+ADDR_ALARM_MASK = 0x0014
+ADDR_REF_QUALIFIED = 0x0018
+ADDR_REF_TOO_FAST = 0x001C
+ADDR_REF_RATIO = 0x0040
+ADDR_CHAN = 0x0100
+ADDR_GAINS = 0x1000
+
+ID_VALUE = 0x54445031
+VERSION = 1
+
+CHAN_CFG = 0x0
+CHAN_STATUS = 0x4
+CHAN_FW_LO = 0x8
+CHAN_FW_HI = 0xC
+
+GAINS_KP, GAINS_KI, GAINS_PN = 0, 1, 2
+GAINS_FWLIM, GAINS_ILIM = 4, 6
+GAINS_A, GAINS_A2 = 8, 9
+GAINS_Q0, GAINS_Q1, GAINS_Q2, GAINS_R = 10, 11, 12, 13
+GAINS_PLIM, GAINS_AVG_LOG = 14, 15
+MONITOR_BASE = 160
+MONITOR_PNOM, MONITOR_TOL, MONITOR_QUAL = 0, 2, 3
+
+# Bits held by each RW register, and the bits a read-back compares.
+CTRL_BITS = 0x3F
+REF_ENABLE_BITS = 0xFFFF
+REF_RATIO_BITS = 0xFFFF
+CHAN_CFG_BITS = 0x7FF1
+
+
+def alarm_mask_bits(channels):
+    return ((1 << channels) - 1) | (1 << 16) | (1 << 17)
+
+
+def wide_low_words(channels):
+    words = set()
+    for channel in range(channels):
+        words.update({16 * channel + 2, 16 * channel + 4, 16 * channel + 6})
+    for number in range(16):
+        words.add(MONITOR_BASE + 4 * number)
+    return words
+
+
+def strobe_mask(strb):
+    mask = 0
+    for byte in range(4):
+        if strb >> byte & 1:
+            mask |= 0xFF << (8 * byte)
+    return mask
+
+
+def decode(addr, channels):
+    """Returns (kind, index) of a byte address; kind None when unmapped."""
+    addr &= 0xFFFC
+    fixed = {
+        ADDR_ID: "id", ADDR_CONFIG: "config", ADDR_CTRL: "ctrl",
+        ADDR_STATUS: "status", ADDR_REF_ENABLE: "ref_enable",
+        ADDR_ALARM_MASK: "alarm_mask", ADDR_REF_QUALIFIED: "ref_qualified",
+        ADDR_REF_TOO_FAST: "ref_too_fast",
+    }
+    if addr in fixed:
+        return fixed[addr], 0
+    if ADDR_REF_RATIO <= addr < ADDR_REF_RATIO + 64:
+        return "ref_ratio", (addr - ADDR_REF_RATIO) // 4
+    if ADDR_CHAN <= addr < ADDR_CHAN + 16 * channels:
+        channel = (addr - ADDR_CHAN) // 16
+        which = (addr - ADDR_CHAN) % 16
+        return {CHAN_CFG: "chan_cfg", CHAN_STATUS: "chan_status",
+                CHAN_FW_LO: "chan_fw_lo", CHAN_FW_HI: "chan_fw_hi"}[which], channel
+    if ADDR_GAINS <= addr < ADDR_GAINS + 1024:
+        return "gains", (addr - ADDR_GAINS) // 4
+    return None, 0
+
+
+# ----------------------------------------------------------------------------
+# Reset windows
+# ----------------------------------------------------------------------------
+
+@dataclass
+class ResetWindow:
+    domain: str
+    assert_low: int
+    assert_high: int
+    release: int
+    active_low: int = 0
+    active_high: int = 0
+
+
+def reset_windows(scenario):
+    """Sys and cfg reset windows in cycles, with their uncertainty."""
+    sys_windows = []
+    cfg_windows = []
+    asserted = {"sys": (0, 0), "cfg": (0, 0)}
+    for op in sorted(scenario.pins, key=lambda item: item.cycle):
+        domains = {PIN_RST: ["sys"], PIN_CFG_RST: ["cfg"],
+                   PIN_BOTH_RST: ["sys", "cfg"]}.get(op.kind, [])
+        for domain in domains:
+            if op.value == 0:
+                slack = 0 if op.phase == PHASE_ANY else 1
+                asserted[domain] = (op.cycle, op.cycle + slack)
+            else:
+                low, high = asserted[domain]
+                window = ResetWindow(domain, low, high, op.cycle)
+                if domain == "sys":
+                    # Two-stage synchronizer on assertion and on release.
+                    window.active_low = low + 1
+                    window.active_high = high + 4
+                    sys_windows.append(window)
+                else:
+                    window.active_low = low + 1
+                    window.active_high = high + 7
+                    cfg_windows.append(window)
+    return sys_windows, cfg_windows
+
+
+def epoch_starts(sys_windows):
+    return [window.release + 2 for window in sys_windows]
+
+
+# ----------------------------------------------------------------------------
+# Bus model
+# ----------------------------------------------------------------------------
+
+@dataclass
+class DeferredRead:
+    op: object
+    kind: str
+    index: int
+    low: int
+    high: int
+
+
+@dataclass
+class BusResult:
+    registers: dict
+    gains: list
+    sys_windows: list
+    cfg_windows: list
+    epochs: list
+    deferred: list = field(default_factory=list)
+    too_fast_clears: list = field(default_factory=list)
+    notes: list = field(default_factory=list)
+
+
+class Bus:
+    def __init__(self, scenario):
+        self.scenario = scenario
+        self.channels = scenario.channels
+        self.frame = frame_cycles(scenario.channels)
+        self.sys_windows, self.cfg_windows = reset_windows(scenario)
+        self.epochs = epoch_starts(self.sys_windows)
+        self.wide_low = wide_low_words(self.channels)
+
+        self.registers = {}
+        self.reset_values = {ADDR_CTRL: 32, ADDR_REF_ENABLE: 0, ADDR_ALARM_MASK: 0}
+        for number in range(16):
+            self.reset_values[ADDR_REF_RATIO + 4 * number] = 1
+        for channel in range(self.channels):
+            self.reset_values[ADDR_CHAN + 16 * channel] = 0
+        for addr, value in self.reset_values.items():
+            self.registers[addr] = Timeline("register 0x%04x" % addr, value)
+        self.gains = [Timeline("gains word %d" % word, None) for word in range(256)]
+        self.shadow = {addr: value for addr, value in self.reset_values.items()}
+        self.gains_shadow = [None] * 256
+
+        self.staged = None
+        self.pending = None
+        self.cfg_applied = 0
+        self.result = BusResult(self.registers, self.gains, self.sys_windows,
+                                self.cfg_windows, self.epochs)
+
+    # ------------------------------------------------------------------------
+    # Time helpers
+    # ------------------------------------------------------------------------
+
+    def epoch_of(self, cycle):
+        origin = None
+        for start in self.epochs:
+            if start <= cycle:
+                origin = start
+        return origin
+
+    def in_sys_reset(self, cycle):
+        for window in self.sys_windows:
+            if window.active_low <= cycle < window.release + 2:
+                return window
+        return None
+
+    def reset_release_after(self, cycle):
+        """Cycle from which AXI may be accepted, if cycle falls in a reset."""
+        latest = cycle
+        for window in self.sys_windows + self.cfg_windows:
+            if window.assert_low <= latest <= window.release + 8:
+                latest = max(latest, window.release + 8)
+        return latest
+
+    def free_cycle(self, cycle):
+        """First cycle at or after cycle in which AXI may use u_gains."""
+        while True:
+            origin = self.epoch_of(cycle)
+            if origin is None or self.in_sys_reset(cycle):
+                return cycle
+            offset = (cycle - origin) % self.frame
+            slot_part = 96 * self.channels
+            if offset < slot_part:
+                if offset % 96 < 16:
+                    cycle += 16 - offset % 96
+                    continue
+                return cycle
+            window = offset - slot_part
+            if window % 16 < 4:
+                cycle += 4 - window % 16
+                continue
+            if window in (250, 251):
+                cycle += 252 - window
+                continue
+            return cycle
+
+    def next_apply(self, cycle):
+        """Window cycle 250 of the first monitor window at or after cycle."""
+        origin = self.epoch_of(cycle)
+        if origin is None:
+            origin = self.epochs[0]
+        offset = cycle - origin
+        frame = max(0, offset // self.frame)
+        apply = origin + frame * self.frame + 96 * self.channels + 250
+        if apply < cycle:
+            apply += self.frame
+        return apply
+
+    # ------------------------------------------------------------------------
+    # Operations
+    # ------------------------------------------------------------------------
+
+    def run(self):
+        end = (START_RELEASE_CYCLE, START_RELEASE_CYCLE)
+        for op in sorted(self.scenario.axi, key=lambda item: item.cycle):
+            self.apply_cfg_resets(max(op.cycle, end[0]))
+            end = self.operate(op, end)
+        self.apply_cfg_resets(1 << 60)
+        return self.result
+
+    def apply_cfg_resets(self, cycle):
+        """Clears the RW registers for every cfg reset asserted before cycle."""
+        while self.cfg_applied < len(self.cfg_windows):
+            window = self.cfg_windows[self.cfg_applied]
+            if window.assert_low > cycle or window.assert_low == 0:
+                if window.assert_low == 0:
+                    self.cfg_applied += 1
+                    continue
+                return
+            for addr, value in self.reset_values.items():
+                self.shadow[addr] = value
+                self.registers[addr].change(window.active_low, window.active_high, value)
+            self.staged = None
+            self.cfg_applied += 1
+
+    def check_cfg_reset(self, op, low, high):
+        for window in self.cfg_windows:
+            if low <= window.active_high and high >= window.assert_low:
+                raise AmbiguousStimulus(
+                    "AXI op at cycle %d (%s) overlaps the cfg_clk reset at %d"
+                    % (op.cycle, op.note, window.assert_low))
+
+    def write_register(self, addr, data, strb, low, high):
+        mask = strobe_mask(strb)
+        value = (self.shadow[addr] & ~mask) | (data & mask)
+        self.shadow[addr] = value
+        self.registers[addr].change(low, high, value)
+
+    def operate(self, op, previous):
+        start_low = max(op.cycle, previous[0])
+        start_high = max(op.cycle, previous[1]) + 2
+        wait_low = self.reset_release_after(start_low)
+        wait_high = self.reset_release_after(start_high)
+        after_reset = wait_low != start_low or wait_high != start_high
+        if after_reset:
+            op.accept_max = max(op.accept_max, 8)
+        accept_low = wait_low + 1
+        accept_high = wait_high + 4 + (2 if after_reset else 0)
+        op.accept_low, op.accept_high = accept_low, accept_high
+
+        kind, index = decode(op.addr, self.channels)
+        handshake = 4 + 2 * op.ready_delay
+
+        if kind == "gains":
+            end = self.gains_access(op, index, accept_low, accept_high, handshake)
+        else:
+            end = self.register_access(op, kind, index, accept_low, accept_high,
+                                       handshake)
+        if op.flags & AXI_FLAG_UNCHECKED:
+            if op.kind != AXI_READ:
+                raise ValueError("only reads may go unchecked")
+            op.rmask = 0
+            for window in self.cfg_windows:
+                if start_low <= window.active_high and end[1] >= window.assert_low:
+                    end = (end[0], max(end[1], window.release + 4))
+        else:
+            self.check_cfg_reset(op, start_low, end[1])
+        op.end_low, op.end_high = end
+        return end
+
+    # ------------------------------------------------------------------------
+    # Registers
+    # ------------------------------------------------------------------------
+
+    def register_access(self, op, kind, index, accept_low, accept_high, handshake):
+        effect = (accept_low, accept_high + 4)
+        end = (accept_low + 2, accept_high + 4 + handshake)
+        if op.latency_max == 0:
+            op.latency_max = 2
+        if kind is None:
+            op.resp = RESP_SLVERR
+            op.rmask = 0
+            return end
+        op.resp = RESP_OKAY
+        addr = op.addr & 0xFFFC
+        writes = op.kind in (AXI_WRITE, AXI_WRITE_READ)
+        reads = op.kind in (AXI_READ, AXI_WRITE_READ)
+
+        if writes and addr in self.registers:
+            self.write_register(addr, op.data, op.strb, *effect)
+        if writes and kind == "ref_too_fast":
+            bits = op.data & strobe_mask(op.strb) & 0xFFFF
+            self.result.too_fast_clears.append((effect[0], effect[1], bits))
+
+        if not reads:
+            return end
+        sample = (effect[0] - 1, effect[1])
+        if kind == "id":
+            op.rdata, op.rmask = ID_VALUE, 0xFFFFFFFF
+        elif kind == "config":
+            op.rdata, op.rmask = self.channels | (VERSION << 8), 0xFF0F
+        elif addr in self.registers:
+            bits = {"ctrl": CTRL_BITS, "ref_enable": REF_ENABLE_BITS,
+                    "alarm_mask": alarm_mask_bits(self.channels),
+                    "ref_ratio": REF_RATIO_BITS, "chan_cfg": CHAN_CFG_BITS}[kind]
+            # The master waits for each response, so a read sees every earlier write.
+            op.rdata = self.shadow[addr] & bits
+            op.rmask = bits
+        else:
+            self.result.deferred.append(DeferredRead(op, kind, index, *sample))
+        return end
+
+    # ------------------------------------------------------------------------
+    # Gains memory
+    # ------------------------------------------------------------------------
+
+    def sys_reset_hits(self, op, accept_high, land_low, land_high):
+        """The sys reset that aborts a gains access before it lands, if any."""
+        for window in self.sys_windows:
+            if land_high < window.assert_low or land_low > window.release + 2:
+                continue
+            if accept_high < window.assert_low and land_low > window.active_high:
+                return window
+            raise AmbiguousStimulus(
+                "gains access at cycle %d (%s) may or may not beat the reset at %d"
+                % (op.cycle, op.note, window.assert_low))
+        return None
+
+    def gains_access(self, op, word, accept_low, accept_high, handshake):
+        writes = op.kind in (AXI_WRITE, AXI_WRITE_READ)
+        reads = op.kind in (AXI_READ, AXI_WRITE_READ)
+        op.resp = RESP_OKAY
+        pair = None
+        if word in self.wide_low:
+            pair = word
+        elif word - 1 in self.wide_low:
+            pair = word - 1
+
+        # A pending pair blocks wide writes and reads of its own words.
+        wait_low, wait_high = accept_low, accept_high
+        waited = False
+        if self.pending is not None:
+            apply_cycle = self.pending[0]
+            blocked = (writes and pair is not None) or (reads and pair == self.pending[1])
+            if blocked and accept_low <= apply_cycle + 2:
+                wait_low = max(wait_low, apply_cycle + 2)
+                wait_high = max(wait_high, apply_cycle + 2 + 8)
+                waited = True
+            if apply_cycle + 2 <= wait_low:
+                self.pending = None
+
+        if writes and pair is not None:
+            return self.wide_write(op, word, pair, wait_low, wait_high, handshake, waited)
+
+        land_low = self.free_cycle(wait_low + 2)
+        land_high = self.free_cycle(wait_high + 12) + 4
+        end = (land_low + 2, land_high + 6 + handshake)
+        if op.latency_max == 0:
+            op.latency_max = 520 if waited else 12
+
+        window = self.sys_reset_hits(op, accept_high, land_low, land_high)
+        if window is not None:
+            op.resp = RESP_SLVERR
+            op.latency_max = 1000
+            op.rmask = 0
+            op.aborted_by_reset = True
+            return (window.assert_low, window.release + 40)
+
+        if writes:
+            mask = strobe_mask(op.strb)
+            old = self.gains_shadow[word]
+            value = ((old or 0) & ~mask) | (op.data & mask)
+            if old is None and mask != 0xFFFFFFFF:
+                value = None
+            self.gains_shadow[word] = value
+            self.gains[word].change(land_low, land_high, value)
+        if reads:
+            value = self.gains_shadow[word]
+            if value is None:
+                op.rdata, op.rmask = 0, 0
+            else:
+                op.rdata, op.rmask = value, 0xFFFFFFFF
+        return end
+
+    def wide_write(self, op, word, pair, low, high, handshake, waited):
+        if op.latency_max == 0:
+            op.latency_max = 520 if waited else 3
+        end = (low + 2, high + 4 + handshake)
+        if word == pair:
+            self.staged = (pair, op.data, op.strb)
+            return end
+        if self.staged is None or self.staged[0] != pair:
+            op.resp = RESP_SLVERR
+            return end
+        _, low_data, low_strb = self.staged
+        self.staged = None
+        apply_cycle = self.next_apply(high + 8)
+        if low <= apply_cycle <= high + 8:
+            raise AmbiguousStimulus(
+                "wide pair completed at cycle %d near window cycle 250 (%s)"
+                % (op.cycle, op.note))
+        self.pending = (apply_cycle, pair)
+        for target, data, strb in ((pair, low_data, low_strb), (pair + 1, op.data, op.strb)):
+            mask = strobe_mask(strb)
+            old = self.gains_shadow[target]
+            value = ((old or 0) & ~mask) | (data & mask)
+            if old is None and mask != 0xFFFFFFFF:
+                value = None
+            self.gains_shadow[target] = value
+            self.gains[target].change(apply_cycle, apply_cycle + 2, value)
+        return end

@@ -1,0 +1,746 @@
+# ============================================================================
+# gen_cases.py - bench runs: stimulus and expected outputs
+# ============================================================================
+"""Writes tests/cases/<run>.stim.hex and <run>.expect.hex for every bench run.
+
+Run from the repository root as ``python3 -m model.gen_cases``. Both files are
+plain 64-bit hex words, one a line, with ``//`` comments, for ``$readmemh``.
+Cycles count sys_clk rising edges from the testbench origin (cycle 0 is the
+first edge). Reference times are Q32 fine units (1/64 of a sys_clk period) from
+that origin; an edge falls in the middle of its fine step, so the cycle is
+``position >> 6`` and the fine code ``position & 63``.
+
+Stimulus file, words in order:
+
+===== =====================================================================
+word  contents
+===== =====================================================================
+0     magic 0x5444503153544D31
+1     [15:0] channels, [31:16] frame cycles
+2     end cycle
+3-5   number of reference segments, AXI operations and pin operations
+6-7   zero
+then  5 words per segment: [3:0] input and [11:8] kind (0 continue, 1 start,
+      2 stop), time, period, drift per edge, phase step (all Q32 fine)
+then  4 words per AXI operation: [31:0] issue cycle, [47:32] address, [51:48]
+      kind (1 write, 2 read, 3 write and read together), [55:52] strobes,
+      [57:56] response; write data; [31:0] read data and [63:32] its mask;
+      [15:0] latency limit, [23:16] acceptance limit, [31:24] ready delay,
+      [39:32] WVALID delay, [40] unchecked (may be cut by cfg_rst_n)
+then  1 word per pin operation: [31:0] cycle, [39:32] kind (1 rst_n, 2
+      cfg_rst_n, 3 both, 4 synth_status, 5 alarm check), [55:40] value,
+      [59:56] cfg_clk_o level to wait for (0 any, 1 low, 2 high)
+===== =====================================================================
+
+Expected file: word 0 magic 0x5444503145585031, word 1 the number of updates,
+word 2 the number of sys reset epochs, word 3 zero, then the cycle 0 of each
+epoch, then one word per update in time order: [63:62] epoch, [61:52] frame,
+[51:48] channel, [47:0] frequency word. An update of channel c in frame f
+raises synth_valid in cycle ``epoch + f * frame + 96 * (c + 1)``.
+"""
+
+import argparse
+import os
+import sys
+
+from . import bus
+from .builder import (GAINS_GAP, Run, chan_cfg, default_gains, fine_period,
+                      SYS_PERIOD_NS)
+from .casefile import write_case
+from .engine import Engine
+from .reference import AmbiguousStimulus
+from .scenario import (AXI_FLAG_UNCHECKED, ONE, PHASE_CFG_HIGH, PHASE_CFG_LOW,
+                       RESP_SLVERR)
+
+CASES = os.path.join("tests", "cases")
+
+# ----------------------------------------------------------------------------
+# References: period (ns), ratio, offset (ppm)
+# ----------------------------------------------------------------------------
+
+REFERENCES = {
+    0: (100.0, 1, 20.0),
+    1: (40.0, 2, -15.0),
+    2: (51.440329, 1, 5.0),
+    3: (488.28125, 1, -40.0),
+    4: (1000.0, 1, 100.0),
+    5: (8.0, 16, 1.0),
+    6: (200.0, 1, -3.0),
+    7: (6.4, 8, 10.0),
+    8: (78.125, 1, 0.0),
+}
+
+
+def nominal_fine(period_ns, ratio):
+    return int(round(period_ns * ratio / SYS_PERIOD_NS * 64))
+
+
+def monitor_for(period_ns, ratio, qual=2, timeout=3, tolerance_ppm=200.0):
+    pnom = nominal_fine(period_ns, ratio)
+    tol = 2 + int(pnom * tolerance_ppm * 1e-6)
+    return (pnom, tol, qual, timeout)
+
+
+def start_reference(run, number, cycle, preset=None, phase_fine=0.0):
+    period_ns, ratio, ppm = preset or REFERENCES[number]
+    return run.reference(number, cycle, period_ns * (1 + ppm * 1e-6), phase_fine=phase_fine)
+
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+def run_workload():
+    run = Run("workload", """\
+Sustained workload: every channel locked to its own running reference, nine
+references from 1 MHz to 156.25 MHz (ratios 1, 2, 8 and 16), status reads.""")
+    inputs = list(range(9))
+    for number in inputs:
+        if REFERENCES[number][1] == 1:
+            start_reference(run, number, 20, phase_fine=number * 7.3)
+    monitors = {n: monitor_for(REFERENCES[n][0], REFERENCES[n][1]) for n in inputs}
+    gains = {}
+    for channel in range(8):
+        period_ns, ratio, _ = REFERENCES[channel]
+        gains[channel] = default_gains(nominal_fine(period_ns, ratio),
+                                       KP=(1 << 18) + 4099 * channel,
+                                       KI=(1 << 12) + 77 * channel,
+                                       AVG_LOG=channel % 4,
+                                       R=(1 << 20) + 12345 * channel)
+    run.configure({}, monitors)
+    run.write(bus.ADDR_REF_RATIO + 4 * 1, 2)
+    run.write(bus.ADDR_REF_RATIO + 4 * 5, 16)
+    run.write(bus.ADDR_REF_RATIO + 4 * 7, 8)
+    enable = run.set_inputs(0x1FF)
+    # divided-edge phase must not depend on when the enable lands
+    for number in inputs:
+        if REFERENCES[number][1] > 1:
+            start_reference(run, number, enable.cycle + 64, phase_fine=number * 3.1)
+
+    for channel in range(8):
+        run.configure({channel: gains[channel]}, {})
+        config = chan_cfg(primary=channel, secondary=8, automatic=1,
+                          estimator=channel & 1)
+        run.set_channel(channel, config)
+    start = run.frame_of(run.cursor)
+    for frame in range(start + 2, start + 14, 3):
+        run.wait_until(run.at(frame, 30))
+        run.read_status()
+        run.read(bus.ADDR_REF_QUALIFIED, at=run.at(frame, 600))
+        run.read(bus.ADDR_STATUS)
+    run.end(start + 16)
+    return run
+
+
+def run_registers():
+    run = Run("registers", """\
+Register map: identity, reset values, read-write registers with byte strobes,
+read-only writes ignored, unmapped addresses, write and read together, ready
+back-pressure, sticky too-fast flags, CHAN_FW capture and gains byte strobes.""")
+    cursor = run.cursor
+    run.read(bus.ADDR_ID, note="ID")
+    run.read(bus.ADDR_CONFIG, note="CONFIG")
+    for addr in (bus.ADDR_CTRL, bus.ADDR_REF_ENABLE, bus.ADDR_ALARM_MASK,
+                 bus.ADDR_REF_RATIO + 0x3C, bus.ADDR_CHAN + 16 * 7):
+        run.read(addr, note="reset value")
+    run.read(bus.ADDR_REF_QUALIFIED)
+    run.read(bus.ADDR_REF_TOO_FAST)
+    run.read(bus.ADDR_STATUS)
+
+    # read-write registers and strobes
+    run.write(bus.ADDR_CTRL, 0xFFFFFF2A, note="CTRL")
+    run.read(bus.ADDR_CTRL)
+    run.write(bus.ADDR_CTRL, 0x00000020, strb=0x2, note="strobe misses")
+    run.read(bus.ADDR_CTRL)
+    run.write(bus.ADDR_CTRL, 0x00000020, note="back to 32")
+    run.write(bus.ADDR_ALARM_MASK, 0xFFFFFFFF)
+    run.read(bus.ADDR_ALARM_MASK)
+    run.write(bus.ADDR_ALARM_MASK, 0x00000000, strb=0x4)
+    run.read(bus.ADDR_ALARM_MASK)
+    run.write(bus.ADDR_ALARM_MASK, 0)
+    for number in (0, 5, 15):
+        run.write(bus.ADDR_REF_RATIO + 4 * number, 0xA5A50000 | (number * 257 + 3))
+        run.read(bus.ADDR_REF_RATIO + 4 * number)
+    run.write(bus.ADDR_REF_RATIO + 4 * 5, 0x1234, strb=0x1)
+    run.read(bus.ADDR_REF_RATIO + 4 * 5)
+    for channel in (0, 7):
+        run.write(bus.ADDR_CHAN + 16 * channel, 0xFFFF_FFFE)
+        run.read(bus.ADDR_CHAN + 16 * channel)
+        run.write(bus.ADDR_CHAN + 16 * channel, 0)
+    run.write(bus.ADDR_REF_RATIO, 1)
+    run.write(bus.ADDR_REF_RATIO + 4 * 5, 1)
+    run.write(bus.ADDR_REF_RATIO + 4 * 15, 1)
+
+    # read-only and unmapped
+    for addr in (bus.ADDR_ID, bus.ADDR_CONFIG, bus.ADDR_STATUS, bus.ADDR_REF_QUALIFIED):
+        run.write(addr, 0xFFFFFFFF, note="read-only")
+    run.read(bus.ADDR_ID)
+    run.read(bus.ADDR_CONFIG)
+    for addr in (0x0020, 0x003C, 0x0080, 0x00FC, bus.ADDR_CHAN + 16 * 8,
+                 bus.ADDR_CHAN + 16 * 15 + 12, 0x1400, 0x2000, 0xFFFC):
+        run.read(addr, note="unmapped")
+        run.write(addr, 0x12345678, note="unmapped")
+
+    # write and read together, back-pressure, late WVALID
+    run.write_read(bus.ADDR_CTRL, 0x00000028, note="together")
+    run.write_read(bus.ADDR_REF_ENABLE, 0x0000, note="together")
+    run.read(bus.ADDR_ID, ready_delay=3)
+    run.write(bus.ADDR_CTRL, 0x00000020, ready_delay=2)
+    run.write(bus.ADDR_ALARM_MASK, 0x00010000, wvalid_delay=3, accept_max=4)
+    run.read(bus.ADDR_ALARM_MASK)
+    run.write(bus.ADDR_ALARM_MASK, 0)
+
+    # gains memory with strobes
+    run.gains_write(200, 0x11223344)
+    run.gains_write(200, 0xAABBCCDD, strb=0x5)
+    run.gains_read(200)
+    run.gains_write(255, 0xFFFFFFFF)
+    run.gains_read(255)
+    run.gains_write(0, 0x76543210)
+    run.write_read(bus.ADDR_GAINS + 4 * 201, 0x0BADF00D, gap=GAINS_GAP)
+    run.gains_read(0)
+
+    # a channel for status and CHAN_FW, and a too-fast input for the flags
+    start_reference(run, 0, 20)
+    start_reference(run, 3, 20, preset=(6.4, 1, 0.0))
+    monitors = {0: monitor_for(100.0, 1, qual=1), 3: monitor_for(6.4, 1, qual=1)}
+    run.configure({0: default_gains(nominal_fine(100.0, 1), KP=1 << 22)}, monitors)
+    run.set_inputs(0x9)
+    run.set_channel(0, chan_cfg(primary=0))
+    frame = run.frame_of(run.cursor)
+    run.wait_until(run.at(frame + 5, 200))
+    run.read(bus.ADDR_REF_QUALIFIED)
+    run.read(bus.ADDR_REF_TOO_FAST)
+    run.write(bus.ADDR_REF_TOO_FAST, 0xFFF7, note="W1C other bits")
+    run.read(bus.ADDR_REF_TOO_FAST)
+    run.write(bus.ADDR_REF_TOO_FAST, 0x0008, note="W1C")
+    run.read(bus.ADDR_REF_TOO_FAST)
+    run.write(bus.ADDR_REF_TOO_FAST, 0x0008, strb=0x2, note="W1C strobe misses")
+    run.wait_until(run.at(frame + 6, 200))
+    run.read(bus.ADDR_REF_TOO_FAST, note="set again by the next turn")
+    run.read_status([0])
+    # the capture holds across the next update of the channel
+    run.wait_until(run.quiet_for_channel(0, run.at(frame + 7, 200)))
+    run.read(bus.ADDR_CHAN + bus.CHAN_FW_LO)
+    run.wait_until(run.at(frame + 8, 200))
+    run.read(bus.ADDR_CHAN + bus.CHAN_FW_HI, note="captured a frame ago")
+    run.read(bus.ADDR_CHAN + bus.CHAN_FW_LO)
+    run.read(bus.ADDR_CHAN + bus.CHAN_FW_HI)
+    run.read(bus.ADDR_CHAN + bus.CHAN_STATUS)
+    run.write(bus.ADDR_CHAN + bus.CHAN_STATUS, 0xFFFFFFFF, note="read-only")
+    run.write(bus.ADDR_CHAN + bus.CHAN_FW_LO, 0xFFFFFFFF, note="read-only")
+    run.read(bus.ADDR_CHAN + bus.CHAN_STATUS)
+    run.end(frame + 9)
+    return run
+
+
+def common_channel(run, channel, number, **changes):
+    period_ns, ratio, _ = REFERENCES[number]
+    return default_gains(nominal_fine(period_ns, ratio), **changes)
+
+
+def run_switch():
+    run = Run("switch", """\
+Reference switching with phase build-out: primary disabled, lost and briefly
+disqualified, switch to the secondary and revert, including a switch in the
+update right after a build-out, and a channel without automatic switching.""")
+    # in1 is in0 delayed by a third of a period, so a switch steps the phase
+    start_reference(run, 0, 20, preset=(100.0, 1, 20.0))
+    start_reference(run, 1, 20, preset=(100.0, 1, 20.0), phase_fine=283.7)
+    start_reference(run, 2, 20, preset=(51.440329, 1, 5.0))
+    start_reference(run, 3, 20, preset=(51.440329, 1, -5.0), phase_fine=100.5)
+    monitors = {0: monitor_for(100.0, 1, qual=1, timeout=2),
+                1: monitor_for(100.0, 1, qual=1, timeout=2),
+                2: monitor_for(51.440329, 1, qual=2, timeout=2),
+                3: monitor_for(51.440329, 1, qual=2, timeout=2)}
+    gains = {0: default_gains(nominal_fine(100.0, 1), KP=1 << 21, KI=1 << 14),
+             1: default_gains(nominal_fine(51.440329, 1), KP=1 << 20, KI=1 << 13),
+             2: default_gains(nominal_fine(100.0, 1), KP=3 << 19, KI=1 << 15)}
+    run.configure(gains, monitors)
+    run.set_inputs(0xF)
+    run.set_channel(0, chan_cfg(primary=0, secondary=1, automatic=1))
+    run.set_channel(1, chan_cfg(primary=2, secondary=3, automatic=1))
+    run.set_channel(2, chan_cfg(primary=0, secondary=1, automatic=0))
+    base = run.frame_of(run.cursor) + 6
+
+    # primary disabled, then enabled again
+    run.set_inputs(0xE, frame=base, channel=3, note="in0 off")
+    run.wait_until(run.at(base + 1, 300))
+    run.read_status([0, 2], what=("status",))
+    run.set_inputs(0xF, frame=base + 3, channel=3, note="in0 on")
+
+    # primary lost: in2 stops and times out, then returns
+    lost = run.at(base + 8, 500)
+    run.scenario.segments.sort(key=lambda item: item.time_q)
+    run.reference_stop(2, lost)
+    run.reference_restart(2, run.at(base + 14, 100), 51.440329 * (1 + 5e-6), phase_fine=7.0)
+    run.wait_until(run.at(base + 13, 300))
+    run.read_status([1], what=("status",))
+
+    # in0 bad for one turn: a phase jump of 40 fine units, out of tolerance
+    jump = run.at(base + 18, 500)
+    run.reference_change(0, jump, period_ns=100.0 * (1 + 20e-6), step_fine=40.0)
+    run.wait_until(run.at(base + 20, 300))
+    run.read_status([0, 2], what=("status",))
+    run.end(base + 24)
+    return run
+
+
+def run_holdover():
+    run = Run("holdover", """\
+Holdover: forced entry and exit, entry by disqualification, estimator and
+averager sources, the phase alarm and the alarm output with its masks and the
+synthesizer-unlocked term.""")
+    start_reference(run, 0, 20, preset=(100.0, 1, 30.0))
+    start_reference(run, 2, 20, preset=(51.440329, 1, -25.0))
+    start_reference(run, 4, 20, preset=(1000.0, 1, 60.0))
+    start_reference(run, 6, 20, preset=(200.0, 1, -3.0))
+    monitors = {n: monitor_for(REFERENCES[n][0], 1, qual=2, timeout=2) for n in (0, 2, 4, 6)}
+    gains = {
+        0: default_gains(nominal_fine(100.0, 1), KP=1 << 22, KI=1 << 16, Q2=0, R=1 << 16),
+        1: default_gains(nominal_fine(51.440329, 1), KP=1 << 22, KI=1 << 16, AVG_LOG=1),
+        2: default_gains(nominal_fine(1000.0, 1), KP=1 << 21, KI=1 << 15, PLIM=2000,
+                         A=3 << 15, A2=9 << 14),
+        3: default_gains(nominal_fine(200.0, 1), KP=1 << 21, KI=1 << 15, PLIM=100),
+    }
+    run.configure(gains, monitors)
+    run.write(bus.ADDR_ALARM_MASK, 0x3000F)
+    run.set_inputs(0x55)
+    run.set_channel(0, chan_cfg(primary=0, estimator=1))
+    run.set_channel(1, chan_cfg(primary=2, estimator=0))
+    run.set_channel(2, chan_cfg(primary=4, estimator=1))
+    run.set_channel(3, chan_cfg(primary=6, estimator=1))
+    base = run.frame_of(run.cursor) + 10
+    run.alarm_check(run.at(base - 1, 900), note="no alarm while locked")
+
+    # forced holdover on every channel
+    for channel, config in ((0, chan_cfg(primary=0, estimator=1, forced=1)),
+                            (1, chan_cfg(primary=2, estimator=0, forced=1)),
+                            (2, chan_cfg(primary=4, estimator=1, forced=1))):
+        run.set_channel(channel, config, frame=base)
+    for frame in range(base + 1, base + 6):
+        run.alarm_check(run.at(frame, 660))
+    run.wait_until(run.at(base + 2, 20))
+    run.read_status([0, 1, 2], what=("status",))
+    run.read(bus.ADDR_STATUS, at=run.at(base + 3, 660))
+
+    # synthesizer unlocked, masked and unmasked
+    run.synth_status(run.at(base + 4, 100), 0x00)
+    run.alarm_check(run.at(base + 4, 500))
+    run.write(bus.ADDR_ALARM_MASK, 0x1000F, at=run.at(base + 4, 560))
+    run.alarm_check(run.at(base + 4, 700))
+    run.read(bus.ADDR_STATUS, at=run.at(base + 4, 720))
+    run.write(bus.ADDR_ALARM_MASK, 0x30000 | 0x3, at=run.at(base + 5, 660))
+    run.alarm_check(run.at(base + 6, 30))
+    run.synth_status(run.at(base + 6, 100), 0x81)
+    run.alarm_check(run.at(base + 6, 200))
+
+    # release: build-out from HOLD
+    run.set_channel(0, chan_cfg(primary=0, estimator=1), frame=base + 7)
+    run.set_channel(1, chan_cfg(primary=2, estimator=0), frame=base + 7)
+    run.set_channel(2, chan_cfg(primary=4, estimator=1), frame=base + 9)
+    run.write(bus.ADDR_ALARM_MASK, 0x3000F, at=run.at(base + 9, 600))
+    run.alarm_check(run.at(base + 10, 660))
+
+    # holdover by disqualification: in6 moves 500 ppm for three frames
+    shift = run.at(base + 10, 100)
+    run.scenario.segments.sort(key=lambda item: item.time_q)
+    run.reference_change(6, shift, period_ns=200.0 * (1 + 500e-6))
+    run.reference_change(6, shift + 3 * run.frame, period_ns=200.0 * (1 - 3e-6))
+    for frame in range(base + 11, base + 18):
+        run.alarm_check(run.at(frame, 500))
+    run.wait_until(run.at(base + 12, 600))
+    run.read_status([3], what=("status",))
+    run.end(base + 19)
+    return run
+
+
+def run_monitor():
+    run = Run("monitor", """\
+Frequency monitor: disqualification by frequency out of tolerance and by
+timeout, requalification, a product dc x PNOM past 2^47, and the channels
+that follow the qualification.""")
+    start_reference(run, 0, 20, preset=(100.0, 1, 0.0))
+    start_reference(run, 1, 20, preset=(100.0, 1, 50.0))
+    start_reference(run, 2, 20, preset=(200.0, 1, 0.0))
+    start_reference(run, 4, 20, preset=(1000.0, 1, 0.0))
+    monitors = {0: monitor_for(100.0, 1, qual=3, timeout=2, tolerance_ppm=100.0),
+                1: monitor_for(100.0, 1, qual=3, timeout=2, tolerance_ppm=100.0),
+                2: monitor_for(200.0, 1, qual=3, timeout=1),
+                4: (1 << 46, 100, 1, 3)}
+    gains = {0: default_gains(nominal_fine(100.0, 1)),
+             1: default_gains(nominal_fine(200.0, 1))}
+    run.configure(gains, monitors)
+    run.set_inputs(0x17)
+    run.set_channel(0, chan_cfg(primary=1, secondary=0, automatic=1))
+    run.set_channel(1, chan_cfg(primary=2, secondary=4, automatic=1))
+    base = run.frame_of(run.cursor) + 4
+    for frame in range(base, base + 26, 2):
+        run.read(bus.ADDR_REF_QUALIFIED, at=run.at(frame, 400))
+
+    # in1 drifts out of tolerance (+300 ppm) and back
+    run.scenario.segments.sort(key=lambda item: item.time_q)
+    run.reference_change(1, run.at(base + 3, 100), period_ns=100.0 * (1 + 300e-6))
+    run.reference_change(1, run.at(base + 7, 100), period_ns=100.0 * (1 + 50e-6))
+
+    # in2 stops for five frames, then returns
+    run.reference_stop(2, run.at(base + 12, 300))
+    run.reference_restart(2, run.at(base + 17, 300), 200.0, phase_fine=11.0)
+    run.wait_until(run.at(base + 15, 100))
+    run.read_status([0, 1], what=("status",))
+    run.end(base + 26)
+    return run
+
+
+def run_saturation():
+    run = Run("saturation", """\
+Integrator and frequency-word limits, a saturated phase error from a period
+far from the reference, and both signs.""")
+    start_reference(run, 0, 20, preset=(100.0, 1, 300.0))
+    start_reference(run, 1, 20, preset=(100.0, 1, -300.0))
+    start_reference(run, 2, 20, preset=(200.0, 1, 0.0))
+    monitors = {0: monitor_for(100.0, 1, qual=1, tolerance_ppm=1000.0),
+                1: monitor_for(100.0, 1, qual=1, tolerance_ppm=1000.0),
+                2: monitor_for(200.0, 1, qual=1)}
+    pn = nominal_fine(100.0, 1)
+    gains = {
+        0: default_gains(pn, KP=(1 << 23) - 1, KI=(1 << 23) - 1, ILIM=1 << 31, FWLIM=3 << 30),
+        1: default_gains(pn, KP=(1 << 23) - 1, KI=(1 << 23) - 1, ILIM=1 << 31, FWLIM=3 << 30),
+        2: default_gains((1 << 45) + 12345, KP=-(1 << 20), KI=1 << 18,
+                         ILIM=(1 << 40) + 5, FWLIM=(1 << 41) + 7),
+        3: default_gains(pn, KP=-(1 << 23), KI=-(1 << 23), ILIM=(1 << 47) - 1,
+                         FWLIM=(1 << 47) - 1),
+    }
+    run.configure(gains, monitors)
+    run.set_inputs(0x7)
+    run.set_channel(0, chan_cfg(primary=0))
+    run.set_channel(1, chan_cfg(primary=1))
+    run.set_channel(2, chan_cfg(primary=2))
+    run.set_channel(3, chan_cfg(primary=1))
+    base = run.frame_of(run.cursor)
+    run.end(base + 22)
+    return run
+
+
+def choose_sweep_period():
+    """A period a little off 8 sys_clk cycles whose sampled codes cover all 64."""
+    best = None
+    for step in range(1, 400):
+        fraction = (step * 0.6180339887) % 1.0
+        period = 512 + 0.05 + fraction * 0.9
+        yield period
+
+
+def run_finecode(period_fine=None):
+    run = Run("finecode", """\
+Fine codes: one reference swept through all 64 codes (its period a little off
+eight sys_clk cycles) feeding four channels and the monitor, with each code
+driven only in its edge's valid window. FINE_SPLIT moves from 32 to 48 and 63
+and back, which must not change any timestamp.""")
+    period_ns = period_fine * SYS_PERIOD_NS / 64
+    run.reference(0, 20, period_ns)
+    pnom = int(round(period_fine))
+    monitors = {0: (pnom, 3, 1, 2)}
+    gains = {c: default_gains(pnom, KP=(1 << 20) + 1000 * c, KI=1 << 10) for c in range(4)}
+    run.configure(gains, monitors)
+    run.set_inputs(0x1)
+    for channel in range(4):
+        run.set_channel(channel, chan_cfg(primary=0))
+    base = run.frame_of(run.cursor)
+    run.write(bus.ADDR_CTRL, 48, at=run.at(base + 8, 500))
+    run.read(bus.ADDR_CTRL)
+    run.write(bus.ADDR_CTRL, 63, at=run.at(base + 14, 500))
+    run.write(bus.ADDR_CTRL, 32, at=run.at(base + 20, 500))
+    run.end(base + 26)
+    return run
+
+
+def run_rates():
+    run = Run("rates", """\
+Reference rates: 20 kHz at ratio 1 (an edge every six and a half frames, so
+most updates are prediction-only), 8 kHz, 156.25 MHz at ratio 8, and
+156.25 MHz at ratio 4, which is too fast, is flagged and never qualifies.
+A ratio written while the input is enabled waits for the next enable.""")
+    start_reference(run, 0, 20, preset=(50000.0, 1, 10.0))
+    start_reference(run, 1, 20, preset=(125000.0, 1, -4.0), phase_fine=5000.0)
+    monitors = {0: monitor_for(50000.0, 1, qual=1, timeout=8),
+                1: monitor_for(125000.0, 1, qual=1, timeout=20),
+                2: monitor_for(6.4, 8, qual=2, timeout=2),
+                3: monitor_for(6.4, 4, qual=1, timeout=2)}
+    gains = {0: default_gains(nominal_fine(50000.0, 1), KP=1 << 16, KI=1 << 8),
+             1: default_gains(nominal_fine(125000.0, 1), KP=1 << 14, KI=1 << 6),
+             2: default_gains(nominal_fine(6.4, 8), KP=1 << 20, KI=1 << 12),
+             3: default_gains(nominal_fine(6.4, 4))}
+    run.configure(gains, monitors)
+    run.write(bus.ADDR_REF_RATIO + 4 * 2, 8)
+    run.write(bus.ADDR_REF_RATIO + 4 * 3, 4)
+    enable = run.set_inputs(0xF)
+    fast_start = enable.cycle + 64
+    start_reference(run, 2, fast_start, preset=(6.4, 8, 10.0))
+    start_reference(run, 3, fast_start, preset=(6.4, 4, -10.0), phase_fine=3.3)
+    for channel in range(4):
+        run.set_channel(channel, chan_cfg(primary=channel, estimator=1))
+    base = run.frame_of(run.cursor)
+    run.read(bus.ADDR_REF_TOO_FAST, at=run.at(base + 2, 300))
+    run.read(bus.ADDR_REF_QUALIFIED)
+
+    # ratio written while enabled: no effect until a disable and enable
+    run.write(bus.ADDR_REF_RATIO + 4 * 2, 9, at=run.at(base + 4, 300))
+    run.read(bus.ADDR_REF_RATIO + 4 * 2)
+    run.wait_until(run.at(base + 12, 300))
+    run.read(bus.ADDR_REF_QUALIFIED)
+    run.read(bus.ADDR_REF_TOO_FAST)
+
+    # the fast references stop for good before the slow part of the run
+    stop = run.at(base + 14, 350)
+    run.scenario.segments.sort(key=lambda item: item.time_q)
+    run.reference_stop(2, stop)
+    run.reference_stop(3, stop)
+    run.set_inputs(0x3, frame=base + 15, channel=0, note="fast inputs off")
+    run.set_channel(2, chan_cfg(enable=0), frame=base + 15)
+    run.set_channel(3, chan_cfg(enable=0), frame=base + 15)
+    run.end(base + 58)
+    return run
+
+
+def run_gains_access():
+    run = Run("gains_access", """\
+u_gains arbitration: AXI reads and writes of the gains memory issued just
+before and during the datapath's reads of it in slot cycles 0 to 15 and the
+monitor's in turn cycles 0 to 3. A sys reset released one cycle later moves
+the slots to the other sys_clk phase of cfg_clk for a second sweep.""")
+    start_reference(run, 0, 20, preset=(100.0, 1, 20.0))
+    start_reference(run, 1, 20, preset=(200.0, 1, -10.0))
+    monitors = {0: monitor_for(100.0, 1, qual=1), 1: monitor_for(200.0, 1, qual=1)}
+    gains = {0: default_gains(nominal_fine(100.0, 1), KP=1 << 20, KI=1 << 12),
+             1: default_gains(nominal_fine(200.0, 1), KP=1 << 20, KI=1 << 12)}
+    run.configure(gains, monitors)
+    run.set_inputs(0x3)
+    run.set_channel(0, chan_cfg(primary=0))
+    run.set_channel(1, chan_cfg(primary=1))
+    narrow = [0, 1, 8, 9, 10, 11, 12, 13, 14, 15]
+    values = {0: "KP", 1: "KI", 8: "A", 9: "A2", 10: "Q0", 11: "Q1", 12: "Q2",
+              13: "R", 14: "PLIM", 15: "AVG_LOG"}
+
+    def sweep(first_frame, kp):
+        for step, offset in enumerate(range(-10, 18, 2)):
+            frame = first_frame + step // 2
+            word = narrow[step % len(narrow)]
+            if step % 2 == 0:
+                run.gains_read(word, at=run.slot(frame, 0, offset), note="around channel 0 reads")
+                kp += 4096
+                run.gains_write(16 + 0, gains[1]["KP"], at=run.slot(frame, 0, offset + 40),
+                                note="same KP[1]")
+            else:
+                run.gains_write(16 + word, gains[1][values[word]] & 0xFFFFFFFF,
+                                at=run.slot(frame, 1, offset), note="same word into channel 1")
+                run.gains_write(0, kp, at=run.slot(frame, 1, offset + 40),
+                                note="new KP[0] for the next frame")
+                run.gains_read(16 + word, at=run.slot(frame, 2, 30))
+        return kp
+
+    base = run.frame_of(run.cursor) + 4
+    kp = sweep(base, gains[0]["KP"])
+    frame = base + 7
+    for index, offset in enumerate(range(-5, 6)):
+        run.gains_read(bus.MONITOR_BASE + 4 + index % 4,
+                       at=run.window(frame + index // 3, 16 + offset), note="turn of input 1")
+
+    # other cfg_clk phase: release one cycle later than a multiple of two
+    assert_at = run.slot(frame + 4, 4, 40)
+    release = assert_at + 41
+    run.sys_reset(assert_at, release, note="moves the slot phase")
+    sweep(4, kp)
+    run.end(11)
+    return run
+
+
+def run_wide():
+    run = Run("wide", """\
+48-bit limits written as two words in mid-traffic: FWLIM of a running
+channel changed while it clamps, a second wide write issued while the first
+is pending (it waits, then applies), a read of a pending word, and a high word
+without its low word.""")
+    start_reference(run, 0, 20, preset=(100.0, 1, 200.0))
+    monitors = {0: monitor_for(100.0, 1, qual=1, tolerance_ppm=500.0)}
+    pn = nominal_fine(100.0, 1)
+    gains = {0: default_gains(pn, KP=1 << 22, KI=1 << 18, FWLIM=1 << 36, ILIM=1 << 36)}
+    run.configure(gains, monitors)
+    run.set_inputs(0x1)
+    run.set_channel(0, chan_cfg(primary=0))
+    base = run.frame_of(run.cursor) + 6
+
+    run.wide_write(bus.GAINS_FWLIM, (1 << 34) + 0x123, at=run.at(base, 300), note="FWLIM[0]")
+    run.wide_write(bus.GAINS_ILIM, (1 << 33) + 0x77, at=run.at(base, 400), note="ILIM[0] pending")
+    run.gains_read(bus.GAINS_ILIM + 1, note="pending word")
+    run.gains_write(bus.GAINS_PN + 1, 0, at=run.at(base + 3, 300), note="high word alone")
+    run.scenario.axi[-1].resp = RESP_SLVERR
+    run.gains_read(bus.GAINS_PN)
+    run.wide_write(bus.GAINS_FWLIM, (1 << 37) + 0x5, at=run.at(base + 5, 300), note="FWLIM[0]")
+    run.wide_write(bus.MONITOR_BASE, monitors[0][0] + 1, at=run.at(base + 8, 300), note="PNOM[0]")
+    run.end(base + 12)
+    return run
+
+
+def run_reset_sys():
+    run = Run("reset_sys", """\
+rst_n alone in mid-traffic: asserted in both sys_clk phases of cfg_clk, during
+register traffic, during a gains write that waits for its u_gains cycle (it
+must end in SLVERR and never reach the memory), and during the channel-state
+write-back; an access in the first cycle after each release, read-back after.""")
+    start_reference(run, 0, 20, preset=(100.0, 1, 20.0))
+    start_reference(run, 2, 20, preset=(51.440329, 1, -7.0))
+    monitors = {0: monitor_for(100.0, 1, qual=1), 2: monitor_for(51.440329, 1, qual=1)}
+    gains = {0: default_gains(nominal_fine(100.0, 1), KP=1 << 21),
+             1: default_gains(nominal_fine(51.440329, 1), KP=1 << 21)}
+    run.configure(gains, monitors)
+    run.write(bus.ADDR_ALARM_MASK, 0x3)
+    run.set_inputs(0x5)
+    run.set_channel(0, chan_cfg(primary=0))
+    run.set_channel(1, chan_cfg(primary=2))
+    frame = run.frame_of(run.cursor) + 4
+
+    # reset 1: cfg_clk_o low, register traffic in flight
+    assert_at = run.slot(frame, 3, 50)
+    run.read(bus.ADDR_REF_ENABLE, at=assert_at - 6, note="in flight")
+    run.write(bus.ADDR_CTRL, 0x20, note="during reset")
+    run.sys_reset(assert_at, assert_at + 40, phase=PHASE_CFG_LOW, note="rst_n, cfg_clk_o low")
+    run.read(bus.ADDR_ID, at=assert_at + 40, note="first access after reset")
+    run.read(bus.ADDR_ALARM_MASK)
+    run.read(bus.ADDR_CHAN + bus.CHAN_CFG)
+
+    # reset 2: cfg_clk_o high, a gains write waiting for slot cycle 16
+    frame = 6
+    pending = run.gains_write(16 + bus.GAINS_PLIM, 0x5A5A5A5A, at=run.slot(frame, 1, -3),
+                              note="gains write cut by rst_n")
+    assert_at = run.slot(frame, 1, 5)
+    run.sys_reset(assert_at, assert_at + 30, phase=PHASE_CFG_HIGH, note="rst_n, cfg_clk_o high")
+    run.gains_read(16 + bus.GAINS_PLIM, at=assert_at + 30, note="first access: old word")
+
+    # reset 3: during the channel-state write-back at the end of slot 0
+    frame = 6
+    assert_at = run.slot(frame, 0, 88)
+    run.sys_reset(assert_at, assert_at + 24, phase=PHASE_CFG_LOW, note="rst_n in write-back")
+    run.write(bus.ADDR_REF_RATIO + 4 * 9, 3, at=assert_at + 24, note="first access")
+    run.read(bus.ADDR_REF_RATIO + 4 * 9)
+    run.read(bus.ADDR_CHAN + bus.CHAN_STATUS, at=run.slot(1, 4))
+    run.end(8)
+    return run
+
+
+def run_reset_cfg():
+    run = Run("reset_cfg", """\
+cfg_rst_n alone in mid-traffic: registers clear, channels and inputs stop,
+memories survive; reconfiguration afterwards. Then both resets together from a
+running state: cfg_clk_o stops low, the cfg_clk domain comes out clean and the
+first access works.""")
+    start_reference(run, 0, 20, preset=(100.0, 1, 20.0))
+    start_reference(run, 2, 20, preset=(51.440329, 1, -7.0))
+    monitors = {0: monitor_for(100.0, 1, qual=1), 2: monitor_for(51.440329, 1, qual=1)}
+    gains = {0: default_gains(nominal_fine(100.0, 1), KP=1 << 21),
+             1: default_gains(nominal_fine(51.440329, 1), KP=1 << 21)}
+    run.configure(gains, monitors)
+    run.write(bus.ADDR_CTRL, 40)
+    run.set_inputs(0x5)
+    run.set_channel(0, chan_cfg(primary=0))
+    run.set_channel(1, chan_cfg(primary=2))
+    frame = run.frame_of(run.cursor) + 4
+
+    # cfg_rst_n alone, a read in flight
+    assert_at = run.slot(frame, 4, 40)
+    run.read(bus.ADDR_ID, at=assert_at - 3, flags=AXI_FLAG_UNCHECKED, note="cut")
+    run.cfg_reset(assert_at, assert_at + 20, phase=PHASE_CFG_HIGH, note="cfg_rst_n alone")
+    run.read(bus.ADDR_CTRL, at=assert_at + 20, note="first access after reset")
+    run.read(bus.ADDR_REF_ENABLE)
+    run.read(bus.ADDR_REF_RATIO + 4 * 3)
+    run.read(bus.ADDR_CHAN + bus.CHAN_CFG)
+    run.gains_read(bus.GAINS_KP, note="gains survive")
+    run.set_inputs(0x5, frame=frame + 2, channel=0)
+    run.set_channel(0, chan_cfg(primary=0), frame=frame + 2)
+    run.set_channel(1, chan_cfg(primary=2), frame=frame + 2)
+
+    # both resets
+    frame += 9
+    assert_at = run.slot(frame, 2, 30)
+    run.both_reset(assert_at, assert_at + 36, note="both resets")
+    run.read(bus.ADDR_ID, at=assert_at + 36, note="first access after both")
+    run.read(bus.ADDR_CTRL)
+    run.gains_read(bus.GAINS_KP, note="gains survive")
+    run.set_inputs(0x5, frame=1, channel=0)
+    run.set_channel(0, chan_cfg(primary=0), frame=1)
+    run.set_channel(1, chan_cfg(primary=2), frame=1)
+    run.end(8)
+    return run
+
+
+RUNS = {
+    "workload": run_workload,
+    "registers": run_registers,
+    "switch": run_switch,
+    "holdover": run_holdover,
+    "monitor": run_monitor,
+    "saturation": run_saturation,
+    "finecode": None,
+    "rates": run_rates,
+    "gains_access": run_gains_access,
+    "wide": run_wide,
+    "reset_sys": run_reset_sys,
+    "reset_cfg": run_reset_cfg,
+}
+
+
+def build_finecode():
+    """Chooses the sweep period whose sampled codes cover all 64 and the k+4 edges."""
+    best = None
+    for period in choose_sweep_period():
+        run = run_finecode(period)
+        result = Engine(run.scenario).run()
+        stats = result.stats
+        score = (stats["codes"], min(stats["boundary_included"], stats["boundary_excluded"]))
+        if best is None or score > best[0]:
+            best = (score, period)
+        if stats["codes"] == 64 and min(stats["boundary_included"],
+                                        stats["boundary_excluded"]) >= 4:
+            return run
+    return run_finecode(best[1])
+
+
+def generate(names, directory, quiet=False):
+    failures = 0
+    for name in names:
+        try:
+            run = build_finecode() if name == "finecode" else RUNS[name]()
+            engine = Engine(run.scenario)
+            result = engine.run()
+        except AmbiguousStimulus as error:
+            print("%-13s ambiguous stimulus: %s" % (name, error))
+            failures += 1
+            continue
+        paths = write_case(directory, run.scenario, engine.bus.epochs, result.updates)
+        sizes = "/".join("%.1f" % (os.path.getsize(path) / 1024) for path in paths)
+        stats = result.stats
+        if not quiet:
+            print("%-13s %6d cycles %4d updates %3d AXI  kB %-9s track %d predict %d "
+                  "buildout %d hold %d  codes %d  k+4 %d/%d  clamps FW %d I %d"
+                  % (name, run.scenario.end_cycle, len(result.updates), len(run.scenario.axi),
+                     sizes, stats["track"], stats["predict"], stats["buildout"],
+                     stats["hold"], stats["codes"], stats["boundary_included"],
+                     stats["boundary_excluded"], stats["fw_clamped"], stats["i_clamped"]))
+    return failures
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--out", default=CASES, help="output folder")
+    args = parser.parse_args(argv)
+    names = args.runs or list(RUNS)
+    unknown = [name for name in names if name not in RUNS]
+    if unknown:
+        parser.error("unknown runs: " + ", ".join(unknown))
+    os.makedirs(args.out, exist_ok=True)
+    return 1 if generate(names, args.out) else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,714 @@
+// ============================================================================
+// troyes_dpll_tb.sv - self-checking testbench of troyes_dpll
+// ============================================================================
+
+`timescale 1ps / 1ps
+
+module troyes_dpll_tb;
+
+  // --------------------------------------------------------------------------
+  // File layout
+  // --------------------------------------------------------------------------
+
+  localparam longint STIM_MAGIC   = 64'h5444503153544D31;
+  localparam longint EXPECT_MAGIC = 64'h5444503145585031;
+  localparam int     STIM_WORDS   = 32768;
+  localparam int     EXPECT_WORDS = 8192;
+  localparam int     SEGMENT_BASE = 8;
+
+  localparam int SEGMENT_CONTINUE = 0;
+  localparam int SEGMENT_START    = 1;
+  localparam int SEGMENT_STOP     = 2;
+
+  localparam int AXI_WRITE      = 1;
+  localparam int AXI_READ       = 2;
+  localparam int AXI_WRITE_READ = 3;
+
+  localparam int PIN_RST          = 1;
+  localparam int PIN_CFG_RST      = 2;
+  localparam int PIN_BOTH_RST     = 3;
+  localparam int PIN_SYNTH_STATUS = 4;
+  localparam int PIN_ALARM_CHECK  = 5;
+
+  localparam int  MAX_ERRORS      = 4;
+  localparam longint RESET_GRACE  = 6;
+  localparam longint CFG_STOP_GRACE = 4;
+  localparam int  AXI_TIMEOUT     = 2000;
+  localparam longint ORIGIN_PS    = 10000;
+  localparam longint FINE_VALID_PS = 2000;
+  localparam longint FINE_HOLD_PS  = 20;
+
+  // --------------------------------------------------------------------------
+  // Device ports
+  // --------------------------------------------------------------------------
+
+  logic        sys_clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        cfg_rst_n = 1'b0;
+  wire         cfg_clk_o;
+  logic [15:0] s_axi_awaddr = '0;
+  logic        s_axi_awvalid = 1'b0;
+  wire         s_axi_awready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0]  s_axi_wstrb = '0;
+  logic        s_axi_wvalid = 1'b0;
+  wire         s_axi_wready;
+  wire  [1:0]  s_axi_bresp;
+  wire         s_axi_bvalid;
+  logic        s_axi_bready = 1'b0;
+  logic [15:0] s_axi_araddr = '0;
+  logic        s_axi_arvalid = 1'b0;
+  wire         s_axi_arready;
+  wire  [31:0] s_axi_rdata;
+  wire  [1:0]  s_axi_rresp;
+  wire         s_axi_rvalid;
+  logic        s_axi_rready = 1'b0;
+  logic [15:0] ref_clk = '0;
+  logic [95:0] ref_fine = '0;
+  wire  [47:0] synth_freq_word;
+  wire  [3:0]  synth_channel;
+  wire         synth_valid;
+  logic [7:0]  synth_status = 8'h01;
+  wire         alarm;
+  logic        scan_clk = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [7:0]  scan_in = '0;
+  wire  [7:0]  scan_out;
+
+  troyes_dpll dut (
+    .sys_clk         (sys_clk),
+    .rst_n           (rst_n),
+    .cfg_clk_o       (cfg_clk_o),
+    .cfg_rst_n       (cfg_rst_n),
+    .s_axi_awaddr    (s_axi_awaddr),
+    .s_axi_awvalid   (s_axi_awvalid),
+    .s_axi_awready   (s_axi_awready),
+    .s_axi_wdata     (s_axi_wdata),
+    .s_axi_wstrb     (s_axi_wstrb),
+    .s_axi_wvalid    (s_axi_wvalid),
+    .s_axi_wready    (s_axi_wready),
+    .s_axi_bresp     (s_axi_bresp),
+    .s_axi_bvalid    (s_axi_bvalid),
+    .s_axi_bready    (s_axi_bready),
+    .s_axi_araddr    (s_axi_araddr),
+    .s_axi_arvalid   (s_axi_arvalid),
+    .s_axi_arready   (s_axi_arready),
+    .s_axi_rdata     (s_axi_rdata),
+    .s_axi_rresp     (s_axi_rresp),
+    .s_axi_rvalid    (s_axi_rvalid),
+    .s_axi_rready    (s_axi_rready),
+    .ref_clk         (ref_clk),
+    .ref_fine        (ref_fine),
+    .synth_freq_word (synth_freq_word),
+    .synth_channel   (synth_channel),
+    .synth_valid     (synth_valid),
+    .synth_status    (synth_status),
+    .alarm           (alarm),
+    .scan_clk        (scan_clk),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Run data
+  // --------------------------------------------------------------------------
+
+  logic [63:0] stim   [STIM_WORDS];
+  logic [63:0] expected [EXPECT_WORDS];
+
+  string  test_name;
+  real    period_ns;
+  longint period_ps;
+  int     channels;
+  int     frame_cycles;
+  longint end_cycle;
+  int     segment_count;
+  int     axi_count;
+  int     pin_count;
+  int     axi_base;
+  int     pin_base;
+  int     update_count;
+  int     epoch_count;
+  int     update_base;
+
+  longint cycle = -1;
+  int     errors = 0;
+  string  first_error = "";
+  bit     finished = 1'b0;
+
+  // Sys reset epochs seen by the bench
+  int     epoch = -1;
+  longint epoch_start [4];
+  longint expected_epoch [4];
+
+  // Reset pin history in sys cycles
+  longint rst_low_since = 0;
+  longint cfg_low_since = 0;
+  longint last_release = 0;
+  int     release_cfg = 0;
+
+  // --------------------------------------------------------------------------
+  // Failure reporting
+  // --------------------------------------------------------------------------
+
+  task automatic fail(input string reason);
+    errors++;
+    if (errors == 1)
+      first_error = reason;
+    $display("[cycle %0d] ERROR %s", cycle, reason);
+    if (errors >= MAX_ERRORS)
+      finish_run();
+  endtask
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s (%0d errors)", first_error, errors);
+      $error("testbench checks failed");
+    end
+    $finish;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Set-up
+  // --------------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.5;
+    period_ps = longint'(period_ns * 1000.0);
+
+    foreach (stim[i])
+      stim[i] = '0;
+    foreach (expected[i])
+      expected[i] = '0;
+    $readmemh({"tests/cases/", test_name, ".stim.hex"}, stim);
+    $readmemh({"tests/cases/", test_name, ".expect.hex"}, expected);
+    if (stim[0] !== STIM_MAGIC || expected[0] !== EXPECT_MAGIC) begin
+      $display("BENCH FAIL cannot read tests/cases/%s.stim.hex and .expect.hex", test_name);
+      $error("missing run data");
+      $finish;
+    end
+
+    channels      = int'(stim[1][15:0]);
+    frame_cycles  = int'(stim[1][31:16]);
+    end_cycle     = longint'(stim[2]);
+    segment_count = int'(stim[3]);
+    axi_count     = int'(stim[4]);
+    pin_count     = int'(stim[5]);
+    axi_base      = SEGMENT_BASE + 5 * segment_count;
+    pin_base      = axi_base + 4 * axi_count;
+
+    update_count  = int'(expected[1]);
+    epoch_count   = int'(expected[2]);
+    update_base   = 4 + epoch_count;
+    for (int i = 0; i < epoch_count && i < 4; i++)
+      expected_epoch[i] = longint'(expected[4 + i]);
+
+    $display("run %s: %0d channels, %0d cycles, %0d AXI operations, %0d updates, sys_clk %0d ps",
+             test_name, channels, end_cycle, axi_count, update_count, period_ps);
+  end
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+
+  initial begin
+    longint target;
+    #1;
+    for (longint k = 0; ; k++) begin
+      target = ORIGIN_PS + k * period_ps;
+      #(target - $time);
+      sys_clk = 1'b1;
+      cycle = k;
+      #(period_ps / 2);
+      sys_clk = 1'b0;
+    end
+  end
+
+  function automatic longint cycle_time(input longint number);
+    return ORIGIN_PS + number * period_ps;
+  endfunction
+
+  // Watchdog
+  initial begin
+    #1;
+    #(cycle_time(end_cycle + 4000) - $time);
+    fail("watchdog: run did not finish");
+    finish_run();
+  end
+
+  // --------------------------------------------------------------------------
+  // References
+  // --------------------------------------------------------------------------
+
+  // Edge time: the middle of its fine step, so that the code is exact.
+  function automatic longint edge_time(input longint position);
+    return ORIGIN_PS + (position * 2 + 1) * period_ps / 128;
+  endfunction
+
+  task automatic drive_reference(input int number);
+    int     index;
+    bit     running;
+    longint x;
+    longint period;
+    longint drift;
+    longint position;
+    longint edge_ps;
+    longint next_ps;
+    int     kind;
+    longint segment_time;
+
+    index = 0;
+    running = 1'b0;
+    x = 0;
+    period = 0;
+    drift = 0;
+    while (1) begin
+      // next segment of this input
+      while (index < segment_count && int'(stim[SEGMENT_BASE + 5 * index][3:0]) != number)
+        index++;
+
+      if (!running) begin
+        if (index >= segment_count)
+          break;
+        kind = int'(stim[SEGMENT_BASE + 5 * index][11:8]);
+        if (kind == SEGMENT_START) begin
+          x       = longint'(stim[SEGMENT_BASE + 5 * index + 1]);
+          period  = longint'(stim[SEGMENT_BASE + 5 * index + 2]);
+          drift   = longint'(stim[SEGMENT_BASE + 5 * index + 3]);
+          running = 1'b1;
+        end
+        index++;
+        continue;
+      end
+
+      if (index < segment_count) begin
+        segment_time = longint'(stim[SEGMENT_BASE + 5 * index + 1]);
+        if (x >= segment_time) begin
+          kind = int'(stim[SEGMENT_BASE + 5 * index][11:8]);
+          if (kind == SEGMENT_CONTINUE) begin
+            x      = x + longint'(stim[SEGMENT_BASE + 5 * index + 4]);
+            period = longint'(stim[SEGMENT_BASE + 5 * index + 2]);
+            drift  = longint'(stim[SEGMENT_BASE + 5 * index + 3]);
+          end else if (kind == SEGMENT_STOP) begin
+            running = 1'b0;
+          end else begin
+            x      = segment_time;
+            period = longint'(stim[SEGMENT_BASE + 5 * index + 2]);
+            drift  = longint'(stim[SEGMENT_BASE + 5 * index + 3]);
+          end
+          index++;
+          continue;
+        end
+      end
+
+      position = x >>> 32;
+      if (position >= (end_cycle + 64) * 64)
+        break;
+      edge_ps = edge_time(position);
+
+      // code valid from 2.0 ns before the edge, changed just after it
+      #(edge_ps - FINE_VALID_PS - $time);
+      ref_fine[6 * number +: 6] = position[5:0];
+      #(edge_ps - $time);
+      ref_clk[number] = 1'b1;
+      #(FINE_HOLD_PS);
+      ref_fine[6 * number +: 6] = position[5:0] + 6'd29;
+
+      // falling edge half a period later
+      next_ps = edge_ps + (((period >>> 32) * period_ps) >>> 7);
+      x = x + period;
+      period = period + drift;
+      #(next_ps - $time);
+      ref_clk[number] = 1'b0;
+    end
+  endtask
+
+  initial begin
+    #1;
+    for (int n = 0; n < 16; n++) begin
+      fork
+        automatic int number = n;
+        drive_reference(number);
+      join_none
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pins: resets, synth_status, alarm checks
+  // --------------------------------------------------------------------------
+
+  initial begin
+    longint at;
+    int     kind;
+    int     value;
+    int     phase;
+    #1;
+    for (int i = 0; i < pin_count; i++) begin
+      at    = longint'(stim[pin_base + i][31:0]);
+      kind  = int'(stim[pin_base + i][39:32]);
+      value = int'(stim[pin_base + i][55:40]);
+      phase = int'(stim[pin_base + i][59:56]);
+
+      if (cycle_time(at) + period_ps / 4 > $time)
+        #(cycle_time(at) + period_ps / 4 - $time);
+      if (phase != 0) begin
+        while (cfg_clk_o !== (phase == 2)) begin
+          at++;
+          #(cycle_time(at) + period_ps / 4 - $time);
+        end
+      end
+
+      case (kind)
+        PIN_RST, PIN_CFG_RST, PIN_BOTH_RST: begin
+          if (kind != PIN_CFG_RST) begin
+            rst_n = value[0];
+            if (value[0]) begin
+              epoch++;
+              epoch_start[epoch] = cycle + 2;
+              if (epoch >= epoch_count || epoch_start[epoch] != expected_epoch[epoch])
+                fail($sformatf("sys reset epoch %0d starts at %0d, data expects %0d",
+                               epoch, epoch_start[epoch], expected_epoch[epoch]));
+            end else begin
+              rst_low_since = cycle;
+            end
+          end
+          if (kind != PIN_RST) begin
+            cfg_rst_n = value[0];
+            if (!value[0])
+              cfg_low_since = cycle;
+          end
+          if (value[0]) begin
+            last_release = cycle;
+            release_cfg = cfg_count;
+          end
+        end
+        PIN_SYNTH_STATUS: synth_status = value[7:0];
+        PIN_ALARM_CHECK: begin
+          #(period_ps / 4);
+          if (alarm !== value[0])
+            fail($sformatf("alarm is %b, expected %0d", alarm, value[0]));
+        end
+        default: fail($sformatf("unknown pin operation %0d", kind));
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Synthesizer port
+  // --------------------------------------------------------------------------
+
+  int     update_index = 0;
+  longint last_valid [16];
+  longint update_cycles = 0;
+  bit     channel_seen [16];
+  logic [47:0] held_word;
+  logic [3:0]  held_channel;
+  bit     holding = 1'b0;
+
+  function automatic bit in_sys_reset();
+    return rst_n == 1'b0 || (epoch >= 0 && cycle < epoch_start[epoch] + 2);
+  endfunction
+
+  always @(negedge sys_clk) begin
+    logic [63:0] entry;
+    longint      due;
+    int          channel;
+    if (cycle >= 10 && !finished) begin
+      if ($isunknown(synth_valid)) begin
+        fail("synth_valid is unknown");
+      end else if (synth_valid) begin
+        if (in_sys_reset())
+          fail("synth_valid high in reset");
+        channel = int'(synth_channel);
+        if (update_index >= update_count) begin
+          fail($sformatf("unexpected update of channel %0d, word %h", channel, synth_freq_word));
+        end else begin
+          entry = expected[update_base + update_index];
+          due = epoch_start[entry[63:62]] + longint'(entry[61:52]) * frame_cycles
+                + 96 * (longint'(entry[51:48]) + 1);
+          if (channel != int'(entry[51:48]) || cycle != due)
+            fail($sformatf("update of channel %0d at cycle %0d, expected channel %0d at %0d (epoch %0d frame %0d)",
+                           channel, cycle, entry[51:48], due, entry[63:62], entry[61:52]));
+          else if (synth_freq_word !== entry[47:0])
+            fail($sformatf("channel %0d frame %0d: word %h, expected %h",
+                           channel, entry[61:52], synth_freq_word, entry[47:0]));
+          update_index++;
+        end
+        if (last_valid[channel & 15] > 0 && channel_seen[channel & 15]
+            && cycle - last_valid[channel & 15] > update_cycles
+            && last_valid[channel & 15] >= epoch_start[epoch])
+          update_cycles = cycle - last_valid[channel & 15];
+        last_valid[channel & 15] = cycle;
+        channel_seen[channel & 15] = 1'b1;
+        held_word = synth_freq_word;
+        held_channel = synth_channel;
+        holding = 1'b1;
+      end else if (holding && !in_sys_reset() && cycle > rst_low_since + RESET_GRACE) begin
+        if (synth_freq_word !== held_word || synth_channel !== held_channel)
+          fail("synth_freq_word or synth_channel changed without synth_valid");
+      end
+      if (!rst_n)
+        holding = 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Reset behaviour of the AXI port and cfg_clk_o
+  // --------------------------------------------------------------------------
+
+  logic previous_cfg_clk = 1'b0;
+
+  always @(negedge sys_clk) begin
+    if (cycle >= 10 && !finished) begin
+      if ((!rst_n && cycle > rst_low_since + RESET_GRACE)
+          || (!cfg_rst_n && cycle > cfg_low_since + RESET_GRACE)) begin
+        if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
+          fail("AXI ready output high in reset");
+      end
+      if (!rst_n && !cfg_rst_n && cycle > rst_low_since + CFG_STOP_GRACE
+          && cycle > cfg_low_since + CFG_STOP_GRACE) begin
+        if (cfg_clk_o !== 1'b0)
+          fail("cfg_clk_o runs while both resets are asserted");
+      end else if ((rst_n || cfg_rst_n) && cycle > last_release + 8
+                   && (rst_n || cycle > rst_low_since + 8)
+                   && (cfg_rst_n || cycle > cfg_low_since + 8)) begin
+        if (cfg_clk_o === previous_cfg_clk)
+          fail("cfg_clk_o does not toggle with sys_clk");
+      end
+      previous_cfg_clk = cfg_clk_o;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // AXI master
+  // --------------------------------------------------------------------------
+
+  int     cfg_count = 0;
+  logic   awready_q = 1'b0;
+  logic   wready_q = 1'b0;
+  logic   arready_q = 1'b0;
+  logic   bvalid_q = 1'b0;
+  logic   rvalid_q = 1'b0;
+  logic [1:0]  bresp_q;
+  logic [1:0]  rresp_q;
+  logic [31:0] rdata_q;
+  int     axi_done = 0;
+
+  // One step per cfg_clk cycle: drives 1 ns after the falling edge and
+  // samples there, so every value is steady around the rising edge.
+  task automatic axi_step();
+    @(negedge cfg_clk_o);
+    #1000;
+    cfg_count++;
+    awready_q = s_axi_awready;
+    wready_q  = s_axi_wready;
+    arready_q = s_axi_arready;
+    bvalid_q  = s_axi_bvalid;
+    rvalid_q  = s_axi_rvalid;
+    bresp_q   = s_axi_bresp;
+    rresp_q   = s_axi_rresp;
+    rdata_q   = s_axi_rdata;
+  endtask
+
+  initial begin
+    longint at;
+    int     kind;
+    int     strb;
+    int     resp;
+    logic [15:0] addr;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    logic [31:0] rmask;
+    int     latency_max;
+    int     accept_max;
+    int     ready_delay;
+    int     wvalid_delay;
+    bit     unchecked;
+    int     raised;
+    int     aw_done;
+    int     w_done;
+    int     ar_done;
+    int     b_first;
+    int     r_first;
+    int     b_done;
+    int     r_done;
+    int     start;
+    bit     want_write;
+    bit     want_read;
+    bit     prev_aw;
+    bit     prev_w;
+    bit     prev_ar;
+    bit     prev_b;
+    bit     prev_r;
+    string  what;
+
+    #1;
+    for (int i = 0; i < axi_count; i++) begin
+      at           = longint'(stim[axi_base + 4 * i][31:0]);
+      addr         = stim[axi_base + 4 * i][47:32];
+      kind         = int'(stim[axi_base + 4 * i][51:48]);
+      strb         = int'(stim[axi_base + 4 * i][55:52]);
+      resp         = int'(stim[axi_base + 4 * i][57:56]);
+      wdata        = stim[axi_base + 4 * i + 1][31:0];
+      rdata        = stim[axi_base + 4 * i + 2][31:0];
+      rmask        = stim[axi_base + 4 * i + 2][63:32];
+      latency_max  = int'(stim[axi_base + 4 * i + 3][15:0]);
+      accept_max   = int'(stim[axi_base + 4 * i + 3][23:16]);
+      ready_delay  = int'(stim[axi_base + 4 * i + 3][31:24]);
+      wvalid_delay = int'(stim[axi_base + 4 * i + 3][39:32]);
+      unchecked    = stim[axi_base + 4 * i + 3][40];
+      want_write   = kind == AXI_WRITE || kind == AXI_WRITE_READ;
+      want_read    = kind == AXI_READ || kind == AXI_WRITE_READ;
+      what = kind == AXI_WRITE ? "write" : kind == AXI_READ ? "read" : "write+read";
+      what = $sformatf("AXI %s 0x%04h (operation %0d)", what, addr, i);
+
+      // wait for the issue cycle with cfg_rst_n released
+      do
+        axi_step();
+      while (cycle < at || !cfg_rst_n);
+
+      s_axi_awaddr  = addr;
+      s_axi_araddr  = addr;
+      s_axi_wdata   = wdata;
+      s_axi_wstrb   = 4'(strb);
+      s_axi_awvalid = want_write;
+      s_axi_wvalid  = want_write && wvalid_delay == 0;
+      s_axi_arvalid = want_read;
+      s_axi_bready  = ready_delay == 0;
+      s_axi_rready  = ready_delay == 0;
+      start   = cfg_count;
+      raised  = cfg_count;
+      aw_done = want_write ? -1 : 0;
+      w_done  = want_write ? -1 : 0;
+      ar_done = want_read ? -1 : 0;
+      b_first = -1;
+      r_first = -1;
+      b_done  = want_write ? -1 : 0;
+      r_done  = want_read ? -1 : 0;
+
+      while (b_done < 0 || r_done < 0) begin
+        prev_aw = s_axi_awvalid && awready_q;
+        prev_w  = s_axi_wvalid && wready_q;
+        prev_ar = s_axi_arvalid && arready_q;
+        prev_b  = s_axi_bready && bvalid_q;
+        prev_r  = s_axi_rready && rvalid_q;
+        axi_step();
+        if (!cfg_rst_n) begin
+          if (!unchecked)
+            fail({what, " cut by cfg_rst_n"});
+          break;
+        end
+
+        // requests accepted at the edge just passed
+        if (prev_aw && aw_done < 0) begin
+          aw_done = cfg_count - 1;
+          s_axi_awvalid = 1'b0;
+        end
+        if (prev_w && w_done < 0) begin
+          w_done = cfg_count - 1;
+          s_axi_wvalid = 1'b0;
+        end
+        if (prev_ar && ar_done < 0) begin
+          ar_done = cfg_count - 1;
+          s_axi_arvalid = 1'b0;
+        end
+        if (want_write && aw_done >= 0 && w_done >= 0 && aw_done != w_done)
+          fail({what, ": AWREADY and WREADY not raised together"});
+        if (prev_b && b_done < 0) begin
+          b_done = cfg_count;
+          s_axi_bready = 1'b0;
+        end
+        if (prev_r && r_done < 0) begin
+          r_done = cfg_count;
+          s_axi_rready = 1'b0;
+        end
+
+        if (want_write && wvalid_delay > 0 && cfg_count - raised == wvalid_delay)
+          s_axi_wvalid = 1'b1;
+
+        // responses
+        if (bvalid_q && b_first < 0 && want_write) begin
+          if (aw_done < 0)
+            fail({what, ": BVALID before the write was accepted"});
+          b_first = cfg_count;
+          if (latency_max > 0 && b_first - 1 - aw_done > latency_max && !unchecked)
+            fail($sformatf("%s: write latency %0d cycles, at most %0d expected",
+                           what, b_first - 1 - aw_done, latency_max));
+          if (int'(bresp_q) != resp && !unchecked)
+            fail($sformatf("%s: BRESP %0d, expected %0d", what, bresp_q, resp));
+        end
+        if (rvalid_q && r_first < 0 && want_read) begin
+          if (ar_done < 0)
+            fail({what, ": RVALID before the read was accepted"});
+          r_first = cfg_count;
+          if (latency_max > 0 && r_first - 1 - ar_done > latency_max && !unchecked)
+            fail($sformatf("%s: read latency %0d cycles, at most %0d expected",
+                           what, r_first - 1 - ar_done, latency_max));
+          if (kind == AXI_READ && int'(rresp_q) != resp && !unchecked)
+            fail($sformatf("%s: RRESP %0d, expected %0d", what, rresp_q, resp));
+          if (((rdata_q ^ rdata) & rmask) != 0 || $isunknown(rdata_q & rmask))
+            fail($sformatf("%s: read %h, expected %h under mask %h", what, rdata_q, rdata, rmask));
+        end
+        if (b_first >= 0 && b_done < 0 && cfg_count - b_first >= ready_delay)
+          s_axi_bready = 1'b1;
+        if (r_first >= 0 && r_done < 0 && cfg_count - r_first >= ready_delay)
+          s_axi_rready = 1'b1;
+
+        if (cfg_count - start > AXI_TIMEOUT) begin
+          fail({what, " never completed"});
+          break;
+        end
+      end
+
+      // acceptance delay after VALID, counted from any reset release
+      if (release_cfg > raised)
+        raised = release_cfg;
+      if (want_write && aw_done >= 0 && aw_done - raised > accept_max)
+        fail($sformatf("%s: accepted %0d cycles after VALID, at most %0d expected",
+                       what, aw_done - raised, accept_max));
+      if (want_read && ar_done >= 0 && ar_done - raised > accept_max)
+        fail($sformatf("%s: accepted %0d cycles after VALID, at most %0d expected",
+                       what, ar_done - raised, accept_max));
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid  = 1'b0;
+      s_axi_arvalid = 1'b0;
+      s_axi_bready  = 1'b0;
+      s_axi_rready  = 1'b0;
+      axi_done++;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // End of run
+  // --------------------------------------------------------------------------
+
+  initial begin
+    int seen;
+    #1;
+    #(cycle_time(end_cycle) - $time);
+    if (axi_done != axi_count)
+      fail($sformatf("%0d of %0d AXI operations done at the end", axi_done, axi_count));
+    if (update_index != update_count)
+      fail($sformatf("%0d of %0d updates seen at the end", update_index, update_count));
+    if (test_name == "workload") begin
+      seen = 0;
+      foreach (channel_seen[c])
+        seen += int'(channel_seen[c]);
+      $display("FIGURE update_cycles %0d", update_cycles);
+      $display("FIGURE channels %0d", seen);
+    end
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,227 @@
+# ============================================================================
+# test_model.py - reference model and slot-table checker tests
+# ============================================================================
+
+import os
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model import arith, bus, gen_cases  # noqa: E402
+from model.builder import Run, chan_cfg, default_gains  # noqa: E402
+from model.engine import Engine, MonitorState, monitor_turn  # noqa: E402
+from model.reference import reference_edges  # noqa: E402
+from model.scenario import ONE, SEGMENT_CONTINUE, SEGMENT_START, SEGMENT_STOP, Segment  # noqa: E402
+
+
+# ----------------------------------------------------------------------------
+# Number formats
+# ----------------------------------------------------------------------------
+
+def test_sat_and_clamp():
+    assert arith.sat(1 << 30, 24) == (1 << 23) - 1
+    assert arith.sat(-(1 << 30), 24) == -(1 << 23)
+    assert arith.clamp(500, 100) == 100
+    assert arith.clamp(-500, 100) == -100
+    assert arith.signed((1 << 48) - 1, 48) == -1
+    assert -5 >> 1 == -3
+
+
+# ----------------------------------------------------------------------------
+# Tracking update
+# ----------------------------------------------------------------------------
+
+def test_corrected_period():
+    # PN = 2^24 gives PH = 2 and PL = 0; fw16 = 1024 adds (2 * 1024) >>> 9 = 4
+    assert arith.corrected_period(1 << 24, 1024 << 16) == (1 << 24) + 4
+    # PL term: PN = 2^22, fw16 = 2^20 adds (2^22 * 2^20) >>> 32 = 1024
+    assert arith.corrected_period(1 << 22, 1 << 36) == (1 << 22) + 1024
+    # negative offset rounds toward minus infinity
+    assert arith.corrected_period(1 << 24, -(1 << 16)) == (1 << 24) - 1
+
+
+def test_tracking_update_by_hand():
+    gains = arith.ChannelGains(KP=1000, KI=10, PN=851, FWLIM=1 << 40, ILIM=1 << 40)
+    state = arith.ChannelState(E=1000, LASTCNT=7, I=50, FW=0, mode=arith.MODE_LOCK)
+    e = arith.tracking_update(state, gains, ts=1000 + 2 * 851 + 5, cnt=9)
+    assert e == 5
+    assert state.I == 50 + 10 * 5
+    assert state.FW == state.I + 1000 * 5
+    assert state.E == 1000 + 2 * 851
+    assert state.LASTCNT == 9
+
+
+def test_tracking_wraps_and_saturates():
+    gains = arith.ChannelGains(KP=1, KI=1, PN=851, FWLIM=100, ILIM=50)
+    state = arith.ChannelState(E=(1 << 48) - 10, LASTCNT=0xFFFF, mode=arith.MODE_LOCK)
+    # one edge across the wrap of both the count and the timestamp
+    e = arith.tracking_update(state, gains, ts=841 + (1 << 30), cnt=0)
+    assert e == (1 << 23) - 1
+    assert state.I == 50
+    assert state.FW == 100
+    assert state.E == 841
+
+
+# ----------------------------------------------------------------------------
+# Estimator
+# ----------------------------------------------------------------------------
+
+def test_reciprocal_converges():
+    for S in (1, 3, 1 << 20, (1 << 40) + 12345, (1 << 47) - 1):
+        z, Sn, Y = arith.reciprocal(S)
+        assert 1 << 22 <= Sn < 1 << 23
+        assert abs(Y - (1 << 44) / Sn) <= 2
+
+
+def test_reciprocal_by_hand():
+    # S = 2^40: z = 7, Sn = 2^22 (0.5), seed 6111432 - 2^21, result 2.0 in Q2.21
+    z, Sn, Y = arith.reciprocal(1 << 40)
+    assert (z, Sn) == (7, 1 << 22)
+    assert abs(Y - (1 << 22)) <= 1
+
+
+def test_prediction_by_hand():
+    gains = arith.ChannelGains(A=1 << 16, A2=1 << 16, Q0=5, Q1=6, Q2=7)
+    state = arith.ChannelState(p=0, f=3 << 16, d=2, P00=0, P01=1 << 24, P02=0,
+                               P11=1 << 24, P12=0, P22=0)
+    arith.estimator_predict(state, gains)
+    assert state.p == (1 << 16) * 3
+    assert state.f == (3 << 16) + 2
+    assert state.d == 2
+    assert state.P00 == ((1 << 16) << 9) + ((1 << 16) << 8) + 5
+    assert state.P01 == (1 << 24) + ((1 << 16) << 8)
+    assert state.P11 == (1 << 24) + 6
+    assert state.P22 == 7
+
+
+def test_correction_moves_toward_measurement():
+    gains = arith.ChannelGains(R=1 << 20)
+    state = arith.ChannelState(FW=1000, f=0, P11=1 << 40)
+    arith.estimator_correct(state, gains)
+    # K1 close to 1: f takes nearly all of the innovation
+    assert 990 <= state.f <= 1000
+    assert state.P11 < 1 << 30
+
+
+# ----------------------------------------------------------------------------
+# Averager, holdover and monitor
+# ----------------------------------------------------------------------------
+
+def test_averager_and_holdover_word():
+    gains = arith.ChannelGains(AVG_LOG=1, FWLIM=1 << 40)
+    state = arith.ChannelState()
+    state.FW = 300
+    arith.averager_add(state, gains)
+    assert state.HSUM == 0 and state.avg_count == 1
+    state.FW = 101
+    arith.averager_add(state, gains)
+    assert state.history[0] == 200 and state.HSUM == 200 and state.history_pointer == 1
+    assert arith.holdover_word(state, gains, 0) == 1
+    state.f = -(1 << 45)
+    gains.FWLIM = 1 << 44
+    assert arith.holdover_word(state, gains, 1) == -(1 << 44)
+
+
+def test_monitor_turns():
+    state = MonitorState()
+    assert not monitor_turn(state, 1000, 5, 851, 2, 2, 3)
+    assert monitor_turn(state, 1000 + 10 * 300, 15, 300, 2, 2, 3)
+    assert state.qualified == 0
+    monitor_turn(state, 4000 + 10 * 851, 25, 851, 2, 2, 3)
+    monitor_turn(state, 4000 + 20 * 851 + 20, 35, 851, 2, 2, 3)
+    assert state.good == 2 and state.qualified == 1
+    for _ in range(3):
+        monitor_turn(state, 4000 + 20 * 851 + 20, 35, 851, 2, 2, 3)
+    assert state.qualified == 1
+    monitor_turn(state, 4000 + 20 * 851 + 20, 35, 851, 2, 2, 3)
+    assert state.qualified == 0 and state.good == 0
+
+
+# ----------------------------------------------------------------------------
+# References and the whole engine
+# ----------------------------------------------------------------------------
+
+def test_reference_segments():
+    segments = [Segment(0, SEGMENT_START, 100 * ONE, 500 * ONE + ONE // 2),
+                Segment(0, SEGMENT_CONTINUE, 1200 * ONE, 600 * ONE, 0, 7 * ONE),
+                Segment(0, SEGMENT_STOP, 2500 * ONE),
+                Segment(0, SEGMENT_START, 5000 * ONE, 400 * ONE)]
+    edges = reference_edges(segments, 6000)
+    assert edges == [100, 600, 1101, 1608, 2208, 5000, 5400, 5800]
+
+
+def one_channel_run():
+    run = Run("unit", "one channel")
+    run.reference(0, 20, 100.0)
+    pn = 851
+    run.configure({0: default_gains(pn)}, {0: (pn, 4, 1, 4)})
+    run.set_inputs(0x1)
+    run.set_channel(0, chan_cfg(primary=0))
+    run.end(run.frame_of(run.cursor) + 8)
+    return run
+
+
+def test_first_output_is_nominal_after_init():
+    run = one_channel_run()
+    result = Engine(run.scenario).run()
+    first = result.updates[0]
+    assert first.word == 0 and first.kind == "buildout"
+    enable = [op for op in run.scenario.axi if op.addr == bus.ADDR_CHAN][0]
+    # two INIT updates send nothing
+    assert first.cycle - 96 >= enable.cycle + 2 * run.frame
+    assert {update.kind for update in result.updates[1:]} == {"track"}
+
+
+def test_committed_cases_match_generator(tmp_path):
+    assert gen_cases.generate(list(gen_cases.RUNS), str(tmp_path), quiet=True) == 0
+    for name in os.listdir(tmp_path):
+        with open(os.path.join(tmp_path, name)) as fresh:
+            with open(os.path.join(ROOT, "tests", "cases", name)) as committed:
+                assert fresh.read() == committed.read(), name
+
+
+# ----------------------------------------------------------------------------
+# Slot-table checker
+# ----------------------------------------------------------------------------
+
+def check_slots(path):
+    return subprocess.run([sys.executable, "-m", "model.check_slots", path], cwd=ROOT,
+                          capture_output=True, text=True)
+
+
+def test_slot_table_of_the_design_passes():
+    result = check_slots("model/slot_table.csv")
+    assert result.returncode == 0, result.stdout
+
+
+def test_small_slot_table_passes():
+    result = check_slots("tests/cases/slot_table_small.csv")
+    assert result.returncode == 0, result.stdout
+    assert "longest dependent chain: 19 cycles, 3 steps of 8" in result.stdout
+
+
+def test_broken_slot_table_fails():
+    result = check_slots("tests/cases/slot_table_bad.csv")
+    assert result.returncode == 1
+    assert "two operations in cycle" in result.stdout
+    assert "usable from cycle" in result.stdout
+
+
+@pytest.mark.parametrize("line, message", [
+    ("3,mult0,read,X,,", "cannot do a read"),
+    ("120,acc0,add,X,,", "outside the slot"),
+    ("20,u_gains,read,X,,", "outside cycles 0 to 15"),
+    ("x,acc0,add,X,,", "not a number"),
+    ("5,acc0,add,X,nothing,", "neither a result"),
+])
+def test_checker_rules(tmp_path, line, message):
+    path = tmp_path / "table.csv"
+    with open(os.path.join(ROOT, "tests", "cases", "slot_table_small.csv")) as handle:
+        path.write_text(handle.read() + line + "\n")
+    result = check_slots(str(path))
+    assert result.returncode == 1
+    assert message in result.stdout
