@@ -1,0 +1,301 @@
+// ============================================================================
+// dpll_freq_monitor.sv - time-shared reference frequency monitor
+// ============================================================================
+
+module dpll_freq_monitor (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              mon_active,
+  input  logic [3:0]        mon_input,
+  input  logic [3:0]        mon_cycle,
+  input  logic [16*48-1:0]  ts_all,
+  input  logic [16*16-1:0]  cnt_all,
+  input  logic [15:0]       ref_enable,
+  output logic [7:0]        gains_addr,
+  input  logic [31:0]       gains_rdata,
+  output logic              mem_men,
+  output logic              mem_wen,
+  output logic              mem_ren,
+  output logic [7:0]        mem_addr,
+  output logic [47:0]       mem_din,
+  input  logic [47:0]       mem_dout,
+  output logic [15:0]       qualified,
+  output logic [15:0]       too_fast_set
+);
+
+  localparam logic [7:0] MONITOR_BASE = 8'd160;
+
+  // ==========================================================================
+  // Turn position
+  // ==========================================================================
+
+  logic [3:0]  next_input;
+  logic [1:0]  next_step;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] at_cycle;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        in_product;
+
+  // the window always opens with input 0, turn cycle 0
+  always_comb begin
+    if (!mon_active) begin
+      next_input = 4'd0;
+      next_step  = 2'd0;
+    end else begin
+      next_input = (mon_cycle == 4'd15) ? mon_input + 4'd1 : mon_input;
+      next_step  = mon_cycle[1:0] + 2'd1;
+    end
+  end
+
+  for (genvar t = 0; t < 16; t++) begin : g_at
+    assign at_cycle[t] = mon_active & (mon_cycle == 4'(t));
+  end
+
+  assign in_product = mon_active & (mon_cycle >= 4'd5) & (mon_cycle <= 4'd12);
+
+  // monitor settings address, routed to u_gains in turn cycles 0 to 3
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      gains_addr <= MONITOR_BASE;
+    else
+      gains_addr <= MONITOR_BASE + {2'b00, next_input, next_step};
+  end
+
+  // ==========================================================================
+  // Snapshot and operands
+  // ==========================================================================
+
+  logic        turn_enabled;
+  logic        turn_fresh;
+  logic [47:0] snap_ts;
+  logic [15:0] snap_cnt;
+  logic [47:0] pnom;
+  logic [31:0] tol;
+  logic [5:0]  qual;
+  logic [15:0] timeout;
+  logic [47:0] dt;
+  logic [15:0] dc;
+  logic [5:0]  good_old;
+  logic [16:0] idle_old;
+  logic        too_fast;
+  logic        dc_zero;
+  logic [15:0] fresh;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn_enabled <= 1'b0;
+      turn_fresh   <= 1'b1;
+      snap_ts      <= '0;
+      snap_cnt     <= '0;
+      pnom         <= '0;
+      tol          <= '0;
+      qual         <= '0;
+      timeout      <= '0;
+      dt           <= '0;
+      dc           <= '0;
+      good_old     <= '0;
+      idle_old     <= '0;
+      too_fast     <= 1'b0;
+      dc_zero      <= 1'b0;
+    end else begin
+      if (at_cycle[0]) begin
+        turn_enabled <= ref_enable[mon_input];
+        turn_fresh   <= fresh[mon_input];
+        snap_ts      <= ts_all[mon_input*48 +: 48];
+        snap_cnt     <= cnt_all[mon_input*16 +: 16];
+      end
+      if (at_cycle[2])
+        pnom[31:0] <= gains_rdata;
+      if (at_cycle[3]) begin
+        pnom[47:32] <= gains_rdata[15:0];
+        dt          <= snap_ts - mem_dout;
+      end
+      if (at_cycle[4]) begin
+        tol      <= gains_rdata;
+        dc       <= snap_cnt - mem_dout[15:0];
+        good_old <= mem_dout[22:17];
+        idle_old <= mem_dout[39:23];
+      end
+      if (at_cycle[5]) begin
+        qual     <= gains_rdata[5:0];
+        timeout  <= gains_rdata[23:8];
+        too_fast <= dt < ({24'd0, dc, 8'd0} + {25'd0, dc, 7'd0});
+        dc_zero  <= (dc == 16'd0);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Products by shift and add, two bits of dc per cycle
+  // ==========================================================================
+
+  logic [2:0]  digit_index;
+  logic [1:0]  digit;
+  logic [46:0] pnom_product;
+  logic        pnom_overflow;
+  logic [47:0] tol_product;
+  logic [46:0] pnom_start;
+  logic [45:0] tol_start;
+  logic        overflow_start;
+  logic [50:0] pnom_sum;
+  logic [47:0] tol_sum;
+
+  assign digit_index = 3'(4'd12 - mon_cycle);
+  assign digit       = dc[{digit_index, 1'b0} +: 2];
+
+  assign pnom_start     = at_cycle[5] ? 47'd0 : pnom_product;
+  assign tol_start      = at_cycle[5] ? 46'd0 : tol_product[45:0];
+  assign overflow_start = at_cycle[5] ? 1'b0 : pnom_overflow;
+
+  assign pnom_sum = {2'b00, pnom_start, 2'b00}
+                  + (digit[1] ? {2'b00, pnom, 1'b0} : 51'd0)
+                  + (digit[0] ? {3'b000, pnom} : 51'd0);
+  assign tol_sum  = {tol_start, 2'b00}
+                  + (digit[1] ? {15'd0, tol, 1'b0} : 48'd0)
+                  + (digit[0] ? {16'd0, tol} : 48'd0);
+
+  // dc x PNOM only matters below 2^47, so the overflow is sticky.  Every
+  // partial dc x TOL is below 2^46 before the last shift, so 48 bits hold it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pnom_product  <= '0;
+      pnom_overflow <= 1'b0;
+      tol_product   <= '0;
+    end else if (in_product) begin
+      pnom_product  <= pnom_sum[46:0];
+      pnom_overflow <= overflow_start | (pnom_sum[50:47] != 4'd0);
+      tol_product   <= tol_sum;
+    end
+  end
+
+  // ==========================================================================
+  // Counts and verdict
+  // ==========================================================================
+
+  logic [5:0]  good_next;
+  logic [16:0] idle_next;
+  logic        qualifies;
+  logic        timed_out;
+  logic [5:0]  qual_least;
+  logic [48:0] deviation;
+  logic        outside;
+  logic        bad;
+  logic        judged;
+  logic [5:0]  good_new;
+  logic [16:0] idle_new;
+  logic        qualified_new;
+
+  assign qual_least = (qual == 6'd0) ? 6'd1 : qual;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      good_next <= '0;
+      idle_next <= '0;
+      qualifies <= 1'b0;
+      timed_out <= 1'b0;
+      deviation <= '0;
+    end else begin
+      if (at_cycle[6]) begin
+        good_next <= (good_old == 6'd63) ? 6'd63 : good_old + 6'd1;
+        idle_next <= (idle_old == 17'h1FFFF) ? idle_old : idle_old + 17'd1;
+      end
+      if (at_cycle[7]) begin
+        qualifies <= good_next >= qual_least;
+        timed_out <= idle_next > {1'b0, timeout};
+      end
+      if (at_cycle[13])
+        deviation <= {1'b0, dt} - {2'b00, pnom_product};
+    end
+  end
+
+  // |dt - dc x PNOM| > dc x TOL
+  assign outside = ($signed(deviation) > $signed({1'b0, tol_product}))
+                 | ($signed(deviation) < -$signed({1'b0, tol_product}));
+
+  assign bad    = too_fast | pnom_overflow | outside;
+  assign judged = ~turn_fresh & ~dc_zero;
+
+  always_comb begin
+    if (turn_fresh) begin
+      good_new      = 6'd0;
+      idle_new      = 17'd0;
+      qualified_new = 1'b0;
+    end else if (dc_zero) begin
+      idle_new      = idle_next;
+      good_new      = timed_out ? 6'd0 : good_old;
+      qualified_new = timed_out ? 1'b0 : qualified[mon_input];
+    end else begin
+      idle_new      = 17'd0;
+      good_new      = bad ? 6'd0 : good_next;
+      qualified_new = ~bad & qualifies;
+    end
+  end
+
+  // ==========================================================================
+  // Input state
+  // ==========================================================================
+
+  logic turn_update;
+
+  assign turn_update = at_cycle[14] & turn_enabled & ref_enable[mon_input];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      qualified    <= '0;
+      fresh        <= '1;
+      too_fast_set <= '0;
+    end else begin
+      for (int n = 0; n < 16; n++) begin
+        if (!ref_enable[n]) begin
+          qualified[n]    <= 1'b0;
+          fresh[n]        <= 1'b1;
+          too_fast_set[n] <= 1'b0;
+        end else if (turn_update && mon_input == 4'(n)) begin
+          qualified[n]    <= qualified_new;
+          fresh[n]        <= 1'b0;
+          too_fast_set[n] <= judged & too_fast;
+        end else begin
+          too_fast_set[n] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // u_monitor port
+  // ==========================================================================
+
+  // Reads go out in turn cycles 1 and 2: the window start is known only
+  // from mon_active in its first cycle, and the port is driven by registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mem_men  <= 1'b0;
+      mem_wen  <= 1'b0;
+      mem_ren  <= 1'b0;
+      mem_addr <= '0;
+      mem_din  <= '0;
+    end else begin
+      mem_men <= 1'b0;
+      mem_wen <= 1'b0;
+      mem_ren <= 1'b0;
+      if ((at_cycle[0] || at_cycle[1]) && ref_enable[mon_input]) begin
+        mem_men  <= 1'b1;
+        mem_ren  <= 1'b1;
+        mem_addr <= {mon_input, 3'd0, mon_cycle[0]};
+      end
+      if (at_cycle[13] && turn_enabled) begin
+        mem_men  <= 1'b1;
+        mem_wen  <= 1'b1;
+        mem_addr <= {mon_input, 4'd0};
+        mem_din  <= snap_ts;
+      end
+      if (turn_update) begin
+        mem_men  <= 1'b1;
+        mem_wen  <= 1'b1;
+        mem_addr <= {mon_input, 4'd1};
+        mem_din  <= {8'd0, idle_new, good_new, qualified_new, snap_cnt};
+      end
+    end
+  end
+
+endmodule
