@@ -117,6 +117,19 @@ class Run:
             Segment(number, SEGMENT_START, start, period, drift))
         return period
 
+    def slow_reference(self, number, start_cycle, period_ns, burst=4, burst_ns=2000.0):
+        """A slow reference that starts with a short burst of edges.
+
+        The burst releases the reference-domain reset synchronizer, so the
+        first counted edge does not wait for whole periods."""
+        burst_q = fine_period(burst_ns)
+        start = start_cycle * 64 * ONE
+        self.scenario.segments.append(Segment(number, SEGMENT_START, start, burst_q))
+        step = fine_period(period_ns) - burst_q
+        self.scenario.segments.append(
+            Segment(number, SEGMENT_CONTINUE, start + (burst - 1) * burst_q + burst_q // 2,
+                    fine_period(period_ns), 0, step))
+
     def reference_change(self, number, cycle, period_ns=None, period_q=None,
                          step_fine=0.0, drift_q=0):
         if period_q is None:

@@ -118,7 +118,7 @@ class Engine:
         self.qualified = Timeline("REF_QUALIFIED", 0)
         self.too_fast = Timeline("REF_TOO_FAST", 0)
         self.too_fast_unknown = Timeline("REF_TOO_FAST unknown bits", 0)
-        self.synth_status = Timeline("synth_status", 0)
+        self.synth_status = Timeline("synth_status", 1)
 
     # ------------------------------------------------------------------------
     # Reference enable epochs

@@ -77,7 +77,7 @@ def nominal_fine(period_ns, ratio):
 
 def monitor_for(period_ns, ratio, qual=2, timeout=3, tolerance_ppm=200.0):
     pnom = nominal_fine(period_ns, ratio)
-    tol = 2 + int(pnom * tolerance_ppm * 1e-6)
+    tol = 1 + int(pnom * tolerance_ppm * 1e-6)
     return (pnom, tol, qual, timeout)
 
 
@@ -191,20 +191,21 @@ back-pressure, sticky too-fast flags, CHAN_FW capture and gains byte strobes."""
     run.write(bus.ADDR_ALARM_MASK, 0)
 
     # gains memory with strobes
-    run.gains_write(200, 0x11223344)
-    run.gains_write(200, 0xAABBCCDD, strb=0x5)
-    run.gains_read(200)
+    run.gains_write(240, 0x11223344)
+    run.gains_write(240, 0xAABBCCDD, strb=0x5)
+    run.gains_read(240)
     run.gains_write(255, 0xFFFFFFFF)
     run.gains_read(255)
     run.gains_write(0, 0x76543210)
-    run.write_read(bus.ADDR_GAINS + 4 * 201, 0x0BADF00D, gap=GAINS_GAP)
+    run.write_read(bus.ADDR_GAINS + 4 * 241, 0x0BADF00D, gap=GAINS_GAP)
     run.gains_read(0)
 
     # a channel for status and CHAN_FW, and a too-fast input for the flags
     start_reference(run, 0, 20)
     start_reference(run, 3, 20, preset=(6.4, 1, 0.0))
     monitors = {0: monitor_for(100.0, 1, qual=1), 3: monitor_for(6.4, 1, qual=1)}
-    run.configure({0: default_gains(nominal_fine(100.0, 1), KP=1 << 22)}, monitors)
+    # PN five fine units short, so FW crosses bit 32 every few frames
+    run.configure({0: default_gains(nominal_fine(100.0, 1) - 5, KP=1 << 22)}, monitors)
     run.set_inputs(0x9)
     run.set_channel(0, chan_cfg(primary=0))
     frame = run.frame_of(run.cursor)
@@ -277,9 +278,9 @@ update right after a build-out, and a channel without automatic switching.""")
     run.wait_until(run.at(base + 13, 300))
     run.read_status([1], what=("status",))
 
-    # in0 bad for one turn: a phase jump of 40 fine units, out of tolerance
+    # in0 bad for one turn: a phase jump of 300 fine units, out of tolerance
     jump = run.at(base + 18, 500)
-    run.reference_change(0, jump, period_ns=100.0 * (1 + 20e-6), step_fine=40.0)
+    run.reference_change(0, jump, period_ns=100.0 * (1 + 20e-6), step_fine=300.0)
     run.wait_until(run.at(base + 20, 300))
     run.read_status([0, 2], what=("status",))
     run.end(base + 24)
@@ -342,10 +343,10 @@ synthesizer-unlocked term.""")
     run.write(bus.ADDR_ALARM_MASK, 0x3000F, at=run.at(base + 9, 600))
     run.alarm_check(run.at(base + 10, 660))
 
-    # holdover by disqualification: in6 moves 500 ppm for three frames
+    # holdover by disqualification: in6 moves 3000 ppm for three frames
     shift = run.at(base + 10, 100)
     run.scenario.segments.sort(key=lambda item: item.time_q)
-    run.reference_change(6, shift, period_ns=200.0 * (1 + 500e-6))
+    run.reference_change(6, shift, period_ns=200.0 * (1 + 3000e-6))
     run.reference_change(6, shift + 3 * run.frame, period_ns=200.0 * (1 - 3e-6))
     for frame in range(base + 11, base + 18):
         run.alarm_check(run.at(frame, 500))
@@ -378,9 +379,9 @@ that follow the qualification.""")
     for frame in range(base, base + 26, 2):
         run.read(bus.ADDR_REF_QUALIFIED, at=run.at(frame, 400))
 
-    # in1 drifts out of tolerance (+300 ppm) and back
+    # in1 moves out of tolerance (+5000 ppm) and back
     run.scenario.segments.sort(key=lambda item: item.time_q)
-    run.reference_change(1, run.at(base + 3, 100), period_ns=100.0 * (1 + 300e-6))
+    run.reference_change(1, run.at(base + 3, 100), period_ns=100.0 * (1 + 5000e-6))
     run.reference_change(1, run.at(base + 7, 100), period_ns=100.0 * (1 + 50e-6))
 
     # in2 stops for five frames, then returns
@@ -461,8 +462,6 @@ Reference rates: 20 kHz at ratio 1 (an edge every six and a half frames, so
 most updates are prediction-only), 8 kHz, 156.25 MHz at ratio 8, and
 156.25 MHz at ratio 4, which is too fast, is flagged and never qualifies.
 A ratio written while the input is enabled waits for the next enable.""")
-    start_reference(run, 0, 20, preset=(50000.0, 1, 10.0))
-    start_reference(run, 1, 20, preset=(125000.0, 1, -4.0), phase_fine=5000.0)
     monitors = {0: monitor_for(50000.0, 1, qual=1, timeout=8),
                 1: monitor_for(125000.0, 1, qual=1, timeout=20),
                 2: monitor_for(6.4, 8, qual=2, timeout=2),
@@ -471,15 +470,27 @@ A ratio written while the input is enabled waits for the next enable.""")
              1: default_gains(nominal_fine(125000.0, 1), KP=1 << 14, KI=1 << 6),
              2: default_gains(nominal_fine(6.4, 8), KP=1 << 20, KI=1 << 12),
              3: default_gains(nominal_fine(6.4, 4))}
-    run.configure(gains, monitors)
+
+    # slow inputs first, each with an edge before its first monitor turn
+    run.configure({}, {0: monitors[0], 1: monitors[1]})
+    enable = run.set_inputs(0x3)
+    frame = run.frame_of(enable.cycle)
+    run.slow_reference(0, run.at(frame, 300), 50000.0 * (1 + 10e-6))
+    run.slow_reference(1, run.at(frame, 400), 125000.0 * (1 - 4e-6))
+    run.configure({0: gains[0], 1: gains[1]}, {})
+    run.set_channel(0, chan_cfg(primary=0, estimator=1))
+    run.set_channel(1, chan_cfg(primary=1, estimator=1))
+
+    # fast inputs: the divided-edge phase must not depend on when the enable lands
+    run.configure({2: gains[2], 3: gains[3]}, {2: monitors[2], 3: monitors[3]})
     run.write(bus.ADDR_REF_RATIO + 4 * 2, 8)
     run.write(bus.ADDR_REF_RATIO + 4 * 3, 4)
     enable = run.set_inputs(0xF)
     fast_start = enable.cycle + 64
     start_reference(run, 2, fast_start, preset=(6.4, 8, 10.0))
     start_reference(run, 3, fast_start, preset=(6.4, 4, -10.0), phase_fine=3.3)
-    for channel in range(4):
-        run.set_channel(channel, chan_cfg(primary=channel, estimator=1))
+    run.set_channel(2, chan_cfg(primary=2, estimator=1))
+    run.set_channel(3, chan_cfg(primary=3, estimator=1))
     base = run.frame_of(run.cursor)
     run.read(bus.ADDR_REF_TOO_FAST, at=run.at(base + 2, 300))
     run.read(bus.ADDR_REF_QUALIFIED)
@@ -487,19 +498,23 @@ A ratio written while the input is enabled waits for the next enable.""")
     # ratio written while enabled: no effect until a disable and enable
     run.write(bus.ADDR_REF_RATIO + 4 * 2, 9, at=run.at(base + 4, 300))
     run.read(bus.ADDR_REF_RATIO + 4 * 2)
-    run.wait_until(run.at(base + 12, 300))
+    run.wait_until(run.at(base + 10, 300))
     run.read(bus.ADDR_REF_QUALIFIED)
     run.read(bus.ADDR_REF_TOO_FAST)
 
-    # the fast references stop for good before the slow part of the run
-    stop = run.at(base + 14, 350)
+    # the fast references stop before the slow part of the run
+    stop = run.at(base + 12, 350)
     run.scenario.segments.sort(key=lambda item: item.time_q)
     run.reference_stop(2, stop)
     run.reference_stop(3, stop)
-    run.set_inputs(0x3, frame=base + 15, channel=0, note="fast inputs off")
-    run.set_channel(2, chan_cfg(enable=0), frame=base + 15)
-    run.set_channel(3, chan_cfg(enable=0), frame=base + 15)
-    run.end(base + 58)
+    run.set_inputs(0x3, frame=base + 13, channel=0, note="fast inputs off")
+    run.set_channel(2, chan_cfg(enable=0), frame=base + 13)
+    run.set_channel(3, chan_cfg(enable=0), frame=base + 13)
+
+    # holdover from the estimator shows the predictions made without edges
+    run.set_channel(0, chan_cfg(primary=0, estimator=1, forced=1), frame=50)
+    run.set_channel(1, chan_cfg(primary=1, estimator=1, forced=1), frame=53)
+    run.end(57)
     return run
 
 
@@ -564,19 +579,19 @@ without its low word.""")
     start_reference(run, 0, 20, preset=(100.0, 1, 200.0))
     monitors = {0: monitor_for(100.0, 1, qual=1, tolerance_ppm=500.0)}
     pn = nominal_fine(100.0, 1)
-    gains = {0: default_gains(pn, KP=1 << 22, KI=1 << 18, FWLIM=1 << 36, ILIM=1 << 36)}
+    gains = {0: default_gains(pn, KP=1 << 22, KI=1 << 18, FWLIM=1 << 29, ILIM=1 << 40)}
     run.configure(gains, monitors)
     run.set_inputs(0x1)
     run.set_channel(0, chan_cfg(primary=0))
     base = run.frame_of(run.cursor) + 6
 
-    run.wide_write(bus.GAINS_FWLIM, (1 << 34) + 0x123, at=run.at(base, 300), note="FWLIM[0]")
-    run.wide_write(bus.GAINS_ILIM, (1 << 33) + 0x77, at=run.at(base, 400), note="ILIM[0] pending")
+    run.wide_write(bus.GAINS_FWLIM, (1 << 30) + 0x123, at=run.at(base, 300), note="FWLIM[0]")
+    run.wide_write(bus.GAINS_ILIM, (1 << 29) + 0x77, at=run.at(base, 400), note="ILIM[0] pending")
     run.gains_read(bus.GAINS_ILIM + 1, note="pending word")
     run.gains_write(bus.GAINS_PN + 1, 0, at=run.at(base + 3, 300), note="high word alone")
     run.scenario.axi[-1].resp = RESP_SLVERR
     run.gains_read(bus.GAINS_PN)
-    run.wide_write(bus.GAINS_FWLIM, (1 << 37) + 0x5, at=run.at(base + 5, 300), note="FWLIM[0]")
+    run.wide_write(bus.GAINS_FWLIM, (1 << 33) + 0x5, at=run.at(base + 5, 300), note="FWLIM[0]")
     run.wide_write(bus.MONITOR_BASE, monitors[0][0] + 1, at=run.at(base + 8, 300), note="PNOM[0]")
     run.end(base + 12)
     return run
