@@ -107,7 +107,8 @@ class Engine:
         end_fine = (scenario.end_cycle + 64) * FINE_PER_CYCLE
         self.edges = []
         for number in range(16):
-            segments = [segment for segment in scenario.segments if segment.input == number]
+            segments = sorted((segment for segment in scenario.segments
+                               if segment.input == number), key=lambda item: item.time_q)
             self.edges.append(reference_edges(segments, end_fine))
         self.detectors = [Detector(edges) for edges in self.edges]
         self.build_enable_epochs()

@@ -144,11 +144,21 @@ module troyes_dpll_tb;
   longint epoch_start [4];
   longint expected_epoch [4];
 
+  // Synthesizer port history
+  int     update_index = 0;
+  longint last_valid [16];
+  longint update_cycles = 0;
+  bit     channel_seen [16];
+  logic [47:0] held_word;
+  logic [3:0]  held_channel;
+  bit     holding = 1'b0;
+
   // Reset pin history in sys cycles
   longint rst_low_since = 0;
   longint cfg_low_since = 0;
   longint last_release = 0;
   int     release_cfg = 0;
+  int     cfg_count = 0;
 
   // --------------------------------------------------------------------------
   // Failure reporting
@@ -187,6 +197,16 @@ module troyes_dpll_tb;
       period_ns = 7.5;
     period_ps = longint'(period_ns * 1000.0);
 
+    foreach (epoch_start[i])
+      epoch_start[i] = 0;
+    foreach (expected_epoch[i])
+      expected_epoch[i] = 0;
+    foreach (last_valid[i])
+      last_valid[i] = 0;
+    foreach (channel_seen[i])
+      channel_seen[i] = 1'b0;
+    held_word = '0;
+    held_channel = '0;
     foreach (stim[i])
       stim[i] = '0;
     foreach (expected[i])
@@ -227,7 +247,7 @@ module troyes_dpll_tb;
     #1;
     for (longint k = 0; ; k++) begin
       target = ORIGIN_PS + k * period_ps;
-      #(target - $time);
+      wait_until(target);
       sys_clk = 1'b1;
       cycle = k;
       #(period_ps / 2);
@@ -239,10 +259,15 @@ module troyes_dpll_tb;
     return ORIGIN_PS + number * period_ps;
   endfunction
 
+  task automatic wait_until(input longint when_ps);
+    if (when_ps > $time)
+      #(when_ps - $time);
+  endtask
+
   // Watchdog
   initial begin
     #1;
-    #(cycle_time(end_cycle + 4000) - $time);
+    wait_until(cycle_time(end_cycle + 4000));
     fail("watchdog: run did not finish");
     finish_run();
   end
@@ -318,9 +343,9 @@ module troyes_dpll_tb;
       edge_ps = edge_time(position);
 
       // code valid from 2.0 ns before the edge, changed just after it
-      #(edge_ps - FINE_VALID_PS - $time);
+      wait_until(edge_ps - FINE_VALID_PS);
       ref_fine[6 * number +: 6] = position[5:0];
-      #(edge_ps - $time);
+      wait_until(edge_ps);
       ref_clk[number] = 1'b1;
       #(FINE_HOLD_PS);
       ref_fine[6 * number +: 6] = position[5:0] + 6'd29;
@@ -329,20 +354,18 @@ module troyes_dpll_tb;
       next_ps = edge_ps + (((period >>> 32) * period_ps) >>> 7);
       x = x + period;
       period = period + drift;
-      #(next_ps - $time);
+      wait_until(next_ps);
       ref_clk[number] = 1'b0;
     end
   endtask
 
-  initial begin
-    #1;
-    for (int n = 0; n < 16; n++) begin
-      fork
-        automatic int number = n;
-        drive_reference(number);
-      join_none
+  for (genvar n = 0; n < 16; n++) begin : g_reference
+    initial begin
+      #1;
+      drive_reference(n);
     end
   end
+
 
   // --------------------------------------------------------------------------
   // Pins: resets, synth_status, alarm checks
@@ -360,12 +383,11 @@ module troyes_dpll_tb;
       value = int'(stim[pin_base + i][55:40]);
       phase = int'(stim[pin_base + i][59:56]);
 
-      if (cycle_time(at) + period_ps / 4 > $time)
-        #(cycle_time(at) + period_ps / 4 - $time);
+      wait_until(cycle_time(at) + period_ps / 4);
       if (phase != 0) begin
         while (cfg_clk_o !== (phase == 2)) begin
           at++;
-          #(cycle_time(at) + period_ps / 4 - $time);
+          wait_until(cycle_time(at) + period_ps / 4);
         end
       end
 
@@ -408,13 +430,6 @@ module troyes_dpll_tb;
   // Synthesizer port
   // --------------------------------------------------------------------------
 
-  int     update_index = 0;
-  longint last_valid [16];
-  longint update_cycles = 0;
-  bit     channel_seen [16];
-  logic [47:0] held_word;
-  logic [3:0]  held_channel;
-  bit     holding = 1'b0;
 
   function automatic bit in_sys_reset();
     return rst_n == 1'b0 || (epoch >= 0 && cycle < epoch_start[epoch] + 2);
@@ -494,7 +509,6 @@ module troyes_dpll_tb;
   // AXI master
   // --------------------------------------------------------------------------
 
-  int     cfg_count = 0;
   logic   awready_q = 1'b0;
   logic   wready_q = 1'b0;
   logic   arready_q = 1'b0;
@@ -696,7 +710,7 @@ module troyes_dpll_tb;
   initial begin
     int seen;
     #1;
-    #(cycle_time(end_cycle) - $time);
+    wait_until(cycle_time(end_cycle));
     if (axi_done != axi_count)
       fail($sformatf("%0d of %0d AXI operations done at the end", axi_done, axi_count));
     if (update_index != update_count)
