@@ -54,6 +54,7 @@ module dpll_registers #(
   localparam logic [1:0] EXEC_IDLE    = 2'd0;
   localparam logic [1:0] EXEC_REQUEST = 2'd1;
   localparam logic [1:0] EXEC_DATA    = 2'd2;
+  localparam logic [1:0] EXEC_ANSWER  = 2'd3;
 
   // ==========================================================================
   // Address decode
@@ -70,6 +71,8 @@ module dpll_registers #(
   logic [1:0]  chan_word;
   logic [7:0]  gains_word;
   logic [31:0] write_mask;
+  logic [31:0] read_capture;
+  logic [15:0] fw_high_capture;
   logic        register_write;
 
   assign low_index   = bus_addr[4:2];
@@ -139,7 +142,7 @@ module dpll_registers #(
         if (bus_write && chan_word == 2'd0)
           chan_cfg[c] <= 16'(merge(32'(chan_cfg[c]), bus_wdata, write_mask & 32'h0000_7FF1));
         if (!bus_write && chan_word == 2'd2)
-          fw_high[c] <= stat_chan_fw[c*48+32 +: 16];
+          fw_high[c] <= fw_high_capture;
       end
     end
 
@@ -186,6 +189,55 @@ module dpll_registers #(
   end
 
   // ==========================================================================
+  // cfg_clk phase seen in sys_clk
+  // ==========================================================================
+
+  // first_half is the sys_clk cycle that ends at the falling edge of cfg_clk
+  logic cfg_phase;
+  logic phase_seen;
+  logic second_half;
+  logic first_half;
+
+  always_ff @(posedge cfg_clk or negedge cfg_rst_n_sync) begin
+    if (!cfg_rst_n_sync)
+      cfg_phase <= 1'b0;
+    else
+      cfg_phase <= ~cfg_phase;
+  end
+
+  always_ff @(posedge sys_clk) begin
+    phase_seen <= cfg_phase;
+  end
+
+  assign second_half = (cfg_phase == phase_seen);
+  assign first_half  = ~second_half;
+
+  // ==========================================================================
+  // Read capture
+  // ==========================================================================
+
+  // Status comes from sys_clk registers that may change at any sys_clk edge.
+  // Register reads are therefore captured at the sys_clk edge in the middle
+  // of the cfg_clk cycle, where no cfg_clk edge falls, so that the cfg_clk
+  // side never samples a value as it changes, in silicon or in simulation.
+  logic [15:0] fw_high_select;
+
+  always_comb begin
+    fw_high_select = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (chan_index == 4'(c))
+        fw_high_select = stat_chan_fw[c*48+32 +: 16];
+    end
+  end
+
+  always_ff @(posedge sys_clk) begin
+    if (first_half) begin
+      read_capture    <= register_rdata;
+      fw_high_capture <= fw_high_select;
+    end
+  end
+
+  // ==========================================================================
   // Gains access, cfg_clk side
   // ==========================================================================
 
@@ -203,7 +255,7 @@ module dpll_registers #(
 
   assign bus_done  = bus_valid & (~is_gains | gains_refuse | gains_answered);
   assign bus_error = ~mapped | (is_gains & (gains_refuse | response_error));
-  assign bus_rdata = is_gains ? read_data : register_rdata;
+  assign bus_rdata = is_gains ? read_data : read_capture;
 
   always_ff @(posedge cfg_clk or negedge cfg_rst_n_sync) begin
     if (!cfg_rst_n_sync) begin
@@ -218,24 +270,6 @@ module dpll_registers #(
       end
     end
   end
-
-  // cfg_clk phase, so that sys_clk logic acts once per cfg_clk cycle
-  logic cfg_phase;
-  logic phase_seen;
-  logic second_half;
-
-  always_ff @(posedge cfg_clk or negedge cfg_rst_n_sync) begin
-    if (!cfg_rst_n_sync)
-      cfg_phase <= 1'b0;
-    else
-      cfg_phase <= ~cfg_phase;
-  end
-
-  always_ff @(posedge sys_clk) begin
-    phase_seen <= cfg_phase;
-  end
-
-  assign second_half = (cfg_phase == phase_seen);
 
   // ==========================================================================
   // Sticky too-fast flags
@@ -266,6 +300,9 @@ module dpll_registers #(
   logic        pair_pending;
   logic        respond;
   logic        respond_error;
+  logic        answer;
+  logic        answer_error;
+  logic        held_error;
   logic        stage_low;
   logic        stage_high;
   logic        apply_grant;
@@ -345,7 +382,7 @@ module dpll_registers #(
           end
         end
       end
-      default: begin
+      EXEC_DATA: begin
         if (!sys_rst_n) begin
           respond         = 1'b1;
           respond_error   = 1'b1;
@@ -355,8 +392,19 @@ module dpll_registers #(
           exec_state_next = EXEC_IDLE;
         end
       end
+      default: begin
+        if (first_half)
+          exec_state_next = EXEC_IDLE;
+      end
     endcase
+
+    // the answer waits for the edge in the middle of a cfg_clk cycle
+    if (respond && !first_half)
+      exec_state_next = EXEC_ANSWER;
   end
+
+  assign answer       = (respond || exec_state == EXEC_ANSWER) && first_half;
+  assign answer_error = (exec_state == EXEC_ANSWER) ? held_error : respond_error;
 
   // pair application, low word first
   assign apply_grant  = gains_grant & gains_req_window & sys_rst_n;
@@ -383,6 +431,7 @@ module dpll_registers #(
       exec_state       <= EXEC_IDLE;
       response_toggle  <= 1'b0;
       response_error   <= 1'b0;
+      held_error       <= 1'b0;
       read_data        <= '0;
       staged_valid     <= 1'b0;
       staged_pending   <= 1'b0;
@@ -402,9 +451,11 @@ module dpll_registers #(
       exec_state <= exec_state_next;
 
       // response
-      if (respond) begin
+      if (respond)
+        held_error <= respond_error;
+      if (answer) begin
         response_toggle <= command_toggle;
-        response_error  <= respond_error;
+        response_error  <= answer_error;
       end
       if (exec_state == EXEC_DATA && gains_rvalid)
         read_data <= gains_rdata;
