@@ -1,0 +1,785 @@
+// ============================================================================
+// dpll_datapath.sv - shared loop filter and estimator datapath
+// ============================================================================
+
+module dpll_datapath (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Microinstruction of the next row
+  input  logic [8:0]  mul0_ctl,
+  input  logic [8:0]  mul1_ctl,
+  input  logic [35:0] acc0_ctl,
+  input  logic [35:0] acc1_ctl,
+  input  logic [5:0]  norm_ctl,
+  input  logic [4:0]  gains_load,
+  input  logic [3:0]  state_load,
+  input  logic [4:0]  est_load,
+  input  logic        hist_load,
+  input  logic [3:0]  state_store,
+  input  logic [4:0]  est_store,
+  input  logic        hist_store,
+  input  logic        edge_load,
+  input  logic        alarm_eval,
+  input  logic        avg_commit,
+  input  logic        snap_commit,
+
+  // Update of the slot
+  input  logic        init_update,
+  input  logic        track_update,
+  input  logic        hold_update,
+  input  logic        buildout_update,
+  input  logic        clear_phase,
+  input  logic        hold_source,
+  input  logic [47:0] snap_ts,
+  input  logic [15:0] snap_cnt,
+  input  logic [6:0]  status_bits,
+
+  // Memories
+  input  logic [31:0] gains_rdata,
+  input  logic [63:0] state_rdata,
+  input  logic [47:0] est_rdata,
+  input  logic [63:0] hist_rdata,
+  output logic [63:0] state_wdata,
+  output logic [47:0] est_wdata,
+  output logic [63:0] hist_wdata,
+
+  // Results
+  output logic        new_edge,
+  output logic        sample_due,
+  output logic [6:0]  hist_ptr,
+  output logic        phase_alarm,
+  output logic [47:0] freq_word
+);
+
+  // ==========================================================================
+  // Microinstruction encodings
+  // ==========================================================================
+
+  // Multiplier operand a
+  localparam logic [3:0] MA_PN_HIGH   = 4'd0;
+  localparam logic [3:0] MA_PN_LOW    = 4'd1;
+  localparam logic [3:0] MA_EDGE_DIFF = 4'd2;
+  localparam logic [3:0] MA_KI        = 4'd3;
+  localparam logic [3:0] MA_KP        = 4'd4;
+  localparam logic [3:0] MA_COEF_A    = 4'd5;
+  localparam logic [3:0] MA_COEF_A2   = 4'd6;
+  localparam logic [3:0] MA_SN        = 4'd7;
+  localparam logic [3:0] MA_RECIP     = 4'd8;
+  localparam logic [3:0] MA_N0        = 4'd9;
+  localparam logic [3:0] MA_N1        = 4'd10;
+  localparam logic [3:0] MA_N2        = 4'd11;
+  localparam logic [3:0] MA_K0        = 4'd12;
+  localparam logic [3:0] MA_K1        = 4'd13;
+  localparam logic [3:0] MA_K2        = 4'd14;
+
+  // Multiplier operand b
+  localparam logic [3:0] MB_FW16        = 4'd0;
+  localparam logic [3:0] MB_PERIOD_HIGH = 4'd1;
+  localparam logic [3:0] MB_PERIOD_LOW  = 4'd2;
+  localparam logic [3:0] MB_PHASE_ERR   = 4'd3;
+  localparam logic [3:0] MB_F16         = 4'd4;
+  localparam logic [3:0] MB_COV01_HIGH  = 4'd5;
+  localparam logic [3:0] MB_COV11_HIGH  = 4'd6;
+  localparam logic [3:0] MB_COV12_HIGH  = 4'd7;
+  localparam logic [3:0] MB_RECIP       = 4'd8;
+  localparam logic [3:0] MB_NEWTON_U    = 4'd9;
+  localparam logic [3:0] MB_INNOV       = 4'd10;
+
+  // Accumulator operands
+  localparam logic [4:0] OP_ZERO        = 5'd0;
+  localparam logic [4:0] OP_ACC0_RAW    = 5'd1;
+  localparam logic [4:0] OP_ACC1_RAW    = 5'd2;
+  localparam logic [4:0] OP_PN          = 5'd3;
+  localparam logic [4:0] OP_EDGE_TIME   = 5'd4;
+  localparam logic [4:0] OP_INTEG       = 5'd5;
+  localparam logic [4:0] OP_FREQ_WORD   = 5'd6;
+  localparam logic [4:0] OP_SNAP_TS     = 5'd7;
+  localparam logic [4:0] OP_EST_P       = 5'd8;
+  localparam logic [4:0] OP_EST_F       = 5'd9;
+  localparam logic [4:0] OP_EST_D       = 5'd10;
+  localparam logic [4:0] OP_COV00       = 5'd11;
+  localparam logic [4:0] OP_COV01       = 5'd12;
+  localparam logic [4:0] OP_COV02       = 5'd13;
+  localparam logic [4:0] OP_COV11       = 5'd14;
+  localparam logic [4:0] OP_COV12       = 5'd15;
+  localparam logic [4:0] OP_COV22       = 5'd16;
+  localparam logic [4:0] OP_Q0          = 5'd17;
+  localparam logic [4:0] OP_Q1          = 5'd18;
+  localparam logic [4:0] OP_Q2          = 5'd19;
+  localparam logic [4:0] OP_R_NOISE     = 5'd20;
+  localparam logic [4:0] OP_AVG_ACC     = 5'd21;
+  localparam logic [4:0] OP_HIST_SUM    = 5'd22;
+  localparam logic [4:0] OP_OLD_SAMPLE  = 5'd23;
+  localparam logic [4:0] OP_NEW_SAMPLE  = 5'd24;
+  localparam logic [4:0] OP_SN          = 5'd25;
+  localparam logic [4:0] OP_HOLD_SOURCE = 5'd26;
+  localparam logic [4:0] OP_SEED        = 5'd27;
+  localparam logic [4:0] OP_TWO45       = 5'd28;
+
+  // Shifts of the second operand
+  localparam logic [2:0] CS_NONE    = 3'd0;
+  localparam logic [2:0] CS_LEFT1   = 3'd1;
+  localparam logic [2:0] CS_RIGHT1  = 3'd2;
+  localparam logic [2:0] CS_RIGHT16 = 3'd3;
+  localparam logic [2:0] CS_AVG_LOG = 3'd4;
+
+  // Destinations
+  localparam logic [4:0] DS_NONE       = 5'd0;
+  localparam logic [4:0] DS_FW16       = 5'd1;
+  localparam logic [4:0] DS_PERIOD     = 5'd2;
+  localparam logic [4:0] DS_EDGE_TIME  = 5'd3;
+  localparam logic [4:0] DS_PHASE_ERR  = 5'd4;
+  localparam logic [4:0] DS_INTEG      = 5'd5;
+  localparam logic [4:0] DS_FREQ_WORD  = 5'd6;
+  localparam logic [4:0] DS_F16        = 5'd7;
+  localparam logic [4:0] DS_EST_P      = 5'd8;
+  localparam logic [4:0] DS_EST_F      = 5'd9;
+  localparam logic [4:0] DS_EST_D      = 5'd10;
+  localparam logic [4:0] DS_COV00      = 5'd11;
+  localparam logic [4:0] DS_COV01      = 5'd12;
+  localparam logic [4:0] DS_COV02      = 5'd13;
+  localparam logic [4:0] DS_COV11      = 5'd14;
+  localparam logic [4:0] DS_COV12      = 5'd15;
+  localparam logic [4:0] DS_COV22      = 5'd16;
+  localparam logic [4:0] DS_NORM_VALUE = 5'd17;
+  localparam logic [4:0] DS_RECIP      = 5'd18;
+  localparam logic [4:0] DS_NEWTON_U   = 5'd19;
+  localparam logic [4:0] DS_K0         = 5'd20;
+  localparam logic [4:0] DS_K1         = 5'd21;
+  localparam logic [4:0] DS_K2         = 5'd22;
+  localparam logic [4:0] DS_INNOV      = 5'd23;
+  localparam logic [4:0] DS_AVG_ACC    = 5'd24;
+  localparam logic [4:0] DS_NEW_SAMPLE = 5'd25;
+  localparam logic [4:0] DS_HIST_SUM   = 5'd26;
+  localparam logic [4:0] DS_HOLD_WORD  = 5'd27;
+
+  // Write conditions
+  localparam logic [1:0] GT_ALWAYS = 2'd0;
+  localparam logic [1:0] GT_TRACK  = 2'd1;
+  localparam logic [1:0] GT_HOLD   = 2'd2;
+  localparam logic [1:0] GT_SAMPLE = 2'd3;
+
+  // Normalisation
+  localparam logic [1:0] NO_NONE  = 2'd0;
+  localparam logic [1:0] NO_COUNT = 2'd1;
+  localparam logic [1:0] NO_SHIFT = 2'd2;
+
+  localparam logic [1:0] NS_VALUE = 2'd0;
+  localparam logic [1:0] NS_COV01 = 2'd1;
+  localparam logic [1:0] NS_COV11 = 2'd2;
+  localparam logic [1:0] NS_COV12 = 2'd3;
+
+  localparam logic [1:0] ND_SN = 2'd0;
+  localparam logic [1:0] ND_N0 = 2'd1;
+  localparam logic [1:0] ND_N1 = 2'd2;
+  localparam logic [1:0] ND_N2 = 2'd3;
+
+  localparam logic [57:0] SEED_VALUE  = 58'd6111432;
+  localparam logic [57:0] TWO45_VALUE = 58'd1 << 45;
+  localparam logic [47:0] INIT_COV    = 48'd1 << 40;
+
+  // ==========================================================================
+  // Register file
+  // ==========================================================================
+
+  // Gains
+  logic [23:0] kp;
+  logic [23:0] ki;
+  logic [47:0] pn;
+  logic [47:0] fw_limit;
+  logic [47:0] i_limit;
+  logic [23:0] coef_a;
+  logic [23:0] coef_a2;
+  logic [31:0] q0;
+  logic [31:0] q1;
+  logic [31:0] q2;
+  logic [31:0] r_noise;
+  logic [31:0] phase_limit;
+  logic [2:0]  avg_log;
+
+  // Channel state
+  logic [47:0] edge_time;
+  logic [15:0] last_cnt;
+  logic [47:0] integ;
+  logic [54:0] avg_acc;
+  logic [7:0]  avg_cnt;
+  logic [54:0] hist_sum;
+
+  // Estimator
+  logic [47:0] est_p;
+  logic [47:0] est_f;
+  logic [47:0] est_d;
+  logic [47:0] cov00;
+  logic [47:0] cov01;
+  logic [47:0] cov02;
+  logic [47:0] cov11;
+  logic [47:0] cov12;
+  logic [47:0] cov22;
+
+  // Intermediate values
+  logic [15:0] edge_diff;
+  logic [23:0] fw16;
+  logic [47:0] period;
+  logic [23:0] phase_err;
+  logic [23:0] f16;
+  logic [47:0] norm_value;
+  logic [5:0]  norm_shift;
+  logic [23:0] sn;
+  logic [23:0] recip;
+  logic [23:0] newton_u;
+  logic [23:0] n0;
+  logic [23:0] n1;
+  logic [23:0] n2;
+  logic [23:0] k0;
+  logic [23:0] k1;
+  logic [23:0] k2;
+  logic [23:0] innov;
+  logic [47:0] old_sample;
+  logic [47:0] new_sample;
+
+  // ==========================================================================
+  // Operand helpers
+  // ==========================================================================
+
+  function automatic logic [57:0] ext48(input logic [47:0] value);
+    ext48 = {{10{value[47]}}, value};
+  endfunction
+
+  function automatic logic [57:0] ext55(input logic [54:0] value);
+    ext55 = {{3{value[54]}}, value};
+  endfunction
+
+  function automatic logic [57:0] ext24(input logic [23:0] value);
+    ext24 = {{34{value[23]}}, value};
+  endfunction
+
+  function automatic logic [57:0] zext32(input logic [31:0] value);
+    zext32 = {26'd0, value};
+  endfunction
+
+  function automatic logic [23:0] mult_a(input logic [3:0] sel);
+    case (sel)
+      MA_PN_HIGH:   mult_a = pn[46:23];
+      MA_PN_LOW:    mult_a = {1'b0, pn[22:0]};
+      MA_EDGE_DIFF: mult_a = {8'd0, edge_diff};
+      MA_KI:        mult_a = ki;
+      MA_KP:        mult_a = kp;
+      MA_COEF_A:    mult_a = coef_a;
+      MA_COEF_A2:   mult_a = coef_a2;
+      MA_SN:        mult_a = sn;
+      MA_RECIP:     mult_a = recip;
+      MA_N0:        mult_a = n0;
+      MA_N1:        mult_a = n1;
+      MA_N2:        mult_a = n2;
+      MA_K0:        mult_a = k0;
+      MA_K1:        mult_a = k1;
+      MA_K2:        mult_a = k2;
+      default:      mult_a = '0;
+    endcase
+  endfunction
+
+  function automatic logic [23:0] mult_b(input logic [3:0] sel);
+    case (sel)
+      MB_FW16:        mult_b = fw16;
+      MB_PERIOD_HIGH: mult_b = period[46:23];
+      MB_PERIOD_LOW:  mult_b = {1'b0, period[22:0]};
+      MB_PHASE_ERR:   mult_b = phase_err;
+      MB_F16:         mult_b = f16;
+      MB_COV01_HIGH:  mult_b = cov01[47:24];
+      MB_COV11_HIGH:  mult_b = cov11[47:24];
+      MB_COV12_HIGH:  mult_b = cov12[47:24];
+      MB_RECIP:       mult_b = recip;
+      MB_NEWTON_U:    mult_b = newton_u;
+      MB_INNOV:       mult_b = innov;
+      default:        mult_b = '0;
+    endcase
+  endfunction
+
+  logic [57:0] acc0_raw;
+  logic [57:0] acc1_raw;
+  logic [57:0] hist_average;
+
+  assign hist_average = $signed(ext55(hist_sum)) >>> 7;
+
+  function automatic logic [57:0] acc_operand(input logic [4:0] sel);
+    case (sel)
+      OP_ACC0_RAW:    acc_operand = acc0_raw;
+      OP_ACC1_RAW:    acc_operand = acc1_raw;
+      OP_PN:          acc_operand = ext48(pn);
+      OP_EDGE_TIME:   acc_operand = ext48(edge_time);
+      OP_INTEG:       acc_operand = ext48(integ);
+      OP_FREQ_WORD:   acc_operand = ext48(freq_word);
+      OP_SNAP_TS:     acc_operand = ext48(snap_ts);
+      OP_EST_P:       acc_operand = clear_phase ? '0 : ext48(est_p);
+      OP_EST_F:       acc_operand = ext48(est_f);
+      OP_EST_D:       acc_operand = ext48(est_d);
+      OP_COV00:       acc_operand = ext48(cov00);
+      OP_COV01:       acc_operand = ext48(cov01);
+      OP_COV02:       acc_operand = ext48(cov02);
+      OP_COV11:       acc_operand = ext48(cov11);
+      OP_COV12:       acc_operand = ext48(cov12);
+      OP_COV22:       acc_operand = ext48(cov22);
+      OP_Q0:          acc_operand = zext32(q0);
+      OP_Q1:          acc_operand = zext32(q1);
+      OP_Q2:          acc_operand = zext32(q2);
+      OP_R_NOISE:     acc_operand = zext32(r_noise);
+      OP_AVG_ACC:     acc_operand = ext55(avg_acc);
+      OP_HIST_SUM:    acc_operand = ext55(hist_sum);
+      OP_OLD_SAMPLE:  acc_operand = ext48(old_sample);
+      OP_NEW_SAMPLE:  acc_operand = ext48(new_sample);
+      OP_SN:          acc_operand = {34'd0, sn};
+      OP_HOLD_SOURCE: acc_operand = hold_source ? ext48(est_f) : hist_average;
+      OP_SEED:        acc_operand = SEED_VALUE;
+      OP_TWO45:       acc_operand = TWO45_VALUE;
+      default:        acc_operand = '0;
+    endcase
+  endfunction
+
+  function automatic logic [57:0] shift_operand(input logic [57:0] value, input logic [2:0] shift);
+    case (shift)
+      CS_LEFT1:   shift_operand = value << 1;
+      CS_RIGHT1:  shift_operand = $signed(value) >>> 1;
+      CS_RIGHT16: shift_operand = $signed(value) >>> 16;
+      CS_AVG_LOG: shift_operand = $signed(value) >>> avg_log;
+      default:    shift_operand = value;
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Multipliers
+  // ==========================================================================
+
+  logic [23:0] mul0_a;
+  logic [23:0] mul0_b;
+  logic [23:0] mul1_a;
+  logic [23:0] mul1_b;
+  logic [47:0] mul0_product;
+  logic [47:0] mul1_product;
+
+  // T stage operand registers
+  always_ff @(posedge clk) begin
+    if (mul0_ctl[0]) begin
+      mul0_a <= mult_a(mul0_ctl[4:1]);
+      mul0_b <= mult_b(mul0_ctl[8:5]);
+    end
+    if (mul1_ctl[0]) begin
+      mul1_a <= mult_a(mul1_ctl[4:1]);
+      mul1_b <= mult_b(mul1_ctl[8:5]);
+    end
+  end
+
+  dpll_mult24 u_mult0 (
+    .clk     (clk),
+    .a       (mul0_a),
+    .b       (mul0_b),
+    .product (mul0_product)
+  );
+
+  dpll_mult24 u_mult1 (
+    .clk     (clk),
+    .a       (mul1_a),
+    .b       (mul1_b),
+    .product (mul1_product)
+  );
+
+  // ==========================================================================
+  // Accumulators
+  // ==========================================================================
+
+  logic [57:0] acc0_result;
+  logic [57:0] acc1_result;
+  logic        acc0_valid;
+  logic        acc1_valid;
+  logic [4:0]  acc0_dest;
+  logic [4:0]  acc1_dest;
+  logic [1:0]  acc0_gate;
+  logic [1:0]  acc1_gate;
+
+  dpll_accumulator u_acc0 (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .ctl          (acc0_ctl),
+    .base_in      (acc_operand(acc0_ctl[4:0])),
+    .second_in    (shift_operand(acc_operand(acc0_ctl[9:5]), acc0_ctl[12:10])),
+    .limit_ilim   (i_limit),
+    .limit_fwlim  (fw_limit),
+    .term0_in     (mul0_product),
+    .term1_in     (mul1_product),
+    .valid        (acc0_valid),
+    .dest         (acc0_dest),
+    .gate         (acc0_gate),
+    .result       (acc0_result),
+    .raw          (acc0_raw)
+  );
+
+  dpll_accumulator u_acc1 (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .ctl          (acc1_ctl),
+    .base_in      (acc_operand(acc1_ctl[4:0])),
+    .second_in    (shift_operand(acc_operand(acc1_ctl[9:5]), acc1_ctl[12:10])),
+    .limit_ilim   (i_limit),
+    .limit_fwlim  (fw_limit),
+    .term0_in     (mul0_product),
+    .term1_in     (mul1_product),
+    .valid        (acc1_valid),
+    .dest         (acc1_dest),
+    .gate         (acc1_gate),
+    .result       (acc1_result),
+    .raw          (acc1_raw)
+  );
+
+  logic gate0_open;
+  logic gate1_open;
+
+  function automatic logic gate_open(input logic [1:0] gate);
+    case (gate)
+      GT_TRACK:  gate_open = track_update;
+      GT_HOLD:   gate_open = hold_update;
+      GT_SAMPLE: gate_open = track_update & sample_due;
+      default:   gate_open = 1'b1;
+    endcase
+  endfunction
+
+  assign gate0_open = acc0_valid & gate_open(acc0_gate);
+  assign gate1_open = acc1_valid & gate_open(acc1_gate);
+
+  logic [31:0] write0;
+  logic [31:0] write1;
+
+  always_comb begin
+    write0 = '0;
+    write1 = '0;
+    write0[acc0_dest] = gate0_open;
+    write1[acc1_dest] = gate1_open;
+  end
+
+  function automatic logic [57:0] acc_pick(input logic [4:0] dest_code, input logic [57:0] value0, input logic [57:0] value1);
+    acc_pick = (acc0_dest == dest_code) ? value0 : value1;
+  endfunction
+
+  // ==========================================================================
+  // Normalisation
+  // ==========================================================================
+
+  logic [47:0] norm_in;
+  logic [1:0]  norm_op;
+  logic [1:0]  norm_dest;
+  logic [47:0] norm_positive;
+  logic [5:0]  norm_count;
+  logic [5:0]  sign_run;
+  logic [47:0] norm_shifted;
+  logic [23:0] norm_high;
+
+  function automatic logic [5:0] leading_zeros(input logic [46:0] value);
+    leading_zeros = 6'd47;
+    for (int i = 0; i < 47; i++) begin
+      if (value[i]) begin
+        leading_zeros = 6'(46 - i);
+      end
+    end
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      norm_op <= NO_NONE;
+    end else begin
+      norm_op <= norm_ctl[1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    norm_dest <= norm_ctl[5:4];
+    case (norm_ctl[3:2])
+      NS_COV01: norm_in <= cov01;
+      NS_COV11: norm_in <= cov11;
+      NS_COV12: norm_in <= cov12;
+      default:  norm_in <= norm_value;
+    endcase
+  end
+
+  // S below 1 counts as 1, so the shift is 0 to 46
+  assign norm_positive = (norm_in[47] || norm_in == '0) ? 48'd1 : norm_in;
+  assign norm_count = leading_zeros(norm_positive[46:0]);
+
+  // Left shift saturates when it would drop a bit that differs from the sign
+  assign sign_run = leading_zeros(norm_in[46:0] ^ {47{norm_in[47]}});
+  assign norm_shifted = norm_in << norm_shift;
+
+  always_comb begin
+    if (norm_shift > sign_run) begin
+      norm_high = norm_in[47] ? 24'h800000 : 24'h7FFFFF;
+    end else begin
+      norm_high = norm_shifted[47:24];
+    end
+  end
+
+  // ==========================================================================
+  // Register file writes
+  // ==========================================================================
+
+  logic [2:0] store_word;
+  logic [15:0] cnt_next;
+  logic [47:0] phase_magnitude;
+
+  assign sample_due = ({1'b0, avg_cnt} + 9'd1) == (9'd1 << avg_log);
+  assign new_edge = edge_diff != '0;
+  assign phase_magnitude = est_p[47] ? (~est_p + 48'd1) : est_p;
+  assign cnt_next = snap_cnt;
+  assign store_word = state_store[2:0];
+
+  // Gains
+  always_ff @(posedge clk) begin
+    if (gains_load[4]) begin
+      case (gains_load[3:0])
+        4'd0:    kp <= gains_rdata[23:0];
+        4'd1:    ki <= gains_rdata[23:0];
+        4'd2:    pn[31:0] <= gains_rdata;
+        4'd3:    pn[47:32] <= gains_rdata[15:0];
+        4'd4:    fw_limit[31:0] <= gains_rdata;
+        4'd5:    fw_limit[47:32] <= gains_rdata[15:0];
+        4'd6:    i_limit[31:0] <= gains_rdata;
+        4'd7:    i_limit[47:32] <= gains_rdata[15:0];
+        4'd8:    coef_a <= gains_rdata[23:0];
+        4'd9:    coef_a2 <= gains_rdata[23:0];
+        4'd10:   q0 <= gains_rdata;
+        4'd11:   q1 <= gains_rdata;
+        4'd12:   q2 <= gains_rdata;
+        4'd13:   r_noise <= gains_rdata;
+        4'd14:   phase_limit <= gains_rdata;
+        default: avg_log <= gains_rdata[2:0];
+      endcase
+    end
+  end
+
+  // Edge count difference, held for the slot
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      edge_diff <= '0;
+    end else if (edge_load) begin
+      edge_diff <= snap_cnt - last_cnt;
+    end
+  end
+
+  // Channel state
+  always_ff @(posedge clk) begin
+    if (state_load[3] && state_load[2:0] == 3'd0) begin
+      edge_time <= state_rdata[47:0];
+      last_cnt <= state_rdata[63:48];
+    end else begin
+      if (write0[DS_EDGE_TIME] || write1[DS_EDGE_TIME]) begin
+        edge_time <= acc_pick(DS_EDGE_TIME, acc0_result, acc1_result)[47:0];
+      end else if (snap_commit && buildout_update) begin
+        edge_time <= snap_ts;
+      end
+      if (snap_commit && (buildout_update || track_update)) begin
+        last_cnt <= cnt_next;
+      end
+    end
+
+    if (state_load[3] && state_load[2:0] == 3'd1) begin
+      integ <= state_rdata[47:0];
+    end else if (write0[DS_INTEG] || write1[DS_INTEG]) begin
+      integ <= acc_pick(DS_INTEG, acc0_result, acc1_result)[47:0];
+    end else if (write0[DS_HOLD_WORD] || write1[DS_HOLD_WORD]) begin
+      integ <= acc_pick(DS_HOLD_WORD, acc0_result, acc1_result)[47:0];
+    end
+
+    if (state_load[3] && state_load[2:0] == 3'd2) begin
+      freq_word <= state_rdata[47:0];
+    end else if (write0[DS_FREQ_WORD] || write1[DS_FREQ_WORD]) begin
+      freq_word <= acc_pick(DS_FREQ_WORD, acc0_result, acc1_result)[47:0];
+    end else if (write0[DS_HOLD_WORD] || write1[DS_HOLD_WORD]) begin
+      freq_word <= acc_pick(DS_HOLD_WORD, acc0_result, acc1_result)[47:0];
+    end
+
+    if (state_load[3] && state_load[2:0] == 3'd3) begin
+      avg_acc <= state_rdata[54:0];
+      avg_cnt <= state_rdata[62:55];
+    end else if (avg_commit && track_update) begin
+      avg_cnt <= sample_due ? 8'd0 : avg_cnt + 8'd1;
+      if (sample_due) begin
+        avg_acc <= '0;
+      end
+    end else if (write0[DS_AVG_ACC] || write1[DS_AVG_ACC]) begin
+      avg_acc <= acc_pick(DS_AVG_ACC, acc0_result, acc1_result)[54:0];
+    end
+
+    if (state_load[3] && state_load[2:0] == 3'd4) begin
+      hist_sum <= state_rdata[54:0];
+      hist_ptr <= state_rdata[61:55];
+    end else if (avg_commit && track_update && sample_due) begin
+      hist_ptr <= hist_ptr + 7'd1;
+    end else if (write0[DS_HIST_SUM] || write1[DS_HIST_SUM]) begin
+      hist_sum <= acc_pick(DS_HIST_SUM, acc0_result, acc1_result)[54:0];
+    end
+  end
+
+  // Estimator
+  always_ff @(posedge clk) begin
+    if (est_load[4] && est_load[3:0] == 4'd0) begin
+      est_p <= est_rdata;
+    end else if (write0[DS_EST_P] || write1[DS_EST_P]) begin
+      est_p <= acc_pick(DS_EST_P, acc0_result, acc1_result)[47:0];
+    end
+
+    if (est_load[4] && est_load[3:0] == 4'd1) begin
+      est_f <= est_rdata;
+    end else if (write0[DS_EST_F] || write1[DS_EST_F]) begin
+      est_f <= acc_pick(DS_EST_F, acc0_result, acc1_result)[47:0];
+    end
+
+    if (est_load[4] && est_load[3:0] == 4'd2) begin
+      est_d <= est_rdata;
+    end else if (write0[DS_EST_D] || write1[DS_EST_D]) begin
+      est_d <= acc_pick(DS_EST_D, acc0_result, acc1_result)[47:0];
+    end
+
+    if (est_load[4] && est_load[3:0] == 4'd3) begin
+      cov00 <= est_rdata;
+    end else if (write0[DS_COV00] || write1[DS_COV00]) begin
+      cov00 <= acc_pick(DS_COV00, acc0_result, acc1_result)[47:0];
+    end
+
+    if (est_load[4] && est_load[3:0] == 4'd4) begin
+      cov01 <= est_rdata;
+    end else if (write0[DS_COV01] || write1[DS_COV01]) begin
+      cov01 <= acc_pick(DS_COV01, acc0_result, acc1_result)[47:0];
+    end
+
+    if (est_load[4] && est_load[3:0] == 4'd5) begin
+      cov02 <= est_rdata;
+    end else if (write0[DS_COV02] || write1[DS_COV02]) begin
+      cov02 <= acc_pick(DS_COV02, acc0_result, acc1_result)[47:0];
+    end
+
+    if (est_load[4] && est_load[3:0] == 4'd6) begin
+      cov11 <= est_rdata;
+    end else if (write0[DS_COV11] || write1[DS_COV11]) begin
+      cov11 <= acc_pick(DS_COV11, acc0_result, acc1_result)[47:0];
+    end
+
+    if (est_load[4] && est_load[3:0] == 4'd7) begin
+      cov12 <= est_rdata;
+    end else if (write0[DS_COV12] || write1[DS_COV12]) begin
+      cov12 <= acc_pick(DS_COV12, acc0_result, acc1_result)[47:0];
+    end
+
+    if (est_load[4] && est_load[3:0] == 4'd8) begin
+      cov22 <= est_rdata;
+    end else if (write0[DS_COV22] || write1[DS_COV22]) begin
+      cov22 <= acc_pick(DS_COV22, acc0_result, acc1_result)[47:0];
+    end
+  end
+
+  // History sample
+  always_ff @(posedge clk) begin
+    if (hist_load) begin
+      old_sample <= hist_rdata[47:0];
+    end
+    if (write0[DS_NEW_SAMPLE] || write1[DS_NEW_SAMPLE]) begin
+      new_sample <= acc_pick(DS_NEW_SAMPLE, acc0_result, acc1_result)[47:0];
+    end
+  end
+
+  // Loop filter and reciprocal intermediates
+  always_ff @(posedge clk) begin
+    if (write0[DS_FW16] || write1[DS_FW16]) begin
+      fw16 <= acc_pick(DS_FW16, acc0_result, acc1_result)[23:0];
+    end
+    if (write0[DS_PERIOD] || write1[DS_PERIOD]) begin
+      period <= acc_pick(DS_PERIOD, acc0_result, acc1_result)[47:0];
+    end
+    if (write0[DS_PHASE_ERR] || write1[DS_PHASE_ERR]) begin
+      phase_err <= acc_pick(DS_PHASE_ERR, acc0_result, acc1_result)[23:0];
+    end
+    if (write0[DS_F16] || write1[DS_F16]) begin
+      f16 <= acc_pick(DS_F16, acc0_result, acc1_result)[23:0];
+    end
+    if (write0[DS_RECIP] || write1[DS_RECIP]) begin
+      recip <= acc_pick(DS_RECIP, acc0_result, acc1_result)[23:0];
+    end
+    if (write0[DS_NEWTON_U] || write1[DS_NEWTON_U]) begin
+      newton_u <= acc_pick(DS_NEWTON_U, acc0_result, acc1_result)[23:0];
+    end
+    if (write0[DS_K0] || write1[DS_K0]) begin
+      k0 <= acc_pick(DS_K0, acc0_result, acc1_result)[23:0];
+    end
+    if (write0[DS_K1] || write1[DS_K1]) begin
+      k1 <= acc_pick(DS_K1, acc0_result, acc1_result)[23:0];
+    end
+    if (write0[DS_K2] || write1[DS_K2]) begin
+      k2 <= acc_pick(DS_K2, acc0_result, acc1_result)[23:0];
+    end
+    if (write0[DS_INNOV] || write1[DS_INNOV]) begin
+      innov <= acc_pick(DS_INNOV, acc0_result, acc1_result)[23:0];
+    end
+  end
+
+  // Normalisation results
+  always_ff @(posedge clk) begin
+    if (norm_op == NO_COUNT) begin
+      norm_value <= norm_positive;
+      norm_shift <= norm_count;
+    end else if (write0[DS_NORM_VALUE] || write1[DS_NORM_VALUE]) begin
+      norm_value <= acc_pick(DS_NORM_VALUE, acc0_result, acc1_result)[47:0];
+    end
+    if (norm_op == NO_SHIFT) begin
+      case (norm_dest)
+        ND_N0:   n0 <= norm_high;
+        ND_N1:   n1 <= norm_high;
+        ND_N2:   n2 <= norm_high;
+        default: sn <= norm_high;
+      endcase
+    end
+  end
+
+  // Phase alarm of the update
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase_alarm <= 1'b0;
+    end else if (alarm_eval) begin
+      phase_alarm <= phase_magnitude[47:16] > phase_limit;
+    end
+  end
+
+  // ==========================================================================
+  // Write registers
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (state_store[3]) begin
+      case (store_word)
+        3'd0:    state_wdata <= init_update ? 64'd0 : {last_cnt, edge_time};
+        3'd1:    state_wdata <= {9'd0, status_bits, init_update ? 48'd0 : integ};
+        3'd2:    state_wdata <= init_update ? 64'd0 : {16'd0, freq_word};
+        3'd3:    state_wdata <= init_update ? 64'd0 : {1'b0, avg_cnt, avg_acc};
+        default: state_wdata <= init_update ? 64'd0 : {2'd0, hist_ptr, hist_sum};
+      endcase
+    end
+
+    if (est_store[4]) begin
+      if (init_update) begin
+        est_wdata <= (est_store[3:0] == 4'd3 || est_store[3:0] == 4'd6 || est_store[3:0] == 4'd8) ? INIT_COV : 48'd0;
+      end else begin
+        case (est_store[3:0])
+          4'd0:    est_wdata <= est_p;
+          4'd1:    est_wdata <= est_f;
+          4'd2:    est_wdata <= est_d;
+          4'd3:    est_wdata <= cov00;
+          4'd4:    est_wdata <= cov01;
+          4'd5:    est_wdata <= cov02;
+          4'd6:    est_wdata <= cov11;
+          4'd7:    est_wdata <= cov12;
+          default: est_wdata <= cov22;
+        endcase
+      end
+    end
+
+    if (hist_store) begin
+      hist_wdata <= init_update ? 64'd0 : {16'd0, new_sample};
+    end
+  end
+
+endmodule

@@ -1,0 +1,1030 @@
+// ============================================================================
+// dpll_sequencer.sv - frame schedule, modes and step microprogram
+// ============================================================================
+
+module dpll_sequencer #(
+  parameter int CHANNELS = 8
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+
+  // Configuration and references
+  input  logic [CHANNELS*16-1:0]  cfg_chan,
+  input  logic [15:0]             qualified,
+  input  logic [16*48-1:0]        ts_all,
+  input  logic [16*16-1:0]        cnt_all,
+
+  // Frequency monitor window
+  output logic                    mon_active,
+  output logic [3:0]              mon_input,
+  output logic [3:0]              mon_cycle,
+  input  logic [7:0]              mon_gains_addr,
+
+  // Gains access requests
+  input  logic                    gains_req,
+  input  logic                    gains_req_write,
+  input  logic                    gains_req_window,
+  input  logic [7:0]              gains_req_addr,
+  input  logic [31:0]             gains_req_wdata,
+  input  logic [31:0]             gains_req_bm,
+  output logic                    gains_grant,
+  output logic                    gains_rvalid,
+
+  // u_gains port
+  output logic                    gains_men,
+  output logic                    gains_wen,
+  output logic                    gains_ren,
+  output logic [7:0]              gains_addr,
+  output logic [31:0]             gains_din,
+  output logic [31:0]             gains_bm,
+
+  // u_chan_state and u_estimator ports
+  output logic                    state_men,
+  output logic                    state_wen,
+  output logic                    state_ren,
+  output logic [7:0]              state_addr,
+  output logic                    est_men,
+  output logic                    est_wen,
+  output logic                    est_ren,
+  output logic [7:0]              est_addr,
+
+  // u_history ports
+  output logic [CHANNELS/2-1:0]   hist_men,
+  output logic                    hist_wen,
+  output logic                    hist_ren,
+  output logic [7:0]              hist_addr,
+  output logic [3:0]              hist_bank,
+
+  // Datapath microinstruction
+  output logic [8:0]              mul0_ctl,
+  output logic [8:0]              mul1_ctl,
+  output logic [35:0]             acc0_ctl,
+  output logic [35:0]             acc1_ctl,
+  output logic [5:0]              norm_ctl,
+  output logic [4:0]              gains_load,
+  output logic [3:0]              state_load,
+  output logic [4:0]              est_load,
+  output logic                    hist_load,
+  output logic [3:0]              state_store,
+  output logic [4:0]              est_store,
+  output logic                    hist_store,
+  output logic                    edge_load,
+  output logic                    alarm_eval,
+  output logic                    avg_commit,
+  output logic                    snap_commit,
+
+  // Update of the slot
+  output logic                    init_update,
+  output logic                    track_update,
+  output logic                    hold_update,
+  output logic                    buildout_update,
+  output logic                    clear_phase,
+  output logic                    hold_source,
+  output logic [47:0]             snap_ts,
+  output logic [15:0]             snap_cnt,
+  output logic [6:0]              status_bits,
+  input  logic                    new_edge,
+  input  logic                    sample_due,
+  input  logic [6:0]              hist_ptr,
+  input  logic                    phase_alarm,
+
+  // Synthesizer word and status
+  output logic                    send,
+  output logic [3:0]              send_channel,
+  output logic [CHANNELS*16-1:0]  stat_chan,
+  output logic [CHANNELS-1:0]     chan_alarm
+);
+
+  // ==========================================================================
+  // Microinstruction encodings
+  // ==========================================================================
+
+  // Multiplier operand a
+  localparam logic [3:0] MA_PN_HIGH   = 4'd0;
+  localparam logic [3:0] MA_PN_LOW    = 4'd1;
+  localparam logic [3:0] MA_EDGE_DIFF = 4'd2;
+  localparam logic [3:0] MA_KI        = 4'd3;
+  localparam logic [3:0] MA_KP        = 4'd4;
+  localparam logic [3:0] MA_COEF_A    = 4'd5;
+  localparam logic [3:0] MA_COEF_A2   = 4'd6;
+  localparam logic [3:0] MA_SN        = 4'd7;
+  localparam logic [3:0] MA_RECIP     = 4'd8;
+  localparam logic [3:0] MA_N0        = 4'd9;
+  localparam logic [3:0] MA_N1        = 4'd10;
+  localparam logic [3:0] MA_N2        = 4'd11;
+  localparam logic [3:0] MA_K0        = 4'd12;
+  localparam logic [3:0] MA_K1        = 4'd13;
+  localparam logic [3:0] MA_K2        = 4'd14;
+
+  // Multiplier operand b
+  localparam logic [3:0] MB_FW16        = 4'd0;
+  localparam logic [3:0] MB_PERIOD_HIGH = 4'd1;
+  localparam logic [3:0] MB_PERIOD_LOW  = 4'd2;
+  localparam logic [3:0] MB_PHASE_ERR   = 4'd3;
+  localparam logic [3:0] MB_F16         = 4'd4;
+  localparam logic [3:0] MB_COV01_HIGH  = 4'd5;
+  localparam logic [3:0] MB_COV11_HIGH  = 4'd6;
+  localparam logic [3:0] MB_COV12_HIGH  = 4'd7;
+  localparam logic [3:0] MB_RECIP       = 4'd8;
+  localparam logic [3:0] MB_NEWTON_U    = 4'd9;
+  localparam logic [3:0] MB_INNOV       = 4'd10;
+
+  // Accumulator operands
+  localparam logic [4:0] OP_ZERO        = 5'd0;
+  localparam logic [4:0] OP_ACC0_RAW    = 5'd1;
+  localparam logic [4:0] OP_ACC1_RAW    = 5'd2;
+  localparam logic [4:0] OP_PN          = 5'd3;
+  localparam logic [4:0] OP_EDGE_TIME   = 5'd4;
+  localparam logic [4:0] OP_INTEG       = 5'd5;
+  localparam logic [4:0] OP_FREQ_WORD   = 5'd6;
+  localparam logic [4:0] OP_SNAP_TS     = 5'd7;
+  localparam logic [4:0] OP_EST_P       = 5'd8;
+  localparam logic [4:0] OP_EST_F       = 5'd9;
+  localparam logic [4:0] OP_EST_D       = 5'd10;
+  localparam logic [4:0] OP_COV00       = 5'd11;
+  localparam logic [4:0] OP_COV01       = 5'd12;
+  localparam logic [4:0] OP_COV02       = 5'd13;
+  localparam logic [4:0] OP_COV11       = 5'd14;
+  localparam logic [4:0] OP_COV12       = 5'd15;
+  localparam logic [4:0] OP_COV22       = 5'd16;
+  localparam logic [4:0] OP_Q0          = 5'd17;
+  localparam logic [4:0] OP_Q1          = 5'd18;
+  localparam logic [4:0] OP_Q2          = 5'd19;
+  localparam logic [4:0] OP_R_NOISE     = 5'd20;
+  localparam logic [4:0] OP_AVG_ACC     = 5'd21;
+  localparam logic [4:0] OP_HIST_SUM    = 5'd22;
+  localparam logic [4:0] OP_OLD_SAMPLE  = 5'd23;
+  localparam logic [4:0] OP_NEW_SAMPLE  = 5'd24;
+  localparam logic [4:0] OP_SN          = 5'd25;
+  localparam logic [4:0] OP_HOLD_SOURCE = 5'd26;
+  localparam logic [4:0] OP_SEED        = 5'd27;
+  localparam logic [4:0] OP_TWO45       = 5'd28;
+
+  // Shifts of the second operand
+  localparam logic [2:0] CS_NONE    = 3'd0;
+  localparam logic [2:0] CS_LEFT1   = 3'd1;
+  localparam logic [2:0] CS_RIGHT1  = 3'd2;
+  localparam logic [2:0] CS_RIGHT16 = 3'd3;
+  localparam logic [2:0] CS_AVG_LOG = 3'd4;
+
+  // Shifts of a product term
+  localparam logic [3:0] PS_OFF     = 4'd0;
+  localparam logic [3:0] PS_NONE    = 4'd1;
+  localparam logic [3:0] PS_LEFT1   = 4'd2;
+  localparam logic [3:0] PS_LEFT8   = 4'd3;
+  localparam logic [3:0] PS_LEFT9   = 4'd4;
+  localparam logic [3:0] PS_LEFT23  = 4'd5;
+  localparam logic [3:0] PS_RIGHT9  = 4'd6;
+  localparam logic [3:0] PS_RIGHT21 = 4'd7;
+  localparam logic [3:0] PS_RIGHT23 = 4'd8;
+  localparam logic [3:0] PS_RIGHT32 = 4'd9;
+
+  // Result formats
+  localparam logic [2:0] FM_RAW         = 3'd0;
+  localparam logic [2:0] FM_SAT48       = 3'd1;
+  localparam logic [2:0] FM_SAT24       = 3'd2;
+  localparam logic [2:0] FM_SAT24_SHR23 = 3'd3;
+  localparam logic [2:0] FM_WRAP_SAT24  = 3'd4;
+  localparam logic [2:0] FM_CLAMP       = 3'd5;
+
+  // Destinations
+  localparam logic [4:0] DS_NONE       = 5'd0;
+  localparam logic [4:0] DS_FW16       = 5'd1;
+  localparam logic [4:0] DS_PERIOD     = 5'd2;
+  localparam logic [4:0] DS_EDGE_TIME  = 5'd3;
+  localparam logic [4:0] DS_PHASE_ERR  = 5'd4;
+  localparam logic [4:0] DS_INTEG      = 5'd5;
+  localparam logic [4:0] DS_FREQ_WORD  = 5'd6;
+  localparam logic [4:0] DS_F16        = 5'd7;
+  localparam logic [4:0] DS_EST_P      = 5'd8;
+  localparam logic [4:0] DS_EST_F      = 5'd9;
+  localparam logic [4:0] DS_EST_D      = 5'd10;
+  localparam logic [4:0] DS_COV00      = 5'd11;
+  localparam logic [4:0] DS_COV01      = 5'd12;
+  localparam logic [4:0] DS_COV02      = 5'd13;
+  localparam logic [4:0] DS_COV11      = 5'd14;
+  localparam logic [4:0] DS_COV12      = 5'd15;
+  localparam logic [4:0] DS_COV22      = 5'd16;
+  localparam logic [4:0] DS_NORM_VALUE = 5'd17;
+  localparam logic [4:0] DS_RECIP      = 5'd18;
+  localparam logic [4:0] DS_NEWTON_U   = 5'd19;
+  localparam logic [4:0] DS_K0         = 5'd20;
+  localparam logic [4:0] DS_K1         = 5'd21;
+  localparam logic [4:0] DS_K2         = 5'd22;
+  localparam logic [4:0] DS_INNOV      = 5'd23;
+  localparam logic [4:0] DS_AVG_ACC    = 5'd24;
+  localparam logic [4:0] DS_NEW_SAMPLE = 5'd25;
+  localparam logic [4:0] DS_HIST_SUM   = 5'd26;
+  localparam logic [4:0] DS_HOLD_WORD  = 5'd27;
+
+  // Write conditions
+  localparam logic [1:0] GT_ALWAYS = 2'd0;
+  localparam logic [1:0] GT_TRACK  = 2'd1;
+  localparam logic [1:0] GT_HOLD   = 2'd2;
+  localparam logic [1:0] GT_SAMPLE = 2'd3;
+
+  // Normalisation
+  localparam logic [1:0] NO_COUNT = 2'd1;
+  localparam logic [1:0] NO_SHIFT = 2'd2;
+
+  localparam logic [1:0] NS_VALUE = 2'd0;
+  localparam logic [1:0] NS_COV01 = 2'd1;
+  localparam logic [1:0] NS_COV11 = 2'd2;
+  localparam logic [1:0] NS_COV12 = 2'd3;
+
+  localparam logic [1:0] ND_SN = 2'd0;
+  localparam logic [1:0] ND_N0 = 2'd1;
+  localparam logic [1:0] ND_N1 = 2'd2;
+  localparam logic [1:0] ND_N2 = 2'd3;
+
+  // Modes
+  localparam logic [1:0] MODE_INIT = 2'd0;
+  localparam logic [1:0] MODE_LOCK = 2'd1;
+  localparam logic [1:0] MODE_HOLD = 2'd2;
+
+  localparam int LAST_CHANNEL = CHANNELS - 1;
+  localparam int CHANNEL_BITS = $clog2(CHANNELS);
+
+  function automatic logic [8:0] mul(input logic [3:0] a_sel, input logic [3:0] b_sel);
+    mul = {b_sel, a_sel, 1'b1};
+  endfunction
+
+  function automatic logic [35:0] acc(
+    input logic [4:0] base_sel,
+    input logic [4:0] second_sel,
+    input logic [2:0] second_shift,
+    input logic       second_negate,
+    input logic [3:0] term0_shift,
+    input logic       term0_negate,
+    input logic [3:0] term1_shift,
+    input logic       term1_negate,
+    input logic [2:0] format,
+    input logic       limit_fwlim,
+    input logic [4:0] dest,
+    input logic [1:0] gate
+  );
+    acc = {1'b1, gate, dest, limit_fwlim, format, term1_negate, term1_shift, term0_negate, term0_shift,
+           second_negate, second_shift, second_sel, base_sel};
+  endfunction
+
+  function automatic logic [5:0] norm(input logic [1:0] op, input logic [1:0] source, input logic [1:0] dest);
+    norm = {dest, source, op};
+  endfunction
+
+  // ==========================================================================
+  // Frame position
+  // ==========================================================================
+
+  logic [6:0] slot_cycle;
+  logic [3:0] channel;
+  logic       in_window;
+  logic [7:0] window_cycle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_cycle <= '0;
+      channel <= '0;
+      in_window <= 1'b0;
+      window_cycle <= '0;
+    end else if (in_window) begin
+      window_cycle <= window_cycle + 8'd1;
+      if (window_cycle == 8'd255) begin
+        in_window <= 1'b0;
+        channel <= '0;
+        slot_cycle <= '0;
+      end
+    end else if (slot_cycle == 7'd95) begin
+      slot_cycle <= '0;
+      if (channel == 4'(LAST_CHANNEL)) begin
+        in_window <= 1'b1;
+        window_cycle <= '0;
+      end else begin
+        channel <= channel + 4'd1;
+      end
+    end else begin
+      slot_cycle <= slot_cycle + 7'd1;
+    end
+  end
+
+  assign mon_active = in_window;
+  assign mon_input = window_cycle[7:4];
+  assign mon_cycle = window_cycle[3:0];
+
+  // Row two cycles ahead, whose microinstruction is loaded now
+  logic       lead_valid;
+  logic [6:0] lead_row;
+  logic [3:0] lead_channel;
+
+  always_comb begin
+    lead_valid = 1'b0;
+    lead_row = '0;
+    lead_channel = channel;
+    if (in_window) begin
+      if (window_cycle >= 8'd254) begin
+        lead_valid = 1'b1;
+        lead_row = 7'(window_cycle - 8'd254);
+        lead_channel = '0;
+      end
+    end else if (slot_cycle <= 7'd93) begin
+      lead_valid = 1'b1;
+      lead_row = slot_cycle + 7'd2;
+    end else if (channel != 4'(LAST_CHANNEL)) begin
+      lead_valid = 1'b1;
+      lead_row = slot_cycle - 7'd94;
+      lead_channel = channel + 4'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Step microprogram
+  // ==========================================================================
+
+  logic [8:0]  rom_mul0;
+  logic [8:0]  rom_mul1;
+  logic [35:0] rom_acc0;
+  logic [35:0] rom_acc1;
+  logic [5:0]  rom_norm;
+  logic        rom_edge_load;
+  logic        rom_alarm_eval;
+  logic        rom_avg_commit;
+  logic        rom_snap_commit;
+
+  // Rows count products at X1 and accumulations at A. A product is summed in
+  // the accumulator two rows after it issues, so those rows name the products.
+  always_comb begin
+    rom_mul0 = '0;
+    rom_mul1 = '0;
+    rom_acc0 = '0;
+    rom_acc1 = '0;
+    rom_norm = '0;
+    rom_edge_load = 1'b0;
+    rom_alarm_eval = 1'b0;
+    rom_avg_commit = 1'b0;
+    rom_snap_commit = 1'b0;
+    case (lead_row)
+      7'd4: begin
+        rom_acc0 = acc(OP_COV11, OP_Q1, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS);
+        rom_acc1 = acc(OP_ZERO, OP_FREQ_WORD, CS_RIGHT16, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_FW16, GT_ALWAYS);
+      end
+      7'd5: begin
+        rom_edge_load = 1'b1;
+      end
+      7'd6: begin
+        rom_acc1 = acc(OP_COV22, OP_COV12, CS_LEFT1, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS);
+      end
+      7'd8: begin
+        rom_acc0 = acc(OP_ACC0_RAW, OP_ACC1_RAW, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_COV11, GT_ALWAYS);
+        rom_mul0 = mul(MA_COEF_A, MB_COV01_HIGH);
+        rom_mul1 = mul(MA_COEF_A2, MB_COV11_HIGH);
+      end
+      7'd9: begin
+        rom_mul0 = mul(MA_COEF_A, MB_COV11_HIGH);
+        rom_mul1 = mul(MA_COEF_A, MB_COV12_HIGH);
+      end
+      7'd10: begin
+        rom_acc0 = acc(OP_COV11, OP_R_NOISE, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_NORM_VALUE, GT_ALWAYS);
+        rom_acc1 = acc(OP_COV00, OP_ZERO, CS_NONE, 1'b0, PS_LEFT9, 1'b0, PS_LEFT8, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS);
+        rom_mul0 = mul(MA_PN_HIGH, MB_FW16);
+        rom_mul1 = mul(MA_PN_LOW, MB_FW16);
+      end
+      7'd11: begin
+        rom_acc0 = acc(OP_COV01, OP_ZERO, CS_NONE, 1'b0, PS_LEFT8, 1'b0, PS_LEFT8, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS);
+        rom_acc1 = acc(OP_ZERO, OP_EST_F, CS_RIGHT16, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_F16, GT_ALWAYS);
+        rom_mul0 = mul(MA_COEF_A, MB_COV12_HIGH);
+      end
+      7'd12: begin
+        rom_acc0 = acc(OP_PN, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT9, 1'b0, PS_RIGHT32, 1'b0, FM_SAT48, 1'b0, DS_PERIOD, GT_ALWAYS);
+        rom_acc1 = acc(OP_ACC1_RAW, OP_Q0, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_COV00, GT_ALWAYS);
+        rom_norm = norm(NO_COUNT, NS_VALUE, ND_SN);
+      end
+      7'd13: begin
+        rom_acc0 = acc(OP_ACC0_RAW, OP_COV02, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_COV01, GT_ALWAYS);
+        rom_acc1 = acc(OP_COV02, OP_ZERO, CS_NONE, 1'b0, PS_LEFT8, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_COV02, GT_ALWAYS);
+        rom_mul0 = mul(MA_COEF_A, MB_F16);
+      end
+      7'd14: begin
+        rom_acc0 = acc(OP_COV12, OP_COV22, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_COV12, GT_ALWAYS);
+        rom_acc1 = acc(OP_EST_F, OP_EST_D, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_EST_F, GT_ALWAYS);
+        rom_mul0 = mul(MA_EDGE_DIFF, MB_PERIOD_HIGH);
+        rom_mul1 = mul(MA_EDGE_DIFF, MB_PERIOD_LOW);
+        rom_norm = norm(NO_SHIFT, NS_VALUE, ND_SN);
+      end
+      7'd15: begin
+        rom_acc0 = acc(OP_EST_P, OP_ZERO, CS_NONE, 1'b0, PS_NONE, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_EST_P, GT_ALWAYS);
+        rom_acc1 = acc(OP_COV22, OP_Q2, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_COV22, GT_ALWAYS);
+      end
+      7'd16: begin
+        rom_acc0 = acc(OP_EDGE_TIME, OP_ZERO, CS_NONE, 1'b0, PS_LEFT23, 1'b0, PS_NONE, 1'b0, FM_RAW, 1'b0, DS_EDGE_TIME, GT_TRACK);
+        rom_acc1 = acc(OP_SEED, OP_SN, CS_RIGHT1, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_RECIP, GT_ALWAYS);
+        rom_norm = norm(NO_SHIFT, NS_COV11, ND_N1);
+      end
+      7'd17: begin
+        rom_norm = norm(NO_SHIFT, NS_COV01, ND_N0);
+      end
+      7'd18: begin
+        rom_acc0 = acc(OP_SNAP_TS, OP_EDGE_TIME, CS_NONE, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_WRAP_SAT24, 1'b0, DS_PHASE_ERR, GT_ALWAYS);
+        rom_mul0 = mul(MA_SN, MB_RECIP);
+        rom_norm = norm(NO_SHIFT, NS_COV12, ND_N2);
+      end
+      7'd19: begin
+        rom_acc0 = acc(OP_ZERO, OP_HOLD_SOURCE, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_CLAMP, 1'b1, DS_HOLD_WORD, GT_HOLD);
+      end
+      7'd20: begin
+        rom_acc0 = acc(OP_HIST_SUM, OP_OLD_SAMPLE, CS_NONE, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_HIST_SUM, GT_SAMPLE);
+        rom_acc1 = acc(OP_TWO45, OP_ZERO, CS_NONE, 1'b0, PS_NONE, 1'b1, PS_OFF, 1'b0, FM_SAT24_SHR23, 1'b0, DS_NEWTON_U, GT_ALWAYS);
+        rom_mul0 = mul(MA_KI, MB_PHASE_ERR);
+      end
+      7'd21: begin
+        rom_alarm_eval = 1'b1;
+      end
+      7'd22: begin
+        rom_acc0 = acc(OP_INTEG, OP_ZERO, CS_NONE, 1'b0, PS_NONE, 1'b0, PS_OFF, 1'b0, FM_CLAMP, 1'b0, DS_INTEG, GT_TRACK);
+        rom_mul0 = mul(MA_RECIP, MB_NEWTON_U);
+      end
+      7'd24: begin
+        rom_acc1 = acc(OP_ZERO, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT21, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_RECIP, GT_ALWAYS);
+        rom_mul1 = mul(MA_KP, MB_PHASE_ERR);
+      end
+      7'd26: begin
+        rom_acc0 = acc(OP_INTEG, OP_ZERO, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_NONE, 1'b0, FM_CLAMP, 1'b1, DS_FREQ_WORD, GT_TRACK);
+        rom_mul0 = mul(MA_SN, MB_RECIP);
+      end
+      7'd28: begin
+        rom_acc0 = acc(OP_FREQ_WORD, OP_EST_F, CS_NONE, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_INNOV, GT_ALWAYS);
+        rom_acc1 = acc(OP_TWO45, OP_ZERO, CS_NONE, 1'b0, PS_NONE, 1'b1, PS_OFF, 1'b0, FM_SAT24_SHR23, 1'b0, DS_NEWTON_U, GT_ALWAYS);
+      end
+      7'd29: begin
+        rom_acc0 = acc(OP_AVG_ACC, OP_FREQ_WORD, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_AVG_ACC, GT_TRACK);
+      end
+      7'd30: begin
+        rom_mul0 = mul(MA_RECIP, MB_NEWTON_U);
+      end
+      7'd31: begin
+        rom_acc0 = acc(OP_ZERO, OP_AVG_ACC, CS_AVG_LOG, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_NEW_SAMPLE, GT_ALWAYS);
+      end
+      7'd32: begin
+        rom_acc1 = acc(OP_ZERO, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT21, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_RECIP, GT_ALWAYS);
+      end
+      7'd33: begin
+        rom_acc0 = acc(OP_HIST_SUM, OP_NEW_SAMPLE, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_HIST_SUM, GT_SAMPLE);
+      end
+      7'd34: begin
+        rom_mul0 = mul(MA_SN, MB_RECIP);
+      end
+      7'd36: begin
+        rom_acc1 = acc(OP_TWO45, OP_ZERO, CS_NONE, 1'b0, PS_NONE, 1'b1, PS_OFF, 1'b0, FM_SAT24_SHR23, 1'b0, DS_NEWTON_U, GT_ALWAYS);
+        rom_avg_commit = 1'b1;
+      end
+      7'd38: begin
+        rom_mul0 = mul(MA_RECIP, MB_NEWTON_U);
+      end
+      7'd40: begin
+        rom_acc1 = acc(OP_ZERO, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT21, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_RECIP, GT_ALWAYS);
+        rom_snap_commit = 1'b1;
+      end
+      7'd42: begin
+        rom_mul0 = mul(MA_N0, MB_RECIP);
+        rom_mul1 = mul(MA_N1, MB_RECIP);
+      end
+      7'd43: begin
+        rom_mul0 = mul(MA_N2, MB_RECIP);
+      end
+      7'd44: begin
+        rom_acc0 = acc(OP_ZERO, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT21, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_K0, GT_ALWAYS);
+        rom_acc1 = acc(OP_ZERO, OP_ZERO, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_RIGHT21, 1'b0, FM_SAT24, 1'b0, DS_K1, GT_ALWAYS);
+      end
+      7'd45: begin
+        rom_acc0 = acc(OP_ZERO, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT21, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_K2, GT_ALWAYS);
+      end
+      7'd46: begin
+        rom_mul0 = mul(MA_K0, MB_INNOV);
+        rom_mul1 = mul(MA_K1, MB_INNOV);
+      end
+      7'd47: begin
+        rom_mul0 = mul(MA_K2, MB_INNOV);
+        rom_mul1 = mul(MA_K0, MB_COV01_HIGH);
+      end
+      7'd48: begin
+        rom_acc0 = acc(OP_EST_P, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT23, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_EST_P, GT_TRACK);
+        rom_acc1 = acc(OP_EST_F, OP_ZERO, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_RIGHT23, 1'b0, FM_SAT48, 1'b0, DS_EST_F, GT_TRACK);
+        rom_mul0 = mul(MA_K0, MB_COV11_HIGH);
+        rom_mul1 = mul(MA_K0, MB_COV12_HIGH);
+      end
+      7'd49: begin
+        rom_acc0 = acc(OP_EST_D, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT23, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_EST_D, GT_TRACK);
+        rom_acc1 = acc(OP_COV00, OP_ZERO, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_LEFT1, 1'b1, FM_SAT48, 1'b0, DS_COV00, GT_TRACK);
+        rom_mul0 = mul(MA_K1, MB_COV11_HIGH);
+        rom_mul1 = mul(MA_K1, MB_COV12_HIGH);
+      end
+      7'd50: begin
+        rom_acc0 = acc(OP_COV01, OP_ZERO, CS_NONE, 1'b0, PS_LEFT1, 1'b1, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_COV01, GT_TRACK);
+        rom_acc1 = acc(OP_COV02, OP_ZERO, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_LEFT1, 1'b1, FM_SAT48, 1'b0, DS_COV02, GT_TRACK);
+        rom_mul0 = mul(MA_K2, MB_COV12_HIGH);
+      end
+      7'd51: begin
+        rom_acc0 = acc(OP_COV11, OP_ZERO, CS_NONE, 1'b0, PS_LEFT1, 1'b1, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_COV11, GT_TRACK);
+        rom_acc1 = acc(OP_COV12, OP_ZERO, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_LEFT1, 1'b1, FM_SAT48, 1'b0, DS_COV12, GT_TRACK);
+      end
+      7'd52: begin
+        rom_acc0 = acc(OP_COV22, OP_ZERO, CS_NONE, 1'b0, PS_LEFT1, 1'b1, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_COV22, GT_TRACK);
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Microinstruction register, one cycle ahead of its row
+  logic       ctl_valid;
+  logic [6:0] ctl_row;
+  logic [3:0] ctl_channel;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctl_valid <= 1'b0;
+      ctl_row <= '0;
+      ctl_channel <= '0;
+      mul0_ctl <= '0;
+      mul1_ctl <= '0;
+      acc0_ctl <= '0;
+      acc1_ctl <= '0;
+      norm_ctl <= '0;
+      edge_load <= 1'b0;
+      alarm_eval <= 1'b0;
+      avg_commit <= 1'b0;
+      snap_commit <= 1'b0;
+    end else begin
+      ctl_valid <= lead_valid;
+      ctl_row <= lead_row;
+      ctl_channel <= lead_channel;
+      mul0_ctl <= lead_valid ? rom_mul0 : '0;
+      mul1_ctl <= lead_valid ? rom_mul1 : '0;
+      acc0_ctl <= lead_valid ? rom_acc0 : '0;
+      acc1_ctl <= lead_valid ? rom_acc1 : '0;
+      norm_ctl <= lead_valid ? rom_norm : '0;
+      edge_load <= lead_valid & rom_edge_load;
+      alarm_eval <= lead_valid & rom_alarm_eval;
+      avg_commit <= lead_valid & rom_avg_commit;
+      snap_commit <= lead_valid & rom_snap_commit;
+    end
+  end
+
+  // ==========================================================================
+  // Port schedule of the channel memories
+  // ==========================================================================
+
+  logic       row_gains_read;
+  logic [3:0] row_gains_word;
+  logic       row_state_read;
+  logic [2:0] row_state_read_word;
+  logic       row_est_read;
+  logic [3:0] row_est_read_word;
+  logic       row_state_write;
+  logic [2:0] row_state_write_word;
+  logic       row_est_write;
+  logic [3:0] row_est_write_word;
+
+  // Reads in the order the recursion needs them
+  always_comb begin
+    row_gains_read = ctl_valid && ctl_row <= 7'd15;
+    case (ctl_row[3:0])
+      4'd0:    row_gains_word = 4'd11;
+      4'd1:    row_gains_word = 4'd13;
+      4'd2:    row_gains_word = 4'd8;
+      4'd3:    row_gains_word = 4'd9;
+      4'd4:    row_gains_word = 4'd10;
+      4'd5:    row_gains_word = 4'd2;
+      4'd6:    row_gains_word = 4'd3;
+      4'd7:    row_gains_word = 4'd12;
+      4'd8:    row_gains_word = 4'd15;
+      4'd9:    row_gains_word = 4'd1;
+      4'd10:   row_gains_word = 4'd0;
+      4'd11:   row_gains_word = 4'd6;
+      4'd12:   row_gains_word = 4'd7;
+      4'd13:   row_gains_word = 4'd4;
+      4'd14:   row_gains_word = 4'd5;
+      default: row_gains_word = 4'd14;
+    endcase
+
+    row_est_read = ctl_valid && ctl_row <= 7'd8;
+    case (ctl_row[3:0])
+      4'd0:    row_est_read_word = 4'd6;
+      4'd1:    row_est_read_word = 4'd7;
+      4'd2:    row_est_read_word = 4'd8;
+      4'd3:    row_est_read_word = 4'd3;
+      4'd4:    row_est_read_word = 4'd4;
+      4'd5:    row_est_read_word = 4'd5;
+      4'd6:    row_est_read_word = 4'd1;
+      4'd7:    row_est_read_word = 4'd2;
+      default: row_est_read_word = 4'd0;
+    endcase
+
+    row_state_read = ctl_valid && ctl_row <= 7'd4;
+    case (ctl_row[2:0])
+      3'd0:    row_state_read_word = 3'd2;
+      3'd1:    row_state_read_word = 3'd0;
+      3'd2:    row_state_read_word = 3'd1;
+      3'd3:    row_state_read_word = 3'd3;
+      default: row_state_read_word = 3'd4;
+    endcase
+
+    row_est_write = ctl_valid && ctl_row >= 7'd87;
+    row_est_write_word = 4'(ctl_row - 7'd87);
+    row_state_write = ctl_valid && ctl_row >= 7'd91;
+    row_state_write_word = 3'(ctl_row - 7'd91);
+  end
+
+  // ==========================================================================
+  // Slot start: reference selection and update kind
+  // ==========================================================================
+
+  logic [1:0]  mode             [CHANNELS];
+  logic [3:0]  stored_input     [CHANNELS];
+  logic        stored_valid     [CHANNELS];
+  logic        init_second      [CHANNELS];
+  logic [CHANNELS-1:0] init_request;
+  logic [CHANNELS-1:0] enable_seen;
+
+  logic [14:4] slot_cfg;
+  logic [15:0] slot_qualified;
+  logic [63:0] primary_snap;
+  logic [63:0] secondary_snap;
+  logic        slot_enabled;
+  logic        slot_second;
+  logic        active_valid;
+  logic [3:0]  active_input;
+  logic [15:0] cfg_now;
+  logic [3:0]  primary_now;
+  logic [3:0]  secondary_now;
+  logic        channel_init_now;
+
+  logic [CHANNEL_BITS-1:0] channel_index;
+
+  assign channel_index = channel[CHANNEL_BITS-1:0];
+  assign cfg_now = cfg_chan[channel*16 +: 16];
+  assign primary_now = cfg_now[7:4];
+  assign secondary_now = cfg_now[11:8];
+  assign channel_init_now = init_request[channel_index] || mode[channel_index] == MODE_INIT;
+
+  // Slot cycle 0 samples the configuration, the qualifications and both snapshots
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_enabled <= 1'b0;
+      init_update <= 1'b0;
+      slot_second <= 1'b0;
+      slot_cfg <= '0;
+      slot_qualified <= '0;
+    end else if (!in_window && slot_cycle == 7'd0) begin
+      slot_enabled <= cfg_now[0];
+      init_update <= channel_init_now;
+      slot_second <= !init_request[channel_index] && init_second[channel_index];
+      slot_cfg <= cfg_now[14:4];
+      slot_qualified <= qualified;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!in_window && slot_cycle == 7'd0) begin
+      primary_snap <= {ts_all[primary_now*48 +: 48], cnt_all[primary_now*16 +: 16]};
+      secondary_snap <= {ts_all[secondary_now*48 +: 48], cnt_all[secondary_now*16 +: 16]};
+    end
+  end
+
+  // Slot cycle 1 chooses the active input
+  logic       primary_ok;
+  logic       secondary_ok;
+  logic       normal_update;
+  logic [1:0] slot_mode;
+  logic [3:0] slot_stored_input;
+  logic       slot_stored_valid;
+
+  assign primary_ok = slot_qualified[slot_cfg[7:4]] && !slot_cfg[13];
+  assign secondary_ok = slot_qualified[slot_cfg[11:8]] && slot_cfg[12] && !slot_cfg[13];
+  assign normal_update = slot_enabled && !init_update;
+  assign slot_mode = mode[channel_index];
+  assign slot_stored_input = stored_input[channel_index];
+  assign slot_stored_valid = stored_valid[channel_index];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_valid <= 1'b0;
+      active_input <= '0;
+      hold_update <= 1'b0;
+      clear_phase <= 1'b0;
+      buildout_update <= 1'b0;
+      hold_source <= 1'b0;
+    end else if (!in_window && slot_cycle == 7'd1) begin
+      active_valid <= primary_ok || secondary_ok;
+      active_input <= primary_ok ? slot_cfg[7:4] : slot_cfg[11:8];
+      hold_update <= normal_update && !(primary_ok || secondary_ok);
+      clear_phase <= normal_update && !(primary_ok || secondary_ok) && slot_mode == MODE_LOCK;
+      buildout_update <= normal_update && (primary_ok || secondary_ok)
+                         && (slot_mode != MODE_LOCK || !slot_stored_valid
+                             || slot_stored_input != (primary_ok ? slot_cfg[7:4] : slot_cfg[11:8]));
+      hold_source <= slot_cfg[14];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!in_window && slot_cycle == 7'd1) begin
+      {snap_ts, snap_cnt} <= primary_ok ? primary_snap : secondary_snap;
+    end
+  end
+
+  // Slot cycle 5 has the edge count difference
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      track_update <= 1'b0;
+    end else if (!in_window && slot_cycle == 7'd5) begin
+      track_update <= normal_update && active_valid && !buildout_update && new_edge;
+    end
+  end
+
+  // ==========================================================================
+  // Channel status
+  // ==========================================================================
+
+  logic [1:0] next_mode;
+  logic [3:0] next_input;
+  logic       next_valid;
+  logic       next_alarm;
+  logic       next_second;
+  logic       slot_end;
+
+  assign slot_end = !in_window && slot_cycle == 7'd95 && slot_enabled;
+
+  always_comb begin
+    next_mode = slot_mode;
+    next_input = slot_stored_input;
+    next_valid = slot_stored_valid;
+    next_alarm = 1'b0;
+    next_second = 1'b0;
+    if (init_update) begin
+      next_mode = slot_second ? MODE_HOLD : MODE_INIT;
+      next_valid = 1'b0;
+      next_second = !slot_second;
+    end else if (hold_update) begin
+      next_mode = MODE_HOLD;
+      next_alarm = phase_alarm;
+    end else begin
+      next_mode = MODE_LOCK;
+      if (buildout_update) begin
+        next_input = active_input;
+        next_valid = 1'b1;
+      end
+    end
+  end
+
+  assign status_bits = {next_valid, next_input, next_mode};
+
+  // Each channel's status bank is clocked only at the end of its own slot
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_status
+    logic status_clk;
+    logic status_load;
+    logic alarm_bit;
+
+    assign status_load = !rst_n || (slot_end && channel == 4'(c));
+
+    clock_gate u_status_gate (
+      .clk     (clk),
+      .enable  (status_load),
+      .scan_en (scan_en),
+      .gclk    (status_clk)
+    );
+
+    logic [1:0] mode_bits;
+    logic [3:0] input_bits;
+    logic       valid_bit;
+    logic       second_bit;
+
+    always_ff @(posedge status_clk) begin
+      if (!rst_n) begin
+        mode_bits <= MODE_INIT;
+        input_bits <= '0;
+        valid_bit <= 1'b0;
+        second_bit <= 1'b0;
+        alarm_bit <= 1'b0;
+      end else begin
+        mode_bits <= next_mode;
+        input_bits <= next_input;
+        valid_bit <= next_valid;
+        second_bit <= next_second;
+        alarm_bit <= next_alarm;
+      end
+    end
+
+    assign mode[c] = mode_bits;
+    assign stored_input[c] = input_bits;
+    assign stored_valid[c] = valid_bit;
+    assign init_second[c] = second_bit;
+    assign chan_alarm[c] = alarm_bit;
+    assign stat_chan[c*16 +: 16] = {6'd0, alarm_bit, valid_bit, input_bits, 2'd0, mode_bits};
+  end
+
+  // A rising enable asks for INIT, taken at the channel's next slot start
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_seen <= '1;
+      init_request <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        enable_seen[c] <= cfg_chan[c*16];
+        if (cfg_chan[c*16] && !enable_seen[c]) begin
+          init_request[c] <= 1'b1;
+        end else if (!in_window && slot_cycle == 7'd0 && channel == 4'(c) && cfg_chan[c*16]) begin
+          init_request[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Word to the synthesizer at the end of the slot
+  assign send = slot_end && !init_update;
+  assign send_channel = channel;
+
+  // ==========================================================================
+  // Memory port registers
+  // ==========================================================================
+
+  logic       write_slot;
+  logic       normal_slot;
+  logic       hist_read_now;
+  logic       hist_write_now;
+  logic [7:0] hist_sample_addr;
+  logic       init_hist_write;
+  logic       sample_taken;
+
+  assign write_slot = slot_enabled && ctl_channel == channel && !in_window;
+  assign normal_slot = write_slot && !init_update;
+  assign hist_read_now = normal_slot && ctl_valid && ctl_row == 7'd16 && track_update && sample_due;
+  assign hist_write_now = normal_slot && ctl_valid && ctl_row == 7'd90 && sample_taken;
+  assign init_hist_write = write_slot && init_update && ctl_valid && ctl_row >= 7'd16 && ctl_row <= 7'd79;
+
+  // Channel state and estimator
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_men <= 1'b0;
+      state_wen <= 1'b0;
+      state_ren <= 1'b0;
+      est_men <= 1'b0;
+      est_wen <= 1'b0;
+      est_ren <= 1'b0;
+    end else begin
+      state_men <= row_state_read || (row_state_write && write_slot);
+      state_wen <= row_state_write && write_slot;
+      state_ren <= row_state_read;
+      est_men <= row_est_read || (row_est_write && write_slot);
+      est_wen <= row_est_write && write_slot;
+      est_ren <= row_est_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    state_addr <= {ctl_channel, 1'b0, row_state_write ? row_state_write_word : row_state_read_word};
+    est_addr <= {ctl_channel, row_est_write ? row_est_write_word : row_est_read_word};
+  end
+
+  assign state_store = {row_state_write, row_state_write_word};
+  assign est_store = {row_est_write, row_est_write_word};
+
+  // The averager count clears when the sample is taken, so the write keeps
+  // its own flag from the read.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sample_taken <= 1'b0;
+    end else if (ctl_valid && ctl_row == 7'd16) begin
+      sample_taken <= hist_read_now;
+    end
+  end
+
+  // History of the channel pair
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hist_men <= '0;
+      hist_wen <= 1'b0;
+      hist_ren <= 1'b0;
+    end else begin
+      for (int bank = 0; bank < CHANNELS / 2; bank++) begin
+        hist_men[bank] <= channel[3:1] == 3'(bank) && (hist_read_now || hist_write_now || init_hist_write);
+      end
+      hist_wen <= hist_write_now || init_hist_write;
+      hist_ren <= hist_read_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hist_bank <= {1'b0, channel[3:1]};
+    if (hist_read_now) begin
+      hist_sample_addr <= {channel[0], hist_ptr};
+    end
+    if (init_hist_write) begin
+      hist_addr <= {channel[0], slot_second, 6'(ctl_row - 7'd16)};
+    end else if (hist_read_now) begin
+      hist_addr <= {channel[0], hist_ptr};
+    end else begin
+      hist_addr <= hist_sample_addr;
+    end
+  end
+
+  assign hist_store = hist_write_now || init_hist_write;
+  assign hist_load = ctl_valid && ctl_row == 7'd19;
+
+  // Loads into the register file, two cycles after the port register
+  logic [4:0] gains_read_pipe [2];
+  logic [3:0] state_read_pipe [2];
+  logic [4:0] est_read_pipe   [2];
+  logic [4:0] gains_read_now;
+  logic [3:0] state_read_now;
+  logic [4:0] est_read_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gains_read_now <= '0;
+      state_read_now <= '0;
+      est_read_now <= '0;
+      gains_read_pipe[0] <= '0;
+      gains_read_pipe[1] <= '0;
+      state_read_pipe[0] <= '0;
+      state_read_pipe[1] <= '0;
+      est_read_pipe[0] <= '0;
+      est_read_pipe[1] <= '0;
+    end else begin
+      gains_read_now <= {row_gains_read, row_gains_word};
+      state_read_now <= {row_state_read, row_state_read_word};
+      est_read_now <= {row_est_read, row_est_read_word};
+      gains_read_pipe[0] <= gains_read_now;
+      gains_read_pipe[1] <= gains_read_pipe[0];
+      state_read_pipe[0] <= state_read_now;
+      state_read_pipe[1] <= state_read_pipe[0];
+      est_read_pipe[0] <= est_read_now;
+      est_read_pipe[1] <= est_read_pipe[0];
+    end
+  end
+
+  assign gains_load = gains_read_pipe[1];
+  assign state_load = state_read_pipe[1];
+  assign est_load = est_read_pipe[1];
+
+  // ==========================================================================
+  // u_gains arbiter
+  // ==========================================================================
+
+  logic       next_in_window;
+  logic [7:0] next_window_cycle;
+  logic       monitor_next;
+  logic       apply_next;
+  logic       datapath_next;
+  logic       use_monitor_addr;
+  logic [7:0] own_gains_addr;
+  logic [2:0] read_return;
+
+  always_comb begin
+    next_in_window = in_window;
+    next_window_cycle = window_cycle + 8'd1;
+    if (in_window && window_cycle == 8'd255) begin
+      next_in_window = 1'b0;
+    end else if (!in_window) begin
+      next_window_cycle = '0;
+      next_in_window = slot_cycle == 7'd95 && channel == 4'(LAST_CHANNEL);
+    end
+  end
+
+  // Staged pairs go to the memory in window cycles 250 to 252, so a pair
+  // whose high word follows its low word at once lands in 250 and 251.
+  assign datapath_next = row_gains_read;
+  assign monitor_next = next_in_window && next_window_cycle[3:0] <= 4'd3;
+  assign apply_next = next_in_window && next_window_cycle >= 8'd250 && next_window_cycle <= 8'd252;
+  assign gains_grant = rst_n && gains_req && !datapath_next && !monitor_next && (!gains_req_window || apply_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gains_men <= 1'b0;
+      gains_wen <= 1'b0;
+      gains_ren <= 1'b0;
+      use_monitor_addr <= 1'b0;
+      read_return <= '0;
+    end else begin
+      gains_men <= datapath_next || monitor_next || gains_grant;
+      gains_wen <= gains_grant && gains_req_write;
+      gains_ren <= datapath_next || monitor_next || (gains_grant && !gains_req_write);
+      use_monitor_addr <= monitor_next;
+      read_return <= {read_return[1:0], gains_grant && !gains_req_write};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (datapath_next) begin
+      own_gains_addr <= {ctl_channel, row_gains_word};
+    end else if (gains_grant) begin
+      own_gains_addr <= gains_req_addr;
+    end
+    if (gains_grant) begin
+      gains_din <= gains_req_wdata;
+      gains_bm <= gains_req_bm;
+    end
+  end
+
+  assign gains_addr = use_monitor_addr ? mon_gains_addr : own_gains_addr;
+  assign gains_rvalid = read_return[2];
+
+endmodule
