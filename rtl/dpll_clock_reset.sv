@@ -27,9 +27,11 @@ module dpll_clock_reset (
   logic cfg_reset_seen_n;
   logic hold_request;
   logic divider_hold;
+  logic cfg_clear_n;
   logic cfg_divider;
   logic cfg_clk_divided;
-  logic cfg_clear_n;
+  logic cfg_reset_synced_n;
+  logic cfg_copy_clear_n;
 
   // sys_clk root
   clock_mux u_sys_clock_mux (
@@ -58,13 +60,24 @@ module dpll_clock_reset (
 
   // divider hold
   // The divider stops at once from the synchronized resets, but the
-  // asynchronous clear of the cfg_clk domain comes from a register, so that
+  // asynchronous clear of the cfg_clk domain comes from registers, so that
   // it cannot glitch when one reset rises as the other falls.  The clear is
   // released one sys_clk cycle before the first cfg_clk edge.
   assign hold_request = ~sys_rst_n & ~cfg_reset_seen_n;
 
   always_ff @(posedge sys_clk_root) begin
     divider_hold <= hold_request;
+  end
+
+  // The clear pulses every other sys_clk cycle while the divider is held.
+  // The cfg_clk registers have no clock edge then, and a clear that stays
+  // low from power-up would give an event-driven simulator no edge to clear
+  // them on.  Each pulse clears them again, which costs nothing in silicon.
+  always_ff @(posedge sys_clk_root) begin
+    if (hold_request)
+      cfg_clear_n <= ~cfg_clear_n;
+    else
+      cfg_clear_n <= 1'b1;
   end
 
   // cfg_clk divider
@@ -89,20 +102,22 @@ module dpll_clock_reset (
 
   assign cfg_clk_o = cfg_clk_root;
 
-  // cfg_clk reset
+  // cfg_clk reset, pulsed while the divider is held
   reset_sync u_cfg_reset (
     .clk       (cfg_clk_root),
     .test_mode (test_mode),
-    .hold_n    (~divider_hold),
+    .hold_n    (cfg_clear_n),
     .rst_n_in  (cfg_rst_n),
-    .rst_n     (cfg_rst_n_sync)
+    .rst_n     (cfg_reset_synced_n)
   );
 
-  // cfg_clk copy of the sys_clk reset
-  assign cfg_clear_n = ~divider_hold | test_mode;
+  assign cfg_rst_n_sync = (divider_hold && !test_mode) ? cfg_clear_n : cfg_reset_synced_n;
 
-  always_ff @(posedge cfg_clk_root or negedge cfg_clear_n) begin
-    if (!cfg_clear_n)
+  // cfg_clk copy of the sys_clk reset
+  assign cfg_copy_clear_n = cfg_clear_n | test_mode;
+
+  always_ff @(posedge cfg_clk_root or negedge cfg_copy_clear_n) begin
+    if (!cfg_copy_clear_n)
       cfg_sys_rst_n <= 1'b0;
     else
       cfg_sys_rst_n <= sys_rst_n;
