@@ -569,7 +569,7 @@ module dpll_datapath (
       last_cnt <= state_rdata[63:48];
     end else begin
       if (write0[DS_EDGE_TIME] || write1[DS_EDGE_TIME]) begin
-        edge_time <= acc_pick(DS_EDGE_TIME, acc0_result, acc1_result)[47:0];
+        edge_time <= 48'(acc_pick(DS_EDGE_TIME, acc0_result, acc1_result));
       end else if (snap_commit && buildout_update) begin
         edge_time <= snap_ts;
       end
@@ -581,17 +581,17 @@ module dpll_datapath (
     if (state_load[3] && state_load[2:0] == 3'd1) begin
       integ <= state_rdata[47:0];
     end else if (write0[DS_INTEG] || write1[DS_INTEG]) begin
-      integ <= acc_pick(DS_INTEG, acc0_result, acc1_result)[47:0];
+      integ <= 48'(acc_pick(DS_INTEG, acc0_result, acc1_result));
     end else if (write0[DS_HOLD_WORD] || write1[DS_HOLD_WORD]) begin
-      integ <= acc_pick(DS_HOLD_WORD, acc0_result, acc1_result)[47:0];
+      integ <= 48'(acc_pick(DS_HOLD_WORD, acc0_result, acc1_result));
     end
 
     if (state_load[3] && state_load[2:0] == 3'd2) begin
       freq_word <= state_rdata[47:0];
     end else if (write0[DS_FREQ_WORD] || write1[DS_FREQ_WORD]) begin
-      freq_word <= acc_pick(DS_FREQ_WORD, acc0_result, acc1_result)[47:0];
+      freq_word <= 48'(acc_pick(DS_FREQ_WORD, acc0_result, acc1_result));
     end else if (write0[DS_HOLD_WORD] || write1[DS_HOLD_WORD]) begin
-      freq_word <= acc_pick(DS_HOLD_WORD, acc0_result, acc1_result)[47:0];
+      freq_word <= 48'(acc_pick(DS_HOLD_WORD, acc0_result, acc1_result));
     end
 
     if (state_load[3] && state_load[2:0] == 3'd3) begin
@@ -603,7 +603,7 @@ module dpll_datapath (
         avg_acc <= '0;
       end
     end else if (write0[DS_AVG_ACC] || write1[DS_AVG_ACC]) begin
-      avg_acc <= acc_pick(DS_AVG_ACC, acc0_result, acc1_result)[54:0];
+      avg_acc <= 55'(acc_pick(DS_AVG_ACC, acc0_result, acc1_result));
     end
 
     if (state_load[3] && state_load[2:0] == 3'd4) begin
@@ -612,7 +612,7 @@ module dpll_datapath (
     end else if (avg_commit && track_update && sample_due) begin
       hist_ptr <= hist_ptr + 7'd1;
     end else if (write0[DS_HIST_SUM] || write1[DS_HIST_SUM]) begin
-      hist_sum <= acc_pick(DS_HIST_SUM, acc0_result, acc1_result)[54:0];
+      hist_sum <= 55'(acc_pick(DS_HIST_SUM, acc0_result, acc1_result));
     end
   end
 
@@ -621,55 +621,55 @@ module dpll_datapath (
     if (est_load[4] && est_load[3:0] == 4'd0) begin
       est_p <= est_rdata;
     end else if (write0[DS_EST_P] || write1[DS_EST_P]) begin
-      est_p <= acc_pick(DS_EST_P, acc0_result, acc1_result)[47:0];
+      est_p <= 48'(acc_pick(DS_EST_P, acc0_result, acc1_result));
     end
 
     if (est_load[4] && est_load[3:0] == 4'd1) begin
       est_f <= est_rdata;
     end else if (write0[DS_EST_F] || write1[DS_EST_F]) begin
-      est_f <= acc_pick(DS_EST_F, acc0_result, acc1_result)[47:0];
+      est_f <= 48'(acc_pick(DS_EST_F, acc0_result, acc1_result));
     end
 
     if (est_load[4] && est_load[3:0] == 4'd2) begin
       est_d <= est_rdata;
     end else if (write0[DS_EST_D] || write1[DS_EST_D]) begin
-      est_d <= acc_pick(DS_EST_D, acc0_result, acc1_result)[47:0];
+      est_d <= 48'(acc_pick(DS_EST_D, acc0_result, acc1_result));
     end
 
     if (est_load[4] && est_load[3:0] == 4'd3) begin
       cov00 <= est_rdata;
     end else if (write0[DS_COV00] || write1[DS_COV00]) begin
-      cov00 <= acc_pick(DS_COV00, acc0_result, acc1_result)[47:0];
+      cov00 <= 48'(acc_pick(DS_COV00, acc0_result, acc1_result));
     end
 
     if (est_load[4] && est_load[3:0] == 4'd4) begin
       cov01 <= est_rdata;
     end else if (write0[DS_COV01] || write1[DS_COV01]) begin
-      cov01 <= acc_pick(DS_COV01, acc0_result, acc1_result)[47:0];
+      cov01 <= 48'(acc_pick(DS_COV01, acc0_result, acc1_result));
     end
 
     if (est_load[4] && est_load[3:0] == 4'd5) begin
       cov02 <= est_rdata;
     end else if (write0[DS_COV02] || write1[DS_COV02]) begin
-      cov02 <= acc_pick(DS_COV02, acc0_result, acc1_result)[47:0];
+      cov02 <= 48'(acc_pick(DS_COV02, acc0_result, acc1_result));
     end
 
     if (est_load[4] && est_load[3:0] == 4'd6) begin
       cov11 <= est_rdata;
     end else if (write0[DS_COV11] || write1[DS_COV11]) begin
-      cov11 <= acc_pick(DS_COV11, acc0_result, acc1_result)[47:0];
+      cov11 <= 48'(acc_pick(DS_COV11, acc0_result, acc1_result));
     end
 
     if (est_load[4] && est_load[3:0] == 4'd7) begin
       cov12 <= est_rdata;
     end else if (write0[DS_COV12] || write1[DS_COV12]) begin
-      cov12 <= acc_pick(DS_COV12, acc0_result, acc1_result)[47:0];
+      cov12 <= 48'(acc_pick(DS_COV12, acc0_result, acc1_result));
     end
 
     if (est_load[4] && est_load[3:0] == 4'd8) begin
       cov22 <= est_rdata;
     end else if (write0[DS_COV22] || write1[DS_COV22]) begin
-      cov22 <= acc_pick(DS_COV22, acc0_result, acc1_result)[47:0];
+      cov22 <= 48'(acc_pick(DS_COV22, acc0_result, acc1_result));
     end
   end
 
@@ -679,41 +679,41 @@ module dpll_datapath (
       old_sample <= hist_rdata[47:0];
     end
     if (write0[DS_NEW_SAMPLE] || write1[DS_NEW_SAMPLE]) begin
-      new_sample <= acc_pick(DS_NEW_SAMPLE, acc0_result, acc1_result)[47:0];
+      new_sample <= 48'(acc_pick(DS_NEW_SAMPLE, acc0_result, acc1_result));
     end
   end
 
   // Loop filter and reciprocal intermediates
   always_ff @(posedge clk) begin
     if (write0[DS_FW16] || write1[DS_FW16]) begin
-      fw16 <= acc_pick(DS_FW16, acc0_result, acc1_result)[23:0];
+      fw16 <= 24'(acc_pick(DS_FW16, acc0_result, acc1_result));
     end
     if (write0[DS_PERIOD] || write1[DS_PERIOD]) begin
-      period <= acc_pick(DS_PERIOD, acc0_result, acc1_result)[47:0];
+      period <= 48'(acc_pick(DS_PERIOD, acc0_result, acc1_result));
     end
     if (write0[DS_PHASE_ERR] || write1[DS_PHASE_ERR]) begin
-      phase_err <= acc_pick(DS_PHASE_ERR, acc0_result, acc1_result)[23:0];
+      phase_err <= 24'(acc_pick(DS_PHASE_ERR, acc0_result, acc1_result));
     end
     if (write0[DS_F16] || write1[DS_F16]) begin
-      f16 <= acc_pick(DS_F16, acc0_result, acc1_result)[23:0];
+      f16 <= 24'(acc_pick(DS_F16, acc0_result, acc1_result));
     end
     if (write0[DS_RECIP] || write1[DS_RECIP]) begin
-      recip <= acc_pick(DS_RECIP, acc0_result, acc1_result)[23:0];
+      recip <= 24'(acc_pick(DS_RECIP, acc0_result, acc1_result));
     end
     if (write0[DS_NEWTON_U] || write1[DS_NEWTON_U]) begin
-      newton_u <= acc_pick(DS_NEWTON_U, acc0_result, acc1_result)[23:0];
+      newton_u <= 24'(acc_pick(DS_NEWTON_U, acc0_result, acc1_result));
     end
     if (write0[DS_K0] || write1[DS_K0]) begin
-      k0 <= acc_pick(DS_K0, acc0_result, acc1_result)[23:0];
+      k0 <= 24'(acc_pick(DS_K0, acc0_result, acc1_result));
     end
     if (write0[DS_K1] || write1[DS_K1]) begin
-      k1 <= acc_pick(DS_K1, acc0_result, acc1_result)[23:0];
+      k1 <= 24'(acc_pick(DS_K1, acc0_result, acc1_result));
     end
     if (write0[DS_K2] || write1[DS_K2]) begin
-      k2 <= acc_pick(DS_K2, acc0_result, acc1_result)[23:0];
+      k2 <= 24'(acc_pick(DS_K2, acc0_result, acc1_result));
     end
     if (write0[DS_INNOV] || write1[DS_INNOV]) begin
-      innov <= acc_pick(DS_INNOV, acc0_result, acc1_result)[23:0];
+      innov <= 24'(acc_pick(DS_INNOV, acc0_result, acc1_result));
     end
   end
 
@@ -723,7 +723,7 @@ module dpll_datapath (
       norm_value <= norm_positive;
       norm_shift <= norm_count;
     end else if (write0[DS_NORM_VALUE] || write1[DS_NORM_VALUE]) begin
-      norm_value <= acc_pick(DS_NORM_VALUE, acc0_result, acc1_result)[47:0];
+      norm_value <= 48'(acc_pick(DS_NORM_VALUE, acc0_result, acc1_result));
     end
     if (norm_op == NO_SHIFT) begin
       case (norm_dest)
