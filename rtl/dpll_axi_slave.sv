@@ -70,20 +70,21 @@ module dpll_axi_slave (
   logic        read_pending_next;
 
   // ready outputs
-  // sys_rst_n is the value that the cfg_clk copy of the sys_clk reset takes
-  // at the same edge, so a ready output is never high while that copy is low.
-  assign s_axi_awready = write_ready;
-  assign s_axi_wready  = write_ready;
-  assign s_axi_arready = read_ready;
+  // sys_rst_n is the cfg_clk copy of the sys_clk reset.  A raised ready is
+  // masked while the copy is low and stays raised, so the request is taken
+  // in the first cycle in which the copy is high again.
+  assign s_axi_awready = write_ready & sys_rst_n;
+  assign s_axi_wready  = write_ready & sys_rst_n;
+  assign s_axi_arready = read_ready & sys_rst_n;
 
-  assign write_accept = write_ready;
-  assign read_accept  = read_ready;
+  assign write_accept = write_ready & sys_rst_n;
+  assign read_accept  = read_ready & sys_rst_n;
 
   assign write_busy = write_pending | s_axi_bvalid;
   assign read_busy  = read_pending | s_axi_rvalid;
 
-  assign write_load = s_axi_awvalid & s_axi_wvalid & ~write_busy & ~write_accept & sys_rst_n;
-  assign read_load  = s_axi_arvalid & ~read_busy & ~read_accept & sys_rst_n;
+  assign write_load = s_axi_awvalid & s_axi_wvalid & ~write_busy & ~write_ready;
+  assign read_load  = s_axi_arvalid & ~read_busy & ~read_ready;
 
   // handshake and request capture
   always_ff @(posedge clk or negedge rst_n) begin
@@ -95,8 +96,8 @@ module dpll_axi_slave (
       write_strb  <= '0;
       read_addr   <= '0;
     end else begin
-      write_ready <= write_load;
-      read_ready  <= read_load;
+      write_ready <= write_load | (write_ready & ~write_accept);
+      read_ready  <= read_load | (read_ready & ~read_accept);
       if (write_load) begin
         write_addr <= s_axi_awaddr[15:2];
         write_data <= s_axi_wdata;
