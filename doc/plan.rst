@@ -391,7 +391,9 @@ samples with zeros in each of its two INIT updates.
 
 In the monitor window, turn n reads the monitor settings of input n from
 ``u_gains`` in turn cycles 0 to 3 and its two ``u_monitor`` words in turn
-cycles 0 and 1, and writes them back in turn cycles 14 and 15. A staged wide
+cycles 1 and 2, and writes them back in turn cycles 14 and 15. The
+``u_monitor`` reads start one cycle into the turn because the port is driven
+by registers and the window start is known only in its first cycle. A staged wide
 write is applied to ``u_gains`` in window cycles 250 and 251. Every other
 ``u_gains`` cycle of the window is free for AXI.
 
@@ -459,14 +461,22 @@ cfg_rst_n alone  registers clear (every channel and input disabled); AXI is
                  idle with ready outputs low; sys_clk logic keeps running;
                  memories survive; cfg_clk and cfg_clk_o keep running
 both             as both of the above; cfg_clk and cfg_clk_o stop low
-                 within two sys_clk cycles and restart after release
+                 at the third sys_clk edge and restart after release
 input disabled   that reference domain and its detector clear; the input is
                  not qualified; channels using it switch or enter HOLD
 ================ ============================================================
 
+The sys_clk edges are counted from the assertion of the later reset: two
+synchronizer stages and the divider register. While the divider is held, the
+asynchronous clear of the cfg_clk domain is pulsed low every other sys_clk
+cycle, so that a simulation that starts from random register contents also
+clears the domain. The clear is released one sys_clk cycle before the first
+cfg_clk edge.
+
 After any reset the first AXI access is accepted in the first cfg_clk cycle
-in which both the cfg_clk reset and the cfg_clk copy of the sys_clk reset
-are released.
+in which the cfg_clk copy of the sys_clk reset is released, and at the
+earliest in the second cfg_clk cycle after the cfg_clk reset is released,
+because the ready registers are cleared by that reset.
 
 7.3 Modes
 ---------
