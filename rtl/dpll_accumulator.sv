@@ -5,7 +5,10 @@
 module dpll_accumulator (
   input  logic        clk,
   input  logic        rst_n,
+  // Operand fields of ctl are decoded by the datapath
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [35:0] ctl,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [57:0] base_in,
   input  logic [57:0] second_in,
   input  logic [47:0] limit_ilim,
@@ -106,8 +109,10 @@ module dpll_accumulator (
   logic [57:0] over_carry;
   logic [57:0] under_sum;
   logic [57:0] under_carry;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [57:0] over_total;
   logic [57:0] under_total;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        above_limit;
   logic        below_limit;
 
@@ -163,6 +168,9 @@ module dpll_accumulator (
         end else begin
           result = {{35{total[47]}}, total[22:0]};
         end
+      end
+      FM_RAW: begin
+        result = total;
       end
       FM_CLAMP: begin
         if (above_limit) begin

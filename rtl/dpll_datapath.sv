@@ -39,7 +39,10 @@ module dpll_datapath (
   input  logic [31:0] gains_rdata,
   input  logic [63:0] state_rdata,
   input  logic [47:0] est_rdata,
+  // History words hold 48-bit samples
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] hist_rdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [63:0] state_wdata,
   output logic [47:0] est_wdata,
   output logic [63:0] hist_wdata,
@@ -125,7 +128,6 @@ module dpll_datapath (
   localparam logic [2:0] CS_AVG_LOG = 3'd4;
 
   // Destinations
-  localparam logic [4:0] DS_NONE       = 5'd0;
   localparam logic [4:0] DS_FW16       = 5'd1;
   localparam logic [4:0] DS_PERIOD     = 5'd2;
   localparam logic [4:0] DS_EDGE_TIME  = 5'd3;
@@ -220,7 +222,9 @@ module dpll_datapath (
   // Intermediate values
   logic [15:0] edge_diff;
   logic [23:0] fw16;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [47:0] period;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [23:0] phase_err;
   logic [23:0] f16;
   logic [47:0] norm_value;
@@ -304,6 +308,7 @@ module dpll_datapath (
 
   function automatic logic [57:0] acc_operand(input logic [4:0] sel);
     case (sel)
+      OP_ZERO:        acc_operand = '0;
       OP_ACC0_RAW:    acc_operand = acc0_raw;
       OP_ACC1_RAW:    acc_operand = acc1_raw;
       OP_PN:          acc_operand = ext48(pn);
@@ -338,6 +343,7 @@ module dpll_datapath (
 
   function automatic logic [57:0] shift_operand(input logic [57:0] value, input logic [2:0] shift);
     case (shift)
+      CS_NONE:    shift_operand = value;
       CS_LEFT1:   shift_operand = value << 1;
       CS_RIGHT1:  shift_operand = $signed(value) >>> 1;
       CS_RIGHT16: shift_operand = $signed(value) >>> 16;
@@ -435,6 +441,7 @@ module dpll_datapath (
 
   function automatic logic gate_open(input logic [1:0] gate);
     case (gate)
+      GT_ALWAYS: gate_open = 1'b1;
       GT_TRACK:  gate_open = track_update;
       GT_HOLD:   gate_open = hold_update;
       GT_SAMPLE: gate_open = track_update & sample_due;
@@ -469,7 +476,9 @@ module dpll_datapath (
   logic [47:0] norm_positive;
   logic [5:0]  norm_count;
   logic [5:0]  sign_run;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [47:0] norm_shifted;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [23:0] norm_high;
 
   function automatic logic [5:0] leading_zeros(input logic [46:0] value);
@@ -495,7 +504,7 @@ module dpll_datapath (
       NS_COV01: norm_in <= cov01;
       NS_COV11: norm_in <= cov11;
       NS_COV12: norm_in <= cov12;
-      default:  norm_in <= norm_value;
+      NS_VALUE: norm_in <= norm_value;
     endcase
   end
 
@@ -521,7 +530,9 @@ module dpll_datapath (
 
   logic [2:0] store_word;
   logic [15:0] cnt_next;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [47:0] phase_magnitude;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign sample_due = ({1'b0, avg_cnt} + 9'd1) == (9'd1 << avg_log);
   assign new_edge = edge_diff != '0;
@@ -730,7 +741,7 @@ module dpll_datapath (
         ND_N0:   n0 <= norm_high;
         ND_N1:   n1 <= norm_high;
         ND_N2:   n2 <= norm_high;
-        default: sn <= norm_high;
+        ND_SN:   sn <= norm_high;
       endcase
     end
   end

@@ -653,7 +653,9 @@ module dpll_sequencer #(
   logic        slot_second;
   logic        active_valid;
   logic [3:0]  active_input;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0] cfg_now;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]  primary_now;
   logic [3:0]  secondary_now;
   logic        channel_init_now;

@@ -17,7 +17,9 @@ module dpll_synth_port #(
   // Alarm terms
   input  logic [CHANNELS-1:0]    chan_alarm,
   input  logic [CHANNELS*16-1:0] cfg_chan,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]            cfg_alarm_mask,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]            cfg_ref_enable,
   input  logic [15:0]            too_fast,
 
