@@ -8,6 +8,7 @@ set -e
 build=build/verif/bench
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+udp=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 runs=${*:-"workload registers switch holdover monitor saturation finecode rates gains_access wide reset_sys reset_cfg"}
 
 mkdir -p $build
@@ -18,7 +19,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
     $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
     $sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
     $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-    $cells > $build/build.log 2>&1 || { tail -20 $build/build.log; exit 1; }
+    $udp $cells > $build/build.log 2>&1 || { tail -20 $build/build.log; exit 1; }
 
 status=0
 for run in $runs; do
