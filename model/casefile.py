@@ -84,9 +84,9 @@ def expect_lines(scenario, epochs, updates):
         lines.append(word(start))
     lines.append("// updates: epoch, frame, channel, frequency word")
     for update in updates:
-        if update.frame >= 1024 or update.epoch >= 4:
+        if update.frame >= 512 or update.epoch >= 8:
             raise ValueError("frame or epoch out of the file's range")
-        lines.append(word(update.epoch << 62 | update.frame << 52 | update.channel << 48
+        lines.append(word(update.epoch << 61 | update.frame << 52 | update.channel << 48
                           | update.word))
     return lines
 

@@ -34,7 +34,7 @@ then  1 word per pin operation: [31:0] cycle, [39:32] kind (1 rst_n, 2
 
 Expected file: word 0 magic 0x5444503145585031, word 1 the number of updates,
 word 2 the number of sys reset epochs, word 3 zero, then the cycle 0 of each
-epoch, then one word per update in time order: [63:62] epoch, [61:52] frame,
+epoch, then one word per update in time order: [63:61] epoch, [60:52] frame,
 [51:48] channel, [47:0] frequency word. An update of channel c in frame f
 raises synth_valid in cycle ``epoch + f * frame + 96 * (c + 1)``.
 """
@@ -200,7 +200,9 @@ back-pressure, sticky too-fast flags, CHAN_FW capture and gains byte strobes."""
     run.write_read(bus.ADDR_GAINS + 4 * 241, 0x0BADF00D, gap=GAINS_GAP)
     run.gains_read(0)
 
-    # a channel for status and CHAN_FW, and a too-fast input for the flags
+    # a channel for status and CHAN_FW, and a too-fast input for the flags;
+    # a ratio of 0 acts as 1
+    run.write(bus.ADDR_REF_RATIO, 0)
     start_reference(run, 0, 20)
     start_reference(run, 3, 20, preset=(6.4, 1, 0.0))
     monitors = {0: monitor_for(100.0, 1, qual=1), 3: monitor_for(6.4, 1, qual=1)}
@@ -639,7 +641,14 @@ write-back; an access in the first cycle after each release, read-back after."""
     run.write(bus.ADDR_REF_RATIO + 4 * 9, 3, at=assert_at + 24, note="first access")
     run.read(bus.ADDR_REF_RATIO + 4 * 9)
     run.read(bus.ADDR_CHAN + bus.CHAN_STATUS, at=run.slot(1, 4))
-    run.end(8)
+
+    # reset 4: a gains read waiting for slot cycle 16
+    frame = 7
+    run.gains_read(16 + bus.GAINS_KP, at=run.slot(frame, 2, -3), note="gains read cut by rst_n")
+    assert_at = run.slot(frame, 2, 5)
+    run.sys_reset(assert_at, assert_at + 20, phase=PHASE_CFG_HIGH, note="rst_n, read pending")
+    run.gains_read(16 + bus.GAINS_KP, at=assert_at + 20, note="first access after reset")
+    run.end(1)
     return run
 
 

@@ -26,11 +26,13 @@ for run in $runs; do
     start=$(date +%s.%N)
     $build/Vtroyes_dpll_tb +test=$run +period_ns=7.518 > $build/$run.log 2>&1 || true
     end=$(date +%s.%N)
-    last=$(tail -1 $build/$run.log)
-    case "$last" in
-        "BENCH PASS") ;;
-        *) status=1; last=$(grep -m1 "BENCH FAIL" $build/$run.log || echo "$last") ;;
-    esac
+    # Verilator prints its own report after the bench's last line
+    if grep -q "^BENCH PASS$" $build/$run.log && ! grep -q "BENCH FAIL" $build/$run.log; then
+        last="BENCH PASS"
+    else
+        status=1
+        last=$(grep -m1 "BENCH FAIL" $build/$run.log || tail -1 $build/$run.log)
+    fi
     printf "%-13s %6.2f s  %s\n" $run $(echo "$end - $start" | bc) "$last"
 done
 exit $status

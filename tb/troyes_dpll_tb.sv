@@ -120,6 +120,7 @@ module troyes_dpll_tb;
   logic [63:0] expected [EXPECT_WORDS];
 
   string  test_name;
+  bit     verbose;
   real    period_ns;
   longint period_ps;
   int     channels;
@@ -141,8 +142,8 @@ module troyes_dpll_tb;
 
   // Sys reset epochs seen by the bench
   int     epoch = -1;
-  longint epoch_start [4];
-  longint expected_epoch [4];
+  longint epoch_start [8];
+  longint expected_epoch [8];
 
   // Synthesizer port history
   int     update_index = 0;
@@ -193,6 +194,7 @@ module troyes_dpll_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    verbose = $test$plusargs("verbose");
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 7.5;
     period_ps = longint'(period_ns * 1000.0);
@@ -231,7 +233,7 @@ module troyes_dpll_tb;
     update_count  = int'(expected[1]);
     epoch_count   = int'(expected[2]);
     update_base   = 4 + epoch_count;
-    for (int i = 0; i < epoch_count && i < 4; i++)
+    for (int i = 0; i < epoch_count && i < 8; i++)
       expected_epoch[i] = longint'(expected[4 + i]);
 
     $display("run %s: %0d channels, %0d cycles, %0d AXI operations, %0d updates, sys_clk %0d ps",
@@ -397,10 +399,10 @@ module troyes_dpll_tb;
             rst_n = value[0];
             if (value[0]) begin
               epoch++;
-              epoch_start[epoch] = cycle + 2;
-              if (epoch >= epoch_count || epoch_start[epoch] != expected_epoch[epoch])
+              epoch_start[epoch & 7] = cycle + 2;
+              if (epoch >= epoch_count || epoch >= 8 || epoch_start[epoch & 7] != expected_epoch[epoch & 7])
                 fail($sformatf("sys reset epoch %0d starts at %0d, data expects %0d",
-                               epoch, epoch_start[epoch], expected_epoch[epoch]));
+                               epoch, epoch_start[epoch & 7], expected_epoch[epoch & 7]));
             end else begin
               rst_low_since = cycle;
             end
@@ -432,7 +434,7 @@ module troyes_dpll_tb;
 
 
   function automatic bit in_sys_reset();
-    return rst_n == 1'b0 || (epoch >= 0 && cycle < epoch_start[epoch] + 2);
+    return rst_n == 1'b0 || (epoch >= 0 && cycle < epoch_start[epoch & 7] + 2);
   endfunction
 
   always @(negedge sys_clk) begin
@@ -450,19 +452,19 @@ module troyes_dpll_tb;
           fail($sformatf("unexpected update of channel %0d, word %h", channel, synth_freq_word));
         end else begin
           entry = expected[update_base + update_index];
-          due = epoch_start[entry[63:62]] + longint'(entry[61:52]) * frame_cycles
+          due = epoch_start[entry[63:61]] + longint'(entry[60:52]) * frame_cycles
                 + 96 * (longint'(entry[51:48]) + 1);
           if (channel != int'(entry[51:48]) || cycle != due)
             fail($sformatf("update of channel %0d at cycle %0d, expected channel %0d at %0d (epoch %0d frame %0d)",
-                           channel, cycle, entry[51:48], due, entry[63:62], entry[61:52]));
+                           channel, cycle, entry[51:48], due, entry[63:61], entry[60:52]));
           else if (synth_freq_word !== entry[47:0])
             fail($sformatf("channel %0d frame %0d: word %h, expected %h",
-                           channel, entry[61:52], synth_freq_word, entry[47:0]));
+                           channel, entry[60:52], synth_freq_word, entry[47:0]));
           update_index++;
         end
         if (last_valid[channel & 15] > 0 && channel_seen[channel & 15]
             && cycle - last_valid[channel & 15] > update_cycles
-            && last_valid[channel & 15] >= epoch_start[epoch])
+            && last_valid[channel & 15] >= epoch_start[epoch & 7])
           update_cycles = cycle - last_valid[channel & 15];
         last_valid[channel & 15] = cycle;
         channel_seen[channel & 15] = 1'b1;
@@ -694,6 +696,10 @@ module troyes_dpll_tb;
       if (want_read && ar_done >= 0 && ar_done - raised > accept_max)
         fail($sformatf("%s: accepted %0d cycles after VALID, at most %0d expected",
                        what, ar_done - raised, accept_max));
+      if (verbose)
+        $display("[cycle %0d] %s: valid in cfg cycle %0d, accepted %0d/%0d, response %0d/%0d, read %h",
+                 cycle, what, raised, aw_done >= 0 ? aw_done : ar_done, ar_done,
+                 b_first, r_first, rdata_q);
       s_axi_awvalid = 1'b0;
       s_axi_wvalid  = 1'b0;
       s_axi_arvalid = 1'b0;
