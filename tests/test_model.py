@@ -209,6 +209,7 @@ def test_broken_slot_table_fails():
     assert result.returncode == 1
     assert "two operations in cycle" in result.stdout
     assert "usable from cycle" in result.stdout
+    assert "outside cycles 0 to 15" in result.stdout
 
 
 @pytest.mark.parametrize("line, message", [
