@@ -1,0 +1,76 @@
+# ------------------------------------------------------------------------------
+# place.tcl - placement, scan stitch, repair and timing at placement
+# ------------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/views.tcl
+
+read_db $flow_dir/2_grid.odb
+source flow/parasitics.tcl
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# First global placement and scan stitch
+# ------------------------------------------------------------------------------
+
+global_placement -density $place_density -skip_io
+
+source flow/scan_stitch.tcl
+
+# The constraints are read after the stitch, which removes the tie cells of
+# scan_out, so that the func exception on scan_out finds its paths.
+read_sdc $func_sdc
+
+# ------------------------------------------------------------------------------
+# Ports and repair
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+buffer_ports -buffer_cell $port_buffer
+
+# buffer_ports leaves out inputs under case analysis, and the test inputs
+# switch in the other mode, so they get a buffer of their own.
+foreach port {scan_en test_mode} {
+    set net [[$block findBTerm $port] getNet]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+        -buffer_name "${port}_input" -net_name "${port}_buffered"
+}
+
+repair_design
+
+# ------------------------------------------------------------------------------
+# Timing-driven placement and legalization
+# ------------------------------------------------------------------------------
+
+global_placement -density $place_density -timing_driven -incremental
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Timing at placement
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set timing_report $flow_dir/3_place_timing.txt
+report_wns -digits 3 > $timing_report
+report_tns -digits 3 >> $timing_report
+report_worst_slack -min -digits 3 >> $timing_report
+report_checks -path_delay max -slack_max 0 -group_path_count 100 -format end -sort_by_slack >> $timing_report
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 >> $timing_report
+report_checks -path_delay max -group_path_count 1 -digits 3 >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+report_design_area >> $timing_report
+
+set scan_enable_fanout [llength [[[$block findBTerm scan_en] getNet] getITerms]]
+puts "scan_en drives $scan_enable_fanout pins at its port"
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+write_db      $flow_dir/3_place.odb
+write_def     $flow_dir/3_place.def
+write_verilog $flow_dir/3_place.v

@@ -1,0 +1,106 @@
+# ------------------------------------------------------------------------------
+# settings.tcl - layout settings of troyes_dpll by stage
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Design and files
+# ------------------------------------------------------------------------------
+
+set design       troyes_dpll
+set flow_dir     $::env(FLOW_DIR)
+set netlist      $::env(SYNTH_NETLIST)
+set func_sdc     constraints/troyes_dpll_func.sdc
+set threads      8
+
+# Views as sign-off reads them: the flow platform's copy of the kit, and the
+# kit's own SRAM views where the platform has none.
+set platform     $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef     $platform/lef/sg13g2_tech.lef
+set cell_lef     $platform/lef/sg13g2_stdcell.lef
+set cell_lib     $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set macro_names  {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set macro_lefs   {}
+set macro_libs   {}
+foreach name $macro_names {
+    set folder [expr {[file exists $platform/lef/$name.lef] ? "$platform/lef" : "$sram_views/lef"}]
+    lappend macro_lefs $folder/$name.lef
+    set folder [expr {[file exists $platform/lib/${name}_slow_1p08V_125C.lib] ? "$platform/lib" : "$sram_views/lib"}]
+    lappend macro_libs $folder/${name}_slow_1p08V_125C.lib
+}
+
+set dont_use     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set utilization      0.52          ;# cells and macros over the core less the keep-out
+set aspect           1.6           ;# die width over height
+set keepout_width    0.25          ;# share of W, north-east corner
+set keepout_height   [expr {1.0 / 3.0}]
+set keepout_guard    2.0           ;# blockages reach this far out, so rail ends stay clear
+set site             CoreSite
+set site_width       0.48
+set row_height       3.78
+set die_margin       {0.96 0.84}   ;# core inside the die, on the track grid, so rails stay inside
+
+# Planned name and RTL instance of every memory
+set macro_instances {
+    u_chan_state   u_chan_state
+    u_estimator    u_estimator
+    u_gains        u_gains
+    u_monitor      u_monitor
+    u_history0     g_history[0].u_history
+    u_history1     g_history[1].u_history
+    u_history2     g_history[2].u_history
+    u_history3     g_history[3].u_history
+}
+
+set macro_margin     10.0          ;# macro edge to core edge
+set macro_halo       30.0          ;# kept free of cells round every macro
+set history_back     10.0          ;# between the pinless edges of histories 2 and 3
+set east_strip       100.0         ;# synthesizer port registers east of histories 2 and 3
+set history_channel  [expr {171.0 / 1312.0}]   ;# under history 3, share of H
+set west_window_top  [expr {450.0 / 1312.0}]   ;# top of the reference pins, share of H
+
+set pin_layer_h      Metal3
+set pin_layer_v      Metal2
+set track_layers     {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_x_pitch    0.48
+set track_y_pitch    0.42
+
+# Scan twins of the kit's flops
+set scan_twin {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set rail_width       0.44
+set m5_width         1.6           ;# mid-row, clear of the rails' via stacks
+set m5_pitch         [expr {14 * $row_height}]
+set m5_offset        [expr {7.5 * $row_height}]
+set tm1_width        5.0
+set tm1_pitch        50.0
+set tm1_offset       20.0          ;# VDD at 20 and 70 um, VSS at 45 and 95 um over u_monitor
+set macro_m5_width   2.0
+set macro_m5_pitch   20.0
+
+# ------------------------------------------------------------------------------
+# Placement and scan
+# ------------------------------------------------------------------------------
+
+set place_density    0.62
+set signal_layers    Metal2-Metal5
+set scan_chains      8
+set scan_row_band    40.0          ;# height of the serpentine bands that order a chain
+set lockup_cell      sg13g2_dllrq_1
+set tie_high_cell    sg13g2_tiehi
+set sync_first_stage *.first_stage*  ;# first register of every sync_cell
+set port_buffer      sg13g2_buf_4
