@@ -1,0 +1,36 @@
+# ------------------------------------------------------------------------------
+# tools.mk - gatesyn, laypnr and eqcheck commands of the flow
+# ------------------------------------------------------------------------------
+# Included by flow/flow.mk, which sets the paths and stamps.
+
+GATESYN ?= gatesyn
+LAYPNR  ?= laypnr
+EQ_DIR  ?= $(BUILD_DIR)/eqcheck
+EQ_WALL_S ?= 3600
+
+# Runs one step into a log and shows its end when it fails.
+define logged
+	$(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+endef
+
+$(NETLIST): $(STAMP_DIR)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	$(call logged,$(GATESYN) tools/synth.tcl,$(SYNTH_DIR)/synth.log)
+	@cat $(SYNTH_DIR)/cells.txt
+
+$(FLOORPLAN_DB): $(STAMP_DIR)/floorplan.sha
+	@mkdir -p $(FLOW_DIR)
+	$(call logged,$(LAYPNR) -exit flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
+
+$(GRID_DB): $(STAMP_DIR)/grid.sha
+	$(call logged,$(LAYPNR) -exit flow/grid.tcl,$(FLOW_DIR)/2_grid.log)
+
+$(PLACED_DB): $(STAMP_DIR)/place.sha
+	$(call logged,$(LAYPNR) -exit flow/place.tcl,$(FLOW_DIR)/3_place.log)
+	@head -n 3 $(FLOW_DIR)/3_place_timing.txt
+
+.PHONY: eqcheck
+
+# The placed netlist, stitched, against the RTL with scan_en held at 0.
+eqcheck: $(FLOW_DIR)/3_place.v
+	EQ_WALL_S=$(EQ_WALL_S) tools/eqcheck.sh $(EQ_DIR) $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/stages $(RTL_FILES)
