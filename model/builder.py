@@ -186,9 +186,6 @@ class Run:
                          note=note + " high")
         return frame
 
-    def register_write(self, addr, value, **kw):
-        return self.write(addr, value, **kw)
-
     # ------------------------------------------------------------------------
     # Configuration blocks
     # ------------------------------------------------------------------------

@@ -100,7 +100,7 @@ class Engine:
         self.stats = {"track": 0, "predict": 0, "buildout": 0, "hold": 0,
                       "init": 0, "turns": 0, "bad_turns": 0, "too_fast": 0,
                       "boundary_included": 0, "boundary_excluded": 0,
-                      "codes": set(), "e_saturated": 0, "fw_clamped": 0,
+                      "codes": set(), "fw_clamped": 0,
                       "i_clamped": 0}
         self.notes = []
 

@@ -44,13 +44,11 @@ import os
 import sys
 
 from . import bus
-from .builder import (GAINS_GAP, Run, chan_cfg, default_gains, fine_period,
-                      SYS_PERIOD_NS)
+from .builder import GAINS_GAP, SYS_PERIOD_NS, Run, chan_cfg, default_gains
 from .casefile import write_case
 from .engine import Engine
 from .reference import AmbiguousStimulus
-from .scenario import (AXI_FLAG_UNCHECKED, ONE, PHASE_CFG_HIGH, PHASE_CFG_LOW,
-                       RESP_SLVERR)
+from .scenario import AXI_FLAG_UNCHECKED, PHASE_CFG_HIGH, PHASE_CFG_LOW, RESP_SLVERR
 
 CASES = os.path.join("tests", "cases")
 
@@ -137,7 +135,6 @@ def run_registers():
 Register map: identity, reset values, read-write registers with byte strobes,
 read-only writes ignored, unmapped addresses, write and read together, ready
 back-pressure, sticky too-fast flags, CHAN_FW capture and gains byte strobes.""")
-    cursor = run.cursor
     run.read(bus.ADDR_ID, note="ID")
     run.read(bus.ADDR_CONFIG, note="CONFIG")
     for addr in (bus.ADDR_CTRL, bus.ADDR_REF_ENABLE, bus.ADDR_ALARM_MASK,
@@ -235,11 +232,6 @@ back-pressure, sticky too-fast flags, CHAN_FW capture and gains byte strobes."""
     run.read(bus.ADDR_CHAN + bus.CHAN_STATUS)
     run.end(frame + 9)
     return run
-
-
-def common_channel(run, channel, number, **changes):
-    period_ns, ratio, _ = REFERENCES[number]
-    return default_gains(nominal_fine(period_ns, ratio), **changes)
 
 
 def run_switch():
@@ -425,13 +417,11 @@ far from the reference, and both signs.""")
     return run
 
 
-def choose_sweep_period():
-    """A period a little off 8 sys_clk cycles whose sampled codes cover all 64."""
-    best = None
+def sweep_periods():
+    """Candidate periods a little off eight sys_clk cycles, in fine units."""
     for step in range(1, 400):
         fraction = (step * 0.6180339887) % 1.0
-        period = 512 + 0.05 + fraction * 0.9
-        yield period
+        yield 512 + 0.05 + fraction * 0.9
 
 
 def run_finecode(period_fine=None):
@@ -628,8 +618,8 @@ write-back; an access in the first cycle after each release, read-back after."""
 
     # reset 2: cfg_clk_o high, a gains write waiting for slot cycle 16
     frame = 6
-    pending = run.gains_write(16 + bus.GAINS_PLIM, 0x5A5A5A5A, at=run.slot(frame, 1, -3),
-                              note="gains write cut by rst_n")
+    run.gains_write(16 + bus.GAINS_PLIM, 0x5A5A5A5A, at=run.slot(frame, 1, -3),
+                    note="gains write cut by rst_n")
     assert_at = run.slot(frame, 1, 5)
     run.sys_reset(assert_at, assert_at + 30, phase=PHASE_CFG_HIGH, note="rst_n, cfg_clk_o high")
     run.gains_read(16 + bus.GAINS_PLIM, at=assert_at + 30, note="first access: old word")
@@ -716,7 +706,7 @@ RUNS = {
 def build_finecode():
     """Chooses the sweep period whose sampled codes cover all 64 and the k+4 edges."""
     best = None
-    for period in choose_sweep_period():
+    for period in sweep_periods():
         run = run_finecode(period)
         result = Engine(run.scenario).run()
         stats = result.stats
