@@ -188,6 +188,10 @@ k    name       contents
                 frames
 ==== ========== ==============================================================
 
+Words 224 to 255 are not used by the block and are plain 32-bit words. The
+wide pairs are the words 2 to 7 of every channel position (0 to 159, whatever
+CHANNELS is) and words 0 and 1 of every input's monitor settings.
+
 A wide pair is written low word first. The low word is held in the staging
 register and never reaches the memory alone. The high word completes the pair
 if the staged low word belongs to the same pair. Otherwise the high word is

@@ -330,9 +330,12 @@ module dpll_registers #(
     if (gains_word < 8'd160) begin
       wide_low  = (gains_word[3:0] == 4'd2) || (gains_word[3:0] == 4'd4) || (gains_word[3:0] == 4'd6);
       wide_high = (gains_word[3:0] == 4'd3) || (gains_word[3:0] == 4'd5) || (gains_word[3:0] == 4'd7);
-    end else begin
+    end else if (gains_word < 8'd224) begin
       wide_low  = (gains_word[1:0] == 2'd0);
       wide_high = (gains_word[1:0] == 2'd1);
+    end else begin
+      wide_low  = 1'b0;
+      wide_high = 1'b0;
     end
   end
 
