@@ -155,18 +155,29 @@ back-pressure, sticky too-fast flags, CHAN_FW capture and gains byte strobes."""
     run.write(bus.ADDR_ALARM_MASK, 0x00000000, strb=0x4)
     run.read(bus.ADDR_ALARM_MASK)
     run.write(bus.ADDR_ALARM_MASK, 0)
-    for number in (0, 5, 15):
-        run.write(bus.ADDR_REF_RATIO + 4 * number, 0xA5A50000 | (number * 257 + 3))
-        run.read(bus.ADDR_REF_RATIO + 4 * number)
-    run.write(bus.ADDR_REF_RATIO + 4 * 5, 0x1234, strb=0x1)
-    run.read(bus.ADDR_REF_RATIO + 4 * 5)
-    for channel in (0, 7):
-        run.write(bus.ADDR_CHAN + 16 * channel, 0xFFFF_FFFE)
-        run.read(bus.ADDR_CHAN + 16 * channel)
-        run.write(bus.ADDR_CHAN + 16 * channel, 0)
-    run.write(bus.ADDR_REF_RATIO, 1)
-    run.write(bus.ADDR_REF_RATIO + 4 * 5, 1)
-    run.write(bus.ADDR_REF_RATIO + 4 * 15, 1)
+    # each register read back after a write elsewhere, then after byte writes
+    ratios = [bus.ADDR_REF_RATIO + 4 * number for number in range(16)]
+    for number, addr in enumerate(ratios):
+        run.write(addr, 0xA5A50000 | (0x1111 * (number % 15 + 1)) ^ (1 << number))
+    for number, addr in enumerate(ratios):
+        run.write(addr, 0x00C3 ^ number, strb=0x1)
+    for addr in ratios:
+        run.read(addr)
+    for number, addr in enumerate(ratios):
+        run.write(addr, 0x7E00, strb=0x2)
+        run.read(addr)
+    configs = [bus.ADDR_CHAN + 16 * channel for channel in range(8)]
+    for channel, addr in enumerate(configs):
+        run.write(addr, 0xFFFF_FFFE ^ (0x1110 << (channel % 3)))
+    for addr in configs:
+        run.read(addr)
+    for addr in configs:
+        run.write(addr, 0x00000000, strb=0x1)
+    for addr in configs:
+        run.read(addr)
+        run.write(addr, 0)
+    for addr in ratios:
+        run.write(addr, 1)
 
     # read-only and unmapped
     for addr in (bus.ADDR_ID, bus.ADDR_CONFIG, bus.ADDR_STATUS, bus.ADDR_REF_QUALIFIED):
@@ -512,15 +523,18 @@ A ratio written while the input is enabled waits for the next enable.""")
 
 def run_gains_access():
     run = Run("gains_access", """\
-u_gains arbitration: AXI reads and writes of the gains memory issued just
-before and during the datapath's reads of it in slot cycles 0 to 15 and the
-monitor's in turn cycles 0 to 3. A sys reset released one cycle later moves
-the slots to the other sys_clk phase of cfg_clk for a second sweep.""")
+u_gains access: AXI reads and writes of the gains memory issued just before
+and during the datapath's reads of it in slot cycles 0 to 15 and the monitor's
+in turn cycles 0 to 3. 48-bit limits written as two words while the channel
+clamps, a second wide write that waits for the pending one, a read of a
+pending word and a high word alone. A sys reset released one cycle later
+moves the slots to the other sys_clk phase of cfg_clk for a second sweep.""")
     start_reference(run, 0, 20, preset=(100.0, 1, 20.0))
-    start_reference(run, 1, 20, preset=(200.0, 1, -10.0))
-    monitors = {0: monitor_for(100.0, 1, qual=1), 1: monitor_for(200.0, 1, qual=1)}
+    start_reference(run, 1, 20, preset=(200.0, 1, -300.0))
+    monitors = {0: monitor_for(100.0, 1, qual=1),
+                1: monitor_for(200.0, 1, qual=1, tolerance_ppm=1000.0)}
     gains = {0: default_gains(nominal_fine(100.0, 1), KP=1 << 20, KI=1 << 12),
-             1: default_gains(nominal_fine(200.0, 1), KP=1 << 20, KI=1 << 12)}
+             1: default_gains(nominal_fine(200.0, 1), KP=1 << 22, KI=1 << 18, FWLIM=1 << 29)}
     run.configure(gains, monitors)
     run.set_inputs(0x3)
     run.set_channel(0, chan_cfg(primary=0))
@@ -553,8 +567,23 @@ the slots to the other sys_clk phase of cfg_clk for a second sweep.""")
         run.gains_read(bus.MONITOR_BASE + 4 + index % 4,
                        at=run.window(frame + index // 3, 16 + offset), note="turn of input 1")
 
+    # wide limits of channel 1 while it clamps; the second pair waits
+    frame += 4
+    run.wide_write(16 + bus.GAINS_FWLIM, (1 << 30) + 0x123, at=run.at(frame, 300),
+                   note="FWLIM[1]")
+    run.wide_write(16 + bus.GAINS_ILIM, (1 << 29) + 0x77, at=run.at(frame, 400),
+                   note="ILIM[1] pending")
+    run.gains_read(16 + bus.GAINS_ILIM + 1, note="pending word")
+    run.gains_write(16 + bus.GAINS_PN + 1, 0, at=run.at(frame + 3, 300), note="high word alone")
+    run.gains_read(16 + bus.GAINS_PN)
+    run.wide_write(16 + bus.GAINS_FWLIM, (1 << 33) + 0x5, at=run.at(frame + 5, 300),
+                   note="FWLIM[1]")
+    run.wide_write(bus.MONITOR_BASE, monitors[0][0] + 1, at=run.at(frame + 7, 300),
+                   note="PNOM[0]")
+    frame += 9
+
     # other cfg_clk phase: release one cycle later than a multiple of two
-    assert_at = run.slot(frame + 4, 4, 40)
+    assert_at = run.slot(frame + 1, 4, 40)
     release = assert_at + 41
     run.sys_reset(assert_at, release, note="moves the slot phase")
     sweep(4, kp)
@@ -562,30 +591,61 @@ the slots to the other sys_clk phase of cfg_clk for a second sweep.""")
     return run
 
 
-def run_wide():
-    run = Run("wide", """\
-48-bit limits written as two words in mid-traffic: FWLIM of a running
-channel changed while it clamps, a second wide write issued while the first
-is pending (it waits, then applies), a read of a pending word, and a high word
-without its low word.""")
-    start_reference(run, 0, 20, preset=(100.0, 1, 200.0))
-    monitors = {0: monitor_for(100.0, 1, qual=1, tolerance_ppm=500.0)}
-    pn = nominal_fine(100.0, 1)
-    gains = {0: default_gains(pn, KP=1 << 22, KI=1 << 18, FWLIM=1 << 29, ILIM=1 << 40)}
-    run.configure(gains, monitors)
-    run.set_inputs(0x1)
-    run.set_channel(0, chan_cfg(primary=0))
-    base = run.frame_of(run.cursor) + 6
+def run_averager():
+    run = Run("averager", """\
+Frequency history through a full wrap of 128 samples in two history memories
+(channels 2 and 5), channel 3 sharing a memory with channel 2 at AVG_LOG 3,
+then holdover from the averager. Inputs 9 to 15, three of them at 156.25 MHz
+with ratios 0x555, 0xAAA and 0x2001, one feeding channel 7.""")
+    slow = {9: (1000.0, 30.0), 10: (488.28125, -20.0), 11: (647.66839, 10.0),
+            12: (200.0, -40.0)}
+    for number, (period_ns, ppm) in slow.items():
+        start_reference(run, number, 20, preset=(period_ns, 1, ppm), phase_fine=number * 5.5)
+    monitors = {n: monitor_for(period_ns, 1, qual=1, timeout=3)
+                for n, (period_ns, _) in slow.items()}
+    gains = {2: default_gains(nominal_fine(1000.0, 1), KP=1 << 17, KI=1 << 9),
+             5: default_gains(nominal_fine(488.28125, 1), KP=1 << 18, KI=1 << 10),
+             3: default_gains(nominal_fine(647.66839, 1), KP=1 << 18, KI=1 << 10, AVG_LOG=3),
+             7: default_gains(nominal_fine(6.4, 0x555), KP=1 << 16, KI=1 << 8)}
 
-    run.wide_write(bus.GAINS_FWLIM, (1 << 30) + 0x123, at=run.at(base, 300), note="FWLIM[0]")
-    run.wide_write(bus.GAINS_ILIM, (1 << 29) + 0x77, at=run.at(base, 400), note="ILIM[0] pending")
-    run.gains_read(bus.GAINS_ILIM + 1, note="pending word")
-    run.gains_write(bus.GAINS_PN + 1, 0, at=run.at(base + 3, 300), note="high word alone")
-    run.scenario.axi[-1].resp = RESP_SLVERR
-    run.gains_read(bus.GAINS_PN)
-    run.wide_write(bus.GAINS_FWLIM, (1 << 33) + 0x5, at=run.at(base + 5, 300), note="FWLIM[0]")
-    run.wide_write(bus.MONITOR_BASE, monitors[0][0] + 1, at=run.at(base + 8, 300), note="PNOM[0]")
-    run.end(base + 12)
+    # the wrap channels start first
+    run.configure({2: gains[2], 5: gains[5]}, {9: monitors[9], 10: monitors[10]})
+    run.set_inputs(0x0600)
+    run.set_channel(2, chan_cfg(primary=9, secondary=12, automatic=1))
+    run.set_channel(5, chan_cfg(primary=10))
+
+    fast = {13: 0x555, 14: 0xAAA, 15: 0x2001}
+    for number, ratio in fast.items():
+        monitors[number] = monitor_for(6.4, ratio, qual=1, timeout=8)
+    run.configure({3: gains[3], 7: gains[7]},
+                  {n: monitors[n] for n in (11, 12, 13, 14, 15)})
+    for number, ratio in fast.items():
+        run.write(bus.ADDR_REF_RATIO + 4 * number, ratio)
+    enable = run.set_inputs(0xFE00)
+    for number in fast:
+        start_reference(run, number, enable.cycle + 64, preset=(6.4, 1, 3.0 * number))
+    run.set_channel(3, chan_cfg(primary=11))
+    run.set_channel(7, chan_cfg(primary=13, estimator=1))
+    base = run.frame_of(run.cursor)
+    for frame in (base + 4, base + 12, base + 20):
+        run.read(bus.ADDR_REF_QUALIFIED, at=run.at(frame, 400))
+        run.read(bus.ADDR_REF_TOO_FAST)
+
+    # the fast references stop once every input has qualified
+    stop = run.at(base + 24, 350)
+    run.scenario.segments.sort(key=lambda item: item.time_q)
+    for number in fast:
+        run.reference_stop(number, stop)
+    run.set_channel(7, chan_cfg(enable=0), frame=base + 25)
+    run.set_inputs(0x1E00, frame=base + 25, channel=2, note="fast inputs off")
+
+    # holdover from the averager after the wrap
+    wrap = 142
+    for channel, config in ((2, chan_cfg(primary=9, secondary=12, automatic=1, forced=1)),
+                            (5, chan_cfg(primary=10, forced=1)),
+                            (3, chan_cfg(primary=11, forced=1))):
+        run.set_channel(channel, config, frame=wrap)
+    run.end(wrap + 3)
     return run
 
 
@@ -697,7 +757,7 @@ RUNS = {
     "finecode": None,
     "rates": run_rates,
     "gains_access": run_gains_access,
-    "wide": run_wide,
+    "averager": run_averager,
     "reset_sys": run_reset_sys,
     "reset_cfg": run_reset_cfg,
 }

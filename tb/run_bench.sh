@@ -9,7 +9,7 @@ build=build/verif/bench
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 udp=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
-runs=${*:-"workload registers switch holdover monitor saturation finecode rates gains_access wide reset_sys reset_cfg"}
+runs=${*:-"workload registers switch holdover monitor saturation finecode rates gains_access averager reset_sys reset_cfg"}
 
 mkdir -p $build
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
