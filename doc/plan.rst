@@ -345,7 +345,9 @@ A disabled input is not qualified.
 -------------------
 
 The eight memories are the kit's single-port macros behind wrappers, each
-read register beside its macro. The following table gives what each holds.
+read register beside its macro. The history memories ``u_history0`` to
+``u_history3`` are the instances ``g_history[h].u_history`` of the top, one
+for each pair of channels. The following table gives what each holds.
 ``c`` is the channel and ``n`` the input; unused words are never accessed.
 
 ============== ========= ===================================================

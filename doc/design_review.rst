@@ -1,0 +1,212 @@
+.. ============================================================================
+.. design_review.rst - plan review findings and their coverage
+.. ============================================================================
+
+======================================
+Troyes-DPLL design review
+======================================
+
+1 Scope
+=======
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below gave a concrete failing case,
+was accepted, and changed the plan as stated. A second review of the plan
+added the cases of section 3. The "Covered by" column names the bench run,
+script or sign-off item that shows each case; a row whose coverage does not
+exist yet says so.
+
+2 First review
+==============
+
+The findings of the first review are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Twelve serial dependent steps of eight cycles give each multiplier one
+       operation every 8 cycles, 24 products per update, against about 35
+       needed.
+     - serious
+     - The microprogram issues an independent product into each multiplier
+       in every cycle (192 per slot); only the longest dependent chain must
+       fit twelve steps; estimator words held in registers for the slot;
+       fixed port schedule for each macro.
+     - ``python3 -m model.check_slots`` on model/slot_table.csv; every
+       update compared with the model in every bench run; goal
+       ``update_slack_cycles``.
+   * - O2
+     - The synchronizer catches the toggle 1 to 2 ns after the edge, so late
+       edges are stamped one cycle (64 codes) later, and a slowly drifting
+       reference gets a 7.5 ns square wave on its phase error.
+     - serious
+     - Two samples of the toggle half a cycle apart, chosen by the fine code;
+       a min/max delay window on the toggle path narrower than a quarter
+       cycle.
+     - Bench run ``test=finecode``; the toggle window in the sign-off
+       timing report (not run yet).
+   * - O3
+     - With an acknowledge, a 1 Hz reference at ratio 1 loses two edges in
+       three; without a minimum ratio, 156.25 MHz divided by 4 or less
+       overwrites its fine code before capture.
+     - serious
+     - Open-loop toggle, data held one divided period, divided period of at
+       least 6 cycles, flagged by the monitor; ratio changed only while
+       disabled; edge count with every toggle.
+     - Bench run ``test=rates`` (long period at ratio 1, 8 kHz,
+       156.25 MHz at ratio 8, ratio 4 flagged).
+   * - O4
+     - The shared read register beside u_gains is reloaded by the datapath
+       before the cfg_clk side samples an AXI read.
+     - moderate
+     - The AXI path has its own sys_clk read register; its access waits for
+       a free cycle; interface.rst gives the latency range.
+     - Bench run ``test=gains_access`` (both cfg_clk phases).
+   * - O5
+     - A 48-bit limit written as two AXI words is used half-written.
+     - moderate
+     - Staging register, applied in the monitor window.
+     - Bench run ``test=gains_access`` (limit changed in mid-traffic,
+       every update checked).
+   * - E1
+     - rst_n alone cuts a cfg_clk pulse short and stops cfg_clk_o, leaving
+       the AXI slave inconsistent.
+     - serious
+     - Divider reset only while both resets are asserted; AXI ready held
+       low from a cfg_clk copy of the sys_clk reset; SLVERR for a request
+       accepted before rst_n.
+     - Bench run ``test=reset_sys`` (rst_n in each sys_clk phase of cfg_clk, during AXI traffic).
+   * - E2
+     - A 1010 pattern shifted through a reset synchronizer or an
+       input-disable bit clears whole domains during scan shift.
+     - serious
+     - Reset synchronizers pass the port reset while test_mode is 1; the
+       disable terms are masked; the scan_shift SDC holds both resets at 1.
+     - Scan shift simulation through every chain on the final netlist (not
+       written yet).
+   * - E4
+     - Ratio and enable paths into the reference domains are timed as
+       synchronous, with windows of 0.1 to 0.2 ns.
+     - moderate
+     - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``
+       on each; the ratio as a static crossing, the enable as a reset.
+     - Sign-off ``crossings`` and ``constrained`` in func at both corners;
+       ``signoff --early`` in CI.
+   * - E5
+     - An asynchronous reset of one domain cuts a memory access in
+       mid-cycle.
+     - moderate
+     - Both resets synchronized on assertion and release; A_MEN and A_WEN
+       clear on a clock edge; the specification lists which contents
+       survive.
+     - Bench runs ``test=reset_sys`` and ``test=reset_cfg`` (u_gains writes
+       and reads and channel state write-back cut by each reset, read back);
+       recovery and removal slack at sign-off (not run yet).
+   * - B1
+     - Rotated SRAMs' Metal4 supply strips run parallel to Metal5 stripes, so
+       no via is made and the supply pins float.
+     - serious
+     - Only u_monitor is rotated; it has its own TopMetal1 macro grid with
+       stacked vias and a VDD stripe in its VDDARRAY band.
+     - scripts/check_floorplan.py (every macro supply pin connected);
+       sign-off ``macros`` and ``grid`` (not run yet).
+   * - B2
+     - History 2 overlapped u_monitor.
+     - serious
+     - Histories 2 and 3 back to back east of the south window.
+     - scripts/check_floorplan.py (overlaps, halos, pin windows); sign-off
+       ``placement``.
+   * - B3
+     - The SRAM skew group was justified by a read path that has slack, and
+       its hold effect was stated backwards.
+     - moderate
+     - Group justified by SRAM input hold at the slow corner, offset of at
+       least 0.7 ns there.
+     - The skew schedule's justification rows, SRAM input hold slack at
+       sign-off, hold-buffer area measurement (not written yet).
+   * - B4
+     - One offset cannot hold within 150 ps at every corner, since buffer
+       delay scales by about 0.6 from slow to fast.
+     - moderate
+     - Offsets given per corner from the placed tree; routed arrivals held
+       to the same corner.
+     - Schedule check against routed arrivals at each corner (not written
+       yet).
+   * - B5
+     - u_gains stood 19.5 um from u_estimator with its pins facing the gap.
+     - moderate
+     - u_gains unrotated under the keep-out, pins facing a free band.
+     - scripts/check_floorplan.py (clearance in front of every pin face).
+
+3 Second review
+===============
+
+The cases of the second review, found by reading the plan, are given in the
+following table with what was done for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A hold false path on the toggle overrode its minimum delay, and
+       ignored latency let two inputs reach their samplers 3.8 ns apart for
+       one edge position, so some codes were stamped a cycle off.
+     - serious
+     - The toggle path is bounded by min and max delay counted with clock
+       latencies, checked at both corners; FINE_SPLIT is a register set from
+       the measured window.
+     - Toggle window in the sign-off timing report at both corners (not run
+       yet); bench run ``test=finecode``.
+   * - S2
+     - With both resets asserted, cfg_clk stops, so the cfg_clk reset
+       synchronizer never clears and the AXI slave keeps power-up values.
+     - serious
+     - While the divider is held, the cfg_clk reset synchronizer and the
+       registers behind it clear asynchronously.
+     - Bench run ``test=reset_cfg`` (both resets together); the reset units' own power-up runs from random register contents were scratch runs and are not kept.
+   * - S3
+     - No rule for an update without a new edge: reusing the last error
+       integrates it 130,000 times a second at 1 Hz.
+     - serious
+     - Each update checks the edge count; without a new edge only the
+       estimator's prediction runs and FW is sent again; gains are per
+       reference sample.
+     - Bench run ``test=rates`` (slow reference, prediction-only
+       updates against the model).
+   * - S4
+     - Nothing initialized the state memories after power-up or a reset in
+       mid-slot.
+     - serious
+     - Every channel passes two INIT updates after rst_n and on enable,
+       writing its state, estimator and history words; no output meanwhile.
+     - Bench runs from random memory contents; sign-off ``gatesim`` from
+       random starts.
+   * - S5
+     - The plan did not say which edge ref_fine describes.
+     - moderate
+     - The code describes the edge at which it is sampled, valid from 2.0 ns
+       before to 0.0 ns after it; ref_fine has input delays against its own
+       ref_clk.
+     - Bench run ``test=finecode`` (codes driven only in their window);
+       ``ref_fine`` input delays in the func SDC.
+   * - S6
+     - A second wide write could overwrite the first in the staging
+       register before it was applied.
+     - moderate
+     - The staging register stays busy until applied; a further wide write
+       or a read of the pending pair waits.
+     - Bench run ``test=gains_access`` (second wide write while pending,
+       read of a pending pair).
