@@ -14,6 +14,7 @@ from .timeline import Timeline
 
 TURN_CYCLES = 16
 APPLY_CYCLE = 250
+IDLE_LIMIT = (1 << 24) - 1
 
 
 # ----------------------------------------------------------------------------
@@ -43,7 +44,7 @@ def monitor_turn(state, ts, cnt, pnom, tol, qual, timeout):
     state.last_ts, state.last_cnt = ts, cnt
 
     if dc == 0:
-        state.idle = min(state.idle + 1, 0xFFFF)
+        state.idle = min(state.idle + 1, IDLE_LIMIT)
         if state.idle > timeout:
             state.qualified = 0
             state.good = 0
@@ -380,7 +381,7 @@ class Engine:
         pnom = (words[0] | (words[1] & 0xFFFF) << 32) & arith.MASK48
         tol = words[2]
         qual = words[3] & 0x3F
-        timeout = (words[3] >> 8) & 0xFFFF
+        timeout = (words[3] >> 8) & IDLE_LIMIT
         taken = self.detectors[number].snapshot(cycle, self.bus.epochs[epoch], what)
         ts, cnt = taken[:2]
         self.note_snapshot(taken, cycle)

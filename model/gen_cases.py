@@ -461,46 +461,50 @@ and back, which must not change any timestamp.""")
 
 def run_rates():
     run = Run("rates", """\
-Reference rates: 20 kHz at ratio 1 (an edge every six and a half frames, so
-most updates are prediction-only), 8 kHz, 156.25 MHz at ratio 8, and
-156.25 MHz at ratio 4, which is too fast, is flagged and never qualifies.
-A ratio written while the input is enabled waits for the next enable.""")
-    monitors = {0: monitor_for(50000.0, 1, qual=1, timeout=8),
-                1: monitor_for(125000.0, 1, qual=1, timeout=20),
-                2: monitor_for(6.4, 8, qual=2, timeout=2),
-                3: monitor_for(6.4, 4, qual=1, timeout=2)}
+Reference rates: 156.25 MHz at ratio 8 on input 0, 8 kHz, 20 kHz at ratio 1
+(an edge every six and a half frames, so most updates are prediction-only),
+and 156.25 MHz at ratio 4, which is too fast, is flagged and never qualifies.
+The slow inputs stay qualified with TIMEOUT values of 2^16 + 4 and 2^23 + 3
+frames, which a 16-bit field would cut below their gaps. A ratio written
+while the input is enabled waits for the next enable.""")
+    fast, slow_8k, slow_20k, too_fast = 0, 1, 2, 3
+    monitors = {fast: monitor_for(6.4, 8, qual=2, timeout=2),
+                slow_8k: monitor_for(125000.0, 1, qual=1, timeout=(1 << 16) + 4),
+                slow_20k: monitor_for(50000.0, 1, qual=1, timeout=(1 << 23) + 3),
+                too_fast: monitor_for(6.4, 4, qual=1, timeout=2)}
     gains = {0: default_gains(nominal_fine(50000.0, 1), KP=1 << 16, KI=1 << 8),
              1: default_gains(nominal_fine(125000.0, 1), KP=1 << 14, KI=1 << 6),
              2: default_gains(nominal_fine(6.4, 8), KP=1 << 20, KI=1 << 12),
              3: default_gains(nominal_fine(6.4, 4))}
 
     # slow inputs first, each with an edge before its first monitor turn
-    run.configure({}, {0: monitors[0], 1: monitors[1]})
-    enable = run.set_inputs(0x3)
+    run.configure({}, {slow_20k: monitors[slow_20k], slow_8k: monitors[slow_8k]})
+    slow_mask = 1 << slow_20k | 1 << slow_8k
+    enable = run.set_inputs(slow_mask)
     frame = run.frame_of(enable.cycle)
-    run.slow_reference(0, run.at(frame, 300), 50000.0 * (1 + 10e-6))
-    run.slow_reference(1, run.at(frame, 400), 125000.0 * (1 - 4e-6))
+    run.slow_reference(slow_20k, run.at(frame, 300), 50000.0 * (1 + 10e-6))
+    run.slow_reference(slow_8k, run.at(frame, 400), 125000.0 * (1 - 4e-6))
     run.configure({0: gains[0], 1: gains[1]}, {})
-    run.set_channel(0, chan_cfg(primary=0, estimator=1))
-    run.set_channel(1, chan_cfg(primary=1, estimator=1))
+    run.set_channel(0, chan_cfg(primary=slow_20k, estimator=1))
+    run.set_channel(1, chan_cfg(primary=slow_8k, estimator=1))
 
     # fast inputs: the divided-edge phase must not depend on when the enable lands
-    run.configure({2: gains[2], 3: gains[3]}, {2: monitors[2], 3: monitors[3]})
-    run.write(bus.ADDR_REF_RATIO + 4 * 2, 8)
-    run.write(bus.ADDR_REF_RATIO + 4 * 3, 4)
+    run.configure({2: gains[2], 3: gains[3]}, {fast: monitors[fast], too_fast: monitors[too_fast]})
+    run.write(bus.ADDR_REF_RATIO + 4 * fast, 8)
+    run.write(bus.ADDR_REF_RATIO + 4 * too_fast, 4)
     enable = run.set_inputs(0xF)
     fast_start = enable.cycle + 64
-    start_reference(run, 2, fast_start, preset=(6.4, 8, 10.0))
-    start_reference(run, 3, fast_start, preset=(6.4, 4, -10.0), phase_fine=3.3)
-    run.set_channel(2, chan_cfg(primary=2, estimator=1))
-    run.set_channel(3, chan_cfg(primary=3, estimator=1))
+    start_reference(run, fast, fast_start, preset=(6.4, 8, 10.0))
+    start_reference(run, too_fast, fast_start, preset=(6.4, 4, -10.0), phase_fine=3.3)
+    run.set_channel(2, chan_cfg(primary=fast, estimator=1))
+    run.set_channel(3, chan_cfg(primary=too_fast, estimator=1))
     base = run.frame_of(run.cursor)
     run.read(bus.ADDR_REF_TOO_FAST, at=run.at(base + 2, 300))
     run.read(bus.ADDR_REF_QUALIFIED)
 
     # ratio written while enabled: no effect until a disable and enable
-    run.write(bus.ADDR_REF_RATIO + 4 * 2, 9, at=run.at(base + 4, 300))
-    run.read(bus.ADDR_REF_RATIO + 4 * 2)
+    run.write(bus.ADDR_REF_RATIO + 4 * fast, 9, at=run.at(base + 4, 300))
+    run.read(bus.ADDR_REF_RATIO + 4 * fast)
     run.wait_until(run.at(base + 10, 300))
     run.read(bus.ADDR_REF_QUALIFIED)
     run.read(bus.ADDR_REF_TOO_FAST)
@@ -508,15 +512,17 @@ A ratio written while the input is enabled waits for the next enable.""")
     # the fast references stop before the slow part of the run
     stop = run.at(base + 12, 350)
     run.scenario.segments.sort(key=lambda item: item.time_q)
-    run.reference_stop(2, stop)
-    run.reference_stop(3, stop)
-    run.set_inputs(0x3, frame=base + 13, channel=0, note="fast inputs off")
+    run.reference_stop(fast, stop)
+    run.reference_stop(too_fast, stop)
+    run.set_inputs(slow_mask, frame=base + 13, channel=0, note="fast inputs off")
     run.set_channel(2, chan_cfg(enable=0), frame=base + 13)
     run.set_channel(3, chan_cfg(enable=0), frame=base + 13)
+    for frame in range(base + 16, 50, 4):
+        run.read(bus.ADDR_REF_QUALIFIED, at=run.at(frame, 500))
 
     # holdover from the estimator shows the predictions made without edges
-    run.set_channel(0, chan_cfg(primary=0, estimator=1, forced=1), frame=50)
-    run.set_channel(1, chan_cfg(primary=1, estimator=1, forced=1), frame=53)
+    run.set_channel(0, chan_cfg(primary=slow_20k, estimator=1, forced=1), frame=50)
+    run.set_channel(1, chan_cfg(primary=slow_8k, estimator=1, forced=1), frame=53)
     run.end(57)
     return run
 

@@ -13,7 +13,7 @@ sys.path.insert(0, ROOT)
 
 from model import arith, bus, gen_cases  # noqa: E402
 from model.builder import Run, chan_cfg, default_gains  # noqa: E402
-from model.engine import Engine, MonitorState, monitor_turn  # noqa: E402
+from model.engine import IDLE_LIMIT, Engine, MonitorState, monitor_turn  # noqa: E402
 from model.reference import reference_edges  # noqa: E402
 from model.scenario import ONE, SEGMENT_CONTINUE, SEGMENT_START, SEGMENT_STOP, Segment  # noqa: E402
 
@@ -139,6 +139,59 @@ def test_monitor_turns():
     assert state.qualified == 1
     monitor_turn(state, 4000 + 20 * 851 + 20, 35, 851, 2, 2, 3)
     assert state.qualified == 0 and state.good == 0
+
+
+def qualified_monitor(timeout):
+    state = MonitorState()
+    monitor_turn(state, 1000, 5, 851, 4, 1, timeout)
+    monitor_turn(state, 1851, 6, 851, 4, 1, timeout)
+    assert state.qualified == 1
+    return state
+
+
+def test_monitor_timeout_past_16_bits():
+    timeout = (1 << 16) + 4
+    state = qualified_monitor(timeout)
+    for _ in range(timeout):
+        monitor_turn(state, 1851, 6, 851, 4, 1, timeout)
+    assert state.idle == timeout and state.qualified == 1
+    monitor_turn(state, 1851, 6, 851, 4, 1, timeout)
+    assert state.qualified == 0
+
+
+def test_monitor_idle_count_saturates():
+    for timeout, qualified in ((IDLE_LIMIT, 1), (IDLE_LIMIT - 1, 0)):
+        state = qualified_monitor(timeout)
+        state.idle = IDLE_LIMIT - 2
+        for _ in range(4):
+            monitor_turn(state, 1851, 6, 851, 4, 1, timeout)
+        assert state.idle == IDLE_LIMIT
+        assert state.qualified == qualified
+
+
+def slow_input_run(timeout):
+    run = Run("unit", "slow input")
+    pn = gen_cases.nominal_fine(50000.0, 1)
+    run.configure({}, {2: (pn, 1 + pn // 5000, 1, timeout)})
+    enable = run.set_inputs(0x4)
+    run.slow_reference(2, run.at(run.frame_of(enable.cycle), 300), 50000.0)
+    run.end(run.frame_of(run.cursor) + 30)
+    engine = Engine(run.scenario)
+    engine.run()
+    return [value for _, _, value in engine.qualified.changes]
+
+
+@pytest.mark.parametrize("timeout, stays", [
+    (3, False),
+    ((1 << 16) + 3, True),
+    ((1 << 23) + 3, True),
+    ((1 << 24) + 3, False),        # bit 24 falls outside the 32-bit word
+])
+def test_timeout_field_is_bits_31_to_8(timeout, stays):
+    # an edge every six and a half frames
+    changes = slow_input_run(timeout)
+    assert changes[0] == 0x4
+    assert (changes == [0x4]) == stays
 
 
 # ----------------------------------------------------------------------------
