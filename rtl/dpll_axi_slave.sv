@@ -140,16 +140,18 @@ module dpll_axi_slave (
   end
 
   // accesses waiting through a sys_clk reset
+  // Each flag is cleared when its own access completes, because a flag still
+  // set in the cycle of the next accept would refuse that access.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_abort <= 1'b0;
       read_abort  <= 1'b0;
     end else begin
-      if (write_accept)
+      if (write_complete)
         write_abort <= 1'b0;
       else if (!sys_rst_n && write_pending)
         write_abort <= 1'b1;
-      if (read_accept)
+      if (read_complete)
         read_abort <= 1'b0;
       else if (!sys_rst_n && read_pending)
         read_abort <= 1'b1;
