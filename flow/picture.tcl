@@ -13,6 +13,14 @@ foreach lef $macro_lefs {
 }
 read_def $layout
 
+# The grid would hide the cells, and display controls need the GUI, so its
+# wires are dropped from this copy in memory.
+foreach net [[ord::get_db_block] getNets] {
+    foreach wire [$net getSWires] {
+        odb::dbSWire_destroy $wire
+    }
+}
+
 set die    [[ord::get_db_block] getDieArea]
 set width  [expr {double([$die dx]) / [[ord::get_db_block] getDefUnits]}]
 save_image -resolution [expr {$width / 800.0}] $image

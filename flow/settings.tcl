@@ -12,22 +12,18 @@ set netlist      $::env(SYNTH_NETLIST)
 set func_sdc     constraints/troyes_dpll_func.sdc
 set threads      8
 
-# Views as sign-off reads them: the flow platform's copy of the kit, and the
-# kit's own SRAM views where the platform has none.
+# Standard-cell views as sign-off reads them, from the flow platform's copy of
+# the kit, and the kit's own SRAM views: the platform's copy of the SRAM
+# Liberty gives A_DOUT a load limit of 6.4e-14 pF, a farad value in a
+# picofarad file, where the kit's own gives 0.064 pF.
 set platform     $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef     $platform/lef/sg13g2_tech.lef
 set cell_lef     $platform/lef/sg13g2_stdcell.lef
 set cell_lib     $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set macro_names  {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
-set macro_lefs   {}
-set macro_libs   {}
-foreach name $macro_names {
-    set folder [expr {[file exists $platform/lef/$name.lef] ? "$platform/lef" : "$sram_views/lef"}]
-    lappend macro_lefs $folder/$name.lef
-    set folder [expr {[file exists $platform/lib/${name}_slow_1p08V_125C.lib] ? "$platform/lib" : "$sram_views/lib"}]
-    lappend macro_libs $folder/${name}_slow_1p08V_125C.lib
-}
+set macro_lefs   [lmap name $macro_names {format %s/lef/%s.lef $sram_views $name}]
+set macro_libs   [lmap name $macro_names {format %s/lib/%s_slow_1p08V_125C.lib $sram_views $name}]
 
 set dont_use     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
 

@@ -664,12 +664,8 @@ def main():
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
     sram = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
-    lefs = arguments.lef or [os.path.join(platform, "sg13g2_stdcell.lef")]
-    if not arguments.lef:
-        for size in ("256x64", "256x48", "256x32"):
-            name = f"RM_IHPSG13_1P_{size}_c2_bm_bist.lef"
-            lefs.append(os.path.join(platform, name) if os.path.isfile(os.path.join(platform, name))
-                        else os.path.join(sram, name))
+    lefs = arguments.lef or [os.path.join(platform, "sg13g2_stdcell.lef")] + [
+        os.path.join(sram, f"RM_IHPSG13_1P_{size}_c2_bm_bist.lef") for size in ("256x64", "256x48", "256x32")]
     report = Report()
     try:
         settings = read_settings(arguments.settings)
