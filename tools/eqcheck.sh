@@ -19,12 +19,7 @@ sram_views=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 cell_lib=$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 macro_libs=()
 for size in 256x64 256x48 256x32; do
-    name=RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
-    if [ -f "$platform/lib/$name" ]; then
-        macro_libs+=("$platform/lib/$name")
-    else
-        macro_libs+=("$sram_views/lib/$name")
-    fi
+    macro_libs+=("$sram_views/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib")
 done
 
 # eqcheck refuses paths through a link and inputs in its working folder,
@@ -42,6 +37,13 @@ for lib in "${macro_libs[@]}"; do
 done
 gatesyn ref --top "$top" "${lib_words[@]}" --remove-port scan_out \
     --findings "$work_dir/in/findings.txt" -o "$work_dir/in/ref.v" "${rtl_files[@]}"
+
+# An x of the RTL (a read past the end of a vector, say) lets any value of
+# the netlist pass, as the reference's findings ask; they are printed.
+golden_x=free
+if grep -E '^(x|undriven|full_case|parallel_case) ' "$work_dir/in/findings.txt"; then
+    golden_x=dont_care
+fi
 
 # placed netlist without the scan outputs
 python3 "$(dirname "$0")/drop_port.py" scan_out "$netlist" "$work_dir/in/placed.v"
@@ -65,7 +67,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [$libs]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: [$clocks]
 control_rule: off

@@ -16,22 +16,18 @@ set_thread_count $::env(THREADS)
 # Libraries
 # ------------------------------------------------------------------------------
 
-# The views that sign-off reads: the flow platform's copy of the kit, and the
-# kit's own SRAM views where the platform has none.
+# Standard cells from the flow platform's copy of the kit, which sign-off
+# reads too, and the kit's own SRAM views: the platform's copy of the SRAM
+# Liberty gives A_DOUT a load limit of 6.4e-14 pF, a farad value in a
+# picofarad file.
 set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-proc view {kind name} {
-    if {[file exists $::platform/$kind/$name]} {
-        return $::platform/$kind/$name
-    }
-    return $::sram_views/$kind/$name
-}
 set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 
 # The standard cells come first, since the first library sets the units.
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
-    read_liberty [view lib ${macro}_slow_1p08V_125C.lib]
+    read_liberty $sram_views/lib/${macro}_slow_1p08V_125C.lib
 }
 
 # Without the technology LEF the wire load model of the library is taken,
@@ -39,7 +35,7 @@ foreach macro $macros {
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $macros {
-    read_lef [view lef $macro.lef]
+    read_lef $sram_views/lef/$macro.lef
 }
 
 # Scan flops, latches and clock gates enter only by the scan step or by
@@ -62,7 +58,24 @@ set_design_rules -same_polarity
 # Design and constraints
 # ------------------------------------------------------------------------------
 
-read_rtl -top $top {*}$rtl_files
+# The RTL is read from a copy that the equivalence check reads too, so that
+# both see the text that was synthesized while others edit the sources.
+file delete -force $out_dir/rtl
+file mkdir $out_dir/rtl
+set sources {}
+foreach path $rtl_files {
+    set copy $out_dir/rtl/[file tail $path]
+    if {$copy in $sources} {
+        error "two sources are named [file tail $path]"
+    }
+    file copy $path $copy
+    lappend sources $copy
+}
+set listing [open $out_dir/rtl/files.txt w]
+puts $listing [join $sources \n]
+close $listing
+
+read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # ------------------------------------------------------------------------------
