@@ -31,6 +31,8 @@ $(PLACED_DB): $(STAMP_DIR)/place.sha
 
 .PHONY: eqcheck
 
-# The placed netlist, stitched, against the RTL with scan_en held at 0.
+# The placed netlist, stitched, against the RTL copy that synthesis read,
+# with scan_en held at 0.
 eqcheck: $(FLOW_DIR)/3_place.v
-	EQ_WALL_S=$(EQ_WALL_S) tools/eqcheck.sh $(EQ_DIR) $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/stages $(RTL_FILES)
+	EQ_WALL_S=$(EQ_WALL_S) tools/eqcheck.sh $(EQ_DIR) $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/stages \
+	    $$(cat $(SYNTH_DIR)/rtl/files.txt)
