@@ -599,35 +599,45 @@ moves the slots to the other sys_clk phase of cfg_clk for a second sweep.""")
 
 def run_averager():
     run = Run("averager", """\
-Frequency history through a full wrap of 128 samples in two history memories
-(channels 2 and 5), channel 3 sharing a memory with channel 2 at AVG_LOG 3,
-then holdover from the averager. Inputs 9 to 15, three of them at 156.25 MHz
-with ratios 0x555, 0xAAA and 0x2001, one feeding channel 7.""")
+Frequency history through a full wrap of 128 samples in all four history
+memories (channels 0, 2, 5 and 6), channel 3 sharing a memory with channel 2
+at AVG_LOG 3, then holdover from the averager. Inputs 8 to 15, four of them
+at 156.25 MHz with ratios 0x4001, 0x555, 0xAAA and 0x2001, one feeding
+channel 7.""")
     slow = {9: (1000.0, 30.0), 10: (488.28125, -20.0), 11: (647.66839, 10.0),
             12: (200.0, -40.0)}
     for number, (period_ns, ppm) in slow.items():
         start_reference(run, number, 20, preset=(period_ns, 1, ppm), phase_fine=number * 5.5)
     monitors = {n: monitor_for(period_ns, 1, qual=1, timeout=3)
                 for n, (period_ns, _) in slow.items()}
-    gains = {2: default_gains(nominal_fine(1000.0, 1), KP=1 << 17, KI=1 << 9),
+    gains = {0: default_gains(nominal_fine(488.28125, 1), KP=3 << 17, KI=3 << 9),
+             2: default_gains(nominal_fine(1000.0, 1), KP=1 << 17, KI=1 << 9),
              5: default_gains(nominal_fine(488.28125, 1), KP=1 << 18, KI=1 << 10),
+             6: default_gains(nominal_fine(1000.0, 1), KP=5 << 16, KI=5 << 8),
              3: default_gains(nominal_fine(647.66839, 1), KP=1 << 18, KI=1 << 10, AVG_LOG=3),
              7: default_gains(nominal_fine(6.4, 0x555), KP=1 << 16, KI=1 << 8)}
 
     # the wrap channels start first
-    run.configure({2: gains[2], 5: gains[5]}, {9: monitors[9], 10: monitors[10]})
+    wrapping = {0: chan_cfg(primary=10),
+                2: chan_cfg(primary=9, secondary=12, automatic=1),
+                5: chan_cfg(primary=10),
+                6: chan_cfg(primary=9)}
+    run.configure({channel: gains[channel] for channel in wrapping},
+                  {9: monitors[9], 10: monitors[10]})
     run.set_inputs(0x0600)
-    run.set_channel(2, chan_cfg(primary=9, secondary=12, automatic=1))
-    run.set_channel(5, chan_cfg(primary=10))
+    for channel, config in wrapping.items():
+        enable = run.set_channel(channel, config)
+    # INIT, INIT and build-out, then 131 tracking updates
+    wrap = run.frame_of(enable.cycle) + 134
 
-    fast = {13: 0x555, 14: 0xAAA, 15: 0x2001}
+    fast = {8: 0x4001, 13: 0x555, 14: 0xAAA, 15: 0x2001}
     for number, ratio in fast.items():
-        monitors[number] = monitor_for(6.4, ratio, qual=1, timeout=8)
+        monitors[number] = monitor_for(6.4, ratio, qual=1, timeout=8 if number > 8 else 16)
     run.configure({3: gains[3], 7: gains[7]},
-                  {n: monitors[n] for n in (11, 12, 13, 14, 15)})
+                  {n: monitors[n] for n in (8, 11, 12, 13, 14, 15)})
     for number, ratio in fast.items():
         run.write(bus.ADDR_REF_RATIO + 4 * number, ratio)
-    enable = run.set_inputs(0xFE00)
+    enable = run.set_inputs(0xFF00)
     for number in fast:
         start_reference(run, number, enable.cycle + 64, preset=(6.4, 1, 3.0 * number))
     run.set_channel(3, chan_cfg(primary=11))
@@ -637,20 +647,23 @@ with ratios 0x555, 0xAAA and 0x2001, one feeding channel 7.""")
         run.read(bus.ADDR_REF_QUALIFIED, at=run.at(frame, 400))
         run.read(bus.ADDR_REF_TOO_FAST)
 
-    # the fast references stop once every input has qualified
+    # the fast references stop once every input has qualified; input 8 takes
+    # two divided edges of 13.6 frames
     stop = run.at(base + 24, 350)
     run.scenario.segments.sort(key=lambda item: item.time_q)
-    for number in fast:
+    for number in (13, 14, 15):
         run.reference_stop(number, stop)
     run.set_channel(7, chan_cfg(enable=0), frame=base + 25)
-    run.set_inputs(0x1E00, frame=base + 25, channel=2, note="fast inputs off")
+    run.set_inputs(0x1F00, frame=base + 25, channel=2, note="fast inputs off")
+    run.read(bus.ADDR_REF_QUALIFIED, at=run.at(base + 30, 400))
+    run.read(bus.ADDR_REF_TOO_FAST)
+    run.reference_stop(8, run.at(base + 31, 350))
+    run.set_inputs(0x1E00, frame=base + 32, channel=2, note="input 8 off")
 
     # holdover from the averager after the wrap
-    wrap = 142
-    for channel, config in ((2, chan_cfg(primary=9, secondary=12, automatic=1, forced=1)),
-                            (5, chan_cfg(primary=10, forced=1)),
-                            (3, chan_cfg(primary=11, forced=1))):
-        run.set_channel(channel, config, frame=wrap)
+    for channel, config in wrapping.items():
+        run.set_channel(channel, config | chan_cfg(enable=0, forced=1), frame=wrap)
+    run.set_channel(3, chan_cfg(primary=11, forced=1), frame=wrap)
     run.end(wrap + 3)
     return run
 
