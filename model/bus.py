@@ -299,9 +299,14 @@ class Bus:
             op.accept_max = max(op.accept_max, 8)
         accept_low = wait_low + 1
         accept_high = wait_high + 4 + (2 if after_reset else 0)
+        kind, index = decode(op.addr, self.channels)
+        if op.wvalid_delay and op.kind == AXI_WRITE:
+            accept_low += 2 * op.wvalid_delay
+            accept_high += 2 * op.wvalid_delay
+        if op.wvalid_delay and op.kind == AXI_WRITE_READ and kind != "gains":
+            raise ValueError("a read ahead of a write is modelled on u_gains only")
         op.accept_low, op.accept_high = accept_low, accept_high
 
-        kind, index = decode(op.addr, self.channels)
         handshake = 4 + 2 * op.ready_delay
 
         if kind == "gains":
@@ -367,10 +372,14 @@ class Bus:
     # Gains memory
     # ------------------------------------------------------------------------
 
-    def sys_reset_hits(self, op, accept_high, land_low, land_high):
-        """The sys reset that aborts a gains access before it lands, if any."""
+    def sys_reset_hits(self, op, accept, land_low, land_high):
+        """The sys reset that aborts a gains access before it lands, if any.
+
+        Every access accepted before the reset and not landed when it acts is
+        aborted, however short the reset."""
+        accept_low, accept_high = accept
         for window in self.sys_windows:
-            if land_high < window.assert_low or land_low > window.release + 2:
+            if land_high < window.assert_low or accept_low > window.release + 2:
                 continue
             if accept_high < window.assert_low and land_low > window.active_high:
                 return window
@@ -380,6 +389,8 @@ class Bus:
         return None
 
     def gains_access(self, op, word, accept_low, accept_high, handshake):
+        if op.kind == AXI_WRITE_READ and op.wvalid_delay:
+            return self.read_then_write(op, word, accept_low, accept_high)
         writes = op.kind in (AXI_WRITE, AXI_WRITE_READ)
         reads = op.kind in (AXI_READ, AXI_WRITE_READ)
         op.resp = RESP_OKAY
@@ -411,7 +422,7 @@ class Bus:
         if op.latency_max == 0:
             op.latency_max = 520 if waited else 12
 
-        window = self.sys_reset_hits(op, accept_high, land_low, land_high)
+        window = self.sys_reset_hits(op, (accept_low, accept_high), land_low, land_high)
         if window is not None:
             op.resp = RESP_SLVERR
             op.latency_max = 1000
@@ -434,6 +445,25 @@ class Bus:
             else:
                 op.rdata, op.rmask = value, 0xFFFFFFFF
         return end
+
+    def read_then_write(self, op, word, accept_low, accept_high):
+        """A read, then a write accepted behind it while the read waits.
+
+        Only the case where a sys reset cuts both is modelled: both end in
+        SLVERR and the write never reaches the memory."""
+        if word in self.wide_low or word - 1 in self.wide_low:
+            raise ValueError("a read ahead of a write is modelled on narrow words only")
+        write_accept_high = accept_high + 2 * op.wvalid_delay + 4
+        land_low = self.free_cycle(accept_low + 2)
+        land_high = self.free_cycle(accept_high + 12) + 4
+        window = self.sys_reset_hits(op, (accept_low, write_accept_high), land_low, land_high)
+        if window is None:
+            raise ValueError("a read ahead of a write at cycle %d is modelled only when "
+                             "a sys reset cuts both" % op.cycle)
+        op.resp = RESP_SLVERR
+        op.latency_max = 1000
+        op.rmask = 0
+        return (window.assert_low, window.release + 40)
 
     def wide_write(self, op, word, pair, low, high, handshake, waited):
         if op.latency_max == 0:

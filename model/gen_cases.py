@@ -673,7 +673,9 @@ def run_reset_sys():
 rst_n alone in mid-traffic: asserted in both sys_clk phases of cfg_clk, during
 register traffic, during a gains write that waits for its u_gains cycle (it
 must end in SLVERR and never reach the memory), and during the channel-state
-write-back; an access in the first cycle after each release, read-back after.""")
+write-back; an access in the first cycle after each release, read-back after.
+Last, two-cycle pulses cut a gains read with a gains write queued behind it,
+and a gains write with a read behind it.""")
     start_reference(run, 0, 20, preset=(100.0, 1, 20.0))
     start_reference(run, 2, 20, preset=(51.440329, 1, -7.0))
     monitors = {0: monitor_for(100.0, 1, qual=1), 2: monitor_for(51.440329, 1, qual=1)}
@@ -717,7 +719,27 @@ write-back; an access in the first cycle after each release, read-back after."""
     assert_at = run.slot(frame, 2, 5)
     run.sys_reset(assert_at, assert_at + 20, phase=PHASE_CFG_HIGH, note="rst_n, read pending")
     run.gains_read(16 + bus.GAINS_KP, at=assert_at + 20, note="first access after reset")
-    run.end(1)
+
+    # reset 5: a gains read waits for slot cycle 16 and a gains write waits
+    # behind it. The pulse is short, so that the write is served only after
+    # the release and must be refused by its own abort flag.
+    frame = 3
+    run.write_read(bus.ADDR_GAINS + 4 * (16 + bus.GAINS_Q0), 0x0BADF00D, wvalid_delay=1,
+                   accept_max=4, at=run.slot(frame, 3, -2), gap=GAINS_GAP,
+                   note="read, then a write behind it")
+    assert_at = run.slot(frame, 3, 11)
+    run.sys_reset(assert_at, assert_at + 2, note="two-cycle rst_n pulse")
+    run.gains_read(16 + bus.GAINS_Q0, at=assert_at + 30, note="the write never landed")
+
+    # reset 6: the same with the write and the read accepted together, so that
+    # the read waits behind the write
+    frame = 2
+    run.write_read(bus.ADDR_GAINS + 4 * (16 + bus.GAINS_Q1), 0x0BADF00D, at=run.slot(frame, 3, -2),
+                   gap=GAINS_GAP, note="write, then a read behind it")
+    assert_at = run.slot(frame, 3, 9)
+    run.sys_reset(assert_at, assert_at + 2, note="two-cycle rst_n pulse")
+    run.gains_read(16 + bus.GAINS_Q1, at=assert_at + 30, note="the write never landed")
+    run.end(2)
     return run
 
 

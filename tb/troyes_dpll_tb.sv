@@ -671,7 +671,7 @@ module troyes_dpll_tb;
           if (latency_max > 0 && r_first - 1 - ar_done > latency_max && !unchecked)
             fail($sformatf("%s: read latency %0d cycles, at most %0d expected",
                            what, r_first - 1 - ar_done, latency_max));
-          if (kind == AXI_READ && int'(rresp_q) != resp && !unchecked)
+          if (int'(rresp_q) != resp && !unchecked)
             fail($sformatf("%s: RRESP %0d, expected %0d", what, rresp_q, resp));
           if (((rdata_q ^ rdata) & rmask) != 0 || $isunknown(rdata_q & rmask))
             fail($sformatf("%s: read %h, expected %h under mask %h", what, rdata_q, rdata, rmask));
