@@ -184,7 +184,7 @@ k    name       contents
 ==== ========== ==============================================================
 0, 1 PNOM       nominal divided period, fine units (wide pair)
 2    TOL        tolerance per divided edge, fine units
-3    QUAL       [5:0] good turns to qualify (at least 1), [23:8] TIMEOUT in
+3    QUAL       [5:0] good turns to qualify (at least 1), [31:8] TIMEOUT in
                 frames
 ==== ========== ==============================================================
 

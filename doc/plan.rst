@@ -326,8 +326,9 @@ add in the turn's 16 cycles.
 
 #. On the first turn after the input is enabled or the sys_clk reset is
    released, the snapshot is stored and nothing is judged.
-#. If dc = 0, an idle count grows. Past TIMEOUT frames without an edge, the
-   input is disqualified.
+#. If dc = 0, the idle count grows by one and saturates at 2^24 - 1. The
+   input is disqualified once the count exceeds TIMEOUT, so a TIMEOUT of
+   2^24 - 1 never disqualifies an idle input.
 #. Otherwise the idle count clears. The input is too fast if
    ``dt < 384 x dc``, which sets its ``REF_TOO_FAST`` bit. It is bad if too
    fast, if ``dc x PNOM`` reaches 2^47, or if
@@ -337,6 +338,27 @@ add in the turn's 16 cycles.
    once the count reaches QUAL (at least 1).
 
 A disabled input is not qualified.
+
+TIMEOUT and the idle count are 24 bits wide. At 8 channels a frame lasts
+7.70 us, so the longest timeout that still disqualifies (TIMEOUT of
+2^24 - 2) is (2^24 - 1) x 7.70 us = 129 s. A 1 Hz reference at a ratio of 1
+leaves about 129,900 frames between edges at 8 channels and 207,900 at 4
+channels, and its TIMEOUT must be set above the count for the chosen
+CHANNELS.
+
+The idle count is stored with the other turn results in the second
+``u_monitor`` word of the input, whose fields are given in the following
+table.
+
+======= ================================
+bits    field
+======= ================================
+[15:0]  last edge count
+[16]    qualified
+[22:17] good count
+[46:23] idle count
+[47]    0
+======= ================================
 
 6 Memories and slot schedule
 ============================

@@ -72,11 +72,11 @@ module dpll_freq_monitor (
   logic [47:0] pnom;
   logic [31:0] tol;
   logic [5:0]  qual;
-  logic [15:0] timeout;
+  logic [23:0] timeout;
   logic [47:0] dt;
   logic [15:0] dc;
   logic [5:0]  good_old;
-  logic [16:0] idle_old;
+  logic [23:0] idle_old;
   logic        too_fast;
   logic        dc_zero;
   logic [15:0] fresh;
@@ -114,11 +114,11 @@ module dpll_freq_monitor (
         tol      <= gains_rdata;
         dc       <= snap_cnt - mem_dout[15:0];
         good_old <= mem_dout[22:17];
-        idle_old <= mem_dout[39:23];
+        idle_old <= mem_dout[46:23];
       end
       if (at_cycle[5]) begin
         qual     <= gains_rdata[5:0];
-        timeout  <= gains_rdata[23:8];
+        timeout  <= gains_rdata[31:8];
         too_fast <= dt < ({24'd0, dc, 8'd0} + {25'd0, dc, 7'd0});
         dc_zero  <= (dc == 16'd0);
       end
@@ -173,7 +173,7 @@ module dpll_freq_monitor (
   // ==========================================================================
 
   logic [5:0]  good_next;
-  logic [16:0] idle_next;
+  logic [23:0] idle_next;
   logic        qualifies;
   logic        timed_out;
   logic [5:0]  qual_least;
@@ -182,7 +182,7 @@ module dpll_freq_monitor (
   logic        bad;
   logic        judged;
   logic [5:0]  good_new;
-  logic [16:0] idle_new;
+  logic [23:0] idle_new;
   logic        qualified_new;
 
   assign qual_least = (qual == 6'd0) ? 6'd1 : qual;
@@ -197,11 +197,11 @@ module dpll_freq_monitor (
     end else begin
       if (at_cycle[6]) begin
         good_next <= (good_old == 6'd63) ? 6'd63 : good_old + 6'd1;
-        idle_next <= (idle_old == 17'h1FFFF) ? idle_old : idle_old + 17'd1;
+        idle_next <= (idle_old == 24'hFF_FFFF) ? idle_old : idle_old + 24'd1;
       end
       if (at_cycle[7]) begin
         qualifies <= good_next >= qual_least;
-        timed_out <= idle_next > {1'b0, timeout};
+        timed_out <= idle_next > timeout;
       end
       if (at_cycle[13])
         deviation <= {1'b0, dt} - {2'b00, pnom_product};
@@ -218,14 +218,14 @@ module dpll_freq_monitor (
   always_comb begin
     if (turn_fresh) begin
       good_new      = 6'd0;
-      idle_new      = 17'd0;
+      idle_new      = 24'd0;
       qualified_new = 1'b0;
     end else if (dc_zero) begin
       idle_new      = idle_next;
       good_new      = timed_out ? 6'd0 : good_old;
       qualified_new = timed_out ? 1'b0 : qualified[mon_input];
     end else begin
-      idle_new      = 17'd0;
+      idle_new      = 24'd0;
       good_new      = bad ? 6'd0 : good_next;
       qualified_new = ~bad & qualifies;
     end
@@ -293,7 +293,7 @@ module dpll_freq_monitor (
         mem_men  <= 1'b1;
         mem_wen  <= 1'b1;
         mem_addr <= {mon_input, 4'd1};
-        mem_din  <= {8'd0, idle_new, good_new, qualified_new, snap_cnt};
+        mem_din  <= {1'b0, idle_new, good_new, qualified_new, snap_cnt};
       end
     end
   end
