@@ -53,16 +53,16 @@ scan_out              out   8     scan_clk   south  chain outputs
 The port budgets are given in the following table, counted from the mean
 clock arrival at the port registers.
 
-======================================== ========= =========== ============
-ports                                    clock     input delay output delay
-======================================== ========= =========== ============
-s_axi_*                                  cfg_clk_o 7.5 ns      7.5 ns
-synth_freq_word, synth_channel,          sys_clk               2.6 ns
+================================= ========== ============= ============
+ports                             clock      input delay   output delay
+================================= ========== ============= ============
+s_axi_*                           cfg_clk_o  7.5 ns        7.5 ns
+synth_freq_word, synth_channel,   sys_clk                  2.6 ns
 synth_valid
-synth_status                             sys_clk   3.0 ns
-alarm                                    sys_clk               3.8 ns
-ref_fine[6n+5:6n]                        ref_clk<n> 0.0 to 2.0 ns
-======================================== ========= =========== ============
+synth_status                      sys_clk    3.0 ns
+alarm                             sys_clk                  3.8 ns
+ref_fine[6n+5:6n]                 ref_clk<n> 0.0 to 2.0 ns
+================================= ========== ============= ============
 
 2 Synthesizer port
 ==================
@@ -121,31 +121,31 @@ The busy and pending waits last at most one frame plus 8 cfg_clk cycles
 The registers are given in the following table. RW registers are reset by
 the cfg_clk reset alone. RO registers reflect sys_clk state.
 
-========= =================== ==== ==========================================
-address   name                type contents
-========= =================== ==== ==========================================
-0x0000    ID                  RO   0x54445031
-0x0004    CONFIG              RO   [3:0] CHANNELS, [15:8] version 1
-0x0008    CTRL                RW   [5:0] FINE_SPLIT, reset value 32
-0x000C    STATUS              RO   [7:0] synth_status, [8] alarm
-0x0010    REF_ENABLE          RW   [15:0] input enables
-0x0014    ALARM_MASK          RW   [9:0] channel phase alarms, [16] too
-                                   fast inputs, [17] synthesizer unlocked
-0x0018    REF_QUALIFIED       RO   [15:0] qualified inputs
-0x001C    REF_TOO_FAST        W1C  [15:0] sticky too-fast flags
-0x0040+4n REF_RATIO[n]        RW   [15:0] divide ratio R of input n, reset 1
-0x0100+16c CHAN_CFG[c]        RW   [0] enable, [7:4] primary input,
-                                   [11:8] secondary input, [12] automatic
-                                   switch, [13] forced holdover, [14]
-                                   holdover source (1 estimator, 0 averager)
-0x0104+16c CHAN_STATUS[c]     RO   [1:0] mode, [7:4] stored input, [8]
-                                   stored input valid, [9] phase alarm
-0x0108+16c CHAN_FW_LO[c]      RO   last word sent, [31:0]; a read captures
-                                   bits 47:32 for CHAN_FW_HI
-0x010C+16c CHAN_FW_HI[c]      RO   [15:0] bits 47:32 captured by the last
-                                   read of CHAN_FW_LO
-0x1000+4w GAINS[w]            RW   word w of u_gains, w = 0 to 255
-========= =================== ==== ==========================================
+========== =================== ==== ==========================================
+address    name                type contents
+========== =================== ==== ==========================================
+0x0000     ID                  RO   0x54445031
+0x0004     CONFIG              RO   [3:0] CHANNELS, [15:8] version 1
+0x0008     CTRL                RW   [5:0] FINE_SPLIT, reset value 32
+0x000C     STATUS              RO   [7:0] synth_status, [8] alarm
+0x0010     REF_ENABLE          RW   [15:0] input enables
+0x0014     ALARM_MASK          RW   [9:0] channel phase alarms, [16] too
+                                    fast inputs, [17] synthesizer unlocked
+0x0018     REF_QUALIFIED       RO   [15:0] qualified inputs
+0x001C     REF_TOO_FAST        W1C  [15:0] sticky too-fast flags
+0x0040+4n  REF_RATIO[n]        RW   [15:0] divide ratio R of input n, reset 1
+0x0100+16c CHAN_CFG[c]         RW   [0] enable, [7:4] primary input,
+                                    [11:8] secondary input, [12] automatic
+                                    switch, [13] forced holdover, [14]
+                                    holdover source (1 estimator, 0 averager)
+0x0104+16cc CHAN_STATUS[c]     RO   [1:0] mode, [7:4] stored input, [8]
+                                    stored input valid, [9] phase alarm
+0x0108+16cc CHAN_FW_LO[c]      RO   last word sent, [31:0]; a read captures
+                                    bits 47:32 for CHAN_FW_HI
+0x010C+16cc CHAN_FW_HI[c]      RO   [15:0] bits 47:32 captured by the last
+                                    read of CHAN_FW_LO
+0x1000+4w  GAINS[w]            RW   word w of u_gains, w = 0 to 255
+========== =================== ==== ==========================================
 
 Channel registers exist for c below CHANNELS. REF_TOO_FAST is cleared bit by
 bit by writing 1.
