@@ -138,11 +138,11 @@ address    name                type contents
                                     [11:8] secondary input, [12] automatic
                                     switch, [13] forced holdover, [14]
                                     holdover source (1 estimator, 0 averager)
-0x0104+16cc CHAN_STATUS[c]     RO   [1:0] mode, [7:4] stored input, [8]
+0x0104+16c CHAN_STATUS[c]      RO   [1:0] mode, [7:4] stored input, [8]
                                     stored input valid, [9] phase alarm
-0x0108+16cc CHAN_FW_LO[c]      RO   last word sent, [31:0]; a read captures
+0x0108+16c CHAN_FW_LO[c]       RO   last word sent, [31:0]; a read captures
                                     bits 47:32 for CHAN_FW_HI
-0x010C+16cc CHAN_FW_HI[c]      RO   [15:0] bits 47:32 captured by the last
+0x010C+16c CHAN_FW_HI[c]       RO   [15:0] bits 47:32 captured by the last
                                     read of CHAN_FW_LO
 0x1000+4w  GAINS[w]            RW   word w of u_gains, w = 0 to 255
 ========== =================== ==== ==========================================
