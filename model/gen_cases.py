@@ -647,8 +647,8 @@ channel 7.""")
         run.read(bus.ADDR_REF_QUALIFIED, at=run.at(frame, 400))
         run.read(bus.ADDR_REF_TOO_FAST)
 
-    # the fast references stop once every input has qualified; input 8 takes
-    # two divided edges of 13.6 frames
+    # the fast references stop once every input has qualified, and input 8
+    # runs on to its second divided edge, 27 frames after the enable
     stop = run.at(base + 24, 350)
     run.scenario.segments.sort(key=lambda item: item.time_q)
     for number in (13, 14, 15):
@@ -721,8 +721,8 @@ and a gains write with a read behind it.""")
     run.gains_read(16 + bus.GAINS_KP, at=assert_at + 20, note="first access after reset")
 
     # reset 5: a gains read waits for slot cycle 16 and a gains write waits
-    # behind it. The pulse is short, so that the write is served only after
-    # the release and must be refused by its own abort flag.
+    # behind it. The pulse is short, so the write is served after the release
+    # and must still be refused.
     frame = 3
     run.write_read(bus.ADDR_GAINS + 4 * (16 + bus.GAINS_Q0), 0x0BADF00D, wvalid_delay=1,
                    accept_max=4, at=run.slot(frame, 3, -2), gap=GAINS_GAP,
