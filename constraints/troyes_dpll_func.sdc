@@ -170,6 +170,23 @@ for {set n 0} {$n < $ref_count} {incr n} {
 }
 
 # ------------------------------------------------------------------------------
+# Scan lockup latches
+# ------------------------------------------------------------------------------
+
+# The stitch puts a lockup latch wherever a chain passes from one clock root
+# to another; until then the list is empty.
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups]} {
+    # A lockup latch reaches only the scan input of the next root's first
+    # flop, which nothing reads while scan_en is low, so one ref_clk period
+    # bounds these crossings in this mode.
+    set_max_delay $ref_period -ignore_clock_latency -from $lockups
+
+    # The same scan inputs have no hold relation while scan_en is low.
+    set_false_path -hold -from $lockups
+}
+
+# ------------------------------------------------------------------------------
 # Derates
 # ------------------------------------------------------------------------------
 

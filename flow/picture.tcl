@@ -14,10 +14,17 @@ foreach lef $macro_lefs {
 read_def $layout
 
 # The grid would hide the cells, and display controls need the GUI, so its
-# wires are dropped from this copy in memory.
+# wires and pins are dropped from this copy in memory.
 foreach net [[ord::get_db_block] getNets] {
     foreach wire [$net getSWires] {
         odb::dbSWire_destroy $wire
+    }
+    if {[$net isSpecial]} {
+        foreach bterm [$net getBTerms] {
+            foreach pin [$bterm getBPins] {
+                odb::dbBPin_destroy $pin
+            }
+        }
     }
 }
 

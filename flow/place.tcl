@@ -46,6 +46,10 @@ repair_design
 global_placement -density $place_density -timing_driven -incremental
 estimate_parasitics -placement
 repair_timing -setup
+
+# Setup repair can size a macro output's only load up past the pin's
+# capacitance limit, so the electrical repair runs once more.
+repair_design
 detailed_placement
 check_placement -verbose
 
