@@ -1,0 +1,8 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,cells,note
+001,2026-12-20,7a7dc28,grid,,,,,,570629,34337,development top; Metal5 over the rails left 51 rail channels; stripes moved to mid-row
+002,2026-12-20,7a7dc28,grid,,,,,,570629,34337,development top; u_monitor grid cut off; core TopMetal1 at 50 um pitch serves it
+003,2026-12-20,7a7dc28,grid,,,,,,570629,34337,development top; 21 stripe ends in the keep-out; 2 um guard
+004,2026-12-20,7a7dc28,place,-0.651,-0.651,-0.692,0.099,not routed,867068,59663,first RTL top (8fdc60d); scan_in to falling sampler; scan_in budget 1 ns
+005,2026-12-20,8ad67aa,place,-0.145,-0.145,-0.646,0.099,not routed,869950,59514,early sign-off on the placement of run 007: constrained and exceptions pass; sdc items of the configuration remain
+006,2026-12-20,0818804,place,0.000,0.000,-0.640,0.099,not routed,865426,59127,equivalence of the stitched placed netlist: exit 0 with golden_x dont_care
+007,2026-12-20,8ad67aa,place,-0.145,-0.145,-0.646,0.099,not routed,869950,59514,RTL 6e969bd; second electrical repair and lockup bounds; floorplan check 0 misses
