@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------------------
-# flipped_macro.sh - floorplan check on a layout with u_history0 unflipped
+# flipped_macro.sh - floorplan check on a layout with u_chan_state flipped
 # ------------------------------------------------------------------------------
 # Usage: tests/cases/flipped_macro.sh [FLOW_DIR]
-# Writes a copy of the placed DEF in which u_history0 stands N instead of FS,
-# its pins facing the core edge, and passes only if the check rejects it.
+# Writes a copy of the placed DEF in which u_chan_state stands FS instead of
+# N, its pins facing the core edge, and passes only if the check rejects it.
 
 set -euo pipefail
 
@@ -12,10 +12,10 @@ flow_dir=${1:-build/troyes_dpll}
 bad_dir=$(mktemp -d)
 trap 'rm -rf "$bad_dir"' EXIT
 
-sed -E 's/^( *- u_history0\.u_macro [A-Za-z0-9_]+ \+ FIXED \( -?[0-9]+ -?[0-9]+ \)) FS ;/\1 N ;/' \
+sed -E 's/^( *- u_chan_state\.u_macro [A-Za-z0-9_]+ \+ FIXED \( -?[0-9]+ -?[0-9]+ \)) N ;/\1 FS ;/' \
     "$flow_dir/3_place.def" > "$bad_dir/flipped.def"
 if cmp -s "$flow_dir/3_place.def" "$bad_dir/flipped.def"; then
-    echo "flipped_macro: u_history0 not found in $flow_dir/3_place.def"
+    echo "flipped_macro: u_chan_state not found in $flow_dir/3_place.def"
     exit 1
 fi
 
