@@ -53,6 +53,9 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# The lockup latches and their tie cells came after the grid.
+global_connect
+
 # ------------------------------------------------------------------------------
 # Timing at placement
 # ------------------------------------------------------------------------------

@@ -227,8 +227,18 @@ def read_def(path, whole=True):
     # special nets: wires {net: [(layer, box)]}, vias {net: [(name, x, y)]}
     wires = defaultdict(list)
     vias = defaultdict(list)
+    supplied = defaultdict(set)
+    special = section("SPECIALNETS", whole)
+    for statement in special.split(";"):
+        words = tokens_of(statement.split("+")[0])
+        if len(words) > 1 and words[0] == "-":
+            index = 2
+            while index + 3 < len(words) and words[index] == "(":
+                supplied[words[1]].add((words[index + 1], words[index + 2]))
+                index += 4
+    design["supplied"] = supplied
     net = None
-    for raw in section("SPECIALNETS", whole).split("\n"):
+    for raw in special.split("\n"):
         line = raw.strip()
         if not line:
             continue
@@ -554,6 +564,18 @@ def check_pins(report, settings, design, macros):
     report.item(count == 311, f"{count} signal pins (311 planned)")
 
 
+def check_supplies(report, design, lef):
+    missing = []
+    for name, entry in design["components"].items():
+        if lef[entry["master"]]["class"] == "BLOCK":
+            continue
+        for net in ("VDD", "VSS"):
+            if (name, net) not in design["supplied"][net] and ("*", net) not in design["supplied"][net]:
+                missing.append(f"{name}/{net}")
+    report.item(not missing, f"every cell on VDD and VSS ({len(missing)} pins missing"
+                             f"{': ' + missing[0].replace(chr(92), '') if missing else ''})")
+
+
 def check_layers(report, design):
     above = [name for name, pin in design["pins"].items() if not pin["special"] and
              any(layer not in SIGNAL_LAYERS for layer, _ in pin["layers"])]
@@ -686,6 +708,7 @@ def main():
         if macros:
             check_supply_pins(report, placed, macros)
             check_pins(report, settings, placed, macros)
+        check_supplies(report, placed, lef)
         check_layers(report, placed)
         check_scan(report, settings, placed)
     except (Miss, OSError, ValueError, KeyError, IndexError, ZeroDivisionError) as error:
