@@ -6,3 +6,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,cells
 005,2026-12-20,8ad67aa,place,-0.145,-0.145,-0.646,0.099,not routed,869950,59514,early sign-off on the placement of run 007: constrained and exceptions pass; sdc items of the configuration remain
 006,2026-12-20,0818804,place,0.000,0.000,-0.640,0.099,not routed,865426,59127,equivalence of the stitched placed netlist: exit 0 with golden_x dont_care
 007,2026-12-20,8ad67aa,place,-0.145,-0.145,-0.646,0.099,not routed,869950,59514,RTL 6e969bd; second electrical repair and lockup bounds; floorplan check 0 misses
+008,2026-12-20,29b42cc,place,-0.145,-0.145,-0.646,0.099,not routed,869950,59514,lockup latches and ties joined to the supplies; static drop estimate 0.73% VDD and 0.83% VSS
