@@ -663,7 +663,15 @@ module dpll_sequencer #(
   logic [CHANNEL_BITS-1:0] channel_index;
 
   assign channel_index = channel[CHANNEL_BITS-1:0];
-  assign cfg_now = cfg_chan[channel*16 +: 16];
+  // channel select, zero past the last channel
+  always_comb begin
+    cfg_now = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (channel == 4'(c)) begin
+        cfg_now = cfg_chan[c*16 +: 16];
+      end
+    end
+  end
   assign primary_now = cfg_now[7:4];
   assign secondary_now = cfg_now[11:8];
   assign channel_init_now = init_request[channel_index] || mode[channel_index] == MODE_INIT;
