@@ -24,6 +24,13 @@ module reset_sync (
   );
 
   // port reset straight through in test mode
-  assign rst_n = test_mode ? rst_n_in : synced_n;
+  // A kit mux keeps the test bypass one cell, so synthesis never folds the
+  // port reset into the logic of every register behind it.
+  sg13g2_mux2_1 u_bypass (
+    .X  (rst_n),
+    .A0 (synced_n),
+    .A1 (rst_n_in),
+    .S  (test_mode)
+  );
 
 endmodule
