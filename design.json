@@ -30,7 +30,7 @@
       "target_ns": 7.518
     },
     {
-      "port": "ref_clk",
+      "port": "ref_clk[0]",
       "period_ns": 6.4,
       "target_ns": 6.4
     },
