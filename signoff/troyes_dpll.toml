@@ -97,3 +97,57 @@ output_ns = [0.0, 10.0]
 name    = ["*"]
 driver  = "sg13g2_buf_4"
 load_ff = 10
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "port reset, synchronized on assertion and release in sys_clk and in each reference domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["cfg_rst_n"]
+modes  = ["func"]
+reason = "port reset, synchronized in cfg_clk and in sys_clk for the divider hold"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_clock_reset.ref_enable_sys"]
+modes  = ["func"]
+reason = "an input's enable is its reference domain's asynchronous reset, released by that domain's synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_ref[*].u_ref.edge_toggle"]
+to     = ["g_ref[*].u_ref.u_sample_fall.first_stage", "g_ref[*].u_ref.u_sample_rise.first_stage"]
+gated_by = ["u_clock_reset.ref_enable_sys"]
+reason = "divided edge toggle, sampled on both sys_clk edges half a cycle apart, each sample with its own second stage; the stages clear while the input is disabled"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_ref[*].u_ref.fine_held", "g_ref[*].u_ref.count_held"]
+reason = "fine code and edge count held for one divided period and read only after the synchronized toggle"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_registers.ref_ratio"]
+to     = ["g_ref[*].u_ref.ratio_last"]
+reason = "the ratio is loaded by the reference domain only while it is held in reset, and may change only while the input is disabled"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock root to another"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "AXI addresses are word aligned and bits 1:0 are ignored, as the interface states"
