@@ -85,4 +85,19 @@ $(PICTURE): $(PLACED_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ \
 	    openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
+# ------------------------------------------------------------------------------
+# Gate-level simulations
+# ------------------------------------------------------------------------------
+
+# The routed netlist once it exists, the placed one until then.
+SIM_NETLIST ?= $(if $(wildcard $(FLOW_DIR)/6_final.v),$(FLOW_DIR)/6_final.v,$(FLOW_DIR)/3_place.v)
+SIM_DIR     ?= build/scansim
+SIM_THREADS ?= 4
+
+.PHONY: scan-sim
+
+scan-sim: $(SIM_NETLIST)
+	python3 scripts/scan_shift_sim.py $(SIM_NETLIST) --chains $(FLOW_DIR)/scan_chains.txt \
+	    --work $(SIM_DIR)/$(basename $(notdir $(SIM_NETLIST))) --threads $(SIM_THREADS)
+
 include tools/tools.mk
