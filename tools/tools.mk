@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# tools.mk - gatesyn, laypnr and eqcheck commands of the flow
+# tools.mk - gatesyn, laypnr, eqcheck and poppy commands
 # ------------------------------------------------------------------------------
 # Included by flow/flow.mk, which sets the paths and stamps.
 
@@ -36,3 +36,10 @@ $(PLACED_DB): $(STAMP_DIR)/place.sha
 eqcheck: $(FLOW_DIR)/3_place.v
 	EQ_WALL_S=$(EQ_WALL_S) tools/eqcheck.sh $(EQ_DIR) $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/stages \
 	    $$(cat $(SYNTH_DIR)/rtl/files.txt)
+
+# Four-state reset simulation of the netlist that scan-sim takes.
+.PHONY: x-sim
+
+x-sim: $(SIM_NETLIST)
+	SIM_THREADS=$(SIM_THREADS) tools/reset_x_sim.sh $(SIM_NETLIST) \
+	    $(SIM_DIR)/x_$(basename $(notdir $(SIM_NETLIST)))
