@@ -195,6 +195,40 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         lappend members $moved
     }
 
+    # A lockup latch never follows a synchronizer's first stage: where the
+    # root changes after one, the nearest later register of its root that is
+    # not a first stage moves up behind it, or else the nearest earlier one
+    # trades places with it.
+    for {set index 0} {$index < [llength $members] - 1} {incr index} {
+        set here [lindex $members $index]
+        set root [lindex $here 1]
+        if {$root eq [lindex $members [expr {$index + 1}] 1] ||
+            ![is_first_stage [lindex $here 0] $root]} {
+            continue
+        }
+        set later [expr {$index + 2}]
+        while {$later < [llength $members] && ([lindex $members $later 1] ne $root ||
+                                               [is_first_stage [lindex $members $later 0] $root])} {
+            incr later
+        }
+        if {$later < [llength $members]} {
+            set moved   [lindex $members $later]
+            set members [lreplace $members $later $later]
+            set members [linsert $members [expr {$index + 1}] $moved]
+            continue
+        }
+        set earlier [expr {$index - 1}]
+        while {$earlier >= 0 && ([lindex $members $earlier 1] ne $root ||
+                                 [is_first_stage [lindex $members $earlier 0] $root])} {
+            incr earlier -1
+        }
+        if {$earlier < 0} {
+            error "scan chain $chain: [[lindex $here 0] getName] has no register of its root to follow it"
+        }
+        set members [lreplace $members $index $index [lindex $members $earlier]]
+        set members [lreplace $members $earlier $earlier $here]
+    }
+
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set net [$scan_in getNet]
     if {$net eq "NULL"} {
