@@ -43,6 +43,546 @@ The frame length and update rate at the accepted channel counts are given in
 the following table, with sys_clk at 133 MHz.
 
 ======== ============= ============ ==============
+CHANNELS frame cycles  frame (us)   update rate
+======== ============= ============ ==============
+4        640           4.81         207.8 kHz
+6        832           6.26         159.9 kHz
+8        1,024         7.70         129.9 kHz
+10       1,216         9.14         109.4 kHz
+======== ============= ============ ==============
+
+3 Ports
+=======
+
+The ports are listed in doc/interface.rst with their timing. Every port with
+a budget is registered next to its pin. The pin edges are given in section
+10.
+
+4 Time base and reference timestamps
+====================================
+
+4.1 Time counter
+----------------
+
+The time counter is 48 bits wide in fine units of 1/64 sys_clk period
+(117.5 ps at 133 MHz). It is cleared by the sys_clk reset and adds 64 in
+every cycle, so bits 5:0 are always zero and bits 47:6 count cycles. It wraps
+after 2^42 cycles (9.2 hours). All time differences are taken modulo 2^48.
+
+4.2 Pre-divider and fine code
+-----------------------------
+
+Each input n has a pre-divider in its own clock domain. After the reference
+domain leaves reset, it counts rising edges of ``ref_clk[n]``. The R-th
+counted edge is the first divided edge, and every R-th edge after it is
+another, where R is ``REF_RATIO[n]`` (a value of 0 acts as 1). R may change
+only while the input is disabled.
+
+``ref_fine[6n+5:6n]`` is the interpolator's code for the rising edge of
+``ref_clk[n]`` at which it is sampled. It gives the position of that edge
+within the sys_clk cycle in which it falls, in 64 steps from the sys_clk
+rising edge at the block's pin. The code must be valid from 2.0 ns before to
+0.0 ns after that edge at the pins (section 9). The code of every divided
+edge is captured and held in ``ref_clk[n]`` registers until the next divided
+edge, with an edge count that adds one for every divided edge (16 bits,
+wrapping).
+
+The timestamp of a divided edge that falls in cycle k with fine code f is
+``64k + f``.
+
+4.3 Crossing into sys_clk
+-------------------------
+
+Each divided edge inverts a toggle register in ``ref_clk[n]``. The toggle is
+sampled by two first-stage registers, one on the rising and one on the
+falling edge of sys_clk, each followed by its own synchronizer stage. The
+fine code chooses the sample. A code below ``FINE_SPLIT`` (default 32) uses
+the rising-edge sample, and any other code the falling-edge sample. In each
+case the chosen sampler sees the toggle at least a quarter cycle away from its
+own clock edge, so the coarse cycle k is never taken one cycle off. The
+toggle path is held to a window that keeps this true at both corners
+(section 9), and ``FINE_SPLIT`` is a register so that the split can follow
+the measured window.
+
+The detector then forms the timestamp from the cycle in which the chosen
+sampler changed, and loads the timestamp and the held edge count together
+into its output registers. For every fine code these registers hold the new
+values from cycle ``k + 4`` on. A snapshot taken in cycle S therefore holds
+every divided edge with ``k <= S - 4``.
+
+There is no acknowledge. The held code and count are read at least three
+cycles after the edge and stay stable for one divided period, so the divided
+period must be at least 6 sys_clk periods (45 ns, 384 fine units). At
+156.25 MHz this is a ratio of 8 or more. The frequency monitor flags an input
+whose divided period is shorter (section 5.5).
+
+While an input is disabled, its reference domain is held in reset and the
+detector's sys_clk registers (samples, timestamp and count) are cleared, so a
+reset of the toggle is never taken as an edge.
+
+5 Channel update
+================
+
+5.1 Number formats
+------------------
+
+The following table gives the formats of the values that the datapath holds.
+Signed values are two's complement. ``sat(x, n)`` clamps x to the signed
+n-bit range, ``clamp(x, L)`` clamps x to ``[-L, +L]``, and ``>>>`` is an
+arithmetic shift right (rounding toward minus infinity).
+
+=========== ======== ========================================================
+value       width    unit and meaning
+=========== ======== ========================================================
+ts, E       48       fine units (T/64), modulo 2^48
+PN, Pc      48       divided period in fine units, unsigned, below 2^46
+e           24       phase error in fine units, saturated
+KP, KI      24       loop gains, signed integers, FW units per fine unit
+I, FW       48       fractional frequency offset, 2^-48 per LSB
+ILIM, FWLIM 48       positive limits of I and FW
+fw16        24       ``sat(FW >>> 16, 24)``, 2^-32 per LSB (+-1,953 ppm)
+p           48       holdover phase estimate, units of fw16 times A
+f           48       estimated frequency, FW units
+d           48       estimated drift, FW units per update
+P00..P22    48       covariance, signed, see 5.4
+A, A2       24       estimator coefficients, Q8.16
+Q0, Q1, Q2  32       process noise, unsigned, added to P00, P11, P22
+R           32       measurement noise, unsigned, at least 1
+K0, K1, K2  24       Kalman gains, Q0.23
+AVG_ACC     55       sum of FW over the current averaging interval
+HSUM        55       sum of the 128 history samples
+=========== ======== ========================================================
+
+5.2 Reference selection and modes
+---------------------------------
+
+Each channel has a primary and a secondary input, an automatic-switch
+enable, a forced-holdover bit and a holdover source, all in
+``CHAN_CFG[c]``. In slot cycle 0 the sequencer chooses the active input:
+
+#. none, if forced holdover is set;
+#. the primary, if it is qualified;
+#. the secondary, if automatic switching is on and it is qualified;
+#. otherwise none.
+
+The choice is revertive: the primary is taken again as soon as it is
+qualified. A channel is in one of three modes, held in its state word.
+
+====== ===== ================================================================
+mode   code  meaning
+====== ===== ================================================================
+INIT   0     initial state is being written, no output
+LOCK   1     tracking the active input
+HOLD   2     no active input, the frequency word comes from holdover
+====== ===== ================================================================
+
+A channel enters INIT when the sys_clk reset is released while it is
+enabled, and whenever its enable bit rises. INIT lasts two updates, in which
+the channel's slots write its initial words (section 6.2) and send nothing.
+The channel then enters HOLD with every estimate zero, so its first output is
+the nominal frequency (FW = 0), and it changes mode at each update as
+follows.
+
+* With no active input, a channel in LOCK enters HOLD and clears p. A
+  channel in HOLD stays there.
+* With an active input that differs from the stored one, or while in HOLD,
+  the update is a phase build-out: E and the stored edge count are loaded
+  from the snapshot of the active input, the stored input becomes the active
+  one, and the mode becomes LOCK. FW and I are kept, so the phase step
+  between the references never reaches the frequency word.
+* In LOCK with the same active input, the update is a tracking update if the
+  snapshot's edge count differs from the stored one (a new edge), and a
+  prediction-only update otherwise.
+
+A disabled channel is not updated, sends nothing and keeps its memory words.
+
+5.3 Tracking update
+-------------------
+
+With m the number of new divided edges (``cnt - LASTCNT`` modulo 2^16), a
+tracking update computes the following, in this order. Sums of 48-bit
+values wrap modulo 2^48 where the table in 5.1 says modulo, and saturate
+with ``sat(x, 48)`` elsewhere.
+
+.. code-block:: text
+
+   # corrected period
+   PH   = PN[46:23]                      PL = {0, PN[22:0]}
+   Pc   = PN + ((PH * fw16) >>> 9) + ((PL * fw16) >>> 32)
+
+   # predicted edge and phase error
+   CH   = Pc[46:23]                      CL = {0, Pc[22:0]}
+   Ep   = E + ((m * CH) << 23) + (m * CL)            (modulo 2^48)
+   e    = sat(signed48(ts - Ep), 24)
+
+   # PI loop filter
+   I    = clamp(I + KI * e, ILIM)
+   FW   = clamp(I + KP * e, FWLIM)
+   E    = Ep
+   LASTCNT = cnt
+
+fw16 is taken from FW before this update. The gains act once per tracking
+update, that is once per reference sample, whatever m is: a reference slower
+than the update rate gives one sample per edge, and a faster one gives one
+sample per update. The user's gain calculation must use that sample rate.
+
+A prediction-only update and a build-out update change nothing in this
+section except what 5.2 states, run only the estimator's prediction, and send
+FW again.
+
+5.4 Holdover estimator
+----------------------
+
+The estimator runs in every update in LOCK and HOLD. Its state x = (p, f, d)
+and the upper triangle of its covariance are held in ``u_estimator``. The
+prediction is made in every update:
+
+.. code-block:: text
+
+   f16  = sat(f >>> 16, 24)
+   p'   = sat(p + A * f16, 48)
+   f'   = sat(f + d, 48)
+   d'   = d
+
+   h01  = sat(P01 >>> 24, 24)     h11 = sat(P11 >>> 24, 24)
+   h12  = sat(P12 >>> 24, 24)
+   P00' = sat(P00 + ((A * h01) << 9) + ((A2 * h11) << 8) + Q0, 48)
+   P01' = sat(P01 + P02 + ((A * h11) << 8) + ((A * h12) << 8), 48)
+   P02' = sat(P02 + ((A * h12) << 8), 48)
+   P11' = sat(P11 + 2 * P12 + P22 + Q1, 48)
+   P12' = sat(P12 + P22, 48)
+   P22' = sat(P22 + Q2, 48)
+
+A and A2 are Q8.16, so a product with a 24-bit high word is shifted left by
+8 to return to covariance units; the term 2A x P01 takes a shift of 9. A
+prediction-only update, and every update in HOLD, stores the predicted
+values.
+
+A tracking update also corrects the estimate, with the new FW as the
+measurement of f. The reciprocal of the innovation variance S is found by
+normalisation and three Newton-Raphson steps, so no divider is needed:
+
+.. code-block:: text
+
+   S    = max(1, min(P11' + R, 2^47 - 1))
+   z    = number of leading zeros of S in 48 bits          (1 to 47)
+   Sn   = (S << (z - 1)) >> 24                             (2^22 to 2^23 - 1)
+   Y    = 6111432 - (Sn >> 1)                              (Q2.21 seed)
+   repeat 3 times:
+       t  = Sn * Y                                         (Q3.44)
+       u  = sat((2^45 - t) >>> 23, 24)                     (Q2.21)
+       Y  = sat((Y * u) >>> 21, 24)
+
+   Ni   = sat((P'i1 << (z - 1)) >>> 24, 24)    for i = 0, 1, 2 (P'10 = P'01, P'21 = P'12)
+   Ki   = sat((Ni * Y) >>> 21, 24)             (Q0.23)
+
+   v    = sat(FW - f', 24)
+   p    = sat(p' + ((K0 * v) >>> 23), 48)
+   f    = sat(f' + ((K1 * v) >>> 23), 48)
+   d    = sat(d' + ((K2 * v) >>> 23), 48)
+
+   g1j  = sat(P'1j >>> 24, 24)                 for j = 0, 1, 2
+   Pij  = sat(P'ij - ((Ki * g1j) << 1), 48)    for (i, j) = 00, 01, 02, 11, 12, 22
+
+The left shifts of ``P'i1`` and of S are taken on the 48-bit signed value
+and saturate to 48 bits before the right shift.
+
+5.5 Frequency-history averager
+------------------------------
+
+Every tracking update adds FW to AVG_ACC and counts it. When the count
+reaches ``2^AVG_LOG`` (AVG_LOG from the gains memory, 0 to 7), the sample
+``sat(AVG_ACC >>> AVG_LOG, 48)`` replaces the oldest of the channel's 128
+samples in its history memory, HSUM gains the new sample less the old one,
+the pointer advances modulo 128, and AVG_ACC and the count clear. The
+holdover average is ``HSUM >>> 7``. The history is written with zeros in
+INIT, so the average ramps up over the first 128 samples.
+
+5.6 Holdover output and alarm
+-----------------------------
+
+In HOLD the channel sends ``clamp(f', FWLIM)`` when its holdover source bit
+is 1 (estimator) and ``clamp(HSUM >>> 7, FWLIM)`` when it is 0 (averager),
+and loads both FW and I with that value, so that the loop resumes from the
+holdover frequency when a reference returns.
+
+A channel's phase alarm is set in HOLD while ``|p| >>> 16`` exceeds PLIM,
+and cleared in every other update. The ``alarm`` output is the OR of:
+
+* each enabled channel's phase alarm, masked by ``ALARM_MASK[c]``;
+* any bit of ``REF_TOO_FAST`` that belongs to an enabled input, masked by
+  ``ALARM_MASK[16]``;
+* ``synth_status[0]`` low (synthesizer unlocked), masked by
+  ``ALARM_MASK[17]``.
+
+5.7 Frequency monitor
+---------------------
+
+In its turn of the monitor window, input n is judged from the change of its
+edge count ``dc`` and timestamp ``dt`` since its last turn, with the
+nominal divided period PNOM and the tolerance per edge TOL from the gains
+memory. The products ``dc x PNOM`` and ``dc x TOL`` are formed by shift and
+add in the turn's 16 cycles.
+
+#. On the first turn after the input is enabled or the sys_clk reset is
+   released, the snapshot is stored and nothing is judged.
+#. If dc = 0, the idle count grows by one and saturates at 2^24 - 1. The
+   input is disqualified once the count exceeds TIMEOUT, so a TIMEOUT of
+   2^24 - 1 never disqualifies an idle input.
+#. Otherwise the idle count clears. The input is too fast if
+   ``dt < 384 x dc``, which sets its ``REF_TOO_FAST`` bit. It is bad if too
+   fast, if ``dc x PNOM`` reaches 2^47, or if
+   ``|dt - dc x PNOM| > dc x TOL``.
+#. A bad turn disqualifies the input and clears its good count. A good turn
+   adds one to the good count (saturating at 63), and the input is qualified
+   once the count reaches QUAL (at least 1).
+
+A disabled input is not qualified.
+
+TIMEOUT and the idle count are 24 bits wide. At 8 channels a frame lasts
+7.70 us, so the longest timeout that still disqualifies (TIMEOUT of
+2^24 - 2) is (2^24 - 1) x 7.70 us = 129 s. A 1 Hz reference at a ratio of 1
+leaves about 129,900 frames between edges at 8 channels and 207,900 at 4
+channels, and its TIMEOUT must be set above the count for the chosen
+CHANNELS.
+
+The idle count is stored with the other turn results in the second
+``u_monitor`` word of the input, whose fields are given in the following
+table.
+
+======= ================================
+bits    field
+======= ================================
+[15:0]  last edge count
+[16]    qualified
+[22:17] good count
+[46:23] idle count
+[47]    0
+======= ================================
+
+6 Memories and slot schedule
+============================
+
+6.1 Memory contents
+-------------------
+
+The eight memories are the kit's single-port macros behind wrappers, each
+read register beside its macro. The history memories ``u_history0`` to
+``u_history3`` are the instances ``g_history[h].u_history`` of the top, one
+for each pair of channels. The following table gives what each holds.
+``c`` is the channel and ``n`` the input; unused words are never accessed.
+
+============== ========= ===================================================
+memory         words     contents
+============== ========= ===================================================
+u_chan_state   16c+0..4  E and LASTCNT; I, mode, stored input; FW;
+                         AVG_ACC and count; HSUM and history pointer
+u_history[h]   0..255    samples of channel 2h (0..127) and 2h+1 (128..255)
+u_estimator    16c+0..8  p, f, d, P00, P01, P02, P11, P12, P22
+u_monitor      16n+0..1  last timestamp; last count, qualified, good and
+                         idle counts
+u_gains        16c+0..15 channel gains and limits (section 8 of interface)
+u_gains        160+4n..  monitor settings of input n
+============== ========= ===================================================
+
+6.2 Slot schedule
+-----------------
+
+The step microprogram issues an independent product into each multiplier
+in every cycle where one is ready, and each macro has a fixed port schedule,
+so a read and a write never fall in one cycle. The complete per-cycle table
+of one slot (products, reads and writes of each memory, and the dependent
+chain) is model/slot_table.csv, which the reference model checks
+(``python3 -m model.check_slots``): at most one product per multiplier and
+one access per macro in each cycle, every operand produced before it is
+used, and the longest dependent chain within 96 cycles, which is twelve
+steps of eight. Its summary is given in the following table.
+
+==================== =========================================================
+item                 per slot
+==================== =========================================================
+products             see model/slot_table.csv (at most 192)
+u_gains reads        slot cycles 0 to 15
+u_chan_state         5 reads at the start, 5 writes at the end
+u_estimator          9 reads at the start, 9 writes at the end
+u_history[c/2]       1 read and 1 write when a sample is complete
+free u_gains cycles  every cycle from 16 to 95 (AXI)
+==================== =========================================================
+
+In INIT the channel's slot writes its state and estimator words with zeros,
+except P00, P11 and P22, which are written with 2^40, and writes 64 history
+samples with zeros in each of its two INIT updates.
+
+In the monitor window, turn n reads the monitor settings of input n from
+``u_gains`` in turn cycles 0 to 3 and its two ``u_monitor`` words in turn
+cycles 1 and 2, and writes them back in turn cycles 14 and 15. The
+``u_monitor`` reads start one cycle into the turn because the port is driven
+by registers and the window start is known only in its first cycle. A staged wide
+write is applied to ``u_gains`` in window cycles 250 and 251. Every other
+``u_gains`` cycle of the window is free for AXI.
+
+6.3 Configuration access
+------------------------
+
+AXI reaches ``u_gains`` only in a free cycle. Its read data lands in a
+sys_clk register of its own, which holds the word until the cfg_clk side has
+taken it. A 48-bit entry is written as two words: the low word goes to a
+staging register, and the high word completes the pair, which is applied to
+the memory in the next monitor window. Until then the staging register is
+busy, and a further wide write or a read of either word of the pending pair
+waits. The datapath reads a channel's gains in slot cycles 0 to 15, so an
+AXI write takes effect from the first update whose slot starts after the
+write reaches the memory. doc/interface.rst gives the resulting latency.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+The clocks are given in the following table.
+
+============== ======================== ========= ==============================
+clock          source                   period    relation
+============== ======================== ========= ==============================
+sys_clk        port sys_clk             7.5 ns    main clock
+cfg_clk        sys_clk / 2, in block    15.0 ns   synchronous to sys_clk
+cfg_clk_o      cfg_clk at its port      15.0 ns   reference of the AXI budgets
+ref_clk0..15   ports ref_clk[15:0]      6.4 ns    asynchronous to all others
+scan_clk       port scan_clk            40 ns     scan_shift only
+============== ======================== ========= ==============================
+
+The cfg_clk divider is a register toggled by sys_clk, followed by a clock
+buffer that carries the generated clock. Clock muxes at the root of sys_clk,
+cfg_clk and each ref_clk select ``scan_clk`` while ``test_mode`` is 1.
+
+7.2 Resets
+----------
+
+``rst_n`` resets the sys_clk domain and ``cfg_rst_n`` the cfg_clk domain.
+Each is synchronized in its own domain on assertion as well as release, so
+every register clears on a clock edge and no SRAM access is cut in mid-cycle.
+The divider is held only while both resets are asserted, through
+synchronizers of each reset in sys_clk. While it is held, the cfg_clk reset
+synchronizer is forced into reset asynchronously, and the cfg_clk registers
+behind it clear asynchronously, since cfg_clk has no edges then. Each
+reference domain is reset asynchronously while the sys_clk reset is active
+or its input is disabled, and released by a synchronizer on its own clock.
+
+Each reset must be held low for at least four sys_clk cycles, so that
+the cfg_clk copy of the sys_clk reset, sampled on cfg_clk, always sees it.
+
+The following table gives what each reset does alone.
+
+================ ============================================================
+event            effect
+================ ============================================================
+rst_n alone      sys_clk logic clears, the frame restarts at cycle 0, every
+                 enabled channel passes INIT again, every input's monitor
+                 restarts, all reference domains reset; ``synth_valid`` is
+                 low; registers survive; ``u_gains`` survives; the other
+                 memories are rewritten by INIT; AXI ready outputs are low,
+                 and a gains access accepted before the reset is answered
+                 with SLVERR; cfg_clk and cfg_clk_o keep running
+cfg_rst_n alone  registers clear (every channel and input disabled); AXI is
+                 idle with ready outputs low; sys_clk logic keeps running;
+                 memories survive; cfg_clk and cfg_clk_o keep running
+both             as both of the above; cfg_clk and cfg_clk_o stop low
+                 at the third sys_clk edge and restart after release
+input disabled   that reference domain and its detector clear; the input is
+                 not qualified; channels using it switch or enter HOLD
+================ ============================================================
+
+The sys_clk edges are counted from the assertion of the later reset: two
+synchronizer stages and the divider register. While the divider is held, the
+asynchronous clear of the cfg_clk domain is pulsed low every other sys_clk
+cycle, so that a simulation that starts from random register contents also
+clears the domain. The clear is released one sys_clk cycle before the first
+cfg_clk edge.
+
+After any reset the first AXI access is accepted in the first cfg_clk cycle
+in which the cfg_clk copy of the sys_clk reset is released, and at the
+earliest in the second cfg_clk cycle after the cfg_clk reset is released,
+because the ready registers are cleared by that reset.
+
+7.3 Modes
+---------
+
+In ``func`` both ``test_mode`` and ``scan_en`` are 0. In ``scan_shift`` both
+are 1, every register shifts on ``scan_clk``, the reset synchronizers pass the
+port resets straight through, the input-disable terms are masked, and every
+memory's A_MEN is held at 0. ``cfg_clk_o`` then carries ``scan_clk``.
+
+8 Datapath
+==========
+
+A dependent step of the recursion has eight stages, one cycle each: R
+(address register), M (SRAM access, 5.2 ns clock to output at the slow
+corner), D (read register beside the macro), T (transport to the datapath),
+X1 (Booth partial products and carry-save tree), X2 (48-bit carry-propagate
+adder), A (accumulate with saturation) and W (write register). The A
+register feeds the operand select by a bypass, so a dependent product uses a
+result without a new SRAM read. The saturating accumulate computes the sum
+and its comparisons with both limits in parallel and selects once, so it
+completes in one cycle. The two multipliers (``dpll_mult24``) are signed
+24 x 24 with two pipeline stages.
+
+9 Timing
+========
+
+Setup is closed at slow_1p08V_125C with 5% OCV derates on cells and nets,
+and hold at the slow and fast corners, with 200 ps of setup and 50 ps of hold
+uncertainty on every clock. The port budgets are given in
+doc/interface.rst.
+
+The reference toggle path is bounded by ``set_min_delay`` and
+``set_max_delay`` counted with clock latencies, so that the arrival at both
+samplers, measured from the reference edge at the pin against the sys_clk
+edge at the pin, falls in a window narrower than a quarter cycle at both
+corners. ``FINE_SPLIT`` follows the middle of that window. Every other path
+between a reference clock and another clock is bounded by ``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold``. ``ref_fine`` has an
+input window against its own ``ref_clk`` of 0.0 to 2.0 ns before the edge.
+
+10 Floorplan
+============
+
+The die is a 1.6:1 rectangle. The north-east corner, a quarter of the width
+by a third of the height, is a keep-out for the synthesizer's fractional-N
+PLL and holds no cell, wire or grid shape. Utilization (standard cells and
+macros over the core less the keep-out) is 52% with the scan-inserted
+netlist. The macros ring the outline with their pin edges facing the logic,
+10 um inside the core edge with 30 um halos; their placement, the pin
+windows and the power grid are derived in the floorplan scripts (flow/) and
+recorded in runs/.
+
+Signals route on Metal1 to Metal5. The grid uses Metal5 horizontal and
+TopMetal1 vertical stripes with the supply pins on TopMetal1. TopMetal2 is
+left to the chip. ``u_monitor`` is rotated and gets a TopMetal1 macro grid of
+its own with stacked vias to its Metal4 pins. Static IR drop is at most 3%
+on each rail.
+
+11 Clock tree and skew schedule
+===============================
+
+The sys_clk tree starts at the south-centre pin, passes the test clock mux
+and feeds the clock gates and the cfg_clk divider. Insertion delay is at most
+2.7 ns and skew among unscheduled registers at most 0.6 ns. The SRAM clock
+pins form the first scheduled group, early by at least 0.7 ns at the slow
+corner, because the macros' input hold times (0.85 ns on A_ADDR, up to
+1.05 ns on A_DIN and A_BM at the slow corner) would otherwise need delay
+cells on about 540 pins. The schedule gives each group's offset at each
+corner.
+
+12 Sizing
+=========
+
+``CHANNELS`` was planned at 8, to be set from the first synthesis to the
+value whose count comes nearest 30,000 synthesized cells. The counts are
+given in the following table, from one synthesis script and RTL at each
+value (run 009).
+
+======== ============ ==============
 CHANNELS cells        without buffers
                       and ties
 ======== ============ ==============
@@ -55,4 +595,5 @@ CHANNELS cells        without buffers
 No value comes near 30,000, because the channels share one datapath and
 keep their state in memory, so the count hardly moves with CHANNELS. The
 planned size is therefore corrected to about 55,000 cells, and CHANNELS stays
-at 8 with the function unchanged. The outline follows from this size at 52% utilization (section 10).
+at 8 with the function unchanged. The outline follows from this size at
+52% utilization (section 10).
