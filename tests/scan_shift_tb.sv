@@ -70,7 +70,7 @@ module scan_shift_tb;
   int seed;
   int cycles;
   bit sent     [CHAINS][MAX_BITS];
-  bit received [CHAINS][MAX_BITS + MAX_BITS / 4];
+  bit received [CHAINS][2 * MAX_BITS];
 
   initial begin
     longest = 0;
