@@ -75,6 +75,41 @@ set scan_enable_fanout [llength [[[$block findBTerm scan_en] getNet] getITerms]]
 puts "scan_en drives $scan_enable_fanout pins at its port"
 
 # ------------------------------------------------------------------------------
+# Flow checks
+# ------------------------------------------------------------------------------
+
+# Every endpoint is constrained; cfg_clk_o carries the forwarded clock and
+# has no data check of its own.
+set setup_report $flow_dir/3_place_setup.txt
+check_setup -verbose -unconstrained_endpoints > $setup_report
+set unconstrained {}
+set listing 0
+foreach line [split [read [set file [open $setup_report]]] \n] {
+    if {[string match "*unconstrained endpoint*" $line]} {
+        set listing 1
+    } elseif {$listing && [string trim $line] ne "" && [string trim $line] ne "cfg_clk_o"} {
+        lappend unconstrained [string trim $line]
+    }
+}
+close $file
+if {[llength $unconstrained]} {
+    error "unconstrained endpoints: [lrange $unconstrained 0 9]"
+}
+
+# Every supply pin of every instance is on its net.
+set floating {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $floating]} {
+    error "[llength $floating] supply pins on no net: [lrange $floating 0 9]"
+}
+
+# ------------------------------------------------------------------------------
 # Results
 # ------------------------------------------------------------------------------
 
