@@ -28,6 +28,7 @@ module dpll_clock_reset (
   logic hold_request;
   logic divider_hold;
   logic cfg_clear_n;
+  logic [3:0] clear_delay;
   logic cfg_divider;
   logic cfg_clk_divided;
   logic cfg_reset_synced_n;
@@ -69,16 +70,18 @@ module dpll_clock_reset (
     divider_hold <= hold_request;
   end
 
-  // The clear pulses every other sys_clk cycle while the divider is held.
-  // The cfg_clk registers have no clock edge then, and a clear that stays
-  // low from power-up would give an event-driven simulator no edge to clear
-  // them on.  Each pulse clears them again, which costs nothing in silicon.
+  // The clear holds while the divider is held and for four sys_clk cycles
+  // after it, so the cfg_clk registers also take it at the first two
+  // cfg_clk edges. A simulator that starts with the clear already low, and
+  // so sees no falling edge on it, then still clears them on those edges.
   always_ff @(posedge sys_clk_root) begin
     if (hold_request)
-      cfg_clear_n <= ~cfg_clear_n;
+      clear_delay <= '0;
     else
-      cfg_clear_n <= 1'b1;
+      clear_delay <= {clear_delay[2:0], 1'b1};
   end
+
+  assign cfg_clear_n = clear_delay[3];
 
   // cfg_clk divider
   always_ff @(posedge sys_clk_root) begin

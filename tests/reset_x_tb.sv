@@ -14,13 +14,12 @@ module reset_x_tb;
   localparam real REF_PERIOD = 6.4;
 
   // Resets, in sys_clk cycles from time 0, at which both are asserted.
-  // rst_n is released first, because the clear that pulses while the
-  // divider is held toggles from X and never clears the cfg_clk domain in a
-  // four-state run. With cfg_clk running, cfg_rst_n clears that domain
-  // through its synchronizer. Both resets are then pulsed together from
-  // known contents, and rst_n alone after that.
+  // Both are released together from X, as at power-up, so the cfg_clk
+  // domain comes out of reset only through the clear that holds it while
+  // the divider is stopped. Both are then pulsed together from known
+  // contents, and rst_n alone after that.
   int sys_release    = 40;
-  int cfg_release    = 80;
+  int cfg_release    = 40;
   int both_assert    = 1100;
   int both_release   = 1140;
   int sys_assert     = 2200;
