@@ -495,10 +495,10 @@ input disabled   that reference domain and its detector clear; the input is
 
 The sys_clk edges are counted from the assertion of the later reset: two
 synchronizer stages and the divider register. While the divider is held, the
-asynchronous clear of the cfg_clk domain is pulsed low every other sys_clk
-cycle, so that a simulation that starts from random register contents also
-clears the domain. The clear is released one sys_clk cycle before the first
-cfg_clk edge.
+asynchronous clear of the cfg_clk domain is held low, and it stays low for
+four sys_clk cycles after the divider restarts, so that the first two
+cfg_clk edges also find it asserted. A simulation that starts from random or
+unknown register contents therefore clears the domain too.
 
 After any reset the first AXI access is accepted in the first cfg_clk cycle
 in which the cfg_clk copy of the sys_clk reset is released, and at the
