@@ -89,8 +89,8 @@ The findings of the first review are given in the following table.
      - serious
      - Reset synchronizers pass the port reset while test_mode is 1; the
        disable terms are masked; the scan_shift SDC holds both resets at 1.
-     - Scan shift simulation through every chain on the final netlist (not
-       written yet).
+     - ``make scan-sim`` (scripts/scan_shift_sim.py): random and 1010
+       patterns through all eight chains of the netlist, every bit checked.
    * - E4
      - Ratio and enable paths into the reference domains are timed as
        synchronous, with windows of 0.1 to 0.2 ns.
@@ -176,7 +176,9 @@ following table with what was done for each.
      - serious
      - While the divider is held, the cfg_clk reset synchronizer and the
        registers behind it clear asynchronously.
-     - Bench run ``test=reset_cfg`` (both resets together); the reset units' own power-up runs from random register contents were scratch runs and are not kept.
+     - Bench run ``test=reset_cfg`` (both resets together); ``make x-sim``
+       (four-state netlist simulation, both resets released together from
+       X).
    * - S3
      - No rule for an update without a new edge: reusing the last error
        integrates it 130,000 times a second at 1 Hz.
