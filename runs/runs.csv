@@ -9,3 +9,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,cells
 008,2026-12-20,29b42cc,place,-0.145,-0.145,-0.646,0.099,not routed,869950,59514,lockup latches and ties joined to the supplies; static drop estimate 0.73% VDD and 0.83% VSS
 009,2026-12-20,293b83c,synth,,,,,,868528,60023,channel-count trials at 4 6 8 10: 53545 to 56354 cells without buffers and ties; CHANNELS stays 8
 010,2026-12-20,293b83c,place,0.000,0.000,-0.693,,not routed,981102,60023,current RTL (explicit channel mux and one-cell reset bypass); setup met at placement; hold with ideal clocks
+011,2026-12-20,d729431,place,0.000,0.000,-0.664,,not routed,981102,60023,crossings and structure from sign-off on the placement; lockup latch after a synchronizer first stage; stitch fixed; crossings 8 of 8
