@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# flow.mk - synthesis to placement of troyes_dpll
+# flow.mk - synthesis to sign-off of troyes_dpll
 # ------------------------------------------------------------------------------
 # The top Makefile includes this file; tool commands are in tools/tools.mk.
 
@@ -21,7 +21,19 @@ FLOORPLAN_DB := $(FLOW_DIR)/1_floorplan.odb
 GRID_DB      := $(FLOW_DIR)/2_grid.odb
 PLACED_DB    := $(FLOW_DIR)/3_place.odb
 PLACED_DEF   := $(FLOW_DIR)/3_place.def
+CTS_DB       := $(FLOW_DIR)/4_cts.odb
+CTS_DEF      := $(FLOW_DIR)/4_cts.def
+FINAL_DB     := $(FLOW_DIR)/6_final.odb
+FINAL_DEF    := $(FLOW_DIR)/6_final.def
+FINAL_GDS    := $(FLOW_DIR)/6_final.gds
+VIEWS_DIR    := $(FLOW_DIR)/views
+SCHEDULE     := constraints/skew_schedule.csv
 PICTURE      := doc/images/placed.png
+ROUTED_PICTURE := doc/images/routed.png
+SIGNOFF_OUT  ?= build/signoff/full
+SIGNOFF_JOBS ?= 6
+PYTHON_EXE   ?= python3
+PDK_ROOT     ?= /opt/pdk
 
 export DESIGN_TOP    = $(DESIGN)
 export SYNTH_DIR
@@ -34,7 +46,8 @@ export THREADS
 
 LAYOUT_SCRIPTS := flow/settings.tcl flow/views.tcl flow/parasitics.tcl
 
-.PHONY: synth floorplan place check-floorplan early picture FORCE
+.PHONY: synth floorplan place cts route gds views measure signoff \
+        check-floorplan early picture FORCE
 .DELETE_ON_ERROR:
 
 # ------------------------------------------------------------------------------
@@ -44,6 +57,10 @@ LAYOUT_SCRIPTS := flow/settings.tcl flow/views.tcl flow/parasitics.tcl
 synth: $(NETLIST)
 floorplan: $(GRID_DB)
 place: $(PLACED_DB)
+cts: $(CTS_DB)
+route: $(FINAL_DB)
+gds: $(FINAL_GDS)
+views: $(VIEWS_DIR)/done
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -62,10 +79,30 @@ $(eval $(call content_stamp,synth,$(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/
 $(eval $(call content_stamp,floorplan,$(NETLIST) $(FUNC_SDC) $(LAYOUT_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl))
 $(eval $(call content_stamp,grid,$(FLOW_DIR)/1_floorplan.def $(LAYOUT_SCRIPTS) flow/grid.tcl))
 $(eval $(call content_stamp,place,$(FLOW_DIR)/2_grid.def $(FUNC_SDC) $(LAYOUT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl))
+$(eval $(call content_stamp,cts,$(PLACED_DEF) $(FUNC_SDC) $(SCHEDULE) $(LAYOUT_SCRIPTS) flow/corners.tcl flow/cts.tcl flow/shift_hold.tcl $(SHIFT_SDC)))
+$(eval $(call content_stamp,route,$(CTS_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SCRIPTS) flow/corners.tcl flow/route.tcl flow/shift_hold.tcl))
+$(eval $(call content_stamp,gds,$(FINAL_DEF) flow/gds.py))
+$(eval $(call content_stamp,views,$(FINAL_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SCRIPTS) flow/write_views.tcl))
 
 $(FLOW_DIR)/1_floorplan.def: $(FLOORPLAN_DB)
 $(FLOW_DIR)/2_grid.def: $(GRID_DB)
 $(PLACED_DEF) $(FLOW_DIR)/3_place.v: $(PLACED_DB)
+$(CTS_DEF): $(CTS_DB)
+$(FINAL_DEF) $(FLOW_DIR)/6_final.v: $(FINAL_DB)
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+# The kit's cell and SRAM layouts are merged under the routed DEF, with the
+# kit's layer map read at run time.
+GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+             $(foreach name,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist, \
+                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(name).gds)
+
+$(FINAL_GDS): $(STAMP_DIR)/gds.sha
+	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DEF) --gds $@ --cells $(GDS_CELLS) \
+	    > $(FLOW_DIR)/6_gds.log 2>&1 || { tail -n 30 $(FLOW_DIR)/6_gds.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Checks and picture
@@ -78,7 +115,30 @@ check-floorplan: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
 
-picture: $(PICTURE)
+picture: $(PICTURE) $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ \
+	    openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Measurements and sign-off
+# ------------------------------------------------------------------------------
+
+measure: $(FINAL_DEF) $(VIEWS_DIR)/done
+	python3 scripts/check_schedule.py --schedule $(SCHEDULE) --def $(FINAL_DEF) \
+	    $(foreach corner,slow typical fast,--spef $(corner)=$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+	python3 scripts/check_utilization.py --settings flow/settings.tcl --def $(FINAL_DEF)
+
+# Every stage whose inputs changed (all of them in a clean checkout), the
+# sign-off run, then the project's own measurements.
+signoff:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) gds views
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) measure || status=1; \
+	exit $$status
 
 $(PICTURE): $(PLACED_DEF) flow/picture.tcl
 	@mkdir -p $(@D)

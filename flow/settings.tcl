@@ -10,6 +10,7 @@ set design       troyes_dpll
 set flow_dir     $::env(FLOW_DIR)
 set netlist      $::env(SYNTH_NETLIST)
 set func_sdc     constraints/troyes_dpll_func.sdc
+set shift_sdc    constraints/troyes_dpll_scan_shift.sdc
 set threads      8
 
 # Standard-cell views as sign-off reads them, from the flow platform's copy of
@@ -100,3 +101,29 @@ set lockup_cell      sg13g2_dllrq_1
 set tie_high_cell    sg13g2_tiehi
 set sync_first_stage *.first_stage*  ;# first register of every sync_cell
 set port_buffer      sg13g2_buf_4
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set cts_cluster_size 8             ;# the kit's fanout limit, clocks included
+set cts_buffer_distance 400.0
+set cts_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer  sg13g2_buf_16
+set cts_max_skew     0.300
+set sram_clock_pin   A_CLK
+set sram_tap_buffer  sg13g2_buf_16
+set hold_margin      0.100         ;# into the SRAMs' inputs, held everywhere
+set shift_hold_margin 0.050
+set toggle_min_delay 0.150         ;# repair aims the toggle window's lower edge here
+set skew_schedule    constraints/skew_schedule.csv
+
+# ------------------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------------------
+
+set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set route_setup_margin 0.200       ;# sign-off's slow RC reads about 0.12 ns worse
+set antenna_cell     sg13g2_antennanp
+set antenna_margin   30
+set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

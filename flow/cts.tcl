@@ -1,0 +1,472 @@
+# ------------------------------------------------------------------------------
+# cts.tcl - clock trees, scheduled SRAM clocks and repair
+# ------------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/corners.tcl
+
+read_db $flow_dir/3_place.odb
+source flow/parasitics.tcl
+read_sdc $func_sdc
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# ------------------------------------------------------------------------------
+# Skew schedule
+# ------------------------------------------------------------------------------
+
+# Fields of one CSV line, with double quotes around fields that hold commas.
+proc csv_fields {line} {
+    set fields {}
+    while {[regexp {^(?:"((?:[^"]|"")*)"|([^,]*))(,|$)(.*)$} $line - quoted plain separator line]} {
+        lappend fields [expr {$quoted ne "" ? [string map {\"\" \"} $quoted] : $plain}]
+        if {$separator eq ""} {
+            break
+        }
+    }
+    return $fields
+}
+
+set schedule {}
+set handle [open $skew_schedule]
+set columns {}
+while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
+    }
+    set fields [csv_fields $line]
+    if {$columns eq ""} {
+        set columns $fields
+        continue
+    }
+    set row {}
+    foreach column $columns field $fields {
+        dict set row $column $field
+    }
+    lappend schedule $row
+}
+close $handle
+
+# Sinks of every group, matched on the flat instance names of the database.
+proc group_pins {row} {
+    lassign [split [dict get $row sinks] /] instance_glob pin_name
+    set pins {}
+    foreach inst [$::block getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
+        if {[string match $instance_glob $name]} {
+            set pin [$inst findITerm $pin_name]
+            if {$pin ne "NULL"} {
+                lappend pins $pin
+            }
+        }
+    }
+    if {![llength $pins]} {
+        error "skew group [dict get $row group] matches no pin"
+    }
+    return $pins
+}
+
+# The tree builder ignores latencies on pins, so scheduled sinks leave their
+# net before it runs and are hung on a tap of the built tree afterwards.
+set scheduled {}
+set group_nets {}
+foreach row $schedule {
+    foreach pin [group_pins $row] {
+        lappend scheduled [dict get $row group] $pin
+        dict set group_nets [dict get $row group] [$pin getNet]
+        $pin disconnect
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+clock_tree_synthesis \
+    -sink_clustering_size $cts_cluster_size \
+    -distance_between_buffers $cts_buffer_distance \
+    -buf_list $cts_buffers \
+    -root_buf $cts_root_buffer \
+    -max_skew $cts_max_skew \
+    -apply_ndr none \
+    -no_gate_clones
+
+# ------------------------------------------------------------------------------
+# Data pins on clock nets
+# ------------------------------------------------------------------------------
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# A scan chain passes the cfg_clk divider, so the next flop's scan input
+# hangs on the divided clock's net, where hold repair adds no cells. Each such
+# pin, on a clock net or on the net into a generated clock's cell, gets a
+# buffer and a data net of its own.
+set clock_nets [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        foreach cell [get_cells -quiet -of_objects $source] {
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend clock_nets [$input getNet]
+                }
+            }
+        }
+    }
+}
+set data_loads {}
+foreach net [lsort -unique $clock_nets] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {D SCD}} {
+            lappend data_loads [iterm_name $iterm]
+        }
+    }
+}
+foreach pin $data_loads {
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [list $pin] \
+        -buffer_name clock_data_buffer -net_name clock_data
+    puts "data pin $pin taken off its clock net"
+}
+
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Taps of the scheduled groups
+# ------------------------------------------------------------------------------
+
+proc pin_arrival {pin} {
+    set value [get_property [get_pins $pin] arrival_max_rise]
+    if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+        return ""
+    }
+    return $value
+}
+
+# Mean arrival at the clock's flops, those on the inverted clock taken half a
+# period back, scheduled pins left out.
+proc mean_latency {clock skipped} {
+    set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        set name [get_full_name $pin]
+        if {$name in $skipped} {
+            continue
+        }
+        set arrival [pin_arrival $name]
+        if {$arrival eq ""} {
+            continue
+        }
+        if {$arrival > $half} {
+            set arrival [expr {$arrival - $half}]
+        }
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+# Nets of a clock's buffer tree with their driver, down from the clock's
+# source net, through buffers only, so that every tap has the clock's sense.
+proc tree_nets {source_net} {
+    set found {}
+    set queue [list $source_net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                set output [[$iterm getInst] findITerm X]
+                if {[$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+        if {$driver ne ""} {
+            lappend found [list $net $driver]
+        }
+    }
+    return $found
+}
+
+# Nearest pin of a net to a point, and its distance in um.
+proc nearest_pin {net x y} {
+    set best ""
+    set best_distance 1e12
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] - pin_x pin_y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $pin_x $pin_y]
+        }
+    }
+    return [list $best [expr {double($best_distance) / $::dbu}]]
+}
+
+# Tree net from which a chain of tap buffers brings the clock to a point
+# nearest the target time, below the fanout limit; returns the net, the place
+# of its nearest pin and the chain's length in buffers.
+proc pick_tap {candidates x y target bias stages} {
+    set best ""
+    set best_cost 1e9
+    foreach candidate $candidates {
+        lassign $candidate net arrival
+        if {[llength [$net getITerms]] - 1 >= $::cts_cluster_size} {
+            continue
+        }
+        lassign [nearest_pin $net $x $y] point distance
+        set length $stages
+        if {$length == 0} {
+            set length [expr {max(1, int(ceil($distance / $::tap_stage_length)))}]
+        }
+        set spare [expr {max(0.0, $distance - $length * $::tap_stage_length)}]
+        set predicted [expr {$arrival + $length * $::tap_stage_delay + $::tap_wire_cost * $spare + $bias}]
+        set cost [expr {abs($predicted - $target)}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best [list $net $point $length]
+        }
+    }
+    if {$best eq ""} {
+        error "no tap net below the fanout limit for ($x, $y)"
+    }
+    return $best
+}
+
+# Buffers of a chain stand evenly on the line from the sink to the tap net,
+# the head at the net, so that the tree drives no long wire.
+proc chain_places {pin point length} {
+    lassign [$pin getAvgXY] - pin_x pin_y
+    lassign $point net_x net_y
+    set places {}
+    for {set stage 0} {$stage < $length} {incr stage} {
+        set share [expr {double($stage + 1) / $length}]
+        lappend places [list [expr {round($pin_x + $share * ($net_x - $pin_x))}] \
+                             [expr {round($pin_y + $share * ($net_y - $pin_y))}]]
+    }
+    return $places
+}
+
+set tap_stage_length 700.0   ;# um of wire that one tap buffer drives
+set tap_stage_delay  0.220   ;# ns a stage at the slow corner, a first guess
+set tap_wire_cost    0.0006  ;# ns a um of wire beyond the chain's reach
+set tap_tolerance    0.060
+set tap_rounds       4
+
+set scheduled_names [lmap {group pin} $scheduled {iterm_name $pin}]
+set taps {}
+foreach row $schedule {
+    set group [dict get $row group]
+    set clock [dict get $row clock]
+    set candidates {}
+    foreach entry [tree_nets [dict get $group_nets $group]] {
+        lassign $entry net driver
+        if {[string match *_tap* [$net getName]]} {
+            continue
+        }
+        set arrival [pin_arrival [iterm_name $driver]]
+        if {$arrival ne ""} {
+            lappend candidates [list $net $arrival]
+        }
+    }
+    set target [expr {[mean_latency $clock $scheduled_names] + [dict get $row slow_ns]}]
+
+    set index 0
+    foreach {name pin} $scheduled {
+        if {$name ne $group} {
+            continue
+        }
+        lassign [$pin getAvgXY] - pin_x pin_y
+        lassign [pick_tap $candidates $pin_x $pin_y $target 0.0 0] net point length
+        $pin connect $net
+        set load $pin
+        set chain {}
+        set stage 0
+        foreach place [chain_places $pin $point $length] {
+            insert_buffer -buffer_cell $sram_tap_buffer -load_pins [list [iterm_name $load]] \
+                -location [lmap value $place {expr {double($value) / $dbu}}] \
+                -buffer_name ${group}_tap${index}_$stage -net_name ${group}_tap${index}_$stage
+            foreach iterm [[$load getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set buffer [$iterm getInst]
+                }
+            }
+            lappend chain $buffer
+            set load [$buffer findITerm A]
+            incr stage
+        }
+        lappend taps [list $group $pin $chain $net $target $candidates 0.0]
+        incr index
+    }
+}
+
+# The chain's delay depends on its wires, so each chain moves up or down the
+# tree until its sink meets the target.
+for {set round 0} {$round < $tap_rounds} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    set next {}
+    foreach tap $taps {
+        lassign $tap group pin chain net target candidates bias
+        set error [expr {[pin_arrival [iterm_name $pin]] - $target}]
+        puts [format "tap round %d %-40s %d buffers from %-28s error %+.3f ns" \
+            $round [iterm_name $pin] [llength $chain] [$net getName] $error]
+        if {abs($error) > $tap_tolerance} {
+            set bias [expr {$bias + $error}]
+            lassign [$pin getAvgXY] - pin_x pin_y
+            lassign [pick_tap $candidates $pin_x $pin_y $target $bias [llength $chain]] choice point -
+            if {$choice ne $net} {
+                set head [[lindex $chain end] findITerm A]
+                $head disconnect
+                $head connect $choice
+                foreach buffer $chain place [chain_places $pin $point [llength $chain]] {
+                    $buffer setLocation {*}$place
+                }
+                set net $choice
+                incr moved
+            }
+        }
+        lappend next [list $group $pin $chain $net $target $candidates $bias]
+    }
+    set taps $next
+    if {!$moved} {
+        break
+    }
+}
+
+# ------------------------------------------------------------------------------
+# scan_clk feed
+# ------------------------------------------------------------------------------
+
+# scan_clk is no clock in func, so placement buffered its net to the root
+# muxes as data, with a skew of several ns between domains in shift. The
+# buffers behind the port buffer are taken out and the tree builder lays a
+# feed balanced over every register as shift mode sees it.
+set port_net [[$block findBTerm scan_clk] getNet]
+set feed_net ""
+set feed {}
+set mux_inputs {}
+set queue [list $port_net]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            lappend mux_inputs $iterm
+            continue
+        }
+        set output [$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
+        if {$feed_net eq ""} {
+            set feed_net [$output getNet]
+        } else {
+            lappend feed $inst
+        }
+        lappend queue [$output getNet]
+    }
+}
+foreach iterm $mux_inputs {
+    $iterm disconnect
+}
+foreach inst $feed {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+            $iterm disconnect
+        }
+    }
+    odb::dbInst_destroy $inst
+}
+foreach iterm $mux_inputs {
+    $iterm connect $feed_net
+}
+puts "scan_clk feed: [llength $feed] buffers removed, [llength $mux_inputs] mux inputs"
+
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+set_case_analysis 1 [get_ports test_mode]
+set_propagated_clock [get_clocks scan_clk]
+clock_tree_synthesis \
+    -clk_nets [list [$feed_net getName]] \
+    -sink_clustering_size $cts_cluster_size \
+    -distance_between_buffers $cts_buffer_distance \
+    -buf_list $cts_buffers \
+    -root_buf $cts_root_buffer \
+    -apply_ndr none \
+    -no_gate_clones
+delete_clock [get_clocks scan_clk]
+unset_case_analysis [get_ports test_mode]
+
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Repair after the tree
+# ------------------------------------------------------------------------------
+
+# Port budgets follow the built tree.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+
+# Repair aims the lower edge of the toggle window well inside it, so that
+# the ref_clk launch meets the sys_clk samplers near the window's middle at
+# both corners. The committed SDC keeps its 0.0 ns bound.
+set toggles  [get_cells *.edge_toggle*]
+set samplers [get_pins {*.u_sample_rise.first_stage*/D *.u_sample_fall.first_stage*/D}]
+set_min_delay $toggle_min_delay -from $toggles -to $samplers
+
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ------------------------------------------------------------------------------
+# Timing after the tree
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+read_sdc $func_sdc
+set timing_report $flow_dir/4_cts_timing.txt
+report_wns -digits 3 > $timing_report
+report_tns -digits 3 >> $timing_report
+report_worst_slack -min -digits 3 >> $timing_report
+foreach corner {slow fast} {
+    set handle [open $timing_report a]
+    puts $handle "corner $corner"
+    close $handle
+    report_checks -corner $corner -path_delay min_max -format slack_only -digits 3 >> $timing_report
+}
+report_clock_latency -digits 3 >> $timing_report
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 3 >> $timing_report
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 >> $timing_report
+report_checks -path_delay min_max -from $toggles -to $samplers -digits 3 >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+report_design_area >> $timing_report
+
+# ------------------------------------------------------------------------------
+# Hold in scan shift
+# ------------------------------------------------------------------------------
+
+set shift_report $flow_dir/4_cts_shift_timing.txt
+source flow/shift_hold.tcl
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+write_db      $flow_dir/4_cts.odb
+write_def     $flow_dir/4_cts.def
+write_verilog $flow_dir/4_cts.v
