@@ -37,6 +37,26 @@ eqcheck: $(FLOW_DIR)/3_place.v
 	EQ_WALL_S=$(EQ_WALL_S) tools/eqcheck.sh $(EQ_DIR) $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/stages \
 	    $$(cat $(SYNTH_DIR)/rtl/files.txt)
 
+$(CTS_DB): $(STAMP_DIR)/cts.sha
+	$(call logged,$(LAYPNR) -exit flow/cts.tcl,$(FLOW_DIR)/4_cts.log)
+	@head -n 3 $(FLOW_DIR)/4_cts_timing.txt
+
+$(FINAL_DB): $(STAMP_DIR)/route.sha
+	$(call logged,$(LAYPNR) -exit flow/route.tcl,$(FLOW_DIR)/5_route.log)
+	@head -n 3 $(FLOW_DIR)/6_final_timing.txt
+
+# Each corner's Liberty and SPEF in a session of its own, with the LEF,
+# netlist and SDC from the typical one and a copy of the GDS.
+$(VIEWS_DIR)/done: $(STAMP_DIR)/views.sha $(FINAL_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).gds
+	for corner in slow typical fast; do \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
+	        $(LAYPNR) -exit flow/write_views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
+	        || { tail -n 30 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
+	done
+	@touch $@
+
 # Four-state reset simulation of the netlist that scan-sim takes.
 .PHONY: x-sim
 
