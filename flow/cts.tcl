@@ -278,7 +278,7 @@ foreach row $schedule {
             lappend candidates [list $net $arrival]
         }
     }
-    set target [expr {[mean_latency $clock $scheduled_names] + [dict get $row slow_ns]}]
+    set target [expr {[mean_latency $clock $scheduled_names] + [dict get $row slow_ns] + $tap_route_shift}]
 
     set index 0
     foreach {name pin} $scheduled {
@@ -341,6 +341,65 @@ for {set round 0} {$round < $tap_rounds} {incr round} {
     if {!$moved} {
         break
     }
+}
+
+# ------------------------------------------------------------------------------
+# Reference tree insertion
+# ------------------------------------------------------------------------------
+
+# Each reference tree gets a chain of buffers behind its root mux, so that
+# its toggle register sees the clock about when the two sys_clk samplers of
+# that input do. The toggle window then holds at both corners without delay
+# cells, and in shift the scan_clk feed meets trees of about one length.
+proc clock_arrival {pattern} {
+    set half [expr {[get_property [get_clocks sys_clk] period] / 2.0}]
+    set total 0.0
+    set count 0
+    foreach pin [get_pins $pattern] {
+        set arrival [pin_arrival [get_full_name $pin]]
+        if {$arrival eq ""} {
+            continue
+        }
+        if {$arrival > $half} {
+            set arrival [expr {$arrival - $half}]
+        }
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    if {!$count} {
+        error "no clock arrival at $pattern"
+    }
+    return [expr {$total / $count}]
+}
+
+estimate_parasitics -placement
+for {set n 0} {$n < 16} {incr n} {
+    set mux [$block findInst "u_clock_reset.g_ref\\\[$n\\\].u_ref_clock_mux.u_cell"]
+    if {$mux eq "NULL"} {
+        error "root mux of ref_clk$n not found"
+    }
+    set toggle   "g_ref\\\[$n\\\].u_ref.edge_toggle*/CLK"
+    set samplers "g_ref\\\[$n\\\].u_ref.u_sample_*.first_stage*/CLK"
+    set location [lmap value [$mux getLocation] {expr {double($value) / $dbu}}]
+    set stage_delay $ref_stage_delay
+    set added 0
+    for {set round 0} {$round < 3} {incr round} {
+        set before  [clock_arrival $toggle]
+        set missing [expr {[clock_arrival $samplers] + $ref_latency_offset - $before}]
+        set count   [expr {int(floor($missing / $stage_delay))}]
+        if {$count <= 0} {
+            break
+        }
+        for {set stage 0} {$stage < $count} {incr stage} {
+            insert_buffer -net [[[$mux findITerm X] getNet] getName] -buffer_cell $ref_delay_buffer \
+                -location $location -buffer_name ref${n}_insertion -net_name ref${n}_insertion
+        }
+        incr added $count
+        estimate_parasitics -placement
+        set stage_delay [expr {max(0.02, ([clock_arrival $toggle] - $before) / $count)}]
+    }
+    puts [format "ref_clk%-2d %2d insertion buffers, toggle at %.3f ns, samplers at %.3f ns" \
+        $n $added [clock_arrival $toggle] [clock_arrival $samplers]]
 }
 
 # ------------------------------------------------------------------------------
@@ -408,6 +467,24 @@ clock_tree_synthesis \
 delete_clock [get_clocks scan_clk]
 unset_case_analysis [get_ports test_mode]
 
+# In func the feed carries no clock, so repair would size its buffers as
+# data; they are kept as built.
+set queue [list $feed_net]
+set kept 0
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr kept
+            lappend queue [[$inst findITerm X] getNet]
+        }
+    }
+}
+puts "scan_clk feed: $kept buffers kept"
+
 detailed_placement
 estimate_parasitics -placement
 
@@ -419,12 +496,8 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $func_sdc
 
-# Repair aims the lower edge of the toggle window well inside it, so that
-# the ref_clk launch meets the sys_clk samplers near the window's middle at
-# both corners. The committed SDC keeps its 0.0 ns bound.
 set toggles  [get_cells *.edge_toggle*]
 set samplers [get_pins {*.u_sample_rise.first_stage*/D *.u_sample_fall.first_stage*/D}]
-set_min_delay $toggle_min_delay -from $toggles -to $samplers
 
 repair_design
 repair_timing -setup -skip_pin_swap

@@ -80,7 +80,7 @@ $(eval $(call content_stamp,floorplan,$(NETLIST) $(FUNC_SDC) $(LAYOUT_SCRIPTS) f
 $(eval $(call content_stamp,grid,$(FLOW_DIR)/1_floorplan.def $(LAYOUT_SCRIPTS) flow/grid.tcl))
 $(eval $(call content_stamp,place,$(FLOW_DIR)/2_grid.def $(FUNC_SDC) $(LAYOUT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl))
 $(eval $(call content_stamp,cts,$(PLACED_DEF) $(FUNC_SDC) $(SCHEDULE) $(LAYOUT_SCRIPTS) flow/corners.tcl flow/cts.tcl flow/shift_hold.tcl $(SHIFT_SDC)))
-$(eval $(call content_stamp,route,$(CTS_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SCRIPTS) flow/corners.tcl flow/route.tcl flow/shift_hold.tcl))
+$(eval $(call content_stamp,route,$(CTS_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SCRIPTS) flow/corners.tcl flow/route.tcl flow/report.tcl))
 $(eval $(call content_stamp,gds,$(FINAL_DEF) flow/gds.py))
 $(eval $(call content_stamp,views,$(FINAL_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SCRIPTS) flow/write_views.tcl))
 
@@ -119,7 +119,7 @@ picture: $(PICTURE) $(ROUTED_PICTURE)
 
 $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_WIRES=clock \
 	    openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1
 
 # ------------------------------------------------------------------------------

@@ -28,6 +28,16 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
+# On a routed layout the signal wires would hide the cells, so only the
+# clock nets keep theirs when PICTURE_WIRES is clock.
+if {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES) eq "clock"} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
 set die    [[ord::get_db_block] getDieArea]
 set width  [expr {double([$die dx]) / [[ord::get_db_block] getDefUnits]}]
 save_image -resolution [expr {$width / 800.0}] $image

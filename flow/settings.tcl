@@ -115,8 +115,11 @@ set sram_clock_pin   A_CLK
 set sram_tap_buffer  sg13g2_buf_16
 set hold_margin      0.100         ;# into the SRAMs' inputs, held everywhere
 set shift_hold_margin 0.050
-set toggle_min_delay 0.150         ;# repair aims the toggle window's lower edge here
+set ref_delay_buffer sg13g2_buf_2
+set ref_stage_delay  0.100         ;# first guess, slow corner
+set ref_latency_offset 0.050       ;# toggle register against its samplers
 set skew_schedule    constraints/skew_schedule.csv
+set tap_route_shift  0.250         ;# routing makes the tree later than the taps, slow corner
 
 # ------------------------------------------------------------------------------
 # Routing and fill
@@ -124,6 +127,8 @@ set skew_schedule    constraints/skew_schedule.csv
 
 set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set route_setup_margin 0.200       ;# sign-off's slow RC reads about 0.12 ns worse
+set route_cap_margin  20
+set route_slew_margin 10
 set antenna_cell     sg13g2_antennanp
 set antenna_margin   30
 set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -2,11 +2,20 @@
 # shift_hold.tcl - hold repair and report in scan shift
 # ------------------------------------------------------------------------------
 
-# Shift mode reads its own constraints, which replace those of func in this
-# session; the caller reports func before it sources this file.
+# Shift mode reads its own constraints, and the first mode named replaces
+# the default one, so the caller reports func before it sources this file
+# and the session stays in shift mode.
 read_sdc -mode scan_shift $shift_sdc
+set_mode scan_shift
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $shift_hold_margin
+# The toggle paths keep their func window, which delay cells added here
+# would break, so shift times them without repairing them.
+set_false_path -hold -from [get_cells *.edge_toggle*] \
+    -to [get_pins {*.u_sample_rise.first_stage*/D *.u_sample_fall.first_stage*/D}]
+
+# Shift has 40 ns of setup everywhere, so this repair could shrink cells of
+# func's late paths: no cell gets smaller here.
+repair_timing -hold -hold_margin $shift_hold_margin -skip_size_down
 detailed_placement
 global_connect
 
