@@ -43,6 +43,7 @@ $(CTS_DB): $(STAMP_DIR)/cts.sha
 
 $(FINAL_DB): $(STAMP_DIR)/route.sha
 	$(call logged,$(LAYPNR) -exit flow/route.tcl,$(FLOW_DIR)/5_route.log)
+	$(call logged,$(LAYPNR) -exit flow/report.tcl,$(FLOW_DIR)/6_report.log)
 	@head -n 3 $(FLOW_DIR)/6_final_timing.txt
 
 # Each corner's Liberty and SPEF in a session of its own, with the LEF,
