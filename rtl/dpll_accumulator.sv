@@ -13,6 +13,8 @@ module dpll_accumulator (
   input  logic [57:0] second_in,
   input  logic [47:0] limit_ilim,
   input  logic [47:0] limit_fwlim,
+  input  logic [57:0] limit_ilim_negated,
+  input  logic [57:0] limit_fwlim_negated,
   input  logic [47:0] term0_in,
   input  logic [47:0] term1_in,
   output logic        valid,
@@ -43,14 +45,13 @@ module dpll_accumulator (
   localparam logic [2:0] FM_CLAMP       = 3'd5;
 
   logic [57:0] base;
-  logic [57:0] second;
-  logic        second_negate;
-  logic [3:0]  term0_shift;
-  logic        term0_negate;
-  logic [3:0]  term1_shift;
-  logic        term1_negate;
+  logic [57:0] addend_x;
+  logic        carry_x;
+  logic [57:0] addend_y;
+  logic        carry_y;
   logic [2:0]  format;
-  logic        limit_select;
+  logic [47:0] limit;
+  logic [57:0] limit_negated;
 
   function automatic logic [57:0] shift_term(input logic [47:0] product, input logic [3:0] shift);
     logic [57:0] value;
@@ -69,7 +70,48 @@ module dpll_accumulator (
     endcase
   endfunction
 
-  // Operand select stage
+  // Parallel-prefix adder
+  // The three sums of the accumulate stage are written out as prefix trees,
+  // whose depth grows with the log of the width, to keep them in one cycle.
+  function automatic logic [57:0] prefix_add(input logic [57:0] x, input logic [57:0] y, input logic carry_in);
+    logic [57:0] group_generate;
+    logic [57:0] group_propagate;
+    group_generate = x & y;
+    group_generate[0] = group_generate[0] | ((x[0] ^ y[0]) & carry_in);
+    group_propagate = x ^ y;
+    for (int step = 1; step < 58; step = step * 2) begin
+      group_generate = group_generate | (group_propagate & (group_generate << step));
+      group_propagate = group_propagate & (group_propagate << step);
+    end
+    prefix_add = (x ^ y) ^ {group_generate[56:0], carry_in};
+  endfunction
+
+  // ==========================================================================
+  // Operand select and term alignment
+  // ==========================================================================
+
+  logic        use_term0;
+  logic        term0_negate;
+  logic        term1_negate;
+  logic [57:0] second_value;
+  logic [57:0] term0_value;
+  logic [57:0] term1_value;
+  logic [47:0] limit_value;
+
+  assign use_term0 = ctl[17:14] != PS_OFF;
+  assign term0_negate = ctl[18];
+  assign term1_negate = ctl[23] & (ctl[22:19] != PS_OFF);
+
+  // The products come from the X2 adders in this cycle. Their shift and
+  // complement are taken here, so the accumulate stage starts from registers.
+  assign second_value = ctl[13] ? ~second_in : second_in;
+  assign term0_value = shift_term(term0_in, ctl[17:14]) ^ {58{term0_negate}};
+  assign term1_value = shift_term(term1_in, ctl[22:19]) ^ {58{term1_negate}};
+
+  // A limit is read at operand select like any other operand, so it must be
+  // loaded before the row that clamps against it issues.
+  assign limit_value = ctl[27] ? limit_fwlim : limit_ilim;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= 1'b0;
@@ -80,14 +122,13 @@ module dpll_accumulator (
 
   always_ff @(posedge clk) begin
     base          <= base_in;
-    second        <= ctl[13] ? ~second_in : second_in;
-    second_negate <= ctl[13];
-    term0_shift   <= ctl[17:14];
-    term0_negate  <= ctl[18];
-    term1_shift   <= ctl[22:19];
-    term1_negate  <= ctl[23] & (ctl[22:19] != PS_OFF);
+    addend_x      <= use_term0 ? term0_value : second_value;
+    carry_x       <= use_term0 ? term0_negate : ctl[13];
+    addend_y      <= term1_value;
+    carry_y       <= term1_negate;
     format        <= ctl[26:24];
-    limit_select  <= ctl[27];
+    limit         <= limit_value;
+    limit_negated <= ctl[27] ? limit_fwlim_negated : limit_ilim_negated;
     dest          <= ctl[32:28];
     gate          <= ctl[34:33];
   end
@@ -96,15 +137,10 @@ module dpll_accumulator (
   // Accumulate stage
   // ==========================================================================
 
-  logic        use_term0;
-  logic [57:0] addend_x;
-  logic        carry_x;
-  logic [57:0] addend_y;
   logic [57:0] save_sum;
   logic [57:0] save_carry;
   logic [57:0] total;
-  logic [57:0] limit;
-  logic [57:0] limit_negated;
+  logic [57:0] limit_wide;
   logic [57:0] over_sum;
   logic [57:0] over_carry;
   logic [57:0] under_sum;
@@ -115,55 +151,66 @@ module dpll_accumulator (
   /* verilator lint_on UNUSEDSIGNAL */
   logic        above_limit;
   logic        below_limit;
-
-  assign use_term0 = term0_shift != PS_OFF;
-  assign addend_x = use_term0 ? (shift_term(term0_in, term0_shift) ^ {58{term0_negate}}) : second;
-  assign carry_x = use_term0 ? term0_negate : second_negate;
-  assign addend_y = shift_term(term1_in, term1_shift) ^ {58{term1_negate}};
+  logic [56:23] zero_step;
+  logic [56:23] ones_step;
+  logic        in_range48;
+  logic        in_range24;
+  logic        in_range_shr23;
+  logic        in_range_wrap;
 
   // The complement carries enter at bit 0 of the carry vector and of the adder
   assign save_sum = base ^ addend_x ^ addend_y;
   assign save_carry = {(base[56:0] & addend_x[56:0]) | (base[56:0] & addend_y[56:0]) | (addend_x[56:0] & addend_y[56:0]), carry_x};
-  assign total = save_sum + save_carry + {57'd0, term1_negate};
+  assign total = prefix_add(save_sum, save_carry, carry_y);
 
   // Limit comparisons beside the sum
-  assign limit = {{10{1'b0}}, limit_select ? limit_fwlim : limit_ilim};
-  assign limit_negated = ~limit + 58'd1;
-  assign over_sum = save_sum ^ save_carry ^ ~limit;
-  assign over_carry = {(save_sum[56:0] & save_carry[56:0]) | (save_sum[56:0] & ~limit[56:0]) | (save_carry[56:0] & ~limit[56:0]), 1'b0};
-  assign under_sum = save_sum ^ save_carry ^ limit;
-  assign under_carry = {(save_sum[56:0] & save_carry[56:0]) | (save_sum[56:0] & limit[56:0]) | (save_carry[56:0] & limit[56:0]), 1'b0};
-  assign over_total = over_sum + over_carry + {57'd0, term1_negate};
-  assign under_total = under_sum + under_carry + {57'd0, term1_negate};
+  assign limit_wide = {10'd0, limit};
+  assign over_sum = save_sum ^ save_carry ^ ~limit_wide;
+  assign over_carry = {(save_sum[56:0] & save_carry[56:0]) | (save_sum[56:0] & ~limit_wide[56:0]) | (save_carry[56:0] & ~limit_wide[56:0]), 1'b0};
+  assign under_sum = save_sum ^ save_carry ^ limit_wide;
+  assign under_carry = {(save_sum[56:0] & save_carry[56:0]) | (save_sum[56:0] & limit_wide[56:0]) | (save_carry[56:0] & limit_wide[56:0]), 1'b0};
+  assign over_total = prefix_add(over_sum, over_carry, carry_y);
+  assign under_total = prefix_add(under_sum, under_carry, carry_y);
   assign above_limit = ~over_total[57];
   assign below_limit = under_total[57];
+
+  // Saturation ranges beside the sum
+  // A field of the sum is all zeros (all ones) exactly when its lowest bit
+  // is, and each bit above follows from the save vectors without a carry of
+  // its own. The checks then wait for one sum bit rather than the whole field.
+  assign zero_step = (save_sum[57:24] ^ save_carry[57:24]) ~^ (save_sum[56:23] | save_carry[56:23]);
+  assign ones_step = (save_sum[57:24] ^ save_carry[57:24]) ^ (save_sum[56:23] & save_carry[56:23]);
+  assign in_range48 = total[47] ? &ones_step[56:47] : &zero_step[56:47];
+  assign in_range24 = total[23] ? &ones_step[56:23] : &zero_step[56:23];
+  assign in_range_shr23 = total[46] ? &ones_step[56:46] : &zero_step[56:46];
+  assign in_range_wrap = total[23] ? &ones_step[46:23] : &zero_step[46:23];
 
   // Result format
   always_comb begin
     case (format)
       FM_SAT48: begin
-        if (total[57:47] != {11{total[57]}}) begin
+        if (!in_range48) begin
           result = total[57] ? {{11{1'b1}}, 47'd0} : {11'd0, {47{1'b1}}};
         end else begin
           result = total;
         end
       end
       FM_SAT24: begin
-        if (total[57:23] != {35{total[57]}}) begin
+        if (!in_range24) begin
           result = total[57] ? {{35{1'b1}}, 23'd0} : {35'd0, {23{1'b1}}};
         end else begin
           result = total;
         end
       end
       FM_SAT24_SHR23: begin
-        if (total[57:46] != {12{total[57]}}) begin
+        if (!in_range_shr23) begin
           result = total[57] ? {{35{1'b1}}, 23'd0} : {35'd0, {23{1'b1}}};
         end else begin
           result = {{35{total[46]}}, total[45:23]};
         end
       end
       FM_WRAP_SAT24: begin
-        if (total[47:23] != {25{total[47]}}) begin
+        if (!in_range_wrap) begin
           result = total[47] ? {{35{1'b1}}, 23'd0} : {35'd0, {23{1'b1}}};
         end else begin
           result = {{35{total[47]}}, total[22:0]};
@@ -174,7 +221,7 @@ module dpll_accumulator (
       end
       FM_CLAMP: begin
         if (above_limit) begin
-          result = limit;
+          result = limit_wide;
         end else if (below_limit) begin
           result = limit_negated;
         end else begin

@@ -191,6 +191,8 @@ module dpll_datapath (
   logic [47:0] pn;
   logic [47:0] fw_limit;
   logic [47:0] i_limit;
+  logic [57:0] fw_limit_negated;
+  logic [57:0] i_limit_negated;
   logic [23:0] coef_a;
   logic [23:0] coef_a2;
   logic [31:0] q0;
@@ -403,37 +405,41 @@ module dpll_datapath (
   logic [1:0]  acc1_gate;
 
   dpll_accumulator u_acc0 (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .ctl          (acc0_ctl),
-    .base_in      (acc_operand(acc0_ctl[4:0])),
-    .second_in    (shift_operand(acc_operand(acc0_ctl[9:5]), acc0_ctl[12:10])),
-    .limit_ilim   (i_limit),
-    .limit_fwlim  (fw_limit),
-    .term0_in     (mul0_product),
-    .term1_in     (mul1_product),
-    .valid        (acc0_valid),
-    .dest         (acc0_dest),
-    .gate         (acc0_gate),
-    .result       (acc0_result),
-    .raw          (acc0_raw)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .ctl                 (acc0_ctl),
+    .base_in             (acc_operand(acc0_ctl[4:0])),
+    .second_in           (shift_operand(acc_operand(acc0_ctl[9:5]), acc0_ctl[12:10])),
+    .limit_ilim          (i_limit),
+    .limit_fwlim         (fw_limit),
+    .limit_ilim_negated  (i_limit_negated),
+    .limit_fwlim_negated (fw_limit_negated),
+    .term0_in            (mul0_product),
+    .term1_in            (mul1_product),
+    .valid               (acc0_valid),
+    .dest                (acc0_dest),
+    .gate                (acc0_gate),
+    .result              (acc0_result),
+    .raw                 (acc0_raw)
   );
 
   dpll_accumulator u_acc1 (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .ctl          (acc1_ctl),
-    .base_in      (acc_operand(acc1_ctl[4:0])),
-    .second_in    (shift_operand(acc_operand(acc1_ctl[9:5]), acc1_ctl[12:10])),
-    .limit_ilim   (i_limit),
-    .limit_fwlim  (fw_limit),
-    .term0_in     (mul0_product),
-    .term1_in     (mul1_product),
-    .valid        (acc1_valid),
-    .dest         (acc1_dest),
-    .gate         (acc1_gate),
-    .result       (acc1_result),
-    .raw          (acc1_raw)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .ctl                 (acc1_ctl),
+    .base_in             (acc_operand(acc1_ctl[4:0])),
+    .second_in           (shift_operand(acc_operand(acc1_ctl[9:5]), acc1_ctl[12:10])),
+    .limit_ilim          (i_limit),
+    .limit_fwlim         (fw_limit),
+    .limit_ilim_negated  (i_limit_negated),
+    .limit_fwlim_negated (fw_limit_negated),
+    .term0_in            (mul0_product),
+    .term1_in            (mul1_product),
+    .valid               (acc1_valid),
+    .dest                (acc1_dest),
+    .gate                (acc1_gate),
+    .result              (acc1_result),
+    .raw                 (acc1_raw)
   );
 
   logic gate0_open;
@@ -560,6 +566,21 @@ module dpll_datapath (
         4'd13:   r_noise <= gains_rdata;
         4'd14:   phase_limit <= gains_rdata;
         default: avg_log <= gains_rdata[2:0];
+      endcase
+    end
+  end
+
+  // Negated limits
+  // They follow each load of either half, so that the clamp takes its lower
+  // bound from a register rather than negating a limit in the accumulate stage.
+  always_ff @(posedge clk) begin
+    if (gains_load[4]) begin
+      case (gains_load[3:0])
+        4'd4:    fw_limit_negated <= 58'd0 - {10'd0, fw_limit[47:32], gains_rdata};
+        4'd5:    fw_limit_negated <= 58'd0 - {10'd0, gains_rdata[15:0], fw_limit[31:0]};
+        4'd6:    i_limit_negated <= 58'd0 - {10'd0, i_limit[47:32], gains_rdata};
+        4'd7:    i_limit_negated <= 58'd0 - {10'd0, gains_rdata[15:0], i_limit[31:0]};
+        default: ;
       endcase
     end
   end

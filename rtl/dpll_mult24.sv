@@ -1,5 +1,5 @@
 // ============================================================================
-// dpll_mult24.sv - signed 24x24 multiplier, two stages
+// dpll_mult24.sv - signed 24x24 multiplier, X1 register and X2 adder
 // ============================================================================
 
 module dpll_mult24 (
@@ -107,8 +107,9 @@ module dpll_mult24 (
   end
 
   // X2 carry-propagate adder
-  always_ff @(posedge clk) begin
-    product <= stage_sum + stage_carry;
-  end
+  // The product leaves unregistered. Each accumulator aligns and negates it
+  // for its own terms and registers the result at the end of X2, which keeps
+  // the term shift out of the accumulate stage.
+  assign product = stage_sum + stage_carry;
 
 endmodule
