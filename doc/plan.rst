@@ -525,7 +525,12 @@ register feeds the operand select by a bypass, so a dependent product uses a
 result without a new SRAM read. The saturating accumulate computes the sum
 and its comparisons with both limits in parallel and selects once, so it
 completes in one cycle. The two multipliers (``dpll_mult24``) are signed
-24 x 24 with two pipeline stages.
+24 x 24 with two pipeline stages. The X1 register is inside the multiplier.
+The X2 result is shifted and, where the step subtracts it, inverted in the
+same cycle, and registered at the input of the accumulator that takes it, so
+the A stage starts at the carry-save add. The negated limits are formed when
+a limit is loaded, and the range checks of the saturating sum run beside the
+sum.
 
 9 Timing
 ========
