@@ -24,7 +24,7 @@ bench:
 	tb/run_bench.sh
 
 signoff-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/function
 
 test: model-check signoff-function
 
