@@ -602,3 +602,14 @@ keep their state in memory, so the count hardly moves with CHANNELS. The
 planned size is therefore corrected to about 55,000 cells, and CHANNELS stays
 at 8 with the function unchanged. The outline follows from this size at
 52% utilization (section 10).
+
+13 RTL freeze
+=============
+
+The RTL is frozen at commit 18d3bc4, after the last changes that the first
+full pass called for: the one-cell reset bypass and the explicit channel
+select found by the crossing and equivalence checks, the cfg_clk clear found
+by the four-state simulation, and the shorter accumulate stage found by the
+routed timing. From then on, coverage runs with the bench and mutants in
+every CI run, and an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
