@@ -467,6 +467,19 @@ clock_tree_synthesis \
 delete_clock [get_clocks scan_clk]
 unset_case_analysis [get_ports test_mode]
 
+# In shift the toggle paths hold only if the reference roots see scan_clk
+# a little after the sys_clk root, since their func window leaves no room for
+# delay cells: each reference mux input gets a short chain of its own.
+foreach iterm $mux_inputs {
+    if {![string match *g_ref* [[$iterm getInst] getName]]} {
+        continue
+    }
+    for {set stage 0} {$stage < $shift_feed_stages} {incr stage} {
+        insert_buffer -buffer_cell $ref_delay_buffer -load_pins [list [iterm_name $iterm]] \
+            -buffer_name shift_feed_delay -net_name shift_feed_delay
+    }
+}
+
 # In func the feed carries no clock, so repair would size its buffers as
 # data; they are kept as built.
 set queue [list $feed_net]
@@ -496,8 +509,12 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $func_sdc
 
+# The toggle window is set by the balanced trees. Hold repair's margin,
+# meant for the SRAMs, is taken back on the toggle paths, since one delay
+# cell there (0.34 ns at the slow corner) would close the window's upper edge.
 set toggles  [get_cells *.edge_toggle*]
 set samplers [get_pins {*.u_sample_rise.first_stage*/D *.u_sample_fall.first_stage*/D}]
+set_min_delay [expr {-$hold_margin}] -from $toggles -to $samplers
 
 repair_design
 repair_timing -setup -skip_pin_swap

@@ -11,6 +11,13 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 set block [ord::get_db_block]
 
+# The toggle window is set by the balanced trees. Hold repair's margin,
+# meant for the SRAMs, is taken back on the toggle paths, since one delay
+# cell there (0.34 ns at the slow corner) would close the window's upper edge.
+set toggles  [get_cells *.edge_toggle*]
+set samplers [get_pins {*.u_sample_rise.first_stage*/D *.u_sample_fall.first_stage*/D}]
+set_min_delay [expr {-$hold_margin}] -from $toggles -to $samplers
+
 # ------------------------------------------------------------------------------
 # Global route and repair
 # ------------------------------------------------------------------------------
