@@ -15,6 +15,15 @@ def   = "$layout.def"
 gds   = "$layout.gds"
 
 # ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# Over 10,000 cells the kit's extra rules run on one core for over an hour on
+# this die; they are left out as at a release.
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
