@@ -120,7 +120,7 @@ set ref_stage_delay  0.100         ;# first guess, slow corner
 set ref_latency_offset 0.050       ;# toggle register against its samplers
 set shift_feed_stages 3            ;# buffers before each reference mux's scan_clk input
 set skew_schedule    constraints/skew_schedule.csv
-set tap_route_shift  0.250         ;# routing makes the tree later than the taps, slow corner
+set tap_route_shift  0.000         ;# routed offsets against those at placement, slow corner
 
 # ------------------------------------------------------------------------------
 # Routing and fill
