@@ -5,8 +5,9 @@
 Run 015: layout of the current RTL with the schedule
 ====================================================
 
-The flow ran from synthesis of the current RTL (commit 18d3bc4) twice, each
-time in a build folder of its own on 8 threads, in 11 to 12 minutes:
+The flow of commit caacf0d ran from synthesis of the current RTL (commit
+18d3bc4) twice, each time in a build folder of its own on 8 threads, in 11
+to 12 minutes:
 ``build/phys/final`` with the taps aimed 0.25 ns late for an expected
 routing shift (``tap_route_shift``), and ``build/phys/final2`` with no such
 allowance, which is the committed setting. Sign-off ran ``--only
