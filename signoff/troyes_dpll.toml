@@ -7,10 +7,11 @@ design  = "design.json"
 patience = 3
 
 [vars]
-layout = "build/troyes_dpll/6_final"
+build  = "build/troyes_dpll"
+layout = "$build/6_final"
 
 [files]
-synth = "build/troyes_dpll/synth/troyes_dpll.v"
+synth = "$build/synth/troyes_dpll.v"
 def   = "$layout.def"
 gds   = "$layout.gds"
 
