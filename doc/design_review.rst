@@ -51,7 +51,7 @@ The findings of the first review are given in the following table.
        a min/max delay window on the toggle path narrower than a quarter
        cycle.
      - Bench run ``test=finecode``; the toggle window in the sign-off
-       timing report (not run yet).
+       timing report (slack in func and scan_shift at every corner).
    * - O3
      - With an acknowledge, a 1 Hz reference at ratio 1 loses two edges in
        three; without a minimum ratio, 156.25 MHz divided by 4 or less
@@ -108,7 +108,7 @@ The findings of the first review are given in the following table.
        survive.
      - Bench runs ``test=reset_sys`` and ``test=reset_cfg`` (u_gains writes
        and reads and channel state write-back cut by each reset, read back);
-       recovery and removal slack at sign-off (not run yet).
+       recovery and removal slack in the sign-off ``slack`` check.
    * - B1
      - Rotated SRAMs' Metal4 supply strips run parallel to Metal5 stripes, so
        no via is made and the supply pins float.
@@ -116,7 +116,7 @@ The findings of the first review are given in the following table.
      - Only u_monitor is rotated; it has its own TopMetal1 macro grid with
        stacked vias and a VDD stripe in its VDDARRAY band.
      - scripts/check_floorplan.py (every macro supply pin connected);
-       sign-off ``macros`` and ``grid`` (not run yet).
+       sign-off ``macros`` and ``grid``.
    * - B2
      - History 2 overlapped u_monitor.
      - serious
@@ -130,15 +130,16 @@ The findings of the first review are given in the following table.
      - Group justified by SRAM input hold at the slow corner, offset of at
        least 0.7 ns there.
      - The skew schedule's justification rows, SRAM input hold slack at
-       sign-off, hold-buffer area measurement (not written yet).
+       sign-off, hold-buffer area in scripts/check_utilization.py
+       (``make measure``).
    * - B4
      - One offset cannot hold within 150 ps at every corner, since buffer
        delay scales by about 0.6 from slow to fast.
      - moderate
      - Offsets given per corner from the placed tree; routed arrivals held
        to the same corner.
-     - Schedule check against routed arrivals at each corner (not written
-       yet).
+     - scripts/check_schedule.py against routed arrivals at each corner
+       (``make measure``).
    * - B5
      - u_gains stood 19.5 um from u_estimator with its pins facing the gap.
      - moderate
@@ -168,8 +169,8 @@ following table with what was done for each.
      - The toggle path is bounded by min and max delay counted with clock
        latencies, checked at both corners; FINE_SPLIT is a register set from
        the measured window.
-     - Toggle window in the sign-off timing report at both corners (not run
-       yet); bench run ``test=finecode``.
+     - Toggle window in the sign-off ``slack`` check at every corner of both
+       modes; bench run ``test=finecode``.
    * - S2
      - With both resets asserted, cfg_clk stops, so the cfg_clk reset
        synchronizer never clears and the AXI slave keeps power-up values.
