@@ -132,12 +132,13 @@ measure: $(FINAL_DEF) $(VIEWS_DIR)/done
 	python3 scripts/check_utilization.py --settings flow/settings.tcl --def $(FINAL_DEF)
 
 # Every stage whose inputs changed (all of them in a clean checkout), the
-# sign-off run, then the project's own measurements.
+# sign-off run, then the project's own measurements and gate simulations.
 signoff:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) gds views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) measure || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) scan-sim x-sim || status=1; \
 	exit $$status
 
 $(PICTURE): $(PLACED_DEF) flow/picture.tcl

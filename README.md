@@ -10,40 +10,47 @@ fractional frequency word to the output synthesizer. Configuration comes over
 AXI4-Lite. The block is one hardened level in IHP SG13G2 with eight
 single-port SRAMs, taken from SystemVerilog to layout at 133 MHz.
 
-![Placed layout](doc/images/placed.png)
+<img src="doc/images/routed.png" alt="Routed layout" width="480">
 
 **The design is not signed off.** The table gives the targets against the
-measured results, with the run (runs/) and commit behind each figure.
+measured results of the routed layout of run 015 (RTL of commit 18d3bc4, flow
+of commit caacf0d), with the run (runs/) behind each figure; "sign-off" is
+the whole `signoff run` on that layout (build/signoff/final2_full).
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| sys_clk setup, slow corner, 5% OCV, 0.2 ns uncertainty | 7.518 ns period, WNS >= 0 | WNS 0.000 ns at placement (ideal clocks) | 010, 293b83c |
-| placed WNS before the first full pass | >= -0.375 ns | 0.000 ns | 010, 293b83c |
-| hold, both modes, slow and fast | >= 0 | not repaired yet (-0.693 ns with ideal clocks) | 010, 293b83c |
-| update interval at 8 channels | 96 x 8 + 256 = 1,024 cycles | 1,024 cycles (bench `workload`) | bench, 4b34715 |
-| channels | 4 to 10 | 8 | 009, 293b83c |
-| synthesized cells | planned 30,000, ceiling 60,000 | 60,023 (55,859 without buffers and ties) | 009, 293b83c |
-| utilization at floorplan | 52% | 52.0% | 007, 8ad67aa |
-| outline | 1.6:1 | 2346.72 x 1468.32 um die | 010, 293b83c |
-| north-east keep-out | W/4 x H/3, empty | 587 x 492 um, empty (floorplan check) | 007, 8ad67aa |
-| static IR drop | 3% per rail | 0.73% VDD, 0.83% VSS, estimate at placement with default activity | 008, 29b42cc |
-| sys_clk insertion delay | 2.7 ns | no clock tree yet | open |
-| skew among unscheduled registers | 0.6 ns | no clock tree yet | open |
-| scheduled arrivals | within 1.0 ns of nominal, routed within 150 ps | no schedule yet | open |
-| hold buffers | under 8% of standard-cell area | not repaired yet | open |
-| signal layers | Metal1 to Metal5 | not routed yet | open |
-| DRC, LVS | clean | not run yet | open |
-| equivalence, placed netlist against RTL | proved | proved (exit 0) | 006, 0818804 |
+| sys_clk setup, func, slow corner, 5% OCV, 0.2 ns uncertainty | WNS >= 0 at 7.518 ns | -0.836 ns, TNS -2.731 ns, 15 endpoints, all cfg_clk to sys_clk (sign-off) | 015 |
+| hold, func, slow, typical and fast | >= 0 | met at every corner (sign-off) | 015 |
+| hold, scan_shift, slow, typical and fast | >= 0 | -0.125, -0.114, -0.093 ns on reference toggle paths (sign-off) | 015 |
+| placed WNS before the first full pass | >= -0.375 ns | 0.000 ns | 010 |
+| update interval at 8 channels | 96 x 8 + 256 = 1,024 cycles | 1,024 cycles (bench `workload`) | sign-off |
+| channels | 4 to 10 | 8 | 009 |
+| synthesized cells | planned 30,000, ceiling 60,000 | 59,858 (55,218 without buffers and ties) | 015 |
+| utilization | 52% at the floorplan | 52.0% at the floorplan, 56.8% routed | 010, 015 |
+| outline | 1.6:1 | 2355.36 x 1472.10 um die | 015 |
+| north-east keep-out | W/4 x H/3, empty | empty of cells, wires and grid (floorplan check) | 010 |
+| sys_clk insertion delay, slow | 2.7 ns | 2.290 ns | 015 |
+| skew among unscheduled registers | 0.6 ns | 0.402 ns slow, 0.267 typical, 0.179 fast | 015 |
+| scheduled arrivals | within 1.0 ns of nominal, routed within 150 ps of the schedule | SRAMs -0.74 to -1.01 ns at slow; all within 150 ps at every corner except u_gains at slow (-1.014 against -0.850) | 015 |
+| hold buffers | under 8% of standard-cell area | 508 cells, 0.51% | 015 |
+| signal layers | Metal1 to Metal5 | Metal1 to Metal5, 0 router violations, 0 antenna faults | 015 |
+| slew, capacitance, fanout | Liberty's and the SDC's | one pin at 306.8 fF against 300 fF | 015 |
+| equivalence, final netlist against RTL | proved | proved (sign-off `equiv`; eqcheck in CI on the placement) | 015 |
 
 ## Status
 
-Closed: the specification, reference model, full RTL at 8 channels, the
-self-checking testbench (12 runs, all passing), the constraints of both
-modes, synthesis, floorplan with the power grid, scan insertion with eight
-chains, placement with setup met, and equivalence of the placed netlist.
+Closed: the specification, the reference model, the full RTL at 8 channels
+(frozen at commit 18d3bc4), the self-checking testbench (12 runs, all
+passing, with coverage and mutants), the constraints of both modes,
+synthesis, floorplan with the power grid, scan with eight chains, placement,
+the clock tree with its skew schedule, routing, GDS and the hand-off views.
+Sign-off passes on that layout for every check listed in its run except
+those in `signoff/pending`.
 
-Open: the clock tree with its skew schedule, hold repair, routing, GDS and
-the whole sign-off run; every open item stands in `signoff/pending`.
+Open, each with its figure in `signoff/pending`: cfg_clk-to-sys_clk setup,
+shift-mode hold on the reference toggle paths, one capacitance limit, and
+the slow-corner offset of u_gains. The design has one level, so flat timing
+across a hierarchy has nothing to judge.
 
 ## Building and testing
 
@@ -52,11 +59,16 @@ The test command is
     make test
 
 which runs the slot-table check of the reference model, the model's tests
-and the sign-off command's lock, design, bench and mutant checks. CI
+and the sign-off command's lock, design, bench, mutant and coverage checks. CI
 (`.ci/run`) runs it and then the flow through placement, the floorplan
 check, equivalence and the early sign-off on the placed layout. `make place`
-builds the placed database from the committed files, and each stage is
-redone only when the content of its inputs changes.
+builds the placed database and `make gds views` the routed one and its
+hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) from
+the committed files; each stage is redone only when the content of its
+inputs changes. `make signoff` rebuilds every stage and runs the sign-off
+command and the project's own scripts (routed arrivals against the schedule,
+insertion delay and skew, utilization and hold-buffer area, the scan shift
+simulation through every chain and the four-state reset simulation).
 
 The project needs the installed `signoff` command, which is its sign-off:
 only its `SIGNOFF PASS` signs the design off. It also needs the synthesis,
