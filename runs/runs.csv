@@ -14,3 +14,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,cells
 013,2026-12-20,02a3d17,cts,0.000,0.000,0.063,,not routed,,,scratch trials of tap chains; reference tree insertion; scan_clk feed tree; modes in one session; no sign-off
 014,2026-12-20,8662391,route,-0.157,-1.229,-0.070,42696,see record 014,1126978,71998,stage scripts of run 013 (uncommitted); full sign-off full2: crossings clocks and lvs pass; toggle paths setup -0.157 and shift hold -0.070; the flow's own -1.042 ns run fixed by one shift repair
 015,2026-12-20,caacf0d,route,-0.836,-2.731,-0.125,23899,not run,1144095,71671,current RTL 18d3bc4 in build/phys/final2; sign-off slack electrical clocks only: cfg_clk to sys_clk setup and shift toggle hold miss; schedule met but u_gains -1.014 ns; insertion 2.290 ns; skew 0.402 ns
+016,2026-12-20,caacf0d,signoff,-0.836,-2.731,-0.125,23899,0,1144095,71671,whole sign-off on the layout of run 015 (RTL 18d3bc4): 27 checks pass; slack electrical and record fail; lvs 12 of 12; drc 0 without the extra rules; ir 0.048%; power 74.1 mW
