@@ -15,7 +15,7 @@ single-port SRAMs, taken from SystemVerilog to layout at 133 MHz.
 **The design is not signed off.** The table gives the targets against the
 measured results of the routed layout of run 015 (RTL of commit 18d3bc4, flow
 of commit caacf0d), with the run (runs/) behind each figure; "sign-off" is
-the whole `signoff run` on that layout (build/signoff/final2_full).
+the whole `signoff run` on that layout (run 016).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -35,7 +35,10 @@ the whole `signoff run` on that layout (build/signoff/final2_full).
 | hold buffers | under 8% of standard-cell area | 508 cells, 0.51% | 015 |
 | signal layers | Metal1 to Metal5 | Metal1 to Metal5, 0 router violations, 0 antenna faults | 015 |
 | slew, capacitance, fanout | Liberty's and the SDC's | one pin at 306.8 fF against 300 fF | 015 |
-| equivalence, final netlist against RTL | proved | proved (sign-off `equiv`; eqcheck in CI on the placement) | 015 |
+| static IR drop | 3% per rail | 0.048% at 74.1 mW, ideal supplies on every TopMetal1 pin (sign-off) | 016 |
+| DRC, LVS | clean | 0 DRC markers (main rules, extra rules left out), LVS 12 of 12 (sign-off) | 016 |
+| equivalence, final netlist against RTL | proved | proved (sign-off `equiv` and `rtl`; eqcheck in CI on the placement) | 016 |
+| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; slack, electrical and record fail | 016 |
 
 ## Status
 
@@ -48,8 +51,9 @@ Sign-off passes on that layout for every check listed in its run except
 those in `signoff/pending`.
 
 Open, each with its figure in `signoff/pending`: cfg_clk-to-sys_clk setup,
-shift-mode hold on the reference toggle paths, one capacitance limit, and
-the slow-corner offset of u_gains. The design has one level, so flat timing
+shift-mode hold on the reference toggle paths, one capacitance limit, the
+slow-corner offset of u_gains, and the sign-off record, which the next whole
+run writes. The design has one level, so flat timing
 across a hierarchy has nothing to judge.
 
 ## Building and testing
