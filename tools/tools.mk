@@ -29,11 +29,11 @@ $(PLACED_DB): $(STAMP_DIR)/place.sha
 	$(call logged,$(LAYPNR) -exit flow/place.tcl,$(FLOW_DIR)/3_place.log)
 	@head -n 3 $(FLOW_DIR)/3_place_timing.txt
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
 # The placed netlist, stitched, against the RTL copy that synthesis read,
 # with scan_en held at 0.
-eqcheck: $(FLOW_DIR)/3_place.v
+equivalence: $(FLOW_DIR)/3_place.v
 	EQ_WALL_S=$(EQ_WALL_S) tools/eqcheck.sh $(EQ_DIR) $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/stages \
 	    $$(cat $(SYNTH_DIR)/rtl/files.txt)
 
