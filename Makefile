@@ -32,6 +32,6 @@ test: model-check signoff-function
 # Continuous integration: function, flow to placement, equivalence, early
 # ------------------------------------------------------------------------------
 
-ci: test place check-floorplan eqcheck early
+ci: test place check-floorplan equivalence early
 
 include flow/flow.mk

@@ -1,5 +1,5 @@
 # ============================================================================
-# builder.py - helpers that lay out a bench run in frames
+# builder.py - functions that lay out a bench run in frames
 # ============================================================================
 
 from . import bus

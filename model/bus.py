@@ -191,7 +191,7 @@ class Bus:
                                 self.cfg_windows, self.epochs)
 
     # ------------------------------------------------------------------------
-    # Time helpers
+    # Time conversions
     # ------------------------------------------------------------------------
 
     def epoch_of(self, cycle):

@@ -167,7 +167,7 @@ class Engine:
                                                      off_high, ratio)
 
     # ------------------------------------------------------------------------
-    # Helpers
+    # Small functions
     # ------------------------------------------------------------------------
 
     def gains_words(self, base, count, cycle, what):

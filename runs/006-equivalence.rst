@@ -15,7 +15,7 @@ exit 2, no answer. Two causes were found, one at a time.
 The RTL moved on between synthesis and the reference: synthesis had read the
 sources a few minutes before the reference was written, and a commit to the
 register map came in between. The job then compared two different designs,
-and eqcheck named points in the sequencer that differ.
+and the equivalence checker named points in the sequencer that differ.
 
 ::
 

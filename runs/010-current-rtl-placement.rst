@@ -15,7 +15,7 @@ registers through logic that only case analysis blocks; the bypass is now
 one kit mux cell.
 
 The flow was rerun from synthesis into a separate build folder at 4 threads
-(``make BUILD_DIR=build/lead/flow THREADS=4 place``). The results are given
+(``make BUILD_DIR=build/trial THREADS=4 place``). The results are given
 in the following table against run 007.
 
 =============================== ============ ============

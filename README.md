@@ -37,7 +37,7 @@ the whole `signoff run` on that layout (run 016).
 | slew, capacitance, fanout | Liberty's and the SDC's | one pin at 306.8 fF against 300 fF | 015 |
 | static IR drop | 3% per rail | 0.048% at 74.1 mW, ideal supplies on every TopMetal1 pin (sign-off) | 016 |
 | DRC, LVS | clean | 0 DRC markers (main rules, extra rules left out), LVS 12 of 12 (sign-off) | 016 |
-| equivalence, final netlist against RTL | proved | proved (sign-off `equiv` and `rtl`; eqcheck in CI on the placement) | 016 |
+| equivalence, final netlist against RTL | proved | proved (sign-off `equiv` and `rtl`; the equivalence checker in CI on the placement) | 016 |
 | whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; slack, electrical and record fail | 016 |
 
 ## Status
