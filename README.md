@@ -17,28 +17,28 @@ measured results of the routed layout of run 015 (RTL of commit 18d3bc4, flow
 of commit caacf0d), with the run (runs/) behind each figure; "sign-off" is
 the whole `signoff run` on that layout (run 016).
 
-| target | limit | measured | run |
+| target | limit | measured | run, commit |
 |---|---|---|---|
-| sys_clk setup, func, slow corner, 5% OCV, 0.2 ns uncertainty | WNS >= 0 at 7.518 ns | -0.836 ns, TNS -2.731 ns, 15 endpoints, all cfg_clk to sys_clk (sign-off) | 015 |
-| hold, func, slow, typical and fast | >= 0 | met at every corner (sign-off) | 015 |
-| hold, scan_shift, slow, typical and fast | >= 0 | -0.125, -0.114, -0.093 ns on reference toggle paths (sign-off) | 015 |
-| placed WNS before the first full pass | >= -0.375 ns | 0.000 ns | 010 |
-| update interval at 8 channels | 96 x 8 + 256 = 1,024 cycles | 1,024 cycles (bench `workload`) | sign-off |
-| channels | 4 to 10 | 8 | 009 |
-| synthesized cells | planned 30,000, ceiling 60,000 | 59,858 (55,218 without buffers and ties) | 015 |
-| utilization | 52% at the floorplan | 52.0% at the floorplan, 56.8% routed | 010, 015 |
-| outline | 1.6:1 | 2355.36 x 1472.10 um die | 015 |
-| north-east keep-out | W/4 x H/3, empty | empty of cells, wires and grid (floorplan check) | 010 |
-| sys_clk insertion delay, slow | 2.7 ns | 2.290 ns | 015 |
-| skew among unscheduled registers | 0.6 ns | 0.402 ns slow, 0.267 typical, 0.179 fast | 015 |
-| scheduled arrivals | within 1.0 ns of nominal, routed within 150 ps of the schedule | SRAMs -0.74 to -1.01 ns at slow; all within 150 ps at every corner except u_gains at slow (-1.014 against -0.850) | 015 |
-| hold buffers | under 8% of standard-cell area | 508 cells, 0.51% | 015 |
-| signal layers | Metal1 to Metal5 | Metal1 to Metal5, 0 router violations, 0 antenna faults | 015 |
-| slew, capacitance, fanout | Liberty's and the SDC's | one pin at 306.8 fF against 300 fF | 015 |
-| static IR drop | 3% per rail | 0.048% at 74.1 mW, ideal supplies on every TopMetal1 pin (sign-off) | 016 |
-| DRC, LVS | clean | 0 DRC markers (main rules, extra rules left out), LVS 12 of 12 (sign-off) | 016 |
-| equivalence, final netlist against RTL | proved | proved (sign-off `equiv` and `rtl`; the equivalence checker in CI on the placement) | 016 |
-| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; slack, electrical and record fail | 016 |
+| sys_clk setup, func, slow corner, 5% OCV, 0.2 ns uncertainty | WNS >= 0 at 7.518 ns | -0.836 ns, TNS -2.731 ns, 15 endpoints, all cfg_clk to sys_clk (sign-off) | 015, caacf0d |
+| hold, func, slow, typical and fast | >= 0 | met at every corner (sign-off) | 015, caacf0d |
+| hold, scan_shift, slow, typical and fast | >= 0 | -0.125, -0.114, -0.093 ns on reference toggle paths (sign-off) | 015, caacf0d |
+| placed WNS before the first full pass | >= -0.375 ns | 0.000 ns | 010, 293b83c |
+| update interval at 8 channels | 96 x 8 + 256 = 1,024 cycles | 1,024 cycles (bench `workload`) | 016, caacf0d |
+| channels | 4 to 10 | 8 | 009, 293b83c |
+| synthesized cells | planned 30,000, ceiling 60,000 | 59,858 (55,218 without buffers and ties) | 015, caacf0d |
+| utilization | 52% at the floorplan | 52.0% at the floorplan, 56.8% routed | 010, 015, 293b83c, caacf0d |
+| outline | 1.6:1 | 2355.36 x 1472.10 um die | 015, caacf0d |
+| north-east keep-out | W/4 x H/3, empty | empty of cells, wires and grid (floorplan check) | 010, 293b83c |
+| sys_clk insertion delay, slow | 2.7 ns | 2.290 ns | 015, caacf0d |
+| skew among unscheduled registers | 0.6 ns | 0.402 ns slow, 0.267 typical, 0.179 fast | 015, caacf0d |
+| scheduled arrivals | within 1.0 ns of nominal, routed within 150 ps of the schedule | SRAMs -0.74 to -1.01 ns at slow; all within 150 ps at every corner except u_gains at slow (-1.014 against -0.850) | 015, caacf0d |
+| hold buffers | under 8% of standard-cell area | 508 cells, 0.51% | 015, caacf0d |
+| signal layers | Metal1 to Metal5 | Metal1 to Metal5, 0 router violations, 0 antenna faults | 015, caacf0d |
+| slew, capacitance, fanout | Liberty's and the SDC's | one pin at 306.8 fF against 300 fF | 015, caacf0d |
+| static IR drop | 3% per rail | 0.048% at 74.1 mW, ideal supplies on every TopMetal1 pin (sign-off) | 016, caacf0d |
+| DRC, LVS | clean | 0 DRC markers (main rules, extra rules left out), LVS 12 of 12 (sign-off) | 016, caacf0d |
+| equivalence, final netlist against RTL | proved | proved (sign-off `equiv` and `rtl`; the equivalence checker in CI on the placement) | 016, caacf0d |
+| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; slack, electrical and record fail | 016, caacf0d |
 
 ## Status
 
