@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 60000                      # ceiling: twice the planned 30,000 cells
+cells = 60000                      # planned cells; size allows 1.5 times this
 
 [limits]
 ir_drop_pct = 3                    # static drop on each rail
@@ -75,3 +75,7 @@ max    = 10
 figure = "update_slack_cycles"     # every channel updates once per 96 x channels + 256 cycles
 value  = "96 * bench_channels + 256 - bench_update_cycles"
 min    = 0
+
+[[goal]]
+figure = "die_area_um2"            # 1.6:1 outline at 52% utilization, fixed at RTL freeze
+max    = 3470000
