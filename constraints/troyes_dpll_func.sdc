@@ -90,14 +90,17 @@ set_input_delay  {*}$sys_mean -min 0.000 [get_ports {synth_status[*]}]
 set_output_delay {*}$sys_mean -max 3.800 [get_ports alarm]
 set_output_delay {*}$sys_mean -min 0.000 [get_ports alarm]
 
-# Fine codes, each valid from 0 to 2 ns after the ref_clk[n] edge it describes
+# Fine codes. Each code is valid from 2.0 ns before the ref_clk[n] edge that
+# samples it to that edge, so it changes up to 2.0 ns before the end of the
+# reference period launched by the previous edge, and not before that edge.
+set fine_setup 2.000
 for {set n 0} {$n < $ref_count} {incr n} {
     set fine_bits {}
     for {set bit [expr {6 * $n}]} {$bit < 6 * $n + 6} {incr bit} {
         lappend fine_bits [get_ports "ref_fine\[$bit\]"]
     }
     set ref_mean [at_mean_arrival ref_clk$n]
-    set_input_delay {*}$ref_mean -max 2.000 $fine_bits
+    set_input_delay {*}$ref_mean -max [expr {$ref_period - $fine_setup}] $fine_bits
     set_input_delay {*}$ref_mean -min 0.000 $fine_bits
 }
 

@@ -61,8 +61,13 @@ synth_freq_word, synth_channel,   sys_clk                  2.6 ns
 synth_valid
 synth_status                      sys_clk    3.0 ns
 alarm                             sys_clk                  3.8 ns
-ref_fine[6n+5:6n]                 ref_clk<n> 0.0 to 2.0 ns
+ref_fine[6n+5:6n]                 ref_clk<n> 0.0 to 4.4 ns
 ================================= ========== ============= ============
+
+The fine code must be valid from 2.0 ns before the ``ref_clk[n]`` edge that
+samples it to that edge. Counted from the previous edge, as an input delay,
+that is 0.0 ns at least and the reference period less 2.0 ns at most (4.4 ns
+at 156.25 MHz).
 
 2 Synthesizer port
 ==================

@@ -546,8 +546,9 @@ samplers, measured from the reference edge at the pin against the sys_clk
 edge at the pin, falls in a window narrower than a quarter cycle at both
 corners. ``FINE_SPLIT`` follows the middle of that window. Every other path
 between a reference clock and another clock is bounded by ``set_max_delay
--ignore_clock_latency`` with ``set_false_path -hold``. ``ref_fine`` has an
-input window against its own ``ref_clk`` of 0.0 to 2.0 ns before the edge.
+-ignore_clock_latency`` with ``set_false_path -hold``. ``ref_fine`` is valid
+from 2.0 ns before its sampling ``ref_clk`` edge to that edge, an input delay
+of 0.0 ns to the reference period less 2.0 ns from the previous edge.
 
 10 Floorplan
 ============

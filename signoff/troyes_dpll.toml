@@ -78,11 +78,12 @@ reason = "scan flops, chains and lockup latches are added after the floorplan"
 # Port budgets beyond the specification's
 # ------------------------------------------------------------------------------
 
-# The fine code is valid from 2.0 ns before its reference edge to the edge.
+# The fine code is valid from 2.0 ns before its reference edge to the edge:
+# an input delay of 0.0 ns to the 6.4 ns reference period less 2.0 ns.
 [[timing.port]]
 name     = ["ref_fine*"]
 modes    = ["func"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 4.4]
 
 # Scan ports are timed in func too, where scan_en holds them off the flops.
 [[timing.port]]
