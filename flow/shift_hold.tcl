@@ -8,10 +8,6 @@
 read_sdc -mode scan_shift $shift_sdc
 set_mode scan_shift
 estimate_parasitics -placement
-# The toggle paths keep their func window, which delay cells added here
-# would break, so shift times them without repairing them.
-set_false_path -hold -from [get_cells *.edge_toggle*] \
-    -to [get_pins {*.u_sample_rise.first_stage*/D *.u_sample_fall.first_stage*/D}]
 
 # Shift has 40 ns of setup everywhere, so this repair could shrink cells of
 # func's late paths: no cell gets smaller here.
