@@ -38,9 +38,10 @@ foreach macro $macros {
     read_lef $sram_views/lef/$macro.lef
 }
 
-# Scan flops, latches and clock gates enter only by the scan step or by
-# instantiation in the RTL; sg13g2_dfrbp_2 is left out as in the kit's flow.
-set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+# Scan flops and latches enter only by the scan step or by instantiation in
+# the RTL. The only clock gate is the one with a test enable, so that shift
+# clocks every flop; sg13g2_dfrbp_2 is left out as in the kit's flow.
+set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold
               sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
@@ -53,6 +54,13 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# Clock gates on register banks that share an enable, at most 8 flops behind
+# each, the kit's fanout limit, so that no tree is needed behind a gate.
+# Below 4 bits the gate's own clock pin, which toggles every cycle with
+# nearly twice a flop's clock load, takes most of what it saves. The gates leave
+# synthesis with SCE tied low; the scan swap puts it on scan_en.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8
 
 # ------------------------------------------------------------------------------
 # Design and constraints
