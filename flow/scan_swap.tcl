@@ -41,3 +41,35 @@ foreach inst [$block getInsts] {
 }
 
 puts "scan swap: $swapped flops replaced by their scan twins"
+
+# Clock gates
+# Synthesis ties the test enable of the gates that it infers low, which would
+# stop their flops in shift, so every SCE pin goes to scan_en.
+set moved 0
+foreach inst [$block getInsts] {
+    set test_enable [$inst findITerm SCE]
+    if {$test_enable eq "NULL" || [$test_enable getNet] eq $scan_enable} {
+        continue
+    }
+    if {[$test_enable getNet] ne "NULL"} {
+        $test_enable disconnect
+    }
+    $test_enable connect $scan_enable
+    incr moved
+}
+puts "scan swap: SCE of $moved clock gates moved to scan_en"
+
+set astray {}
+foreach inst [$block getInsts] {
+    set test_enable [$inst findITerm SCE]
+    if {$test_enable eq "NULL"} {
+        continue
+    }
+    set net [$test_enable getNet]
+    if {$net eq "NULL" || [$net getName] ne [$scan_enable getName]} {
+        lappend astray [$inst getName]
+    }
+}
+if {[llength $astray]} {
+    error "[llength $astray] SCE pins off scan_en, such as [lrange $astray 0 4]"
+}
