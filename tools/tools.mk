@@ -41,10 +41,16 @@ $(CTS_DB): $(STAMP_DIR)/cts.sha
 	$(call logged,$(LAYPNR) -exit flow/cts.tcl,$(FLOW_DIR)/4_cts.log)
 	@head -n 3 $(FLOW_DIR)/4_cts_timing.txt
 
-$(FINAL_DB): $(STAMP_DIR)/route.sha
+$(ROUTED_DB): $(STAMP_DIR)/route.sha
 	$(call logged,$(LAYPNR) -exit flow/route.tcl,$(FLOW_DIR)/5_route.log)
-	$(call logged,$(LAYPNR) -exit flow/report.tcl,$(FLOW_DIR)/6_report.log)
-	@head -n 3 $(FLOW_DIR)/6_final_timing.txt
+
+$(FINAL_DB): $(STAMP_DIR)/eco.sha
+	$(call logged,$(LAYPNR) -exit flow/eco.tcl,$(FLOW_DIR)/6_eco.log)
+	@grep -A 3 '^== ' $(FLOW_DIR)/6_eco.txt
+
+# One corner a session, as sign-off times them.
+$(FLOW_DIR)/6_final_%_endpoints.tsv: $(STAMP_DIR)/report.sha
+	$(call logged,REPORT_CORNER=$* $(LAYPNR) -exit flow/report.tcl,$(FLOW_DIR)/6_report_$*.log)
 
 # Each corner's Liberty and SPEF in a session of its own, with the LEF,
 # netlist and SDC from the typical one and a copy of the GDS.
