@@ -23,9 +23,15 @@ PLACED_DB    := $(FLOW_DIR)/3_place.odb
 PLACED_DEF   := $(FLOW_DIR)/3_place.def
 CTS_DB       := $(FLOW_DIR)/4_cts.odb
 CTS_DEF      := $(FLOW_DIR)/4_cts.def
+ROUTED_DB    := $(FLOW_DIR)/5_route.odb
+ROUTED_DEF   := $(FLOW_DIR)/5_route.def
+ROUTED_SPEF  := $(FLOW_DIR)/5_route.spef
 FINAL_DB     := $(FLOW_DIR)/6_final.odb
 FINAL_DEF    := $(FLOW_DIR)/6_final.def
 FINAL_GDS    := $(FLOW_DIR)/6_final.gds
+FINAL_SPEF   := $(FLOW_DIR)/6_final.spef
+REPORT_CORNERS := slow typical fast
+FINAL_REPORTS := $(foreach corner,$(REPORT_CORNERS),$(FLOW_DIR)/6_final_$(corner)_endpoints.tsv)
 VIEWS_DIR    := $(FLOW_DIR)/views
 SCHEDULE     := constraints/skew_schedule.csv
 PICTURE      := doc/images/placed.png
@@ -46,7 +52,7 @@ export THREADS
 
 LAYOUT_SCRIPTS := flow/settings.tcl flow/views.tcl flow/parasitics.tcl
 
-.PHONY: synth floorplan place cts route gds views measure signoff \
+.PHONY: synth floorplan place cts route eco timing gds views measure signoff \
         check-floorplan early picture FORCE
 .DELETE_ON_ERROR:
 
@@ -58,7 +64,9 @@ synth: $(NETLIST)
 floorplan: $(GRID_DB)
 place: $(PLACED_DB)
 cts: $(CTS_DB)
-route: $(FINAL_DB)
+route: $(ROUTED_DB)
+eco: $(FINAL_DB)
+timing: $(FINAL_REPORTS)
 gds: $(FINAL_GDS)
 views: $(VIEWS_DIR)/done
 
@@ -80,7 +88,11 @@ $(eval $(call content_stamp,floorplan,$(NETLIST) $(FUNC_SDC) $(LAYOUT_SCRIPTS) f
 $(eval $(call content_stamp,grid,$(FLOW_DIR)/1_floorplan.def $(LAYOUT_SCRIPTS) flow/grid.tcl))
 $(eval $(call content_stamp,place,$(FLOW_DIR)/2_grid.def $(FUNC_SDC) $(LAYOUT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl))
 $(eval $(call content_stamp,cts,$(PLACED_DEF) $(FUNC_SDC) $(SCHEDULE) $(LAYOUT_SCRIPTS) flow/corners.tcl flow/cts.tcl flow/shift_hold.tcl $(SHIFT_SDC)))
-$(eval $(call content_stamp,route,$(CTS_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SCRIPTS) flow/corners.tcl flow/route.tcl flow/report.tcl))
+$(eval $(call content_stamp,route,$(CTS_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SCRIPTS) flow/corners.tcl flow/route.tcl))
+$(eval $(call content_stamp,extract_route,$(ROUTED_DEF) flow/settings.tcl flow/extract.tcl))
+$(eval $(call content_stamp,eco,$(ROUTED_DEF) $(ROUTED_SPEF) $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SCRIPTS) flow/corners.tcl flow/eco.tcl))
+$(eval $(call content_stamp,extract_final,$(FINAL_DEF) flow/settings.tcl flow/extract.tcl))
+$(eval $(call content_stamp,report,$(FINAL_DEF) $(FINAL_SPEF) $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SCRIPTS) flow/report.tcl))
 $(eval $(call content_stamp,gds,$(FINAL_DEF) flow/gds.py))
 $(eval $(call content_stamp,views,$(FINAL_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SCRIPTS) flow/write_views.tcl))
 
@@ -88,6 +100,7 @@ $(FLOW_DIR)/1_floorplan.def: $(FLOORPLAN_DB)
 $(FLOW_DIR)/2_grid.def: $(GRID_DB)
 $(PLACED_DEF) $(FLOW_DIR)/3_place.v: $(PLACED_DB)
 $(CTS_DEF): $(CTS_DB)
+$(ROUTED_DEF): $(ROUTED_DB)
 $(FINAL_DEF) $(FLOW_DIR)/6_final.v: $(FINAL_DB)
 
 # ------------------------------------------------------------------------------
@@ -103,6 +116,20 @@ GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.g
 $(FINAL_GDS): $(STAMP_DIR)/gds.sha
 	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DEF) --gds $@ --cells $(GDS_CELLS) \
 	    > $(FLOW_DIR)/6_gds.log 2>&1 || { tail -n 30 $(FLOW_DIR)/6_gds.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+
+# The open timer's own extraction, which sign-off runs too; each timing
+# session scales it per corner.
+$(ROUTED_SPEF): $(STAMP_DIR)/extract_route.sha
+	EXTRACT_DEF=$(ROUTED_DEF) EXTRACT_SPEF=$@ openroad -no_splash -exit flow/extract.tcl \
+	    > $(FLOW_DIR)/5_extract.log 2>&1 || { tail -n 30 $(FLOW_DIR)/5_extract.log; exit 1; }
+
+$(FINAL_SPEF): $(STAMP_DIR)/extract_final.sha
+	EXTRACT_DEF=$(FINAL_DEF) EXTRACT_SPEF=$@ openroad -no_splash -exit flow/extract.tcl \
+	    > $(FLOW_DIR)/6_extract.log 2>&1 || { tail -n 30 $(FLOW_DIR)/6_extract.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Checks and picture
@@ -126,7 +153,8 @@ $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 # Measurements and sign-off
 # ------------------------------------------------------------------------------
 
-measure: $(FINAL_DEF) $(VIEWS_DIR)/done
+measure: $(FINAL_DEF) $(VIEWS_DIR)/done $(FINAL_REPORTS)
+	python3 scripts/compare_timing.py --flow $(FLOW_DIR) --signoff $(SIGNOFF_OUT) --corners $(REPORT_CORNERS)
 	python3 scripts/check_schedule.py --schedule $(SCHEDULE) --def $(FINAL_DEF) \
 	    $(foreach corner,slow typical fast,--spef $(corner)=$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
 	python3 scripts/check_utilization.py --settings flow/settings.tcl --def $(FINAL_DEF)
@@ -134,7 +162,7 @@ measure: $(FINAL_DEF) $(VIEWS_DIR)/done
 # Every stage whose inputs changed (all of them in a clean checkout), the
 # sign-off run, then the project's own measurements and gate simulations.
 signoff:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) gds views
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) gds views timing
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) measure || status=1; \

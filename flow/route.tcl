@@ -29,12 +29,14 @@ foreach {layer adjustment} $route_adjustments {
 
 global_route -congestion_report_file $flow_dir/5_congestion.rpt -verbose
 
-# Sign-off's slow corner reads wire capacitance 12% over the extraction
-# rules, so the electrical repair keeps a margin beyond that.
+# The estimates carry each corner's wire capacitance, and the electrical
+# repair runs again after timing repair, whose new buffers it would
+# otherwise never see.
 estimate_parasitics -global_routing
 repair_design -cap_margin $route_cap_margin -slew_margin $route_slew_margin
-repair_timing -setup -skip_pin_swap -setup_margin $route_setup_margin
+repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+repair_design -cap_margin $route_cap_margin -slew_margin $route_slew_margin
 detailed_placement
 check_placement -verbose
 global_connect
@@ -61,6 +63,5 @@ detailed_route -output_drc $flow_dir/5_route_drc.rpt -top_routing_layer Metal5 -
 check_antennas -report_file $flow_dir/5_antenna.rpt
 
 # Written before extraction, which drops the router's patches.
-write_db      $flow_dir/6_final.odb
-write_def     $flow_dir/6_final.def
-write_verilog $flow_dir/6_final.v
+write_db      $flow_dir/5_route.odb
+write_def     $flow_dir/5_route.def

@@ -67,6 +67,17 @@ set track_layers     {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_x_pitch    0.48
 set track_y_pitch    0.42
 
+# Wire capacitance against the extraction rules by timing corner, as sign-off
+# reads it; a session with one library view has the corner "default" at slow.
+set rc_capacitance_scale {slow 1.12 typical 1.00 fast 0.88 default 1.12}
+
+# Library names of each corner: standard cells, then SRAMs
+set corner_libraries {
+    slow    {slow_1p08V_125C slow_1p08V_125C}
+    typical {typ_1p20V_25C   typ_1p20V_25C}
+    fast    {fast_1p32V_m40C fast_1p32V_m55C}
+}
+
 # Scan twins of the kit's flops
 set scan_twin {
     sg13g2_dfrbp_1   sg13g2_sdfrbp_1
@@ -127,7 +138,6 @@ set tap_route_shift  0.000         ;# routed offsets against those at placement,
 # ------------------------------------------------------------------------------
 
 set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
-set route_setup_margin 0.200       ;# sign-off's slow RC reads about 0.12 ns worse
 set route_cap_margin  20
 set route_slew_margin 10
 set antenna_cell     sg13g2_antennanp

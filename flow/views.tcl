@@ -14,3 +14,7 @@ foreach lib $macro_libs {
 }
 
 set_thread_count $threads
+
+# Recovery, removal and clock-gating checks, as sign-off times them
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1

@@ -1,0 +1,126 @@
+# ------------------------------------------------------------------------------
+# eco.tcl - repair on extracted wires and incremental route
+# ------------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/corners.tcl
+
+read_db $flow_dir/5_route.odb
+source flow/parasitics.tcl
+set block [ord::get_db_block]
+set report $flow_dir/6_eco.txt
+
+set ::clock_tree_built 1
+read_sdc $func_sdc
+read_corners $flow_dir/5_route.spef $flow_dir/parasitics/route
+set toggles  [get_cells *.edge_toggle*]
+set samplers [get_pins {*.u_sample_rise.first_stage*/D *.u_sample_fall.first_stage*/D}]
+
+# Hold repair's margin is taken back on the toggle paths, as in routing.
+set_min_delay [expr {-$hold_margin}] -from $toggles -to $samplers
+
+# ------------------------------------------------------------------------------
+# Net signatures
+# ------------------------------------------------------------------------------
+
+# A net is rerouted when a pin joins or leaves it or its cell moves or is
+# resized. Its signature lists every pin with the cell's master and place.
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+                          [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return [lsort $pins]
+}
+
+proc signal_nets {} {
+    set nets {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+set before [dict create]
+foreach net [signal_nets] {
+    dict set before [$net getName] [net_signature $net]
+}
+
+proc write_state {file label} {
+    set handle [open $file a]
+    puts $handle "== $label"
+    close $handle
+    report_worst_slack -max -digits 3 >> $file
+    report_worst_slack -min -digits 3 >> $file
+    report_tns -digits 3 >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
+
+file delete -force $report
+write_state $report "func, routed"
+
+# ------------------------------------------------------------------------------
+# Func repair
+# ------------------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+repair_design
+write_state $report "func, repaired"
+
+# ------------------------------------------------------------------------------
+# Shift hold repair
+# ------------------------------------------------------------------------------
+
+# Shift has 40 ns of setup everywhere, so no cell gets smaller here.
+read_sdc -mode scan_shift $shift_sdc
+set_mode scan_shift
+write_state $report "scan_shift, routed"
+repair_timing -hold -hold_margin $shift_hold_margin -skip_size_down
+write_state $report "scan_shift, repaired"
+
+# ------------------------------------------------------------------------------
+# Placement and route of the changes
+# ------------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+
+set changed 0
+foreach net [signal_nets] {
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+}
+puts "eco: $changed nets to route again"
+set handle [open $report a]
+puts $handle "nets routed again: $changed"
+close $handle
+
+global_route -end_incremental -congestion_report_file $flow_dir/6_eco_congestion.rpt
+
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+detailed_route -output_drc $flow_dir/6_eco_drc.rpt -top_routing_layer Metal5 -verbose 1
+check_antennas -report_file $flow_dir/6_antenna.rpt
+
+# Written before any extraction, which drops the router's patches.
+write_db      $flow_dir/6_final.odb
+write_def     $flow_dir/6_final.def
+write_verilog $flow_dir/6_final.v
