@@ -12,6 +12,50 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
 # ------------------------------------------------------------------------------
+# cfg_clk source
+# ------------------------------------------------------------------------------
+
+# Placement leaves the divider where its data fan-out pulls it, up to 300 um
+# from its clock buffer, so its output drove 0.12 pF and took 0.88 ns
+# (run 020). The divider, its feedback gate, the clock buffer and the
+# cfg_clk root mux move to the middle of the cfg_clk registers, so that the
+# divided clock reaches its tree through short wires.
+set cfg_x {}
+set cfg_y {}
+foreach register [all_registers -clock cfg_clk -cells] {
+    lassign [[$block findInst [get_full_name $register]] getLocation] x y
+    lappend cfg_x $x
+    lappend cfg_y $y
+}
+set cfg_x [lindex [lsort -integer $cfg_x] [expr {[llength $cfg_x] / 2}]]
+set cfg_y [lindex [lsort -integer $cfg_y] [expr {[llength $cfg_y] / 2}]]
+
+set divider [$block findInst {u_clock_reset.cfg_divider$_DFF_P_}]
+if {$divider eq "NULL"} {
+    error "cfg_clk divider not found"
+}
+set cfg_source [list $divider \
+    [$block findInst u_clock_reset.u_cfg_clock_buffer.u_cell] \
+    [$block findInst u_clock_reset.u_cfg_clock_mux.u_cell]]
+set divider_output [[$divider findITerm Q] getNet]
+set divider_input  [[$divider findITerm D] getNet]
+foreach iterm [concat [$divider_output getITerms] [$divider_input getITerms]] {
+    set inst [$iterm getInst]
+    set pin  [[$iterm getMTerm] getName]
+    if {$inst ne $divider && ![[$inst getMaster] isSequential] && $pin ni {SCD}} {
+        lappend cfg_source $inst
+    }
+}
+foreach inst [lsort -unique $cfg_source] {
+    if {$inst eq "NULL"} {
+        error "a cfg_clk source cell is missing"
+    }
+    $inst setLocation $cfg_x $cfg_y
+    puts "cfg_clk source: [$inst getName] moved to ([expr {$cfg_x / $dbu}], [expr {$cfg_y / $dbu}])"
+}
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Skew schedule
 # ------------------------------------------------------------------------------
 
@@ -127,9 +171,17 @@ foreach net [lsort -unique $clock_nets] {
         }
     }
 }
+# The buffer stands at the net's driver, so the clock net keeps no long
+# branch to a scan input.
 foreach pin $data_loads {
+    set driver_location {}
+    foreach iterm [[[$block findITerm $pin] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver_location [lmap value [[$iterm getInst] getLocation] {expr {double($value) / $dbu}}]
+        }
+    }
     insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [list $pin] \
-        -buffer_name clock_data_buffer -net_name clock_data
+        -buffer_name clock_data_buffer -net_name clock_data {*}[expr {[llength $driver_location] ? [list -location $driver_location] : {}}]
     puts "data pin $pin taken off its clock net"
 }
 
