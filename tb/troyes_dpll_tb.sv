@@ -29,10 +29,12 @@ module troyes_dpll_tb;
   localparam int PIN_BOTH_RST     = 3;
   localparam int PIN_SYNTH_STATUS = 4;
   localparam int PIN_ALARM_CHECK  = 5;
+  localparam int PIN_TEST_MODE    = 7;
 
   localparam int  MAX_ERRORS      = 4;
   localparam longint RESET_GRACE  = 6;
   localparam longint CFG_STOP_GRACE = 4;
+  localparam longint TEST_GRACE    = 2;
   localparam int  AXI_TIMEOUT     = 2000;
   localparam longint ORIGIN_PS    = 10000;
   localparam longint FINE_VALID_PS = 2000;
@@ -160,6 +162,7 @@ module troyes_dpll_tb;
   longint last_release = 0;
   int     release_cfg = 0;
   int     cfg_count = 0;
+  longint test_changed = -100;
 
   // --------------------------------------------------------------------------
   // Failure reporting
@@ -251,9 +254,11 @@ module troyes_dpll_tb;
       target = ORIGIN_PS + k * period_ps;
       wait_until(target);
       sys_clk = 1'b1;
+      scan_clk = test_mode;
       cycle = k;
       #(period_ps / 2);
       sys_clk = 1'b0;
+      scan_clk = 1'b0;
     end
   end
 
@@ -385,7 +390,12 @@ module troyes_dpll_tb;
       value = int'(stim[pin_base + i][55:40]);
       phase = int'(stim[pin_base + i][59:56]);
 
-      wait_until(cycle_time(at) + period_ps / 4);
+      // test_mode moves while sys_clk and scan_clk are both low, the
+      // resets a quarter into their cycle
+      if (kind == PIN_TEST_MODE)
+        wait_until(cycle_time(at) + 3 * period_ps / 4);
+      else
+        wait_until(cycle_time(at) + period_ps / 4);
       if (phase != 0) begin
         while (cfg_clk_o !== (phase == 2)) begin
           at++;
@@ -398,8 +408,10 @@ module troyes_dpll_tb;
           if (kind != PIN_CFG_RST) begin
             rst_n = value[0];
             if (value[0]) begin
+              // cycle 0 follows the two synchronizer stages, which test
+              // mode passes by
               epoch++;
-              epoch_start[epoch & 7] = cycle + 2;
+              epoch_start[epoch & 7] = test_mode ? cycle : cycle + 2;
               if (epoch >= epoch_count || epoch >= 8 || epoch_start[epoch & 7] != expected_epoch[epoch & 7])
                 fail($sformatf("sys reset epoch %0d starts at %0d, data expects %0d",
                                epoch, epoch_start[epoch & 7], expected_epoch[epoch & 7]));
@@ -418,6 +430,10 @@ module troyes_dpll_tb;
           end
         end
         PIN_SYNTH_STATUS: synth_status = value[7:0];
+        PIN_TEST_MODE: begin
+          test_mode = value[0];
+          test_changed = cycle;
+        end
         PIN_ALARM_CHECK: begin
           #(period_ps / 4);
           if (alarm !== value[0])
@@ -486,6 +502,18 @@ module troyes_dpll_tb;
 
   logic previous_cfg_clk = 1'b0;
 
+  function automatic bit test_steady();
+    return cycle > test_changed + TEST_GRACE;
+  endfunction
+
+  // In test mode cfg_clk_o carries scan_clk, so it is high in the first half
+  // of every cycle and low in the second.
+  always @(posedge sys_clk) begin
+    #(period_ps / 4);
+    if (cycle >= 10 && !finished && test_mode && test_steady() && cfg_clk_o !== 1'b1)
+      fail("cfg_clk_o does not follow scan_clk in test mode");
+  end
+
   always @(negedge sys_clk) begin
     if (cycle >= 10 && !finished) begin
       if ((!rst_n && cycle > rst_low_since + RESET_GRACE)
@@ -493,7 +521,10 @@ module troyes_dpll_tb;
         if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
           fail("AXI ready output high in reset");
       end
-      if (!rst_n && !cfg_rst_n && cycle > rst_low_since + CFG_STOP_GRACE
+      if (test_mode || !test_steady()) begin
+        if (test_mode && test_steady() && cfg_clk_o !== 1'b0)
+          fail("cfg_clk_o does not follow scan_clk in test mode");
+      end else if (!rst_n && !cfg_rst_n && cycle > rst_low_since + CFG_STOP_GRACE
           && cycle > cfg_low_since + CFG_STOP_GRACE) begin
         if (cfg_clk_o !== 1'b0)
           fail("cfg_clk_o runs while both resets are asserted");
