@@ -5,9 +5,9 @@
 from . import bus
 from .scenario import (AXI_READ, AXI_WRITE, AXI_WRITE_READ, ONE, PHASE_ANY,
                        PIN_ALARM_CHECK, PIN_BOTH_RST, PIN_CFG_RST, PIN_RST,
-                       PIN_SYNTH_STATUS, SEGMENT_CONTINUE, SEGMENT_START,
-                       SEGMENT_STOP, START_RELEASE_CYCLE, AxiOp, PinOp,
-                       Scenario, Segment)
+                       PIN_SYNTH_STATUS, PIN_TEST_MODE, SEGMENT_CONTINUE,
+                       SEGMENT_START, SEGMENT_STOP, START_RELEASE_CYCLE, AxiOp,
+                       PinOp, Scenario, Segment, test_mode_at)
 
 SYS_PERIOD_NS = 7.518
 
@@ -84,10 +84,17 @@ class Run:
     def pins(self, cycle, kind, value=0, phase=PHASE_ANY, note=""):
         self.scenario.pins.append(PinOp(cycle, kind, value, phase, note))
 
+    def epoch_after(self, release_cycle):
+        # In test mode the synchronizer is passed by, so cycle 0 is the
+        # cycle in which the pin rises.
+        if test_mode_at(self.scenario.pins, release_cycle):
+            return release_cycle
+        return release_cycle + 2
+
     def sys_reset(self, assert_cycle, release_cycle, phase=PHASE_ANY, note=""):
         self.pins(assert_cycle, PIN_RST, 0, phase, note)
         self.pins(release_cycle, PIN_RST, 1)
-        self.epochs.append(release_cycle + 2)
+        self.epochs.append(self.epoch_after(release_cycle))
 
     def cfg_reset(self, assert_cycle, release_cycle, phase=PHASE_ANY, note=""):
         self.pins(assert_cycle, PIN_CFG_RST, 0, phase, note)
@@ -96,7 +103,10 @@ class Run:
     def both_reset(self, assert_cycle, release_cycle, note=""):
         self.pins(assert_cycle, PIN_BOTH_RST, 0, note=note)
         self.pins(release_cycle, PIN_BOTH_RST, 1)
-        self.epochs.append(release_cycle + 2)
+        self.epochs.append(self.epoch_after(release_cycle))
+
+    def test_mode(self, cycle, value, note=""):
+        self.pins(cycle, PIN_TEST_MODE, value, note=note)
 
     def synth_status(self, cycle, value):
         self.pins(cycle, PIN_SYNTH_STATUS, value)

@@ -7,7 +7,8 @@ from dataclasses import dataclass, field
 from .reference import AmbiguousStimulus
 from .scenario import (AXI_FLAG_UNCHECKED, AXI_READ, AXI_WRITE, AXI_WRITE_READ, PHASE_ANY,
                        PIN_BOTH_RST, PIN_CFG_RST, PIN_RST, RESP_OKAY,
-                       RESP_SLVERR, START_RELEASE_CYCLE, frame_cycles)
+                       RESP_SLVERR, START_RELEASE_CYCLE, frame_cycles,
+                       test_mode_at)
 from .timeline import Timeline
 
 # ----------------------------------------------------------------------------
@@ -105,37 +106,51 @@ class ResetWindow:
     release: int
     active_low: int = 0
     active_high: int = 0
+    test_assert: bool = False
+    test_release: bool = False
+
+    @property
+    def epoch(self):
+        """Cycle 0 of the frames after a sys release."""
+        return self.release if self.test_release else self.release + 2
 
 
 def reset_windows(scenario):
-    """Sys and cfg reset windows in cycles, with their uncertainty."""
+    """Sys and cfg reset windows in cycles, with their uncertainty.
+
+    A reset moved while test_mode is high passes its synchronizer, so it acts
+    at the next edge and its window is exact."""
     sys_windows = []
     cfg_windows = []
-    asserted = {"sys": (0, 0), "cfg": (0, 0)}
+    asserted = {"sys": (0, 0, False), "cfg": (0, 0, False)}
     for op in sorted(scenario.pins, key=lambda item: item.cycle):
         domains = {PIN_RST: ["sys"], PIN_CFG_RST: ["cfg"],
                    PIN_BOTH_RST: ["sys", "cfg"]}.get(op.kind, [])
+        test = bool(test_mode_at(scenario.pins, op.cycle))
+        if domains and test and op.kind == PIN_BOTH_RST:
+            raise ValueError("both resets in test mode are not modelled")
         for domain in domains:
             if op.value == 0:
-                slack = 0 if op.phase == PHASE_ANY else 1
-                asserted[domain] = (op.cycle, op.cycle + slack)
+                slack = 0 if op.phase == PHASE_ANY or test else 1
+                asserted[domain] = (op.cycle, op.cycle + slack, test)
             else:
-                low, high = asserted[domain]
-                window = ResetWindow(domain, low, high, op.cycle)
+                low, high, test_low = asserted[domain]
+                window = ResetWindow(domain, low, high, op.cycle,
+                                     test_assert=test_low, test_release=test)
                 if domain == "sys":
                     # Two-stage synchronizer on assertion and on release.
                     window.active_low = low + 1
-                    window.active_high = high + 4
+                    window.active_high = low + 1 if test_low else high + 4
                     sys_windows.append(window)
                 else:
-                    window.active_low = low + 1
-                    window.active_high = high + 7
+                    window.active_low = low if test_low else low + 1
+                    window.active_high = low + 1 if test_low else high + 7
                     cfg_windows.append(window)
     return sys_windows, cfg_windows
 
 
 def epoch_starts(sys_windows):
-    return [window.release + 2 for window in sys_windows]
+    return [window.epoch for window in sys_windows]
 
 
 # ----------------------------------------------------------------------------
@@ -203,7 +218,7 @@ class Bus:
 
     def in_sys_reset(self, cycle):
         for window in self.sys_windows:
-            if window.active_low <= cycle < window.release + 2:
+            if window.active_low <= cycle < window.epoch:
                 return window
         return None
 
@@ -211,8 +226,10 @@ class Bus:
         """Cycle from which AXI may be accepted, if cycle falls in a reset."""
         latest = cycle
         for window in self.sys_windows + self.cfg_windows:
-            if window.assert_low <= latest <= window.release + 8:
-                latest = max(latest, window.release + 8)
+            # A release in test mode leaves the slave idle at once.
+            settled = window.release if window.test_release else window.release + 8
+            if window.assert_low <= latest <= settled:
+                latest = max(latest, settled)
         return latest
 
     def free_cycle(self, cycle):

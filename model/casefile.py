@@ -6,7 +6,7 @@ import os
 
 from .scenario import (AXI_READ, AXI_WRITE, AXI_WRITE_READ, PIN_ALARM_CHECK,
                        PIN_BOTH_RST, PIN_CFG_RST, PIN_END, PIN_RST,
-                       PIN_SYNTH_STATUS)
+                       PIN_SYNTH_STATUS, PIN_TEST_MODE)
 
 STIM_MAGIC = 0x5444503153544D31
 EXPECT_MAGIC = 0x5444503145585031
@@ -15,7 +15,7 @@ MASK64 = (1 << 64) - 1
 OP_NAMES = {AXI_WRITE: "write", AXI_READ: "read", AXI_WRITE_READ: "write+read"}
 PIN_NAMES = {PIN_RST: "rst_n", PIN_CFG_RST: "cfg_rst_n", PIN_BOTH_RST: "both resets",
              PIN_SYNTH_STATUS: "synth_status", PIN_ALARM_CHECK: "alarm check",
-             PIN_END: "end"}
+             PIN_END: "end", PIN_TEST_MODE: "test_mode"}
 
 HEADER = """\
 // ============================================================================

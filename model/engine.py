@@ -7,9 +7,9 @@ from dataclasses import dataclass, field
 from . import arith
 from .bus import (ADDR_ALARM_MASK, ADDR_CHAN, ADDR_REF_ENABLE, ADDR_REF_RATIO,
                   MONITOR_BASE, Bus, alarm_mask_bits)
-from .reference import AmbiguousStimulus, Detector, reference_edges
+from .reference import AmbiguousStimulus, Detector, reference_edges, test_mode_edges
 from .scenario import (FINE_PER_CYCLE, PIN_ALARM_CHECK, PIN_SYNTH_STATUS,
-                       frame_cycles)
+                       PIN_TEST_MODE, frame_cycles)
 from .timeline import Timeline
 
 TURN_CYCLES = 16
@@ -106,12 +106,18 @@ class Engine:
         self.notes = []
 
         end_fine = (scenario.end_cycle + 64) * FINE_PER_CYCLE
+        self.test_intervals = self.test_mode_intervals()
         self.edges = []
+        self.detectors = []
         for number in range(16):
             segments = sorted((segment for segment in scenario.segments
                                if segment.input == number), key=lambda item: item.time_q)
-            self.edges.append(reference_edges(segments, end_fine))
-        self.detectors = [Detector(edges) for edges in self.edges]
+            edges = reference_edges(segments, end_fine)
+            scan = ()
+            if self.test_intervals:
+                edges, scan = test_mode_edges(edges, self.test_intervals)
+            self.edges.append(edges)
+            self.detectors.append(Detector(edges, scan))
         self.build_enable_epochs()
 
         self.chan_status = [Timeline("CHAN_STATUS[%d]" % c, (0, 0, 0, 0))
@@ -126,12 +132,37 @@ class Engine:
     # Reference enable epochs
     # ------------------------------------------------------------------------
 
+    def test_mode_intervals(self):
+        """Cycles (on, off) in which test_mode rises and falls."""
+        intervals = []
+        level, on = 0, None
+        for op in sorted(self.scenario.pins, key=lambda item: item.cycle):
+            if op.kind != PIN_TEST_MODE or op.value == level:
+                continue
+            level = op.value
+            if level:
+                on = op.cycle
+            else:
+                intervals.append((on, op.cycle))
+        if level:
+            raise ValueError("test_mode is left high at the end of the run")
+        return intervals
+
+    def in_test_mode(self, low, high):
+        return any(low <= off + 1 and high >= on for on, off in self.test_intervals)
+
     def build_enable_epochs(self):
-        """ref_enable_sys per input: REF_ENABLE and out of the sys reset."""
+        """ref_enable_sys per input: REF_ENABLE and out of the sys reset.
+
+        A sys release in test mode passes every reference-domain
+        synchronizer, so those domains start counting at the pin."""
         enable = self.bus.registers[ADDR_REF_ENABLE]
         sys_on = []
         for start, window in zip(self.bus.epochs, self.bus.sys_windows):
-            sys_on.append((start - 1, start + 2))
+            if window.test_release:
+                sys_on.append((start, start, True))
+            else:
+                sys_on.append((start - 1, start + 2, False))
         sys_off = [(window.active_low, window.active_high)
                    for window in self.bus.sys_windows[1:]]
         sys_off.append((1 << 60, 1 << 60))
@@ -143,6 +174,8 @@ class Engine:
             on = None
             for low, high, value in enable.changes:
                 new = (value >> number) & 1
+                if new != bit and self.in_test_mode(low, high + 2):
+                    raise AmbiguousStimulus("enable of input %d changes in test mode" % number)
                 if new and not bit:
                     on = (low + 1, high + 2)
                 elif bit and not new and on is not None:
@@ -160,11 +193,15 @@ class Engine:
                     off_high = min(enable_off[1], reset_off[1])
                     if on_high >= off_low:
                         continue
+                    passed = reset_on[2] and enable_on[1] <= reset_on[0]
+                    if reset_on[2] and not passed:
+                        raise AmbiguousStimulus("input %d enabled at a test-mode release"
+                                                % number)
                     ratio = self.bus.registers[ADDR_REF_RATIO + 4 * number].window(
                         on_low - 8, on_high, mask=0xFFFF,
                         what="REF_RATIO[%d] at enable" % number) & 0xFFFF
                     self.detectors[number].add_epoch(on_low, on_high, off_low,
-                                                     off_high, ratio)
+                                                     off_high, ratio, passed)
 
     # ------------------------------------------------------------------------
     # Small functions
@@ -181,9 +218,14 @@ class Engine:
         return words
 
     def epoch_limit(self, index):
+        """First cycle without updates, and the last in which one is unsure."""
         windows = self.bus.sys_windows
         if index + 1 < len(windows):
-            return windows[index + 1].assert_low, windows[index + 1].active_high + 1
+            window = windows[index + 1]
+            if window.test_assert:
+                # Passed straight through: nothing is sent from the next edge on.
+                return window.assert_low + 1, window.assert_low
+            return window.assert_low, window.active_high + 1
         return self.scenario.end_cycle - 8, self.scenario.end_cycle
 
     def input_qualified(self, number, cycle, what):

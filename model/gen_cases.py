@@ -28,8 +28,10 @@ then  4 words per AXI operation: [31:0] issue cycle, [47:32] address, [51:48]
       [15:0] latency limit, [23:16] acceptance limit, [31:24] ready delay,
       [39:32] WVALID delay, [40] unchecked (may be cut by cfg_rst_n)
 then  1 word per pin operation: [31:0] cycle, [39:32] kind (1 rst_n, 2
-      cfg_rst_n, 3 both, 4 synth_status, 5 alarm check), [55:40] value,
-      [59:56] cfg_clk_o level to wait for (0 any, 1 low, 2 high)
+      cfg_rst_n, 3 both, 4 synth_status, 5 alarm check, 7 test_mode),
+      [55:40] value, [59:56] cfg_clk_o level to wait for (0 any, 1 low, 2
+      high); test_mode moves three quarters into its cycle and drives
+      scan_clk like sys_clk while high, every other pin a quarter in
 ===== =====================================================================
 
 Expected file: word 0 magic 0x5444503145585031, word 1 the number of updates,
@@ -67,6 +69,13 @@ REFERENCES = {
     7: (6.4, 8, 10.0),
     8: (78.125, 1, 0.0),
 }
+
+
+# Reference of the test-mode release: eight cycles at ratio 128, so one
+# divided edge a frame, each at fine code 9
+TEST_PERIOD_NS = 8 * SYS_PERIOD_NS
+TEST_RATIO = 128
+TEST_CODE = 9
 
 
 def nominal_fine(period_ns, ratio):
@@ -674,8 +683,11 @@ rst_n alone in mid-traffic: asserted in both sys_clk phases of cfg_clk, during
 register traffic, during a gains write that waits for its u_gains cycle (it
 must end in SLVERR and never reach the memory), and during the channel-state
 write-back; an access in the first cycle after each release, read-back after.
-Last, two-cycle pulses cut a gains read with a gains write queued behind it,
-and a gains write with a read behind it.""")
+Two-cycle pulses cut a gains read with a gains write queued behind it, and a
+gains write with a read behind it. Last, rst_n in test mode, where every
+synchronizer passes it through: an update due in the next cycle is dropped,
+the frames restart in the cycle of the release, and all sixteen reference
+domains start counting at the pin.""")
     start_reference(run, 0, 20, preset=(100.0, 1, 20.0))
     start_reference(run, 2, 20, preset=(51.440329, 1, -7.0))
     monitors = {0: monitor_for(100.0, 1, qual=1), 2: monitor_for(51.440329, 1, qual=1)}
@@ -739,7 +751,44 @@ and a gains write with a read behind it.""")
     assert_at = run.slot(frame, 3, 9)
     run.sys_reset(assert_at, assert_at + 2, note="two-cycle rst_n pulse")
     run.gains_read(16 + bus.GAINS_Q1, at=assert_at + 30, note="the write never landed")
-    run.end(2)
+
+    # reset 7, in test mode, where every synchronizer passes rst_n straight
+    # through: the update due in the next cycle is not sent, and cycle 0 is
+    # the cycle of the release. The reference domains count scan_clk edges
+    # from the release until test_mode falls, then their own. Every input
+    # runs at ratio 128 and has its first divided edge one frame after cycle
+    # 0, and the monitor's second turn judges that edge's timestamp itself,
+    # since the first turn found none. An input whose domain was released
+    # early or late by a cycle or more does not qualify in frame 2.
+    frame = 3
+    for number in (0, 2):
+        run.reference_stop(number, run.at(frame, 100))
+    run.set_inputs(0, frame=frame, channel=2, note="inputs off")
+    for number in range(16):
+        run.write(bus.ADDR_REF_RATIO + 4 * number, TEST_RATIO, note="REF_RATIO[%d]" % number)
+
+    # A few edges while disabled load the ratio, so the scan_clk edges before
+    # the reset leave a count that the reset must clear.
+    frame = run.frame_of(run.cursor) + 1
+    for number in range(16):
+        run.reference(number, run.at(frame, 100), TEST_PERIOD_NS)
+        run.reference_stop(number, run.at(frame, 200))
+    run.configure({}, {number: monitor_for(TEST_PERIOD_NS, TEST_RATIO, qual=1)
+                       for number in range(16)})
+    run.set_inputs(0xFFFF)
+    frame = run.frame_of(run.cursor) + 1
+    assert_at = run.slot(frame, 1, 95)
+    run.test_mode(assert_at - 3, 1, note="test mode")
+    run.sys_reset(assert_at, assert_at + 8, note="rst_n in test mode, an update due next")
+    leave = assert_at + 8 + 6
+    run.test_mode(leave, 0)
+    counted = leave - run.epochs[-1]
+    first = (run.epochs[-1] + run.frame) * 64 + TEST_CODE - (TEST_RATIO - 1 - counted) * 512
+    for number in range(16):
+        run.reference(number, first // 64, TEST_PERIOD_NS, phase_fine=first % 64)
+    run.read(bus.ADDR_REF_QUALIFIED, at=run.at(1, 400), note="first turns judge nothing")
+    run.read(bus.ADDR_REF_QUALIFIED, at=run.at(2, 400), note="every input qualified")
+    run.end(3)
     return run
 
 
@@ -748,7 +797,9 @@ def run_reset_cfg():
 cfg_rst_n alone in mid-traffic: registers clear, channels and inputs stop,
 memories survive; reconfiguration afterwards. Then both resets together from a
 running state: cfg_clk_o stops low, the cfg_clk domain comes out clean and the
-first access works.""")
+first access works. Last, cfg_rst_n in test mode, which passes its
+synchronizer: the next slot finds its channel disabled, and a write waiting
+at the release is taken in the cycle after VALID.""")
     start_reference(run, 0, 20, preset=(100.0, 1, 20.0))
     start_reference(run, 2, 20, preset=(51.440329, 1, -7.0))
     monitors = {0: monitor_for(100.0, 1, qual=1), 2: monitor_for(51.440329, 1, qual=1)}
@@ -784,7 +835,25 @@ first access works.""")
     run.set_inputs(0x5, frame=1, channel=0)
     run.set_channel(0, chan_cfg(primary=0), frame=1)
     run.set_channel(1, chan_cfg(primary=2), frame=1)
-    run.end(8)
+
+    # cfg_rst_n in test mode, where it passes its synchronizer: asserted in
+    # the last cycle before channel 0's slot, whose configuration sample must
+    # already find the channel disabled, and released with a write waiting,
+    # which is taken in the cycle after VALID. Register reads are left until
+    # test mode ends, because their capture assumes cfg_clk at half sys_clk.
+    frame = 8
+    for number in (0, 2):
+        run.reference_stop(number, run.at(frame, 100))
+    run.set_inputs(0, frame=frame, channel=3, note="inputs off, channels hold")
+    frame += 2
+    assert_at = run.at(frame) - 1
+    run.test_mode(assert_at - 2, 1, note="test mode")
+    run.cfg_reset(assert_at, assert_at + 8, note="cfg_rst_n in test mode, channel 0 next")
+    run.write(bus.ADDR_CTRL, 40, at=assert_at + 8, note="first access, in test mode")
+    run.test_mode(assert_at + 16, 0)
+    run.read(bus.ADDR_CTRL, at=assert_at + 24)
+    run.read(bus.ADDR_CHAN + bus.CHAN_CFG)
+    run.end(frame + 2)
     return run
 
 

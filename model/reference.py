@@ -65,22 +65,62 @@ def reference_edges(segments, end_fine):
     return edges
 
 
+def test_mode_edges(edges, intervals):
+    """Edges that a reference domain counts when test_mode is high in intervals.
+
+    Each interval (on, off) has test_mode rising and falling three quarters
+    into those cycles, with both clocks low. The domain then runs on
+    scan_clk, which the testbench drives like sys_clk, so its edges are the
+    rising edges of cycles on + 1 to off, and the input's own edges in that
+    time are not seen. The input must be low at both switches, or the clock
+    mux would make an edge of its own. Returns the edges and the scan edges."""
+    kept = list(edges)
+    scan = []
+    for on, off in intervals:
+        for switch in (on * FINE_PER_CYCLE + 48, off * FINE_PER_CYCLE + 48):
+            for index, position in enumerate(edges):
+                if index + 1 < len(edges):
+                    spacing = edges[index + 1] - position
+                elif index:
+                    spacing = position - edges[index - 1]
+                else:
+                    spacing = 0
+                if position <= switch <= position + spacing // 2 + 1:
+                    raise AmbiguousStimulus(
+                        "reference high at the test_mode switch in cycle %d"
+                        % (switch >> 6))
+        low = on * FINE_PER_CYCLE + 48
+        high = off * FINE_PER_CYCLE + 48
+        kept = [position for position in kept if not low <= position < high]
+        scan.extend(cycle * FINE_PER_CYCLE for cycle in range(on + 1, off + 1))
+    return sorted(kept + scan), scan
+
+
 # ----------------------------------------------------------------------------
 # Detector
 # ----------------------------------------------------------------------------
 
 class EnableEpoch:
-    """Divided edges of one input between a release and the next clear."""
+    """Divided edges of one input between a release and the next clear.
 
-    def __init__(self, edges, on_cycle, off_cycle, ratio):
+    A release that passed the synchronizer in test mode counts from the
+    first edge after the pin, a quarter into its cycle."""
+
+    def __init__(self, edges, on_cycle, off_cycle, ratio, passed=False, scan=()):
         ratio = ratio if ratio else 1
-        start = bisect.bisect_left(edges, on_cycle * FINE_PER_CYCLE)
+        if passed:
+            start = bisect.bisect_left(edges, on_cycle * FINE_PER_CYCLE + FINE_PER_CYCLE // 4)
+            sync = 0
+        else:
+            start = bisect.bisect_left(edges, on_cycle * FINE_PER_CYCLE)
+            sync = SYNC_EDGES
         stop = bisect.bisect_left(edges, off_cycle * FINE_PER_CYCLE)
-        counted = edges[start + SYNC_EDGES:stop]
+        counted = edges[start + sync:stop]
         self.divided = counted[ratio - 1::ratio]
         self.keys = [position >> 6 for position in self.divided]
         self.on_cycle = on_cycle
         self.off_cycle = off_cycle
+        self.scan = scan
 
     def snapshot(self, cycle, epoch_origin):
         """Timestamp and count held in cycle, relative to the sys epoch."""
@@ -91,6 +131,8 @@ class EnableEpoch:
         if index == 0:
             return (0, 0, None, following)
         position = self.divided[index - 1]
+        if position in self.scan:
+            raise AmbiguousStimulus("divided edge on a scan_clk edge at cycle %d" % (position >> 6))
         ts = (position - epoch_origin * FINE_PER_CYCLE) & ((1 << 48) - 1)
         return (ts, index & 0xFFFF, position, following)
 
@@ -98,13 +140,14 @@ class EnableEpoch:
 class Detector:
     """One input: its epochs, each known at the earliest and latest release."""
 
-    def __init__(self, edges):
+    def __init__(self, edges, scan=()):
         self.edges = edges
+        self.scan = set(scan)
         self.epochs = []
 
-    def add_epoch(self, on_lo, on_hi, off_lo, off_hi, ratio):
-        early = EnableEpoch(self.edges, on_lo, off_hi, ratio)
-        late = EnableEpoch(self.edges, on_hi, off_lo, ratio)
+    def add_epoch(self, on_lo, on_hi, off_lo, off_hi, ratio, passed=False):
+        early = EnableEpoch(self.edges, on_lo, off_hi, ratio, passed, self.scan)
+        late = EnableEpoch(self.edges, on_hi, off_lo, ratio, passed, self.scan)
         self.epochs.append((on_lo, on_hi, off_lo, off_hi, early, late, ratio))
 
     def enabled(self, cycle):

@@ -25,6 +25,7 @@ PIN_BOTH_RST = 3
 PIN_SYNTH_STATUS = 4
 PIN_ALARM_CHECK = 5
 PIN_END = 6
+PIN_TEST_MODE = 7
 
 AXI_FLAG_UNCHECKED = 1
 
@@ -33,6 +34,18 @@ PHASE_CFG_LOW = 1
 PHASE_CFG_HIGH = 2
 
 START_RELEASE_CYCLE = 16
+
+
+def test_mode_at(pins, cycle):
+    """Level of test_mode that a reset pin moved in cycle sees.
+
+    test_mode moves three quarters into its cycle, after the clocks' edges
+    there, and the resets a quarter into theirs."""
+    level = 0
+    for op in sorted(pins, key=lambda item: item.cycle):
+        if op.kind == PIN_TEST_MODE and op.cycle < cycle:
+            level = op.value
+    return level
 
 
 def frame_cycles(channels):
