@@ -83,6 +83,7 @@ class Update:
     word: int
     cycle: int
     kind: str
+    phase: int = 0
 
 
 @dataclass
@@ -393,7 +394,7 @@ class Engine:
         status.change(cycle, done, (state.mode, state.stored_input,
                                     state.stored_valid, state.phase_alarm))
         self.chan_fw[channel].change(cycle + 90, cycle + 100, word & arith.MASK48)
-        return Update(epoch, frame, channel, word & arith.MASK48, cycle + 96, kind)
+        return Update(epoch, frame, channel, word & arith.MASK48, cycle + 96, kind, state.p)
 
     def note_snapshot(self, taken, cycle):
         _, _, position, following = taken

@@ -77,6 +77,9 @@ TEST_PERIOD_NS = 8 * SYS_PERIOD_NS
 TEST_RATIO = 128
 TEST_CODE = 9
 
+# Estimator coefficient of the holdover bracket, about 1.55 in Q8.16
+BRACKET_A = 0x00018D37
+
 
 def nominal_fine(period_ns, ratio):
     return int(round(period_ns * ratio / SYS_PERIOD_NS * 64))
@@ -305,39 +308,68 @@ def run_holdover():
     run = Run("holdover", """\
 Holdover: forced entry and exit, entry by disqualification, estimator and
 averager sources, the phase alarm and the alarm output with its masks and the
-synthesizer-unlocked term.""")
+synthesizer-unlocked term. Channels 4 and 5 are twins on one edge a frame,
+which both slots see alike, with estimator gains of many bits; their PLIM
+stands one below and at the model's |p| >>> 16 in every holdover update, so
+the two phase alarms read |p| >>> 16 exactly.""")
     start_reference(run, 0, 20, preset=(100.0, 1, 30.0))
     start_reference(run, 2, 20, preset=(51.440329, 1, -25.0))
     start_reference(run, 4, 20, preset=(1000.0, 1, 60.0))
     start_reference(run, 6, 20, preset=(200.0, 1, -3.0))
+    frame_ns = run.frame * SYS_PERIOD_NS
+    run.reference(1, run.at(0, 800), frame_ns * (1 + 40e-6))
     monitors = {n: monitor_for(REFERENCES[n][0], 1, qual=2, timeout=2) for n in (0, 2, 4, 6)}
+    monitors[1] = monitor_for(frame_ns, 1, qual=2, timeout=2)
+    estimator = dict(KP=1 << 21, KI=1 << 15, A=BRACKET_A, A2=BRACKET_A * BRACKET_A >> 16,
+                     Q0=0x00103C3D, Q1=0x00015A5B, Q2=0x0000002B, R=0x0010A5A5)
     gains = {
         0: default_gains(nominal_fine(100.0, 1), KP=1 << 22, KI=1 << 16, Q2=0, R=1 << 16),
         1: default_gains(nominal_fine(51.440329, 1), KP=1 << 22, KI=1 << 16, AVG_LOG=1),
-        2: default_gains(nominal_fine(1000.0, 1), KP=1 << 21, KI=1 << 15, PLIM=2000,
-                         A=3 << 15, A2=9 << 14),
+        2: default_gains(nominal_fine(1000.0, 1), PLIM=2000, **estimator),
         3: default_gains(nominal_fine(200.0, 1), KP=1 << 21, KI=1 << 15, PLIM=100),
+        4: default_gains(nominal_fine(frame_ns, 1), **estimator),
+        5: default_gains(nominal_fine(frame_ns, 1), **estimator),
     }
     run.configure(gains, monitors)
     run.write(bus.ADDR_ALARM_MASK, 0x3000F)
-    run.set_inputs(0x55)
-    run.set_channel(0, chan_cfg(primary=0, estimator=1))
-    run.set_channel(1, chan_cfg(primary=2, estimator=0))
-    run.set_channel(2, chan_cfg(primary=4, estimator=1))
-    run.set_channel(3, chan_cfg(primary=6, estimator=1))
+    run.set_inputs(0x57)
+    locked = {0: chan_cfg(primary=0, estimator=1), 1: chan_cfg(primary=2, estimator=0),
+              2: chan_cfg(primary=4, estimator=1), 3: chan_cfg(primary=6, estimator=1),
+              4: chan_cfg(primary=1, estimator=1), 5: chan_cfg(primary=1, estimator=1)}
+    for channel, config in locked.items():
+        run.set_channel(channel, config)
     base = run.frame_of(run.cursor) + 10
     run.alarm_check(run.at(base - 1, 900), note="no alarm while locked")
 
-    # forced holdover on every channel
-    for channel, config in ((0, chan_cfg(primary=0, estimator=1, forced=1)),
-                            (1, chan_cfg(primary=2, estimator=0, forced=1)),
-                            (2, chan_cfg(primary=4, estimator=1, forced=1))):
-        run.set_channel(channel, config, frame=base)
+    # The bracket of channels 4 and 5: PLIM for the next update, then both
+    # phase alarms and channel 2's word after the update. Holdover lasts
+    # from frame base + 1 to base + 9.
+    bracket = []
+
+    def bracket_frame(frame):
+        if frame > base:
+            run.wait_until(run.at(frame, 740))
+            run.read_status([4, 5], what=("status",))
+            run.read_status([2], what=("fw",))
+        if frame < base + 9:
+            for channel in (4, 5):
+                bracket.append((frame + 1, channel,
+                                run.gains_write(16 * channel + bus.GAINS_PLIM, 0xFFFFFFFF,
+                                                at=run.at(frame, 860),
+                                                note="PLIM[%d] for frame %d" % (channel, frame + 1))))
+
+    # forced holdover
+    for channel in (0, 1, 2, 4, 5):
+        run.set_channel(channel, locked[channel] | chan_cfg(enable=0, forced=1), frame=base)
+    bracket_frame(base)
     for frame in range(base + 1, base + 6):
         run.alarm_check(run.at(frame, 660))
+    bracket_frame(base + 1)
     run.wait_until(run.at(base + 2, 20))
     run.read_status([0, 1, 2], what=("status",))
+    bracket_frame(base + 2)
     run.read(bus.ADDR_STATUS, at=run.at(base + 3, 660))
+    bracket_frame(base + 3)
 
     # synthesizer unlocked, masked and unmasked
     run.synth_status(run.at(base + 4, 100), 0x00)
@@ -345,16 +377,23 @@ synthesizer-unlocked term.""")
     run.write(bus.ADDR_ALARM_MASK, 0x1000F, at=run.at(base + 4, 560))
     run.alarm_check(run.at(base + 4, 700))
     run.read(bus.ADDR_STATUS, at=run.at(base + 4, 720))
+    bracket_frame(base + 4)
     run.write(bus.ADDR_ALARM_MASK, 0x30000 | 0x3, at=run.at(base + 5, 660))
+    bracket_frame(base + 5)
     run.alarm_check(run.at(base + 6, 30))
     run.synth_status(run.at(base + 6, 100), 0x81)
     run.alarm_check(run.at(base + 6, 200))
+    bracket_frame(base + 6)
 
     # release: build-out from HOLD
-    run.set_channel(0, chan_cfg(primary=0, estimator=1), frame=base + 7)
-    run.set_channel(1, chan_cfg(primary=2, estimator=0), frame=base + 7)
-    run.set_channel(2, chan_cfg(primary=4, estimator=1), frame=base + 9)
+    run.set_channel(0, locked[0], frame=base + 7)
+    run.set_channel(1, locked[1], frame=base + 7)
+    bracket_frame(base + 7)
+    bracket_frame(base + 8)
+    for channel in (2, 4, 5):
+        run.set_channel(channel, locked[channel], frame=base + 9)
     run.write(bus.ADDR_ALARM_MASK, 0x3000F, at=run.at(base + 9, 600))
+    bracket_frame(base + 9)
     run.alarm_check(run.at(base + 10, 660))
 
     # holdover by disqualification: in6 moves 3000 ppm for three frames
@@ -367,6 +406,15 @@ synthesizer-unlocked term.""")
     run.wait_until(run.at(base + 12, 600))
     run.read_status([3], what=("status",))
     run.end(base + 19)
+
+    # PLIM from the model's phase of the same update, which PLIM does not move
+    phases = {(update.frame, update.channel): update.phase
+              for update in Engine(run.scenario).run().updates if update.kind == "hold"}
+    for frame, channel, op in bracket:
+        if phases[(frame, 4)] != phases[(frame, 5)]:
+            raise ValueError("the twins' phases differ in frame %d" % frame)
+        magnitude = abs(phases[(frame, 4)]) >> 16
+        op.data = (magnitude - 1 if channel == 4 else magnitude) & 0xFFFFFFFF
     return run
 
 
