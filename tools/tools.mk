@@ -52,17 +52,29 @@ $(FINAL_DB): $(STAMP_DIR)/eco.sha
 $(FLOW_DIR)/6_final_%_endpoints.tsv: $(STAMP_DIR)/report.sha
 	$(call logged,REPORT_CORNER=$* $(LAYPNR) -exit flow/report.tcl,$(FLOW_DIR)/6_report_$*.log)
 
-# Each corner's Liberty and SPEF in a session of its own, with the LEF,
-# netlist and SDC from the typical one and a copy of the GDS.
+# Each corner's timing model and SPEF in a session of its own, with its
+# forwarded clock arcs joined after it; the abstract, netlist and func SDC
+# from the typical session, the scan_shift SDC from one of its own, and a
+# copy of the GDS.
 $(VIEWS_DIR)/done: $(STAMP_DIR)/views.sha $(FINAL_GDS)
-	@mkdir -p $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_DIR)/work
 	cp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).gds
-	for corner in slow typical fast; do \
-	    VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner VIEW_MODE=func VIEWS_DIR=$(VIEWS_DIR) \
 	        $(LAYPNR) -exit flow/write_views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
 	        || { tail -n 30 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
+	    python3 scripts/join_forwarded.py --pin cfg_clk_o $(VIEWS_DIR)/$(DESIGN)_$$corner.lib \
+	        $(VIEWS_DIR)/work/$(DESIGN)_$${corner}_forwarded.lib || exit 1; \
 	done
+	$(call logged,VIEW_CORNER=typical VIEW_MODE=scan_shift VIEWS_DIR=$(VIEWS_DIR) \
+	    $(LAYPNR) -exit flow/write_views.tcl,$(VIEWS_DIR)/scan_shift.log)
 	@touch $@
+
+# Each corner's model at an empty top, in a session of its own
+$(VIEW_CHECK_DIR)/view_ports_%.tsv: $(VIEWS_DIR)/done flow/view_check.tcl
+	@mkdir -p $(@D)
+	$(call logged,VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) CHECK_DIR=$(VIEW_CHECK_DIR) \
+	    $(LAYPNR) -exit flow/view_check.tcl,$(VIEW_CHECK_DIR)/$*.log)
 
 # Four-state reset simulation of the netlist that scan-sim takes.
 .PHONY: x-sim
