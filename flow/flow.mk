@@ -33,6 +33,9 @@ FINAL_SPEF   := $(FLOW_DIR)/6_final.spef
 REPORT_CORNERS := slow typical fast
 FINAL_REPORTS := $(foreach corner,$(REPORT_CORNERS),$(FLOW_DIR)/6_final_$(corner)_endpoints.tsv)
 VIEWS_DIR    := $(FLOW_DIR)/views
+VIEW_CORNERS := slow typical fast
+VIEW_CHECK_DIR ?= $(FLOW_DIR)/view_check
+VIEW_SIGNOFF ?= $(SIGNOFF_OUT)
 SCHEDULE     := constraints/skew_schedule.csv
 PICTURE      := doc/images/placed.png
 ROUTED_PICTURE := doc/images/routed.png
@@ -52,7 +55,7 @@ export THREADS
 
 LAYOUT_SCRIPTS := flow/settings.tcl flow/views.tcl flow/parasitics.tcl
 
-.PHONY: synth floorplan place cts route eco timing gds views measure signoff \
+.PHONY: synth floorplan place cts route eco timing gds views view-check measure signoff \
         check-floorplan early picture FORCE
 .DELETE_ON_ERROR:
 
@@ -94,7 +97,7 @@ $(eval $(call content_stamp,eco,$(ROUTED_DEF) $(ROUTED_SPEF) $(FUNC_SDC) $(SHIFT
 $(eval $(call content_stamp,extract_final,$(FINAL_DEF) flow/settings.tcl flow/extract.tcl))
 $(eval $(call content_stamp,report,$(FINAL_DEF) $(FINAL_SPEF) $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SCRIPTS) flow/report.tcl))
 $(eval $(call content_stamp,gds,$(FINAL_DEF) flow/gds.py))
-$(eval $(call content_stamp,views,$(FINAL_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SCRIPTS) flow/write_views.tcl))
+$(eval $(call content_stamp,views,$(FINAL_DEF) $(FINAL_SPEF) $(FLOW_DIR)/floorplan.txt $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SCRIPTS) flow/write_views.tcl scripts/join_forwarded.py))
 
 $(FLOW_DIR)/1_floorplan.def: $(FLOORPLAN_DB)
 $(FLOW_DIR)/2_grid.def: $(GRID_DB)
@@ -158,6 +161,12 @@ measure: $(FINAL_DEF) $(VIEWS_DIR)/done $(FINAL_REPORTS)
 	python3 scripts/check_schedule.py --schedule $(SCHEDULE) --def $(FINAL_DEF) \
 	    $(foreach corner,slow typical fast,--spef $(corner)=$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
 	python3 scripts/check_utilization.py --settings flow/settings.tcl --def $(FINAL_DEF)
+
+# The views at an empty top against the sign-off run in VIEW_SIGNOFF, which
+# must have timed the same layout (at least --only slack).
+view-check: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/view_ports_$(corner).tsv)
+	python3 scripts/view_check.py --signoff $(VIEW_SIGNOFF) --def $(FINAL_DEF) \
+	    $(foreach corner,$(VIEW_CORNERS),--ports $(corner)=$(VIEW_CHECK_DIR)/view_ports_$(corner).tsv)
 
 # Every stage whose inputs changed (all of them in a clean checkout), the
 # sign-off run, then the project's own measurements and gate simulations.
