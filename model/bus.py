@@ -127,8 +127,6 @@ def reset_windows(scenario):
         domains = {PIN_RST: ["sys"], PIN_CFG_RST: ["cfg"],
                    PIN_BOTH_RST: ["sys", "cfg"]}.get(op.kind, [])
         test = bool(test_mode_at(scenario.pins, op.cycle))
-        if domains and test and op.kind == PIN_BOTH_RST:
-            raise ValueError("both resets in test mode are not modelled")
         for domain in domains:
             if op.value == 0:
                 slack = 0 if op.phase == PHASE_ANY or test else 1
@@ -291,6 +289,16 @@ class Bus:
                 self.shadow[addr] = value
                 self.registers[addr].change(window.active_low, window.active_high, value)
             self.staged = None
+            if self.pending is not None:
+                # A reset that meets a pair before it has landed may leave
+                # either word or both unwritten.
+                apply_cycle, pair = self.pending
+                if window.assert_low <= apply_cycle + 2:
+                    for word in (pair, pair + 1):
+                        self.gains_shadow[word] = None
+                        self.gains[word].change(min(window.active_low, apply_cycle),
+                                                max(window.active_high, apply_cycle + 2), None)
+                self.pending = None
             self.cfg_applied += 1
 
     def check_cfg_reset(self, op, low, high):

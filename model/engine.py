@@ -194,10 +194,9 @@ class Engine:
                     off_high = min(enable_off[1], reset_off[1])
                     if on_high >= off_low:
                         continue
+                    # an enable after a release in test mode is released by
+                    # its own synchronizer, test_mode being low by then
                     passed = reset_on[2] and enable_on[1] <= reset_on[0]
-                    if reset_on[2] and not passed:
-                        raise AmbiguousStimulus("input %d enabled at a test-mode release"
-                                                % number)
                     ratio = self.bus.registers[ADDR_REF_RATIO + 4 * number].window(
                         on_low - 8, on_high, mask=0xFFFF,
                         what="REF_RATIO[%d] at enable" % number) & 0xFFFF

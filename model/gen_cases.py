@@ -46,11 +46,11 @@ import os
 import sys
 
 from . import bus
-from .builder import GAINS_GAP, SYS_PERIOD_NS, Run, chan_cfg, default_gains
+from .builder import GAINS_GAP, SYS_PERIOD_NS, Run, chan_cfg, default_gains, fine_period
 from .casefile import write_case
 from .engine import Engine
 from .reference import AmbiguousStimulus
-from .scenario import AXI_FLAG_UNCHECKED, PHASE_CFG_HIGH, PHASE_CFG_LOW, RESP_SLVERR
+from .scenario import AXI_FLAG_UNCHECKED, ONE, PHASE_CFG_HIGH, PHASE_CFG_LOW, RESP_SLVERR
 
 CASES = os.path.join("tests", "cases")
 
@@ -71,11 +71,15 @@ REFERENCES = {
 }
 
 
-# Reference of the test-mode release: eight cycles at ratio 128, so one
-# divided edge a frame, each at fine code 9
+# Reference of the test-mode release: eight cycles at ratio 1024, so one
+# divided edge every eight frames, each at fine code 9
 TEST_PERIOD_NS = 8 * SYS_PERIOD_NS
-TEST_RATIO = 128
+TEST_RATIO = 1024
+TEST_FRAMES = 8
 TEST_CODE = 9
+
+# Ratio of the input enabled inside its monitor turn
+MIDTURN_RATIO = 128
 
 # Estimator coefficient of the holdover bracket, about 1.55 in Q8.16
 BRACKET_A = 0x00018D37
@@ -458,7 +462,9 @@ that follow the qualification.""")
 def run_saturation():
     run = Run("saturation", """\
 Integrator and frequency-word limits, a saturated phase error from a period
-far from the reference, and both signs.""")
+far from the reference, and both signs. Channels 2 and 4 clamp I and FW at
+both signs with limits of alternate bits, each bit below 2^42 set in one of
+them, and end in holdover from the estimator and the averager.""")
     start_reference(run, 0, 20, preset=(100.0, 1, 300.0))
     start_reference(run, 1, 20, preset=(100.0, 1, -300.0))
     start_reference(run, 2, 20, preset=(200.0, 1, 0.0))
@@ -470,17 +476,19 @@ far from the reference, and both signs.""")
         0: default_gains(pn, KP=(1 << 23) - 1, KI=(1 << 23) - 1, ILIM=1 << 31, FWLIM=3 << 30),
         1: default_gains(pn, KP=(1 << 23) - 1, KI=(1 << 23) - 1, ILIM=1 << 31, FWLIM=3 << 30),
         2: default_gains((1 << 45) + 12345, KP=-(1 << 20), KI=1 << 18,
-                         ILIM=(1 << 40) + 5, FWLIM=(1 << 41) + 7),
+                         ILIM=0x015555555555, FWLIM=0x02AAAAAAAAAA),
         3: default_gains(pn, KP=-(1 << 23), KI=-(1 << 23), ILIM=(1 << 47) - 1,
                          FWLIM=(1 << 47) - 1),
+        4: default_gains((1 << 45) + 12345, KP=-(1 << 20), KI=1 << 18,
+                         ILIM=0x00AAAAAAAAAA, FWLIM=0x015555555555),
     }
     run.configure(gains, monitors)
     run.set_inputs(0x7)
-    run.set_channel(0, chan_cfg(primary=0))
-    run.set_channel(1, chan_cfg(primary=1))
-    run.set_channel(2, chan_cfg(primary=2))
-    run.set_channel(3, chan_cfg(primary=1))
+    for channel, number in ((0, 0), (1, 1), (2, 2), (3, 1), (4, 2)):
+        run.set_channel(channel, chan_cfg(primary=number))
     base = run.frame_of(run.cursor)
+    run.set_channel(2, chan_cfg(primary=2, estimator=1, forced=1), frame=base + 18)
+    run.set_channel(4, chan_cfg(primary=2, forced=1), frame=base + 18)
     run.end(base + 22)
     return run
 
@@ -522,8 +530,9 @@ Reference rates: 156.25 MHz at ratio 8 on input 0, 8 kHz, 20 kHz at ratio 1
 (an edge every six and a half frames, so most updates are prediction-only),
 and 156.25 MHz at ratio 4, which is too fast, is flagged and never qualifies.
 The slow inputs stay qualified with TIMEOUT values of 2^16 + 4 and 2^23 + 3
-frames, which a 16-bit field would cut below their gaps. A ratio written
-while the input is enabled waits for the next enable.""")
+frames, which a 16-bit field would cut below their gaps, while gains reads
+meet their monitor turns. A ratio written while the input is enabled waits
+for the next enable.""")
     fast, slow_8k, slow_20k, too_fast = 0, 1, 2, 3
     monitors = {fast: monitor_for(6.4, 8, qual=2, timeout=2),
                 slow_8k: monitor_for(125000.0, 1, qual=1, timeout=(1 << 16) + 4),
@@ -574,8 +583,15 @@ while the input is enabled waits for the next enable.""")
     run.set_inputs(slow_mask, frame=base + 13, channel=0, note="fast inputs off")
     run.set_channel(2, chan_cfg(enable=0), frame=base + 13)
     run.set_channel(3, chan_cfg(enable=0), frame=base + 13)
-    for frame in range(base + 16, 50, 4):
-        run.read(bus.ADDR_REF_QUALIFIED, at=run.at(frame, 500))
+    # Gains reads reach u_gains at the first free cycle of the slow inputs'
+    # monitor turns, mostly turns without an edge, whose TIMEOUT must stay
+    # the one read in turn cycle 3. The word read is 0.
+    for step, frame in enumerate(range(base + 16, 50)):
+        if (frame - base) % 4 == 0:
+            run.read(bus.ADDR_REF_QUALIFIED, at=run.at(frame, 500))
+        number = (slow_8k, slow_20k)[step % 2]
+        run.gains_read(bus.GAINS_AVG_LOG, at=run.window(frame, 16 * number - 12 + step // 2 * 2),
+                       note="around the turn of input %d" % number)
 
     # holdover from the estimator shows the predictions made without edges
     run.set_channel(0, chan_cfg(primary=slow_20k, estimator=1, forced=1), frame=50)
@@ -804,10 +820,10 @@ domains start counting at the pin.""")
     # through: the update due in the next cycle is not sent, and cycle 0 is
     # the cycle of the release. The reference domains count scan_clk edges
     # from the release until test_mode falls, then their own. Every input
-    # runs at ratio 128 and has its first divided edge one frame after cycle
-    # 0, and the monitor's second turn judges that edge's timestamp itself,
-    # since the first turn found none. An input whose domain was released
-    # early or late by a cycle or more does not qualify in frame 2.
+    # has its first divided edge eight frames after cycle 0, and the first
+    # monitor turn that sees it judges that edge's own timestamp, since the
+    # turn in frame 0 found none. An input whose divided edges come two
+    # cycles early or late, or more, does not qualify in frame 9.
     frame = 3
     for number in (0, 2):
         run.reference_stop(number, run.at(frame, 100))
@@ -821,8 +837,10 @@ domains start counting at the pin.""")
     for number in range(16):
         run.reference(number, run.at(frame, 100), TEST_PERIOD_NS)
         run.reference_stop(number, run.at(frame, 200))
-    run.configure({}, {number: monitor_for(TEST_PERIOD_NS, TEST_RATIO, qual=1)
-                       for number in range(16)})
+    # A tolerance of 14 fine units a divided edge takes in fine code 9
+    # and no more.
+    pnom = nominal_fine(TEST_PERIOD_NS, TEST_RATIO)
+    run.configure({}, {number: (pnom, 14, 1, TEST_FRAMES + 2) for number in range(16)})
     run.set_inputs(0xFFFF)
     frame = run.frame_of(run.cursor) + 1
     assert_at = run.slot(frame, 1, 95)
@@ -831,12 +849,13 @@ domains start counting at the pin.""")
     leave = assert_at + 8 + 6
     run.test_mode(leave, 0)
     counted = leave - run.epochs[-1]
-    first = (run.epochs[-1] + run.frame) * 64 + TEST_CODE - (TEST_RATIO - 1 - counted) * 512
+    first = ((run.epochs[-1] + TEST_FRAMES * run.frame) * 64 + TEST_CODE
+             - (TEST_RATIO - 1 - counted) * 512)
     for number in range(16):
         run.reference(number, first // 64, TEST_PERIOD_NS, phase_fine=first % 64)
-    run.read(bus.ADDR_REF_QUALIFIED, at=run.at(1, 400), note="first turns judge nothing")
-    run.read(bus.ADDR_REF_QUALIFIED, at=run.at(2, 400), note="every input qualified")
-    run.end(3)
+    run.read(bus.ADDR_REF_QUALIFIED, at=run.at(TEST_FRAMES, 400), note="no edge judged yet")
+    run.read(bus.ADDR_REF_QUALIFIED, at=run.at(TEST_FRAMES + 1, 400), note="every input qualified")
+    run.end(TEST_FRAMES + 2)
     return run
 
 
@@ -847,7 +866,10 @@ memories survive; reconfiguration afterwards. Then both resets together from a
 running state: cfg_clk_o stops low, the cfg_clk domain comes out clean and the
 first access works. Last, cfg_rst_n in test mode, which passes its
 synchronizer: the next slot finds its channel disabled, and a write waiting
-at the release is taken in the cycle after VALID.""")
+at the release is taken in the cycle after VALID. Then cfg_rst_n meets a wide
+pair as it is applied, and the next pair must still land whole. Both resets
+released together in test mode leave the slave idle at once. Last, an input
+enabled inside its own monitor turn is first judged two turns later.""")
     start_reference(run, 0, 20, preset=(100.0, 1, 20.0))
     start_reference(run, 2, 20, preset=(51.440329, 1, -7.0))
     monitors = {0: monitor_for(100.0, 1, qual=1), 2: monitor_for(51.440329, 1, qual=1)}
@@ -901,7 +923,52 @@ at the release is taken in the cycle after VALID.""")
     run.test_mode(assert_at + 16, 0)
     run.read(bus.ADDR_CTRL, at=assert_at + 24)
     run.read(bus.ADDR_CHAN + bus.CHAN_CFG)
-    run.end(frame + 2)
+
+    # cfg_rst_n, again in test mode so that it acts at a known edge, while a
+    # wide pair is applied in window cycles 250 and 251. The cut pair's words
+    # are left open, and the next pair must land whole.
+    frame += 2
+    for attempt, cycle in enumerate((248, 249, 250)):
+        cut = bus.MONITOR_BASE + 4 * (13 + attempt)
+        whole = bus.MONITOR_BASE + 4 * (10 + attempt)
+        run.wide_write(cut, 0x5A5A00000000 + attempt, at=run.at(frame), note="pair to cut")
+        run.test_mode(run.window(frame, cycle - 1), 1)
+        run.cfg_reset(run.window(frame, cycle), run.window(frame, cycle) + 6,
+                      note="cfg_rst_n in window cycle %d" % cycle)
+        run.test_mode(run.window(frame, cycle) + 8, 0)
+        run.wide_write(whole, 0x0000A5A5A5A5 + (attempt << 40), at=run.at(frame + 1),
+                       note="pair after the cut")
+        run.gains_read(whole, at=run.at(frame + 2))
+        run.gains_read(whole + 1)
+        frame += 3
+
+    # both resets in test mode, released together with a write waiting: the
+    # held divider must not hold the cfg_clk domain past the release
+    assert_at = run.at(frame, 200)
+    run.test_mode(assert_at - 2, 1, note="test mode")
+    run.both_reset(assert_at, assert_at + 8, note="both resets in test mode")
+    run.write(bus.ADDR_CTRL, 44, at=assert_at + 8, note="first access, in test mode")
+    run.test_mode(assert_at + 16, 0)
+    run.read(bus.ADDR_CTRL, at=assert_at + 24)
+
+    # Input 0 is enabled inside its own monitor turn, which must then store
+    # nothing, so that the next turn only stores. Its PNOM is the timestamp
+    # of its first divided edge, which that next turn would otherwise judge
+    # good against an empty snapshot.
+    period_ns = 7 * SYS_PERIOD_NS
+    enable_at = run.window(3)
+    start = run.window(3, 16)
+    edges = start * 64 * ONE, fine_period(period_ns)
+    first = (edges[0] + (2 + MIDTURN_RATIO - 1) * edges[1]) >> 32
+    pnom = first - run.epochs[-1] * 64
+    run.write(bus.ADDR_REF_RATIO, MIDTURN_RATIO, at=run.at(1), note="REF_RATIO[0]")
+    run.configure({}, {0: (pnom, 14, 1, 10)})
+    if run.write(bus.ADDR_REF_ENABLE, 0x1, at=enable_at,
+                 note="inside the turn of input 0").cycle != enable_at:
+        raise ValueError("the enable of input 0 misses its monitor turn")
+    run.reference_restart(0, start, period_ns)
+    run.read(bus.ADDR_REF_QUALIFIED, at=run.at(4, 900), note="the turn after the enable stores")
+    run.end(5)
     return run
 
 

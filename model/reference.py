@@ -79,12 +79,12 @@ def test_mode_edges(edges, intervals):
     for on, off in intervals:
         for switch in (on * FINE_PER_CYCLE + 48, off * FINE_PER_CYCLE + 48):
             for index, position in enumerate(edges):
-                if index + 1 < len(edges):
-                    spacing = edges[index + 1] - position
-                elif index:
-                    spacing = position - edges[index - 1]
-                else:
-                    spacing = 0
+                # the shorter gap beside an edge is its period, since a
+                # stop leaves a long gap after the last edge
+                gaps = [edges[index + 1] - position] if index + 1 < len(edges) else []
+                if index:
+                    gaps.append(position - edges[index - 1])
+                spacing = min(gaps) if gaps else 0
                 if position <= switch <= position + spacing // 2 + 1:
                     raise AmbiguousStimulus(
                         "reference high at the test_mode switch in cycle %d"
