@@ -48,6 +48,14 @@ $(FINAL_DB): $(STAMP_DIR)/eco.sha
 	$(call logged,$(LAYPNR) -exit flow/eco.tcl,$(FLOW_DIR)/6_eco.log)
 	@grep -A 3 '^== ' $(FLOW_DIR)/6_eco.txt
 
+# Scheduled offsets of one corner, from the clock-tree database
+$(FLOW_DIR)/4_cts_offsets_%.csv: $(STAMP_DIR)/offsets.sha
+	$(call logged,REPORT_CORNER=$* $(LAYPNR) -exit flow/schedule_offsets.tcl,$(FLOW_DIR)/4_offsets_$*.log)
+
+# Scheduled paths with and without offsets, on the final timing's wires
+$(FLOW_DIR)/6_final_schedule_slack_%.csv: $(STAMP_DIR)/schedule_slack.sha $(FLOW_DIR)/6_final_%_endpoints.tsv
+	$(call logged,REPORT_CORNER=$* $(LAYPNR) -exit flow/schedule_slack.tcl,$(FLOW_DIR)/6_schedule_slack_$*.log)
+
 # One corner a session, as sign-off times them.
 $(FLOW_DIR)/6_final_%_endpoints.tsv: $(STAMP_DIR)/report.sha
 	$(call logged,REPORT_CORNER=$* $(LAYPNR) -exit flow/report.tcl,$(FLOW_DIR)/6_report_$*.log)
