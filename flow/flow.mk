@@ -32,6 +32,8 @@ FINAL_GDS    := $(FLOW_DIR)/6_final.gds
 FINAL_SPEF   := $(FLOW_DIR)/6_final.spef
 REPORT_CORNERS := slow typical fast
 FINAL_REPORTS := $(foreach corner,$(REPORT_CORNERS),$(FLOW_DIR)/6_final_$(corner)_endpoints.tsv)
+CTS_OFFSETS  := $(foreach corner,$(REPORT_CORNERS),$(FLOW_DIR)/4_cts_offsets_$(corner).csv)
+SCHEDULE_SLACK := $(foreach corner,$(REPORT_CORNERS),$(FLOW_DIR)/6_final_schedule_slack_$(corner).csv)
 VIEWS_DIR    := $(FLOW_DIR)/views
 VIEW_CORNERS := slow typical fast
 VIEW_CHECK_DIR ?= $(FLOW_DIR)/view_check
@@ -55,7 +57,7 @@ export THREADS
 
 LAYOUT_SCRIPTS := flow/settings.tcl flow/views.tcl flow/parasitics.tcl
 
-.PHONY: synth floorplan place cts route eco timing gds views view-check measure signoff \
+.PHONY: synth floorplan place cts route eco timing offsets schedule-slack gds views view-check measure signoff \
         check-floorplan early picture FORCE
 .DELETE_ON_ERROR:
 
@@ -66,7 +68,9 @@ LAYOUT_SCRIPTS := flow/settings.tcl flow/views.tcl flow/parasitics.tcl
 synth: $(NETLIST)
 floorplan: $(GRID_DB)
 place: $(PLACED_DB)
-cts: $(CTS_DB)
+cts: $(CTS_DB) $(CTS_OFFSETS)
+offsets: $(CTS_OFFSETS)
+schedule-slack: $(SCHEDULE_SLACK)
 route: $(ROUTED_DB)
 eco: $(FINAL_DB)
 timing: $(FINAL_REPORTS)
@@ -95,6 +99,8 @@ $(eval $(call content_stamp,route,$(CTS_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_S
 $(eval $(call content_stamp,extract_route,$(ROUTED_DEF) flow/settings.tcl flow/extract.tcl))
 $(eval $(call content_stamp,eco,$(ROUTED_DEF) $(ROUTED_SPEF) $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SCRIPTS) flow/corners.tcl flow/eco.tcl))
 $(eval $(call content_stamp,extract_final,$(FINAL_DEF) flow/settings.tcl flow/extract.tcl))
+$(eval $(call content_stamp,offsets,$(CTS_DEF) $(FUNC_SDC) $(SCHEDULE) $(LAYOUT_SCRIPTS) flow/schedule.tcl flow/schedule_offsets.tcl))
+$(eval $(call content_stamp,schedule_slack,$(FINAL_DEF) $(FINAL_SPEF) $(FUNC_SDC) $(SCHEDULE) $(LAYOUT_SCRIPTS) flow/schedule.tcl flow/schedule_slack.tcl))
 $(eval $(call content_stamp,report,$(FINAL_DEF) $(FINAL_SPEF) $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SCRIPTS) flow/report.tcl))
 $(eval $(call content_stamp,gds,$(FINAL_DEF) flow/gds.py))
 $(eval $(call content_stamp,views,$(FINAL_DEF) $(FINAL_SPEF) $(FLOW_DIR)/floorplan.txt $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SCRIPTS) flow/write_views.tcl scripts/join_forwarded.py))
@@ -156,11 +162,13 @@ $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 # Measurements and sign-off
 # ------------------------------------------------------------------------------
 
-measure: $(FINAL_DEF) $(VIEWS_DIR)/done $(FINAL_REPORTS)
+measure: $(FINAL_DEF) $(VIEWS_DIR)/done $(FINAL_REPORTS) $(CTS_OFFSETS)
 	python3 scripts/compare_timing.py --flow $(FLOW_DIR) --signoff $(SIGNOFF_OUT) --corners $(REPORT_CORNERS)
 	python3 scripts/check_schedule.py --schedule $(SCHEDULE) --def $(FINAL_DEF) \
-	    $(foreach corner,slow typical fast,--spef $(corner)=$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
-	python3 scripts/check_utilization.py --settings flow/settings.tcl --def $(FINAL_DEF)
+	    $(foreach corner,$(REPORT_CORNERS),--spef $(corner)=$(FLOW_DIR)/parasitics/final_$(corner)/$(corner).spef \
+	        --derived $(corner)=$(FLOW_DIR)/4_cts_offsets_$(corner).csv)
+	python3 scripts/check_utilization.py --settings flow/settings.tcl --def $(FINAL_DEF) \
+	    --stage place=$(PLACED_DEF) --stage cts=$(CTS_DEF) --stage route=$(ROUTED_DEF)
 
 # The views at an empty top against the sign-off run in VIEW_SIGNOFF, which
 # must have timed the same layout (at least --only slack).
@@ -171,7 +179,7 @@ view-check: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/view_ports_$(corn
 # Every stage whose inputs changed (all of them in a clean checkout), the
 # sign-off run, then the project's own measurements and gate simulations.
 signoff:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) gds views timing
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) gds views timing offsets schedule-slack
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) measure || status=1; \
