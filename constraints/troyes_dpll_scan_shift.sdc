@@ -71,17 +71,16 @@ set_output_delay {*}$scan_mean -max 10.000 $functional_outputs
 set_output_delay {*}$scan_mean -min  0.000 $functional_outputs
 
 # ------------------------------------------------------------------------------
-# Reference toggle samplers
+# Functional data pins of scan flops
 # ------------------------------------------------------------------------------
 
-# The toggle-to-sampler paths keep their func window, which a delay cell
-# would close, so their D hold check is removed in this mode alone. Proof:
-# the samplers are the kit's scan flops, whose next state is
-# SCE & SCD | !SCE & D; every SCE is on scan_en, which case analysis holds
-# at 1 here, so D is never stored in shift. The kit checks D hold with no
-# condition on SCE, which is the only reason the check appears here.
-set_false_path -hold -from [get_cells *.edge_toggle*] \
-    -to [get_pins {*.u_sample_rise.first_stage*/D *.u_sample_fall.first_stage*/D}]
+# Shift stores no flop's D pin, so its hold check is removed in this mode
+# alone. Proof: every flop is the kit's scan flop, whose next state is
+# SCE & SCD | !SCE & D, and every SCE is on scan_en, which case analysis
+# holds at 1 here. The kit checks D hold with no condition on SCE, and
+# repairing those checks put delay cells on func paths (run 021).
+set scan_flops [get_cells -filter "ref_name =~ sg13g2_sdf*" *]
+set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
 
 # ------------------------------------------------------------------------------
 # Derates

@@ -126,6 +126,10 @@ foreach row $schedule {
 # Clock trees
 # ------------------------------------------------------------------------------
 
+# Balanced against the clock gates' own delay and a buffer behind each gate,
+# the tree put every register 2.9 ns behind sys_clk at slow (run 021), over
+# the 2.7 ns insertion limit. The tree is built on gate pins as on flops, and
+# the gates are then moved ahead of it below.
 clock_tree_synthesis \
     -sink_clustering_size $cts_cluster_size \
     -distance_between_buffers $cts_buffer_distance \
@@ -133,7 +137,78 @@ clock_tree_synthesis \
     -root_buf $cts_root_buffer \
     -max_skew $cts_max_skew \
     -apply_ndr none \
+    -no_insertion_delay \
     -no_gate_clones
+
+# ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+# A gate drives its bank, eight registers at most, without a buffer, and
+# takes its clock one level up the tree, so that its own delay stands in for
+# the leaf buffer that the other registers pass.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+set gates_unbuffered 0
+set gates_raised 0
+foreach gate [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set loads [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+        set buffered_net [[$buffer findITerm X] getNet]
+        set sinks [lmap iterm [$buffered_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[string match sg13g2_buf_* [[$buffer getMaster] getName]] && [llength $sinks] <= $cts_cluster_size} {
+            foreach iterm $sinks {
+                $iterm disconnect
+                $iterm connect $gated_net
+            }
+            foreach iterm [$buffer getITerms] {
+                if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+                    $iterm disconnect
+                }
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $buffered_net
+            incr gates_unbuffered
+        }
+    }
+
+    set clock_pin [$gate findITerm CLK]
+    set leaf [net_driver [$clock_pin getNet]]
+    if {$leaf eq "" || ![string match sg13g2_buf_* [[[$leaf getInst] getMaster] getName]]} {
+        continue
+    }
+    set upper_net [[[$leaf getInst] findITerm A] getNet]
+    set upper_loads [llength [lmap iterm [$upper_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {$upper_loads < $cts_cluster_size} {
+        set leaf_net [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect $upper_net
+        incr gates_raised
+        if {![llength [lmap iterm [$leaf_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+            set leaf_buffer [$leaf getInst]
+            foreach iterm [$leaf_buffer getITerms] {
+                if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+                    $iterm disconnect
+                }
+            }
+            odb::dbInst_destroy $leaf_buffer
+            odb::dbNet_destroy $leaf_net
+        }
+    }
+}
+puts "clock gates: $gates_unbuffered drive their bank directly, $gates_raised take their clock one level up"
 
 # ------------------------------------------------------------------------------
 # Data pins on clock nets
@@ -356,44 +431,68 @@ foreach row $schedule {
             set load [$buffer findITerm A]
             incr stage
         }
-        lappend taps [list $group $pin $chain $net $target $candidates 0.0]
+        lappend taps [list $group $pin $chain $net [dict get $row slow_ns] $clock $candidates 0.0]
         incr index
     }
 }
 
 # The chain's delay depends on its wires, so each chain moves up or down the
-# tree until its sink meets the target.
-for {set round 0} {$round < $tap_rounds} {incr round} {
-    estimate_parasitics -placement
-    set moved 0
-    set next {}
-    foreach tap $taps {
-        lassign $tap group pin chain net target candidates bias
-        set error [expr {[pin_arrival [iterm_name $pin]] - $target}]
-        puts [format "tap round %d %-40s %d buffers from %-28s error %+.3f ns" \
-            $round [iterm_name $pin] [llength $chain] [$net getName] $error]
-        if {abs($error) > $tap_tolerance} {
-            set bias [expr {$bias + $error}]
-            lassign [$pin getAvgXY] - pin_x pin_y
-            lassign [pick_tap $candidates $pin_x $pin_y $target $bias [llength $chain]] choice point -
-            if {$choice ne $net} {
-                set head [[lindex $chain end] findITerm A]
-                $head disconnect
-                $head connect $choice
-                foreach buffer $chain place [chain_places $pin $point [llength $chain]] {
-                    $buffer setLocation {*}$place
-                }
-                set net $choice
-                incr moved
+# tree until its sink meets the target. The targets and the tree's arrivals
+# are read afresh each round, and a last round only reports, so that no move
+# goes untimed.
+proc aim_taps {taps rounds label} {
+    for {set round 0} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        set means {}
+        set moved 0
+        set next {}
+        foreach tap $taps {
+            lassign $tap group pin chain net offset clock candidates bias
+            if {![dict exists $means $clock]} {
+                dict set means $clock [mean_latency $clock $::scheduled_names]
             }
+            set target [expr {[dict get $means $clock] + $offset + $::tap_route_shift}]
+            set fresh {}
+            foreach candidate $candidates {
+                set arrival ""
+                foreach iterm [[lindex $candidate 0] getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set arrival [pin_arrival [iterm_name $iterm]]
+                    }
+                }
+                if {$arrival ne ""} {
+                    lappend fresh [list [lindex $candidate 0] $arrival]
+                }
+            }
+            set error [expr {[pin_arrival [iterm_name $pin]] - $target}]
+            puts [format "%s round %d %-40s %d buffers from %-28s error %+.3f ns" \
+                $label $round [iterm_name $pin] [llength $chain] [$net getName] $error]
+            if {$round < $rounds && abs($error) > $::tap_tolerance} {
+                set bias [expr {$bias + $error}]
+                lassign [$pin getAvgXY] - pin_x pin_y
+                lassign [pick_tap $fresh $pin_x $pin_y $target $bias [llength $chain]] choice point -
+                if {$choice ne $net} {
+                    set head [[lindex $chain end] findITerm A]
+                    $head disconnect
+                    $head connect $choice
+                    foreach buffer $chain place [chain_places $pin $point [llength $chain]] {
+                        $buffer setLocation {*}$place
+                    }
+                    set net $choice
+                    incr moved
+                }
+            }
+            lappend next [list $group $pin $chain $net $offset $clock $candidates $bias]
         }
-        lappend next [list $group $pin $chain $net $target $candidates $bias]
+        set taps $next
+        if {!$moved} {
+            break
+        }
     }
-    set taps $next
-    if {!$moved} {
-        break
-    }
+    return $taps
 }
+
+set taps [aim_taps $taps $tap_rounds "tap"]
 
 # ------------------------------------------------------------------------------
 # Reference tree insertion
@@ -574,6 +673,12 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect
+
+# The scan_clk feed, the reference chains and repair move cells and wires
+# after the first aim, so every tap is timed again and moved where needed.
+set taps [aim_taps $taps $tap_rounds "final tap"]
+detailed_placement
+check_placement -verbose
 
 # ------------------------------------------------------------------------------
 # Timing after the tree
