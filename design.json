@@ -36,7 +36,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 7.5,
       "target_ns": 40.0
     }
   ],
