@@ -837,8 +837,8 @@ domains start counting at the pin.""")
     for number in range(16):
         run.reference(number, run.at(frame, 100), TEST_PERIOD_NS)
         run.reference_stop(number, run.at(frame, 200))
-    # A tolerance of 14 fine units a divided edge takes in fine code 9
-    # and no more.
+    # The first divided edge lands 9 fine units past eight frames, so a
+    # tolerance of 14 takes it and nothing that is two cycles off.
     pnom = nominal_fine(TEST_PERIOD_NS, TEST_RATIO)
     run.configure({}, {number: (pnom, 14, 1, TEST_FRAMES + 2) for number in range(16)})
     run.set_inputs(0xFFFF)
@@ -864,9 +864,9 @@ def run_reset_cfg():
 cfg_rst_n alone in mid-traffic: registers clear, channels and inputs stop,
 memories survive; reconfiguration afterwards. Then both resets together from a
 running state: cfg_clk_o stops low, the cfg_clk domain comes out clean and the
-first access works. Last, cfg_rst_n in test mode, which passes its
+first access works. Then cfg_rst_n in test mode, which passes its
 synchronizer: the next slot finds its channel disabled, and a write waiting
-at the release is taken in the cycle after VALID. Then cfg_rst_n meets a wide
+at the release is taken in the cycle after VALID. cfg_rst_n also meets a wide
 pair as it is applied, and the next pair must still land whole. Both resets
 released together in test mode leave the slave idle at once. Last, an input
 enabled inside its own monitor turn is first judged two turns later.""")
@@ -958,8 +958,9 @@ enabled inside its own monitor turn is first judged two turns later.""")
     period_ns = 7 * SYS_PERIOD_NS
     enable_at = run.window(3)
     start = run.window(3, 16)
-    edges = start * 64 * ONE, fine_period(period_ns)
-    first = (edges[0] + (2 + MIDTURN_RATIO - 1) * edges[1]) >> 32
+    # two edges release the domain's synchronizer, and the ratio's count follows
+    edge_index = 2 + MIDTURN_RATIO - 1
+    first = (start * 64 * ONE + edge_index * fine_period(period_ns)) >> 32
     pnom = first - run.epochs[-1] * 64
     run.write(bus.ADDR_REF_RATIO, MIDTURN_RATIO, at=run.at(1), note="REF_RATIO[0]")
     run.configure({}, {0: (pnom, 14, 1, 10)})
