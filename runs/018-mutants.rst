@@ -8,8 +8,9 @@ Run 018: mutant draws and the tests they asked for
 Sign-off's mutant check ran on the frozen RTL (commit 18d3bc4) for the
 default draw and for seeds 2 and 3, each with ``signoff run
 signoff/troyes_dpll.toml --only mutants -j 4 [--seed N]``, once with the
-testbench and cases of commit 483de5b and once after commit a9a48ad. Each
-draw took 6 to 10 minutes. Seeds 2 and 3 failed the bar of the mutants
+testbench and cases of commit 483de5b and once with those of commit
+8725c33, which later commits change only in wording. Each draw took 6 to 10
+minutes. Seeds 2 and 3 failed the bar of the mutants
 over all modules:
 
 .. code-block:: text
