@@ -126,89 +126,65 @@ foreach row $schedule {
 # Clock trees
 # ------------------------------------------------------------------------------
 
-# Balanced against the clock gates' own delay and a buffer behind each gate,
-# the tree put every register 2.9 ns behind sys_clk at slow (run 021), over
-# the 2.7 ns insertion limit. The tree is built on gate pins as on flops, and
-# the gates are then moved ahead of it below.
-clock_tree_synthesis \
+# Trees are built from the root mux of every clock. A clock gate drives its
+# bank of eight registers or fewer without a tree, so that its own delay is
+# all that the gated branch adds; with a buffer behind every gate the
+# registers sat 2.9 ns behind sys_clk at slow (run 021), over the 2.7 ns
+# insertion limit. Banks that are larger or spread wider get their own tree
+# first, so that the trees from the roots are balanced against it.
+set root_nets {}
+foreach name [list u_clock_reset.u_sys_clock_mux.u_cell u_clock_reset.u_cfg_clock_mux.u_cell] {
+    set mux [$block findInst $name]
+    if {$mux eq "NULL"} {
+        error "clock root mux $name not found"
+    }
+    lappend root_nets [[[$mux findITerm X] getNet] getName]
+}
+for {set n 0} {$n < 16} {incr n} {
+    set mux [$block findInst "u_clock_reset.g_ref\\\[$n\\\].u_ref_clock_mux.u_cell"]
+    if {$mux eq "NULL"} {
+        error "root mux of ref_clk$n not found"
+    }
+    lappend root_nets [[[$mux findITerm X] getNet] getName]
+}
+
+set bank_nets {}
+set gates_alone 0
+foreach gate [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set xs {}
+    set ys {}
+    foreach iterm [$gated_net getITerms] {
+        lassign [$iterm getAvgXY] - x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                          + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    if {[llength $sinks] > $cts_cluster_size || $span > $gate_bank_span} {
+        lappend bank_nets [$gated_net getName]
+    } else {
+        incr gates_alone
+    }
+}
+puts "clock trees: [llength $bank_nets] gated banks first, then [llength $root_nets] roots; $gates_alone clock gates drive their bank alone"
+
+set tree_options [list \
     -sink_clustering_size $cts_cluster_size \
     -distance_between_buffers $cts_buffer_distance \
     -buf_list $cts_buffers \
     -root_buf $cts_root_buffer \
     -max_skew $cts_max_skew \
     -apply_ndr none \
-    -no_insertion_delay \
-    -no_gate_clones
-
-# ------------------------------------------------------------------------------
-# Clock gates
-# ------------------------------------------------------------------------------
-
-# A gate drives its bank, eight registers at most, without a buffer, and
-# takes its clock one level up the tree, so that its own delay stands in for
-# the leaf buffer that the other registers pass.
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
+    -no_gate_clones]
+if {[llength $bank_nets]} {
+    clock_tree_synthesis -clk_nets $bank_nets {*}$tree_options
 }
-
-set gates_unbuffered 0
-set gates_raised 0
-foreach gate [$block getInsts] {
-    if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
-        continue
-    }
-    set gated_net [[$gate findITerm GCLK] getNet]
-    set loads [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] == 1} {
-        set buffer [[lindex $loads 0] getInst]
-        set buffered_net [[$buffer findITerm X] getNet]
-        set sinks [lmap iterm [$buffered_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-        if {[string match sg13g2_buf_* [[$buffer getMaster] getName]] && [llength $sinks] <= $cts_cluster_size} {
-            foreach iterm $sinks {
-                $iterm disconnect
-                $iterm connect $gated_net
-            }
-            foreach iterm [$buffer getITerms] {
-                if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-                    $iterm disconnect
-                }
-            }
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $buffered_net
-            incr gates_unbuffered
-        }
-    }
-
-    set clock_pin [$gate findITerm CLK]
-    set leaf [net_driver [$clock_pin getNet]]
-    if {$leaf eq "" || ![string match sg13g2_buf_* [[[$leaf getInst] getMaster] getName]]} {
-        continue
-    }
-    set upper_net [[[$leaf getInst] findITerm A] getNet]
-    set upper_loads [llength [lmap iterm [$upper_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
-    if {$upper_loads < $cts_cluster_size} {
-        set leaf_net [$clock_pin getNet]
-        $clock_pin disconnect
-        $clock_pin connect $upper_net
-        incr gates_raised
-        if {![llength [lmap iterm [$leaf_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
-            set leaf_buffer [$leaf getInst]
-            foreach iterm [$leaf_buffer getITerms] {
-                if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-                    $iterm disconnect
-                }
-            }
-            odb::dbInst_destroy $leaf_buffer
-            odb::dbNet_destroy $leaf_net
-        }
-    }
-}
-puts "clock gates: $gates_unbuffered drive their bank directly, $gates_raised take their clock one level up"
+clock_tree_synthesis -clk_nets $root_nets {*}$tree_options
 
 # ------------------------------------------------------------------------------
 # Data pins on clock nets

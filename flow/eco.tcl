@@ -64,6 +64,107 @@ file delete -force $report
 write_state $report "func, routed"
 
 # ------------------------------------------------------------------------------
+# Scheduled taps
+# ------------------------------------------------------------------------------
+
+# Long tap wires route faster than the clock-tree stage estimates them, so
+# some SRAM clocks came 0.2 to 0.3 ns earlier than their aim (run 021). On
+# extracted wires each tap chain whose sink is off its slow offset by more
+# than the tolerance takes its clock from the nearby tree net that brings it
+# closest; both tree nets are routed again below.
+source flow/schedule.tcl
+set schedule [read_schedule $skew_schedule]
+set tap_tolerance 0.060
+set tap_reach     300.0   ;# um from the chain's head to a new tree net
+set dbu [$block getDefUnits]
+
+proc driver_arrival {net period} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {[llength $pin]} {
+                return [clock_arrival $pin $period]
+            }
+        }
+    }
+    return ""
+}
+
+foreach row $schedule {
+    set clock  [dict get $row clock]
+    set period [get_property [get_clocks $clock] period]
+    set mean   [mean_arrival [unscheduled_pins $clock $schedule] $period]
+    foreach pin [group_pins $row] {
+        set offset [expr {[clock_arrival $pin $period] - $mean}]
+        set error  [expr {$offset - [dict get $row slow_ns]}]
+        puts [format "tap %-40s offset %+.3f ns, error %+.3f ns" [plain_name $pin] $offset $error]
+        if {abs($error) <= $tap_tolerance} {
+            continue
+        }
+
+        # Head of the chain: the last tap buffer on the way up from the sink
+        set iterm [sta::sta_to_db_pin $pin]
+        set head ""
+        while {1} {
+            set driver ""
+            foreach candidate [[$iterm getNet] getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver [$candidate getInst]
+                }
+            }
+            if {$driver eq "" || ![string match *_tap* [$driver getName]]} {
+                break
+            }
+            set head $driver
+            set iterm [$driver findITerm A]
+        }
+        if {$head eq ""} {
+            puts "tap [plain_name $pin]: no tap chain, left as it is"
+            continue
+        }
+        set head_input [$head findITerm A]
+        set tree_net   [$head_input getNet]
+        set tree_arrival [driver_arrival $tree_net $period]
+        lassign [$head getLocation] head_x head_y
+
+        set best ""
+        set best_error [expr {abs($error)}]
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK" || $net eq $tree_net || [string match *_tap* [$net getName]]} {
+                continue
+            }
+            set loads [llength [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]]
+            if {$loads >= $cts_cluster_size} {
+                continue
+            }
+            set reach 1e12
+            foreach load [$net getITerms] {
+                lassign [$load getAvgXY] - x y
+                set reach [expr {min($reach, abs($x - $head_x) + abs($y - $head_y))}]
+            }
+            if {$reach / $dbu > $tap_reach} {
+                continue
+            }
+            set arrival [driver_arrival $net $period]
+            if {$arrival eq ""} {
+                continue
+            }
+            set predicted [expr {$error + $arrival - $tree_arrival}]
+            if {abs($predicted) < $best_error} {
+                set best_error [expr {abs($predicted)}]
+                set best $net
+            }
+        }
+        if {$best ne ""} {
+            $head_input disconnect
+            $head_input connect $best
+            puts [format "tap %-40s moved from %s to %s, predicted error %+.3f ns" \
+                [plain_name $pin] [$tree_net getName] [$best getName] $best_error]
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Func repair
 # ------------------------------------------------------------------------------
 

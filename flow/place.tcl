@@ -13,7 +13,14 @@ set block [ord::get_db_block]
 # First global placement and scan stitch
 # ------------------------------------------------------------------------------
 
-global_placement -density $place_density -skip_io
+# The placer reads the global router's layer adjustments for its
+# routability mode, which spreads the cells under congested gcells.
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_placement -density $place_density -skip_io -routability_driven
 
 source flow/scan_stitch.tcl
 
@@ -43,7 +50,7 @@ repair_design
 # Timing-driven placement and legalization
 # ------------------------------------------------------------------------------
 
-global_placement -density $place_density -timing_driven -incremental
+global_placement -density $place_density -timing_driven -routability_driven -incremental
 estimate_parasitics -placement
 repair_timing -setup
 

@@ -122,6 +122,7 @@ set cts_buffer_distance 400.0
 set cts_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer  sg13g2_buf_16
 set cts_max_skew     0.300
+set gate_bank_span   200.0         ;# um, widest bank that a clock gate drives without a tree
 set sram_clock_pin   A_CLK
 set sram_tap_buffer  sg13g2_buf_16
 set hold_margin      0.100         ;# into the SRAMs' inputs, held everywhere
@@ -137,7 +138,13 @@ set tap_route_shift  0.000         ;# routed offsets against those at placement,
 # Routing and fill
 # ------------------------------------------------------------------------------
 
-set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+# Share of each layer's tracks held back from the global router: one less
+# the fill that detailed routing reached, with no violation, in the fullest
+# 0.1% of gcells, with the rails, macro obstructions and pin access that it
+# met there (run 021, scripts/route_usage.py: Metal2 0.93, Metal3 0.83,
+# Metal4 1.14, Metal5 0.87), to the nearest twentieth, with a twentieth
+# kept on every layer.
+set route_adjustments {Metal2 0.05 Metal3 0.15 Metal4 0.05 Metal5 0.15}
 set route_cap_margin  20
 set route_slew_margin 10
 set antenna_cell     sg13g2_antennanp
