@@ -43,6 +43,8 @@ PICTURE      := doc/images/placed.png
 ROUTED_PICTURE := doc/images/routed.png
 SIGNOFF_OUT  ?= build/signoff/full
 SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?= --record
+RELEASE_OUT  ?= build/signoff/release
 PYTHON_EXE   ?= python3
 PDK_ROOT     ?= /opt/pdk
 
@@ -57,7 +59,7 @@ export THREADS
 
 LAYOUT_SCRIPTS := flow/settings.tcl flow/views.tcl flow/parasitics.tcl
 
-.PHONY: synth floorplan place cts route eco timing offsets schedule-slack gds views view-check measure signoff \
+.PHONY: synth floorplan place cts route eco timing offsets schedule-slack gds views view-check measure signoff release \
         check-floorplan early picture FORCE
 .DELETE_ON_ERROR:
 
@@ -177,14 +179,20 @@ view-check: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/view_ports_$(corn
 	    $(foreach corner,$(VIEW_CORNERS),--ports $(corner)=$(VIEW_CHECK_DIR)/view_ports_$(corner).tsv)
 
 # Every stage whose inputs changed (all of them in a clean checkout), the
-# sign-off run, then the project's own measurements and gate simulations.
+# sign-off run, recorded in runs/signoff.csv, then the project's own
+# measurements and gate simulations.
 signoff:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) gds views timing offsets schedule-slack
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) measure || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) scan-sim x-sim || status=1; \
 	exit $$status
+
+# The release bars on the layout that make signoff left, with no open item
+# allowed.
+release: $(FINAL_GDS) $(VIEWS_DIR)/done
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)
 
 $(PICTURE): $(PLACED_DEF) flow/picture.tcl
 	@mkdir -p $(@D)
