@@ -573,12 +573,37 @@ on each rail.
 
 The sys_clk tree starts at the south-centre pin, passes the test clock mux
 and feeds the clock gates and the cfg_clk divider. Insertion delay is at most
-2.7 ns and skew among unscheduled registers at most 0.6 ns. The SRAM clock
-pins form the first scheduled group, early by at least 0.7 ns at the slow
-corner, because the macros' input hold times (0.85 ns on A_ADDR, up to
+2.7 ns and skew among unscheduled registers at most 0.6 ns.
+
+Synthesis gates the clock of every register bank that shares an enable,
+with the kit's scan-enabled gate (``sg13g2_slgcp_1``), whose test enable is
+on ``scan_en`` so that shift clocks every flop. A bank needs four bits at
+least and takes eight at most. Eight is the kit's fanout limit, which binds
+clock nets too, so a gate drives its bank without a tree where the bank is
+compact. Below four bits the gate's clock pin, which toggles every cycle
+with 5.0 fF against 2.9 fF for a flop's, costs most of the power that the
+gate saves. Banks with more than eight registers, or spread wider than
+200 um, get a tree behind their gate first, and the trees from the clock
+roots are then balanced against them.
+
+The SRAM clock pins form the first scheduled group, early by 0.85 ns at the
+slow corner, because the macros' input hold times (0.85 ns on A_ADDR, up to
 1.05 ns on A_DIN and A_BM at the slow corner) would otherwise need delay
-cells on about 540 pins. The schedule gives each group's offset at each
-corner.
+cells on about 540 pins. The cfg_clk divider forms the second, early by
+0.90 ns, so that the divided clock reaches its registers near sys_clk.
+Both offsets are design choices at the slow corner, held within 1.0 ns of
+nominal, and stand in ``constraints/skew_schedule.csv`` with the path that
+justifies each.
+
+The typical and fast offsets follow from the same tap chains, whose cell
+and wire delays scale differently from the tree's. They are derived for
+each layout at the end of the clock-tree stage, by timing the built tree at
+each corner on estimated wires, before routing. The routed arrivals are then
+held within 150 ps of the slow offset and of the derived typical and fast
+offsets, and every offset within 1.0 ns, by ``scripts/check_schedule.py``.
+The ECO stage aims the taps once more on extracted wires, since long tap
+wires route faster than their estimate. The schedule is handed off in
+doc/schedule.rst.
 
 12 Sizing
 =========
