@@ -53,35 +53,32 @@ def read(path, gcell):
                 x = y = None
                 path_points = []
                 for px, py in points:
-                    x = x if px == "*" else float(px) / units
-                    y = y if py == "*" else float(py) / units
+                    x = x if px == "*" else int(px)
+                    y = y if py == "*" else int(py)
                     path_points.append((x, y))
                 for (x0, y0), (x1, y1) in zip(path_points, path_points[1:]):
-                    add_segment(length, match[1], x0, y0, x1, y1, gcell)
+                    add_segment(length, match[1], x0, y0, x1, y1, int(round(gcell * units)))
     if die is None:
         raise SystemExit(f"{path}: no DIEAREA")
-    return die, macros, length
+    return die, macros, {key: value / units for key, value in length.items()}
 
 
 def add_segment(length, layer, x0, y0, x1, y1, gcell):
+    """Adds a straight wire, cut at gcell edges; coordinates in database units."""
     if x0 == x1:
         low, high = sorted((y0, y1))
-        column = int(x0 // gcell)
-        position = low
-        while position < high:
-            row = int(position // gcell)
-            end = min(high, (row + 1) * gcell)
-            length[(layer, column, row)] += end - position
-            position = end
+        column = x0 // gcell
+        for row in range(low // gcell, high // gcell + 1):
+            part = min(high, (row + 1) * gcell) - max(low, row * gcell)
+            if part > 0:
+                length[(layer, column, row)] += part
     elif y0 == y1:
         low, high = sorted((x0, x1))
-        row = int(y0 // gcell)
-        position = low
-        while position < high:
-            column = int(position // gcell)
-            end = min(high, (column + 1) * gcell)
-            length[(layer, column, row)] += end - position
-            position = end
+        row = y0 // gcell
+        for column in range(low // gcell, high // gcell + 1):
+            part = min(high, (column + 1) * gcell) - max(low, column * gcell)
+            if part > 0:
+                length[(layer, column, row)] += part
 
 
 def main():
