@@ -118,7 +118,7 @@ set port_buffer      sg13g2_buf_4
 # ------------------------------------------------------------------------------
 
 set cts_cluster_size 8             ;# the kit's fanout limit, clocks included
-set cts_buffer_distance 400.0
+set cts_buffer_distance 800.0
 set cts_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer  sg13g2_buf_16
 set cts_max_skew     0.300
