@@ -165,6 +165,71 @@ foreach row $schedule {
 }
 
 # ------------------------------------------------------------------------------
+# Reference insertion chains
+# ------------------------------------------------------------------------------
+
+# The chains behind the reference root muxes were sized on estimated wires,
+# and routing left toggle registers up to 0.75 ns after their samplers, past
+# the toggle window (run 023). On extracted wires each chain loses or gains
+# buffers until the toggle register sees its clock near the samplers'.
+proc mean_clock_arrival {pattern} {
+    set half [expr {[get_property [get_clocks sys_clk] period] / 2.0}]
+    set total 0.0
+    set count 0
+    foreach pin [get_pins $pattern] {
+        set value [get_property $pin arrival_max_rise]
+        if {![string is double -strict $value]} {
+            continue
+        }
+        if {$value > $half} {
+            set value [expr {$value - $half}]
+        }
+        set total [expr {$total + $value}]
+        incr count
+    }
+    if {!$count} {
+        error "no clock arrival at $pattern"
+    }
+    return [expr {$total / $count}]
+}
+
+for {set n 0} {$n < 16} {incr n} {
+    set toggle   [mean_clock_arrival "g_ref\\\[$n\\\].u_ref.edge_toggle*/CLK"]
+    set samplers [mean_clock_arrival "g_ref\\\[$n\\\].u_ref.u_sample_*.first_stage*/CLK"]
+    set error [expr {$toggle - $samplers - $ref_latency_offset}]
+    set chain [lmap inst [$block getInsts] {expr {[string match "ref${n}_insertion*" [$inst getName]] ? $inst : [continue]}}]
+    set count [expr {int(round($error / $ref_stage_delay))}]
+    if {$count > 0} {
+        foreach buffer [lrange $chain 0 [expr {min($count, [llength $chain]) - 1}]] {
+            set input_net  [[$buffer findITerm A] getNet]
+            set output_net [[$buffer findITerm X] getNet]
+            foreach iterm [$output_net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $input_net
+                }
+            }
+            foreach iterm [$buffer getITerms] {
+                if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+                    $iterm disconnect
+                }
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output_net
+        }
+    } elseif {$count < 0} {
+        set mux [$block findInst "u_clock_reset.g_ref\\\[$n\\\].u_ref_clock_mux.u_cell"]
+        set location [lmap value [$mux getLocation] {expr {double($value) / $dbu}}]
+        for {set added 0} {$added < -$count} {incr added} {
+            insert_buffer -net [[[$mux findITerm X] getNet] getName] -buffer_cell $ref_delay_buffer \
+                -location $location -buffer_name ref${n}_insertion -net_name ref${n}_insertion
+        }
+    }
+    puts [format "ref_clk%-2d toggle %.3f ns, samplers %.3f ns, chain %d buffers, %+d" \
+        $n $toggle $samplers [llength $chain] [expr {-$count}]]
+}
+
+# ------------------------------------------------------------------------------
 # Func repair
 # ------------------------------------------------------------------------------
 
@@ -172,7 +237,7 @@ remove_fillers
 global_route -start_incremental
 
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_design
 write_state $report "func, repaired"

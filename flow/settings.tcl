@@ -118,7 +118,7 @@ set port_buffer      sg13g2_buf_4
 # ------------------------------------------------------------------------------
 
 set cts_cluster_size 8             ;# the kit's fanout limit, clocks included
-set cts_buffer_distance 800.0
+set cts_buffer_distance 1200.0       ;# trunk a buffer drives; 400 left 0.5 ns of repeaters (runs 023, 024)
 set cts_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer  sg13g2_buf_16
 set cts_max_skew     0.300
@@ -146,6 +146,7 @@ set tap_route_shift  0.000         ;# routed offsets against those at placement,
 # kept on every layer.
 set route_adjustments {Metal2 0.05 Metal3 0.15 Metal4 0.05 Metal5 0.15}
 set route_cap_margin  20
+set eco_setup_margin  0.150         ;# routing the ECO's changes lost 0.142 ns on repaired paths (run 023)
 set route_slew_margin 10
 set antenna_cell     sg13g2_antennanp
 set antenna_margin   30
