@@ -136,8 +136,9 @@ The findings of the first review are given in the following table.
      - One offset cannot hold within 150 ps at every corner, since buffer
        delay scales by about 0.6 from slow to fast.
      - moderate
-     - Offsets given per corner from the placed tree; routed arrivals held
-       to the same corner.
+     - The slow offset is the design's; the typical and fast offsets are
+       derived from the tap chains at the clock-tree stage, before routing,
+       and the routed arrivals are held to them at each corner.
      - scripts/check_schedule.py against routed arrivals at each corner
        (``make measure``).
    * - B5
