@@ -15,3 +15,11 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,cells
 014,2026-12-20,8662391,route,-0.157,-1.229,-0.070,42696,see record 014,1126978,71998,stage scripts of run 013 (uncommitted); full sign-off full2: crossings clocks and lvs pass; toggle paths setup -0.157 and shift hold -0.070; the flow's own -1.042 ns run fixed by one shift repair
 015,2026-12-20,caacf0d,route,-0.836,-2.731,-0.125,23899,not run,1144095,71671,current RTL 18d3bc4 in build/phys/final2; sign-off slack electrical clocks only: cfg_clk to sys_clk setup and shift toggle hold miss; schedule met but u_gains -1.014 ns; insertion 2.290 ns; skew 0.402 ns
 016,2026-12-20,caacf0d,signoff,-0.836,-2.731,-0.125,23899,0,1144095,71671,whole sign-off on the layout of run 015 (RTL 18d3bc4): 27 checks pass; slack electrical and record fail; lvs 12 of 12; drc 0 without the extra rules; ir 0.048%; power 74.1 mW
+017,2026-12-20,b91f911,place,0.000,0.000,-0.609,,not routed,1020518,54764,clock gates inferred by synthesis: 357 gates on 3164 of 8046 flops; equivalence exit 0; rtl structure equiv and early pass on the placement
+018,2026-12-20,8725c33,function,,,,,,,,mutants: default draw 30 of 30; seeds 2 and 3 26 of 30 each after new tests; bench 9.3 s in 12 runs
+019,2026-12-20,e18182d,views,,,,,,,,hand-off views of the layout of run 020 (views_dev) and their check at an empty top: within 14 ps of sign-off but the AXI ports (0.11 to 0.29 ns pessimistic)
+020,2026-12-20,483de5b,route,0.143,0.000,0.080,22994,0,1143330,71267,flow timing within 15 ps of sign-off with the open timer's extraction; first ECO stage: sign-off slack and electrical pass on build/eco_dev
+021,2026-12-20,ade155a,route,-0.076,-0.213,0.119,40517,0,1137335,69462,first layout with clock gates: 52.6 mW (clock 26.7) against 74.1 (34.8); insertion 2.916 ns over 2.7; shift hold cells on D paths; schedule 5 misses
+022,2026-12-20,2cd1337,route,-0.163,-0.423,0.118,43732,0,1136781,69903,gates ahead of the tree: bank trees left 1 ns late; shift D hold removed; flow figures after the ECO stage
+023,2026-12-20,bb55728,route,-0.179,-0.552,0.101,1623,0,1121238,68577,bank trees first; measured layer adjustments; reference chains left toggles up to 0.75 ns late; flow figures
+024,2026-12-20,42a6019,route,-0.140,-1.104,0.074,2048,0,1122286,68478,800 um trunk: insertion 2.66 ns at the tree; accumulator paths after the ECO reroute; flow figures
