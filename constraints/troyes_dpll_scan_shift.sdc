@@ -74,13 +74,14 @@ set_output_delay {*}$scan_mean -min  0.000 $functional_outputs
 # Functional data pins of scan flops
 # ------------------------------------------------------------------------------
 
-# Shift stores no flop's D pin, so its hold check is removed in this mode
-# alone. Proof: every flop is the kit's scan flop, whose next state is
-# SCE & SCD | !SCE & D, and every SCE is on scan_en, which case analysis
-# holds at 1 here. The kit checks D hold with no condition on SCE, and
-# repairing those checks put delay cells on func paths (run 021).
+# Shift stores no flop's D pin, so the hold check between registers and a
+# D pin is removed in this mode alone; ports keep theirs. Proof: every flop
+# is the kit's scan flop, whose next state is SCE & SCD | !SCE & D, and
+# every SCE is on scan_en, which case analysis holds at 1 here. The kit
+# checks D hold with no condition on SCE, and repairing those checks put
+# delay cells on func paths (run 021).
 set scan_flops [get_cells -filter "ref_name =~ sg13g2_sdf*" *]
-set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
 
 # ------------------------------------------------------------------------------
 # Derates
