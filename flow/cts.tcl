@@ -126,12 +126,11 @@ foreach row $schedule {
 # Clock trees
 # ------------------------------------------------------------------------------
 
-# Trees are built from the root mux of every clock. A clock gate drives its
-# bank of eight registers or fewer without a tree, so that its own delay is
-# all that the gated branch adds; with a buffer behind every gate the
-# registers sat 2.9 ns behind sys_clk at slow (run 021), over the 2.7 ns
-# insertion limit. Banks that are larger or spread wider get their own tree
-# first, so that the trees from the roots are balanced against it.
+# Trees are built from the root mux of every clock. The tree behind each
+# clock gate is built first, so that the trees from the roots are balanced
+# against it (run 022). Only a compact bank of eight registers or fewer is
+# driven by its gate alone, since the gate's own drive leaves a clock slew
+# over the 150 ps limit on anything wider (run 025).
 set root_nets {}
 foreach name [list u_clock_reset.u_sys_clock_mux.u_cell u_clock_reset.u_cfg_clock_mux.u_cell] {
     set mux [$block findInst $name]
