@@ -1,0 +1,17 @@
+name,figure,value
+troyes_dpll,bench_channels,8
+troyes_dpll,bench_update_cycles,1024
+troyes_dpll,cell_area_um2,1.12809e+06
+troyes_dpll,core_area_um2,3.37984e+06
+troyes_dpll,die_area_um2,3.39535e+06
+troyes_dpll,excepted_endpoints,9525
+troyes_dpll,exceptions,17
+troyes_dpll,hold_slack_ns,0.075409
+troyes_dpll,max_delays_ns,15.5
+troyes_dpll,period_ns,7.5
+troyes_dpll,power_mw,50.54
+troyes_dpll,setup_slack_ns,0.068727
+troyes_dpll,synth_cells,54756
+troyes_dpll,timed_endpoints,34977
+troyes_dpll,update_slack_cycles,0
+troyes_dpll,wire_length_um,7.28989e+06
