@@ -16,6 +16,9 @@ pins ``A_CLK`` of the eight SRAMs and the clock pin of the cfg_clk divider.
 Each scheduled sink leaves the tree before it is built and is hung afterwards
 on a chain of ``sg13g2_buf_16`` tap buffers, one buffer for each 700 um, from
 the tree net whose arrival brings the sink nearest its slow-corner target.
+The ECO stage times every chain again on extracted wires and moves a chain
+that is more than 0.060 ns off its slow target onto a tree net within
+300 um that brings it closer.
 
 An offset is the mean clock arrival at a group's sinks less the mean at the
 clock's unscheduled registers, negative for an early clock. A register on
@@ -39,19 +42,20 @@ typical and fast corners are derived for each layout at the clock-tree
 stage, because a tap chain's delay scales with the corner by a factor of its
 own and no single figure holds at every corner within 150 ps.
 
-Unless a table says otherwise, figures come from layout sched_dev (flow of
-commit 98f452a, previous netlist), which is the routed build of the netlist
-before clock gating. Its clock-tree stage ran with the constraints of commit
-e6bb717, which differ from those of 98f452a only in the fine-code input
-delays. The routed parasitics are the open timer's extraction, scaled per
-corner as sign-off scales them (capacitance 1.12, 1.00 and 0.88). The figures
-can be replaced from the release run by the scripts of section 7.
+Every measured figure of this document comes from run 026 (commit
+8f42520), the layout that ``make signoff`` built from a clean checkout of
+that commit. It carries the inferred clock gates, with a tree behind every
+gate but those of the most compact banks, and the ECO stage, and its routed
+figures are of the final layout after that stage. The
+routed parasitics are the open timer's extraction, scaled per corner as
+sign-off scales them (capacitance 1.12, 1.00 and 0.88). The whole sign-off
+passed on this layout.
 
 2 Scheduled groups
 ==================
 
-The groups, their sinks and their tap chains in layout sched_dev are given
-in the following table. Every group is on sys_clk.
+The groups, their sinks and their tap chains in run 026 (commit 8f42520)
+are given in the following table. Every group is on sys_clk.
 
 ================  ==========================================  ==========
 group             sink                                        tap chain
@@ -66,6 +70,11 @@ sram_gains        ``u_gains.u_macro/A_CLK``                   1 buffer
 sram_monitor      ``u_monitor.u_macro/A_CLK``                 2 buffers
 cfg_divider       ``u_clock_reset.cfg_divider$_DFF_P_/CLK``   1 buffer
 ================  ==========================================  ==========
+
+The ECO stage of run 026 moved the chains of ``g_history[0]``,
+``g_history[2]`` and ``u_chan_state``, which it found 0.141, 0.079 and
+0.108 ns earlier than the schedule on extracted wires, to other tree nets.
+The chain lengths were kept.
 
 3 Offsets
 =========
@@ -95,31 +104,37 @@ functional constraints of the built tree, and writes
 ``4_cts_offsets_CORNER.csv``. It reads arrivals by the rules of the routed
 check. Its slow figure is the check that the taps met their aim.
 
-The offsets are given in the following table, in ns. The derived figures
-rest on placement wire estimates, so they are estimates of the routed tree.
+The offsets of run 026 (commit 8f42520) are given in the following table,
+in ns. The derived figures rest on placement wire estimates, so they are
+estimates of the routed tree.
 
 ================  ==========  ==========  ==========  ==========
 group             slow,       slow,       typical,    fast,
                   schedule    derived     derived     derived
 ================  ==========  ==========  ==========  ==========
-sram_history0     -0.850      -0.790      -0.486      -0.326
-sram_history1     -0.850      -0.810      -0.506      -0.344
-sram_history2     -0.850      -0.753      -0.475      -0.323
-sram_history3     -0.850      -0.857      -0.537      -0.365
-sram_chan_state   -0.850      -0.843      -0.530      -0.361
-sram_estimator    -0.850      -0.717      -0.452      -0.308
-sram_gains        -0.850      -0.880      -0.533      -0.349
-sram_monitor      -0.850      -0.753      -0.454      -0.299
-cfg_divider       -0.900      -0.966      -0.627      -0.440
+sram_history0     -0.850      -0.903      -0.586      -0.405
+sram_history1     -0.850      -0.805      -0.495      -0.325
+sram_history2     -0.850      -0.838      -0.538      -0.367
+sram_history3     -0.850      -0.799      -0.491      -0.320
+sram_chan_state   -0.850      -0.871      -0.560      -0.384
+sram_estimator    -0.850      -0.811      -0.532      -0.370
+sram_gains        -0.850      -0.861      -0.553      -0.377
+sram_monitor      -0.850      -0.769      -0.507      -0.353
+cfg_divider       -0.900      -0.884      -0.587      -0.416
 ================  ==========  ==========  ==========  ==========
 
 The mean arrival at the 6,452 unscheduled registers at the clock-tree stage is
-2.075 ns at slow, 1.343 ns at typical and 0.932 ns at fast. An offset keeps
-0.61 to 0.65 of its slow value at typical and 0.40 to 0.46 at fast. The
-derived slow offsets lie within 0.133 ns of the schedule (u_estimator). The
-tree stage's last round of tap moves is not timed again before the stage ends,
-and the reference insertion, the scan_clk feed and the repairs come after it,
-so the aim at the slow corner is met only to about that figure.
+2.143 ns at slow, 1.413 ns at typical and 0.991 ns at fast. An offset keeps
+0.61 to 0.66 of its slow value at typical and 0.40 to 0.47 at fast. The
+derived slow offsets lie within 0.081 ns of the schedule (``u_monitor``).
+The tree stage's last round of tap moves is not timed again before the stage
+ends, and the reference insertion, the scan_clk feed and the repairs come
+after it, so the aim at the slow corner is met only to about that figure.
+
+Note that the typical and fast targets are derived before the ECO stage
+moves any chain. For the three chains that it moved in run 026 the targets
+rest on the tree net that the chain had left, and two of them show the
+largest differences at those corners (section 5).
 
 4 Justifying paths
 ==================
@@ -131,67 +146,71 @@ assigned delay on the wire into each sink, so that the clock stays
 propagated with its derates and pessimism removal, and cfg_clk follows the
 divider. Both timings keep the hold cells that repair inserted for the
 scheduled tree, so a layout built without offsets would carry more of them.
+In run 026 the move added 0.76 to 0.88 ns of wire delay at slow.
 
 4.1 SRAM clocks
 ---------------
 
 The path that justifies each SRAM group is hold from the registers into
-``A_ADDR``, ``A_DIN`` and ``A_BM``. Its worst slack is given in the following
-table in ns, with the offset (with) and without it. Write data binds in
-every case.
+``A_ADDR``, ``A_DIN`` and ``A_BM``. Its worst slack in run 026 (commit
+8f42520) is given in the following table in ns, with the offset (with) and
+without it. Write data binds in every case.
 
 ================  ========  ========  ========  ========  ========  ========
 group             slow,     slow,     typical,  typical,  fast,     fast,
                   with      without   with      without   with      without
 ================  ========  ========  ========  ========  ========  ========
-sram_history0     +0.853    -0.063    +0.483    -0.101    +0.304    -0.097
-sram_history1     +0.924    +0.101    +0.530    +0.023    +0.323    -0.018
-sram_history2     +0.918    +0.089    +0.564    +0.038    +0.366    +0.007
-sram_history3     +1.039    +0.080    +0.621    +0.009    +0.393    -0.026
-sram_chan_state   +0.522    -0.384    +0.307    -0.263    +0.187    -0.199
-sram_estimator    +0.314    -0.427    +0.164    -0.301    +0.087    -0.226
-sram_gains        +0.662    -0.406    +0.422    -0.262    +0.277    -0.193
-sram_monitor      +0.574    -0.302    +0.352    -0.200    +0.225    -0.150
+sram_history0     +0.618    -0.205    +0.391    -0.138    +0.241    -0.115
+sram_history1     +0.794    -0.069    +0.458    -0.051    +0.262    -0.052
+sram_history2     +0.766    -0.088    +0.468    -0.076    +0.287    -0.082
+sram_history3     +0.812    -0.041    +0.475    -0.031    +0.275    -0.036
+sram_chan_state   +0.389    -0.395    +0.242    -0.261    +0.144    -0.193
+sram_estimator    +0.382    -0.472    +0.232    -0.311    +0.135    -0.226
+sram_gains        +0.376    -0.535    +0.235    -0.331    +0.147    -0.221
+sram_monitor      +0.376    -0.455    +0.235    -0.301    +0.150    -0.211
 ================  ========  ========  ========  ========  ========  ========
 
 The other paths that the SRAM clocks move are given in the following table,
 as the worst slack over the eight SRAMs in ns. The controls are ``A_MEN``,
 ``A_WEN`` and ``A_REN``. The read path gains what the inputs' setup pays,
-and at the slow corner it would miss without the offset (``g_history[2]``,
-read bit 0).
+and at the slow corner it would miss without the offset (``g_history[3]``,
+read bit 17).
 
 ==========================  ========  ========  ========  ========  ========  ========
 path                        slow,     slow,     typical,  typical,  fast,     fast,
                             with      without   with      without   with      without
 ==========================  ========  ========  ========  ========  ========  ========
-hold into A_ADDR            +0.544    -0.256    +0.305    -0.193    +0.176    -0.160
-hold into the controls      +0.881    +0.140    +0.515    +0.050    +0.319    -0.016
-setup into the inputs       +1.408    +2.234    +3.818    +4.336    +5.156    +5.480
-setup of the read path      +0.469    -0.360    +3.269    +2.742    +4.834    +4.476
-hold of the read path       +4.157    +5.021    +2.417    +2.969    +1.429    +1.793
+hold into A_ADDR            +0.495    -0.337    +0.297    -0.239    +0.174    -0.182
+hold into the controls      +0.962    +0.163    +0.545    +0.042    +0.326    -0.011
+setup into the inputs       +2.077    +2.901    +4.311    +4.823    +5.443    +5.777
+setup of the read path      +0.778    -0.076    +3.501    +2.994    +5.024    +4.705
+hold of the read path       +3.970    +4.742    +2.278    +2.736    +1.322    +1.604
 ==========================  ========  ========  ========  ========  ========  ========
 
 4.2 cfg_clk divider
 -------------------
 
 The path that justifies the divider's offset is the crossing between cfg_clk
-and sys_clk registers in both directions. Its worst slack is given in the
-following table in ns.
+and sys_clk registers in both directions. Its worst slack in run 026 (commit
+8f42520) is given in the following table in ns.
 
 ==========================  ========  ========  ========  ========  ========  ========
 path                        slow,     slow,     typical,  typical,  fast,     fast,
                             with      without   with      without   with      without
 ==========================  ========  ========  ========  ========  ========  ========
-cfg_clk to sys_clk, setup   +0.279    -0.736    +3.036    +2.379    +4.611    +4.156
-cfg_clk to sys_clk, hold    +2.031    +2.949    +1.179    +1.773    +0.690    +1.102
-sys_clk to cfg_clk, setup   +2.498    +3.416    +4.400    +4.994    +5.465    +5.877
-sys_clk to cfg_clk, hold    +0.392    -0.623    +0.250    -0.406    +0.183    -0.272
+cfg_clk to sys_clk, setup   +0.776    -0.124    +3.346    +2.766    +4.795    +4.396
+cfg_clk to sys_clk, hold    +1.351    +2.165    +0.762    +1.287    +0.424    +0.786
+sys_clk to cfg_clk, setup   +3.552    +4.366    +4.967    +5.492    +5.781    +6.143
+sys_clk to cfg_clk, hold    +0.385    -0.515    +0.250    -0.331    +0.175    -0.224
 ==========================  ========  ========  ========  ========  ========  ========
 
 The worst cfg_clk to sys_clk setup path ends at
-``u_registers.gains_req_wdata[28]`` at every corner, and the worst sys_clk
-to cfg_clk hold path at ``u_axi_slave.s_axi_rdata[4]`` (slow and typical)
-and at the removal check of ``u_registers.chan_cfg[7][6]`` (fast).
+``u_registers.gains_req_wdata[15]`` at slow and at
+``u_registers.gains_req_bm[18]`` at typical and fast. The worst sys_clk to
+cfg_clk hold path ends at ``u_axi_slave.s_axi_rdata[17]`` (slow and typical)
+and ``u_axi_slave.s_axi_rdata[15]`` (fast). The sys_clk to cfg_clk setup
+figure is the recovery check of ``u_registers.alarm_mask[26]`` at every
+corner.
 
 5 Routed arrivals
 =================
@@ -199,14 +218,15 @@ and at the removal check of ``u_registers.chan_cfg[7][6]`` (fast).
 ``scripts/check_schedule.py`` times the routed DEF in the open timer, one
 session a corner, and holds each routed offset to the schedule at slow and
 to the derived offset at typical and fast. The insertion delay and skew of
-the unscheduled registers are given in the following table.
+the unscheduled registers in run 026 (commit 8f42520) are given in the
+following table.
 
 ========  ===============  ==========  ==========  ========
 corner    insertion (ns)   mean (ns)   skew (ns)   result
 ========  ===============  ==========  ==========  ========
-slow      2.454            2.144       0.466       met
-typical   1.573            1.367       0.314       met
-fast      1.065            0.929       0.213       met
+slow      2.231            2.035       0.368       met
+typical   1.480            1.286       0.308       met
+fast      1.038            0.859       0.254       met
 ========  ===============  ==========  ==========  ========
 
 The routed offsets and their difference from the target of section 3 are
@@ -216,25 +236,24 @@ given in the following table in ns.
 group             slow,     slow,     typical,  typical,  fast,     fast,
                   routed    differ.   routed    differ.   routed    differ.
 ================  ========  ========  ========  ========  ========  ========
-sram_history0     -0.916    -0.066    -0.583    -0.097    -0.400    -0.075
-sram_history1     -0.823    +0.027    -0.507    -0.001    -0.340    +0.004
-sram_history2     -0.828    +0.022    -0.526    -0.051    -0.358    -0.035
-sram_history3     -0.960    -0.110    -0.612    -0.074    -0.419    -0.054
-sram_chan_state   -0.906    -0.056    -0.570    -0.040    -0.386    -0.025
-sram_estimator    -0.741    +0.109    -0.465    -0.013    -0.313    -0.005
-sram_gains        -1.069    -0.219    -0.684    -0.151    -0.470    -0.121
-sram_monitor      -0.876    -0.026    -0.552    -0.097    -0.375    -0.076
-cfg_divider       -1.015    -0.115    -0.657    -0.029    -0.455    -0.016
+sram_history0     -0.823    +0.027    -0.529    +0.057    -0.356    +0.050
+sram_history1     -0.863    -0.013    -0.510    -0.015    -0.313    +0.012
+sram_history2     -0.854    -0.004    -0.544    -0.006    -0.369    -0.002
+sram_history3     -0.854    -0.004    -0.506    -0.015    -0.311    +0.009
+sram_chan_state   -0.784    +0.066    -0.502    +0.057    -0.338    +0.046
+sram_estimator    -0.855    -0.005    -0.543    -0.011    -0.361    +0.009
+sram_gains        -0.912    -0.062    -0.566    -0.013    -0.368    +0.009
+sram_monitor      -0.831    +0.019    -0.536    -0.029    -0.362    -0.008
+cfg_divider       -0.900    +0.000    -0.581    +0.007    -0.399    +0.016
 ================  ========  ========  ========  ========  ========  ========
 
-The check fails on this layout with three misses. ``u_gains`` is 0.219 ns
-past its slow target and beyond the 1.0 ns bound, and 0.151 ns past its
-typical target. The divider is within its tolerance at slow but 1.015 ns
-early, beyond the bound. From the clock-tree estimate to the routed
-extraction, the mean of the unscheduled registers rose by 0.07 ns at slow
-and six of the nine scheduled sinks moved earlier, so almost every difference
-is negative. The ``u_gains`` sink, one buffer below a level-2 tree net,
-moved most (0.13 ns earlier at slow).
+The check passes on this layout with no miss. Every routed offset is within
+0.066 ns of its target (``u_chan_state`` at slow) and within 0.912 ns of
+nominal (``u_gains`` at slow). At typical and fast the largest differences
+belong to ``g_history[0]`` and ``u_chan_state``, whose chains the ECO stage
+moved after the targets were derived (section 3.2). From the clock-tree
+estimate to the routed extraction, the mean of the unscheduled registers
+fell by 0.108 ns at slow, 0.127 ns at typical and 0.132 ns at fast.
 
 6 Hold
 ======
@@ -243,17 +262,19 @@ moved most (0.13 ns earlier at slow).
 ----------------------------------
 
 Without the offsets, write-data hold into the SRAMs fails at every corner,
-by up to 0.427 ns at slow (u_estimator). With them, the least hold slack
-into the SRAMs lies on address and write data at the fast corner, where the
-chains give only 0.30 to 0.47 ns of routed offset. Write data keeps 0.087 to
-0.393 ns there and address 0.176 to 1.016 ns, against 0.314 to 1.039 ns and
-0.544 to 3.043 ns at slow. The fast corner is therefore where hold repair,
-which aims at a margin of 0.1 ns, has to place cells on SRAM address and
-write data, although the names of those cells do not show the corner
-(section 6.2). The early clocks also move hold onto the read path, whose
-slack falls by 0.28 to 0.43 ns at fast and stays at 1.43 ns or more. The
-early divider moves hold onto the cfg_clk to sys_clk paths, which keep
-0.690 ns at fast.
+by up to 0.535 ns at slow (``u_gains``). With them, the least hold slack
+into the SRAMs lies on write data and address at the fast corner, where the
+chains give only 0.31 to 0.37 ns of routed offset. Write data keeps 0.135 to
+0.287 ns there and address 0.174 to 0.667 ns, against 0.376 to 0.812 ns and
+0.495 to 1.847 ns at slow. The fast corner is therefore where hold repair,
+which aims at a margin of 0.1 ns, places cells on SRAM write data, although
+the names of those cells do not show the corner (section 6.2).
+
+The early SRAM clocks move hold onto the read path (``A_CLK`` to ``A_DOUT``
+to a register), whose slack falls by 0.28 to 0.33 ns at fast and stays at
+1.32 ns or more. The early divider moves hold onto the cfg_clk to sys_clk
+paths, whose slack falls by 0.36 ns at fast to 0.424 ns. Both stay well
+clear of the 0.1 ns margin of hold repair.
 
 6.2 Hold cells
 --------------
@@ -265,43 +286,55 @@ not the mode or corner. Within a stage, the numbers run in the order of the
 repairs, so the counts of each repair in the stage's log split the stage by
 mode. The corner is not told, since the clock-tree, routing and ECO stages
 repair with slow and fast loaded together (placement times the slow corner
-alone). The cells by stage and mode are
-given in the following table. The ECO rows come from a test run of the ECO
-stage on this routed layout (layout eco_dev). That stage also resized hold
-cells of the clock-tree stage, whose shift cells grow from 2,003 to 3,119 um2
-there.
+alone). The cells of run 026 (commit 8f42520) that remain in the final
+layout are given in the following table by stage and mode, with their area
+in the final layout.
 
 =================  ========  ======  ===========  ===========
 stage              mode      cells   area (um2)   share
 =================  ========  ======  ===========  ===========
-placement          func      20      234
-clock tree         func      198     2,765
-clock tree         shift     201     2,003
-routing            func      39      305
-sched_dev, total             458     5,307        0.46%
-ECO                func      342     2,562
-ECO                shift     658     6,784
-eco_dev, total               1,458   15,785       1.37%
+placement          func      24      386
+clock tree         func      149     1,497
+clock tree         shift     2       15
+routing            func      110     896
+ECO                func      493     3,687
+ECO                shift     34      247
+total                        812     6,728        0.60%
 =================  ========  ======  ===========  ===========
 
 The placement cells come from setup repair, which inserts a hold cell where
-it mends hold on the way. The share is of the standard-cell area (1,143,330
-um2 in sched_dev, 1,153,904 um2 in eco_dev), against the 8% budget.
+it mends hold on the way. Placement inserted 40 and later stages removed 16.
+Placement times with ideal clocks, before the SRAM clocks are early, so
+each of its 24 remaining cells drives SRAM write data or address and
+answers a miss that the schedule removes. The clock-tree and routing rows
+include 2 and 3 cells from setup repair. The ECO stage's func repair
+started from a met hold (+0.051 ns, ``u_chan_state`` write data) and
+brought 36 endpoints up to the 0.1 ns margin. The share is of the
+standard-cell area (1,128,087 um2), against the 8% budget.
 
 The pins that the hold cells drive, through any hold cells behind them, are
-given in the following table for layout sched_dev. A scan input is timed
-mostly in shift, the other pins in func.
+given in the following table for run 026 (commit 8f42520).
 
 =====================  ======  ===========
 pins driven            cells   area (um2)
 =====================  ======  ===========
-SRAM address           14      145
-SRAM write data        49      553
-SRAM controls          4       62
-register D             273     3,110
-scan input (SCD)       36      370
-logic gate inputs      82      1,067
+SRAM address           4       54
+SRAM write data        228     1,978
+SRAM controls          0       0
+register D             148     1,288
+scan input (SCD)       328     2,605
+output ports           76      552
+logic gate inputs      27      236
+more than one kind     1       15
 =====================  ======  ===========
+
+Of the write-data cells, 160 came from the ECO stage's func repair, 45 from
+the clock tree's and 22 from placement. The scan inputs take the most
+cells, and 325 of the 328 came from the func repairs, because the func
+timing keeps the hold check at ``SCD`` that the kit's scan flops carry
+whatever the scan enable. The worst hold endpoint of the clock tree's func
+repair was such a pin (``u_registers.fw_high[7][4]``, -0.396 ns). The
+shift repairs placed 36 cells, mostly on register D and output ports.
 
 7 Figures and how they are made
 ===============================
@@ -309,7 +342,7 @@ logic gate inputs      82      1,067
 The scripts of the following table regenerate every figure above from a
 build folder (``FLOW_DIR``). The two flow scripts are timing sessions of the
 place-and-route tool for one corner (``REPORT_CORNER``), like the final
-timing, and take about 20 s each.
+timing.
 
 ==================================  ==============================================
 script                              writes
@@ -321,9 +354,9 @@ script                              writes
 ``scripts/check_utilization.py``    hold cells by stage and pin (section 6)
 ==================================  ==============================================
 
-For layout sched_dev, the typical corner's scaled parasitics were written
-with a scale of 1.00 from the nominal extraction, as the final timing
-writes them, since the build predates the typical report. The split of
-hold cells by mode was read from the stage logs and the cells' numbers.
-The whole sign-off was not run on this layout, and the schedule check was
-not run on layout eco_dev.
+In run 026 the two flow scripts ran within ``make signoff`` (targets
+``offsets`` and ``schedule-slack``), and the two checks in its ``measure``
+step, with the arguments of ``flow/flow.mk``. The split of hold cells by
+mode and the write-data and scan-input counts by stage were read from the
+stage logs, the cells' numbers and the stage DEFs. The ECO stage's tap
+moves were read from its log.
