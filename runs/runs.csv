@@ -23,3 +23,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,cells
 022,2026-12-20,2cd1337,route,-0.163,-0.423,0.118,43732,0,1136781,69903,gates ahead of the tree: bank trees left 1 ns late; shift D hold removed; flow figures after the ECO stage
 023,2026-12-20,bb55728,route,-0.179,-0.552,0.101,1623,0,1121238,68577,bank trees first; measured layer adjustments; reference chains left toggles up to 0.75 ns late; flow figures
 024,2026-12-20,42a6019,route,-0.140,-1.104,0.074,2048,0,1122286,68478,800 um trunk: insertion 2.66 ns at the tree; accumulator paths after the ECO reroute; flow figures
+025,2026-12-20,8e83288,signoff,0.071,0.000,0.114,1733,0,1116094,68314,first clean make signoff: FAIL on constrained (shift D exception cut port hold) and clocks (gates driving banks alone: 280 ps slew); 27 checks pass
+026,2026-12-20,8f42520,signoff,0.069,0.000,0.075,1670,0,1128087,68833,release 1.0: clean make signoff SIGNOFF PASS (29 checks) and every project script passes; insertion 2.231 ns; schedule within 66 ps; 50.5 mW

@@ -8,53 +8,73 @@ multipliers runs every channel's PI loop filter, frequency-history averager
 and three-state holdover estimator in turn. Each update sends a 48-bit
 fractional frequency word to the output synthesizer. Configuration comes over
 AXI4-Lite. The block is one hardened level in IHP SG13G2 with eight
-single-port SRAMs, taken from SystemVerilog to layout at 133 MHz.
+single-port SRAMs, taken from SystemVerilog to layout at 133 MHz with full
+scan, inferred clock gates and a written clock-skew schedule.
 
-<img src="doc/images/routed.png" alt="Routed layout" width="480">
+<img src="doc/images/routed.png" alt="Routed layout, clock wires drawn" width="480">
 
-**The design is not signed off.** The table gives the targets against the
-measured results of the routed layout of run 015 (RTL of commit 18d3bc4, flow
-of commit caacf0d), with the run (runs/) behind each figure; "sign-off" is
-the whole `signoff run` on that layout (run 016).
+**The design is signed off.** `make signoff` from a clean checkout of commit
+8f42520 (tag `v1.0`), with an empty build folder, gave `SIGNOFF PASS` (29
+checks passed; frozen, rebuilt, levels, faults and record not applicable)
+and every project script passed (run 026). The table gives the targets
+against that run's figures.
 
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| sys_clk setup, func, slow corner, 5% OCV, 0.2 ns uncertainty | WNS >= 0 at 7.518 ns | -0.836 ns, TNS -2.731 ns, 15 endpoints, all cfg_clk to sys_clk (sign-off) | 015, caacf0d |
-| hold, func, slow, typical and fast | >= 0 | met at every corner (sign-off) | 015, caacf0d |
-| hold, scan_shift, slow, typical and fast | >= 0 | -0.125, -0.114, -0.093 ns on reference toggle paths (sign-off) | 015, caacf0d |
-| placed WNS before the first full pass | >= -0.375 ns | 0.000 ns | 010, 293b83c |
-| update interval at 8 channels | 96 x 8 + 256 = 1,024 cycles | 1,024 cycles (bench `workload`) | 016, caacf0d |
-| channels | 4 to 10 | 8 | 009, 293b83c |
-| synthesized cells | planned 30,000, ceiling 60,000 | 59,858 (55,218 without buffers and ties) | 015, caacf0d |
-| utilization | 52% at the floorplan | 52.0% at the floorplan, 56.8% routed | 010, 015, 293b83c, caacf0d |
-| outline | 1.6:1 | 2355.36 x 1472.10 um die | 015, caacf0d |
-| north-east keep-out | W/4 x H/3, empty | empty of cells, wires and grid (floorplan check) | 010, 293b83c |
-| sys_clk insertion delay, slow | 2.7 ns | 2.290 ns | 015, caacf0d |
-| skew among unscheduled registers | 0.6 ns | 0.402 ns slow, 0.267 typical, 0.179 fast | 015, caacf0d |
-| scheduled arrivals | within 1.0 ns of nominal, routed within 150 ps of the schedule | SRAMs -0.74 to -1.01 ns at slow; all within 150 ps at every corner except u_gains at slow (-1.014 against -0.850) | 015, caacf0d |
-| hold buffers | under 8% of standard-cell area | 508 cells, 0.51% | 015, caacf0d |
-| signal layers | Metal1 to Metal5 | Metal1 to Metal5, 0 router violations, 0 antenna faults | 015, caacf0d |
-| slew, capacitance, fanout | Liberty's and the SDC's | one pin at 306.8 fF against 300 fF | 015, caacf0d |
-| static IR drop | 3% per rail | 0.048% at 74.1 mW, ideal supplies on every TopMetal1 pin (sign-off) | 016, caacf0d |
-| DRC, LVS | clean | 0 DRC markers (main rules, extra rules left out), LVS 12 of 12 (sign-off) | 016, caacf0d |
-| equivalence, final netlist against RTL | proved | proved (sign-off `equiv` and `rtl`; the equivalence checker in CI on the placement) | 016, caacf0d |
-| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; slack, electrical and record fail | 016, caacf0d |
+| target | limit | measured (run 026, commit 8f42520) |
+|---|---|---|
+| sys_clk setup, func, slow corner, 5% OCV, 0.2 ns uncertainty | WNS >= 0 at 7.5 ns | +0.069 ns, TNS 0 (typical +0.660, fast +0.901) |
+| hold, func, slow, typical and fast | >= 0 | +0.334, +0.173, +0.075 ns |
+| setup and hold, scan_shift | >= 0 | setup +8.654 ns; hold +0.351, +0.201, +0.120 ns |
+| flow timing against sign-off | worst 20 setup and hold endpoints within 30 ps | within 10 ps at every mode and corner |
+| update interval at 8 channels | 96 x 8 + 256 = 1,024 cycles | 1,024 cycles (bench `workload`) |
+| synthesized cells | planned 30,000, corrected to 55,000; ceiling 60,000 | 54,756 (50,434 without buffers and ties) |
+| clock gating | register banks that share an enable | 357 gates on 3,164 of 8,046 flops; workload 50.5 mW (clock 24.8 mW), against 74.1 (34.8) ungated in run 016 |
+| utilization | 52% at the floorplan | 52.8% placed, 57.5% routed |
+| outline | 1.6:1, at most 3,470,000 um2 | 2330.40 x 1456.98 um, 3,395,346 um2 |
+| north-east keep-out | W/4 x H/3, empty | empty of cells, wires and grid (floorplan check) |
+| sys_clk insertion delay, slow | 2.7 ns | 2.231 ns (mean 2.035 ns) |
+| skew among unscheduled registers | 0.6 ns | 0.368 ns slow, 0.308 typical, 0.254 fast |
+| scheduled arrivals | within 1.0 ns of nominal, routed within 150 ps of the schedule | -0.78 to -0.91 ns at slow; every group within 66 ps of its target at every corner |
+| hold buffers | under 8% of standard-cell area | 812 cells, 0.60% |
+| signal layers | Metal1 to Metal5 | 0 router violations, 0 antenna faults |
+| slew, capacitance, fanout | Liberty's and the SDC's | met; clock pin slew 50 ps at typical |
+| static IR drop | 3% per rail | 0.061% at 50.5 mW, ideal supplies on every TopMetal1 pin |
+| DRC, LVS | clean | 0 DRC markers (extra rules left out), LVS 12 of 12 |
+| equivalence, netlists against RTL | proved | sign-off `equiv` and `rtl`; the equivalence checker in CI on the placement |
+| testbench, coverage, mutants | 12 runs, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 runs pass in 9.8 s; 99.1% lines, 98.3% branches; 30 of 30 and 19 of 20 mutants |
+| scan shift and four-state reset simulation | every chain, no unknown control output | 8 chains, 8,046 flops, 0 wrong bits; no unknown after reset |
+
+## Release 1.0
+
+Release 1.0 is commit 8f42520, tagged `v1.0`. `make signoff` at that commit
+gave `SIGNOFF PASS` and recorded its figures in `runs/signoff.csv` (run
+026). The release run (`make release`, `signoff run --release`) on the same
+layout is recorded in runs/027. Open items are listed below.
 
 ## Status
 
-Closed: the specification, the reference model, the full RTL at 8 channels
-(frozen at commit 18d3bc4), the self-checking testbench (12 runs, all
-passing, with coverage and mutants), the constraints of both modes,
-synthesis, floorplan with the power grid, scan with eight chains, placement,
-the clock tree with its skew schedule, routing, GDS and the hand-off views.
-Sign-off passes on that layout for every check listed in its run except
-those in `signoff/pending`.
+Closed: the specification, the reference model, the RTL at 8 channels
+(frozen at commit 18d3bc4), the self-checking testbench, the constraints of
+both modes, synthesis with clock gating, floorplan and power grid, scan with
+eight chains, placement, the clock tree with its skew schedule
+(doc/schedule.rst), routing, the ECO stage on extracted wires, GDS, the
+hand-off views and the integration notes (doc/integration.rst).
 
-Open, each with its figure in `signoff/pending`: cfg_clk-to-sys_clk setup,
-shift-mode hold on the reference toggle paths, one capacitance limit, the
-slow-corner offset of u_gains, and the sign-off record, which the next whole
-run writes. The design has one level, so flat timing
-across a hierarchy has nothing to judge.
+Open, none of them a sign-off check:
+
+* Global routing ends 1,670 tracks over the adjusted capacity, almost all on
+  Metal4 over the datapath, although detailed routing then closes with no
+  violation (run 026). Layer adjustments taken from the fill that detailed
+  routing reached cut the overflow from 40,517 tracks (run 021), while the
+  placer's routability mode, a lower placement density and half-density
+  bands at the SRAM pin faces did not lower it (runs 022, 023).
+* The hand-off timing models read the AXI ports 0.11 to 0.29 ns worse than
+  sign-off, because a model cannot carry the clock reconvergence credit
+  between `cfg_clk_o` and the AXI registers (run 019).
+* Of the estimator's terms, those computed while a channel is locked (K0,
+  P00 to P02, A2, Q0) never reach an output, since the phase is cleared on
+  entering holdover (run 018). The RTL is frozen, so they stay.
+* The IR-drop figure assumes ideal supplies at the block's TopMetal1 pins,
+  so the chip's own drop must be budgeted on top of it.
 
 ## Building and testing
 
@@ -63,16 +83,18 @@ The test command is
     make test
 
 which runs the slot-table check of the reference model, the model's tests
-and the sign-off command's lock, design, bench, mutant and coverage checks. CI
-(`.ci/run`) runs it and then the flow through placement, the floorplan
-check, equivalence and the early sign-off on the placed layout. `make place`
-builds the placed database and `make gds views` the routed one and its
-hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) from
-the committed files; each stage is redone only when the content of its
-inputs changes. `make signoff` rebuilds every stage and runs the sign-off
-command and the project's own scripts (routed arrivals against the schedule,
+and the sign-off command's lock, design, bench, mutant and coverage checks.
+CI (`.ci/run`) runs it and then the flow through placement, the floorplan
+check, the equivalence check and the early sign-off on the placed layout.
+`make place` builds the placed database, `make eco` the routed one after its
+ECO stage, and `make gds views` the GDS and the hand-off views (LEF, Liberty
+and SPEF for each corner, netlist, SDC of each mode). A stage is redone only
+when the content of its inputs changes. `make signoff` rebuilds every stage
+and runs the sign-off command (recorded) and the project's own scripts:
+flow timing against sign-off's, routed arrivals against the schedule,
 insertion delay and skew, utilization and hold-buffer area, the scan shift
-simulation through every chain and the four-state reset simulation).
+simulation through every chain and the four-state reset simulation. `make
+release` applies the release bars to that layout.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only its `SIGNOFF PASS` signs the design off. It also needs the synthesis,
@@ -84,13 +106,13 @@ place-and-route, simulation and equivalence tools named in
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface and registers (`interface.rst`), review table (`design_review.rst`) |
+| `doc/` | specification (`plan.rst`), interface and registers (`interface.rst`), skew schedule (`schedule.rst`), integration notes (`integration.rst`), review table (`design_review.rst`) |
 | `rtl/` | SystemVerilog, one module per file; top `troyes_dpll` |
 | `model/` | Python reference model, case generator and slot-table check |
 | `tb/`, `tests/` | testbench, model tests and generated cases |
-| `constraints/` | SDC of the `func` and `scan_shift` modes |
-| `flow/` | floorplan, grid, scan, placement and picture scripts |
+| `constraints/` | SDC of the `func` and `scan_shift` modes, and the skew schedule |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, extraction, views and picture scripts |
 | `tools/` | the tool commands, synthesis script and equivalence job |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and measurements |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `runs/` | table of runs and a record of each run that decided something |
+| `runs/` | table of runs, recorded sign-off figures and a record of each run that decided something |
