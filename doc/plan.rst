@@ -550,6 +550,12 @@ between a reference clock and another clock is bounded by ``set_max_delay
 from 2.0 ns before its sampling ``ref_clk`` edge to that edge, an input delay
 of 0.0 ns to the reference period less 2.0 ns from the previous edge.
 
+In scan shift every flop takes its scan input, since ``scan_en`` is held at
+1 and each flop's next state is its scan data while its scan enable is high.
+The kit's flops check hold on the functional data pin without that
+condition, so the scan_shift constraints remove hold between registers and
+a flop's functional data pin. Ports keep their hold checks in both modes.
+
 10 Floorplan
 ============
 
