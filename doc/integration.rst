@@ -13,14 +13,15 @@ Troyes-DPLL (``troyes_dpll``) is the time-shared digital PLL and holdover
 engine of the network synchronizer, hardened as one block in IHP SG13G2. It
 takes sixteen references, runs eight DPLL channels on one shared datapath at
 133 MHz and sends each channel's frequency word to the output synthesizer
-beside it. It holds eight single-port SRAMs and about 71,000 cells, and is
+beside it. It holds eight single-port SRAMs and about 69,000 cells, and is
 configured over AXI4-Lite. Its function and registers are given in the
 Troyes-DPLL specification and the Troyes-DPLL interface.
 
-The figures below come from the routed layout views_dev (flow of commit
-483de5b) and its sign-off slack run, unless a table names another run. The
-release run will replace them. Timing figures are given at the slow
-(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners.
+The figures below come from run 026 (commit 8f42520), the routed layout
+that ``make signoff`` built from a clean checkout of that commit, and from
+its whole sign-off run, which passed, unless a table names another run.
+Timing figures are given at the slow (1.08 V, 125 C), typical (1.20 V,
+25 C) and fast (1.32 V, -40 C) corners.
 
 2 Abstract
 ==========
@@ -28,9 +29,9 @@ release run will replace them. Timing figures are given at the slow
 2.1 Outline and keep-out
 ------------------------
 
-The block is a LEF macro of class BLOCK, 2355.36 um wide and 1472.10 um
+The block is a LEF macro of class BLOCK, 2330.40 um wide and 1456.98 um
 high, with its origin at the lower-left corner. The north-east corner from
-x = 1766.40 um and y = 979.86 um to the die corner (588.96 x 492.24 um) is
+x = 1747.68 um and y = 968.52 um to the die corner (582.72 x 488.46 um) is
 a keep-out for the synthesizer's fractional-N PLL and belongs to the chip.
 The block has no cell, wire or grid shape there, nor within 2.0 um of it.
 The chip may place its PLL in the keep-out and route there on every layer.
@@ -40,25 +41,31 @@ The chip may place its PLL in the keep-out and route there on every layer.
 
 Every signal pin is a single rectangle on the die edge, 0.20 x 0.72 um on
 Metal2 on the south edge and 0.72 x 0.20 um on Metal3 on the west and east
-edges. The pins are given in the following table, with their position along
-the edge (x for the south edge, y for the others).
+edges. The pins of run 026 (commit 8f42520) are given in the following
+table, with their position along the edge (x for the south edge, y for the
+others).
 
 =========================================== ======= ======= ==================
 pins                                        edge    layer   position (um)
 =========================================== ======= ======= ==================
-``ref_clk[15:0]``                           west    Metal3  241.50 to 298.62
-``ref_fine[95:0]``                          west    Metal3  303.66 to 493.50
-``synth_status[7:0]``                       east    Metal3  386.82 to 428.82
-``synth_channel``, ``synth_freq_word``,     east    Metal3  610.26 to 671.58
+``ref_clk[15:0]``, ``ref_fine[95:0]``       west    Metal3  240.66 to 412.02
+``synth_status[7:0]``                       east    Metal3  357.42 to 378.42
+``synth_channel``, ``synth_freq_word``,     east    Metal3  444.78 to 527.94
 ``synth_valid``
-``alarm``, ``rst_n``, ``test_mode``,        south   Metal2  826.08 to 860.64
-``scan_clk``, ``scan_en``
-``cfg_clk_o``                               south   Metal2  907.68
-AXI slave, ``cfg_rst_n``                    south   Metal2  829.92 to 1508.64
-``sys_clk``                                 south   Metal2  1177.44
-``scan_out[7:0]``                           south   Metal2  1181.28 to 1212.00
-``scan_in[7:0]``                            south   Metal2  1522.08 to 1528.80
+``rst_n``, ``scan_clk``, ``cfg_rst_n``,     south   Metal2  826.08 to 828.96
+``test_mode``
+AXI slave                                   south   Metal2  829.92 to 1367.52
+``scan_in[3:0]``                            south   Metal2  833.76 to 836.64
+``alarm``                                   south   Metal2  991.20
+``cfg_clk_o``                               south   Metal2  1064.16
+``scan_en``                                 south   Metal2  1087.20
+``scan_out[7:0]``                           south   Metal2  1150.56 to 1239.84
+``sys_clk``                                 south   Metal2  1164.96
+``scan_in[7:4]``                            south   Metal2  1500.96 to 1503.84
 =========================================== ======= ======= ==================
+
+The reference clocks lie among the fine-code bits (``ref_clk`` from 257.46
+to 360.78 um), and ``sys_clk`` and ``scan_out`` lie among the AXI pins.
 
 The abstract gives each pin its antenna figures (gate and diffusion area
 and the partial metal and cut areas of its net inside the block), so that
@@ -89,27 +96,31 @@ own.
 ==========
 
 The block has one supply, VDD at 1.2 V nominal, and ground VSS, both as
-TopMetal1 stripes that are the block's supply pins. The stripes are given
-in the following table (x of the stripe centres from the block's origin).
+TopMetal1 stripes that are the block's supply pins. The stripes of run 026
+(commit 8f42520) are given in the following table (x of the stripe centres
+from the block's origin).
 
 ====== =========== ======= ========================== ======= ================
 net    layer       width   centres                    count   extent
 ====== =========== ======= ========================== ======= ================
-VDD    TopMetal1   5.0 um  20.96 + 50k um, k = 0..46  47      y 3.6 to 1470.6
-VSS    TopMetal1   5.0 um  45.96 + 50k um, k = 0..46  47      y 3.2 to 1471.1
+VDD    TopMetal1   5.0 um  20.96 + 50k um, k = 0..46  47      y 3.6 to 1455.5
+VSS    TopMetal1   5.0 um  45.96 + 50k um, k = 0..45  46      y 3.2 to 1455.9
 ====== =========== ======= ========================== ======= ================
 
-The 12 stripes of each net that lie under the keep-out (x above 1766 um)
-stop at y = 976.22 um. The chip's TopMetal2 grid connects to the stripes
-by TopVia2.
+The 12 stripes of each net that lie under the keep-out or at its edge
+(x above 1745 um) stop at y = 964.88 um. The chip's TopMetal2 grid connects
+to the stripes by TopVia2.
 
-The static IR drop was 0.048% (0.58 mV) at 74.1 mW on the typical corner's
-workload, with an ideal supply at every point of every TopMetal1 stripe
-(run 016, on the layout of run 015). The limit is 3% on each rail for the
+The static IR drop of run 026 was 0.061% (0.74 mV on VSS, 0.70 mV on VDD)
+at 50.5 mW on the typical corner's workload, with an ideal supply on each
+of the 47 VDD and 46 VSS pin shapes. The limit is 3% on each rail for the
 whole path from the chip's supply to the block's cells, so the chip's own
 drop to the stripes must be budgeted on top of the block's, within the same
 3%. A chip grid that reaches the stripes at fewer points than the whole
-stripe raises the block's share. The drop was not measured on views_dev.
+stripe raises the block's share. Of the 50.5 mW, the clock network takes
+24.8 mW, the sequential cells 22.4 mW and the SRAMs 0.3 mW. Both figures
+are estimates, since they rest on the typical corner alone and on activity
+from a simulation without cell delays, which leaves glitch power out.
 
 4 Clocks
 ========
@@ -142,27 +153,27 @@ at the block's registers, so the chip's clock tree must deliver each clock
 to the block's pin earlier, by that insertion, than to the chip registers
 that talk to those ports. The AXI budgets count from the cfg_clk_o edge at
 its pin. The insertions are given in the following table, in ns after
-the clock edge at the block's pin, as sign-off reads them on views_dev. A
-mean is the latency of the register nearest the mean, midway between its
-early and late arrival.
+the clock edge at the block's pin, as the sign-off run of run 026 (commit
+8f42520) reads them. A mean is the latency of the register nearest the
+mean, midway between its early and late arrival.
 
 ========================================= ========= ========= ========= ========
 arrival                                   slow      typical   fast      mode
 ========================================= ========= ========= ========= ========
-sys_clk at the registers (mean)           2.036     1.299     0.884     func
-ref_clk[n] at the registers (mean)        2.007 to  1.262 to  0.858 to  func
-                                          2.232     1.393     0.940
-cfg_clk_o at its pin, from sys_clk        3.422     2.115     1.377     func
-cfg_clk at its registers, from sys_clk    3.283     2.028     1.317     func
-scan_clk at the registers (mean)          3.420     2.148     1.433     shift
-cfg_clk_o at its pin, from scan_clk       3.075     1.922     1.271     shift
+sys_clk at the registers (mean)           1.935     1.224     0.817     func
+ref_clk[n] at the registers (mean)        1.831 to  1.145 to  0.757 to  func
+                                          2.023     1.263     0.851
+cfg_clk_o at its pin, from sys_clk        2.774     1.729     1.135     func
+cfg_clk at its registers, from sys_clk    2.592     1.613     1.056     func
+scan_clk at the registers (mean)          3.965     2.467     1.613     shift
+cfg_clk_o at its pin, from scan_clk       3.900     2.410     1.559     shift
 ========================================= ========= ========= ========= ========
 
 The timing models also carry a minimum and a maximum clock-tree path for
-sys_clk and every ref_clk. For sys_clk they span the SRAM clock pins, which
-the block's skew schedule clocks up to 1.0 ns early, and the cfg_clk
-registers (0.94 to 3.22 ns at slow, nominal). A chip tree must be balanced
-to the mean arrival above, not to either end of that range.
+sys_clk and every ref_clk. For sys_clk they take in the sinks that the
+block's skew schedule clocks up to 1.0 ns early, and run from 1.01 to
+2.57 ns at slow (nominal, at an input slew of 0.1 ns). A chip tree must be
+balanced to the mean arrival above, not to either end of that range.
 
 5 Port timing
 =============
@@ -198,14 +209,65 @@ In scan shift every port has 0 to 10 ns against the mean arrival of
 scan_clk at the registers, at the 40 ns shift period, with ``rst_n`` and
 ``cfg_rst_n`` held at 1.
 
-5.2 At the pins
+5.2 Slack at sign-off
+---------------------
+
+The worst port slacks of the func mode in the sign-off run of run 026
+(commit 8f42520) are given in the following table, in ns against the
+budgets of section 5.1. The resets are timed against their one-period
+bound alone, with no hold check.
+
+===================== ======== ======== ======== ======== ======== ========
+ports                 slow,    slow,    typical, typical, fast,    fast,
+                      setup    hold     setup    hold     setup    hold
+===================== ======== ======== ======== ======== ======== ========
+``s_axi_*`` inputs    +5.276   +0.661   +6.050   +0.382   +6.490   +0.238
+``s_axi_*`` outputs   +5.952   +0.718   +6.480   +0.424   +6.772   +0.254
+``synth_*`` outputs   +3.043   +0.595   +3.726   +0.359   +4.112   +0.230
+``synth_status``      +2.566   +0.714   +3.273   +0.418   +3.661   +0.249
+``alarm``             +2.485   +0.786   +2.907   +0.431   +3.138   +0.252
+``ref_fine``          +0.296   +0.361   +0.862   +0.201   +1.188   +0.116
+``scan_in``           +1.786   +0.532   +2.105   +0.308   +2.276   +0.192
+``scan_out``          +0.971   +0.848   +2.048   +0.488   +2.665   +0.296
+``rst_n``             +3.459            +5.001            +5.866
+``cfg_rst_n``         +3.693            +5.162            +5.976
+===================== ======== ======== ======== ======== ======== ========
+
+Sign-off records an input's own path only where it is the worst at its
+register. Of the 73 AXI inputs, 2 have a setup figure and 66 a hold figure
+in func, and 4 of the 8 ``scan_in`` pins have a hold figure. The least
+margin is on ``ref_fine`` (setup at slow, hold at fast).
+
+In scan shift every port meets its budget with more than 8.6 ns of setup
+slack. The worst hold slacks in that mode are given in the following table,
+in ns, from the same run.
+
+===================== ======== ======== ========
+ports                 slow     typical  fast
+===================== ======== ======== ========
+``s_axi_*`` inputs    +0.391   +0.234   +0.160
+``s_axi_*`` outputs   +0.721   +0.412   +0.230
+``synth_*`` outputs   +0.680   +0.413   +0.264
+``synth_status``      +0.418   +0.235   +0.132
+``alarm``             +0.871   +0.485   +0.286
+``ref_fine``          +0.489   +0.292   +0.164
+``scan_in``           +0.602   +0.334   +0.166
+``scan_out``          +0.933   +0.542   +0.330
+===================== ======== ======== ========
+
+5.3 At the pins
 ---------------
 
 The timing that the views give at the block's pins is given in the
-following table, from the views of views_dev at an empty top with the
-block's uncertainty (0.2 ns setup, 0.05 ns hold) and 5% derates. An input
-must be stable over its window, counted from the capturing clock edge at
-the pin. An output changes within its window after the launching edge.
+following table. It comes from the view check of run 019, on the views of
+layout views_dev at an empty top with the block's uncertainty (0.2 ns
+setup, 0.05 ns hold) and 5% derates. The view check was not run on run 026.
+views_dev predates the clock gates and the ECO stage, and its sys_clk
+insertion at slow was 0.10 ns later than that of run 026 (section 4.2), so
+these windows show the form of the timing at the pins and not the figures
+of run 026. An input must be stable over its window, counted from the
+capturing clock edge at the pin. An output changes within its window after
+the launching edge.
 
 ===================== ========== ================== ================== ==================
 ports                 clock      slow (ns)          typical (ns)       fast (ns)
@@ -219,12 +281,12 @@ ports                 clock      slow (ns)          typical (ns)       fast (ns)
 ``scan_out``          sys_clk    2.82 to 4.46       1.75 to 2.76       1.16 to 1.80
 ===================== ========== ================== ================== ==================
 
-The views read the AXI ports 0.11 to 0.29 ns worse than sign-off, since a
-timing model cannot carry the clock reconvergence credit between cfg_clk_o
-and the AXI registers (section 9).
+In run 019 the views read the AXI ports 0.11 to 0.29 ns worse than
+sign-off, since a timing model cannot carry the clock reconvergence credit
+between cfg_clk_o and the AXI registers (section 9).
 
 Note that the windows of ``synth_status`` and ``ref_fine`` lie after the
-edge at the pin, by the insertion of section 4.2. The Troyes-DPLL
+edge at the pin, by about the insertion of section 4.2. The Troyes-DPLL
 specification (section 4.2) asks the fine code to be valid from 2.0 ns
 before to 0.0 ns after the edge at the pins, while the constraints count
 that window from the reference registers' mean clock. A code that changes
@@ -291,17 +353,18 @@ In scan shift ``rst_n`` and ``cfg_rst_n`` must be held at 1.
 7.2 Chains
 ----------
 
-Eight chains run from ``scan_in[k]`` to ``scan_out[k]``. Their lengths are
-given in the following table, from the stitch report of views_dev.
+Eight chains run from ``scan_in[k]`` to ``scan_out[k]``. Their lengths in
+run 026 (commit 8f42520) are given in the following table, from its stitch
+report.
 
 ====== ======= ========= ================================= ==================
 chain  flops   lockups   first register                    last register
 ====== ======= ========= ================================= ==================
-0      1,019   5         ref_clk13 falling-edge sampler    sys_clk register
-1      1,004   4         ref_clk4 fine-code register       sys_clk register
-2      1,003   5         ref_clk6 ratio register           sys_clk register
-3      1,004   4         ref_clk11 fine-code register      sys_clk register
-4      1,004   4         ref_clk2 divider register         sys_clk register
+0      1,019   5         ref_clk0 falling-edge sampler     sys_clk register
+1      1,004   4         ref_clk14 count register          sys_clk register
+2      1,003   5         ref_clk1 ratio register           sys_clk register
+3      1,004   4         ref_clk7 count register           sys_clk register
+4      1,004   4         ref_clk13 divider register        sys_clk register
 5      1,003   1         cfg_clk register                  sys_clk register
 6      1,004   1         cfg_clk register                  sys_clk register
 7      1,005   1         cfg_clk register                  sys_clk register
@@ -314,8 +377,9 @@ transparent while its sending root's clock is low, reset tied high) stands
 wherever a chain passes from one clock root to another, 25 in all. Every
 chain ends on a sys_clk register that is not a synchronizer's first stage.
 
-A shift simulation through every chain passed on the layout of run 015
-(run 016: 8,046 flops, 0 wrong bits). It was not run on views_dev.
+A shift simulation through every chain of the routed netlist of run 026
+passed (8,046 flops, random and alternating patterns, 0 wrong bits), and so
+did the four-state reset simulation of the same netlist.
 
 8 Memories
 ==========
@@ -358,24 +422,25 @@ The views are built by ``make views gds`` into ``BUILD_DIR/views`` from the
 routed layout, and checked by ``make view-check`` against a sign-off run of
 the same layout named by ``VIEW_SIGNOFF`` (``signoff run
 signoff/troyes_dpll.toml -D build=BUILD_DIR --only slack --out
-build/signoff/NAME``). The views of views_dev are given in the following
-table. None of them is committed.
+build/signoff/NAME``). The views of run 026 (commit 8f42520), which
+``make signoff`` built, are given in the following table. None of them is
+committed.
 
 =============================== ================ ==============================
 file                            size (bytes)     content
 =============================== ================ ==============================
-``troyes_dpll.gds``             113,767,868      layout with the kit's cells
+``troyes_dpll.gds``             112,572,540      layout with the kit's cells
                                                  and SRAMs merged
-``troyes_dpll.lef``             209,096          abstract (section 2)
-``troyes_dpll.v``               12,872,882       routed netlist
-``troyes_dpll_slow.lib``        1,055,159        timing model, func, slow
-``troyes_dpll_typical.lib``     1,057,996        timing model, func, typical
-``troyes_dpll_fast.lib``        1,057,013        timing model, func, fast
-``troyes_dpll_slow.spef``       104,714,311      parasitics, slow (max RC)
-``troyes_dpll_typical.spef``    104,714,311      parasitics, typical
-``troyes_dpll_fast.spef``       104,714,311      parasitics, fast (min RC)
-``troyes_dpll_func.sdc``        236,248          func constraints
-``troyes_dpll_scan_shift.sdc``  105,305          scan shift constraints
+``troyes_dpll.lef``             196,019          abstract (section 2)
+``troyes_dpll.v``               12,332,186       routed netlist
+``troyes_dpll_slow.lib``        1,055,585        timing model, func, slow
+``troyes_dpll_typical.lib``     1,071,177        timing model, func, typical
+``troyes_dpll_fast.lib``        1,070,347        timing model, func, fast
+``troyes_dpll_slow.spef``       102,274,320      parasitics, slow (max RC)
+``troyes_dpll_typical.spef``    102,274,320      parasitics, typical
+``troyes_dpll_fast.spef``       102,274,320      parasitics, fast (min RC)
+``troyes_dpll_func.sdc``        234,158          func constraints
+``troyes_dpll_scan_shift.sdc``  1,140,960        scan shift constraints
 =============================== ================ ==============================
 
 The views are used as follows.
@@ -397,13 +462,15 @@ The views are used as follows.
   chip as asynchronous inputs. The ``scan_in`` arcs of the func models are
   unused, since ``scan_en`` holds the flops off them.
 * The SDC files hold the block's own constraints of each mode as the timer
-  read them on views_dev, with reference pins on its registers, for timing
+  read them on run 026, with reference pins on its registers, for timing
   the block flat.
 
-The view check timed the views at an empty top in each corner and compared
-every port's slack, the cfg_clk_o phase and the insertion with sign-off on
-views_dev. The result is given in the following table, as the top's slack
-less sign-off's once both count from the same clock edge (run 019).
+The view check is not part of ``make signoff`` and was not run on run 026.
+In run 019 it timed the views of views_dev at an empty top in each corner
+and compared every port's slack, the cfg_clk_o phase and the insertion with
+sign-off on that layout. Its result is given in the following table, as the
+top's slack less sign-off's once both count from the same clock edge. The
+figures are of run 019 and not of the views above.
 
 ================================= ================== ================== ==================
 figure                            slow (ns)          typical (ns)       fast (ns)
@@ -417,22 +484,25 @@ insertion, latest register        -0.001 to +0.006   +0.001 to +0.005   +0.003 t
 10 Not checked
 ==============
 
-The following was not checked on views_dev or with its views.
+The whole sign-off ran on run 026 and passed, with DRC on the main rules
+(the kit's extra rules and density were not run), LVS, antenna, IR drop,
+power, equivalence and the gate-level simulations, and the project's
+schedule, utilization, shift and reset checks passed on the same layout.
+The following was not checked.
 
-* The whole sign-off, DRC, LVS, antenna, IR drop and power were not run on
-  views_dev. The IR drop of section 3 and the shift simulation of section
-  7.2 are of the layout of run 015. Equivalence and the gate-level
-  simulations were not run on views_dev either.
-* The abstract was not placed or routed to at a chip, nor compared with the
-  GDS.
+* The view check was not run on run 026. The windows of section 5.3 and the
+  comparison of section 9 are of the views of views_dev (run 019), which
+  predate the clock gates of run 017 and the ECO stage of run 020.
+* The release bar of the sign-off command (``make release``) was not run.
+* DRC and LVS treat the SRAMs as black boxes, and the abstract was not
+  placed or routed to at a chip, nor compared with the GDS.
 * No model of the scan shift mode was written. Shift timing at the chip
   rests on the scan_shift SDC.
-* The resets and ``scan_in`` were left out of the view check in func. Sign-off
-  records an input's own path only where it is the worst at its register, so
-  only 2 of the 66 AXI inputs had a setup figure to compare.
+* Sign-off records an input's own path only where it is the worst at its
+  register, so only 2 of the 73 AXI inputs have a func setup figure
+  (section 5.2). In run 019 the resets and ``scan_in`` were left out of the
+  view check in func.
 * The scaled SPEF unit was read only by the place-and-route timer and the
   open timer.
 * The fine-code window of the specification at the pins does not match the
-  constraints (section 5.2), and the chip's timing of ``ref_fine`` is open.
-* views_dev predates the clock gates of run 017 and the ECO stage of run 020,
-  so the release views will differ.
+  constraints (section 5.3), and the chip's timing of ``ref_fine`` is open.
