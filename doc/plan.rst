@@ -81,8 +81,9 @@ only while the input is disabled.
 ``ref_fine[6n+5:6n]`` is the interpolator's code for the rising edge of
 ``ref_clk[n]`` at which it is sampled. It gives the position of that edge
 within the sys_clk cycle in which it falls, in 64 steps from the sys_clk
-rising edge at the block's pin. The code must be valid from 2.0 ns before to
-0.0 ns after that edge at the pins (section 9). The code of every divided
+rising edge at the block's pin. The code must be valid from 2.0 ns before
+that edge to the edge, counted like every port budget from the mean clock
+arrival at the port registers (section 9). The code of every divided
 edge is captured and held in ``ref_clk[n]`` registers until the next divided
 edge, with an edge count that adds one for every divided edge (16 bits,
 wrapping).
