@@ -25,3 +25,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,cells
 024,2026-12-20,42a6019,route,-0.140,-1.104,0.074,2048,0,1122286,68478,800 um trunk: insertion 2.66 ns at the tree; accumulator paths after the ECO reroute; flow figures
 025,2026-12-20,8e83288,signoff,0.071,0.000,0.114,1733,0,1116094,68314,first clean make signoff: FAIL on constrained (shift D exception cut port hold) and clocks (gates driving banks alone: 280 ps slew); 27 checks pass
 026,2026-12-20,8f42520,signoff,0.069,0.000,0.075,1670,0,1128087,68833,release 1.0: clean make signoff SIGNOFF PASS (29 checks) and every project script passes; insertion 2.231 ns; schedule within 66 ps; 50.5 mW
+027,2026-12-20,8f42520,release,0.069,0.000,0.075,1670,0,1128087,68833,signoff run --release on the layout of run 026: SIGNOFF PASS with 30 checks (record within 2%); nothing open

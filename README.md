@@ -45,10 +45,12 @@ against that run's figures.
 
 ## Release 1.0
 
-Release 1.0 is commit 8f42520, tagged `v1.0`. `make signoff` at that commit
-gave `SIGNOFF PASS` and recorded its figures in `runs/signoff.csv` (run
-026). The release run (`make release`, `signoff run --release`) on the same
-layout is recorded in runs/027. Open items are listed below.
+Release 1.0 is commit 8f42520, tagged `v1.0`. `make signoff` from a clean
+checkout of that commit gave `SIGNOFF PASS` (29 checks) and recorded its
+figures in `runs/signoff.csv` (run 026). The release run on the same layout
+(`make release`, that is `signoff run --release`) gave `SIGNOFF PASS` (30
+checks, the record among them) with nothing open in `signoff/pending` (run
+027). The items below are open, none of them a sign-off check.
 
 ## Status
 
@@ -59,7 +61,7 @@ eight chains, placement, the clock tree with its skew schedule
 (doc/schedule.rst), routing, the ECO stage on extracted wires, GDS, the
 hand-off views and the integration notes (doc/integration.rst).
 
-Open, none of them a sign-off check:
+Open:
 
 * Global routing ends 1,670 tracks over the adjusted capacity, almost all on
   Metal4 over the datapath, although detailed routing then closes with no
