@@ -483,7 +483,8 @@ insertion, latest register        -0.001 to +0.001   -0.001 to +0.003   +0.000 t
 10 Not checked
 ==============
 
-The whole sign-off ran on run 026 and passed, with DRC on the main rules
+The whole sign-off ran on run 026 and passed, and its release bars passed
+on the same layout (run 027), with DRC on the main rules
 (the kit's extra rules and density were not run), LVS, antenna, IR drop,
 power, equivalence and the gate-level simulations, and the project's
 schedule, utilization, shift and reset checks passed on the same layout.
@@ -493,7 +494,6 @@ The following was not checked.
   (run 019), which predate the clock gates of run 017 and the ECO stage of
   run 020. The views of run 026 passed the view check, whose comparison is
   in section 9.
-* The release bar of the sign-off command (``make release``) was not run.
 * DRC and LVS treat the SRAMs as black boxes, and the abstract was not
   placed or routed to at a chip, nor compared with the GDS.
 * No model of the scan shift mode was written. Shift timing at the chip
