@@ -68,10 +68,13 @@ Open:
   violation (run 026). Layer adjustments taken from the fill that detailed
   routing reached cut the overflow from 40,517 tracks (run 021), while the
   placer's routability mode, a lower placement density and half-density
-  bands at the SRAM pin faces did not lower it (runs 022, 023).
-* The hand-off timing models read the AXI ports 0.11 to 0.29 ns worse than
+  bands at the SRAM pin faces did not lower it (runs 022, 023). It stands in
+  `signoff/pending` under a project key, which the sign-off command does not
+  judge; the file was empty at the release commit.
+* The hand-off timing models read the AXI ports 0.09 to 0.22 ns worse than
   sign-off, because a model cannot carry the clock reconvergence credit
-  between `cfg_clk_o` and the AXI registers (run 019).
+  between `cfg_clk_o` and the AXI registers (view check on the views of run
+  026, commit 8f42520).
 * Of the estimator's terms, those computed while a channel is locked (K0,
   P00 to P02, A2, Q0) never reach an output, since the phase is cleared on
   entering holdover (run 018). The RTL is frozen, so they stay.
