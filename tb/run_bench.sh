@@ -3,6 +3,7 @@
 # run_bench.sh - build the testbench with Verilator and run it
 # ============================================================================
 # Usage: tb/run_bench.sh [run ...]   from the repository root; no run: all.
+# CASES=folder/ reads the run data from that folder instead of tests/cases/.
 
 set -e
 build=build/verif/bench
@@ -24,7 +25,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 status=0
 for run in $runs; do
     start=$(date +%s.%N)
-    $build/Vtroyes_dpll_tb +test=$run +period_ns=7.518 > $build/$run.log 2>&1 || true
+    $build/Vtroyes_dpll_tb +test=$run ${CASES:+"+cases=$CASES"} +period_ns=7.518 > $build/$run.log 2>&1 || true
     end=$(date +%s.%N)
     # Verilator prints its own report after the bench's last line
     if grep -q "^BENCH PASS$" $build/$run.log && ! grep -q "BENCH FAIL" $build/$run.log; then

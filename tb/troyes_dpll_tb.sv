@@ -122,6 +122,7 @@ module troyes_dpll_tb;
   logic [63:0] expected [EXPECT_WORDS];
 
   string  test_name;
+  string  case_folder;
   bit     verbose;
   real    period_ns;
   longint period_ps;
@@ -216,10 +217,12 @@ module troyes_dpll_tb;
       stim[i] = '0;
     foreach (expected[i])
       expected[i] = '0;
-    $readmemh({"tests/cases/", test_name, ".stim.hex"}, stim);
-    $readmemh({"tests/cases/", test_name, ".expect.hex"}, expected);
+    if (!$value$plusargs("cases=%s", case_folder))
+      case_folder = "tests/cases/";
+    $readmemh({case_folder, test_name, ".stim.hex"}, stim);
+    $readmemh({case_folder, test_name, ".expect.hex"}, expected);
     if (stim[0] !== STIM_MAGIC || expected[0] !== EXPECT_MAGIC) begin
-      $display("BENCH FAIL cannot read tests/cases/%s.stim.hex and .expect.hex", test_name);
+      $display("BENCH FAIL cannot read %s%s.stim.hex and .expect.hex", case_folder, test_name);
       $error("missing run data");
       $finish;
     end
