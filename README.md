@@ -14,7 +14,7 @@ scan, inferred clock gates and a written clock-skew schedule.
 <img src="doc/images/routed.png" alt="Routed layout, clock wires drawn" width="480">
 
 **The design is signed off.** `make signoff` from a clean checkout of commit
-8f42520 (tag `v1.0`), with an empty build folder, gave `SIGNOFF PASS` (29
+8f42520, with an empty build folder, gave `SIGNOFF PASS` (29
 checks passed; frozen, rebuilt, levels, faults and record not applicable)
 and every project script passed (run 026). The table gives the targets
 against that run's figures.
@@ -45,7 +45,7 @@ against that run's figures.
 
 ## Release 1.0
 
-Release 1.0 is commit 8f42520, tagged `v1.0`. `make signoff` from a clean
+Release 1.0 is commit 8f42520. `make signoff` from a clean
 checkout of that commit gave `SIGNOFF PASS` (29 checks) and recorded its
 figures in `runs/signoff.csv` (run 026). The release run on the same layout
 (`make release`, that is `signoff run --release`) gave `SIGNOFF PASS` (30
