@@ -3,11 +3,18 @@
 # ============================================================================
 
 from dataclasses import dataclass, field
+from math import isqrt
+from typing import Callable
 
 MASK16 = (1 << 16) - 1
 MASK48 = (1 << 48) - 1
+MAX48 = (1 << 47) - 1
 INIT_COVARIANCE = 1 << 40
 HISTORY_SAMPLES = 128
+
+RELEASE_1V0 = "1.0"
+RELEASE_1V1 = "1.1"
+RELEASES = (RELEASE_1V0, RELEASE_1V1)
 
 MODE_INIT = 0
 MODE_LOCK = 1
@@ -43,6 +50,15 @@ def shift_left_sat48(value, amount):
 
 def field_bits(value, high, low):
     return (value >> low) & ((1 << (high - low + 1)) - 1)
+
+
+def pos(value):
+    return max(0, min(MAX48, value))
+
+
+def split48(value):
+    """High word X[47:24] (signed) and low word X[23:1] (unsigned)."""
+    return value >> 24, (value >> 1) & ((1 << 23) - 1)
 
 
 # ----------------------------------------------------------------------------
@@ -120,8 +136,11 @@ class ChannelState:
     phase_alarm: int = 0
 
 
-def initial_state():
-    return ChannelState(mode=MODE_HOLD)
+def initial_state(release=RELEASE_1V0, mode=MODE_HOLD):
+    state = ChannelState(mode=mode)
+    if release == RELEASE_1V1:
+        state.P00 = 0
+    return state
 
 
 # ----------------------------------------------------------------------------
@@ -226,6 +245,88 @@ def estimator_correct(state, gains):
 
 
 # ----------------------------------------------------------------------------
+# Holdover estimator, release 1.1
+# ----------------------------------------------------------------------------
+
+def time_error_predict(state, gains):
+    """HOLD terms of p and its covariance, from the stored values."""
+    A = gains.A
+    g = sat((state.f - state.FW) >> 16, 24)
+    T = sat(state.P11 + state.P12, 48)
+    P01H, P01L = split48(state.P01)
+    P11H, _ = split48(state.P11)
+    P12H, P12L = split48(state.P12)
+    TH, TL = split48(T)
+
+    p = sat(state.p + A * g, 48)
+    P00 = pos(state.P00 + ((A * P01H) >> 7) + ((A * P01L) >> 30)
+              + ((gains.A2 * P11H) >> 24) + gains.Q0)
+    P01 = sat(state.P01 + state.P02 + ((A * TH) >> 8) + ((A * TL) >> 31), 48)
+    P02 = sat(state.P02 + ((A * P12H) >> 8) + ((A * P12L) >> 31), 48)
+    return p, P00, P01, P02
+
+
+def estimator_predict_1v1(state, gains, hold):
+    time_error = time_error_predict(state, gains) if hold else (0, 0, 0, 0)
+
+    state.f = sat(state.f + state.d, 48)
+    X = state.P11 + 2 * state.P12 + state.P22 + gains.Q1
+    # The (f, d) block is held at the ceiling, so that it stays positive
+    # semi-definite however long the holdover lasts.
+    if X <= MAX48:
+        state.P11, state.P12, state.P22 = (pos(X), sat(state.P12 + state.P22, 48),
+                                           pos(state.P22 + gains.Q2))
+
+    state.p, state.P00, state.P01, state.P02 = time_error
+
+
+def kalman_gains_1v1(state, gains):
+    S = max(1, min(state.P11 + gains.R, MAX48))
+    z, _, Y = reciprocal(S)
+    N = [sat(shift_left_sat48(P, z - 1) >> 24, 24) for P in (state.P11, state.P12)]
+    return [sat((Ni * Y) >> 21, 24) for Ni in N]
+
+
+def estimator_correct_1v1(state, gains):
+    K1, K2 = kalman_gains_1v1(state, gains)
+
+    v = sat(state.FW - state.f, 48)
+    vH, vL = split48(v)
+    state.f = sat(state.f + ((K1 * vH) << 1) + ((K1 * vL) >> 22), 48)
+    state.d = sat(state.d + ((K2 * vH) << 1) + ((K2 * vL) >> 22), 48)
+
+    RH = field_bits(gains.R, 31, 23)
+    RL = field_bits(gains.R, 22, 0)
+    P12H, P12L = split48(state.P12)
+    state.P22 = pos(state.P22 - ((K2 * P12H) << 1) - ((K2 * P12L) >> 22))
+    state.P11 = pos(K1 * RH + ((K1 * RL) >> 23))
+    state.P12 = sat(K2 * RH + ((K2 * RL) >> 23), 48)
+
+
+def phase_alarm_1v1(state, gains):
+    w = gains.PLIM - (abs(state.p) >> 16)
+    W = min(w, (1 << 23) - 1)
+    return int(w < 0 or state.P00 > W * W)
+
+
+def ceil_sqrt(value):
+    root = isqrt(value)
+    return root if root * root == value else root + 1
+
+
+def alarm_limit_1v0(state):
+    return abs(state.p) >> 16
+
+
+def alarm_limit_1v1(state):
+    """Least PLIM that keeps the alarm low, or None if none does."""
+    margin = ceil_sqrt(state.P00)
+    if margin > (1 << 23) - 1:
+        return None
+    return (abs(state.p) >> 16) + margin
+
+
+# ----------------------------------------------------------------------------
 # Frequency-history averager
 # ----------------------------------------------------------------------------
 
@@ -254,6 +355,26 @@ def phase_alarm(state, gains):
 
 
 # ----------------------------------------------------------------------------
+# Estimator of each release
+# ----------------------------------------------------------------------------
+
+@dataclass(frozen=True)
+class Estimator:
+    predict: Callable      # (state, gains, hold)
+    correct: Callable      # (state, gains), tracking updates only
+    alarm: Callable        # (state, gains), HOLD updates only
+    alarm_limit: Callable  # (state), least PLIM with the alarm low
+
+
+ESTIMATORS = {
+    RELEASE_1V0: Estimator(lambda state, gains, hold: estimator_predict(state, gains),
+                           estimator_correct, phase_alarm, alarm_limit_1v0),
+    RELEASE_1V1: Estimator(estimator_predict_1v1, estimator_correct_1v1, phase_alarm_1v1,
+                           alarm_limit_1v1),
+}
+
+
+# ----------------------------------------------------------------------------
 # One channel update
 # ----------------------------------------------------------------------------
 
@@ -263,18 +384,20 @@ UPDATE_BUILDOUT = "buildout"
 UPDATE_HOLD = "hold"
 
 
-def channel_update(state, gains, active, snapshot, source_estimator):
+def channel_update(state, gains, active, snapshot, source_estimator, release=RELEASE_1V0):
     """Runs one LOCK or HOLD update; returns (kind, word sent)."""
+    estimator = ESTIMATORS[release]
     if active is None:
         if state.mode == MODE_LOCK:
             state.mode = MODE_HOLD
-            # p clears on entry, before this update's prediction
+            # p clears on entry, before this update's prediction (1.1 has
+            # stored it as 0 in LOCK already)
             state.p = 0
-        estimator_predict(state, gains)
+        estimator.predict(state, gains, True)
         word = holdover_word(state, gains, source_estimator)
         state.FW = word
         state.I = word
-        state.phase_alarm = phase_alarm(state, gains)
+        state.phase_alarm = estimator.alarm(state, gains)
         return UPDATE_HOLD, word
 
     ts, cnt = snapshot
@@ -285,15 +408,15 @@ def channel_update(state, gains, active, snapshot, source_estimator):
         state.stored_input = active
         state.stored_valid = 1
         state.mode = MODE_LOCK
-        estimator_predict(state, gains)
+        estimator.predict(state, gains, False)
         return UPDATE_BUILDOUT, state.FW
 
     if cnt == state.LASTCNT:
-        estimator_predict(state, gains)
+        estimator.predict(state, gains, False)
         return UPDATE_PREDICT, state.FW
 
     tracking_update(state, gains, ts, cnt)
-    estimator_predict(state, gains)
-    estimator_correct(state, gains)
+    estimator.predict(state, gains, False)
+    estimator.correct(state, gains)
     averager_add(state, gains)
     return UPDATE_TRACK, state.FW

@@ -84,6 +84,7 @@ class Update:
     cycle: int
     kind: str
     phase: int = 0
+    alarm_limit: int = None
 
 
 @dataclass
@@ -94,8 +95,9 @@ class RunResult:
 
 
 class Engine:
-    def __init__(self, scenario):
+    def __init__(self, scenario, release=arith.RELEASE_1V0):
         self.scenario = scenario
+        self.release = release
         self.channels = scenario.channels
         self.frame = frame_cycles(scenario.channels)
         self.bus = Bus(scenario).run()
@@ -348,10 +350,10 @@ class Engine:
             # INIT writes the initial words and sends nothing
             slot.previous_enable = True
             if slot.init_updates == 0:
-                slot.state = arith.ChannelState()
+                slot.state = arith.initial_state(self.release, arith.MODE_INIT)
                 slot.init_updates = 1
             else:
-                slot.state = arith.initial_state()
+                slot.state = arith.initial_state(self.release)
                 slot.init_updates = 0
             # After the second INIT update the mode field may read INIT or HOLD
             mode = arith.MODE_INIT if slot.init_updates else None
@@ -382,7 +384,8 @@ class Engine:
             self.note_snapshot(taken, cycle)
 
         before_i = state.I
-        kind, word = arith.channel_update(state, gains, active, snapshot, source)
+        kind, word = arith.channel_update(state, gains, active, snapshot, source,
+                                          self.release)
         self.stats[kind] += 1
         if kind == arith.UPDATE_TRACK:
             if abs(state.FW) == gains.FWLIM:
@@ -393,7 +396,11 @@ class Engine:
         status.change(cycle, done, (state.mode, state.stored_input,
                                     state.stored_valid, state.phase_alarm))
         self.chan_fw[channel].change(cycle + 90, cycle + 100, word & arith.MASK48)
-        return Update(epoch, frame, channel, word & arith.MASK48, cycle + 96, kind, state.p)
+        limit = None
+        if kind == arith.UPDATE_HOLD:
+            limit = arith.ESTIMATORS[self.release].alarm_limit(state)
+        return Update(epoch, frame, channel, word & arith.MASK48, cycle + 96, kind, state.p,
+                      limit)
 
     def note_snapshot(self, taken, cycle):
         _, _, position, following = taken
