@@ -3,7 +3,9 @@
 # ============================================================================
 """Writes tests/cases/<run>.stim.hex and <run>.expect.hex for every bench run.
 
-Run from the repository root as ``python3 -m model.gen_cases``. Both files are
+Run from the repository root as ``python3 -m model.gen_cases``. With
+``--release 1.1`` the expected data follow the holdover estimator of release
+1.1 and the files go to tests/cases/release_1v1/. Both files are
 plain 64-bit hex words, one a line, with ``//`` comments, for ``$readmemh``.
 Cycles count sys_clk rising edges from the testbench origin (cycle 0 is the
 first edge). Reference times are Q32 fine units (1/64 of a sys_clk period) from
@@ -45,7 +47,7 @@ import argparse
 import os
 import sys
 
-from . import bus
+from . import arith, bus
 from .builder import GAINS_GAP, SYS_PERIOD_NS, Run, chan_cfg, default_gains, fine_period
 from .casefile import write_case
 from .engine import Engine
@@ -53,6 +55,8 @@ from .reference import AmbiguousStimulus
 from .scenario import AXI_FLAG_UNCHECKED, ONE, PHASE_CFG_HIGH, PHASE_CFG_LOW, RESP_SLVERR
 
 CASES = os.path.join("tests", "cases")
+RELEASE_CASES = {arith.RELEASE_1V0: CASES,
+                 arith.RELEASE_1V1: os.path.join(CASES, "release_1v1")}
 
 # ----------------------------------------------------------------------------
 # References: period (ns), ratio, offset (ppm)
@@ -83,6 +87,14 @@ MIDTURN_RATIO = 128
 
 # Estimator coefficient of the holdover bracket, about 1.55 in Q8.16
 BRACKET_A = 0x00018D37
+
+# Constant-offset reference of the holdover run: 16 cycles, so that PN is a
+# whole number of fine units, at +4.6 ppm, and the FW of that offset
+OFFSET_PERIOD_NS = 16 * SYS_PERIOD_NS
+OFFSET_PPM = 4.6
+OFFSET_FW = round(OFFSET_PPM * 1e-6 * (1 << 48))
+OFFSET_UPDATES = 130
+OFFSET_PLIM = 4000000
 
 
 def nominal_fine(period_ns, ratio):
@@ -308,14 +320,19 @@ update right after a build-out, and a channel without automatic switching.""")
     return run
 
 
-def run_holdover():
+def run_holdover(release=arith.RELEASE_1V0):
     run = Run("holdover", """\
 Holdover: forced entry and exit, entry by disqualification, estimator and
 averager sources, the phase alarm and the alarm output with its masks and the
 synthesizer-unlocked term. Channels 4 and 5 are twins on one edge a frame,
 which both slots see alike, with estimator gains of many bits; their PLIM
-stands one below and at the model's |p| >>> 16 in every holdover update, so
-the two phase alarms read |p| >>> 16 exactly.""")
+stands one below and at the least PLIM that keeps the model's phase alarm low
+in every holdover update (|p| >>> 16 in release 1.0, |p| >>> 16 plus one
+standard deviation from 1.1), so the two phase alarms read that limit exactly.
+Last, channel 6 tracks in3 at a constant +4.6 ppm for 130 updates, its
+integrator held at that offset by ILIM, then in3 stops and the channel holds
+over from its estimator, with a PLIM that release 1.0's |p| >>> 16 passes
+within the holdover.""")
     start_reference(run, 0, 20, preset=(100.0, 1, 30.0))
     start_reference(run, 2, 20, preset=(51.440329, 1, -25.0))
     start_reference(run, 4, 20, preset=(1000.0, 1, 60.0))
@@ -343,6 +360,19 @@ the two phase alarms read |p| >>> 16 exactly.""")
     for channel, config in locked.items():
         run.set_channel(channel, config)
     base = run.frame_of(run.cursor) + 10
+
+    # Channel 6 on in3 at a constant offset, configured while the others
+    # settle. ILIM holds the integrator at the offset, so that FW is steady
+    # within tens of updates.
+    start_reference(run, 3, 20, preset=(OFFSET_PERIOD_NS, 1, OFFSET_PPM))
+    offset_gains = default_gains(nominal_fine(OFFSET_PERIOD_NS, 1), KP=1 << 10,
+                                 KI=(1 << 23) - 1, ILIM=OFFSET_FW, Q2=1 << 10,
+                                 PLIM=OFFSET_PLIM)
+    run.configure({6: offset_gains}, {3: monitor_for(OFFSET_PERIOD_NS, 1, qual=2, timeout=2)})
+    run.set_inputs(0x5F)
+    offset_start = run.frame_of(run.set_channel(6, chan_cfg(primary=3, estimator=1)).cycle)
+    if run.cursor >= run.slot(base, 0):
+        raise ValueError("channel 6 is configured too late for the forced holdover")
     run.alarm_check(run.at(base - 1, 900), note="no alarm while locked")
 
     # The bracket of channels 4 and 5: PLIM for the next update, then both
@@ -409,16 +439,33 @@ the two phase alarms read |p| >>> 16 exactly.""")
         run.alarm_check(run.at(frame, 500))
     run.wait_until(run.at(base + 12, 600))
     run.read_status([3], what=("status",))
-    run.end(base + 19)
 
-    # PLIM from the model's phase of the same update, which PLIM does not move
-    phases = {(update.frame, update.channel): update.phase
-              for update in Engine(run.scenario).run().updates if update.kind == "hold"}
+    # constant offset lost: in3 stops, the monitor drops it three turns
+    # later, and channel 6 holds over from its estimator
+    lost = offset_start + 3 + OFFSET_UPDATES
+    if lost <= base + 20:
+        raise ValueError("in3 stops before the other checks end")
+    run.write(bus.ADDR_ALARM_MASK, 0x40, at=run.at(base + 19, 600))
+    run.wait_until(run.at(lost - 1, 740))
+    run.read_status([6])
+    run.reference_stop(3, run.at(lost, 300))
+    for frame in range(lost, lost + 16):
+        run.alarm_check(run.at(frame, 740))
+    for frame in (lost + 5, lost + 9, lost + 15):
+        run.wait_until(run.at(frame, 760))
+        run.read_status([6])
+    run.end(lost + 16)
+
+    # PLIM from the model's alarm limit of the same update, which PLIM does
+    # not move
+    limits = {(update.frame, update.channel): update.alarm_limit
+              for update in Engine(run.scenario, release).run().updates
+              if update.kind == "hold"}
     for frame, channel, op in bracket:
-        if phases[(frame, 4)] != phases[(frame, 5)]:
-            raise ValueError("the twins' phases differ in frame %d" % frame)
-        magnitude = abs(phases[(frame, 4)]) >> 16
-        op.data = (magnitude - 1 if channel == 4 else magnitude) & 0xFFFFFFFF
+        limit = limits[(frame, 4)]
+        if limit is None or limit != limits[(frame, 5)]:
+            raise ValueError("the twins' alarm limits differ or none exists in frame %d" % frame)
+        op.data = (limit - 1 if channel == 4 else limit) & 0xFFFFFFFF
     return run
 
 
@@ -1005,18 +1052,30 @@ def build_finecode():
     return run_finecode(best[1])
 
 
-def generate(names, directory, quiet=False):
+def build(name, release):
+    if name == "finecode":
+        return build_finecode()
+    if name == "holdover":
+        return run_holdover(release)
+    return RUNS[name]()
+
+
+def generate(names, directory, quiet=False, release=arith.RELEASE_1V0):
+    command = "python3 -m model.gen_cases"
+    if release != arith.RELEASE_1V0:
+        command += " --release " + release
     failures = 0
     for name in names:
         try:
-            run = build_finecode() if name == "finecode" else RUNS[name]()
-            engine = Engine(run.scenario)
+            run = build(name, release)
+            engine = Engine(run.scenario, release)
             result = engine.run()
         except AmbiguousStimulus as error:
             print("%-13s ambiguous stimulus: %s" % (name, error))
             failures += 1
             continue
-        paths = write_case(directory, run.scenario, engine.bus.epochs, result.updates)
+        paths = write_case(directory, run.scenario, engine.bus.epochs, result.updates,
+                           command)
         sizes = "/".join("%.1f" % (os.path.getsize(path) / 1024) for path in paths)
         stats = result.stats
         if not quiet:
@@ -1032,14 +1091,17 @@ def generate(names, directory, quiet=False):
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
-    parser.add_argument("--out", default=CASES, help="output folder")
+    parser.add_argument("--release", choices=arith.RELEASES, default=arith.RELEASE_1V0,
+                        help="estimator of this release (default 1.0)")
+    parser.add_argument("--out", help="output folder (default: that of the release)")
     args = parser.parse_args(argv)
     names = args.runs or list(RUNS)
     unknown = [name for name in names if name not in RUNS]
     if unknown:
         parser.error("unknown runs: " + ", ".join(unknown))
-    os.makedirs(args.out, exist_ok=True)
-    return 1 if generate(names, args.out) else 0
+    out = args.out or RELEASE_CASES[args.release]
+    os.makedirs(out, exist_ok=True)
+    return 1 if generate(names, out, release=args.release) else 0
 
 
 if __name__ == "__main__":

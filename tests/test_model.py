@@ -229,11 +229,16 @@ def test_first_output_is_nominal_after_init():
     assert {update.kind for update in result.updates[1:]} == {"track"}
 
 
-def test_committed_cases_match_generator(tmp_path):
-    assert gen_cases.generate(list(gen_cases.RUNS), str(tmp_path), quiet=True) == 0
-    for name in os.listdir(tmp_path):
+@pytest.mark.parametrize("release", arith.RELEASES)
+def test_committed_cases_match_generator(tmp_path, release):
+    assert gen_cases.generate(list(gen_cases.RUNS), str(tmp_path), quiet=True,
+                              release=release) == 0
+    folder = os.path.join(ROOT, gen_cases.RELEASE_CASES[release])
+    names = os.listdir(tmp_path)
+    assert len(names) == 2 * len(gen_cases.RUNS)
+    for name in names:
         with open(os.path.join(tmp_path, name)) as fresh:
-            with open(os.path.join(ROOT, "tests", "cases", name)) as committed:
+            with open(os.path.join(folder, name)) as committed:
                 assert fresh.read() == committed.read(), name
 
 
