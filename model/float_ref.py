@@ -1,0 +1,120 @@
+# ============================================================================
+# float_ref.py - release 1.1 holdover estimator in real arithmetic
+# ============================================================================
+
+from dataclasses import dataclass
+
+from .arith import UPDATE_HOLD, UPDATE_TRACK
+
+MAX48 = float((1 << 47) - 1)
+GAIN_MAX = 1.0 - 2.0 ** -23
+
+
+def sat(value, bits):
+    return max(-2.0 ** (bits - 1), min(2.0 ** (bits - 1) - 1, value))
+
+
+def pos(value):
+    return max(0.0, min(MAX48, value))
+
+
+def clamp(value, limit):
+    return max(-limit, min(limit, sat(value, 48)))
+
+
+@dataclass
+class FloatEstimator:
+    p: float = 0.0
+    f: float = 0.0
+    d: float = 0.0
+    P00: float = 0.0
+    P01: float = 0.0
+    P02: float = 0.0
+    P11: float = float(1 << 40)
+    P12: float = 0.0
+    P22: float = float(1 << 40)
+    FW: float = 0.0
+    phase_alarm: int = 0
+
+
+# ----------------------------------------------------------------------------
+# Prediction
+# ----------------------------------------------------------------------------
+
+def predict(state, gains, hold):
+    if hold:
+        A = gains.A
+        g = sat((state.f - state.FW) / 2 ** 16, 24)
+        T = sat(state.P11 + state.P12, 48)
+        p = sat(state.p + A * g, 48)
+        P00 = pos(state.P00 + A * state.P01 / 2 ** 31 + gains.A2 * state.P11 / 2 ** 48
+                  + gains.Q0)
+        P01 = sat(state.P01 + state.P02 + A * T / 2 ** 32, 48)
+        P02 = sat(state.P02 + A * state.P12 / 2 ** 32, 48)
+    else:
+        p = P00 = P01 = P02 = 0.0
+
+    state.f = sat(state.f + state.d, 48)
+    X = state.P11 + 2 * state.P12 + state.P22 + gains.Q1
+    if X <= MAX48:
+        state.P11, state.P12, state.P22 = (pos(X), sat(state.P12 + state.P22, 48),
+                                           pos(state.P22 + gains.Q2))
+
+    state.p, state.P00, state.P01, state.P02 = p, P00, P01, P02
+
+
+# ----------------------------------------------------------------------------
+# Correction
+# ----------------------------------------------------------------------------
+
+def gains_of(state, gains):
+    S = max(1.0, min(state.P11 + gains.R, MAX48))
+    K1 = max(-1.0, min(GAIN_MAX, state.P11 / S))
+    K2 = max(-1.0, min(GAIN_MAX, state.P12 / S))
+    return K1, K2
+
+
+def correct(state, gains):
+    K1, K2 = gains_of(state, gains)
+    v = sat(state.FW - state.f, 48)
+    state.f = sat(state.f + K1 * v, 48)
+    state.d = sat(state.d + K2 * v, 48)
+    state.P22 = pos(state.P22 - K2 * state.P12)
+    state.P11 = pos(K1 * gains.R)
+    state.P12 = sat(K2 * gains.R, 48)
+
+
+# ----------------------------------------------------------------------------
+# Alarm and holdover word
+# ----------------------------------------------------------------------------
+
+def phase_alarm(state, gains):
+    w = gains.PLIM - abs(state.p) / 2 ** 16
+    W = min(w, 2.0 ** 23 - 1)
+    return int(w < 0 or state.P00 > W * W)
+
+
+def holdover_word(state, gains):
+    return clamp(state.f, gains.FWLIM)
+
+
+# ----------------------------------------------------------------------------
+# One update
+# ----------------------------------------------------------------------------
+
+def update(state, gains, kind, word=None):
+    """Runs one update of the given kind.
+
+    word is the loop's FW of a tracking update, and the averager's word of a
+    HOLD update from the averager (None from the estimator)."""
+    if kind == UPDATE_HOLD:
+        predict(state, gains, True)
+        state.FW = holdover_word(state, gains) if word is None else float(word)
+        state.phase_alarm = phase_alarm(state, gains)
+        return
+    state.phase_alarm = 0
+    if kind == UPDATE_TRACK:
+        state.FW = float(word)
+    predict(state, gains, False)
+    if kind == UPDATE_TRACK:
+        correct(state, gains)
