@@ -47,6 +47,14 @@ SIGNOFF_FLAGS ?= --record
 RELEASE_OUT  ?= build/signoff/release
 PYTHON_EXE   ?= python3
 PDK_ROOT     ?= /opt/pdk
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+EARLY_OUT    ?= build/signoff/$(DESIGN).early
+
+# Stage scripts and the other files that each one reads
+FLOORPLAN_TCL  ?= flow/floorplan.tcl
+FLOORPLAN_DEPS ?= flow/scan_swap.tcl
+PLACE_TCL      ?= flow/place.tcl
+PLACE_DEPS     ?= flow/scan_stitch.tcl
 
 export DESIGN_TOP    = $(DESIGN)
 export SYNTH_DIR
@@ -59,8 +67,8 @@ export THREADS
 
 LAYOUT_SCRIPTS := flow/settings.tcl flow/views.tcl flow/parasitics.tcl
 
-.PHONY: synth floorplan place cts route eco timing offsets schedule-slack gds views view-check measure signoff release \
-        check-floorplan early picture FORCE
+.PHONY: synth floorplan place cts route eco timing offsets schedule-slack gds views view-check measure \
+        signoff-layout release-layout check-floorplan early picture FORCE
 .DELETE_ON_ERROR:
 
 # ------------------------------------------------------------------------------
@@ -93,9 +101,9 @@ $(STAMP_DIR)/$(1).sha: $(2) FORCE
 endef
 
 $(eval $(call content_stamp,synth,$(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl))
-$(eval $(call content_stamp,floorplan,$(NETLIST) $(FUNC_SDC) $(LAYOUT_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl))
+$(eval $(call content_stamp,floorplan,$(NETLIST) $(FUNC_SDC) $(LAYOUT_SCRIPTS) $(FLOORPLAN_TCL) $(FLOORPLAN_DEPS)))
 $(eval $(call content_stamp,grid,$(FLOW_DIR)/1_floorplan.def $(LAYOUT_SCRIPTS) flow/grid.tcl))
-$(eval $(call content_stamp,place,$(FLOW_DIR)/2_grid.def $(FUNC_SDC) $(LAYOUT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl))
+$(eval $(call content_stamp,place,$(FLOW_DIR)/2_grid.def $(FUNC_SDC) $(LAYOUT_SCRIPTS) $(PLACE_TCL) $(PLACE_DEPS)))
 $(eval $(call content_stamp,cts,$(PLACED_DEF) $(FUNC_SDC) $(SCHEDULE) $(LAYOUT_SCRIPTS) flow/corners.tcl flow/cts.tcl flow/shift_hold.tcl $(SHIFT_SDC)))
 $(eval $(call content_stamp,route,$(CTS_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SCRIPTS) flow/corners.tcl flow/route.tcl))
 $(eval $(call content_stamp,extract_route,$(ROUTED_DEF) flow/settings.tcl flow/extract.tcl))
@@ -151,7 +159,7 @@ check-floorplan: $(PLACED_DEF)
 	    --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(PLACED_DEF)
 
 early: $(PLACED_DEF)
-	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(EARLY_OUT)
 
 picture: $(PICTURE) $(ROUTED_PICTURE)
 
@@ -180,19 +188,19 @@ view-check: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/view_ports_$(corn
 
 # Every stage whose inputs changed (all of them in a clean checkout), the
 # sign-off run, recorded in runs/signoff.csv, then the project's own
-# measurements and gate simulations.
-signoff:
+# measurements and gate simulations. The top Makefile names the release.
+signoff-layout:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) gds views timing offsets schedule-slack
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) measure || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) scan-sim x-sim || status=1; \
 	exit $$status
 
 # The release bars on the layout that make signoff left, with no open item
 # allowed.
-release: $(FINAL_GDS) $(VIEWS_DIR)/done
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)
+release-layout: $(FINAL_GDS) $(VIEWS_DIR)/done
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)
 
 $(PICTURE): $(PLACED_DEF) flow/picture.tcl
 	@mkdir -p $(@D)
