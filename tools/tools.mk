@@ -20,13 +20,13 @@ $(NETLIST): $(STAMP_DIR)/synth.sha
 
 $(FLOORPLAN_DB): $(STAMP_DIR)/floorplan.sha
 	@mkdir -p $(FLOW_DIR)
-	$(call logged,$(LAYPNR) -exit flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
+	$(call logged,$(LAYPNR) -exit $(FLOORPLAN_TCL),$(FLOW_DIR)/1_floorplan.log)
 
 $(GRID_DB): $(STAMP_DIR)/grid.sha
 	$(call logged,$(LAYPNR) -exit flow/grid.tcl,$(FLOW_DIR)/2_grid.log)
 
 $(PLACED_DB): $(STAMP_DIR)/place.sha
-	$(call logged,$(LAYPNR) -exit flow/place.tcl,$(FLOW_DIR)/3_place.log)
+	$(call logged,$(LAYPNR) -exit $(PLACE_TCL),$(FLOW_DIR)/3_place.log)
 	@head -n 3 $(FLOW_DIR)/3_place_timing.txt
 
 .PHONY: equivalence
