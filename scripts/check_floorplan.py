@@ -37,6 +37,8 @@ MACRO_PLAN = {
     "u_monitor": ("W", "east"),
 }
 
+SPARE_NAME = re.compile(r"^spare_\d+_\d+_\w+$")  # spare cells, added after the scan stitch
+
 PIN_GROUPS = {
     "west": ["ref_clk*", "ref_fine*"],
     "south": ["sys_clk", "rst_n", "s_axi_*", "cfg_clk_o", "cfg_rst_n", "alarm", "scan_*", "test_mode"],
@@ -629,7 +631,23 @@ def check_scan(report, settings, design):
     flops = {name for name in components if is_scan(name)}
     plain = [name for name, entry in components.items()
              if re.match(r"sg13g2_df", entry["master"])]
-    report.item(not plain, f"every flop is a scan flop ({len(flops)} scan, {len(plain)} plain)")
+
+    # Spare flops stay off the chains, with every input on a tie cell and no
+    # load on their outputs; any other plain flop is a miss.
+    def tied_off(name):
+        for pin in ("D", "CLK", "RESET_B"):
+            drivers = [instance for instance, _ in design["nets"].get(pin_net.get((name, pin)), [])
+                       if components.get(instance, {}).get("master", "").startswith("sg13g2_tie")]
+            if not drivers:
+                return False
+        return all(len(design["nets"].get(pin_net.get((name, pin)), [])) <= 1 for pin in ("Q", "Q_N"))
+
+    spares = [name for name in plain if SPARE_NAME.match(name)]
+    loose = [name for name in spares if not tied_off(name)]
+    text = f"every flop is a scan flop ({len(flops)} scan, {len(plain) - len(spares)} plain"
+    if spares:
+        text += f", {len(spares)} spare flops, {len(loose)} of them not tied off"
+    report.item(len(plain) == len(spares) and not loose, text + ")")
     on_chain = set()
     chains = int(settings["scan_chains"])
     for chain in range(chains):
