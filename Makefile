@@ -8,7 +8,8 @@ CONFIG  := signoff/$(DESIGN).toml
 JOBS    ?= 8
 PYTHON  ?= python3
 
-.PHONY: all test model-check bench ci signoff-function
+.PHONY: all test model-check bench ci signoff-function signoff-function-1v0 \
+        signoff signoff-1v0 release release-1v0
 
 all: place
 
@@ -23,15 +24,32 @@ model-check:
 bench:
 	tb/run_bench.sh
 
-signoff-function:
+# Release 1.1: the patched RTL with its own run data
+signoff-function: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/eco_function
+
+signoff-function-1v0:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/function
 
 test: model-check signoff-function
 
 # ------------------------------------------------------------------------------
-# Continuous integration: function, flow to placement, equivalence, early
+# Continuous integration: function, flow of 1.1 to placement, equivalence, early
 # ------------------------------------------------------------------------------
 
-ci: test place check-floorplan equivalence early
+ci: test eco-place eco-check-floorplan eco-equivalence eco-early
+
+# ------------------------------------------------------------------------------
+# Sign-off of the current release (1.1) and of release 1.0
+# ------------------------------------------------------------------------------
+
+signoff: eco-signoff-layout
+
+release: eco-release-layout
+
+signoff-1v0: signoff-layout
+
+release-1v0: release-layout
 
 include flow/flow.mk
+include flow/eco.mk
