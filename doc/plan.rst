@@ -142,14 +142,21 @@ KP, KI      24       loop gains, signed integers, FW units per fine unit
 I, FW       48       fractional frequency offset, 2^-48 per LSB
 ILIM, FWLIM 48       positive limits of I and FW
 fw16        24       ``sat(FW >>> 16, 24)``, 2^-32 per LSB (+-1,953 ppm)
-p           48       holdover phase estimate, units of fw16 times A
-f           48       estimated frequency, FW units
-d           48       estimated drift, FW units per update
-P00..P22    48       covariance, signed, see 5.4
-A, A2       24       estimator coefficients, Q8.16
+p           48       time error of the output against the lost reference
+                     (reference less output), units of fw16 times A; 0
+                     outside HOLD
+g           24       ``sat((f - FW) >>> 16, 24)`` in HOLD, fw16 units
+f           48       estimated frequency offset of the reference, FW units
+d           48       estimated drift of the reference, FW units per update
+P00         48       var(p) / 2^32, so sqrt(P00) is a standard deviation of
+                     ``p >>> 16``
+P01, P02    48       cov(p, f) / 2^16 and cov(p, d) / 2^16
+P11..P22    48       covariance of (f, d), FW units squared
+A           24       g to p per update, Q8.16
+A2          24       A^2 / 2^16, Q8.16
 Q0, Q1, Q2  32       process noise, unsigned, added to P00, P11, P22
 R           32       measurement noise, unsigned, at least 1
-K0, K1, K2  24       Kalman gains, Q0.23
+K1, K2      24       Kalman gains, Q0.23
 AVG_ACC     55       sum of FW over the current averaging interval
 HSUM        55       sum of the 128 history samples
 =========== ======== ========================================================
@@ -234,32 +241,71 @@ FW again.
 5.4 Holdover estimator
 ----------------------
 
-The estimator runs in every update in LOCK and HOLD. Its state x = (p, f, d)
-and the upper triangle of its covariance are held in ``u_estimator``. The
-prediction is made in every update:
+The estimator runs in every update in LOCK and HOLD. Its state (p, f, d) and
+the upper triangle of its covariance are held in ``u_estimator``. While a
+reference is tracked, f and d estimate its frequency offset and drift from
+the FW of each tracking update, and in HOLD they carry the estimate on. p is
+the time error of the output against the lost reference, counted from the
+last LOCK update. The loop holds the phase while a reference is tracked, so
+p, P00, P01 and P02 are written as 0 in every update that is not HOLD, and a
+holdover starts from a known time error of zero. FW is a measurement of f
+alone and carries no information about p, so no gain for p is computed.
+
+``pos(x) = min(max(x, 0), 2^47 - 1)`` saturates a diagonal entry. A 48-bit
+signed operand X enters the multipliers as ``XH = X[47:24]`` (signed) and
+``XL = X[23:1]`` (unsigned, zero-extended to 24 bits), so that
+``X = XH * 2^24 + XL * 2 + X[0]``. Each product is floored on its own, and
+the sum of the products is exact and is saturated once.
+
+Every update in LOCK and HOLD predicts f, d and their covariance from the
+values stored at the update's start:
 
 .. code-block:: text
 
-   f16  = sat(f >>> 16, 24)
-   p'   = sat(p + A * f16, 48)
    f'   = sat(f + d, 48)
    d'   = d
+   X    = P11 + 2 * P12 + P22 + Q1                        (exact)
+   if X > 2^47 - 1:
+       P11' = P11      P12' = P12      P22' = P22          (block held)
+   else:
+       P11' = pos(X)   P12' = sat(P12 + P22, 48)   P22' = pos(P22 + Q2)
 
-   h01  = sat(P01 >>> 24, 24)     h11 = sat(P11 >>> 24, 24)
-   h12  = sat(P12 >>> 24, 24)
-   P00' = sat(P00 + ((A * h01) << 9) + ((A2 * h11) << 8) + Q0, 48)
-   P01' = sat(P01 + P02 + ((A * h11) << 8) + ((A * h12) << 8), 48)
-   P02' = sat(P02 + ((A * h12) << 8), 48)
-   P11' = sat(P11 + 2 * P12 + P22 + Q1, 48)
-   P12' = sat(P12 + P22, 48)
-   P22' = sat(P22 + Q2, 48)
+In a holdover P11 grows fastest, about n^3 Q2 / 3 after n updates, and
+reaches the ceiling first. Were it saturated alone, P12 would follow and P22
+would not, the block would no longer be positive semi-definite, and K2 would
+reach 1 on the return to LOCK, so that the drift would take the whole
+innovation. The (f, d) block is therefore held as a whole, which keeps it
+positive semi-definite and the gains' ratios sane in a holdover of any
+length. With Q1 and Q2 at 2^32 - 1 the hold is reached within 50 HOLD
+updates.
 
-A and A2 are Q8.16, so a product with a 24-bit high word is shifted left by
-8 to return to covariance units; the term 2A x P01 takes a shift of 9. A
-prediction-only update, and every update in HOLD, stores the predicted
-values.
+A HOLD update also predicts the time error, with u the FW stored at the
+update's start, that is the word sent over the interval that the update
+closes (the loop's last word in the first HOLD update):
 
-A tracking update also corrects the estimate, with the new FW as the
+.. code-block:: text
+
+   g    = sat((f - u) >>> 16, 24)
+   p'   = sat(p + A * g, 48)
+   T    = sat(P11 + P12, 48)
+   P00' = pos(P00 + ((A * P01H) >>> 7) + ((A * P01L) >>> 30)
+              + ((A2 * P11H) >>> 24) + Q0)
+   P01' = sat(P01 + P02 + ((A * TH) >>> 8) + ((A * TL) >>> 31), 48)
+   P02' = sat(P02 + ((A * P12H) >>> 8) + ((A * P12L) >>> 31), 48)
+
+With a = A / 2^16, ``p' = p + a (f - u)`` gives
+``var(p') = var(p) + 2a cov(p, f) + a^2 var(f)``, which in the units of 5.1
+is ``P00 + A * P01 / 2^31 + A2 * P11 / 2^48``. Likewise
+``cov(p', f') = cov(p, f) + cov(p, d) + a var(f) + a cov(f, d)`` gives P01'
+and ``cov(p', d') = cov(p, d) + a cov(f, d)`` gives P02'. The ``A2 * P11L``
+term is below one LSB and is left out. From the estimator, u is the previous
+f' unless FWLIM clamped it, so p then moves only in the first HOLD update and
+while the word is clamped. From the averager, p accumulates the difference
+between f and the history average.
+
+A prediction-only update, a build-out update and every HOLD update store the
+predicted values, with p, P00, P01 and P02 written as 0 outside HOLD. A
+tracking update also corrects the estimate, with its new FW as the
 measurement of f. The reciprocal of the innovation variance S is found by
 normalisation and three Newton-Raphson steps, so no divider is needed:
 
@@ -271,22 +317,99 @@ normalisation and three Newton-Raphson steps, so no divider is needed:
    Y    = 6111432 - (Sn >> 1)                              (Q2.21 seed)
    repeat 3 times:
        t  = Sn * Y                                         (Q3.44)
-       u  = sat((2^45 - t) >>> 23, 24)                     (Q2.21)
-       Y  = sat((Y * u) >>> 21, 24)
+       c  = sat((2^45 - t) >>> 23, 24)                     (Q2.21)
+       Y  = sat((Y * c) >>> 21, 24)
 
-   Ni   = sat((P'i1 << (z - 1)) >>> 24, 24)    for i = 0, 1, 2 (P'10 = P'01, P'21 = P'12)
-   Ki   = sat((Ni * Y) >>> 21, 24)             (Q0.23)
+   N1   = sat(sat(P11' << (z - 1), 48) >>> 24, 24)
+   N2   = sat(sat(P12' << (z - 1), 48) >>> 24, 24)
+   K1   = sat((N1 * Y) >>> 21, 24)                         (Q0.23)
+   K2   = sat((N2 * Y) >>> 21, 24)
 
-   v    = sat(FW - f', 24)
-   p    = sat(p' + ((K0 * v) >>> 23), 48)
-   f    = sat(f' + ((K1 * v) >>> 23), 48)
-   d    = sat(d' + ((K2 * v) >>> 23), 48)
+   v    = sat(FW - f', 48)
+   f    = sat(f' + ((K1 * vH) << 1) + ((K1 * vL) >>> 22), 48)
+   d    = sat(d' + ((K2 * vH) << 1) + ((K2 * vL) >>> 22), 48)
 
-   g1j  = sat(P'1j >>> 24, 24)                 for j = 0, 1, 2
-   Pij  = sat(P'ij - ((Ki * g1j) << 1), 48)    for (i, j) = 00, 01, 02, 11, 12, 22
+   RH   = R[31:23]                         RL = R[22:0]
+   P11  = pos((K1 * RH) + ((K1 * RL) >>> 23))
+   P12  = sat((K2 * RH) + ((K2 * RL) >>> 23), 48)
+   P22  = pos(P22' - ((K2 * P12'H) << 1) - ((K2 * P12'L) >>> 22))
 
-The left shifts of ``P'i1`` and of S are taken on the 48-bit signed value
-and saturate to 48 bits before the right shift.
+The measurement takes f alone, so the update's rows are
+``P11 = P11' R / S`` and ``P12 = P12' R / S``. Written as K1 x R and K2 x R,
+P11 has the sign of K1, which is that of P11' and never negative, so the
+diagonal cannot lose its sign through rounding. P22 takes the usual form
+``P22' - K2 P12'``, whose floor at 0 is reached only after saturation. In
+exact arithmetic (P11, P12, P22) then stays positive semi-definite.
+
+The two INIT updates write p, f, d, P00, P01, P02 and P12 as 0, and P11 and
+P22 as 2^40.
+
+The model holds a floating-point reference of this estimator
+(model/float_ref.py): the same equations in real arithmetic, with the
+saturations, the block hold and the floor of the diagonal, but with exact
+gains (``1 / S``) and no floored product or split operand. From the same INIT
+state, the same FW of every tracking update and the same history average of
+every HOLD update from the averager, each word x of the
+fixed-point estimator stays within the following bound of the reference
+value x_ref after every update:
+
+.. code-block:: text
+
+   |x - x_ref| <= B(x) + |x_ref| / 2^16
+   p only:        plus |A| for each HOLD update since the last LOCK update
+
+The absolute terms and the largest deviations measured are given in the
+following table, for the holdover bench run (every channel, its updates taken
+from the model's run) and for a long case. The long case tracks a drifting
++4.6 ppm reference (drift 1,000 FW units per update, FW noise +-2^12) for
+300 updates, holds over for 5,000 (past the block hold, which comes in the
+1,859th), tracks again for 300 and holds over for 3,000, with A of about
+1.55, Q0 = R = 2^20 and Q1 = Q2 = 2^16, from the estimator and from the
+averager. Each absolute term is at
+
+least twice the largest need, rounded up to a power of two, and no deviation
+uses more than 69% of its bound. tests/test_estimator.py checks the bound on
+both cases, and checks that the 1.0 arithmetic and a copy of 1.1 with 1.0's
+24-bit covariance operands both break it.
+
+======= ========= ============== ============== ==============
+word    B(x)      holdover run   long, estim.   long, averager
+======= ========= ============== ============== ==============
+f       2^27      4.3e7          1.8e3          1.8e3
+d       2^24      7.3e6          9.6e2          9.6e2
+FW      2^23      2.8e6          1.8e3          0
+p       2^29      1.4e8          1.6e3          2.6e8
+P00     4         1.6            9.3e5          9.3e5
+P01     2^15      56             1.2e7          1.2e7
+P02     2^9       7.9            4.9e3          4.9e3
+P11     2^19      1.5e5          9.0e6          9.0e6
+P12     2^15      1.5e4          9.3e3          9.3e3
+P22     2^19      5.1e5          4.0e5          4.0e5
+======= ========= ============== ============== ==============
+
+The large terms of f, d, FW and p come from the holdover run's second
+tracking update after INIT. There ``P22' - K2 P12'`` cancels two terms near
+2^39 to leave about 2^21, and keeps the 2^-23 step of K2 times P12', so P22
+departs from the reference by a few percent, and d and f follow it in
+channels whose FW swings by up to 5 x 10^8 in their first updates. The
+departure then decays only as fast as the filter forgets. In the long case,
+whose FW is steady, f stays within 2 x 10^-6 of the reference. From the
+averager, p departs by up to A per HOLD update, since g is floored.
+
+Release 1.0 took ``P >>> 24`` as the 24-bit operand of every covariance
+product, so once P11, P12 and P22 fell near R the terms quantized to 0 or -1
+and the matrix lost its sign within about ten tracking updates (P11 < 0, then
+S = 1 and gains at +-1). It computed p, P00 to P02, a gain K0 and the A2 and
+Q0 terms in LOCK but cleared p on entering HOLD, so none of them reached an
+output. In HOLD it added ``A * f16`` to p, so the alarm measured the output
+against the nominal frequency, and a reference lost at a constant +4.6 ppm
+raised it even with a right holdover word, as ``|p|`` grew by about 4.6 us a
+second. Its innovation was saturated to 24 bits (2^23 FW units, 0.03 ppm), so
+such an offset took thousands of updates to learn, and until then the
+holdover word was wrong. It also wrote P00 as 2^40 in INIT. Release 1.1
+answers the three faults with the split 48-bit operands and the K x R rows,
+with a time error that is zero outside HOLD and reaches the alarm, and with p
+counted against the estimated frequency.
 
 5.5 Frequency-history averager
 ------------------------------
@@ -307,14 +430,64 @@ is 1 (estimator) and ``clamp(HSUM >>> 7, FWLIM)`` when it is 0 (averager),
 and loads both FW and I with that value, so that the loop resumes from the
 holdover frequency when a reference returns.
 
-A channel's phase alarm is set in HOLD while ``|p| >>> 16`` exceeds PLIM,
-and cleared in every other update. The ``alarm`` output is the OR of:
+A channel's phase alarm bounds the time error against the lost reference
+together with the estimator's own uncertainty. It is set in HOLD while
+``|p| >>> 16`` plus one standard deviation exceeds PLIM, computed in every
+HOLD update from the predicted values as follows, and cleared in every other
+update.
+
+.. code-block:: text
+
+   w     = PLIM - (|p'| >>> 16)            (signed, 33 bits; |-2^47| = 2^47)
+   W     = min(w, 2^23 - 1)
+   alarm = (w < 0) or (P00' > W * W)
+
+W is limited to 2^23 - 1 so that ``W * W`` fits the 24 x 24 multiplier. As
+P00' stays below 2^47, the test is conservative only when the margin w
+exceeds 2^23. With A = 2^16 (1.0) one unit of ``|p| >>> 16`` is the update
+interval divided by 2^32, which is 1.79 fs at eight channels.
+
+The ``alarm`` output is the OR of:
 
 * each enabled channel's phase alarm, masked by ``ALARM_MASK[c]``;
 * any bit of ``REF_TOO_FAST`` that belongs to an enabled input, masked by
   ``ALARM_MASK[16]``;
 * ``synth_status[0]`` low (synthesizer unlocked), masked by
   ``ALARM_MASK[17]``.
+
+The bench cases of release 1.1 (tests/cases/release_1v1, written by
+``python3 -m model.gen_cases --release 1.1``) have the stimulus of the 1.0
+cases, except the PLIM bracket of the holdover run, and differ from them in
+the three runs of the following table. The other nine runs hold over only
+from the averager and are the same.
+
+========== ================================== ==============================
+run        moved from 1.0                     cause in the estimator
+========== ================================== ==============================
+holdover   estimator words of channels 0, 2,  f and d from the 48-bit
+           4, 5 (forced) and 3 (disqualified) innovation and a covariance
+           and all their later words, as FW   that keeps its sign
+           and I take them
+holdover   PLIM bracket of channels 4 and 5,  the limit is ``|p| >>> 16``
+           and their phase alarms             plus one standard deviation
+holdover   channel 2 alarm (PLIM 2,000) low   from the estimator p no
+           in the forced holdover: two alarm  longer integrates f, and
+           checks, STATUS and CHAN_STATUS     sqrt(P00) stays below 2,000
+holdover   channel 3 alarm (PLIM 100) set in  one standard deviation,
+           its first HOLD update: one alarm   sqrt(Q0) = 1,024, exceeds
+           check                              PLIM
+holdover   channel 6 (+4.6 ppm): holdover     1.1 learns the offset and
+           words and CHAN_FW at +4.6 ppm,     counts p against f, so its
+           alarm low from the fifth HOLD      alarm stays low where 1.0's
+           update on (alarm checks and        rises
+           CHAN_STATUS)
+rates      estimator words of channel 2       1.0's covariance lost its
+           (frame 29), channel 0 (51 to 57)   sign or definiteness, and its
+           and channel 1 (54 to 57)           innovation saturated
+saturation estimator words of channel 2       FW swings by FWLIM, which
+           (frames 38 to 41)                  1.0's 24-bit innovation cut
+                                              to 2^23
+========== ================================== ==============================
 
 5.7 Frequency monitor
 ---------------------
