@@ -570,12 +570,16 @@ chain) is model/slot_table.csv, which the reference model checks
 (``python3 -m model.check_slots``): at most one product per multiplier and
 one access per macro in each cycle, every operand produced before it is
 used, and the longest dependent chain within 96 cycles, which is twelve
-steps of eight. Its summary is given in the following table.
+steps of eight. The HOLD terms of p, P00, P01 and P02 are issued in every
+update and kept only in HOLD, so one table serves every kind of update. Its
+longest chain, from the read of P11 through the prediction, S, the three
+Newton-Raphson steps and K1 to the write of the corrected f, takes 51
+cycles. The table's summary is given in the following table.
 
 ==================== =========================================================
 item                 per slot
 ==================== =========================================================
-products             see model/slot_table.csv (at most 192)
+products             33 (at most 192)
 u_gains reads        slot cycles 0 to 15
 u_chan_state         5 reads at the start, 5 writes at the end
 u_estimator          9 reads at the start, 9 writes at the end
@@ -584,7 +588,7 @@ free u_gains cycles  every cycle from 16 to 95 (AXI)
 ==================== =========================================================
 
 In INIT the channel's slot writes its state and estimator words with zeros,
-except P00, P11 and P22, which are written with 2^40, and writes 64 history
+except P11 and P22, which are written with 2^40, and writes 64 history
 samples with zeros in each of its two INIT updates.
 
 In the monitor window, turn n reads the monitor settings of input n from
