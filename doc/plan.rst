@@ -342,7 +342,12 @@ diagonal cannot lose its sign through rounding. P22 takes the usual form
 exact arithmetic (P11, P12, P22) then stays positive semi-definite.
 
 The two INIT updates write p, f, d, P00, P01, P02 and P12 as 0, and P11 and
-P22 as 2^40.
+P22 as 2^32. That initial uncertainty (2^16 FW units, 2.3 x 10^-10) still
+gives K1 near 1 in the first tracking update for any R up to 2^28. A start at
+2^40, as in release 1.0, made ``P22' - K2 P12'`` cancel two terms near 2^39
+in the second tracking update and keep the 2^-23 step of K2 times P12', so P22
+departed from the floating-point reference by several percent, and d and f
+with it, until the filter forgot the start.
 
 The model holds a floating-point reference of this estimator
 (model/float_ref.py): the same equations in real arithmetic, with the
@@ -365,36 +370,33 @@ from the model's run) and for a long case. The long case tracks a drifting
 300 updates, holds over for 5,000 (past the block hold, which comes in the
 1,859th), tracks again for 300 and holds over for 3,000, with A of about
 1.55, Q0 = R = 2^20 and Q1 = Q2 = 2^16, from the estimator and from the
-averager. Each absolute term is at
-
-least twice the largest need, rounded up to a power of two, and no deviation
-uses more than 69% of its bound. tests/test_estimator.py checks the bound on
-both cases, and checks that the 1.0 arithmetic and a copy of 1.1 with 1.0's
-24-bit covariance operands both break it.
+averager. Each absolute term is at least twice the largest need, rounded up
+to a power of two, and no deviation uses more than 72% of its bound.
+tests/test_estimator.py checks the bound on both cases, and checks that the
+1.0 arithmetic and a copy of 1.1 with 1.0's 24-bit covariance operands both
+break it.
 
 ======= ========= ============== ============== ==============
 word    B(x)      holdover run   long, estim.   long, averager
 ======= ========= ============== ============== ==============
-f       2^27      4.3e7          1.8e3          1.8e3
-d       2^24      7.3e6          9.6e2          9.6e2
-FW      2^23      2.8e6          1.8e3          0
-p       2^29      1.4e8          1.6e3          2.6e8
-P00     4         1.6            9.3e5          9.3e5
+f       2^20      9.8e5          1.7e3          1.7e3
+d       2^22      1.6e6          1.0e3          1.0e3
+FW      2^13      2.3e4          1.7e3          0
+p       2^20      9.0e5          1.6e3          2.6e8
+P00     4         2              9.5e5          9.5e5
 P01     2^15      56             1.2e7          1.2e7
 P02     2^9       7.9            4.9e3          4.9e3
-P11     2^19      1.5e5          9.0e6          9.0e6
-P12     2^15      1.5e4          9.3e3          9.3e3
-P22     2^19      5.1e5          4.0e5          4.0e5
+P11     2^12      1.7e3          5.6e6          5.6e6
+P12     2^8       1.1e2          3.0e3          3.0e3
+P22     2^15      2.2e3          1.1e4          1.1e4
 ======= ========= ============== ============== ==============
 
-The large terms of f, d, FW and p come from the holdover run's second
-tracking update after INIT. There ``P22' - K2 P12'`` cancels two terms near
-2^39 to leave about 2^21, and keeps the 2^-23 step of K2 times P12', so P22
-departs from the reference by a few percent, and d and f follow it in
-channels whose FW swings by up to 5 x 10^8 in their first updates. The
-departure then decays only as fast as the filter forgets. In the long case,
-whose FW is steady, f stays within 2 x 10^-6 of the reference. From the
-averager, p departs by up to A per HOLD update, since g is floored.
+The deviations of f, d, FW and p in the holdover run come from channels whose
+FW swings by up to 5 x 10^8 in their first updates, where a gain's 2^-23 step
+times the innovation is several hundred FW units. In the long case, whose FW
+is steady, f stays within 2 x 10^-6 of the reference. From the averager, p
+departs by up to A per HOLD update, since g is floored, and the covariance
+terms of the long case are large only against values near 2^45.
 
 Release 1.0 took ``P >>> 24`` as the 24-bit operand of every covariance
 product, so once P11, P12 and P22 fell near R the terms quantized to 0 or -1
@@ -406,7 +408,7 @@ against the nominal frequency, and a reference lost at a constant +4.6 ppm
 raised it even with a right holdover word, as ``|p|`` grew by about 4.6 us a
 second. Its innovation was saturated to 24 bits (2^23 FW units, 0.03 ppm), so
 such an offset took thousands of updates to learn, and until then the
-holdover word was wrong. It also wrote P00 as 2^40 in INIT. Release 1.1
+holdover word was wrong. It also wrote P00, P11 and P22 as 2^40 in INIT. Release 1.1
 answers the three faults with the split 48-bit operands and the K x R rows,
 with a time error that is zero outside HOLD and reaches the alarm, and with p
 counted against the estimated frequency.
@@ -588,7 +590,7 @@ free u_gains cycles  every cycle from 16 to 95 (AXI)
 ==================== =========================================================
 
 In INIT the channel's slot writes its state and estimator words with zeros,
-except P11 and P22, which are written with 2^40, and writes 64 history
+except P11 and P22, which are written with 2^32, and writes 64 history
 samples with zeros in each of its two INIT updates.
 
 In the monitor window, turn n reads the monitor settings of input n from

@@ -10,6 +10,7 @@ MASK16 = (1 << 16) - 1
 MASK48 = (1 << 48) - 1
 MAX48 = (1 << 47) - 1
 INIT_COVARIANCE = 1 << 40
+INIT_COVARIANCE_1V1 = 1 << 32
 HISTORY_SAMPLES = 128
 
 RELEASE_1V0 = "1.0"
@@ -140,6 +141,8 @@ def initial_state(release=RELEASE_1V0, mode=MODE_HOLD):
     state = ChannelState(mode=mode)
     if release == RELEASE_1V1:
         state.P00 = 0
+        state.P11 = INIT_COVARIANCE_1V1
+        state.P22 = INIT_COVARIANCE_1V1
     return state
 
 

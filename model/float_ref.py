@@ -30,9 +30,9 @@ class FloatEstimator:
     P00: float = 0.0
     P01: float = 0.0
     P02: float = 0.0
-    P11: float = float(1 << 40)
+    P11: float = float(1 << 32)
     P12: float = 0.0
-    P22: float = float(1 << 40)
+    P22: float = float(1 << 32)
     FW: float = 0.0
     phase_alarm: int = 0
 

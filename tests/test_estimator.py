@@ -190,9 +190,9 @@ def long_case(averager_word=None):
 
 # |fixed - float| <= BOUND[x] + |float| / 2^16, and for p also A per HOLD
 # update since the last LOCK update, since g is floored
-BOUND = {"f": 1 << 27, "d": 1 << 24, "FW": 1 << 23, "p": 1 << 29,
+BOUND = {"f": 1 << 20, "d": 1 << 22, "FW": 1 << 13, "p": 1 << 20,
          "P00": 4, "P01": 1 << 15, "P02": 1 << 9,
-         "P11": 1 << 19, "P12": 1 << 15, "P22": 1 << 19}
+         "P11": 1 << 12, "P12": 1 << 8, "P22": 1 << 15}
 RELATIVE = 2.0 ** -16
 
 
