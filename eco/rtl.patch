@@ -9,7 +9,8 @@ P11 + 2 P12 + P22 + Q1 passes 2^47 - 1. In HOLD, p integrates the difference
 between f and the word sent, P00 to P02 follow from the stored covariance,
 and the phase alarm adds one standard deviation of p (W^2 against P00').
 Every other update stores p, P00, P01 and P02 as 0, so K0, N0 and the clear
-of p on entering HOLD are gone, and INIT writes P00 as 0.
+of p on entering HOLD are gone. INIT writes P00 as 0, and P11 and P22 as
+2^32 rather than 2^40, so that the drift row keeps its precision after INIT.
 
 dpll_accumulator: six new product shifts in the term alignment, and the
 diagonal's format as a clamp to 0 and 2^47 - 1 whose bounds are set at
@@ -254,7 +255,7 @@ diff -ruN a/rtl/dpll_datapath.sv b/rtl/dpll_datapath.sv
    localparam logic [4:0] DS_EST_P      = 5'd8;
    localparam logic [4:0] DS_EST_F      = 5'd9;
    localparam logic [4:0] DS_EST_D      = 5'd10;
-@@ -147,33 +153,30 @@
+@@ -147,39 +153,36 @@
    localparam logic [4:0] DS_NORM_VALUE = 5'd17;
    localparam logic [4:0] DS_RECIP      = 5'd18;
    localparam logic [4:0] DS_NEWTON_U   = 5'd19;
@@ -295,6 +296,13 @@ diff -ruN a/rtl/dpll_datapath.sv b/rtl/dpll_datapath.sv
    localparam logic [1:0] ND_N1 = 2'd2;
    localparam logic [1:0] ND_N2 = 2'd3;
  
+   localparam logic [57:0] SEED_VALUE  = 58'd6111432;
+   localparam logic [57:0] TWO45_VALUE = 58'd1 << 45;
+-  localparam logic [47:0] INIT_COV    = 48'd1 << 40;
++  localparam logic [47:0] INIT_COV    = 48'd1 << 32;
+ 
+   // ==========================================================================
+   // Register file
 @@ -228,19 +231,25 @@
    logic [47:0] period;
    /* verilator lint_on UNUSEDSIGNAL */
