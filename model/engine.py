@@ -16,6 +16,12 @@ TURN_CYCLES = 16
 APPLY_CYCLE = 250
 IDLE_LIMIT = (1 << 24) - 1
 
+# u_estimator words in the order of their slot-table write rows 87 to 95. The
+# access of slot-table row r reaches its macro at the edge that ends row r.
+ESTIMATOR_WORDS = ("p", "f", "d", "P00", "P01", "P02", "P11", "P12", "P22")
+ESTIMATOR_WRITE_ROW = 87
+ESTIMATOR_READ_ROWS = range(9)
+
 
 # ----------------------------------------------------------------------------
 # Per-input monitor state
@@ -153,6 +159,18 @@ class Engine:
 
     def in_test_mode(self, low, high):
         return any(low <= off + 1 and high >= on for on, off in self.test_intervals)
+
+    def test_mode_edge(self, edge):
+        """True when test_mode is high at the rising edge that starts cycle EDGE."""
+        return any(on < edge <= off for on, off in self.test_intervals)
+
+    def estimator_writes_held(self, start, state):
+        """Old values of the u_estimator words whose writes meet test mode.
+
+        Test mode holds every macro's A_MEN at 0, so such a write is lost and
+        the word keeps what it held before the slot that starts at START."""
+        return {name: getattr(state, name) for word, name in enumerate(ESTIMATOR_WORDS)
+                if self.test_mode_edge(start + ESTIMATOR_WRITE_ROW + word + 1)}
 
     def build_enable_epochs(self):
         """ref_enable_sys per input: REF_ENABLE and out of the sys reset.
@@ -346,6 +364,7 @@ class Engine:
             slot.init_updates = 0
             return None
 
+        held = self.estimator_writes_held(cycle, state)
         if not slot.previous_enable or slot.init_updates:
             # INIT writes the initial words and sends nothing
             slot.previous_enable = True
@@ -359,8 +378,12 @@ class Engine:
             mode = arith.MODE_INIT if slot.init_updates else None
             status.change(cycle, done, (mode, 0, 0, 0))
             self.stats["init"] += 1
+            for name, value in held.items():
+                setattr(slot.state, name, value)
             return None
 
+        if any(self.test_mode_edge(cycle + row + 1) for row in ESTIMATOR_READ_ROWS):
+            raise AmbiguousStimulus("%s reads its estimator words in test mode" % what)
         words = self.gains_words(16 * channel, 16, cycle, what)
         gains = arith.ChannelGains.from_words(words)
 
@@ -399,8 +422,11 @@ class Engine:
         limit = None
         if kind == arith.UPDATE_HOLD:
             limit = arith.ESTIMATORS[self.release].alarm_limit(state)
-        return Update(epoch, frame, channel, word & arith.MASK48, cycle + 96, kind, state.p,
-                      limit)
+        update = Update(epoch, frame, channel, word & arith.MASK48, cycle + 96, kind, state.p,
+                        limit)
+        for name, value in held.items():
+            setattr(state, name, value)
+        return update
 
     def note_snapshot(self, taken, cycle):
         _, _, position, following = taken
