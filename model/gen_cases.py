@@ -951,7 +951,14 @@ enabled inside its own monitor turn is first judged two turns later.""")
     run.gains_read(bus.GAINS_KP, note="gains survive")
     run.set_inputs(0x5, frame=1, channel=0)
     run.set_channel(0, chan_cfg(primary=0), frame=1)
-    run.set_channel(1, chan_cfg(primary=2), frame=1)
+    run.set_channel(1, chan_cfg(primary=2, estimator=1), frame=1)
+
+    # Test mode over channel 1's writes of p, f and d in frame 8, its last
+    # tracking update. Every memory is held in test mode, so those words keep
+    # the values of frame 7, and the holdover word of frame 9, which comes
+    # from the estimator, shows whether the writes were dropped.
+    run.test_mode(run.slot(8, 1, 87), 1, note="test mode over p, f and d of channel 1")
+    run.test_mode(run.slot(8, 1, 90), 0)
 
     # cfg_rst_n in test mode, where it passes its synchronizer: asserted in
     # the last cycle before channel 0's slot, whose configuration sample must
