@@ -722,7 +722,7 @@ def run_averager():
 Frequency history through a full wrap of 128 samples in all four history
 memories (channels 0, 2, 5 and 6), channel 3 sharing a memory with channel 2
 at AVG_LOG 3, then holdover from the averager. Inputs 8 to 15, four of them
-at 156.25 MHz with ratios 0x4001, 0x555, 0xAAA and 0x2001, one feeding
+at 156.25 MHz with ratios 0x4001, 0x555, 0xAAA and 0x6001, one feeding
 channel 7.""")
     slow = {9: (1000.0, 30.0), 10: (488.28125, -20.0), 11: (647.66839, 10.0),
             12: (200.0, -40.0)}
@@ -750,7 +750,7 @@ channel 7.""")
     # INIT, INIT and build-out, then 131 tracking updates
     wrap = run.frame_of(enable.cycle) + 134
 
-    fast = {8: 0x4001, 13: 0x555, 14: 0xAAA, 15: 0x2001}
+    fast = {8: 0x4001, 13: 0x555, 14: 0xAAA, 15: 0x6001}
     for number, ratio in fast.items():
         monitors[number] = monitor_for(6.4, ratio, qual=1, timeout=8 if number > 8 else 16)
     run.configure({3: gains[3], 7: gains[7]},
@@ -771,14 +771,21 @@ channel 7.""")
     # runs on to its second divided edge, 27 frames after the enable
     stop = run.at(base + 24, 350)
     run.scenario.segments.sort(key=lambda item: item.time_q)
-    for number in (13, 14, 15):
+    for number in (13, 14):
         run.reference_stop(number, stop)
     run.set_channel(7, chan_cfg(enable=0), frame=base + 25)
-    run.set_inputs(0x1F00, frame=base + 25, channel=2, note="fast inputs off")
+    run.set_inputs(0x9F00, frame=base + 25, channel=2, note="inputs 13 and 14 off")
     run.read(bus.ADDR_REF_QUALIFIED, at=run.at(base + 30, 400))
     run.read(bus.ADDR_REF_TOO_FAST)
     run.reference_stop(8, run.at(base + 31, 350))
-    run.set_inputs(0x1E00, frame=base + 32, channel=2, note="input 8 off")
+    run.set_inputs(0x9E00, frame=base + 32, channel=2, note="input 8 off")
+
+    # Input 15 divides by 0x6001, so that its counter has to reach bits 13
+    # and 14. It runs on to its second divided edge, 41 frames after the
+    # enable, which qualifies it.
+    run.read(bus.ADDR_REF_QUALIFIED, at=run.at(base + 42, 400))
+    run.reference_stop(15, run.at(base + 42, 450))
+    run.set_inputs(0x1E00, frame=base + 43, channel=2, note="input 15 off")
 
     # holdover from the averager after the wrap
     for channel, config in wrapping.items():
