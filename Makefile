@@ -8,7 +8,7 @@ CONFIG  := signoff/$(DESIGN).toml
 JOBS    ?= 8
 PYTHON  ?= python3
 
-.PHONY: all test model-check bench ci signoff-function signoff-function-1v0 \
+.PHONY: all test model-check bench mutant-proofs ci signoff-function signoff-function-1v0 \
         signoff signoff-1v0 release release-1v0
 
 all: place
@@ -24,6 +24,11 @@ model-check:
 bench:
 	tb/run_bench.sh
 
+# Release 1.0 mutants that no run can catch, proved equal to the RTL. sby
+# reads its files relative to the folder that it runs in.
+mutant-proofs:
+	cd tests/formal && sby -f -j 2 --prefix $(CURDIR)/build/formal/track_update track_update.sby
+
 # Release 1.1: the patched RTL with its own run data
 signoff-function: eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/eco_function
@@ -31,7 +36,7 @@ signoff-function: eco-sources
 signoff-function-1v0:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/function
 
-test: model-check signoff-function
+test: model-check mutant-proofs signoff-function
 
 # ------------------------------------------------------------------------------
 # Continuous integration: function, flow of 1.1 to placement, equivalence, early

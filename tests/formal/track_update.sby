@@ -1,0 +1,74 @@
+# ------------------------------------------------------------------------------
+# track_update.sby - proof that track_update may load in every slot cycle
+# ------------------------------------------------------------------------------
+# The mutant's track_update is a second register beside the real one, loaded
+# from the same terms. Where no reader of track_update can tell the two apart,
+# the mutant and the design run alike. Task slot_cycle_4 loads it one cycle
+# early, before new_edge is final, and must fail.
+
+[tasks]
+every_cycle
+slot_cycle_4
+
+[options]
+mode prove
+every_cycle: expect pass
+slot_cycle_4: expect fail
+
+[engines]
+abc pdr
+
+[script]
+# Everything outside the sequencer and the datapath becomes a black box, so
+# that its outputs, the memories' read data and the resets among them, take
+# any value in any cycle.
+read_slang --top dpll_clock_reset --top dpll_phase_detector --top dpll_freq_monitor --top dpll_axi_slave --top dpll_registers --top dpll_synth_port --top dpll_time_counter --top sram_256x64 --top sram_256x48 --top sram_256x32 --top clock_gate clock_buffer.sv clock_gate.sv clock_mux.sv sync_cell.sv reset_sync.sv sram_256x64.sv sram_256x48.sv sram_256x32.sv dpll_clock_reset.sv dpll_time_counter.sv dpll_phase_detector.sv dpll_freq_monitor.sv dpll_axi_slave.sv dpll_registers.sv dpll_synth_port.sv kit_boxes.sv
+blackbox dpll_clock_reset dpll_phase_detector dpll_freq_monitor dpll_axi_slave dpll_registers dpll_synth_port dpll_time_counter sram_256x64 sram_256x48 sram_256x32 clock_gate
+every_cycle: read_slang -Wno-undefined-param-override --top troyes_dpll dpll_mult24.sv dpll_accumulator.sv dpll_datapath.sv dpll_sequencer.sv troyes_dpll.sv track_update_check.sv track_update_bind.sv
+slot_cycle_4: read_slang -Wno-undefined-param-override --top troyes_dpll dpll_mult24.sv dpll_accumulator.sv dpll_datapath.sv dpll_sequencer.sv troyes_dpll.sv track_update_check.sv track_update_cycle_4.sv
+prep -top troyes_dpll
+flatten
+
+# The sys_clk root is taken from the port, since a clock from a cut point is
+# refused.
+add -wire unused_sys_clk_root 1
+connect -port u_clock_reset sys_clk_root unused_sys_clk_root
+connect -set sys_clk_root sys_clk
+cutpoint -blackbox
+
+# Channel status banks run on gated clocks, so their registers are cut too.
+cutpoint w:u_sequencer.g_status*.mode_bits w:u_sequencer.g_status*.input_bits w:u_sequencer.g_status*.valid_bit w:u_sequencer.g_status*.second_bit w:u_sequencer.g_status*.alarm_bit
+
+# An x that techmap leaves, such as a shift out of range, may take any value.
+memory_map
+opt_clean
+techmap
+opt -fast
+setundef -anyseq
+opt_clean
+
+[files]
+kit_boxes.sv
+track_update_check.sv
+track_update_bind.sv
+../cases/track_update_cycle_4.sv
+../../rtl/clock_buffer.sv
+../../rtl/clock_gate.sv
+../../rtl/clock_mux.sv
+../../rtl/sync_cell.sv
+../../rtl/reset_sync.sv
+../../rtl/sram_256x64.sv
+../../rtl/sram_256x48.sv
+../../rtl/sram_256x32.sv
+../../rtl/dpll_clock_reset.sv
+../../rtl/dpll_time_counter.sv
+../../rtl/dpll_phase_detector.sv
+../../rtl/dpll_freq_monitor.sv
+../../rtl/dpll_axi_slave.sv
+../../rtl/dpll_registers.sv
+../../rtl/dpll_mult24.sv
+../../rtl/dpll_accumulator.sv
+../../rtl/dpll_datapath.sv
+../../rtl/dpll_sequencer.sv
+../../rtl/dpll_synth_port.sv
+../../rtl/troyes_dpll.sv
