@@ -7,8 +7,8 @@
 Compares the die, the core (the rows' extent), the rows, every pin's
 layers, shapes and place, every macro's place, orientation and status and
 the special wires and vias of the supply nets. Standard cells of the same
-name in both layouts are counted as moved when their place or orientation
-differs, with the distance between their origins.
+name in both layouts, fill cells aside, are counted as moved when their
+place or orientation differs, with the distance between their origins.
 
 Prints a table and exits 1 when the die, the core, a row, a pin, a macro or
 the grid differs, or on a file that cannot be read.
@@ -25,6 +25,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import read_lef  # noqa: E402
 
 MOVE_BANDS = (1.0, 5.0, 20.0, 100.0)   # um
+FILL_MASTERS = re.compile(r"^sg13g2_(fill|decap)_\d+$")
 
 
 class Unreadable(Exception):
@@ -225,7 +226,8 @@ def main():
     # Standard cells
     def cells(layout):
         return {name: entry for name, entry in layout["components"].items()
-                if lef[entry["master"]]["class"] != "BLOCK" and entry["at"] is not None}
+                if lef[entry["master"]]["class"] != "BLOCK" and entry["at"] is not None
+                and not FILL_MASTERS.match(entry["master"])}
 
     cells_before, cells_after = cells(before), cells(after)
     common = set(cells_before) & set(cells_after)
