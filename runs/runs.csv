@@ -26,3 +26,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,cells
 025,2026-12-20,8e83288,signoff,0.071,0.000,0.114,1733,0,1116094,68314,first clean make signoff: FAIL on constrained (shift D exception cut port hold) and clocks (gates driving banks alone: 280 ps slew); 27 checks pass
 026,2026-12-20,8f42520,signoff,0.069,0.000,0.075,1670,0,1128087,68833,release 1.0: clean make signoff SIGNOFF PASS (29 checks) and every project script passes; insertion 2.231 ns; schedule within 66 ps; 50.5 mW
 027,2026-12-20,8f42520,release,0.069,0.000,0.075,1670,0,1128087,68833,signoff run --release on the layout of run 026: SIGNOFF PASS with 30 checks (record within 2%); nothing open
+028,2026-12-20,fd288d0,function,,,,,,,,mutants of seeds 2 and 3: 27 of 30 and 18 of 20; 26 of 30 and 17 of 20; reset_cfg and averager catch draw 2 no. 5 and draw 3 no. 92; no. 103 proved equivalent by PDR (make mutant-proofs); bench 11.6 s in 12 runs

@@ -1,0 +1,186 @@
+.. ============================================================================
+.. 028-mutant-survivors.rst - three survivors of mutant draws 2 and 3
+.. ============================================================================
+
+Run 028: three survivors of mutant draws 2 and 3
+================================================
+
+Three mutants of the frozen RTL had survived draws 2 and 3 of sign-off's
+mutant check (run 018) with neither a test nor a proof. Two of them now fail
+a bench run that was extended for them, and the third is proved equal to the
+RTL. Both draws were run with ``signoff run signoff/troyes_dpll.toml --only
+mutants -j 2 --seed N``, each into a folder of its own, on a copy of the
+tree at commit fd288d0 and, for the figures before, on a copy at commit
+d386259. Each draw took 14 to 17 minutes on two cores.
+
+1 Results
+=========
+
+The caught counts of each draw are given in the following table, of the 30
+mutants over all modules and of the 20 in control logic. The bars are 26 and
+14.
+
+=========  ===========  ===========  ===============  ===============
+draw       all, before  all, after   control, before  control, after
+=========  ===========  ===========  ===============  ===============
+seed 2     26           27           18               18
+seed 3     26           26           16               17
+=========  ===========  ===========  ===============  ===============
+
+The figures before are those of run 018. The three mutants stand in the
+draws' ``mutants.csv`` as follows:
+
+.. code-block:: text
+
+   seed 2: 5,all,caught,test=reset_cfg,rtl/sram_256x48.sv:21: u_estimator.macro_enable stuck at 1
+   seed 3: 92,control,caught,test=averager,"rtl/dpll_phase_detector.sv:60: bit 14 of the value
+           after 'end else if (divided_edge) begin' stuck at 0, in the logic of g_ref[15].u_ref.divide_count"
+   seed 3: 103,control,survived,,"rtl/dpll_sequencer.sv:748: 'slot_cycle == 7'd5' stuck at 1,
+           in the logic of u_sequencer.track_update"
+
+The three mutants and their answers are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 8 9 37 37
+
+   * - draw
+     - number
+     - part
+     - mutant
+     - answer
+   * - 2
+     - 5
+     - all
+     - ``u_estimator.macro_enable`` stuck at 1, so test mode no longer holds
+       the estimator memory
+     - ``reset_cfg`` (commit c91df49), caught in draw 2
+   * - 3
+     - 92
+     - control
+     - input 15's ``divide_count`` bit 14 stuck at 0
+     - ``averager`` (commit 6a37f2d), caught in draw 3
+   * - 3
+     - 103
+     - control
+     - ``track_update`` loaded in every slot cycle
+     - proved equivalent (commit fd288d0); sign-off still counts it as a
+       survivor
+
+2 Estimator memory in test mode
+===============================
+
+Run 018 set draw 2's mutant 5 aside because INIT rewrites every word that
+it could change. That holds only where test mode comes with a reset. A
+channel that stays enabled through test mode loses the estimator words
+written while ``A_MEN`` is held at 0 and goes on from the old ones, while
+the mutant writes them.
+
+The model now takes a ``u_estimator`` write whose clock edge meets test mode
+as lost, so that the word keeps its old value, and refuses a run in which
+test mode meets a slot's estimator reads, which it does not follow (commit
+ca8bece). Every committed case of both releases regenerated unchanged with
+it. Note that the specification lists the ``A_MEN`` hold under scan_shift,
+while the RTL holds it on ``test_mode`` alone. The model reads it as the RTL
+does, as it did the reset bypass in run 018.
+
+``reset_cfg`` raises test mode from slot cycle 87 to 90 of channel 1 in
+frame 8 of its second epoch, over the writes of p, f and d of the channel's
+last tracking update. Channel 1 now takes its holdover word from the
+estimator, so its frame 9 word is formed from the f and d of frame 7. The
+reference roots take ``scan_clk`` for those three cycles, but inputs 0 and 2
+have stopped by then and are disabled later in the frame, so their counts
+are never judged. The mutant fails the run:
+
+.. code-block:: text
+
+   [cycle 32214] ERROR channel 1 frame 9: word 0000024cdbc5, expected 0000011e3eed
+   BENCH FAIL channel 1 frame 9: word 0000024cdbc5, expected 0000011e3eed (1 errors)
+
+3 Input 15's divider
+====================
+
+``averager`` divided input 15 by 0x2001, so its count never reached bit 14.
+It now divides by 0x6001, whose last count (0x6000) needs bits 13 and 14,
+stays enabled until its second divided edge 41 frames after the enable, and
+``REF_QUALIFIED`` is read two frames after that. The other three fast
+inputs stop where they did. The mutant leaves input 15 without an edge:
+
+.. code-block:: text
+
+   BENCH FAIL AXI read 0x0018 (operation 151): read 00001e00, expected 00009e00 under mask 0000ffff (1 errors)
+
+``tests/cases/survivor_mutants.sh`` applies each of the two mutants to a
+copy of the RTL, builds the bench and passes only if the named run fails.
+The divider is one module for all sixteen inputs, so a parameter picks
+input 15 there. Each run of commit d386259 passed on its mutant, and all
+twelve runs pass on releases 1.0 and 1.1 with the regenerated data.
+
+4 track_update in every slot cycle
+==================================
+
+The mutant loads ``track_update`` in every slot cycle instead of slot cycle
+5. Its terms are loaded in slot cycles 0 (``normal_update``) and 1
+(``active_valid``, ``buildout_update``), and ``new_edge`` follows
+``edge_diff``, which loads at the end of slot cycle 4. All of them then hold
+until the next slot, so the mutant differs only in slot cycles 2 to 5. The
+six places that read ``track_update`` are the TRACK and SAMPLE gates of both
+accumulators, ``snap_commit`` and ``avg_commit`` in the datapath, and the
+history read of row 16, and none of them is active there.
+
+``make mutant-proofs`` runs ``tests/formal/track_update.sby``. A checker
+bound into ``troyes_dpll`` holds a second register loaded as the mutant
+loads ``track_update`` and asserts that it equals ``track_update`` whenever
+one of the six readers is active. The mutant and the RTL differ only in that
+register, so when no reader can tell the two apart they run alike. Every
+module but the sequencer and the datapath is a black box with free outputs,
+which lets the memories' data, the configuration, the qualification, the
+snapshots and the synchronized reset take any value in any cycle. The
+channel status banks, which run on gated clocks, are cut as well. PDR proves
+the assertion in 3 to 6 s:
+
+.. code-block:: text
+
+   engine_0: Property proved.  Time =     3.02 sec
+   DONE (PASS, rc=0)
+
+The same proof with the load in slot cycle 4, where ``new_edge`` is not yet
+final (``tests/cases/track_update_cycle_4.sv``), fails at step 16 and is
+expected to:
+
+.. code-block:: text
+
+   Assert failed in troyes_dpll: track_update_check.sv:52.7-52.76
+   DONE (FAIL, rc=0)
+
+Sign-off's own equivalence attempt for mutant 103 ran into its CPU limit
+without an answer, so draw 3 still counts the mutant as a survivor.
+
+5 Bench time
+============
+
+The bench keeps its twelve runs. The times are given in the following
+table. The first row is sign-off's ``rtl_simulation_s`` from ``--only
+design,bench`` on the copies of commits d386259 and fd288d0, and the others
+are two runs each of ``tb/run_bench.sh`` on a machine shared with other
+jobs. The longer run of input 15 adds under a second to ``averager``.
+
+=======================  ============  ============
+figure                   before        after
+=======================  ============  ============
+sign-off, twelve runs    11.69 s       11.64 s
+averager                 2.07, 2.15 s  3.17, 2.66 s
+reset_cfg                0.40, 0.68 s  0.66, 0.59 s
+=======================  ============  ============
+
+6 Not run
+=========
+
+The proof assumes a reset in its first cycle, so it does not cover the
+start from all zeros that sign-off's proofs take, and it covers release
+1.0's RTL only. Neither ``gatesim`` nor the coverage check was run on the
+extended runs. The other survivors of run 018 stand as they were: in draw 2
+mutants 15, 22, 31, 91 and 110, and in draw 3 mutants 5, 12, 20, 26, 104
+and 109. Draw 3's mutant 12 (the estimator's read register loaded in test
+mode) still passes, since the new test mode covers writes only.
+``python3 -m pytest -q tests`` passed (37 tests, 3 expected failures).
