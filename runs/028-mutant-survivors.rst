@@ -154,7 +154,12 @@ expected to:
    DONE (FAIL, rc=0)
 
 Sign-off's own equivalence attempt for mutant 103 ran into its CPU limit
-without an answer, so draw 3 still counts the mutant as a survivor.
+without an answer, so draw 3 still counts the mutant as a survivor. The
+equivalence checker was tried first, with a synthesized netlist of the
+mutant against the RTL, registers unpaired and both resets held for eight
+cycles. It reported a difference at ``u_chan_state``'s ``A_ADDR[3]`` for a
+netlist of the unmutated RTL as well, so it does not serve for a sequential
+proof of this kind, and the proof was written for SymbiYosys.
 
 5 Bench time
 ============
