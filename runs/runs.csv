@@ -27,3 +27,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,cells
 026,2026-12-20,8f42520,signoff,0.069,0.000,0.075,1670,0,1128087,68833,release 1.0: clean make signoff SIGNOFF PASS (29 checks) and every project script passes; insertion 2.231 ns; schedule within 66 ps; 50.5 mW
 027,2026-12-20,8f42520,release,0.069,0.000,0.075,1670,0,1128087,68833,signoff run --release on the layout of run 026: SIGNOFF PASS with 30 checks (record within 2%); nothing open
 028,2026-12-20,fd288d0,function,,,,,,,,mutants of seeds 2 and 3: 27 of 30 and 18 of 20; 26 of 30 and 17 of 20; reset_cfg and averager catch draw 2 no. 5 and draw 3 no. 92; no. 103 proved equivalent by PDR (make mutant-proofs); bench 11.6 s in 12 runs
+029,2026-12-20,7384819,eco,-0.107,-0.691,0.029,1166,0,1139900,68486,release 1.1 on the 1.0 floorplan with 780 spare cells (1.00%): flow reports only; slow setup misses on accumulator operands; schedule misses on histories 2 and 3 also without spares; CI on a clean clone 531 s

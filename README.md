@@ -13,7 +13,7 @@ scan, inferred clock gates and a written clock-skew schedule.
 
 <img src="doc/images/routed.png" alt="Routed layout, clock wires drawn" width="480">
 
-**The design is signed off.** `make signoff` from a clean checkout of commit
+**Release 1.0 is signed off.** `make signoff` from a clean checkout of commit
 8f42520, with an empty build folder, gave `SIGNOFF PASS` (29
 checks passed; frozen, rebuilt, levels, faults and record not applicable)
 and every project script passed (run 026). The table gives the targets
@@ -52,6 +52,70 @@ figures in `runs/signoff.csv` (run 026). The release run on the same layout
 checks, the record among them) with nothing open in `signoff/pending` (run
 027). The items below are open, none of them a sign-off check.
 
+## Release 1.1
+
+Release 1.1 changes the holdover estimator. The frozen RTL
+in `rtl/` and the scripts of release 1.0 stay as they are, so that `make`
+still rebuilds the 1.0 layout. The change is `eco/rtl.patch`, which `make
+eco-sources` applies to a copy of `rtl/` in `build/eco/src/` (every
+`eco/*.patch` in name order, failing on a hunk that does not apply
+exactly). The design description of 1.1 is `eco/design.json`: the patched
+RTL, the unchanged testbench and the twelve bench runs on the run data of
+`tests/cases/release_1v1/`. Its paths count from the project root, as
+sign-off reads them.
+
+The 1.1 layout is built in `build/troyes_dpll_eco/` from the floorplan of
+release 1.0: outline, core, rows, pins, macros and blockages are read from
+`build/troyes_dpll/1_floorplan.def`, and the scan swap, the power grid,
+placement, clock tree with the same skew schedule, routing and the ECO
+stage run the scripts of 1.0. After placement about 1% of the
+standard-cell area is added as spare cells for later metal-only fixes
+(section "Spare cells" below). Its sign-off configuration is
+`signoff/troyes_dpll_eco.toml`, under the name `troyes_dpll_1v1`, with the
+same limits and a frozen table that holds ports, pins, pin order and
+outline to the 1.0 floorplan.
+
+Release 1.1 is not signed off. Its flow ran through the ECO stage and the
+final timing reports (run 029), and its bench passes on the 1.1 run data,
+but the whole sign-off run has not been made. The final timing of run 029
+misses setup at the slow corner by 0.107 ns on accumulator operand
+registers (0.176 ns in the same flow without spare cells), and the routed
+SRAM clocks of histories 2 and 3 miss their schedule by up to 0.20 ns,
+with or without spare cells.
+
+The targets of the two releases are given in the following table.
+
+| target | runs |
+|---|---|
+| `make test` | the model's checks and sign-off's lock, design, bench, mutant and coverage checks on 1.1 |
+| `make eco-STAGE` | a flow target on 1.1, such as `eco-place`, `eco-cts`, `eco-route`, `eco-eco`, `eco-gds`, `eco-views`, `eco-equivalence`, `eco-early`, after the 1.0 floorplan and grid it starts from |
+| `make signoff` | every 1.1 stage, `signoff run` on the 1.1 configuration (recorded), the project's measurements, scan and reset simulations |
+| `make release` | the release bars on the 1.1 layout |
+| `make eco-netlist-diff`, `make eco-layout-diff` | the 1.1 netlist and placed layout against those of 1.0, written to `build/troyes_dpll_eco/` |
+| `make place`, `make eco`, ... | the stages of release 1.0, as before |
+| `make signoff-1v0`, `make release-1v0`, `make signoff-function-1v0` | sign-off, release bars and function checks of release 1.0 |
+
+### Spare cells
+
+`flow/spares.tcl` places groups of spare cells on a square grid over the
+core once placement and the scan stitch are done. A group stands in one
+row and holds two `sg13g2_nand2_2`, two `sg13g2_nor2_2`, an
+`sg13g2_inv_2`, an `sg13g2_buf_2`, an `sg13g2_mux2_1`, an
+`sg13g2_a21oi_1`, an `sg13g2_o21ai_1`, an `sg13g2_dfrbp_1` and three
+`sg13g2_tielo` that hold every input low, eight inputs each at most. The
+outputs are open. The pitch is the whole number of rows that brings the
+groups nearest 1% of the standard-cell area. A grid point is dropped where
+its group would come within 5 um of a blockage (the keep-out and the macro
+halos) or a macro, within 60 um of a macro's pin face, or within 20 um of
+the die edge. The groups are fixed before the placed cells are legalized
+around them. The spare gates and ties are dont_touch and the flops are
+not, since the tree builder stops on a dont_touch flop. Names run
+`spare_LINE_COLUMN_KIND` (`spare_3_7_flop`), so no spare is taken for a
+hold buffer (`hold<N>`) or a scan flop. Each run writes the count, pitch
+and area to `build/troyes_dpll_eco/3_spares.txt`. Run 029 placed 60 groups
+(780 cells) at a pitch of 166.56 x 166.32 um, 10,233 um2 or 1.00% of the
+standard-cell area.
+
 ## Status
 
 Closed: the specification, the reference model, the RTL at 8 channels
@@ -89,17 +153,24 @@ The test command is
 
 which runs the slot-table check of the reference model, the model's tests
 and the sign-off command's lock, design, bench, mutant and coverage checks.
-CI (`.ci/run`) runs it and then the flow through placement, the floorplan
-check, the equivalence check and the early sign-off on the placed layout.
-`make place` builds the placed database, `make eco` the routed one after its
-ECO stage, and `make gds views` the GDS and the hand-off views (LEF, Liberty
-and SPEF for each corner, netlist, SDC of each mode). A stage is redone only
-when the content of its inputs changes. `make signoff` rebuilds every stage
-and runs the sign-off command (recorded) and the project's own scripts:
-flow timing against sign-off's, routed arrivals against the schedule,
-insertion delay and skew, utilization and hold-buffer area, the scan shift
-simulation through every chain and the four-state reset simulation. `make
-release` applies the release bars to that layout.
+It checks release 1.1 (`make signoff-function-1v0` checks 1.0). CI
+(`.ci/run`) runs it and then the 1.1 flow through placement, the floorplan
+check, the equivalence check of the placed netlist against the 1.1 RTL and
+the early sign-off on the placed layout. Every step runs even after a
+failed one.
+
+`make place` builds the placed database of release 1.0, `make eco` the
+routed one after its ECO stage, and `make gds views` the GDS and the
+hand-off views (LEF, Liberty and SPEF for each corner, netlist, SDC of each
+mode); with the prefix `eco-` the same targets build release 1.1. A stage
+is redone only when the content of its inputs changes. `make signoff`
+rebuilds every stage of release 1.1, and the 1.0 floorplan and grid that it
+starts from, and runs the sign-off command (recorded) and the project's own
+scripts: flow timing against sign-off's, routed arrivals against the
+schedule, insertion delay and skew, utilization and hold-buffer area, the
+scan shift simulation through every chain and the four-state reset
+simulation. `make release` applies the release bars to that layout. `make
+signoff-1v0` and `make release-1v0` do the same for release 1.0.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only its `SIGNOFF PASS` signs the design off. It also needs the synthesis,
@@ -112,7 +183,8 @@ place-and-route, simulation and equivalence tools named in
 | folder | contents |
 |---|---|
 | `doc/` | specification (`plan.rst`), interface and registers (`interface.rst`), skew schedule (`schedule.rst`), integration notes (`integration.rst`), review table (`design_review.rst`) |
-| `rtl/` | SystemVerilog, one module per file; top `troyes_dpll` |
+| `rtl/` | SystemVerilog of release 1.0, one module per file; top `troyes_dpll` |
+| `eco/` | RTL change of release 1.1 as a patch on `rtl/`, and its design description |
 | `model/` | Python reference model, case generator and slot-table check |
 | `tb/`, `tests/` | testbench, model tests and generated cases |
 | `constraints/` | SDC of the `func` and `scan_shift` modes, and the skew schedule |
