@@ -96,6 +96,14 @@ OFFSET_FW = round(OFFSET_PPM * 1e-6 * (1 << 48))
 OFFSET_UPDATES = 130
 OFFSET_PLIM = 4000000
 
+# Covariance twins of the saturation run: the largest A, and the small A of
+# their last holdover, beside which a negative A2 takes P00' below 0
+TWIN_A = (1 << 23) - 1
+TWIN_FLOOR_A = 1 << 12
+
+# PLIM of channel 4 in the saturation run, millions below its |p| >>> 16
+AVERAGER_PLIM = 1000000
+
 
 def nominal_fine(period_ns, ratio):
     return int(round(period_ns * ratio / SYS_PERIOD_NS * 64))
@@ -506,12 +514,17 @@ that follow the qualification.""")
     return run
 
 
-def run_saturation():
+def run_saturation(release=arith.RELEASE_1V0):
     run = Run("saturation", """\
 Integrator and frequency-word limits, a saturated phase error from a period
 far from the reference, and both signs. Channels 2 and 4 clamp I and FW at
 both signs with limits of alternate bits, each bit below 2^42 set in one of
-them, and end in holdover from the estimator and the averager.""")
+them, and end in holdover from the estimator and the averager. Channel 4's
+history average lies far from f, so |p| >>> 16 passes its PLIM by millions
+while P00' stays small. Then channels 5 and 6, twins on one edge a frame,
+hold over three times from the estimator with a PLIM bracket: with small
+covariance terms, past the (f, d) block hold with R above 2^23, and with a
+negative A2 that holds P00' at its floor.""")
     start_reference(run, 0, 20, preset=(100.0, 1, 300.0))
     start_reference(run, 1, 20, preset=(100.0, 1, -300.0))
     start_reference(run, 2, 20, preset=(200.0, 1, 0.0))
@@ -527,7 +540,7 @@ them, and end in holdover from the estimator and the averager.""")
         3: default_gains(pn, KP=-(1 << 23), KI=-(1 << 23), ILIM=(1 << 47) - 1,
                          FWLIM=(1 << 47) - 1),
         4: default_gains((1 << 45) + 12345, KP=-(1 << 20), KI=1 << 18,
-                         ILIM=0x00AAAAAAAAAA, FWLIM=0x015555555555),
+                         ILIM=0x00AAAAAAAAAA, FWLIM=0x015555555555, PLIM=AVERAGER_PLIM),
     }
     run.configure(gains, monitors)
     run.set_inputs(0x7)
@@ -536,8 +549,94 @@ them, and end in holdover from the estimator and the averager.""")
     base = run.frame_of(run.cursor)
     run.set_channel(2, chan_cfg(primary=2, estimator=1, forced=1), frame=base + 18)
     run.set_channel(4, chan_cfg(primary=2, forced=1), frame=base + 18)
-    run.end(base + 22)
+
+    # Channel 4 holds over from a history average far from f, so |p| >>> 16
+    # moves by 2^23 in each HOLD update and passes its PLIM by millions while
+    # sqrt(P00') is near 1,000 to 2,000. Its phase alarm then rests on the
+    # sign of the margin alone.
+    run.write(bus.ADDR_ALARM_MASK, 0x10, at=run.at(base + 17, 600))
+    for frame in range(base + 19, base + 23):
+        run.alarm_check(run.at(frame, 740))
+        run.wait_until(run.at(frame, 760))
+        run.read_status([4], what=("status",))
+    covariance_twins(run, base + 23, release)
     return run
+
+
+def covariance_twins(run, start, release):
+    """Channels 5 and 6 on in3, one edge a frame, through three holdovers.
+
+    Channel 5's PLIM is one below the least PLIM that keeps the model's phase
+    alarm low in each HOLD update, and channel 6's is that limit."""
+    frame_ns = run.frame * SYS_PERIOD_NS
+    run.reference(3, run.at(0, 800), frame_ns * (1 + 40e-6))
+    small = dict(KP=1 << 21, KI=1 << 15, A=TWIN_A, A2=0, Q0=0, Q1=0, Q2=1 << 4, R=1 << 12)
+    twins = {channel: default_gains(nominal_fine(frame_ns, 1), **small) for channel in (5, 6)}
+    run.wait_until(run.at(start))
+    run.configure(twins, {3: monitor_for(frame_ns, 1, qual=2, timeout=2)})
+    run.set_inputs(0xF)
+    run.write(bus.ADDR_ALARM_MASK, 0x40)
+    locked = chan_cfg(primary=3, estimator=1)
+    first = run.frame_of(run.cursor) + 1
+    for channel in (5, 6):
+        run.set_channel(channel, locked, frame=first)
+    bracket = []
+
+    def retune(frame, **values):
+        for channel in (5, 6):
+            for name, value in values.items():
+                run.gains_write(16 * channel + getattr(bus, "GAINS_" + name), value & 0xFFFFFFFF,
+                                at=run.at(frame, 100), note="%s[%d]" % (name, channel))
+
+    def holdover(frame, count, changes=None):
+        for channel in (5, 6):
+            run.set_channel(channel, locked | chan_cfg(forced=1), frame=frame - 1)
+        for number in range(frame, frame + count):
+            for channel in (5, 6):
+                bracket.append((number, channel, run.gains_write(
+                    16 * channel + bus.GAINS_PLIM, 0, at=run.at(number - 1, 860),
+                    note="PLIM[%d] for frame %d" % (channel, number))))
+            if number in (changes or {}):
+                retune(number, **changes[number])
+            run.alarm_check(run.at(number, 740))
+            run.wait_until(run.at(number, 700))
+            run.read_status([5, 6], what=("status",))
+        for channel in (5, 6):
+            run.set_channel(channel, locked, frame=frame + count - 1)
+        return frame + count
+
+    # Small covariance: P11, P12 and P01 stay below 2^24 and Q0 and A2 are
+    # 0, so the products of the low halves are the only products in P00',
+    # P01' and P02'. With the largest A, a P01 or P02 that a LOCK update
+    # does not clear keeps growing and moves P00' early in the next holdover.
+    end = holdover(first + 16, 16)
+
+    # Q1 and Q2 at 2^32 - 1 reach the block hold in the 45th HOLD update,
+    # and A2 at its largest brings P11H into P00'. The gains of the held
+    # block set f and d in the LOCK updates after it, which the last
+    # holdover's words show. R is above 2^23, so K1 R and K2 R take its high
+    # half. Channel 4, whose slot comes just before, never reaches the hold,
+    # so a hold decided from another row or channel shows as well.
+    retune(end + 1, Q1=(1 << 32) - 1, Q2=(1 << 32) - 1, R=0xF0F0F0F0, A2=(1 << 23) - 1)
+    end = holdover(end + 10, 52)
+
+    # A negative A2 beside a small A takes the sum of P00' below 0 in three
+    # updates, where pos() holds P00' at 0. A2 at its largest then raises
+    # P00' from 0, and a P00' that went below 0 stays behind the limit.
+    retune(end + 1, A2=-(1 << 23), A=TWIN_FLOOR_A)
+    last = end + 6
+    end = holdover(last, 10, {last + 3: dict(A2=(1 << 23) - 1)})
+    run.end(end + 1)
+
+    # PLIM from the model's alarm limit, once the whole run is laid out
+    limits = {(update.frame, update.channel): update.alarm_limit
+              for update in Engine(run.scenario, release).run().updates
+              if update.kind == "hold"}
+    for number, channel, op in bracket:
+        limit = limits[(number, 5)]
+        if limit is None or limit != limits[(number, 6)]:
+            raise ValueError("the twins' alarm limits differ or none exists in frame %d" % number)
+        op.data = (limit - 1 if channel == 5 else limit) & 0xFFFFFFFF
 
 
 def sweep_periods():
@@ -1071,6 +1170,8 @@ def build(name, release):
         return build_finecode()
     if name == "holdover":
         return run_holdover(release)
+    if name == "saturation":
+        return run_saturation(release)
     return RUNS[name]()
 
 
