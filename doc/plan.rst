@@ -459,9 +459,9 @@ The ``alarm`` output is the OR of:
 
 The bench cases of release 1.1 (tests/cases/release_1v1, written by
 ``python3 -m model.gen_cases --release 1.1``) have the stimulus of the 1.0
-cases, except the PLIM bracket of the holdover run, and differ from them in
-the three runs of the following table. The other nine runs hold over only
-from the averager and are the same.
+cases, except the PLIM brackets of the holdover and saturation runs, and
+differ from them in the three runs of the following table. The other nine
+runs hold over only from the averager and are the same.
 
 ========== ================================== ==============================
 run        moved from 1.0                     cause in the estimator
@@ -487,8 +487,16 @@ rates      estimator words of channel 2       1.0's covariance lost its
            (frame 29), channel 0 (51 to 57)   sign or definiteness, and its
            and channel 1 (54 to 57)           innovation saturated
 saturation estimator words of channel 2       FW swings by FWLIM, which
-           (frames 38 to 41)                  1.0's 24-bit innovation cut
+           (frames 38 to 161)                 1.0's 24-bit innovation cut
                                               to 2^23
+saturation channel 4 alarm (PLIM 1,000,000)   p counts f against the word
+           set in frames 38, 40 and 41:       sent, which is the history
+           three alarm checks and             average, where 1.0's p
+           CHAN_STATUS                        integrated f
+saturation PLIM bracket of channels 5 and 6,  the limit is ``|p| >>> 16``
+           their phase alarms and their       plus one standard deviation,
+           holdover words from frame 66 on    and f and d follow the 48-bit
+                                              innovation
 ========== ================================== ==============================
 
 5.7 Frequency monitor
