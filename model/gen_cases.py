@@ -104,6 +104,12 @@ TWIN_FLOOR_A = 1 << 12
 # PLIM of channel 4 in the saturation run, millions below its |p| >>> 16
 AVERAGER_PLIM = 1000000
 
+# Q1, Q2 and the high R of channel 7 in the saturation run, whose sequence
+# takes the sum of the corrected P22 below 0, found by a search of the model
+FLOOR_Q1 = 1658001811
+FLOOR_Q2 = 3090850681
+FLOOR_R = 4255865405
+
 
 def nominal_fine(period_ns, ratio):
     return int(round(period_ns * ratio / SYS_PERIOD_NS * 64))
@@ -524,7 +530,9 @@ history average lies far from f, so |p| >>> 16 passes its PLIM by millions
 while P00' stays small. Then channels 5 and 6, twins on one edge a frame,
 hold over three times from the estimator with a PLIM bracket: with small
 covariance terms, past the (f, d) block hold with R above 2^23, and with a
-negative A2 that holds P00' at its floor.""")
+negative A2 that holds P00' at its floor. Last, channel 7 tracks after a
+holdover from INIT with R stepped so that the corrected P22 reaches its
+floor, and holds over from the estimator.""")
     start_reference(run, 0, 20, preset=(100.0, 1, 300.0))
     start_reference(run, 1, 20, preset=(100.0, 1, -300.0))
     start_reference(run, 2, 20, preset=(200.0, 1, 0.0))
@@ -559,12 +567,13 @@ negative A2 that holds P00' at its floor.""")
         run.alarm_check(run.at(frame, 740))
         run.wait_until(run.at(frame, 760))
         run.read_status([4], what=("status",))
-    covariance_twins(run, base + 23, release)
+    covariance_corners(run, base + 23, release)
     return run
 
 
-def covariance_twins(run, start, release):
-    """Channels 5 and 6 on in3, one edge a frame, through three holdovers.
+def covariance_corners(run, start, release):
+    """Channels 5 and 6 on in3, one edge a frame, through three holdovers,
+    then channel 7 on in3 to the floor of the corrected P22.
 
     Channel 5's PLIM is one below the least PLIM that keeps the model's phase
     alarm low in each HOLD update, and channel 6's is that limit."""
@@ -626,7 +635,25 @@ def covariance_twins(run, start, release):
     retune(end + 1, A2=-(1 << 23), A=TWIN_FLOOR_A)
     last = end + 6
     end = holdover(last, 10, {last + 3: dict(A2=(1 << 23) - 1)})
-    run.end(end + 1)
+
+    # Channel 7 holds over from INIT with FLOOR_Q1 and FLOOR_Q2, then tracks
+    # with R of 3, FLOOR_R and 1, and the sum of its corrected P22 falls
+    # below 0 in the fifth tracking update. The next P11' is that P22 plus
+    # Q1, and K1 follows it, so a P22 left below 0 moves f.
+    floor = default_gains(nominal_fine(frame_ns, 1), KP=1 << 21, KI=1 << 15, R=3,
+                          Q1=FLOOR_Q1, Q2=FLOOR_Q2)
+    run.configure({7: floor}, {})
+    frame = run.frame_of(run.cursor) + 1
+    held = chan_cfg(primary=3, estimator=1, forced=1)
+    run.set_channel(7, held, frame=frame)
+    run.set_channel(7, locked, frame=frame + 13)
+    for offset, values in ((14, dict(Q1=1, Q2=1)), (17, dict(R=FLOOR_R, Q1=0, Q2=0)),
+                           (19, dict(R=1, Q1=1))):
+        for name, value in values.items():
+            run.gains_write(16 * 7 + getattr(bus, "GAINS_" + name), value,
+                            at=run.at(frame + offset, 100), note="%s[7]" % name)
+    run.set_channel(7, held, frame=frame + 21)
+    run.end(frame + 27)
 
     # PLIM from the model's alarm limit, once the whole run is laid out
     limits = {(update.frame, update.channel): update.alarm_limit
