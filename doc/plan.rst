@@ -338,8 +338,12 @@ The measurement takes f alone, so the update's rows are
 ``P11 = P11' R / S`` and ``P12 = P12' R / S``. Written as K1 x R and K2 x R,
 P11 has the sign of K1, which is that of P11' and never negative, so the
 diagonal cannot lose its sign through rounding. P22 takes the usual form
-``P22' - K2 P12'``, whose floor at 0 is reached only after saturation. In
-exact arithmetic (P11, P12, P22) then stays positive semi-definite.
+``P22' - K2 P12'``. In exact arithmetic (P11, P12, P22) then stays positive
+semi-definite. The K x R rows round P11 and P12 in steps of about
+R / 2^23, so a small block under a large R can be left slightly indefinite,
+and if R then falls to a few units, ``P22' - K2 P12'`` can fall below 0 and
+its floor is reached. The saturation run's channel 7 does this with R of
+4,255,865,405 and then 1.
 
 The two INIT updates write p, f, d, P00, P01, P02 and P12 as 0, and P11 and
 P22 as 2^32. That initial uncertainty (2^16 FW units, 2.3 x 10^-10) still
@@ -487,7 +491,7 @@ rates      estimator words of channel 2       1.0's covariance lost its
            (frame 29), channel 0 (51 to 57)   sign or definiteness, and its
            and channel 1 (54 to 57)           innovation saturated
 saturation estimator words of channel 2       FW swings by FWLIM, which
-           (frames 38 to 161)                 1.0's 24-bit innovation cut
+           (frames 38 to 190)                 1.0's 24-bit innovation cut
                                               to 2^23
 saturation channel 4 alarm (PLIM 1,000,000)   p counts f against the word
            set in frames 38, 40 and 41:       sent, which is the history
@@ -495,8 +499,9 @@ saturation channel 4 alarm (PLIM 1,000,000)   p counts f against the word
            CHAN_STATUS                        integrated f
 saturation PLIM bracket of channels 5 and 6,  the limit is ``|p| >>> 16``
            their phase alarms and their       plus one standard deviation,
-           holdover words from frame 66 on    and f and d follow the 48-bit
-                                              innovation
+           words from frame 66 on, as FW and  and f and d follow the 48-bit
+           I take them; channel 7's holdover  innovation and a covariance
+           words (frames 185 to 190)          that keeps its sign
 ========== ================================== ==============================
 
 5.7 Frequency monitor
