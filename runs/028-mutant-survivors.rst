@@ -178,7 +178,124 @@ averager                 2.07, 2.15 s  3.17, 2.66 s
 reset_cfg                0.40, 0.68 s  0.66, 0.59 s
 =======================  ============  ============
 
-6 Not run
+6 Estimator mutants of release 1.1
+==================================
+
+The release 1.1 estimator had 39 mutants made by hand, each one line of
+``dpll_datapath.sv``, ``dpll_accumulator.sv`` or ``dpll_sequencer.sv`` in
+the patched sources, and two more were added that move the block check of
+row 10 to row 9 and to row 11. Each was built with Verilator from the
+sources of commit dd4b4fc and run on the twelve runs of two sets of 1.1
+data: that of commit 7384819 (before) and that of commit 640057a (after).
+Before, 24 of the 39 passed every run, and so did both moved checks. No run
+reached the (f, d) block hold, kept P01 or P02 in LOCK long enough to show,
+made the fine shifts of P00', P01' and P02' count, reached a diagonal floor,
+set R at 2^23 or above, or raised an alarm on the sign of the margin alone.
+
+The saturation run now goes there (commits f1d02fe and 640057a). Channel
+4's checks fall in its last four frames, and the other channels run in new
+frames after them:
+
+* Channel 4 holds over from a history average far from f, with a PLIM of
+  1,000,000. Its ``|p| >>> 16`` moves by 2^23 in each HOLD update, while
+  sqrt(P00') is 1,024 to 2,048 in the four frames checked, so its alarm
+  rests on the sign of the margin.
+* Channels 5 and 6 are twins on an input with one edge a frame, as channels
+  4 and 5 of the holdover run are, and in each of their HOLD updates their
+  PLIM is one below and at the model's least PLIM with the alarm low. They
+  hold over three times from the estimator. The first time, P11, P12 and
+  P01 are below 2^24, Q0 and A2 are 0 and A is 2^23 - 1, so the low halves'
+  products make up P00', P01' and P02'. The second time, Q1 and Q2 are
+  2^32 - 1 and R is 0xF0F0F0F0, and the block hold comes in the 45th HOLD
+  update. The third time, A2 of -2^23 holds P00' at its floor for three
+  updates before A2 turns positive.
+* Channel 7 holds over from INIT and then tracks with R of 3, then
+  4,255,865,405, then 1. The large R rounds P11 and P12 in steps of about
+  500, leaving the small block indefinite, and the corrected P22 falls to
+  -19 before its floor. The plan had said that this floor needs a
+  saturation, and now says how rounding reaches it. The sequence was found
+  by a search of the model over random Q and R. The holdover that follows
+  shows a P22 left below 0 in its words.
+
+The mutants and the runs that fail on each are given in the following
+table, where "four" stands for holdover, saturation, rates and reset_cfg.
+
+====== ================================ ============== =====================
+no.    mutant                           before         after
+====== ================================ ============== =====================
+0      block never held                 passes         saturation
+1      hold threshold at 2^48           passes         saturation
+2      p written in LOCK                holdover       holdover, saturation
+3      P00 written in LOCK              holdover       holdover, saturation
+4      P01 written in LOCK              passes         saturation
+5      P02 written in LOCK              passes         saturation
+6      alarm without the sign of w      passes         saturation
+7      alarm without P00'               holdover       holdover, saturation
+8      no diagonal floor                passes         saturation
+9      P22' saturated, not floored      passes         passes (equal)
+10     P11 with K1 RL >>> 22            four           four
+11     P12 with K2 RL >>> 22            four           four
+12     P00' with A P01H >>> 8           passes         saturation
+13     P00' with A P01L >>> 31          passes         saturation
+14     P00' with A2 P11H >>> 23         passes         saturation
+15     P00' without Q0                  holdover       holdover
+16     P01' with A TH >>> 9             passes         saturation
+17     P01' with A TL >>> 30            passes         saturation
+18     P01' without P02                 passes         saturation
+19     P02' with A P12L >>> 32          passes         saturation
+20     T without P12                    passes         saturation
+21     g from f alone                   holdover       holdover, saturation
+22     f corrected with K1 vL >>> 23    four           four
+23     d corrected with K2 vH unshifted four           four
+24     P22 with K2 P12'L >>> 23         four           four
+25     corrected P22 not floored        passes         saturation
+26     v saturated to 24 bits           four           four
+27     W from ``|p| >>> 15``            holdover       holdover, saturation
+28     P11 and P22 at 2^40 in INIT      four           four
+29     RH from R[31:24]                 passes         saturation
+30     P01L from P01[22:0]              passes         saturation
+31     P12L from P12[22:0]              four           four
+32     no block check                   passes         saturation
+32a    block check in row 9             passes         saturation
+32b    block check in row 11            passes         saturation
+33     no alarm evaluation              holdover       holdover, saturation
+34     P12' not held                    passes         saturation
+35     P22' not held                    passes         saturation
+36     P11' not held                    passes         saturation
+37     P11' saturated, not floored      passes         passes (equal)
+38     P00' saturated, not floored      passes         saturation
+====== ================================ ============== =====================
+
+After, 37 of the 39 fail a run, and so do both moved checks. The
+saturation run fails on each new catch at its first differing output, for
+example:
+
+.. code-block:: text
+
+   0    BENCH FAIL AXI read 0x0164 (operation 410): read 00000332, expected 00000132 under mask 000002f3 (4 errors)
+   6    BENCH FAIL alarm is 0, expected 1 (4 errors)
+   25   BENCH FAIL channel 7 frame 185: word 0000029ccf0c, expected 000002c39d25 (4 errors)
+   29   BENCH FAIL channel 5 frame 92: word 00000d369d8d, expected 00000d365774 (4 errors)
+   32b  BENCH FAIL channel 5 frame 150: word 000020a9d1fb, expected 000020a9d10b (4 errors)
+
+Mutants 9 and 37 saturate P22' and P11' to 48 bits where pos() floors them,
+and no reachable state tells the two apart, since neither sum can be
+negative. Every P11 and P22 written is floored at 0 or is 2^32 from INIT,
+and Q1 and Q2 are unsigned, so P22 + Q2 is never negative. P12 is never
+negative either. P12' adds P22 to it, and the corrected P12 is K2 R, where
+K2 is the product of N2, which has the sign of P12', and the reciprocal Y.
+Y is positive, and Y Sn stays below 2^44, for each of the 4,194,304 values
+of Sn, which was checked once with the model's arithmetic. So
+``P11 + 2 P12 + P22 + Q1`` is never negative either. A write lost in test
+mode keeps an old word, whose sign is the same.
+
+The saturation run grew from 42,870 to 195,446 cycles. On a shared machine
+it took 1.69 and 1.74 s on releases 1.0 and 1.1, against 0.37 to 0.50 s
+before, and the twelve runs took 10.8 and 10.6 s. The holdover run is
+unchanged, so the bound against the floating-point reference still covers
+the same updates.
+
+7 Not run
 =========
 
 The proof assumes a reset in its first cycle, so it does not cover the
@@ -189,3 +306,12 @@ mutants 15, 22, 31, 91 and 110, and in draw 3 mutants 5, 12, 20, 26, 104
 and 109. Draw 3's mutant 12 (the estimator's read register loaded in test
 mode) still passes, since the new test mode covers writes only.
 ``python3 -m pytest -q tests`` passed (37 tests, 3 expected failures).
+
+The estimator mutants of section 6 were run on release 1.1 only, and
+sign-off's mutant draws, ``gatesim`` and the coverage check were not run on
+the extended saturation run. Its new channels are not compared with the
+floating-point reference, and A2 of -2^23 lies outside any use of A2 as
+A^2 / 2^16. Mutant 25 is caught by one sequence of R, Q1 and Q2 found by
+search, so a change of the reciprocal or of the K x R rows can lose it
+without any run failing. ``python3 -m pytest -q tests`` passed again (37
+tests, 3 expected failures), and so did ``python3 -m model.check_slots``.
