@@ -44,8 +44,11 @@ $(CTS_DB): $(STAMP_DIR)/cts.sha
 $(ROUTED_DB): $(STAMP_DIR)/route.sha
 	$(call logged,$(LAYPNR) -exit flow/route.tcl,$(FLOW_DIR)/5_route.log)
 
+# The ECO stage's command; release 1.1 runs it in two rounds (eco_rounds.sh).
+ECO_STAGE ?= $(LAYPNR) -exit flow/eco.tcl
+
 $(FINAL_DB): $(STAMP_DIR)/eco.sha
-	$(call logged,$(LAYPNR) -exit flow/eco.tcl,$(FLOW_DIR)/6_eco.log)
+	$(call logged,$(ECO_STAGE),$(FLOW_DIR)/6_eco.log)
 	@grep -A 3 '^== ' $(FLOW_DIR)/6_eco.txt
 
 # Scheduled offsets of one corner, from the clock-tree database
