@@ -51,6 +51,8 @@ ECO_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) \
     FLOORPLAN_DEPS="flow/scan_swap.tcl $(ECO_START_DEF) $(START_DIR)/floorplan.txt" \
     PLACE_TCL=flow/eco_place.tcl \
     PLACE_DEPS="flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl" \
+    LAYOUT_SCRIPTS="flow/settings.tcl flow/views.tcl flow/parasitics.tcl tools/eco_repair.tcl tools/eco_rounds.sh" \
+    ECO_STAGE=tools/eco_rounds.sh \
     SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=build/signoff/eco_full RELEASE_OUT=build/signoff/eco_release \
     EARLY_OUT=build/signoff/eco_early SIM_DIR=$(ECO_DIR)/sim
 
