@@ -12,7 +12,9 @@ Troyes-DPLL design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below gave a concrete failing case,
 was accepted, and changed the plan as stated. A second review of the plan
-added the cases of section 3. The "Covered by" column names the bench run,
+added the cases of section 3. The estimator change of release 1.1 was
+reviewed in the same way, by a reviewer who had only the requirements and
+the 1.1 specification, and its findings are in section 4. The "Covered by" column names the bench run,
 script or sign-off item that shows each case; a row whose coverage does not
 exist yet says so.
 
@@ -214,3 +216,89 @@ following table with what was done for each.
        or a read of the pending pair waits.
      - Bench run ``test=gains_access`` (second wide write while pending,
        read of a pending pair).
+
+4 Review of the release 1.1 estimator
+=====================================
+
+The reviewer worked cases through sections 5.1 to 5.6 and 6.2 of the 1.1
+specification and ran them on the reference model and its floating-point
+reference. The units of P00 to P02, the shifts of the HOLD terms, the K x R
+rows, the block hold within 50 HOLD updates at Q1 = Q2 = 2^32 - 1, the
+reciprocal (within 3 LSB of 2^44 / Sn, from below), the alarm's widths, the
+INIT values and the slot table's operand order were found sound. The
+findings are given in the following table. None changed the release 1.1
+RTL, whose layout was being signed off, so the open ones are listed in the
+README and in section 5.4 of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A slow reference leaves many prediction-only updates between edges,
+       in which P11 grows by about n^3 Q2 / 3 and passes 2^47, so the (f, d)
+       block is held while the reference is still tracked. At the next edge
+       K2 is about 3 / (2 n_h), with n_h the update where the hold began,
+       and the drift error is multiplied by 1 - K2 n at each edge. With
+       Q1 = Q2 = 2^16 and 3,000 updates between edges (43 Hz), d reaches
+       -5.5e7 at the fifth edge and grows; at 1 Hz it swings by 1e11. The
+       floating-point reference does the same.
+     - serious
+     - Open. The covariance should advance per reference sample in LOCK
+       (the k elapsed updates in closed form at the tracking update), which
+       changes the slot program. Until then section 5.4 states the
+       condition: Q2 and the edge spacing must keep P11 below 2^47 between
+       edges.
+     - Not covered: no bench run has a reference slower than about one
+       edge in 1,900 updates with nonzero Q2.
+   * - R2
+     - A holdover that follows prediction-only updates starts from p = 0,
+       although the phase was not observed since the last edge: at 1 Hz
+       with a drift of 2 FW units per update the error accrued since that
+       edge is about 0.46 ns while the alarm stays low at PLIM = 10,000.
+     - moderate
+     - Open. Write p and P00 to P02 as 0 only in tracking and build-out
+       updates, and run the HOLD terms in prediction-only updates too (a
+       write-enable change, since the slot issues them in every update).
+     - Not covered.
+   * - R3
+     - The bound against the floating-point reference fails with
+       Q1 = Q2 = 0: the subtracted ``(K2 * P12'L) >>> 22`` floors to 0 once
+       K2 P12' is below 2^23, P22 stalls at 33 instead of 0.47, and P11 at
+       tracking update 300 is 40,571 against 13,911.
+     - moderate
+     - Section 5.4 now states the bound for the cases measured only, with
+       Q1 and Q2 at 2^16, and gives the Q = 0 case as a known precision
+       limit.
+     - ``tests/test_estimator.py`` bound cases; the Q = 0 case is not a
+       test.
+   * - R4
+     - g is floored, so in a holdover from the averager a word one FW unit
+       above f gives g = -1 in every update: |p| >>> 16 rises by one per
+       update and the alarm rises at update 1,001 with PLIM = 1,000, while
+       the true error is 0.015 units.
+     - minor
+     - Open. Round g (add 2^15 before the shift) or split the 48-bit
+       difference as the covariance terms are.
+     - Not covered.
+   * - R5
+     - A2 = A^2 / 2^16 fits its signed 24-bit field only for |A| up to
+       741,455; A = 2^20 stores A2 = 0.
+     - minor
+     - doc/interface.rst gives the range of A for which A2 holds A^2 / 2^16,
+       and the PLIM values that can never be exceeded.
+     - Documentation only.
+   * - R6
+     - model/slot_table.csv names the tracking update's sources on its write
+       rows and lists X alone as the operand of P11p, although a held block
+       keeps the stored P11.
+     - minor
+     - Open in the table; the RTL and model hold the stored P11 (bench run
+       ``test=saturation``, channels 5 and 6).
+     - Bench run ``test=saturation``.
+

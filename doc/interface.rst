@@ -173,14 +173,17 @@ k    name       contents
 6, 7 ILIM       integrator limit (wide pair)
 8    A          [23:0] converts g, the frequency of the lost reference less
                 that of the output, into p per HOLD update, Q8.16
-9    A2         [23:0] A^2 / 2^16, Q8.16
+9    A2         [23:0] A^2 / 2^16, Q8.16, signed; it holds that value only
+                for ``|A|`` up to 741,455 (A = 2^20 would give 0)
 10   Q0         process noise of P00 per HOLD update, in its units
                 (var(p) / 2^32)
 11   Q1         process noise of f
 12   Q2         process noise of d
 13   R          measurement noise, at least 1
 14   PLIM       phase alarm limit, compared in HOLD with ``|p| >>> 16`` plus
-                one standard deviation of it
+                one standard deviation of it; ``|p| >>> 16`` stays below
+                2^31, and a standard deviation above 2^23 - 1 raises the
+                alarm whatever PLIM is
 15   AVG_LOG    [2:0] averaging interval, 2^AVG_LOG tracking updates
 ==== ========== ==============================================================
 

@@ -279,6 +279,16 @@ positive semi-definite and the gains' ratios sane in a holdover of any
 length. With Q1 and Q2 at 2^32 - 1 the hold is reached within 50 HOLD
 updates.
 
+The hold assumes that the block grows only in a holdover. In LOCK with a
+slow reference, the prediction-only updates between two edges grow P11 by
+about k^3 Q2 / 3 over k updates too, and once it reaches 2^47 the block is
+held while the reference is still tracked. The next edge then corrects d
+with a K2 set by the update where the hold began rather than by the edge
+spacing, and the drift estimate does not converge (with Q1 = Q2 = 2^16 from
+about one edge in 1,900 updates). Q2 and the edge spacing k must therefore
+keep P11 below 2^47 between edges, roughly k^3 Q2 / 3 < 2^47. This is a
+limit of release 1.1, listed as open.
+
 A HOLD update also predicts the time error, with u the FW stored at the
 update's start, that is the word sent over the interval that the update
 closes (the loop's last word in the first HOLD update):
@@ -360,7 +370,8 @@ gains (``1 / S``) and no floored product or split operand. From the same INIT
 state, the same FW of every tracking update and the same history average of
 every HOLD update from the averager, each word x of the
 fixed-point estimator stays within the following bound of the reference
-value x_ref after every update:
+value x_ref after every update, in the cases measured below (Q1 and Q2 at
+2^16):
 
 .. code-block:: text
 
@@ -401,6 +412,12 @@ times the innovation is several hundred FW units. In the long case, whose FW
 is steady, f stays within 2 x 10^-6 of the reference. From the averager, p
 departs by up to A per HOLD update, since g is floored, and the covariance
 terms of the long case are large only against values near 2^45.
+
+The bound is not met with Q1 = Q2 = 0. The subtracted ``(K2 * P12'L) >>> 22``
+then floors to 0 once K2 P12' falls below 2^23, so P22 stalls near 33
+instead of falling below 1, and P11, K1 and K2 stay about three times too
+large (P11 of 40,571 against 13,911 after 300 tracking updates of the long
+case). This precision limit is listed as open.
 
 Release 1.0 took ``P >>> 24`` as the 24-bit operand of every covariance
 product, so once P11, P12 and P22 fell near R the terms quantized to 0 or -1
@@ -453,6 +470,15 @@ P00' stays below 2^47, the test is conservative only when the margin w
 exceeds 2^23. With A = 2^16 (1.0) one unit of ``|p| >>> 16`` is the update
 interval divided by 2^32, which is 1.79 fs at eight channels.
 
+Two limits of release 1.1 are listed as open. A holdover that follows
+prediction-only updates starts from p = 0 although the phase was not
+observed since the last edge, so the time error accrued by the estimate's
+own drift between edges does not reach the alarm (about 0.46 ns after a
+second at 1 Hz with a drift of 2 FW units per update). g is floored, so in a
+holdover from the averager a word one FW unit above f gives g = -1 in every
+update and ``|p| >>> 16`` grows by one per update, where the true error is
+a small fraction of a unit.
+
 The ``alarm`` output is the OR of:
 
 * each enabled channel's phase alarm, masked by ``ALARM_MASK[c]``;
@@ -464,7 +490,7 @@ The ``alarm`` output is the OR of:
 The bench cases of release 1.1 (tests/cases/release_1v1, written by
 ``python3 -m model.gen_cases --release 1.1``) have the stimulus of the 1.0
 cases, except the PLIM brackets of the holdover and saturation runs, and
-differ from them in the three runs of the following table. The other nine
+differ from them in the four runs of the following table. The other eight
 runs hold over only from the averager and are the same.
 
 ========== ================================== ==============================
@@ -502,6 +528,9 @@ saturation PLIM bracket of channels 5 and 6,  the limit is ``|p| >>> 16``
            words from frame 66 on, as FW and  and f and d follow the 48-bit
            I take them; channel 7's holdover  innovation and a covariance
            words (frames 185 to 190)          that keeps its sign
+reset_cfg  channel 1's holdover word from     f from the 48-bit innovation
+           the estimator in frame 9           and a covariance that keeps
+                                              its sign
 ========== ================================== ==============================
 
 5.7 Frequency monitor
