@@ -1,0 +1,75 @@
+# ------------------------------------------------------------------------------
+# split_row.sby - proof that row 31's split write may recur at row 95
+# ------------------------------------------------------------------------------
+# Release 1.1 sources, from make eco-sources. The extra row writes only
+# split_operand and acc0's running sum, so where no reader meets either before
+# the design writes it again, the mutant and the design run alike. Task row_5
+# issues the write at row 5, over the P11 + Q1 that row 8 reads, and must fail.
+
+[tasks]
+row_95
+row_5
+
+[options]
+mode prove
+timeout 300
+row_95: expect pass
+row_5: expect fail
+
+[engines]
+abc pdr
+
+[script]
+# Everything outside the sequencer and the datapath becomes a black box, so
+# that its outputs, the memories' read data and the resets among them, take
+# any value in any cycle.
+read_slang --top dpll_clock_reset --top dpll_phase_detector --top dpll_freq_monitor --top dpll_axi_slave --top dpll_registers --top dpll_synth_port --top dpll_time_counter --top sram_256x64 --top sram_256x48 --top sram_256x32 --top clock_gate clock_buffer.sv clock_gate.sv clock_mux.sv sync_cell.sv reset_sync.sv sram_256x64.sv sram_256x48.sv sram_256x32.sv dpll_clock_reset.sv dpll_time_counter.sv dpll_phase_detector.sv dpll_freq_monitor.sv dpll_axi_slave.sv dpll_registers.sv dpll_synth_port.sv kit_boxes.sv
+blackbox dpll_clock_reset dpll_phase_detector dpll_freq_monitor dpll_axi_slave dpll_registers dpll_synth_port dpll_time_counter sram_256x64 sram_256x48 sram_256x32 clock_gate
+row_95: read_slang -Wno-undefined-param-override --allow-use-before-declare --top troyes_dpll dpll_mult24.sv dpll_accumulator.sv dpll_datapath.sv dpll_sequencer.sv troyes_dpll.sv split_row_check.sv split_row_bind.sv
+row_5: read_slang -Wno-undefined-param-override --allow-use-before-declare --top troyes_dpll dpll_mult24.sv dpll_accumulator.sv dpll_datapath.sv dpll_sequencer.sv troyes_dpll.sv split_row_check.sv split_row_5.sv
+prep -top troyes_dpll
+flatten
+
+# The sys_clk root is taken from the port, since a clock from a cut point is
+# refused.
+add -wire unused_sys_clk_root 1
+connect -port u_clock_reset sys_clk_root unused_sys_clk_root
+connect -set sys_clk_root sys_clk
+cutpoint -blackbox
+
+# Channel status banks run on gated clocks, so their registers are cut too.
+cutpoint w:u_sequencer.g_status*.mode_bits w:u_sequencer.g_status*.input_bits w:u_sequencer.g_status*.valid_bit w:u_sequencer.g_status*.second_bit w:u_sequencer.g_status*.alarm_bit
+
+# An x that techmap leaves, such as a shift out of range, may take any value.
+memory_map
+opt_clean
+techmap
+opt -fast
+setundef -anyseq
+opt_clean
+
+[files]
+kit_boxes.sv
+split_row_check.sv
+split_row_bind.sv
+../cases/split_row_5.sv
+../../build/eco/src/rtl/clock_buffer.sv
+../../build/eco/src/rtl/clock_gate.sv
+../../build/eco/src/rtl/clock_mux.sv
+../../build/eco/src/rtl/sync_cell.sv
+../../build/eco/src/rtl/reset_sync.sv
+../../build/eco/src/rtl/sram_256x64.sv
+../../build/eco/src/rtl/sram_256x48.sv
+../../build/eco/src/rtl/sram_256x32.sv
+../../build/eco/src/rtl/dpll_clock_reset.sv
+../../build/eco/src/rtl/dpll_time_counter.sv
+../../build/eco/src/rtl/dpll_phase_detector.sv
+../../build/eco/src/rtl/dpll_freq_monitor.sv
+../../build/eco/src/rtl/dpll_axi_slave.sv
+../../build/eco/src/rtl/dpll_registers.sv
+../../build/eco/src/rtl/dpll_mult24.sv
+../../build/eco/src/rtl/dpll_accumulator.sv
+../../build/eco/src/rtl/dpll_datapath.sv
+../../build/eco/src/rtl/dpll_sequencer.sv
+../../build/eco/src/rtl/dpll_synth_port.sv
+../../build/eco/src/rtl/troyes_dpll.sv
