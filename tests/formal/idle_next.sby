@@ -1,0 +1,79 @@
+# ------------------------------------------------------------------------------
+# idle_next.sby - proof that idle_next may skip only turn cycle 6
+# ------------------------------------------------------------------------------
+# Release 1.1 sources, from make eco-sources, whose monitor is release 1.0's.
+# The mutant's idle_next is a second register, loaded in every cycle but turn
+# cycle 6. Where neither reader can tell the two apart, the mutant and the
+# design run alike. Task skip_5 skips turn cycle 5 too, so that the count of
+# the previous input reaches timed_out, and must fail.
+
+[tasks]
+every_cycle
+skip_5
+
+[options]
+mode prove
+timeout 300
+every_cycle: expect pass
+skip_5: expect fail
+# The failure comes 776 cycles in, and replaying its trace takes twice as
+# long as finding it, so no trace is written.
+skip_5: vcd off
+
+[engines]
+abc pdr
+
+[script]
+# Everything outside the sequencer and the monitor becomes a black box, so
+# that its outputs, the memories' read data and the resets among them, take
+# any value in any cycle.
+read_slang --allow-use-before-declare --top dpll_clock_reset --top dpll_phase_detector --top dpll_datapath --top dpll_axi_slave --top dpll_registers --top dpll_synth_port --top dpll_time_counter --top sram_256x64 --top sram_256x48 --top sram_256x32 --top clock_gate clock_buffer.sv clock_gate.sv clock_mux.sv sync_cell.sv reset_sync.sv sram_256x64.sv sram_256x48.sv sram_256x32.sv dpll_clock_reset.sv dpll_time_counter.sv dpll_phase_detector.sv dpll_mult24.sv dpll_accumulator.sv dpll_datapath.sv dpll_axi_slave.sv dpll_registers.sv dpll_synth_port.sv kit_boxes.sv
+blackbox dpll_clock_reset dpll_phase_detector dpll_datapath dpll_axi_slave dpll_registers dpll_synth_port dpll_time_counter sram_256x64 sram_256x48 sram_256x32 clock_gate
+every_cycle: read_slang -Wno-undefined-param-override --allow-use-before-declare --top troyes_dpll dpll_freq_monitor.sv dpll_sequencer.sv troyes_dpll.sv idle_next_check.sv idle_next_bind.sv
+skip_5: read_slang -Wno-undefined-param-override --allow-use-before-declare --top troyes_dpll dpll_freq_monitor.sv dpll_sequencer.sv troyes_dpll.sv idle_next_check.sv idle_next_skip_5.sv
+prep -top troyes_dpll
+flatten
+
+# The sys_clk root is taken from the port, since a clock from a cut point is
+# refused.
+add -wire unused_sys_clk_root 1
+connect -port u_clock_reset sys_clk_root unused_sys_clk_root
+connect -set sys_clk_root sys_clk
+cutpoint -blackbox
+
+# Channel status banks run on gated clocks, so their registers are cut too.
+cutpoint w:u_sequencer.g_status*.mode_bits w:u_sequencer.g_status*.input_bits w:u_sequencer.g_status*.valid_bit w:u_sequencer.g_status*.second_bit w:u_sequencer.g_status*.alarm_bit
+
+# An x that techmap leaves, such as a shift out of range, may take any value.
+memory_map
+opt_clean
+techmap
+opt -fast
+setundef -anyseq
+opt_clean
+
+[files]
+kit_boxes.sv
+idle_next_check.sv
+idle_next_bind.sv
+../cases/idle_next_skip_5.sv
+../../build/eco/src/rtl/clock_buffer.sv
+../../build/eco/src/rtl/clock_gate.sv
+../../build/eco/src/rtl/clock_mux.sv
+../../build/eco/src/rtl/sync_cell.sv
+../../build/eco/src/rtl/reset_sync.sv
+../../build/eco/src/rtl/sram_256x64.sv
+../../build/eco/src/rtl/sram_256x48.sv
+../../build/eco/src/rtl/sram_256x32.sv
+../../build/eco/src/rtl/dpll_clock_reset.sv
+../../build/eco/src/rtl/dpll_time_counter.sv
+../../build/eco/src/rtl/dpll_phase_detector.sv
+../../build/eco/src/rtl/dpll_freq_monitor.sv
+../../build/eco/src/rtl/dpll_axi_slave.sv
+../../build/eco/src/rtl/dpll_registers.sv
+../../build/eco/src/rtl/dpll_mult24.sv
+../../build/eco/src/rtl/dpll_accumulator.sv
+../../build/eco/src/rtl/dpll_datapath.sv
+../../build/eco/src/rtl/dpll_sequencer.sv
+../../build/eco/src/rtl/dpll_synth_port.sv
+../../build/eco/src/rtl/troyes_dpll.sv
