@@ -24,10 +24,20 @@ model-check:
 bench:
 	tb/run_bench.sh
 
-# Release 1.0 mutants that no run can catch, proved equal to the RTL. sby
-# reads its files relative to the folder that it runs in.
-mutant-proofs:
+# Mutants that no run can catch, proved equal to the RTL, track_update's on
+# release 1.0 and the others on the 1.1 sources. sby reads its files relative
+# to the folder that it runs in.
+MUTANT_PROOFS_1V1 := split_row idle_next old_sample
+
+.PHONY: mutant-proof-track_update $(addprefix mutant-proof-,$(MUTANT_PROOFS_1V1))
+
+mutant-proofs: mutant-proof-track_update $(addprefix mutant-proof-,$(MUTANT_PROOFS_1V1))
+
+mutant-proof-track_update:
 	cd tests/formal && sby -f -j 2 --prefix $(CURDIR)/build/formal/track_update track_update.sby
+
+$(addprefix mutant-proof-,$(MUTANT_PROOFS_1V1)): mutant-proof-%: eco-sources
+	cd tests/formal && sby -f -j 2 --prefix $(CURDIR)/build/formal/$* $*.sby
 
 # Release 1.1: the patched RTL with its own run data
 signoff-function: eco-sources
