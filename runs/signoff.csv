@@ -15,3 +15,19 @@ troyes_dpll,synth_cells,54756
 troyes_dpll,timed_endpoints,34977
 troyes_dpll,update_slack_cycles,0
 troyes_dpll,wire_length_um,7.28989e+06
+troyes_dpll_1v1,bench_channels,8
+troyes_dpll_1v1,bench_update_cycles,1024
+troyes_dpll_1v1,cell_area_um2,1.1469e+06
+troyes_dpll_1v1,core_area_um2,3.37984e+06
+troyes_dpll_1v1,die_area_um2,3.39535e+06
+troyes_dpll_1v1,excepted_endpoints,9532
+troyes_dpll_1v1,exceptions,17
+troyes_dpll_1v1,hold_slack_ns,0.121894
+troyes_dpll_1v1,max_delays_ns,15.5
+troyes_dpll_1v1,period_ns,7.5
+troyes_dpll_1v1,power_mw,56.2193
+troyes_dpll_1v1,setup_slack_ns,0.117791
+troyes_dpll_1v1,synth_cells,52455
+troyes_dpll_1v1,timed_endpoints,35157
+troyes_dpll_1v1,update_slack_cycles,0
+troyes_dpll_1v1,wire_length_um,7.90659e+06
