@@ -11,79 +11,100 @@ AXI4-Lite. The block is one hardened level in IHP SG13G2 with eight
 single-port SRAMs, taken from SystemVerilog to layout at 133 MHz with full
 scan, inferred clock gates and a written clock-skew schedule.
 
-<img src="doc/images/routed.png" alt="Routed layout, clock wires drawn" width="480">
+<img src="doc/images/routed.png" alt="Routed layout of release 1.1, clock wires drawn" width="480">
 
-**Release 1.0 is signed off.** `make signoff` from a clean checkout of commit
-8f42520, with an empty build folder, gave `SIGNOFF PASS` (29
-checks passed; frozen, rebuilt, levels, faults and record not applicable)
-and every project script passed (run 026). The table gives the targets
-against that run's figures.
+**Release 1.1 is signed off.** `make signoff` from a clean checkout of commit
+07bf3e4, with an empty build folder and an empty HOME, gave `SIGNOFF PASS`
+(29 checks passed; lock, rebuilt, levels, faults and record not applicable)
+and every project script passed (run 031). The release run on the same
+layout (`make release`) gave the verdict in the release table (run 032).
+The table of targets gives the figures of run 031.
 
-| target | limit | measured (run 026, commit 8f42520) |
+| release | commit | run | verdict | what changed |
+|---|---|---|---|---|
+| 1.0 | 8f42520 | 026, 027 | `SIGNOFF PASS` (29 checks), release run `SIGNOFF PASS` (30) | first release |
+| 1.1 | 07bf3e4 | 031, 032 | `SIGNOFF PASS` (29 checks), release run: see run 032 | holdover estimator (covariance arithmetic, meaning of p and of the phase alarm, lock-time terms), one-hot operand selects, 780 spare cells; same outline, pins, macros, grid and skew schedule |
+
+| target | limit | measured (run 031, commit 07bf3e4) |
 |---|---|---|
-| sys_clk setup, func, slow corner, 5% OCV, 0.2 ns uncertainty | WNS >= 0 at 7.5 ns | +0.069 ns, TNS 0 (typical +0.660, fast +0.901) |
-| hold, func, slow, typical and fast | >= 0 | +0.334, +0.173, +0.075 ns |
-| setup and hold, scan_shift | >= 0 | setup +8.654 ns; hold +0.351, +0.201, +0.120 ns |
-| flow timing against sign-off | worst 20 setup and hold endpoints within 30 ps | within 10 ps at every mode and corner |
+| sys_clk setup, func, slow corner, 5% OCV, 0.2 ns uncertainty | WNS >= 0 at 7.5 ns | +0.118 ns, TNS 0 (typical +0.635, fast +0.872) |
+| hold, func, slow, typical and fast | >= 0 | +0.365, +0.205, +0.122 ns |
+| setup and hold, scan_shift | >= 0 | setup +8.491 ns; hold +0.370, +0.209, +0.122 ns |
+| flow timing against sign-off | worst 20 setup and hold endpoints within 30 ps | within 20 ps at every mode and corner |
 | update interval at 8 channels | 96 x 8 + 256 = 1,024 cycles | 1,024 cycles (bench `workload`) |
-| synthesized cells | planned 30,000, corrected to 55,000; ceiling 60,000 | 54,756 (50,434 without buffers and ties) |
-| clock gating | register banks that share an enable | 357 gates on 3,164 of 8,046 flops; workload 50.5 mW (clock 24.8 mW), against 74.1 (34.8) ungated in run 016 |
-| utilization | 52% at the floorplan | 52.8% placed, 57.5% routed |
-| outline | 1.6:1, at most 3,470,000 um2 | 2330.40 x 1456.98 um, 3,395,346 um2 |
+| synthesized cells | planned 30,000, corrected to 55,000; ceiling 60,000 | 52,455 (48,653 without buffers and ties) |
+| utilization | 52% at the floorplan | 51.5% placed (scan netlist), 58.1% routed |
+| outline | 1.6:1, at most 3,470,000 um2 | 2330.40 x 1456.98 um, 3,395,346 um2, that of release 1.0 |
 | north-east keep-out | W/4 x H/3, empty | empty of cells, wires and grid (floorplan check) |
-| sys_clk insertion delay, slow | 2.7 ns | 2.231 ns (mean 2.035 ns) |
-| skew among unscheduled registers | 0.6 ns | 0.368 ns slow, 0.308 typical, 0.254 fast |
-| scheduled arrivals | within 1.0 ns of nominal, routed within 150 ps of the schedule | -0.78 to -0.91 ns at slow; every group within 66 ps of its target at every corner |
-| hold buffers | under 8% of standard-cell area | 812 cells, 0.60% |
+| sys_clk insertion delay, slow | 2.7 ns | 2.396 ns (mean 2.184 ns) |
+| skew among unscheduled registers | 0.6 ns | 0.399 ns slow, 0.254 typical, 0.179 fast |
+| scheduled arrivals | within 1.0 ns of nominal, routed within 150 ps of the schedule | -0.78 to -0.99 ns derived at slow; every group within 102 ps of its target at every corner |
+| hold buffers | under 8% of standard-cell area | 786 cells, 0.59% |
+| spare cells | about 1% of standard-cell area | 60 groups, 780 cells, 10,233 um2, 1.01% |
 | signal layers | Metal1 to Metal5 | 0 router violations, 0 antenna faults |
-| slew, capacitance, fanout | Liberty's and the SDC's | met; clock pin slew 50 ps at typical |
-| static IR drop | 3% per rail | 0.061% at 50.5 mW, ideal supplies on every TopMetal1 pin |
-| DRC, LVS | clean | 0 DRC markers (extra rules left out), LVS 12 of 12 |
+| slew, capacitance, fanout | Liberty's and the SDC's | met |
+| static IR drop | 3% per rail | 0.046% at 56.2 mW, ideal supplies on every TopMetal1 pin |
+| DRC, LVS | clean | 0 DRC markers (extra rules and density left out), LVS 12 of 12 |
 | equivalence, netlists against RTL | proved | sign-off `equiv` and `rtl`; the equivalence checker in CI on the placement |
-| testbench, coverage, mutants | 12 runs, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 runs pass in 9.8 s; 99.1% lines, 98.3% branches; 30 of 30 and 19 of 20 mutants |
-| scan shift and four-state reset simulation | every chain, no unknown control output | 8 chains, 8,046 flops, 0 wrong bits; no unknown after reset |
-
-## Release 1.0
-
-Release 1.0 is commit 8f42520. `make signoff` from a clean
-checkout of that commit gave `SIGNOFF PASS` (29 checks) and recorded its
-figures in `runs/signoff.csv` (run 026). The release run on the same layout
-(`make release`, that is `signoff run --release`) gave `SIGNOFF PASS` (30
-checks, the record among them) with nothing open in `signoff/pending` (run
-027). The items below are open, none of them a sign-off check.
+| testbench, coverage, mutants | 12 runs, 90% lines and branches, 85% of 30 and 70% of 20 mutants | 12 runs pass; 99.1% lines, 98.1% branches; 29 of 30 and 18 of 20 mutants, the three survivors proved equivalent (run 033) |
+| scan shift and four-state reset simulation | every chain, no unknown control output | 8 chains, 8,132 flops, 0 wrong bits; no unknown after reset |
 
 ## Release 1.1
 
-Release 1.1 changes the holdover estimator. The frozen RTL
-in `rtl/` and the scripts of release 1.0 stay as they are, so that `make`
-still rebuilds the 1.0 layout. The change is `eco/rtl.patch`, which `make
-eco-sources` applies to a copy of `rtl/` in `build/eco/src/` (every
-`eco/*.patch` in name order, failing on a hunk that does not apply
-exactly). The design description of 1.1 is `eco/design.json`: the patched
-RTL, the unchanged testbench and the twelve bench runs on the run data of
-`tests/cases/release_1v1/`. Its paths count from the project root, as
-sign-off reads them.
+Release 1.1 changes the holdover estimator. Its reasons came from the
+project's own reports: in 1.0 the covariance lost its sign within about ten
+tracking updates (the 24-bit operands of every covariance product were
+``P >>> 24``), the terms computed while a channel was locked never reached
+an output, and the phase alarm integrated the estimated frequency, so a
+reference lost at a constant offset raised it with a correct holdover word.
+The 1.1 cases in `tests/cases/release_1v1/` fail on the 1.0 RTL (holdover,
+saturation, rates and reset_cfg) and pass on 1.1; the model's tests keep
+the 1.0 faults as strict expected failures. The specification is section
+5.4 to 5.6 of doc/plan.rst, with a floating-point reference and the bound
+within which the fixed-point estimator follows it.
+
+### Release note
+
+For an integrator, nothing changes at the ports: the pins, their edges and
+places, the clocks, the budgets and the views' pin sets are those of 1.0
+(the frozen check compares ports, pins, pin order and outline with the 1.0
+floorplan). The register map keeps every address and field. What changes is
+the meaning of some gains words and of the channel's phase alarm
+(doc/interface.rst, gains memory):
+
+* The phase alarm of a channel in HOLD now bounds the time error of its
+  output against the lost reference, counted from the last LOCK update,
+  plus one standard deviation of that estimate: it is set while
+  `|p| >>> 16` plus `sqrt(P00)` exceeds PLIM. From the estimator, p no
+  longer grows with the frequency offset itself; from the averager it
+  grows by the averager's difference from the estimated frequency.
+* A (word 8) converts the frequency difference into p per HOLD update, A2
+  (word 9) must be A^2 / 2^16 (it can hold that value only for |A| up to
+  741,455), and Q0 (word 10) is the process noise of P00 in units of
+  var(p) / 2^32. Q1, Q2 and R keep their meaning.
+* INIT writes P00 as 0 and P11 and P22 as 2^32 (1.0: 2^40 for all three),
+  and the estimator words p, P00, P01 and P02 read 0 outside HOLD.
+* Holdover words from the estimator follow the corrected estimator, so they
+  differ from 1.0's after any tracking, and an offset of several ppm is
+  learned in a few tracking updates where 1.0's 24-bit innovation took
+  thousands.
+
+### Layout
 
 The 1.1 layout is built in `build/troyes_dpll_eco/` from the floorplan of
 release 1.0: outline, core, rows, pins, macros and blockages are read from
 `build/troyes_dpll/1_floorplan.def`, and the scan swap, the power grid,
 placement, clock tree with the same skew schedule, routing and the ECO
-stage run the scripts of 1.0. After placement about 1% of the
+stage run the scripts of 1.0; the ECO stage runs twice, the second time on
+the first round's extracted wires, and the repair prices period higher
+against area (run 030, tools/README.rst). After placement about 1% of the
 standard-cell area is added as spare cells for later metal-only fixes
 (section "Spare cells" below). Its sign-off configuration is
 `signoff/troyes_dpll_eco.toml`, under the name `troyes_dpll_1v1`, with the
 same limits and a frozen table that holds ports, pins, pin order and
 outline to the 1.0 floorplan.
 
-Release 1.1 is not signed off. Its flow ran through the ECO stage and the
-final timing reports (run 029), and its bench passes on the 1.1 run data,
-but the whole sign-off run has not been made. The final timing of run 029
-misses setup at the slow corner by 0.107 ns on accumulator operand
-registers (0.176 ns in the same flow without spare cells), and the routed
-SRAM clocks of histories 2 and 3 miss their schedule by up to 0.20 ns,
-with or without spare cells.
-
-The targets of the two releases are given in the following table.
+The make targets of the two releases are given in the following table.
 
 | target | runs |
 |---|---|
@@ -112,38 +133,56 @@ around them. The spare gates and ties are dont_touch and the flops are
 not, since the tree builder stops on a dont_touch flop. Names run
 `spare_LINE_COLUMN_KIND` (`spare_3_7_flop`), so no spare is taken for a
 hold buffer (`hold<N>`) or a scan flop. Each run writes the count, pitch
-and area to `build/troyes_dpll_eco/3_spares.txt`. Run 029 placed 60 groups
-(780 cells) at a pitch of 166.56 x 166.32 um, 10,233 um2 or 1.00% of the
+and area to `build/troyes_dpll_eco/3_spares.txt`. Run 031 placed 60 groups
+(780 cells) at a pitch of 166.56 x 166.32 um, 10,233 um2 or 1.01% of the
 standard-cell area.
+
+The integration notes say how a metal-only fix would use them.
+
+## Release 1.0
+
+Release 1.0 is commit 8f42520. `make signoff` from a clean checkout of that
+commit gave `SIGNOFF PASS` (29 checks) and recorded its figures in
+`runs/signoff.csv` (run 026); the release run on the same layout gave
+`SIGNOFF PASS` (30 checks) with nothing open (run 027). Its RTL stays in
+`rtl/` and its scripts unchanged, so `make place`, `make eco` and `make
+signoff-1v0` still build and sign it off. Its estimator faults, above, are
+listed in `signoff/pending` (`release_1v0_estimator`).
 
 ## Status
 
-Closed: the specification, the reference model, the RTL at 8 channels
-(frozen at commit 18d3bc4), the self-checking testbench, the constraints of
-both modes, synthesis with clock gating, floorplan and power grid, scan with
-eight chains, placement, the clock tree with its skew schedule
-(doc/schedule.rst), routing, the ECO stage on extracted wires, GDS, the
-hand-off views and the integration notes (doc/integration.rst).
+Closed: the specification, the reference model with a floating-point
+reference of the estimator, the RTL of both releases, the self-checking
+testbench, the constraints of both modes, synthesis with clock gating,
+floorplan and power grid, scan with eight chains, placement, spare cells,
+the clock tree with its skew schedule (doc/schedule.rst), routing, the ECO
+stage on extracted wires, GDS, the hand-off views and the integration notes
+(doc/integration.rst).
 
 Open:
 
-* Global routing ends 1,670 tracks over the adjusted capacity, almost all on
-  Metal4 over the datapath, although detailed routing then closes with no
-  violation (run 026). Layer adjustments taken from the fill that detailed
-  routing reached cut the overflow from 40,517 tracks (run 021), while the
-  placer's routability mode, a lower placement density and half-density
-  bands at the SRAM pin faces did not lower it (runs 022, 023). It stands in
-  `signoff/pending` under a project key, which the sign-off command does not
-  judge; the file was empty at the release commit.
+* The review of the 1.1 estimator (doc/design_review.rst, section 4) found
+  faults that the 1.1 RTL does not fix. A slow reference (with Q1 = Q2 =
+  2^16, slower than about one edge in 1,900 updates) lets P11 reach the
+  block hold between edges while the reference is tracked, and the drift
+  estimate then diverges (R1, serious); the specification states the
+  condition that avoids it. A holdover after prediction-only updates starts
+  from p = 0 (R2), g is floored so an averager holdover can drift p by one
+  unit per update (R4), and the floating-point bound does not hold with
+  Q1 = Q2 = 0 (R3).
+* Global routing of release 1.1 ends 2,128 tracks over the adjusted
+  capacity, almost all over the datapath (1,670 in release 1.0), although
+  detailed routing then closes with no violation (run 031). It stands in
+  `signoff/pending` under a project key, which the sign-off command does
+  not judge.
 * The hand-off timing models read the AXI ports 0.09 to 0.22 ns worse than
   sign-off, because a model cannot carry the clock reconvergence credit
-  between `cfg_clk_o` and the AXI registers (view check on the views of run
-  026, commit 8f42520).
-* Of the estimator's terms, those computed while a channel is locked (K0,
-  P00 to P02, A2, Q0) never reach an output, since the phase is cleared on
-  entering holdover (run 018). The RTL is frozen, so they stay.
+  between `cfg_clk_o` and the AXI registers (view check of run 026, release
+  1.0; the view check was not run again for 1.1).
 * The IR-drop figure assumes ideal supplies at the block's TopMetal1 pins,
   so the chip's own drop must be budgeted on top of it.
+* `make -n signoff` and `make -n signoff-1v0` run the sign-off for real,
+  because the recipe calls make and the sign-off command on one line.
 
 ## Building and testing
 
