@@ -13,15 +13,23 @@ Troyes-DPLL (``troyes_dpll``) is the time-shared digital PLL and holdover
 engine of the network synchronizer, hardened as one block in IHP SG13G2. It
 takes sixteen references, runs eight DPLL channels on one shared datapath at
 133 MHz and sends each channel's frequency word to the output synthesizer
-beside it. It holds eight single-port SRAMs and about 69,000 cells, and is
-configured over AXI4-Lite. Its function and registers are given in the
-Troyes-DPLL specification and the Troyes-DPLL interface.
+beside it. It holds eight single-port SRAMs and about 68,000 cells, 780 of
+them spare cells for metal-only changes, and is configured over AXI4-Lite.
+Its function and registers are given in the Troyes-DPLL specification and
+the Troyes-DPLL interface.
 
-The figures below come from run 026 (commit 8f42520), the routed layout
-that ``make signoff`` built from a clean checkout of that commit, and from
-its whole sign-off run, which passed, unless a table names another run.
-Timing figures are given at the slow (1.08 V, 125 C), typical (1.20 V,
-25 C) and fast (1.32 V, -40 C) corners.
+These notes describe release 1.1, which changes the holdover estimator and
+was placed and routed again on the floorplan of release 1.0. The ports,
+pins, pin order, die and core of release 1.0 are kept, and the frozen check
+of run 031 found them unchanged. The port budgets are those of release
+1.0.
+
+The figures below come from run 031 (commit 07bf3e4, release 1.1), the
+routed layout that ``make signoff`` built from a clean checkout of that
+commit, and from its whole sign-off run, which passed, unless a table names
+another run. Figures that run 031 did not measure again name their run and
+release. Timing figures are given at the slow (1.08 V, 125 C), typical
+(1.20 V, 25 C) and fast (1.32 V, -40 C) corners.
 
 2 Abstract
 ==========
@@ -35,15 +43,18 @@ x = 1747.68 um and y = 968.52 um to the die corner (582.72 x 488.46 um) is
 a keep-out for the synthesizer's fractional-N PLL and belongs to the chip.
 The block has no cell, wire or grid shape there, nor within 2.0 um of it.
 The chip may place its PLL in the keep-out and route there on every layer.
+The outline is that of release 1.0 (run 026, commit 8f42520), and the
+frozen check of run 031 found it unchanged.
 
 2.2 Pins
 --------
 
 Every signal pin is a single rectangle on the die edge, 0.20 x 0.72 um on
 Metal2 on the south edge and 0.72 x 0.20 um on Metal3 on the west and east
-edges. The pins of run 026 (commit 8f42520) are given in the following
-table, with their position along the edge (x for the south edge, y for the
-others).
+edges. The pins are those of release 1.0 (run 026, commit 8f42520), which
+the frozen check of run 031 found unchanged in shape, edge and order. They
+are given in the following table, with their position along the edge (x
+for the south edge, y for the others).
 
 =========================================== ======= ======= ==================
 pins                                        edge    layer   position (um)
@@ -96,9 +107,10 @@ own.
 ==========
 
 The block has one supply, VDD at 1.2 V nominal, and ground VSS, both as
-TopMetal1 stripes that are the block's supply pins. The stripes of run 026
-(commit 8f42520) are given in the following table (x of the stripe centres
-from the block's origin).
+TopMetal1 stripes that are the block's supply pins. The stripes are drawn
+by the grid of release 1.0 (run 026, commit 8f42520) on the same floorplan
+in release 1.1. They are given in the following table (x of the stripe
+centres from the block's origin).
 
 ====== =========== ======= ========================== ======= ================
 net    layer       width   centres                    count   extent
@@ -111,14 +123,14 @@ The 12 stripes of each net that lie under the keep-out or at its edge
 (x above 1745 um) stop at y = 964.88 um. The chip's TopMetal2 grid connects
 to the stripes by TopVia2.
 
-The static IR drop of run 026 was 0.061% (0.74 mV on VSS, 0.70 mV on VDD)
-at 50.5 mW on the typical corner's workload, with an ideal supply on each
+The static IR drop of run 031 was 0.046% (0.55 mV on VDD, 0.46 mV on VSS)
+at 56.2 mW on the typical corner's workload, with an ideal supply on each
 of the 47 VDD and 46 VSS pin shapes. The limit is 3% on each rail for the
 whole path from the chip's supply to the block's cells, so the chip's own
 drop to the stripes must be budgeted on top of the block's, within the same
 3%. A chip grid that reaches the stripes at fewer points than the whole
-stripe raises the block's share. Of the 50.5 mW, the clock network takes
-24.8 mW, the sequential cells 22.4 mW and the SRAMs 0.3 mW. Both figures
+stripe raises the block's share. Of the 56.2 mW, the clock network takes
+29.5 mW, the sequential cells 23.1 mW and the SRAMs 0.3 mW. Both figures
 are estimates, since they rest on the typical corner alone and on activity
 from a simulation without cell delays, which leaves glitch power out.
 
@@ -153,27 +165,28 @@ at the block's registers, so the chip's clock tree must deliver each clock
 to the block's pin earlier, by that insertion, than to the chip registers
 that talk to those ports. The AXI budgets count from the cfg_clk_o edge at
 its pin. The insertions are given in the following table, in ns after
-the clock edge at the block's pin, as the sign-off run of run 026 (commit
-8f42520) reads them. A mean is the latency of the register nearest the
+the clock edge at the block's pin, as the sign-off run of run 031 (commit
+07bf3e4) reads them. A mean is the latency of the register nearest the
 mean, midway between its early and late arrival.
 
 ========================================= ========= ========= ========= ========
 arrival                                   slow      typical   fast      mode
 ========================================= ========= ========= ========= ========
-sys_clk at the registers (mean)           1.935     1.224     0.817     func
-ref_clk[n] at the registers (mean)        1.831 to  1.145 to  0.757 to  func
-                                          2.023     1.263     0.851
-cfg_clk_o at its pin, from sys_clk        2.774     1.729     1.135     func
-cfg_clk at its registers, from sys_clk    2.592     1.613     1.056     func
-scan_clk at the registers (mean)          3.965     2.467     1.613     shift
-cfg_clk_o at its pin, from scan_clk       3.900     2.410     1.559     shift
+sys_clk at the registers (mean)           2.076     1.305     0.862     func
+ref_clk[n] at the registers (mean)        2.114 to  1.338 to  0.906 to  func
+                                          2.266     1.434     0.979
+cfg_clk_o at its pin, from sys_clk        3.128     1.945     1.270     func
+cfg_clk at its registers, from sys_clk    2.849     1.783     1.170     func
+scan_clk at the registers (mean)          3.764     2.362     1.555     shift
+cfg_clk_o at its pin, from scan_clk       3.788     2.359     1.535     shift
 ========================================= ========= ========= ========= ========
 
 The timing models also carry a minimum and a maximum clock-tree path for
 sys_clk and every ref_clk. For sys_clk they take in the sinks that the
-block's skew schedule clocks up to 1.0 ns early, and run from 1.01 to
-2.57 ns at slow (nominal, at an input slew of 0.1 ns). A chip tree must be
-balanced to the mean arrival above, not to either end of that range.
+block's skew schedule clocks up to 1.0 ns early, and run from 1.10 to
+2.80 ns at slow in the views of run 031 (nominal, at an input slew of
+0.1 ns). A chip tree must be balanced to the mean arrival above, not to
+either end of that range.
 
 5 Port timing
 =============
@@ -212,8 +225,8 @@ scan_clk at the registers, at the 40 ns shift period, with ``rst_n`` and
 5.2 Slack at sign-off
 ---------------------
 
-The worst port slacks of the func mode in the sign-off run of run 026
-(commit 8f42520) are given in the following table, in ns against the
+The worst port slacks of the func mode in the sign-off run of run 031
+(commit 07bf3e4) are given in the following table, in ns against the
 budgets of section 5.1. The resets are timed against their one-period
 bound alone, with no hold check.
 
@@ -221,38 +234,40 @@ bound alone, with no hold check.
 ports                 slow,    slow,    typical, typical, fast,    fast,
                       setup    hold     setup    hold     setup    hold
 ===================== ======== ======== ======== ======== ======== ========
-``s_axi_*`` inputs    +5.276   +0.661   +6.050   +0.382   +6.490   +0.238
-``s_axi_*`` outputs   +5.952   +0.718   +6.480   +0.424   +6.772   +0.254
-``synth_*`` outputs   +3.043   +0.595   +3.726   +0.359   +4.112   +0.230
-``synth_status``      +2.566   +0.714   +3.273   +0.418   +3.661   +0.249
-``alarm``             +2.485   +0.786   +2.907   +0.431   +3.138   +0.252
-``ref_fine``          +0.296   +0.361   +0.862   +0.201   +1.188   +0.116
-``scan_in``           +1.786   +0.532   +2.105   +0.308   +2.276   +0.192
-``scan_out``          +0.971   +0.848   +2.048   +0.488   +2.665   +0.296
-``rst_n``             +3.459            +5.001            +5.866
-``cfg_rst_n``         +3.693            +5.162            +5.976
+``s_axi_*`` inputs    +3.335   +1.228   +5.008   +0.749   +5.710   +0.478
+``s_axi_*`` outputs   +4.906   +0.784   +5.876   +0.473   +6.284   +0.320
+``synth_*`` outputs   +1.049   +0.890   +2.573   +0.497   +3.426   +0.296
+``synth_status``      +0.668   +1.627   +2.134   +0.930   +2.957   +0.580
+``alarm``             +1.072   +1.901   +2.067   +1.066   +2.636   +0.646
+``ref_fine``          +0.210   +0.399   +0.825   +0.240   +1.177   +0.139
+``scan_in``           +1.034   +0.557   +1.888   +0.344   +2.106   +0.227
+``scan_out``          +1.007   +1.119   +1.982   +0.627   +2.534   +0.370
+``rst_n``             +2.407            +4.366            +5.458
+``cfg_rst_n``         +2.305            +4.283            +5.389
 ===================== ======== ======== ======== ======== ======== ========
 
 Sign-off records an input's own path only where it is the worst at its
-register. Of the 73 AXI inputs, 2 have a setup figure and 66 a hold figure
-in func, and 4 of the 8 ``scan_in`` pins have a hold figure. The least
-margin is on ``ref_fine`` (setup at slow, hold at fast).
+register. Of the 73 AXI inputs, 11 to 15 have a setup figure in func,
+depending on the corner, and 3 have a hold figure. A hold figure is also
+recorded for 2 to 5 of the 8 ``synth_status`` pins and for 4 of the 8
+``scan_in`` pins. The least margin is on ``ref_fine`` (setup at slow, hold
+at fast).
 
-In scan shift every port meets its budget with more than 8.6 ns of setup
+In scan shift every port meets its budget with more than 8.4 ns of setup
 slack. The worst hold slacks in that mode are given in the following table,
 in ns, from the same run.
 
 ===================== ======== ======== ========
 ports                 slow     typical  fast
 ===================== ======== ======== ========
-``s_axi_*`` inputs    +0.391   +0.234   +0.160
-``s_axi_*`` outputs   +0.721   +0.412   +0.230
-``synth_*`` outputs   +0.680   +0.413   +0.264
-``synth_status``      +0.418   +0.235   +0.132
-``alarm``             +0.871   +0.485   +0.286
-``ref_fine``          +0.489   +0.292   +0.164
-``scan_in``           +0.602   +0.334   +0.166
-``scan_out``          +0.933   +0.542   +0.330
+``s_axi_*`` inputs    +0.881   +0.550   +0.366
+``s_axi_*`` outputs   +0.887   +0.520   +0.333
+``synth_*`` outputs   +0.943   +0.531   +0.317
+``synth_status``      +1.400   +0.786   +0.488
+``alarm``             +1.954   +1.100   +0.667
+``ref_fine``          +0.482   +0.305   +0.172
+``scan_in``           +0.824   +0.531   +0.260
+``scan_out``          +1.172   +0.661   +0.391
 ===================== ======== ======== ========
 
 5.3 At the pins
@@ -261,13 +276,14 @@ ports                 slow     typical  fast
 The timing that the views give at the block's pins is given in the
 following table. It comes from the view check of run 019, on the views of
 layout views_dev at an empty top with the block's uncertainty (0.2 ns
-setup, 0.05 ns hold) and 5% derates. The views of run 026 passed the same
-check (section 9), but their windows were not tabulated here. views_dev predates the clock gates and the ECO stage, and its sys_clk
-insertion at slow was 0.10 ns later than that of run 026 (section 4.2), so
-these windows show the form of the timing at the pins and not the figures
-of run 026. An input must be stable over its window, counted from the
-capturing clock edge at the pin. An output changes within its window after
-the launching edge.
+setup, 0.05 ns hold) and 5% derates. The views of release 1.0 (run 026)
+passed the same check (section 10), but their windows were not tabulated
+here, and the check was not run on the views of run 031. views_dev
+predates the clock gates, the ECO stage and the estimator of release 1.1,
+so these windows show the form of the timing at the pins and not the
+figures of either release. An input must be stable over its window,
+counted from the capturing clock edge at the pin. An output changes within
+its window after the launching edge.
 
 ===================== ========== ================== ================== ==================
 ports                 clock      slow (ns)          typical (ns)       fast (ns)
@@ -281,9 +297,9 @@ ports                 clock      slow (ns)          typical (ns)       fast (ns)
 ``scan_out``          sys_clk    2.82 to 4.46       1.75 to 2.76       1.16 to 1.80
 ===================== ========== ================== ================== ==================
 
-The views of run 026 read the AXI ports 0.09 to 0.22 ns worse than
-sign-off, since a timing model cannot carry the clock reconvergence credit
-between cfg_clk_o and the AXI registers (section 9).
+The views of release 1.0 (run 026) read the AXI ports 0.09 to 0.22 ns
+worse than sign-off, since a timing model cannot carry the clock
+reconvergence credit between cfg_clk_o and the AXI registers (section 10).
 
 Note that the windows of ``synth_status`` and ``ref_fine`` lie after the
 edge at the pin, by about the insertion of section 4.2. Every port budget of
@@ -353,31 +369,32 @@ In scan shift ``rst_n`` and ``cfg_rst_n`` must be held at 1.
 ----------
 
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]``. Their lengths in
-run 026 (commit 8f42520) are given in the following table, from its stitch
+run 031 (commit 07bf3e4) are given in the following table, from its stitch
 report.
 
 ====== ======= ========= ================================= ==================
 chain  flops   lockups   first register                    last register
 ====== ======= ========= ================================= ==================
-0      1,019   5         ref_clk0 falling-edge sampler     sys_clk register
-1      1,004   4         ref_clk14 count register          sys_clk register
-2      1,003   5         ref_clk1 ratio register           sys_clk register
-3      1,004   4         ref_clk7 count register           sys_clk register
-4      1,004   4         ref_clk13 divider register        sys_clk register
-5      1,003   1         cfg_clk register                  sys_clk register
-6      1,004   1         cfg_clk register                  sys_clk register
-7      1,005   1         cfg_clk register                  sys_clk register
+0      1,030   5         falling-edge sampler, input 3     sys_clk register
+1      1,014   4         ref_clk9 fine-code register       sys_clk register
+2      1,015   5         ref_clk6 ratio register           sys_clk register
+3      1,014   4         ref_clk5 count register           sys_clk register
+4      1,014   4         ref_clk2 ratio register           sys_clk register
+5      1,015   1         cfg_clk register                  sys_clk register
+6      1,014   1         cfg_clk register                  sys_clk register
+7      1,016   1         cfg_clk register                  sys_clk register
 ====== ======= ========= ================================= ==================
 
-The 8,046 flops take 1,019 shift cycles, 40.8 us at 25 MHz. Chain 0 starts
+The 8,132 flops take 1,030 shift cycles, 41.2 us at 25 MHz. Chain 0 starts
 with the falling-edge samplers, since a falling-edge flop behind a rising
 one would take the same bit. A lockup latch (``sg13g2_dllrq_1``,
 transparent while its sending root's clock is low, reset tied high) stands
 wherever a chain passes from one clock root to another, 25 in all. Every
 chain ends on a sys_clk register that is not a synchronizer's first stage.
+The 60 spare flops are in no chain (section 9).
 
-A shift simulation through every chain of the routed netlist of run 026
-passed (8,046 flops, random and alternating patterns, 0 wrong bits), and so
+A shift simulation through every chain of the routed netlist of run 031
+passed (8,132 flops, random and alternating patterns, 0 wrong bits), and so
 did the four-state reset simulation of the same netlist.
 
 8 Memories
@@ -414,32 +431,116 @@ the arrays, since ``A_MEN`` is held at 0 in test mode. The kit's SRAM
 timing views give ``A_DLY`` no arc, so no timing run depends on its
 setting.
 
-9 Hand-off views
-================
+9 Spare cells
+=============
 
-The views are built by ``make views gds`` into ``BUILD_DIR/views`` from the
-routed layout, and checked by ``make view-check`` against a sign-off run of
-the same layout named by ``VIEW_SIGNOFF`` (``signoff run
-signoff/troyes_dpll.toml -D build=BUILD_DIR --only slack --out
-build/signoff/NAME``). The views of run 026 (commit 8f42520), which
-``make signoff`` built, are given in the following table. None of them is
-committed.
+9.1 Groups
+----------
+
+Release 1.1 carries spare cells for later metal-only changes. They are
+placed in groups on a square grid over the core once placement and the
+scan stitch are done, before the clock tree. The counts, pitch and areas of
+this section are those of the spare report of run 031 (``3_spares.txt``).
+
+A group stands in one row, 45.12 um wide, and holds 170.6 um2 of cells. Its
+cells are given in the following table, with the kind that ends each name.
+
+============== ================== ========== ========== ============
+kind           cell               per group  in block   area (um2)
+============== ================== ========== ========== ============
+nand0, nand1   ``sg13g2_nand2_2`` 2          120        1,306.4
+nor0, nor1     ``sg13g2_nor2_2``  2          120        1,306.4
+inv            ``sg13g2_inv_2``   1          60         435.5
+buf            ``sg13g2_buf_2``   1          60         544.3
+mux            ``sg13g2_mux2_1``  1          60         1,088.6
+aoi            ``sg13g2_a21oi_1`` 1          60         544.3
+oai            ``sg13g2_o21ai_1`` 1          60         544.3
+flop           ``sg13g2_dfrbp_1`` 1          60         3,157.1
+tie0 to tie2   ``sg13g2_tielo``   3          180        1,306.4
+all                               13         780        10,233.2
+============== ================== ========== ========== ============
+
+The grid has 104 points, 166.56 um apart in x and 166.32 um (44 rows) in
+y. The pitch is the whole number of rows whose groups come nearest 1% of
+the standard-cell area. A point is dropped where its group would come
+within 5 um of a blockage (the keep-out and the macro halos) or of a macro,
+within 60 um of the face that holds a macro's pins, or within 20 um of the
+die edge, where the port buffers stand. Of the 104 points, 60 hold a group.
+The 780 spare cells take 10,233.2 um2, which is 1.01% of the standard-cell
+area that placement left before they were added (1,012,932.3 um2).
+
+9.2 State in the layout
+-----------------------
+
+The spares are given in the following table as the final layout holds
+them.
+
+=============== ===============================================================
+item            state
+=============== ===============================================================
+placement       FIXED on the grid point. The placed cells were legalized
+                around the groups.
+inputs          Tied low by the group's ``sg13g2_tielo`` cells, each of which
+                drives at most eight inputs on a net ``spare_LINE_COLUMN_lowN``.
+                The flop's clock and reset are tied low too, so it is held
+                in reset.
+outputs         Open.
+gates and ties  dont_touch, so that repair neither sizes nor removes them.
+flops           Not dont_touch, because the clock tree builder stops on a
+                dont_touch flop. Their tied clock keeps them off every clock
+                net.
+scan            In no chain, since the spares are added after the stitch.
+hold buffers    Not counted, since the count takes only cells named
+                ``hold<N>``.
+names           ``spare_LINE_COLUMN_KIND`` (``spare_3_7_flop``), with lines
+                counted from the south (0 to 7) and columns from the west.
+=============== ===============================================================
+
+9.3 Metal-only changes
+----------------------
+
+A metal-only change takes the nearest group that has a free cell of the
+kind needed. The tie net is disconnected from the inputs that the change
+uses, those inputs are connected to the logic, and the output is connected
+to its loads. The changed nets are routed on the metal layers alone, and
+the base layers (every cell in its place, fill included) stay as they are.
+The result is checked by the sign-off command with a frozen table whose
+start is the final layout of the release and which keeps ``base_layers``
+beside the ports, pins, pin order and outline. Equivalence is proved
+against the changed RTL, as after any functional change.
+
+A change that needs a new register on a clock cannot be made in metal
+alone. Such a register needs a leaf of the clock tree, which lies on the
+base layers, and the clock pin of every spare flop is tied low. A spare
+flop is also outside the scan chains.
+
+10 Hand-off views
+=================
+
+The views of release 1.1 are built by ``make eco-gds eco-views`` into
+``build/troyes_dpll_eco/views`` from the routed layout, and checked by
+``make eco-view-check`` against a sign-off run of the same layout named by
+``VIEW_SIGNOFF``. That is by default the run of ``make signoff``
+(``build/signoff/eco_full``), and otherwise one made by ``signoff run
+signoff/troyes_dpll_eco.toml --only slack --out build/signoff/NAME``. The
+views of run 031 (commit 07bf3e4), which ``make signoff`` built, are given
+in the following table. None of them is committed.
 
 =============================== ================ ==============================
 file                            size (bytes)     content
 =============================== ================ ==============================
-``troyes_dpll.gds``             112,572,540      layout with the kit's cells
+``troyes_dpll.gds``             119,081,334      layout with the kit's cells
                                                  and SRAMs merged
-``troyes_dpll.lef``             196,019          abstract (section 2)
-``troyes_dpll.v``               12,332,186       routed netlist
-``troyes_dpll_slow.lib``        1,055,585        timing model, func, slow
-``troyes_dpll_typical.lib``     1,071,177        timing model, func, typical
-``troyes_dpll_fast.lib``        1,070,347        timing model, func, fast
-``troyes_dpll_slow.spef``       102,274,320      parasitics, slow (max RC)
-``troyes_dpll_typical.spef``    102,274,320      parasitics, typical
-``troyes_dpll_fast.spef``       102,274,320      parasitics, fast (min RC)
-``troyes_dpll_func.sdc``        234,158          func constraints
-``troyes_dpll_scan_shift.sdc``  1,140,960        scan shift constraints
+``troyes_dpll.lef``             248,359          abstract (section 2)
+``troyes_dpll.v``               12,194,958       routed netlist
+``troyes_dpll_slow.lib``        1,004,590        timing model, func, slow
+``troyes_dpll_typical.lib``     1,026,177        timing model, func, typical
+``troyes_dpll_fast.lib``        1,030,158        timing model, func, fast
+``troyes_dpll_slow.spef``       108,733,670      parasitics, slow (max RC)
+``troyes_dpll_typical.spef``    108,733,670      parasitics, typical
+``troyes_dpll_fast.spef``       108,733,670      parasitics, fast (min RC)
+``troyes_dpll_func.sdc``        233,011          func constraints
+``troyes_dpll_scan_shift.sdc``  1,153,306        scan shift constraints
 =============================== ================ ==============================
 
 The views are used as follows.
@@ -461,15 +562,16 @@ The views are used as follows.
   chip as asynchronous inputs. The ``scan_in`` arcs of the func models are
   unused, since ``scan_en`` holds the flops off them.
 * The SDC files hold the block's own constraints of each mode as the timer
-  read them on run 026, with reference pins on its registers, for timing
+  read them on run 031, with reference pins on its registers, for timing
   the block flat.
 
-The view check is not part of ``make signoff``. ``make view-check`` ran on
-the views of run 026 after it, timed them at an empty top in each corner
-and compared every port's slack, the cfg_clk_o phase and the insertion with
-the sign-off run of run 026. It passed with no miss. Its result is given in
-the following table, as the top's slack less sign-off's once both count
-from the same clock edge.
+The view check is not part of ``make signoff``, and it was not run on the
+views of run 031. ``make view-check`` last ran on the views of release 1.0
+(run 026, commit 8f42520), timed them at an empty top in each corner and
+compared every port's slack, the cfg_clk_o phase and the insertion with the
+sign-off run of run 026. It passed with no miss. Its result on release 1.0
+is given in the following table, as the top's slack less sign-off's once
+both count from the same clock edge.
 
 ================================= ================== ================== ==================
 figure                            slow (ns)          typical (ns)       fast (ns)
@@ -480,28 +582,37 @@ cfg_clk_o phase                   -0.000             +0.003             +0.004
 insertion, latest register        -0.001 to +0.001   -0.001 to +0.003   +0.000 to +0.004
 ================================= ================== ================== ==================
 
-10 Not checked
+11 Not checked
 ==============
 
-The whole sign-off ran on run 026 and passed, and its release bars passed
-on the same layout (run 027), with DRC on the main rules
-(the kit's extra rules and density were not run), LVS, antenna, IR drop,
-power, equivalence and the gate-level simulations, and the project's
-schedule, utilization, shift and reset checks passed on the same layout.
-The following was not checked.
+The whole sign-off ran on run 031 and passed (29 checks), with the frozen
+check against the floorplan of release 1.0, DRC on the main rules (the
+kit's extra rules and density were not run), LVS, antenna, IR drop, power,
+equivalence and the gate-level simulations. The project's timing
+comparison, schedule, utilization, shift and reset checks passed on the
+same layout. The following was not checked.
 
+* The release bars were not run on release 1.1. They passed on release 1.0
+  (run 027).
+* The sign-off command's lock check found no lock to compare in the clean
+  checkout of run 031 and was not applicable.
+* The floorplan check, which looks for cells and grid shapes in the
+  keep-out, was not run on the layout of run 031.
 * The windows at the pins of section 5.3 are of the views of views_dev
-  (run 019), which predate the clock gates of run 017 and the ECO stage of
-  run 020. The views of run 026 passed the view check, whose comparison is
-  in section 9.
+  (run 019), which predate the clock gates of run 017, the ECO stage of
+  run 020 and release 1.1. The views of run 031 were not put through the
+  view check. Those of release 1.0 (run 026) passed it, with the comparison
+  of section 10.
 * DRC and LVS treat the SRAMs as black boxes, and the abstract was not
   placed or routed to at a chip, nor compared with the GDS.
 * No model of the scan shift mode was written. Shift timing at the chip
   rests on the scan_shift SDC.
 * Sign-off records an input's own path only where it is the worst at its
-  register, so only 2 of the 73 AXI inputs have a func setup figure
-  (section 5.2). In run 019 the resets and ``scan_in`` were left out of the
-  view check in func.
+  register, so only 11 to 15 of the 73 AXI inputs have a func setup figure
+  and 3 a func hold figure (section 5.2). In run 019 the resets and
+  ``scan_in`` were left out of the view check in func.
+* No metal-only change has been made with the spare cells, so the flow of
+  section 9.3 is untried.
 * The scaled SPEF unit was read only by the place-and-route timer and the
   open timer.
 * The fine-code window of the specification at the pins does not match the
