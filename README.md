@@ -35,7 +35,7 @@ The table of targets gives the figures of run 031.
 | synthesized cells | planned 30,000, corrected to 55,000; ceiling 60,000 | 52,455 (48,653 without buffers and ties) |
 | utilization | 52% at the floorplan | 51.5% placed (scan netlist), 58.1% routed |
 | outline | 1.6:1, at most 3,470,000 um2 | 2330.40 x 1456.98 um, 3,395,346 um2, that of release 1.0 |
-| north-east keep-out | W/4 x H/3, empty | empty of cells, wires and grid (floorplan check) |
+| north-east keep-out | W/4 x H/3, empty | empty of cells and grid, and a placement and routing blockage on every layer (floorplan check on the placed layout in CI) |
 | sys_clk insertion delay, slow | 2.7 ns | 2.396 ns (mean 2.184 ns) |
 | skew among unscheduled registers | 0.6 ns | 0.399 ns slow, 0.254 typical, 0.179 fast |
 | scheduled arrivals | within 1.0 ns of nominal, routed within 150 ps of the schedule | -0.78 to -0.99 ns derived at slow; every group within 102 ps of its target at every corner |
