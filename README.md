@@ -17,13 +17,14 @@ scan, inferred clock gates and a written clock-skew schedule.
 07bf3e4, with an empty build folder and an empty HOME, gave `SIGNOFF PASS`
 (29 checks passed; lock, rebuilt, levels, faults and record not applicable)
 and every project script passed (run 031). The release run on the same
-layout (`make release`) gave the verdict in the release table (run 032).
+layout (`make release`) gave `SIGNOFF PASS` with 30 checks, the record among
+them (run 032).
 The table of targets gives the figures of run 031.
 
 | release | commit | run | verdict | what changed |
 |---|---|---|---|---|
 | 1.0 | 8f42520 | 026, 027 | `SIGNOFF PASS` (29 checks), release run `SIGNOFF PASS` (30) | first release |
-| 1.1 | 07bf3e4 | 031, 032 | `SIGNOFF PASS` (29 checks), release run: see run 032 | holdover estimator (covariance arithmetic, meaning of p and of the phase alarm, lock-time terms), one-hot operand selects, 780 spare cells; same outline, pins, macros, grid and skew schedule |
+| 1.1 | 07bf3e4 | 031, 032 | `SIGNOFF PASS` (29 checks), release run `SIGNOFF PASS` (30) | holdover estimator (covariance arithmetic, meaning of p and of the phase alarm, lock-time terms), one-hot operand selects, 780 spare cells; same outline, pins, macros, grid and skew schedule |
 
 | target | limit | measured (run 031, commit 07bf3e4) |
 |---|---|---|
