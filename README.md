@@ -18,8 +18,7 @@ scan, inferred clock gates and a written clock-skew schedule.
 (29 checks passed; lock, rebuilt, levels, faults and record not applicable)
 and every project script passed (run 031). The release run on the same
 layout (`make release`) gave `SIGNOFF PASS` with 30 checks, the record among
-them (run 032).
-The table of targets gives the figures of run 031.
+them (run 032). The table of targets gives the figures of run 031.
 
 | release | commit | run | verdict | what changed |
 |---|---|---|---|---|
@@ -34,7 +33,7 @@ The table of targets gives the figures of run 031.
 | flow timing against sign-off | worst 20 setup and hold endpoints within 30 ps | within 20 ps at every mode and corner |
 | update interval at 8 channels | 96 x 8 + 256 = 1,024 cycles | 1,024 cycles (bench `workload`) |
 | synthesized cells | planned 30,000, corrected to 55,000; ceiling 60,000 | 52,455 (48,653 without buffers and ties) |
-| utilization | 52% at the floorplan | 51.5% placed (scan netlist), 58.1% routed |
+| utilization | 52% at the floorplan | 51.5% at the floorplan (scan netlist), 58.1% routed |
 | outline | 1.6:1, at most 3,470,000 um2 | 2330.40 x 1456.98 um, 3,395,346 um2, that of release 1.0 |
 | north-east keep-out | W/4 x H/3, empty | empty of cells and grid, and a placement and routing blockage on every layer (floorplan check on the placed layout in CI) |
 | sys_clk insertion delay, slow | 2.7 ns | 2.396 ns (mean 2.184 ns) |
