@@ -43,7 +43,7 @@ stage's repair, but the repair stopped at -0.048 ns, 0.2 ns short of its
 0.15 ns margin, with the router's note that further steps gained less than
 they cost in area. It left size-1 multiplier stage flops on long nets
 (``u_mult0.stage_sum[15]`` Q at 1.18 ns). The flow of 1.1 now sets the
-repair's price of period against area to 20 (laypnr's default is 1.2)
+repair's price of period against area to 20 (the layout tool's default is 1.2)
 with high effort, in its floorplan stage, and the database keeps it for
 every later stage (``tools/eco_repair.tcl``).
 
