@@ -7,7 +7,7 @@ module dpll_accumulator (
   input  logic        rst_n,
   // Operand fields of ctl are decoded by the datapath
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [35:0] ctl,
+  input  logic [36:0] ctl,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [57:0] base_in,
   input  logic [57:0] second_in,
@@ -19,7 +19,7 @@ module dpll_accumulator (
   input  logic [47:0] term1_in,
   output logic        valid,
   output logic [4:0]  dest,
-  output logic [1:0]  gate,
+  output logic [2:0]  gate,
   output logic [57:0] result,
   output logic [57:0] raw
 );
@@ -28,13 +28,17 @@ module dpll_accumulator (
   localparam logic [3:0] PS_OFF     = 4'd0;
   localparam logic [3:0] PS_NONE    = 4'd1;
   localparam logic [3:0] PS_LEFT1   = 4'd2;
-  localparam logic [3:0] PS_LEFT8   = 4'd3;
-  localparam logic [3:0] PS_LEFT9   = 4'd4;
-  localparam logic [3:0] PS_LEFT23  = 4'd5;
+  localparam logic [3:0] PS_LEFT23  = 4'd3;
+  localparam logic [3:0] PS_RIGHT7  = 4'd4;
+  localparam logic [3:0] PS_RIGHT8  = 4'd5;
   localparam logic [3:0] PS_RIGHT9  = 4'd6;
   localparam logic [3:0] PS_RIGHT21 = 4'd7;
-  localparam logic [3:0] PS_RIGHT23 = 4'd8;
-  localparam logic [3:0] PS_RIGHT32 = 4'd9;
+  localparam logic [3:0] PS_RIGHT22 = 4'd8;
+  localparam logic [3:0] PS_RIGHT23 = 4'd9;
+  localparam logic [3:0] PS_RIGHT24 = 4'd10;
+  localparam logic [3:0] PS_RIGHT30 = 4'd11;
+  localparam logic [3:0] PS_RIGHT31 = 4'd12;
+  localparam logic [3:0] PS_RIGHT32 = 4'd13;
 
   // Result formats
   localparam logic [2:0] FM_RAW         = 3'd0;
@@ -43,6 +47,9 @@ module dpll_accumulator (
   localparam logic [2:0] FM_SAT24_SHR23 = 3'd3;
   localparam logic [2:0] FM_WRAP_SAT24  = 3'd4;
   localparam logic [2:0] FM_CLAMP       = 3'd5;
+  localparam logic [2:0] FM_DIAGONAL    = 3'd6;
+
+  localparam logic [47:0] DIAGONAL_MAX = {1'b0, {47{1'b1}}};
 
   logic [57:0] base;
   logic [57:0] addend_x;
@@ -52,21 +59,38 @@ module dpll_accumulator (
   logic [2:0]  format;
   logic [47:0] limit;
   logic [57:0] limit_negated;
+  logic        floor_zero;
 
-  function automatic logic [57:0] shift_term(input logic [47:0] product, input logic [3:0] shift);
+  // Each multiplier's products take their own set of shifts, so each term
+  // has an alignment mux of its own, narrower than one for every shift.
+  function automatic logic [57:0] align_term0(input logic [47:0] product, input logic [3:0] shift);
     logic [57:0] value;
     value = {{10{product[47]}}, product};
     case (shift)
-      PS_NONE:    shift_term = value;
-      PS_LEFT1:   shift_term = value << 1;
-      PS_LEFT8:   shift_term = value << 8;
-      PS_LEFT9:   shift_term = value << 9;
-      PS_LEFT23:  shift_term = value << 23;
-      PS_RIGHT9:  shift_term = $signed(value) >>> 9;
-      PS_RIGHT21: shift_term = $signed(value) >>> 21;
-      PS_RIGHT23: shift_term = $signed(value) >>> 23;
-      PS_RIGHT32: shift_term = $signed(value) >>> 32;
-      default:    shift_term = '0;
+      PS_NONE:    align_term0 = value;
+      PS_LEFT1:   align_term0 = value << 1;
+      PS_LEFT23:  align_term0 = value << 23;
+      PS_RIGHT7:  align_term0 = $signed(value) >>> 7;
+      PS_RIGHT8:  align_term0 = $signed(value) >>> 8;
+      PS_RIGHT9:  align_term0 = $signed(value) >>> 9;
+      PS_RIGHT21: align_term0 = $signed(value) >>> 21;
+      default:    align_term0 = '0;
+    endcase
+  endfunction
+
+  function automatic logic [57:0] align_term1(input logic [47:0] product, input logic [3:0] shift);
+    logic [57:0] value;
+    value = {{10{product[47]}}, product};
+    case (shift)
+      PS_NONE:    align_term1 = value;
+      PS_RIGHT21: align_term1 = $signed(value) >>> 21;
+      PS_RIGHT22: align_term1 = $signed(value) >>> 22;
+      PS_RIGHT23: align_term1 = $signed(value) >>> 23;
+      PS_RIGHT24: align_term1 = $signed(value) >>> 24;
+      PS_RIGHT30: align_term1 = $signed(value) >>> 30;
+      PS_RIGHT31: align_term1 = $signed(value) >>> 31;
+      PS_RIGHT32: align_term1 = $signed(value) >>> 32;
+      default:    align_term1 = '0;
     endcase
   endfunction
 
@@ -97,6 +121,7 @@ module dpll_accumulator (
   logic [57:0] term0_value;
   logic [57:0] term1_value;
   logic [47:0] limit_value;
+  logic        diagonal;
 
   assign use_term0 = ctl[17:14] != PS_OFF;
   assign term0_negate = ctl[18];
@@ -105,18 +130,23 @@ module dpll_accumulator (
   // The products come from the X2 adders in this cycle. Their shift and
   // complement are taken here, so the accumulate stage starts from registers.
   assign second_value = ctl[13] ? ~second_in : second_in;
-  assign term0_value = shift_term(term0_in, ctl[17:14]) ^ {58{term0_negate}};
-  assign term1_value = shift_term(term1_in, ctl[22:19]) ^ {58{term1_negate}};
+  assign term0_value = align_term0(term0_in, ctl[17:14]) ^ {58{term0_negate}};
+  assign term1_value = align_term1(term1_in, ctl[22:19]) ^ {58{term1_negate}};
 
   // A limit is read at operand select like any other operand, so it must be
   // loaded before the row that clamps against it issues.
   assign limit_value = ctl[27] ? limit_fwlim : limit_ilim;
 
+  // The diagonal's format is a clamp to 0 and 2^47 - 1, decoded here into
+  // the clamp's bounds. The accumulate stage then keeps the result formats
+  // of the frozen design and no level is added to its result mux.
+  assign diagonal = ctl[26:24] == FM_DIAGONAL;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= 1'b0;
     end else begin
-      valid <= ctl[35];
+      valid <= ctl[36];
     end
   end
 
@@ -126,11 +156,12 @@ module dpll_accumulator (
     carry_x       <= use_term0 ? term0_negate : ctl[13];
     addend_y      <= term1_value;
     carry_y       <= term1_negate;
-    format        <= ctl[26:24];
-    limit         <= limit_value;
-    limit_negated <= ctl[27] ? limit_fwlim_negated : limit_ilim_negated;
+    format        <= diagonal ? FM_CLAMP : ctl[26:24];
+    limit         <= diagonal ? DIAGONAL_MAX : limit_value;
+    limit_negated <= diagonal ? '0 : (ctl[27] ? limit_fwlim_negated : limit_ilim_negated);
+    floor_zero    <= diagonal;
     dest          <= ctl[32:28];
-    gate          <= ctl[34:33];
+    gate          <= ctl[35:33];
   end
 
   // ==========================================================================
@@ -141,6 +172,7 @@ module dpll_accumulator (
   logic [57:0] save_carry;
   logic [57:0] total;
   logic [57:0] limit_wide;
+  logic [57:0] floor_wide;
   logic [57:0] over_sum;
   logic [57:0] over_carry;
   logic [57:0] under_sum;
@@ -164,11 +196,14 @@ module dpll_accumulator (
   assign total = prefix_add(save_sum, save_carry, carry_y);
 
   // Limit comparisons beside the sum
+  // The lower bound of the diagonal's clamp is 0, taken from a register so
+  // that it reaches the compressor ahead of the save vectors.
   assign limit_wide = {10'd0, limit};
+  assign floor_wide = floor_zero ? '0 : limit_wide;
   assign over_sum = save_sum ^ save_carry ^ ~limit_wide;
   assign over_carry = {(save_sum[56:0] & save_carry[56:0]) | (save_sum[56:0] & ~limit_wide[56:0]) | (save_carry[56:0] & ~limit_wide[56:0]), 1'b0};
-  assign under_sum = save_sum ^ save_carry ^ limit_wide;
-  assign under_carry = {(save_sum[56:0] & save_carry[56:0]) | (save_sum[56:0] & limit_wide[56:0]) | (save_carry[56:0] & limit_wide[56:0]), 1'b0};
+  assign under_sum = save_sum ^ save_carry ^ floor_wide;
+  assign under_carry = {(save_sum[56:0] & save_carry[56:0]) | (save_sum[56:0] & floor_wide[56:0]) | (save_carry[56:0] & floor_wide[56:0]), 1'b0};
   assign over_total = prefix_add(over_sum, over_carry, carry_y);
   assign under_total = prefix_add(under_sum, under_carry, carry_y);
   assign above_limit = ~over_total[57];

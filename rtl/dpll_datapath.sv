@@ -9,8 +9,12 @@ module dpll_datapath (
   // Microinstruction of the next row
   input  logic [8:0]  mul0_ctl,
   input  logic [8:0]  mul1_ctl,
-  input  logic [35:0] acc0_ctl,
-  input  logic [35:0] acc1_ctl,
+  input  logic [36:0] acc0_ctl,
+  input  logic [36:0] acc1_ctl,
+  input  logic [30:0] acc0_base_hot,
+  input  logic [35:0] acc0_second_hot,
+  input  logic [30:0] acc1_base_hot,
+  input  logic [35:0] acc1_second_hot,
   input  logic [5:0]  norm_ctl,
   input  logic [4:0]  gains_load,
   input  logic [3:0]  state_load,
@@ -20,6 +24,7 @@ module dpll_datapath (
   input  logic [4:0]  est_store,
   input  logic        hist_store,
   input  logic        edge_load,
+  input  logic        block_check,
   input  logic        alarm_eval,
   input  logic        avg_commit,
   input  logic        snap_commit,
@@ -29,7 +34,6 @@ module dpll_datapath (
   input  logic        track_update,
   input  logic        hold_update,
   input  logic        buildout_update,
-  input  logic        clear_phase,
   input  logic        hold_source,
   input  logic [47:0] snap_ts,
   input  logic [15:0] snap_cnt,
@@ -69,25 +73,29 @@ module dpll_datapath (
   localparam logic [3:0] MA_COEF_A2   = 4'd6;
   localparam logic [3:0] MA_SN        = 4'd7;
   localparam logic [3:0] MA_RECIP     = 4'd8;
-  localparam logic [3:0] MA_N0        = 4'd9;
-  localparam logic [3:0] MA_N1        = 4'd10;
-  localparam logic [3:0] MA_N2        = 4'd11;
-  localparam logic [3:0] MA_K0        = 4'd12;
-  localparam logic [3:0] MA_K1        = 4'd13;
-  localparam logic [3:0] MA_K2        = 4'd14;
+  localparam logic [3:0] MA_N1        = 4'd9;
+  localparam logic [3:0] MA_N2        = 4'd10;
+  localparam logic [3:0] MA_K1        = 4'd11;
+  localparam logic [3:0] MA_K2        = 4'd12;
+  localparam logic [3:0] MA_HOLD_TERM = 4'd13;
 
   // Multiplier operand b
   localparam logic [3:0] MB_FW16        = 4'd0;
   localparam logic [3:0] MB_PERIOD_HIGH = 4'd1;
   localparam logic [3:0] MB_PERIOD_LOW  = 4'd2;
   localparam logic [3:0] MB_PHASE_ERR   = 4'd3;
-  localparam logic [3:0] MB_F16         = 4'd4;
+  localparam logic [3:0] MB_HOLD_TERM   = 4'd4;
   localparam logic [3:0] MB_COV01_HIGH  = 4'd5;
   localparam logic [3:0] MB_COV11_HIGH  = 4'd6;
   localparam logic [3:0] MB_COV12_HIGH  = 4'd7;
   localparam logic [3:0] MB_RECIP       = 4'd8;
   localparam logic [3:0] MB_NEWTON_U    = 4'd9;
-  localparam logic [3:0] MB_INNOV       = 4'd10;
+  localparam logic [3:0] MB_SPLIT_HIGH  = 4'd10;
+  localparam logic [3:0] MB_SPLIT_LOW   = 4'd11;
+  localparam logic [3:0] MB_COV01_LOW   = 4'd12;
+  localparam logic [3:0] MB_COV12_LOW   = 4'd13;
+  localparam logic [3:0] MB_NOISE_HIGH  = 4'd14;
+  localparam logic [3:0] MB_NOISE_LOW   = 4'd15;
 
   // Accumulator operands
   localparam logic [4:0] OP_ZERO        = 5'd0;
@@ -119,13 +127,15 @@ module dpll_datapath (
   localparam logic [4:0] OP_HOLD_SOURCE = 5'd26;
   localparam logic [4:0] OP_SEED        = 5'd27;
   localparam logic [4:0] OP_TWO45       = 5'd28;
+  localparam logic [4:0] OP_PHASE_LIMIT = 5'd29;
+  localparam logic [4:0] OP_PHASE_MAG   = 5'd30;
 
   // Shifts of the second operand
-  localparam logic [2:0] CS_NONE    = 3'd0;
-  localparam logic [2:0] CS_LEFT1   = 3'd1;
-  localparam logic [2:0] CS_RIGHT1  = 3'd2;
-  localparam logic [2:0] CS_RIGHT16 = 3'd3;
-  localparam logic [2:0] CS_AVG_LOG = 3'd4;
+  localparam int SO_FREQ_WORD_RIGHT16 = 31;
+  localparam int SO_COV12_LEFT1       = 32;
+  localparam int SO_SN_RIGHT1         = 33;
+  localparam int SO_ACC0_RAW_RIGHT16  = 34;
+  localparam int SO_AVG_ACC_SHIFTED   = 35;
 
   // Destinations
   localparam logic [4:0] DS_FW16       = 5'd1;
@@ -134,7 +144,7 @@ module dpll_datapath (
   localparam logic [4:0] DS_PHASE_ERR  = 5'd4;
   localparam logic [4:0] DS_INTEG      = 5'd5;
   localparam logic [4:0] DS_FREQ_WORD  = 5'd6;
-  localparam logic [4:0] DS_F16        = 5'd7;
+  localparam logic [4:0] DS_HOLD_TERM  = 5'd7;
   localparam logic [4:0] DS_EST_P      = 5'd8;
   localparam logic [4:0] DS_EST_F      = 5'd9;
   localparam logic [4:0] DS_EST_D      = 5'd10;
@@ -147,39 +157,36 @@ module dpll_datapath (
   localparam logic [4:0] DS_NORM_VALUE = 5'd17;
   localparam logic [4:0] DS_RECIP      = 5'd18;
   localparam logic [4:0] DS_NEWTON_U   = 5'd19;
-  localparam logic [4:0] DS_K0         = 5'd20;
   localparam logic [4:0] DS_K1         = 5'd21;
   localparam logic [4:0] DS_K2         = 5'd22;
-  localparam logic [4:0] DS_INNOV      = 5'd23;
+  localparam logic [4:0] DS_SPLIT      = 5'd23;
   localparam logic [4:0] DS_AVG_ACC    = 5'd24;
   localparam logic [4:0] DS_NEW_SAMPLE = 5'd25;
   localparam logic [4:0] DS_HIST_SUM   = 5'd26;
   localparam logic [4:0] DS_HOLD_WORD  = 5'd27;
 
   // Write conditions
-  localparam logic [1:0] GT_ALWAYS = 2'd0;
-  localparam logic [1:0] GT_TRACK  = 2'd1;
-  localparam logic [1:0] GT_HOLD   = 2'd2;
-  localparam logic [1:0] GT_SAMPLE = 2'd3;
+  localparam logic [2:0] GT_ALWAYS = 3'd0;
+  localparam logic [2:0] GT_TRACK  = 3'd1;
+  localparam logic [2:0] GT_HOLD   = 3'd2;
+  localparam logic [2:0] GT_SAMPLE = 3'd3;
+  localparam logic [2:0] GT_UNHELD = 3'd4;
 
   // Normalisation
   localparam logic [1:0] NO_NONE  = 2'd0;
   localparam logic [1:0] NO_COUNT = 2'd1;
   localparam logic [1:0] NO_SHIFT = 2'd2;
 
-  localparam logic [1:0] NS_VALUE = 2'd0;
-  localparam logic [1:0] NS_COV01 = 2'd1;
+  // Sources and destinations other than these are S and Sn
   localparam logic [1:0] NS_COV11 = 2'd2;
   localparam logic [1:0] NS_COV12 = 2'd3;
 
-  localparam logic [1:0] ND_SN = 2'd0;
-  localparam logic [1:0] ND_N0 = 2'd1;
   localparam logic [1:0] ND_N1 = 2'd2;
   localparam logic [1:0] ND_N2 = 2'd3;
 
   localparam logic [57:0] SEED_VALUE  = 58'd6111432;
   localparam logic [57:0] TWO45_VALUE = 58'd1 << 45;
-  localparam logic [47:0] INIT_COV    = 48'd1 << 40;
+  localparam logic [47:0] INIT_COV    = 48'd1 << 32;
 
   // ==========================================================================
   // Register file
@@ -228,21 +235,24 @@ module dpll_datapath (
   logic [47:0] period;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [23:0] phase_err;
-  logic [23:0] f16;
   logic [47:0] norm_value;
   logic [5:0]  norm_shift;
   logic [23:0] sn;
   logic [23:0] recip;
   logic [23:0] newton_u;
-  logic [23:0] n0;
   logic [23:0] n1;
   logic [23:0] n2;
-  logic [23:0] k0;
   logic [23:0] k1;
   logic [23:0] k2;
-  logic [23:0] innov;
+  logic        block_held;
   logic [47:0] old_sample;
   logic [47:0] new_sample;
+
+  // Two values share each of these registers, since their uses never
+  // overlap in a slot: g until its product issues, then the alarm margin W,
+  // and T for the HOLD terms of the first rows, then the innovation v.
+  logic [23:0] hold_term;
+  logic [47:1] split_operand;
 
   // ==========================================================================
   // Operand helpers
@@ -275,30 +285,37 @@ module dpll_datapath (
       MA_COEF_A2:   mult_a = coef_a2;
       MA_SN:        mult_a = sn;
       MA_RECIP:     mult_a = recip;
-      MA_N0:        mult_a = n0;
       MA_N1:        mult_a = n1;
       MA_N2:        mult_a = n2;
-      MA_K0:        mult_a = k0;
       MA_K1:        mult_a = k1;
       MA_K2:        mult_a = k2;
+      MA_HOLD_TERM: mult_a = hold_term;
       default:      mult_a = '0;
     endcase
   endfunction
 
+  // A 48-bit operand X enters as its signed high half X[47:24] and its low
+  // half X[23:1], and X[0] is dropped. The two products are aligned and
+  // summed in one accumulation, where a high half alone left a covariance
+  // near R with terms of 0 or -1.
   function automatic logic [23:0] mult_b(input logic [3:0] sel);
     case (sel)
       MB_FW16:        mult_b = fw16;
       MB_PERIOD_HIGH: mult_b = period[46:23];
       MB_PERIOD_LOW:  mult_b = {1'b0, period[22:0]};
       MB_PHASE_ERR:   mult_b = phase_err;
-      MB_F16:         mult_b = f16;
+      MB_HOLD_TERM:   mult_b = hold_term;
       MB_COV01_HIGH:  mult_b = cov01[47:24];
       MB_COV11_HIGH:  mult_b = cov11[47:24];
       MB_COV12_HIGH:  mult_b = cov12[47:24];
       MB_RECIP:       mult_b = recip;
       MB_NEWTON_U:    mult_b = newton_u;
-      MB_INNOV:       mult_b = innov;
-      default:        mult_b = '0;
+      MB_SPLIT_HIGH:  mult_b = split_operand[47:24];
+      MB_SPLIT_LOW:   mult_b = {1'b0, split_operand[23:1]};
+      MB_COV01_LOW:   mult_b = {1'b0, cov01[23:1]};
+      MB_COV12_LOW:   mult_b = {1'b0, cov12[23:1]};
+      MB_NOISE_HIGH:  mult_b = {15'd0, r_noise[31:23]};
+      MB_NOISE_LOW:   mult_b = {1'b0, r_noise[22:0]};
     endcase
   endfunction
 
@@ -308,50 +325,56 @@ module dpll_datapath (
 
   assign hist_average = $signed(ext55(hist_sum)) >>> 7;
 
-  function automatic logic [57:0] acc_operand(input logic [4:0] sel);
-    case (sel)
-      OP_ZERO:        acc_operand = '0;
-      OP_ACC0_RAW:    acc_operand = acc0_raw;
-      OP_ACC1_RAW:    acc_operand = acc1_raw;
-      OP_PN:          acc_operand = ext48(pn);
-      OP_EDGE_TIME:   acc_operand = ext48(edge_time);
-      OP_INTEG:       acc_operand = ext48(integ);
-      OP_FREQ_WORD:   acc_operand = ext48(freq_word);
-      OP_SNAP_TS:     acc_operand = ext48(snap_ts);
-      OP_EST_P:       acc_operand = clear_phase ? '0 : ext48(est_p);
-      OP_EST_F:       acc_operand = ext48(est_f);
-      OP_EST_D:       acc_operand = ext48(est_d);
-      OP_COV00:       acc_operand = ext48(cov00);
-      OP_COV01:       acc_operand = ext48(cov01);
-      OP_COV02:       acc_operand = ext48(cov02);
-      OP_COV11:       acc_operand = ext48(cov11);
-      OP_COV12:       acc_operand = ext48(cov12);
-      OP_COV22:       acc_operand = ext48(cov22);
-      OP_Q0:          acc_operand = zext32(q0);
-      OP_Q1:          acc_operand = zext32(q1);
-      OP_Q2:          acc_operand = zext32(q2);
-      OP_R_NOISE:     acc_operand = zext32(r_noise);
-      OP_AVG_ACC:     acc_operand = ext55(avg_acc);
-      OP_HIST_SUM:    acc_operand = ext55(hist_sum);
-      OP_OLD_SAMPLE:  acc_operand = ext48(old_sample);
-      OP_NEW_SAMPLE:  acc_operand = ext48(new_sample);
-      OP_SN:          acc_operand = {34'd0, sn};
-      OP_HOLD_SOURCE: acc_operand = hold_source ? ext48(est_f) : hist_average;
-      OP_SEED:        acc_operand = SEED_VALUE;
-      OP_TWO45:       acc_operand = TWO45_VALUE;
-      default:        acc_operand = '0;
-    endcase
+  function automatic logic [57:0] acc_operand(input logic [30:0] hot);
+    acc_operand = ({58{hot[OP_ACC0_RAW]}}    & acc0_raw)
+                | ({58{hot[OP_ACC1_RAW]}}    & acc1_raw)
+                | ({58{hot[OP_PN]}}          & ext48(pn))
+                | ({58{hot[OP_EDGE_TIME]}}   & ext48(edge_time))
+                | ({58{hot[OP_INTEG]}}       & ext48(integ))
+                | ({58{hot[OP_FREQ_WORD]}}   & ext48(freq_word))
+                | ({58{hot[OP_SNAP_TS]}}     & ext48(snap_ts))
+                | ({58{hot[OP_EST_P]}}       & ext48(est_p))
+                | ({58{hot[OP_EST_F]}}       & ext48(est_f))
+                | ({58{hot[OP_EST_D]}}       & ext48(est_d))
+                | ({58{hot[OP_COV00]}}       & ext48(cov00))
+                | ({58{hot[OP_COV01]}}       & ext48(cov01))
+                | ({58{hot[OP_COV02]}}       & ext48(cov02))
+                | ({58{hot[OP_COV11]}}       & ext48(cov11))
+                | ({58{hot[OP_COV12]}}       & ext48(cov12))
+                | ({58{hot[OP_COV22]}}       & ext48(cov22))
+                | ({58{hot[OP_Q0]}}          & zext32(q0))
+                | ({58{hot[OP_Q1]}}          & zext32(q1))
+                | ({58{hot[OP_Q2]}}          & zext32(q2))
+                | ({58{hot[OP_R_NOISE]}}     & zext32(r_noise))
+                | ({58{hot[OP_AVG_ACC]}}     & ext55(avg_acc))
+                | ({58{hot[OP_HIST_SUM]}}    & ext55(hist_sum))
+                | ({58{hot[OP_OLD_SAMPLE]}}  & ext48(old_sample))
+                | ({58{hot[OP_NEW_SAMPLE]}}  & ext48(new_sample))
+                | ({58{hot[OP_SN]}}          & {34'd0, sn})
+                | ({58{hot[OP_HOLD_SOURCE]}} & (hold_source ? ext48(est_f) : hist_average))
+                | ({58{hot[OP_SEED]}}        & SEED_VALUE)
+                | ({58{hot[OP_TWO45]}}       & TWO45_VALUE)
+                | ({58{hot[OP_PHASE_LIMIT]}} & zext32(phase_limit))
+                | ({58{hot[OP_PHASE_MAG]}}   & {26'd0, phase_magnitude[47:16]});
   endfunction
 
-  function automatic logic [57:0] shift_operand(input logic [57:0] value, input logic [2:0] shift);
-    case (shift)
-      CS_NONE:    shift_operand = value;
-      CS_LEFT1:   shift_operand = value << 1;
-      CS_RIGHT1:  shift_operand = $signed(value) >>> 1;
-      CS_RIGHT16: shift_operand = $signed(value) >>> 16;
-      CS_AVG_LOG: shift_operand = $signed(value) >>> avg_log;
-      default:    shift_operand = value;
-    endcase
+  // Shifted second operands are selected like any other operand, so no
+  // shifter follows the select in the cycle that uses it.
+  logic [57:0] freq_word_right16;
+  logic [57:0] acc0_raw_right16;
+  logic [57:0] avg_acc_shifted;
+
+  assign freq_word_right16 = $signed(ext48(freq_word)) >>> 16;
+  assign acc0_raw_right16 = $signed(acc0_raw) >>> 16;
+  assign avg_acc_shifted = $signed(ext55(avg_acc)) >>> avg_log;
+
+  function automatic logic [57:0] second_operand(input logic [35:0] hot);
+    second_operand = acc_operand(hot[30:0])
+                   | ({58{hot[SO_FREQ_WORD_RIGHT16]}} & freq_word_right16)
+                   | ({58{hot[SO_COV12_LEFT1]}}       & (ext48(cov12) << 1))
+                   | ({58{hot[SO_SN_RIGHT1]}}         & {35'd0, sn[23:1]})
+                   | ({58{hot[SO_ACC0_RAW_RIGHT16]}}  & acc0_raw_right16)
+                   | ({58{hot[SO_AVG_ACC_SHIFTED]}}   & avg_acc_shifted);
   endfunction
 
   // ==========================================================================
@@ -401,15 +424,15 @@ module dpll_datapath (
   logic        acc1_valid;
   logic [4:0]  acc0_dest;
   logic [4:0]  acc1_dest;
-  logic [1:0]  acc0_gate;
-  logic [1:0]  acc1_gate;
+  logic [2:0]  acc0_gate;
+  logic [2:0]  acc1_gate;
 
   dpll_accumulator u_acc0 (
     .clk                 (clk),
     .rst_n               (rst_n),
     .ctl                 (acc0_ctl),
-    .base_in             (acc_operand(acc0_ctl[4:0])),
-    .second_in           (shift_operand(acc_operand(acc0_ctl[9:5]), acc0_ctl[12:10])),
+    .base_in             (acc_operand(acc0_base_hot)),
+    .second_in           (second_operand(acc0_second_hot)),
     .limit_ilim          (i_limit),
     .limit_fwlim         (fw_limit),
     .limit_ilim_negated  (i_limit_negated),
@@ -427,8 +450,8 @@ module dpll_datapath (
     .clk                 (clk),
     .rst_n               (rst_n),
     .ctl                 (acc1_ctl),
-    .base_in             (acc_operand(acc1_ctl[4:0])),
-    .second_in           (shift_operand(acc_operand(acc1_ctl[9:5]), acc1_ctl[12:10])),
+    .base_in             (acc_operand(acc1_base_hot)),
+    .second_in           (second_operand(acc1_second_hot)),
     .limit_ilim          (i_limit),
     .limit_fwlim         (fw_limit),
     .limit_ilim_negated  (i_limit_negated),
@@ -445,12 +468,13 @@ module dpll_datapath (
   logic gate0_open;
   logic gate1_open;
 
-  function automatic logic gate_open(input logic [1:0] gate);
+  function automatic logic gate_open(input logic [2:0] gate);
     case (gate)
       GT_ALWAYS: gate_open = 1'b1;
       GT_TRACK:  gate_open = track_update;
       GT_HOLD:   gate_open = hold_update;
       GT_SAMPLE: gate_open = track_update & sample_due;
+      GT_UNHELD: gate_open = !block_held;
       default:   gate_open = 1'b1;
     endcase
   endfunction
@@ -507,10 +531,9 @@ module dpll_datapath (
   always_ff @(posedge clk) begin
     norm_dest <= norm_ctl[5:4];
     case (norm_ctl[3:2])
-      NS_COV01: norm_in <= cov01;
       NS_COV11: norm_in <= cov11;
       NS_COV12: norm_in <= cov12;
-      NS_VALUE: norm_in <= norm_value;
+      default:  norm_in <= norm_value;
     endcase
   end
 
@@ -726,8 +749,8 @@ module dpll_datapath (
     if (write0[DS_PHASE_ERR] || write1[DS_PHASE_ERR]) begin
       phase_err <= 24'(acc_pick(DS_PHASE_ERR, acc0_result, acc1_result));
     end
-    if (write0[DS_F16] || write1[DS_F16]) begin
-      f16 <= 24'(acc_pick(DS_F16, acc0_result, acc1_result));
+    if (write0[DS_HOLD_TERM] || write1[DS_HOLD_TERM]) begin
+      hold_term <= 24'(acc_pick(DS_HOLD_TERM, acc0_result, acc1_result));
     end
     if (write0[DS_RECIP] || write1[DS_RECIP]) begin
       recip <= 24'(acc_pick(DS_RECIP, acc0_result, acc1_result));
@@ -735,17 +758,14 @@ module dpll_datapath (
     if (write0[DS_NEWTON_U] || write1[DS_NEWTON_U]) begin
       newton_u <= 24'(acc_pick(DS_NEWTON_U, acc0_result, acc1_result));
     end
-    if (write0[DS_K0] || write1[DS_K0]) begin
-      k0 <= 24'(acc_pick(DS_K0, acc0_result, acc1_result));
-    end
     if (write0[DS_K1] || write1[DS_K1]) begin
       k1 <= 24'(acc_pick(DS_K1, acc0_result, acc1_result));
     end
     if (write0[DS_K2] || write1[DS_K2]) begin
       k2 <= 24'(acc_pick(DS_K2, acc0_result, acc1_result));
     end
-    if (write0[DS_INNOV] || write1[DS_INNOV]) begin
-      innov <= 24'(acc_pick(DS_INNOV, acc0_result, acc1_result));
+    if (write0[DS_SPLIT] || write1[DS_SPLIT]) begin
+      split_operand <= 47'(acc_pick(DS_SPLIT, acc0_result, acc1_result) >> 1);
     end
   end
 
@@ -759,20 +779,31 @@ module dpll_datapath (
     end
     if (norm_op == NO_SHIFT) begin
       case (norm_dest)
-        ND_N0:   n0 <= norm_high;
         ND_N1:   n1 <= norm_high;
         ND_N2:   n2 <= norm_high;
-        ND_SN:   sn <= norm_high;
+        default: sn <= norm_high;
       endcase
     end
   end
 
+  // Prediction hold of the (f, d) block
+  // The sum P11 + 2 P12 + P22 + Q1 is left unsaturated in acc0 and tested
+  // from its running sum one row later, so that the write enables of P11',
+  // P12' and P22' come from a register rather than from the accumulate stage.
+  always_ff @(posedge clk) begin
+    if (block_check) begin
+      block_held <= !acc0_raw[57] && acc0_raw[56:47] != '0;
+    end
+  end
+
   // Phase alarm of the update
+  // acc1 leaves W^2 - P00' in its running sum, and the margin W in hold_term
+  // is negative when |p'| >>> 16 alone exceeds PLIM.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase_alarm <= 1'b0;
     end else if (alarm_eval) begin
-      phase_alarm <= phase_magnitude[47:16] > phase_limit;
+      phase_alarm <= hold_term[23] || acc1_raw[57];
     end
   end
 
@@ -793,15 +824,18 @@ module dpll_datapath (
 
     if (est_store[4]) begin
       if (init_update) begin
-        est_wdata <= (est_store[3:0] == 4'd3 || est_store[3:0] == 4'd6 || est_store[3:0] == 4'd8) ? INIT_COV : 48'd0;
+        est_wdata <= (est_store[3:0] == 4'd6 || est_store[3:0] == 4'd8) ? INIT_COV : 48'd0;
       end else begin
+        // The time error and its covariance carry over only from one HOLD
+        // update to the next. Every other update stores them as zero, so a
+        // holdover starts from no time error against the lost reference.
         case (est_store[3:0])
-          4'd0:    est_wdata <= est_p;
+          4'd0:    est_wdata <= hold_update ? est_p : 48'd0;
           4'd1:    est_wdata <= est_f;
           4'd2:    est_wdata <= est_d;
-          4'd3:    est_wdata <= cov00;
-          4'd4:    est_wdata <= cov01;
-          4'd5:    est_wdata <= cov02;
+          4'd3:    est_wdata <= hold_update ? cov00 : 48'd0;
+          4'd4:    est_wdata <= hold_update ? cov01 : 48'd0;
+          4'd5:    est_wdata <= hold_update ? cov02 : 48'd0;
           4'd6:    est_wdata <= cov11;
           4'd7:    est_wdata <= cov12;
           default: est_wdata <= cov22;

@@ -59,8 +59,12 @@ module dpll_sequencer #(
   // Datapath microinstruction
   output logic [8:0]              mul0_ctl,
   output logic [8:0]              mul1_ctl,
-  output logic [35:0]             acc0_ctl,
-  output logic [35:0]             acc1_ctl,
+  output logic [36:0]             acc0_ctl,
+  output logic [36:0]             acc1_ctl,
+  output logic [30:0]             acc0_base_hot,
+  output logic [35:0]             acc0_second_hot,
+  output logic [30:0]             acc1_base_hot,
+  output logic [35:0]             acc1_second_hot,
   output logic [5:0]              norm_ctl,
   output logic [4:0]              gains_load,
   output logic [3:0]              state_load,
@@ -70,6 +74,7 @@ module dpll_sequencer #(
   output logic [4:0]              est_store,
   output logic                    hist_store,
   output logic                    edge_load,
+  output logic                    block_check,
   output logic                    alarm_eval,
   output logic                    avg_commit,
   output logic                    snap_commit,
@@ -79,7 +84,6 @@ module dpll_sequencer #(
   output logic                    track_update,
   output logic                    hold_update,
   output logic                    buildout_update,
-  output logic                    clear_phase,
   output logic                    hold_source,
   output logic [47:0]             snap_ts,
   output logic [15:0]             snap_cnt,
@@ -110,25 +114,29 @@ module dpll_sequencer #(
   localparam logic [3:0] MA_COEF_A2   = 4'd6;
   localparam logic [3:0] MA_SN        = 4'd7;
   localparam logic [3:0] MA_RECIP     = 4'd8;
-  localparam logic [3:0] MA_N0        = 4'd9;
-  localparam logic [3:0] MA_N1        = 4'd10;
-  localparam logic [3:0] MA_N2        = 4'd11;
-  localparam logic [3:0] MA_K0        = 4'd12;
-  localparam logic [3:0] MA_K1        = 4'd13;
-  localparam logic [3:0] MA_K2        = 4'd14;
+  localparam logic [3:0] MA_N1        = 4'd9;
+  localparam logic [3:0] MA_N2        = 4'd10;
+  localparam logic [3:0] MA_K1        = 4'd11;
+  localparam logic [3:0] MA_K2        = 4'd12;
+  localparam logic [3:0] MA_HOLD_TERM = 4'd13;
 
   // Multiplier operand b
   localparam logic [3:0] MB_FW16        = 4'd0;
   localparam logic [3:0] MB_PERIOD_HIGH = 4'd1;
   localparam logic [3:0] MB_PERIOD_LOW  = 4'd2;
   localparam logic [3:0] MB_PHASE_ERR   = 4'd3;
-  localparam logic [3:0] MB_F16         = 4'd4;
+  localparam logic [3:0] MB_HOLD_TERM   = 4'd4;
   localparam logic [3:0] MB_COV01_HIGH  = 4'd5;
   localparam logic [3:0] MB_COV11_HIGH  = 4'd6;
   localparam logic [3:0] MB_COV12_HIGH  = 4'd7;
   localparam logic [3:0] MB_RECIP       = 4'd8;
   localparam logic [3:0] MB_NEWTON_U    = 4'd9;
-  localparam logic [3:0] MB_INNOV       = 4'd10;
+  localparam logic [3:0] MB_SPLIT_HIGH  = 4'd10;
+  localparam logic [3:0] MB_SPLIT_LOW   = 4'd11;
+  localparam logic [3:0] MB_COV01_LOW   = 4'd12;
+  localparam logic [3:0] MB_COV12_LOW   = 4'd13;
+  localparam logic [3:0] MB_NOISE_HIGH  = 4'd14;
+  localparam logic [3:0] MB_NOISE_LOW   = 4'd15;
 
   // Accumulator operands
   localparam logic [4:0] OP_ZERO        = 5'd0;
@@ -160,6 +168,8 @@ module dpll_sequencer #(
   localparam logic [4:0] OP_HOLD_SOURCE = 5'd26;
   localparam logic [4:0] OP_SEED        = 5'd27;
   localparam logic [4:0] OP_TWO45       = 5'd28;
+  localparam logic [4:0] OP_PHASE_LIMIT = 5'd29;
+  localparam logic [4:0] OP_PHASE_MAG   = 5'd30;
 
   // Shifts of the second operand
   localparam logic [2:0] CS_NONE    = 3'd0;
@@ -169,16 +179,23 @@ module dpll_sequencer #(
   localparam logic [2:0] CS_AVG_LOG = 3'd4;
 
   // Shifts of a product term
+  // Each multiplier's term takes only the shifts its products need: mult0's
+  // NONE, LEFT1, LEFT23, RIGHT7, RIGHT8, RIGHT9 and RIGHT21, mult1's NONE and
+  // RIGHT21 to RIGHT32. Any other shift gives a term of 0.
   localparam logic [3:0] PS_OFF     = 4'd0;
   localparam logic [3:0] PS_NONE    = 4'd1;
   localparam logic [3:0] PS_LEFT1   = 4'd2;
-  localparam logic [3:0] PS_LEFT8   = 4'd3;
-  localparam logic [3:0] PS_LEFT9   = 4'd4;
-  localparam logic [3:0] PS_LEFT23  = 4'd5;
+  localparam logic [3:0] PS_LEFT23  = 4'd3;
+  localparam logic [3:0] PS_RIGHT7  = 4'd4;
+  localparam logic [3:0] PS_RIGHT8  = 4'd5;
   localparam logic [3:0] PS_RIGHT9  = 4'd6;
   localparam logic [3:0] PS_RIGHT21 = 4'd7;
-  localparam logic [3:0] PS_RIGHT23 = 4'd8;
-  localparam logic [3:0] PS_RIGHT32 = 4'd9;
+  localparam logic [3:0] PS_RIGHT22 = 4'd8;
+  localparam logic [3:0] PS_RIGHT23 = 4'd9;
+  localparam logic [3:0] PS_RIGHT24 = 4'd10;
+  localparam logic [3:0] PS_RIGHT30 = 4'd11;
+  localparam logic [3:0] PS_RIGHT31 = 4'd12;
+  localparam logic [3:0] PS_RIGHT32 = 4'd13;
 
   // Result formats
   localparam logic [2:0] FM_RAW         = 3'd0;
@@ -187,6 +204,7 @@ module dpll_sequencer #(
   localparam logic [2:0] FM_SAT24_SHR23 = 3'd3;
   localparam logic [2:0] FM_WRAP_SAT24  = 3'd4;
   localparam logic [2:0] FM_CLAMP       = 3'd5;
+  localparam logic [2:0] FM_DIAGONAL    = 3'd6;
 
   // Destinations
   localparam logic [4:0] DS_NONE       = 5'd0;
@@ -196,7 +214,7 @@ module dpll_sequencer #(
   localparam logic [4:0] DS_PHASE_ERR  = 5'd4;
   localparam logic [4:0] DS_INTEG      = 5'd5;
   localparam logic [4:0] DS_FREQ_WORD  = 5'd6;
-  localparam logic [4:0] DS_F16        = 5'd7;
+  localparam logic [4:0] DS_HOLD_TERM  = 5'd7;
   localparam logic [4:0] DS_EST_P      = 5'd8;
   localparam logic [4:0] DS_EST_F      = 5'd9;
   localparam logic [4:0] DS_EST_D      = 5'd10;
@@ -209,32 +227,30 @@ module dpll_sequencer #(
   localparam logic [4:0] DS_NORM_VALUE = 5'd17;
   localparam logic [4:0] DS_RECIP      = 5'd18;
   localparam logic [4:0] DS_NEWTON_U   = 5'd19;
-  localparam logic [4:0] DS_K0         = 5'd20;
   localparam logic [4:0] DS_K1         = 5'd21;
   localparam logic [4:0] DS_K2         = 5'd22;
-  localparam logic [4:0] DS_INNOV      = 5'd23;
+  localparam logic [4:0] DS_SPLIT      = 5'd23;
   localparam logic [4:0] DS_AVG_ACC    = 5'd24;
   localparam logic [4:0] DS_NEW_SAMPLE = 5'd25;
   localparam logic [4:0] DS_HIST_SUM   = 5'd26;
   localparam logic [4:0] DS_HOLD_WORD  = 5'd27;
 
   // Write conditions
-  localparam logic [1:0] GT_ALWAYS = 2'd0;
-  localparam logic [1:0] GT_TRACK  = 2'd1;
-  localparam logic [1:0] GT_HOLD   = 2'd2;
-  localparam logic [1:0] GT_SAMPLE = 2'd3;
+  localparam logic [2:0] GT_ALWAYS = 3'd0;
+  localparam logic [2:0] GT_TRACK  = 3'd1;
+  localparam logic [2:0] GT_HOLD   = 3'd2;
+  localparam logic [2:0] GT_SAMPLE = 3'd3;
+  localparam logic [2:0] GT_UNHELD = 3'd4;
 
   // Normalisation
   localparam logic [1:0] NO_COUNT = 2'd1;
   localparam logic [1:0] NO_SHIFT = 2'd2;
 
   localparam logic [1:0] NS_VALUE = 2'd0;
-  localparam logic [1:0] NS_COV01 = 2'd1;
   localparam logic [1:0] NS_COV11 = 2'd2;
   localparam logic [1:0] NS_COV12 = 2'd3;
 
   localparam logic [1:0] ND_SN = 2'd0;
-  localparam logic [1:0] ND_N0 = 2'd1;
   localparam logic [1:0] ND_N1 = 2'd2;
   localparam logic [1:0] ND_N2 = 2'd3;
 
@@ -250,7 +266,7 @@ module dpll_sequencer #(
     mul = {b_sel, a_sel, 1'b1};
   endfunction
 
-  function automatic logic [35:0] acc(
+  function automatic logic [36:0] acc(
     input logic [4:0] base_sel,
     input logic [4:0] second_sel,
     input logic [2:0] second_shift,
@@ -262,10 +278,30 @@ module dpll_sequencer #(
     input logic [2:0] format,
     input logic       limit_fwlim,
     input logic [4:0] dest,
-    input logic [1:0] gate
+    input logic [2:0] gate
   );
     acc = {1'b1, gate, dest, limit_fwlim, format, term1_negate, term1_shift, term0_negate, term0_shift,
            second_negate, second_shift, second_sel, base_sel};
+  endfunction
+
+  // The five shifted second operands that the microprogram uses
+  function automatic logic [35:0] second_hot(input logic [4:0] operand, input logic [2:0] shift);
+    second_hot = 36'd1 << operand;
+    if (shift == CS_RIGHT16 && operand == OP_FREQ_WORD) begin
+      second_hot = 36'd1 << 31;
+    end
+    if (shift == CS_LEFT1 && operand == OP_COV12) begin
+      second_hot = 36'd1 << 32;
+    end
+    if (shift == CS_RIGHT1 && operand == OP_SN) begin
+      second_hot = 36'd1 << 33;
+    end
+    if (shift == CS_RIGHT16 && operand == OP_ACC0_RAW) begin
+      second_hot = 36'd1 << 34;
+    end
+    if (shift == CS_AVG_LOG && operand == OP_AVG_ACC) begin
+      second_hot = 36'd1 << 35;
+    end
   endfunction
 
   function automatic logic [5:0] norm(input logic [1:0] op, input logic [1:0] source, input logic [1:0] dest);
@@ -342,10 +378,11 @@ module dpll_sequencer #(
 
   logic [8:0]  rom_mul0;
   logic [8:0]  rom_mul1;
-  logic [35:0] rom_acc0;
-  logic [35:0] rom_acc1;
+  logic [36:0] rom_acc0;
+  logic [36:0] rom_acc1;
   logic [5:0]  rom_norm;
   logic        rom_edge_load;
+  logic        rom_block_check;
   logic        rom_alarm_eval;
   logic        rom_avg_commit;
   logic        rom_snap_commit;
@@ -359,10 +396,12 @@ module dpll_sequencer #(
     rom_acc1 = '0;
     rom_norm = '0;
     rom_edge_load = 1'b0;
+    rom_block_check = 1'b0;
     rom_alarm_eval = 1'b0;
     rom_avg_commit = 1'b0;
     rom_snap_commit = 1'b0;
     case (lead_row)
+      // Prediction of the (f, d) block
       7'd4: begin
         rom_acc0 = acc(OP_COV11, OP_Q1, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS);
         rom_acc1 = acc(OP_ZERO, OP_FREQ_WORD, CS_RIGHT16, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_FW16, GT_ALWAYS);
@@ -373,161 +412,182 @@ module dpll_sequencer #(
       7'd6: begin
         rom_acc1 = acc(OP_COV22, OP_COV12, CS_LEFT1, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS);
       end
+      // HOLD terms of p, P00, P01 and P02 from the stored values
+      7'd7: begin
+        rom_acc0 = acc(OP_COV11, OP_COV12, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_SPLIT, GT_ALWAYS);
+      end
       7'd8: begin
-        rom_acc0 = acc(OP_ACC0_RAW, OP_ACC1_RAW, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_COV11, GT_ALWAYS);
-        rom_mul0 = mul(MA_COEF_A, MB_COV01_HIGH);
+        rom_acc0 = acc(OP_ACC0_RAW, OP_ACC1_RAW, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS);
         rom_mul1 = mul(MA_COEF_A2, MB_COV11_HIGH);
       end
       7'd9: begin
-        rom_mul0 = mul(MA_COEF_A, MB_COV11_HIGH);
-        rom_mul1 = mul(MA_COEF_A, MB_COV12_HIGH);
+        rom_mul0 = mul(MA_COEF_A, MB_SPLIT_HIGH);
+        rom_mul1 = mul(MA_COEF_A, MB_SPLIT_LOW);
       end
+      // P11', P12' and P22' are written only while P11 + 2 P12 + P22 + Q1 stays
+      // below 2^47. Past it the whole block is held, because a saturated P11
+      // and P12 beside an unsaturated P22 leave it indefinite and drive K2 to 1
+      // at the return to LOCK.
       7'd10: begin
-        rom_acc0 = acc(OP_COV11, OP_R_NOISE, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_NORM_VALUE, GT_ALWAYS);
-        rom_acc1 = acc(OP_COV00, OP_ZERO, CS_NONE, 1'b0, PS_LEFT9, 1'b0, PS_LEFT8, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS);
-        rom_mul0 = mul(MA_PN_HIGH, MB_FW16);
-        rom_mul1 = mul(MA_PN_LOW, MB_FW16);
+        rom_acc0 = acc(OP_ACC0_RAW, OP_ZERO, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_DIAGONAL, 1'b0, DS_COV11, GT_UNHELD);
+        rom_acc1 = acc(OP_COV00, OP_Q0, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_RIGHT24, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS);
+        rom_block_check = 1'b1;
       end
       7'd11: begin
-        rom_acc0 = acc(OP_COV01, OP_ZERO, CS_NONE, 1'b0, PS_LEFT8, 1'b0, PS_LEFT8, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS);
-        rom_acc1 = acc(OP_ZERO, OP_EST_F, CS_RIGHT16, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_F16, GT_ALWAYS);
+        rom_acc0 = acc(OP_COV01, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT8, 1'b0, PS_RIGHT31, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS);
         rom_mul0 = mul(MA_COEF_A, MB_COV12_HIGH);
+        rom_mul1 = mul(MA_COEF_A, MB_COV12_LOW);
       end
       7'd12: begin
-        rom_acc0 = acc(OP_PN, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT9, 1'b0, PS_RIGHT32, 1'b0, FM_SAT48, 1'b0, DS_PERIOD, GT_ALWAYS);
-        rom_acc1 = acc(OP_ACC1_RAW, OP_Q0, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_COV00, GT_ALWAYS);
-        rom_norm = norm(NO_COUNT, NS_VALUE, ND_SN);
+        rom_acc0 = acc(OP_COV11, OP_R_NOISE, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_NORM_VALUE, GT_ALWAYS);
+        rom_mul0 = mul(MA_COEF_A, MB_COV01_HIGH);
+        rom_mul1 = mul(MA_COEF_A, MB_COV01_LOW);
       end
       7'd13: begin
         rom_acc0 = acc(OP_ACC0_RAW, OP_COV02, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_COV01, GT_ALWAYS);
-        rom_acc1 = acc(OP_COV02, OP_ZERO, CS_NONE, 1'b0, PS_LEFT8, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_COV02, GT_ALWAYS);
-        rom_mul0 = mul(MA_COEF_A, MB_F16);
+        rom_acc1 = acc(OP_COV02, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT8, 1'b0, PS_RIGHT31, 1'b0, FM_SAT48, 1'b0, DS_COV02, GT_ALWAYS);
+        rom_mul0 = mul(MA_PN_HIGH, MB_FW16);
+        rom_mul1 = mul(MA_PN_LOW, MB_FW16);
       end
       7'd14: begin
-        rom_acc0 = acc(OP_COV12, OP_COV22, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_COV12, GT_ALWAYS);
-        rom_acc1 = acc(OP_EST_F, OP_EST_D, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_EST_F, GT_ALWAYS);
-        rom_mul0 = mul(MA_EDGE_DIFF, MB_PERIOD_HIGH);
-        rom_mul1 = mul(MA_EDGE_DIFF, MB_PERIOD_LOW);
-        rom_norm = norm(NO_SHIFT, NS_VALUE, ND_SN);
+        rom_acc0 = acc(OP_EST_F, OP_FREQ_WORD, CS_NONE, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS);
+        rom_acc1 = acc(OP_ACC1_RAW, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT7, 1'b0, PS_RIGHT30, 1'b0, FM_DIAGONAL, 1'b0, DS_COV00, GT_ALWAYS);
+        rom_norm = norm(NO_COUNT, NS_VALUE, ND_SN);
       end
       7'd15: begin
-        rom_acc0 = acc(OP_EST_P, OP_ZERO, CS_NONE, 1'b0, PS_NONE, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_EST_P, GT_ALWAYS);
-        rom_acc1 = acc(OP_COV22, OP_Q2, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_COV22, GT_ALWAYS);
+        rom_acc0 = acc(OP_PN, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT9, 1'b0, PS_RIGHT32, 1'b0, FM_SAT48, 1'b0, DS_PERIOD, GT_ALWAYS);
+        rom_acc1 = acc(OP_EST_F, OP_EST_D, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_EST_F, GT_ALWAYS);
       end
       7'd16: begin
-        rom_acc0 = acc(OP_EDGE_TIME, OP_ZERO, CS_NONE, 1'b0, PS_LEFT23, 1'b0, PS_NONE, 1'b0, FM_RAW, 1'b0, DS_EDGE_TIME, GT_TRACK);
-        rom_acc1 = acc(OP_SEED, OP_SN, CS_RIGHT1, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_RECIP, GT_ALWAYS);
-        rom_norm = norm(NO_SHIFT, NS_COV11, ND_N1);
+        rom_acc0 = acc(OP_ZERO, OP_ACC0_RAW, CS_RIGHT16, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_HOLD_TERM, GT_ALWAYS);
+        rom_acc1 = acc(OP_COV12, OP_COV22, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_COV12, GT_UNHELD);
+        rom_norm = norm(NO_SHIFT, NS_VALUE, ND_SN);
       end
       7'd17: begin
-        rom_norm = norm(NO_SHIFT, NS_COV01, ND_N0);
+        rom_acc1 = acc(OP_COV22, OP_Q2, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_DIAGONAL, 1'b0, DS_COV22, GT_UNHELD);
+        rom_mul0 = mul(MA_EDGE_DIFF, MB_PERIOD_HIGH);
+        rom_mul1 = mul(MA_EDGE_DIFF, MB_PERIOD_LOW);
       end
       7'd18: begin
-        rom_acc0 = acc(OP_SNAP_TS, OP_EDGE_TIME, CS_NONE, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_WRAP_SAT24, 1'b0, DS_PHASE_ERR, GT_ALWAYS);
+        rom_acc1 = acc(OP_SEED, OP_SN, CS_RIGHT1, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_RECIP, GT_ALWAYS);
+        rom_mul0 = mul(MA_COEF_A, MB_HOLD_TERM);
+        rom_norm = norm(NO_SHIFT, NS_COV11, ND_N1);
+      end
+      7'd19: begin
+        rom_acc0 = acc(OP_EDGE_TIME, OP_ZERO, CS_NONE, 1'b0, PS_LEFT23, 1'b0, PS_NONE, 1'b0, FM_RAW, 1'b0, DS_EDGE_TIME, GT_TRACK);
+        rom_acc1 = acc(OP_ZERO, OP_HOLD_SOURCE, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_CLAMP, 1'b1, DS_HOLD_WORD, GT_HOLD);
+      end
+      7'd20: begin
+        rom_acc0 = acc(OP_EST_P, OP_ZERO, CS_NONE, 1'b0, PS_NONE, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_EST_P, GT_ALWAYS);
         rom_mul0 = mul(MA_SN, MB_RECIP);
         rom_norm = norm(NO_SHIFT, NS_COV12, ND_N2);
       end
-      7'd19: begin
-        rom_acc0 = acc(OP_ZERO, OP_HOLD_SOURCE, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_CLAMP, 1'b1, DS_HOLD_WORD, GT_HOLD);
-      end
-      7'd20: begin
-        rom_acc0 = acc(OP_HIST_SUM, OP_OLD_SAMPLE, CS_NONE, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_HIST_SUM, GT_SAMPLE);
-        rom_acc1 = acc(OP_TWO45, OP_ZERO, CS_NONE, 1'b0, PS_NONE, 1'b1, PS_OFF, 1'b0, FM_SAT24_SHR23, 1'b0, DS_NEWTON_U, GT_ALWAYS);
-        rom_mul0 = mul(MA_KI, MB_PHASE_ERR);
-      end
       7'd21: begin
-        rom_alarm_eval = 1'b1;
+        rom_acc0 = acc(OP_SNAP_TS, OP_EDGE_TIME, CS_NONE, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_WRAP_SAT24, 1'b0, DS_PHASE_ERR, GT_ALWAYS);
+        rom_acc1 = acc(OP_HIST_SUM, OP_OLD_SAMPLE, CS_NONE, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_HIST_SUM, GT_SAMPLE);
       end
+      // Alarm margin W, then W^2 - P00' left in acc1 for the alarm in row 29
       7'd22: begin
-        rom_acc0 = acc(OP_INTEG, OP_ZERO, CS_NONE, 1'b0, PS_NONE, 1'b0, PS_OFF, 1'b0, FM_CLAMP, 1'b0, DS_INTEG, GT_TRACK);
-        rom_mul0 = mul(MA_RECIP, MB_NEWTON_U);
+        rom_acc0 = acc(OP_PHASE_LIMIT, OP_PHASE_MAG, CS_NONE, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_HOLD_TERM, GT_ALWAYS);
+        rom_acc1 = acc(OP_TWO45, OP_ZERO, CS_NONE, 1'b0, PS_NONE, 1'b1, PS_OFF, 1'b0, FM_SAT24_SHR23, 1'b0, DS_NEWTON_U, GT_ALWAYS);
+      end
+      7'd23: begin
+        rom_mul1 = mul(MA_KI, MB_PHASE_ERR);
       end
       7'd24: begin
-        rom_acc1 = acc(OP_ZERO, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT21, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_RECIP, GT_ALWAYS);
-        rom_mul1 = mul(MA_KP, MB_PHASE_ERR);
-      end
-      7'd26: begin
-        rom_acc0 = acc(OP_INTEG, OP_ZERO, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_NONE, 1'b0, FM_CLAMP, 1'b1, DS_FREQ_WORD, GT_TRACK);
-        rom_mul0 = mul(MA_SN, MB_RECIP);
-      end
-      7'd28: begin
-        rom_acc0 = acc(OP_FREQ_WORD, OP_EST_F, CS_NONE, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_INNOV, GT_ALWAYS);
-        rom_acc1 = acc(OP_TWO45, OP_ZERO, CS_NONE, 1'b0, PS_NONE, 1'b1, PS_OFF, 1'b0, FM_SAT24_SHR23, 1'b0, DS_NEWTON_U, GT_ALWAYS);
-      end
-      7'd29: begin
-        rom_acc0 = acc(OP_AVG_ACC, OP_FREQ_WORD, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_AVG_ACC, GT_TRACK);
-      end
-      7'd30: begin
         rom_mul0 = mul(MA_RECIP, MB_NEWTON_U);
       end
-      7'd31: begin
-        rom_acc0 = acc(OP_ZERO, OP_AVG_ACC, CS_AVG_LOG, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_NEW_SAMPLE, GT_ALWAYS);
+      7'd25: begin
+        rom_acc0 = acc(OP_INTEG, OP_ZERO, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_NONE, 1'b0, FM_CLAMP, 1'b0, DS_INTEG, GT_TRACK);
+        rom_mul1 = mul(MA_HOLD_TERM, MB_HOLD_TERM);
       end
-      7'd32: begin
+      7'd26: begin
         rom_acc1 = acc(OP_ZERO, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT21, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_RECIP, GT_ALWAYS);
       end
-      7'd33: begin
-        rom_acc0 = acc(OP_HIST_SUM, OP_NEW_SAMPLE, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_HIST_SUM, GT_SAMPLE);
+      7'd27: begin
+        rom_acc1 = acc(OP_ZERO, OP_COV00, CS_NONE, 1'b1, PS_OFF, 1'b0, PS_NONE, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS);
+        rom_mul1 = mul(MA_KP, MB_PHASE_ERR);
       end
-      7'd34: begin
+      7'd28: begin
         rom_mul0 = mul(MA_SN, MB_RECIP);
       end
+      7'd29: begin
+        rom_acc0 = acc(OP_INTEG, OP_ZERO, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_NONE, 1'b0, FM_CLAMP, 1'b1, DS_FREQ_WORD, GT_TRACK);
+        rom_alarm_eval = 1'b1;
+      end
+      7'd30: begin
+        rom_acc1 = acc(OP_TWO45, OP_ZERO, CS_NONE, 1'b0, PS_NONE, 1'b1, PS_OFF, 1'b0, FM_SAT24_SHR23, 1'b0, DS_NEWTON_U, GT_ALWAYS);
+      end
+      // v keeps 48 bits and is split like any other wide operand. A 24-bit
+      // innovation saturated at 2^23 FW units (0.03 ppm), so a reference far
+      // from nominal took thousands of updates to learn.
+      7'd31: begin
+        rom_acc0 = acc(OP_FREQ_WORD, OP_EST_F, CS_NONE, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_SPLIT, GT_ALWAYS);
+      end
+      7'd32: begin
+        rom_acc0 = acc(OP_AVG_ACC, OP_FREQ_WORD, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_AVG_ACC, GT_TRACK);
+        rom_mul0 = mul(MA_RECIP, MB_NEWTON_U);
+      end
+      7'd34: begin
+        rom_acc0 = acc(OP_ZERO, OP_AVG_ACC, CS_AVG_LOG, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_NEW_SAMPLE, GT_ALWAYS);
+        rom_acc1 = acc(OP_ZERO, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT21, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_RECIP, GT_ALWAYS);
+      end
       7'd36: begin
+        rom_acc0 = acc(OP_HIST_SUM, OP_NEW_SAMPLE, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_HIST_SUM, GT_SAMPLE);
+        rom_mul0 = mul(MA_SN, MB_RECIP);
+      end
+      7'd38: begin
         rom_acc1 = acc(OP_TWO45, OP_ZERO, CS_NONE, 1'b0, PS_NONE, 1'b1, PS_OFF, 1'b0, FM_SAT24_SHR23, 1'b0, DS_NEWTON_U, GT_ALWAYS);
         rom_avg_commit = 1'b1;
       end
-      7'd38: begin
-        rom_mul0 = mul(MA_RECIP, MB_NEWTON_U);
-      end
       7'd40: begin
-        rom_acc1 = acc(OP_ZERO, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT21, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_RECIP, GT_ALWAYS);
+        rom_mul0 = mul(MA_RECIP, MB_NEWTON_U);
         rom_snap_commit = 1'b1;
       end
       7'd42: begin
-        rom_mul0 = mul(MA_N0, MB_RECIP);
-        rom_mul1 = mul(MA_N1, MB_RECIP);
+        rom_acc1 = acc(OP_ZERO, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT21, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_RECIP, GT_ALWAYS);
       end
-      7'd43: begin
-        rom_mul0 = mul(MA_N2, MB_RECIP);
-      end
+      // Gains K1 and K2
       7'd44: begin
-        rom_acc0 = acc(OP_ZERO, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT21, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_K0, GT_ALWAYS);
-        rom_acc1 = acc(OP_ZERO, OP_ZERO, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_RIGHT21, 1'b0, FM_SAT24, 1'b0, DS_K1, GT_ALWAYS);
-      end
-      7'd45: begin
-        rom_acc0 = acc(OP_ZERO, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT21, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_K2, GT_ALWAYS);
+        rom_mul0 = mul(MA_N1, MB_RECIP);
+        rom_mul1 = mul(MA_N2, MB_RECIP);
       end
       7'd46: begin
-        rom_mul0 = mul(MA_K0, MB_INNOV);
-        rom_mul1 = mul(MA_K1, MB_INNOV);
+        rom_acc0 = acc(OP_ZERO, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT21, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_K1, GT_ALWAYS);
+        rom_acc1 = acc(OP_ZERO, OP_ZERO, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_RIGHT21, 1'b0, FM_SAT24, 1'b0, DS_K2, GT_ALWAYS);
       end
-      7'd47: begin
-        rom_mul0 = mul(MA_K2, MB_INNOV);
-        rom_mul1 = mul(MA_K0, MB_COV01_HIGH);
-      end
+      // Correction of f and d
       7'd48: begin
-        rom_acc0 = acc(OP_EST_P, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT23, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_EST_P, GT_TRACK);
-        rom_acc1 = acc(OP_EST_F, OP_ZERO, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_RIGHT23, 1'b0, FM_SAT48, 1'b0, DS_EST_F, GT_TRACK);
-        rom_mul0 = mul(MA_K0, MB_COV11_HIGH);
-        rom_mul1 = mul(MA_K0, MB_COV12_HIGH);
+        rom_mul0 = mul(MA_K1, MB_SPLIT_HIGH);
+        rom_mul1 = mul(MA_K1, MB_SPLIT_LOW);
       end
       7'd49: begin
-        rom_acc0 = acc(OP_EST_D, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT23, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_EST_D, GT_TRACK);
-        rom_acc1 = acc(OP_COV00, OP_ZERO, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_LEFT1, 1'b1, FM_SAT48, 1'b0, DS_COV00, GT_TRACK);
-        rom_mul0 = mul(MA_K1, MB_COV11_HIGH);
-        rom_mul1 = mul(MA_K1, MB_COV12_HIGH);
+        rom_mul0 = mul(MA_K2, MB_SPLIT_HIGH);
+        rom_mul1 = mul(MA_K2, MB_SPLIT_LOW);
       end
+      // The new P11 and P12 are written as K1 R and K2 R, which equal P11' R / S
+      // and P12' R / S for a measurement of f alone. K1 >= 0 because P11' >= 0,
+      // so the diagonal cannot lose its sign as P11' - K1 P11' did.
       7'd50: begin
-        rom_acc0 = acc(OP_COV01, OP_ZERO, CS_NONE, 1'b0, PS_LEFT1, 1'b1, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_COV01, GT_TRACK);
-        rom_acc1 = acc(OP_COV02, OP_ZERO, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_LEFT1, 1'b1, FM_SAT48, 1'b0, DS_COV02, GT_TRACK);
-        rom_mul0 = mul(MA_K2, MB_COV12_HIGH);
+        rom_acc0 = acc(OP_EST_F, OP_ZERO, CS_NONE, 1'b0, PS_LEFT1, 1'b0, PS_RIGHT22, 1'b0, FM_SAT48, 1'b0, DS_EST_F, GT_TRACK);
+        rom_mul0 = mul(MA_K1, MB_NOISE_HIGH);
+        rom_mul1 = mul(MA_K1, MB_NOISE_LOW);
       end
       7'd51: begin
-        rom_acc0 = acc(OP_COV11, OP_ZERO, CS_NONE, 1'b0, PS_LEFT1, 1'b1, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_COV11, GT_TRACK);
-        rom_acc1 = acc(OP_COV12, OP_ZERO, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_LEFT1, 1'b1, FM_SAT48, 1'b0, DS_COV12, GT_TRACK);
+        rom_acc1 = acc(OP_EST_D, OP_ZERO, CS_NONE, 1'b0, PS_LEFT1, 1'b0, PS_RIGHT22, 1'b0, FM_SAT48, 1'b0, DS_EST_D, GT_TRACK);
+        rom_mul0 = mul(MA_K2, MB_NOISE_HIGH);
+        rom_mul1 = mul(MA_K2, MB_NOISE_LOW);
       end
       7'd52: begin
-        rom_acc0 = acc(OP_COV22, OP_ZERO, CS_NONE, 1'b0, PS_LEFT1, 1'b1, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_COV22, GT_TRACK);
+        rom_acc0 = acc(OP_ZERO, OP_ZERO, CS_NONE, 1'b0, PS_NONE, 1'b0, PS_RIGHT23, 1'b0, FM_DIAGONAL, 1'b0, DS_COV11, GT_TRACK);
+        rom_mul0 = mul(MA_K2, MB_COV12_HIGH);
+        rom_mul1 = mul(MA_K2, MB_COV12_LOW);
+      end
+      7'd53: begin
+        rom_acc1 = acc(OP_ZERO, OP_ZERO, CS_NONE, 1'b0, PS_NONE, 1'b0, PS_RIGHT23, 1'b0, FM_SAT48, 1'b0, DS_COV12, GT_TRACK);
+      end
+      7'd54: begin
+        rom_acc0 = acc(OP_COV22, OP_ZERO, CS_NONE, 1'b0, PS_LEFT1, 1'b1, PS_RIGHT22, 1'b1, FM_DIAGONAL, 1'b0, DS_COV22, GT_TRACK);
       end
       default: begin
       end
@@ -548,8 +608,13 @@ module dpll_sequencer #(
       mul1_ctl <= '0;
       acc0_ctl <= '0;
       acc1_ctl <= '0;
+      acc0_base_hot <= '0;
+      acc0_second_hot <= '0;
+      acc1_base_hot <= '0;
+      acc1_second_hot <= '0;
       norm_ctl <= '0;
       edge_load <= 1'b0;
+      block_check <= 1'b0;
       alarm_eval <= 1'b0;
       avg_commit <= 1'b0;
       snap_commit <= 1'b0;
@@ -561,8 +626,16 @@ module dpll_sequencer #(
       mul1_ctl <= lead_valid ? rom_mul1 : '0;
       acc0_ctl <= lead_valid ? rom_acc0 : '0;
       acc1_ctl <= lead_valid ? rom_acc1 : '0;
+      // Operand selects also leave one-hot, so the datapath's operand muxes
+      // decode nothing in the cycle that uses them. The second operand's
+      // shifts are folded into its select.
+      acc0_base_hot <= lead_valid ? 31'd1 << rom_acc0[4:0] : '0;
+      acc0_second_hot <= lead_valid ? second_hot(rom_acc0[9:5], rom_acc0[12:10]) : '0;
+      acc1_base_hot <= lead_valid ? 31'd1 << rom_acc1[4:0] : '0;
+      acc1_second_hot <= lead_valid ? second_hot(rom_acc1[9:5], rom_acc1[12:10]) : '0;
       norm_ctl <= lead_valid ? rom_norm : '0;
       edge_load <= lead_valid & rom_edge_load;
+      block_check <= lead_valid & rom_block_check;
       alarm_eval <= lead_valid & rom_alarm_eval;
       avg_commit <= lead_valid & rom_avg_commit;
       snap_commit <= lead_valid & rom_snap_commit;
@@ -720,14 +793,12 @@ module dpll_sequencer #(
       active_valid <= 1'b0;
       active_input <= '0;
       hold_update <= 1'b0;
-      clear_phase <= 1'b0;
       buildout_update <= 1'b0;
       hold_source <= 1'b0;
     end else if (!in_window && slot_cycle == 7'd1) begin
       active_valid <= primary_ok || secondary_ok;
       active_input <= primary_ok ? slot_cfg[7:4] : slot_cfg[11:8];
       hold_update <= normal_update && !(primary_ok || secondary_ok);
-      clear_phase <= normal_update && !(primary_ok || secondary_ok) && slot_mode == MODE_LOCK;
       buildout_update <= normal_update && (primary_ok || secondary_ok)
                          && (slot_mode != MODE_LOCK || !slot_stored_valid
                              || slot_stored_input != (primary_ok ? slot_cfg[7:4] : slot_cfg[11:8]));

@@ -145,8 +145,12 @@ module troyes_dpll #(
   // Microinstruction
   logic [8:0]  mul0_ctl;
   logic [8:0]  mul1_ctl;
-  logic [35:0] acc0_ctl;
-  logic [35:0] acc1_ctl;
+  logic [36:0] acc0_ctl;
+  logic [36:0] acc1_ctl;
+  logic [30:0] acc0_base_hot;
+  logic [35:0] acc0_second_hot;
+  logic [30:0] acc1_base_hot;
+  logic [35:0] acc1_second_hot;
   logic [5:0]  norm_ctl;
   logic [4:0]  gains_load;
   logic [3:0]  state_load;
@@ -156,6 +160,7 @@ module troyes_dpll #(
   logic [4:0]  est_store;
   logic        hist_store;
   logic        edge_load;
+  logic        block_check;
   logic        alarm_eval;
   logic        avg_commit;
   logic        snap_commit;
@@ -165,7 +170,6 @@ module troyes_dpll #(
   logic        track_update;
   logic        hold_update;
   logic        buildout_update;
-  logic        clear_phase;
   logic        hold_source;
   logic [47:0] snap_ts;
   logic [15:0] snap_cnt;
@@ -301,6 +305,10 @@ module troyes_dpll #(
     .mul1_ctl         (mul1_ctl),
     .acc0_ctl         (acc0_ctl),
     .acc1_ctl         (acc1_ctl),
+    .acc0_base_hot    (acc0_base_hot),
+    .acc0_second_hot  (acc0_second_hot),
+    .acc1_base_hot    (acc1_base_hot),
+    .acc1_second_hot  (acc1_second_hot),
     .norm_ctl         (norm_ctl),
     .gains_load       (gains_load),
     .state_load       (state_load),
@@ -310,6 +318,7 @@ module troyes_dpll #(
     .est_store        (est_store),
     .hist_store       (hist_store),
     .edge_load        (edge_load),
+    .block_check      (block_check),
     .alarm_eval       (alarm_eval),
     .avg_commit       (avg_commit),
     .snap_commit      (snap_commit),
@@ -317,7 +326,6 @@ module troyes_dpll #(
     .track_update     (track_update),
     .hold_update      (hold_update),
     .buildout_update  (buildout_update),
-    .clear_phase      (clear_phase),
     .hold_source      (hold_source),
     .snap_ts          (snap_ts),
     .snap_cnt         (snap_cnt),
@@ -341,6 +349,10 @@ module troyes_dpll #(
     .mul1_ctl        (mul1_ctl),
     .acc0_ctl        (acc0_ctl),
     .acc1_ctl        (acc1_ctl),
+    .acc0_base_hot   (acc0_base_hot),
+    .acc0_second_hot (acc0_second_hot),
+    .acc1_base_hot   (acc1_base_hot),
+    .acc1_second_hot (acc1_second_hot),
     .norm_ctl        (norm_ctl),
     .gains_load      (gains_load),
     .state_load      (state_load),
@@ -350,6 +362,7 @@ module troyes_dpll #(
     .est_store       (est_store),
     .hist_store      (hist_store),
     .edge_load       (edge_load),
+    .block_check     (block_check),
     .alarm_eval      (alarm_eval),
     .avg_commit      (avg_commit),
     .snap_commit     (snap_commit),
@@ -357,7 +370,6 @@ module troyes_dpll #(
     .track_update    (track_update),
     .hold_update     (hold_update),
     .buildout_update (buildout_update),
-    .clear_phase     (clear_phase),
     .hold_source     (hold_source),
     .snap_ts         (snap_ts),
     .snap_cnt        (snap_cnt),
