@@ -325,6 +325,12 @@ module dpll_datapath (
 
   assign hist_average = $signed(ext55(hist_sum)) >>> 7;
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [47:0] phase_magnitude;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign phase_magnitude = est_p[47] ? (~est_p + 48'd1) : est_p;
+
   function automatic logic [57:0] acc_operand(input logic [30:0] hot);
     acc_operand = ({58{hot[OP_ACC0_RAW]}}    & acc0_raw)
                 | ({58{hot[OP_ACC1_RAW]}}    & acc1_raw)
@@ -559,13 +565,9 @@ module dpll_datapath (
 
   logic [2:0] store_word;
   logic [15:0] cnt_next;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [47:0] phase_magnitude;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   assign sample_due = ({1'b0, avg_cnt} + 9'd1) == (9'd1 << avg_log);
   assign new_edge = edge_diff != '0;
-  assign phase_magnitude = est_p[47] ? (~est_p + 48'd1) : est_p;
   assign cnt_next = snap_cnt;
   assign store_word = state_store[2:0];
 

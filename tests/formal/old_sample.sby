@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------------------
 # old_sample.sby - proof that old_sample may load in every cycle
 # ------------------------------------------------------------------------------
-# Release 1.1 sources, from make eco-sources. The mutant's old_sample is a
+# Release 1.1 sources. The mutant's old_sample is a
 # second register that takes the history read data in every cycle. Where no
 # reader of old_sample can tell the two apart, the mutant and the design run
 # alike. Task row_18 loads it a row early, before the read register holds the
@@ -26,8 +26,8 @@ abc pdr
 # data and the resets among them, take any value in any cycle.
 read_slang --top RM_IHPSG13_1P_256x64_c2_bm_bist --top dpll_clock_reset --top dpll_phase_detector --top dpll_freq_monitor --top dpll_axi_slave --top dpll_registers --top dpll_synth_port --top dpll_time_counter --top sram_256x48 --top sram_256x32 --top clock_gate clock_buffer.sv clock_gate.sv clock_mux.sv sync_cell.sv reset_sync.sv sram_256x48.sv sram_256x32.sv dpll_clock_reset.sv dpll_time_counter.sv dpll_phase_detector.sv dpll_freq_monitor.sv dpll_axi_slave.sv dpll_registers.sv dpll_synth_port.sv kit_boxes.sv
 blackbox dpll_clock_reset dpll_phase_detector dpll_freq_monitor dpll_axi_slave dpll_registers dpll_synth_port dpll_time_counter sram_256x48 sram_256x32 clock_gate
-every_cycle: read_slang -Wno-undefined-param-override --allow-use-before-declare --top troyes_dpll sram_256x64.sv dpll_mult24.sv dpll_accumulator.sv dpll_datapath.sv dpll_sequencer.sv troyes_dpll.sv old_sample_check.sv old_sample_bind.sv
-row_18: read_slang -Wno-undefined-param-override --allow-use-before-declare --top troyes_dpll sram_256x64.sv dpll_mult24.sv dpll_accumulator.sv dpll_datapath.sv dpll_sequencer.sv troyes_dpll.sv old_sample_check.sv old_sample_row_18.sv
+every_cycle: read_slang -Wno-undefined-param-override --top troyes_dpll sram_256x64.sv dpll_mult24.sv dpll_accumulator.sv dpll_datapath.sv dpll_sequencer.sv troyes_dpll.sv old_sample_check.sv old_sample_bind.sv
+row_18: read_slang -Wno-undefined-param-override --top troyes_dpll sram_256x64.sv dpll_mult24.sv dpll_accumulator.sv dpll_datapath.sv dpll_sequencer.sv troyes_dpll.sv old_sample_check.sv old_sample_row_18.sv
 prep -top troyes_dpll
 flatten
 
@@ -54,23 +54,23 @@ kit_boxes.sv
 old_sample_check.sv
 old_sample_bind.sv
 ../cases/old_sample_row_18.sv
-../../build/eco/src/rtl/clock_buffer.sv
-../../build/eco/src/rtl/clock_gate.sv
-../../build/eco/src/rtl/clock_mux.sv
-../../build/eco/src/rtl/sync_cell.sv
-../../build/eco/src/rtl/reset_sync.sv
-../../build/eco/src/rtl/sram_256x64.sv
-../../build/eco/src/rtl/sram_256x48.sv
-../../build/eco/src/rtl/sram_256x32.sv
-../../build/eco/src/rtl/dpll_clock_reset.sv
-../../build/eco/src/rtl/dpll_time_counter.sv
-../../build/eco/src/rtl/dpll_phase_detector.sv
-../../build/eco/src/rtl/dpll_freq_monitor.sv
-../../build/eco/src/rtl/dpll_axi_slave.sv
-../../build/eco/src/rtl/dpll_registers.sv
-../../build/eco/src/rtl/dpll_mult24.sv
-../../build/eco/src/rtl/dpll_accumulator.sv
-../../build/eco/src/rtl/dpll_datapath.sv
-../../build/eco/src/rtl/dpll_sequencer.sv
-../../build/eco/src/rtl/dpll_synth_port.sv
-../../build/eco/src/rtl/troyes_dpll.sv
+../../rtl/clock_buffer.sv
+../../rtl/clock_gate.sv
+../../rtl/clock_mux.sv
+../../rtl/sync_cell.sv
+../../rtl/reset_sync.sv
+../../rtl/sram_256x64.sv
+../../rtl/sram_256x48.sv
+../../rtl/sram_256x32.sv
+../../rtl/dpll_clock_reset.sv
+../../rtl/dpll_time_counter.sv
+../../rtl/dpll_phase_detector.sv
+../../rtl/dpll_freq_monitor.sv
+../../rtl/dpll_axi_slave.sv
+../../rtl/dpll_registers.sv
+../../rtl/dpll_mult24.sv
+../../rtl/dpll_accumulator.sv
+../../rtl/dpll_datapath.sv
+../../rtl/dpll_sequencer.sv
+../../rtl/dpll_synth_port.sv
+../../rtl/troyes_dpll.sv

@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------------------
 # split_row.sby - proof that row 31's split write may recur at row 95
 # ------------------------------------------------------------------------------
-# Release 1.1 sources, from make eco-sources. The extra row writes only
+# Release 1.1 sources. The extra row writes only
 # split_operand and acc0's running sum, so where no reader meets either before
 # the design writes it again, the mutant and the design run alike. Task row_5
 # issues the write at row 5, over the P11 + Q1 that row 8 reads, and must fail.
@@ -25,8 +25,8 @@ abc pdr
 # any value in any cycle.
 read_slang --top dpll_clock_reset --top dpll_phase_detector --top dpll_freq_monitor --top dpll_axi_slave --top dpll_registers --top dpll_synth_port --top dpll_time_counter --top sram_256x64 --top sram_256x48 --top sram_256x32 --top clock_gate clock_buffer.sv clock_gate.sv clock_mux.sv sync_cell.sv reset_sync.sv sram_256x64.sv sram_256x48.sv sram_256x32.sv dpll_clock_reset.sv dpll_time_counter.sv dpll_phase_detector.sv dpll_freq_monitor.sv dpll_axi_slave.sv dpll_registers.sv dpll_synth_port.sv kit_boxes.sv
 blackbox dpll_clock_reset dpll_phase_detector dpll_freq_monitor dpll_axi_slave dpll_registers dpll_synth_port dpll_time_counter sram_256x64 sram_256x48 sram_256x32 clock_gate
-row_95: read_slang -Wno-undefined-param-override --allow-use-before-declare --top troyes_dpll dpll_mult24.sv dpll_accumulator.sv dpll_datapath.sv dpll_sequencer.sv troyes_dpll.sv split_row_check.sv split_row_bind.sv
-row_5: read_slang -Wno-undefined-param-override --allow-use-before-declare --top troyes_dpll dpll_mult24.sv dpll_accumulator.sv dpll_datapath.sv dpll_sequencer.sv troyes_dpll.sv split_row_check.sv split_row_5.sv
+row_95: read_slang -Wno-undefined-param-override --top troyes_dpll dpll_mult24.sv dpll_accumulator.sv dpll_datapath.sv dpll_sequencer.sv troyes_dpll.sv split_row_check.sv split_row_bind.sv
+row_5: read_slang -Wno-undefined-param-override --top troyes_dpll dpll_mult24.sv dpll_accumulator.sv dpll_datapath.sv dpll_sequencer.sv troyes_dpll.sv split_row_check.sv split_row_5.sv
 prep -top troyes_dpll
 flatten
 
@@ -53,23 +53,23 @@ kit_boxes.sv
 split_row_check.sv
 split_row_bind.sv
 ../cases/split_row_5.sv
-../../build/eco/src/rtl/clock_buffer.sv
-../../build/eco/src/rtl/clock_gate.sv
-../../build/eco/src/rtl/clock_mux.sv
-../../build/eco/src/rtl/sync_cell.sv
-../../build/eco/src/rtl/reset_sync.sv
-../../build/eco/src/rtl/sram_256x64.sv
-../../build/eco/src/rtl/sram_256x48.sv
-../../build/eco/src/rtl/sram_256x32.sv
-../../build/eco/src/rtl/dpll_clock_reset.sv
-../../build/eco/src/rtl/dpll_time_counter.sv
-../../build/eco/src/rtl/dpll_phase_detector.sv
-../../build/eco/src/rtl/dpll_freq_monitor.sv
-../../build/eco/src/rtl/dpll_axi_slave.sv
-../../build/eco/src/rtl/dpll_registers.sv
-../../build/eco/src/rtl/dpll_mult24.sv
-../../build/eco/src/rtl/dpll_accumulator.sv
-../../build/eco/src/rtl/dpll_datapath.sv
-../../build/eco/src/rtl/dpll_sequencer.sv
-../../build/eco/src/rtl/dpll_synth_port.sv
-../../build/eco/src/rtl/troyes_dpll.sv
+../../rtl/clock_buffer.sv
+../../rtl/clock_gate.sv
+../../rtl/clock_mux.sv
+../../rtl/sync_cell.sv
+../../rtl/reset_sync.sv
+../../rtl/sram_256x64.sv
+../../rtl/sram_256x48.sv
+../../rtl/sram_256x32.sv
+../../rtl/dpll_clock_reset.sv
+../../rtl/dpll_time_counter.sv
+../../rtl/dpll_phase_detector.sv
+../../rtl/dpll_freq_monitor.sv
+../../rtl/dpll_axi_slave.sv
+../../rtl/dpll_registers.sv
+../../rtl/dpll_mult24.sv
+../../rtl/dpll_accumulator.sv
+../../rtl/dpll_datapath.sv
+../../rtl/dpll_sequencer.sv
+../../rtl/dpll_synth_port.sv
+../../rtl/troyes_dpll.sv
