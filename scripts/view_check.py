@@ -4,11 +4,14 @@
 # ------------------------------------------------------------------------------
 """Usage: view_check.py --signoff build/signoff/NAME --def 6_final.def
                      --ports slow=FILE --ports typical=FILE --ports fast=FILE
+                     [--flat slow=FILE --flat typical=FILE --flat fast=FILE]
 
 Compares the port slacks, forwarded clock phase and insertion that the
 views give at an empty top (flow/view_check.tcl) with the block's own
-sign-off run on the same layout. Prints the comparison and exits 1 on a
-difference outside the window, or on anything that cannot be read.
+sign-off run on the same layout. With --flat, inputs are compared with the
+netlist view timed flat (flow/view_flat.tcl), which is held to sign-off in
+turn. Prints the comparison and exits 1 on a difference outside the window,
+or on anything that cannot be read.
 """
 
 import argparse
@@ -29,6 +32,12 @@ import sys
 OPTIMISM_LIMIT = 0.100        # ns
 PESSIMISM_LIMIT = 0.350       # ns
 CLOCK_LIMIT = 0.100           # ns, forwarded clock phase and insertion
+
+# The netlist view timed flat against sign-off's own figure of the same
+# input. Flat may read worse by any amount, since sign-off keeps one path a
+# register and so misses an input's worst register where another path is
+# worse there.
+FLAT_LIMIT = 0.050            # ns
 
 # The SDC's derates, which turn the midway latency of a reference pin into
 # the late and early latency that sign-off counts a budget from.
@@ -123,6 +132,26 @@ def read_top(path):
     return top
 
 
+def read_flat(path):
+    if not os.path.exists(path):
+        raise Miss(f"{path} not found")
+    flat = collections.defaultdict(dict)
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split("\t")
+            try:
+                if fields[0] != "flat" or len(fields) != 5 or fields[2] not in ("setup", "hold"):
+                    raise ValueError
+                flat[fields[1]][fields[2]] = float(fields[3])
+            except ValueError:
+                raise Miss(f"{path}:{number}: unread line: {line.strip()}")
+    if not flat:
+        raise Miss(f"{path}: no input slacks")
+    return flat
+
+
 # ------------------------------------------------------------------------------
 # Comparison
 # ------------------------------------------------------------------------------
@@ -150,16 +179,45 @@ def expected(signoff, port, check, slack):
     return (slack - shift if check == "setup" else slack + shift), shift
 
 
-def compare(corner, signoff, top, misses):
+def flat_inputs(corner, signoff, flat, misses):
+    """Inputs' slacks from the flat netlist view, after holding it to every
+    figure that sign-off gives an input."""
+    inputs = {port for port, direction in signoff["ports"].items()
+              if direction == "input" and port in signoff["budgets"] and port.split("[")[0] not in LEFT_OUT}
+    unrecorded = recorded_worse = 0
+    for port in sorted(inputs):
+        for check in ("setup", "hold"):
+            slack = signoff["slacks"].get(port, {}).get(check)
+            if slack is None:
+                unrecorded += check in flat.get(port, {})
+            elif check not in flat.get(port, {}):
+                misses.append(f"{corner}: {port} {check}: no flat slack against {slack:.3f} from sign-off")
+            elif flat[port][check] - slack > FLAT_LIMIT:
+                misses.append(f"{corner}: {port} {check}: flat {flat[port][check]:.3f} ns against "
+                              f"{slack:.3f} from sign-off")
+            elif flat[port][check] - slack < -FLAT_LIMIT:
+                recorded_worse += 1
+    print(f"flat inputs: {unrecorded} figures without one in sign-off, {recorded_worse} more than "
+          f"{FLAT_LIMIT * 1000:.0f} ps worse than sign-off's (another path holds the register there)")
+    return {port: checks for port, checks in flat.items() if port in inputs}
+
+
+def compare(corner, signoff, top, misses, flat=None):
     name, volts, degrees = CORNERS[corner]
     if top["model"].get("nom_voltage") != volts or top["model"].get("nom_temperature") != degrees:
         misses.append(f"{corner}: the model is made for {top['model']} and not {volts} V, {degrees} C")
 
+    print(f"\n{corner} ({name})")
+    reference = {port: checks for port, checks in signoff["slacks"].items() if port.split("[")[0] not in LEFT_OUT}
+    source = {port: "sign-off" for port in reference}
+    if flat is not None:
+        for port in [port for port in reference if signoff["ports"][port] == "input"]:
+            del reference[port]
+        reference.update(flat_inputs(corner, signoff, flat, misses))
+        source.update({port: "flat" for port in flat})
+
     groups = collections.defaultdict(list)
-    for port, checks in sorted(signoff["slacks"].items()):
-        base = port.split("[")[0]
-        if base in LEFT_OUT:
-            continue
+    for port, checks in sorted(reference.items()):
         for check, slack in checks.items():
             if check not in top["slacks"].get(port, {}):
                 misses.append(f"{corner}: {port} {check}: no slack at the top")
@@ -169,10 +227,9 @@ def compare(corner, signoff, top, misses):
             groups[(group_of(port, signoff["ports"][port]), check)].append((difference, port, slack, top["slacks"][port][check], shift))
             if not -PESSIMISM_LIMIT <= difference <= OPTIMISM_LIMIT:
                 misses.append(f"{corner}: {port} {check}: top {top['slacks'][port][check]:.3f} ns against "
-                              f"{moved:.3f} from sign-off, {difference:+.3f}")
+                              f"{moved:.3f} from {source[port]}, {difference:+.3f}")
 
-    print(f"\n{corner} ({name})")
-    print(f"{'ports':24s} {'check':6s} {'n':>4s} {'sign-off':>9s} {'top':>8s} {'latency':>8s} "
+    print(f"{'ports':24s} {'check':6s} {'n':>4s} {'block':>9s} {'top':>8s} {'latency':>8s} "
           f"{'difference':>16s}")
     for (group, check), items in sorted(groups.items()):
         worst = min(items, key=lambda item: item[2])
@@ -243,16 +300,21 @@ def main():
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--ports", action="append", required=True, metavar="CORNER=FILE")
+    parser.add_argument("--flat", action="append", default=[], metavar="CORNER=FILE")
     args = parser.parse_args()
 
     misses = []
     try:
         same_layout(args.signoff, args.def_file)
+        flats = dict(item.partition("=")[::2] for item in args.flat)
         for item in args.ports:
             corner, _, path = item.partition("=")
             if corner not in CORNERS:
                 raise Miss(f"unknown corner {corner}")
-            compare(corner, read_signoff(args.signoff, corner), read_top(path), misses)
+            if flats and corner not in flats:
+                raise Miss(f"no flat slacks of the {corner} corner")
+            flat = read_flat(flats[corner]) if flats else None
+            compare(corner, read_signoff(args.signoff, corner), read_top(path), misses, flat)
     except (OSError, ValueError, KeyError, Miss) as error:
         print(f"view check: cannot compare: {error}", file=sys.stderr)
         return 1
