@@ -4,14 +4,45 @@
 
 SHELL   := /bin/bash
 DESIGN  := troyes_dpll
-CONFIG  := signoff/$(DESIGN).toml
 JOBS    ?= 8
 PYTHON  ?= python3
 
-.PHONY: all test model-check bench mutant-proofs ci signoff-function signoff-function-1v0 \
-        signoff signoff-1v0 release release-1v0
+.PHONY: all test model-check bench mutant-proofs ci signoff-function signoff release \
+        release-tree release-rebuild
 
 all: place
+
+# ------------------------------------------------------------------------------
+# Releases
+# ------------------------------------------------------------------------------
+
+# Commit of every release and the layout folder that its own make builds.
+# rtl/ holds the release being made; an earlier release is rebuilt from its
+# commit in build/releases/<1v0|1v1>/.
+COMMIT_1.0 := 8f4252039c0d332059e4c0f9b309fb6b77a0319a
+COMMIT_1.1 := 07bf3e4fd3cd9c470dac5d194cd78a799bc1ec7f
+
+LAYOUT_1.0 := build/troyes_dpll
+LAYOUT_1.1 := build/troyes_dpll_eco
+
+RELEASE      ?= 1.1
+RELEASE_TREE  = build/releases/$(subst .,v,$(RELEASE))
+
+# A release tree's make reads its own settings, so the paths that flow.mk
+# exports are taken out of its environment.
+TREE_MAKE = env -u DESIGN_TOP -u SYNTH_DIR -u SYNTH_SDC -u SYNTH_NETLIST -u RTL_FILES \
+    -u FLOW_DIR -u ECO_START_DEF $(MAKE) --no-print-directory
+
+release-tree: release-tree-$(subst .,v,$(RELEASE))
+
+release-tree-%:
+	@test -n "$(COMMIT_$(subst v,.,$*))" \
+	    || { echo "release-tree: release $(subst v,.,$*) is not in the Makefile's release table"; exit 1; }
+	scripts/release_tree.sh $(COMMIT_$(subst v,.,$*)) build/releases/$*
+
+# The tree's own sign-off, with its build/ inside the tree
+release-rebuild: release-tree
+	$(TREE_MAKE) -C $(RELEASE_TREE) signoff
 
 # ------------------------------------------------------------------------------
 # Function: model, slot table and bench under the sign-off command
@@ -22,49 +53,37 @@ model-check:
 	$(PYTHON) -m pytest -q tests
 
 bench:
-	tb/run_bench.sh
+	CASES=tests/cases/release_1v1/ tb/run_bench.sh
 
-# Mutants that no run can catch, proved equal to the RTL, track_update's on
-# release 1.0 and the others on the 1.1 sources. sby reads its files relative
-# to the folder that it runs in.
-MUTANT_PROOFS_1V1 := split_row idle_next old_sample
+# Mutants that no run can catch, proved equal to the RTL. sby reads its
+# files relative to the folder that it runs in.
+MUTANT_PROOFS := track_update split_row idle_next old_sample
 
-.PHONY: mutant-proof-track_update $(addprefix mutant-proof-,$(MUTANT_PROOFS_1V1))
+.PHONY: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
 
-mutant-proofs: mutant-proof-track_update $(addprefix mutant-proof-,$(MUTANT_PROOFS_1V1))
+mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
 
-mutant-proof-track_update:
-	cd tests/formal && sby -f -j 2 --prefix $(CURDIR)/build/formal/track_update track_update.sby
-
-$(addprefix mutant-proof-,$(MUTANT_PROOFS_1V1)): mutant-proof-%: eco-sources
+$(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%:
 	cd tests/formal && sby -f -j 2 --prefix $(CURDIR)/build/formal/$* $*.sby
 
-# Release 1.1: the patched RTL with its own run data
-signoff-function: eco-sources
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/eco_function
-
-signoff-function-1v0:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/function
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/eco_function
 
 test: model-check mutant-proofs signoff-function
 
 # ------------------------------------------------------------------------------
-# Continuous integration: function, flow of 1.1 to placement, equivalence, early
+# Continuous integration: function, flow to placement, equivalence, early
 # ------------------------------------------------------------------------------
 
-ci: test eco-place eco-check-floorplan eco-equivalence eco-early
+ci: test place check-floorplan equivalence early
 
 # ------------------------------------------------------------------------------
-# Sign-off of the current release (1.1) and of release 1.0
+# Sign-off of the current release
 # ------------------------------------------------------------------------------
 
-signoff: eco-signoff-layout
+signoff: signoff-layout
 
-release: eco-release-layout
+release: release-layout
 
-signoff-1v0: signoff-layout
-
-release-1v0: release-layout
-
-include flow/flow.mk
 include flow/eco.mk
+include flow/flow.mk

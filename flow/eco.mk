@@ -1,76 +1,80 @@
 # ------------------------------------------------------------------------------
-# eco.mk - release 1.1 on the release 1.0 floorplan
+# eco.mk - current release as an ECO on the released floorplan
+# ------------------------------------------------------------------------------
+# Included by the top Makefile ahead of flow/flow.mk, whose defaults it sets.
+
+.PHONY: start-floorplan eco-netlist-diff eco-layout-diff
+
+# ------------------------------------------------------------------------------
+# Start
 # ------------------------------------------------------------------------------
 
-ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES   := build/eco/src
-ECO_DIR       := build/troyes_dpll_eco
-ECO_CONFIG    := signoff/troyes_dpll_eco.toml
-START_DIR     := build/troyes_dpll
+# Outline, core, rows, pins, macros, blockages and grid are those of release
+# 1.0, built by that release's own make in its tree.
+START_RELEASE := 1.0
+START_TREE    := build/releases/$(subst .,v,$(START_RELEASE))
+START_DIR     := $(START_TREE)/$(LAYOUT_$(START_RELEASE))
 
 export ECO_START_DEF := $(START_DIR)/1_floorplan.def
 
-.PHONY: eco-sources eco-start eco-netlist-diff eco-layout-diff
+start-floorplan: release-tree-$(subst .,v,$(START_RELEASE))
+	$(TREE_MAKE) -C $(START_TREE) floorplan
+
+$(ECO_START_DEF) $(START_DIR)/floorplan.txt: start-floorplan ;
 
 # ------------------------------------------------------------------------------
-# Sources
+# Stages
 # ------------------------------------------------------------------------------
 
-# A copy of rtl/ with every patch of eco/ applied in name order. A patch
-# that needs fuzz was written against other sources, so it fails here.
-eco-sources:
-	@rm -rf $(ECO_SOURCES).new
-	@mkdir -p $(ECO_SOURCES).new
-	cp -r rtl $(ECO_SOURCES).new/
-	@for patch in $(ECO_PATCHES); do \
-	    echo "patch -p1 < $$patch"; \
-	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCES).new < $$patch \
-	        || { echo "eco-sources: $$patch does not apply to rtl/"; exit 1; }; \
-	done
-	@if find $(ECO_SOURCES).new -name '*.rej' -o -name '*.orig' | grep .; then \
-	    echo "eco-sources: rejected hunks"; exit 1; fi
-	@rm -rf $(ECO_SOURCES)
-	@mv $(ECO_SOURCES).new $(ECO_SOURCES)
+BUILD_DIR      ?= build/troyes_dpll_eco
+FLOORPLAN_TCL  ?= flow/eco_floorplan.tcl
+FLOORPLAN_DEPS ?= flow/scan_swap.tcl $(ECO_START_DEF) $(START_DIR)/floorplan.txt
+PLACE_TCL      ?= flow/eco_place.tcl
+PLACE_DEPS     ?= flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
+LAYOUT_SCRIPTS ?= flow/settings.tcl flow/views.tcl flow/parasitics.tcl tools/eco_repair.tcl tools/eco_rounds.sh
+ECO_STAGE      ?= tools/eco_rounds.sh
+SIM_DIR        ?= $(BUILD_DIR)/sim
 
 # ------------------------------------------------------------------------------
-# Start and stages
+# Sign-off
 # ------------------------------------------------------------------------------
 
-# The start is the release 1.0 floorplan and grid, rebuilt from the tree when
-# their inputs changed or they are missing.
-eco-start: $(START_DIR)/1_floorplan.def $(START_DIR)/2_grid.def
-
-# Any target of flow.mk on release 1.1: eco-place, eco-eco, eco-equivalence,
-# eco-early and so on. The design's files count from the project root. The
-# folders are all named, because flow.mk exports those of release 1.0 and
-# the environment would otherwise set them in the inner make.
-ECO_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) \
-    DESIGN_JSON=eco/design.json RTL_ROOT=. \
-    BUILD_DIR=$(ECO_DIR) SYNTH_DIR=$(ECO_DIR)/synth FLOW_DIR=$(ECO_DIR) STAMP_DIR=$(ECO_DIR)/stamps \
-    FLOORPLAN_TCL=flow/eco_floorplan.tcl \
-    FLOORPLAN_DEPS="flow/scan_swap.tcl $(ECO_START_DEF) $(START_DIR)/floorplan.txt" \
-    PLACE_TCL=flow/eco_place.tcl \
-    PLACE_DEPS="flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl" \
-    LAYOUT_SCRIPTS="flow/settings.tcl flow/views.tcl flow/parasitics.tcl tools/eco_repair.tcl tools/eco_rounds.sh" \
-    ECO_STAGE=tools/eco_rounds.sh \
-    SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=build/signoff/eco_full RELEASE_OUT=build/signoff/eco_release \
-    EARLY_OUT=build/signoff/eco_early SIM_DIR=$(ECO_DIR)/sim
-
-eco-%: eco-start eco-sources
-	$(ECO_MAKE) $*
+SIGNOFF_CONFIG ?= signoff/troyes_dpll_eco.toml
+SIGNOFF_OUT    ?= build/signoff/eco_full
+RELEASE_OUT    ?= build/signoff/eco_release
+EARLY_OUT      ?= build/signoff/eco_early
 
 # ------------------------------------------------------------------------------
-# Reports against release 1.0
+# Reports against the previous release
 # ------------------------------------------------------------------------------
 
-eco-netlist-diff: $(START_DIR)/synth/troyes_dpll.v eco-synth
-	set -o pipefail; python3 scripts/netlist_diff.py $(START_DIR)/synth/troyes_dpll.v \
-	    $(ECO_DIR)/synth/troyes_dpll.v | tee $(ECO_DIR)/netlist_diff.txt
+# The previous release's netlist and layout come from its rebuilt tree
+# (make release-rebuild RELEASE=1.1).
+PREVIOUS       ?= 1.1
+PREVIOUS_DIR    = build/releases/$(subst .,v,$(PREVIOUS))/$(LAYOUT_$(PREVIOUS))
+
+define previous_file
+	@test -n "$(LAYOUT_$(PREVIOUS))" \
+	    || { echo "$@: release $(PREVIOUS) is not in the Makefile's release table"; exit 1; }
+	@test -f $(1) || { echo "$@: $(1) is missing; make release-rebuild RELEASE=$(PREVIOUS) builds it"; exit 1; }
+endef
+
+.PHONY: previous-netlist previous-layout
+
+previous-netlist:
+	$(call previous_file,$(PREVIOUS_DIR)/synth/$(DESIGN).v)
+
+previous-layout:
+	$(call previous_file,$(PREVIOUS_DIR)/$(LAYOUT_STAGE).def)
+
+eco-netlist-diff: previous-netlist synth
+	set -o pipefail; python3 scripts/netlist_diff.py $(PREVIOUS_DIR)/synth/$(DESIGN).v \
+	    $(NETLIST) | tee $(FLOW_DIR)/netlist_diff_$(subst .,v,$(PREVIOUS)).txt
 
 # The placed layouts, or the final ones with LAYOUT_STAGE=6_final
 LAYOUT_STAGE ?= 3_place
 LAYOUT_MAKE  := $(if $(filter 6_final,$(LAYOUT_STAGE)),eco,place)
 
-eco-layout-diff: $(START_DIR)/$(LAYOUT_STAGE).def eco-$(LAYOUT_MAKE)
-	set -o pipefail; python3 scripts/layout_diff.py $(START_DIR)/$(LAYOUT_STAGE).def \
-	    $(ECO_DIR)/$(LAYOUT_STAGE).def | tee $(ECO_DIR)/layout_diff_$(LAYOUT_STAGE).txt
+eco-layout-diff: previous-layout $(LAYOUT_MAKE)
+	set -o pipefail; python3 scripts/layout_diff.py $(PREVIOUS_DIR)/$(LAYOUT_STAGE).def \
+	    $(FLOW_DIR)/$(LAYOUT_STAGE).def | tee $(FLOW_DIR)/layout_diff_$(subst .,v,$(PREVIOUS))_$(LAYOUT_STAGE).txt

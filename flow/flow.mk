@@ -65,7 +65,7 @@ export FLOW_DIR
 export FLOW_HOME
 export THREADS
 
-LAYOUT_SCRIPTS := flow/settings.tcl flow/views.tcl flow/parasitics.tcl
+LAYOUT_SCRIPTS ?= flow/settings.tcl flow/views.tcl flow/parasitics.tcl
 
 .PHONY: synth floorplan place cts route eco timing offsets schedule-slack gds views view-check measure \
         signoff-layout release-layout check-floorplan early picture FORCE

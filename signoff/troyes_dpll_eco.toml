@@ -6,7 +6,7 @@
 # figures and the open items of the two releases never share a row.
 include  = "signoff/troyes_dpll.limits.toml"
 name     = "troyes_dpll_1v1"
-design   = "eco/design.json"
+design   = "design.json"
 patience = 3
 
 [vars]
@@ -22,8 +22,11 @@ gds   = "$layout.gds"
 # Start of the ECO
 # ------------------------------------------------------------------------------
 
+# The released floorplan of 1.0, built by make start-floorplan from that
+# release's commit. Macro places are not kept here, since the placement key
+# holds every cell of the start, and the start's unplaced 1.0 cells move.
 [frozen]
-start  = "build/troyes_dpll/1_floorplan.def"
+start  = "build/releases/1v0/build/troyes_dpll/1_floorplan.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.1 changes the holdover estimator on the floorplan of release 1.0, so the chip keeps its ports, pin shapes and order, die and core"
 

@@ -8,7 +8,7 @@
 
 set -euo pipefail
 
-flow_dir=${1:-build/troyes_dpll}
+flow_dir=${1:-build/troyes_dpll_eco}
 bad_dir=$(mktemp -d)
 trap 'rm -rf "$bad_dir"' EXIT
 

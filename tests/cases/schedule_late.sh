@@ -10,7 +10,7 @@
 
 set -euo pipefail
 
-flow_dir=${1:-build/troyes_dpll}
+flow_dir=${1:-build/troyes_dpll_eco}
 cases=tests/cases
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT

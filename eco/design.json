@@ -1,102 +1,0 @@
-{
-  "top": "troyes_dpll",
-  "files": [
-    "build/eco/src/rtl/clock_buffer.sv",
-    "build/eco/src/rtl/clock_gate.sv",
-    "build/eco/src/rtl/clock_mux.sv",
-    "build/eco/src/rtl/sync_cell.sv",
-    "build/eco/src/rtl/reset_sync.sv",
-    "build/eco/src/rtl/sram_256x64.sv",
-    "build/eco/src/rtl/sram_256x48.sv",
-    "build/eco/src/rtl/sram_256x32.sv",
-    "build/eco/src/rtl/dpll_clock_reset.sv",
-    "build/eco/src/rtl/dpll_time_counter.sv",
-    "build/eco/src/rtl/dpll_phase_detector.sv",
-    "build/eco/src/rtl/dpll_freq_monitor.sv",
-    "build/eco/src/rtl/dpll_axi_slave.sv",
-    "build/eco/src/rtl/dpll_registers.sv",
-    "build/eco/src/rtl/dpll_mult24.sv",
-    "build/eco/src/rtl/dpll_accumulator.sv",
-    "build/eco/src/rtl/dpll_datapath.sv",
-    "build/eco/src/rtl/dpll_sequencer.sv",
-    "build/eco/src/rtl/dpll_synth_port.sv",
-    "build/eco/src/rtl/troyes_dpll.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "sys_clk",
-      "period_ns": 7.5,
-      "target_ns": 7.518
-    },
-    {
-      "port": "ref_clk[0]",
-      "period_ns": 6.4,
-      "target_ns": 6.4
-    },
-    {
-      "port": "scan_clk",
-      "period_ns": 7.5,
-      "target_ns": 40.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "cfg_rst_n",
-      "active": "low"
-    }
-  ],
-  "bench": {
-    "top": "troyes_dpll_tb",
-    "files": [
-      "tb/troyes_dpll_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 30,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload +cases=tests/cases/release_1v1/",
-      "+test=registers +cases=tests/cases/release_1v1/",
-      "+test=switch +cases=tests/cases/release_1v1/",
-      "+test=holdover +cases=tests/cases/release_1v1/",
-      "+test=monitor +cases=tests/cases/release_1v1/",
-      "+test=saturation +cases=tests/cases/release_1v1/",
-      "+test=finecode +cases=tests/cases/release_1v1/",
-      "+test=rates +cases=tests/cases/release_1v1/",
-      "+test=gains_access +cases=tests/cases/release_1v1/",
-      "+test=averager +cases=tests/cases/release_1v1/",
-      "+test=reset_sys +cases=tests/cases/release_1v1/",
-      "+test=reset_cfg +cases=tests/cases/release_1v1/"
-    ]
-  },
-  "spec": "doc/plan.rst",
-  "model": "model/engine.py",
-  "macros": [
-    "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x48_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "flow/settings.tcl",
-    "sdc": [
-      "constraints/troyes_dpll_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "update_slack_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

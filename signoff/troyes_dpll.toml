@@ -1,164 +1,0 @@
-# ------------------------------------------------------------------------------
-# troyes_dpll.toml - sign-off configuration of the Troyes-DPLL block
-# ------------------------------------------------------------------------------
-
-include = "signoff/troyes_dpll.limits.toml"
-design  = "design.json"
-patience = 3
-
-[vars]
-build  = "build/troyes_dpll"
-layout = "$build/6_final"
-
-[files]
-synth = "$build/synth/troyes_dpll.v"
-def   = "$layout.def"
-gds   = "$layout.gds"
-
-# ------------------------------------------------------------------------------
-# Decks
-# ------------------------------------------------------------------------------
-
-# Over 10,000 cells the kit's extra rules run on one core for over an hour on
-# this die; they are left out as at a release.
-[decks]
-extra_rules = false
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/troyes_dpll_func.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc  = ["constraints/troyes_dpll_scan_shift.sdc"]
-
-# ------------------------------------------------------------------------------
-# Memories
-# ------------------------------------------------------------------------------
-
-# The kit's own timing views are named, since the flow platform's copies of
-# the 256x64 and 256x48 views state the output load limit in farads inside a
-# picofarad file, which no driver can meet.
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-[macro.lib]
-slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib"
-typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib"
-fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-[macro.lib]
-slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib"
-typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib"
-fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-[macro.lib]
-slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
-typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib"
-fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib"
-
-# ------------------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_out*"]
-stage  = "layout"
-reason = "scan flops, chains and lockup latches are added after the floorplan"
-
-# ------------------------------------------------------------------------------
-# Port budgets beyond the specification's
-# ------------------------------------------------------------------------------
-
-# The fine code is valid from 2.0 ns before its reference edge to the edge:
-# an input delay of 0.0 ns to the 6.4 ns reference period less 2.0 ns.
-[[timing.port]]
-name     = ["ref_fine*"]
-modes    = ["func"]
-input_ns = [0.0, 4.4]
-
-# Scan ports are timed in func too, where scan_en holds them off the flops.
-[[timing.port]]
-name     = ["scan_in*"]
-modes    = ["func"]
-input_ns = [0.0, 1.0]
-
-[[timing.port]]
-name      = ["scan_out*"]
-modes     = ["func"]
-output_ns = [0.0, 3.75]
-
-# Shift at 25 MHz: every port has a quarter of the scan_clk period.
-[[timing.port]]
-name      = ["*"]
-modes     = ["scan_shift"]
-input_ns  = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-# Drivers and loads of every port
-[[timing.port]]
-name    = ["*"]
-driver  = "sg13g2_buf_4"
-load_ff = 10
-
-# ------------------------------------------------------------------------------
-# Crossings
-# ------------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-modes  = ["func"]
-reason = "port reset, synchronized on assertion and release in sys_clk and in each reference domain"
-
-[[crossing]]
-scheme = "reset"
-from   = ["cfg_rst_n"]
-modes  = ["func"]
-reason = "port reset, synchronized in cfg_clk and in sys_clk for the divider hold"
-
-[[crossing]]
-scheme = "reset"
-from   = ["u_clock_reset.ref_enable_sys"]
-modes  = ["func"]
-reason = "an input's enable is its reference domain's asynchronous reset, released by that domain's synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["g_ref[*].u_ref.edge_toggle"]
-to     = ["g_ref[*].u_ref.u_sample_fall.first_stage", "g_ref[*].u_ref.u_sample_rise.first_stage"]
-gated_by = ["u_clock_reset.ref_enable_sys"]
-reason = "divided edge toggle, sampled on both sys_clk edges half a cycle apart, each sample with its own second stage; the stages clear while the input is disabled"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["g_ref[*].u_ref.fine_held", "g_ref[*].u_ref.count_held"]
-reason = "fine code and edge count held for one divided period and read only after the synchronized toggle"
-
-[[crossing]]
-scheme = "static"
-from   = ["u_registers.ref_ratio"]
-to     = ["g_ref[*].u_ref.ratio_last"]
-reason = "the ratio is loaded by the reference domain only while it is held in reset, and may change only while the input is disabled"
-
-# ------------------------------------------------------------------------------
-# Structure
-# ------------------------------------------------------------------------------
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock root to another"
-
-[[allow]]
-what   = "unread_input"
-names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
-reason = "AXI addresses are word aligned and bits 1:0 are ignored, as the interface states"
