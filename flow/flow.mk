@@ -68,7 +68,7 @@ export THREADS
 LAYOUT_SCRIPTS ?= flow/settings.tcl flow/views.tcl flow/parasitics.tcl
 
 .PHONY: synth floorplan place cts route eco timing offsets schedule-slack gds views view-check measure \
-        signoff-layout release-layout check-floorplan early picture FORCE
+        signoff-layout signoff-steps signoff-run release-layout check-floorplan early picture FORCE
 .DELETE_ON_ERROR:
 
 # ------------------------------------------------------------------------------
@@ -189,13 +189,19 @@ view-check: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/view_ports_$(corn
 # Every stage whose inputs changed (all of them in a clean checkout), the
 # sign-off run, recorded in runs/signoff.csv, then the project's own
 # measurements and gate simulations. The top Makefile names the release.
-signoff-layout:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) gds views timing offsets schedule-slack
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) measure || status=1; \
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) scan-sim x-sim || status=1; \
-	exit $$status
+# The steps after the stages run one after the other in a make of their own
+# with -k, so that every step runs after a failed one and the target still
+# fails. Its line holds nothing else, because make -n runs every line that
+# names $(MAKE).
+signoff-layout: gds views timing offsets schedule-slack
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k signoff-steps
+
+.NOTPARALLEL: signoff-steps
+
+signoff-steps: signoff-run measure scan-sim x-sim
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 # The release bars on the layout that make signoff left, with no open item
 # allowed.
