@@ -517,9 +517,9 @@ flop is also outside the scan chains.
 10 Hand-off views
 =================
 
-The views of release 1.1 are built by ``make eco-gds eco-views`` into
+The views of release 1.1 are built by ``make gds views`` into
 ``build/troyes_dpll_eco/views`` from the routed layout, and checked by
-``make eco-view-check`` against a sign-off run of the same layout named by
+``make view-check`` against a sign-off run of the same layout named by
 ``VIEW_SIGNOFF``. That is by default the run of ``make signoff``
 (``build/signoff/eco_full``), and otherwise one made by ``signoff run
 signoff/troyes_dpll_eco.toml --only slack --out build/signoff/NAME``. The

@@ -92,9 +92,11 @@ the meaning of some gains words and of the channel's phase alarm
 ### Layout
 
 The 1.1 layout is built in `build/troyes_dpll_eco/` from the floorplan of
-release 1.0: outline, core, rows, pins, macros and blockages are read from
-`build/troyes_dpll/1_floorplan.def`, and the scan swap, the power grid,
-placement, clock tree with the same skew schedule, routing and the ECO
+release 1.0, which release 1.1 kept. That floorplan is built by release
+1.0's own make in its tree (`make start-floorplan`, in
+`build/releases/1v0/build/troyes_dpll/`). Outline, core, rows, pins,
+macros and blockages are read from its `1_floorplan.def`, and the scan
+swap, the power grid, placement, clock tree with the same skew schedule, routing and the ECO
 stage run the scripts of 1.0; the ECO stage runs twice, the second time on
 the first round's extracted wires, and the repair prices period higher
 against area (run 030, tools/README.rst). After placement about 1% of the
@@ -102,19 +104,25 @@ standard-cell area is added as spare cells for later metal-only fixes
 (section "Spare cells" below). Its sign-off configuration is
 `signoff/troyes_dpll_eco.toml`, under the name `troyes_dpll_1v1`, with the
 same limits and a frozen table that holds ports, pins, pin order and
-outline to the 1.0 floorplan.
+outline to the 1.0 floorplan. The frozen table cannot hold the macros'
+places, because its placement key covers every cell of the start, and the
+1.0 floorplan also lists the unplaced cells of the 1.0 netlist. The
+floorplan stage takes every macro with its place from the 1.0 floorplan and
+stops if one is not fixed there.
 
-The make targets of the two releases are given in the following table.
+The make targets are given in the following table.
 
 | target | runs |
 |---|---|
-| `make test` | the model's checks and sign-off's lock, design, bench, mutant and coverage checks on 1.1 |
-| `make eco-STAGE` | a flow target on 1.1, such as `eco-place`, `eco-cts`, `eco-route`, `eco-eco`, `eco-gds`, `eco-views`, `eco-equivalence`, `eco-early`, after the 1.0 floorplan and grid it starts from |
-| `make signoff` | every 1.1 stage, `signoff run` on the 1.1 configuration (recorded), the project's measurements, scan and reset simulations |
-| `make release` | the release bars on the 1.1 layout |
-| `make eco-netlist-diff`, `make eco-layout-diff` | the 1.1 netlist and placed layout against those of 1.0, written to `build/troyes_dpll_eco/` |
-| `make place`, `make eco`, ... | the stages of release 1.0, as before |
-| `make signoff-1v0`, `make release-1v0`, `make signoff-function-1v0` | sign-off, release bars and function checks of release 1.0 |
+| `make test` | the model's checks, the mutant proofs and sign-off's lock, design, bench, mutant and coverage checks on `rtl/` |
+| `make place`, `make cts`, `make route`, `make eco`, `make gds`, `make views` | a stage of the current release, after the 1.0 floorplan that it starts from |
+| `make check-floorplan`, `make equivalence`, `make early` | the floorplan check, the equivalence check of the placed netlist against `rtl/` and the early sign-off on the placed layout |
+| `make signoff` | every stage, `signoff run` on `signoff/troyes_dpll_eco.toml` (recorded), the project's measurements, scan and reset simulations |
+| `make release` | the release bars on that layout |
+| `make eco-netlist-diff`, `make eco-layout-diff` | the netlist and the placed layout (`LAYOUT_STAGE=6_final`: the final one) against those of the previous release, 1.1 unless `PREVIOUS` names another, taken from its rebuilt tree and written to `build/troyes_dpll_eco/` |
+| `make release-tree RELEASE=1.0` | the tree of a release's commit in `build/releases/1v0/` |
+| `make release-rebuild RELEASE=1.0` | that tree's own `make signoff` |
+| `make start-floorplan` | the 1.0 floorplan and grid in the 1.0 tree |
 
 ### Spare cells
 
@@ -144,10 +152,10 @@ The integration notes say how a metal-only fix would use them.
 Release 1.0 is commit 8f42520. `make signoff` from a clean checkout of that
 commit gave `SIGNOFF PASS` (29 checks) and recorded its figures in
 `runs/signoff.csv` (run 026); the release run on the same layout gave
-`SIGNOFF PASS` (30 checks) with nothing open (run 027). Its RTL stays in
-`rtl/` and its scripts unchanged, so `make place`, `make eco` and `make
-signoff-1v0` still build and sign it off. Its estimator faults, above, are
-listed in `signoff/pending` (`release_1v0_estimator`).
+`SIGNOFF PASS` (30 checks) with nothing open (run 027). It is rebuilt and
+signed off from that commit with `make release-rebuild RELEASE=1.0`. Its
+estimator faults, above, are listed in `signoff/pending`
+(`release_1v0_estimator`).
 
 ## Status
 
@@ -181,8 +189,6 @@ Open:
   1.0; the view check was not run again for 1.1).
 * The IR-drop figure assumes ideal supplies at the block's TopMetal1 pins,
   so the chip's own drop must be budgeted on top of it.
-* `make -n signoff` and `make -n signoff-1v0` run the sign-off for real,
-  because the recipe calls make and the sign-off command on one line.
 
 ## Building and testing
 
@@ -192,24 +198,35 @@ The test command is
 
 which runs the slot-table check of the reference model, the model's tests
 and the sign-off command's lock, design, bench, mutant and coverage checks.
-It checks release 1.1 (`make signoff-function-1v0` checks 1.0). CI
-(`.ci/run`) runs it and then the 1.1 flow through placement, the floorplan
-check, the equivalence check of the placed netlist against the 1.1 RTL and
-the early sign-off on the placed layout. Every step runs even after a
-failed one.
+It checks the RTL in `rtl/`. CI (`.ci/run`) runs it and then the flow
+through placement, the floorplan check, the equivalence check of the placed
+netlist against the RTL and the early sign-off on the placed layout. Every
+step runs even after a failed one. The flow needs the commit of release 1.0
+in the clone's history, since it starts from that release's floorplan, and
+CI says so and fails when the commit is missing.
 
-`make place` builds the placed database of release 1.0, `make eco` the
-routed one after its ECO stage, and `make gds views` the GDS and the
-hand-off views (LEF, Liberty and SPEF for each corner, netlist, SDC of each
-mode); with the prefix `eco-` the same targets build release 1.1. A stage
-is redone only when the content of its inputs changes. `make signoff`
-rebuilds every stage of release 1.1, and the 1.0 floorplan and grid that it
-starts from, and runs the sign-off command (recorded) and the project's own
-scripts: flow timing against sign-off's, routed arrivals against the
-schedule, insertion delay and skew, utilization and hold-buffer area, the
-scan shift simulation through every chain and the four-state reset
-simulation. `make release` applies the release bars to that layout. `make
-signoff-1v0` and `make release-1v0` do the same for release 1.0.
+`make place` builds the placed database, `make eco` the routed one after
+its ECO stage, and `make gds views` the GDS and the hand-off views (LEF,
+Liberty and SPEF for each corner, netlist, SDC of each mode). A stage is
+redone only when the content of its inputs changes. `make signoff`
+rebuilds every stage, and the 1.0 floorplan and grid that it starts from,
+and runs the sign-off command (recorded) and the project's own scripts:
+flow timing against sign-off's, routed arrivals against the schedule,
+insertion delay and skew, utilization and hold-buffer area, the scan shift
+simulation through every chain and the four-state reset simulation. Every
+step after the stages runs even after a failed one, and `make -n signoff`
+only prints them. `make release` applies the release bars to that layout.
+
+`rtl/` holds the RTL of the release being made, which is release 1.1 until
+the next one changes it. An earlier release is rebuilt from its commit in
+the release table above, which the Makefile holds too. `make release-tree
+RELEASE=1.0` writes the tree of commit 8f42520 into `build/releases/1v0/`
+(release 1.1 into `build/releases/1v1/`), and `make release-rebuild
+RELEASE=1.0` runs that tree's own `make signoff` there, with its build
+folder inside the tree. A tree that exists is not written again, and it
+must still hold its commit's files. The commit must be in the clone's
+history, and a shallow clone fetches the rest of the history from its
+remote.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only its `SIGNOFF PASS` signs the design off. It also needs the synthesis,
@@ -222,13 +239,12 @@ place-and-route, simulation and equivalence tools named in
 | folder | contents |
 |---|---|
 | `doc/` | specification (`plan.rst`), interface and registers (`interface.rst`), skew schedule (`schedule.rst`), integration notes (`integration.rst`), review table (`design_review.rst`) |
-| `rtl/` | SystemVerilog of release 1.0, one module per file; top `troyes_dpll` |
-| `eco/` | RTL change of release 1.1 as a patch on `rtl/`, and its design description |
+| `rtl/` | SystemVerilog of the release being made, one module per file; top `troyes_dpll` |
 | `model/` | Python reference model, case generator and slot-table check |
 | `tb/`, `tests/` | testbench, model tests and generated cases |
 | `constraints/` | SDC of the `func` and `scan_shift` modes, and the skew schedule |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, extraction, views and picture scripts |
 | `tools/` | the tool commands, synthesis script and equivalence job |
-| `scripts/` | the project's own checks and measurements |
+| `scripts/` | the project's own checks and measurements, and the script that writes a release's tree |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | table of runs, recorded sign-off figures and a record of each run that decided something |
