@@ -40,9 +40,13 @@ release-tree-%:
 	    || { echo "release-tree: release $(subst v,.,$*) is not in the Makefile's release table"; exit 1; }
 	scripts/release_tree.sh $(COMMIT_$(subst v,.,$*)) build/releases/$*
 
-# The tree's own sign-off, with its build/ inside the tree
+# The tree's own sign-off, with its build/ inside the tree. Under make -n
+# the command is only printed, because make -n signoff in the trees of 1.0
+# and 1.1 runs their sign-off for real.
+DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
 release-rebuild: release-tree
-	$(TREE_MAKE) -C $(RELEASE_TREE) signoff
+	$(if $(DRY_RUN),@echo "$(TREE_MAKE) -C $(RELEASE_TREE) signoff",$(TREE_MAKE) -C $(RELEASE_TREE) signoff)
 
 # ------------------------------------------------------------------------------
 # Function: model, slot table and bench under the sign-off command
