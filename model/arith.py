@@ -7,6 +7,7 @@ from math import isqrt
 from typing import Callable
 
 MASK16 = (1 << 16) - 1
+MAX32 = (1 << 32) - 1
 MASK48 = (1 << 48) - 1
 MAX48 = (1 << 47) - 1
 INIT_COVARIANCE = 1 << 40
@@ -327,6 +328,87 @@ def alarm_limit_1v1(state):
     if margin > (1 << 23) - 1:
         return None
     return (abs(state.p) >> 16) + margin
+
+
+# ----------------------------------------------------------------------------
+# Physical scale of the estimator words
+# ----------------------------------------------------------------------------
+
+SYS_CLOCK_HZ = 133e6
+FW_PER_UNIT = float(1 << 48)
+
+
+def update_rate(channels):
+    return SYS_CLOCK_HZ / (96 * channels + 256)
+
+
+# fraction bits of f, updates per covariance step, and log2 of the P22 LSB in
+# (FW units per update)^2
+SCALES = {
+    RELEASE_1V0: (0, 1, 0),
+    RELEASE_1V1: (0, 1, 0),
+}
+
+
+@dataclass(frozen=True)
+class EstimatorUnits:
+    """Words of one release against fractional frequency and seconds."""
+    release: str
+    channels: int
+
+    @property
+    def rate(self):
+        return update_rate(self.channels)
+
+    @property
+    def fine_bits(self):
+        return SCALES[self.release][0]
+
+    @property
+    def step_updates(self):
+        return SCALES[self.release][1]
+
+    @property
+    def p22_lsb(self):
+        return 2.0 ** SCALES[self.release][2]
+
+    @property
+    def d_lsb(self):
+        """One d LSB in fractional frequency per second."""
+        return self.rate / FW_PER_UNIT / (1 << self.fine_bits)
+
+    @property
+    def step_seconds(self):
+        return self.step_updates / self.rate
+
+    def fw(self, fraction):
+        return fraction * FW_PER_UNIT
+
+    def frequency(self, state):
+        fine = getattr(state, "fine", 0) / 2.0 ** 32 if self.fine_bits else 0.0
+        return (state.f + fine) / FW_PER_UNIT
+
+    def drift(self, state):
+        return state.d * self.d_lsb
+
+    def d_word(self, drift):
+        return round(drift / self.d_lsb)
+
+    def updates(self, seconds):
+        return round(seconds * self.rate)
+
+    def q1_word(self, q1):
+        """Q1 from the variance of fractional frequency added per second."""
+        return round(q1 * self.step_seconds * FW_PER_UNIT ** 2)
+
+    def q2_word(self, q2):
+        """Q2 from the variance of drift, (1/s)^2, added per second."""
+        per_update = FW_PER_UNIT / self.rate
+        return round(q2 * self.step_seconds * per_update ** 2 / self.p22_lsb)
+
+    def r_word(self, sigma):
+        """R from the standard deviation of FW as a fractional frequency."""
+        return max(1, min(MAX32, round((sigma * FW_PER_UNIT) ** 2)))
 
 
 # ----------------------------------------------------------------------------
