@@ -7,7 +7,8 @@ from math import isqrt
 from typing import Callable
 
 MASK16 = (1 << 16) - 1
-MAX32 = (1 << 32) - 1
+MASK32 = (1 << 32) - 1
+MAX32 = MASK32
 MASK48 = (1 << 48) - 1
 MAX48 = (1 << 47) - 1
 INIT_COVARIANCE = 1 << 40
@@ -16,7 +17,19 @@ HISTORY_SAMPLES = 128
 
 RELEASE_1V0 = "1.0"
 RELEASE_1V1 = "1.1"
-RELEASES = (RELEASE_1V0, RELEASE_1V1)
+RELEASE_1V2 = "1.2"
+RELEASES = (RELEASE_1V0, RELEASE_1V1, RELEASE_1V2)
+RELEASE = RELEASE_1V2
+
+# Release 1.2 estimator: covariance step of 2^15 updates, 32 fraction bits of f
+STEP_LOG = 15
+STEP_UPDATES = 1 << STEP_LOG
+INIT_STEP_COUNT = STEP_UPDATES - 128
+INIT_P11_1V2 = 1 << 40
+INIT_P22_1V2 = 1 << 40
+FINE_BITS = 32
+MAX80 = (1 << 79) - 1
+THIRD = 5592405
 
 MODE_INIT = 0
 MODE_LOCK = 1
@@ -131,6 +144,8 @@ class ChannelState:
     P11: int = INIT_COVARIANCE
     P12: int = 0
     P22: int = INIT_COVARIANCE
+    fine: int = 0
+    step: int = 0
 
     # u_history
     history: list = field(default_factory=lambda: [0] * HISTORY_SAMPLES)
@@ -144,6 +159,11 @@ def initial_state(release=RELEASE_1V0, mode=MODE_HOLD):
         state.P00 = 0
         state.P11 = INIT_COVARIANCE_1V1
         state.P22 = INIT_COVARIANCE_1V1
+    elif release == RELEASE_1V2:
+        state.P00 = 0
+        state.P11 = INIT_P11_1V2
+        state.P22 = INIT_P22_1V2
+        state.step = INIT_STEP_COUNT
     return state
 
 
@@ -331,6 +351,120 @@ def alarm_limit_1v1(state):
 
 
 # ----------------------------------------------------------------------------
+# Holdover estimator, release 1.2
+# ----------------------------------------------------------------------------
+
+def sat80(value):
+    return max(-MAX80 - 1, min(MAX80, value))
+
+
+def fine_frequency(state):
+    """f with its fine word, 2^-32 FW units."""
+    return (state.f << FINE_BITS) | state.fine
+
+
+def set_fine_frequency(state, value):
+    state.f = value >> FINE_BITS
+    state.fine = value & MASK32
+
+
+def third_of(Q):
+    QH, QL = split48(Q)
+    return QH * THIRD + ((QL * THIRD) >> 23)
+
+
+def covariance_step(state, gains):
+    X11 = state.P11 + state.P12 + state.P22 + gains.Q1 + third_of(gains.Q2)
+    X12 = state.P12 + 2 * state.P22 + gains.Q2
+    X22 = state.P22 + gains.Q2
+    # The block is held as a whole when any entry would pass 2^47 - 1.
+    if max(X11, abs(X12), X22) <= MAX48:
+        state.P11, state.P12, state.P22 = pos(X11), X12, pos(X22)
+
+
+def time_error_predict_1v2(state, gains):
+    A = gains.A
+    g = sat((state.f - state.FW + (1 << 15)) >> 16, 24)
+    P01H, P01L = split48(state.P01)
+    P11H, P11L = split48(state.P11)
+    P12H, P12L = split48(state.P12)
+
+    p = sat(state.p + A * g, 48)
+    P00 = pos(state.P00 + ((A * P01H) >> 7) + ((A * P01L) >> 30)
+              + ((gains.A2 * P11H) >> 24) + gains.Q0)
+    P01 = sat(state.P01 + (state.P02 >> 16) + ((A * P11H) >> 8) + ((A * P11L) >> 31)
+              + ((A * P12H) >> 24), 48)
+    P02 = sat(state.P02 + ((A * P12H) >> 8) + ((A * P12L) >> 31), 48)
+    return p, P00, P01, P02
+
+
+def frequency_predict_1v2(state, gains):
+    set_fine_frequency(state, sat80(fine_frequency(state) + state.d))
+    step = state.step == STEP_UPDATES - 1
+    state.step = (state.step + 1) % STEP_UPDATES
+    if step:
+        covariance_step(state, gains)
+
+
+def estimator_predict_1v2(state, gains, keep):
+    time_error = time_error_predict_1v2(state, gains) if keep else (0, 0, 0, 0)
+    frequency_predict_1v2(state, gains)
+    state.p, state.P00, state.P01, state.P02 = time_error
+
+
+def frequency_advance_1v2(state, gains, count):
+    """count prediction-only or HOLD updates of f, fine, d, step and the block."""
+    while count:
+        run = min(count, STEP_UPDATES - state.step)
+        total = fine_frequency(state) + run * state.d
+        # f moves in a straight line, so it saturates within the run only if
+        # it ends beyond the limit
+        set_fine_frequency(state, sat80(total))
+        state.step = (state.step + run) % STEP_UPDATES
+        if state.step == 0:
+            covariance_step(state, gains)
+        count -= run
+
+
+def kalman_gains_1v2(state, gains):
+    S = max(1, min(state.P11 + gains.R, MAX48))
+    z, _, Y = reciprocal(S)
+    N1 = sat(shift_left_sat48(state.P11, z - 1) >> 24, 24)
+    N2 = sat(shift_left_sat48(state.P12 >> 2, z - 1) >> 24, 24)
+    return sat((N1 * Y) >> 21, 24), sat((N2 * Y) >> 21, 24)
+
+
+def innovation_1v2(state):
+    """FW - f' in 2^-8 FW units."""
+    return sat(((state.FW - state.f) << 8) - (state.fine >> 24), 48)
+
+
+def estimator_correct_1v2(state, gains):
+    K1, K2 = kalman_gains_1v2(state, gains)
+
+    v = innovation_1v2(state)
+    vH, vL = split48(v)
+    set_fine_frequency(state, sat80(fine_frequency(state) + ((K1 * vH) << 25)
+                                    + ((K1 * vL) << 2)))
+    state.d = sat(state.d + ((K2 * vH) << 11) + ((K2 * vL) >> 12), 48)
+
+    P11H, P11L = split48(state.P11)
+    P12H, P12L = split48(state.P12)
+    state.P22 = pos(state.P22 - ((K2 * P12H) << 1) - ((K2 * P12L) >> 22))
+    # K x R while K1 >= 1/2, (1 - K1) P' below, so that the row keeps its
+    # precision whether P11' is far above R or far below it
+    if K1 >> 22:
+        RH = field_bits(gains.R, 31, 23)
+        RL = field_bits(gains.R, 22, 0)
+        state.P11 = pos(K1 * RH + ((K1 * RL) >> 23))
+        state.P12 = sat(((K2 * RH) << 2) + ((K2 * RL) >> 21), 48)
+    else:
+        state.P11 = pos(state.P11 - ((K1 * P11H) << 1) - ((K1 * P11L) >> 22))
+        state.P12 = sat(state.P12 - ((K1 * P12H) << 1) - ((K1 * P12L) >> 22), 48)
+    state.p = state.P00 = state.P01 = state.P02 = 0
+
+
+# ----------------------------------------------------------------------------
 # Physical scale of the estimator words
 # ----------------------------------------------------------------------------
 
@@ -347,6 +481,7 @@ def update_rate(channels):
 SCALES = {
     RELEASE_1V0: (0, 1, 0),
     RELEASE_1V1: (0, 1, 0),
+    RELEASE_1V2: (FINE_BITS, STEP_UPDATES, -30),
 }
 
 
@@ -443,12 +578,20 @@ def phase_alarm(state, gains):
 # Estimator of each release
 # ----------------------------------------------------------------------------
 
+UPDATE_TRACK = "track"
+UPDATE_PREDICT = "predict"
+UPDATE_BUILDOUT = "buildout"
+UPDATE_HOLD = "hold"
+
+
 @dataclass(frozen=True)
 class Estimator:
-    predict: Callable      # (state, gains, hold)
+    predict: Callable      # (state, gains, keep): keep the time-error terms
     correct: Callable      # (state, gains), tracking updates only
     alarm: Callable        # (state, gains), HOLD updates only
     alarm_limit: Callable  # (state), least PLIM with the alarm low
+    keeps: tuple = (UPDATE_HOLD,)
+    clears_on_hold: bool = True
 
 
 ESTIMATORS = {
@@ -456,6 +599,10 @@ ESTIMATORS = {
                            estimator_correct, phase_alarm, alarm_limit_1v0),
     RELEASE_1V1: Estimator(estimator_predict_1v1, estimator_correct_1v1, phase_alarm_1v1,
                            alarm_limit_1v1),
+    # p is counted from the last observed edge, so it runs on through
+    # prediction-only updates and into HOLD.
+    RELEASE_1V2: Estimator(estimator_predict_1v2, estimator_correct_1v2, phase_alarm_1v1,
+                           alarm_limit_1v1, (UPDATE_HOLD, UPDATE_PREDICT), False),
 }
 
 
@@ -463,21 +610,16 @@ ESTIMATORS = {
 # One channel update
 # ----------------------------------------------------------------------------
 
-UPDATE_TRACK = "track"
-UPDATE_PREDICT = "predict"
-UPDATE_BUILDOUT = "buildout"
-UPDATE_HOLD = "hold"
-
-
 def channel_update(state, gains, active, snapshot, source_estimator, release=RELEASE_1V0):
     """Runs one LOCK or HOLD update; returns (kind, word sent)."""
     estimator = ESTIMATORS[release]
     if active is None:
         if state.mode == MODE_LOCK:
             state.mode = MODE_HOLD
-            # p clears on entry, before this update's prediction (1.1 has
-            # stored it as 0 in LOCK already)
-            state.p = 0
+            # 1.0 and 1.1 clear p on entry, before this update's prediction
+            # (1.1 has stored it as 0 in LOCK already)
+            if estimator.clears_on_hold:
+                state.p = 0
         estimator.predict(state, gains, True)
         word = holdover_word(state, gains, source_estimator)
         state.FW = word
@@ -497,7 +639,7 @@ def channel_update(state, gains, active, snapshot, source_estimator, release=REL
         return UPDATE_BUILDOUT, state.FW
 
     if cnt == state.LASTCNT:
-        estimator.predict(state, gains, False)
+        estimator.predict(state, gains, UPDATE_PREDICT in estimator.keeps)
         return UPDATE_PREDICT, state.FW
 
     tracking_update(state, gains, ts, cnt)

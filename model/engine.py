@@ -16,11 +16,13 @@ TURN_CYCLES = 16
 APPLY_CYCLE = 250
 IDLE_LIMIT = (1 << 24) - 1
 
-# u_estimator words in the order of their slot-table write rows 87 to 95. The
-# access of slot-table row r reaches its macro at the edge that ends row r.
+# u_estimator words and their slot-table write rows. The access of slot-table
+# row r reaches its macro at the edge that ends row r.
 ESTIMATOR_WORDS = ("p", "f", "d", "P00", "P01", "P02", "P11", "P12", "P22")
 ESTIMATOR_WRITE_ROW = 87
-ESTIMATOR_READ_ROWS = range(9)
+ESTIMATOR_WRITES = tuple((name, ESTIMATOR_WRITE_ROW + word)
+                         for word, name in enumerate(ESTIMATOR_WORDS))
+ESTIMATOR_WRITES_1V2 = (("fine", 85), ("step", 86)) + ESTIMATOR_WRITES
 
 
 # ----------------------------------------------------------------------------
@@ -169,8 +171,9 @@ class Engine:
 
         Test mode holds every macro's A_MEN at 0, so such a write is lost and
         the word keeps what it held before the slot that starts at START."""
-        return {name: getattr(state, name) for word, name in enumerate(ESTIMATOR_WORDS)
-                if self.test_mode_edge(start + ESTIMATOR_WRITE_ROW + word + 1)}
+        writes = ESTIMATOR_WRITES_1V2 if self.release == arith.RELEASE_1V2 else ESTIMATOR_WRITES
+        return {name: getattr(state, name) for name, row in writes
+                if self.test_mode_edge(start + row + 1)}
 
     def build_enable_epochs(self):
         """ref_enable_sys per input: REF_ENABLE and out of the sys reset.
@@ -382,7 +385,8 @@ class Engine:
                 setattr(slot.state, name, value)
             return None
 
-        if any(self.test_mode_edge(cycle + row + 1) for row in ESTIMATOR_READ_ROWS):
+        reads = range(11 if self.release == arith.RELEASE_1V2 else 9)
+        if any(self.test_mode_edge(cycle + row + 1) for row in reads):
             raise AmbiguousStimulus("%s reads its estimator words in test mode" % what)
         words = self.gains_words(16 * channel, 16, cycle, what)
         gains = arith.ChannelGains.from_words(words)

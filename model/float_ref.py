@@ -1,10 +1,12 @@
 # ============================================================================
-# float_ref.py - release 1.1 holdover estimator in real arithmetic
+# float_ref.py - holdover estimator in real arithmetic
 # ============================================================================
 
+import math
 from dataclasses import dataclass
 
-from .arith import UPDATE_HOLD, UPDATE_TRACK
+from .arith import (INIT_P11_1V2, INIT_P22_1V2, INIT_STEP_COUNT, RELEASE_1V2, STEP_UPDATES,
+                    UPDATE_HOLD, UPDATE_PREDICT, UPDATE_TRACK)
 
 MAX48 = float((1 << 47) - 1)
 GAIN_MAX = 1.0 - 2.0 ** -23
@@ -118,3 +120,123 @@ def update(state, gains, kind, word=None):
     predict(state, gains, False)
     if kind == UPDATE_TRACK:
         correct(state, gains)
+
+
+# ----------------------------------------------------------------------------
+# Release 1.2
+# ----------------------------------------------------------------------------
+
+# f is a whole number of FW units in f and the rest in fraction, so that a
+# drift of a fraction of a unit per update is not lost against f itself.
+F_MAX = 2.0 ** 47
+V_MAX = 2.0 ** 39
+K2_MAX = 2.0 ** -14
+
+
+@dataclass
+class FloatEstimator1v2:
+    p: float = 0.0
+    f: float = 0.0
+    fraction: float = 0.0
+    d: float = 0.0
+    P00: float = 0.0
+    P01: float = 0.0
+    P02: float = 0.0
+    P11: float = float(INIT_P11_1V2)
+    P12: float = 0.0
+    P22: float = float(INIT_P22_1V2)
+    step: int = INIT_STEP_COUNT
+    FW: float = 0.0
+    phase_alarm: int = 0
+
+    def frequency(self):
+        return self.f + self.fraction
+
+    def add_frequency(self, value):
+        fraction = self.fraction + value
+        whole = math.floor(fraction)
+        self.f += whole
+        self.fraction = fraction - whole
+        if self.f >= F_MAX:
+            self.f, self.fraction = F_MAX - 1, 1.0 - 2.0 ** -32
+        elif self.f < -F_MAX:
+            self.f, self.fraction = -F_MAX, 0.0
+
+
+def covariance_step_1v2(state, gains):
+    X11 = state.P11 + state.P12 + state.P22 + gains.Q1 + gains.Q2 / 3
+    X12 = state.P12 + 2 * state.P22 + gains.Q2
+    X22 = state.P22 + gains.Q2
+    if max(X11, abs(X12), X22) <= MAX48:
+        state.P11, state.P12, state.P22 = pos(X11), X12, pos(X22)
+
+
+def advance_1v2(state, gains, count):
+    """count prediction-only or HOLD updates of f, d, step and the block."""
+    while count:
+        run = min(count, STEP_UPDATES - state.step)
+        state.add_frequency(run * state.d / 2 ** 32)
+        state.step = (state.step + run) % STEP_UPDATES
+        if state.step == 0:
+            covariance_step_1v2(state, gains)
+        count -= run
+
+
+def predict_1v2(state, gains, keep):
+    if keep:
+        A = gains.A
+        g = sat((state.frequency() - state.FW) / 2 ** 16, 24)
+        p = sat(state.p + A * g, 48)
+        P00 = pos(state.P00 + A * state.P01 / 2 ** 31 + gains.A2 * state.P11 / 2 ** 48
+                  + gains.Q0)
+        P01 = sat(state.P01 + state.P02 / 2 ** 16
+                  + A * (state.P11 + state.P12 / 2 ** 16) / 2 ** 32, 48)
+        P02 = sat(state.P02 + A * state.P12 / 2 ** 32, 48)
+    else:
+        p = P00 = P01 = P02 = 0.0
+    advance_1v2(state, gains, 1)
+    state.p, state.P00, state.P01, state.P02 = p, P00, P01, P02
+
+
+def correct_1v2(state, gains):
+    S = max(1.0, min(state.P11 + gains.R, MAX48))
+    K1 = max(0.0, min(GAIN_MAX, state.P11 / S))
+    K2 = max(-K2_MAX, min(K2_MAX, state.P12 / S / 2 ** 16))
+    v = max(-V_MAX, min(V_MAX, state.FW - state.frequency()))
+    state.add_frequency(K1 * v)
+    state.d = sat(state.d + K2 * v * 2 ** 32, 48)
+    state.P22 = pos(state.P22 - K2 * state.P12 * 2 ** 14)
+    if K1 >= 0.5:
+        state.P11 = pos(K1 * gains.R)
+        state.P12 = sat(K2 * gains.R * 2 ** 16, 48)
+    else:
+        state.P11 = pos(state.P11 - K1 * state.P11)
+        state.P12 = sat(state.P12 - K1 * state.P12, 48)
+    state.p = state.P00 = state.P01 = state.P02 = 0.0
+
+
+def holdover_word_1v2(state, gains):
+    return clamp(state.f, gains.FWLIM)
+
+
+def update_1v2(state, gains, kind, word=None):
+    if kind == UPDATE_HOLD:
+        predict_1v2(state, gains, True)
+        state.FW = holdover_word_1v2(state, gains) if word is None else float(word)
+        state.phase_alarm = phase_alarm(state, gains)
+        return
+    state.phase_alarm = 0
+    if kind == UPDATE_TRACK:
+        state.FW = float(word)
+    predict_1v2(state, gains, kind == UPDATE_PREDICT)
+    if kind == UPDATE_TRACK:
+        correct_1v2(state, gains)
+
+
+def new_state(release=RELEASE_1V2):
+    return FloatEstimator1v2() if release == RELEASE_1V2 else FloatEstimator()
+
+
+def update_of(release=RELEASE_1V2):
+    return update_1v2 if release == RELEASE_1V2 else update
+

@@ -32,7 +32,8 @@ def fixed_update(estimator, state, gains, kind, word=None):
     if kind == UPDATE_HOLD:
         if state.mode == arith.MODE_LOCK:
             state.mode = arith.MODE_HOLD
-            state.p = 0
+            if estimator.clears_on_hold:
+                state.p = 0
         estimator.predict(state, gains, True)
         state.FW = arith.holdover_word(state, gains, 1) if word is None else word
         state.phase_alarm = estimator.alarm(state, gains)
@@ -41,7 +42,7 @@ def fixed_update(estimator, state, gains, kind, word=None):
     state.phase_alarm = 0
     if kind == UPDATE_TRACK:
         state.FW = word
-    estimator.predict(state, gains, False)
+    estimator.predict(state, gains, kind in estimator.keeps)
     if kind == UPDATE_TRACK:
         estimator.correct(state, gains)
 

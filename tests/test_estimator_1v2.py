@@ -2,6 +2,7 @@
 # test_estimator_1v2.py - holdover estimator cases in physical units
 # ============================================================================
 
+import importlib.util
 import os
 import random
 import sys
@@ -11,8 +12,8 @@ import pytest
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model import arith, float_ref  # noqa: E402
-from model.arith import (RELEASE_1V1, UPDATE_BUILDOUT, UPDATE_HOLD,  # noqa: E402
+from model import arith, float_ref, gen_cases  # noqa: E402
+from model.arith import (RELEASE_1V1, RELEASE_1V2, UPDATE_BUILDOUT, UPDATE_HOLD,  # noqa: E402
                          UPDATE_PREDICT, UPDATE_TRACK, ChannelGains, EstimatorUnits)
 from model.builder import default_gains  # noqa: E402
 import test_estimator  # noqa: E402
@@ -36,7 +37,8 @@ FAULT_FLOORED_G = ("release 1.1 floors g, so an averager word one FW unit above 
 
 
 def releases(reason):
-    return [pytest.param(RELEASE_1V1, marks=pytest.mark.xfail(strict=True, reason=reason))]
+    return [pytest.param(RELEASE_1V1, marks=pytest.mark.xfail(strict=True, reason=reason)),
+            pytest.param(RELEASE_1V2)]
 
 
 # ----------------------------------------------------------------------------
@@ -50,8 +52,8 @@ class Channel:
         self.gains = ChannelGains(**default_gains(0, **changes))
         self.estimator = arith.ESTIMATORS[release]
         self.fixed = arith.initial_state(release)
-        self.real = float_ref.FloatEstimator()
-        self.update_real = float_ref.update
+        self.real = float_ref.new_state(release)
+        self.update_real = float_ref.update_of(release)
         self.since_edge = 0
 
     def update(self, kind, word=None):
@@ -65,7 +67,9 @@ class Channel:
             for _ in range(count):
                 self.update(UPDATE_PREDICT)
             return
-        raise ValueError("no estimator of release %s" % self.release)
+        arith.frequency_advance_1v2(self.fixed, self.gains, count)
+        float_ref.advance_1v2(self.real, self.gains, count)
+        self.since_edge += count
 
     def frequency(self):
         return self.units.frequency(self.fixed)
@@ -105,6 +109,10 @@ RELATIVE = 2.0 ** -16
 
 def values(state):
     named = {name: getattr(state, name) for name in BOUND}
+    if isinstance(state, float_ref.FloatEstimator1v2):
+        named["f"] = state.frequency()
+    elif hasattr(state, "fine"):
+        named["f"] = state.f + state.fine / 2.0 ** 32
     return named
 
 
@@ -118,7 +126,7 @@ def excess(channel, name):
 
 
 def violations(channel, where, names=None):
-    bound = test_estimator.BOUND
+    bound = BOUND if channel.release == RELEASE_1V2 else test_estimator.BOUND
     return ["%s: %s %.6g against %.6g" % (where, name, values(channel.fixed)[name],
                                           values(channel.real)[name])
             for name in names or bound if excess(channel, name) > bound[name]]
@@ -211,6 +219,7 @@ def test_holdover_after_prediction_keeps_time_error(release):
     channel.update(UPDATE_TRACK, word)
     state = channel.fixed
     state.f, state.d = word, 2 << units.fine_bits
+    state.fine = 0
     state.P11 = state.P12 = state.P22 = 0
     spacing = units.updates(1.0)
     for _ in range(spacing - 1):
@@ -265,3 +274,71 @@ def test_averager_one_unit_above_f_raises_no_alarm(release):
         fixed_update(channel.estimator, channel.fixed, channel.gains, UPDATE_HOLD, word)
         assert not channel.fixed.phase_alarm, "alarm in HOLD update %d" % number
 
+
+# ----------------------------------------------------------------------------
+# Bench holdover run and long case against the floating-point reference
+# ----------------------------------------------------------------------------
+
+_bench = {}
+
+
+def bench_sequences():
+    if not _bench:
+        scenario = gen_cases.run_holdover(RELEASE_1V2).scenario
+        _bench["holdover"] = test_estimator.engine_sequences(scenario, RELEASE_1V2)
+    return _bench["holdover"]
+
+
+def replay(sequence, estimator=None):
+    """Channel after every update of a recorded sequence: (number, channel)."""
+    channel = Channel(RELEASE_1V2, 8)
+    if estimator:
+        channel.estimator = estimator
+    for number, (kind, gains, word, _) in enumerate(sequence):
+        channel.gains = gains
+        channel.update(kind, word)
+        yield number, channel
+
+
+def sequence_violations(sequence, estimator=None):
+    found = []
+    for number, channel in replay(sequence, estimator):
+        found += violations(channel, "update %d" % number)
+    return found
+
+
+def test_replay_matches_engine_1v2():
+    for sequence in bench_sequences():
+        for (_, channel), (_, _, _, engine) in zip(replay(sequence), sequence):
+            for name in test_estimator.QUANTITIES + ("fine", "step"):
+                assert getattr(channel.fixed, name) == getattr(engine, name), name
+
+
+def test_bench_holdover_follows_float_reference_1v2():
+    for sequence in bench_sequences():
+        found = sequence_violations(sequence)
+        assert not found, found[:5]
+
+
+@pytest.mark.parametrize("averager_word", [None, gen_cases.OFFSET_FW + 12345678],
+                         ids=["estimator", "averager"])
+def test_long_case_follows_float_reference_1v2(averager_word):
+    found = sequence_violations(test_estimator.long_case(averager_word))
+    assert not found, found[:5]
+
+
+def load_bad_estimator():
+    path = os.path.join(ROOT, "tests", "cases", "estimator_1v2_unscaled_k2.py")
+    spec = importlib.util.spec_from_file_location("estimator_1v2_unscaled_k2", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module.ESTIMATOR
+
+
+def test_bound_check_fails_on_bad_arithmetic_1v2():
+    """The bound check must report release 1.2 with K2 in Q0.23 of P12 / S, as 1.1
+    scales it (tests/cases/estimator_1v2_unscaled_k2.py), on the bench's holdover
+    run and on the long case."""
+    bad = load_bad_estimator()
+    assert any(sequence_violations(sequence, bad) for sequence in bench_sequences())
+    assert sequence_violations(test_estimator.long_case(), bad)
