@@ -7,6 +7,7 @@ Exit status 0 when every rule holds, 1 on any failure or unreadable line."""
 
 import argparse
 import csv
+import re
 import sys
 from collections import defaultdict
 
@@ -14,6 +15,8 @@ SLOT_CYCLES = 96
 STEP_CYCLES = 8
 MAX_PRODUCTS = 192
 GAINS_CYCLES = range(0, 16)
+CHANNEL_WORDS = 16
+WORD = re.compile(r"word (\d+)")
 
 UNITS = {"u_gains", "u_chan_state", "u_estimator", "u_history",
          "mult0", "mult1", "acc0", "acc1", "norm"}
@@ -185,6 +188,25 @@ def check(rows, latencies):
         latest = max(defined.values(), key=lambda item: usable[item.result])
         errors.append("last result %s usable in cycle %d, after cycle %d"
                       % (latest.result, last, SLOT_CYCLES))
+
+    # each memory word read and written at most once, within the channel's 16
+    for macro in ("u_chan_state", "u_estimator"):
+        for kind in ("read", "write"):
+            seen = {}
+            for row in rows:
+                if row.unit != macro or row.kind != kind:
+                    continue
+                match = WORD.match(row.note)
+                if not match:
+                    continue
+                word = int(match.group(1))
+                if word >= CHANNEL_WORDS:
+                    errors.append("line %d: %s word %d outside the channel's %d words"
+                                  % (row.line, macro, word, CHANNEL_WORDS))
+                elif word in seen:
+                    errors.append("line %d: %s word %d %s again (line %d)"
+                                  % (row.line, macro, word, kind, seen[word]))
+                seen.setdefault(word, row.line)
 
     products = [row for row in rows if row.kind == "mul"]
     if len(products) > MAX_PRODUCTS:

@@ -342,3 +342,48 @@ def test_bound_check_fails_on_bad_arithmetic_1v2():
     bad = load_bad_estimator()
     assert any(sequence_violations(sequence, bad) for sequence in bench_sequences())
     assert sequence_violations(test_estimator.long_case(), bad)
+
+
+# ----------------------------------------------------------------------------
+# Prediction runs and the block hold
+# ----------------------------------------------------------------------------
+
+STEP_WORDS = ("f", "fine", "d", "step", "P11", "P12", "P22")
+
+
+def test_frequency_advance_matches_updates():
+    gains = ChannelGains(**default_gains(0, Q1=12345, Q2=67890))
+    estimator = arith.ESTIMATORS[RELEASE_1V2]
+    one = arith.initial_state(RELEASE_1V2)
+    for kind, word in [(UPDATE_BUILDOUT, None), (UPDATE_TRACK, 1 << 30), (UPDATE_TRACK, 1 << 30)]:
+        fixed_update(estimator, one, gains, kind, word)
+    one.d = -987654321
+    run = arith.ChannelState(**vars(one))
+    for _ in range(40000):
+        fixed_update(estimator, one, gains, UPDATE_PREDICT)
+    arith.frequency_advance_1v2(run, gains, 40000)
+    for name in STEP_WORDS:
+        assert getattr(run, name) == getattr(one, name), name
+
+
+def test_block_holds_in_long_holdovers_1v2():
+    """Q1 = Q2 = 2^32 - 1: the block is held within 50 steps and stays usable."""
+    channel = Channel(RELEASE_1V2, 8, Q1=arith.MAX32, Q2=arith.MAX32)
+    level = round(channel.units.fw(OFFSET))
+    channel.update(UPDATE_BUILDOUT)
+    for _ in range(300):
+        channel.update(UPDATE_TRACK, level)
+    channel.update(UPDATE_HOLD)
+    held = None
+    for step in range(200):
+        before = channel.block_moved()
+        channel.advance(arith.STEP_UPDATES)
+        if channel.block_moved() == before:
+            held = step
+            break
+    assert held is not None and held < 50
+    state = channel.fixed
+    assert state.P11 >= 0 and state.P22 >= 0 and state.P12 ** 2 <= state.P11 * state.P22 * 2 ** 2
+    channel.update(UPDATE_BUILDOUT)
+    channel.update(UPDATE_TRACK, level)
+    assert abs(channel.frequency() - OFFSET) < 1e-10

@@ -276,6 +276,8 @@ def test_broken_slot_table_fails():
     ("20,u_gains,read,X,,", "outside cycles 0 to 15"),
     ("x,acc0,add,X,,", "not a number"),
     ("5,acc0,add,X,nothing,", "neither a result"),
+    ("23,u_estimator,write,X,Ep,word 16", "outside the channel's 16 words"),
+    ("23,u_chan_state,read,X,,word 3\n24,u_chan_state,read,Y,,word 3", "word 3 read again"),
 ])
 def test_checker_rules(tmp_path, line, message):
     path = tmp_path / "table.csv"
