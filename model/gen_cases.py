@@ -1162,6 +1162,42 @@ enabled inside its own monitor turn is first judged two turns later.""")
     return run
 
 
+def run_slow_drift(release=arith.RELEASE_1V2):
+    run = Run("slow_drift", """\
+Estimator of release 1.2: channel 0 tracks a reference with an edge every 40
+frames at Q1 = 2^16 and Q2 = 2^32 - 1, where release 1.1 held its (f, d)
+block between edges; channel 1 tracks a reference whose frequency rises by
+about 1 ppm over the run, so that d, learned after the covariance step of the
+128th update, carries into the fine word of f; both then hold over from the
+estimator, so that f moves by d in every update.""")
+    slow, drifting = 0, 1
+    frame_ns = run.frame * SYS_PERIOD_NS
+    slow_ns = 40 * frame_ns * (1 + 20e-6)
+    monitors = {slow: monitor_for(slow_ns, 1, qual=1, timeout=100),
+                drifting: monitor_for(OFFSET_PERIOD_NS, 1, qual=2, timeout=2)}
+    gains = {0: default_gains(nominal_fine(slow_ns, 1), KP=1 << 12, KI=1 << 4,
+                              Q1=1 << 16, Q2=(1 << 32) - 1),
+             1: default_gains(nominal_fine(OFFSET_PERIOD_NS, 1), KP=1 << 21, KI=1 << 15,
+                              Q1=1 << 10, Q2=1 << 8, R=1 << 24)}
+
+    run.configure(gains, monitors)
+    enable = run.set_inputs(1 << slow | 1 << drifting)
+    frame = run.frame_of(enable.cycle)
+    run.slow_reference(slow, run.at(frame, 300), slow_ns)
+    period = run.reference(drifting, run.at(frame, 400), OFFSET_PERIOD_NS)
+    # about 1 ppm over the 1.5 x 10^4 edges of the run, since a drift that d
+    # can hold moves the phase by less than a fine unit in a bench run
+    run.reference_change(drifting, run.at(frame + 1, 400), period_q=period,
+                         drift_q=-round(period * 7e-11))
+    run.set_channel(0, chan_cfg(primary=slow, estimator=1), frame=frame + 1)
+    run.set_channel(1, chan_cfg(primary=drifting, estimator=1), frame=frame + 1)
+
+    run.set_channel(1, chan_cfg(primary=drifting, estimator=1, forced=1), frame=220)
+    run.set_channel(0, chan_cfg(primary=slow, estimator=1, forced=1), frame=222)
+    run.end(240)
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "registers": run_registers,
@@ -1176,6 +1212,13 @@ RUNS = {
     "reset_sys": run_reset_sys,
     "reset_cfg": run_reset_cfg,
 }
+
+# Runs written for one release only
+RELEASE_RUNS = {arith.RELEASE_1V2: {"slow_drift": run_slow_drift}}
+
+
+def runs_of(release):
+    return list(RUNS) + list(RELEASE_RUNS.get(release, {}))
 
 
 def build_finecode():
@@ -1201,6 +1244,8 @@ def build(name, release):
         return run_holdover(release)
     if name == "saturation":
         return run_saturation(release)
+    if name in RELEASE_RUNS.get(release, {}):
+        return RELEASE_RUNS[release][name](release)
     return RUNS[name]()
 
 
@@ -1239,8 +1284,8 @@ def main(argv=None):
                         help="estimator of this release (default 1.0)")
     parser.add_argument("--out", help="output folder (default: that of the release)")
     args = parser.parse_args(argv)
-    names = args.runs or list(RUNS)
-    unknown = [name for name in names if name not in RUNS]
+    names = args.runs or runs_of(args.release)
+    unknown = [name for name in names if name not in runs_of(args.release)]
     if unknown:
         parser.error("unknown runs: " + ", ".join(unknown))
     out = args.out or RELEASE_CASES[args.release]

@@ -231,11 +231,11 @@ def test_first_output_is_nominal_after_init():
 
 @pytest.mark.parametrize("release", arith.RELEASES)
 def test_committed_cases_match_generator(tmp_path, release):
-    assert gen_cases.generate(list(gen_cases.RUNS), str(tmp_path), quiet=True,
-                              release=release) == 0
+    runs = gen_cases.runs_of(release)
+    assert gen_cases.generate(runs, str(tmp_path), quiet=True, release=release) == 0
     folder = os.path.join(ROOT, gen_cases.RELEASE_CASES[release])
     names = os.listdir(tmp_path)
-    assert len(names) == 2 * len(gen_cases.RUNS)
+    assert len(names) == 2 * len(runs)
     for name in names:
         with open(os.path.join(tmp_path, name)) as fresh:
             with open(os.path.join(folder, name)) as committed:
