@@ -171,19 +171,27 @@ k    name       contents
                 bits 47:32 in [15:0] (wide pair)
 4, 5 FWLIM      frequency word limit (wide pair)
 6, 7 ILIM       integrator limit (wide pair)
-8    A          [23:0] converts g, the frequency of the lost reference less
-                that of the output, into p per HOLD update, Q8.16
+8    A          [23:0] converts g, the frequency of the reference less that
+                of the output, into p per update, Q8.16
 9    A2         [23:0] A^2 / 2^16, Q8.16, signed; it holds that value only
                 for ``|A|`` up to 741,455 (A = 2^20 would give 0)
-10   Q0         process noise of P00 per HOLD update, in its units
-                (var(p) / 2^32)
-11   Q1         process noise of f
-12   Q2         process noise of d
-13   R          measurement noise, at least 1
+10   Q0         process noise of P00 per prediction-only or HOLD update, in
+                its units (var(p) / 2^32)
+11   Q1         process noise of f per step of 2^15 updates, FW units
+                squared; Q1 = q1 x 2^96 x 2^15 / N for a fractional-frequency
+                variance q1 added per second at N updates per second (Q1 = 1
+                is q1 = 5.0 x 10^-29 at eight channels)
+12   Q2         process noise of d per step, 2^-30 FW units squared per
+                update squared; Q2 = q2 x 2^126 x 2^15 / N^3 for a drift
+                variance q2 (per second squared) added per second (Q2 = 1 is
+                q2 = 7.9 x 10^-28 at eight channels)
+13   R          FW measurement noise, FW units squared, at least 1
+                (R = (s x 2^48)^2 for a fractional-frequency deviation s)
 14   PLIM       phase alarm limit, compared in HOLD with ``|p| >>> 16`` plus
-                one standard deviation of it; ``|p| >>> 16`` stays below
-                2^31, and a standard deviation above 2^23 - 1 raises the
-                alarm whatever PLIM is
+                one standard deviation of it, where p is counted from the
+                last observed edge; ``|p| >>> 16`` stays below 2^31, and a
+                standard deviation above 2^23 - 1 raises the alarm whatever
+                PLIM is
 15   AVG_LOG    [2:0] averaging interval, 2^AVG_LOG tracking updates
 ==== ========== ==============================================================
 

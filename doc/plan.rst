@@ -127,10 +127,12 @@ reset of the toggle is never taken as an edge.
 5.1 Number formats
 ------------------
 
-The following table gives the formats of the values that the datapath holds.
-Signed values are two's complement. ``sat(x, n)`` clamps x to the signed
-n-bit range, ``clamp(x, L)`` clamps x to ``[-L, +L]``, and ``>>>`` is an
-arithmetic shift right (rounding toward minus infinity).
+The following table gives the formats of the values that the datapath holds
+in release 1.2. Signed values are two's complement. ``sat(x, n)`` clamps x
+to the signed n-bit range, ``clamp(x, L)`` clamps x to ``[-L, +L]``, and
+``>>>`` is an arithmetic shift right (rounding toward minus infinity). An
+update interval is the frame of section 2 (7.70 us at eight channels), and a
+step is 2^15 update intervals of one channel (0.252 s at eight channels).
 
 =========== ======== ========================================================
 value       width    unit and meaning
@@ -139,24 +141,38 @@ ts, E       48       fine units (T/64), modulo 2^48
 PN, Pc      48       divided period in fine units, unsigned, below 2^46
 e           24       phase error in fine units, saturated
 KP, KI      24       loop gains, signed integers, FW units per fine unit
-I, FW       48       fractional frequency offset, 2^-48 per LSB
+I, FW       48       fractional frequency offset, 2^-48 per LSB (FW units)
 ILIM, FWLIM 48       positive limits of I and FW
 fw16        24       ``sat(FW >>> 16, 24)``, 2^-32 per LSB (+-1,953 ppm)
-p           48       time error of the output against the lost reference
-                     (reference less output), units of fw16 times A; 0
-                     outside HOLD
-g           24       ``sat((f - FW) >>> 16, 24)`` in HOLD, fw16 units
+p           48       time error of the output against the reference since
+                     the last observed edge (reference less output), FW
+                     units x update intervals, scaled by A / 2^16
+g           24       ``sat((f - u + 2^15) >>> 16, 24)``, fw16 units, rounded
 f           48       estimated frequency offset of the reference, FW units
-d           48       estimated drift of the reference, FW units per update
+fine        32       fraction of f, 2^-32 FW units, unsigned (the word's
+                     bits 47:32 are 0)
+d           48       estimated drift, 2^-32 FW units per update interval
+                     (1.07 x 10^-19 per second at eight channels, range
+                     +-2^15 FW units per update, +-1.5 x 10^-5 per second)
+step        15       update count within the channel's step
 P00         48       var(p) / 2^32, so sqrt(P00) is a standard deviation of
                      ``p >>> 16``
-P01, P02    48       cov(p, f) / 2^16 and cov(p, d) / 2^16
-P11..P22    48       covariance of (f, d), FW units squared
+P01, P02    48       cov(p, f) / 2^16, and cov(p, d) with d taken in FW
+                     units per update
+P11         48       var(f), FW units squared
+P12         48       cov(f, d), 2^-16 FW units squared per update
+P22         48       var(d), 2^-30 FW units squared per update squared
 A           24       g to p per update, Q8.16
 A2          24       A^2 / 2^16, Q8.16
-Q0, Q1, Q2  32       process noise, unsigned, added to P00, P11, P22
-R           32       measurement noise, unsigned, at least 1
-K1, K2      24       Kalman gains, Q0.23
+Q0          32       process noise of P00 per prediction-only or HOLD
+                     update, unsigned, P00 units
+Q1          32       process noise of f per step, unsigned, P11 units
+Q2          32       process noise of d per step, unsigned, P22 units
+R           32       FW measurement noise, unsigned, FW units squared, at
+                     least 1
+K1          24       P11' / S, Q0.23
+K2          24       P12' / S in 2^-37 per update (P12 / S x 2^21)
+v           48       ``FW - f'`` in 2^-8 FW units, saturated
 AVG_ACC     55       sum of FW over the current averaging interval
 HSUM        55       sum of the 128 history samples
 =========== ======== ========================================================
@@ -235,89 +251,119 @@ than the update rate gives one sample per edge, and a faster one gives one
 sample per update. The user's gain calculation must use that sample rate.
 
 A prediction-only update and a build-out update change nothing in this
-section except what 5.2 states, run only the estimator's prediction, and send
-FW again.
+section except what 5.2 states, run only the estimator's prediction (with
+its time-error terms in a prediction-only update), and send FW again.
 
 5.4 Holdover estimator
 ----------------------
 
-The estimator runs in every update in LOCK and HOLD. Its state (p, f, d) and
-the upper triangle of its covariance are held in ``u_estimator``. While a
-reference is tracked, f and d estimate its frequency offset and drift from
-the FW of each tracking update, and in HOLD they carry the estimate on. p is
-the time error of the output against the lost reference, counted from the
-last LOCK update. The loop holds the phase while a reference is tracked, so
-p, P00, P01 and P02 are written as 0 in every update that is not HOLD, and a
-holdover starts from a known time error of zero. FW is a measurement of f
-alone and carries no information about p, so no gain for p is computed.
+The estimator serves an oscillator whose drift lies between an aging of
+1 x 10^-11 per day (1.16 x 10^-16 per second) and a thermal ramp of
+1 x 10^-8 per second, tracked from references of 1 Hz up to one edge in
+every update. Its state (p, f with its fine word, d) and the upper triangle
+of its covariance are held in ``u_estimator``. While a reference is
+tracked, f and d estimate its frequency offset and drift from the FW of each
+tracking update, and in HOLD they carry the estimate on. p is the time error
+of the output against the reference, counted from the last observed edge.
+It is written as 0, with P00, P01 and P02, in every tracking and build-out
+update, and is predicted in every prediction-only and HOLD update, so that a
+holdover starts from the error accrued since the last edge. FW is a
+measurement of f alone and carries no information about p, so no gain for p
+is computed.
 
-``pos(x) = min(max(x, 0), 2^47 - 1)`` saturates a diagonal entry. A 48-bit
+Release 1.2 changes the 1.1 estimator as follows.
+
+* f gains a fine word of 32 fraction bits, and d is counted in 2^-32 FW
+  units per update, so that it resolves the smallest drift about 1,000 times
+  at eight channels (675 times at four) and holds the largest.
+* The covariance of (f, d) advances once per step of 2^15 updates, exactly
+  and in closed form, so that a reference of 1 Hz can no longer carry P11
+  to the ceiling between its edges. Q1 and Q2 are given per step.
+* p and P00 to P02 are kept in prediction-only updates, so that a holdover
+  after them carries the time error since the last edge. g is rounded.
+* The corrected P11 and P12 are formed as ``(1 - K1) P'`` while K1 is below
+  one half and as K x R above, and K2 carries 2^14 of extra scale.
+
+``pos(x) = min(max(x, 0), 2^47 - 1)`` saturates a diagonal entry and
+``sat80`` saturates the 80-bit value ``F = f x 2^32 + fine``. A 48-bit
 signed operand X enters the multipliers as ``XH = X[47:24]`` (signed) and
 ``XL = X[23:1]`` (unsigned, zero-extended to 24 bits), so that
 ``X = XH * 2^24 + XL * 2 + X[0]``. Each product is floored on its own, and
 the sum of the products is exact and is saturated once.
 
-Every update in LOCK and HOLD predicts f, d and their covariance from the
-values stored at the update's start:
+Every update in LOCK and HOLD predicts f, d and the step from the values
+stored at the update's start. The covariance of (f, d) changes only in the
+update that closes a step:
 
 .. code-block:: text
 
-   f'   = sat(f + d, 48)
-   d'   = d
-   X    = P11 + 2 * P12 + P22 + Q1                        (exact)
-   if X > 2^47 - 1:
-       P11' = P11      P12' = P12      P22' = P22          (block held)
+   F'    = sat80(F + d)           two words: fine + d[31:0] gives fine' and
+                                  a carry, f + (d >>> 32) + carry gives f';
+                                  if that saturates, fine' = all ones (f' > 0)
+                                  or 0 (f' < 0)
+   d'    = d
+   STEP  = (step == 2^15 - 1)     step' = (step + 1) modulo 2^15
+
+   Q2H   = Q2[31:24]              Q2L = Q2[23:1]
+   X11   = P11 + P12 + P22 + Q1 + Q2H * 5592405 + ((Q2L * 5592405) >>> 23)
+   X12   = P12 + 2 * P22 + Q2                               (all exact)
+   X22   = P22 + Q2
+   if STEP and X11, |X12| and X22 are all at most 2^47 - 1:
+       P11' = pos(X11)   P12' = X12   P22' = pos(X22)
    else:
-       P11' = pos(X)   P12' = sat(P12 + P22, 48)   P22' = pos(P22 + Q2)
+       P11' = P11        P12' = P12   P22' = P22             (held)
 
-In a holdover P11 grows fastest, about n^3 Q2 / 3 after n updates, and
-reaches the ceiling first. Were it saturated alone, P12 would follow and P22
-would not, the block would no longer be positive semi-definite, and K2 would
-reach 1 on the return to LOCK, so that the drift would take the whole
-innovation. The (f, d) block is therefore held as a whole, which keeps it
-positive semi-definite and the gains' ratios sane in a holdover of any
-length. With Q1 and Q2 at 2^32 - 1 the hold is reached within 50 HOLD
-updates.
+In the units of 5.1 the step is the exact white-drift-noise discretisation
+``P11 += 2 tau P12 + tau^2 P22 + Q1 + tau^2 q / 3``,
+``P12 += tau P22 + tau q / 2`` and ``P22 += q`` with tau = 2^15 and q the
+drift variance added per step, so every term is a sum of the stored words.
+5592405 is ``floor(2^24 / 3)``, so the Q2 / 3 term is at most two LSB below
+its value. In a holdover P11 grows fastest, about n^3 Q2 / 3 after n steps,
+and the block is held as a whole when any entry would pass 2^47 - 1, which
+keeps it positive semi-definite and the gains' ratios sane in a holdover of
+any length. With Q1 and Q2 at 2^32 - 1 the hold comes in the 44th step after
+a lock (``test_block_holds_in_long_holdovers_1v2``).
 
-The hold assumes that the block grows only in a holdover. In LOCK with a
-slow reference, the prediction-only updates between two edges grow P11 by
-about k^3 Q2 / 3 over k updates too, and once it reaches 2^47 the block is
-held while the reference is still tracked. The next edge then corrects d
-with a K2 set by the update where the hold began rather than by the edge
-spacing, and the drift estimate does not converge (with Q1 = Q2 = 2^16 from
-about one edge in 1,900 updates). Q2 and the edge spacing k must therefore
-keep P11 below 2^47 between edges, roughly k^3 Q2 / 3 < 2^47. This is a
-limit of release 1.1, listed as open.
+A tracked reference never reaches the hold. Between two edges k updates
+apart the block takes n = ceil(k / 2^15) steps, and P11 grows by at most
+``n^2 2^30 P22 + n Q1 + n^3 2^30 Q2 / 3`` in FW units squared. The largest
+P22 follows INIT (2^40, section 5.6), and a 1 Hz reference gives n of 7, 4
+and 4 at four, eight and ten channels, so P11 stays below 2^45.7 for every Q
+that the interface accepts (peak 2^45.63 at four channels with Q1, Q2 and R
+at 2^32 - 1, the largest before an edge in 20 edges). A divided edge spacing
+of k updates keeps the block moving while ``n^2 2^30 P22 < 2^47``, that is
+up to 11 steps (0.36 x 10^6 updates, 2.8 s at eight channels) from INIT, and
+longer once d is learned and P22 has fallen.
 
-A HOLD update also predicts the time error, with u the FW stored at the
-update's start, that is the word sent over the interval that the update
-closes (the loop's last word in the first HOLD update):
+Every prediction-only and HOLD update also predicts the time error, with u
+the FW stored at the update's start, that is the word sent over the interval
+that the update closes (the loop's FW in LOCK):
 
 .. code-block:: text
 
-   g    = sat((f - u) >>> 16, 24)
+   g    = sat((f - u + 2^15) >>> 16, 24)
    p'   = sat(p + A * g, 48)
-   T    = sat(P11 + P12, 48)
    P00' = pos(P00 + ((A * P01H) >>> 7) + ((A * P01L) >>> 30)
               + ((A2 * P11H) >>> 24) + Q0)
-   P01' = sat(P01 + P02 + ((A * TH) >>> 8) + ((A * TL) >>> 31), 48)
+   P01' = sat(P01 + (P02 >>> 16) + ((A * P11H) >>> 8) + ((A * P11L) >>> 31)
+              + ((A * P12H) >>> 24), 48)
    P02' = sat(P02 + ((A * P12H) >>> 8) + ((A * P12L) >>> 31), 48)
 
 With a = A / 2^16, ``p' = p + a (f - u)`` gives
-``var(p') = var(p) + 2a cov(p, f) + a^2 var(f)``, which in the units of 5.1
-is ``P00 + A * P01 / 2^31 + A2 * P11 / 2^48``. Likewise
-``cov(p', f') = cov(p, f) + cov(p, d) + a var(f) + a cov(f, d)`` gives P01'
-and ``cov(p', d') = cov(p, d) + a cov(f, d)`` gives P02'. The ``A2 * P11L``
-term is below one LSB and is left out. From the estimator, u is the previous
-f' unless FWLIM clamped it, so p then moves only in the first HOLD update and
-while the word is clamped. From the averager, p accumulates the difference
-between f and the history average.
+``var(p') = var(p) + 2a cov(p, f) + a^2 var(f)``,
+``cov(p', f') = cov(p, f) + cov(p, d) + a var(f) + a cov(f, d)`` and
+``cov(p', d') = cov(p, d) + a cov(f, d)``, which are the three lines above
+in the units of 5.1. ``A2 * P11L`` and ``A * P12L`` in P01' are below one LSB
+and are left out. Tracking and build-out updates write p, P00, P01 and P02
+as 0. In LOCK, p thus sums the difference between the estimated frequency
+and the loop's word since the last edge. From the estimator in HOLD, u is
+the previous f' unless FWLIM clamped it, so p then moves only while the word
+is clamped. From the averager, p accumulates the difference between f and
+the history average, rounded to a whole fw16 unit per update.
 
-A prediction-only update, a build-out update and every HOLD update store the
-predicted values, with p, P00, P01 and P02 written as 0 outside HOLD. A
-tracking update also corrects the estimate, with its new FW as the
+A tracking update also corrects the estimate, with its new FW as the
 measurement of f. The reciprocal of the innovation variance S is found by
-normalisation and three Newton-Raphson steps, so no divider is needed:
+normalisation and three Newton-Raphson steps, as in release 1.1:
 
 .. code-block:: text
 
@@ -331,108 +377,149 @@ normalisation and three Newton-Raphson steps, so no divider is needed:
        Y  = sat((Y * c) >>> 21, 24)
 
    N1   = sat(sat(P11' << (z - 1), 48) >>> 24, 24)
-   N2   = sat(sat(P12' << (z - 1), 48) >>> 24, 24)
+   N2   = sat(sat((P12' >>> 2) << (z - 1), 48) >>> 24, 24)
    K1   = sat((N1 * Y) >>> 21, 24)                         (Q0.23)
-   K2   = sat((N2 * Y) >>> 21, 24)
+   K2   = sat((N2 * Y) >>> 21, 24)                         (2^-37 per update)
 
-   v    = sat(FW - f', 48)
-   f    = sat(f' + ((K1 * vH) << 1) + ((K1 * vL) >>> 22), 48)
-   d    = sat(d' + ((K2 * vH) << 1) + ((K2 * vL) >>> 22), 48)
+   v    = sat(((FW - f') << 8) - fine'[31:24], 48)          (2^-8 FW units)
+   F    = sat80(F' + ((K1 * vH) << 25) + ((K1 * vL) << 2))
+   d    = sat(d' + ((K2 * vH) << 11) + ((K2 * vL) >>> 12), 48)
 
-   RH   = R[31:23]                         RL = R[22:0]
-   P11  = pos((K1 * RH) + ((K1 * RL) >>> 23))
-   P12  = sat((K2 * RH) + ((K2 * RL) >>> 23), 48)
    P22  = pos(P22' - ((K2 * P12'H) << 1) - ((K2 * P12'L) >>> 22))
+   if K1[22]:                                              (K1 >= 1/2)
+       RH  = R[31:23]                      RL = R[22:0]
+       P11 = pos((K1 * RH) + ((K1 * RL) >>> 23))
+       P12 = sat(((K2 * RH) << 2) + ((K2 * RL) >>> 21), 48)
+   else:
+       P11 = pos(P11' - ((K1 * P11'H) << 1) - ((K1 * P11'L) >>> 22))
+       P12 = sat(P12' - ((K1 * P12'H) << 1) - ((K1 * P12'L) >>> 22), 48)
 
-The measurement takes f alone, so the update's rows are
-``P11 = P11' R / S`` and ``P12 = P12' R / S``. Written as K1 x R and K2 x R,
-P11 has the sign of K1, which is that of P11' and never negative, so the
-diagonal cannot lose its sign through rounding. P22 takes the usual form
-``P22' - K2 P12'``. In exact arithmetic (P11, P12, P22) then stays positive
-semi-definite. The K x R rows round P11 and P12 in steps of about
-R / 2^23, so a small block under a large R can be left slightly indefinite,
-and if R then falls to a few units, ``P22' - K2 P12'`` can fall below 0 and
-its floor is reached. The saturation run's channel 7 does this with R of
-4,255,865,405 and then 1.
+The f correction is exact. It is formed in two words like the prediction:
+``fine' + ((K1 * vH)[6:0] << 25) + ((K1 * vL)[29:0] << 2)`` (below 2^34) gives
+the new fine word and a carry of 0 to 2, and
+``f' + ((K1 * vH) >>> 7) + ((K1 * vL) >>> 30) + carry``, saturated to 48
+bits, gives f, with the fine word saturated as in the prediction.
 
-The two INIT updates write p, f, d, P00, P01, P02 and P12 as 0, and P11 and
-P22 as 2^32. That initial uncertainty (2^16 FW units, 2.3 x 10^-10) still
-gives K1 near 1 in the first tracking update for any R up to 2^28. A start at
-2^40, as in release 1.0, made ``P22' - K2 P12'`` cancel two terms near 2^39
-in the second tracking update and keep the 2^-23 step of K2 times P12', so P22
-departed from the floating-point reference by several percent, and d and f
-with it, until the filter forgot the start.
+K2 is ``P12' / S`` scaled by 2^21 in stored units, that is the drift gain in
+steps of 2^-37 per update, 2^14 finer than 1.1's Q0.23. The headroom of the
+``>>> 2`` in N2 holds the largest ratio, since ``P12' / S`` stays below
+3 x 2^-16 per update (at most 1.5 / tau after a step, and falling with every
+correction in between). The measurement takes f alone, so the rows are
+``P11 = (1 - K1) P11'``, ``P12 = (1 - K1) P12'`` and
+``P22 = P22' - K2 P12'``. Written as K x R while K1 is at least one half and
+as ``(1 - K1) P'`` below, each row keeps its precision whether P11' is far
+above R (the first edges) or far below it (many edges in a step), and P11
+never changes sign. K1 never exceeds 1 - 2^-23, so ``(1 - K1) P11'`` stays
+positive.
+
+The two INIT updates write p, f, fine, d, P00, P01, P02 and P12 as 0, P11 and
+P22 as 2^40 and the step count as 2^15 - 128. P11 of 2^40 (2^20 FW units,
+3.7 x 10^-9) gives K1 above 0.996 in the first tracking update for any R.
+P22 of 2^40 is a standard deviation of 32 FW units per update, which covers
+the largest drift at every channel count (1.48 x 10^-8 per second at eight
+channels, 1.24 x 10^-8 at ten). The first step follows INIT by 128 updates,
+so that the bench's runs see a step. Until that step P12 is 0 and d is not
+corrected.
 
 The model holds a floating-point reference of this estimator
 (model/float_ref.py): the same equations in real arithmetic, with the
-saturations, the block hold and the floor of the diagonal, but with exact
-gains (``1 / S``) and no floored product or split operand. From the same INIT
-state, the same FW of every tracking update and the same history average of
-every HOLD update from the averager, each word x of the
-fixed-point estimator stays within the following bound of the reference
-value x_ref after every update, in the cases measured below (Q1 and Q2 at
-2^16):
+saturations, the block hold, the step and the selection of the rows by K1,
+but with exact gains (``1 / S``), an exact Q2 / 3 and no floored product or
+split operand. From the same INIT state, the same FW of every tracking
+update and the same history average of every HOLD update from the averager,
+each word x of the fixed-point estimator stays within the following bound of
+the reference value x_ref after every update, in the cases measured below:
 
 .. code-block:: text
 
    |x - x_ref| <= B(x) + |x_ref| / 2^16
-   p only:        plus |A| for each HOLD update since the last LOCK update
+   p only:        plus |A| for each update since the last tracking or
+                  build-out update
 
-The absolute terms and the largest deviations measured are given in the
-following table, for the holdover bench run (every channel, its updates taken
-from the model's run) and for a long case. The long case tracks a drifting
-+4.6 ppm reference (drift 1,000 FW units per update, FW noise +-2^12) for
-300 updates, holds over for 5,000 (past the block hold, which comes in the
-1,859th), tracks again for 300 and holds over for 3,000, with A of about
-1.55, Q0 = R = 2^20 and Q1 = Q2 = 2^16, from the estimator and from the
-averager. Each absolute term is at least twice the largest need, rounded up
-to a power of two, and no deviation uses more than 72% of its bound.
-tests/test_estimator.py checks the bound on both cases, and checks that the
-1.0 arithmetic and a copy of 1.1 with 1.0's 24-bit covariance operands both
-break it.
+f is compared with its fine word. The following table gives B(x) and the
+largest excess over the relative term that each case reached. The holdover
+run is the bench's (every channel, its updates taken from the model's run).
+The long case of release 1.1 (a drifting +4.6 ppm reference tracked for 300
+updates, 5,000 held, 300 tracked and 3,000 held, Q0 = R = 2^20,
+Q1 = Q2 = 2^16) is run from the estimator and from the averager. The 1 Hz
+cases track a +4.6 ppm reference drifting by 10^-10 per second with FW noise
+of 10^-11 for 150 edges and hold over for 600 s. The drift cases track 1 Hz
+edges for 1,500 s at the smallest drift (FW rounding only, R = 2^20) and
+150 s at the largest (noise 10^-11) with Q1 = Q2 = 0, and hold over for
+3,600 s and 600 s. The Q = 0 case is the long case with Q1 = Q2 = 0. After a
+holdover of many steps only f, d and FW are compared, because the
+covariance's difference then grows with the square of the steps. Each B is
+at least twice the largest excess, rounded up to a power of two.
+tests/test_estimator_1v2.py checks the bound on every case and checks that a
+1.2 copy with 1.1's K2 step of 2^-23 breaks it.
 
-======= ========= ============== ============== ==============
-word    B(x)      holdover run   long, estim.   long, averager
-======= ========= ============== ============== ==============
-f       2^20      9.8e5          1.7e3          1.7e3
-d       2^22      1.6e6          1.0e3          1.0e3
-FW      2^13      2.3e4          1.7e3          0
-p       2^20      9.0e5          1.6e3          2.6e8
-P00     4         2              9.5e5          9.5e5
-P01     2^15      56             1.2e7          1.2e7
-P02     2^9       7.9            4.9e3          4.9e3
-P11     2^12      1.7e3          5.6e6          5.6e6
-P12     2^8       1.1e2          3.0e3          3.0e3
-P22     2^15      2.2e3          1.1e4          1.1e4
-======= ========= ============== ============== ==============
+======= ====== ========= ========= ========= ========= ========= =========
+word    B(x)   holdover  long      long,     1 Hz,     smallest  Q = 0
+               run       case      averager  8 and 10  and
+                                             channels  largest
+======= ====== ========= ========= ========= ========= ========= =========
+f       2^28   9.8e7     0         0         0         0         1.0e4
+d       2^37   5.1e10    1.8e7     1.8e7     1.8e7     1.7e7     6.0e8
+FW      2^15   1.5e4     0         0         0         0         1.0e4
+p       2^4    0         0         0         0         0         0
+P00     4      0         0         0         0         0         0
+P01     2^11   6.2       7.6e2     7.6e2     0         0         7.7e2
+P02     2^12   0         1.4e3     1.4e3     0         0         1.4e3
+P11     2^19   22        78        78        1.5e5     1.6e5     78
+P12     2^19   1.6       39        39        4.4e4     1.8e5     39
+P22     2^21   1.9e5     2.0e5     2.0e5     5.8e4     9.2e5     2.5e5
+======= ====== ========= ========= ========= ========= ========= =========
 
-The deviations of f, d, FW and p in the holdover run come from channels whose
-FW swings by up to 5 x 10^8 in their first updates, where a gain's 2^-23 step
-times the innovation is several hundred FW units. In the long case, whose FW
-is steady, f stays within 2 x 10^-6 of the reference. From the averager, p
-departs by up to A per HOLD update, since g is floored, and the covariance
-terms of the long case are large only against values near 2^45.
+The terms of f and d come from the holdover run's channels, whose FW swings
+by up to 5 x 10^8 in their first updates, so that a gain's last LSB times the
+innovation is some 10^4 FW units and the following innovations carry it. The
+terms of P11, P12 and P22 come from the first tracking updates after INIT,
+where ``P22' - K2 P12'`` cancels terms near 2^39 with K2 known to 2^-22. The
+P01 and P02 terms are the floored A products summed over the 5,000 updates
+of a holdover. With Q1 = Q2 = 0, P11 after 300 tracking updates of the long
+case is 6,055 against 6,026, where release 1.1 gave 40,571 against 13,911.
+P22 there stays within its absolute term but not near the reference
+(268,249 against 14,348), because the error of those first updates is never
+forgotten without process noise.
 
-The bound is not met with Q1 = Q2 = 0. The subtracted ``(K2 * P12'L) >>> 22``
-then floors to 0 once K2 P12' falls below 2^23, so P22 stalls near 33
-instead of falling below 1, and P11, K1 and K2 stay about three times too
-large (P11 of 40,571 against 13,911 after 300 tracking updates of the long
-case). This precision limit is listed as open.
+The following figures were measured on the model
+(``test_one_hertz_reference_converges_and_holds_over``,
+``test_drift_resolved_and_held``). A 1 Hz reference converges at four, eight
+and ten channels to within 5 x 10^-12 of its frequency and 0.4% of its drift
+by the 30th edge, and to 1.3 x 10^-12 and 0.04% by the 150th. The smallest
+drift is resolved over a 1,500 s run (mean of the last 750 edges
+1.142 x 10^-16 against 1.157 x 10^-16 per second), and after 3,600 s of
+holdover f is 3.2 x 10^-14 from the reference. The largest drift is held to
+8.6 x 10^-12 after 600 s of holdover.
+
+Two limits of release 1.2 are open. The covariance has no room below its
+LSBs, so with small or no process noise ``P22' - K2 P12'`` stops falling
+once K2 P12' is below one LSB, near P22 of 20 to 40 (3 x 10^-8 FW units
+squared per update squared), and P11 stops near sqrt(R) when a fast
+reference gives many edges in one step. The estimator then acts with a
+fixed gain, so the d noise floor is set by R rather than by the tracking
+time (about 2 x 10^-14 per second with FW noise of 10^-12 at 1 Hz and R
+matched to it, and 1.2 x 10^-17 per second with R = 2^20 and FW rounding
+only). A fast reference learns d only after each step, since P12 falls with
+every correction within a step, so its drift converges over several steps
+(0.78 of a 10^-9 per second drift after three steps at eight channels with
+FW noise of 10^-12).
 
 Release 1.0 took ``P >>> 24`` as the 24-bit operand of every covariance
-product, so once P11, P12 and P22 fell near R the terms quantized to 0 or -1
-and the matrix lost its sign within about ten tracking updates (P11 < 0, then
-S = 1 and gains at +-1). It computed p, P00 to P02, a gain K0 and the A2 and
-Q0 terms in LOCK but cleared p on entering HOLD, so none of them reached an
-output. In HOLD it added ``A * f16`` to p, so the alarm measured the output
-against the nominal frequency, and a reference lost at a constant +4.6 ppm
-raised it even with a right holdover word, as ``|p|`` grew by about 4.6 us a
-second. Its innovation was saturated to 24 bits (2^23 FW units, 0.03 ppm), so
-such an offset took thousands of updates to learn, and until then the
-holdover word was wrong. It also wrote P00, P11 and P22 as 2^40 in INIT. Release 1.1
-answers the three faults with the split 48-bit operands and the K x R rows,
-with a time error that is zero outside HOLD and reaches the alarm, and with p
-counted against the estimated frequency.
+product, so the matrix lost its sign within about ten tracking updates. It
+integrated f into p in HOLD, so a reference lost at +4.6 ppm raised the alarm
+with a right holdover word, and its 24-bit innovation took thousands of
+updates to learn such an offset. Release 1.1 advanced the covariance in every
+update in FW units, so that from INIT (P11 and P22 of 2^32) a reference
+slower than about one edge in 1,900 updates at Q1 = Q2 = 2^16 carried P11 past
+2^47 between edges and the drift estimate diverged. Its d in FW units per
+update (4.6 x 10^-10 per second) held no aging, its holdovers after
+prediction-only updates started from p = 0, its floored g made an averager
+word one unit above f raise the alarm after 1,001 updates at PLIM 1,000, and
+its bound failed with Q1 = Q2 = 0. Release 1.2 answers these with the step,
+the fine word and d's unit, p counted from the last edge, the rounded g and
+the finer P12 and P22, each covered by a case of
+tests/test_estimator_1v2.py that is a strict expected failure on 1.1.
 
 5.5 Frequency-history averager
 ------------------------------
@@ -451,13 +538,14 @@ INIT, so the average ramps up over the first 128 samples.
 In HOLD the channel sends ``clamp(f', FWLIM)`` when its holdover source bit
 is 1 (estimator) and ``clamp(HSUM >>> 7, FWLIM)`` when it is 0 (averager),
 and loads both FW and I with that value, so that the loop resumes from the
-holdover frequency when a reference returns.
+holdover frequency when a reference returns. The fine word does not reach
+the output.
 
-A channel's phase alarm bounds the time error against the lost reference
-together with the estimator's own uncertainty. It is set in HOLD while
-``|p| >>> 16`` plus one standard deviation exceeds PLIM, computed in every
-HOLD update from the predicted values as follows, and cleared in every other
-update.
+A channel's phase alarm bounds the time error against the reference since
+its last observed edge together with the estimator's own uncertainty. It is
+set in HOLD while ``|p| >>> 16`` plus one standard deviation exceeds PLIM,
+computed in every HOLD update from the predicted values as follows, and
+cleared in every other update.
 
 .. code-block:: text
 
@@ -467,17 +555,14 @@ update.
 
 W is limited to 2^23 - 1 so that ``W * W`` fits the 24 x 24 multiplier. As
 P00' stays below 2^47, the test is conservative only when the margin w
-exceeds 2^23. With A = 2^16 (1.0) one unit of ``|p| >>> 16`` is the update
-interval divided by 2^32, which is 1.79 fs at eight channels.
-
-Two limits of release 1.1 are listed as open. A holdover that follows
-prediction-only updates starts from p = 0 although the phase was not
-observed since the last edge, so the time error accrued by the estimate's
-own drift between edges does not reach the alarm (about 0.46 ns after a
-second at 1 Hz with a drift of 2 FW units per update). g is floored, so in a
-holdover from the averager a word one FW unit above f gives g = -1 in every
-update and ``|p| >>> 16`` grows by one per update, where the true error is
-a small fraction of a unit.
+exceeds 2^23. With A = 2^16 one unit of ``|p| >>> 16`` is the update
+interval divided by 2^32, which is 1.79 fs at eight channels. A holdover
+that follows prediction-only updates starts from the error accrued since
+the last edge (0.46 ns one second after the last edge of a 1 Hz reference
+with a drift of 2 FW units per update, ``test_holdover_after_prediction_keeps_time_error``),
+and a holdover from an averager word one FW unit above f gives g = 0 and
+raises no alarm in 10,000 updates at PLIM 1,000
+(``test_averager_one_unit_above_f_raises_no_alarm``).
 
 The ``alarm`` output is the OR of:
 
@@ -487,50 +572,44 @@ The ``alarm`` output is the OR of:
 * ``synth_status[0]`` low (synthesizer unlocked), masked by
   ``ALARM_MASK[17]``.
 
-The bench cases of release 1.1 (tests/cases/release_1v1, written by
-``python3 -m model.gen_cases --release 1.1``) have the stimulus of the 1.0
-cases, except the PLIM brackets of the holdover and saturation runs, and
-differ from them in the four runs of the following table. The other eight
-runs hold over only from the averager and are the same.
+The bench cases of release 1.2 (tests/cases/release_1v2, written by
+``python3 -m model.gen_cases --release 1.2``) have the stimulus of the 1.1
+cases, except the PLIM brackets and alarm checks of the holdover and
+saturation runs, and add the run ``slow_drift``. They differ from the 1.1
+cases in the runs of the following table. The other eight runs hold over
+only from the averager without prediction-only updates before, or never
+reach the estimator's output, and are the same.
 
 ========== ================================== ==============================
-run        moved from 1.0                     cause in the estimator
+run        moved from 1.1                     cause in the estimator
 ========== ================================== ==============================
-holdover   estimator words of channels 0, 2,  f and d from the 48-bit
-           4, 5 (forced) and 3 (disqualified) innovation and a covariance
-           and all their later words, as FW   that keeps its sign
-           and I take them
-holdover   PLIM bracket of channels 4 and 5,  the limit is ``|p| >>> 16``
-           and their phase alarms             plus one standard deviation
-holdover   channel 2 alarm (PLIM 2,000) low   from the estimator p no
-           in the forced holdover: two alarm  longer integrates f, and
-           checks, STATUS and CHAN_STATUS     sqrt(P00) stays below 2,000
-holdover   channel 3 alarm (PLIM 100) set in  one standard deviation,
-           its first HOLD update: one alarm   sqrt(Q0) = 1,024, exceeds
-           check                              PLIM
-holdover   channel 6 (+4.6 ppm): holdover     1.1 learns the offset and
-           words and CHAN_FW at +4.6 ppm,     counts p against f, so its
-           alarm low from the fifth HOLD      alarm stays low where 1.0's
-           update on (alarm checks and        rises
-           CHAN_STATUS)
-rates      estimator words of channel 2       1.0's covariance lost its
-           (frame 29), channel 0 (51 to 57)   sign or definiteness, and its
-           and channel 1 (54 to 57)           innovation saturated
-saturation estimator words of channel 2       FW swings by FWLIM, which
-           (frames 38 to 190)                 1.0's 24-bit innovation cut
-                                              to 2^23
-saturation channel 4 alarm (PLIM 1,000,000)   p counts f against the word
-           set in frames 38, 40 and 41:       sent, which is the history
-           three alarm checks and             average, where 1.0's p
-           CHAN_STATUS                        integrated f
-saturation PLIM bracket of channels 5 and 6,  the limit is ``|p| >>> 16``
-           their phase alarms and their       plus one standard deviation,
-           words from frame 66 on, as FW and  and f and d follow the 48-bit
-           I take them; channel 7's holdover  innovation and a covariance
-           words (frames 185 to 190)          that keeps its sign
-reset_cfg  channel 1's holdover word from     f from the 48-bit innovation
-           the estimator in frame 9           and a covariance that keeps
-                                              its sign
+holdover   estimator words of channels 0, 2,  the covariance advances only
+           4 and 5 from frame 35 and of       at the step of the 128th
+           channel 3 from frame 45, and all   update, so the gains of the
+           their later words, as FW and I     first edges differ, and d is
+           take them                          not corrected before it
+holdover   PLIM bracket and phase alarms of   the limit follows the new
+           channels 4 and 5 (stimulus)        P00 and p
+holdover   channel 6 (+4.6 ppm): holdover     f carries its fine word and p
+           words from frame 166               its prediction-only updates
+rates      estimator words of channel 2       prediction-only updates and
+           (frame 29), channel 0 (51 to 57)   holdovers from slow
+           and channel 1 (54 to 57)           references follow d in its
+                                              new unit
+saturation estimator words of channel 2       as in the holdover run
+           (frames 38 to 190) and of
+           channels 5 and 6 (66 to 190), the
+           PLIM brackets of 5 and 6
+           (stimulus)
+saturation channel 7's holdover words         the rows of the correction
+           (frames 185 to 190)                are chosen by K1
+reset_cfg  channel 1's holdover word from     d is 0 before the first step
+           the estimator in frame 9
+slow_drift new: channel 0 with an edge every  1.1 held its (f, d) block
+           40 frames at Q2 = 2^32 - 1, and    between those edges; d's fine
+           channel 1 drifting by about 1 ppm  part reaches f in HOLD
+           over the run, both holding over
+           from the estimator
 ========== ================================== ==============================
 
 5.7 Frequency monitor
@@ -596,7 +675,8 @@ memory         words     contents
 u_chan_state   16c+0..4  E and LASTCNT; I, mode, stored input; FW;
                          AVG_ACC and count; HSUM and history pointer
 u_history[h]   0..255    samples of channel 2h (0..127) and 2h+1 (128..255)
-u_estimator    16c+0..8  p, f, d, P00, P01, P02, P11, P12, P22
+u_estimator    16c+0..10 p, f, d, P00, P01, P02, P11, P12, P22, the fine
+                         word of f, the step count
 u_monitor      16n+0..1  last timestamp; last count, qualified, good and
                          idle counts
 u_gains        16c+0..15 channel gains and limits (section 8 of interface)
@@ -613,27 +693,31 @@ of one slot (products, reads and writes of each memory, and the dependent
 chain) is model/slot_table.csv, which the reference model checks
 (``python3 -m model.check_slots``): at most one product per multiplier and
 one access per macro in each cycle, every operand produced before it is
-used, and the longest dependent chain within 96 cycles, which is twelve
-steps of eight. The HOLD terms of p, P00, P01 and P02 are issued in every
-update and kept only in HOLD, so one table serves every kind of update. Its
-longest chain, from the read of P11 through the prediction, S, the three
-Newton-Raphson steps and K1 to the write of the corrected f, takes 51
+used, each memory word read and written at most once within the channel's
+16, and the longest dependent chain within 96 cycles, which is twelve steps
+of eight. The time-error terms, the step's sums and the correction are
+issued in every update and kept by write enables (the time-error terms in
+prediction-only and HOLD updates, the step in the update that closes it, the
+correction in tracking updates), so one table serves every kind of update,
+and each write row lists every source of its word. Its longest chain, from
+the read of P11 through the step's Q2 / 3 product, S, the three
+Newton-Raphson steps, K1 and the two words of the corrected f, takes 59
 cycles. The table's summary is given in the following table.
 
 ==================== =========================================================
 item                 per slot
 ==================== =========================================================
-products             33 (at most 192)
+products             36 (at most 192)
 u_gains reads        slot cycles 0 to 15
 u_chan_state         5 reads at the start, 5 writes at the end
-u_estimator          9 reads at the start, 9 writes at the end
+u_estimator          11 reads at the start, 11 writes at the end (85 to 95)
 u_history[c/2]       1 read and 1 write when a sample is complete
 free u_gains cycles  every cycle from 16 to 95 (AXI)
 ==================== =========================================================
 
-In INIT the channel's slot writes its state and estimator words with zeros,
-except P11 and P22, which are written with 2^32, and writes 64 history
-samples with zeros in each of its two INIT updates.
+In INIT the channel's slot writes its state and estimator words with the
+values of section 5.4 and writes 64 history samples with zeros in each of
+its two INIT updates.
 
 In the monitor window, turn n reads the monitor settings of input n from
 ``u_gains`` in turn cycles 0 to 3 and its two ``u_monitor`` words in turn
