@@ -47,10 +47,53 @@ foreach port {scan_en test_mode} {
 repair_design
 
 # ------------------------------------------------------------------------------
+# Port buffers at their pins
+# ------------------------------------------------------------------------------
+
+# The placer draws a port buffer toward the logic that it feeds, which left
+# most AXI buffers over a millimetre from their pins in one layout, and a top
+# then sees that wire as the pin's own load. Each buffer is put at its pin
+# and held there through the timing-driven placement.
+set core [$block getCoreArea]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} {
+            lappend buffers [$iterm getInst]
+        }
+    }
+    if {[llength $buffers] != 1} {
+        continue
+    }
+    set buffer [lindex $buffers 0]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], $x))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], $y))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend port_buffers $buffer
+}
+detailed_placement
+foreach buffer $port_buffers {
+    $buffer setPlacementStatus FIRM
+}
+puts "[llength $port_buffers] port buffers placed at their pins"
+
+# ------------------------------------------------------------------------------
 # Timing-driven placement and legalization
 # ------------------------------------------------------------------------------
 
 global_placement -density $place_density -timing_driven -routability_driven -incremental
+foreach buffer $port_buffers {
+    $buffer setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 repair_timing -setup
 
