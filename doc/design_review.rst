@@ -14,7 +14,9 @@ requirements and the plan. Each finding below gave a concrete failing case,
 was accepted, and changed the plan as stated. A second review of the plan
 added the cases of section 3. The estimator change of release 1.1 was
 reviewed in the same way, by a reviewer who had only the requirements and
-the 1.1 specification, and its findings are in section 4. The "Covered by" column names the bench run,
+the 1.1 specification, and its findings are in section 4. The release 1.2
+estimator was reviewed against its specification and reference model, and its
+findings are in section 5. The "Covered by" column names the bench run,
 script or sign-off item that shows each case; a row whose coverage does not
 exist yet says so.
 
@@ -302,3 +304,145 @@ README and in section 5.4 of the plan.
        ``test=saturation``, channels 5 and 6).
      - Bench run ``test=saturation``.
 
+
+5 Review of the release 1.2 estimator
+=====================================
+
+Cases were worked through sections 5.1 and 5.3 to 5.6 and 6 of the
+specification and the gains words of the interface, and run on the reference
+model and its floating-point reference. The following were found sound. The
+fine word and the two-word add of f carry and saturate correctly for negative
+f and d. d's LSB is 1.07 x 10^-19 per second at eight channels (the smallest
+drift is 1,078 LSB, 673 at four channels) and its range +-1.5 x 10^-5 per
+second. The step's sums match the discretisation in stored units, and Q1 and
+Q2 convert per second as the interface states. The time-error lines match
+their covariance units, and a 1 Hz reference gives at most 7, 4 and 4 steps
+between edges at four, eight and ten channels. Edges 2, 4 and 10 s apart, with
+a first edge before the first step, bring d within 1% of a 10^-10 per second
+drift by the tenth edge (``test_slow_edges_learn_drift``). After a holdover of
+four hours with Q2 of 0, 2^20 and 2^32 - 1, f is within 3 x 10^-11 of the
+reference from the first edge back, and d within 0.5 to 1.5 times the drift
+from the fifth, also where the block is held in the holdover (Q2 = 2^32 - 1,
+``test_return_after_four_hour_holdover``). The slot table's longest chain is
+59 cycles (P11 through the step, S, three Newton-Raphson steps, K1 and both
+words of f), with 36 products (20 and 16), one access per macro in each cycle
+and 11 estimator words within the channel's 16.
+
+The tests named are in tests/test_review_1v2.py. The findings are given in
+the following table, and each test named there is a strict expected failure
+unless stated otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The first step after INIT, in update 128, sets P12 = 2 P22 = 2^41 and
+       P11 = 2^41, so a first edge after it gets K2 of 2^-16 per update and
+       takes the reference's offset as drift. A 1 Hz reference at
+       +4.6 ppm with a first edge 1,000 updates after the build-out (eight
+       channels, the 1 Hz case's R and Q) gives d = 9.1 x 10^-6 per second
+       after that edge, f is 2.9 x 10^-7 off at the third edge and
+       7.1 x 10^-8 off at the 31st, where the 1 Hz case asks for
+       2 x 10^-11. A first edge 1.5 s after the build-out still leaves f
+       9.2 x 10^-10 off at the 31st edge. The bench runs and the 1 Hz cases
+       have their first edge before update 128, but a channel enabled on a
+       running 1 Hz reference finds it there in 999 cases of 1,000. The
+       floating-point reference does the same.
+     - serious
+     - Hold the step count in HOLD and build-out updates until the first
+       tracking update after INIT, so that the first correction finds
+       P12 = 0 and leaves d at 0. A first edge before the step converges
+       within the 1 Hz case's limits.
+     - ``test_first_edge_after_a_step_converges``
+   * - S2
+     - With FW noise, d never resolves the smallest drift. A 1 Hz reference
+       with the smallest drift, FW noise of 10^-12, R matched and
+       Q1 = Q2 = 0 is tracked for 20,000 edges. The floating-point d ends
+       within 0.5% of the drift, while P22 stops at 9 LSB and the fixed-point
+       d swings by up to 7.3 x 10^-14 per second (630 times the drift) over
+       the last 2,000 edges. B(d) of 2^37 LSB is 1.5 x 10^-8 per second,
+       above the largest drift, so the bound holds throughout.
+     - serious
+     - Open. P12 and P22 need about 2^20 more range below their LSB (a
+       shared exponent for the (f, d) block, or wider words), and B(d)
+       should be stated against the smallest drift.
+     - ``test_smallest_drift_resolved_with_fw_noise``
+   * - S3
+     - An averager word within half a fw16 unit of f gives g = 0, so p does
+       not move. Locked at +4.6 ppm with Q0 = Q1 = Q2 = 0, then held over
+       from an averager word 2^15 - 1 FW units above f (1.16 x 10^-10, about
+       10 us a day), ``|p| >>> 16`` stays 0 and the alarm stays low at
+       PLIM = 1,000, where the reference's alarm rises in HOLD update 1,996.
+       The allowance of p in the bound (``|A|`` per update since the last
+       edge) is twice this dead band.
+     - moderate
+     - Form A (f - u) / 2^16 from the split difference as the covariance
+       terms are, ``((A * DH) << 8) + ((A * DL) >>> 15)`` with D = f - u,
+       one more product and no new word, and drop the allowance of p to a
+       few LSB.
+     - ``test_averager_half_unit_above_f_raises_alarm``
+   * - S4
+     - Every A product of the time-error terms is floored, so with P11 and
+       P12 below 2^16 and A = 2^16 all of them are 0. Locked for 300 updates
+       with Q0 = Q1 = Q2 = 0 (P11 = 6,055, P12 = 12,067) and held over from
+       the estimator, P00, P01 and P02 stay 0, and the bound fails for P00 in
+       HOLD update 1,674 (0 against 4.0), for P01 in 17,564 and for P02 in
+       22,272. The bound thus covers these words for about 1,600 updates
+       (13 ms), and not the alarm's P00 over a holdover of many steps.
+     - minor
+     - Round the A products (add half the weight shifted out), or give
+       B(P00) to B(P02) per HOLD update. The plan should say which
+       holdover length the alarm's standard deviation is bounded for.
+     - ``test_time_error_covariance_follows_reference_in_holdover``
+   * - S5
+     - The product p_pred, issued in cycle 18, is summed in cycle 20, where
+       acc0 forms S and acc1 forms P12p, so three sums fall on two
+       accumulators. model.check_slots does not count the sums of product
+       rows and passes the table. A*P12H, issued in cycle 10, is summed only
+       by P01p in cycle 17, and no row names the register that holds it.
+     - moderate
+     - Issue p_pred in cycle 15 (g is usable from 14, and acc1 is free in
+       17), which passes the checker with at most two sums in every cycle,
+       count product sums in model.check_slots, and name the holding
+       register of A*P12H.
+     - ``test_slot_table_sums_fit_two_accumulators``, and the fix passes in
+       ``test_slot_table_sums_fit_with_time_error_issued_earlier``
+   * - S6
+     - Q2 = 1 is a drift variance of 7.9 x 10^-28 per second cubed at eight
+       channels, which lets the drift wander by 8.2 x 10^-12 per second in a
+       day, 7 x 10^4 times the aging. The 1 Hz case's drift noise of
+       10^-30 rounds to Q2 = 0, so that case runs without drift noise.
+     - minor
+     - Open, with S2. A finer Q2 needs a finer P22.
+     - ``test_q2_holds_the_drift_noise_of_the_one_hertz_case``
+   * - S7
+     - A and A2 are separate narrow words, so an update between their
+       writes uses the new A with the old A2. A written in HOLD changes the
+       scale of the later terms of p but not of the stored p, so the alarm
+       compares a sum of two scales with PLIM.
+     - minor
+     - Form A2 in the slot from A (a free product), and state that A and
+       PLIM are changed only outside HOLD.
+     - Not covered.
+   * - S8
+     - Section 5.4 gives the largest P22 as 2^40 "(section 5.6)", but the
+       INIT values are in 5.4, and the condition
+       ``n^2 2^30 P22 < 2^47`` holds for 11 steps only with P22 in FW units
+       squared per update squared (2^10), not in the stored word (2^40)
+       named beside it. The interface says ``|p| >>> 16`` stays below 2^31,
+       but p = -2^47 gives 2^31.
+     - minor
+     - State the condition in stored units, ``n^2 P22 < 2^47``, cite
+       section 5.4, and give 2^31 as the largest ``|p| >>> 16``.
+     - Not covered (documentation).
+
+The RTL, the INIT slot program (its 64 history writes are not in the slot
+table), enable, disable and reset in mid-update, and an FWLIM clamp in HOLD
+were judged from the text only. A gains write of Q or R in HOLD takes effect
+at the next step or correction and was found sound.
