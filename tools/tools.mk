@@ -87,6 +87,12 @@ $(VIEW_CHECK_DIR)/view_ports_%.tsv: $(VIEWS_DIR)/done flow/view_check.tcl
 	$(call logged,VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) CHECK_DIR=$(VIEW_CHECK_DIR) \
 	    $(LAYPNR) -exit flow/view_check.tcl,$(VIEW_CHECK_DIR)/$*.log)
 
+# The netlist view timed flat, each corner in a session of its own
+$(VIEW_CHECK_DIR)/view_flat_%.tsv: $(VIEWS_DIR)/done flow/view_flat.tcl $(FUNC_SDC)
+	@mkdir -p $(@D)
+	$(call logged,VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) CHECK_DIR=$(VIEW_CHECK_DIR) \
+	    $(LAYPNR) -exit flow/view_flat.tcl,$(VIEW_CHECK_DIR)/flat_$*.log)
+
 # Four-state reset simulation of the netlist that scan-sim takes.
 .PHONY: x-sim
 
