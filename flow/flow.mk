@@ -182,9 +182,10 @@ measure: $(FINAL_DEF) $(VIEWS_DIR)/done $(FINAL_REPORTS) $(CTS_OFFSETS)
 
 # The views at an empty top against the sign-off run in VIEW_SIGNOFF, which
 # must have timed the same layout (at least --only slack).
-view-check: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/view_ports_$(corner).tsv)
+view-check: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/view_ports_$(corner).tsv $(VIEW_CHECK_DIR)/view_flat_$(corner).tsv)
 	python3 scripts/view_check.py --signoff $(VIEW_SIGNOFF) --def $(FINAL_DEF) \
-	    $(foreach corner,$(VIEW_CORNERS),--ports $(corner)=$(VIEW_CHECK_DIR)/view_ports_$(corner).tsv)
+	    $(foreach corner,$(VIEW_CORNERS),--ports $(corner)=$(VIEW_CHECK_DIR)/view_ports_$(corner).tsv \
+	        --flat $(corner)=$(VIEW_CHECK_DIR)/view_flat_$(corner).tsv)
 
 # Every stage whose inputs changed (all of them in a clean checkout), the
 # sign-off run, recorded in runs/signoff.csv, then the project's own
@@ -198,7 +199,7 @@ signoff-layout: gds views timing offsets schedule-slack
 
 .NOTPARALLEL: signoff-steps
 
-signoff-steps: signoff-run measure scan-sim x-sim
+signoff-steps: signoff-run view-check measure scan-sim x-sim
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
