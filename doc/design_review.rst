@@ -407,12 +407,17 @@ unless stated otherwise.
        rows and passes the table. A*P12H, issued in cycle 10, is summed only
        by P01p in cycle 17, and no row names the register that holds it.
      - moderate
-     - Issue p_pred in cycle 15 (g is usable from 14, and acc1 is free in
-       17), which passes the checker with at most two sums in every cycle,
-       count product sums in model.check_slots, and name the holding
-       register of A*P12H.
-     - ``test_slot_table_sums_fit_two_accumulators``, and the fix passes in
-       ``test_slot_table_sums_fit_with_time_error_issued_earlier``
+     - Fixed. p_pred is issued in cycle 15 and lands alone in cycle 17.
+       A*P12H is issued in cycle 16 as the product of P01p and summed with
+       Z01 when it lands in cycle 18, beside P11p. The high part of K1*vH,
+       which F_HI reads in cycle 62, is held in the register K1_VH.
+       model.check_slots now counts plain and product sums per cycle (at
+       most one in each accumulator) and fails a partial product whose
+       partner issues in another cycle, or that a later row reads without
+       a named holding register. The old table fails on all three.
+     - ``test_slot_table_sums_fit_two_accumulators`` (passes),
+       ``test_slot_table_sums_fit_with_time_error_issued_earlier`` and
+       ``test_crowded_slot_table_fails`` with the old table
    * - S6
      - Q2 = 1 is a drift variance of 7.9 x 10^-28 per second cubed at eight
        channels, which lets the drift wander by 8.2 x 10^-12 per second in a

@@ -695,7 +695,12 @@ chain) is model/slot_table.csv, which the reference model checks
 one access per macro in each cycle, every operand produced before it is
 used, each memory word read and written at most once within the channel's
 16, and the longest dependent chain within 96 cycles, which is twelve steps
-of eight. The time-error terms, the step's sums and the correction are
+of eight. A product is summed two cycles after it issues, so in each cycle
+the plain sums and the products that land may take at most the two
+accumulators, one sum each. A partial product is summed with its partner
+only when both issue in the same cycle, and any part of a product that a
+later row reads is held in a register that its row names. The time-error
+terms, the step's sums and the correction are
 issued in every update and kept by write enables (the time-error terms in
 prediction-only and HOLD updates, the step in the update that closes it, the
 correction in tracking updates), so one table serves every kind of update,
@@ -713,6 +718,7 @@ u_chan_state         5 reads at the start, 5 writes at the end
 u_estimator          11 reads at the start, 11 writes at the end (85 to 95)
 u_history[c/2]       1 read and 1 write when a sample is complete
 free u_gains cycles  every cycle from 16 to 95 (AXI)
+sums                 at most two in a cycle, one in each accumulator
 ==================== =========================================================
 
 In INIT the channel's slot writes its state and estimator words with the

@@ -17,6 +17,10 @@ MAX_PRODUCTS = 192
 GAINS_CYCLES = range(0, 16)
 CHANNEL_WORDS = 16
 WORD = re.compile(r"word (\d+)")
+JOINED = re.compile(r"(summed into|added to) (\w+)")
+HELD = re.compile(r"held in (\w+)")
+SUM_DELAY = 2
+ACCUMULATORS = ("acc0", "acc1")
 
 UNITS = {"u_gains", "u_chan_state", "u_estimator", "u_history",
          "mult0", "mult1", "acc0", "acc1", "norm"}
@@ -208,6 +212,8 @@ def check(rows, latencies):
                                   % (row.line, macro, word, kind, seen[word]))
                 seen.setdefault(word, row.line)
 
+    errors.extend(check_accumulations(rows, defined))
+
     products = [row for row in rows if row.kind == "mul"]
     if len(products) > MAX_PRODUCTS:
         errors.append("%d products, at most %d" % (len(products), MAX_PRODUCTS))
@@ -223,6 +229,47 @@ def check(rows, latencies):
     summary.append("longest dependent chain: %d cycles, %d steps of %d; last result usable "
                    "in cycle %d" % (longest, -(-longest // STEP_CYCLES), STEP_CYCLES, last))
     return errors, summary
+
+
+def check_accumulations(rows, defined):
+    """Sums per accumulator and cycle, and where each product result goes."""
+    errors = []
+    plain = defaultdict(list)
+    landing = defaultdict(list)
+    for row in rows:
+        if row.unit in ACCUMULATORS:
+            plain[row.cycle].append(row)
+        if row.kind != "mul":
+            continue
+        joined = JOINED.search(row.note)
+        if not joined:
+            landing[row.cycle + SUM_DELAY].append(row)
+            continue
+
+        # A partial product is summed with its partner only if both land together.
+        partner = defined.get(joined.group(2))
+        if (partner is None or partner.kind != "mul" or partner.cycle != row.cycle
+                or JOINED.search(partner.note)):
+            errors.append("line %d: product %s is neither summed on arrival nor held in a "
+                          "named register (%s)" % (row.line, row.result, joined.group(0)))
+            continue
+        held = HELD.search(row.note)
+        if held and held.group(1) == row.result:
+            continue
+        for reader in rows:
+            if row.result in reader.operands and reader is not partner:
+                errors.append("line %d: %s reads %s, which is summed into %s in cycle %d "
+                              "and held in no named register"
+                              % (reader.line, reader.result, row.result, partner.result,
+                                 row.cycle + SUM_DELAY))
+
+    # each product lands in whichever accumulator its cycle leaves free
+    for cycle in sorted(set(plain) | set(landing)):
+        names = [row.result for row in plain[cycle] + landing[cycle]]
+        if len(names) > len(ACCUMULATORS):
+            errors.append("cycle %d has %d sums on %d accumulators (%s)"
+                          % (cycle, len(names), len(ACCUMULATORS), ", ".join(names)))
+    return errors
 
 
 def main(argv=None):

@@ -270,7 +270,19 @@ def test_broken_slot_table_fails():
     assert "outside cycles 0 to 15" in result.stdout
 
 
+def test_crowded_slot_table_fails():
+    result = check_slots("tests/cases/slot_table_crowded.csv")
+    assert result.returncode == 1
+    assert "cycle 20 has 3 sums on 2 accumulators" in result.stdout
+    assert "product A_P12H is neither summed on arrival nor held" in result.stdout
+    assert "F_HI reads K1_VH" in result.stdout
+
+
 @pytest.mark.parametrize("line, message", [
+    ("8,acc0,add,X,,", "cycle 8 has 3 sums"),
+    ("11,mult0,mul,X,m Pc,m*CH summed into mCH", "neither summed on arrival"),
+    ("11,mult0,mul,Y,m Pc,m*CH summed into Z\n11,mult1,mul,Z,m Pc,m*CL\n16,acc1,add,X,Y,",
+     "held in no named register"),
     ("3,mult0,read,X,,", "cannot do a read"),
     ("120,acc0,add,X,,", "outside the slot"),
     ("20,u_gains,read,X,,", "outside cycles 0 to 15"),

@@ -19,6 +19,7 @@ from test_estimator_1v2 import (OFFSET, ONE_HERTZ_DRIFT, ONE_HERTZ_SIGMA,  # noq
                                 SMALLEST_DRIFT, Channel, edges_of, violations)
 
 SLOT_TABLE = os.path.join(ROOT, "model", "slot_table.csv")
+CROWDED_TABLE = os.path.join(ROOT, "tests", "cases", "slot_table_crowded.csv")
 JOINED = re.compile(r"(summed into|added to) \w+")
 
 FAULT_FIRST_EDGE = ("the first step after INIT sets P12 = 2 P22 = 2^41 beside P11 = 2^41, so "
@@ -31,8 +32,6 @@ FAULT_DEAD_BAND = ("g is rounded to whole fw16 units, so an averager word 2^15 -
                    "above f gives g = 0 and p never moves")
 FAULT_FLOORED_TERMS = ("the floored A products of P00, P01 and P02 lose up to one LSB per "
                        "update, so their bound holds only for short holdovers")
-FAULT_ACCUMULATORS = ("p_pred issued in cycle 18 is summed in cycle 20, where acc0 forms S "
-                      "and acc1 P12p, and the checker does not count product sums")
 FAULT_Q2_UNIT = ("Q2 = 1 is 7.9e-28 per second cubed at eight channels, so the drift noise "
                  "of the 1 Hz case (1e-30) rounds to Q2 = 0")
 
@@ -142,24 +141,26 @@ def crowded_cycles(rows):
     return {cycle: names for cycle, names in accumulations(rows).items() if len(names) > 2}
 
 
-def slot_rows():
-    rows, _, errors = check_slots.parse(SLOT_TABLE)
+def slot_rows(path=SLOT_TABLE):
+    rows, _, errors = check_slots.parse(path)
     assert not errors
     return rows
 
 
-@pytest.mark.xfail(strict=True, reason=FAULT_ACCUMULATORS)
 def test_slot_table_sums_fit_two_accumulators():
     assert not crowded_cycles(slot_rows())
 
 
 def test_slot_table_sums_fit_with_time_error_issued_earlier():
-    rows = slot_rows()
+    rows = slot_rows(CROWDED_TABLE)
     assert crowded_cycles(rows).keys() == {20}
     for row in rows:
         if row.result == "p_pred":
             row.cycle = 15
     assert not crowded_cycles(rows)
+
+    rows = slot_rows()
+    assert [row.cycle for row in rows if row.result == "p_pred"] == [15]
     _, latencies, _ = check_slots.parse(SLOT_TABLE)
     errors, _ = check_slots.check(rows, latencies)
     assert not errors
