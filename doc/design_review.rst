@@ -355,11 +355,13 @@ unless stated otherwise.
        running 1 Hz reference finds it there in 999 cases of 1,000. The
        floating-point reference does the same.
      - serious
-     - Hold the step count in HOLD and build-out updates until the first
-       tracking update after INIT, so that the first correction finds
-       P12 = 0 and leaves d at 0. A first edge before the step converges
-       within the 1 Hz case's limits.
-     - ``test_first_edge_after_a_step_converges``
+     - Fixed. INIT writes the step count as 2^15 - 128 with bit 15 set,
+       and the count does not advance while bit 15 is set and the update is
+       not a tracking update. The first tracking update advances it and
+       clears the bit, so the first correction finds P12 = 0 and leaves d
+       at 0, and the first step comes 127 updates later. The floating-point
+       reference does the same.
+     - ``test_first_edge_after_a_step_converges`` (passes)
    * - S2
      - With FW noise, d never resolves the smallest drift. A 1 Hz reference
        with the smallest drift, FW noise of 10^-12, R matched and

@@ -154,7 +154,8 @@ fine        32       fraction of f, 2^-32 FW units, unsigned (the word's
 d           48       estimated drift, 2^-32 FW units per update interval
                      (1.07 x 10^-19 per second at eight channels, range
                      +-2^15 FW units per update, +-1.5 x 10^-5 per second)
-step        15       update count within the channel's step
+step        16       update count within the channel's step, and in bit 15
+                     the wait for the first tracking update after INIT
 P00         48       var(p) / 2^32, so sqrt(P00) is a standard deviation of
                      ``p >>> 16``
 P01, P02    48       cov(p, f) / 2^16, and cov(p, d) with d taken in FW
@@ -302,7 +303,9 @@ update that closes a step:
                                   if that saturates, fine' = all ones (f' > 0)
                                   or 0 (f' < 0)
    d'    = d
-   STEP  = (step == 2^15 - 1)     step' = (step + 1) modulo 2^15
+   STEP  = (step == 2^15 - 1)     step' = (step + 1) modulo 2^15, or
+                                  step' = step while step[15] is set and
+                                  the update is not a tracking update
 
    Q2H   = Q2[31:24]              Q2L = Q2[23:1]
    X11   = P11 + P12 + P22 + Q1 + Q2H * 5592405 + ((Q2L * 5592405) >>> 23)
@@ -413,13 +416,19 @@ never changes sign. K1 never exceeds 1 - 2^-23, so ``(1 - K1) P11'`` stays
 positive.
 
 The two INIT updates write p, f, fine, d, P00, P01, P02 and P12 as 0, P11 and
-P22 as 2^40 and the step count as 2^15 - 128. P11 of 2^40 (2^20 FW units,
-3.7 x 10^-9) gives K1 above 0.996 in the first tracking update for any R.
-P22 of 2^40 is a standard deviation of 32 FW units per update, which covers
-the largest drift at every channel count (1.48 x 10^-8 per second at eight
-channels, 1.24 x 10^-8 at ten). The first step follows INIT by 128 updates,
-so that the bench's runs see a step. Until that step P12 is 0 and d is not
-corrected.
+P22 as 2^40 and the step count as 2^16 - 128, that is 2^15 - 128 with bit 15
+set. P11 of 2^40 (2^20 FW units, 3.7 x 10^-9) gives K1 above 0.996 in the
+first tracking update for any R. P22 of 2^40 is a standard deviation of 32 FW
+units per update, which covers the largest drift at every channel count (1.48
+x 10^-8 per second at eight channels, 1.24 x 10^-8 at ten). The step count
+advances only once the channel has had a tracking update since INIT, and the
+first step then comes 127 updates after that update, so that the bench's runs
+see a step. Until the first edge P12 is 0, so the first correction leaves d
+at 0 however late the edge comes. A step before it would give P12 = 2 P22
+beside P11 = P22, and the first edge would take the reference's offset as
+drift (``test_first_edge_after_a_step_converges``). The wait costs a test of
+bit 15, and the first advance clears it, so a count that wraps in a long
+holdover never waits again.
 
 The model holds a floating-point reference of this estimator
 (model/float_ref.py): the same equations in real arithmetic, with the
@@ -584,10 +593,11 @@ reach the estimator's output, and are the same.
 run        moved from 1.1                     cause in the estimator
 ========== ================================== ==============================
 holdover   estimator words of channels 0, 2,  the covariance advances only
-           4 and 5 from frame 35 and of       at the step of the 128th
-           channel 3 from frame 45, and all   update, so the gains of the
-           their later words, as FW and I     first edges differ, and d is
-           take them                          not corrected before it
+           4 and 5 from frame 35 and of       at the first step, 127
+           channel 3 from frame 45, and all   updates after the first
+           their later words, as FW and I     edge, so the gains of the
+           take them                          first edges differ, and d is
+                                              not corrected before it
 holdover   PLIM bracket and phase alarms of   the limit follows the new
            channels 4 and 5 (stimulus)        P00 and p
 holdover   channel 6 (+4.6 ppm): holdover     f carries its fine word and p
@@ -610,6 +620,20 @@ slow_drift new: channel 0 with an edge every  1.1 held its (f, d) block
            channel 1 drifting by about 1 ppm  part reaches f in HOLD
            over the run, both holding over
            from the estimator
+========== ================================== ==============================
+
+The fixes of the estimator review moved the 1.2 runs of the following table.
+The other runs are the same.
+
+========== ================================== ==============================
+run        moved                              cause
+========== ================================== ==============================
+holdover   channel 6: holdover words from     the first step waits for the
+           frame 166, and its CHAN_FW reads   first tracking update, so it
+           in the holdover (stimulus)         comes later and d differs
+slow_drift holdover words of channel 0 from   as in the holdover run
+           frame 223 and of channel 1 from
+           frame 221
 ========== ================================== ==============================
 
 5.7 Frequency monitor

@@ -24,7 +24,8 @@ RELEASE = RELEASE_1V2
 # Release 1.2 estimator: covariance step of 2^15 updates, 32 fraction bits of f
 STEP_LOG = 15
 STEP_UPDATES = 1 << STEP_LOG
-INIT_STEP_COUNT = STEP_UPDATES - 128
+STEP_WAIT = STEP_UPDATES
+INIT_STEP_COUNT = STEP_WAIT | (STEP_UPDATES - 128)
 INIT_P11_1V2 = 1 << 40
 INIT_P22_1V2 = 1 << 40
 FINE_BITS = 32
@@ -400,6 +401,8 @@ def time_error_predict_1v2(state, gains):
 
 def frequency_predict_1v2(state, gains):
     set_fine_frequency(state, sat80(fine_frequency(state) + state.d))
+    if state.step & STEP_WAIT:
+        return
     step = state.step == STEP_UPDATES - 1
     state.step = (state.step + 1) % STEP_UPDATES
     if step:
@@ -415,15 +418,17 @@ def estimator_predict_1v2(state, gains, keep):
 def frequency_advance_1v2(state, gains, count):
     """count prediction-only or HOLD updates of f, fine, d, step and the block."""
     while count:
-        run = min(count, STEP_UPDATES - state.step)
+        run = count if state.step & STEP_WAIT else min(count, STEP_UPDATES - state.step)
         total = fine_frequency(state) + run * state.d
         # f moves in a straight line, so it saturates within the run only if
         # it ends beyond the limit
         set_fine_frequency(state, sat80(total))
+        count -= run
+        if state.step & STEP_WAIT:
+            continue
         state.step = (state.step + run) % STEP_UPDATES
         if state.step == 0:
             covariance_step(state, gains)
-        count -= run
 
 
 def kalman_gains_1v2(state, gains):
@@ -440,6 +445,10 @@ def innovation_1v2(state):
 
 
 def estimator_correct_1v2(state, gains):
+    # The count waits from INIT for the first tracking update, so that no step
+    # builds P12 before an edge has been seen.
+    if state.step & STEP_WAIT:
+        state.step = (state.step + 1) % STEP_UPDATES
     K1, K2 = kalman_gains_1v2(state, gains)
 
     v = innovation_1v2(state)

@@ -6,7 +6,7 @@ import math
 from dataclasses import dataclass
 
 from .arith import (INIT_P11_1V2, INIT_P22_1V2, INIT_STEP_COUNT, RELEASE_1V2, STEP_UPDATES,
-                    UPDATE_HOLD, UPDATE_PREDICT, UPDATE_TRACK)
+                    STEP_WAIT, UPDATE_HOLD, UPDATE_PREDICT, UPDATE_TRACK)
 
 MAX48 = float((1 << 47) - 1)
 GAIN_MAX = 1.0 - 2.0 ** -23
@@ -174,12 +174,14 @@ def covariance_step_1v2(state, gains):
 def advance_1v2(state, gains, count):
     """count prediction-only or HOLD updates of f, d, step and the block."""
     while count:
-        run = min(count, STEP_UPDATES - state.step)
+        run = count if state.step & STEP_WAIT else min(count, STEP_UPDATES - state.step)
         state.add_frequency(run * state.d / 2 ** 32)
+        count -= run
+        if state.step & STEP_WAIT:
+            continue
         state.step = (state.step + run) % STEP_UPDATES
         if state.step == 0:
             covariance_step_1v2(state, gains)
-        count -= run
 
 
 def predict_1v2(state, gains, keep):
@@ -199,6 +201,8 @@ def predict_1v2(state, gains, keep):
 
 
 def correct_1v2(state, gains):
+    if state.step & STEP_WAIT:
+        state.step = (state.step + 1) % STEP_UPDATES
     S = max(1.0, min(state.P11 + gains.R, MAX48))
     K1 = max(0.0, min(GAIN_MAX, state.P11 / S))
     K2 = max(-K2_MAX, min(K2_MAX, state.P12 / S / 2 ** 16))

@@ -22,9 +22,6 @@ SLOT_TABLE = os.path.join(ROOT, "model", "slot_table.csv")
 CROWDED_TABLE = os.path.join(ROOT, "tests", "cases", "slot_table_crowded.csv")
 JOINED = re.compile(r"(summed into|added to) \w+")
 
-FAULT_FIRST_EDGE = ("the first step after INIT sets P12 = 2 P22 = 2^41 beside P11 = 2^41, so "
-                    "a first edge after update 128 gives K2 = 2^-16 per update and takes the "
-                    "+4.6 ppm offset as a drift of 9.1e-6 per second")
 FAULT_DRIFT_FLOOR = ("P22 stops at 9 LSB, so with FW noise of 1e-12 d swings by some 600 "
                      "times the smallest drift, and B(d) of 2^37 LSB (1.5e-8 per second) "
                      "still holds")
@@ -40,7 +37,6 @@ FAULT_Q2_UNIT = ("Q2 = 1 is 7.9e-28 per second cubed at eight channels, so the d
 # First edge after the first step
 # ----------------------------------------------------------------------------
 
-@pytest.mark.xfail(strict=True, reason=FAULT_FIRST_EDGE)
 def test_first_edge_after_a_step_converges():
     units = EstimatorUnits(RELEASE_1V2, 8)
     channel = Channel(RELEASE_1V2, 8, R=units.r_word(ONE_HERTZ_SIGMA),
