@@ -384,11 +384,15 @@ unless stated otherwise.
        The allowance of p in the bound (``|A|`` per update since the last
        edge) is twice this dead band.
      - moderate
-     - Form A (f - u) / 2^16 from the split difference as the covariance
-       terms are, ``((A * DH) << 8) + ((A * DL) >>> 15)`` with D = f - u,
-       one more product and no new word, and drop the allowance of p to a
-       few LSB.
-     - ``test_averager_half_unit_above_f_raises_alarm``
+     - Fixed. With D = sat(f - u, 48), DH = D[47:24] and DL = D[23:1],
+       ``p' = sat(p + ((A * DH) << 8) + ((A * DL) >>> 15), 48)``, each
+       product floored and the sum saturated once. The two products issue
+       together in slot cycle 15 and replace A * g and the rounding of g
+       (37 products). The allowance of p stays ``|A|`` per update, because
+       f's own difference from the reference, which p integrates, reached
+       0.46 ``|A|`` per update with Q1 = Q2 = 0.
+     - ``test_averager_half_unit_above_f_raises_alarm`` (passes), and
+       ``test_averager_one_unit_above_f_raises_no_alarm``
    * - S4
      - Every A product of the time-error terms is floored, so with P11 and
        P12 below 2^16 and A = 2^16 all of them are 0. Locked for 300 updates

@@ -147,7 +147,8 @@ fw16        24       ``sat(FW >>> 16, 24)``, 2^-32 per LSB (+-1,953 ppm)
 p           48       time error of the output against the reference since
                      the last observed edge (reference less output), FW
                      units x update intervals, scaled by A / 2^16
-g           24       ``sat((f - u + 2^15) >>> 16, 24)``, fw16 units, rounded
+D           48       ``sat(f - u, 48)``, FW units, the estimated frequency
+                     less the word sent
 f           48       estimated frequency offset of the reference, FW units
 fine        32       fraction of f, 2^-32 FW units, unsigned (the word's
                      bits 47:32 are 0)
@@ -163,7 +164,7 @@ P01, P02    48       cov(p, f) / 2^16, and cov(p, d) with d taken in FW
 P11         48       var(f), FW units squared
 P12         48       cov(f, d), 2^-16 FW units squared per update
 P22         48       var(d), 2^-30 FW units squared per update squared
-A           24       g to p per update, Q8.16
+A           24       D / 2^16 to p per update, Q8.16
 A2          24       A^2 / 2^16, Q8.16
 Q0          32       process noise of P00 per prediction-only or HOLD
                      update, unsigned, P00 units
@@ -281,7 +282,8 @@ Release 1.2 changes the 1.1 estimator as follows.
   and in closed form, so that a reference of 1 Hz can no longer carry P11
   to the ceiling between its edges. Q1 and Q2 are given per step.
 * p and P00 to P02 are kept in prediction-only updates, so that a holdover
-  after them carries the time error since the last edge. g is rounded.
+  after them carries the time error since the last edge. p takes the
+  whole difference of f and the word sent, with no dead band.
 * The corrected P11 and P12 are formed as ``(1 - K1) P'`` while K1 is below
   one half and as K x R above, and K2 carries 2^14 of extra scale.
 
@@ -344,8 +346,8 @@ that the update closes (the loop's FW in LOCK):
 
 .. code-block:: text
 
-   g    = sat((f - u + 2^15) >>> 16, 24)
-   p'   = sat(p + A * g, 48)
+   D    = sat(f - u, 48)             DH = D[47:24]   DL = D[23:1]
+   p'   = sat(p + ((A * DH) << 8) + ((A * DL) >>> 15), 48)
    P00' = pos(P00 + ((A * P01H) >>> 7) + ((A * P01L) >>> 30)
               + ((A2 * P11H) >>> 24) + Q0)
    P01' = sat(P01 + (P02 >>> 16) + ((A * P11H) >>> 8) + ((A * P11L) >>> 31)
@@ -362,7 +364,10 @@ as 0. In LOCK, p thus sums the difference between the estimated frequency
 and the loop's word since the last edge. From the estimator in HOLD, u is
 the previous f' unless FWLIM clamped it, so p then moves only while the word
 is clamped. From the averager, p accumulates the difference between f and
-the history average, rounded to a whole fw16 unit per update.
+the history average. D is split like a covariance word, so p's LSB stays
+2^-16 of an FW unit per update at A = 2^16 and an averager word within
+2^15 FW units of f still moves p. Dropping D[0] and flooring ``A * DL``
+make p at most 1 + ``|A|`` / 2^16 LSB low per update.
 
 A tracking update also corrects the estimate, with its new FW as the
 measurement of f. The reciprocal of the innovation variance S is found by
@@ -445,6 +450,12 @@ the reference value x_ref after every update, in the cases measured below:
    p only:        plus |A| for each update since the last tracking or
                   build-out update
 
+p's allowance covers f's own difference from the reference, which p
+integrates with a = A / 2^16. The split D's floors take at most
+1 + ``|A|`` / 2^16 LSB per update, but f's difference reached 0.46 ``|A|`` per update in the first HOLD
+update of the Q = 0 case (``test_bound_holds_without_process_noise``), so
+the allowance stays ``|A|``.
+
 f is compared with its fine word. The following table gives B(x) and the
 largest excess over the relative term that each case reached. The holdover
 run is the bench's (every channel, its updates taken from the model's run).
@@ -526,7 +537,7 @@ update (4.6 x 10^-10 per second) held no aging, its holdovers after
 prediction-only updates started from p = 0, its floored g made an averager
 word one unit above f raise the alarm after 1,001 updates at PLIM 1,000, and
 its bound failed with Q1 = Q2 = 0. Release 1.2 answers these with the step,
-the fine word and d's unit, p counted from the last edge, the rounded g and
+the fine word and d's unit, p counted from the last edge, the split D and
 the finer P12 and P22, each covered by a case of
 tests/test_estimator_1v2.py that is a strict expected failure on 1.1.
 
@@ -568,10 +579,12 @@ exceeds 2^23. With A = 2^16 one unit of ``|p| >>> 16`` is the update
 interval divided by 2^32, which is 1.79 fs at eight channels. A holdover
 that follows prediction-only updates starts from the error accrued since
 the last edge (0.46 ns one second after the last edge of a 1 Hz reference
-with a drift of 2 FW units per update, ``test_holdover_after_prediction_keeps_time_error``),
-and a holdover from an averager word one FW unit above f gives g = 0 and
-raises no alarm in 10,000 updates at PLIM 1,000
-(``test_averager_one_unit_above_f_raises_no_alarm``).
+with a drift of 2 FW units per update, ``test_holdover_after_prediction_keeps_time_error``).
+A holdover from an averager word one FW unit above f moves p by two LSB
+per update and raises no alarm in 10,000 updates at PLIM 1,000
+(``test_averager_one_unit_above_f_raises_no_alarm``), and one from a word
+2^15 - 1 FW units above f raises it within 4,000 updates, as the reference
+does (``test_averager_half_unit_above_f_raises_alarm``).
 
 The ``alarm`` output is the OR of:
 
@@ -634,6 +647,9 @@ holdover   channel 6: holdover words from     the first step waits for the
 slow_drift holdover words of channel 0 from   as in the holdover run
            frame 223 and of channel 1 from
            frame 221
+saturation PLIM brackets of channels 5 and 6  p takes D whole, so the least
+           from frame 66 (stimulus, 16 lower) PLIM that keeps the alarm low
+                                              follows the new p
 ========== ================================== ==============================
 
 5.7 Frequency monitor
@@ -736,7 +752,7 @@ cycles. The table's summary is given in the following table.
 ==================== =========================================================
 item                 per slot
 ==================== =========================================================
-products             36 (at most 192)
+products             37 (at most 192)
 u_gains reads        slot cycles 0 to 15
 u_chan_state         5 reads at the start, 5 writes at the end
 u_estimator          11 reads at the start, 11 writes at the end (85 to 95)

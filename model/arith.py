@@ -385,12 +385,12 @@ def covariance_step(state, gains):
 
 def time_error_predict_1v2(state, gains):
     A = gains.A
-    g = sat((state.f - state.FW + (1 << 15)) >> 16, 24)
+    DH, DL = split48(sat(state.f - state.FW, 48))
     P01H, P01L = split48(state.P01)
     P11H, P11L = split48(state.P11)
     P12H, P12L = split48(state.P12)
 
-    p = sat(state.p + A * g, 48)
+    p = sat(state.p + ((A * DH) << 8) + ((A * DL) >> 15), 48)
     P00 = pos(state.P00 + ((A * P01H) >> 7) + ((A * P01L) >> 30)
               + ((gains.A2 * P11H) >> 24) + gains.Q0)
     P01 = sat(state.P01 + (state.P02 >> 16) + ((A * P11H) >> 8) + ((A * P11L) >> 31)

@@ -187,8 +187,7 @@ def advance_1v2(state, gains, count):
 def predict_1v2(state, gains, keep):
     if keep:
         A = gains.A
-        g = sat((state.frequency() - state.FW) / 2 ** 16, 24)
-        p = sat(state.p + A * g, 48)
+        p = sat(state.p + A * sat(state.frequency() - state.FW, 48) / 2 ** 16, 48)
         P00 = pos(state.P00 + A * state.P01 / 2 ** 31 + gains.A2 * state.P11 / 2 ** 48
                   + gains.Q0)
         P01 = sat(state.P01 + state.P02 / 2 ** 16

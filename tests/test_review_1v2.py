@@ -25,8 +25,6 @@ JOINED = re.compile(r"(summed into|added to) \w+")
 FAULT_DRIFT_FLOOR = ("P22 stops at 9 LSB, so with FW noise of 1e-12 d swings by some 600 "
                      "times the smallest drift, and B(d) of 2^37 LSB (1.5e-8 per second) "
                      "still holds")
-FAULT_DEAD_BAND = ("g is rounded to whole fw16 units, so an averager word 2^15 - 1 FW units "
-                   "above f gives g = 0 and p never moves")
 FAULT_FLOORED_TERMS = ("the floored A products of P00, P01 and P02 lose up to one LSB per "
                        "update, so their bound holds only for short holdovers")
 FAULT_Q2_UNIT = ("Q2 = 1 is 7.9e-28 per second cubed at eight channels, so the drift noise "
@@ -89,7 +87,6 @@ def locked_channel(**changes):
     return channel
 
 
-@pytest.mark.xfail(strict=True, reason=FAULT_DEAD_BAND)
 def test_averager_half_unit_above_f_raises_alarm():
     channel = locked_channel(PLIM=1000)
     word = channel.fixed.f + (1 << 15) - 1
