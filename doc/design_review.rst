@@ -402,10 +402,15 @@ unless stated otherwise.
        22,272. The bound thus covers these words for about 1,600 updates
        (13 ms), and not the alarm's P00 over a holdover of many steps.
      - minor
-     - Round the A products (add half the weight shifted out), or give
-       B(P00) to B(P02) per HOLD update. The plan should say which
-       holdover length the alarm's standard deviation is bounded for.
+     - Fixed in the bound, the arithmetic is unchanged. P00, P01 and P02
+       are allowed 1/4 LSB for each update since the last edge, within
+       2^15 updates (measured up to 0.076 LSB per update beyond B), and
+       the plan states that the alarm's standard deviation is bounded for
+       a holdover within one step only.
      - ``test_time_error_covariance_follows_reference_in_holdover``
+       (passes with the allowance), and
+       ``test_time_error_terms_hold_their_bound_within_a_step``, which also
+       shows P00 beyond B without it
    * - S5
      - The product p_pred, issued in cycle 18, is summed in cycle 20, where
        acc0 forms S and acc1 forms P12p, so three sums fall on two

@@ -449,12 +449,24 @@ the reference value x_ref after every update, in the cases measured below:
    |x - x_ref| <= B(x) + |x_ref| / 2^16
    p only:        plus |A| for each update since the last tracking or
                   build-out update
+   P00 to P02:    plus 1/4 for each such update, within 2^15 of them
 
 p's allowance covers f's own difference from the reference, which p
 integrates with a = A / 2^16. The split D's floors take at most
 1 + ``|A|`` / 2^16 LSB per update, but f's difference reached 0.46 ``|A|`` per update in the first HOLD
 update of the Q = 0 case (``test_bound_holds_without_process_noise``), so
 the allowance stays ``|A|``.
+
+Every A product of P00, P01 and P02 is floored, so with P11 and P12 below
+2^16 and A = 2^16 all of them are 0, and these words grow only by Q0 while
+the reference's grow with the updates. Locked for 300 updates at +4.6 ppm with
+Q0 = Q1 = Q2 = 0 and then held over for 2^15 updates from the estimator, P00,
+P01 and P02 went beyond B by at most 0.062, 0.076 and 0.059 LSB per update
+(``test_time_error_terms_hold_their_bound_within_a_step``), and P00 passes B
+itself from HOLD update 1,674 (the design review, section 5, S4). Their allowance is thus given per update and
+holds for a holdover within one step (0.25 s at eight channels). Beyond it
+the difference of P00 grows with the square of the updates, so the alarm's
+standard deviation is bounded for that holdover length only.
 
 f is compared with its fine word. The following table gives B(x) and the
 largest excess over the relative term that each case reached. The holdover

@@ -99,12 +99,14 @@ def edges_of(channel, seconds, count, drift, sigma, seed=1, start=0.0):
 # ----------------------------------------------------------------------------
 
 # |fixed - float| <= BOUND[x] + |float| / 2^16, and for p also |A| for each
-# update since the last edge
+# update since the last edge, for P00 to P02 a quarter LSB
 BOUND = {"f": 1 << 28, "d": 1 << 37, "FW": 1 << 15, "p": 1 << 4,
          "P00": 4, "P01": 1 << 11, "P02": 1 << 12,
          "P11": 1 << 19, "P12": 1 << 19, "P22": 1 << 21}
 FREQUENCY_WORDS = ("f", "d", "FW")
 RELATIVE = 2.0 ** -16
+TIME_ERROR_TERMS = ("P00", "P01", "P02")
+TIME_ERROR_ALLOWANCE = 0.25
 
 
 def values(state):
@@ -117,11 +119,13 @@ def values(state):
 
 
 def excess(channel, name):
-    """|fixed - float| beyond the relative term and the allowance of p."""
+    """|fixed - float| beyond the relative term and the allowances per update."""
     fixed, real = values(channel.fixed)[name], values(channel.real)[name]
     allowed = RELATIVE * abs(real)
     if name == "p":
         allowed += abs(channel.gains.A) * channel.since_edge
+    elif name in TIME_ERROR_TERMS and channel.release == RELEASE_1V2:
+        allowed += TIME_ERROR_ALLOWANCE * channel.since_edge
     return abs(fixed - real) - allowed
 
 
@@ -325,6 +329,24 @@ def test_bench_holdover_follows_float_reference_1v2():
 def test_long_case_follows_float_reference_1v2(averager_word):
     found = sequence_violations(test_estimator.long_case(averager_word))
     assert not found, found[:5]
+
+
+def test_time_error_terms_hold_their_bound_within_a_step():
+    channel = Channel(RELEASE_1V2, 8, Q0=0, Q1=0, Q2=0)
+    level = round(channel.units.fw(OFFSET))
+    channel.update(UPDATE_BUILDOUT)
+    for _ in range(300):
+        channel.update(UPDATE_TRACK, level)
+
+    # The floored A products leave P00 at 0 here, so the bound without its
+    # allowance per update must fail.
+    beyond = 0.0
+    for number in range(1, arith.STEP_UPDATES + 1):
+        channel.update(UPDATE_HOLD)
+        assert not violations(channel, "HOLD update %d" % number, TIME_ERROR_TERMS)
+        raw = excess(channel, "P00") + TIME_ERROR_ALLOWANCE * number
+        beyond = max(beyond, raw - BOUND["P00"])
+    assert beyond > 0
 
 
 def load_bad_estimator():

@@ -25,8 +25,6 @@ JOINED = re.compile(r"(summed into|added to) \w+")
 FAULT_DRIFT_FLOOR = ("P22 stops at 9 LSB, so with FW noise of 1e-12 d swings by some 600 "
                      "times the smallest drift, and B(d) of 2^37 LSB (1.5e-8 per second) "
                      "still holds")
-FAULT_FLOORED_TERMS = ("the floored A products of P00, P01 and P02 lose up to one LSB per "
-                       "update, so their bound holds only for short holdovers")
 FAULT_Q2_UNIT = ("Q2 = 1 is 7.9e-28 per second cubed at eight channels, so the drift noise "
                  "of the 1 Hz case (1e-30) rounds to Q2 = 0")
 
@@ -104,7 +102,6 @@ def test_averager_half_unit_above_f_raises_alarm():
 # Time-error covariance over a holdover within one step
 # ----------------------------------------------------------------------------
 
-@pytest.mark.xfail(strict=True, reason=FAULT_FLOORED_TERMS)
 def test_time_error_covariance_follows_reference_in_holdover():
     channel = locked_channel()
     found = []
