@@ -454,8 +454,10 @@ unless stated otherwise.
        named beside it. The interface says ``|p| >>> 16`` stays below 2^31,
        but p = -2^47 gives 2^31.
      - minor
-     - State the condition in stored units, ``n^2 P22 < 2^47``, cite
-       section 5.4, and give 2^31 as the largest ``|p| >>> 16``.
+     - Fixed in the text. The plan gives the growth of P11 and the
+       condition in stored units (``n^2 P22 < 2^47``) and the INIT value
+       of P22 in section 5.4, and the interface gives 2^31 as the largest
+       ``|p| >>> 16``.
      - Not covered (documentation).
 
 The RTL, the INIT slot program (its 64 history writes are not in the slot

@@ -171,8 +171,8 @@ k    name       contents
                 bits 47:32 in [15:0] (wide pair)
 4, 5 FWLIM      frequency word limit (wide pair)
 6, 7 ILIM       integrator limit (wide pair)
-8    A          [23:0] converts g, the frequency of the reference less that
-                of the output, into p per update, Q8.16
+8    A          [23:0] converts D / 2^16, the frequency of the reference
+                less that of the output, into p per update, Q8.16
 9    A2         [23:0] A^2 / 2^16, Q8.16, signed; it holds that value only
                 for ``|A|`` up to 741,455 (A = 2^20 would give 0)
 10   Q0         process noise of P00 per prediction-only or HOLD update, in
@@ -189,7 +189,7 @@ k    name       contents
                 (R = (s x 2^48)^2 for a fractional-frequency deviation s)
 14   PLIM       phase alarm limit, compared in HOLD with ``|p| >>> 16`` plus
                 one standard deviation of it, where p is counted from the
-                last observed edge; ``|p| >>> 16`` stays below 2^31, and a
+                last observed edge; ``|p| >>> 16`` is at most 2^31, and a
                 standard deviation above 2^23 - 1 raises the alarm whatever
                 PLIM is
 15   AVG_LOG    [2:0] averaging interval, 2^AVG_LOG tracking updates

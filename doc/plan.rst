@@ -331,13 +331,14 @@ a lock (``test_block_holds_in_long_holdovers_1v2``).
 
 A tracked reference never reaches the hold. Between two edges k updates
 apart the block takes n = ceil(k / 2^15) steps, and P11 grows by at most
-``n^2 2^30 P22 + n Q1 + n^3 2^30 Q2 / 3`` in FW units squared. The largest
-P22 follows INIT (2^40, section 5.6), and a 1 Hz reference gives n of 7, 4
+``n^2 P22 + n Q1 + n^3 Q2 / 3``, all in the stored words' units. The largest
+P22 is its INIT value of 2^40 (section 5.4), and a 1 Hz reference gives n of 7, 4
 and 4 at four, eight and ten channels, so P11 stays below 2^45.7 for every Q
 that the interface accepts (peak 2^45.63 at four channels with Q1, Q2 and R
 at 2^32 - 1, the largest before an edge in 20 edges). A divided edge spacing
-of k updates keeps the block moving while ``n^2 2^30 P22 < 2^47``, that is
-up to 11 steps (0.36 x 10^6 updates, 2.8 s at eight channels) from INIT, and
+of k updates keeps the block moving while ``n^2 P22 < 2^47`` in stored units,
+that is up to 11 steps (0.36 x 10^6 updates, 2.8 s at eight channels) from
+the first edge after INIT, and
 longer once d is learned and P22 has fallen.
 
 Every prediction-only and HOLD update also predicts the time error, with u
