@@ -7,7 +7,7 @@ module dpll_accumulator (
   input  logic        rst_n,
   // Operand fields of ctl are decoded by the datapath
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [36:0] ctl,
+  input  logic [41:0] ctl,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [57:0] base_in,
   input  logic [57:0] second_in,
@@ -25,20 +25,26 @@ module dpll_accumulator (
 );
 
   // Product term shifts
-  localparam logic [3:0] PS_OFF     = 4'd0;
-  localparam logic [3:0] PS_NONE    = 4'd1;
-  localparam logic [3:0] PS_LEFT1   = 4'd2;
-  localparam logic [3:0] PS_LEFT23  = 4'd3;
-  localparam logic [3:0] PS_RIGHT7  = 4'd4;
-  localparam logic [3:0] PS_RIGHT8  = 4'd5;
-  localparam logic [3:0] PS_RIGHT9  = 4'd6;
-  localparam logic [3:0] PS_RIGHT21 = 4'd7;
-  localparam logic [3:0] PS_RIGHT22 = 4'd8;
-  localparam logic [3:0] PS_RIGHT23 = 4'd9;
-  localparam logic [3:0] PS_RIGHT24 = 4'd10;
-  localparam logic [3:0] PS_RIGHT30 = 4'd11;
-  localparam logic [3:0] PS_RIGHT31 = 4'd12;
-  localparam logic [3:0] PS_RIGHT32 = 4'd13;
+  localparam logic [4:0] PS_OFF         = 5'd0;
+  localparam logic [4:0] PS_NONE        = 5'd1;
+  localparam logic [4:0] PS_LEFT1       = 5'd2;
+  localparam logic [4:0] PS_LEFT23      = 5'd3;
+  localparam logic [4:0] PS_RIGHT7      = 5'd4;
+  localparam logic [4:0] PS_RIGHT8      = 5'd5;
+  localparam logic [4:0] PS_RIGHT9      = 5'd6;
+  localparam logic [4:0] PS_RIGHT21     = 5'd7;
+  localparam logic [4:0] PS_RIGHT22     = 5'd8;
+  localparam logic [4:0] PS_RIGHT23     = 5'd9;
+  localparam logic [4:0] PS_RIGHT24     = 5'd10;
+  localparam logic [4:0] PS_RIGHT30     = 5'd11;
+  localparam logic [4:0] PS_RIGHT31     = 5'd12;
+  localparam logic [4:0] PS_RIGHT32     = 5'd13;
+  localparam logic [4:0] PS_LEFT2       = 5'd14;
+  localparam logic [4:0] PS_LEFT11      = 5'd15;
+  localparam logic [4:0] PS_RIGHT12     = 5'd16;
+  localparam logic [4:0] PS_LOW7_LEFT25 = 5'd17;
+  localparam logic [4:0] PS_LEFT8       = 5'd18;
+  localparam logic [4:0] PS_RIGHT15     = 5'd19;
 
   // Result formats
   localparam logic [2:0] FM_RAW         = 3'd0;
@@ -60,29 +66,38 @@ module dpll_accumulator (
   logic [47:0] limit;
   logic [57:0] limit_negated;
   logic        floor_zero;
+  logic        keep_sum;
 
   // Each multiplier's products take their own set of shifts, so each term
   // has an alignment mux of its own, narrower than one for every shift.
-  function automatic logic [57:0] align_term0(input logic [47:0] product, input logic [3:0] shift);
+  function automatic logic [57:0] align_term0(input logic [47:0] product, input logic [4:0] shift);
     logic [57:0] value;
     value = {{10{product[47]}}, product};
     case (shift)
-      PS_NONE:    align_term0 = value;
-      PS_LEFT1:   align_term0 = value << 1;
-      PS_LEFT23:  align_term0 = value << 23;
-      PS_RIGHT7:  align_term0 = $signed(value) >>> 7;
-      PS_RIGHT8:  align_term0 = $signed(value) >>> 8;
-      PS_RIGHT9:  align_term0 = $signed(value) >>> 9;
-      PS_RIGHT21: align_term0 = $signed(value) >>> 21;
-      default:    align_term0 = '0;
+      PS_NONE:        align_term0 = value;
+      PS_LEFT1:       align_term0 = value << 1;
+      PS_LEFT2:       align_term0 = value << 2;
+      PS_LEFT8:       align_term0 = value << 8;
+      PS_LEFT11:      align_term0 = value << 11;
+      PS_LEFT23:      align_term0 = value << 23;
+      PS_LOW7_LEFT25: align_term0 = {26'd0, product[6:0], 25'd0};
+      PS_RIGHT7:      align_term0 = $signed(value) >>> 7;
+      PS_RIGHT8:      align_term0 = $signed(value) >>> 8;
+      PS_RIGHT9:      align_term0 = $signed(value) >>> 9;
+      PS_RIGHT21:     align_term0 = $signed(value) >>> 21;
+      PS_RIGHT24:     align_term0 = $signed(value) >>> 24;
+      default:        align_term0 = '0;
     endcase
   endfunction
 
-  function automatic logic [57:0] align_term1(input logic [47:0] product, input logic [3:0] shift);
+  function automatic logic [57:0] align_term1(input logic [47:0] product, input logic [4:0] shift);
     logic [57:0] value;
     value = {{10{product[47]}}, product};
     case (shift)
       PS_NONE:    align_term1 = value;
+      PS_LEFT2:   align_term1 = value << 2;
+      PS_RIGHT12: align_term1 = $signed(value) >>> 12;
+      PS_RIGHT15: align_term1 = $signed(value) >>> 15;
       PS_RIGHT21: align_term1 = $signed(value) >>> 21;
       PS_RIGHT22: align_term1 = $signed(value) >>> 22;
       PS_RIGHT23: align_term1 = $signed(value) >>> 23;
@@ -123,45 +138,46 @@ module dpll_accumulator (
   logic [47:0] limit_value;
   logic        diagonal;
 
-  assign use_term0 = ctl[17:14] != PS_OFF;
-  assign term0_negate = ctl[18];
-  assign term1_negate = ctl[23] & (ctl[22:19] != PS_OFF);
+  assign use_term0 = ctl[20:16] != PS_OFF;
+  assign term0_negate = ctl[21];
+  assign term1_negate = ctl[27] & (ctl[26:22] != PS_OFF);
 
   // The products come from the X2 adders in this cycle. Their shift and
   // complement are taken here, so the accumulate stage starts from registers.
-  assign second_value = ctl[13] ? ~second_in : second_in;
-  assign term0_value = align_term0(term0_in, ctl[17:14]) ^ {58{term0_negate}};
-  assign term1_value = align_term1(term1_in, ctl[22:19]) ^ {58{term1_negate}};
+  assign second_value = ctl[15] ? ~second_in : second_in;
+  assign term0_value = align_term0(term0_in, ctl[20:16]) ^ {58{term0_negate}};
+  assign term1_value = align_term1(term1_in, ctl[26:22]) ^ {58{term1_negate}};
 
   // A limit is read at operand select like any other operand, so it must be
   // loaded before the row that clamps against it issues.
-  assign limit_value = ctl[27] ? limit_fwlim : limit_ilim;
+  assign limit_value = ctl[31] ? limit_fwlim : limit_ilim;
 
   // The diagonal's format is a clamp to 0 and 2^47 - 1, decoded here into
   // the clamp's bounds. The accumulate stage then keeps the result formats
   // of the frozen design and no level is added to its result mux.
-  assign diagonal = ctl[26:24] == FM_DIAGONAL;
+  assign diagonal = ctl[30:28] == FM_DIAGONAL;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= 1'b0;
     end else begin
-      valid <= ctl[36];
+      valid <= ctl[41];
     end
   end
 
   always_ff @(posedge clk) begin
     base          <= base_in;
     addend_x      <= use_term0 ? term0_value : second_value;
-    carry_x       <= use_term0 ? term0_negate : ctl[13];
+    carry_x       <= use_term0 ? term0_negate : ctl[15];
     addend_y      <= term1_value;
     carry_y       <= term1_negate;
-    format        <= diagonal ? FM_CLAMP : ctl[26:24];
+    format        <= diagonal ? FM_CLAMP : ctl[30:28];
     limit         <= diagonal ? DIAGONAL_MAX : limit_value;
-    limit_negated <= diagonal ? '0 : (ctl[27] ? limit_fwlim_negated : limit_ilim_negated);
+    limit_negated <= diagonal ? '0 : (ctl[31] ? limit_fwlim_negated : limit_ilim_negated);
     floor_zero    <= diagonal;
-    dest          <= ctl[32:28];
-    gate          <= ctl[35:33];
+    dest          <= ctl[36:32];
+    gate          <= ctl[39:37];
+    keep_sum      <= ctl[40];
   end
 
   // ==========================================================================
@@ -270,8 +286,10 @@ module dpll_accumulator (
   end
 
   // Running sum for chained operations
+  // A row that keeps the sum writes its result to a register only, so that a
+  // sum can wait across rows that need the accumulator for other work.
   always_ff @(posedge clk) begin
-    if (valid) begin
+    if (valid && !keep_sum) begin
       raw <= total;
     end
   end

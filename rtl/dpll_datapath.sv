@@ -7,14 +7,14 @@ module dpll_datapath (
   input  logic        rst_n,
 
   // Microinstruction of the next row
-  input  logic [8:0]  mul0_ctl,
-  input  logic [8:0]  mul1_ctl,
-  input  logic [36:0] acc0_ctl,
-  input  logic [36:0] acc1_ctl,
-  input  logic [30:0] acc0_base_hot,
-  input  logic [35:0] acc0_second_hot,
-  input  logic [30:0] acc1_base_hot,
-  input  logic [35:0] acc1_second_hot,
+  input  logic [9:0]  mul0_ctl,
+  input  logic [9:0]  mul1_ctl,
+  input  logic [41:0] acc0_ctl,
+  input  logic [41:0] acc1_ctl,
+  input  logic [36:0] acc0_base_hot,
+  input  logic [41:0] acc0_second_hot,
+  input  logic [36:0] acc1_base_hot,
+  input  logic [41:0] acc1_second_hot,
   input  logic [5:0]  norm_ctl,
   input  logic [4:0]  gains_load,
   input  logic [3:0]  state_load,
@@ -24,7 +24,9 @@ module dpll_datapath (
   input  logic [4:0]  est_store,
   input  logic        hist_store,
   input  logic        edge_load,
-  input  logic        block_check,
+  input  logic [1:0]  block_check,
+  input  logic [1:0]  fine_check,
+  input  logic        step_advance,
   input  logic        alarm_eval,
   input  logic        avg_commit,
   input  logic        snap_commit,
@@ -56,6 +58,7 @@ module dpll_datapath (
   output logic        sample_due,
   output logic [6:0]  hist_ptr,
   output logic        phase_alarm,
+  output logic        gain_half,
   output logic [47:0] freq_word
 );
 
@@ -78,64 +81,74 @@ module dpll_datapath (
   localparam logic [3:0] MA_K1        = 4'd11;
   localparam logic [3:0] MA_K2        = 4'd12;
   localparam logic [3:0] MA_HOLD_TERM = 4'd13;
+  localparam logic [3:0] MA_THIRD     = 4'd14;
 
   // Multiplier operand b
-  localparam logic [3:0] MB_FW16        = 4'd0;
-  localparam logic [3:0] MB_PERIOD_HIGH = 4'd1;
-  localparam logic [3:0] MB_PERIOD_LOW  = 4'd2;
-  localparam logic [3:0] MB_PHASE_ERR   = 4'd3;
-  localparam logic [3:0] MB_HOLD_TERM   = 4'd4;
-  localparam logic [3:0] MB_COV01_HIGH  = 4'd5;
-  localparam logic [3:0] MB_COV11_HIGH  = 4'd6;
-  localparam logic [3:0] MB_COV12_HIGH  = 4'd7;
-  localparam logic [3:0] MB_RECIP       = 4'd8;
-  localparam logic [3:0] MB_NEWTON_U    = 4'd9;
-  localparam logic [3:0] MB_SPLIT_HIGH  = 4'd10;
-  localparam logic [3:0] MB_SPLIT_LOW   = 4'd11;
-  localparam logic [3:0] MB_COV01_LOW   = 4'd12;
-  localparam logic [3:0] MB_COV12_LOW   = 4'd13;
-  localparam logic [3:0] MB_NOISE_HIGH  = 4'd14;
-  localparam logic [3:0] MB_NOISE_LOW   = 4'd15;
+  localparam logic [4:0] MB_FW16        = 5'd0;
+  localparam logic [4:0] MB_PERIOD_HIGH = 5'd1;
+  localparam logic [4:0] MB_PERIOD_LOW  = 5'd2;
+  localparam logic [4:0] MB_PHASE_ERR   = 5'd3;
+  localparam logic [4:0] MB_HOLD_TERM   = 5'd4;
+  localparam logic [4:0] MB_COV01_HIGH  = 5'd5;
+  localparam logic [4:0] MB_COV11_HIGH  = 5'd6;
+  localparam logic [4:0] MB_COV12_HIGH  = 5'd7;
+  localparam logic [4:0] MB_RECIP       = 5'd8;
+  localparam logic [4:0] MB_NEWTON_U    = 5'd9;
+  localparam logic [4:0] MB_SPLIT_HIGH  = 5'd10;
+  localparam logic [4:0] MB_SPLIT_LOW   = 5'd11;
+  localparam logic [4:0] MB_COV01_LOW   = 5'd12;
+  localparam logic [4:0] MB_COV12_LOW   = 5'd13;
+  localparam logic [4:0] MB_NOISE_HIGH  = 5'd14;
+  localparam logic [4:0] MB_NOISE_LOW   = 5'd15;
+  localparam logic [4:0] MB_COV11_LOW   = 5'd16;
+  localparam logic [4:0] MB_Q2_HIGH     = 5'd17;
+  localparam logic [4:0] MB_Q2_LOW      = 5'd18;
 
   // Accumulator operands
-  localparam logic [4:0] OP_ZERO        = 5'd0;
-  localparam logic [4:0] OP_ACC0_RAW    = 5'd1;
-  localparam logic [4:0] OP_ACC1_RAW    = 5'd2;
-  localparam logic [4:0] OP_PN          = 5'd3;
-  localparam logic [4:0] OP_EDGE_TIME   = 5'd4;
-  localparam logic [4:0] OP_INTEG       = 5'd5;
-  localparam logic [4:0] OP_FREQ_WORD   = 5'd6;
-  localparam logic [4:0] OP_SNAP_TS     = 5'd7;
-  localparam logic [4:0] OP_EST_P       = 5'd8;
-  localparam logic [4:0] OP_EST_F       = 5'd9;
-  localparam logic [4:0] OP_EST_D       = 5'd10;
-  localparam logic [4:0] OP_COV00       = 5'd11;
-  localparam logic [4:0] OP_COV01       = 5'd12;
-  localparam logic [4:0] OP_COV02       = 5'd13;
-  localparam logic [4:0] OP_COV11       = 5'd14;
-  localparam logic [4:0] OP_COV12       = 5'd15;
-  localparam logic [4:0] OP_COV22       = 5'd16;
-  localparam logic [4:0] OP_Q0          = 5'd17;
-  localparam logic [4:0] OP_Q1          = 5'd18;
-  localparam logic [4:0] OP_Q2          = 5'd19;
-  localparam logic [4:0] OP_R_NOISE     = 5'd20;
-  localparam logic [4:0] OP_AVG_ACC     = 5'd21;
-  localparam logic [4:0] OP_HIST_SUM    = 5'd22;
-  localparam logic [4:0] OP_OLD_SAMPLE  = 5'd23;
-  localparam logic [4:0] OP_NEW_SAMPLE  = 5'd24;
-  localparam logic [4:0] OP_SN          = 5'd25;
-  localparam logic [4:0] OP_HOLD_SOURCE = 5'd26;
-  localparam logic [4:0] OP_SEED        = 5'd27;
-  localparam logic [4:0] OP_TWO45       = 5'd28;
-  localparam logic [4:0] OP_PHASE_LIMIT = 5'd29;
-  localparam logic [4:0] OP_PHASE_MAG   = 5'd30;
+  localparam logic [5:0] OP_ZERO            = 6'd0;
+  localparam logic [5:0] OP_ACC0_RAW        = 6'd1;
+  localparam logic [5:0] OP_ACC1_RAW        = 6'd2;
+  localparam logic [5:0] OP_PN              = 6'd3;
+  localparam logic [5:0] OP_EDGE_TIME       = 6'd4;
+  localparam logic [5:0] OP_INTEG           = 6'd5;
+  localparam logic [5:0] OP_FREQ_WORD       = 6'd6;
+  localparam logic [5:0] OP_SNAP_TS         = 6'd7;
+  localparam logic [5:0] OP_EST_P           = 6'd8;
+  localparam logic [5:0] OP_EST_F           = 6'd9;
+  localparam logic [5:0] OP_EST_D           = 6'd10;
+  localparam logic [5:0] OP_COV00           = 6'd11;
+  localparam logic [5:0] OP_COV01           = 6'd12;
+  localparam logic [5:0] OP_COV02           = 6'd13;
+  localparam logic [5:0] OP_COV11           = 6'd14;
+  localparam logic [5:0] OP_COV12           = 6'd15;
+  localparam logic [5:0] OP_COV22           = 6'd16;
+  localparam logic [5:0] OP_Q0              = 6'd17;
+  localparam logic [5:0] OP_Q1              = 6'd18;
+  localparam logic [5:0] OP_Q2              = 6'd19;
+  localparam logic [5:0] OP_R_NOISE         = 6'd20;
+  localparam logic [5:0] OP_AVG_ACC         = 6'd21;
+  localparam logic [5:0] OP_HIST_SUM        = 6'd22;
+  localparam logic [5:0] OP_OLD_SAMPLE      = 6'd23;
+  localparam logic [5:0] OP_NEW_SAMPLE      = 6'd24;
+  localparam logic [5:0] OP_SN              = 6'd25;
+  localparam logic [5:0] OP_HOLD_SOURCE     = 6'd26;
+  localparam logic [5:0] OP_SEED            = 6'd27;
+  localparam logic [5:0] OP_TWO45           = 6'd28;
+  localparam logic [5:0] OP_PHASE_LIMIT     = 6'd29;
+  localparam logic [5:0] OP_PHASE_MAG       = 6'd30;
+  localparam logic [5:0] OP_FINE            = 6'd31;
+  localparam logic [5:0] OP_PERIOD          = 6'd32;
+  localparam logic [5:0] OP_NORM_VALUE      = 6'd33;
+  localparam logic [5:0] OP_COV02_RIGHT16   = 6'd34;
+  localparam logic [5:0] OP_FREQ_WORD_LEFT8 = 6'd35;
+  localparam logic [5:0] OP_EST_F_RIGHT24   = 6'd36;
 
   // Shifts of the second operand
-  localparam int SO_FREQ_WORD_RIGHT16 = 31;
-  localparam int SO_COV12_LEFT1       = 32;
-  localparam int SO_SN_RIGHT1         = 33;
-  localparam int SO_ACC0_RAW_RIGHT16  = 34;
-  localparam int SO_AVG_ACC_SHIFTED   = 35;
+  localparam int SO_FREQ_WORD_RIGHT16 = 37;
+  localparam int SO_COV22_LEFT1       = 38;
+  localparam int SO_SN_RIGHT1         = 39;
+  localparam int SO_AVG_ACC_SHIFTED   = 40;
+  localparam int SO_ACC1_RAW_RIGHT32  = 41;
 
   // Destinations
   localparam logic [4:0] DS_FW16       = 5'd1;
@@ -157,6 +170,7 @@ module dpll_datapath (
   localparam logic [4:0] DS_NORM_VALUE = 5'd17;
   localparam logic [4:0] DS_RECIP      = 5'd18;
   localparam logic [4:0] DS_NEWTON_U   = 5'd19;
+  localparam logic [4:0] DS_FINE       = 5'd20;
   localparam logic [4:0] DS_K1         = 5'd21;
   localparam logic [4:0] DS_K2         = 5'd22;
   localparam logic [4:0] DS_SPLIT      = 5'd23;
@@ -170,7 +184,16 @@ module dpll_datapath (
   localparam logic [2:0] GT_TRACK  = 3'd1;
   localparam logic [2:0] GT_HOLD   = 3'd2;
   localparam logic [2:0] GT_SAMPLE = 3'd3;
-  localparam logic [2:0] GT_UNHELD = 3'd4;
+  localparam logic [2:0] GT_STEP   = 3'd4;
+
+  // Block hold checks
+  localparam logic [1:0] BC_ACC1_OUTSIDE = 2'd1;
+  localparam logic [1:0] BC_ACC1_ABOVE   = 2'd2;
+  localparam logic [1:0] BC_ACC0_ABOVE   = 2'd3;
+
+  // Fine word checks
+  localparam logic [1:0] FC_ALWAYS = 2'd1;
+  localparam logic [1:0] FC_TRACK  = 2'd2;
 
   // Normalisation
   localparam logic [1:0] NO_NONE  = 2'd0;
@@ -178,15 +201,17 @@ module dpll_datapath (
   localparam logic [1:0] NO_SHIFT = 2'd2;
 
   // Sources and destinations other than these are S and Sn
-  localparam logic [1:0] NS_COV11 = 2'd2;
-  localparam logic [1:0] NS_COV12 = 2'd3;
+  localparam logic [1:0] NS_COV11        = 2'd2;
+  localparam logic [1:0] NS_COV12_RIGHT2 = 2'd3;
 
   localparam logic [1:0] ND_N1 = 2'd2;
   localparam logic [1:0] ND_N2 = 2'd3;
 
   localparam logic [57:0] SEED_VALUE  = 58'd6111432;
   localparam logic [57:0] TWO45_VALUE = 58'd1 << 45;
-  localparam logic [47:0] INIT_COV    = 48'd1 << 32;
+  localparam logic [23:0] THIRD_VALUE = 24'd5592405;
+  localparam logic [47:0] INIT_COV    = 48'd1 << 40;
+  localparam logic [15:0] INIT_STEP   = 16'hFF80;
 
   // ==========================================================================
   // Register file
@@ -227,13 +252,14 @@ module dpll_datapath (
   logic [47:0] cov11;
   logic [47:0] cov12;
   logic [47:0] cov22;
+  logic [31:0] fine;
+  logic [15:0] step_count;
+  logic        step_due;
 
   // Intermediate values
   logic [15:0] edge_diff;
   logic [23:0] fw16;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [47:0] period;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [23:0] phase_err;
   logic [47:0] norm_value;
   logic [5:0]  norm_shift;
@@ -245,14 +271,16 @@ module dpll_datapath (
   logic [23:0] k1;
   logic [23:0] k2;
   logic        block_held;
+  logic [23:0] hold_term;
   logic [47:0] old_sample;
-  logic [47:0] new_sample;
 
   // Two values share each of these registers, since their uses never
-  // overlap in a slot: g until its product issues, then the alarm margin W,
-  // and T for the HOLD terms of the first rows, then the innovation v.
-  logic [23:0] hold_term;
+  // overlap in a slot: D = f - FW until its products issue, then the
+  // innovation v. The first rows park parts of P00', P01' and P12' in
+  // new_sample, period and norm_value, which take their own values later in
+  // the slot.
   logic [47:1] split_operand;
+  logic [47:0] new_sample;
 
   // ==========================================================================
   // Operand helpers
@@ -290,6 +318,7 @@ module dpll_datapath (
       MA_K1:        mult_a = k1;
       MA_K2:        mult_a = k2;
       MA_HOLD_TERM: mult_a = hold_term;
+      MA_THIRD:     mult_a = THIRD_VALUE;
       default:      mult_a = '0;
     endcase
   endfunction
@@ -298,7 +327,7 @@ module dpll_datapath (
   // half X[23:1], and X[0] is dropped. The two products are aligned and
   // summed in one accumulation, where a high half alone left a covariance
   // near R with terms of 0 or -1.
-  function automatic logic [23:0] mult_b(input logic [3:0] sel);
+  function automatic logic [23:0] mult_b(input logic [4:0] sel);
     case (sel)
       MB_FW16:        mult_b = fw16;
       MB_PERIOD_HIGH: mult_b = period[46:23];
@@ -316,6 +345,10 @@ module dpll_datapath (
       MB_COV12_LOW:   mult_b = {1'b0, cov12[23:1]};
       MB_NOISE_HIGH:  mult_b = {15'd0, r_noise[31:23]};
       MB_NOISE_LOW:   mult_b = {1'b0, r_noise[22:0]};
+      MB_COV11_LOW:   mult_b = {1'b0, cov11[23:1]};
+      MB_Q2_HIGH:     mult_b = {16'd0, q2[31:24]};
+      MB_Q2_LOW:      mult_b = {1'b0, q2[23:1]};
+      default:        mult_b = '0;
     endcase
   endfunction
 
@@ -331,56 +364,66 @@ module dpll_datapath (
 
   assign phase_magnitude = est_p[47] ? (~est_p + 48'd1) : est_p;
 
-  function automatic logic [57:0] acc_operand(input logic [30:0] hot);
-    acc_operand = ({58{hot[OP_ACC0_RAW]}}    & acc0_raw)
-                | ({58{hot[OP_ACC1_RAW]}}    & acc1_raw)
-                | ({58{hot[OP_PN]}}          & ext48(pn))
-                | ({58{hot[OP_EDGE_TIME]}}   & ext48(edge_time))
-                | ({58{hot[OP_INTEG]}}       & ext48(integ))
-                | ({58{hot[OP_FREQ_WORD]}}   & ext48(freq_word))
-                | ({58{hot[OP_SNAP_TS]}}     & ext48(snap_ts))
-                | ({58{hot[OP_EST_P]}}       & ext48(est_p))
-                | ({58{hot[OP_EST_F]}}       & ext48(est_f))
-                | ({58{hot[OP_EST_D]}}       & ext48(est_d))
-                | ({58{hot[OP_COV00]}}       & ext48(cov00))
-                | ({58{hot[OP_COV01]}}       & ext48(cov01))
-                | ({58{hot[OP_COV02]}}       & ext48(cov02))
-                | ({58{hot[OP_COV11]}}       & ext48(cov11))
-                | ({58{hot[OP_COV12]}}       & ext48(cov12))
-                | ({58{hot[OP_COV22]}}       & ext48(cov22))
-                | ({58{hot[OP_Q0]}}          & zext32(q0))
-                | ({58{hot[OP_Q1]}}          & zext32(q1))
-                | ({58{hot[OP_Q2]}}          & zext32(q2))
-                | ({58{hot[OP_R_NOISE]}}     & zext32(r_noise))
-                | ({58{hot[OP_AVG_ACC]}}     & ext55(avg_acc))
-                | ({58{hot[OP_HIST_SUM]}}    & ext55(hist_sum))
-                | ({58{hot[OP_OLD_SAMPLE]}}  & ext48(old_sample))
-                | ({58{hot[OP_NEW_SAMPLE]}}  & ext48(new_sample))
-                | ({58{hot[OP_SN]}}          & {34'd0, sn})
-                | ({58{hot[OP_HOLD_SOURCE]}} & (hold_source ? ext48(est_f) : hist_average))
-                | ({58{hot[OP_SEED]}}        & SEED_VALUE)
-                | ({58{hot[OP_TWO45]}}       & TWO45_VALUE)
-                | ({58{hot[OP_PHASE_LIMIT]}} & zext32(phase_limit))
-                | ({58{hot[OP_PHASE_MAG]}}   & {26'd0, phase_magnitude[47:16]});
+  logic [57:0] cov02_right16;
+
+  assign cov02_right16 = $signed(ext48(cov02)) >>> 16;
+
+  function automatic logic [57:0] acc_operand(input logic [36:0] hot);
+    acc_operand = ({58{hot[OP_ACC0_RAW]}}        & acc0_raw)
+                | ({58{hot[OP_ACC1_RAW]}}        & acc1_raw)
+                | ({58{hot[OP_PN]}}              & ext48(pn))
+                | ({58{hot[OP_EDGE_TIME]}}       & ext48(edge_time))
+                | ({58{hot[OP_INTEG]}}           & ext48(integ))
+                | ({58{hot[OP_FREQ_WORD]}}       & ext48(freq_word))
+                | ({58{hot[OP_SNAP_TS]}}         & ext48(snap_ts))
+                | ({58{hot[OP_EST_P]}}           & ext48(est_p))
+                | ({58{hot[OP_EST_F]}}           & ext48(est_f))
+                | ({58{hot[OP_EST_D]}}           & ext48(est_d))
+                | ({58{hot[OP_COV00]}}           & ext48(cov00))
+                | ({58{hot[OP_COV01]}}           & ext48(cov01))
+                | ({58{hot[OP_COV02]}}           & ext48(cov02))
+                | ({58{hot[OP_COV11]}}           & ext48(cov11))
+                | ({58{hot[OP_COV12]}}           & ext48(cov12))
+                | ({58{hot[OP_COV22]}}           & ext48(cov22))
+                | ({58{hot[OP_Q0]}}              & zext32(q0))
+                | ({58{hot[OP_Q1]}}              & zext32(q1))
+                | ({58{hot[OP_Q2]}}              & zext32(q2))
+                | ({58{hot[OP_R_NOISE]}}         & zext32(r_noise))
+                | ({58{hot[OP_AVG_ACC]}}         & ext55(avg_acc))
+                | ({58{hot[OP_HIST_SUM]}}        & ext55(hist_sum))
+                | ({58{hot[OP_OLD_SAMPLE]}}      & ext48(old_sample))
+                | ({58{hot[OP_NEW_SAMPLE]}}      & ext48(new_sample))
+                | ({58{hot[OP_SN]}}              & {34'd0, sn})
+                | ({58{hot[OP_HOLD_SOURCE]}}     & (hold_source ? ext48(est_f) : hist_average))
+                | ({58{hot[OP_SEED]}}            & SEED_VALUE)
+                | ({58{hot[OP_TWO45]}}           & TWO45_VALUE)
+                | ({58{hot[OP_PHASE_LIMIT]}}     & zext32(phase_limit))
+                | ({58{hot[OP_PHASE_MAG]}}       & {26'd0, phase_magnitude[47:16]})
+                | ({58{hot[OP_FINE]}}            & zext32(fine))
+                | ({58{hot[OP_PERIOD]}}          & ext48(period))
+                | ({58{hot[OP_NORM_VALUE]}}      & ext48(norm_value))
+                | ({58{hot[OP_COV02_RIGHT16]}}   & cov02_right16)
+                | ({58{hot[OP_FREQ_WORD_LEFT8]}} & {{2{freq_word[47]}}, freq_word, 8'd0})
+                | ({58{hot[OP_EST_F_RIGHT24]}}   & {{2{est_f[47]}}, est_f, fine[31:24]});
   endfunction
 
   // Shifted second operands are selected like any other operand, so no
   // shifter follows the select in the cycle that uses it.
   logic [57:0] freq_word_right16;
-  logic [57:0] acc0_raw_right16;
+  logic [57:0] acc1_raw_right32;
   logic [57:0] avg_acc_shifted;
 
   assign freq_word_right16 = $signed(ext48(freq_word)) >>> 16;
-  assign acc0_raw_right16 = $signed(acc0_raw) >>> 16;
+  assign acc1_raw_right32 = $signed(acc1_raw) >>> 32;
   assign avg_acc_shifted = $signed(ext55(avg_acc)) >>> avg_log;
 
-  function automatic logic [57:0] second_operand(input logic [35:0] hot);
-    second_operand = acc_operand(hot[30:0])
+  function automatic logic [57:0] second_operand(input logic [41:0] hot);
+    second_operand = acc_operand(hot[36:0])
                    | ({58{hot[SO_FREQ_WORD_RIGHT16]}} & freq_word_right16)
-                   | ({58{hot[SO_COV12_LEFT1]}}       & (ext48(cov12) << 1))
+                   | ({58{hot[SO_COV22_LEFT1]}}       & (ext48(cov22) << 1))
                    | ({58{hot[SO_SN_RIGHT1]}}         & {35'd0, sn[23:1]})
-                   | ({58{hot[SO_ACC0_RAW_RIGHT16]}}  & acc0_raw_right16)
-                   | ({58{hot[SO_AVG_ACC_SHIFTED]}}   & avg_acc_shifted);
+                   | ({58{hot[SO_AVG_ACC_SHIFTED]}}   & avg_acc_shifted)
+                   | ({58{hot[SO_ACC1_RAW_RIGHT32]}}  & acc1_raw_right32);
   endfunction
 
   // ==========================================================================
@@ -398,11 +441,11 @@ module dpll_datapath (
   always_ff @(posedge clk) begin
     if (mul0_ctl[0]) begin
       mul0_a <= mult_a(mul0_ctl[4:1]);
-      mul0_b <= mult_b(mul0_ctl[8:5]);
+      mul0_b <= mult_b(mul0_ctl[9:5]);
     end
     if (mul1_ctl[0]) begin
       mul1_a <= mult_a(mul1_ctl[4:1]);
-      mul1_b <= mult_b(mul1_ctl[8:5]);
+      mul1_b <= mult_b(mul1_ctl[9:5]);
     end
   end
 
@@ -480,7 +523,7 @@ module dpll_datapath (
       GT_TRACK:  gate_open = track_update;
       GT_HOLD:   gate_open = hold_update;
       GT_SAMPLE: gate_open = track_update & sample_due;
-      GT_UNHELD: gate_open = !block_held;
+      GT_STEP:   gate_open = step_due & !block_held;
       default:   gate_open = 1'b1;
     endcase
   endfunction
@@ -537,9 +580,9 @@ module dpll_datapath (
   always_ff @(posedge clk) begin
     norm_dest <= norm_ctl[5:4];
     case (norm_ctl[3:2])
-      NS_COV11: norm_in <= cov11;
-      NS_COV12: norm_in <= cov12;
-      default:  norm_in <= norm_value;
+      NS_COV11:        norm_in <= cov11;
+      NS_COV12_RIGHT2: norm_in <= {{2{cov12[47]}}, cov12[47:2]};
+      default:         norm_in <= norm_value;
     endcase
   end
 
@@ -728,6 +771,28 @@ module dpll_datapath (
     end else if (write0[DS_COV22] || write1[DS_COV22]) begin
       cov22 <= 48'(acc_pick(DS_COV22, acc0_result, acc1_result));
     end
+
+    // The fine word saturates with f, to all ones above and to 0 below
+    if (est_load[4] && est_load[3:0] == 4'd9) begin
+      fine <= est_rdata[31:0];
+    end else if (write0[DS_FINE] || write1[DS_FINE]) begin
+      fine <= 32'(acc_pick(DS_FINE, acc0_result, acc1_result));
+    end else if (fine_check_open && acc0_above) begin
+      fine <= '1;
+    end else if (fine_check_open && acc0_below) begin
+      fine <= '0;
+    end
+
+    // INIT sets bit 15 of the step count, which holds the count until the
+    // channel's first tracking update.
+    if (est_load[4] && est_load[3:0] == 4'd10) begin
+      step_count <= est_rdata[15:0];
+    end else if (step_advance && (!step_count[15] || track_update)) begin
+      step_count <= {1'b0, step_count[14:0] + 15'd1};
+      step_due <= !step_count[15] && &step_count[14:0];
+    end else if (step_advance) begin
+      step_due <= 1'b0;
+    end
   end
 
   // History sample
@@ -788,15 +853,35 @@ module dpll_datapath (
     end
   end
 
-  // Prediction hold of the (f, d) block
-  // The sum P11 + 2 P12 + P22 + Q1 is left unsaturated in acc0 and tested
-  // from its running sum one row later, so that the write enables of P11',
-  // P12' and P22' come from a register rather than from the accumulate stage.
+  // Running sum checks
+  // A sum more than 48 bits wide is tested from its running sum one row
+  // later, so that the enables that depend on it come from a register rather
+  // than from the accumulate stage.
+  logic acc0_above;
+  logic acc0_below;
+  logic acc1_above;
+  logic acc1_outside;
+  logic fine_check_open;
+
+  assign acc0_above = !acc0_raw[57] && acc0_raw[56:47] != '0;
+  assign acc0_below = acc0_raw[57] && acc0_raw[56:47] != '1;
+  assign acc1_above = !acc1_raw[57] && acc1_raw[56:47] != '0;
+  assign acc1_outside = acc1_above || (acc1_raw[57] && (acc1_raw[56:47] != '1 || acc1_raw[46:0] == '0));
+  assign fine_check_open = fine_check == FC_ALWAYS || (fine_check == FC_TRACK && track_update);
+
+  // Hold of the (f, d) block
+  // |X12| is checked first, from acc1, then X22 from acc1 and X11 from acc0.
   always_ff @(posedge clk) begin
-    if (block_check) begin
-      block_held <= !acc0_raw[57] && acc0_raw[56:47] != '0;
-    end
+    case (block_check)
+      BC_ACC1_OUTSIDE: block_held <= acc1_outside;
+      BC_ACC1_ABOVE:   block_held <= block_held || acc1_above;
+      BC_ACC0_ABOVE:   block_held <= block_held || acc0_above;
+      default:         ;
+    endcase
   end
+
+  // K1 of at least one half
+  assign gain_half = k1[23] || k1[22];
 
   // Phase alarm of the update
   // acc1 leaves W^2 - P00' in its running sum, and the margin W in hold_term
@@ -813,6 +898,10 @@ module dpll_datapath (
   // Write registers
   // ==========================================================================
 
+  logic time_error_kept;
+
+  assign time_error_kept = !track_update && !buildout_update;
+
   always_ff @(posedge clk) begin
     if (state_store[3]) begin
       case (store_word)
@@ -826,21 +915,27 @@ module dpll_datapath (
 
     if (est_store[4]) begin
       if (init_update) begin
-        est_wdata <= (est_store[3:0] == 4'd6 || est_store[3:0] == 4'd8) ? INIT_COV : 48'd0;
-      end else begin
-        // The time error and its covariance carry over only from one HOLD
-        // update to the next. Every other update stores them as zero, so a
-        // holdover starts from no time error against the lost reference.
         case (est_store[3:0])
-          4'd0:    est_wdata <= hold_update ? est_p : 48'd0;
+          4'd6:    est_wdata <= INIT_COV;
+          4'd8:    est_wdata <= INIT_COV;
+          4'd10:   est_wdata <= {32'd0, INIT_STEP};
+          default: est_wdata <= 48'd0;
+        endcase
+      end else begin
+        // Tracking and build-out updates store the time error and its
+        // covariance as zero, so p counts from the last observed edge.
+        case (est_store[3:0])
+          4'd0:    est_wdata <= time_error_kept ? est_p : 48'd0;
           4'd1:    est_wdata <= est_f;
           4'd2:    est_wdata <= est_d;
-          4'd3:    est_wdata <= hold_update ? cov00 : 48'd0;
-          4'd4:    est_wdata <= hold_update ? cov01 : 48'd0;
-          4'd5:    est_wdata <= hold_update ? cov02 : 48'd0;
+          4'd3:    est_wdata <= time_error_kept ? cov00 : 48'd0;
+          4'd4:    est_wdata <= time_error_kept ? cov01 : 48'd0;
+          4'd5:    est_wdata <= time_error_kept ? cov02 : 48'd0;
           4'd6:    est_wdata <= cov11;
           4'd7:    est_wdata <= cov12;
-          default: est_wdata <= cov22;
+          4'd8:    est_wdata <= cov22;
+          4'd9:    est_wdata <= {16'd0, fine};
+          default: est_wdata <= {32'd0, step_count};
         endcase
       end
     end

@@ -143,14 +143,14 @@ module troyes_dpll #(
   logic [63:0] hist_selected;
 
   // Microinstruction
-  logic [8:0]  mul0_ctl;
-  logic [8:0]  mul1_ctl;
-  logic [36:0] acc0_ctl;
-  logic [36:0] acc1_ctl;
-  logic [30:0] acc0_base_hot;
-  logic [35:0] acc0_second_hot;
-  logic [30:0] acc1_base_hot;
-  logic [35:0] acc1_second_hot;
+  logic [9:0]  mul0_ctl;
+  logic [9:0]  mul1_ctl;
+  logic [41:0] acc0_ctl;
+  logic [41:0] acc1_ctl;
+  logic [36:0] acc0_base_hot;
+  logic [41:0] acc0_second_hot;
+  logic [36:0] acc1_base_hot;
+  logic [41:0] acc1_second_hot;
   logic [5:0]  norm_ctl;
   logic [4:0]  gains_load;
   logic [3:0]  state_load;
@@ -160,7 +160,9 @@ module troyes_dpll #(
   logic [4:0]  est_store;
   logic        hist_store;
   logic        edge_load;
-  logic        block_check;
+  logic [1:0]  block_check;
+  logic [1:0]  fine_check;
+  logic        step_advance;
   logic        alarm_eval;
   logic        avg_commit;
   logic        snap_commit;
@@ -178,6 +180,7 @@ module troyes_dpll #(
   logic        sample_due;
   logic [6:0]  hist_ptr;
   logic        phase_alarm;
+  logic        gain_half;
   logic [47:0] freq_word;
   logic        send;
   logic [3:0]  send_channel;
@@ -319,6 +322,8 @@ module troyes_dpll #(
     .hist_store       (hist_store),
     .edge_load        (edge_load),
     .block_check      (block_check),
+    .fine_check       (fine_check),
+    .step_advance     (step_advance),
     .alarm_eval       (alarm_eval),
     .avg_commit       (avg_commit),
     .snap_commit      (snap_commit),
@@ -334,6 +339,7 @@ module troyes_dpll #(
     .sample_due       (sample_due),
     .hist_ptr         (hist_ptr),
     .phase_alarm      (phase_alarm),
+    .gain_half        (gain_half),
     .send             (send),
     .send_channel     (send_channel),
     .stat_chan        (stat_chan),
@@ -363,6 +369,8 @@ module troyes_dpll #(
     .hist_store      (hist_store),
     .edge_load       (edge_load),
     .block_check     (block_check),
+    .fine_check      (fine_check),
+    .step_advance    (step_advance),
     .alarm_eval      (alarm_eval),
     .avg_commit      (avg_commit),
     .snap_commit     (snap_commit),
@@ -385,6 +393,7 @@ module troyes_dpll #(
     .sample_due      (sample_due),
     .hist_ptr        (hist_ptr),
     .phase_alarm     (phase_alarm),
+    .gain_half       (gain_half),
     .freq_word       (freq_word)
   );
 
