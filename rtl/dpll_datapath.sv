@@ -603,6 +603,25 @@ module dpll_datapath (
   end
 
   // ==========================================================================
+  // Running sum checks
+  // ==========================================================================
+
+  // A sum more than 48 bits wide is tested from its running sum one row
+  // later, so that the enables that depend on it come from a register rather
+  // than from the accumulate stage.
+  logic acc0_above;
+  logic acc0_below;
+  logic acc1_above;
+  logic acc1_outside;
+  logic fine_check_open;
+
+  assign acc0_above = !acc0_raw[57] && acc0_raw[56:47] != '0;
+  assign acc0_below = acc0_raw[57] && acc0_raw[56:47] != '1;
+  assign acc1_above = !acc1_raw[57] && acc1_raw[56:47] != '0;
+  assign acc1_outside = acc1_above || (acc1_raw[57] && (acc1_raw[56:47] != '1 || acc1_raw[46:0] == '0));
+  assign fine_check_open = fine_check == FC_ALWAYS || (fine_check == FC_TRACK && track_update);
+
+  // ==========================================================================
   // Register file writes
   // ==========================================================================
 
@@ -852,22 +871,6 @@ module dpll_datapath (
       endcase
     end
   end
-
-  // Running sum checks
-  // A sum more than 48 bits wide is tested from its running sum one row
-  // later, so that the enables that depend on it come from a register rather
-  // than from the accumulate stage.
-  logic acc0_above;
-  logic acc0_below;
-  logic acc1_above;
-  logic acc1_outside;
-  logic fine_check_open;
-
-  assign acc0_above = !acc0_raw[57] && acc0_raw[56:47] != '0;
-  assign acc0_below = acc0_raw[57] && acc0_raw[56:47] != '1;
-  assign acc1_above = !acc1_raw[57] && acc1_raw[56:47] != '0;
-  assign acc1_outside = acc1_above || (acc1_raw[57] && (acc1_raw[56:47] != '1 || acc1_raw[46:0] == '0));
-  assign fine_check_open = fine_check == FC_ALWAYS || (fine_check == FC_TRACK && track_update);
 
   // Hold of the (f, d) block
   // |X12| is checked first, from acc1, then X22 from acc1 and X11 from acc0.
