@@ -1,5 +1,5 @@
 // ==============================================================================
-// split_row_5.sv - split write issued again at row 5
+// split_row_9.sv - split write issued again at row 9
 // ==============================================================================
 
-bind troyes_dpll split_row_check #(.EXTRA_ROW (7'd5)) u_split_row_check ();
+bind troyes_dpll split_row_check #(.EXTRA_ROW (7'd9)) u_split_row_check ();

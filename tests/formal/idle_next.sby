@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------------------
 # idle_next.sby - proof that idle_next may skip only turn cycle 6
 # ------------------------------------------------------------------------------
-# Release 1.1 sources, whose monitor is that of release 1.0.
+# The monitor is that of release 1.0.
 # The mutant's idle_next is a second register, loaded in every cycle but turn
 # cycle 6. Where neither reader can tell the two apart, the mutant and the
 # design run alike. Task skip_5 skips turn cycle 5 too, so that the count of

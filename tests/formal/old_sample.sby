@@ -1,11 +1,10 @@
 # ------------------------------------------------------------------------------
 # old_sample.sby - proof that old_sample may load in every cycle
 # ------------------------------------------------------------------------------
-# Release 1.1 sources. The mutant's old_sample is a
-# second register that takes the history read data in every cycle. Where no
-# reader of old_sample can tell the two apart, the mutant and the design run
-# alike. Task row_18 loads it a row early, before the read register holds the
-# sample, and must fail.
+# The mutant's old_sample is a second register that takes the history read
+# data in every cycle. Where no reader of old_sample can tell the two apart,
+# the mutant and the design run alike. Task row_18 loads it a row early,
+# before the read register holds the sample, and must fail.
 
 [tasks]
 every_cycle

@@ -1,20 +1,20 @@
 # ------------------------------------------------------------------------------
 # split_row.sby - proof that row 31's split write may recur at row 95
 # ------------------------------------------------------------------------------
-# Release 1.1 sources. The extra row writes only
-# split_operand and acc0's running sum, so where no reader meets either before
-# the design writes it again, the mutant and the design run alike. Task row_5
-# issues the write at row 5, over the P11 + Q1 that row 8 reads, and must fail.
+# The extra row writes only split_operand and acc0's running sum, so where no
+# reader meets either before the design writes it again, the mutant and the
+# design run alike. Task row_9 issues the write at row 9, over the
+# P11 + P12 + P22 + Q1 that row 16 reads, and must fail.
 
 [tasks]
 row_95
-row_5
+row_9
 
 [options]
 mode prove
 timeout 300
 row_95: expect pass
-row_5: expect fail
+row_9: expect fail
 
 [engines]
 abc pdr
@@ -26,7 +26,7 @@ abc pdr
 read_slang --top dpll_clock_reset --top dpll_phase_detector --top dpll_freq_monitor --top dpll_axi_slave --top dpll_registers --top dpll_synth_port --top dpll_time_counter --top sram_256x64 --top sram_256x48 --top sram_256x32 --top clock_gate clock_buffer.sv clock_gate.sv clock_mux.sv sync_cell.sv reset_sync.sv sram_256x64.sv sram_256x48.sv sram_256x32.sv dpll_clock_reset.sv dpll_time_counter.sv dpll_phase_detector.sv dpll_freq_monitor.sv dpll_axi_slave.sv dpll_registers.sv dpll_synth_port.sv kit_boxes.sv
 blackbox dpll_clock_reset dpll_phase_detector dpll_freq_monitor dpll_axi_slave dpll_registers dpll_synth_port dpll_time_counter sram_256x64 sram_256x48 sram_256x32 clock_gate
 row_95: read_slang -Wno-undefined-param-override --top troyes_dpll dpll_mult24.sv dpll_accumulator.sv dpll_datapath.sv dpll_sequencer.sv troyes_dpll.sv split_row_check.sv split_row_bind.sv
-row_5: read_slang -Wno-undefined-param-override --top troyes_dpll dpll_mult24.sv dpll_accumulator.sv dpll_datapath.sv dpll_sequencer.sv troyes_dpll.sv split_row_check.sv split_row_5.sv
+row_9: read_slang -Wno-undefined-param-override --top troyes_dpll dpll_mult24.sv dpll_accumulator.sv dpll_datapath.sv dpll_sequencer.sv troyes_dpll.sv split_row_check.sv split_row_9.sv
 prep -top troyes_dpll
 flatten
 
@@ -52,7 +52,7 @@ opt_clean
 kit_boxes.sv
 split_row_check.sv
 split_row_bind.sv
-../cases/split_row_5.sv
+../cases/split_row_9.sv
 ../../rtl/clock_buffer.sv
 ../../rtl/clock_gate.sv
 ../../rtl/clock_mux.sv

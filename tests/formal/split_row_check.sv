@@ -58,7 +58,7 @@ module split_row_check #(
     end else begin
       if (split_written)
         split_differs <= 1'b0;
-      if (troyes_dpll.u_datapath.u_acc0.valid)
+      if (troyes_dpll.u_datapath.u_acc0.valid && !troyes_dpll.u_datapath.u_acc0.keep_sum)
         raw_differs <= 1'b0;
     end
   end
@@ -67,9 +67,9 @@ module split_row_check #(
   logic split_read;
   logic raw_read;
 
-  function automatic logic split_operand_b(input logic [8:0] ctl);
-    split_operand_b = ctl[0] && (ctl[8:5] == troyes_dpll.u_datapath.MB_SPLIT_HIGH
-                                 || ctl[8:5] == troyes_dpll.u_datapath.MB_SPLIT_LOW);
+  function automatic logic split_operand_b(input logic [9:0] ctl);
+    split_operand_b = ctl[0] && (ctl[9:5] == troyes_dpll.u_datapath.MB_SPLIT_HIGH
+                                 || ctl[9:5] == troyes_dpll.u_datapath.MB_SPLIT_LOW);
   endfunction
 
   assign split_read = split_operand_b(troyes_dpll.u_datapath.mul0_ctl)
@@ -79,9 +79,8 @@ module split_row_check #(
                     || troyes_dpll.u_datapath.acc1_base_hot[troyes_dpll.u_datapath.OP_ACC0_RAW]
                     || troyes_dpll.u_datapath.acc0_second_hot[troyes_dpll.u_datapath.OP_ACC0_RAW]
                     || troyes_dpll.u_datapath.acc1_second_hot[troyes_dpll.u_datapath.OP_ACC0_RAW]
-                    || troyes_dpll.u_datapath.acc0_second_hot[troyes_dpll.u_datapath.SO_ACC0_RAW_RIGHT16]
-                    || troyes_dpll.u_datapath.acc1_second_hot[troyes_dpll.u_datapath.SO_ACC0_RAW_RIGHT16]
-                    || troyes_dpll.u_datapath.block_check;
+                    || troyes_dpll.u_datapath.block_check == troyes_dpll.u_datapath.BC_ACC0_ABOVE
+                    || troyes_dpll.u_datapath.fine_check != '0;
 
   always_comb begin
     if (started) begin

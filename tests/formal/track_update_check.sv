@@ -35,6 +35,7 @@ module track_update_check #(
   logic gate_read;
   logic commit_read;
   logic history_read;
+  logic estimator_read;
 
   assign gate_read =
       (troyes_dpll.u_datapath.acc0_valid
@@ -46,9 +47,12 @@ module track_update_check #(
   assign commit_read = troyes_dpll.u_datapath.snap_commit || troyes_dpll.u_datapath.avg_commit;
   assign history_read = troyes_dpll.u_sequencer.normal_slot && troyes_dpll.u_sequencer.ctl_valid
                         && troyes_dpll.u_sequencer.ctl_row == 7'd16;
+  assign estimator_read = troyes_dpll.u_datapath.est_store[4]
+                          || troyes_dpll.u_datapath.fine_check == troyes_dpll.u_datapath.FC_TRACK
+                          || troyes_dpll.u_datapath.step_advance;
 
   always_comb begin
-    if (started && (gate_read || commit_read || history_read))
+    if (started && (gate_read || commit_read || history_read || estimator_read))
       assert (mutant_track_update == troyes_dpll.u_sequencer.track_update);
   end
 
