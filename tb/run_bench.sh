@@ -2,15 +2,21 @@
 # ============================================================================
 # run_bench.sh - build the testbench with Verilator and run it
 # ============================================================================
-# Usage: tb/run_bench.sh [run ...]   from the repository root; no run: all.
-# CASES=folder/ reads the run data from that folder instead of tests/cases/.
+# Usage: tb/run_bench.sh [run ...]   from the repository root; no run: every
+# run of the case folder. CASES=folder/ reads the run data from that folder
+# instead of tests/cases/.
 
 set -e
 build=build/verif/bench
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 udp=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
-runs=${*:-"workload registers switch holdover monitor saturation finecode rates gains_access averager reset_sys reset_cfg"}
+cases=${CASES:-tests/cases/}
+runs=$*
+if [ -z "$runs" ]; then
+    runs=$(ls "$cases" 2>/dev/null | sed -n 's/\.stim\.hex$//p')
+    [ -n "$runs" ] || { echo "run_bench.sh: no runs in $cases"; exit 1; }
+fi
 
 mkdir -p $build
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
