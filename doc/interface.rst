@@ -195,6 +195,12 @@ k    name       contents
 15   AVG_LOG    [2:0] averaging interval, 2^AVG_LOG tracking updates
 ==== ========== ==============================================================
 
+A and A2 are separate words and are read in every update, so an update
+between their two writes uses the new A with the old A2, and p keeps the
+terms summed with the old A. A, A2 and PLIM must therefore be changed only
+while the channel is disabled or in LOCK with a tracked reference, where p
+restarts from 0 at the next edge.
+
 The monitor settings of input n are at word ``160 + 4n``, as given in the
 following table.
 
