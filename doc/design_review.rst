@@ -443,8 +443,9 @@ unless stated otherwise.
        scale of the later terms of p but not of the stored p, so the alarm
        compares a sum of two scales with PLIM.
      - minor
-     - Form A2 in the slot from A (a free product), and state that A and
-       PLIM are changed only outside HOLD.
+     - Interface section 4.1 states that A, A2 and PLIM are changed only
+       while the channel is disabled or tracking. Forming A2 in the slot
+       from A (a free product) is open.
      - Not covered.
    * - S8
      - Section 5.4 gives the largest P22 as 2^40 "(section 5.6)", but the
