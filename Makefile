@@ -56,8 +56,10 @@ model-check:
 	$(PYTHON) -m model.check_slots
 	$(PYTHON) -m pytest -q tests
 
+# Every run of the release's case folder, the runs that sign-off's list of
+# twelve leaves out among them (slow_drift)
 bench:
-	CASES=tests/cases/release_1v1/ tb/run_bench.sh
+	CASES=tests/cases/release_1v2/ tb/run_bench.sh
 
 # Mutants that no run can catch, proved equal to the RTL. sby reads its
 # files relative to the folder that it runs in.
@@ -73,7 +75,7 @@ $(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/eco_function
 
-test: model-check mutant-proofs signoff-function
+test: model-check bench mutant-proofs signoff-function
 
 # ------------------------------------------------------------------------------
 # Continuous integration: function, flow to placement, equivalence, early
