@@ -1,11 +1,11 @@
 # ------------------------------------------------------------------------------
-# troyes_dpll_eco.toml - sign-off configuration of release 1.1
+# troyes_dpll_eco.toml - sign-off configuration of release 1.2
 # ------------------------------------------------------------------------------
 
-# A name of its own, and no variant of troyes_dpll, so that the recorded
-# figures and the open items of the two releases never share a row.
+# A name of its own for each release, so that the recorded figures and the
+# open items of two releases never share a row.
 include  = "signoff/troyes_dpll.limits.toml"
-name     = "troyes_dpll_1v1"
+name     = "troyes_dpll_1v2"
 design   = "design.json"
 patience = 3
 
@@ -28,7 +28,18 @@ gds   = "$layout.gds"
 [frozen]
 start  = "build/releases/1v0/build/troyes_dpll/1_floorplan.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.1 changes the holdover estimator on the floorplan of release 1.0, so the chip keeps its ports, pin shapes and order, die and core"
+reason = "releases 1.1 and 1.2 change the holdover estimator on the floorplan of release 1.0, so the chip keeps its ports, pin shapes and order, die and core"
+
+# ------------------------------------------------------------------------------
+# Bench runs beyond the twelve of design.json
+# ------------------------------------------------------------------------------
+
+# slow_drift holds a reference with an edge every 40 frames at the largest
+# Q2 and a drifting reference through a holdover, the cases of release 1.2.
+[[extra_bench]]
+top      = "troyes_dpll_tb"
+files    = ["tb/troyes_dpll_tb.sv"]
+plusargs = ["+test=slow_drift +cases=tests/cases/release_1v2/"]
 
 # ------------------------------------------------------------------------------
 # Decks
