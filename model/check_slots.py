@@ -14,37 +14,48 @@ from collections import defaultdict
 SLOT_CYCLES = 96
 STEP_CYCLES = 8
 MAX_PRODUCTS = 192
+MAX_ADDENDS = 3
 GAINS_CYCLES = range(0, 16)
 CHANNEL_WORDS = 16
 WORD = re.compile(r"word (\d+)")
-JOINED = re.compile(r"(summed into|added to) (\w+)")
-HELD = re.compile(r"held in (\w+)")
-SUM_DELAY = 2
 ACCUMULATORS = ("acc0", "acc1")
+MULTIPLIERS = ("mult0", "mult1")
 
 UNITS = {"u_gains", "u_chan_state", "u_estimator", "u_history",
-         "mult0", "mult1", "acc0", "acc1", "norm"}
+         "mult0", "mult1", "acc0", "acc1", "norm", "step_counter", "checks"}
 MACROS = {"u_gains", "u_chan_state", "u_estimator", "u_history"}
-KINDS = {"read", "write", "mul", "add", "norm"}
+KINDS = {"read", "write", "mul", "add", "norm", "count", "test"}
 UNIT_KINDS = {
     "u_gains": {"read", "write"}, "u_chan_state": {"read", "write"},
     "u_estimator": {"read", "write"}, "u_history": {"read", "write"},
     "mult0": {"mul"}, "mult1": {"mul"}, "acc0": {"add"}, "acc1": {"add"},
-    "norm": {"norm"},
+    "norm": {"norm"}, "step_counter": {"count"}, "checks": {"test"},
 }
 SLOT_INPUTS = {"ts", "cnt", "m", "snapshot"}
-COLUMNS = ["cycle", "unit", "kind", "result", "operands", "note"]
+SLOT_FLAGS = {"TRACK", "HOLD", "SAMPLE"}
+FLAG_KINDS = {"test", "count"}
+COLUMNS = ["cycle", "unit", "kind", "result", "operands", "controls", "register", "sum", "note"]
 
 
 class Row:
-    def __init__(self, line, cycle, unit, kind, result, operands, note):
+    def __init__(self, line, cycle, unit, kind, result, operands, controls, registers,
+                 running, note):
         self.line = line
         self.cycle = cycle
         self.unit = unit
         self.kind = kind
         self.result = result
         self.operands = operands
+        self.controls = controls
+        self.registers = registers
+        self.running = running
         self.note = note
+
+
+def parts(token):
+    """(name, accumulator) of each word of an operand: a, a:b or a@acc0."""
+    names, _, accumulator = token.partition("@")
+    return [(name, accumulator or None) for name in names.split(":")]
 
 
 def parse(path):
@@ -73,15 +84,15 @@ def parse(path):
                         errors.append("line %d: latency of %s given twice" % (number, fields[1]))
                     latencies[fields[1]] = int(fields[2])
                 continue
-            fields = next(csv.reader([line]))
-            if [field.strip() for field in fields[:6]] == COLUMNS:
+            fields = [field.strip() for field in next(csv.reader([line]))]
+            if fields[:len(COLUMNS)] == COLUMNS:
                 continue
-            if len(fields) < 5:
+            if len(fields) < len(COLUMNS) - 1:
                 errors.append("line %d: expected %d columns: %s" % (number, len(COLUMNS), line))
                 continue
-            fields = [field.strip() for field in fields]
-            note = ",".join(fields[5:]) if len(fields) > 5 else ""
-            cycle_text, unit, kind, result, operands = fields[:5]
+            note = ",".join(fields[len(COLUMNS) - 1:])
+            cycle_text, unit, kind, result, operands, controls, registers, running = \
+                fields[:len(COLUMNS) - 1]
             try:
                 cycle = int(cycle_text)
             except ValueError:
@@ -103,7 +114,14 @@ def parse(path):
             if not result:
                 errors.append("line %d: no result name" % number)
                 continue
-            rows.append(Row(number, cycle, unit, kind, result, operands.split(), note))
+            tokens = operands.split()
+            unknown = sorted({accumulator for token in tokens for _, accumulator in parts(token)
+                              if accumulator and accumulator not in ACCUMULATORS})
+            if unknown:
+                errors.append("line %d: %s is no accumulator" % (number, ", ".join(unknown)))
+                continue
+            rows.append(Row(number, cycle, unit, kind, result, tokens, controls.split(),
+                            registers.split(), running, note))
     return rows, latencies, errors
 
 
@@ -155,19 +173,20 @@ def check(rows, latencies):
         usable[row.result] = row.cycle + latencies[row.kind]
 
     for row in sorted(rows, key=lambda item: (item.cycle, item.line)):
-        for operand in row.operands:
-            if operand in SLOT_INPUTS:
+        for name, gate in inputs(row, defined):
+            if name in SLOT_INPUTS or name in SLOT_FLAGS:
                 continue
-            if operand not in defined:
+            if name not in defined:
                 errors.append("line %d: operand %s is neither a result nor a slot input"
-                              % (row.line, operand))
+                              % (row.line, name))
                 continue
-            if operand == row.result:
-                errors.append("line %d: %s uses itself" % (row.line, operand))
+            if name == row.result:
+                errors.append("line %d: %s uses itself" % (row.line, name))
                 continue
-            if usable[operand] > row.cycle:
+            # A write condition is taken at the write, a cycle after operand select.
+            if usable[name] > row.cycle + gate:
                 errors.append("line %d: %s used in cycle %d but usable from cycle %d"
-                              % (row.line, operand, row.cycle, usable[operand]))
+                              % (row.line, name, row.cycle, usable[name]))
 
     # chain length counted by latencies alone
     chain = {}
@@ -180,13 +199,16 @@ def check(rows, latencies):
             return 0
         row = defined[name]
         before = 0
-        for operand in row.operands:
+        for operand, _ in inputs(row, defined):
             if operand in defined and operand != name:
                 before = max(before, chain_length(operand, trail + (name,)))
         chain[name] = before + latencies[row.kind]
         return chain[name]
 
     longest = max(chain_length(name) for name in defined)
+    if longest > SLOT_CYCLES:
+        errors.append("longest dependent chain %d cycles, more than the slot's %d"
+                      % (longest, SLOT_CYCLES))
     last = max(usable.values())
     if last > SLOT_CYCLES:
         latest = max(defined.values(), key=lambda item: usable[item.result])
@@ -212,16 +234,25 @@ def check(rows, latencies):
                                   % (row.line, macro, word, kind, seen[word]))
                 seen.setdefault(word, row.line)
 
-    errors.extend(check_accumulations(rows, defined))
+    errors.extend(check_addends(rows, defined))
+    errors.extend(check_running_sums(rows, latencies))
+    errors.extend(check_holding(rows, defined, latencies))
 
     products = [row for row in rows if row.kind == "mul"]
     if len(products) > MAX_PRODUCTS:
         errors.append("%d products, at most %d" % (len(products), MAX_PRODUCTS))
 
     # summary
+    sums = [row for row in rows if row.kind == "add"]
     summary.append("products: %d (%s)" % (len(products), ", ".join(
         "%s %d" % (unit, sum(1 for row in products if row.unit == unit))
-        for unit in ("mult0", "mult1"))))
+        for unit in MULTIPLIERS)))
+    summary.append("accumulations: %d (%s), at most %d addends, %d keep the running sum"
+                   % (len(sums), ", ".join(
+                       "%s %d" % (unit, sum(1 for row in sums if row.unit == unit))
+                       for unit in ACCUMULATORS),
+                      max((len(row.operands) for row in sums), default=0),
+                      sum(1 for row in sums if row.running and row.running != row.result)))
     for macro in sorted(MACROS):
         reads = sum(1 for row in rows if row.unit == macro and row.kind == "read")
         writes = sum(1 for row in rows if row.unit == macro and row.kind == "write")
@@ -231,44 +262,157 @@ def check(rows, latencies):
     return errors, summary
 
 
-def check_accumulations(rows, defined):
-    """Sums per accumulator and cycle, and where each product result goes."""
+def is_flag(name, defined):
+    return name in SLOT_FLAGS or (name in defined and defined[name].kind in FLAG_KINDS)
+
+
+def inputs(row, defined):
+    """(name, slack) of each operand word and control; a write condition has slack 1."""
+    for token in row.operands:
+        for name, _ in parts(token):
+            yield name, 0
+    for name in row.controls:
+        yield name, 1 if is_flag(name, defined) else 0
+
+
+def gated(row, defined):
+    return any(is_flag(name, defined) for name in row.controls)
+
+
+# ----------------------------------------------------------------------------
+# Accumulations
+# ----------------------------------------------------------------------------
+
+def check_addends(rows, defined):
+    """Addends of each accumulation against the accumulator's three inputs."""
     errors = []
-    plain = defaultdict(list)
-    landing = defaultdict(list)
+    per_cycle = defaultdict(list)
     for row in rows:
-        if row.unit in ACCUMULATORS:
-            plain[row.cycle].append(row)
-        if row.kind != "mul":
+        if row.kind != "add":
             continue
-        joined = JOINED.search(row.note)
-        if not joined:
-            landing[row.cycle + SUM_DELAY].append(row)
-            continue
+        per_cycle[row.cycle].append(row)
+        if len(row.operands) > MAX_ADDENDS:
+            errors.append("line %d: %s sums %d addends, at most %d"
+                          % (row.line, row.result, len(row.operands), MAX_ADDENDS))
+        products = [defined[token] for token in row.operands
+                    if token in defined and defined[token].kind == "mul"]
+        for unit in MULTIPLIERS:
+            taken = [product.result for product in products if product.unit == unit]
+            if len(taken) > 1:
+                errors.append("line %d: %s takes %d products of %s (%s), at most one"
+                              % (row.line, row.result, len(taken), unit, ", ".join(taken)))
 
-        # A partial product is summed with its partner only if both land together.
-        partner = defined.get(joined.group(2))
-        if (partner is None or partner.kind != "mul" or partner.cycle != row.cycle
-                or JOINED.search(partner.note)):
-            errors.append("line %d: product %s is neither summed on arrival nor held in a "
-                          "named register (%s)" % (row.line, row.result, joined.group(0)))
-            continue
-        held = HELD.search(row.note)
-        if held and held.group(1) == row.result:
-            continue
-        for reader in rows:
-            if row.result in reader.operands and reader is not partner:
-                errors.append("line %d: %s reads %s, which is summed into %s in cycle %d "
-                              "and held in no named register"
-                              % (reader.line, reader.result, row.result, partner.result,
-                                 row.cycle + SUM_DELAY))
+        # mult0's product enters on the second operand's port
+        others = len(row.operands) - len(products)
+        ports = 1 if any(product.unit == "mult0" for product in products) else 2
+        if others > ports:
+            errors.append("line %d: %s takes %d addends other than products, at most %d%s"
+                          % (row.line, row.result, others, ports,
+                             " beside a product of mult0" if ports == 1 else ""))
 
-    # each product lands in whichever accumulator its cycle leaves free
-    for cycle in sorted(set(plain) | set(landing)):
-        names = [row.result for row in plain[cycle] + landing[cycle]]
-        if len(names) > len(ACCUMULATORS):
+    for cycle, group in sorted(per_cycle.items()):
+        if len(group) > len(ACCUMULATORS):
             errors.append("cycle %d has %d sums on %d accumulators (%s)"
-                          % (cycle, len(names), len(ACCUMULATORS), ", ".join(names)))
+                          % (cycle, len(group), len(ACCUMULATORS),
+                             ", ".join(row.result for row in group)))
+    return errors
+
+
+def check_running_sums(rows, latencies):
+    """One running sum per accumulator, and reads of it while it is held."""
+    errors = []
+    held = {}
+    for accumulator in ACCUMULATORS:
+        current = None
+        timeline = []
+        for row in sorted((row for row in rows if row.unit == accumulator),
+                          key=lambda item: item.cycle):
+            if row.running == row.result:
+                current = row.result
+            elif not row.running:
+                errors.append("line %d: %s names no running sum" % (row.line, row.result))
+            elif row.running != current:
+                errors.append("line %d: %s keeps %s in %s, whose running sum is %s"
+                              % (row.line, row.result, row.running, accumulator,
+                                 current or "empty"))
+            if row.running and row.running != row.result and not row.registers:
+                errors.append("line %d: %s keeps the running sum and names no register"
+                              % (row.line, row.result))
+            timeline.append((row.cycle, current))
+        held[accumulator] = timeline
+
+    for row in rows:
+        if row.running and row.unit not in ACCUMULATORS:
+            errors.append("line %d: %s is no accumulation and has no running sum"
+                          % (row.line, row.result))
+
+    # The operands of row r are selected in cycle r - 1, when the running sum
+    # holds the rows up to r - 2.
+    for row in rows:
+        for token in row.operands:
+            for name, accumulator in parts(token):
+                if accumulator is None:
+                    continue
+                holding = None
+                for cycle, value in held[accumulator]:
+                    if cycle + latencies["add"] <= row.cycle:
+                        holding = value
+                if holding != name:
+                    errors.append("line %d: %s reads %s from %s in cycle %d, whose running "
+                                  "sum is %s" % (row.line, row.result, name, accumulator,
+                                                 row.cycle, holding or "empty"))
+    return errors
+
+
+def check_holding(rows, defined, latencies):
+    """Products summed as they arrive, and other results read from their registers."""
+    errors = []
+    readers = defaultdict(list)
+    for row in rows:
+        for token in row.operands:
+            for name, accumulator in parts(token):
+                if accumulator is None:
+                    readers[name].append(row)
+        for name in row.controls:
+            readers[name].append(row)
+
+    for name, source in sorted(defined.items(), key=lambda item: item[1].line):
+        if source.kind == "mul" and not source.registers:
+            arrival = source.cycle + latencies["mul"]
+            summed = [row for row in readers[name] if row.kind == "add" and row.cycle == arrival]
+            if not summed:
+                errors.append("line %d: product %s is neither summed on arrival nor held in a "
+                              "named register" % (source.line, name))
+            for row in readers[name]:
+                if row not in summed:
+                    errors.append("line %d: %s reads %s, a product that reaches the "
+                                  "accumulators in cycle %d only and is held in no named "
+                                  "register" % (row.line, row.result, name, arrival))
+            continue
+
+        written = source.cycle + latencies[source.kind]
+        for row in readers[name]:
+            if not source.registers:
+                errors.append("line %d: %s reads %s, which no register holds (a running sum "
+                              "is read as %s@acc0 or %s@acc1)"
+                              % (row.line, row.result, name, name, name))
+                continue
+
+            # Only a write without a condition is sure to replace the value.
+            replaced = []
+            for register in source.registers:
+                times = [other.cycle + latencies[other.kind] for other in rows
+                         if other is not source and register in other.registers
+                         and not gated(other, defined)
+                         and other.cycle + latencies[other.kind] > written]
+                if not times or row.cycle < min(times):
+                    break
+                replaced.append((min(times), register))
+            else:
+                cycle, register = max(replaced)
+                errors.append("line %d: %s reads %s from %s in cycle %d, which holds another "
+                              "value from cycle %d" % (row.line, row.result, name, register,
+                                                       row.cycle, cycle))
     return errors
 
 

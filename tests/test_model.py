@@ -254,6 +254,8 @@ def check_slots(path):
 def test_slot_table_of_the_design_passes():
     result = check_slots("model/slot_table.csv")
     assert result.returncode == 0, result.stdout
+    assert "products: 37 (mult0 20, mult1 17)" in result.stdout
+    assert "longest dependent chain: 59 cycles" in result.stdout
 
 
 def test_small_slot_table_passes():
@@ -278,18 +280,47 @@ def test_crowded_slot_table_fails():
     assert "F_HI reads K1_VH" in result.stdout
 
 
+@pytest.mark.parametrize("case, messages", [
+    ("four_addends", ["Z01 sums 4 addends, at most 3",
+                      "Z01 takes 2 addends other than products, at most 1"]),
+    ("running_sums", ["D keeps X12 in acc0, whose running sum is X11C",
+                      "P12p reads X12 from acc1 in cycle 16"]),
+    ("held_product", ["F_HI reads K1_VH, a product that reaches the accumulators in cycle 58"]),
+    ("overwritten", ["Z01 reads Z01A from period in cycle 17, which holds another value"]),
+    ("long_chain", ["longest dependent chain 98 cycles, more than the slot's 96"]),
+])
+def test_slot_table_case_fails(case, messages):
+    result = check_slots("tests/cases/slot_table_%s.csv" % case)
+    assert result.returncode == 1
+    for message in messages:
+        assert message in result.stdout
+
+
 @pytest.mark.parametrize("line, message", [
-    ("8,acc0,add,X,,", "cycle 8 has 3 sums"),
-    ("11,mult0,mul,X,m Pc,m*CH summed into mCH", "neither summed on arrival"),
-    ("11,mult0,mul,Y,m Pc,m*CH summed into Z\n11,mult1,mul,Z,m Pc,m*CL\n16,acc1,add,X,Y,",
-     "held in no named register"),
-    ("3,mult0,read,X,,", "cannot do a read"),
-    ("120,acc0,add,X,,", "outside the slot"),
-    ("20,u_gains,read,X,,", "outside cycles 0 to 15"),
-    ("x,acc0,add,X,,", "not a number"),
-    ("5,acc0,add,X,nothing,", "neither a result"),
-    ("23,u_estimator,write,X,Ep,word 16", "outside the channel's 16 words"),
-    ("23,u_chan_state,read,X,,word 3\n24,u_chan_state,read,Y,,word 3", "word 3 read again"),
+    ("9,acc1,add,X,,,,X,\n9,acc1,add,Y,,,,Y,", "cycle 9 has 3 sums"),
+    ("9,acc1,add,X,KP KI E I,,,X,", "X sums 4 addends"),
+    ("12,mult0,mul,Q,KP KI,,,,\n15,acc0,add,X,KP KI Q,,,X,",
+     "X takes 2 addends other than products, at most 1"),
+    ("6,mult0,mul,Q,KP KI,,,,\n9,acc1,add,X,PHfw Q,,,X,", "X takes 2 products of mult0"),
+    ("11,acc0,add,X,KP,,,Y,", "X keeps Y in acc0, whose running sum is Pc"),
+    ("16,acc0,add,X,KP,,,,", "X names no running sum"),
+    ("16,acc0,add,X,KP,,,Ep,", "X keeps the running sum and names no register"),
+    ("16,norm,norm,X,e,,,X,", "X is no accumulation"),
+    ("16,acc1,add,X,Pc@acc0,,,X,", "X reads Pc from acc0 in cycle 16, whose running sum is Ep"),
+    ("16,acc1,add,X,e@acc2,,,X,", "acc2 is no accumulator"),
+    ("11,acc1,add,Y,KP,,,Y,\n16,acc0,add,X,Y,,,X,", "X reads Y, which no register holds"),
+    ("15,acc0,add,X,E,,,X,", "X reads E from edge_time in cycle 15, which holds another"),
+    ("11,mult0,mul,X,m Pc,,,,", "product X is neither summed on arrival"),
+    ("16,acc0,add,X,mCH,,,X,", "X reads mCH, a product that reaches the accumulators in cycle 13"),
+    ("14,acc0,add,X,KP,e,,X,", "e used in cycle 14 but usable from cycle 15"),
+    ("3,mult0,read,X,,,,,", "cannot do a read"),
+    ("120,acc0,add,X,,,,X,", "outside the slot"),
+    ("20,u_gains,read,X,,,,,", "outside cycles 0 to 15"),
+    ("x,acc0,add,X,,,,X,", "not a number"),
+    ("5,acc0,add,X,nothing,,,X,", "neither a result"),
+    ("16,acc0,add,X,KP", "expected 9 columns"),
+    ("23,u_estimator,write,X,Ep,,,,word 16", "outside the channel's 16 words"),
+    ("23,u_chan_state,read,X,,,,,word 3\n24,u_chan_state,read,Y,,,,,word 3", "word 3 read again"),
 ])
 def test_checker_rules(tmp_path, line, message):
     path = tmp_path / "table.csv"

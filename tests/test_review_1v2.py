@@ -4,7 +4,6 @@
 
 import collections
 import os
-import re
 import sys
 
 import pytest
@@ -20,7 +19,6 @@ from test_estimator_1v2 import (OFFSET, ONE_HERTZ_DRIFT, ONE_HERTZ_SIGMA,  # noq
 
 SLOT_TABLE = os.path.join(ROOT, "model", "slot_table.csv")
 CROWDED_TABLE = os.path.join(ROOT, "tests", "cases", "slot_table_crowded.csv")
-JOINED = re.compile(r"(summed into|added to) \w+")
 
 FAULT_DRIFT_FLOOR = ("P22 stops at 9 LSB, so with FW noise of 1e-12 d swings by some 600 "
                      "times the smallest drift, and B(d) of 2^37 LSB (1.5e-8 per second) "
@@ -116,13 +114,13 @@ def test_time_error_covariance_follows_reference_in_holdover():
 # ----------------------------------------------------------------------------
 
 def accumulations(rows):
-    """Sums per cycle: accumulator rows, and product rows two cycles after issue."""
+    """Sums per cycle: accumulator rows, and products that no sum takes on arrival."""
     busy = collections.defaultdict(list)
+    summed = {(row.cycle, name) for row in rows if row.kind == "add" for name in row.operands}
     for row in rows:
         if row.unit in ("acc0", "acc1"):
             busy[row.cycle].append(row.result)
-        # a product summed into or added to another result has no sum of its own
-        elif row.kind == "mul" and not JOINED.search(row.note):
+        elif row.kind == "mul" and (row.cycle + 2, row.result) not in summed:
             busy[row.cycle + 2].append(row.result)
     return busy
 
@@ -144,13 +142,13 @@ def test_slot_table_sums_fit_two_accumulators():
 def test_slot_table_sums_fit_with_time_error_issued_earlier():
     rows = slot_rows(CROWDED_TABLE)
     assert crowded_cycles(rows).keys() == {20}
+    moved = {"A_DH": 15, "A_DL": 15, "p_pred": 17}
     for row in rows:
-        if row.result == "p_pred":
-            row.cycle = 15
+        row.cycle = moved.get(row.result, row.cycle)
     assert not crowded_cycles(rows)
 
     rows = slot_rows()
-    assert [row.cycle for row in rows if row.result == "p_pred"] == [15]
+    assert {row.result: row.cycle for row in rows if row.result in moved} == moved
     _, latencies, _ = check_slots.parse(SLOT_TABLE)
     errors, _ = check_slots.check(rows, latencies)
     assert not errors
