@@ -741,37 +741,76 @@ u_gains        160+4n..  monitor settings of input n
 
 The step microprogram issues an independent product into each multiplier
 in every cycle where one is ready, and each macro has a fixed port schedule,
-so a read and a write never fall in one cycle. The complete per-cycle table
-of one slot (products, reads and writes of each memory, and the dependent
-chain) is model/slot_table.csv, which the reference model checks
-(``python3 -m model.check_slots``): at most one product per multiplier and
-one access per macro in each cycle, every operand produced before it is
-used, each memory word read and written at most once within the channel's
-16, and the longest dependent chain within 96 cycles, which is twelve steps
-of eight. A product is summed two cycles after it issues, so in each cycle
-the plain sums and the products that land may take at most the two
-accumulators, one sum each. A partial product is summed with its partner
-only when both issue in the same cycle, and any part of a product that a
-later row reads is held in a register that its row names. The time-error
-terms, the step's sums and the correction are
-issued in every update and kept by write enables (the time-error terms in
-prediction-only and HOLD updates, the step in the update that closes it, the
-correction in tracking updates), so one table serves every kind of update,
-and each write row lists every source of its word. Its longest chain, from
-the read of P11 through the step's Q2 / 3 product, S, the three
-Newton-Raphson steps, K1 and the two words of the corrected f, takes 59
-cycles. The table's summary is given in the following table.
+so a read and a write never fall in one cycle. A product reaches both
+accumulators two cycles after it issues and must be summed by an
+accumulation of that cycle. An accumulation takes at most three addends: a
+base, a second operand or the product of mult0, and the product of mult1.
+Each accumulator holds one running sum. A row either replaces it with its
+result, or keeps it and writes its result to a register only, so that a sum
+can wait across rows that use the accumulator for other work. Later rows
+read either running sum as an operand, and the block hold, the saturation
+of the fine word and the phase alarm are taken from running sums. The step
+count is a counter of its own beside the accumulators.
+
+The per-cycle table of one slot is model/slot_table.csv. It lists the
+products of each multiplier, each accumulation with its addends and the
+running sum that its accumulator holds after it, the register that holds
+each result, the step counter, the checks, and the reads and writes of each
+memory. The reference model checks it with ``python3 -m model.check_slots``,
+which fails a table that breaks any of these rules:
+
+* at most one product per multiplier and one access per macro in a cycle
+* at most three addends in an accumulation, and at most one product of each
+  multiplier among them
+* one running sum per accumulator, read only while the accumulator still
+  holds it
+* every product summed in the cycle it arrives, or held in a named register
+* every operand produced before it is used, and read from a register that
+  has not been given another value
+* each memory word read and written at most once within the channel's 16
+* the longest dependent chain within the 96 cycles of the slot
+
+acc0 keeps the step's sum X11C (P11 + Q1 + P12 + P22) from cycle 8 to
+cycle 16, where the two Q2 / 3 products are added to it, while its rows 10,
+11, 13 and 14 write their results to registers only. Four registers that
+take other values later in the slot hold partial results meanwhile, as
+given in the following table.
+
+============= ======================================== ================
+register      partial result                           later value
+============= ======================================== ================
+split_operand D = sat(f - FW, 48), cycle 10            v, cycle 31
+period        Z01A, part of P01', cycle 11             Pc, cycle 15
+new_sample    Y00A and Y00, parts of P00', cycles 10   SAMPLE, cycle 35
+              and 14
+norm_value    X12 (saturated), cycle 11                S, cycle 20
+============= ======================================== ================
+
+The correction of f is formed in two accumulations. In cycle 58 acc0 forms
+f' + (K1 vH >>> 7) and acc1 forms the fine word with its carry, and in
+cycle 60 acc0 adds the two running sums into F_HI. The time-error terms,
+the step's sums and the correction are formed in every update and kept by
+write conditions (the time-error terms in prediction-only and HOLD updates,
+the step in the update that closes it, the correction in tracking updates),
+so one table serves every kind of update, and each write row lists every
+source of its word. The longest chain, from the read of P11 through the
+step's sum X11, the block hold, P11', S, the three Newton-Raphson steps, K1
+and the two words of the corrected f, takes 59 cycles. The following table
+gives the figures that ``python3 -m model.check_slots`` reports for the
+table.
 
 ==================== =========================================================
 item                 per slot
 ==================== =========================================================
-products             37 (at most 192)
+products             37 (mult0 20, mult1 17, at most 192)
+accumulations        52 (acc0 23, acc1 29), at most three addends each
+running sums         one per accumulator, kept by 4 rows of acc0
+longest chain        59 cycles, 8 steps of 8
 u_gains reads        slot cycles 0 to 15
 u_chan_state         5 reads at the start, 5 writes at the end
 u_estimator          11 reads at the start, 11 writes at the end (85 to 95)
 u_history[c/2]       1 read and 1 write when a sample is complete
 free u_gains cycles  every cycle from 16 to 95 (AXI)
-sums                 at most two in a cycle, one in each accumulator
 ==================== =========================================================
 
 In INIT the channel's slot writes its state and estimator words with the
