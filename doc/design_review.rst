@@ -420,12 +420,14 @@ unless stated otherwise.
      - moderate
      - Fixed. p_pred is issued in cycle 15 and lands alone in cycle 17.
        A*P12H is issued in cycle 16 as the product of P01p and summed with
-       Z01 when it lands in cycle 18, beside P11p. The high part of K1*vH,
-       which F_HI reads in cycle 62, is held in the register K1_VH.
-       model.check_slots now counts plain and product sums per cycle (at
-       most one in each accumulator) and fails a partial product whose
-       partner issues in another cycle, or that a later row reads without
-       a named holding register. The old table fails on all three.
+       Z01 when it lands in cycle 18, beside P11p. F_HI is formed in cycle
+       60 from the two running sums that hold f' plus the high part of
+       K1*vH and F_LO with its carry. The table now gives every
+       accumulation's addends (at most three), each accumulator's running
+       sum and the register that holds each partial result, as the RTL
+       forms them. model.check_slots counts them and fails a partial
+       product that is neither summed on arrival nor held in a named
+       register. The old table fails on all three faults.
      - ``test_slot_table_sums_fit_two_accumulators`` (passes),
        ``test_slot_table_sums_fit_with_time_error_issued_earlier`` and
        ``test_crowded_slot_table_fails`` with the old table
