@@ -128,9 +128,9 @@ foreach row $schedule {
 
 # Trees are built from the root mux of every clock. The tree behind each
 # clock gate is built first, so that the trees from the roots are balanced
-# against it (run 022). Only a compact bank of eight registers or fewer is
-# driven by its gate alone, since the gate's own drive leaves a clock slew
-# over the 150 ps limit on anything wider (run 025).
+# against it (run 022). Every gate gets a tree of its own: a gate that drove
+# a bank of eight registers 47 um across alone left 148.7 ps of clock slew
+# at typical, against the 150 ps limit (run 035).
 set root_nets {}
 foreach name [list u_clock_reset.u_sys_clock_mux.u_cell u_clock_reset.u_cfg_clock_mux.u_cell] {
     set mux [$block findInst $name]
@@ -148,29 +148,12 @@ for {set n 0} {$n < 16} {incr n} {
 }
 
 set bank_nets {}
-set gates_alone 0
 foreach gate [$block getInsts] {
-    if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
-        continue
-    }
-    set gated_net [[$gate findITerm GCLK] getNet]
-    set sinks [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set xs {}
-    set ys {}
-    foreach iterm [$gated_net getITerms] {
-        lassign [$iterm getAvgXY] - x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-                          + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
-    if {[llength $sinks] > $cts_cluster_size || $span > $gate_bank_span} {
-        lappend bank_nets [$gated_net getName]
-    } else {
-        incr gates_alone
+    if {[string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
+        lappend bank_nets [[[$gate findITerm GCLK] getNet] getName]
     }
 }
-puts "clock trees: [llength $bank_nets] gated banks first, then [llength $root_nets] roots; $gates_alone clock gates drive their bank alone"
+puts "clock trees: [llength $bank_nets] gated banks first, then [llength $root_nets] roots"
 
 set tree_options [list \
     -sink_clustering_size $cts_cluster_size \

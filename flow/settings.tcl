@@ -122,7 +122,6 @@ set cts_buffer_distance 1200.0       ;# trunk a buffer drives; 400 left 0.5 ns o
 set cts_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer  sg13g2_buf_16
 set cts_max_skew     0.300
-set gate_bank_span   50.0          ;# um; a gate drove 150 ps of clock slew at typical only up to 60 um (run 025)
 set sram_clock_pin   A_CLK
 set sram_tap_buffer  sg13g2_buf_16
 set hold_margin      0.100         ;# into the SRAMs' inputs, held everywhere
