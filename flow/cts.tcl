@@ -299,7 +299,10 @@ proc nearest_pin {net x y} {
 
 # Tree net from which a chain of tap buffers brings the clock to a point
 # nearest the target time, below the fanout limit; returns the net, the place
-# of its nearest pin and the chain's length in buffers.
+# of its nearest pin and the chain's length in buffers. A chain of given
+# length takes no net beyond its reach, because its head would then drive the
+# rest of the way alone (1.2 ns of slew at u_chan_state's clock pin in one
+# trial of run 035); with none in reach it gets no net.
 proc pick_tap {candidates x y target bias stages} {
     set best ""
     set best_cost 1e9
@@ -309,6 +312,9 @@ proc pick_tap {candidates x y target bias stages} {
             continue
         }
         lassign [nearest_pin $net $x $y] point distance
+        if {$stages > 0 && $distance > $stages * $::tap_stage_length} {
+            continue
+        }
         set length $stages
         if {$length == 0} {
             set length [expr {max(1, int(ceil($distance / $::tap_stage_length)))}]
@@ -321,7 +327,7 @@ proc pick_tap {candidates x y target bias stages} {
             set best [list $net $point $length]
         }
     }
-    if {$best eq ""} {
+    if {$best eq "" && $stages == 0} {
         error "no tap net below the fanout limit for ($x, $y)"
     }
     return $best
@@ -399,13 +405,14 @@ foreach row $schedule {
 # are read afresh each round, and a last round only reports, so that no move
 # goes untimed.
 proc aim_taps {taps rounds label} {
+    set taps [lmap tap $taps {list {*}[lrange $tap 0 7] {}}]
     for {set round 0} {$round <= $rounds} {incr round} {
         estimate_parasitics -placement
         set means {}
         set moved 0
         set next {}
         foreach tap $taps {
-            lassign $tap group pin chain net offset clock candidates bias
+            lassign $tap group pin chain net offset clock candidates bias measured
             if {![dict exists $means $clock]} {
                 dict set means $clock [mean_latency $clock $::scheduled_names]
             }
@@ -423,13 +430,14 @@ proc aim_taps {taps rounds label} {
                 }
             }
             set error [expr {[pin_arrival [iterm_name $pin]] - $target}]
+            dict set measured $net $error
             puts [format "%s round %d %-40s %d buffers from %-28s error %+.3f ns" \
                 $label $round [iterm_name $pin] [llength $chain] [$net getName] $error]
             if {$round < $rounds && abs($error) > $::tap_tolerance} {
                 set bias [expr {$bias + $error}]
                 lassign [$pin getAvgXY] - pin_x pin_y
                 lassign [pick_tap $fresh $pin_x $pin_y $target $bias [llength $chain]] choice point -
-                if {$choice ne $net} {
+                if {$choice ne "" && $choice ne $net} {
                     set head [[lindex $chain end] findITerm A]
                     $head disconnect
                     $head connect $choice
@@ -440,7 +448,7 @@ proc aim_taps {taps rounds label} {
                     incr moved
                 }
             }
-            lappend next [list $group $pin $chain $net $offset $clock $candidates $bias]
+            lappend next [list $group $pin $chain $net $offset $clock $candidates $bias $measured]
         }
         set taps $next
         if {!$moved} {
@@ -451,6 +459,98 @@ proc aim_taps {taps rounds label} {
 }
 
 set taps [aim_taps $taps $tap_rounds "tap"]
+
+# Tree nets near a sink can lie 0.17 ns apart in arrival, so a chain of fixed
+# length may miss its target by more than the tolerance on every net within
+# reach (the divider, 0.095 ns early in run 031). Such a chain goes back to
+# the early net nearest its target and takes delay buffers ahead of its head,
+# each timed, while that brings it closer. They stand at the head, since one
+# at an SRAM's clock pin cuts the long wire's slew and comes out earlier.
+set tap_trim_buffer sg13g2_buf_2
+set tap_trims       3
+
+proc remove_trim {buffer} {
+    set input_net  [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+            $iterm disconnect
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+}
+
+proc trim_taps {taps} {
+    estimate_parasitics -placement
+    set means {}
+    set next {}
+    foreach tap $taps {
+        lassign $tap group pin chain net offset clock candidates bias measured
+        if {![dict exists $means $clock]} {
+            dict set means $clock [mean_latency $clock $::scheduled_names]
+        }
+        set target [expr {[dict get $means $clock] + $offset + $::tap_route_shift}]
+        set error  [expr {[pin_arrival [iterm_name $pin]] - $target}]
+        set early ""
+        dict for {choice value} $measured {
+            if {$value < -$::tap_tolerance && ($early eq "" || $value > [dict get $measured $early])} {
+                set early $choice
+            }
+        }
+        if {abs($error) <= $::tap_tolerance || $early eq ""} {
+            lappend next $tap
+            continue
+        }
+
+        if {$early ne $net} {
+            lassign [$pin getAvgXY] - pin_x pin_y
+            lassign [nearest_pin $early $pin_x $pin_y] point -
+            set head [[lindex $chain end] findITerm A]
+            $head disconnect
+            $head connect $early
+            foreach buffer $chain place [chain_places $pin $point [llength $chain]] {
+                $buffer setLocation {*}$place
+            }
+            set net $early
+            estimate_parasitics -placement
+            set error [expr {[pin_arrival [iterm_name $pin]] - $target}]
+        }
+
+        set head [[lindex $chain end] findITerm A]
+        set location [lmap value [[lindex $chain end] getLocation] {expr {double($value) / $::dbu}}]
+        set trims 0
+        while {$trims < $::tap_trims && $error < -$::tap_tolerance} {
+            insert_buffer -buffer_cell $::tap_trim_buffer -load_pins [list [iterm_name $head]] \
+                -location $location -buffer_name ${group}_tap_trim -net_name ${group}_tap_trim
+            incr trims
+            estimate_parasitics -placement
+            set before $error
+            set error [expr {[pin_arrival [iterm_name $pin]] - $target}]
+            if {abs($error) > abs($before)} {
+                foreach iterm [[$head getNet] getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        remove_trim [$iterm getInst]
+                    }
+                }
+                incr trims -1
+                estimate_parasitics -placement
+                set error [expr {[pin_arrival [iterm_name $pin]] - $target}]
+                break
+            }
+        }
+        puts [format "trim %-40s %d buffers from %-28s %d trims, error %+.3f ns" \
+            [iterm_name $pin] [llength $chain] [$net getName] $trims $error]
+        lappend next [list $group $pin $chain $net $offset $clock $candidates $bias $measured]
+    }
+    return $next
+}
 
 # ------------------------------------------------------------------------------
 # Reference tree insertion
@@ -635,6 +735,7 @@ global_connect
 # The scan_clk feed, the reference chains and repair move cells and wires
 # after the first aim, so every tap is timed again and moved where needed.
 set taps [aim_taps $taps $tap_rounds "final tap"]
+set taps [trim_taps $taps]
 detailed_placement
 check_placement -verbose
 
