@@ -76,6 +76,16 @@ source flow/schedule.tcl
 set schedule [read_schedule $skew_schedule]
 set tap_tolerance 0.060
 set tap_reach     300.0   ;# um from the chain's head to a new tree net
+
+# A chain that stays early by more than the tolerance on every tree net in
+# reach takes delay buffers ahead of its head, at least one, since an early
+# sink eats into the 1.0 ns bound and a late one only into the routed
+# tolerance. Routed wires left the divider 0.070 ns and history 2 0.109 ns
+# early with no closer net (run 035).
+set tap_trim_buffer sg13g2_buf_2
+set tap_trim_delay  0.155   ;# ns a trim on routed wires at the slow corner (run 035)
+set tap_trims       3
+
 set dbu [$block getDefUnits]
 
 proc driver_arrival {net period} {
@@ -129,6 +139,7 @@ foreach row $schedule {
 
         set best ""
         set best_error [expr {abs($error)}]
+        set remaining  $error
         foreach net [$block getNets] {
             if {[$net getSigType] ne "CLOCK" || $net eq $tree_net || [string match *_tap* [$net getName]]} {
                 continue
@@ -153,13 +164,26 @@ foreach row $schedule {
             if {abs($predicted) < $best_error} {
                 set best_error [expr {abs($predicted)}]
                 set best $net
+                set remaining $predicted
             }
         }
         if {$best ne ""} {
             $head_input disconnect
             $head_input connect $best
             puts [format "tap %-40s moved from %s to %s, predicted error %+.3f ns" \
-                [plain_name $pin] [$tree_net getName] [$best getName] $best_error]
+                [plain_name $pin] [$tree_net getName] [$best getName] $remaining]
+        }
+
+        set trims [expr {min($tap_trims, max(1, int(round(-$remaining / $tap_trim_delay))))}]
+        if {$remaining < -$tap_tolerance} {
+            set location [lmap value [$head getLocation] {expr {double($value) / $dbu}}]
+            for {set trim 0} {$trim < $trims} {incr trim} {
+                insert_buffer -buffer_cell $tap_trim_buffer -load_pins [list "[$head getName]/A"] \
+                    -location $location -buffer_name [dict get $row group]_tap_trim \
+                    -net_name [dict get $row group]_tap_trim
+            }
+            puts [format "tap %-40s %d trims, predicted error %+.3f ns" \
+                [plain_name $pin] $trims [expr {$remaining + $trims * $tap_trim_delay}]]
         }
     }
 }
