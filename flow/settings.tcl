@@ -11,7 +11,7 @@ set flow_dir     $::env(FLOW_DIR)
 set netlist      $::env(SYNTH_NETLIST)
 set func_sdc     constraints/troyes_dpll_func.sdc
 set shift_sdc    constraints/troyes_dpll_scan_shift.sdc
-set threads      8
+set threads      [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # Standard-cell views as sign-off reads them, from the flow platform's copy of
 # the kit, and the kit's own SRAM views: the platform's copy of the SRAM
