@@ -32,4 +32,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,cells
 031,2026-12-20,07bf3e4,signoff,0.118,0.000,0.122,2128,0,1146897,68316,release 1.1: clean make signoff SIGNOFF PASS (29 checks; frozen ports pins pin order outline 0 changes) and every project script passes; insertion 2.396 ns; schedule within 102 ps; hold buffers 0.59%; 780 spare cells; 56.2 mW
 032,2026-12-20,07bf3e4,release,0.118,0.000,0.122,2128,0,1146897,68316,signoff run --release on the layout of run 031: SIGNOFF PASS with 30 checks (record 18 of 18 within 2%); nothing open
 033,2026-12-20,f535fd2,function,,,,,,,,release 1.1 survivors no. 2 96 and 98 proved equivalent by PDR (0.6 to 9.5 s each; make mutant-proofs 62 s with track_update); each bad-input task fails; bench unchanged; sign-off mutant check not rerun
+034,2026-12-21,07bf3e4,signoff,0.118,0.000,0.122,2128,0,1146897,68316,release 1.1 rebuilt from its commit in build/releases/1v1 (make signoff of that tree; 4 jobs): SIGNOFF PASS 29 checks and every project script passes; all 16 recorded figures identical to run 031; 101 min 48 s
 036,2026-12-20,d3edbe0,views,,,,,,,,release 1.1 views (run 031) at an empty top: each corner in its own session; view check FAIL; s_axi_awvalid hold miss was the check (sign-off keeps one path a register) and is mended by the flat netlist tables; 38 AXI input setup misses at slow (-0.354 to -0.427 ns) from pin capacitance up to 0.461 pF (port buffers far from pins); other ports within 39 ps
