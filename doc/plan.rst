@@ -665,6 +665,14 @@ saturation PLIM brackets of channels 5 and 6  p takes D whole, so the least
                                               follows the new p
 ========== ================================== ==============================
 
+No bench run saturates f with its fine word, and none moved for it. The
+innovation v saturates at 2^39 FW units, and within a step K1 sums to at
+most ``ln(2^47)``, about 33, over the corrections, so f moves by less than
+2^44.1 per step and needs more than seven steps (2 x 10^5 updates) to reach
+2^47. A corrected f lies between f' and FW or less than 2^24 fine units
+beyond FW, so the correction never saturates above. Below, it can pass
+-2^79 only with FW at -2^47 and f' within 2^15 FW units of it.
+
 5.7 Frequency monitor
 ---------------------
 
