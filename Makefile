@@ -63,7 +63,7 @@ bench:
 
 # Mutants that no run can catch, proved equal to the RTL. sby reads its
 # files relative to the folder that it runs in.
-MUTANT_PROOFS := track_update split_row idle_next old_sample
+MUTANT_PROOFS := track_update split_row idle_next old_sample block_hold
 
 .PHONY: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
 

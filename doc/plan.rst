@@ -673,6 +673,13 @@ most ``ln(2^47)``, about 33, over the corrections, so f moves by less than
 beyond FW, so the correction never saturates above. Below, it can pass
 -2^79 only with FW at -2^47 and f' within 2^15 FW units of it.
 
+The hold of the (f, d) block needs about 11 steps from INIT, so no bench run
+reaches it either. Its decision is proved on the RTL instead, for all values
+of P11, P12, P22, Q1 and Q2: every write that waits for the step opens
+exactly when the step is due and X11, ``|X12|`` and X22 are at most
+2^47 - 1. The proof takes the two products of the Q2 / 3 term as the
+multipliers deliver them.
+
 5.7 Frequency monitor
 ---------------------
 

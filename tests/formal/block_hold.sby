@@ -1,0 +1,84 @@
+# ------------------------------------------------------------------------------
+# block_hold.sby - proof of the (f, d) block hold decision
+# ------------------------------------------------------------------------------
+# No bench run reaches the hold, so the decision is proved instead. The check
+# forms X11, X12 and X22 from the P11, P12, P22, Q1 and Q2 that the step sums
+# read, and every write that waits for the step must open exactly when the
+# step is due and all three lie within 2^47 - 1. The memories are black
+# boxes, so the words take every value. The two products of Q2 / 3 are taken
+# from the multipliers as they reach acc0, since a proof of them against
+# Q2 * 5592405 did not finish. Task x12_open takes an X12 of -2^47 as within
+# range, which the design holds, and must fail.
+
+[tasks]
+rule
+x12_open
+
+[options]
+mode prove
+timeout 1800
+rule: expect pass
+x12_open: expect fail
+rule: depth 16
+x12_open: depth 24
+
+# pdr had not closed the proof of the running sums after seven minutes.
+# With each sum asserted as it lands, induction closes after 11 cycles. The
+# bad input fails 19 cycles after the reset.
+[engines]
+smtbmc yices
+
+[script]
+# Everything outside the sequencer and the datapath becomes a black box, so
+# that its outputs, the memories' read data and the resets among them, take
+# any value in any cycle.
+read_slang --top dpll_clock_reset --top dpll_phase_detector --top dpll_freq_monitor --top dpll_axi_slave --top dpll_registers --top dpll_synth_port --top dpll_time_counter --top sram_256x64 --top sram_256x48 --top sram_256x32 --top clock_gate clock_buffer.sv clock_gate.sv clock_mux.sv sync_cell.sv reset_sync.sv sram_256x64.sv sram_256x48.sv sram_256x32.sv dpll_clock_reset.sv dpll_time_counter.sv dpll_phase_detector.sv dpll_freq_monitor.sv dpll_axi_slave.sv dpll_registers.sv dpll_synth_port.sv kit_boxes.sv
+blackbox dpll_clock_reset dpll_phase_detector dpll_freq_monitor dpll_axi_slave dpll_registers dpll_synth_port dpll_time_counter sram_256x64 sram_256x48 sram_256x32 clock_gate
+rule: read_slang -Wno-undefined-param-override --top troyes_dpll dpll_mult24.sv dpll_accumulator.sv dpll_datapath.sv dpll_sequencer.sv troyes_dpll.sv block_hold_check.sv block_hold_bind.sv
+x12_open: read_slang -Wno-undefined-param-override --top troyes_dpll dpll_mult24.sv dpll_accumulator.sv dpll_datapath.sv dpll_sequencer.sv troyes_dpll.sv block_hold_x12_open.sv block_hold_bind.sv
+prep -top troyes_dpll
+flatten
+
+# The sys_clk root is taken from the port, since a clock from a cut point is
+# refused.
+add -wire unused_sys_clk_root 1
+connect -port u_clock_reset sys_clk_root unused_sys_clk_root
+connect -set sys_clk_root sys_clk
+cutpoint -blackbox
+
+# Channel status banks run on gated clocks, so their registers are cut too.
+cutpoint w:u_sequencer.g_status*.mode_bits w:u_sequencer.g_status*.input_bits w:u_sequencer.g_status*.valid_bit w:u_sequencer.g_status*.second_bit w:u_sequencer.g_status*.alarm_bit
+
+# An x that techmap leaves, such as a shift out of range, may take any value.
+memory_map
+opt_clean
+techmap
+opt -fast
+setundef -anyseq
+opt_clean
+
+[files]
+kit_boxes.sv
+block_hold_check.sv
+block_hold_bind.sv
+../cases/block_hold_x12_open.sv
+../../rtl/clock_buffer.sv
+../../rtl/clock_gate.sv
+../../rtl/clock_mux.sv
+../../rtl/sync_cell.sv
+../../rtl/reset_sync.sv
+../../rtl/sram_256x64.sv
+../../rtl/sram_256x48.sv
+../../rtl/sram_256x32.sv
+../../rtl/dpll_clock_reset.sv
+../../rtl/dpll_time_counter.sv
+../../rtl/dpll_phase_detector.sv
+../../rtl/dpll_freq_monitor.sv
+../../rtl/dpll_axi_slave.sv
+../../rtl/dpll_registers.sv
+../../rtl/dpll_mult24.sv
+../../rtl/dpll_accumulator.sv
+../../rtl/dpll_datapath.sv
+../../rtl/dpll_sequencer.sv
+../../rtl/dpll_synth_port.sv
+../../rtl/troyes_dpll.sv
