@@ -113,6 +113,9 @@ puts "start floorplan: [llength [$block getRows]] rows, [llength [$block getBTer
 source flow/scan_swap.tcl
 read_sdc $func_sdc
 
+# Repair settings of this release, kept in the database for every stage
+source tools/eco_repair.tcl
+
 # ------------------------------------------------------------------------------
 # Results
 # ------------------------------------------------------------------------------

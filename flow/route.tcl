@@ -7,11 +7,6 @@ source flow/corners.tcl
 
 read_db $flow_dir/4_cts.odb
 source flow/parasitics.tcl
-
-# Repair settings of the routed stages, kept in the database for the ECO
-# stage. Placement and the tree must not take them (run 035).
-source tools/eco_repair.tcl
-
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set block [ord::get_db_block]
