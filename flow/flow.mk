@@ -68,7 +68,7 @@ export THREADS
 LAYOUT_SCRIPTS ?= flow/settings.tcl flow/views.tcl flow/parasitics.tcl
 
 .PHONY: synth floorplan place cts route eco timing offsets schedule-slack gds views view-check measure \
-        signoff-layout signoff-steps signoff-run release-layout check-floorplan early picture FORCE
+        signoff-layout signoff-steps signoff-run measure-timing measure-schedule measure-utilization release-layout check-floorplan early picture FORCE
 .DELETE_ON_ERROR:
 
 # ------------------------------------------------------------------------------
@@ -172,11 +172,19 @@ $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 # Measurements and sign-off
 # ------------------------------------------------------------------------------
 
-measure: $(FINAL_DEF) $(VIEWS_DIR)/done $(FINAL_REPORTS) $(CTS_OFFSETS)
+# Each measurement is a target of its own, so that make -k runs the others
+# after a miss.
+measure: measure-timing measure-schedule measure-utilization
+
+measure-timing: $(FINAL_REPORTS)
 	python3 scripts/compare_timing.py --flow $(FLOW_DIR) --signoff $(SIGNOFF_OUT) --corners $(REPORT_CORNERS)
+
+measure-schedule: $(FINAL_DEF) $(FINAL_REPORTS) $(CTS_OFFSETS)
 	python3 scripts/check_schedule.py --schedule $(SCHEDULE) --def $(FINAL_DEF) \
 	    $(foreach corner,$(REPORT_CORNERS),--spef $(corner)=$(FLOW_DIR)/parasitics/final_$(corner)/$(corner).spef \
 	        --derived $(corner)=$(FLOW_DIR)/4_cts_offsets_$(corner).csv)
+
+measure-utilization: $(FINAL_DEF) $(VIEWS_DIR)/done
 	python3 scripts/check_utilization.py --settings flow/settings.tcl --def $(FINAL_DEF) \
 	    --stage place=$(PLACED_DEF) --stage cts=$(CTS_DEF) --stage route=$(ROUTED_DEF)
 
@@ -199,7 +207,7 @@ signoff-layout: gds views timing offsets schedule-slack
 
 .NOTPARALLEL: signoff-steps
 
-signoff-steps: signoff-run view-check measure scan-sim x-sim
+signoff-steps: signoff-run view-check measure-timing measure-schedule measure-utilization scan-sim x-sim
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
