@@ -81,8 +81,14 @@ foreach bterm [$block getBTerms] {
     lappend port_buffers $buffer
 }
 detailed_placement
+
+# A port buffer also keeps its cell. At its pin it drives the wire to the
+# logic, and repair had made most of them the smallest buffer or a hold
+# delay cell, whose slew over a millimetre of wire the views read 70 ps
+# apart from sign-off.
 foreach buffer $port_buffers {
     $buffer setPlacementStatus FIRM
+    $buffer setDoNotTouch 1
 }
 puts "[llength $port_buffers] port buffers placed at their pins"
 
