@@ -310,6 +310,17 @@ global_connect
 check_placement -verbose
 
 detailed_route -output_drc $flow_dir/6_eco_drc.rpt -top_routing_layer Metal5 -verbose 1
+
+# The detailed router can take a rerouted net past the antenna ratio that
+# its global route kept (four nets of one layout, up to 509 against 200), so
+# diodes are added and routed until no net breaks it, three rounds at most.
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    remove_fillers
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $flow_dir/6_eco_drc.rpt -top_routing_layer Metal5 -verbose 1
+}
 check_antennas -report_file $flow_dir/6_antenna.rpt
 
 # Written before any extraction, which drops the router's patches.
