@@ -10,16 +10,34 @@ Troyes-DPLL clock-skew schedule
 =========================
 
 sys_clk (7.5 ns) enters at the south-centre pin, passes the test clock mux and
-reaches its edge-triggered registers through a balanced buffer tree.
-Nine groups of sinks are built off that balance point on purpose: the clock
-pins ``A_CLK`` of the eight SRAMs and the clock pin of the cfg_clk divider.
-Each scheduled sink leaves the tree before it is built and is hung afterwards
-on a chain of ``sg13g2_buf_16`` tap buffers, one buffer for each 700 um, from
-the tree net whose arrival brings the sink nearest its slow-corner target.
+reaches its edge-triggered registers through a balanced buffer tree. Every
+clock gate drives a tree of its own, which is built before the trees from
+the roots so that they are balanced against it. Nine groups of sinks are
+built off that balance point on purpose: the clock pins ``A_CLK`` of the
+eight SRAMs and the clock pin of the cfg_clk divider.
+
+Each scheduled sink leaves the tree before it is built and is hung
+afterwards on a chain of ``sg13g2_buf_16`` tap buffers, one buffer for each
+700 um, from the tree net whose arrival brings the sink nearest its
+slow-corner target. Once built, a chain keeps its length and moves only to
+tree nets within its reach (700 um a buffer), because a head that is
+farther from its net drives the rest of the wire alone. A chain that every
+net within reach leaves more than 0.060 ns early goes back to the early net
+nearest its target and takes ``sg13g2_buf_2`` delay buffers (trims) ahead
+of its head, at most three. Each trim is timed and kept only if it brings
+the sink closer. Trims stand at the head and not at the sink, because a
+buffer at an SRAM's clock pin cuts the slew of the long wire and comes out
+earlier.
+
 The ECO stage times every chain again on extracted wires and moves a chain
 that is more than 0.060 ns off its slow target onto a tree net within
-300 um that brings it closer. Release 1.1 runs the ECO stage twice, the
-second round on the first round's layout and its own extraction.
+300 um that brings it closer. A chain that is still more than 0.060 ns
+early takes trims ahead of its head, one for each 0.155 ns of its error
+(the slow-corner delay of a trim on routed wires), at least one and at most
+three. It takes at least one because an early sink eats into the 1.0 ns
+bound, while a late one only uses the routed tolerance. A late chain is not
+trimmed. The ECO stage runs twice, the second round on the first round's
+layout and its own extraction.
 
 An offset is the mean clock arrival at a group's sinks less the mean at the
 clock's unscheduled registers, negative for an early clock. A register on
@@ -43,16 +61,14 @@ typical and fast corners are derived for each layout at the clock-tree
 stage, because a tap chain's delay scales with the corner by a factor of its
 own and no single figure holds at every corner within 150 ps.
 
-Every measured figure of this document comes from run 031 (commit 07bf3e4,
-release 1.1), the layout that ``make signoff`` built from a clean checkout
-of that commit on the floorplan of release 1.0. It carries the inferred
-clock gates, with a tree behind every gate but those of the most compact
-banks, and the 60 spare flops of release 1.1, whose clock pins are tied low
-so that they are no sinks of the tree. Its routed figures are of the final
-layout after the second ECO round. The routed parasitics are the open
-timer's extraction, scaled per corner as sign-off scales them (capacitance
-1.12, 1.00 and 0.88). The whole sign-off passed on this layout. The figures
-of release 1.0 (run 026, commit 8f42520) are not repeated here.
+The measured figures below are still those of run 031 (commit 07bf3e4,
+release 1.1), whose layout predates the gate trees, the tap reach and the
+trims described above. It had a tree behind every gate but those of the
+most compact banks. Its routed figures are of the final layout after the
+second ECO round. The routed parasitics are the open timer's extraction,
+scaled per corner as sign-off scales them (capacitance 1.12, 1.00 and
+0.88). The whole sign-off passed on that layout. The figures of release 1.0
+(run 026, commit 8f42520) are not repeated here.
 
 2 Scheduled groups
 ==================
@@ -133,13 +149,13 @@ The mean arrival at the 6,538 unscheduled registers at the clock-tree stage
 is 2.135 ns at slow, 1.384 ns at typical and 0.955 ns at fast. An offset
 keeps 0.58 to 0.66 of its slow value at typical and 0.36 to 0.46 at fast.
 The derived slow offsets lie within 0.095 ns of the schedule, and the
-divider's (-0.995 ns) lies just inside the 1.0 ns bound. The tree stage's
-last round of tap moves is not timed again before the stage ends, and the
-reference insertion, the scan_clk feed and the repairs come after it, so
-the aim at the slow corner is met only to about that figure.
+divider's (-0.995 ns) lies just inside the 1.0 ns bound. The tree stage
+aims and trims the chains after its repairs, but the detailed placement and
+the shift-mode hold repair that follow still move cells, so the aim at the
+slow corner is met only to about that figure.
 
 Note that the typical and fast targets are derived before the ECO stage
-moves any chain. For the five chains that it moved in run 031 the targets
+moves or trims any chain. For the five chains that it moved in run 031 the targets
 rest on the tree net that the chain had left. The divider, one of them,
 shows the largest difference at those corners beside ``g_history[2]``,
 which was not moved (section 5).
@@ -370,11 +386,14 @@ script                              writes
 ``scripts/check_utilization.py``    hold cells by stage and pin (section 6)
 ==================================  ==============================================
 
-In run 031 the two flow scripts ran within ``make signoff`` (targets
-``offsets`` and ``schedule-slack``), and the two checks in its ``measure``
-step, with the arguments of ``flow/flow.mk`` on the folders of release 1.1
-(``build/troyes_dpll_eco``). The split of hold cells by mode and the
-write-data and scan-input counts by stage were read from the stage logs,
-the cells' numbers and the stage DEFs, with the first ECO round's DEF
-(``6_round1_final.def``) between routing and the final layout. The ECO
-stage's tap moves were read from the logs of its two rounds.
+The two flow scripts run within ``make signoff`` (targets ``offsets`` and
+``schedule-slack``) ahead of the sign-off command. The two checks run after
+it as targets of their own (``measure-schedule`` and
+``measure-utilization``), with the arguments of ``flow/flow.mk`` on the
+folders of the release (``build/troyes_dpll_eco``), in a make with ``-k``,
+so that a miss in one step does not stop the steps behind it. The split of
+hold cells by mode and the write-data and scan-input counts by stage were
+read from the stage logs, the cells' numbers and the stage DEFs, with the
+first ECO round's DEF (``6_round1_final.def``) between routing and the
+final layout. The ECO stage's tap moves and trims were read from the logs
+of its two rounds.
