@@ -18,17 +18,56 @@ them spare cells for metal-only changes, and is configured over AXI4-Lite.
 Its function and registers are given in the Troyes-DPLL specification and
 the Troyes-DPLL interface.
 
-These notes describe release 1.1, which changes the holdover estimator and
-was placed and routed again on the floorplan of release 1.0. The ports,
-pins, pin order, die and core of release 1.0 are kept, and the frozen check
-of run 031 found them unchanged. The port budgets are those of release
-1.0.
+These notes describe release 1.2, which changes the holdover estimator and
+is placed and routed again on the floorplan of release 1.0. The floorplan
+stage takes the die, core, rows, pins and macros of release 1.0 and fixes
+the pins before the first placement, so the ports, pins, pin order, die and
+core of release 1.0 are kept. The port budgets are those of release 1.0.
 
-The figures below come from run 031 (commit 07bf3e4, release 1.1), the
-routed layout that ``make signoff`` built from a clean checkout of that
-commit, and from its whole sign-off run, which passed, unless a table names
-another run. Figures that run 031 did not measure again name their run and
-release. Timing figures are given at the slow (1.08 V, 125 C), typical
+At the chip the estimator's change shows only in the gains memory and in
+the phase alarm. The register map, the word numbers of the gains memory and
+the CONFIG register (version 1) are those of release 1.1, so software cannot
+tell the two releases apart by register. The words of the following table
+change in unit or meaning and must be computed again for release 1.2. Their
+conversions from physical values are given in the Troyes-DPLL interface,
+section 4.1.
+
+==== ======= ===================================================================
+word name    release 1.2
+==== ======= ===================================================================
+8    A       converts D / 2^16, the frequency of the reference less that of the
+             output, into p per update. It acts in every prediction-only and
+             HOLD update, where release 1.1 converted g, the difference cut to
+             24 bits, in HOLD updates alone.
+9    A2      A^2 / 2^16, signed. It holds that value only for ``|A|`` up to
+             741,455.
+10   Q0      process noise of P00 per prediction-only or HOLD update.
+11   Q1      process noise of f per step of 2^15 updates, where release 1.1
+             added it in every update. For a given noise per second the word
+             is inversely proportional to the update rate.
+12   Q2      process noise of d per step, in 2^-30 FW units squared per update
+             squared, where release 1.1 added it in every update. For a given
+             drift noise per second the word is inversely proportional to the
+             cube of the update rate.
+14   PLIM    phase alarm limit on ``|p| >>> 16`` plus one standard deviation,
+             where p is the time error counted from the last observed edge of
+             the reference.
+==== ======= ===================================================================
+
+Because p counts from the last observed edge, a holdover starts with the
+time error accrued since that edge, where release 1.1 started it from zero
+at the last LOCK update. With a slow reference (1 Hz) the phase alarm can
+therefore be raised earlier in a holdover than in release 1.1. A, A2 and PLIM must be changed only while the channel is disabled or in
+LOCK with a tracked reference. The two words that release 1.2 adds to each
+channel's estimator memory (the fine word of f and the step count) are
+internal and cannot be reached over AXI.
+
+The measured figures below are still those of run 031 (commit 07bf3e4,
+release 1.1), the routed layout that ``make signoff`` built from a clean
+checkout of that commit, and of its whole sign-off run, which passed,
+unless a table names another run. That layout predates the fixed pins, the
+port buffers at their pins and the tree behind every clock gate. Figures
+that run 031 did not measure again name their run and release. Timing figures are given at the slow (1.08 V, 125 C), typical
 (1.20 V, 25 C) and fast (1.32 V, -40 C) corners.
 
 2 Abstract
@@ -77,6 +116,13 @@ AXI slave                                   south   Metal2  829.92 to 1367.52
 
 The reference clocks lie among the fine-code bits (``ref_clk`` from 257.46
 to 360.78 um), and ``sys_clk`` and ``scan_out`` lie among the AXI pins.
+
+The signal ports other than the clocks are buffered at the edge. Each port
+buffer (``sg13g2_buf_4``) is placed at its pin before the timing-driven
+placement and keeps its cell through the flow, so that the wire from the
+pin to the logic inside the block is driven by the buffer and not by the
+chip. The input pin capacitance that the timing models give is that of the
+buffer and its short wire to the pin.
 
 The abstract gives each pin its antenna figures (gate and diffusion area
 and the partial metal and cut areas of its net inside the block), so that
@@ -276,14 +322,14 @@ ports                 slow     typical  fast
 The timing that the views give at the block's pins is given in the
 following table. It comes from the view check of run 019, on the views of
 layout views_dev at an empty top with the block's uncertainty (0.2 ns
-setup, 0.05 ns hold) and 5% derates. The views of release 1.0 (run 026)
-passed the same check (section 10), but their windows were not tabulated
-here, and the check was not run on the views of run 031. views_dev
-predates the clock gates, the ECO stage and the estimator of release 1.1,
-so these windows show the form of the timing at the pins and not the
-figures of either release. An input must be stable over its window,
-counted from the capturing clock edge at the pin. An output changes within
-its window after the launching edge.
+setup, 0.05 ns hold) and 5% derates. The view check of section 10 compares
+slacks and does not write windows, so no later release has them
+tabulated. views_dev predates the clock gates, the ECO stage, the port
+buffers at the pins and the estimators of releases 1.1 and 1.2, so these
+windows show the form of the timing at the pins and not the figures of
+release 1.2. An input must be stable over its window, counted from the
+capturing clock edge at the pin. An output changes within its window after
+the launching edge.
 
 ===================== ========== ================== ================== ==================
 ports                 clock      slow (ns)          typical (ns)       fast (ns)
@@ -517,12 +563,13 @@ flop is also outside the scan chains.
 10 Hand-off views
 =================
 
-The views of release 1.1 are built by ``make gds views`` into
+The views of release 1.2 are built by ``make gds views`` into
 ``build/troyes_dpll_eco/views`` from the routed layout, and checked by
 ``make view-check`` against a sign-off run of the same layout named by
 ``VIEW_SIGNOFF``. That is by default the run of ``make signoff``
 (``build/signoff/eco_full``), and otherwise one made by ``signoff run
-signoff/troyes_dpll_eco.toml --only slack --out build/signoff/NAME``. The
+signoff/troyes_dpll_eco.toml --only slack --out build/signoff/NAME``.
+``make signoff`` runs the view check after the sign-off command. The
 views of run 031 (commit 07bf3e4), which ``make signoff`` built, are given
 in the following table. None of them is committed.
 
@@ -565,13 +612,27 @@ The views are used as follows.
   read them on run 031, with reference pins on its registers, for timing
   the block flat.
 
-The view check is not part of ``make signoff``, and it was not run on the
-views of run 031. ``make view-check`` last ran on the views of release 1.0
-(run 026, commit 8f42520), timed them at an empty top in each corner and
-compared every port's slack, the cfg_clk_o phase and the insertion with the
-sign-off run of run 026. It passed with no miss. Its result on release 1.0
-is given in the following table, as the top's slack less sign-off's once
-both count from the same clock edge.
+The view check times each corner's model at an empty top, in a session
+with only that corner loaded, and times the netlist view flat with the
+corner's SPEF and the func SDC (``flow/view_flat.tcl``). Every input is
+judged against its worst path in the flat timing, because sign-off keeps
+one path a register and so has no figure of its own for an input whose
+worst register is held by another path. The flat figure must in turn read
+no more than 50 ps better than any figure that sign-off gives the same
+input, and may read worse by any amount. Outputs, the cfg_clk_o phase and
+the insertion of sys_clk and every ref_clk at its latest register are
+compared with sign-off directly. The
+top's slack less the block's, once both count from the same clock edge,
+must lie between -0.350 and +0.100 ns for a port (a model cannot give back
+the reconvergence credit between cfg_clk_o and the AXI registers, so
+pessimism has the wider bound), and the phase and insertion must agree
+within 0.100 ns. The resets and ``scan_in`` are left out, since no budget
+of the views describes their func timing.
+
+The view check was not run on the views of run 031. It last passed on the
+views of release 1.0 (run 026, commit 8f42520), before the flat timing was
+added. Its result there is given in the following table, as the top's
+slack less sign-off's once both count from the same clock edge.
 
 ================================= ================== ================== ==================
 figure                            slow (ns)          typical (ns)       fast (ns)
