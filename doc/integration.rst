@@ -13,7 +13,7 @@ Troyes-DPLL (``troyes_dpll``) is the time-shared digital PLL and holdover
 engine of the network synchronizer, hardened as one block in IHP SG13G2. It
 takes sixteen references, runs eight DPLL channels on one shared datapath at
 133 MHz and sends each channel's frequency word to the output synthesizer
-beside it. It holds eight single-port SRAMs and about 68,000 cells, 780 of
+beside it. It holds eight single-port SRAMs and about 68,000 cells, 793 of
 them spare cells for metal-only changes, and is configured over AXI4-Lite.
 Its function and registers are given in the Troyes-DPLL specification and
 the Troyes-DPLL interface.
@@ -415,29 +415,29 @@ In scan shift ``rst_n`` and ``cfg_rst_n`` must be held at 1.
 ----------
 
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]``. Their lengths in
-run 031 (commit 07bf3e4) are given in the following table, from its stitch
+run 038 (commit 13013f0) are given in the following table, from its stitch
 report.
 
 ====== ======= ========= ================================= ==================
 chain  flops   lockups   first register                    last register
 ====== ======= ========= ================================= ==================
-0      1,030   5         falling-edge sampler, input 3     sys_clk register
-1      1,014   4         ref_clk9 fine-code register       sys_clk register
-2      1,015   5         ref_clk6 ratio register           sys_clk register
-3      1,014   4         ref_clk5 count register           sys_clk register
-4      1,014   4         ref_clk2 ratio register           sys_clk register
-5      1,015   1         cfg_clk register                  sys_clk register
-6      1,014   1         cfg_clk register                  sys_clk register
-7      1,016   1         cfg_clk register                  sys_clk register
+0      1,041   5         falling-edge sampler, input 6     sys_clk register
+1      1,025   4         ref_clk13 fine-code register      sys_clk register
+2      1,026   5         ref_clk12 ratio register          sys_clk register
+3      1,025   4         ref_clk1 count register           sys_clk register
+4      1,025   4         ref_clk7 divider register         sys_clk register
+5      1,026   1         cfg_clk register                  sys_clk register
+6      1,025   1         cfg_clk register                  sys_clk register
+7      1,027   1         cfg_clk register                  sys_clk register
 ====== ======= ========= ================================= ==================
 
-The 8,132 flops take 1,030 shift cycles, 41.2 us at 25 MHz. Chain 0 starts
+The 8,220 flops take 1,041 shift cycles, 41.6 us at 25 MHz. Chain 0 starts
 with the falling-edge samplers, since a falling-edge flop behind a rising
 one would take the same bit. A lockup latch (``sg13g2_dllrq_1``,
 transparent while its sending root's clock is low, reset tied high) stands
 wherever a chain passes from one clock root to another, 25 in all. Every
 chain ends on a sys_clk register that is not a synchronizer's first stage.
-The 60 spare flops are in no chain (section 9).
+The 61 spare flops are in no chain (section 9).
 
 A shift simulation through every chain of the routed netlist of run 031
 passed (8,132 flops, random and alternating patterns, 0 wrong bits), and so
@@ -483,37 +483,38 @@ setting.
 9.1 Groups
 ----------
 
-Release 1.1 carries spare cells for later metal-only changes. They are
+Release 1.2 carries spare cells for later metal-only changes. They are
 placed in groups on a square grid over the core once placement and the
 scan stitch are done, before the clock tree. The counts, pitch and areas of
-this section are those of the spare report of run 031 (``3_spares.txt``).
+this section are those of the spare report of run 038 (``3_spares.txt``).
 
 A group stands in one row, 45.12 um wide, and holds 170.6 um2 of cells. Its
-cells are given in the following table, with the kind that ends each name.
+cells in run 038 are given in the following table, with the kind that ends
+each name.
 
 ============== ================== ========== ========== ============
 kind           cell               per group  in block   area (um2)
 ============== ================== ========== ========== ============
-nand0, nand1   ``sg13g2_nand2_2`` 2          120        1,306.4
-nor0, nor1     ``sg13g2_nor2_2``  2          120        1,306.4
-inv            ``sg13g2_inv_2``   1          60         435.5
-buf            ``sg13g2_buf_2``   1          60         544.3
-mux            ``sg13g2_mux2_1``  1          60         1,088.6
-aoi            ``sg13g2_a21oi_1`` 1          60         544.3
-oai            ``sg13g2_o21ai_1`` 1          60         544.3
-flop           ``sg13g2_dfrbp_1`` 1          60         3,157.1
-tie0 to tie2   ``sg13g2_tielo``   3          180        1,306.4
-all                               13         780        10,233.2
+nand0, nand1   ``sg13g2_nand2_2`` 2          122        1,328.1
+nor0, nor1     ``sg13g2_nor2_2``  2          122        1,328.1
+inv            ``sg13g2_inv_2``   1          61         442.7
+buf            ``sg13g2_buf_2``   1          61         553.4
+mux            ``sg13g2_mux2_1``  1          61         1,106.8
+aoi            ``sg13g2_a21oi_1`` 1          61         553.4
+oai            ``sg13g2_o21ai_1`` 1          61         553.4
+flop           ``sg13g2_dfrbp_1`` 1          61         3,209.7
+tie0 to tie2   ``sg13g2_tielo``   3          183        1,328.1
+all                               13         793        10,403.8
 ============== ================== ========== ========== ============
 
-The grid has 104 points, 166.56 um apart in x and 166.32 um (44 rows) in
+The grid has 104 points, 173.76 um apart in x and 173.88 um (46 rows) in
 y. The pitch is the whole number of rows whose groups come nearest 1% of
 the standard-cell area. A point is dropped where its group would come
 within 5 um of a blockage (the keep-out and the macro halos) or of a macro,
 within 60 um of the face that holds a macro's pins, or within 20 um of the
-die edge, where the port buffers stand. Of the 104 points, 60 hold a group.
-The 780 spare cells take 10,233.2 um2, which is 1.01% of the standard-cell
-area that placement left before they were added (1,012,932.3 um2).
+die edge, where the port buffers stand. Of the 104 points, 61 hold a group.
+The 793 spare cells take 10,403.8 um2, which is 1.01% of the standard-cell
+area that placement left before they were added (1,033,817.9 um2).
 
 9.2 State in the layout
 -----------------------
