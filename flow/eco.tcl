@@ -260,12 +260,10 @@ for {set n 0} {$n < 16} {incr n} {
 remove_fillers
 global_route -start_incremental
 
-# The route stage's margins, so that the reroute below takes no net past its
-# limit (a repaired net came out at 322.7 fF against 300 in run 035).
-repair_design -cap_margin $route_cap_margin -slew_margin $route_slew_margin
+repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
-repair_design -cap_margin $route_cap_margin -slew_margin $route_slew_margin
+repair_design
 write_state $report "func, repaired"
 
 # ------------------------------------------------------------------------------
