@@ -104,3 +104,20 @@ They are now separate targets, so that one miss stops no other (commit
 
 Not run on these layouts: frozen, DRC, LVS, the gate simulations and the
 release bars. The sign-off of commit 13013f0 is run 038.
+
+4 Sign-off attempt on commit 13013f0
+====================================
+
+``make signoff`` from a clean clone of commit 13013f0 (port buffers kept in
+size, antenna diodes after the ECO's detailed route) was stopped in the
+second ECO round. The first round's repair, with the route stage's
+capacitance and slew margins, had changed enough cells that 1,693 nets were
+routed again, and the detailed router stopped with violations left in
+every call (60 after the first, then 58, 49 and 49 after the antenna
+rounds; 60 in the second round's first call), since the count no longer
+fell. The antenna rounds cleared the antenna faults (15, 2, 1, 0) but could
+not close the route behind them. Layout A, whose ECO repair ran without
+those margins, routed again 344 nets in its second round and closed with
+no violation, and its electrical check passed. The margins were taken out
+of the ECO repair again (commit 71d30a6), and the sign-off of that commit
+is run 038.
