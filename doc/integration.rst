@@ -415,7 +415,7 @@ In scan shift ``rst_n`` and ``cfg_rst_n`` must be held at 1.
 ----------
 
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]``. Their lengths in
-run 038 (commit 13013f0) are given in the following table, from its stitch
+run 038 (commit 71d30a6) are given in the following table, from its stitch
 report.
 
 ====== ======= ========= ================================= ==================
