@@ -91,17 +91,6 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced_ports]} {
     error "[llength $unplaced_ports] ports without a pin in $start_def, such as [lrange $unplaced_ports 0 4]"
 }
-
-# Placement lets a port that is not fixed float along its edge, and release
-# 1.1 came out upside down, its AXI, register and synthesizer port logic
-# about 1.1 mm north of their pins on the south edge (run 035). The pins
-# stay those of release 1.0, so they are fixed.
-foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-        $bpin setPlacementStatus FIRM
-    }
-}
-
 puts "start floorplan: [llength [$block getRows]] rows, [llength [$block getBTerms]] pins,\
       [llength $macros] macros, [llength [$block getBlockages]] blockages,\
       [llength [$block getObstructions]] obstructions from $start_def"
