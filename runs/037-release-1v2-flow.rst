@@ -119,5 +119,15 @@ fell. The antenna rounds cleared the antenna faults (15, 2, 1, 0) but could
 not close the route behind them. Layout A, whose ECO repair ran without
 those margins, routed again 344 nets in its second round and closed with
 no violation, and its electrical check passed. The margins were taken out
-of the ECO repair again (commit 71d30a6), and the sign-off of that commit
-is run 038.
+of the ECO repair again (commit 71d30a6).
+
+The sign-off of commit 71d30a6 was stopped in its first ECO round too: 1,117
+nets were routed again and the detailed router left 44 violations, all 54
+markers of its report within 20 um of (1,430, 560) um, on the AXI staging
+registers' nets (``u_registers.staged_low_data``). Layout C had left 43 and
+then 10 there. The three layouts that did not close all had the 1.0 pins
+fixed in the floorplan stage, which brings the AXI logic beside its pins on
+the south edge and into that channel, and layout A, with the pins as read,
+closed. The pins are read as before again (commit 03f14b4), at the price of
+the upside-down placement that run 035 describes, and the sign-off of that
+commit is run 038.
