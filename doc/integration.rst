@@ -20,9 +20,9 @@ the Troyes-DPLL interface.
 
 These notes describe release 1.2, which changes the holdover estimator and
 is placed and routed again on the floorplan of release 1.0. The floorplan
-stage takes the die, core, rows, pins and macros of release 1.0 and fixes
-the pins before the first placement, so the ports, pins, pin order, die and
-core of release 1.0 are kept. The port budgets are those of release 1.0.
+stage takes the die, core, rows, pins and macros of release 1.0, so the
+ports, pins, pin order, die and core of release 1.0 are kept. The port
+budgets are those of release 1.0.
 
 At the chip the estimator's change shows only in the gains memory and in
 the phase alarm. The register map, the word numbers of the gains memory and
@@ -65,8 +65,8 @@ internal and cannot be reached over AXI.
 The measured figures below are still those of run 031 (commit 07bf3e4,
 release 1.1), the routed layout that ``make signoff`` built from a clean
 checkout of that commit, and of its whole sign-off run, which passed,
-unless a table names another run. That layout predates the fixed pins, the
-port buffers at their pins and the tree behind every clock gate. Figures
+unless a table names another run. That layout predates the port buffers
+at their pins and the tree behind every clock gate. Figures
 that run 031 did not measure again name their run and release. Timing figures are given at the slow (1.08 V, 125 C), typical
 (1.20 V, 25 C) and fast (1.32 V, -40 C) corners.
 
@@ -121,8 +121,13 @@ The signal ports other than the clocks are buffered at the edge. Each port
 buffer (``sg13g2_buf_4``) is placed at its pin before the timing-driven
 placement and keeps its cell through the flow, so that the wire from the
 pin to the logic inside the block is driven by the buffer and not by the
-chip. The input pin capacitance that the timing models give is that of the
-buffer and its short wire to the pin.
+chip. The input pin capacitance that the timing models give is then that
+of the buffer and its short wire to the pin. Hold repair can still insert
+a hold cell between a pin and its port buffer. In the tree stage's layout
+of run 038 (commit 03f14b4), 281 ports drive their port buffer directly, at
+most 34.3 um from the pin, and six ``ref_fine`` inputs drive a hold cell
+first, 7 to 57 um from the pin. ``cfg_rst_n``, ``scan_en`` and ``scan_clk``
+drive a buffer that repair had resized before the port buffers were kept.
 
 The abstract gives each pin its antenna figures (gate and diffusion area
 and the partial metal and cut areas of its net inside the block), so that
@@ -402,8 +407,9 @@ mode        test_mode   scan_en   effect
 func        0           0         Functional clocks and resets.
 scan_shift  1           1         The root muxes of sys_clk, cfg_clk and every
                                   ref_clk select scan_clk, and cfg_clk_o
-                                  carries it. Every scan flop shifts and the
-                                  16 clock gates are held open. The SRAMs'
+                                  carries it. Every scan flop shifts and
+                                  every clock gate (360 in run 038) is held
+                                  open by ``scan_en``. The SRAMs'
                                   ``A_MEN`` is held at 0, the reset
                                   synchronizers pass the port resets through
                                   and the input-disable terms are masked.
@@ -415,16 +421,16 @@ In scan shift ``rst_n`` and ``cfg_rst_n`` must be held at 1.
 ----------
 
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]``. Their lengths in
-run 038 (commit 71d30a6) are given in the following table, from its stitch
+run 038 (commit 03f14b4) are given in the following table, from its stitch
 report.
 
 ====== ======= ========= ================================= ==================
 chain  flops   lockups   first register                    last register
 ====== ======= ========= ================================= ==================
-0      1,041   5         falling-edge sampler, input 6     sys_clk register
-1      1,025   4         ref_clk13 fine-code register      sys_clk register
-2      1,026   5         ref_clk12 ratio register          sys_clk register
-3      1,025   4         ref_clk1 count register           sys_clk register
+0      1,041   5         falling-edge sampler, input 13    sys_clk register
+1      1,025   4         ref_clk6 count register           sys_clk register
+2      1,026   5         ref_clk3 ratio register           sys_clk register
+3      1,025   4         ref_clk15 count register          sys_clk register
 4      1,025   4         ref_clk7 divider register         sys_clk register
 5      1,026   1         cfg_clk register                  sys_clk register
 6      1,025   1         cfg_clk register                  sys_clk register
@@ -486,7 +492,8 @@ setting.
 Release 1.2 carries spare cells for later metal-only changes. They are
 placed in groups on a square grid over the core once placement and the
 scan stitch are done, before the clock tree. The counts, pitch and areas of
-this section are those of the spare report of run 038 (``3_spares.txt``).
+this section are those of the spare report of run 038 (commit 03f14b4,
+``3_spares.txt``).
 
 A group stands in one row, 45.12 um wide, and holds 170.6 um2 of cells. Its
 cells in run 038 are given in the following table, with the kind that ends
@@ -513,8 +520,8 @@ the standard-cell area. A point is dropped where its group would come
 within 5 um of a blockage (the keep-out and the macro halos) or of a macro,
 within 60 um of the face that holds a macro's pins, or within 20 um of the
 die edge, where the port buffers stand. Of the 104 points, 61 hold a group.
-The 793 spare cells take 10,403.8 um2, which is 1.01% of the standard-cell
-area that placement left before they were added (1,033,817.9 um2).
+The 793 spare cells take 10,403.8 um2, which is 1.00% of the standard-cell
+area that placement left before they were added (1,038,159.8 um2).
 
 9.2 State in the layout
 -----------------------
