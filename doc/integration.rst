@@ -637,10 +637,14 @@ pessimism has the wider bound), and the phase and insertion must agree
 within 0.100 ns. The resets and ``scan_in`` are left out, since no budget
 of the views describes their func timing.
 
-The view check was not run on the views of run 031. It last passed on the
-views of release 1.0 (run 026, commit 8f42520), before the flat timing was
-added. Its result there is given in the following table, as the top's
-slack less sign-off's once both count from the same clock edge.
+The views of run 031 went through the check in run 036, which failed on
+38 AXI input setups at slow, 0.354 to 0.427 ns pessimistic, because
+placement had left most AXI port buffers over a millimetre from their pins (pin
+capacitance up to 0.461 pF). Release 1.2 places the port buffers at their
+pins for that reason. The check last passed on the views of release 1.0
+(run 026, commit 8f42520), before the flat timing was added. Its result
+there is given in the following table, as the top's slack less sign-off's
+once both count from the same clock edge.
 
 ================================= ================== ================== ==================
 figure                            slow (ns)          typical (ns)       fast (ns)
@@ -669,9 +673,9 @@ same layout. The following was not checked.
   keep-out, was not run on the layout of run 031.
 * The windows at the pins of section 5.3 are of the views of views_dev
   (run 019), which predate the clock gates of run 017, the ECO stage of
-  run 020 and release 1.1. The views of run 031 were not put through the
-  view check. Those of release 1.0 (run 026) passed it, with the comparison
-  of section 10.
+  run 020 and release 1.1. The views of run 031 failed the view check
+  (run 036) and those of release 1.0 (run 026) passed it, as section 10
+  gives.
 * DRC and LVS treat the SRAMs as black boxes, and the abstract was not
   placed or routed to at a chip, nor compared with the GDS.
 * No model of the scan shift mode was written. Shift timing at the chip

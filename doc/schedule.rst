@@ -14,18 +14,21 @@ reaches its edge-triggered registers through a balanced buffer tree. Every
 clock gate drives a tree of its own, which is built before the trees from
 the roots so that they are balanced against it. Nine groups of sinks are
 built off that balance point on purpose: the clock pins ``A_CLK`` of the
-eight SRAMs and the clock pin of the cfg_clk divider.
+eight SRAMs and the clock pin of the cfg_clk divider. The clock pins of
+the spare flops are tied low, so they are no sinks of the tree.
 
 Each scheduled sink leaves the tree before it is built and is hung
 afterwards on a chain of ``sg13g2_buf_16`` tap buffers, one buffer for each
 700 um, from the tree net whose arrival brings the sink nearest its
 slow-corner target. Once built, a chain keeps its length and moves only to
 tree nets within its reach (700 um a buffer), because a head that is
-farther from its net drives the rest of the wire alone. A chain that every
-net within reach leaves more than 0.060 ns early goes back to the early net
-nearest its target and takes ``sg13g2_buf_2`` delay buffers (trims) ahead
-of its head, at most three. Each trim is timed and kept only if it brings
-the sink closer. Trims stand at the head and not at the sink, because a
+farther from its net drives the rest of the wire alone. A chain that the
+last aim leaves more than 0.060 ns off its target, on either side, goes
+back to the net nearest its target among those on which the aim found it
+more than 0.060 ns early, and takes ``sg13g2_buf_2`` delay buffers (trims)
+ahead of its head, at most three. Each trim is timed and kept only if it
+brings the sink closer. A chain that was never found early keeps its
+net. Trims stand at the head and not at the sink, because a
 buffer at an SRAM's clock pin cuts the slew of the long wire and comes out
 earlier.
 
