@@ -62,12 +62,10 @@ LOCK with a tracked reference. The two words that release 1.2 adds to each
 channel's estimator memory (the fine word of f and the step count) are
 internal and cannot be reached over AXI.
 
-The measured figures below are still those of run 031 (commit 07bf3e4,
-release 1.1), the routed layout that ``make signoff`` built from a clean
-checkout of that commit, and of its whole sign-off run, which passed,
-unless a table names another run. That layout predates the port buffers
-at their pins and the tree behind every clock gate. Figures
-that run 031 did not measure again name their run and release. Timing figures are given at the slow (1.08 V, 125 C), typical
+The measured figures below are those of run 038 (commit 03f14b4, release
+1.2), the routed layout that ``make signoff`` built from a clean checkout
+of that commit, and of its sign-off run, unless a table or sentence names
+another run. Timing figures are given at the slow (1.08 V, 125 C), typical
 (1.20 V, 25 C) and fast (1.32 V, -40 C) corners.
 
 2 Abstract
@@ -216,28 +214,28 @@ at the block's registers, so the chip's clock tree must deliver each clock
 to the block's pin earlier, by that insertion, than to the chip registers
 that talk to those ports. The AXI budgets count from the cfg_clk_o edge at
 its pin. The insertions are given in the following table, in ns after
-the clock edge at the block's pin, as the sign-off run of run 031 (commit
-07bf3e4) reads them. A mean is the latency of the register nearest the
+the clock edge at the block's pin, as the sign-off run of run 038 (commit
+03f14b4) reads them. A mean is the latency of the register nearest the
 mean, midway between its early and late arrival.
 
 ========================================= ========= ========= ========= ========
 arrival                                   slow      typical   fast      mode
 ========================================= ========= ========= ========= ========
-sys_clk at the registers (mean)           2.076     1.305     0.862     func
-ref_clk[n] at the registers (mean)        2.114 to  1.338 to  0.906 to  func
-                                          2.266     1.434     0.979
-cfg_clk_o at its pin, from sys_clk        3.128     1.945     1.270     func
-cfg_clk at its registers, from sys_clk    2.849     1.783     1.170     func
-scan_clk at the registers (mean)          3.764     2.362     1.555     shift
-cfg_clk_o at its pin, from scan_clk       3.788     2.359     1.535     shift
+sys_clk at the registers (mean)           2.322     1.465     0.978     func
+ref_clk[n] at the registers (mean)        2.350 to  1.470 to  0.989 to  func
+                                          2.466     1.544     1.044
+cfg_clk_o at its pin, from sys_clk        3.002     1.895     1.269     func
+cfg_clk at its registers, from sys_clk    2.868     1.810     1.210     func
+scan_clk at the registers (mean)          4.299     2.673     1.752     shift
+cfg_clk_o at its pin, from scan_clk       4.239     2.623     1.705     shift
 ========================================= ========= ========= ========= ========
 
 The timing models also carry a minimum and a maximum clock-tree path for
 sys_clk and every ref_clk. For sys_clk they take in the sinks that the
-block's skew schedule clocks up to 1.0 ns early, and run from 1.10 to
-2.80 ns at slow in the views of run 031 (nominal, at an input slew of
-0.1 ns). A chip tree must be balanced to the mean arrival above, not to
-either end of that range.
+block's skew schedule clocks up to 1.0 ns early, and run from 1.30 to
+2.75 ns at slow in the views of run 038 (nominal, rising, at the models'
+input slew of 0.097 ns). A chip tree must be balanced to the mean arrival
+above, not to either end of that range.
 
 5 Port timing
 =============
@@ -276,8 +274,8 @@ scan_clk at the registers, at the 40 ns shift period, with ``rst_n`` and
 5.2 Slack at sign-off
 ---------------------
 
-The worst port slacks of the func mode in the sign-off run of run 031
-(commit 07bf3e4) are given in the following table, in ns against the
+The worst port slacks of the func mode in the sign-off run of run 038
+(commit 03f14b4) are given in the following table, in ns against the
 budgets of section 5.1. The resets are timed against their one-period
 bound alone, with no hold check.
 
@@ -285,40 +283,39 @@ bound alone, with no hold check.
 ports                 slow,    slow,    typical, typical, fast,    fast,
                       setup    hold     setup    hold     setup    hold
 ===================== ======== ======== ======== ======== ======== ========
-``s_axi_*`` inputs    +3.335   +1.228   +5.008   +0.749   +5.710   +0.478
-``s_axi_*`` outputs   +4.906   +0.784   +5.876   +0.473   +6.284   +0.320
-``synth_*`` outputs   +1.049   +0.890   +2.573   +0.497   +3.426   +0.296
-``synth_status``      +0.668   +1.627   +2.134   +0.930   +2.957   +0.580
-``alarm``             +1.072   +1.901   +2.067   +1.066   +2.636   +0.646
-``ref_fine``          +0.210   +0.399   +0.825   +0.240   +1.177   +0.139
-``scan_in``           +1.034   +0.557   +1.888   +0.344   +2.106   +0.227
-``scan_out``          +1.007   +1.119   +1.982   +0.627   +2.534   +0.370
-``rst_n``             +2.407            +4.366            +5.458
-``cfg_rst_n``         +2.305            +4.283            +5.389
+``s_axi_*`` inputs    +5.210   +0.632   +6.019   +0.371   +6.467   +0.231
+``s_axi_*`` outputs   +5.900   +0.852   +6.452   +0.487   +6.760   +0.290
+``synth_*`` outputs   +0.895   +0.866   +2.454   +0.511   +3.342   +0.321
+``synth_status``      +2.492   +0.712   +3.195   +0.427   +3.588   +0.263
+``alarm``             +2.189   +1.048   +2.732   +0.588   +3.024   +0.352
+``ref_fine``          +0.112   +0.373   +0.753   +0.205   +1.121   +0.118
+``scan_in``           +1.819   +0.722   +2.106   +0.426   +2.256   +0.264
+``scan_out``          +1.426   +0.853   +2.306   +0.493   +2.793   +0.303
+``rst_n``             +3.755            +5.173            +5.963
+``cfg_rst_n``         +3.538            +5.019            +5.857
 ===================== ======== ======== ======== ======== ======== ========
 
 Sign-off records an input's own path only where it is the worst at its
-register. Of the 73 AXI inputs, 11 to 15 have a setup figure in func,
-depending on the corner, and 3 have a hold figure. A hold figure is also
-recorded for 2 to 5 of the 8 ``synth_status`` pins and for 4 of the 8
-``scan_in`` pins. The least margin is on ``ref_fine`` (setup at slow, hold
-at fast).
+register. Of the 73 AXI inputs, 2 have a setup figure in func at every
+corner and 67 have a hold figure. Every ``synth_status`` pin has both, and
+4 of the 8 ``scan_in`` pins have a hold figure. The least margin is on
+``ref_fine`` (setup at slow, hold at fast).
 
-In scan shift every port meets its budget with more than 8.4 ns of setup
+In scan shift every port meets its budget with more than 8.7 ns of setup
 slack. The worst hold slacks in that mode are given in the following table,
 in ns, from the same run.
 
 ===================== ======== ======== ========
 ports                 slow     typical  fast
 ===================== ======== ======== ========
-``s_axi_*`` inputs    +0.881   +0.550   +0.366
-``s_axi_*`` outputs   +0.887   +0.520   +0.333
-``synth_*`` outputs   +0.943   +0.531   +0.317
-``synth_status``      +1.400   +0.786   +0.488
-``alarm``             +1.954   +1.100   +0.667
-``ref_fine``          +0.482   +0.305   +0.172
-``scan_in``           +0.824   +0.531   +0.260
-``scan_out``          +1.172   +0.661   +0.391
+``s_axi_*`` inputs    +0.318   +0.191   +0.129
+``s_axi_*`` outputs   +0.854   +0.477   +0.270
+``synth_*`` outputs   +0.947   +0.562   +0.353
+``synth_status``      +0.425   +0.249   +0.150
+``alarm``             +1.128   +0.639   +0.384
+``ref_fine``          +0.597   +0.353   +0.204
+``scan_in``           +0.635   +0.363   +0.177
+``scan_out``          +0.933   +0.544   +0.334
 ===================== ======== ======== ========
 
 5.3 At the pins
@@ -578,24 +575,24 @@ The views of release 1.2 are built by ``make gds views`` into
 (``build/signoff/eco_full``), and otherwise one made by ``signoff run
 signoff/troyes_dpll_eco.toml --only slack --out build/signoff/NAME``.
 ``make signoff`` runs the view check after the sign-off command. The
-views of run 031 (commit 07bf3e4), which ``make signoff`` built, are given
+views of run 038 (commit 03f14b4), which ``make signoff`` built, are given
 in the following table. None of them is committed.
 
 =============================== ================ ==============================
 file                            size (bytes)     content
 =============================== ================ ==============================
-``troyes_dpll.gds``             119,081,334      layout with the kit's cells
+``troyes_dpll.gds``             117,648,162      layout with the kit's cells
                                                  and SRAMs merged
-``troyes_dpll.lef``             248,359          abstract (section 2)
-``troyes_dpll.v``               12,194,958       routed netlist
-``troyes_dpll_slow.lib``        1,004,590        timing model, func, slow
-``troyes_dpll_typical.lib``     1,026,177        timing model, func, typical
-``troyes_dpll_fast.lib``        1,030,158        timing model, func, fast
-``troyes_dpll_slow.spef``       108,733,670      parasitics, slow (max RC)
-``troyes_dpll_typical.spef``    108,733,670      parasitics, typical
-``troyes_dpll_fast.spef``       108,733,670      parasitics, fast (min RC)
-``troyes_dpll_func.sdc``        233,011          func constraints
-``troyes_dpll_scan_shift.sdc``  1,153,306        scan shift constraints
+``troyes_dpll.lef``             179,313          abstract (section 2)
+``troyes_dpll.v``               12,460,138       routed netlist
+``troyes_dpll_slow.lib``        1,040,086        timing model, func, slow
+``troyes_dpll_typical.lib``     1,057,096        timing model, func, typical
+``troyes_dpll_fast.lib``        1,054,737        timing model, func, fast
+``troyes_dpll_slow.spef``       108,270,094      parasitics, slow (max RC)
+``troyes_dpll_typical.spef``    108,270,094      parasitics, typical
+``troyes_dpll_fast.spef``       108,270,094      parasitics, fast (min RC)
+``troyes_dpll_func.sdc``        233,512          func constraints
+``troyes_dpll_scan_shift.sdc``  1,168,804        scan shift constraints
 =============================== ================ ==============================
 
 The views are used as follows.
@@ -617,7 +614,7 @@ The views are used as follows.
   chip as asynchronous inputs. The ``scan_in`` arcs of the func models are
   unused, since ``scan_en`` holds the flops off them.
 * The SDC files hold the block's own constraints of each mode as the timer
-  read them on run 031, with reference pins on its registers, for timing
+  read them on run 038, with reference pins on its registers, for timing
   the block flat.
 
 The view check times each corner's model at an empty top, in a session
@@ -681,9 +678,9 @@ same layout. The following was not checked.
 * No model of the scan shift mode was written. Shift timing at the chip
   rests on the scan_shift SDC.
 * Sign-off records an input's own path only where it is the worst at its
-  register, so only 11 to 15 of the 73 AXI inputs have a func setup figure
-  and 3 a func hold figure (section 5.2). In run 019 the resets and
-  ``scan_in`` were left out of the view check in func.
+  register, so only 2 of the 73 AXI inputs have a func setup figure in
+  run 038 (section 5.2). The view check leaves the resets and ``scan_in``
+  out in func.
 * No metal-only change has been made with the spare cells, so the flow of
   section 9.3 is untried.
 * The scaled SPEF unit was read only by the place-and-route timer and the

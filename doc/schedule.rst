@@ -64,42 +64,50 @@ typical and fast corners are derived for each layout at the clock-tree
 stage, because a tap chain's delay scales with the corner by a factor of its
 own and no single figure holds at every corner within 150 ps.
 
-The measured figures below are still those of run 031 (commit 07bf3e4,
-release 1.1), whose layout predates the gate trees, the tap reach and the
-trims described above. It had a tree behind every gate but those of the
-most compact banks. Its routed figures are of the final layout after the
-second ECO round. The routed parasitics are the open timer's extraction,
-scaled per corner as sign-off scales them (capacitance 1.12, 1.00 and
-0.88). The whole sign-off passed on that layout. The figures of release 1.0
-(run 026, commit 8f42520) are not repeated here.
+The measured figures below are those of run 038 (commit 03f14b4, release
+1.2), the layout that ``make signoff`` built from a clean checkout of that
+commit on the floorplan of release 1.0, unless a table names run 031
+(commit 07bf3e4, release 1.1). Its routed figures are of the final layout
+after the second ECO round. The routed parasitics are the open timer's
+extraction, scaled per corner as sign-off scales them (capacitance 1.12,
+1.00 and 0.88). The figures of release 1.0 (run 026, commit 8f42520) are
+not repeated here.
 
 2 Scheduled groups
 ==================
 
-The groups, their sinks and their tap chains in run 031 (commit 07bf3e4)
-are given in the following table. Every group is on sys_clk.
+The groups, their sinks and their tap chains in the final layout of run 038
+(commit 03f14b4) are given in the following table. Every group is on
+sys_clk.
 
-================  ==========================================  ==========
+================  ==========================================  ==================
 group             sink                                        tap chain
-================  ==========================================  ==========
-sram_history0     ``g_history[0].u_history.u_macro/A_CLK``    1 buffer
-sram_history1     ``g_history[1].u_history.u_macro/A_CLK``    1 buffer
+================  ==========================================  ==================
+sram_history0     ``g_history[0].u_history.u_macro/A_CLK``    2 buffers
+sram_history1     ``g_history[1].u_history.u_macro/A_CLK``    2 buffers
 sram_history2     ``g_history[2].u_history.u_macro/A_CLK``    1 buffer
 sram_history3     ``g_history[3].u_history.u_macro/A_CLK``    1 buffer
-sram_chan_state   ``u_chan_state.u_macro/A_CLK``              2 buffers
+sram_chan_state   ``u_chan_state.u_macro/A_CLK``              2 buffers, 1 trim
 sram_estimator    ``u_estimator.u_macro/A_CLK``               1 buffer
 sram_gains        ``u_gains.u_macro/A_CLK``                   1 buffer
-sram_monitor      ``u_monitor.u_macro/A_CLK``                 2 buffers
-cfg_divider       ``u_clock_reset.cfg_divider$_DFF_P_/CLK``   1 buffer
-================  ==========================================  ==========
+sram_monitor      ``u_monitor.u_macro/A_CLK``                 1 buffer
+cfg_divider       ``u_clock_reset.cfg_divider$_DFF_P_/CLK``   2 buffers
+================  ==========================================  ==================
 
-The first ECO round of run 031 moved the chains of ``g_history[0]``,
-``g_history[1]``, ``g_history[3]`` and the divider, which it found 0.134,
-0.074, 0.092 and 0.141 ns earlier than the schedule on extracted wires, to
-other tree nets. The second round moved the chain of ``u_chan_state``,
-found 0.101 ns early. ``g_history[2]``, found 0.085 and then 0.099 ns
-early, stayed on its net in both rounds, because no tree net within reach
-brought it closer. The chain lengths were kept.
+The tree stage's last aim left the chain of ``u_chan_state`` 0.178 ns
+late, after it had swung between nets in the rounds before. The chain went
+back to the net on which an earlier aim had found it 0.162 ns early and
+took one trim, which brought it to 0.011 ns early. No other chain took a
+trim.
+
+The first ECO round of run 038 found the chains of ``g_history[0]`` and
+``u_estimator`` 0.060 and 0.085 ns earlier than the schedule on extracted
+wires and moved them to other tree nets. The second round found
+``u_estimator`` 0.085 ns late on its new net and moved it back to the net
+that it had left, with a predicted error of +0.002 ns. ``g_history[0]``, found
+0.050 ns late in the second round, stayed. ``u_monitor`` was found 0.054
+and 0.053 ns early, within the 0.060 ns, and was not moved. Neither round
+trimmed a chain, and the chain lengths were kept.
 
 3 Offsets
 =========
@@ -129,7 +137,7 @@ functional constraints of the built tree, and writes
 ``4_cts_offsets_CORNER.csv``. It reads arrivals by the rules of the routed
 check. Its slow figure is the check that the taps met their aim.
 
-The offsets of run 031 (commit 07bf3e4) are given in the following table,
+The offsets of run 038 (commit 03f14b4) are given in the following table,
 in ns. The derived figures rest on placement wire estimates, so they are
 estimates of the routed tree.
 
@@ -137,31 +145,31 @@ estimates of the routed tree.
 group             slow,       slow,       typical,    fast,
                   schedule    derived     derived     derived
 ================  ==========  ==========  ==========  ==========
-sram_history0     -0.850      -0.778      -0.463      -0.293
-sram_history1     -0.850      -0.879      -0.558      -0.376
-sram_history2     -0.850      -0.802      -0.469      -0.288
-sram_history3     -0.850      -0.893      -0.569      -0.384
-sram_chan_state   -0.850      -0.861      -0.551      -0.376
-sram_estimator    -0.850      -0.832      -0.548      -0.385
-sram_gains        -0.850      -0.839      -0.537      -0.368
-sram_monitor      -0.850      -0.819      -0.532      -0.369
-cfg_divider       -0.900      -0.995      -0.636      -0.435
+sram_history0     -0.850      -0.896      -0.593      -0.419
+sram_history1     -0.850      -0.822      -0.512      -0.345
+sram_history2     -0.850      -0.840      -0.526      -0.355
+sram_history3     -0.850      -0.815      -0.506      -0.339
+sram_chan_state   -0.850      -0.857      -0.553      -0.385
+sram_estimator    -0.850      -0.889      -0.568      -0.388
+sram_gains        -0.850      -0.841      -0.526      -0.357
+sram_monitor      -0.850      -0.863      -0.565      -0.394
+cfg_divider       -0.900      -0.884      -0.560      -0.383
 ================  ==========  ==========  ==========  ==========
 
-The mean arrival at the 6,538 unscheduled registers at the clock-tree stage
-is 2.135 ns at slow, 1.384 ns at typical and 0.955 ns at fast. An offset
-keeps 0.58 to 0.66 of its slow value at typical and 0.36 to 0.46 at fast.
-The derived slow offsets lie within 0.095 ns of the schedule, and the
-divider's (-0.995 ns) lies just inside the 1.0 ns bound. The tree stage
+The mean arrival at the 6,626 unscheduled registers at the clock-tree stage
+is 2.571 ns at slow, 1.686 ns at typical and 1.181 ns at fast. An offset
+keeps 0.62 to 0.66 of its slow value at typical and 0.42 to 0.47 at fast.
+The derived slow offsets lie within 0.046 ns of the schedule
+(``g_history[0]``), and the largest of them (-0.896 ns) is 0.104 ns inside
+the 1.0 ns bound. The tree stage
 aims and trims the chains after its repairs, but the detailed placement and
 the shift-mode hold repair that follow still move cells, so the aim at the
 slow corner is met only to about that figure.
 
 Note that the typical and fast targets are derived before the ECO stage
-moves or trims any chain. For the five chains that it moved in run 031 the targets
-rest on the tree net that the chain had left. The divider, one of them,
-shows the largest difference at those corners beside ``g_history[2]``,
-which was not moved (section 5).
+moves or trims any chain. The target of ``g_history[0]``, which the first
+round of run 038 moved, rests on the tree net that the chain had left.
+``u_estimator`` went back to its tree-stage net in the second round.
 
 4 Justifying paths
 ==================
@@ -173,72 +181,72 @@ assigned delay on the wire into each sink, so that the clock stays
 propagated with its derates and pessimism removal, and cfg_clk follows the
 divider. Both timings keep the hold cells that repair inserted for the
 scheduled tree, so a layout built without offsets would carry more of them.
-In run 031 the move added 0.81 to 1.00 ns of wire delay at slow.
+In run 038 the move added 0.77 to 0.90 ns of wire delay at slow.
 
 4.1 SRAM clocks
 ---------------
 
 The path that justifies each SRAM group is hold from the registers into
-``A_ADDR``, ``A_DIN`` and ``A_BM``. Its worst slack in run 031 (commit
-07bf3e4) is given in the following table in ns, with the offset (with) and
-without it. Write data binds, except at ``u_estimator`` in every corner and
-at ``u_chan_state`` at slow and typical, where the address binds.
+``A_ADDR``, ``A_DIN`` and ``A_BM``. Its worst slack in run 038 (commit
+03f14b4) is given in the following table in ns, with the offset (with) and
+without it. Write data binds in every group at every corner.
 
 ================  ========  ========  ========  ========  ========  ========
 group             slow,     slow,     typical,  typical,  fast,     fast,
                   with      without   with      without   with      without
 ================  ========  ========  ========  ========  ========  ========
-sram_history0     +0.490    -0.361    +0.290    -0.241    +0.174    -0.174
-sram_history1     +0.632    -0.212    +0.360    -0.161    +0.212    -0.121
-sram_history2     +0.777    -0.170    +0.417    -0.154    +0.234    -0.125
-sram_history3     +0.589    -0.261    +0.333    -0.191    +0.191    -0.144
-sram_chan_state   +0.543    -0.293    +0.318    -0.211    +0.179    -0.169
-sram_estimator    +0.394    -0.472    +0.234    -0.326    +0.152    -0.231
-sram_gains        +0.406    -0.441    +0.244    -0.284    +0.150    -0.199
-sram_monitor      +0.406    -0.473    +0.257    -0.304    +0.170    -0.208
+sram_history0     +0.611    -0.187    +0.344    -0.169    +0.197    -0.150
+sram_history1     +0.793    -0.045    +0.481    -0.039    +0.299    -0.044
+sram_history2     +0.603    -0.247    +0.339    -0.188    +0.187    -0.160
+sram_history3     +0.799    -0.052    +0.488    -0.043    +0.308    -0.045
+sram_chan_state   +0.442    -0.448    +0.267    -0.290    +0.162    -0.210
+sram_estimator    +0.436    -0.499    +0.278    -0.306    +0.177    -0.209
+sram_gains        +0.514    -0.336    +0.308    -0.218    +0.175    -0.174
+sram_monitor      +0.379    -0.524    +0.236    -0.343    +0.152    -0.240
 ================  ========  ========  ========  ========  ========  ========
 
 The other paths that the SRAM clocks move are given in the following table,
 as the worst slack over the eight SRAMs in ns. The controls are ``A_MEN``,
 ``A_WEN`` and ``A_REN``. Without the offset, hold into the controls would
-miss at every corner (``u_gains``, ``A_REN``). The read path gains what the
-inputs' setup pays, and at the slow corner it would miss without the
-offset (``g_history[0]``, read bit 12).
+miss at every corner (``u_monitor``, ``A_WEN``). The read path gains what
+the inputs' setup pays, and at the slow corner it would miss without the
+offset (``g_history[3]``, read bit 12).
 
 ==========================  ========  ========  ========  ========  ========  ========
 path                        slow,     slow,     typical,  typical,  fast,     fast,
                             with      without   with      without   with      without
 ==========================  ========  ========  ========  ========  ========  ========
-hold into A_ADDR            +0.394    -0.472    +0.234    -0.326    +0.152    -0.231
-hold into the controls      +0.778    -0.070    +0.461    -0.067    +0.279    -0.070
-setup into the inputs       +1.046    +1.810    +3.721    +4.192    +5.180    +5.481
-setup of the read path      +0.335    -0.517    +3.232    +2.702    +4.851    +4.503
-hold of the read path       +4.089    +4.856    +2.384    +2.862    +1.425    +1.740
+hold into A_ADDR            +0.464    -0.439    +0.268    -0.311    +0.158    -0.234
+hold into the controls      +0.780    -0.123    +0.455    -0.124    +0.273    -0.119
+setup into the inputs       +1.949    +2.718    +4.163    +4.640    +5.305    +5.619
+setup of the read path      +0.462    -0.389    +3.308    +2.776    +4.932    +4.579
+hold of the read path       +4.028    +4.789    +2.361    +2.835    +1.401    +1.720
 ==========================  ========  ========  ========  ========  ========  ========
 
 4.2 cfg_clk divider
 -------------------
 
 The path that justifies the divider's offset is the crossing between cfg_clk
-and sys_clk registers in both directions. Its worst slack in run 031 (commit
-07bf3e4) is given in the following table in ns.
+and sys_clk registers in both directions. Its worst slack in run 038 (commit
+03f14b4) is given in the following table in ns.
 
 ==========================  ========  ========  ========  ========  ========  ========
 path                        slow,     slow,     typical,  typical,  fast,     fast,
                             with      without   with      without   with      without
 ==========================  ========  ========  ========  ========  ========  ========
-cfg_clk to sys_clk, setup   +0.180    -0.668    +3.010    +2.477    +4.616    +4.259
-cfg_clk to sys_clk, hold    +1.234    +2.002    +0.744    +1.227    +0.455    +0.778
-sys_clk to cfg_clk, setup   +2.535    +3.302    +4.328    +4.810    +5.332    +5.655
-sys_clk to cfg_clk, hold    +0.540    -0.308    +0.298    -0.235    +0.183    -0.173
+cfg_clk to sys_clk, setup   +0.639    -0.244    +3.250    +2.698    +4.698    +4.331
+cfg_clk to sys_clk, hold    +1.151    +1.950    +0.712    +1.211    +0.455    +0.787
+sys_clk to cfg_clk, setup   +3.466    +4.266    +4.952    +5.452    +5.780    +6.111
+sys_clk to cfg_clk, hold    +0.533    -0.350    +0.308    -0.243    +0.183    -0.183
 ==========================  ========  ========  ========  ========  ========  ========
 
 The worst cfg_clk to sys_clk setup path ends at
-``u_registers.read_capture[6]`` at every corner. The worst sys_clk to
-cfg_clk hold path ends at ``u_registers.fw_high[6][0]`` (slow and typical)
-and ``u_registers.fw_high[4][5]`` (fast). The sys_clk to cfg_clk setup
-figure is the recovery check of ``u_registers.ref_ratio[13][11]`` at every
-corner.
+``u_registers.read_capture[1]`` (slow) and ``u_registers.read_capture[27]``
+(typical and fast). The worst sys_clk to cfg_clk hold path ends at
+``u_axi_slave.s_axi_rdata[24]`` (slow and typical) and
+``u_registers.fw_high[1][2]`` (fast). The sys_clk to cfg_clk setup figure
+is the recovery check of ``u_registers.ref_ratio[9][1]`` (slow) and
+``u_registers.ref_ratio[9][0]`` (typical and fast).
 
 5 Routed arrivals
 =================
@@ -292,18 +300,19 @@ registers rose by 0.049 ns at slow and fell by 0.011 ns at typical and
 ----------------------------------
 
 Without the offsets, write-data and address hold into the SRAMs fails at
-every corner, by up to 0.473 ns at slow (``u_monitor`` write data). With
+every corner, by up to 0.524 ns at slow (``u_monitor`` write data). With
 them, the least hold slack into the SRAMs lies on write data and address at
-the fast corner, where the chains give only 0.33 to 0.38 ns of routed
-offset. Write data keeps 0.150 to 0.234 ns there and address 0.152 to
-0.949 ns, against 0.406 to 0.777 ns and 0.394 to 2.849 ns at slow. The fast corner is therefore where hold repair,
+the fast corner, where the chains give the least routed offset (section 5).
+Write data keeps 0.152 to 0.308 ns there and address 0.158 to 0.725 ns,
+against 0.379 to 0.799 ns and 0.464 to 2.035 ns at slow. The fast corner is
+therefore where hold repair,
 which aims at a margin of 0.1 ns, places cells on SRAM write data, although
 the names of those cells do not show the corner (section 6.2).
 
 The early SRAM clocks move hold onto the read path (``A_CLK`` to ``A_DOUT``
-to a register), whose slack falls by 0.30 to 0.35 ns at fast and stays at
-1.425 ns or more. The early divider moves hold onto the cfg_clk to sys_clk
-paths, whose slack falls by 0.32 ns at fast to 0.455 ns. Both stay well
+to a register), whose slack falls by 0.31 to 0.36 ns at fast and stays at
+1.401 ns or more. The early divider moves hold onto the cfg_clk to sys_clk
+paths, whose slack falls by 0.33 ns at fast to 0.455 ns. Both stay well
 clear of the 0.1 ns margin of hold repair.
 
 6.2 Hold cells
@@ -316,60 +325,63 @@ not the mode or corner. Within a stage, the numbers run in the order of the
 repairs, so the counts of each repair in the stage's log split the stage by
 mode. The corner is not told, since the clock-tree, routing and ECO stages
 repair with slow and fast loaded together (placement times the slow corner
-alone). The cells of run 031 (commit 07bf3e4) that remain in the final
+alone). The cells of run 038 (commit 03f14b4) that remain in the final
 layout are given in the following table by stage and mode, with their area
 in the final layout.
 
 =================  ========  ======  ===========  ===========
 stage              mode      cells   area (um2)   share
 =================  ========  ======  ===========  ===========
-placement          func      35      521
-clock tree         func      99      1,199
-clock tree         shift     5       45
-routing            func      166     1,415
-ECO, round 1       func      314     2,348
-ECO, round 1       shift     131     951
-ECO, round 2       func      35      254
-ECO, round 2       shift     1       7
-total                        786     6,740        0.59%
+placement          func      39      608
+clock tree         func      290     3,643
+clock tree         shift     39      562
+routing            func      649     6,107
+ECO, round 1       func      428     3,114
+ECO, round 1       shift     39      283
+ECO, round 2       func      26      189
+ECO, round 2       shift     4       29
+total                        1,514   14,535       1.25%
 =================  ========  ======  ===========  ===========
 
 The placement cells come from setup repair, which inserts a hold cell where
-it mends hold on the way. Placement inserted 39 and later stages removed 4.
-Placement times with ideal clocks, before the SRAM clocks are early, so 27
-of its 35 remaining cells drive SRAM write data or address and answer a
-miss that the schedule removes. The other 8 drive logic gates. The routing
-row includes 11 cells from setup repair. The func repair of the first ECO
-round started from a miss of 0.012 ns (``u_registers.fw_high[0][12]``, scan
-input) and brought 87 endpoints up to the 0.1 ns margin. Its shift repair
-and both repairs of the second round found no miss, and their cells pad
-endpoints that met hold by too little to allow for coupling and variation
-(74, 50 and 2 endpoints). The share is of the standard-cell area
-(1,146,897 um2), against the 8% budget.
+it mends hold on the way. Placement inserted 61, and the clock-tree stage
+removed 22 of them. Placement times with ideal clocks, before the SRAM
+clocks are early, so 37 of its 39 remaining cells drive SRAM write data or
+address and answer a miss that the schedule removes. The other 2 drive
+logic gates. The clock-tree stage inserted 347 cells and removed 18 of its
+own func cells within the stage. The routing row includes 19 cells from
+setup repair, and its hold repair placed 630 cells for 371 endpoints. No
+repair of the ECO stage found a miss. The func repair of the first round
+found 23 endpoints under the 0.1 ns margin, the worst at +0.003 ns
+(``u_estimator`` write data), and placed 428 cells. Its shift repair and
+both repairs of the second round pad endpoints that met hold by too little
+to allow for coupling and variation (61, 49 and 8 endpoints). The share is
+of the standard-cell area (1,166,545 um2), against the 8% budget.
 
 The pins that the hold cells drive, through any hold cells behind them, are
-given in the following table for run 031 (commit 07bf3e4).
+given in the following table for run 038 (commit 03f14b4).
 
 =====================  ======  ===========
 pins driven            cells   area (um2)
 =====================  ======  ===========
-SRAM address           7       82
-SRAM write data        74      731
+SRAM address           16      158
+SRAM write data        184     1,869
 SRAM controls          0       0
-register D             287     2,361
-scan input (SCD)       354     2,872
+register D             438     4,091
+scan input (SCD)       760     6,987
 output ports           0       0
-logic gate inputs      63      688
-more than one kind     1       7
+logic gate inputs      114     1,406
+more than one kind     2       24
 =====================  ======  ===========
 
-Of the write-data cells, 36 came from the func repairs of the ECO stage (24
-in the first round and 12 in the second), 25 from placement, 10 from the
-clock tree's func repair and 3 from routing. The scan inputs take the most
-cells, and 353 of the 354 came from the func repairs, because the func
+Of the write-data cells, 72 came from the func repairs of the ECO stage (69
+in the first round and 3 in the second), 70 from the clock tree's func
+repairs, 34 from placement and 8 from routing. The scan inputs take the
+most cells, and 757 of the 760 came from the func repairs, because the func
 timing keeps the hold check at ``SCD`` that the kit's scan flops carry
-whatever the scan enable. The shift repairs placed 137 cells, 131 of them
-on register D.
+whatever the scan enable. The shift repairs placed 82 cells, 46 of them
+ahead of logic gates (44 ahead of an ``sg13g2_buf_4``, the port buffers'
+cell) and 33 on register D.
 
 7 Figures and how they are made
 ===============================
