@@ -31,3 +31,19 @@ troyes_dpll_1v1,synth_cells,52455
 troyes_dpll_1v1,timed_endpoints,35157
 troyes_dpll_1v1,update_slack_cycles,0
 troyes_dpll_1v1,wire_length_um,7.90659e+06
+troyes_dpll_1v2,bench_channels,8
+troyes_dpll_1v2,bench_update_cycles,1024
+troyes_dpll_1v2,cell_area_um2,1.16654e+06
+troyes_dpll_1v2,core_area_um2,3.37984e+06
+troyes_dpll_1v2,die_area_um2,3.39535e+06
+troyes_dpll_1v2,excepted_endpoints,9598
+troyes_dpll_1v2,exceptions,17
+troyes_dpll_1v2,hold_slack_ns,0.117671
+troyes_dpll_1v2,max_delays_ns,15.5
+troyes_dpll_1v2,period_ns,7.5
+troyes_dpll_1v2,power_mw,57.8283
+troyes_dpll_1v2,setup_slack_ns,0.112069
+troyes_dpll_1v2,synth_cells,54326
+troyes_dpll_1v2,timed_endpoints,35477
+troyes_dpll_1v2,update_slack_cycles,0
+troyes_dpll_1v2,wire_length_um,8.05753e+06
