@@ -13,7 +13,7 @@ Troyes-DPLL (``troyes_dpll``) is the time-shared digital PLL and holdover
 engine of the network synchronizer, hardened as one block in IHP SG13G2. It
 takes sixteen references, runs eight DPLL channels on one shared datapath at
 133 MHz and sends each channel's frequency word to the output synthesizer
-beside it. It holds eight single-port SRAMs and about 68,000 cells, 793 of
+beside it. It holds eight single-port SRAMs and about 70,000 cells, 793 of
 them spare cells for metal-only changes, and is configured over AXI4-Lite.
 Its function and registers are given in the Troyes-DPLL specification and
 the Troyes-DPLL interface.
@@ -81,7 +81,7 @@ a keep-out for the synthesizer's fractional-N PLL and belongs to the chip.
 The block has no cell, wire or grid shape there, nor within 2.0 um of it.
 The chip may place its PLL in the keep-out and route there on every layer.
 The outline is that of release 1.0 (run 026, commit 8f42520), and the
-frozen check of run 031 found it unchanged.
+frozen check of run 038 found it unchanged.
 
 2.2 Pins
 --------
@@ -89,7 +89,7 @@ frozen check of run 031 found it unchanged.
 Every signal pin is a single rectangle on the die edge, 0.20 x 0.72 um on
 Metal2 on the south edge and 0.72 x 0.20 um on Metal3 on the west and east
 edges. The pins are those of release 1.0 (run 026, commit 8f42520), which
-the frozen check of run 031 found unchanged in shape, edge and order. They
+the frozen check of run 038 found unchanged in shape, edge and order. They
 are given in the following table, with their position along the edge (x
 for the south edge, y for the others).
 
@@ -172,14 +172,14 @@ The 12 stripes of each net that lie under the keep-out or at its edge
 (x above 1745 um) stop at y = 964.88 um. The chip's TopMetal2 grid connects
 to the stripes by TopVia2.
 
-The static IR drop of run 031 was 0.046% (0.55 mV on VDD, 0.46 mV on VSS)
-at 56.2 mW on the typical corner's workload, with an ideal supply on each
+The static IR drop of run 038 was 0.057% (0.468 mV on VDD, 0.685 mV on VSS)
+at 57.8 mW on the typical corner's workload, with an ideal supply on each
 of the 47 VDD and 46 VSS pin shapes. The limit is 3% on each rail for the
 whole path from the chip's supply to the block's cells, so the chip's own
 drop to the stripes must be budgeted on top of the block's, within the same
 3%. A chip grid that reaches the stripes at fewer points than the whole
-stripe raises the block's share. Of the 56.2 mW, the clock network takes
-29.5 mW, the sequential cells 23.1 mW and the SRAMs 0.3 mW. Both figures
+stripe raises the block's share. Of the 57.8 mW, the clock network takes
+31.0 mW, the sequential cells 23.4 mW and the SRAMs 0.3 mW. Both figures
 are estimates, since they rest on the typical corner alone and on activity
 from a simulation without cell delays, which leaves glitch power out.
 
@@ -345,9 +345,9 @@ ports                 clock      slow (ns)          typical (ns)       fast (ns)
 ``scan_out``          sys_clk    2.82 to 4.46       1.75 to 2.76       1.16 to 1.80
 ===================== ========== ================== ================== ==================
 
-The views of release 1.0 (run 026) read the AXI ports 0.09 to 0.22 ns
-worse than sign-off, since a timing model cannot carry the clock
-reconvergence credit between cfg_clk_o and the AXI registers (section 10).
+The views of run 038 read the AXI ports 0.10 to 0.25 ns worse than
+sign-off, since a timing model cannot carry the clock reconvergence credit
+between cfg_clk_o and the AXI registers (section 10).
 
 Note that the windows of ``synth_status`` and ``ref_fine`` lie after the
 edge at the pin, by about the insertion of section 4.2. Every port budget of
@@ -442,8 +442,8 @@ wherever a chain passes from one clock root to another, 25 in all. Every
 chain ends on a sys_clk register that is not a synchronizer's first stage.
 The 61 spare flops are in no chain (section 9).
 
-A shift simulation through every chain of the routed netlist of run 031
-passed (8,132 flops, random and alternating patterns, 0 wrong bits), and so
+A shift simulation through every chain of the routed netlist of run 038
+passed (8,220 flops, random and alternating patterns, 0 wrong bits), and so
 did the four-state reset simulation of the same netlist.
 
 8 Memories
@@ -636,43 +636,56 @@ of the views describes their func timing.
 
 The views of run 031 went through the check in run 036, which failed on
 38 AXI input setups at slow, 0.354 to 0.427 ns pessimistic, because
-placement had left most AXI port buffers over a millimetre from their pins (pin
-capacitance up to 0.461 pF). Release 1.2 places the port buffers at their
-pins for that reason. The check last passed on the views of release 1.0
-(run 026, commit 8f42520), before the flat timing was added. Its result
-there is given in the following table, as the top's slack less sign-off's
-once both count from the same clock edge.
+placement had left most AXI port buffers over a millimetre from their pins
+(pin capacitance up to 0.461 pF). Release 1.2 places the port buffers at
+their pins for that reason.
+
+The check failed on the views of run 038 (commit 03f14b4) with six misses,
+all in the flat timing at slow. It read hold at ``ref_fine[6]`` to
+``ref_fine[11]``, the inputs of ``ref_clk[1]``, 0.063 ns better than
+sign-off (0.436 to 0.509 ns against 0.373 to 0.446 ns), where 50 ps is
+allowed. Its cause has not been traced. Every port, the phase and the
+insertions lay within their bounds at every corner, as the following table
+gives (the top's slack less sign-off's once both count from the same clock
+edge).
 
 ================================= ================== ================== ==================
 figure                            slow (ns)          typical (ns)       fast (ns)
 ================================= ================== ================== ==================
-sys_clk and ref_clk ports         -0.007 to +0.010   -0.007 to +0.007   -0.005 to +0.005
-AXI ports                         -0.222 to -0.213   -0.137 to -0.131   -0.088 to -0.085
-cfg_clk_o phase                   -0.000             +0.003             +0.004
-insertion, latest register        -0.001 to +0.001   -0.001 to +0.003   +0.000 to +0.004
+sys_clk and ref_clk ports         -0.049 to +0.054   -0.031 to +0.034   -0.021 to +0.023
+AXI ports                         -0.247 to -0.242   -0.156 to -0.153   -0.104 to -0.103
+cfg_clk_o phase                   +0.010             +0.011             +0.010
+insertion, latest register        -0.004 to +0.009   -0.002 to +0.010   -0.000 to +0.010
 ================================= ================== ================== ==================
+
+The check last passed on the views of release 1.0 (run 026, commit
+8f42520), before the flat timing was added, with the AXI ports 0.085 to
+0.222 ns pessimistic and every other figure within 0.010 ns.
 
 11 Not checked
 ==============
 
-The whole sign-off ran on run 031 and passed (29 checks), with the frozen
+The whole sign-off ran on run 038 and passed (29 checks), with the frozen
 check against the floorplan of release 1.0, DRC on the main rules (the
 kit's extra rules and density were not run), LVS, antenna, IR drop, power,
 equivalence and the gate-level simulations. The project's timing
 comparison, schedule, utilization, shift and reset checks passed on the
-same layout. The following was not checked.
+same layout. The view check failed on six ``ref_fine`` hold figures at
+slow (section 10), so ``make signoff`` ended with an error. The following
+was not checked.
 
-* The release bars were not run on release 1.1. They passed on release 1.0
-  (run 027).
+* The release bars were not run on releases 1.1 and 1.2. They passed on
+  release 1.0 (run 027).
 * The sign-off command's lock check found no lock to compare in the clean
-  checkout of run 031 and was not applicable.
+  checkout of run 038 and was not applicable.
 * The floorplan check, which looks for cells and grid shapes in the
-  keep-out, was not run on the layout of run 031.
+  keep-out, was not run on the layout of run 038.
 * The windows at the pins of section 5.3 are of the views of views_dev
   (run 019), which predate the clock gates of run 017, the ECO stage of
-  run 020 and release 1.1. The views of run 031 failed the view check
-  (run 036) and those of release 1.0 (run 026) passed it, as section 10
-  gives.
+  run 020 and releases 1.1 and 1.2. The views of run 038 failed the view
+  check on the flat hold of ``ref_fine[11:6]`` at slow, those of run 031
+  failed it (run 036) and those of release 1.0 (run 026) passed it, as
+  section 10 gives.
 * DRC and LVS treat the SRAMs as black boxes, and the abstract was not
   placed or routed to at a chip, nor compared with the GDS.
 * No model of the scan shift mode was written. Shift timing at the chip

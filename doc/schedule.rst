@@ -66,12 +66,12 @@ own and no single figure holds at every corner within 150 ps.
 
 The measured figures below are those of run 038 (commit 03f14b4, release
 1.2), the layout that ``make signoff`` built from a clean checkout of that
-commit on the floorplan of release 1.0, unless a table names run 031
-(commit 07bf3e4, release 1.1). Its routed figures are of the final layout
-after the second ECO round. The routed parasitics are the open timer's
-extraction, scaled per corner as sign-off scales them (capacitance 1.12,
-1.00 and 0.88). The figures of release 1.0 (run 026, commit 8f42520) are
-not repeated here.
+commit on the floorplan of release 1.0. Its routed figures are of the final
+layout after the second ECO round. The routed parasitics are the open
+timer's extraction, scaled per corner as sign-off scales them (capacitance
+1.12, 1.00 and 0.88). The sign-off command passed on this layout, and so
+did the schedule and utilization checks of ``make signoff``. The figures of
+releases 1.0 and 1.1 (runs 026 and 031) are not repeated here.
 
 2 Scheduled groups
 ==================
@@ -168,7 +168,8 @@ slow corner is met only to about that figure.
 
 Note that the typical and fast targets are derived before the ECO stage
 moves or trims any chain. The target of ``g_history[0]``, which the first
-round of run 038 moved, rests on the tree net that the chain had left.
+round of run 038 moved, rests on the tree net that the chain had left,
+and it shows the largest difference at those corners (section 5).
 ``u_estimator`` went back to its tree-stage net in the second round.
 
 4 Justifying paths
@@ -254,44 +255,46 @@ is the recovery check of ``u_registers.ref_ratio[9][1]`` (slow) and
 ``scripts/check_schedule.py`` times the routed DEF in the open timer, one
 session a corner, and holds each routed offset to the schedule at slow and
 to the derived offset at typical and fast. The insertion delay and skew of
-the 6,538 unscheduled registers in run 031 (commit 07bf3e4) are given in
+the 6,626 unscheduled registers in run 038 (commit 03f14b4) are given in
 the following table.
 
 ========  ===============  ==========  ==========  ========
 corner    insertion (ns)   mean (ns)   skew (ns)   result
 ========  ===============  ==========  ==========  ========
-slow      2.396            2.184       0.399       met
-typical   1.507            1.373       0.254       met
-fast      1.010            0.906       0.179       met
+slow      2.670            2.442       0.395       met
+typical   1.677            1.540       0.249       met
+fast      1.121            1.028       0.174       met
 ========  ===============  ==========  ==========  ========
 
-The routed offsets and their difference from the target of section 3 are
+The insertion at slow is 0.030 ns inside its 2.7 ns limit. The routed
+offsets of run 038 and their difference from the target of section 3 are
 given in the following table in ns.
 
 ================  ========  ========  ========  ========  ========  ========
 group             slow,     slow,     typical,  typical,  fast,     fast,
                   routed    differ.   routed    differ.   routed    differ.
 ================  ========  ========  ========  ========  ========  ========
-sram_history0     -0.852    -0.002    -0.531    -0.069    -0.348    -0.055
-sram_history1     -0.845    +0.005    -0.521    +0.037    -0.333    +0.042
-sram_history2     -0.947    -0.097    -0.571    -0.102    -0.359    -0.071
-sram_history3     -0.851    -0.001    -0.525    +0.044    -0.336    +0.048
-sram_chan_state   -0.836    +0.014    -0.528    +0.022    -0.348    +0.028
-sram_estimator    -0.866    -0.016    -0.560    -0.012    -0.383    +0.002
-sram_gains        -0.848    +0.002    -0.528    +0.009    -0.349    +0.020
-sram_monitor      -0.879    -0.029    -0.561    -0.029    -0.378    -0.009
-cfg_divider       -0.848    +0.052    -0.533    +0.102    -0.357    +0.078
+sram_history0     -0.798    +0.052    -0.513    +0.080    -0.347    +0.071
+sram_history1     -0.838    +0.012    -0.520    -0.008    -0.343    +0.001
+sram_history2     -0.851    -0.001    -0.527    -0.001    -0.347    +0.008
+sram_history3     -0.852    -0.002    -0.532    -0.026    -0.353    -0.014
+sram_chan_state   -0.890    -0.040    -0.557    -0.004    -0.371    +0.013
+sram_estimator    -0.935    -0.085    -0.584    -0.017    -0.386    +0.001
+sram_gains        -0.850    -0.000    -0.527    -0.000    -0.349    +0.008
+sram_monitor      -0.903    -0.053    -0.579    -0.014    -0.393    +0.002
+cfg_divider       -0.884    +0.016    -0.552    +0.008    -0.367    +0.016
 ================  ========  ========  ========  ========  ========  ========
 
 The check passes on this layout with no miss. Every routed offset is within
-0.102 ns of its target (``g_history[2]`` and the divider at typical) and
-within 0.947 ns of nominal (``g_history[2]`` at slow). At typical and fast
-the largest differences belong to the divider, whose chain the first ECO
-round moved after the targets were derived (section 3.2), and to
-``g_history[2]``, which both rounds found early and left. From the
+0.085 ns of its target and within 0.935 ns of nominal (``u_estimator`` at
+slow). ``u_estimator`` ends 0.085 ns early at slow, as the first ECO round
+found it on the same net, although the second round had predicted
+0.002 ns late for its move back (section 2). At typical and fast the
+largest differences belong to ``g_history[0]``, whose chain the first ECO
+round moved after the targets were derived (section 3.2). From the
 clock-tree estimate to the routed extraction, the mean of the unscheduled
-registers rose by 0.049 ns at slow and fell by 0.011 ns at typical and
-0.049 ns at fast.
+registers fell by 0.129 ns at slow, 0.146 ns at typical and 0.153 ns at
+fast.
 
 6 Hold
 ======
@@ -302,12 +305,12 @@ registers rose by 0.049 ns at slow and fell by 0.011 ns at typical and
 Without the offsets, write-data and address hold into the SRAMs fails at
 every corner, by up to 0.524 ns at slow (``u_monitor`` write data). With
 them, the least hold slack into the SRAMs lies on write data and address at
-the fast corner, where the chains give the least routed offset (section 5).
-Write data keeps 0.152 to 0.308 ns there and address 0.158 to 0.725 ns,
-against 0.379 to 0.799 ns and 0.464 to 2.035 ns at slow. The fast corner is
-therefore where hold repair,
-which aims at a margin of 0.1 ns, places cells on SRAM write data, although
-the names of those cells do not show the corner (section 6.2).
+the fast corner, where the chains give only 0.34 to 0.39 ns of routed
+offset. Write data keeps 0.152 to 0.308 ns there and address 0.158 to
+0.725 ns, against 0.379 to 0.799 ns and 0.464 to 2.035 ns at slow. The fast
+corner is therefore where hold repair, which aims at a margin of 0.1 ns,
+places cells on SRAM write data, although the names of those cells do not
+show the corner (section 6.2).
 
 The early SRAM clocks move hold onto the read path (``A_CLK`` to ``A_DOUT``
 to a register), whose slack falls by 0.31 to 0.36 ns at fast and stays at
