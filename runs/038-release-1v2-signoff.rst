@@ -76,7 +76,7 @@ registers                          8,046              8,132              8,220
 utilization, routed                0.5749             0.5810             0.5873
 global-route overflow (tracks)     1,670              2,128              1,504
 power, total (clock) (mW)          50.5 (24.8)        56.2 (29.5)        57.8 (31.0)
-IR drop, worst rail                0.048%             0.046%             0.057%
+IR drop, VDD (VSS)                 0.061%             0.046%             0.039% (0.057%)
 ================================== ================== ================== ==================
 
 3 Notes
