@@ -11,47 +11,161 @@ AXI4-Lite. The block is one hardened level in IHP SG13G2 with eight
 single-port SRAMs, taken from SystemVerilog to layout at 133 MHz with full
 scan, inferred clock gates and a written clock-skew schedule.
 
-<img src="doc/images/routed.png" alt="Routed layout of release 1.1, clock wires drawn" width="480">
+<img src="doc/images/routed.png" alt="Routed layout of release 1.2, clock wires drawn" width="480">
 
-**Release 1.1 is signed off.** `make signoff` from a clean checkout of commit
-07bf3e4, with an empty build folder and an empty HOME, gave `SIGNOFF PASS`
-(29 checks passed; lock, rebuilt, levels, faults and record not applicable)
-and every project script passed (run 031). The release run on the same
-layout (`make release`) gave `SIGNOFF PASS` with 30 checks, the record among
-them (run 032). The table of targets gives the figures of run 031.
+**Release 1.2 is signed off.** `make signoff` from a clean checkout of commit
+03f14b4, with an empty build folder and an empty HOME, gave `SIGNOFF PASS
+troyes_dpll_1v2` (29 checks passed; lock, rebuilt, levels, faults and record
+not applicable) in 55 minutes (run 038). Every project script passed except
+the view check of the hand-off views at an empty top, which misses on six
+`ref_fine` inputs by 13 ps over its own tolerance (listed below). The release
+run on the same layout (`make release`) is run 039. The table of targets
+gives the figures of run 038.
 
 | release | commit | run | verdict | what changed |
 |---|---|---|---|---|
 | 1.0 | 8f42520 | 026, 027 | `SIGNOFF PASS` (29 checks), release run `SIGNOFF PASS` (30) | first release |
 | 1.1 | 07bf3e4 | 031, 032 | `SIGNOFF PASS` (29 checks), release run `SIGNOFF PASS` (30) | holdover estimator (covariance arithmetic, meaning of p and of the phase alarm, lock-time terms), one-hot operand selects, 780 spare cells; same outline, pins, macros, grid and skew schedule |
+| 1.2 | 03f14b4 | 038, 039 | `SIGNOFF PASS` (29 checks), release run: run 039 | holdover estimator for slow references and real drift (fine word of f, d in 2^-32 FW units per update, covariance step of 2^15 updates, p from the last edge), RTL in `rtl/`, port buffers at their pins, a tree behind every clock gate, tap chains trimmed; same outline, pins, macros, grid and skew schedule |
 
-| target | limit | measured (run 031, commit 07bf3e4) |
+| target | limit | measured (run 038, commit 03f14b4) |
 |---|---|---|
-| sys_clk setup, func, slow corner, 5% OCV, 0.2 ns uncertainty | WNS >= 0 at 7.5 ns | +0.118 ns, TNS 0 (typical +0.635, fast +0.872) |
-| hold, func, slow, typical and fast | >= 0 | +0.365, +0.205, +0.122 ns |
-| setup and hold, scan_shift | >= 0 | setup +8.491 ns; hold +0.370, +0.209, +0.122 ns |
-| flow timing against sign-off | worst 20 setup and hold endpoints within 30 ps | within 20 ps at every mode and corner |
+| sys_clk setup, func, slow corner, 5% OCV, 0.2 ns uncertainty | WNS >= 0 at 7.5 ns | +0.112 ns, TNS 0 (typical +0.643, fast +0.881) |
+| hold, func, slow, typical and fast | >= 0 | +0.369, +0.199, +0.118 ns |
+| setup and hold, scan_shift | >= 0 | setup +8.766 ns; hold +0.318, +0.191, +0.129 ns |
+| flow timing against sign-off | worst 20 setup and hold endpoints within 30 ps | within 24 ps at every mode and corner |
 | update interval at 8 channels | 96 x 8 + 256 = 1,024 cycles | 1,024 cycles (bench `workload`) |
-| synthesized cells | planned 30,000, corrected to 55,000; ceiling 60,000 | 52,455 (48,653 without buffers and ties) |
-| utilization | 52% at the floorplan | 51.5% at the floorplan (scan netlist), 58.1% routed |
+| synthesized cells | planned 30,000, corrected to 55,000; ceiling 60,000 | 54,326 (50,173 without buffers and ties) |
+| utilization | 52% at the floorplan | 58.7% routed |
 | outline | 1.6:1, at most 3,470,000 um2 | 2330.40 x 1456.98 um, 3,395,346 um2, that of release 1.0 |
 | north-east keep-out | W/4 x H/3, empty | empty of cells and grid, and a placement and routing blockage on every layer (floorplan check on the placed layout in CI) |
-| sys_clk insertion delay, slow | 2.7 ns | 2.396 ns (mean 2.184 ns) |
-| skew among unscheduled registers | 0.6 ns | 0.399 ns slow, 0.254 typical, 0.179 fast |
-| scheduled arrivals | within 1.0 ns of nominal, routed within 150 ps of the schedule | -0.78 to -0.99 ns derived at slow; every group within 102 ps of its target at every corner |
-| hold buffers | under 8% of standard-cell area | 786 cells, 0.59% |
-| spare cells | about 1% of standard-cell area | 60 groups, 780 cells, 10,233 um2, 1.01% |
+| sys_clk insertion delay, slow | 2.7 ns | 2.670 ns (mean 2.442 ns) |
+| skew among unscheduled registers | 0.6 ns | 0.395 ns slow, 0.249 typical, 0.174 fast |
+| scheduled arrivals | within 1.0 ns of nominal, routed within 150 ps of the schedule | -0.81 to -0.90 ns derived at slow; every group within 85 ps of its target at every corner |
+| hold buffers | under 8% of standard-cell area | 1,514 cells, 1.25% |
+| spare cells | about 1% of standard-cell area | 61 groups, 793 cells, 10,404 um2, 1.00% |
 | signal layers | Metal1 to Metal5 | 0 router violations, 0 antenna faults |
-| slew, capacitance, fanout | Liberty's and the SDC's | met |
-| static IR drop | 3% per rail | 0.046% at 56.2 mW, ideal supplies on every TopMetal1 pin |
+| slew, capacitance, fanout | Liberty's and the SDC's | met; clock slew at registers 49.3 ps at typical (limit 150) |
+| static IR drop | 3% per rail | 0.039% VDD, 0.057% VSS at 57.8 mW, ideal supplies on every TopMetal1 pin |
 | DRC, LVS | clean | 0 DRC markers (extra rules and density left out), LVS 12 of 12 |
 | equivalence, netlists against RTL | proved | sign-off `equiv` and `rtl`; the equivalence checker in CI on the placement |
-| testbench, coverage, mutants | 12 runs, 90% lines and branches, 85% of 30 and 70% of 20 mutants | 12 runs pass; 99.1% lines, 98.1% branches; 29 of 30 and 18 of 20 mutants, the three survivors proved equivalent (run 033) |
-| scan shift and four-state reset simulation | every chain, no unknown control output | 8 chains, 8,132 flops, 0 wrong bits; no unknown after reset |
+| testbench, coverage, mutants | 12 runs, 90% lines and branches, 85% of 30 and 70% of 20 mutants | 12 runs and `slow_drift` pass; 99.0% lines, 98.2% branches; 30 of 30 and 18 of 20 mutants |
+| scan shift and four-state reset simulation | every chain, no unknown control output | 8 chains, 8,220 flops, 0 wrong bits; no unknown after reset |
+| hand-off views at an empty top | every port within the view check's tolerances | 6 misses: `ref_fine[6..11]` hold at slow, flat 63 ps better than sign-off against 50 ps allowed |
+
+## Release 1.2
+
+Release 1.2 changes the holdover estimator again, for faults that the
+review of release 1.1 found (doc/design_review.rst, section 4). A reference
+slower than about one edge in 1,900 updates let the covariance of the
+frequency and drift reach its ceiling while the reference was still
+tracked, so the drift estimate diverged, and the requirements accept
+references from 1 Hz. The drift word could not represent an oscillator's
+real aging, since one LSB was 4.6 x 10^-10 per second. A holdover that
+followed prediction-only updates started from a time error of zero, the
+floating-point bound failed without process noise, and the floored
+frequency difference let an averager holdover raise the alarm on a
+fraction of a unit. The failing cases came first: model tests in
+`tests/test_estimator_1v2.py` in physical units (a 1 Hz reference at 8
+and 10 channels, the smallest and largest drift, the holdover after
+prediction-only updates, the bound without process noise, the averager
+one unit above f), each a strict expected failure on the 1.1 arithmetic,
+and the bench run `slow_drift` in `tests/cases/release_1v2/`.
+
+The estimator serves an oscillator whose drift lies between an aging of
+10^-11 per day (1.16 x 10^-16 per second) and a thermal ramp of 10^-8 per
+second. The frequency estimate f gains a word of 32 fraction bits, and the
+drift d is counted in 2^-32 FW units per update, 1.07 x 10^-19 per second at
+eight channels, which resolves the smallest drift about 1,000 times and
+holds 1.5 x 10^-5 per second. The covariance of f and d advances once per
+step of 2^15 updates (0.25 s at eight channels) by exact shifts, so a 1 Hz
+reference sees about four steps between edges and can no longer reach the
+ceiling while tracked, whatever the process noise. The time error p and its
+variance are counted from the last observed edge, through prediction-only
+updates and into HOLD, and p takes the whole frequency difference, split as
+the covariance words are. A second review of the 1.2 estimator
+(doc/design_review.rst, section 5) found eight faults. Its first-edge fault
+(a covariance step before the first edge took a frequency offset as
+drift), the slot table's crowded accumulators, the dead band of a rounded
+g, the time-error bound and the text slips were fixed before the RTL was
+frozen. The estimator's noise floor for the drift, the coarseness of Q2
+and the pair of A and A2 words stay open (below).
+
+The RTL is in `rtl/` itself; release 1.1 is rebuilt from its commit (run
+034). The 1.2 arithmetic is bit-exact to the model in every bench run, the
+slot table now gives the hardware's accumulations and running sums, which
+the model's slot check counts, and the block hold at a step is proved on
+the RTL (`tests/formal/block_hold.sby`). Synthesis gives 54,334 cells
+against 52,463 for 1.1 (+2,349 and -763 cells in `u_datapath`, +248 and
+-64 in `u_sequencer`, every other unit under 270 cells by renaming).
+
+### Release note
+
+For an integrator, nothing changes at the ports: pins, their edges and
+places, clocks, budgets and the views' pin sets are those of 1.0 and 1.1,
+and the register map keeps every address and field. The gains words change
+as follows (doc/interface.rst, section 4.1):
+
+| word | 1.1 | 1.2 |
+|---|---|---|
+| A (8) | g to p per HOLD update | the frequency difference D / 2^16 to p per update, in prediction-only and HOLD updates |
+| Q0 (10) | P00 noise per HOLD update | P00 noise per prediction-only or HOLD update |
+| Q1 (11) | f noise per update, FW units squared | f noise per step of 2^15 updates; Q1 = q1 x 2^96 x 2^15 / N for a variance q1 per second at N updates per second (Q1 = 1 is 5.0 x 10^-29 at eight channels) |
+| Q2 (12) | d noise per update | d noise per step, 2^-30 FW units squared per update squared; Q2 = q2 x 2^126 x 2^15 / N^3 (Q2 = 1 is 7.9 x 10^-28 per second cubed) |
+| R (13) | FW noise, FW units squared | unchanged |
+| PLIM (14) | time error from the last LOCK update | time error from the last observed edge |
+
+A, A2 and PLIM must be changed only while the channel is disabled or
+tracking. The phase alarm of a channel in HOLD now also counts the time
+error that built up between the last edge and the loss of the reference.
+Holdover words from the estimator follow a drift that the estimator can now
+learn, so they differ from 1.1's wherever d is not zero.
+
+### Layout
+
+The 1.2 layout is again an ECO on the released floorplan: release 1.0's
+floorplan and grid, built by that release's own make in its tree, with the
+same skew schedule and spare-cell grid. The standard cells were placed
+again rather than kept. The estimator change reaches most of `u_datapath`
+(2,349 cells added and 763 removed of 30,210) and puts the new operand and
+accumulate logic on the worst paths, which a kept placement could only have
+met by moving most of the datapath anyway. Against the placement of release
+1.1 (rebuilt in run 034), die, core, 466 rows, 313 pins, 8 macros and the
+grid's 39,261 VDD and 38,579 VSS wires and vias are the same, and of the
+49,757 standard cells present in both by name, 47,843 moved more than
+100 um (`make eco-layout-diff`).
+
+### Margins given away in release 1.1
+
+Run 035 found the causes of the four margins that release 1.1 gave away,
+and runs 037 and 038 show what release 1.2 made of them. The figures are
+given in the following table.
+
+| margin | 1.0 (026) | 1.1 (031) | 1.2 (038) | cause and what 1.2 did |
+|---|---|---|---|---|
+| clock slew at registers, typical | 50.2 ps | 148.7 ps | 49.3 ps | six clock gates drove compact banks alone; every gate now has a tree |
+| cfg divider offset, derived at slow (bound 1.0 ns) | -0.884 ns | -0.995 ns | -0.884 ns | a tap chain of fixed length swung between tree nets; chains stay within reach and are trimmed |
+| global-route overflow | 1,670 | 2,128 | 1,504 | the placement came out upside down; no further growth (the fix for it did not route, run 037) |
+| power on the workload (clock) | 50.5 mW (24.8) | 56.2 mW (29.5) | 57.8 mW (31.0) | not recovered: the layout's share (5.8 mW in run 035) stays, and the gate trees add to it |
+
+The rise in power from 1.0 to 1.1 lies in the layout, not in the function:
+on the same 1.1 netlist with identical toggle counts, run 035's layout drew
+5.79 mW less, 5.32 mW of it in the clock tree, because the upside-down
+placement and the repair price set from the floorplan on had grown the
+sys_clk tree from 628 to 805 buffers. Both recoveries were tried on the 1.2
+netlist (run 037). Fixing the 1.0 pins took power to 52.8 mW, but crowded
+the AXI channel until the ECO's detailed route no longer closed, and the
+price from the route stage on lost 0.26 ns of setup at slow. Neither is in
+the release, and the power stays open in `signoff/pending`. The tree behind
+every gate also took the insertion delay at slow to 2.670 ns, 30 ps from its
+limit, so it is now the margin nearest a limit.
 
 ## Release 1.1
 
-Release 1.1 changes the holdover estimator. Its reasons came from the
+Release 1.1 (commit 07bf3e4) changes the holdover estimator. It was rebuilt
+once from its commit in `build/releases/1v1/` by that tree's own `make
+signoff`, as `make release-rebuild RELEASE=1.1` does, which gave the figures
+of run 031 exactly (run 034). Its reasons came from the
 project's own reports: in 1.0 the covariance lost its sign within about ten
 tracking updates (the 24-bit operands of every covariance product were
 ``P >>> 24``), the terms computed while a channel was locked never reached
@@ -59,9 +173,8 @@ an output, and the phase alarm integrated the estimated frequency, so a
 reference lost at a constant offset raised it with a correct holdover word.
 The 1.1 cases in `tests/cases/release_1v1/` fail on the 1.0 RTL (holdover,
 saturation, rates and reset_cfg) and pass on 1.1; the model's tests keep
-the 1.0 faults as strict expected failures. The specification is section
-5.4 to 5.6 of doc/plan.rst, with a floating-point reference and the bound
-within which the fixed-point estimator follows it.
+the 1.0 faults as strict expected failures. Its specification is section
+5.4 to 5.6 of doc/plan.rst at that commit.
 
 ### Release note
 
@@ -89,10 +202,20 @@ the meaning of some gains words and of the channel's phase alarm
   learned in a few tracking updates where 1.0's 24-bit innovation took
   thousands.
 
-### Layout
+## Release 1.0
 
-The 1.1 layout is built in `build/troyes_dpll_eco/` from the floorplan of
-release 1.0, which release 1.1 kept. That floorplan is built by release
+Release 1.0 is commit 8f42520. `make signoff` from a clean checkout of that
+commit gave `SIGNOFF PASS` (29 checks) and recorded its figures in
+`runs/signoff.csv` (run 026); the release run on the same layout gave
+`SIGNOFF PASS` (30 checks) with nothing open (run 027). It is rebuilt and
+signed off from that commit with `make release-rebuild RELEASE=1.0`. Its
+estimator faults are those that release 1.1 fixed (above); the model keeps
+them as strict expected failures of its 1.0 arithmetic.
+
+## Layout
+
+The layouts of releases 1.1 and 1.2 are built in `build/troyes_dpll_eco/`
+from the floorplan of release 1.0, which both keep. That floorplan is built by release
 1.0's own make in its tree (`make start-floorplan`, in
 `build/releases/1v0/build/troyes_dpll/`). Outline, core, rows, pins,
 macros and blockages are read from its `1_floorplan.def`, and the scan
@@ -102,7 +225,7 @@ the first round's extracted wires, and the repair prices period higher
 against area (run 030, tools/README.rst). After placement about 1% of the
 standard-cell area is added as spare cells for later metal-only fixes
 (section "Spare cells" below). Its sign-off configuration is
-`signoff/troyes_dpll_eco.toml`, under the name `troyes_dpll_1v1`, with the
+`signoff/troyes_dpll_eco.toml`, under the name of the release (`troyes_dpll_1v2`), with the
 same limits and a frozen table that holds ports, pins, pin order and
 outline to the 1.0 floorplan. The frozen table cannot hold the macros'
 places, because its placement key covers every cell of the start, and the
@@ -141,54 +264,59 @@ around them. The spare gates and ties are dont_touch and the flops are
 not, since the tree builder stops on a dont_touch flop. Names run
 `spare_LINE_COLUMN_KIND` (`spare_3_7_flop`), so no spare is taken for a
 hold buffer (`hold<N>`) or a scan flop. Each run writes the count, pitch
-and area to `build/troyes_dpll_eco/3_spares.txt`. Run 031 placed 60 groups
-(780 cells) at a pitch of 166.56 x 166.32 um, 10,233 um2 or 1.01% of the
+and area to `build/troyes_dpll_eco/3_spares.txt`. Run 038 placed 61 groups
+(793 cells) at a pitch of 173.76 x 173.88 um, 10,404 um2 or 1.00% of the
 standard-cell area.
 
 The integration notes say how a metal-only fix would use them.
 
-## Release 1.0
-
-Release 1.0 is commit 8f42520. `make signoff` from a clean checkout of that
-commit gave `SIGNOFF PASS` (29 checks) and recorded its figures in
-`runs/signoff.csv` (run 026); the release run on the same layout gave
-`SIGNOFF PASS` (30 checks) with nothing open (run 027). It is rebuilt and
-signed off from that commit with `make release-rebuild RELEASE=1.0`. Its
-estimator faults, above, are listed in `signoff/pending`
-(`release_1v0_estimator`).
-
 ## Status
 
 Closed: the specification, the reference model with a floating-point
-reference of the estimator, the RTL of both releases, the self-checking
-testbench, the constraints of both modes, synthesis with clock gating,
-floorplan and power grid, scan with eight chains, placement, spare cells,
-the clock tree with its skew schedule (doc/schedule.rst), routing, the ECO
-stage on extracted wires, GDS, the hand-off views and the integration notes
-(doc/integration.rst).
+reference of the estimator, the RTL of release 1.2 in `rtl/` (earlier
+releases rebuilt from their commits), the self-checking testbench, the
+constraints of both modes, synthesis with clock gating, floorplan and power
+grid, scan with eight chains, placement, spare cells, the clock tree with
+its skew schedule (doc/schedule.rst), routing, the ECO stage on extracted
+wires, GDS, the hand-off views with their check at an empty top, and the
+integration notes (doc/integration.rst).
 
-Open:
+Open, each listed in `signoff/pending`:
 
-* The review of the 1.1 estimator (doc/design_review.rst, section 4) found
-  faults that the 1.1 RTL does not fix. A slow reference (with Q1 = Q2 =
-  2^16, slower than about one edge in 1,900 updates) lets P11 reach the
-  block hold between edges while the reference is tracked, and the drift
-  estimate then diverges (R1, serious); the specification states the
-  condition that avoids it. A holdover after prediction-only updates starts
-  from p = 0 (R2), g is floored so an averager holdover can drift p by one
-  unit per update (R4), and the floating-point bound does not hold with
-  Q1 = Q2 = 0 (R3).
-* Global routing of release 1.1 ends 2,128 tracks over the adjusted
-  capacity, almost all over the datapath (1,670 in release 1.0), although
-  detailed routing then closes with no violation (run 031). It stands in
-  `signoff/pending` under a project key, which the sign-off command does
-  not judge.
-* The hand-off timing models read the AXI ports 0.09 to 0.22 ns worse than
-  sign-off, because a model cannot carry the clock reconvergence credit
-  between `cfg_clk_o` and the AXI registers (view check of run 026, release
-  1.0; the view check was not run again for 1.1).
+* The review of the 1.2 estimator (doc/design_review.rst, section 5) left
+  three findings open. With FW noise the drift estimate stalls at a noise
+  floor far above the smallest drift that the plan states (S2, serious: at
+  1 Hz with 10^-12 of FW noise, d swings by 7 x 10^-14 per second, while the
+  floating-point reference resolves the drift), since P12 and P22 need
+  about 2^20 more range below their LSBs. Q2 = 1 is too coarse for an aging
+  oscillator's drift noise (S6), and A and A2 are separate words, which
+  the interface now says may be changed only while a channel is disabled
+  or tracking (S7).
+* Two branches of the 1.2 RTL are not covered by a run. The saturation of f
+  with its fine word cannot be reached in a bench run (over 2 x 10^5
+  updates), and the block-hold proof takes the two Q2 / 3 products from the
+  multipliers rather than proving them.
+* The view check of the hand-off views at an empty top fails on six
+  inputs, `ref_fine[6]` to `ref_fine[11]` (reference 1's fine code): at slow
+  the netlist view timed flat reads their hold 63 ps better than sign-off,
+  over the 50 ps that the check allows. Hold repair put a delay cell between
+  each pin and its port buffer, on the pin's side. Every other port agrees,
+  the AXI inputs among them, which missed in release 1.1 (run 036).
+* Power on the workload is 57.8 mW, 31.0 mW of it in the clock tree, above
+  release 1.1's 56.2 mW (section "Margins given away in release 1.1"). The
+  insertion delay at slow, 2.670 ns, is 30 ps from its limit.
+* Global routing ends 1,504 tracks over the adjusted capacity (release 1.1:
+  2,128, release 1.0: 1,670), although detailed routing closes with no
+  violation. Fixing the 1.0 pins, which run 035 found would undo the
+  upside-down placement that 1.1 and 1.2 share, crowded the AXI channel
+  until the ECO's detailed route no longer closed (run 037).
 * The IR-drop figure assumes ideal supplies at the block's TopMetal1 pins,
   so the chip's own drop must be budgeted on top of it.
+* The CONFIG register still reads version 1, so software cannot tell the
+  releases apart.
+* CI takes about 37 minutes (run on a clean clone of 13013f0), over the
+  20 that it aims at, because the mutant proofs of `make test` take about
+  19 minutes, 15 of them the block-hold proof and its bad input.
 
 ## Building and testing
 
@@ -196,8 +324,10 @@ The test command is
 
     make test
 
-which runs the slot-table check of the reference model, the model's tests
-and the sign-off command's lock, design, bench, mutant and coverage checks.
+which runs the slot-table check of the reference model, the model's tests,
+every bench run of the release's cases, the formal proofs of the mutants
+that no run can catch and of the estimator's block hold, and the sign-off
+command's lock, design, bench, mutant and coverage checks.
 It checks the RTL in `rtl/`. CI (`.ci/run`) runs it and then the flow
 through placement, the floorplan check, the equivalence check of the placed
 netlist against the RTL and the early sign-off on the placed layout. Every
@@ -217,8 +347,7 @@ simulation through every chain and the four-state reset simulation. Every
 step after the stages runs even after a failed one, and `make -n signoff`
 only prints them. `make release` applies the release bars to that layout.
 
-`rtl/` holds the RTL of the release being made, which is release 1.1 until
-the next one changes it. An earlier release is rebuilt from its commit in
+`rtl/` holds the RTL of the release being made, release 1.2. An earlier release is rebuilt from its commit in
 the release table above, which the Makefile holds too. `make release-tree
 RELEASE=1.0` writes the tree of commit 8f42520 into `build/releases/1v0/`
 (release 1.1 into `build/releases/1v1/`), and `make release-rebuild
