@@ -19,14 +19,15 @@ troyes_dpll_1v2` (29 checks passed; lock, rebuilt, levels, faults and record
 not applicable) in 55 minutes (run 038). Every project script passed except
 the view check of the hand-off views at an empty top, which misses on six
 `ref_fine` inputs by 13 ps over its own tolerance (listed below). The release
-run on the same layout (`make release`) is run 039. The table of targets
-gives the figures of run 038.
+run on the same layout (`make release`) gave `SIGNOFF PASS` with 30 checks,
+the record among them (run 039). The table of targets gives the figures of
+run 038.
 
 | release | commit | run | verdict | what changed |
 |---|---|---|---|---|
 | 1.0 | 8f42520 | 026, 027 | `SIGNOFF PASS` (29 checks), release run `SIGNOFF PASS` (30) | first release |
 | 1.1 | 07bf3e4 | 031, 032 | `SIGNOFF PASS` (29 checks), release run `SIGNOFF PASS` (30) | holdover estimator (covariance arithmetic, meaning of p and of the phase alarm, lock-time terms), one-hot operand selects, 780 spare cells; same outline, pins, macros, grid and skew schedule |
-| 1.2 | 03f14b4 | 038, 039 | `SIGNOFF PASS` (29 checks), release run: run 039 | holdover estimator for slow references and real drift (fine word of f, d in 2^-32 FW units per update, covariance step of 2^15 updates, p from the last edge), RTL in `rtl/`, port buffers at their pins, a tree behind every clock gate, tap chains trimmed; same outline, pins, macros, grid and skew schedule |
+| 1.2 | 03f14b4 | 038, 039 | `SIGNOFF PASS` (29 checks), release run `SIGNOFF PASS` (30) | holdover estimator for slow references and real drift (fine word of f, d in 2^-32 FW units per update, covariance step of 2^15 updates, p from the last edge), RTL in `rtl/`, port buffers at their pins, a tree behind every clock gate, tap chains trimmed; same outline, pins, macros, grid and skew schedule |
 
 | target | limit | measured (run 038, commit 03f14b4) |
 |---|---|---|
