@@ -315,9 +315,9 @@ Open, each listed in `signoff/pending`:
   so the chip's own drop must be budgeted on top of it.
 * The CONFIG register still reads version 1, so software cannot tell the
   releases apart.
-* CI takes longer than the 20 minutes that it aims at: 37 minutes at four
-  threads on a clean clone of 13013f0, and 54 at three beside two sign-off
-  runs on ee6b4c2, both passing. The mutant proofs of `make test` take about
+* CI takes longer than the 20 minutes that it aims at: 43 minutes at the
+  default eight threads on a clean clone of febab3e with an empty HOME,
+  passing. The mutant proofs of `make test` take about
   19 minutes, 15 of them the block-hold proof and its bad input.
 
 ## Building and testing
