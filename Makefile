@@ -93,3 +93,4 @@ release: release-layout
 
 include flow/eco.mk
 include flow/flow.mk
+include flow/measure.mk
