@@ -61,16 +61,24 @@ model-check:
 bench:
 	CASES=tests/cases/release_1v2/ tb/run_bench.sh
 
-# Mutants that no run can catch, proved equal to the RTL. sby reads its
-# files relative to the folder that it runs in.
-MUTANT_PROOFS := track_update split_row idle_next old_sample block_hold
+# Mutants that no run can catch, proved equal to the RTL, the longest first
+# so that make -j starts it first. sby reads its files relative to the
+# folder that it runs in.
+MUTANT_PROOFS := block_hold old_sample split_row track_update idle_next
+PROOF_JOBS    := 2
 
 .PHONY: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
 
 mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
 
+# Base case and induction of both block-hold tasks at once
+mutant-proof-block_hold: PROOF_JOBS := 4
+
+# MAKEFLAGS is cleared because under make -j sby takes its processes from
+# make's job slots instead of its own -j, and the block-hold proof then
+# waits for slots that the other parts hold.
 $(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%:
-	cd tests/formal && sby -f -j 2 --prefix $(CURDIR)/build/formal/$* $*.sby
+	cd tests/formal && MAKEFLAGS= sby -f -j $(PROOF_JOBS) --prefix $(CURDIR)/build/formal/$* $*.sby
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/eco_function
