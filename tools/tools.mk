@@ -99,3 +99,19 @@ $(VIEW_CHECK_DIR)/view_flat_%.tsv: $(VIEWS_DIR)/done flow/view_flat.tcl $(FUNC_S
 x-sim: $(SIM_NETLIST)
 	SIM_THREADS=$(SIM_THREADS) tools/reset_x_sim.sh $(SIM_NETLIST) \
 	    $(SIM_DIR)/x_$(basename $(notdir $(SIM_NETLIST)))
+
+# The RTL in rtl/ against the RTL of a release's commit, with test_mode and
+# scan_en held at 0: the golden is the release's RTL, the candidate rtl/
+# through synthesis (tools/rtl_equivalence.sh). RTL_GOLDEN names the commit,
+# release 1.2's by default; RTL_CANDIDATE another folder to check.
+RTL_GOLDEN     ?= 03f14b4
+RTL_CANDIDATE  ?= rtl
+RTL_EQ_DIR     ?= $(BUILD_DIR)/rtl_equivalence
+
+.PHONY: rtl-equivalence
+
+rtl-equivalence:
+	rm -rf $(RTL_EQ_DIR)/golden_tree
+	mkdir -p $(RTL_EQ_DIR)/golden_tree
+	git archive $(RTL_GOLDEN) rtl | tar -x -C $(RTL_EQ_DIR)/golden_tree
+	EQ_WALL_S=$(EQ_WALL_S) tools/rtl_equivalence.sh $(RTL_EQ_DIR) $(RTL_EQ_DIR)/golden_tree/rtl $(RTL_CANDIDATE)
