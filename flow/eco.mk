@@ -49,8 +49,8 @@ EARLY_OUT      ?= build/signoff/eco_early
 # ------------------------------------------------------------------------------
 
 # The previous release's netlist and layout come from its rebuilt tree
-# (make release-rebuild RELEASE=1.1).
-PREVIOUS       ?= 1.1
+# (make release-rebuild RELEASE=1.2).
+PREVIOUS       ?= 1.2
 PREVIOUS_DIR    = build/releases/$(subst .,v,$(PREVIOUS))/$(LAYOUT_$(PREVIOUS))
 
 define previous_file
