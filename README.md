@@ -315,10 +315,6 @@ Open, each listed in `signoff/pending`:
   so the chip's own drop must be budgeted on top of it.
 * The CONFIG register still reads version 1, so software cannot tell the
   releases apart.
-* CI takes longer than the 20 minutes that it aims at: 43 minutes at the
-  default eight threads on a clean clone of febab3e with an empty HOME,
-  passing. The mutant proofs of `make test` take about
-  19 minutes, 15 of them the block-hold proof and its bad input.
 
 ## Building and testing
 
@@ -330,12 +326,15 @@ which runs the slot-table check of the reference model, the model's tests,
 every bench run of the release's cases, the formal proofs of the mutants
 that no run can catch and of the estimator's block hold, and the sign-off
 command's lock, design, bench, mutant and coverage checks.
-It checks the RTL in `rtl/`. CI (`.ci/run`) runs it and then the flow
-through placement, the floorplan check, the equivalence check of the placed
-netlist against the RTL and the early sign-off on the placed layout. Every
-step runs even after a failed one. The flow needs the commit of release 1.0
-in the clone's history, since it starts from that release's floorplan, and
-CI says so and fails when the commit is missing.
+It checks the RTL in `rtl/`. CI (`.ci/run`) runs its parts side by side
+with the flow through placement, the floorplan check, the equivalence check
+of the placed netlist against the RTL and the early sign-off on the placed
+layout. Every step runs even after a failed one. On a clean clone of
+6288640 with an empty HOME, CI passed in 14 minutes (819 s) while other
+runs shared the machine, and its longest step is the block-hold proof. The
+flow needs the commit of release 1.0 in the clone's history, since it
+starts from that release's floorplan, and CI says so and fails when the
+commit is missing.
 
 `make place` builds the placed database, `make eco` the routed one after
 its ECO stage, and `make gds views` the GDS and the hand-off views (LEF,
