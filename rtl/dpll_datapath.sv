@@ -5,6 +5,7 @@
 module dpll_datapath (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Microinstruction of the next row
   input  logic [9:0]  mul0_ctl,
@@ -672,11 +673,27 @@ module dpll_datapath (
     end
   end
 
-  // Edge count difference, held for the slot
-  always_ff @(posedge clk) begin
+  // Edge count difference, held for the slot and clocked only when it
+  // loads and while in reset. The gate is written here because its enable
+  // reads the reset, which passes the reset synchronizer's test bypass;
+  // synthesis infers no gate for an enable that reads the ports through it
+  // (run 040).
+  logic edge_diff_load;
+  logic edge_diff_clk;
+
+  assign edge_diff_load = !rst_n || edge_load;
+
+  clock_gate u_edge_diff_gate (
+    .clk     (clk),
+    .enable  (edge_diff_load),
+    .scan_en (scan_en),
+    .gclk    (edge_diff_clk)
+  );
+
+  always_ff @(posedge edge_diff_clk) begin
     if (!rst_n) begin
       edge_diff <= '0;
-    end else if (edge_load) begin
+    end else begin
       edge_diff <= snap_cnt - last_cnt;
     end
   end

@@ -5,6 +5,7 @@
 module dpll_freq_monitor (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              mon_active,
   input  logic [3:0]        mon_input,
   input  logic [3:0]        mon_cycle,
@@ -70,6 +71,8 @@ module dpll_freq_monitor (
   logic [47:0] snap_ts;
   logic [15:0] snap_cnt;
   logic [47:0] pnom;
+  logic [31:0] pnom_low;
+  logic [15:0] pnom_high;
   logic [31:0] tol;
   logic [5:0]  qual;
   logic [23:0] timeout;
@@ -81,47 +84,122 @@ module dpll_freq_monitor (
   logic        dc_zero;
   logic [15:0] fresh;
 
-  always_ff @(posedge clk) begin
+  // Each turn cycle loads its own registers, which are clocked only in that
+  // cycle and while in reset. The gates are written here because their
+  // enables read the reset, which passes the reset synchronizer's test
+  // bypass; synthesis infers no gate for an enable that reads the ports
+  // through it (run 040). Turn cycle 1 loads nothing here.
+  logic snapshot_load;
+  logic snapshot_clk;
+  logic pnom_load;
+  logic pnom_clk;
+  logic difference_load;
+  logic difference_clk;
+  logic history_load;
+  logic history_clk;
+  logic settings_load;
+  logic settings_clk;
+
+  assign snapshot_load   = !rst_n || at_cycle[0];
+  assign pnom_load       = !rst_n || at_cycle[2];
+  assign difference_load = !rst_n || at_cycle[3];
+  assign history_load    = !rst_n || at_cycle[4];
+  assign settings_load   = !rst_n || at_cycle[5];
+
+  clock_gate u_snapshot_gate (
+    .clk     (clk),
+    .enable  (snapshot_load),
+    .scan_en (scan_en),
+    .gclk    (snapshot_clk)
+  );
+
+  clock_gate u_pnom_gate (
+    .clk     (clk),
+    .enable  (pnom_load),
+    .scan_en (scan_en),
+    .gclk    (pnom_clk)
+  );
+
+  clock_gate u_difference_gate (
+    .clk     (clk),
+    .enable  (difference_load),
+    .scan_en (scan_en),
+    .gclk    (difference_clk)
+  );
+
+  clock_gate u_history_gate (
+    .clk     (clk),
+    .enable  (history_load),
+    .scan_en (scan_en),
+    .gclk    (history_clk)
+  );
+
+  clock_gate u_settings_gate (
+    .clk     (clk),
+    .enable  (settings_load),
+    .scan_en (scan_en),
+    .gclk    (settings_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
     if (!rst_n) begin
       turn_enabled <= 1'b0;
       turn_fresh   <= 1'b1;
       snap_ts      <= '0;
       snap_cnt     <= '0;
-      pnom         <= '0;
-      tol          <= '0;
-      qual         <= '0;
-      timeout      <= '0;
-      dt           <= '0;
-      dc           <= '0;
-      good_old     <= '0;
-      idle_old     <= '0;
-      too_fast     <= 1'b0;
-      dc_zero      <= 1'b0;
     end else begin
-      if (at_cycle[0]) begin
-        turn_enabled <= ref_enable[mon_input];
-        turn_fresh   <= fresh[mon_input];
-        snap_ts      <= ts_all[mon_input*48 +: 48];
-        snap_cnt     <= cnt_all[mon_input*16 +: 16];
-      end
-      if (at_cycle[2])
-        pnom[31:0] <= gains_rdata;
-      if (at_cycle[3]) begin
-        pnom[47:32] <= gains_rdata[15:0];
-        dt          <= snap_ts - mem_dout;
-      end
-      if (at_cycle[4]) begin
-        tol      <= gains_rdata;
-        dc       <= snap_cnt - mem_dout[15:0];
-        good_old <= mem_dout[22:17];
-        idle_old <= mem_dout[46:23];
-      end
-      if (at_cycle[5]) begin
-        qual     <= gains_rdata[5:0];
-        timeout  <= gains_rdata[31:8];
-        too_fast <= dt < ({24'd0, dc, 8'd0} + {25'd0, dc, 7'd0});
-        dc_zero  <= (dc == 16'd0);
-      end
+      turn_enabled <= ref_enable[mon_input];
+      turn_fresh   <= fresh[mon_input];
+      snap_ts      <= ts_all[mon_input*48 +: 48];
+      snap_cnt     <= cnt_all[mon_input*16 +: 16];
+    end
+  end
+
+  // PNOM comes in two words, in turn cycles 2 and 3
+  always_ff @(posedge pnom_clk) begin
+    if (!rst_n)
+      pnom_low <= '0;
+    else
+      pnom_low <= gains_rdata;
+  end
+
+  always_ff @(posedge difference_clk) begin
+    if (!rst_n) begin
+      pnom_high <= '0;
+      dt        <= '0;
+    end else begin
+      pnom_high <= gains_rdata[15:0];
+      dt        <= snap_ts - mem_dout;
+    end
+  end
+
+  assign pnom = {pnom_high, pnom_low};
+
+  always_ff @(posedge history_clk) begin
+    if (!rst_n) begin
+      tol      <= '0;
+      dc       <= '0;
+      good_old <= '0;
+      idle_old <= '0;
+    end else begin
+      tol      <= gains_rdata;
+      dc       <= snap_cnt - mem_dout[15:0];
+      good_old <= mem_dout[22:17];
+      idle_old <= mem_dout[46:23];
+    end
+  end
+
+  always_ff @(posedge settings_clk) begin
+    if (!rst_n) begin
+      qual     <= '0;
+      timeout  <= '0;
+      too_fast <= 1'b0;
+      dc_zero  <= 1'b0;
+    end else begin
+      qual     <= gains_rdata[5:0];
+      timeout  <= gains_rdata[31:8];
+      too_fast <= dt < ({24'd0, dc, 8'd0} + {25'd0, dc, 7'd0});
+      dc_zero  <= (dc == 16'd0);
     end
   end
 
@@ -156,12 +234,25 @@ module dpll_freq_monitor (
 
   // dc x PNOM only matters below 2^47, so the overflow is sticky.  Every
   // partial dc x TOL is below 2^46 before the last shift, so 48 bits hold it.
-  always_ff @(posedge clk) begin
+  // clocked only in the product cycles and while in reset, as above
+  logic product_load;
+  logic product_clk;
+
+  assign product_load = !rst_n || in_product;
+
+  clock_gate u_product_gate (
+    .clk     (clk),
+    .enable  (product_load),
+    .scan_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     if (!rst_n) begin
       pnom_product  <= '0;
       pnom_overflow <= 1'b0;
       tol_product   <= '0;
-    end else if (in_product) begin
+    end else begin
       pnom_product  <= pnom_sum[46:0];
       pnom_overflow <= overflow_start | (pnom_sum[50:47] != 4'd0);
       tol_product   <= tol_sum;
@@ -187,25 +278,56 @@ module dpll_freq_monitor (
 
   assign qual_least = (qual == 6'd0) ? 6'd1 : qual;
 
-  always_ff @(posedge clk) begin
+  // The counts of turn cycle 6 and the deviation of cycle 13 are clocked only
+  // in their cycle and while in reset, as above; the two flags of cycle 7
+  // are under the four bits that a gate pays for.
+  logic count_load;
+  logic count_clk;
+  logic deviation_load;
+  logic deviation_clk;
+
+  assign count_load     = !rst_n || at_cycle[6];
+  assign deviation_load = !rst_n || at_cycle[13];
+
+  clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (count_load),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  clock_gate u_deviation_gate (
+    .clk     (clk),
+    .enable  (deviation_load),
+    .scan_en (scan_en),
+    .gclk    (deviation_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       good_next <= '0;
       idle_next <= '0;
+    end else begin
+      good_next <= (good_old == 6'd63) ? 6'd63 : good_old + 6'd1;
+      idle_next <= (idle_old == 24'hFF_FFFF) ? idle_old : idle_old + 24'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       qualifies <= 1'b0;
       timed_out <= 1'b0;
-      deviation <= '0;
-    end else begin
-      if (at_cycle[6]) begin
-        good_next <= (good_old == 6'd63) ? 6'd63 : good_old + 6'd1;
-        idle_next <= (idle_old == 24'hFF_FFFF) ? idle_old : idle_old + 24'd1;
-      end
-      if (at_cycle[7]) begin
-        qualifies <= good_next >= qual_least;
-        timed_out <= idle_next > timeout;
-      end
-      if (at_cycle[13])
-        deviation <= {1'b0, dt} - {2'b00, pnom_product};
+    end else if (at_cycle[7]) begin
+      qualifies <= good_next >= qual_least;
+      timed_out <= idle_next > timeout;
     end
+  end
+
+  always_ff @(posedge deviation_clk) begin
+    if (!rst_n)
+      deviation <= '0;
+    else
+      deviation <= {1'b0, dt} - {2'b00, pnom_product};
   end
 
   // |dt - dc x PNOM| > dc x TOL

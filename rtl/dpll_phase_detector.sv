@@ -9,6 +9,7 @@ module dpll_phase_detector (
   input  logic [15:0] ratio,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic [5:0]  fine_split,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -33,6 +34,8 @@ module dpll_phase_detector (
   logic        chosen_change;
   logic        load_pending;
   logic [41:0] edge_cycle;
+  logic        output_load;
+  logic        output_clk;
 
   // ratio, loaded while the domain is held in reset
   // ref_rst_n is low for at least two ref_clk edges before release, and
@@ -110,16 +113,33 @@ module dpll_phase_detector (
       rise_previous <= 1'b0;
       fall_previous <= 1'b0;
       load_pending  <= 1'b0;
-      ts            <= '0;
-      cnt           <= '0;
     end else begin
       rise_previous <= rise_sample;
       fall_previous <= fall_sample;
       load_pending  <= chosen_change;
-      if (load_pending) begin
-        ts  <= {edge_cycle, fine_held};
-        cnt <= count_held;
-      end
+    end
+  end
+
+  // Outputs, clocked only in the load cycle and while cleared. The gate is
+  // written here because its enable reads the sys_clk reset, which passes
+  // the reset synchronizer's test bypass and so reads the ports test_mode
+  // and rst_n; synthesis infers no gate for such an enable (run 040).
+  assign output_load = !sample_enable || load_pending;
+
+  clock_gate u_output_gate (
+    .clk     (clk),
+    .enable  (output_load),
+    .scan_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (!sample_enable) begin
+      ts  <= '0;
+      cnt <= '0;
+    end else begin
+      ts  <= {edge_cycle, fine_held};
+      cnt <= count_held;
     end
   end
 

@@ -846,15 +846,31 @@ module dpll_sequencer #(
   assign secondary_now = cfg_now[11:8];
   assign channel_init_now = init_request[channel_index] || mode[channel_index] == MODE_INIT;
 
-  // Slot cycle 0 samples the configuration, the qualifications and both snapshots
-  always_ff @(posedge clk) begin
+  // Slot cycle 0 samples the configuration, the qualifications and both
+  // snapshots. The registers with a reset are clocked only in that cycle and
+  // while in reset. Their gate is written here because its enable reads the
+  // reset, which passes the reset synchronizer's test bypass; synthesis
+  // infers no gate for an enable that reads the ports through it (run 040).
+  logic slot_start_load;
+  logic slot_start_clk;
+
+  assign slot_start_load = !rst_n || (!in_window && slot_cycle == 7'd0);
+
+  clock_gate u_slot_start_gate (
+    .clk     (clk),
+    .enable  (slot_start_load),
+    .scan_en (scan_en),
+    .gclk    (slot_start_clk)
+  );
+
+  always_ff @(posedge slot_start_clk) begin
     if (!rst_n) begin
       slot_enabled <= 1'b0;
       init_update <= 1'b0;
       slot_second <= 1'b0;
       slot_cfg <= '0;
       slot_qualified <= '0;
-    end else if (!in_window && slot_cycle == 7'd0) begin
+    end else begin
       slot_enabled <= cfg_now[0];
       init_update <= channel_init_now;
       slot_second <= !init_request[channel_index] && init_second[channel_index];
@@ -885,14 +901,27 @@ module dpll_sequencer #(
   assign slot_stored_input = stored_input[channel_index];
   assign slot_stored_valid = stored_valid[channel_index];
 
-  always_ff @(posedge clk) begin
+  // clocked only in slot cycle 1 and while in reset, as those of cycle 0
+  logic slot_choice_load;
+  logic slot_choice_clk;
+
+  assign slot_choice_load = !rst_n || (!in_window && slot_cycle == 7'd1);
+
+  clock_gate u_slot_choice_gate (
+    .clk     (clk),
+    .enable  (slot_choice_load),
+    .scan_en (scan_en),
+    .gclk    (slot_choice_clk)
+  );
+
+  always_ff @(posedge slot_choice_clk) begin
     if (!rst_n) begin
       active_valid <= 1'b0;
       active_input <= '0;
       hold_update <= 1'b0;
       buildout_update <= 1'b0;
       hold_source <= 1'b0;
-    end else if (!in_window && slot_cycle == 7'd1) begin
+    end else begin
       active_valid <= primary_ok || secondary_ok;
       active_input <= primary_ok ? slot_cfg[7:4] : slot_cfg[11:8];
       hold_update <= normal_update && !(primary_ok || secondary_ok);
@@ -1190,16 +1219,41 @@ module dpll_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The gains port's address and data are clocked only when they load. The
+  // gates are written here because gains_grant reads the reset, which
+  // passes the reset synchronizer's test bypass; synthesis infers no gate
+  // for an enable that reads the ports through it (run 040).
+  logic address_load;
+  logic address_clk;
+  logic data_clk;
+
+  assign address_load = datapath_next || gains_grant;
+
+  clock_gate u_address_gate (
+    .clk     (clk),
+    .enable  (address_load),
+    .scan_en (scan_en),
+    .gclk    (address_clk)
+  );
+
+  clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (gains_grant),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (datapath_next) begin
       own_gains_addr <= {ctl_channel, row_gains_word};
-    end else if (gains_grant) begin
+    end else begin
       own_gains_addr <= gains_req_addr;
     end
-    if (gains_grant) begin
-      gains_din <= gains_req_wdata;
-      gains_bm <= gains_req_bm;
-    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    gains_din <= gains_req_wdata;
+    gains_bm <= gains_req_bm;
   end
 
   assign gains_addr = use_monitor_addr ? mon_gains_addr : own_gains_addr;

@@ -38,19 +38,38 @@ module dpll_synth_port #(
   logic [CHANNELS-1:0] channel_enabled;
   logic                channel_alarm_any;
   logic                too_fast_any;
+  logic                output_load;
+  logic                output_clk;
 
   // Output registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       synth_valid <= 1'b0;
+    end else begin
+      synth_valid <= send;
+    end
+  end
+
+  // Word and channel, clocked only when a word is sent and while in reset.
+  // The gate is written here because its enable reads the reset, which
+  // passes the reset synchronizer's test bypass; synthesis infers no gate
+  // for an enable that reads the ports through it (run 040).
+  assign output_load = !rst_n || send;
+
+  clock_gate u_output_gate (
+    .clk     (clk),
+    .enable  (output_load),
+    .scan_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (!rst_n) begin
       synth_freq_word <= '0;
       synth_channel <= '0;
     end else begin
-      synth_valid <= send;
-      if (send) begin
-        synth_freq_word <= freq_word;
-        synth_channel <= send_channel;
-      end
+      synth_freq_word <= freq_word;
+      synth_channel <= send_channel;
     end
   end
 

@@ -230,6 +230,7 @@ module troyes_dpll #(
       .ratio      (cfg_ref_ratio[16*n +: 16]),
       .clk        (sys_clk_root),
       .rst_n      (sys_rst_n),
+      .scan_en    (scan_en),
       .enable     (ref_enable_sys[n]),
       .fine_split (cfg_fine_split),
       .time_now   (time_now),
@@ -241,6 +242,7 @@ module troyes_dpll #(
   dpll_freq_monitor u_freq_monitor (
     .clk          (sys_clk_root),
     .rst_n        (sys_rst_n),
+    .scan_en      (scan_en),
     .mon_active   (mon_active),
     .mon_input    (mon_input),
     .mon_cycle    (mon_cycle),
@@ -351,6 +353,7 @@ module troyes_dpll #(
   dpll_datapath u_datapath (
     .clk             (sys_clk_root),
     .rst_n           (sys_rst_n),
+    .scan_en         (scan_en),
     .mul0_ctl        (mul0_ctl),
     .mul1_ctl        (mul1_ctl),
     .acc0_ctl        (acc0_ctl),
