@@ -1030,6 +1030,45 @@ The ECO stage aims the taps once more on extracted wires, since long tap
 wires route faster than their estimate. The schedule is handed off in
 doc/schedule.rst.
 
+11.1 Gated and ungated banks
+----------------------------
+
+In release 1.3, 4,837 of the 8,220 flops stand behind 390 clock gates, all
+on sys_clk (release 1.2: 3,188 behind 360; run 040, counted by
+``scripts/clock_gating.py``). Synthesis infers 344 gates on 2,732 flops. The
+RTL writes 46 gates: the 16 of the sequencer's status words and the
+synthesizer port's last words, and 30 on the banks whose enables read the
+sys_clk reset, which passes the reset synchronizer's test bypass and so
+reads the ports ``test_mode`` and ``rst_n``: the reference timestamps and
+counts, the frequency monitor's turn-cycle, product, count and deviation
+registers, the sequencer's slot samples and gains port, the synthesizer
+word and channel, and the datapath's edge difference. Synthesis infers no
+gate for an enable that reads a port behind the test clock mux, and the
+bypass stays, since it makes the reset act at once in test mode (section
+7.3). A written gate's enable is the bank's load condition or its reset,
+and it drives up to 96 flops, with a tree behind it.
+
+The ungated flops and the reason for each are given in the following table.
+
+======================================  ======  ================================================
+flops                                   count   reason
+======================================  ======  ================================================
+no enable, counts, sets under 4 bits    1,748   nothing to gate, or below the bound of 4 bits
+cfg_clk register file and AXI slave       677   the asynchronous clear is built in logic
+                                                (divider hold, clear delay, synchronizer), and
+                                                synthesis keeps the enables behind such a clear;
+                                                written gates are not yet proved equal
+gains access and read captures on         185   the enables read cfg_clk registers behind that
+sys_clk                                         clear; as above
+reference domains                         616   the clear is the synchronizer's bypass, and the
+                                                held code and count load on an edge compare that
+                                                is unknown while the domain is held in reset; as
+                                                above
+sys_clk counters and state, reset         157   no enable that synthesis takes (time counter,
+                                                monitor counts), frame counters with three
+                                                enables, the monitor's memory address
+======================================  ======  ================================================
+
 12 Sizing
 =========
 
