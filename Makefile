@@ -31,9 +31,10 @@ RELEASE      ?= 1.2
 RELEASE_TREE  = build/releases/$(subst .,v,$(RELEASE))
 
 # A release tree's make reads its own settings, so the paths that flow.mk
-# exports are taken out of its environment.
+# exports are taken out of its environment, and so is MAKEFLAGS, which would
+# hand it a BUILD_DIR given on this make's command line.
 TREE_MAKE = env -u DESIGN_TOP -u SYNTH_DIR -u SYNTH_SDC -u SYNTH_NETLIST -u RTL_FILES \
-    -u FLOW_DIR -u ECO_START_DEF $(MAKE) --no-print-directory
+    -u FLOW_DIR -u ECO_START_DEF -u MAKEFLAGS -u MAKEOVERRIDES $(MAKE) $(if $(DRY_RUN),-n) --no-print-directory
 
 release-tree: release-tree-$(subst .,v,$(RELEASE))
 
