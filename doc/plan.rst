@@ -1004,12 +1004,15 @@ Synthesis gates the clock of every register bank that shares an enable,
 with the kit's scan-enabled gate (``sg13g2_slgcp_1``), whose test enable is
 on ``scan_en`` so that shift clocks every flop. A bank needs four bits at
 least and takes eight at most. Eight is the kit's fanout limit, which binds
-clock nets too, so a gate drives its bank without a tree where the bank is
-compact. Below four bits the gate's clock pin, which toggles every cycle
-with 5.0 fF against 2.9 fF for a flop's, costs most of the power that the
-gate saves. Banks with more than eight registers, or spread wider than
-200 um, get a tree behind their gate first, and the trees from the clock
-roots are then balanced against them.
+clock nets too. Below four bits the gate's clock pin, which toggles every
+cycle with 5.0 fF against 2.9 fF for a flop's, costs most of the power that
+the gate saves. A bank of eight or fewer whose registers lie within a half
+perimeter of 200 um gets one leaf cell behind its gate, of size 4 up to
+80 um and of size 8 beyond. Larger and wider banks get a tree of their own.
+The trees from the clock roots are then balanced against the banks' cells
+as built. Below its size-16 root the sys_clk tree is built of cells of
+sizes 2 to 8 (section 14), and the reference trees and the wide banks keep
+size 16.
 
 The SRAM clock pins form the first scheduled group, early by 0.85 ns at the
 slow corner, because the macros' input hold times (0.85 ns on A_ADDR, up to
@@ -1103,3 +1106,102 @@ by the four-state simulation, and the shorter accumulate stage found by the
 routed timing. From then on, coverage runs with the bench and mutants in
 every CI run, and an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
+
+14 Power
+========
+
+The block draws its power in the clock network. On the sign-off workload at
+the typical corner, release 1.2 drew 57.8 mW, of which the clock tree took
+30.1 mW and the clock pins of the registers 22.8 mW, and release 1.3 is to
+draw at most 46 mW with no function changed.
+
+14.1 Release 1.2 by class
+-------------------------
+
+The figures in the following table are sign-off's power of each instance in
+run 038, summed by class with ``scripts/power_classes.py`` (``make
+measure-power``). The switching power of a net is counted with the cell that
+drives it, so the clock tree's row holds its wires and the input pins of its
+loads, and a register's internal power is mostly that of its clock pin.
+
+===================================== ======== ========= ========= =========
+class                                 cells    internal  switching total
+                                               (mW)      (mW)      (mW)
+===================================== ======== ========= ========= =========
+clock tree buffers and their wires     2,253   20.18     9.92      30.10
+test clock muxes                          18                        0.02
+register clock pins (internal)         8,306   22.79               22.79
+register outputs (switching)                             0.63       0.63
+clock gates                              360                        0.85
+combinational logic                   56,525                        3.11
+memories                                   8                        0.31
+leakage, every instance                                             0.02
+total                                                              57.83
+===================================== ======== ========= ========= =========
+
+Of the clock tree's 30.1 mW, the sys_clk tree (with cfg_clk behind its
+divider) took 28.9 mW in 1,684 cells, and the 16 reference trees 1.2 mW.
+In the sys_clk tree 1,652 cells were buffers of size 16. Its 952 leaves,
+each driving up to eight clock pins, took 18.5 mW, the other levels 9.9 mW
+(among them the 362 first cells behind the clock gates), and 32 tap and
+delay cells 0.5 mW. A size-16 buffer has four times the internal energy of
+a size-4 buffer (0.08 against 0.02 pJ a transition at typical) and 4.6
+times its input capacitance (17.0 against 3.7 fF).
+
+14.2 Registers behind a clock gate
+----------------------------------
+
+The registers behind a clock gate and those without are given in the
+following table (``scripts/clock_gating.py``, run 040). A register without a
+gate takes a clock edge in every cycle of its clock, whatever its enable.
+The reasons for the ungated banks of release 1.3 are given in section 11.1.
+
+============================ ============ ============
+registers                    release 1.2  release 1.3
+============================ ============ ============
+sys_clk, behind a gate       3,188        4,837
+sys_clk, without a gate      3,439        1,790
+cfg_clk, without a gate      681          681
+reference clocks, no gate    912          912
+all                          8,220        8,220
+============================ ============ ============
+
+14.3 Measures
+-------------
+
+The measures of release 1.3 and the saving that each was expected to give
+are given in the following table. Each was judged at the clock-tree stage
+with sign-off's activity of run 038 annotated by name and wires estimated
+from placement (run 041). On release 1.2's own clock-tree database this
+estimate reads 57.50 mW against sign-off's 57.83 mW, and 57.82 mW on its
+routed database with extracted wires. The savings are estimates on the 1.2
+netlist and do not add exactly, since each changes the load of the others.
+
+=========================================== ======================= =========
+measure                                     what changes            saving
+                                                                    (mW)
+=========================================== ======================= =========
+placement that follows the pins             pins of release 1.0     6.8
+                                            fixed in placement
+tree cells of sizes 2 to 8 under a size-16  root leaves of size 4,  9.6
+root                                        upper levels of size 8
+one leaf cell for each compact gated bank   no tree of its own      under 0.3
+of eight or fewer
+clock gates on the banks whose reset reads  1,649 more registers    measured
+the synchronizer's test bypass              behind 30 gates         in 14.4
+scan chains in leaf order after the tree    fewer hold cells        under 0.1
+=========================================== ======================= =========
+
+The placement figure compares release 1.2's clock-tree database (57.50 mW)
+with the same netlist and tree cells placed with the pins fixed (50.66 mW).
+Sign-off read 52.76 mW for this change on the 1.2 netlist in run 037, but
+that layout's ECO route did not close in the AXI channel. The tree-cell
+figure is the next trial on the same placement (41.08 mW); in it the builder
+still gave the gated banks cells of size 16, which the flow now builds as
+section 11 states. The gating saving is not estimated, because the new
+gates' enables and the cells behind them carry no activity of run 038, and
+ten of the 30 enables could be open in every cycle of the workload. It is
+taken from the release 1.3 sign-off, whose own workload simulation gives
+each gate's activity. Without it the measures bring the workload to about
+41 mW, under the 46 mW that release 1.3 is held to, provided the margins of
+run 038 hold.
