@@ -20,7 +20,9 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_placement -density $place_density -skip_io -routability_driven
+# The pins of release 1.0 are fixed, so the first placement draws each port's
+# logic toward its pin.
+global_placement -density $place_density -routability_driven
 
 source flow/scan_stitch.tcl
 
@@ -56,6 +58,7 @@ repair_design
 # and held there through the timing-driven placement.
 set core [$block getCoreArea]
 set port_buffers {}
+set port_nets    {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -71,6 +74,7 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set buffer [lindex $buffers 0]
+    lappend port_nets $net
     set box [$bterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -89,6 +93,13 @@ detailed_placement
 foreach buffer $port_buffers {
     $buffer setPlacementStatus FIRM
     $buffer setDoNotTouch 1
+}
+
+# The wire between a pin and its buffer is kept too. Hold repair had put
+# delay cells on it, between the pin and the buffer, where the views and
+# sign-off read the slew of ref_fine apart by 63 ps (run 038).
+foreach net $port_nets {
+    $net setDoNotTouch 1
 }
 puts "[llength $port_buffers] port buffers placed at their pins"
 

@@ -104,6 +104,14 @@ set macro_m5_pitch   20.0
 # Placement and scan
 # ------------------------------------------------------------------------------
 
+# The synthesizer port is held in boxes at its pins, above and beside the
+# history pair of the 1.0 floorplan, between the pair's and u_gains' halos
+# (um).
+#   unit        cells              pins       boxes (x0 y0 x1 y1)
+set interface_units {
+    synthesizer {u_synth_port.*}   {synth_*}  {{2050 600 2329 806} {2249 161 2329 600}}
+}
+
 set place_density    0.62
 set signal_layers    Metal2-Metal5
 set scan_chains      8
