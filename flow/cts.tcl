@@ -126,11 +126,11 @@ foreach row $schedule {
 # Clock trees
 # ------------------------------------------------------------------------------
 
-# Trees are built from the root mux of every clock. The tree behind each
-# clock gate is built first, so that the trees from the roots are balanced
-# against it (run 022). Every gate gets a tree of its own: a gate that drove
-# a bank of eight registers 47 um across alone left 148.7 ps of clock slew
-# at typical, against the 150 ps limit (run 035).
+# Trees are built from the root mux of every clock. The cells behind each
+# clock gate come first, so that the trees from the roots are balanced
+# against them (run 022). No gate drives its bank alone: one that drove
+# eight registers 47 um across left 148.7 ps of clock slew at typical,
+# against the 150 ps limit (run 035).
 set root_nets {}
 foreach name [list u_clock_reset.u_sys_clock_mux.u_cell u_clock_reset.u_cfg_clock_mux.u_cell] {
     set mux [$block findInst $name]
@@ -160,13 +160,77 @@ set tree_options [list \
     -distance_between_buffers $cts_buffer_distance \
     -buf_list $cts_buffers \
     -root_buf $cts_root_buffer \
+    -tree_buf $cts_tree_buffer \
+    -sink_clustering_buffer $cts_sink_buffer \
     -max_skew $cts_max_skew \
+    -max_slew $cts_max_slew \
     -apply_ndr none \
     -no_gate_clones]
-if {[llength $bank_nets]} {
-    clock_tree_synthesis -clk_nets $bank_nets {*}$tree_options
+# The tree builder gave a bank of eight registers up to seven leaves of size
+# 16, one for each register (run 041). A bank of eight or fewer within the
+# reach of one cell gets that leaf cell at the middle of its registers
+# instead, sized by the bank's half perimeter. Larger and wider banks get a
+# tree of the cells of release 1.2, since leaves of size 4 left up to
+# 110 ps of clock slew there at typical.
+set wide_banks {}
+set single_banks 0
+foreach name $bank_nets {
+    set net [$block findNet $name]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                           [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    set cell ""
+    foreach {reach candidate} $cts_bank_cells {
+        if {$span <= $reach} {
+            set cell $candidate
+            break
+        }
+    }
+    if {[llength $xs] > $cts_cluster_size || $cell eq ""} {
+        lappend wide_banks $name
+        continue
+    }
+    set location [list [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0 / $dbu}] \
+                       [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0 / $dbu}]]
+    insert_buffer -net $name -buffer_cell $cell -location $location \
+        -buffer_name clkbuf_bank -net_name clknet_bank
+    incr single_banks
 }
-clock_tree_synthesis -clk_nets $root_nets {*}$tree_options
+puts "clock trees: $single_banks banks with one leaf cell, [llength $wide_banks] banks with a tree"
+if {[llength $wide_banks]} {
+    clock_tree_synthesis -clk_nets $wide_banks {*}$tree_options \
+        -buf_list $cts_wide_buffers -tree_buf $cts_root_buffer -sink_clustering_buffer $cts_root_buffer \
+        -max_slew $cts_wide_slew
+}
+# The root trees are balanced against the banks' cells as built: left free,
+# the builder sized every one of them up to 16 (run 041).
+set bank_cells {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend bank_cells $inst
+    }
+}
+clock_tree_synthesis -clk_nets [lrange $root_nets 0 1] {*}$tree_options
+
+# The reference trees clock few registers, but their cells set the window
+# of the fine codes at their pins: built of size 4 and 8 they spread over
+# 0.2 ns more by the derates, and hold repair took that from setup at slow
+# (run 041). They keep the cells of release 1.2.
+clock_tree_synthesis -clk_nets [lrange $root_nets 2 end] {*}$tree_options \
+    -buf_list $cts_wide_buffers -tree_buf $cts_root_buffer -sink_clustering_buffer $cts_root_buffer \
+        -max_slew $cts_wide_slew
+foreach inst $bank_cells {
+    $inst setDoNotTouch 0
+}
 
 # ------------------------------------------------------------------------------
 # Data pins on clock nets
@@ -662,6 +726,17 @@ foreach iterm $mux_inputs {
 }
 puts "scan_clk feed: [llength $feed] buffers removed, [llength $mux_inputs] mux inputs"
 
+# The feed's tree builder would size every cell behind the muxes again, by
+# load, and made all 2,600 of them size 16 (run 041): the trees built above
+# are held as they are while it runs.
+set built_trees {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend built_trees $inst
+    }
+}
+
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 set_propagated_clock [get_clocks scan_clk]
@@ -671,10 +746,15 @@ clock_tree_synthesis \
     -distance_between_buffers $cts_buffer_distance \
     -buf_list $cts_buffers \
     -root_buf $cts_root_buffer \
+    -tree_buf $cts_tree_buffer \
+    -sink_clustering_buffer $cts_sink_buffer \
     -apply_ndr none \
     -no_gate_clones
 delete_clock [get_clocks scan_clk]
 unset_case_analysis [get_ports test_mode]
+foreach inst $built_trees {
+    $inst setDoNotTouch 0
+}
 
 # In shift the toggle paths hold only if the reference roots see scan_clk
 # a little after the sys_clk root, since their func window leaves no room for

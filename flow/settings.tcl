@@ -127,16 +127,28 @@ set port_buffer      sg13g2_buf_4
 
 set cts_cluster_size 8             ;# the kit's fanout limit, clocks included
 set cts_buffer_distance 1200.0       ;# trunk a buffer drives; 400 left 0.5 ns of repeaters (runs 023, 024)
-set cts_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Leaves of size 16 drove eight registers at four times the internal power
+# of size 4, and took 19.1 of 57.8 mW on the 1.2 workload (run 041). The
+# root keeps size 16; below it the tree is built from sizes 2 to 8.
+set cts_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer  sg13g2_buf_16
-set cts_max_skew     0.300
+set cts_tree_buffer  sg13g2_buf_8
+set cts_sink_buffer  sg13g2_buf_4
+set cts_max_skew     0.200
+set cts_max_slew     0.070         ;# slow corner; the libraries' 0.084 left 202 pins over 60 ps at typical (run 041)
+# A gated bank of eight or fewer takes one leaf cell, by the half perimeter
+# of its registers in um: size 4 alone left 1,735 clock pins over 60 ps at
+# typical (run 041). A wider bank gets a tree.
+set cts_bank_cells   {80 sg13g2_buf_4 200 sg13g2_buf_8}
+set cts_wide_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}  ;# reference trees and wide banks
+set cts_wide_slew    0.060         ;# slow corner; 0.070 left 61.6 ps at typical in a wide bank (run 041)
 set sram_clock_pin   A_CLK
 set sram_tap_buffer  sg13g2_buf_16
-set hold_margin      0.100         ;# into the SRAMs' inputs, held everywhere
+set hold_margin      0.120         ;# into the SRAMs' inputs, held everywhere; 0.100 left 0.117 ns (run 041)
 set shift_hold_margin 0.050
 set ref_delay_buffer sg13g2_buf_2
 set ref_stage_delay  0.100         ;# first guess, slow corner
-set ref_latency_offset 0.050       ;# toggle register against its samplers
+set ref_latency_offset 0.065       ;# toggle register against its samplers; 0.050 left 0.114 ns of hold (run 041)
 set shift_feed_stages 3            ;# buffers before each reference mux's scan_clk input
 set skew_schedule    constraints/skew_schedule.csv
 set tap_route_shift  0.000         ;# routed offsets against those at placement, slow corner
