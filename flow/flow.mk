@@ -104,7 +104,7 @@ $(eval $(call content_stamp,synth,$(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/
 $(eval $(call content_stamp,floorplan,$(NETLIST) $(FUNC_SDC) $(LAYOUT_SCRIPTS) $(FLOORPLAN_TCL) $(FLOORPLAN_DEPS)))
 $(eval $(call content_stamp,grid,$(FLOW_DIR)/1_floorplan.def $(LAYOUT_SCRIPTS) flow/grid.tcl))
 $(eval $(call content_stamp,place,$(FLOW_DIR)/2_grid.def $(FUNC_SDC) $(LAYOUT_SCRIPTS) $(PLACE_TCL) $(PLACE_DEPS)))
-$(eval $(call content_stamp,cts,$(PLACED_DEF) $(FUNC_SDC) $(SCHEDULE) $(LAYOUT_SCRIPTS) flow/corners.tcl flow/cts.tcl flow/shift_hold.tcl $(SHIFT_SDC)))
+$(eval $(call content_stamp,cts,$(PLACED_DEF) $(FUNC_SDC) $(SCHEDULE) $(LAYOUT_SCRIPTS) flow/corners.tcl flow/cts.tcl flow/scan_order.tcl flow/shift_hold.tcl $(SHIFT_SDC)))
 $(eval $(call content_stamp,route,$(CTS_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SCRIPTS) flow/corners.tcl flow/route.tcl))
 $(eval $(call content_stamp,extract_route,$(ROUTED_DEF) flow/settings.tcl flow/extract.tcl))
 $(eval $(call content_stamp,eco,$(ROUTED_DEF) $(ROUTED_SPEF) $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SCRIPTS) flow/corners.tcl flow/eco.tcl))
