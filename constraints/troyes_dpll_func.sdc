@@ -190,6 +190,23 @@ if {[llength $lockups]} {
 }
 
 # ------------------------------------------------------------------------------
+# Scan inputs of scan flops
+# ------------------------------------------------------------------------------
+
+# This mode stores no flop's scan input, so the hold check between registers
+# and an SCD pin is removed here alone; scan shift keeps it at its own
+# margin, and the scan_in ports keep theirs. Proof: every flop is the kit's
+# scan flop, whose next state is SCE & SCD | !SCE & D, and every SCE is on
+# scan_en, which case analysis holds at 0 here. The kit checks SCD hold with
+# no condition on SCE, and repairing those checks at this mode's hold margin
+# put 650 delay cells on the chains (run 041). Before the scan swap there is
+# no scan flop.
+set scan_flops [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*" *]
+if {[llength $scan_flops]} {
+    set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == SCD"]
+}
+
+# ------------------------------------------------------------------------------
 # Derates
 # ------------------------------------------------------------------------------
 
