@@ -174,7 +174,7 @@ $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 
 # Each measurement is a target of its own, so that make -k runs the others
 # after a miss.
-measure: measure-timing measure-schedule measure-utilization
+measure: measure-timing measure-schedule measure-utilization measure-power measure-placement
 
 measure-timing: $(FINAL_REPORTS)
 	python3 scripts/compare_timing.py --flow $(FLOW_DIR) --signoff $(SIGNOFF_OUT) --corners $(REPORT_CORNERS)
@@ -207,7 +207,8 @@ signoff-layout: gds views timing offsets schedule-slack
 
 .NOTPARALLEL: signoff-steps
 
-signoff-steps: signoff-run view-check measure-timing measure-schedule measure-utilization scan-sim x-sim
+signoff-steps: signoff-run view-check measure-timing measure-schedule measure-utilization measure-power \
+               measure-placement scan-sim x-sim
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
