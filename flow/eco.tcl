@@ -88,6 +88,42 @@ set tap_trims       3
 
 set dbu [$block getDefUnits]
 
+# Nets of the tree that carries a net, from its root down through buffers.
+# A tap stays on its own clock's tree: the insertion chains of the reference
+# clocks are clock nets of the same latency, and one round moved the
+# u_monitor and history 0 taps onto them (run 042).
+proc clock_tree_of {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    set found [dict create $net 1]
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL" && ![dict exists $found $output]} {
+                    dict set found $output 1
+                    lappend queue $output
+                }
+            }
+        }
+    }
+    return $found
+}
+
 proc driver_arrival {net period} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -137,11 +173,13 @@ foreach row $schedule {
         set tree_arrival [driver_arrival $tree_net $period]
         lassign [$head getLocation] head_x head_y
 
+        set own_tree [clock_tree_of $tree_net]
         set best ""
         set best_error [expr {abs($error)}]
         set remaining  $error
         foreach net [$block getNets] {
-            if {[$net getSigType] ne "CLOCK" || $net eq $tree_net || [string match *_tap* [$net getName]]} {
+            if {[$net getSigType] ne "CLOCK" || $net eq $tree_net || [string match *_tap* [$net getName]] ||
+                ![dict exists $own_tree $net]} {
                 continue
             }
             set loads [llength [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]]
