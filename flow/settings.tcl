@@ -104,12 +104,13 @@ set macro_m5_pitch   20.0
 # Placement and scan
 # ------------------------------------------------------------------------------
 
-# The synthesizer port is held in boxes at its pins, above and beside the
-# history pair of the 1.0 floorplan, between the pair's and u_gains' halos
-# (um).
+# The synthesizer port is held in the strip between the history pair's halo
+# and its east pins, up to u_gains' halo (um). A box in front of u_gains
+# kept the gains read registers from their pins and strung up to 18 buffers
+# on the read data (run 042).
 #   unit        cells              pins       boxes (x0 y0 x1 y1)
 set interface_units {
-    synthesizer {u_synth_port.*}   {synth_*}  {{2050 600 2329 806} {2249 161 2329 600}}
+    synthesizer {u_synth_port.*}   {synth_*}  {{2249 161 2329 806}}
 }
 
 set place_density    0.62
