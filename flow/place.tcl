@@ -83,6 +83,17 @@ foreach bterm [$block getBTerms] {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend port_buffers $buffer
+
+    # The placer keeps other cells out of an interface unit's box, which
+    # pushed the synthesizer port's buffers 250 um off their pins (run 043),
+    # so a buffer whose pin lies in a box joins that unit's group.
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                [lindex [$region getGroups] 0] addInst $buffer
+            }
+        }
+    }
 }
 detailed_placement
 
