@@ -179,8 +179,12 @@ measure: measure-timing measure-schedule measure-utilization measure-power measu
 measure-timing: $(FINAL_REPORTS)
 	python3 scripts/compare_timing.py --flow $(FLOW_DIR) --signoff $(SIGNOFF_OUT) --corners $(REPORT_CORNERS)
 
+# Release 1.3 holds the insertion at slow to 2.5 ns, under the
+# specification's 2.7.
+INSERTION_LIMIT ?= 2.5
+
 measure-schedule: $(FINAL_DEF) $(FINAL_REPORTS) $(CTS_OFFSETS)
-	python3 scripts/check_schedule.py --schedule $(SCHEDULE) --def $(FINAL_DEF) \
+	python3 scripts/check_schedule.py --schedule $(SCHEDULE) --def $(FINAL_DEF) --insertion-limit $(INSERTION_LIMIT) \
 	    $(foreach corner,$(REPORT_CORNERS),--spef $(corner)=$(FLOW_DIR)/parasitics/final_$(corner)/$(corner).spef \
 	        --derived $(corner)=$(FLOW_DIR)/4_cts_offsets_$(corner).csv)
 

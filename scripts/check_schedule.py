@@ -30,7 +30,7 @@ import tempfile
 # ------------------------------------------------------------------------------
 
 CLOCK = "sys_clk"
-INSERTION_LIMIT = 2.700       # ns, slow corner, unscheduled registers
+INSERTION_LIMIT = 2.700       # ns, slow corner, unscheduled registers; --insertion-limit tightens it
 SKEW_LIMIT = 0.600            # ns, unscheduled registers, every corner
 OFFSET_TOLERANCE = 0.150      # ns, routed offset against its target
 OFFSET_LIMIT = 1.000          # ns, any offset against nominal
@@ -188,7 +188,12 @@ def main():
     parser.add_argument("--derived", action="append", default=[],
                         help="CORNER=FILE, offsets of flow/schedule_offsets.tcl, once for each corner")
     parser.add_argument("--sdc", default="constraints/troyes_dpll_func.sdc")
+    parser.add_argument("--insertion-limit", type=float, default=INSERTION_LIMIT,
+                        help="ns at slow, at most the specification's limit")
     arguments = parser.parse_args()
+    limit = arguments.insertion_limit
+    if limit > INSERTION_LIMIT:
+        parser.error(f"--insertion-limit {limit} is above the specification's {INSERTION_LIMIT}")
 
     misses = 0
 
@@ -219,7 +224,7 @@ def main():
             insertion, skew = max(plain), max(plain) - min(plain)
             text = f"{corner}: {CLOCK} insertion {insertion:.3f} ns over {len(plain)} registers (mean {mean:.3f})"
             if corner == "slow":
-                item(insertion <= INSERTION_LIMIT, f"{text}, limit {INSERTION_LIMIT:.1f}")
+                item(insertion <= limit, f"{text}, limit {limit:.2f}")
             else:
                 print(f"INFO {text}")
             item(skew <= SKEW_LIMIT, f"{corner}: skew among unscheduled registers {skew:.3f} ns "
