@@ -2,7 +2,7 @@
 # measure.mk - power and placement measurements of the layout
 # ------------------------------------------------------------------------------
 
-.PHONY: measure-power measure-placement picture-units
+.PHONY: measure-power measure-gates measure-placement picture-units
 
 # These targets read the layouts and the sign-off run as they stand and name
 # no file prerequisites, so that FLOW_DIR and SIGNOFF_OUT can point at a kept
@@ -23,6 +23,9 @@ measure-power:
 	@mkdir -p $(dir $(POWER_CSV))
 	python3 scripts/power_classes.py --power $(SIGNOFF_OUT)/power/instances.tsv --def $(FINAL_DEF) \
 	    --report $(SIGNOFF_OUT)/report.json --csv $(POWER_CSV)
+
+measure-gates:
+	python3 scripts/gate_duty.py --def $(FINAL_DEF) --activity $(SIGNOFF_OUT)/activity/activity.tcl
 
 # ------------------------------------------------------------------------------
 # Placement
