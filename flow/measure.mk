@@ -25,7 +25,8 @@ measure-power:
 	    --report $(SIGNOFF_OUT)/report.json --csv $(POWER_CSV)
 
 measure-gates:
-	python3 scripts/gate_duty.py --def $(FINAL_DEF) --activity $(SIGNOFF_OUT)/activity/activity.tcl
+	python3 scripts/gate_duty.py --def $(FINAL_DEF) --activity $(SIGNOFF_OUT)/activity/activity.tcl \
+	    --power $(SIGNOFF_OUT)/power/instances.tsv
 
 # ------------------------------------------------------------------------------
 # Placement

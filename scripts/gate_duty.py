@@ -6,13 +6,16 @@
 for every sys_clk clock gate the share of sys_clk cycles that it passes
 (the toggle rate of its GCLK pin over sys_clk's) and the flops behind it, summed
 by unit. A gate written in the RTL is named by its instance; the gates that
-synthesis inferred are summed by the unit of their flops.
+synthesis inferred are summed by the unit of their flops. With --power
+(sign-off's power per instance), each row also gives the mean internal power
+of its flops, and a row gives that of the sys_clk flops without a gate.
 
 Exits 1 when a file is missing, a gate's output or sys_clk has no
-activity, or a gate drives no flop.
+activity, a gate drives no flop, or a flop has no power.
 """
 
 import argparse
+import csv
 import os
 import re
 import sys
@@ -39,6 +42,17 @@ def read_activity(path):
     return rates
 
 
+def read_power(path):
+    if not os.path.isfile(path):
+        raise Unreadable(f"{path}: not found")
+    with open(path) as handle:
+        power = {row["instance"].replace("\\", ""): float(row["internal_w"])
+                 for row in csv.DictReader(handle, delimiter="\t")}
+    if not power:
+        raise Unreadable(f"{path}: no instances")
+    return power
+
+
 def unit_of(name):
     parts = name.split(".")
     return parts[0] if len(parts) > 1 else "top"
@@ -48,6 +62,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--activity", required=True, help="sign-off's activity/activity.tcl")
+    parser.add_argument("--power", help="sign-off's power/instances.tsv")
     arguments = parser.parse_args()
 
     try:
@@ -68,9 +83,24 @@ def main():
                     break
                 walk = tree["parent"].get(walk)
         flops = defaultdict(list)
+        ungated = []
         for (inst, pin), net in tree["reached"].items():
-            if tree["kinds"].get(inst) == "flop" and net in gate_of:
+            if tree["kinds"].get(inst) != "flop":
+                continue
+            if net in gate_of:
                 flops[gate_of[net]].append(inst)
+            else:
+                ungated.append(inst)
+
+        power = read_power(arguments.power) if arguments.power else None
+
+        def flop_power(names):
+            if power is None:
+                return 0.0
+            missing = [name for name in names if name not in power]
+            if missing:
+                raise Unreadable(f"{arguments.power}: no power for {missing[0]}")
+            return sum(power[name] for name in names)
 
         rows = []
         for inst, kind in tree["kinds"].items():
@@ -86,14 +116,16 @@ def main():
             unit = Counter(unit_of(flop) for flop in flops[inst]).most_common(1)[0][0]
             label = re.sub(r"\.u_cell$", "", inst) if written else f"{unit} (inferred)"
             label = re.sub(r"\[\d+\]", "[n]", label)
-            rows.append((label, duty, len(flops[inst])))
+            rows.append((label, duty, len(flops[inst]), flop_power(flops[inst])))
+        ungated_power = flop_power(ungated)
     except Unreadable as error:
         print(f"gate_duty: {error}", file=sys.stderr)
         return 1
 
-    groups = defaultdict(lambda: [0, 0, 0.0, 1.0, 0.0])
-    for label, duty, count in rows:
+    groups = defaultdict(lambda: [0, 0, 0.0, 1.0, 0.0, 0.0])
+    for label, duty, count, watts in rows:
         group = groups[label]
+        group[5] += watts
         group[0] += 1
         group[1] += count
         group[2] += duty * count
@@ -101,14 +133,24 @@ def main():
         group[4] = max(group[4], duty)
 
     print(f"Clock gates of {CLOCK} on the workload, open cycles as a share of {CLOCK}'s")
-    print(f"  {'gate or unit':<44} {'gates':>6} {'flops':>6} {'open %':>7} {'least %':>8} {'most %':>7}")
+    heading = f"  {'gate or unit':<44} {'gates':>6} {'flops':>6} {'open %':>7} {'least %':>8} {'most %':>7}"
+    print(heading + ("  uW/flop" if power else ""))
     total_flops = 0
     total_open = 0.0
-    for label, (gates, count, weighted, low, high) in sorted(groups.items(), key=lambda item: -item[1][2]):
-        print(f"  {label:<44} {gates:>6} {count:>6} {100 * weighted / count:>7.1f} {100 * low:>8.1f} {100 * high:>7.1f}")
+    total_power = 0.0
+    for label, (gates, count, weighted, low, high, watts) in sorted(groups.items(), key=lambda item: -item[1][2]):
+        line = f"  {label:<44} {gates:>6} {count:>6} {100 * weighted / count:>7.1f} {100 * low:>8.1f} {100 * high:>7.1f}"
+        print(line + (f" {1e6 * watts / count:>8.2f}" if power else ""))
         total_flops += count
         total_open += weighted
-    print(f"  {'every gate':<44} {len(rows):>6} {total_flops:>6} {100 * total_open / total_flops:>7.1f}")
+        total_power += watts
+    line = f"  {'every gate':<44} {len(rows):>6} {total_flops:>6} {100 * total_open / total_flops:>7.1f} {'':>8} {'':>7}"
+    print(line + (f" {1e6 * total_power / total_flops:>8.2f}" if power else ""))
+    if power:
+        line = f"  {'no gate':<44} {0:>6} {len(ungated):>6} {100.0:>7.1f} {'':>8} {'':>7}"
+        print(line + f" {1e6 * ungated_power / len(ungated):>8.2f}")
+        print(f"  flops' internal power: {1e3 * total_power:.3f} mW behind gates, "
+              f"{1e3 * ungated_power:.3f} mW without")
     print("  open % is weighted by the flops behind each gate")
     return 0
 
