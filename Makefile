@@ -32,9 +32,13 @@ RELEASE_TREE  = build/releases/$(subst .,v,$(RELEASE))
 
 # A release tree's make reads its own settings, so the paths that flow.mk
 # exports are taken out of its environment, and so is MAKEFLAGS, which would
-# hand it a BUILD_DIR given on this make's command line.
+# hand it a BUILD_DIR given on this make's command line. The tree is an export
+# without history, and a release built on an earlier floorplan writes that
+# release's tree inside its own from the commit, so GIT_DIR names this
+# repository.
 TREE_MAKE = env -u DESIGN_TOP -u SYNTH_DIR -u SYNTH_SDC -u SYNTH_NETLIST -u RTL_FILES \
-    -u FLOW_DIR -u ECO_START_DEF -u MAKEFLAGS -u MAKEOVERRIDES $(MAKE) $(if $(DRY_RUN),-n) --no-print-directory
+    -u FLOW_DIR -u ECO_START_DEF -u MAKEFLAGS -u MAKEOVERRIDES GIT_DIR=$(shell git rev-parse --absolute-git-dir) \
+    $(MAKE) $(if $(DRY_RUN),-n) --no-print-directory
 
 release-tree: release-tree-$(subst .,v,$(RELEASE))
 
