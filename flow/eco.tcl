@@ -23,42 +23,8 @@ set_min_delay [expr {-$hold_margin}] -from $toggles -to $samplers
 # Net signatures
 # ------------------------------------------------------------------------------
 
-# A net is rerouted when a pin joins or leaves it or its cell moves or is
-# resized. Its signature lists every pin with the cell's master and place.
-proc net_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-                          [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    return [lsort $pins]
-}
-
-proc signal_nets {} {
-    set nets {}
-    foreach net [$::block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
-            lappend nets $net
-        }
-    }
-    return $nets
-}
-
-set before [dict create]
-foreach net [signal_nets] {
-    dict set before [$net getName] [net_signature $net]
-}
-
-proc write_state {file label} {
-    set handle [open $file a]
-    puts $handle "== $label"
-    close $handle
-    report_worst_slack -max -digits 3 >> $file
-    report_worst_slack -min -digits 3 >> $file
-    report_tns -digits 3 >> $file
-    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
-}
+source flow/eco_nets.tcl
+set before [net_signatures]
 
 file delete -force $report
 write_state $report "func, routed"
@@ -319,45 +285,7 @@ write_state $report "scan_shift, repaired"
 # Placement and route of the changes
 # ------------------------------------------------------------------------------
 
-detailed_placement
-check_placement -verbose
-
-set changed 0
-foreach net [signal_nets] {
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
-        continue
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
-}
-puts "eco: $changed nets to route again"
-set handle [open $report a]
-puts $handle "nets routed again: $changed"
-close $handle
-
-global_route -end_incremental -congestion_report_file $flow_dir/6_eco_congestion.rpt
-
-repair_antennas $antenna_cell -ratio_margin $antenna_margin
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-detailed_route -output_drc $flow_dir/6_eco_drc.rpt -top_routing_layer Metal5 -verbose 1
-
-# The detailed router can take a rerouted net past the antenna ratio that
-# its global route kept (four nets of one layout, up to 509 against 200), so
-# diodes are added and routed until no net breaks it, three rounds at most.
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    remove_fillers
-    repair_antennas $antenna_cell -ratio_margin $antenna_margin
-    filler_placement $fill_cells
-    global_connect
-    detailed_route -output_drc $flow_dir/6_eco_drc.rpt -top_routing_layer Metal5 -verbose 1
-}
-check_antennas -report_file $flow_dir/6_antenna.rpt
+route_changes $before
 
 # Written before any extraction, which drops the router's patches.
 write_db      $flow_dir/6_final.odb

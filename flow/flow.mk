@@ -107,7 +107,7 @@ $(eval $(call content_stamp,place,$(FLOW_DIR)/2_grid.def $(FUNC_SDC) $(LAYOUT_SC
 $(eval $(call content_stamp,cts,$(PLACED_DEF) $(FUNC_SDC) $(SCHEDULE) $(LAYOUT_SCRIPTS) flow/corners.tcl flow/cts.tcl flow/scan_order.tcl flow/shift_hold.tcl $(SHIFT_SDC)))
 $(eval $(call content_stamp,route,$(CTS_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SCRIPTS) flow/corners.tcl flow/route.tcl))
 $(eval $(call content_stamp,extract_route,$(ROUTED_DEF) flow/settings.tcl flow/extract.tcl))
-$(eval $(call content_stamp,eco,$(ROUTED_DEF) $(ROUTED_SPEF) $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SCRIPTS) flow/corners.tcl flow/eco.tcl))
+$(eval $(call content_stamp,eco,$(ROUTED_DEF) $(ROUTED_SPEF) $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SCRIPTS) flow/corners.tcl flow/schedule.tcl flow/eco.tcl flow/eco_nets.tcl flow/eco_delay_cells.tcl))
 $(eval $(call content_stamp,extract_final,$(FINAL_DEF) flow/settings.tcl flow/extract.tcl))
 $(eval $(call content_stamp,offsets,$(CTS_DEF) $(FUNC_SDC) $(SCHEDULE) $(LAYOUT_SCRIPTS) flow/schedule.tcl flow/schedule_offsets.tcl))
 $(eval $(call content_stamp,schedule_slack,$(FINAL_DEF) $(FINAL_SPEF) $(FUNC_SDC) $(SCHEDULE) $(LAYOUT_SCRIPTS) flow/schedule.tcl flow/schedule_slack.tcl))
