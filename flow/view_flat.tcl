@@ -22,7 +22,13 @@ set_thread_count $::env(THREADS)
 read_verilog $views_dir/${design}.v
 link_design $design
 
+# The wires come before the SDC, whose port budgets take the register nearest
+# the mean clock arrival as reference pin, as sign-off and the views choose
+# it. Read after the SDC, they left the choice to ideal wires, which put
+# synth_status's reference 63 ps early at typical and failed the check on
+# its eight inputs (run 044). The wires are read again after the SDC's loads.
 set ::clock_tree_built 1
+read_spef $views_dir/${design}_${corner}.spef
 read_sdc $func_sdc
 read_spef $views_dir/${design}_${corner}.spef
 
