@@ -264,6 +264,37 @@ for {set n 0} {$n < 16} {incr n} {
 remove_fillers
 global_route -start_incremental
 
+# Clock leaf cells
+# The tree builder meets its slew target on estimated wires. A size-4 leaf
+# of the root tree that reaches two registers at the far end of the
+# synthesizer port's strip left them at 66 ps at typical (run 044), over the
+# 60 ps that the release holds. A tree cell that drives a register clock pin
+# slower than 90 ps at slow, about 57 ps at typical, takes the next size up.
+set leaf_slew_limit 0.090
+set leaf_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set slow_leaves {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $leaf_slew_limit} {
+        continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    set leaf [get_cells -of_objects $driver]
+    set master [get_property $leaf ref_name]
+    if {[lsearch [lrange $leaf_sizes 0 end-1] $master] >= 0} {
+        dict set slow_leaves [get_full_name $leaf] $master
+    }
+}
+dict for {name master} $slow_leaves {
+    set bigger [lindex $leaf_sizes [expr {[lsearch $leaf_sizes $master] + 1}]]
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    $inst setDoNotTouch 0
+    replace_cell [get_cells $name] [get_lib_cells */$bigger]
+    $inst setDoNotTouch 1
+    puts "clock leaf $name $master to $bigger"
+}
+puts "clock leaves sized up: [dict size $slow_leaves]"
+
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
