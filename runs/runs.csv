@@ -41,3 +41,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,cells
 040,2026-12-21,06a97e5,place,-0.284,-0.284,-0.628,,not routed,1020585,52444,"clock gates written in the RTL on the sys_clk banks behind the reset bypass: 390 gates on 4837 of 8220 flops (1.2: 360 on 3188); rtl-equivalence against 03f14b4 exit 0; bench 13 of 13; placed equivalence exit 0; scan-sim 8220 flops 0 wrong; x-sim pass; placement with uncommitted flow scripts of another engineer; gates for cfg_clk, gains access and reference domains (6268 gated) pass the bench but were not proved and are not committed"
 041,2026-12-21,da25009,eco,0.147,0.000,0.114,119,0 (router),1121568,66954,"release 1.3 flow trials 1 to 7 in clones (trial 7 shown): pins of 1.0 fixed, synthesizer port held at its pins, tree cells 2 to 8 under a size-16 root, one leaf cell per compact bank, scan order by leaf, func SCD hold removed; insertion 2.220 ns, skew 0.325 ns, hold buffers 933 cells 0.94%, estimate 35.4 mW; reference inputs boxed at their pins broke their paths (-7.15 ns) and were dropped"
 042,2026-12-21,da25009,eco,-0.045,-0.048,0.146,,0 (router),,,"release 1.3 first make signoff on a clean clone: stopped in the schedule slack script (no timed hold path at u_monitor A_ADDR); the ECO had moved u_monitor's clock tap onto ref_clk[0]'s insertion chain; gains read data through 17 buffers behind the synthesizer box (-0.045 ns at slow); sign-off not run"
+043,2026-12-21,e44a2dd,signoff,0.157,0.000,0.145,10,0,1122379,67076,"release 1.3 clean make signoff: SIGNOFF PASS troyes_dpll_1v3 (29 checks); view check 8 misses (synth_status hold at slow, flat 66 ps better: port buffers 240 to 274 um off the synthesizer pins, pushed out of the unit's box, and flat timing reading the SDC before the wires); reference inputs 546 to 838 um from their pins (listed); 37.71 mW (clock 17.11); insertion 2.421 ns; hold buffers 964 cells 0.86%"
+044,2026-12-21,39e92ad,signoff,0.075,0.000,0.126,16,0,1122787,66047,"release 1.3 clean make signoff with port buffers at their pins: SIGNOFF PASS troyes_dpll_1v3 (29 checks); setup at slow +0.075 ns on ref_clk11 fine codes behind an oversized delay cell; clock slew 66.2 ps at typical on a size-4 leaf in the synthesizer strip; insertion 2.496 ns; view check 8 misses (synth_status setup at typical, flat timing read the SDC before the wires; passes when corrected); 37.07 mW (clock 16.55); hold buffers 1067 cells 0.96%"
