@@ -1205,3 +1205,72 @@ taken from the release 1.3 sign-off, whose own workload simulation gives
 each gate's activity. Without it the measures bring the workload to about
 41 mW, under the 46 mW that release 1.3 is held to, provided the margins of
 run 038 hold.
+
+14.4 Release 1.3 by class
+-------------------------
+
+Release 1.3 draws 37.08 mW on the workload at typical (run 045), against
+57.83 mW in release 1.2. The clock's share is taken as the clock tree, the
+test clock muxes and the clock gates, the rows that carry the clock to the
+registers: 16.56 mW in release 1.3 against 30.97 mW in 1.2. The register
+clock pins are given apart. The classes of both releases are given in the
+following table, from ``make measure-power``.
+
+===================================== ========= ========= =========
+class                                 1.2 (mW)  1.3 (mW)  1.3 cells
+===================================== ========= ========= =========
+clock tree buffers and their wires    30.10     15.60     2,463
+test clock muxes                       0.02      0.02     18
+register clock pins (internal)        22.79     17.38     8,305
+register outputs (switching)           0.63      0.37
+clock gates                            0.85      0.94     390
+combinational logic                    3.11      2.45     52,349
+memories                               0.31      0.31     8
+leakage, every instance                0.02      0.02
+total                                 57.83     37.08
+===================================== ========= ========= =========
+
+The sys_clk tree with cfg_clk behind its divider holds 1,932 cells and
+draws 14.50 mW, against 1,684 cells and 28.9 mW in 1.2, and the 16 reference
+trees 468 cells and 1.10 mW. The sys_clk tree by cell is given in the
+following table. The cells of size 16 are the root's and those of the
+banks wider than a compact leaf, the reference output banks among them.
+
+============== ====== ======== ============ ===========
+cell           cells  power    leaf cells   leaf power
+                      (mW)                  (mW)
+============== ====== ======== ============ ===========
+sg13g2_buf_16  866    4.74     506          2.39
+sg13g2_buf_8   399    5.35     103          2.78
+sg13g2_buf_4   649    4.34     574          4.30
+sg13g2_buf_2   2      0.01     0            0
+sg13g2_inv_8   16     0.06     0            0
+============== ====== ======== ============ ===========
+
+Behind the 390 clock gates, the open cycles and the flops' own internal
+power are given in the following table (``make measure-gates``). A gate's
+open cycles are the toggles of its output over those of sys_clk, and a
+row's share is weighted by the flops behind each gate.
+
+======================================== ====== ====== ======== ==========
+gates                                    gates  flops  open (%) uW a flop
+======================================== ====== ====== ======== ==========
+reference output gates, in the RTL       16     1,024  57.4     3.33
+datapath, inferred                       271    2,148  3.1      0.40
+frequency monitor, in the RTL            8      447    3.9      0.28
+memories and sequencer, inferred         73     584    2.5      0.17
+synthesizer port, in the RTL             9      436    0.1      0.02
+sequencer, in the RTL                    12     182    0.9      0.06
+datapath edge difference, in the RTL     1      16     0.8      0.08
+every gate                               390    4,837  14.2     0.93
+======================================== ====== ====== ======== ==========
+
+A sys_clk flop without a gate draws 4.90 uW. The 1,649 flops behind the
+30 gates that release 1.3 adds draw 3.55 mW, against about 8.08 mW
+for as many flops without a gate, so the gating measure saves about
+4.5 mW at the clock pins, an estimate since a flop's internal power
+also follows its data. The 16 reference output gates are open in 57.4% of
+their cycles, because a disabled input's bank is cleared in every cycle with
+its gate open, and the workload leaves seven inputs disabled throughout and
+the others for the first 18% of the run. A gate that closes once its bank
+is cleared would save about 3 mW more (design review, section 6, P1).
