@@ -16,7 +16,8 @@ added the cases of section 3. The estimator change of release 1.1 was
 reviewed in the same way, by a reviewer who had only the requirements and
 the 1.1 specification, and its findings are in section 4. The release 1.2
 estimator was reviewed against its specification and reference model, and its
-findings are in section 5. The "Covered by" column names the bench run,
+findings are in section 5. The power plan of release 1.3 was reviewed by a
+reviewer who had not written it, and its findings are in section 6. The "Covered by" column names the bench run,
 script or sign-off item that shows each case; a row whose coverage does not
 exist yet says so.
 
@@ -467,3 +468,175 @@ The RTL, the INIT slot program (its 64 history writes are not in the slot
 table), enable, disable and reset in mid-update, and an FWLIM clamp in HOLD
 were judged from the text only. A gains write of Q or R in HOLD takes effect
 at the next step or correction and was found sound.
+
+6 Review of the release 1.3 power plan
+======================================
+
+The power plan of release 1.3 (plan sections 11, 11.1 and 14.1 to 14.3) was
+reviewed against runs 038 and 040 to 042, the RTL, the clock-tree settings,
+the stimulus of the bench run ``workload`` and the kit's Liberty views, by a
+reviewer who had not written it. The figures in the failing cases are the
+reviewer's own calculations from the typical Liberty at 133 MHz and the
+flow's clock wire model, made before the release sign-off existed. The
+following were found sound. The classes of plan section 14.1 sum to
+57.83 mW, and the trees by clock and by level sum to the tree's 30.1 mW.
+The register counts of section 14.2 sum to 8,220 in both releases and agree
+with section 11.1. The cell energies and capacitances that the plan quotes
+match the Liberty. Every one of the 30 gates written in the RTL is the kit's
+scan-enabled gate with its test enable on ``scan_en``, and its enable holds
+the reset that passes the synchronizer's test bypass, so the reset acts at
+once in test mode and every gate is transparent in shift. The gate's latch
+is closed while the clock is high, so a reset that changes in test mode
+cannot cut a clock pulse. The monitor, sequencer, synthesizer port and
+datapath banks load in under 13% of cycles, far below the duty at which a
+gate costs more than it saves (about 85% for an eight-flop bank on its own
+leaf, about 60% for four flops).
+
+The findings and their fixes are given in the following table. The release
+1.3 figures are those of its sign-off, run 045, unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Each reference unit's written gate opens on ``!sample_enable ||
+       load_pending``, so while input n is disabled its 64 timestamp and
+       count flops are cleared in every cycle with the gate open. The
+       workload enables inputs 0 to 8 at cycle 9,274 and never enables 9 to
+       15, so the 16 gates are open in 57% of their cycles. Each bank has
+       more than eight flops and stands on a tree of size-16 cells, so an
+       open bank costs about 0.14 mW more than the same flops without a
+       gate on size-4 leaves. The 16 gates save 0.5 to 0.7 mW on the
+       workload, where gates that close once their bank is cleared would
+       save about 4.4 mW.
+     - serious
+     - Open. Measured: the 16 reference output gates pass 57.4% of the
+       cycles of sys_clk (18.8% to 100% by input), and a flop behind them
+       draws 3.33 uW against 0.29 uW behind the other gates and
+       4.90 uW without a gate. An enable that closes the gate once a
+       disabled bank is cleared is an RTL change for a later release,
+       listed in ``signoff/pending`` (``clock_gating_reference_enable``).
+     - ``make measure-gates`` (``scripts/gate_duty.py``), run 045
+   * - P2
+     - Plan section 14.3 gives no figure for the gating of the 1,649 flops
+       behind the 30 written gates, and the release sign-off cannot isolate
+       it, since no 1.3 layout without these gates exists. From the RTL's
+       load conditions, the workload and the Liberty, the measure should save
+       about 3.2 to 3.4 mW. About half of release 1.2's register row
+       (22.79 mW) is data-pin power that gating does not remove.
+     - moderate
+     - Plan section 14.4 takes the figure from the flops' own power in the
+       release sign-off: a sys_clk flop without a gate draws 4.90 uW
+       and the 1,649 flops behind the new gates 3.55 mW in all,
+       against about 8.08 mW for as many flops without a gate, a
+       saving of about 4.5 mW at their clock pins (an estimate, since
+       a flop's power also follows its data).
+     - ``make measure-gates``, run 045
+   * - P3
+     - The plan brings the workload to about 41 mW from estimates at the
+       clock-tree stage. For the one change that was also signed off, the
+       placement that follows the pins, the estimate read 50.66 mW and
+       sign-off 52.76 mW (run 037), so 41 mW stands nearer 43 mW, and no
+       run shows the margins held with these measures: trial 7 of run 041
+       read hold at fast +0.114 ns and run 042 stopped at -0.045 ns of
+       setup at slow.
+     - moderate
+     - Sign-off read 37.08 mW on the workload, with setup at slow
+       +0.124 ns and hold at fast +0.126 ns.
+     - Sign-off's power and slack, run 045
+   * - P4
+     - The tree rows of plan section 14.3 describe trees that the flow no
+       longer builds. The 9.6 mW was measured on the 1.2 netlist, where the
+       1,649 flops of the bypass class hung ungated on size-4 leaves. In
+       1.3 they stand behind the written gates on trees of size-16 cells,
+       about 210 leaves that each draw 16.9 uW more than size 4 while their
+       gate is open. The routed estimates rose from 32.8 to 35.4 mW when the
+       leaf cells were sized by bank span and the wide banks went back to
+       size 16 (run 041), and no figure exists for the tree as built.
+     - moderate
+     - Plan section 14.4 gives the sys_clk tree as built, by level and by
+       cell: 1,932 cells and 14.50 mW, of which 866 cells of
+       size 16 draw 4.74 mW.
+     - ``make measure-power``, run 045
+   * - P5
+     - The requirement holds sys_clk insertion at slow to 2.5 ns and clock
+       slew at registers to 60 ps at typical, but the schedule check failed
+       insertion only above 2.7 ns, and sign-off's clock slew check allows
+       150 ps. Trials 2 and 4 of run 041 (2.542 and 2.521 ns) and trial 7
+       (61.6 ps) passed every check of the project and missed the
+       requirement.
+     - serious
+     - The schedule check takes the release's insertion limit, 2.5 ns in
+       ``make signoff`` (commit 39e92ad), and was seen to fail on run 043's
+       layout with a limit of 2.4 ns. Run 045 reads 2.504 ns and misses it
+       by 4 ps, listed in ``signoff/pending``. The clock slew at registers
+       is read from sign-off's figure: 66.2 ps at typical in run 044 and
+       56.8 ps in run 045. No project check holds it at 60 ps.
+     - ``make measure-schedule``, sign-off's clock slew figure, run 045
+   * - P6
+     - A compact bank's single leaf cell is placed by the flow, outside the
+       tree builder, so neither of its nets has a slew target. At the 80 um
+       edge of its rule, a size-4 cell with eight scan flops and about
+       112 um of wire gives 57 to 60 ps at typical, depending on the gate's
+       output ramp, and 87 ps at slow.
+     - moderate
+     - The case occurred at a root-tree leaf rather than a compact bank:
+       run 044 read 66.2 ps at typical on a size-4 leaf at the far end of
+       the synthesizer port's strip. The ECO rounds now size up a tree cell
+       that drives a register clock pin slower than 90 ps at slow (commit
+       7f8f3ea), and run 045 reads 56.8 ps at typical.
+     - Sign-off's clock slew figure, run 045
+   * - P7
+     - History 1's clock pin read 202 ps of slew in run 041, against 125 ps
+       in release 1.2, and no limit covers a macro's clock slew. By the
+       macro's Liberty that adds 71 ps to the hold of its address and 21 ps
+       to that of its data and masks, which eats into the 0.85 ns early
+       offset chosen to keep delay cells off the SRAM inputs.
+     - moderate
+     - Sign-off times the SRAM pins' setup and hold at every corner with
+       their clock slew and passes them. Hold cells on the SRAM inputs:
+       142 on write data and 1 on addresses. No limit on
+       an SRAM's clock slew was added.
+     - Sign-off's slack, ``make measure-utilization``, run 045
+   * - P8
+     - Taking the scan input hold check out of func cut the hold cells
+       from 1,568 to 933 in trial 7 of run 041, but shift hold at fast fell
+       from release 1.2's +0.129 ns to +0.086 ns, 43 ps of margin given
+       away for under 0.02 mW.
+     - moderate
+     - Kept as a named trade: shift hold at fast reads +0.082 ns
+       against 1.2's +0.129 ns, above its 0.05 ns repair margin, and the
+       hold cells on scan inputs are 201 against 760 in release 1.2.
+       The reason is the hold-cell share, not power.
+     - Sign-off's scan_shift hold, run 045
+   * - P9
+     - Plan section 11.1 gives one reason, an equivalence proof not yet
+       made, for 1,478 ungated flops. Run 040 found more: with written
+       gates on these banks, the equivalence check found the designs to
+       differ at ``s_axi_rdata[11]`` in frame 18 (exit 1) and no relation
+       for the reference domains' registers (exit 2), and the cause was not
+       traced. A further 27 flops (the sequencer's frame counters and the
+       monitor's memory address) were left ungated by choice. About 2.8 mW
+       of clock power is at stake.
+     - moderate
+     - Open. The written gates of these banks are not in the release, and
+       plan section 11.1 names the failing case. Listed in
+       ``signoff/pending`` (``clock_gating_unproved_banks``).
+     - Not covered. The gates of run 040 section 5 are outside the
+       repository.
+   * - P10
+     - The requirement gives release 1.2's clock share as 31.0 mW, the tree,
+       test clock muxes and gates of the class table, while the plan quotes
+       30.1 mW for the tree alone and does not say which rows section 14.4
+       will count.
+     - minor
+     - Plan section 14.4 defines the clock's share as the tree, the test
+       clock muxes and the gates: 30.97 mW in release 1.2 and 16.56 mW
+       in 1.3. The register clock pins are given apart.
+     - ``make measure-power``, run 045
