@@ -13,24 +13,30 @@ Troyes-DPLL (``troyes_dpll``) is the time-shared digital PLL and holdover
 engine of the network synchronizer, hardened as one block in IHP SG13G2. It
 takes sixteen references, runs eight DPLL channels on one shared datapath at
 133 MHz and sends each channel's frequency word to the output synthesizer
-beside it. It holds eight single-port SRAMs and about 70,000 cells, 793 of
+beside it. It holds eight single-port SRAMs and about 66,000 cells, 780 of
 them spare cells for metal-only changes, and is configured over AXI4-Lite.
 Its function and registers are given in the Troyes-DPLL specification and
 the Troyes-DPLL interface.
 
-These notes describe release 1.2, which changes the holdover estimator and
-is placed and routed again on the floorplan of release 1.0. The floorplan
-stage takes the die, core, rows, pins and macros of release 1.0, so the
-ports, pins, pin order, die and core of release 1.0 are kept. The port
-budgets are those of release 1.0.
+These notes describe release 1.3, which gates more of the block's flops
+and builds its clock tree for lower power. Its function, ports, pins and
+registers are those of release 1.2. It is placed and routed again on the
+floorplan of release 1.0. The floorplan stage takes the die, core, rows,
+pins and macros of release 1.0, so the ports, pins, pin order, die and core
+of release 1.0 are kept, and placement fixes those pins before its first
+global placement. The port budgets are those of release 1.0. The
+synthesizer port is placed in a strip at its east pins. Release 1.3 has
+390 clock gates, 30 of them written in the RTL, which gate 4,837 of the
+8,220 flops (release 1.2: 360 gates and 3,188 flops).
 
-At the chip the estimator's change shows only in the gains memory and in
-the phase alarm. The register map, the word numbers of the gains memory and
-the CONFIG register (version 1) are those of release 1.1, so software cannot
-tell the two releases apart by register. The words of the following table
-change in unit or meaning and must be computed again for release 1.2. Their
-conversions from physical values are given in the Troyes-DPLL interface,
-section 4.1.
+Against release 1.1, the estimator's change of release 1.2 shows at the
+chip only in the gains memory and in the phase alarm. The register map, the
+word numbers of the gains memory and the CONFIG register (version 1) are
+those of release 1.1, so software cannot tell releases 1.1, 1.2 and 1.3
+apart by register. The words of the following table changed in unit or
+meaning in release 1.2 and must be computed again for software written for
+release 1.1. Their conversions from physical values are given in the
+Troyes-DPLL interface, section 4.1.
 
 ==== ======= ===================================================================
 word name    release 1.2
@@ -62,11 +68,11 @@ LOCK with a tracked reference. The two words that release 1.2 adds to each
 channel's estimator memory (the fine word of f and the step count) are
 internal and cannot be reached over AXI.
 
-The measured figures below are those of run 038 (commit 03f14b4, release
-1.2), the routed layout that ``make signoff`` built from a clean checkout
-of that commit, and of its sign-off run, unless a table or sentence names
-another run. Timing figures are given at the slow (1.08 V, 125 C), typical
-(1.20 V, 25 C) and fast (1.32 V, -40 C) corners.
+The measured figures below are those of run 045 (commit 7f8f3ea, release
+1.3), the routed layout that ``make signoff`` built from a clean clone of
+that commit, and of its sign-off run (``troyes_dpll_1v3``), unless a table
+or sentence names another run. Timing figures are given at the slow
+(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners.
 
 2 Abstract
 ==========
@@ -81,7 +87,7 @@ a keep-out for the synthesizer's fractional-N PLL and belongs to the chip.
 The block has no cell, wire or grid shape there, nor within 2.0 um of it.
 The chip may place its PLL in the keep-out and route there on every layer.
 The outline is that of release 1.0 (run 026, commit 8f42520), and the
-frozen check of run 038 found it unchanged.
+frozen check of run 045 found it unchanged.
 
 2.2 Pins
 --------
@@ -89,7 +95,7 @@ frozen check of run 038 found it unchanged.
 Every signal pin is a single rectangle on the die edge, 0.20 x 0.72 um on
 Metal2 on the south edge and 0.72 x 0.20 um on Metal3 on the west and east
 edges. The pins are those of release 1.0 (run 026, commit 8f42520), which
-the frozen check of run 038 found unchanged in shape, edge and order. They
+the frozen check of run 045 found unchanged in shape, edge and order. They
 are given in the following table, with their position along the edge (x
 for the south edge, y for the others).
 
@@ -120,12 +126,14 @@ buffer (``sg13g2_buf_4``) is placed at its pin before the timing-driven
 placement and keeps its cell through the flow, so that the wire from the
 pin to the logic inside the block is driven by the buffer and not by the
 chip. The input pin capacitance that the timing models give is then that
-of the buffer and its short wire to the pin. Hold repair can still insert
-a hold cell between a pin and its port buffer. In the tree stage's layout
-of run 038 (commit 03f14b4), 281 ports drive their port buffer directly, at
-most 34.3 um from the pin, and six ``ref_fine`` inputs drive a hold cell
-first, 7 to 57 um from the pin. ``cfg_rst_n``, ``scan_en`` and ``scan_clk``
-drive a buffer that repair had resized before the port buffers were kept.
+of the buffer and its short wire to the pin. The wire between a pin and
+its buffer is kept as well, so hold repair cannot insert a cell there. The
+buffers of the synthesizer port's pins join that unit's placement group,
+which holds them in its strip at the pins. In the tree stage's layout of
+run 045 (commit 7f8f3ea), 287 ports drive their port buffer directly, at
+most 18.8 um from the pin, and no port drives a hold cell. ``rst_n``,
+``scan_en`` and ``scan_clk`` drive a buffer that repair had resized before
+the port buffers were kept.
 
 The abstract gives each pin its antenna figures (gate and diffusion area
 and the partial metal and cut areas of its net inside the block), so that
@@ -156,9 +164,9 @@ own.
 ==========
 
 The block has one supply, VDD at 1.2 V nominal, and ground VSS, both as
-TopMetal1 stripes that are the block's supply pins. The stripes are drawn
-by the grid of release 1.0 (run 026, commit 8f42520) on the same floorplan
-in release 1.1. They are given in the following table (x of the stripe
+TopMetal1 stripes that are the block's supply pins. The stripes are drawn by
+the grid of release 1.0 (run 026, commit 8f42520) on the same floorplan in
+every later release. They are given in the following table (x of the stripe
 centres from the block's origin).
 
 ====== =========== ======= ========================== ======= ================
@@ -172,16 +180,17 @@ The 12 stripes of each net that lie under the keep-out or at its edge
 (x above 1745 um) stop at y = 964.88 um. The chip's TopMetal2 grid connects
 to the stripes by TopVia2.
 
-The static IR drop of run 038 was 0.057% (0.468 mV on VDD, 0.685 mV on VSS)
-at 57.8 mW on the typical corner's workload, with an ideal supply on each
-of the 47 VDD and 46 VSS pin shapes. The limit is 3% on each rail for the
-whole path from the chip's supply to the block's cells, so the chip's own
-drop to the stripes must be budgeted on top of the block's, within the same
-3%. A chip grid that reaches the stripes at fewer points than the whole
-stripe raises the block's share. Of the 57.8 mW, the clock network takes
-31.0 mW, the sequential cells 23.4 mW and the SRAMs 0.3 mW. Both figures
-are estimates, since they rest on the typical corner alone and on activity
-from a simulation without cell delays, which leaves glitch power out.
+The static IR drop of run 045 was 0.038% (0.451 mV on VDD, 0.384 mV on VSS)
+at 37.1 mW on the typical corner's workload, with an ideal supply on each of
+the 47 VDD and 46 VSS pin shapes. The limit is 3% on each rail for the whole
+path from the chip's supply to the block's cells, so the chip's own drop to
+the stripes must be budgeted on top of the block's, within the same 3%. A
+chip grid that reaches the stripes at fewer points than the whole stripe
+raises the block's share. Of the 37.1 mW, the clock network takes 16.6 mW,
+the sequential cells 17.8 mW and the SRAMs 0.3 mW (release 1.2: 57.8 mW,
+31.0 mW of it in the clock network). Both figures are estimates, since they
+rest on the typical corner alone and on activity from a simulation without
+cell delays, which leaves glitch power out.
 
 4 Clocks
 ========
@@ -214,28 +223,29 @@ at the block's registers, so the chip's clock tree must deliver each clock
 to the block's pin earlier, by that insertion, than to the chip registers
 that talk to those ports. The AXI budgets count from the cfg_clk_o edge at
 its pin. The insertions are given in the following table, in ns after
-the clock edge at the block's pin, as the sign-off run of run 038 (commit
-03f14b4) reads them. A mean is the latency of the register nearest the
+the clock edge at the block's pin, as the sign-off run of run 045 (commit
+7f8f3ea) reads them. A mean is the latency of the register nearest the
 mean, midway between its early and late arrival.
 
 ========================================= ========= ========= ========= ========
 arrival                                   slow      typical   fast      mode
 ========================================= ========= ========= ========= ========
-sys_clk at the registers (mean)           2.322     1.465     0.978     func
-ref_clk[n] at the registers (mean)        2.350 to  1.470 to  0.989 to  func
-                                          2.466     1.544     1.044
-cfg_clk_o at its pin, from sys_clk        3.002     1.895     1.269     func
-cfg_clk at its registers, from sys_clk    2.868     1.810     1.210     func
-scan_clk at the registers (mean)          4.299     2.673     1.752     shift
-cfg_clk_o at its pin, from scan_clk       4.239     2.623     1.705     shift
+sys_clk at the registers (mean)           2.184     1.359     0.889     func
+ref_clk[n] at the registers (mean)        2.135 to  1.331 to  0.897 to  func
+                                          2.316     1.456     0.990
+cfg_clk_o at its pin, from sys_clk        3.145     1.942     1.265     func
+cfg_clk at its registers, from sys_clk    3.028     1.869     1.214     func
+scan_clk at the registers (mean)          3.377     2.111     1.401     shift
+cfg_clk_o at its pin, from scan_clk       3.092     1.933     1.290     shift
 ========================================= ========= ========= ========= ========
 
 The timing models also carry a minimum and a maximum clock-tree path for
 sys_clk and every ref_clk. For sys_clk they take in the sinks that the
-block's skew schedule clocks up to 1.0 ns early, and run from 1.30 to
-2.75 ns at slow in the views of run 038 (nominal, rising, at the models'
-input slew of 0.097 ns). A chip tree must be balanced to the mean arrival
-above, not to either end of that range.
+block's skew schedule clocks up to 1.0 ns early and the cfg_clk registers
+behind the divider, and run from 1.23 to 2.99 ns at slow in the views of
+run 045 (nominal, rising, at the models' input slew of 0.097 ns). A chip
+tree must be balanced to the mean arrival above, not to either end of that
+range.
 
 5 Port timing
 =============
@@ -274,8 +284,8 @@ scan_clk at the registers, at the 40 ns shift period, with ``rst_n`` and
 5.2 Slack at sign-off
 ---------------------
 
-The worst port slacks of the func mode in the sign-off run of run 038
-(commit 03f14b4) are given in the following table, in ns against the
+The worst port slacks of the func mode in the sign-off run of run 045
+(commit 7f8f3ea) are given in the following table, in ns against the
 budgets of section 5.1. The resets are timed against their one-period
 bound alone, with no hold check.
 
@@ -283,53 +293,54 @@ bound alone, with no hold check.
 ports                 slow,    slow,    typical, typical, fast,    fast,
                       setup    hold     setup    hold     setup    hold
 ===================== ======== ======== ======== ======== ======== ========
-``s_axi_*`` inputs    +5.210   +0.632   +6.019   +0.371   +6.467   +0.231
-``s_axi_*`` outputs   +5.900   +0.852   +6.452   +0.487   +6.760   +0.290
-``synth_*`` outputs   +0.895   +0.866   +2.454   +0.511   +3.342   +0.321
-``synth_status``      +2.492   +0.712   +3.195   +0.427   +3.588   +0.263
-``alarm``             +2.189   +1.048   +2.732   +0.588   +3.024   +0.352
-``ref_fine``          +0.112   +0.373   +0.753   +0.205   +1.121   +0.118
-``scan_in``           +1.819   +0.722   +2.106   +0.426   +2.256   +0.264
-``scan_out``          +1.426   +0.853   +2.306   +0.493   +2.793   +0.303
-``rst_n``             +3.755            +5.173            +5.963
-``cfg_rst_n``         +3.538            +5.019            +5.857
+``s_axi_*`` inputs    +5.165   +0.730   +5.974   +0.429   +6.432   +0.273
+``s_axi_*`` outputs   +5.758   +0.938   +6.362   +0.563   +6.697   +0.340
+``synth_*`` outputs   +3.607   +0.668   +4.027   +0.390   +4.263   +0.231
+``synth_status``      +2.938   +0.350   +3.440   +0.233   +3.706   +0.157
+``alarm``             +1.923   +1.235   +2.512   +0.752   +2.848   +0.478
+``ref_fine``          +0.124   +0.566   +0.755   +0.335   +1.117   +0.204
+``scan_in``           +1.729   +0.617   +2.047   +0.381   +2.216   +0.251
+``scan_out``          +1.202   +0.776   +2.175   +0.480   +2.728   +0.304
+``rst_n``             +3.181            +4.842            +5.773
+``cfg_rst_n``         +3.313            +4.945            +5.847
 ===================== ======== ======== ======== ======== ======== ========
 
 Sign-off records an input's own path only where it is the worst at its
 register. Of the 73 AXI inputs, 2 have a setup figure in func at every
 corner and 67 have a hold figure. Every ``synth_status`` pin has both, and
 4 of the 8 ``scan_in`` pins have a hold figure. The least margin is on
-``ref_fine`` (setup at slow, hold at fast).
+``ref_fine`` setup at slow (``ref_fine[55]``, an input of ``ref_clk[9]``)
+and on ``synth_status`` hold at fast.
 
-In scan shift every port meets its budget with more than 8.7 ns of setup
+In scan shift every port meets its budget with more than 8.9 ns of setup
 slack. The worst hold slacks in that mode are given in the following table,
 in ns, from the same run.
 
 ===================== ======== ======== ========
 ports                 slow     typical  fast
 ===================== ======== ======== ========
-``s_axi_*`` inputs    +0.318   +0.191   +0.129
-``s_axi_*`` outputs   +0.854   +0.477   +0.270
-``synth_*`` outputs   +0.947   +0.562   +0.353
-``synth_status``      +0.425   +0.249   +0.150
-``alarm``             +1.128   +0.639   +0.384
-``ref_fine``          +0.597   +0.353   +0.204
-``scan_in``           +0.635   +0.363   +0.177
-``scan_out``          +0.933   +0.544   +0.334
+``s_axi_*`` inputs    +0.746   +0.439   +0.268
+``s_axi_*`` outputs   +0.745   +0.442   +0.267
+``synth_*`` outputs   +0.709   +0.416   +0.244
+``synth_status``      +0.186   +0.130   +0.090
+``alarm``             +1.276   +0.777   +0.492
+``ref_fine``          +0.524   +0.290   +0.144
+``scan_in``           +0.572   +0.339   +0.182
+``scan_out``          +0.816   +0.505   +0.318
 ===================== ======== ======== ========
 
 5.3 At the pins
 ---------------
 
-The timing that the views give at the block's pins is given in the
-following table. It comes from the view check of run 019, on the views of
-layout views_dev at an empty top with the block's uncertainty (0.2 ns
-setup, 0.05 ns hold) and 5% derates. The view check of section 10 compares
-slacks and does not write windows, so no later release has them
-tabulated. views_dev predates the clock gates, the ECO stage, the port
-buffers at the pins and the estimators of releases 1.1 and 1.2, so these
-windows show the form of the timing at the pins and not the figures of
-release 1.2. An input must be stable over its window, counted from the
+The timing that the views give at the block's pins is given in the following
+table. It comes from the view check of run 019, on the views of layout
+views_dev at an empty top with the block's uncertainty (0.2 ns setup, 0.05
+ns hold) and 5% derates. The view check of section 10 compares slacks and
+does not write windows, so no later release has them tabulated. views_dev
+predates the clock gates, the ECO stage, the port buffers at the pins, the
+estimators of releases 1.1 and 1.2 and the clock tree of release 1.3, so
+these windows show the form of the timing at the pins and not the figures of
+release 1.3. An input must be stable over its window, counted from the
 capturing clock edge at the pin. An output changes within its window after
 the launching edge.
 
@@ -345,7 +356,7 @@ ports                 clock      slow (ns)          typical (ns)       fast (ns)
 ``scan_out``          sys_clk    2.82 to 4.46       1.75 to 2.76       1.16 to 1.80
 ===================== ========== ================== ================== ==================
 
-The views of run 038 read the AXI ports 0.10 to 0.25 ns worse than
+The views of run 045 read the AXI ports 0.10 to 0.29 ns worse than
 sign-off, since a timing model cannot carry the clock reconvergence credit
 between cfg_clk_o and the AXI registers (section 10).
 
@@ -405,7 +416,7 @@ func        0           0         Functional clocks and resets.
 scan_shift  1           1         The root muxes of sys_clk, cfg_clk and every
                                   ref_clk select scan_clk, and cfg_clk_o
                                   carries it. Every scan flop shifts and
-                                  every clock gate (360 in run 038) is held
+                                  every clock gate (390 in run 045) is held
                                   open by ``scan_en``. The SRAMs'
                                   ``A_MEN`` is held at 0, the reset
                                   synchronizers pass the port resets through
@@ -417,18 +428,20 @@ In scan shift ``rst_n`` and ``cfg_rst_n`` must be held at 1.
 7.2 Chains
 ----------
 
-Eight chains run from ``scan_in[k]`` to ``scan_out[k]``. Their lengths in
-run 038 (commit 03f14b4) are given in the following table, from its stitch
-report.
+Eight chains run from ``scan_in[k]`` to ``scan_out[k]``. They are stitched
+at placement and reordered by clock leaf after the clock tree, so that most
+shifts stay on one leaf. The reorder keeps each chain's length, first and
+last register and lockup latches. Their lengths in run 045 (commit
+7f8f3ea) are given in the following table, from its stitch report.
 
 ====== ======= ========= ================================= ==================
 chain  flops   lockups   first register                    last register
 ====== ======= ========= ================================= ==================
-0      1,041   5         falling-edge sampler, input 13    sys_clk register
-1      1,025   4         ref_clk6 count register           sys_clk register
-2      1,026   5         ref_clk3 ratio register           sys_clk register
-3      1,025   4         ref_clk15 count register          sys_clk register
-4      1,025   4         ref_clk7 divider register         sys_clk register
+0      1,041   5         falling-edge sampler, input 3     sys_clk register
+1      1,025   4         ref_clk14 count register          sys_clk register
+2      1,026   5         ref_clk12 ratio register          sys_clk register
+3      1,025   4         ref_clk6 count register           sys_clk register
+4      1,025   4         ref_clk5 ratio register           sys_clk register
 5      1,026   1         cfg_clk register                  sys_clk register
 6      1,025   1         cfg_clk register                  sys_clk register
 7      1,027   1         cfg_clk register                  sys_clk register
@@ -440,9 +453,10 @@ one would take the same bit. A lockup latch (``sg13g2_dllrq_1``,
 transparent while its sending root's clock is low, reset tied high) stands
 wherever a chain passes from one clock root to another, 25 in all. Every
 chain ends on a sys_clk register that is not a synchronizer's first stage.
-The 61 spare flops are in no chain (section 9).
+The 60 spare flops are in no chain (section 9). In run 045, 2,525 shifts
+cross from one clock leaf to another, against 6,770 as stitched.
 
-A shift simulation through every chain of the routed netlist of run 038
+A shift simulation through every chain of the routed netlist of run 045
 passed (8,220 flops, random and alternating patterns, 0 wrong bits), and so
 did the four-state reset simulation of the same netlist.
 
@@ -486,39 +500,39 @@ setting.
 9.1 Groups
 ----------
 
-Release 1.2 carries spare cells for later metal-only changes. They are
+Release 1.3 carries spare cells for later metal-only changes. They are
 placed in groups on a square grid over the core once placement and the
 scan stitch are done, before the clock tree. The counts, pitch and areas of
-this section are those of the spare report of run 038 (commit 03f14b4,
+this section are those of the spare report of run 045 (commit 7f8f3ea,
 ``3_spares.txt``).
 
 A group stands in one row, 45.12 um wide, and holds 170.6 um2 of cells. Its
-cells in run 038 are given in the following table, with the kind that ends
+cells in run 045 are given in the following table, with the kind that ends
 each name.
 
 ============== ================== ========== ========== ============
 kind           cell               per group  in block   area (um2)
 ============== ================== ========== ========== ============
-nand0, nand1   ``sg13g2_nand2_2`` 2          122        1,328.1
-nor0, nor1     ``sg13g2_nor2_2``  2          122        1,328.1
-inv            ``sg13g2_inv_2``   1          61         442.7
-buf            ``sg13g2_buf_2``   1          61         553.4
-mux            ``sg13g2_mux2_1``  1          61         1,106.8
-aoi            ``sg13g2_a21oi_1`` 1          61         553.4
-oai            ``sg13g2_o21ai_1`` 1          61         553.4
-flop           ``sg13g2_dfrbp_1`` 1          61         3,209.7
-tie0 to tie2   ``sg13g2_tielo``   3          183        1,328.1
-all                               13         793        10,403.8
+nand0, nand1   ``sg13g2_nand2_2`` 2          120        1,306.4
+nor0, nor1     ``sg13g2_nor2_2``  2          120        1,306.4
+inv            ``sg13g2_inv_2``   1          60         435.5
+buf            ``sg13g2_buf_2``   1          60         544.3
+mux            ``sg13g2_mux2_1``  1          60         1,088.6
+aoi            ``sg13g2_a21oi_1`` 1          60         544.3
+oai            ``sg13g2_o21ai_1`` 1          60         544.3
+flop           ``sg13g2_dfrbp_1`` 1          60         3,157.1
+tie0 to tie2   ``sg13g2_tielo``   3          180        1,306.4
+all                               13         780        10,233.2
 ============== ================== ========== ========== ============
 
-The grid has 104 points, 173.76 um apart in x and 173.88 um (46 rows) in
+The grid has 104 points, 166.56 um apart in x and 166.32 um (44 rows) in
 y. The pitch is the whole number of rows whose groups come nearest 1% of
 the standard-cell area. A point is dropped where its group would come
 within 5 um of a blockage (the keep-out and the macro halos) or of a macro,
 within 60 um of the face that holds a macro's pins, or within 20 um of the
-die edge, where the port buffers stand. Of the 104 points, 61 hold a group.
-The 793 spare cells take 10,403.8 um2, which is 1.00% of the standard-cell
-area that placement left before they were added (1,038,159.8 um2).
+die edge, where the port buffers stand. Of the 104 points, 60 hold a group.
+The 780 spare cells take 10,233.2 um2, which is 1.01% of the standard-cell
+area that placement left before they were added (1,017,423.0 um2).
 
 9.2 State in the layout
 -----------------------
@@ -568,31 +582,31 @@ flop is also outside the scan chains.
 10 Hand-off views
 =================
 
-The views of release 1.2 are built by ``make gds views`` into
+The views of release 1.3 are built by ``make gds views`` into
 ``build/troyes_dpll_eco/views`` from the routed layout, and checked by
 ``make view-check`` against a sign-off run of the same layout named by
 ``VIEW_SIGNOFF``. That is by default the run of ``make signoff``
 (``build/signoff/eco_full``), and otherwise one made by ``signoff run
 signoff/troyes_dpll_eco.toml --only slack --out build/signoff/NAME``.
 ``make signoff`` runs the view check after the sign-off command. The
-views of run 038 (commit 03f14b4), which ``make signoff`` built, are given
+views of run 045 (commit 7f8f3ea), which ``make signoff`` built, are given
 in the following table. None of them is committed.
 
 =============================== ================ ==============================
 file                            size (bytes)     content
 =============================== ================ ==============================
-``troyes_dpll.gds``             117,648,162      layout with the kit's cells
+``troyes_dpll.gds``             94,869,752       layout with the kit's cells
                                                  and SRAMs merged
-``troyes_dpll.lef``             179,313          abstract (section 2)
-``troyes_dpll.v``               12,460,138       routed netlist
-``troyes_dpll_slow.lib``        1,040,086        timing model, func, slow
-``troyes_dpll_typical.lib``     1,057,096        timing model, func, typical
-``troyes_dpll_fast.lib``        1,054,737        timing model, func, fast
-``troyes_dpll_slow.spef``       108,270,094      parasitics, slow (max RC)
-``troyes_dpll_typical.spef``    108,270,094      parasitics, typical
-``troyes_dpll_fast.spef``       108,270,094      parasitics, fast (min RC)
-``troyes_dpll_func.sdc``        233,512          func constraints
-``troyes_dpll_scan_shift.sdc``  1,168,804        scan shift constraints
+``troyes_dpll.lef``             172,833          abstract (section 2)
+``troyes_dpll.v``               12,053,682       routed netlist
+``troyes_dpll_slow.lib``        1,042,394        timing model, func, slow
+``troyes_dpll_typical.lib``     1,061,677        timing model, func, typical
+``troyes_dpll_fast.lib``        1,050,209        timing model, func, fast
+``troyes_dpll_slow.spef``       84,028,891       parasitics, slow (max RC)
+``troyes_dpll_typical.spef``    84,028,891       parasitics, typical
+``troyes_dpll_fast.spef``       84,028,891       parasitics, fast (min RC)
+``troyes_dpll_func.sdc``        1,307,592        func constraints
+``troyes_dpll_scan_shift.sdc``  1,163,716        scan shift constraints
 =============================== ================ ==============================
 
 The views are used as follows.
@@ -614,8 +628,10 @@ The views are used as follows.
   chip as asynchronous inputs. The ``scan_in`` arcs of the func models are
   unused, since ``scan_en`` holds the flops off them.
 * The SDC files hold the block's own constraints of each mode as the timer
-  read them on run 038, with reference pins on its registers, for timing
-  the block flat.
+  read them on run 045, with reference pins on its registers, for timing
+  the block flat. The func SDC removes the hold check from every register
+  to the ``SCD`` pins of the 8,220 scan flops, which it lists one by one,
+  since func holds ``scan_en`` at 0. Scan shift keeps that check.
 
 The view check times each corner's model at an empty top, in a session
 with only that corner loaded, and times the netlist view flat with the
@@ -637,62 +653,63 @@ of the views describes their func timing.
 The views of run 031 went through the check in run 036, which failed on
 38 AXI input setups at slow, 0.354 to 0.427 ns pessimistic, because
 placement had left most AXI port buffers over a millimetre from their pins
-(pin capacitance up to 0.461 pF). Release 1.2 places the port buffers at
-their pins for that reason.
+(pin capacitance up to 0.461 pF). Since release 1.2 the port buffers are
+placed at their pins for that reason.
 
-The check failed on the views of run 038 (commit 03f14b4) with six misses,
-all in the flat timing at slow. It read hold at ``ref_fine[6]`` to
-``ref_fine[11]``, the inputs of ``ref_clk[1]``, 0.063 ns better than
-sign-off (0.436 to 0.509 ns against 0.373 to 0.446 ns), where 50 ps is
-allowed. Its cause has not been traced. Every port, the phase and the
-insertions lay within their bounds at every corner, as the following table
-gives (the top's slack less sign-off's once both count from the same clock
-edge).
+The check passed on the views of run 045 (commit 7f8f3ea) with no miss.
+The flat timing read no input more than 50 ps better than sign-off at any
+corner. Every port, the phase and the insertions lay within their bounds at
+every corner, as the following table gives (the top's slack less
+sign-off's once both count from the same clock edge).
 
 ================================= ================== ================== ==================
 figure                            slow (ns)          typical (ns)       fast (ns)
 ================================= ================== ================== ==================
-sys_clk and ref_clk ports         -0.049 to +0.054   -0.031 to +0.034   -0.021 to +0.023
-AXI ports                         -0.247 to -0.242   -0.156 to -0.153   -0.104 to -0.103
-cfg_clk_o phase                   +0.010             +0.011             +0.010
-insertion, latest register        -0.004 to +0.009   -0.002 to +0.010   -0.000 to +0.010
+sys_clk and ref_clk ports         -0.012 to +0.011   -0.010 to +0.009   -0.005 to +0.003
+AXI ports                         -0.288 to -0.240   -0.178 to -0.147   -0.116 to -0.095
+cfg_clk_o phase                   -0.002             +0.002             +0.003
+insertion, latest register        -0.001 to +0.002   -0.000 to +0.002   +0.001 to +0.003
 ================================= ================== ================== ==================
 
-The check last passed on the views of release 1.0 (run 026, commit
-8f42520), before the flat timing was added, with the AXI ports 0.085 to
-0.222 ns pessimistic and every other figure within 0.010 ns.
+The views of release 1.2 (run 038) failed the check on the flat hold of
+``ref_fine[11:6]`` at slow, where hold repair had put delay cells between
+the pins and their port buffers. Release 1.3 keeps that wire free of them
+(section 2.2).
 
 11 Not checked
 ==============
 
-The whole sign-off ran on run 038 and passed (29 checks), with the frozen
+The whole sign-off ran on run 045 and passed (29 checks), with the frozen
 check against the floorplan of release 1.0, DRC on the main rules (the
 kit's extra rules and density were not run), LVS, antenna, IR drop, power,
 equivalence and the gate-level simulations. The project's timing
-comparison, schedule, utilization, shift and reset checks passed on the
-same layout. The view check failed on six ``ref_fine`` hold figures at
-slow (section 10), so ``make signoff`` ended with an error. The following
-was not checked.
+comparison (every compared endpoint within 30 ps of sign-off), view,
+utilization, shift and reset checks passed on the same layout. ``make
+signoff`` ended with an error on two of its checks. The schedule check
+missed release 1.3's insertion target at slow, 2.504 ns against 2.5 ns,
+which is inside the specification's 2.7 ns (Troyes-DPLL clock-skew
+schedule, section 5). The placement measurement found the logic of the
+sixteen reference inputs 519 to 807 um from their pins in the final
+layout, against its limit of 400 um. Both are targets of the release and
+not limits of the specification. The following was not checked.
 
-* The release bars were not run on releases 1.1 and 1.2. They passed on
-  release 1.0 (run 027).
+* The release bars were not run on release 1.3. They passed on release
+  1.2 (run 039).
 * The sign-off command's lock check found no lock to compare in the clean
-  checkout of run 038 and was not applicable.
+  clone of run 045 and was not applicable.
 * The floorplan check, which looks for cells and grid shapes in the
-  keep-out, was not run on the layout of run 038.
+  keep-out, was not run on the layout of run 045.
 * The windows at the pins of section 5.3 are of the views of views_dev
   (run 019), which predate the clock gates of run 017, the ECO stage of
-  run 020 and releases 1.1 and 1.2. The views of run 038 failed the view
-  check on the flat hold of ``ref_fine[11:6]`` at slow, those of run 031
-  failed it (run 036) and those of release 1.0 (run 026) passed it, as
-  section 10 gives.
+  run 020 and releases 1.1 to 1.3. The views of run 045 passed the view
+  check, which compares slacks and writes no windows.
 * DRC and LVS treat the SRAMs as black boxes, and the abstract was not
   placed or routed to at a chip, nor compared with the GDS.
 * No model of the scan shift mode was written. Shift timing at the chip
   rests on the scan_shift SDC.
 * Sign-off records an input's own path only where it is the worst at its
   register, so only 2 of the 73 AXI inputs have a func setup figure in
-  run 038 (section 5.2). The view check leaves the resets and ``scan_in``
+  run 045 (section 5.2). The view check leaves the resets and ``scan_in``
   out in func.
 * No metal-only change has been made with the spare cells, so the flow of
   section 9.3 is untried.
