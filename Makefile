@@ -86,7 +86,15 @@ mutant-proof-block_hold: PROOF_JOBS := 4
 # MAKEFLAGS is cleared because under make -j sby takes its processes from
 # make's job slots instead of its own -j, and the block-hold proof then
 # waits for slots that the other parts hold.
-$(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%:
+# The proofs read the RTL with its written clock gates turned into enables
+# (tests/formal/ungate.py), since they run on one clock.
+FORMAL_RTL := build/formal/rtl
+
+$(FORMAL_RTL)/done: $(wildcard rtl/*.sv) tests/formal/ungate.py
+	python3 tests/formal/ungate.py $(FORMAL_RTL) $(wildcard rtl/*.sv)
+	touch $@
+
+$(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%: $(FORMAL_RTL)/done
 	cd tests/formal && MAKEFLAGS= sby -f -j $(PROOF_JOBS) --prefix $(CURDIR)/build/formal/$* $*.sby
 
 signoff-function:

@@ -62,23 +62,23 @@ kit_boxes.sv
 block_hold_check.sv
 block_hold_bind.sv
 ../cases/block_hold_x12_open.sv
-../../rtl/clock_buffer.sv
-../../rtl/clock_gate.sv
-../../rtl/clock_mux.sv
-../../rtl/sync_cell.sv
-../../rtl/reset_sync.sv
-../../rtl/sram_256x64.sv
-../../rtl/sram_256x48.sv
-../../rtl/sram_256x32.sv
-../../rtl/dpll_clock_reset.sv
-../../rtl/dpll_time_counter.sv
-../../rtl/dpll_phase_detector.sv
-../../rtl/dpll_freq_monitor.sv
-../../rtl/dpll_axi_slave.sv
-../../rtl/dpll_registers.sv
-../../rtl/dpll_mult24.sv
-../../rtl/dpll_accumulator.sv
-../../rtl/dpll_datapath.sv
-../../rtl/dpll_sequencer.sv
-../../rtl/dpll_synth_port.sv
-../../rtl/troyes_dpll.sv
+../../build/formal/rtl/clock_buffer.sv
+../../build/formal/rtl/clock_gate.sv
+../../build/formal/rtl/clock_mux.sv
+../../build/formal/rtl/sync_cell.sv
+../../build/formal/rtl/reset_sync.sv
+../../build/formal/rtl/sram_256x64.sv
+../../build/formal/rtl/sram_256x48.sv
+../../build/formal/rtl/sram_256x32.sv
+../../build/formal/rtl/dpll_clock_reset.sv
+../../build/formal/rtl/dpll_time_counter.sv
+../../build/formal/rtl/dpll_phase_detector.sv
+../../build/formal/rtl/dpll_freq_monitor.sv
+../../build/formal/rtl/dpll_axi_slave.sv
+../../build/formal/rtl/dpll_registers.sv
+../../build/formal/rtl/dpll_mult24.sv
+../../build/formal/rtl/dpll_accumulator.sv
+../../build/formal/rtl/dpll_datapath.sv
+../../build/formal/rtl/dpll_sequencer.sv
+../../build/formal/rtl/dpll_synth_port.sv
+../../build/formal/rtl/troyes_dpll.sv
