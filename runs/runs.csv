@@ -43,3 +43,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,cells
 042,2026-12-21,da25009,eco,-0.045,-0.048,0.146,,0 (router),,,"release 1.3 first make signoff on a clean clone: stopped in the schedule slack script (no timed hold path at u_monitor A_ADDR); the ECO had moved u_monitor's clock tap onto ref_clk[0]'s insertion chain; gains read data through 17 buffers behind the synthesizer box (-0.045 ns at slow); sign-off not run"
 043,2026-12-21,e44a2dd,signoff,0.157,0.000,0.145,10,0,1122379,67076,"release 1.3 clean make signoff: SIGNOFF PASS troyes_dpll_1v3 (29 checks); view check 8 misses (synth_status hold at slow, flat 66 ps better: port buffers 240 to 274 um off the synthesizer pins, pushed out of the unit's box, and flat timing reading the SDC before the wires); reference inputs 546 to 838 um from their pins (listed); 37.71 mW (clock 17.11); insertion 2.421 ns; hold buffers 964 cells 0.86%"
 044,2026-12-21,39e92ad,signoff,0.075,0.000,0.126,16,0,1122787,66047,"release 1.3 clean make signoff with port buffers at their pins: SIGNOFF PASS troyes_dpll_1v3 (29 checks); setup at slow +0.075 ns on ref_clk11 fine codes behind an oversized delay cell; clock slew 66.2 ps at typical on a size-4 leaf in the synthesizer strip; insertion 2.496 ns; view check 8 misses (synth_status setup at typical, flat timing read the SDC before the wires; passes when corrected); 37.07 mW (clock 16.55); hold buffers 1067 cells 0.96%"
+045,2026-12-21,7f8f3ea,signoff,0.124,0.000,0.126,16,0,1122809,66047,"release 1.3: clean make signoff SIGNOFF PASS troyes_dpll_1v3 (29 checks; frozen 0 changes); 37.08 mW (clock 16.56) against 57.83; view check 0 misses; insertion 2.504 ns, 4 ps over the release's 2.5 ns (listed); reference inputs 545 to 836 um from their pins (listed); hold buffers 1067 cells 0.96%; clock slew 56.8 ps; scan-sim and x-sim pass; mutants 29 of 30 and 19 of 20"
+046,2026-12-21,7f8f3ea,release,0.124,0.000,0.126,16,0,1122809,66047,signoff run --release on the layout of run 045: SIGNOFF PASS troyes_dpll_1v3 with 30 checks (record 18 of 18)

@@ -47,3 +47,19 @@ troyes_dpll_1v2,synth_cells,54326
 troyes_dpll_1v2,timed_endpoints,35477
 troyes_dpll_1v2,update_slack_cycles,0
 troyes_dpll_1v2,wire_length_um,8.05753e+06
+troyes_dpll_1v3,bench_channels,8
+troyes_dpll_1v3,bench_update_cycles,1024
+troyes_dpll_1v3,cell_area_um2,1.12281e+06
+troyes_dpll_1v3,core_area_um2,3.37984e+06
+troyes_dpll_1v3,die_area_um2,3.39535e+06
+troyes_dpll_1v3,excepted_endpoints,17810
+troyes_dpll_1v3,exceptions,18
+troyes_dpll_1v3,hold_slack_ns,0.082361
+troyes_dpll_1v3,max_delays_ns,15.5
+troyes_dpll_1v3,period_ns,7.5
+troyes_dpll_1v3,power_mw,37.0803
+troyes_dpll_1v3,setup_slack_ns,0.124408
+troyes_dpll_1v3,synth_cells,52436
+troyes_dpll_1v3,timed_endpoints,35537
+troyes_dpll_1v3,update_slack_cycles,0
+troyes_dpll_1v3,wire_length_um,5.68879e+06
