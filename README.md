@@ -11,48 +11,168 @@ AXI4-Lite. The block is one hardened level in IHP SG13G2 with eight
 single-port SRAMs, taken from SystemVerilog to layout at 133 MHz with full
 scan, inferred clock gates and a written clock-skew schedule.
 
-<img src="doc/images/routed.png" alt="Routed layout of release 1.2, clock wires drawn" width="480">
+<img src="doc/images/routed.png" alt="Routed layout of release 1.3, clock wires drawn" width="480">
 
-**Release 1.2 is signed off.** `make signoff` from a clean checkout of commit
-03f14b4, with an empty build folder and an empty HOME, gave `SIGNOFF PASS
-troyes_dpll_1v2` (29 checks passed; lock, rebuilt, levels, faults and record
-not applicable) in 55 minutes (run 038). Every project script passed except
-the view check of the hand-off views at an empty top, which misses on six
-`ref_fine` inputs by 13 ps over its own tolerance (listed below). The release
-run on the same layout (`make release`) gave `SIGNOFF PASS` with 30 checks,
-the record among them (run 039). The table of targets gives the figures of
-run 038.
+**Release 1.3 is signed off.** `make signoff` from a clean checkout of commit
+7f8f3ea, with an empty build folder and an empty HOME, gave `SIGNOFF PASS
+troyes_dpll_1v3` (29 checks passed; lock, rebuilt, levels, faults and record
+not applicable) in 56 minutes (run 045). Of the project's scripts run by `make signoff`, the schedule check
+misses release 1.3's 2.5 ns insertion target by 4 ps (2.504 ns) and the
+placement measurement misses on the sixteen reference inputs, both listed
+below, and every other script passed, the view check among them with 0
+misses. The release
+run on the same layout (`make release`) gave `SIGNOFF PASS` with 30 checks, the record among them (run 046). The
+table of targets gives the figures of run 045. Release 1.3 changes no
+function of release 1.2: it recovers power and margin in the layout.
 
 | release | commit | run | verdict | what changed |
 |---|---|---|---|---|
 | 1.0 | 8f42520 | 026, 027 | `SIGNOFF PASS` (29 checks), release run `SIGNOFF PASS` (30) | first release |
 | 1.1 | 07bf3e4 | 031, 032 | `SIGNOFF PASS` (29 checks), release run `SIGNOFF PASS` (30) | holdover estimator (covariance arithmetic, meaning of p and of the phase alarm, lock-time terms), one-hot operand selects, 780 spare cells; same outline, pins, macros, grid and skew schedule |
 | 1.2 | 03f14b4 | 038, 039 | `SIGNOFF PASS` (29 checks), release run `SIGNOFF PASS` (30) | holdover estimator for slow references and real drift (fine word of f, d in 2^-32 FW units per update, covariance step of 2^15 updates, p from the last edge), RTL in `rtl/`, port buffers at their pins, a tree behind every clock gate, tap chains trimmed; same outline, pins, macros, grid and skew schedule |
+| 1.3 | 7f8f3ea | 045, 046 | `SIGNOFF PASS` (29 checks), release run `SIGNOFF PASS` (30) | power from 57.8 to 37.1 mW with the function of 1.2: placement with the 1.0 pins fixed and the synthesizer port at its pins, 30 clock gates written in the RTL (4,837 of 8,220 flops gated), tree cells of sizes 2 to 8 under a size-16 root, scan chains in leaf order, oversized hold cells stepped down; same outline, pins, macros, grid and skew schedule |
 
-| target | limit | measured (run 038, commit 03f14b4) |
+| target | limit | measured (run 045, commit 7f8f3ea) |
 |---|---|---|
-| sys_clk setup, func, slow corner, 5% OCV, 0.2 ns uncertainty | WNS >= 0 at 7.5 ns | +0.112 ns, TNS 0 (typical +0.643, fast +0.881) |
-| hold, func, slow, typical and fast | >= 0 | +0.369, +0.199, +0.118 ns |
-| setup and hold, scan_shift | >= 0 | setup +8.766 ns; hold +0.318, +0.191, +0.129 ns |
-| flow timing against sign-off | worst 20 setup and hold endpoints within 30 ps | within 24 ps at every mode and corner |
+| sys_clk setup, func, slow corner, 5% OCV, 0.2 ns uncertainty | WNS >= 0 at 7.5 ns | +0.124 ns, TNS 0 (typical +0.624, fast +0.851) |
+| hold, func, slow, typical and fast | >= 0 | +0.342, +0.205, +0.126 ns |
+| setup and hold, scan_shift | >= 0 | setup +8.907 ns; hold +0.186, +0.130, +0.082 ns |
+| flow timing against sign-off | worst 20 setup and hold endpoints within 30 ps | within 14 ps at every mode and corner |
 | update interval at 8 channels | 96 x 8 + 256 = 1,024 cycles | 1,024 cycles (bench `workload`) |
-| synthesized cells | planned 30,000, corrected to 55,000; ceiling 60,000 | 54,326 (50,173 without buffers and ties) |
-| utilization | 52% at the floorplan | 58.7% routed |
+| synthesized cells | planned 30,000, corrected to 55,000; ceiling 60,000 | 52,444 (48,351 without buffers and ties) |
+| utilization | 52% at the floorplan | 57.3% routed |
 | outline | 1.6:1, at most 3,470,000 um2 | 2330.40 x 1456.98 um, 3,395,346 um2, that of release 1.0 |
 | north-east keep-out | W/4 x H/3, empty | empty of cells and grid, and a placement and routing blockage on every layer (floorplan check on the placed layout in CI) |
-| sys_clk insertion delay, slow | 2.7 ns | 2.670 ns (mean 2.442 ns) |
-| skew among unscheduled registers | 0.6 ns | 0.395 ns slow, 0.249 typical, 0.174 fast |
-| scheduled arrivals | within 1.0 ns of nominal, routed within 150 ps of the schedule | -0.81 to -0.90 ns derived at slow; every group within 85 ps of its target at every corner |
-| hold buffers | under 8% of standard-cell area | 1,514 cells, 1.25% |
-| spare cells | about 1% of standard-cell area | 61 groups, 793 cells, 10,404 um2, 1.00% |
+| sys_clk insertion delay, slow | 2.7 ns (release 1.3: 2.5 ns) | 2.504 ns (mean 2.298 ns), 4 ps over release 1.3's 2.5 ns (listed) |
+| skew among unscheduled registers | 0.6 ns | 0.336 ns slow, 0.222 typical, 0.161 fast |
+| scheduled arrivals | within 1.0 ns of nominal, routed within 150 ps of the schedule | -0.82 to -0.94 ns routed at slow; every group within 43 ps of its target at every corner |
+| hold buffers | under 8% of standard-cell area (release 1.3: 0.8%) | 1,067 cells, 0.96% (release 1.3's 0.8% missed, listed); none between a port and its buffer |
+| spare cells | about 1% of standard-cell area | 60 groups, 780 cells, 10,233 um2, 1.01% |
 | signal layers | Metal1 to Metal5 | 0 router violations, 0 antenna faults |
-| slew, capacitance, fanout | Liberty's and the SDC's | met; clock slew at registers 49.3 ps at typical (limit 150) |
-| static IR drop | 3% per rail | 0.039% VDD, 0.057% VSS at 57.8 mW, ideal supplies on every TopMetal1 pin |
+| slew, capacitance, fanout | Liberty's and the SDC's | met; clock slew at registers 56.8 ps at typical (limit 150; release 1.3: 60) |
+| static IR drop | 3% per rail | 0.038% VDD, 0.032% VSS at 37.1 mW, ideal supplies on every TopMetal1 pin |
 | DRC, LVS | clean | 0 DRC markers (extra rules and density left out), LVS 12 of 12 |
-| equivalence, netlists against RTL | proved | sign-off `equiv` and `rtl`; the equivalence checker in CI on the placement |
-| testbench, coverage, mutants | 12 runs, 90% lines and branches, 85% of 30 and 70% of 20 mutants | 12 runs and `slow_drift` pass; 99.0% lines, 98.2% branches; 30 of 30 and 18 of 20 mutants |
+| equivalence, netlists against RTL | proved | sign-off `equiv` and `rtl`; the equivalence checker in CI on the placement; the 1.3 RTL against 1.2's (`make rtl-equivalence`) |
+| testbench, coverage, mutants | 12 runs, 90% lines and branches, 85% of 30 and 70% of 20 mutants | 12 runs and `slow_drift` pass; 99.0% lines, 98.2% branches; 29 of 30 and 19 of 20 mutants |
 | scan shift and four-state reset simulation | every chain, no unknown control output | 8 chains, 8,220 flops, 0 wrong bits; no unknown after reset |
-| hand-off views at an empty top | every port within the view check's tolerances | 6 misses: `ref_fine[6..11]` hold at slow, flat 63 ps better than sign-off against 50 ps allowed |
+| hand-off views at an empty top | every port within the view check's tolerances | 0 misses (1.2: six `ref_fine` hold misses) |
+| power on the workload, typical | release 1.3: at most 46 mW, clock's share stated | 37.08 mW, clock 16.56 mW (tree, test clock muxes and gates) |
+| interface logic against its pins (centroid) | release 1.3: within 400 um | AXI slave and register file 347 um, synthesizer port 82 um; reference inputs 545 to 836 um (missed, listed) |
+| global-route overflow | release 1.3: under 1,000 tracks | 16 tracks |
+
+## Release 1.3
+
+Release 1.3 recovers the power and the margins that release 1.2 gave away
+in its layout (run 038: 57.8 mW on the workload, 31.0 mW of it in the clock,
+2.670 ns of insertion at slow, 1.25% of hold buffers, 1,504 tracks of
+global-route overflow and six view-check misses). The testbench of 1.2 is
+locked, and every bench run of 1.2 passes unchanged on the 1.3 RTL. The
+power plan comes first, in plan section 14: the power of release 1.2 by
+class, the flops behind a gate and those without, and each measure with
+the saving that it was expected to give. A reviewer who had not written it
+found ten faults in it (doc/design_review.rst, section 6), and each is
+answered there from the release sign-off.
+
+The measures are the following:
+
+* **Placement that follows the pins.** The pins, pin order and outline of
+  release 1.0 are fixed before the first global placement, which now reads
+  them, and the port nets and buffers are kept. The synthesizer port is
+  held in a strip between the history pair's halo and its east pins, and
+  its port buffers join it there. The AXI channel that stopped the ECO's
+  route in run 037 routed clean in every trial.
+* **Clock gating.** 30 clock gates written in the RTL put the banks behind
+  the reset synchronizer's test bypass behind a gate: 4,837 of 8,220 flops
+  are gated (1.2: 3,188), with the scan-enabled gate and its test enable on
+  `scan_en` (plan section 11.1). The 1.3 RTL is proved equivalent to 1.2's
+  at every output with `test_mode` and `scan_en` at 0 (`make
+  rtl-equivalence`, run 040).
+* **Clock tree.** Below a size-16 root the sys_clk tree is built of sizes 2
+  to 8, a compact bank of eight or fewer gets one leaf cell sized by its
+  span, wider banks and the reference trees keep size 16, and the built
+  trees are held while the scan clock's feed is built. The ECO rounds size
+  up a leaf that leaves a register clock pin slower than 90 ps at slow.
+* **Hold.** The scan chains are reordered by clock leaf after the tree.
+  Func no longer checks hold at the scan data pins, which the kit checks
+  whatever the scan enable is (the proof stands in the func SDC), and a
+  third ECO round steps down the delay cells that leave a path under the
+  setup margin with hold to spare.
+
+### Release note
+
+For an integrator, nothing changes at the ports or registers: pins, their
+edges and places, clocks, budgets, the views' pin sets and the register
+map are those of release 1.2, and CONFIG still reads version 1, since the
+function is that of 1.2. The views' timing changes with the layout: the
+port slacks, latencies and insertion of doc/integration.rst and
+doc/schedule.rst are those of run 045. The clock arrives about 0.15 ns earlier at
+slow, and the power on the workload is 37.08 mW against 57.8 mW.
+
+### Power by class
+
+The power of both releases by class is given in the following table
+(`make measure-power`; plan section 14.4 for the tree and the gates).
+
+| class | 1.2, run 038 (mW) | 1.3, run 045 (mW) |
+|---|---|---|
+| clock tree buffers and their wires | 30.10 | 15.60 |
+| test clock muxes | 0.02 | 0.02 |
+| clock gates | 0.85 | 0.94 |
+| register clock pins | 22.79 | 17.38 |
+| register outputs | 0.63 | 0.37 |
+| combinational logic | 3.11 | 2.45 |
+| memories | 0.31 | 0.31 |
+| leakage | 0.02 | 0.02 |
+| total | 57.83 | 37.08 |
+| clock's share (tree, muxes and gates) | 30.97 | 16.56 |
+
+### Layout
+
+<img src="doc/images/placed_units.png" alt="Placement of release 1.3, interface units in colour" width="480"> <img src="doc/images/placed_units_1v2.png" alt="Placement of release 1.2, interface units in colour" width="480">
+
+The placement of release 1.3 (left) and of release 1.2 (right), rebuilt from
+its commit, with the interface units in colour (`make picture-units`). The
+distances of each unit from its pins are given in the following table
+(`make measure-placement`, placed layouts).
+
+| unit | 1.2 centroid, farthest flop (um) | 1.3 centroid, farthest flop (um) |
+|---|---|---|
+| AXI slave and register file | 254, 1,129 | 347, 1,229 |
+| synthesizer port | 1,269, 1,941 | 82, 343 |
+| reference inputs 0 to 15 | 499 to 763, up to 1,566 | 545 to 836, up to 1,423 |
+
+By this measure the AXI slave and register file of release 1.2 already
+stood within 400 um of the AXI pins' centre. In release 1.3 they stand
+93 um farther, still within the target, and the synthesizer port, which
+stood 1.27 mm from its pins, stands 82 um from them.
+
+<img src="doc/images/congestion_1v3.png" alt="Global-route overflow of release 1.3" width="480"> <img src="doc/images/congestion_1v2.png" alt="Global-route overflow of release 1.2" width="480">
+
+Global routing of release 1.3 (left) ends 16 tracks over the adjusted
+capacity, against 1,504 in release 1.2 (right), whose overflow lay in a
+band over the datapath and in the AXI channel (`scripts/congestion_map.py`).
+Detailed routing and every ECO round closed with no violation.
+
+### Trades
+
+Every figure of run 038's table holds or improves except the following,
+each named with its reason.
+
+| figure | 1.2 (run 038) | 1.3 (run 045) | reason |
+|---|---|---|---|
+| setup, func, typical and fast | +0.643, +0.881 ns | +0.624, +0.851 ns | the toggle registers of the reference inputs are aimed 15 ps later against their samplers, for hold at fast (run 041), and the toggle window now binds at these corners; slow, the binding corner, gains 12 ps |
+| hold, func, slow | +0.369 ns | +0.342 ns | now on the byte masks of `u_gains` behind the early SRAM clock; fast, the binding corner, gains 8 ps |
+| hold, scan_shift, slow, typical and fast | +0.318, +0.191, +0.129 ns | +0.186, +0.130, +0.082 ns | func no longer checks hold at the scan data pins, so func's 0.12 ns margin no longer pads the chains, and shift repair pads them to its own 0.05 ns; hold cells on scan inputs fell from 760 to 201 |
+| clock slew at registers, typical | 49.3 ps | 56.8 ps | tree cells of sizes 2 to 8 below the root; within release 1.3's 60 ps |
+| mutants, all | 30 of 30 | 29 of 30 | the clock of a reference output bank's new written gate, inverted, survives every bench run (listed) |
+| spare cells | 61 groups, 793 cells | 60 groups, 780 cells | the grid's pitch follows the standard-cell area, 1.01% of it |
+
+### Open in release 1.3
+
+The items that release 1.3 leaves open are the first six of the list under
+"Status" below: the insertion delay 4 ps over the release's 2.5 ns, a
+surviving mutant, the hold-buffer share over 0.8%, the reference inputs'
+placement, the banks left ungated and the reference output gates' enable.
 
 ## Release 1.2
 
@@ -215,18 +335,19 @@ them as strict expected failures of its 1.0 arithmetic.
 
 ## Layout
 
-The layouts of releases 1.1 and 1.2 are built in `build/troyes_dpll_eco/`
-from the floorplan of release 1.0, which both keep. That floorplan is built by release
+The layouts of releases 1.1 to 1.3 are built in `build/troyes_dpll_eco/`
+from the floorplan of release 1.0, which all keep. That floorplan is built by release
 1.0's own make in its tree (`make start-floorplan`, in
 `build/releases/1v0/build/troyes_dpll/`). Outline, core, rows, pins,
 macros and blockages are read from its `1_floorplan.def`, and the scan
 swap, the power grid, placement, clock tree with the same skew schedule, routing and the ECO
 stage run the scripts of 1.0; the ECO stage runs twice, the second time on
-the first round's extracted wires, and the repair prices period higher
-against area (run 030, tools/README.rst). After placement about 1% of the
+the first round's extracted wires, and a third round steps down oversized
+hold delay cells on the second round's (run 044). The repair prices period
+higher against area (run 030, tools/README.rst). After placement about 1% of the
 standard-cell area is added as spare cells for later metal-only fixes
 (section "Spare cells" below). Its sign-off configuration is
-`signoff/troyes_dpll_eco.toml`, under the name of the release (`troyes_dpll_1v2`), with the
+`signoff/troyes_dpll_eco.toml`, under the name of the release (`troyes_dpll_1v3`), with the
 same limits and a frozen table that holds ports, pins, pin order and
 outline to the 1.0 floorplan. The frozen table cannot hold the macros'
 places, because its placement key covers every cell of the start, and the
@@ -243,7 +364,10 @@ The make targets are given in the following table.
 | `make check-floorplan`, `make equivalence`, `make early` | the floorplan check, the equivalence check of the placed netlist against `rtl/` and the early sign-off on the placed layout |
 | `make signoff` | every stage, `signoff run` on `signoff/troyes_dpll_eco.toml` (recorded), the project's measurements, scan and reset simulations |
 | `make release` | the release bars on that layout |
-| `make eco-netlist-diff`, `make eco-layout-diff` | the netlist and the placed layout (`LAYOUT_STAGE=6_final`: the final one) against those of the previous release, 1.1 unless `PREVIOUS` names another, taken from its rebuilt tree and written to `build/troyes_dpll_eco/` |
+| `make eco-netlist-diff`, `make eco-layout-diff` | the netlist and the placed layout (`LAYOUT_STAGE=6_final`: the final one) against those of the previous release, 1.2 unless `PREVIOUS` names another, taken from its rebuilt tree and written to `build/troyes_dpll_eco/` |
+| `make rtl-equivalence` | the RTL in `rtl/` against that of release 1.2's commit at every output, with `test_mode` and `scan_en` at 0 |
+| `make measure-power`, `make measure-gates`, `make measure-placement` | sign-off's power by class, each clock gate's open cycles and its flops' power, and each interface unit's distance from its pins, on the layouts and sign-off run as they stand |
+| `make picture`, `make picture-units` | the placed and routed layout pictures, and the placement with the interface units in colour |
 | `make release-tree RELEASE=1.0` | the tree of a release's commit in `build/releases/1v0/` |
 | `make release-rebuild RELEASE=1.0` | that tree's own `make signoff` |
 | `make start-floorplan` | the 1.0 floorplan and grid in the 1.0 tree |
@@ -274,16 +398,35 @@ The integration notes say how a metal-only fix would use them.
 ## Status
 
 Closed: the specification, the reference model with a floating-point
-reference of the estimator, the RTL of release 1.2 in `rtl/` (earlier
+reference of the estimator, the RTL of release 1.3 in `rtl/` (earlier
 releases rebuilt from their commits), the self-checking testbench, the
 constraints of both modes, synthesis with clock gating, floorplan and power
 grid, scan with eight chains, placement, spare cells, the clock tree with
 its skew schedule (doc/schedule.rst), routing, the ECO stage on extracted
-wires, GDS, the hand-off views with their check at an empty top, and the
-integration notes (doc/integration.rst).
+wires, GDS, the hand-off views with their check at an empty top, the
+integration notes (doc/integration.rst) and the power plan (plan section
+14).
 
 Open, each listed in `signoff/pending`:
 
+* The sys_clk insertion delay at slow is 2.504 ns, 4 ps over release
+  1.3's 2.5 ns (the specification's 2.7 ns holds), on the synthesizer
+  port's last-word bank at the far end of its strip; the clock leaf sizing
+  that holds the clock slew at 60 ps added about 8 ps there.
+* Mutant 10 of sign-off's mutant run, the clock inverted at the written gate
+  of reference 10's output bank, survives every bench run (29 of 30 caught;
+  release 1.2: 30 of 30). The bench is locked for this release.
+* Hold buffers take 0.96% of the standard-cell area (1,067 cells) against
+  release 1.3's 0.8% (release 1.2: 1.25%), after three attempts (runs 041 to
+  044); the SRAM write data and register D inputs hold the rest.
+* The reference inputs' logic stands 545 to 836 um from its pins against
+  400 um; boxes at the west pins broke their paths at placement (run 041).
+* 1,478 flops with enables stay ungated (the cfg_clk register file and AXI
+  slave, the gains access and the reference domains), since their written
+  gates were not proved equal to release 1.2 (design review P9).
+* The 16 reference output gates are open in 57% of the workload's cycles,
+  because a disabled input's bank is cleared in every cycle; a gate that
+  closes once the bank is cleared would save about 3 mW (design review P1).
 * The review of the 1.2 estimator (doc/design_review.rst, section 5) left
   three findings open. With FW noise the drift estimate stalls at a noise
   floor far above the smallest drift that the plan states (S2, serious: at
@@ -297,20 +440,6 @@ Open, each listed in `signoff/pending`:
   with its fine word cannot be reached in a bench run (over 2 x 10^5
   updates), and the block-hold proof takes the two Q2 / 3 products from the
   multipliers rather than proving them.
-* The view check of the hand-off views at an empty top fails on six
-  inputs, `ref_fine[6]` to `ref_fine[11]` (reference 1's fine code): at slow
-  the netlist view timed flat reads their hold 63 ps better than sign-off,
-  over the 50 ps that the check allows. Hold repair put a delay cell between
-  each pin and its port buffer, on the pin's side. Every other port agrees,
-  the AXI inputs among them, which missed in release 1.1 (run 036).
-* Power on the workload is 57.8 mW, 31.0 mW of it in the clock tree, above
-  release 1.1's 56.2 mW (section "Margins given away in release 1.1"). The
-  insertion delay at slow, 2.670 ns, is 30 ps from its limit.
-* Global routing ends 1,504 tracks over the adjusted capacity (release 1.1:
-  2,128, release 1.0: 1,670), although detailed routing closes with no
-  violation. Fixing the 1.0 pins, which run 035 found would undo the
-  upside-down placement that 1.1 and 1.2 share, crowded the AXI channel
-  until the ECO's detailed route no longer closed (run 037).
 * The IR-drop figure assumes ideal supplies at the block's TopMetal1 pins,
   so the chip's own drop must be budgeted on top of it.
 * The CONFIG register still reads version 1, so software cannot tell the
@@ -324,7 +453,9 @@ The test command is
 
 which runs the slot-table check of the reference model, the model's tests,
 every bench run of the release's cases, the formal proofs of the mutants
-that no run can catch and of the estimator's block hold, and the sign-off
+that no run can catch and of the estimator's block hold (on a view of the
+RTL whose written clock gates are enables, with scan_en at 0, from
+`tests/formal/ungate.py`, since the proofs run on one clock), and the sign-off
 command's lock, design, bench, mutant and coverage checks.
 It checks the RTL in `rtl/`. CI (`.ci/run`) runs its parts side by side
 with the flow through placement, the floorplan check, the equivalence check
@@ -343,17 +474,21 @@ redone only when the content of its inputs changes. `make signoff`
 rebuilds every stage, and the 1.0 floorplan and grid that it starts from,
 and runs the sign-off command (recorded) and the project's own scripts:
 flow timing against sign-off's, routed arrivals against the schedule,
-insertion delay and skew, utilization and hold-buffer area, the scan shift
-simulation through every chain and the four-state reset simulation. Every
+insertion delay and skew (insertion held to release 1.3's 2.5 ns),
+utilization and hold-buffer area, power by class, the interface units'
+distance from their pins, the scan shift simulation through every chain and
+the four-state reset simulation. Every
 step after the stages runs even after a failed one, and `make -n signoff`
 only prints them. `make release` applies the release bars to that layout.
 
-`rtl/` holds the RTL of the release being made, release 1.2. An earlier release is rebuilt from its commit in
+`rtl/` holds the RTL of the release being made, release 1.3. An earlier release is rebuilt from its commit in
 the release table above, which the Makefile holds too. `make release-tree
 RELEASE=1.0` writes the tree of commit 8f42520 into `build/releases/1v0/`
-(release 1.1 into `build/releases/1v1/`), and `make release-rebuild
+(release 1.2 into `build/releases/1v2/`), and `make release-rebuild
 RELEASE=1.0` runs that tree's own `make signoff` there, with its build
-folder inside the tree. A tree that exists is not written again, and it
+folder inside the tree. A tree's make gets the repository's history
+through GIT_DIR, since releases 1.1 to 1.3 write the 1.0 tree inside their
+own for the floorplan. A tree that exists is not written again, and it
 must still hold its commit's files. The commit must be in the clone's
 history, and a shallow clone fetches the rest of the history from its
 remote.
