@@ -461,8 +461,8 @@ It checks the RTL in `rtl/`. CI (`.ci/run`) runs its parts side by side
 with the flow through placement, the floorplan check, the equivalence check
 of the placed netlist against the RTL and the early sign-off on the placed
 layout. Every step runs even after a failed one. On a clean clone of
-6288640 with an empty HOME, CI passed in 14 minutes (819 s) while other
-runs shared the machine, and its longest step is the block-hold proof. The
+5e7a5b1 with an empty HOME and a bare PATH, CI passed in 13 minutes
+(799 s), and its longest step is the block-hold proof. The
 flow needs the commit of release 1.0 in the clone's history, since it
 starts from that release's floorplan, and CI says so and fails when the
 commit is missing.
