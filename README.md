@@ -139,7 +139,7 @@ distances of each unit from its pins are given in the following table
 |---|---|---|
 | AXI slave and register file | 254, 1,129 | 347, 1,229 |
 | synthesizer port | 1,269, 1,941 | 82, 343 |
-| reference inputs 0 to 15 | 499 to 763, up to 1,566 | 545 to 836, up to 1,423 |
+| reference inputs 0 to 15 | 506 to 778, up to 1,566 | 545 to 836, up to 1,423 |
 
 By this measure the AXI slave and register file of release 1.2 already
 stood within 400 um of the AXI pins' centre. In release 1.3 they stand
