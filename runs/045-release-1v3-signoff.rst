@@ -110,3 +110,19 @@ reference output gates 57.4% (``make measure-gates``).
 The release bars ran on this layout in run 046. The kit's extra DRC rules
 and density were not run, and the surviving mutant (the clock inverted at
 reference 10's output gate) has no bench run that catches it.
+
+5 Seen and not acted on
+=======================
+
+The following were read in this run's logs and layout and left as they
+are. The third ECO round's summary line reads setup after the func step
+and before scan shift stepped four of its cells back up, so it gives
++0.153 ns where the final timing reads +0.124 ns. The second round read
++0.161 ns after its repair, and the extraction of its reroute +0.074 ns.
+The first round's shift hold repair placed 269 cells although it found two
+endpoints under its margin. 866 cells of size 16 remain in the sys_clk
+tree, those of the wide banks and the reference output banks. The buffers
+that the flow inserts on scan_en, rst_n and scan_clk are resized by repair
+and are not kept at their pins. Any change to the ECO stage's round script
+reruns the flow from the floorplan, because that script is among the
+inputs of every stage.
