@@ -173,18 +173,24 @@ k    name       contents
 6, 7 ILIM       integrator limit (wide pair)
 8    A          [23:0] converts D / 2^16, the frequency of the reference
                 less that of the output, into p per update, Q8.16
-9    A2         [23:0] A^2 / 2^16, Q8.16, signed; it holds that value only
-                for ``|A|`` up to 741,455 (A = 2^20 would give 0)
+9    A2         not used from release 1.4, which forms
+                ``min((A * A) >>> 16, 2^23 - 1)`` from A in every update;
+                a write is kept and reads back as written. Up to release
+                1.3: [23:0] A^2 / 2^16, Q8.16, signed, which holds that
+                value only for ``|A|`` up to 741,455
 10   Q0         process noise of P00 per prediction-only or HOLD update, in
                 its units (var(p) / 2^32)
 11   Q1         process noise of f per step of 2^15 updates, FW units
-                squared; Q1 = q1 x 2^96 x 2^15 / N for a fractional-frequency
-                variance q1 added per second at N updates per second (Q1 = 1
-                is q1 = 5.0 x 10^-29 at eight channels)
-12   Q2         process noise of d per step, 2^-30 FW units squared per
-                update squared; Q2 = q2 x 2^126 x 2^15 / N^3 for a drift
-                variance q2 (per second squared) added per second (Q2 = 1 is
-                q2 = 7.9 x 10^-28 at eight channels)
+                squared, in every release; Q1 = q1 x 2^96 x 2^15 / N for a
+                fractional-frequency variance q1 added per second at N
+                updates per second (Q1 = 1 is q1 = 5.0 x 10^-29 at eight
+                channels)
+12   Q2         process noise of d per step, 2^-42 FW units squared per
+                update squared from release 1.4; Q2 = q2 x 2^138 x 2^15 / N^3
+                for a drift variance q2 (per second squared) added per second
+                (Q2 = 1 is q2 = 1.9 x 10^-31 and 2^32 - 1 is 8.2 x 10^-22 at
+                eight channels). Up to release 1.3 the unit is 2^-30, with
+                2^126 in place of 2^138 (Q2 = 1 is 7.9 x 10^-28)
 13   R          FW measurement noise, FW units squared, at least 1
                 (R = (s x 2^48)^2 for a fractional-frequency deviation s)
 14   PLIM       phase alarm limit, compared in HOLD with ``|p| >>> 16`` plus
@@ -195,11 +201,16 @@ k    name       contents
 15   AVG_LOG    [2:0] averaging interval, 2^AVG_LOG tracking updates
 ==== ========== ==============================================================
 
-A and A2 are separate words and are read in every update, so an update
-between their two writes uses the new A with the old A2, and p keeps the
-terms summed with the old A. A, A2 and PLIM must therefore be changed only
-while the channel is disabled or in LOCK with a tracked reference, where p
-restarts from 0 at the next edge.
+The units of Q2 and the use of A2 changed in release 1.4, and Q1 kept its
+unit. Software tells the releases apart by the version field of CONFIG.
+
+From release 1.4 an update takes A and A2 from one read of A, so no update
+mixes two values of A. p keeps the terms summed with the old A, and A and
+PLIM must therefore be changed only while the channel is disabled or in LOCK
+with a tracked reference, where p restarts from 0 at the next edge. Up to
+release 1.3 A and A2 are separate words read in every update, so an update
+between their two writes uses the new A with the old A2, and the same rule
+holds for A2.
 
 The monitor settings of input n are at word ``160 + 4n``, as given in the
 following table.

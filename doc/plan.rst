@@ -128,7 +128,7 @@ reset of the toggle is never taken as an edge.
 ------------------
 
 The following table gives the formats of the values that the datapath holds
-in release 1.2. Signed values are two's complement. ``sat(x, n)`` clamps x
+in release 1.4. Signed values are two's complement. ``sat(x, n)`` clamps x
 to the signed n-bit range, ``clamp(x, L)`` clamps x to ``[-L, +L]``, and
 ``>>>`` is an arithmetic shift right (rounding toward minus infinity). An
 update interval is the frame of section 2 (7.70 us at eight channels), and a
@@ -155,6 +155,7 @@ fine        32       fraction of f, 2^-32 FW units, unsigned (the word's
 d           48       estimated drift, 2^-32 FW units per update interval
                      (1.07 x 10^-19 per second at eight channels, range
                      +-2^15 FW units per update, +-1.5 x 10^-5 per second)
+fine_d      24       fraction of d, 2^-56 FW units per update, unsigned
 step        16       update count within the channel's step, and in bit 15
                      the wait for the first tracking update after INIT
 P00         48       var(p) / 2^32, so sqrt(P00) is a standard deviation of
@@ -162,18 +163,25 @@ P00         48       var(p) / 2^32, so sqrt(P00) is a standard deviation of
 P01, P02    48       cov(p, f) / 2^16, and cov(p, d) with d taken in FW
                      units per update
 P11         48       var(f), FW units squared
+fine11      24       fraction of P11, 2^-24 FW units squared, unsigned
 P12         48       cov(f, d), 2^-16 FW units squared per update
+fine12      24       fraction of P12, 2^-40 FW units squared per update,
+                     unsigned
 P22         48       var(d), 2^-30 FW units squared per update squared
+fine22      48       fraction of P22, 2^-78 FW units squared per update
+                     squared, unsigned
 A           24       D / 2^16 to p per update, Q8.16
-A2          24       A^2 / 2^16, Q8.16
+A2          24       ``min((A * A) >>> 16, 2^23 - 1)``, Q8.16, formed in the
+                     slot from the A of the same update
 Q0          32       process noise of P00 per prediction-only or HOLD
                      update, unsigned, P00 units
 Q1          32       process noise of f per step, unsigned, P11 units
-Q2          32       process noise of d per step, unsigned, P22 units
+Q2          32       process noise of d per step, unsigned, 2^-42 FW units
+                     squared per update squared (2^-12 P22 units)
 R           32       FW measurement noise, unsigned, FW units squared, at
                      least 1
 K1          24       P11' / S, Q0.23
-K2          24       P12' / S in 2^-37 per update (P12 / S x 2^21)
+K2          48       P12' / S in 2^-61 per update (P12 / S x 2^45)
 v           48       ``FW - f'`` in 2^-8 FW units, saturated
 AVG_ACC     55       sum of FW over the current averaging interval
 HSUM        55       sum of the 128 history samples
@@ -262,8 +270,9 @@ its time-error terms in a prediction-only update), and send FW again.
 The estimator serves an oscillator whose drift lies between an aging of
 1 x 10^-11 per day (1.16 x 10^-16 per second) and a thermal ramp of
 1 x 10^-8 per second, tracked from references of 1 Hz up to one edge in
-every update. Its state (p, f with its fine word, d) and the upper triangle
-of its covariance are held in ``u_estimator``. While a reference is
+every update. Its state (p, and f and d with their fine words) and the
+upper triangle of its covariance with the fine words of P11, P12 and P22
+are held in ``u_estimator``. While a reference is
 tracked, f and d estimate its frequency offset and drift from the FW of each
 tracking update, and in HOLD they carry the estimate on. p is the time error
 of the output against the reference, counted from the last observed edge.
@@ -273,26 +282,47 @@ holdover starts from the error accrued since the last edge. FW is a
 measurement of f alone and carries no information about p, so no gain for p
 is computed.
 
-Release 1.2 changes the 1.1 estimator as follows.
+Release 1.4 changes the 1.2 estimator as follows.
 
-* f gains a fine word of 32 fraction bits, and d is counted in 2^-32 FW
-  units per update, so that it resolves the smallest drift about 1,000 times
-  at eight channels (675 times at four) and holds the largest.
-* The covariance of (f, d) advances once per step of 2^15 updates, exactly
-  and in closed form, so that a reference of 1 Hz can no longer carry P11
-  to the ceiling between its edges. Q1 and Q2 are given per step.
-* p and P00 to P02 are kept in prediction-only updates, so that a holdover
-  after them carries the time error since the last edge. p takes the
-  whole difference of f and the word sent, with no dead band.
-* The corrected P11 and P12 are formed as ``(1 - K1) P'`` while K1 is below
-  one half and as K x R above, and K2 carries 2^14 of extra scale.
+* P11, P12 and P22 gain fine words of 24, 24 and 48 bits below their LSBs,
+  d gains a fine word of 24 bits, and K2 is a 48-bit word in steps of 2^-61
+  per update. Each fine word is summed with a carry into its word, as f's
+  fine word is, so that the covariance and the drift gain keep falling with
+  the tracking time however small they get.
+* Q2 is given in steps of 2^-42 FW units squared per update squared, 2^12
+  finer than in 1.2, so that the drift noise of a 1 Hz case is a nonzero
+  word.
+* A2 is formed in every update from the A read in the same slot, so that no
+  update uses an A with the A2 of another. The A2 gains word has no effect.
 
-``pos(x) = min(max(x, 0), 2^47 - 1)`` saturates a diagonal entry and
-``sat80`` saturates the 80-bit value ``F = f x 2^32 + fine``. A 48-bit
-signed operand X enters the multipliers as ``XH = X[47:24]`` (signed) and
-``XL = X[23:1]`` (unsigned, zero-extended to 24 bits), so that
-``X = XH * 2^24 + XL * 2 + X[0]``. Each product is floored on its own, and
-the sum of the products is exact and is saturated once.
+The fine words were chosen over a shared exponent of the (f, d) block by the
+numbers of the case that release 1.2 fails (1 Hz edges at eight channels,
+FW noise of 10^-12 with R matched to it, the smallest drift, Q1 = Q2 = 0,
+20,000 edges). At its end the floating-point reference holds P11 = 15.8,
+P12 = 6.0 x 10^-4 and P22 = 7.6 x 10^-9 in stored units, and K2 is
+1.15 x 10^-13 per update (2^-43). Under one exponent P11 and P22, 2^31
+apart, would leave P22 at most 16 bits of a 48-bit word, and R, Q1 and Q2
+would each need a shift by the exponent ahead of the accumulators. The fine
+words keep the 1.2 words and their units and extend each sum by a second
+accumulation with a carry, which the datapath already performs for f. P22
+needs a whole word below its LSB, because it falls to 2^-27 LSB in that
+case and must keep some 16 bits there. K2 needs 24 more bits, because 1.2's
+step of 2^-37 floors the drift gain to 0 from about the 2,500th edge, and
+d needs its fine word because each correction then moves d by less than
+one LSB.
+
+The saturations are taken on a word and its fine word as one value, so a
+fine word is all ones where its word saturates at the top and 0 at the
+bottom. ``pos(x) = min(max(x, 0), 2^47 - 1)`` saturates a diagonal entry
+(with its fine word, ``2^47 - 2^-n``), and ``sat80`` saturates the 80-bit
+value ``F = f x 2^32 + fine``. The wide values are ``P11x = P11 x 2^24 +
+fine11``, ``P12x = P12 x 2^24 + fine12``, ``P22x = P22 x 2^48 + fine22``
+and ``dx = d x 2^24 + fine_d``. A 48-bit signed operand X enters the
+multipliers as ``XH = X[47:24]`` (signed) and ``XL = X[23:1]`` (unsigned,
+zero-extended to 24 bits), so that ``X = XH * 2^24 + XL * 2 + X[0]``. A
+72-bit value Z (P11x or P12x) enters as ``ZH = Z[71:48]`` (signed),
+``ZM = Z[47:25]`` and ``ZF = Z[24:2]``. Each product is floored on its own,
+and the sum of the products is exact and is saturated once.
 
 Every update in LOCK and HOLD predicts f, d and the step from the values
 stored at the update's start. The covariance of (f, d) changes only in the
@@ -304,42 +334,45 @@ update that closes a step:
                                   a carry, f + (d >>> 32) + carry gives f';
                                   if that saturates, fine' = all ones (f' > 0)
                                   or 0 (f' < 0)
-   d'    = d
+   d'    = d                      fine_d' = fine_d (does not reach f)
    STEP  = (step == 2^15 - 1)     step' = (step + 1) modulo 2^15, or
                                   step' = step while step[15] is set and
                                   the update is not a tracking update
 
    Q2H   = Q2[31:24]              Q2L = Q2[23:1]
-   X11   = P11 + P12 + P22 + Q1 + Q2H * 5592405 + ((Q2L * 5592405) >>> 23)
-   X12   = P12 + 2 * P22 + Q2                               (all exact)
-   X22   = P22 + Q2
-   if STEP and X11, |X12| and X22 are all at most 2^47 - 1:
-       P11' = pos(X11)   P12' = X12   P22' = pos(X22)
+   T22   = P22x >>> 24                                     (72 bits)
+   X11   = P11x + P12x + T22 + (Q1 << 24) + ((Q2H * 5592405) << 12)
+                                          + ((Q2L * 5592405) >>> 11)
+   X12   = P12x + 2 * T22 + (Q2 << 12)
+   X22   = P22x + (Q2 << 36)
+   if STEP and X11 >>> 24, |X12 >>> 24| and X22 >>> 48 are all at most
+   2^47 - 1:
+       P11x' = pos(X11)  P12x' = X12  P22x' = pos(X22)
    else:
-       P11' = P11        P12' = P12   P22' = P22             (held)
+       P11x' = P11x      P12x' = P12x P22x' = P22x          (held)
 
-In the units of 5.1 the step is the exact white-drift-noise discretisation
+In the units of 5.1 the step is the white-drift-noise discretisation
 ``P11 += 2 tau P12 + tau^2 P22 + Q1 + tau^2 q / 3``,
 ``P12 += tau P22 + tau q / 2`` and ``P22 += q`` with tau = 2^15 and q the
 drift variance added per step, so every term is a sum of the stored words.
-5592405 is ``floor(2^24 / 3)``, so the Q2 / 3 term is at most two LSB below
-its value. In a holdover P11 grows fastest, about n^3 Q2 / 3 after n steps,
-and the block is held as a whole when any entry would pass 2^47 - 1, which
-keeps it positive semi-definite and the gains' ratios sane in a holdover of
-any length. With Q1 and Q2 at 2^32 - 1 the hold comes in the 44th step after
-a lock (``test_block_holds_in_long_holdovers_1v2``).
+The sums are exact except that the low 24 bits of fine22 do not reach P11
+and P12. 5592405 is ``floor(2^24 / 3)``, so the Q2 / 3 term is at most two
+LSB of fine11 below its value. In a holdover P11 grows fastest, about
+n^3 Q2 / 3 after n steps, and the block is held as a whole when any entry
+would pass 2^47 - 1, which keeps it positive semi-definite and the gains'
+ratios sane in a holdover of any length. With Q1 and Q2 at 2^32 - 1 the hold
+comes in the 180th step after a lock (``test_block_holds_in_long_holdovers_1v4``;
+the 44th in release 1.2, whose Q2 is 2^12 coarser).
 
 A tracked reference never reaches the hold. Between two edges k updates
 apart the block takes n = ceil(k / 2^15) steps, and P11 grows by at most
 ``n^2 P22 + n Q1 + n^3 Q2 / 3``, all in the stored words' units. The largest
-P22 is its INIT value of 2^40 (section 5.4), and a 1 Hz reference gives n of 7, 4
-and 4 at four, eight and ten channels, so P11 stays below 2^45.7 for every Q
-that the interface accepts (peak 2^45.63 at four channels with Q1, Q2 and R
-at 2^32 - 1, the largest before an edge in 20 edges). A divided edge spacing
-of k updates keeps the block moving while ``n^2 P22 < 2^47`` in stored units,
-that is up to 11 steps (0.36 x 10^6 updates, 2.8 s at eight channels) from
-the first edge after INIT, and
-longer once d is learned and P22 has fallen.
+P22 is its INIT value of 2^40, and a 1 Hz reference gives n of 7, 4 and 4 at
+four, eight and ten channels, so P11 stays below 2^45.7 for every Q that the
+interface accepts. A divided edge spacing of k updates keeps the block
+moving while ``n^2 P22 < 2^47`` in stored units, that is up to 11 steps
+(0.36 x 10^6 updates, 2.8 s at eight channels) from the first edge after
+INIT, and longer once d is learned and P22 has fallen.
 
 Every prediction-only and HOLD update also predicts the time error, with u
 the FW stored at the update's start, that is the word sent over the interval
@@ -347,6 +380,7 @@ that the update closes (the loop's FW in LOCK):
 
 .. code-block:: text
 
+   A2   = min((A * A) >>> 16, 2^23 - 1)
    D    = sat(f - u, 48)             DH = D[47:24]   DL = D[23:1]
    p'   = sat(p + ((A * DH) << 8) + ((A * DL) >>> 15), 48)
    P00' = pos(P00 + ((A * P01H) >>> 7) + ((A * P01L) >>> 30)
@@ -359,16 +393,18 @@ With a = A / 2^16, ``p' = p + a (f - u)`` gives
 ``var(p') = var(p) + 2a cov(p, f) + a^2 var(f)``,
 ``cov(p', f') = cov(p, f) + cov(p, d) + a var(f) + a cov(f, d)`` and
 ``cov(p', d') = cov(p, d) + a cov(f, d)``, which are the three lines above
-in the units of 5.1. ``A2 * P11L`` and ``A * P12L`` in P01' are below one LSB
-and are left out. Tracking and build-out updates write p, P00, P01 and P02
-as 0. In LOCK, p thus sums the difference between the estimated frequency
-and the loop's word since the last edge. From the estimator in HOLD, u is
-the previous f' unless FWLIM clamped it, so p then moves only while the word
-is clamped. From the averager, p accumulates the difference between f and
-the history average. D is split like a covariance word, so p's LSB stays
-2^-16 of an FW unit per update at A = 2^16 and an averager word within
-2^15 FW units of f still moves p. Dropping D[0] and flooring ``A * DL``
-make p at most 1 + ``|A|`` / 2^16 LSB low per update.
+in the units of 5.1. The time-error terms take P11 and P12 without their
+fine words. ``A2 * P11L`` and ``A * P12L`` in P01' are below one LSB and are
+left out. A2 saturates for ``|A|`` above 741,455 (a above 11.3). Tracking
+and build-out updates write p, P00, P01 and P02 as 0. In LOCK, p thus sums
+the difference between the estimated frequency and the loop's word since
+the last edge. From the estimator in HOLD, u is the previous f' unless FWLIM
+clamped it, so p then moves only while the word is clamped. From the
+averager, p accumulates the difference between f and the history average.
+D is split like a covariance word, so p's LSB stays 2^-16 of an FW unit per
+update at A = 2^16 and an averager word within 2^15 FW units of f still
+moves p. Dropping D[0] and flooring ``A * DL`` make p at most
+1 + ``|A|`` / 2^16 LSB low per update.
 
 A tracking update also corrects the estimate, with its new FW as the
 measurement of f. The reciprocal of the innovation variance S is found by
@@ -385,65 +421,78 @@ normalisation and three Newton-Raphson steps, as in release 1.1:
        c  = sat((2^45 - t) >>> 23, 24)                     (Q2.21)
        Y  = sat((Y * c) >>> 21, 24)
 
-   N1   = sat(sat(P11' << (z - 1), 48) >>> 24, 24)
-   N2   = sat(sat((P12' >>> 2) << (z - 1), 48) >>> 24, 24)
+   N1   = sat(sat(P11x' << (z - 1), 72) >>> 48, 24)
+   U    = sat((P12x' >>> 2) << (z - 1), 72)
+   N2H  = sat(U >>> 48, 24)                  N2L = U[47:25]
    K1   = sat((N1 * Y) >>> 21, 24)                         (Q0.23)
-   K2   = sat((N2 * Y) >>> 21, 24)                         (2^-37 per update)
+   K2   = sat(((N2H * Y) << 3) + ((N2L * Y) >>> 20), 48)   (2^-61 per update)
+   K2H  = K2[47:24]                          K2L = K2[23:1]
 
    v    = sat(((FW - f') << 8) - fine'[31:24], 48)          (2^-8 FW units)
    F    = sat80(F' + ((K1 * vH) << 25) + ((K1 * vL) << 2))
-   d    = sat(d' + ((K2 * vH) << 11) + ((K2 * vL) >>> 12), 48)
+   dx   = sat(dx' + ((K2H * vH) << 35) + ((K2H * vL) << 12)
+                  + ((K2L * vH) << 12) + ((K2L * vL) >>> 11), 72)
 
-   P22  = pos(P22' - ((K2 * P12'H) << 1) - ((K2 * P12'L) >>> 22))
+   P22x = pos(P22x' - ((K2H * P12'H) << 49) - ((K2H * P12'M) << 26)
+                    - ((K2H * P12'F) << 3) - ((K2L * P12'H) << 26)
+                    - ((K2L * P12'M) << 3) - ((K2L * P12'F) >>> 20))
    if K1[22]:                                              (K1 >= 1/2)
-       RH  = R[31:23]                      RL = R[22:0]
-       P11 = pos((K1 * RH) + ((K1 * RL) >>> 23))
-       P12 = sat(((K2 * RH) << 2) + ((K2 * RL) >>> 21), 48)
+       RH   = R[31:23]                     RL = R[22:0]
+       P11x = pos(((K1 * RH) << 24) + ((K1 * RL) << 1))
+       P12x = sat(((K2H * RH) << 26) + ((K2H * RL) << 3) + ((K2L * RH) << 3)
+                  + ((K2L * RL) >>> 20), 72)
    else:
-       P11 = pos(P11' - ((K1 * P11'H) << 1) - ((K1 * P11'L) >>> 22))
-       P12 = sat(P12' - ((K1 * P12'H) << 1) - ((K1 * P12'L) >>> 22), 48)
+       P11x = pos(P11x' - ((K1 * P11'H) << 25) - ((K1 * P11'M) << 2)
+                        - ((K1 * P11'F) >>> 21))
+       P12x = sat(P12x' - ((K1 * P12'H) << 25) - ((K1 * P12'M) << 2)
+                        - ((K1 * P12'F) >>> 21), 72)
 
 The f correction is exact. It is formed in two words like the prediction:
 ``fine' + ((K1 * vH)[6:0] << 25) + ((K1 * vL)[29:0] << 2)`` (below 2^34) gives
 the new fine word and a carry of 0 to 2, and
 ``f' + ((K1 * vH) >>> 7) + ((K1 * vL) >>> 30) + carry``, saturated to 48
-bits, gives f, with the fine word saturated as in the prediction.
+bits, gives f, with the fine word saturated as in the prediction. d and the
+rows of the covariance are formed in the same way, the fine word's sum
+first and its carry into the word's sum.
 
-K2 is ``P12' / S`` scaled by 2^21 in stored units, that is the drift gain in
-steps of 2^-37 per update, 2^14 finer than 1.1's Q0.23. The headroom of the
-``>>> 2`` in N2 holds the largest ratio, since ``P12' / S`` stays below
-3 x 2^-16 per update (at most 1.5 / tau after a step, and falling with every
-correction in between). The measurement takes f alone, so the rows are
-``P11 = (1 - K1) P11'``, ``P12 = (1 - K1) P12'`` and
-``P22 = P22' - K2 P12'``. Written as K x R while K1 is at least one half and
-as ``(1 - K1) P'`` below, each row keeps its precision whether P11' is far
-above R (the first edges) or far below it (many edges in a step), and P11
-never changes sign. K1 never exceeds 1 - 2^-23, so ``(1 - K1) P11'`` stays
-positive.
+K2 is ``P12' / S`` scaled by 2^45 in stored units, that is the drift gain in
+steps of 2^-61 per update. Its upper half K2H is release 1.2's K2. The
+headroom of the ``>>> 2`` in U holds the largest ratio, since ``P12' / S``
+stays below 3 x 2^-16 per update (at most 1.5 / tau after a step, and
+falling with every correction in between). The measurement takes f alone,
+so the rows are ``P11 = (1 - K1) P11'``, ``P12 = (1 - K1) P12'`` and
+``P22 = P22' - K2 P12'``. Written as K x R while K1 is at least one half
+and as ``(1 - K1) P'`` below, each row keeps its precision whether P11' is
+far above R (the first edges) or far below it (many edges in a step), and
+P11 never changes sign. K1 never exceeds 1 - 2^-23, so ``(1 - K1) P11'``
+stays positive. N1 takes P11 with its fine word, so K1 keeps its precision
+when P11 falls to a few LSB, as it does with a fast reference.
 
-The two INIT updates write p, f, fine, d, P00, P01, P02 and P12 as 0, P11 and
-P22 as 2^40 and the step count as 2^16 - 128, that is 2^15 - 128 with bit 15
-set. P11 of 2^40 (2^20 FW units, 3.7 x 10^-9) gives K1 above 0.996 in the
-first tracking update for any R. P22 of 2^40 is a standard deviation of 32 FW
-units per update, which covers the largest drift at every channel count (1.48
-x 10^-8 per second at eight channels, 1.24 x 10^-8 at ten). The step count
-advances only once the channel has had a tracking update since INIT, and the
-first step then comes 127 updates after that update, so that the bench's runs
-see a step. Until the first edge P12 is 0, so the first correction leaves d
-at 0 however late the edge comes. A step before it would give P12 = 2 P22
-beside P11 = P22, and the first edge would take the reference's offset as
-drift (``test_first_edge_after_a_step_converges``). The wait costs a test of
+The two INIT updates write p, f, fine, d, fine_d, P00, P01, P02, P12 and
+every covariance fine word as 0, P11 and P22 as 2^40 and the step count as
+2^16 - 128, that is 2^15 - 128 with bit 15 set. P11 of 2^40 (2^20 FW units,
+3.7 x 10^-9) gives K1 above 0.996 in the first tracking update for any R.
+P22 of 2^40 is a standard deviation of 32 FW units per update, which covers
+the largest drift at every channel count (1.48 x 10^-8 per second at eight
+channels, 1.24 x 10^-8 at ten). The step count advances only once the
+channel has had a tracking update since INIT, and the first step then comes
+127 updates after that update, so that the bench's runs see a step. Until
+the first edge P12 is 0, so the first correction leaves d at 0 however late
+the edge comes. A step before it would give P12 = 2 P22 beside P11 = P22,
+and the first edge would take the reference's offset as drift
+(``test_first_edge_after_a_step_converges``). The wait costs a test of
 bit 15, and the first advance clears it, so a count that wraps in a long
 holdover never waits again.
 
 The model holds a floating-point reference of this estimator
 (model/float_ref.py): the same equations in real arithmetic, with the
 saturations, the block hold, the step and the selection of the rows by K1,
-but with exact gains (``1 / S``), an exact Q2 / 3 and no floored product or
-split operand. From the same INIT state, the same FW of every tracking
-update and the same history average of every HOLD update from the averager,
-each word x of the fixed-point estimator stays within the following bound of
-the reference value x_ref after every update, in the cases measured below:
+but with exact gains (``1 / S``), an exact Q2 / 3 and A2, and no floored
+product, split operand or fine word. From the same INIT state, the same FW
+of every tracking update and the same history average of every HOLD update
+from the averager, each word x of the fixed-point estimator, taken with its
+fine word, stays within the following bound of the reference value x_ref
+after every update, in the cases measured below:
 
 .. code-block:: text
 
@@ -451,92 +500,111 @@ the reference value x_ref after every update, in the cases measured below:
    p only:        plus |A| for each update since the last tracking or
                   build-out update
    P00 to P02:    plus 1/4 for each such update, within 2^15 of them
+   d only:        at most 2^6 from the 1,000th edge of the case with FW
+                  noise of 10^-12 and the smallest drift
 
 p's allowance covers f's own difference from the reference, which p
 integrates with a = A / 2^16. The split D's floors take at most
-1 + ``|A|`` / 2^16 LSB per update, but f's difference reached 0.46 ``|A|`` per update in the first HOLD
-update of the Q = 0 case (``test_bound_holds_without_process_noise``), so
-the allowance stays ``|A|``.
+1 + ``|A|`` / 2^16 LSB per update, but f's difference reached 0.46 ``|A|``
+per update in the first HOLD update of the Q = 0 case in release 1.2, so the
+allowance stays ``|A|``.
 
 Every A product of P00, P01 and P02 is floored, so with P11 and P12 below
 2^16 and A = 2^16 all of them are 0, and these words grow only by Q0 while
 the reference's grow with the updates. Locked for 300 updates at +4.6 ppm with
 Q0 = Q1 = Q2 = 0 and then held over for 2^15 updates from the estimator, P00,
 P01 and P02 went beyond B by at most 0.062, 0.076 and 0.059 LSB per update
-(``test_time_error_terms_hold_their_bound_within_a_step``), and P00 passes B
-itself from HOLD update 1,674 (the design review, section 5, S4). Their allowance is thus given per update and
-holds for a holdover within one step (0.25 s at eight channels). Beyond it
-the difference of P00 grows with the square of the updates, so the alarm's
-standard deviation is bounded for that holdover length only.
+in release 1.2 (``test_time_error_terms_hold_their_bound_within_a_step``),
+and P00 passes B itself from HOLD update 1,674 (the design review, section 5,
+S4). Their allowance is thus given per update and holds for a holdover
+within one step (0.25 s at eight channels). Beyond it the difference of P00
+grows with the square of the updates, so the alarm's standard deviation is
+bounded for that holdover length only.
 
 f is compared with its fine word. The following table gives B(x) and the
-largest excess over the relative term that each case reached. The holdover
-run is the bench's (every channel, its updates taken from the model's run).
-The long case of release 1.1 (a drifting +4.6 ppm reference tracked for 300
-updates, 5,000 held, 300 tracked and 3,000 held, Q0 = R = 2^20,
-Q1 = Q2 = 2^16) is run from the estimator and from the averager. The 1 Hz
-cases track a +4.6 ppm reference drifting by 10^-10 per second with FW noise
-of 10^-11 for 150 edges and hold over for 600 s. The drift cases track 1 Hz
-edges for 1,500 s at the smallest drift (FW rounding only, R = 2^20) and
-150 s at the largest (noise 10^-11) with Q1 = Q2 = 0, and hold over for
-3,600 s and 600 s. The Q = 0 case is the long case with Q1 = Q2 = 0. After a
-holdover of many steps only f, d and FW are compared, because the
-covariance's difference then grows with the square of the steps. Each B is
-at least twice the largest excess, rounded up to a power of two.
-tests/test_estimator_1v2.py checks the bound on every case and checks that a
-1.2 copy with 1.1's K2 step of 2^-23 breaks it.
+largest excess over the relative term that each case reached on release
+1.4, as tests/test_estimator_1v4.py runs them. The holdover run is the
+bench's (every channel, its updates taken from the model's run). The long
+case of release 1.1 (a drifting +4.6 ppm reference tracked for 300 updates,
+5,000 held, 300 tracked and 3,000 held, Q0 = R = 2^20, Q1 = 2^16, Q2 =
+2^16 in release 1.4's unit) is run from the estimator and from the averager.
+The 1 Hz cases track a +4.6 ppm reference drifting by 10^-10 per second with
+FW noise of 10^-11 for 150 edges and hold over for 600 s. The drift cases
+track 1 Hz edges for 1,500 s at the smallest drift (FW rounding only,
+R = 2^20) and 150 s at the largest (noise 10^-11) with Q1 = Q2 = 0, and hold
+over for 3,600 s and 600 s. The noisy case is the one that fixed the design
+(20,000 edges). The Q = 0 case is the long case with Q1 = Q2 = 0. The fast
+case has an edge in every update (a 156.25 MHz reference divided to the
+update rate) at +4.6 ppm drifting by 10^-9 per second with FW noise of
+10^-12, for three steps, compared in every 64th update. After a holdover of
+many steps only f, d and FW are compared, because the covariance's
+difference then grows with the square of the steps. Each B is at least
+twice the largest excess, rounded up to a power of two, or release 1.2's
+value where the excess is 0. A copy of release 1.4 whose P22 fine word keeps
+24 bits (tests/cases/estimator_1v4_short_p22_fine.py) breaks the settled
+bound of d in the 1,225th edge of the noisy case.
 
-======= ====== ========= ========= ========= ========= ========= =========
-word    B(x)   holdover  long      long,     1 Hz,     smallest  Q = 0
-               run       case      averager  8 and 10  and
-                                             channels  largest
-======= ====== ========= ========= ========= ========= ========= =========
-f       2^28   9.8e7     0         0         0         0         1.0e4
-d       2^37   5.1e10    1.8e7     1.8e7     1.8e7     1.7e7     6.0e8
-FW      2^15   1.5e4     0         0         0         0         1.0e4
-p       2^4    0         0         0         0         0         0
-P00     4      0         0         0         0         0         0
-P01     2^11   6.2       7.6e2     7.6e2     0         0         7.7e2
-P02     2^12   0         1.4e3     1.4e3     0         0         1.4e3
-P11     2^19   22        78        78        1.5e5     1.6e5     78
-P12     2^19   1.6       39        39        4.4e4     1.8e5     39
-P22     2^21   1.9e5     2.0e5     2.0e5     5.8e4     9.2e5     2.5e5
-======= ====== ========= ========= ========= ========= ========= =========
+===== ====== ======== ======== ======== ======== ======== ======== ======== ========
+word  B(x)   holdover long     1 Hz,    1 Hz,    smallest noisy    Q = 0    fast
+             run      case     4        8 and    and
+                      (both)   channels 10       largest
+===== ====== ======== ======== ======== ======== ======== ======== ======== ========
+f     2^9    0        0        0        0        0        0        0        130
+d     2^33   7.8e6    2.2e5    3.9e7    1.8e7    1.7e7    1.6e7    8.5e6    2.6e9
+FW    2^9    0        0        0        0        0        0        0        0
+p     2^4    0        0        0        0        0        0        0        0
+P00   4      0        0        0        0        0        0        0        0
+P01   2^3    4.0      0        0        0        0        0        0        0
+P02   2^9    6.7      180      0        0        0        0        190      0
+P11   2^21   0        0.061    6.2e5    4.2e4    5.2e4    1.2e4    0.061    3.2e4
+P12   2^20   0        0.12     5.0e5    4.4e4    6.6e4    1.8e4    0.12     6.3e4
+P22   2^21   1.9e5    1.9e5    6.0e5    5.8e4    1.3e5    2.5e5    2.5e5    1.8e5
+===== ====== ======== ======== ======== ======== ======== ======== ======== ========
 
-The terms of f and d come from the holdover run's channels, whose FW swings
-by up to 5 x 10^8 in their first updates, so that a gain's last LSB times the
-innovation is some 10^4 FW units and the following innovations carry it. The
-terms of P11, P12 and P22 come from the first tracking updates after INIT,
-where ``P22' - K2 P12'`` cancels terms near 2^39 with K2 known to 2^-22. The
-P01 and P02 terms are the floored A products summed over the 5,000 updates
-of a holdover. With Q1 = Q2 = 0, P11 after 300 tracking updates of the long
-case is 6,055 against 6,026, where release 1.1 gave 40,571 against 13,911.
-P22 there stays within its absolute term but not near the reference
-(268,249 against 14,348), because the error of those first updates is never
-forgotten without process noise.
+The terms of d, P11, P12 and P22 come from the first tracking updates after
+INIT and from the first step, where ``P22' - K2 P12'`` cancels terms near
+2^40 with K2 known to about 2^-21 of itself. In the fast case P22 then stays
+near 1.8 x 10^5 against 8.3 x 10^2 until the second step, and d carries the
+difference of those updates, 0.3 of the drift (9.3 x 10^9 LSB).
+B(d) of 2^33 LSB is 9.2 x 10^-10 per second at eight channels, against 2^37
+in release 1.2. The settled term of d, 2^6 LSB, is 6.9 x 10^-18 per second,
+6% of the smallest drift (largest excess 22 from the 1,000th edge, 9.1 from
+the 3,000th).
 
-The following figures were measured on the model
-(``test_one_hertz_reference_converges_and_holds_over``,
-``test_drift_resolved_and_held``). A 1 Hz reference converges at four, eight
-and ten channels to within 5 x 10^-12 of its frequency and 0.4% of its drift
-by the 30th edge, and to 1.3 x 10^-12 and 0.04% by the 150th. The smallest
-drift is resolved over a 1,500 s run (mean of the last 750 edges
-1.142 x 10^-16 against 1.157 x 10^-16 per second), and after 3,600 s of
-holdover f is 3.2 x 10^-14 from the reference. The largest drift is held to
-8.6 x 10^-12 after 600 s of holdover.
+The following figures were measured on release 1.4 of the model
+(``test_one_hertz_reference_converges_and_holds_over_1v4``,
+``test_drift_resolved_and_held_1v4``,
+``test_smallest_drift_resolved_with_fw_noise``). A 1 Hz reference converges
+at four, eight and ten channels to within 6.5 x 10^-12 of its frequency and
+0.35% of its drift from the 30th edge on. The smallest drift is resolved
+over a 1,500 s run with R = 2^20 (mean of the last 750 edges
+1.271 x 10^-16 against 1.157 x 10^-16 per second, where the
+floating-point reference gives 1.416 x 10^-16), and after 3,600 s of
+holdover f is 2.3 x 10^-14 from the reference. The largest drift is held to
+5.2 x 10^-12 after 600 s of holdover. In the noisy case d ends at
+1.143 x 10^-16 per second, the floating-point d at 1.152 x 10^-16 (0.5%
+below the drift), and over the last 2,000 edges d stays within
+2.3 x 10^-18 per second of the drift (2% of it). Release 1.2 stays within
+7.3 x 10^-14 there.
 
-Two limits of release 1.2 are open. The covariance has no room below its
-LSBs, so with small or no process noise ``P22' - K2 P12'`` stops falling
-once K2 P12' is below one LSB, near P22 of 20 to 40 (3 x 10^-8 FW units
-squared per update squared), and P11 stops near sqrt(R) when a fast
-reference gives many edges in one step. The estimator then acts with a
-fixed gain, so the d noise floor is set by R rather than by the tracking
-time (about 2 x 10^-14 per second with FW noise of 10^-12 at 1 Hz and R
-matched to it, and 1.2 x 10^-17 per second with R = 2^20 and FW rounding
-only). A fast reference learns d only after each step, since P12 falls with
-every correction within a step, so its drift converges over several steps
-(0.78 of a 10^-9 per second drift after three steps at eight channels with
-FW noise of 10^-12).
+One limit of release 1.2 remains open. A fast reference learns d only after
+each step, since P12 falls with every correction within a step, so its drift
+converges over several steps (0.93 of a 10^-9 per second drift after three
+steps at eight channels with FW noise of 10^-12, against 0.78 in release
+1.2, ``test_fast_reference_follows_float_reference_1v4``).
+
+Release 1.2 differs from 1.4 as follows. Its covariance had no fine words,
+so with small or no process noise ``P22' - K2 P12'`` stopped falling once
+K2 P12' was below one LSB, near P22 of 9 to 40, and P11 stopped near
+sqrt(R) when a fast reference gave many edges in one step. Its K2 was the
+24-bit K2H of 1.4 and d had no fine word. The estimator then acted with a
+fixed gain, so the d noise floor was set by R rather than by the tracking
+time (d swung by up to 7.3 x 10^-14 per second with FW noise of 10^-12 at
+1 Hz and R matched to it). Its Q2 was in P22 units (7.9 x 10^-28 per second cubed at
+eight channels), and its A2 came from the gains word. The 1.2 bench cases
+(tests/cases/release_1v2) and tests/test_estimator_1v2.py describe it, and
+each case that 1.4 fixes is a strict expected failure on 1.2 in
+tests/test_estimator_1v4.py.
 
 Release 1.0 took ``P >>> 24`` as the 24-bit operand of every covariance
 product, so the matrix lost its sign within about ten tracking updates. It
@@ -549,7 +617,7 @@ slower than about one edge in 1,900 updates at Q1 = Q2 = 2^16 carried P11 past
 update (4.6 x 10^-10 per second) held no aging, its holdovers after
 prediction-only updates started from p = 0, its floored g made an averager
 word one unit above f raise the alarm after 1,001 updates at PLIM 1,000, and
-its bound failed with Q1 = Q2 = 0. Release 1.2 answers these with the step,
+its bound failed with Q1 = Q2 = 0. Release 1.2 answered these with the step,
 the fine word and d's unit, p counted from the last edge, the split D and
 the finer P12 and P22, each covered by a case of
 tests/test_estimator_1v2.py that is a strict expected failure on 1.1.
@@ -743,8 +811,10 @@ memory         words     contents
 u_chan_state   16c+0..4  E and LASTCNT; I, mode, stored input; FW;
                          AVG_ACC and count; HSUM and history pointer
 u_history[h]   0..255    samples of channel 2h (0..127) and 2h+1 (128..255)
-u_estimator    16c+0..10 p, f, d, P00, P01, P02, P11, P12, P22, the fine
-                         word of f, the step count
+u_estimator    16c+0..12 p, f, d, P00, P01, P02, P11, P12, P22, the fine
+                         word of f, the step count with d's fine word in
+                         bits 47:24, the fine words of P12 (bits 47:24) and
+                         P11 (bits 23:0), the fine word of P22
 u_monitor      16n+0..1  last timestamp; last count, qualified, good and
                          idle counts
 u_gains        16c+0..15 channel gains and limits (section 8 of interface)
