@@ -18,7 +18,8 @@ HISTORY_SAMPLES = 128
 RELEASE_1V0 = "1.0"
 RELEASE_1V1 = "1.1"
 RELEASE_1V2 = "1.2"
-RELEASES = (RELEASE_1V0, RELEASE_1V1, RELEASE_1V2)
+RELEASE_1V4 = "1.4"
+RELEASES = (RELEASE_1V0, RELEASE_1V1, RELEASE_1V2, RELEASE_1V4)
 RELEASE = RELEASE_1V2
 
 # Release 1.2 estimator: covariance step of 2^15 updates, 32 fraction bits of f
@@ -31,6 +32,15 @@ INIT_P22_1V2 = 1 << 40
 FINE_BITS = 32
 MAX80 = (1 << 79) - 1
 THIRD = 5592405
+
+# Release 1.4 estimator: fine words below P11, P12, P22 and d, a 48-bit K2,
+# Q2 2^12 finer and A2 formed from A
+FINE11_BITS = 24
+FINE12_BITS = 24
+FINE22_BITS = 48
+FINE_D_BITS = 24
+Q2_SHIFT_1V4 = 12
+A2_MAX = (1 << 23) - 1
 
 MODE_INIT = 0
 MODE_LOCK = 1
@@ -147,6 +157,10 @@ class ChannelState:
     P22: int = INIT_COVARIANCE
     fine: int = 0
     step: int = 0
+    fine11: int = 0
+    fine12: int = 0
+    fine22: int = 0
+    fine_d: int = 0
 
     # u_history
     history: list = field(default_factory=lambda: [0] * HISTORY_SAMPLES)
@@ -160,7 +174,7 @@ def initial_state(release=RELEASE_1V0, mode=MODE_HOLD):
         state.P00 = 0
         state.P11 = INIT_COVARIANCE_1V1
         state.P22 = INIT_COVARIANCE_1V1
-    elif release == RELEASE_1V2:
+    elif release in (RELEASE_1V2, RELEASE_1V4):
         state.P00 = 0
         state.P11 = INIT_P11_1V2
         state.P22 = INIT_P22_1V2
@@ -474,6 +488,161 @@ def estimator_correct_1v2(state, gains):
 
 
 # ----------------------------------------------------------------------------
+# Holdover estimator, release 1.4
+# ----------------------------------------------------------------------------
+
+def sat_bits(value, bits):
+    """Saturates a value of a word and its fine word as one, so that the fine
+    word is all ones at the top and 0 at the bottom of the range."""
+    return sat(value, bits)
+
+
+def pos_bits(value, bits):
+    return max(0, min((1 << (bits - 1)) - 1, value))
+
+
+def wide(word, fine, bits):
+    return (word << bits) | fine
+
+
+def fine_part(value, bits):
+    return value & ((1 << bits) - 1)
+
+
+def covariance_1v4(state):
+    """P11, P12 and P22 with their fine words, and d with its own."""
+    return (wide(state.P11, state.fine11, FINE11_BITS),
+            wide(state.P12, state.fine12, FINE12_BITS),
+            wide(state.P22, state.fine22, FINE22_BITS))
+
+
+def set_covariance_1v4(state, P11, P12, P22):
+    state.P11, state.fine11 = P11 >> FINE11_BITS, fine_part(P11, FINE11_BITS)
+    state.P12, state.fine12 = P12 >> FINE12_BITS, fine_part(P12, FINE12_BITS)
+    state.P22, state.fine22 = P22 >> FINE22_BITS, fine_part(P22, FINE22_BITS)
+
+
+def wide_drift(state):
+    return wide(state.d, state.fine_d, FINE_D_BITS)
+
+
+def set_wide_drift(state, value):
+    state.d, state.fine_d = value >> FINE_D_BITS, fine_part(value, FINE_D_BITS)
+
+
+def split72(value):
+    """Multiplier operands of a word with its 24-bit fine word: bits 71:48
+    (signed), 47:25 and 24:2 (unsigned, zero-extended to 24 bits)."""
+    return value >> 48, field_bits(value, 47, 25), field_bits(value, 24, 2)
+
+
+def coefficient_a2(A):
+    """A2 = A^2 / 2^16, formed in the slot from the A of the same update."""
+    return min((A * A) >> 16, A2_MAX)
+
+
+def third_of_1v4(Q2):
+    QH, QL = split48(Q2)
+    return ((QH * THIRD) << 12) + ((QL * THIRD) >> 11)
+
+
+def covariance_step_1v4(state, gains):
+    P11, P12, P22 = covariance_1v4(state)
+    P22_top = P22 >> (FINE22_BITS - FINE12_BITS)
+    X11 = P11 + P12 + P22_top + (gains.Q1 << FINE11_BITS) + third_of_1v4(gains.Q2)
+    X12 = P12 + 2 * P22_top + (gains.Q2 << (FINE12_BITS - Q2_SHIFT_1V4))
+    X22 = P22 + (gains.Q2 << (FINE22_BITS - Q2_SHIFT_1V4))
+    # hold as a whole when any word would pass 2^47 - 1
+    if (X11 >> FINE11_BITS <= MAX48 and abs(X12 >> FINE12_BITS) <= MAX48
+            and X22 >> FINE22_BITS <= MAX48):
+        set_covariance_1v4(state, pos_bits(X11, 48 + FINE11_BITS), X12,
+                           pos_bits(X22, 48 + FINE22_BITS))
+
+
+def time_error_predict_1v4(state, gains):
+    gains_a2 = ChannelGains(**{**vars(gains), "A2": coefficient_a2(gains.A)})
+    return time_error_predict_1v2(state, gains_a2)
+
+
+def frequency_predict_1v4(state, gains):
+    set_fine_frequency(state, sat80(fine_frequency(state) + state.d))
+    if state.step & STEP_WAIT:
+        return
+    step = state.step == STEP_UPDATES - 1
+    state.step = (state.step + 1) % STEP_UPDATES
+    if step:
+        covariance_step_1v4(state, gains)
+
+
+def estimator_predict_1v4(state, gains, keep):
+    time_error = time_error_predict_1v4(state, gains) if keep else (0, 0, 0, 0)
+    frequency_predict_1v4(state, gains)
+    state.p, state.P00, state.P01, state.P02 = time_error
+
+
+def frequency_advance_1v4(state, gains, count):
+    """count prediction-only or HOLD updates of f, fine, d, step and the block."""
+    while count:
+        run = count if state.step & STEP_WAIT else min(count, STEP_UPDATES - state.step)
+        set_fine_frequency(state, sat80(fine_frequency(state) + run * state.d))
+        count -= run
+        if state.step & STEP_WAIT:
+            continue
+        state.step = (state.step + run) % STEP_UPDATES
+        if state.step == 0:
+            covariance_step_1v4(state, gains)
+
+
+def kalman_gains_1v4(state, gains):
+    """K1 in Q0.23 and K2 in 2^-61 per update (48 bits)."""
+    S = max(1, min(state.P11 + gains.R, MAX48))
+    z, _, Y = reciprocal(S)
+    P11 = wide(state.P11, state.fine11, FINE11_BITS)
+    N1 = sat(sat(P11 << (z - 1), 72) >> 48, 24)
+    U = sat((wide(state.P12, state.fine12, FINE12_BITS) >> 2) << (z - 1), 72)
+    N2H = sat(U >> 48, 24)
+    N2L = field_bits(U, 47, 25)
+    K1 = sat((N1 * Y) >> 21, 24)
+    K2 = sat(((N2H * Y) << 3) + ((N2L * Y) >> 20), 48)
+    return K1, K2
+
+
+def estimator_correct_1v4(state, gains):
+    if state.step & STEP_WAIT:
+        state.step = (state.step + 1) % STEP_UPDATES
+    K1, K2 = kalman_gains_1v4(state, gains)
+
+    v = innovation_1v2(state)
+    vH, vL = split48(v)
+    set_fine_frequency(state, sat80(fine_frequency(state) + ((K1 * vH) << 25)
+                                    + ((K1 * vL) << 2)))
+    K2H, K2L = split48(K2)
+    set_wide_drift(state, sat_bits(wide_drift(state) + ((K2H * vH) << 35) + ((K2H * vL) << 12)
+                                   + ((K2L * vH) << 12) + ((K2L * vL) >> 11), 72))
+
+    P11, P12, P22 = covariance_1v4(state)
+    P11H, P11M, P11F = split72(P11)
+    P12H, P12M, P12F = split72(P12)
+    P22 = pos_bits(P22 - ((K2H * P12H) << 49) - ((K2H * P12M) << 26) - ((K2H * P12F) << 3)
+                   - ((K2L * P12H) << 26) - ((K2L * P12M) << 3) - ((K2L * P12F) >> 20),
+                   48 + FINE22_BITS)
+    # K x R while K1 >= 1/2, (1 - K1) P' below
+    if K1 >> 22:
+        RH = field_bits(gains.R, 31, 23)
+        RL = field_bits(gains.R, 22, 0)
+        P11 = pos_bits(((K1 * RH) << 24) + ((K1 * RL) << 1), 48 + FINE11_BITS)
+        P12 = sat_bits(((K2H * RH) << 26) + ((K2H * RL) << 3) + ((K2L * RH) << 3)
+                       + ((K2L * RL) >> 20), 48 + FINE12_BITS)
+    else:
+        P11 = pos_bits(P11 - ((K1 * P11H) << 25) - ((K1 * P11M) << 2) - ((K1 * P11F) >> 21),
+                       48 + FINE11_BITS)
+        P12 = sat_bits(P12 - ((K1 * P12H) << 25) - ((K1 * P12M) << 2) - ((K1 * P12F) >> 21),
+                       48 + FINE12_BITS)
+    set_covariance_1v4(state, P11, P12, P22)
+    state.p = state.P00 = state.P01 = state.P02 = 0
+
+
+# ----------------------------------------------------------------------------
 # Physical scale of the estimator words
 # ----------------------------------------------------------------------------
 
@@ -485,12 +654,13 @@ def update_rate(channels):
     return SYS_CLOCK_HZ / (96 * channels + 256)
 
 
-# fraction bits of f, updates per covariance step, and log2 of the P22 LSB in
+# fraction bits of f, updates per covariance step, and log2 of the Q2 LSB in
 # (FW units per update)^2
 SCALES = {
     RELEASE_1V0: (0, 1, 0),
     RELEASE_1V1: (0, 1, 0),
     RELEASE_1V2: (FINE_BITS, STEP_UPDATES, -30),
+    RELEASE_1V4: (FINE_BITS, STEP_UPDATES, -30 - Q2_SHIFT_1V4),
 }
 
 
@@ -513,7 +683,7 @@ class EstimatorUnits:
         return SCALES[self.release][1]
 
     @property
-    def p22_lsb(self):
+    def q2_lsb(self):
         return 2.0 ** SCALES[self.release][2]
 
     @property
@@ -533,7 +703,8 @@ class EstimatorUnits:
         return (state.f + fine) / FW_PER_UNIT
 
     def drift(self, state):
-        return state.d * self.d_lsb
+        fine = getattr(state, "fine_d", 0) / 2.0 ** FINE_D_BITS
+        return (state.d + fine) * self.d_lsb
 
     def d_word(self, drift):
         return round(drift / self.d_lsb)
@@ -548,7 +719,7 @@ class EstimatorUnits:
     def q2_word(self, q2):
         """Q2 from the variance of drift, (1/s)^2, added per second."""
         per_update = FW_PER_UNIT / self.rate
-        return round(q2 * self.step_seconds * per_update ** 2 / self.p22_lsb)
+        return round(q2 * self.step_seconds * per_update ** 2 / self.q2_lsb)
 
     def r_word(self, sigma):
         """R from the standard deviation of FW as a fractional frequency."""
@@ -611,6 +782,8 @@ ESTIMATORS = {
     # p is counted from the last observed edge, so it runs on through
     # prediction-only updates and into HOLD.
     RELEASE_1V2: Estimator(estimator_predict_1v2, estimator_correct_1v2, phase_alarm_1v1,
+                           alarm_limit_1v1, (UPDATE_HOLD, UPDATE_PREDICT), False),
+    RELEASE_1V4: Estimator(estimator_predict_1v4, estimator_correct_1v4, phase_alarm_1v1,
                            alarm_limit_1v1, (UPDATE_HOLD, UPDATE_PREDICT), False),
 }
 

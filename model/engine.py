@@ -23,6 +23,11 @@ ESTIMATOR_WRITE_ROW = 87
 ESTIMATOR_WRITES = tuple((name, ESTIMATOR_WRITE_ROW + word)
                          for word, name in enumerate(ESTIMATOR_WORDS))
 ESTIMATOR_WRITES_1V2 = (("fine", 85), ("step", 86)) + ESTIMATOR_WRITES
+# 1.4 adds the fine words of P11 and P12 (one word), of P22, and of d (with the
+# step count)
+ESTIMATOR_WRITES_1V4 = (("fine11", 83), ("fine12", 83), ("fine22", 84),
+                        ("fine_d", 86)) + ESTIMATOR_WRITES_1V2
+ESTIMATOR_READS = {arith.RELEASE_1V2: 11, arith.RELEASE_1V4: 13}
 
 
 # ----------------------------------------------------------------------------
@@ -171,7 +176,8 @@ class Engine:
 
         Test mode holds every macro's A_MEN at 0, so such a write is lost and
         the word keeps what it held before the slot that starts at START."""
-        writes = ESTIMATOR_WRITES_1V2 if self.release == arith.RELEASE_1V2 else ESTIMATOR_WRITES
+        writes = {arith.RELEASE_1V2: ESTIMATOR_WRITES_1V2,
+                  arith.RELEASE_1V4: ESTIMATOR_WRITES_1V4}.get(self.release, ESTIMATOR_WRITES)
         return {name: getattr(state, name) for name, row in writes
                 if self.test_mode_edge(start + row + 1)}
 
@@ -385,7 +391,7 @@ class Engine:
                 setattr(slot.state, name, value)
             return None
 
-        reads = range(11 if self.release == arith.RELEASE_1V2 else 9)
+        reads = range(ESTIMATOR_READS.get(self.release, 9))
         if any(self.test_mode_edge(cycle + row + 1) for row in reads):
             raise AmbiguousStimulus("%s reads its estimator words in test mode" % what)
         words = self.gains_words(16 * channel, 16, cycle, what)

@@ -5,8 +5,9 @@
 import math
 from dataclasses import dataclass
 
-from .arith import (INIT_P11_1V2, INIT_P22_1V2, INIT_STEP_COUNT, RELEASE_1V2, STEP_UPDATES,
-                    STEP_WAIT, UPDATE_HOLD, UPDATE_PREDICT, UPDATE_TRACK)
+from .arith import (INIT_P11_1V2, INIT_P22_1V2, INIT_STEP_COUNT, Q2_SHIFT_1V4, RELEASE_1V2,
+                    RELEASE_1V4, STEP_UPDATES, STEP_WAIT, UPDATE_HOLD, UPDATE_PREDICT,
+                    UPDATE_TRACK)
 
 MAX48 = float((1 << 47) - 1)
 GAIN_MAX = 1.0 - 2.0 ** -23
@@ -149,6 +150,16 @@ class FloatEstimator1v2:
     FW: float = 0.0
     phase_alarm: int = 0
 
+    # Q2 in P22 units, and A2 as the gains word or A^2 / 2^16
+    q2_scale = 1.0
+    a2_from_a = False
+
+    def q2(self, gains):
+        return gains.Q2 * self.q2_scale
+
+    def a2(self, gains):
+        return gains.A * gains.A / 2 ** 16 if self.a2_from_a else gains.A2
+
     def frequency(self):
         return self.f + self.fraction
 
@@ -163,10 +174,17 @@ class FloatEstimator1v2:
             self.f, self.fraction = -F_MAX, 0.0
 
 
+class FloatEstimator1v4(FloatEstimator1v2):
+    """Release 1.4: Q2 2^12 finer, A2 from A; the equations are those of 1.2."""
+    q2_scale = 2.0 ** -Q2_SHIFT_1V4
+    a2_from_a = True
+
+
 def covariance_step_1v2(state, gains):
-    X11 = state.P11 + state.P12 + state.P22 + gains.Q1 + gains.Q2 / 3
-    X12 = state.P12 + 2 * state.P22 + gains.Q2
-    X22 = state.P22 + gains.Q2
+    q2 = state.q2(gains)
+    X11 = state.P11 + state.P12 + state.P22 + gains.Q1 + q2 / 3
+    X12 = state.P12 + 2 * state.P22 + q2
+    X22 = state.P22 + q2
     if max(X11, abs(X12), X22) <= MAX48:
         state.P11, state.P12, state.P22 = pos(X11), X12, pos(X22)
 
@@ -188,7 +206,7 @@ def predict_1v2(state, gains, keep):
     if keep:
         A = gains.A
         p = sat(state.p + A * sat(state.frequency() - state.FW, 48) / 2 ** 16, 48)
-        P00 = pos(state.P00 + A * state.P01 / 2 ** 31 + gains.A2 * state.P11 / 2 ** 48
+        P00 = pos(state.P00 + A * state.P01 / 2 ** 31 + state.a2(gains) * state.P11 / 2 ** 48
                   + gains.Q0)
         P01 = sat(state.P01 + state.P02 / 2 ** 16
                   + A * (state.P11 + state.P12 / 2 ** 16) / 2 ** 32, 48)
@@ -237,9 +255,11 @@ def update_1v2(state, gains, kind, word=None):
 
 
 def new_state(release=RELEASE_1V2):
+    if release == RELEASE_1V4:
+        return FloatEstimator1v4()
     return FloatEstimator1v2() if release == RELEASE_1V2 else FloatEstimator()
 
 
 def update_of(release=RELEASE_1V2):
-    return update_1v2 if release == RELEASE_1V2 else update
+    return update_1v2 if release in (RELEASE_1V2, RELEASE_1V4) else update
 

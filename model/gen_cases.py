@@ -4,9 +4,9 @@
 """Writes tests/cases/<run>.stim.hex and <run>.expect.hex for every bench run.
 
 Run from the repository root as ``python3 -m model.gen_cases``. With
-``--release 1.1`` or ``--release 1.2`` the expected data follow the holdover
-estimator of that release and the files go to tests/cases/release_1v1/ or
-release_1v2/. Both files are
+``--release 1.1``, ``1.2`` or ``1.4`` the expected data follow the holdover
+estimator of that release and the files go to tests/cases/release_1v1/,
+release_1v2/ or release_1v4/. Both files are
 plain 64-bit hex words, one a line, with ``//`` comments, for ``$readmemh``.
 Cycles count sys_clk rising edges from the testbench origin (cycle 0 is the
 first edge). Reference times are Q32 fine units (1/64 of a sys_clk period) from
@@ -58,7 +58,8 @@ from .scenario import AXI_FLAG_UNCHECKED, ONE, PHASE_CFG_HIGH, PHASE_CFG_LOW, RE
 CASES = os.path.join("tests", "cases")
 RELEASE_CASES = {arith.RELEASE_1V0: CASES,
                  arith.RELEASE_1V1: os.path.join(CASES, "release_1v1"),
-                 arith.RELEASE_1V2: os.path.join(CASES, "release_1v2")}
+                 arith.RELEASE_1V2: os.path.join(CASES, "release_1v2"),
+                 arith.RELEASE_1V4: os.path.join(CASES, "release_1v4")}
 
 # ----------------------------------------------------------------------------
 # References: period (ns), ratio, offset (ppm)
@@ -1214,7 +1215,8 @@ RUNS = {
 }
 
 # Runs written for one release only
-RELEASE_RUNS = {arith.RELEASE_1V2: {"slow_drift": run_slow_drift}}
+RELEASE_RUNS = {arith.RELEASE_1V2: {"slow_drift": run_slow_drift},
+                arith.RELEASE_1V4: {"slow_drift": run_slow_drift}}
 
 
 def runs_of(release):
