@@ -837,11 +837,12 @@ read either running sum as an operand, and the block hold, the saturation
 of the fine word and the phase alarm are taken from running sums. The step
 count is a counter of its own beside the accumulators.
 
-The per-cycle table of one slot is model/slot_table.csv. It lists the
-products of each multiplier, each accumulation with its addends and the
-running sum that its accumulator holds after it, the register that holds
-each result, the step counter, the checks, and the reads and writes of each
-memory. The reference model checks it with ``python3 -m model.check_slots``,
+The per-cycle table of one slot of release 1.4 is model/slot_table_1v4.csv,
+and that of release 1.2 is model/slot_table.csv. Each lists the products of
+each multiplier, each accumulation with its addends and the running sum that
+its accumulator holds after it, the register that holds each result, the
+step counter, the checks, and the reads and writes of each memory. The
+reference model checks a table with ``python3 -m model.check_slots TABLE``,
 which fails a table that breaks any of these rules:
 
 * at most one product per multiplier and one access per macro in a cycle
@@ -855,48 +856,84 @@ which fails a table that breaks any of these rules:
 * each memory word read and written at most once within the channel's 16
 * the longest dependent chain within the 96 cycles of the slot
 
-acc0 keeps the step's sum X11C (P11 + Q1 + P12 + P22) from cycle 8 to
-cycle 16, where the two Q2 / 3 products are added to it, while its rows 10,
-11, 13 and 14 write their results to registers only. Four registers that
-take other values later in the slot hold partial results meanwhile, as
-given in the following table.
+A word and its fine word are summed in two accumulations of one cycle, the
+word's terms in one accumulator and the fine word's in the other. Each
+product that reaches both is split there into a floored high part and an
+unsigned low field, so each pair of products moves the two sums together. A
+later row adds the fine sum's carry, taken as an arithmetic shift of the
+other accumulator's running sum, to the word's sum, and the checks unit then
+takes the fine word from the fine sum, all ones or 0 where the word
+saturates. The correction of f (cycles 66 to 70) is formed in this way, as
+in release 1.2, and so are d (70 to 76), P22 (67 to 75), P11 (75 to 81) and
+P12 (76 to 82). The step sums the fine words first (cycles 7 to 17), adds
+their carries to X11, X12 and X22 in cycles 20 to 22, and tests the block
+hold on the three sums in cycles 22 to 24.
+
+A2 is formed in cycle 8 from the product A * A of cycle 6, and its product
+with P11H issues in cycle 10. The u_gains read of A2 is dropped, and Q2 is
+read in cycle 3 so that the fine sums of the step can take it from cycle 7.
+The estimator words are read in cycles 0 to 12 in the order P11, P12, P22,
+the P11 and P12 fine words, the P22 fine word, f, P02, P01, d, fine, the
+step word, p and P00, so that each is ready for its first use.
+
+Registers that take other values later in the slot hold partial results
+meanwhile, as given in the following table. low11, low12, low22, hold11 and
+hold22 are new in release 1.4.
 
 ============= ======================================== ================
 register      partial result                           later value
 ============= ======================================== ================
 split_operand D = sat(f - FW, 48), cycle 10            v, cycle 31
 period        Z01A, part of P01', cycle 11             Pc, cycle 15
-new_sample    Y00A and Y00, parts of P00', cycles 10   SAMPLE, cycle 35
+cov01         Z01, part of P01', cycle 14              P01', cycle 18
+new_sample    Y00A and Y00, parts of P00', cycles 12   SAMPLE, cycle 35
               and 14
-norm_value    X12 (saturated), cycle 11                S, cycle 20
+norm_value    X12 before and after its carry, cycles   S, cycle 28
+              11 and 20
+low11         fine sums of X11, cycles 7, 9 and 16     QL2, cycle 77
+low12         fine sums of X12, cycles 9 and 17        DL2 and RL2,
+                                                       cycles 72 and 78
+low22         fine sum of X22, cycle 10                PL3, cycle 71
+hold11        X11 with its carry, cycle 20             none
+hold22        X22 before and after its carry, cycles   none
+              12 and 22
 ============= ======================================== ================
 
-The correction of f is formed in two accumulations. In cycle 58 acc0 forms
-f' + (K1 vH >>> 7) and acc1 forms the fine word with its carry, and in
-cycle 60 acc0 adds the two running sums into F_HI. The time-error terms,
-the step's sums and the correction are formed in every update and kept by
-write conditions (the time-error terms in prediction-only and HOLD updates,
-the step in the update that closes it, the correction in tracking updates),
-so one table serves every kind of update, and each write row lists every
-source of its word. The longest chain, from the read of P11 through the
-step's sum X11, the block hold, P11', S, the three Newton-Raphson steps, K1
-and the two words of the corrected f, takes 59 cycles. The following table
-gives the figures that ``python3 -m model.check_slots`` reports for the
-table.
+The time-error terms, the step's sums and the correction are formed in every
+update and kept by write conditions (the time-error terms in prediction-only
+and HOLD updates, the step in the update that closes it, the correction in
+tracking updates), so one table serves every kind of update, and each write
+row lists every source of its word. The longest chain, from the read of P11
+through the step's sums and the carry of X11, the block hold, P11', S, the
+three Newton-Raphson steps, K2 and the three sums of P22 to the write of
+P22's fine word, takes 67 cycles. The following table gives the figures that
+``python3 -m model.check_slots model/slot_table_1v4.csv`` reports, with
+release 1.2's beside them.
 
-==================== =========================================================
-item                 per slot
-==================== =========================================================
-products             37 (mult0 20, mult1 17, at most 192)
-accumulations        52 (acc0 23, acc1 29), at most three addends each
-running sums         one per accumulator, kept by 4 rows of acc0
-longest chain        59 cycles, 8 steps of 8
-u_gains reads        slot cycles 0 to 15
-u_chan_state         5 reads at the start, 5 writes at the end
-u_estimator          11 reads at the start, 11 writes at the end (85 to 95)
-u_history[c/2]       1 read and 1 write when a sample is complete
-free u_gains cycles  every cycle from 16 to 95 (AXI)
-==================== =========================================================
+==================== ================================ =======================
+item                 release 1.4                      release 1.2
+==================== ================================ =======================
+products             48 (mult0 27, mult1 21)          37 (20, 17)
+accumulations        80 (acc0 42, acc1 38)            52 (23, 29)
+rows that keep the   15                               4
+running sum
+longest chain        67 cycles, 9 steps of 8          59 cycles, 8 steps
+u_gains reads        slot cycles 0 to 6 and 8 to 15   cycles 0 to 15
+u_chan_state         5 reads at the start, 5 writes   the same
+                     at the end
+u_estimator          13 reads (0 to 12), 13 writes    11 reads, 11 writes
+                     (83 to 95)                       (85 to 95)
+u_history[c/2]       1 read and 1 write when a        the same
+                     sample is complete
+free u_gains cycles  7 and 16 to 95 (AXI)             16 to 95
+==================== ================================ =======================
+
+The RTL of release 1.4 needs, beside the 1.2 datapath, the registers of the
+fine words (cov_fine, fine22 and fine_d), low11, low12, low22, hold11,
+hold22 and n2_low, a 48-bit k2, a normaliser that shifts 72-bit values and
+returns two fields for N2, the second-operand shifts ``>>> 12`` and
+``<< 36`` of Q2, and for each multiplier the high and low alignments of
+the split products.
 
 In INIT the channel's slot writes its state and estimator words with the
 values of section 5.4 and writes 64 history samples with zeros in each of

@@ -5,6 +5,7 @@
 import importlib.util
 import os
 import random
+import subprocess
 import sys
 
 import pytest
@@ -12,12 +13,13 @@ import pytest
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model import arith, float_ref, gen_cases  # noqa: E402
+from model import arith, engine, float_ref, gen_cases  # noqa: E402
 from model.arith import (RELEASE_1V2, RELEASE_1V4, UPDATE_BUILDOUT, UPDATE_HOLD,  # noqa: E402
                          UPDATE_TRACK, ChannelGains, EstimatorUnits)
 from model.builder import default_gains  # noqa: E402
 import test_estimator  # noqa: E402
 import test_estimator_1v2  # noqa: E402
+import test_review_1v2  # noqa: E402
 from test_estimator import fixed_update  # noqa: E402
 from test_estimator_1v2 import (DRIFTS, HOLDOVER_SECONDS, LARGEST_DRIFT,  # noqa: E402
                                 OFFSET, ONE_HERTZ_DRIFT, ONE_HERTZ_EDGES, ONE_HERTZ_SIGMA,
@@ -414,3 +416,31 @@ def test_block_holds_in_long_holdovers_1v4():
 def test_largest_drift_fits_d_1v4():
     units = EstimatorUnits(RELEASE_1V4, 8)
     assert units.d_word(LARGEST_DRIFT) <= arith.MAX48
+
+
+# ----------------------------------------------------------------------------
+# Slot table of release 1.4
+# ----------------------------------------------------------------------------
+
+SLOT_TABLE_1V4 = os.path.join(ROOT, "model", "slot_table_1v4.csv")
+
+
+def test_slot_table_1v4_passes_with_its_figures():
+    result = subprocess.run([sys.executable, "-m", "model.check_slots", SLOT_TABLE_1V4],
+                            cwd=ROOT, capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout
+    assert "products: 48 (mult0 27, mult1 21)" in result.stdout
+    assert "u_estimator   13 reads  13 writes" in result.stdout
+    assert "longest dependent chain: 67 cycles, 9 steps of 8" in result.stdout
+
+
+def test_slot_table_1v4_sums_fit_two_accumulators():
+    assert not test_review_1v2.crowded_cycles(test_review_1v2.slot_rows(SLOT_TABLE_1V4))
+
+
+def test_slot_table_1v4_writes_match_the_engine():
+    rows = test_review_1v2.slot_rows(SLOT_TABLE_1V4)
+    writes = {row.cycle for row in rows if row.unit == "u_estimator" and row.kind == "write"}
+    assert {cycle for _, cycle in engine.ESTIMATOR_WRITES_1V4} <= writes
+    reads = [row.cycle for row in rows if row.unit == "u_estimator" and row.kind == "read"]
+    assert sorted(reads) == list(range(engine.ESTIMATOR_READS[RELEASE_1V4]))
