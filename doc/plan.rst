@@ -733,6 +733,40 @@ saturation PLIM brackets of channels 5 and 6  p takes D whole, so the least
                                               follows the new p
 ========== ================================== ==============================
 
+The bench cases of release 1.4 (tests/cases/release_1v4, written by
+``python3 -m model.gen_cases --release 1.4``) have the stimulus of the 1.2
+cases except the expected CHAN_FW reads of the holdover run and the PLIM
+brackets of the saturation run. They
+differ from the 1.2 cases in the runs of the following table, and the other
+eight runs are the same. The largest change of a word is given in FW units.
+
+========== ================================== ==============================
+run        moved from 1.2                     cause in the estimator
+========== ================================== ==============================
+holdover   estimator words of channels 0, 2,  the fine words of P11 and P12
+           4 and 5 from frame 35, of channel  enter the step's sums, N1 and
+           3 from frame 45 and of channel 6   N2 from the first step, so K1
+           from frame 166, up to 20,266       and K2 differ in their last
+                                              bits
+holdover   CHAN_FW_LO reads of channel 2 in   they read the moved words
+           frames 35 to 43 and of channel 6
+           in frames 167 to 177 (stimulus)
+rates      estimator words of channel 2       as in the holdover run
+           (frame 29) and channel 0 (51 to
+           57), up to 72
+saturation estimator words of channel 2       as in the holdover run
+           (frames 38 to 190), of channels 5
+           and 6 (66 to 190) and of channel
+           7 (185 to 190), up to 1.8 x 10^7,
+           and the PLIM brackets of 5 and 6
+           in frames 66 to 81 (stimulus)
+reset_cfg  channel 1's holdover word in frame as in the holdover run
+           9, by 67
+slow_drift holdover words of channel 1 from   K2's lower half, which 1.2
+           frame 221, up to 1,185             floored, corrects d between
+                                              the slow edges
+========== ================================== ==============================
+
 No bench run saturates f with its fine word, and none moved for it. The
 innovation v saturates at 2^39 FW units, and within a step K1 sums to at
 most ``ln(2^47)``, about 33, over the corrections, so f moves by less than
