@@ -444,3 +444,43 @@ def test_slot_table_1v4_writes_match_the_engine():
     assert {cycle for _, cycle in engine.ESTIMATOR_WRITES_1V4} <= writes
     reads = [row.cycle for row in rows if row.unit == "u_estimator" and row.kind == "read"]
     assert sorted(reads) == list(range(engine.ESTIMATOR_READS[RELEASE_1V4]))
+
+
+# ----------------------------------------------------------------------------
+# Bench words against each change of release 1.4
+# ----------------------------------------------------------------------------
+
+MOVED_RUNS = ["holdover", "rates", "reset_cfg", "saturation", "slow_drift"]
+
+
+def load_variants():
+    path = os.path.join(ROOT, "tests", "cases", "estimator_1v4_variants.py")
+    spec = importlib.util.spec_from_file_location("estimator_1v4_variants", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def moved_words(tmp_path, name):
+    """Runs whose expected words differ from release 1.4's with the variant."""
+    folder = tmp_path / name
+    folder.mkdir()
+    with load_variants().variant(name):
+        assert gen_cases.generate(MOVED_RUNS, str(folder), quiet=True, release=RELEASE_1V4) == 0
+    committed = os.path.join(ROOT, gen_cases.RELEASE_CASES[RELEASE_1V4])
+    moved = []
+    for run in MOVED_RUNS:
+        with open(folder / (run + ".expect.hex")) as fresh:
+            with open(os.path.join(committed, run + ".expect.hex")) as expected:
+                if fresh.read() != expected.read():
+                    moved.append(run)
+    return moved
+
+
+@pytest.mark.parametrize("name", ["a2_word", "coarse_q2", "no_fine_d"])
+def test_bench_words_do_not_follow_the_change(tmp_path, name):
+    assert moved_words(tmp_path, name) == []
+
+
+def test_bench_words_follow_the_lower_half_of_k2(tmp_path):
+    assert moved_words(tmp_path, "short_k2") == ["slow_drift"]
