@@ -739,15 +739,20 @@ cases except the expected CHAN_FW reads of the holdover run and the PLIM
 brackets of the saturation run. They
 differ from the 1.2 cases in the runs of the following table, and the other
 eight runs are the same. The largest change of a word is given in FW units.
+d's fine word, A2 formed from A and Q2's unit move no word of these runs,
+and K2's lower half moves slow_drift alone
+(``test_bench_words_do_not_follow_the_change``,
+``test_bench_words_follow_the_lower_half_of_k2``).
 
 ========== ================================== ==============================
 run        moved from 1.2                     cause in the estimator
 ========== ================================== ==============================
-holdover   estimator words of channels 0, 2,  the fine words of P11 and P12
-           4 and 5 from frame 35, of channel  enter the step's sums, N1 and
-           3 from frame 45 and of channel 6   N2 from the first step, so K1
-           from frame 166, up to 20,266       and K2 differ in their last
-                                              bits
+holdover   estimator words of channels 0, 2,  N1 takes P11 with its fine
+           4 and 5 from frame 35, of channel  word, and the fine words of
+           3 from frame 45 and of channel 6   P11 and P12 enter the step's
+           from frame 166, up to 20,266       sums and N2 from the first
+                                              step, so K1 and K2 differ in
+                                              their last bits
 holdover   CHAN_FW_LO reads of channel 2 in   they read the moved words
            frames 35 to 43 and of channel 6
            in frames 167 to 177 (stimulus)
@@ -760,8 +765,8 @@ saturation estimator words of channel 2       as in the holdover run
            7 (185 to 190), up to 1.8 x 10^7,
            and the PLIM brackets of 5 and 6
            in frames 66 to 81 (stimulus)
-reset_cfg  channel 1's holdover word in frame as in the holdover run
-           9, by 67
+reset_cfg  channel 1's holdover word in frame N1 takes P11 with its fine
+           9, by 67                           word
 slow_drift holdover words of channel 1 from   K2's lower half, which 1.2
            frame 221, up to 1,185             floored, corrects d between
                                               the slow edges
