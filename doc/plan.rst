@@ -309,7 +309,8 @@ needs a whole word below its LSB, because it falls to 2^-27 LSB in that
 case and must keep some 16 bits there. K2 needs 24 more bits, because 1.2's
 step of 2^-37 floors the drift gain to 0 from about the 2,500th edge, and
 d needs its fine word because each correction then moves d by less than
-one LSB.
+one LSB (without it d strays by 3.8 times the drift over the last 2,000
+edges, ``test_noisy_case_needs_the_fine_word_of_d``).
 
 The saturations are taken on a word and its fine word as one value, so a
 fine word is all ones where its word saturates at the top and 0 at the

@@ -484,3 +484,24 @@ def test_bench_words_do_not_follow_the_change(tmp_path, name):
 
 def test_bench_words_follow_the_lower_half_of_k2(tmp_path):
     assert moved_words(tmp_path, "short_k2") == ["slow_drift"]
+
+
+def noisy_worst(channel):
+    """Worst |d - drift| over the last edges of the noisy case."""
+    channel.update(UPDATE_BUILDOUT)
+    worst = 0.0
+    for number, _ in edges_of(channel, 1.0, NOISY_EDGES, SMALLEST_DRIFT, NOISY_SIGMA, seed=3):
+        if number >= NOISY_EDGES - NOISY_LAST:
+            worst = max(worst, abs(channel.drift() - SMALLEST_DRIFT))
+    return worst
+
+
+def test_noisy_case_needs_the_fine_word_of_d():
+    units = EstimatorUnits(RELEASE_1V4, 8)
+    with load_variants().variant("no_fine_d"):
+        channel = Channel(RELEASE_1V4, 8, R=units.r_word(NOISY_SIGMA), Q1=0, Q2=0)
+        channel.estimator = arith.Estimator(arith.estimator_predict_1v4,
+                                            arith.estimator_correct_1v4, arith.phase_alarm_1v1,
+                                            arith.alarm_limit_1v1,
+                                            arith.ESTIMATORS[RELEASE_1V4].keeps, False)
+        assert noisy_worst(channel) > 2 * SMALLEST_DRIFT
