@@ -142,6 +142,9 @@ def test_smallest_drift_resolved_with_fw_noise(release):
     reference = channel.real.d * units.d_lsb
     assert abs(reference - SMALLEST_DRIFT) < 0.05 * SMALLEST_DRIFT
     assert worst < 0.5 * SMALLEST_DRIFT, "d off by %.3g per second" % worst
+    # measured 0.5% and 2% on release 1.4
+    assert abs(reference - SMALLEST_DRIFT) < 0.006 * SMALLEST_DRIFT
+    assert worst < 0.025 * SMALLEST_DRIFT
 
 
 # ----------------------------------------------------------------------------
@@ -200,6 +203,9 @@ def test_a2_saturates_at_its_word():
 # Bound on the cases of release 1.2, run on 1.4
 # ----------------------------------------------------------------------------
 
+# f after the holdover, measured 2.3e-14 and 5.2e-12
+HELD_1V4 = {"smallest": 2.5e-14, "largest": 5.5e-12}
+
 @pytest.mark.parametrize("channels", [4, 8, 10])
 def test_one_hertz_reference_converges_and_holds_over_1v4(channels):
     units = EstimatorUnits(RELEASE_1V4, channels)
@@ -211,9 +217,10 @@ def test_one_hertz_reference_converges_and_holds_over_1v4(channels):
     for number, truth in edges_of(channel, 1.0, ONE_HERTZ_EDGES, ONE_HERTZ_DRIFT,
                                   ONE_HERTZ_SIGMA):
         found += violations(channel, "edge %d" % number)
+        # within 6.5e-12 and 0.35% measured from the 30th edge
         if number >= 30:
-            assert abs(channel.frequency() - truth) < 2e-11, "f at edge %d" % number
-            assert abs(channel.drift() - ONE_HERTZ_DRIFT) < 0.02 * ONE_HERTZ_DRIFT, \
+            assert abs(channel.frequency() - truth) < 7e-12, "f at edge %d" % number
+            assert abs(channel.drift() - ONE_HERTZ_DRIFT) < 0.004 * ONE_HERTZ_DRIFT, \
                 "d at edge %d" % number
     assert not found, found[:5]
 
@@ -245,7 +252,7 @@ def test_drift_resolved_and_held_1v4(case):
     channel.update(UPDATE_HOLD)
     channel.advance(units.updates(holdover))
     truth = OFFSET + drift * (edges + holdover)
-    assert abs(channel.frequency() - truth) < accepted
+    assert abs(channel.frequency() - truth) < min(accepted, HELD_1V4[case])
     assert not violations(channel, "holdover", FREQUENCY_WORDS)
 
 
@@ -405,7 +412,8 @@ def test_block_holds_in_long_holdovers_1v4():
         if (channel.fixed.P11, channel.fixed.P12, channel.fixed.P22) == before:
             held = step
             break
-    assert held is not None and held < 200
+    # the 180th step after the lock
+    assert held == 179
     state = channel.fixed
     assert state.P11 >= 0 and state.P22 >= 0 and state.P12 ** 2 <= state.P11 * state.P22 * 4
     channel.update(UPDATE_BUILDOUT)
