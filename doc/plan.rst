@@ -304,7 +304,10 @@ P12 = 6.0 x 10^-4 and P22 = 7.6 x 10^-9 in stored units, and K2 is
 apart, would leave P22 at most 16 bits of a 48-bit word, and R, Q1 and Q2
 would each need a shift by the exponent ahead of the accumulators. The fine
 words keep the 1.2 words and their units and extend each sum by a second
-accumulation with a carry, which the datapath already performs for f. P22
+accumulation with a carry, which the datapath already performs for f. They
+cost two estimator words (13 of the channel's 16), 11 products and 28
+accumulations more per slot and a 72-bit normaliser, and the longest chain
+grows from 59 to 67 cycles of the 96 (section 6.2). P22
 needs a whole word below its LSB, because it falls to 2^-27 LSB in that
 case and must keep some 16 bits there. K2 needs 24 more bits, because 1.2's
 step of 2^-37 floors the drift gain to 0 from about the 2,500th edge, and
@@ -314,15 +317,15 @@ edges, ``test_noisy_case_needs_the_fine_word_of_d``).
 
 The saturations are taken on a word and its fine word as one value, so a
 fine word is all ones where its word saturates at the top and 0 at the
-bottom. ``pos(x) = min(max(x, 0), 2^47 - 1)`` saturates a diagonal entry
-(with its fine word, ``2^47 - 2^-n``), and ``sat80`` saturates the 80-bit
-value ``F = f x 2^32 + fine``. The wide values are ``P11x = P11 x 2^24 +
+bottom. ``pos(x) = min(max(x, 0), 2^47 - 1)`` saturates a diagonal entry,
+and ``sat80`` saturates the 80-bit value ``F = f x 2^32 + fine``. The wide values are ``P11x = P11 x 2^24 +
 fine11``, ``P12x = P12 x 2^24 + fine12``, ``P22x = P22 x 2^48 + fine22``
 and ``dx = d x 2^24 + fine_d``. A 48-bit signed operand X enters the
 multipliers as ``XH = X[47:24]`` (signed) and ``XL = X[23:1]`` (unsigned,
 zero-extended to 24 bits), so that ``X = XH * 2^24 + XL * 2 + X[0]``. A
 72-bit value Z (P11x or P12x) enters as ``ZH = Z[71:48]`` (signed),
-``ZM = Z[47:25]`` and ``ZF = Z[24:2]``. Each product is floored on its own,
+``ZM = Z[47:25]`` and ``ZF = Z[24:2]``, so that ZH and ZM are the XH and XL
+of the word itself. Each product is floored on its own,
 and the sum of the products is exact and is saturated once.
 
 Every update in LOCK and HOLD predicts f, d and the step from the values
@@ -533,8 +536,8 @@ The 1 Hz cases track a +4.6 ppm reference drifting by 10^-10 per second with
 FW noise of 10^-11 for 150 edges and hold over for 600 s. The drift cases
 track 1 Hz edges for 1,500 s at the smallest drift (FW rounding only,
 R = 2^20) and 150 s at the largest (noise 10^-11) with Q1 = Q2 = 0, and hold
-over for 3,600 s and 600 s. The noisy case is the one that fixed the design
-(20,000 edges). The Q = 0 case is the long case with Q1 = Q2 = 0. The fast
+over for 3,600 s and 600 s. The noisy case is the design review's S2
+(section 5, 20,000 edges). The Q = 0 case is the long case with Q1 = Q2 = 0. The fast
 case has an edge in every update (a 156.25 MHz reference divided to the
 update rate) at +4.6 ppm drifting by 10^-9 per second with FW noise of
 10^-12, for three steps, compared in every 64th update. After a holdover of

@@ -379,7 +379,7 @@ def test_bound_check_fails_on_bad_arithmetic_1v4():
         found += settled_violations(channel, number)
         if found:
             break
-    assert found
+    assert found and found[0].startswith("edge 1225:"), found
 
 
 def test_frequency_advance_matches_updates_1v4():
