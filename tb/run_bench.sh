@@ -4,10 +4,12 @@
 # ============================================================================
 # Usage: tb/run_bench.sh [run ...]   from the repository root; no run: every
 # run of the case folder. CASES=folder/ reads the run data from that folder
-# instead of tests/cases/.
+# instead of tests/cases/. RTL=folder/ builds the RTL of that folder and
+# BENCH_BUILD=folder builds there. BENCH_JOBS sets Verilator's jobs (4).
 
 set -e
-build=build/verif/bench
+build=${BENCH_BUILD:-build/verif/bench}
+rtl=${RTL:-rtl/}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 udp=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
@@ -19,9 +21,9 @@ if [ -z "$runs" ]; then
 fi
 
 mkdir -p $build
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j ${BENCH_JOBS:-4} -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps -DFUNCTIONAL --top-module troyes_dpll_tb -Mdir $build \
-    tb/troyes_dpll_tb.sv rtl/*.sv \
+    tb/troyes_dpll_tb.sv ${rtl%/}/*.sv \
     $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
     $sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
