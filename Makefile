@@ -7,8 +7,8 @@ DESIGN  := troyes_dpll
 JOBS    ?= 8
 PYTHON  ?= python3
 
-.PHONY: all test model-check bench mutant-proofs ci signoff-function signoff release \
-        release-tree release-rebuild
+.PHONY: all test model-check bench bench-gate-edge mutant-proofs ci signoff-function signoff \
+        release release-tree release-rebuild
 
 all: place
 
@@ -69,6 +69,11 @@ model-check:
 # twelve leaves out among them (slow_drift)
 bench:
 	CASES=tests/cases/release_1v2/ tb/run_bench.sh
+
+# Written clock gates fed the inverted clock, one RTL copy each, which the
+# bench's gate edge check must fail
+bench-gate-edge:
+	tests/cases/gate_edge_mutants.sh
 
 # Mutants that no run can catch, proved equal to the RTL, the longest first
 # so that make -j starts it first. sby reads its files relative to the

@@ -23,7 +23,7 @@ fi
 mkdir -p $build
 verilator --binary --timing -j ${BENCH_JOBS:-4} -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps -DFUNCTIONAL --top-module troyes_dpll_tb -Mdir $build \
-    tb/troyes_dpll_tb.sv ${rtl%/}/*.sv \
+    tb/troyes_dpll_tb.sv tb/gate_edge_check.sv ${rtl%/}/*.sv \
     $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
     $sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v \

@@ -165,6 +165,12 @@ module troyes_dpll_tb;
   int     cfg_count = 0;
   longint test_changed = -100;
 
+  // Last rising edge of each root clock, in ps, for the gate checks
+  longint sys_rise_ps = -1;
+  longint scan_rise_ps = -1;
+  longint ref_rise_ps [16];
+  longint test_change_ps = -1;
+
   // --------------------------------------------------------------------------
   // Failure reporting
   // --------------------------------------------------------------------------
@@ -209,6 +215,8 @@ module troyes_dpll_tb;
       expected_epoch[i] = 0;
     foreach (last_valid[i])
       last_valid[i] = 0;
+    foreach (ref_rise_ps[i])
+      ref_rise_ps[i] = -1;
     foreach (channel_seen[i])
       channel_seen[i] = 1'b0;
     held_word = '0;
@@ -256,6 +264,9 @@ module troyes_dpll_tb;
     for (longint k = 0; ; k++) begin
       target = ORIGIN_PS + k * period_ps;
       wait_until(target);
+      sys_rise_ps = $time;
+      if (test_mode)
+        scan_rise_ps = $time;
       sys_clk = 1'b1;
       scan_clk = test_mode;
       cycle = k;
@@ -356,6 +367,7 @@ module troyes_dpll_tb;
       wait_until(edge_ps - FINE_VALID_PS);
       ref_fine[6 * number +: 6] = position[5:0];
       wait_until(edge_ps);
+      ref_rise_ps[number] = $time;
       ref_clk[number] = 1'b1;
       #(FINE_HOLD_PS);
       ref_fine[6 * number +: 6] = position[5:0] + 6'd29;
@@ -434,6 +446,7 @@ module troyes_dpll_tb;
         end
         PIN_SYNTH_STATUS: synth_status = value[7:0];
         PIN_TEST_MODE: begin
+          test_change_ps = $time;
           test_mode = value[0];
           test_changed = cycle;
         end
