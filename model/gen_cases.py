@@ -47,13 +47,15 @@ raises synth_valid in cycle ``epoch + f * frame + 96 * (c + 1)``.
 import argparse
 import os
 import sys
+from random import Random
 
 from . import arith, bus
 from .builder import GAINS_GAP, SYS_PERIOD_NS, Run, chan_cfg, default_gains, fine_period
 from .casefile import write_case
 from .engine import Engine
 from .reference import AmbiguousStimulus
-from .scenario import AXI_FLAG_UNCHECKED, ONE, PHASE_CFG_HIGH, PHASE_CFG_LOW, RESP_SLVERR
+from .scenario import (AXI_FLAG_UNCHECKED, ONE, PHASE_CFG_HIGH, PHASE_CFG_LOW, RESP_SLVERR,
+                       SEGMENT_CONTINUE, SEGMENT_START, Segment)
 
 CASES = os.path.join("tests", "cases")
 RELEASE_CASES = {arith.RELEASE_1V0: CASES,
@@ -1199,6 +1201,164 @@ estimator, so that f moves by d in every update.""")
     return run
 
 
+def run_slow_drift_noise(release=arith.RELEASE_1V4):
+    run = Run("slow_drift_noise", """\
+Estimator with FW noise: channels 0 and 1 track in5, one edge every three
+frames at +0.5 ppm, whose frequency rises by a further 0.01 ppm at each
+edge and whose edges carry white phase noise of 2 fine units rms. d is
+learned after the covariance step of the 128th update and moves through the
+corrections after it. Three short forced holdovers and a last one show f and
+d in the words; channel 1 has a small R and a large Q2, so its gains stay
+high.""")
+    number = 5
+    frame_ns = run.frame * SYS_PERIOD_NS
+    period_ns = 3 * frame_ns * (1 + 0.5e-6)
+    pn = nominal_fine(period_ns, 1)
+    monitors = {number: monitor_for(period_ns, 1, qual=1, timeout=5, tolerance_ppm=200.0)}
+    gains = {0: default_gains(pn, KP=(1 << 23) - 1, KI=1 << 18, Q1=1 << 12, Q2=1 << 10,
+                              R=1 << 30),
+             1: default_gains(pn, KP=1 << 22, KI=1 << 17, Q1=1 << 20, Q2=1 << 24,
+                              R=1 << 16)}
+    run.configure(gains, monitors)
+    enable = run.set_inputs(1 << number)
+    frame = run.frame_of(enable.cycle)
+    end = 500
+    noisy_reference(run, number, run.at(frame, 300), period_ns, -0.01, 2.0,
+                    run.window(end, 100), seed=14)
+    tracking = chan_cfg(primary=number, estimator=1)
+    for channel in (0, 1):
+        run.set_channel(channel, tracking, frame=frame + 1)
+    for start, length in ((250, 3), (340, 4), (420, 2), (488, 12)):
+        for channel in (0, 1):
+            run.set_channel(channel, tracking | chan_cfg(forced=1), frame=start - 1)
+        if start + length < end:
+            for channel in (0, 1):
+                run.set_channel(channel, tracking, frame=start + length - 1)
+    run.end(end)
+    return run
+
+
+def run_gains_pair(release=arith.RELEASE_1V4):
+    run = Run("gains_pair", """\
+A written while channels track and while they hold over: channels 2 and 3
+(holdover from the estimator) and 4 and 5 (from the averager) are two pairs
+of twins on in1, one edge every two frames, and every channel takes each new
+A at the same phase of its own slot, from 60 cycles before the slot to 30
+after it. Every HOLD update has a PLIM bracket, the first twin's one below
+the least PLIM that keeps the model's phase alarm low and the second's that
+limit, so the alarms pin p and P00 of every update. From release 1.4 A2 is
+formed from the A of the same update, and writes of the A2 word that do not
+match A change nothing but its read-back.""")
+    frame_ns = run.frame * SYS_PERIOD_NS
+    period_ns = 2 * frame_ns * (1 + 40e-6)
+    pairs = ((2, 3), (4, 5))
+    channels = [channel for pair in pairs for channel in pair]
+    # R at its largest keeps P11 above 2^24 through the holdover and Q0 is
+    # 0, so that A2 x P11H moves P00 by more than its rounding
+    estimator = dict(KP=1 << 21, KI=1 << 15, A=BRACKET_A, A2=BRACKET_A * BRACKET_A >> 16,
+                     Q0=0, Q1=0x00015A5B, Q2=0x0000002B, R=0xFFFFFFFF)
+    gains = {channel: default_gains(nominal_fine(period_ns, 1), **estimator)
+             for channel in channels}
+    run.configure(gains, {1: monitor_for(period_ns, 1, qual=1, timeout=3)})
+    enable = run.set_inputs(1 << 1)
+    run.reference(1, run.at(run.frame_of(enable.cycle), 800), period_ns)
+    tracking = {channel: chan_cfg(primary=1, estimator=int(channel < 4)) for channel in channels}
+    for channel in channels:
+        run.set_channel(channel, tracking[channel])
+    base = run.frame_of(run.cursor) + 8
+    bracket = []
+
+    def write_a(frame, offset, value, word=bus.GAINS_A):
+        name = "A" if word == bus.GAINS_A else "A2"
+        for channel in channels:
+            run.gains_write(16 * channel + word, value & 0xFFFFFFFF,
+                            at=run.slot(frame, channel, offset),
+                            note="%s[%d] at slot cycle %d" % (name, channel, offset))
+
+    def plim_bracket(frame):
+        run.wait_until(run.at(frame, 700))
+        run.read_status(channels, what=("status",))
+        for channel in channels:
+            bracket.append((frame + 1, channel, run.gains_write(
+                16 * channel + bus.GAINS_PLIM, 0, at=run.at(frame, 840),
+                note="PLIM[%d] for frame %d" % (channel, frame + 1))))
+
+    # Tracking: each A lands between the reads of two updates, some of them
+    # prediction-only updates, whose p the holdover starts from.
+    changes = ((-30, 0x00012000), (2, 0x0001F000), (5, -0x00011000), (12, 0x00018D37),
+               (30, 0x00024000), (-60, 0x00016000))
+    for step, (offset, value) in enumerate(changes):
+        write_a(base + step, offset, value)
+    write_a(base + 6, 20, 0x7FFFFF, word=bus.GAINS_A2)
+
+    # forced holdover, A moved at other phases of the slot
+    hold = base + 8
+    length = 12
+    for channel in channels:
+        run.set_channel(channel, tracking[channel] | chan_cfg(forced=1), frame=hold - 1)
+    plim_bracket(hold - 1)
+    hold_changes = {1: (3, 0x00021000), 4: (-30, -0x0001C000), 7: (10, 0x00010800),
+                    10: (-60, 0x00019000)}
+    for frame in range(hold, hold + length):
+        step = frame - hold
+        if step in hold_changes:
+            write_a(frame, *hold_changes[step])
+        if step == 5:
+            write_a(frame, 8, 0, word=bus.GAINS_A2)
+        if frame + 1 < hold + length:
+            plim_bracket(frame)
+    for channel in channels:
+        run.set_channel(channel, tracking[channel], frame=hold + length - 1)
+    run.gains_read(16 * channels[0] + bus.GAINS_A2, at=run.at(hold + length, 700),
+                   note="A2 reads back as written")
+    run.gains_read(16 * channels[0] + bus.GAINS_A)
+    run.end(hold + length + 4)
+
+    # PLIM from the model's alarm limit of the same update
+    limits = {(update.frame, update.channel): update.alarm_limit
+              for update in Engine(run.scenario, release).run().updates
+              if update.kind == "hold"}
+    for frame, channel, op in bracket:
+        pair = next(pair for pair in pairs if channel in pair)
+        limit = limits.get((frame, channel))
+        if limit is None or limit != limits.get((frame, pair[1 - pair.index(channel)])):
+            raise ValueError("the twins' alarm limits differ or none exists in frame %d" % frame)
+        op.data = (limit - 1 if channel == pair[0] else limit) & 0xFFFFFFFF
+    return run
+
+def noisy_reference(run, number, start_cycle, period_ns, drift_ppm_per_edge, noise_fine,
+                    end_cycle, seed, burst=4, burst_ns=2000.0):
+    """A slow reference whose period drifts and whose edges carry white phase noise.
+
+    A short burst releases the domain's synchronizer, as in slow_reference.
+    Each main edge then has a segment of its own, whose step puts the edge
+    on its drifting position plus fresh noise. Returns the number of main
+    edges."""
+    burst_q = fine_period(burst_ns)
+    period = fine_period(period_ns)
+    drift = int(round(period * drift_ppm_per_edge * 1e-6))
+    start = start_cycle * 64 * ONE
+    run.scenario.segments.append(Segment(number, SEGMENT_START, start, burst_q))
+
+    random = Random(seed)
+    last_burst = start + (burst - 1) * burst_q
+    clean = last_burst
+    spacing = period
+    time_q = last_burst + burst_q // 2
+    expected = last_burst + burst_q
+    edges = 0
+    while True:
+        clean += spacing
+        spacing += drift
+        target = clean + int(round(random.gauss(0.0, noise_fine) * ONE))
+        if target >> 32 >= end_cycle * 64:
+            return edges
+        run.scenario.segments.append(
+            Segment(number, SEGMENT_CONTINUE, time_q, period, 0, target - expected))
+        time_q = expected = target + period
+        edges += 1
+
+
 RUNS = {
     "workload": run_workload,
     "registers": run_registers,
@@ -1216,7 +1376,9 @@ RUNS = {
 
 # Runs written for one release only
 RELEASE_RUNS = {arith.RELEASE_1V2: {"slow_drift": run_slow_drift},
-                arith.RELEASE_1V4: {"slow_drift": run_slow_drift}}
+                arith.RELEASE_1V4: {"slow_drift": run_slow_drift,
+                                    "slow_drift_noise": run_slow_drift_noise,
+                                    "gains_pair": run_gains_pair}}
 
 
 def runs_of(release):
