@@ -1222,13 +1222,13 @@ high.""")
     run.configure(gains, monitors)
     enable = run.set_inputs(1 << number)
     frame = run.frame_of(enable.cycle)
-    end = 500
+    end = 400
     noisy_reference(run, number, run.at(frame, 300), period_ns, -0.01, 2.0,
                     run.window(end, 100), seed=14)
     tracking = chan_cfg(primary=number, estimator=1)
     for channel in (0, 1):
         run.set_channel(channel, tracking, frame=frame + 1)
-    for start, length in ((250, 3), (340, 4), (420, 2), (488, 12)):
+    for start, length in ((200, 3), (260, 4), (330, 2), (388, 12)):
         for channel in (0, 1):
             run.set_channel(channel, tracking | chan_cfg(forced=1), frame=start - 1)
         if start + length < end:
