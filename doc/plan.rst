@@ -304,24 +304,28 @@ P12 = 6.0 x 10^-4 and P22 = 7.6 x 10^-9 in stored units, and K2 is
 apart, would leave P22 at most 16 bits of a 48-bit word, and R, Q1 and Q2
 would each need a shift by the exponent ahead of the accumulators. The fine
 words keep the 1.2 words and their units and extend each sum by a second
-accumulation with a carry, which the datapath already performs for f. P22
+accumulation with a carry, which the datapath already performs for f. They
+cost two estimator words (13 of the channel's 16), 11 products and 28
+accumulations more per slot and a 72-bit normaliser, and the longest chain
+grows from 59 to 67 cycles of the 96 (section 6.2). P22
 needs a whole word below its LSB, because it falls to 2^-27 LSB in that
 case and must keep some 16 bits there. K2 needs 24 more bits, because 1.2's
 step of 2^-37 floors the drift gain to 0 from about the 2,500th edge, and
 d needs its fine word because each correction then moves d by less than
-one LSB.
+one LSB (without it d strays by 3.8 times the drift over the last 2,000
+edges, ``test_noisy_case_needs_the_fine_word_of_d``).
 
 The saturations are taken on a word and its fine word as one value, so a
 fine word is all ones where its word saturates at the top and 0 at the
-bottom. ``pos(x) = min(max(x, 0), 2^47 - 1)`` saturates a diagonal entry
-(with its fine word, ``2^47 - 2^-n``), and ``sat80`` saturates the 80-bit
-value ``F = f x 2^32 + fine``. The wide values are ``P11x = P11 x 2^24 +
+bottom. ``pos(x) = min(max(x, 0), 2^47 - 1)`` saturates a diagonal entry,
+and ``sat80`` saturates the 80-bit value ``F = f x 2^32 + fine``. The wide values are ``P11x = P11 x 2^24 +
 fine11``, ``P12x = P12 x 2^24 + fine12``, ``P22x = P22 x 2^48 + fine22``
 and ``dx = d x 2^24 + fine_d``. A 48-bit signed operand X enters the
 multipliers as ``XH = X[47:24]`` (signed) and ``XL = X[23:1]`` (unsigned,
 zero-extended to 24 bits), so that ``X = XH * 2^24 + XL * 2 + X[0]``. A
 72-bit value Z (P11x or P12x) enters as ``ZH = Z[71:48]`` (signed),
-``ZM = Z[47:25]`` and ``ZF = Z[24:2]``. Each product is floored on its own,
+``ZM = Z[47:25]`` and ``ZF = Z[24:2]``, so that ZH and ZM are the XH and XL
+of the word itself. Each product is floored on its own,
 and the sum of the products is exact and is saturated once.
 
 Every update in LOCK and HOLD predicts f, d and the step from the values
@@ -532,8 +536,8 @@ The 1 Hz cases track a +4.6 ppm reference drifting by 10^-10 per second with
 FW noise of 10^-11 for 150 edges and hold over for 600 s. The drift cases
 track 1 Hz edges for 1,500 s at the smallest drift (FW rounding only,
 R = 2^20) and 150 s at the largest (noise 10^-11) with Q1 = Q2 = 0, and hold
-over for 3,600 s and 600 s. The noisy case is the one that fixed the design
-(20,000 edges). The Q = 0 case is the long case with Q1 = Q2 = 0. The fast
+over for 3,600 s and 600 s. The noisy case is the design review's S2
+(section 5, 20,000 edges). The Q = 0 case is the long case with Q1 = Q2 = 0. The fast
 case has an edge in every update (a 156.25 MHz reference divided to the
 update rate) at +4.6 ppm drifting by 10^-9 per second with FW noise of
 10^-12, for three steps, compared in every 64th update. After a holdover of
@@ -733,6 +737,45 @@ saturation PLIM brackets of channels 5 and 6  p takes D whole, so the least
                                               follows the new p
 ========== ================================== ==============================
 
+The bench cases of release 1.4 (tests/cases/release_1v4, written by
+``python3 -m model.gen_cases --release 1.4``) have the stimulus of the 1.2
+cases except the expected CHAN_FW reads of the holdover run and the PLIM
+brackets of the saturation run. They
+differ from the 1.2 cases in the runs of the following table, and the other
+eight runs are the same. The largest change of a word is given in FW units.
+d's fine word, A2 formed from A and Q2's unit move no word of these runs,
+and K2's lower half moves slow_drift alone
+(``test_bench_words_do_not_follow_the_change``,
+``test_bench_words_follow_the_lower_half_of_k2``).
+
+========== ================================== ==============================
+run        moved from 1.2                     cause in the estimator
+========== ================================== ==============================
+holdover   estimator words of channels 0, 2,  N1 takes P11 with its fine
+           4 and 5 from frame 35, of channel  word, and the fine words of
+           3 from frame 45 and of channel 6   P11 and P12 enter the step's
+           from frame 166, up to 20,266       sums and N2 from the first
+                                              step, so K1 and K2 differ in
+                                              their last bits
+holdover   CHAN_FW_LO reads of channel 2 in   they read the moved words
+           frames 35 to 43 and of channel 6
+           in frames 167 to 177 (stimulus)
+rates      estimator words of channel 2       as in the holdover run
+           (frame 29) and channel 0 (51 to
+           57), up to 72
+saturation estimator words of channel 2       as in the holdover run
+           (frames 38 to 190), of channels 5
+           and 6 (66 to 190) and of channel
+           7 (185 to 190), up to 1.8 x 10^7,
+           and the PLIM brackets of 5 and 6
+           in frames 66 to 81 (stimulus)
+reset_cfg  channel 1's holdover word in frame N1 takes P11 with its fine
+           9, by 67                           word
+slow_drift holdover words of channel 1 from   K2's lower half, which 1.2
+           frame 221, up to 1,185             floored, corrects d between
+                                              the slow edges
+========== ================================== ==============================
+
 No bench run saturates f with its fine word, and none moved for it. The
 innovation v saturates at 2^39 FW units, and within a step K1 sums to at
 most ``ln(2^47)``, about 33, over the corrections, so f moves by less than
@@ -837,11 +880,12 @@ read either running sum as an operand, and the block hold, the saturation
 of the fine word and the phase alarm are taken from running sums. The step
 count is a counter of its own beside the accumulators.
 
-The per-cycle table of one slot is model/slot_table.csv. It lists the
-products of each multiplier, each accumulation with its addends and the
-running sum that its accumulator holds after it, the register that holds
-each result, the step counter, the checks, and the reads and writes of each
-memory. The reference model checks it with ``python3 -m model.check_slots``,
+The per-cycle table of one slot of release 1.4 is model/slot_table_1v4.csv,
+and that of release 1.2 is model/slot_table.csv. Each lists the products of
+each multiplier, each accumulation with its addends and the running sum that
+its accumulator holds after it, the register that holds each result, the
+step counter, the checks, and the reads and writes of each memory. The
+reference model checks a table with ``python3 -m model.check_slots TABLE``,
 which fails a table that breaks any of these rules:
 
 * at most one product per multiplier and one access per macro in a cycle
@@ -855,48 +899,84 @@ which fails a table that breaks any of these rules:
 * each memory word read and written at most once within the channel's 16
 * the longest dependent chain within the 96 cycles of the slot
 
-acc0 keeps the step's sum X11C (P11 + Q1 + P12 + P22) from cycle 8 to
-cycle 16, where the two Q2 / 3 products are added to it, while its rows 10,
-11, 13 and 14 write their results to registers only. Four registers that
-take other values later in the slot hold partial results meanwhile, as
-given in the following table.
+A word and its fine word are summed in two accumulations of one cycle, the
+word's terms in one accumulator and the fine word's in the other. Each
+product that reaches both is split there into a floored high part and an
+unsigned low field, so each pair of products moves the two sums together. A
+later row adds the fine sum's carry, taken as an arithmetic shift of the
+other accumulator's running sum, to the word's sum, and the checks unit then
+takes the fine word from the fine sum, all ones or 0 where the word
+saturates. The correction of f (cycles 66 to 70) is formed in this way, as
+in release 1.2, and so are d (70 to 76), P22 (67 to 75), P11 (75 to 81) and
+P12 (76 to 82). The step sums the fine words first (cycles 7 to 17), adds
+their carries to X11, X12 and X22 in cycles 20 to 22, and tests the block
+hold on the three sums in cycles 22 to 24.
+
+A2 is formed in cycle 8 from the product A * A of cycle 6, and its product
+with P11H issues in cycle 10. The u_gains read of A2 is dropped, and Q2 is
+read in cycle 3 so that the fine sums of the step can take it from cycle 7.
+The estimator words are read in cycles 0 to 12 in the order P11, P12, P22,
+the P11 and P12 fine words, the P22 fine word, f, P02, P01, d, fine, the
+step word, p and P00, so that each is ready for its first use.
+
+Registers that take other values later in the slot hold partial results
+meanwhile, as given in the following table. low11, low12, low22, hold11 and
+hold22 are new in release 1.4.
 
 ============= ======================================== ================
 register      partial result                           later value
 ============= ======================================== ================
 split_operand D = sat(f - FW, 48), cycle 10            v, cycle 31
 period        Z01A, part of P01', cycle 11             Pc, cycle 15
-new_sample    Y00A and Y00, parts of P00', cycles 10   SAMPLE, cycle 35
+cov01         Z01, part of P01', cycle 14              P01', cycle 18
+new_sample    Y00A and Y00, parts of P00', cycles 12   SAMPLE, cycle 35
               and 14
-norm_value    X12 (saturated), cycle 11                S, cycle 20
+norm_value    X12 before and after its carry, cycles   S, cycle 28
+              11 and 20
+low11         fine sums of X11, cycles 7, 9 and 16     QL2, cycle 77
+low12         fine sums of X12, cycles 9 and 17        DL2 and RL2,
+                                                       cycles 72 and 78
+low22         fine sum of X22, cycle 10                PL3, cycle 71
+hold11        X11 with its carry, cycle 20             none
+hold22        X22 before and after its carry, cycles   none
+              12 and 22
 ============= ======================================== ================
 
-The correction of f is formed in two accumulations. In cycle 58 acc0 forms
-f' + (K1 vH >>> 7) and acc1 forms the fine word with its carry, and in
-cycle 60 acc0 adds the two running sums into F_HI. The time-error terms,
-the step's sums and the correction are formed in every update and kept by
-write conditions (the time-error terms in prediction-only and HOLD updates,
-the step in the update that closes it, the correction in tracking updates),
-so one table serves every kind of update, and each write row lists every
-source of its word. The longest chain, from the read of P11 through the
-step's sum X11, the block hold, P11', S, the three Newton-Raphson steps, K1
-and the two words of the corrected f, takes 59 cycles. The following table
-gives the figures that ``python3 -m model.check_slots`` reports for the
-table.
+The time-error terms, the step's sums and the correction are formed in every
+update and kept by write conditions (the time-error terms in prediction-only
+and HOLD updates, the step in the update that closes it, the correction in
+tracking updates), so one table serves every kind of update, and each write
+row lists every source of its word. The longest chain, from the read of P11
+through the step's sums and the carry of X11, the block hold, P11', S, the
+three Newton-Raphson steps, K2 and the three sums of P22 to the write of
+P22's fine word, takes 67 cycles. The following table gives the figures that
+``python3 -m model.check_slots model/slot_table_1v4.csv`` reports, with
+release 1.2's beside them.
 
-==================== =========================================================
-item                 per slot
-==================== =========================================================
-products             37 (mult0 20, mult1 17, at most 192)
-accumulations        52 (acc0 23, acc1 29), at most three addends each
-running sums         one per accumulator, kept by 4 rows of acc0
-longest chain        59 cycles, 8 steps of 8
-u_gains reads        slot cycles 0 to 15
-u_chan_state         5 reads at the start, 5 writes at the end
-u_estimator          11 reads at the start, 11 writes at the end (85 to 95)
-u_history[c/2]       1 read and 1 write when a sample is complete
-free u_gains cycles  every cycle from 16 to 95 (AXI)
-==================== =========================================================
+==================== ================================ =======================
+item                 release 1.4                      release 1.2
+==================== ================================ =======================
+products             48 (mult0 27, mult1 21)          37 (20, 17)
+accumulations        80 (acc0 42, acc1 38)            52 (23, 29)
+rows that keep the   15                               4
+running sum
+longest chain        67 cycles, 9 steps of 8          59 cycles, 8 steps
+u_gains reads        slot cycles 0 to 6 and 8 to 15   cycles 0 to 15
+u_chan_state         5 reads at the start, 5 writes   the same
+                     at the end
+u_estimator          13 reads (0 to 12), 13 writes    11 reads, 11 writes
+                     (83 to 95)                       (85 to 95)
+u_history[c/2]       1 read and 1 write when a        the same
+                     sample is complete
+free u_gains cycles  7 and 16 to 95 (AXI)             16 to 95
+==================== ================================ =======================
+
+The RTL of release 1.4 needs, beside the 1.2 datapath, the registers of the
+fine words (cov_fine, fine22 and fine_d), low11, low12, low22, hold11,
+hold22 and n2_low, a 48-bit k2, a normaliser that shifts 72-bit values and
+returns two fields for N2, the second-operand shifts ``>>> 12`` and
+``<< 36`` of Q2, and for each multiplier the high and low alignments of
+the split products.
 
 In INIT the channel's slot writes its state and estimator words with the
 values of section 5.4 and writes 64 history samples with zeros in each of

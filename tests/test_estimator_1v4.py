@@ -5,6 +5,7 @@
 import importlib.util
 import os
 import random
+import subprocess
 import sys
 
 import pytest
@@ -12,12 +13,13 @@ import pytest
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model import arith, float_ref, gen_cases  # noqa: E402
+from model import arith, engine, float_ref, gen_cases  # noqa: E402
 from model.arith import (RELEASE_1V2, RELEASE_1V4, UPDATE_BUILDOUT, UPDATE_HOLD,  # noqa: E402
                          UPDATE_TRACK, ChannelGains, EstimatorUnits)
 from model.builder import default_gains  # noqa: E402
 import test_estimator  # noqa: E402
 import test_estimator_1v2  # noqa: E402
+import test_review_1v2  # noqa: E402
 from test_estimator import fixed_update  # noqa: E402
 from test_estimator_1v2 import (DRIFTS, HOLDOVER_SECONDS, LARGEST_DRIFT,  # noqa: E402
                                 OFFSET, ONE_HERTZ_DRIFT, ONE_HERTZ_EDGES, ONE_HERTZ_SIGMA,
@@ -140,6 +142,9 @@ def test_smallest_drift_resolved_with_fw_noise(release):
     reference = channel.real.d * units.d_lsb
     assert abs(reference - SMALLEST_DRIFT) < 0.05 * SMALLEST_DRIFT
     assert worst < 0.5 * SMALLEST_DRIFT, "d off by %.3g per second" % worst
+    # measured 0.5% and 2% on release 1.4
+    assert abs(reference - SMALLEST_DRIFT) < 0.006 * SMALLEST_DRIFT
+    assert worst < 0.025 * SMALLEST_DRIFT
 
 
 # ----------------------------------------------------------------------------
@@ -198,6 +203,9 @@ def test_a2_saturates_at_its_word():
 # Bound on the cases of release 1.2, run on 1.4
 # ----------------------------------------------------------------------------
 
+# f after the holdover, measured 2.3e-14 and 5.2e-12
+HELD_1V4 = {"smallest": 2.5e-14, "largest": 5.5e-12}
+
 @pytest.mark.parametrize("channels", [4, 8, 10])
 def test_one_hertz_reference_converges_and_holds_over_1v4(channels):
     units = EstimatorUnits(RELEASE_1V4, channels)
@@ -209,9 +217,10 @@ def test_one_hertz_reference_converges_and_holds_over_1v4(channels):
     for number, truth in edges_of(channel, 1.0, ONE_HERTZ_EDGES, ONE_HERTZ_DRIFT,
                                   ONE_HERTZ_SIGMA):
         found += violations(channel, "edge %d" % number)
+        # within 6.5e-12 and 0.35% measured from the 30th edge
         if number >= 30:
-            assert abs(channel.frequency() - truth) < 2e-11, "f at edge %d" % number
-            assert abs(channel.drift() - ONE_HERTZ_DRIFT) < 0.02 * ONE_HERTZ_DRIFT, \
+            assert abs(channel.frequency() - truth) < 7e-12, "f at edge %d" % number
+            assert abs(channel.drift() - ONE_HERTZ_DRIFT) < 0.004 * ONE_HERTZ_DRIFT, \
                 "d at edge %d" % number
     assert not found, found[:5]
 
@@ -243,7 +252,7 @@ def test_drift_resolved_and_held_1v4(case):
     channel.update(UPDATE_HOLD)
     channel.advance(units.updates(holdover))
     truth = OFFSET + drift * (edges + holdover)
-    assert abs(channel.frequency() - truth) < accepted
+    assert abs(channel.frequency() - truth) < min(accepted, HELD_1V4[case])
     assert not violations(channel, "holdover", FREQUENCY_WORDS)
 
 
@@ -370,7 +379,7 @@ def test_bound_check_fails_on_bad_arithmetic_1v4():
         found += settled_violations(channel, number)
         if found:
             break
-    assert found
+    assert found and found[0].startswith("edge 1225:"), found
 
 
 def test_frequency_advance_matches_updates_1v4():
@@ -403,7 +412,8 @@ def test_block_holds_in_long_holdovers_1v4():
         if (channel.fixed.P11, channel.fixed.P12, channel.fixed.P22) == before:
             held = step
             break
-    assert held is not None and held < 200
+    # the 180th step after the lock
+    assert held == 179
     state = channel.fixed
     assert state.P11 >= 0 and state.P22 >= 0 and state.P12 ** 2 <= state.P11 * state.P22 * 4
     channel.update(UPDATE_BUILDOUT)
@@ -414,3 +424,92 @@ def test_block_holds_in_long_holdovers_1v4():
 def test_largest_drift_fits_d_1v4():
     units = EstimatorUnits(RELEASE_1V4, 8)
     assert units.d_word(LARGEST_DRIFT) <= arith.MAX48
+
+
+# ----------------------------------------------------------------------------
+# Slot table of release 1.4
+# ----------------------------------------------------------------------------
+
+SLOT_TABLE_1V4 = os.path.join(ROOT, "model", "slot_table_1v4.csv")
+
+
+def test_slot_table_1v4_passes_with_its_figures():
+    result = subprocess.run([sys.executable, "-m", "model.check_slots", SLOT_TABLE_1V4],
+                            cwd=ROOT, capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout
+    assert "products: 48 (mult0 27, mult1 21)" in result.stdout
+    assert "u_estimator   13 reads  13 writes" in result.stdout
+    assert "longest dependent chain: 67 cycles, 9 steps of 8" in result.stdout
+
+
+def test_slot_table_1v4_sums_fit_two_accumulators():
+    assert not test_review_1v2.crowded_cycles(test_review_1v2.slot_rows(SLOT_TABLE_1V4))
+
+
+def test_slot_table_1v4_writes_match_the_engine():
+    rows = test_review_1v2.slot_rows(SLOT_TABLE_1V4)
+    writes = {row.cycle for row in rows if row.unit == "u_estimator" and row.kind == "write"}
+    assert {cycle for _, cycle in engine.ESTIMATOR_WRITES_1V4} <= writes
+    reads = [row.cycle for row in rows if row.unit == "u_estimator" and row.kind == "read"]
+    assert sorted(reads) == list(range(engine.ESTIMATOR_READS[RELEASE_1V4]))
+
+
+# ----------------------------------------------------------------------------
+# Bench words against each change of release 1.4
+# ----------------------------------------------------------------------------
+
+MOVED_RUNS = ["holdover", "rates", "reset_cfg", "saturation", "slow_drift"]
+
+
+def load_variants():
+    path = os.path.join(ROOT, "tests", "cases", "estimator_1v4_variants.py")
+    spec = importlib.util.spec_from_file_location("estimator_1v4_variants", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def moved_words(tmp_path, name):
+    """Runs whose expected words differ from release 1.4's with the variant."""
+    folder = tmp_path / name
+    folder.mkdir()
+    with load_variants().variant(name):
+        assert gen_cases.generate(MOVED_RUNS, str(folder), quiet=True, release=RELEASE_1V4) == 0
+    committed = os.path.join(ROOT, gen_cases.RELEASE_CASES[RELEASE_1V4])
+    moved = []
+    for run in MOVED_RUNS:
+        with open(folder / (run + ".expect.hex")) as fresh:
+            with open(os.path.join(committed, run + ".expect.hex")) as expected:
+                if fresh.read() != expected.read():
+                    moved.append(run)
+    return moved
+
+
+@pytest.mark.parametrize("name", ["a2_word", "coarse_q2", "no_fine_d"])
+def test_bench_words_do_not_follow_the_change(tmp_path, name):
+    assert moved_words(tmp_path, name) == []
+
+
+def test_bench_words_follow_the_lower_half_of_k2(tmp_path):
+    assert moved_words(tmp_path, "short_k2") == ["slow_drift"]
+
+
+def noisy_worst(channel):
+    """Worst |d - drift| over the last edges of the noisy case."""
+    channel.update(UPDATE_BUILDOUT)
+    worst = 0.0
+    for number, _ in edges_of(channel, 1.0, NOISY_EDGES, SMALLEST_DRIFT, NOISY_SIGMA, seed=3):
+        if number >= NOISY_EDGES - NOISY_LAST:
+            worst = max(worst, abs(channel.drift() - SMALLEST_DRIFT))
+    return worst
+
+
+def test_noisy_case_needs_the_fine_word_of_d():
+    units = EstimatorUnits(RELEASE_1V4, 8)
+    with load_variants().variant("no_fine_d"):
+        channel = Channel(RELEASE_1V4, 8, R=units.r_word(NOISY_SIGMA), Q1=0, Q2=0)
+        channel.estimator = arith.Estimator(arith.estimator_predict_1v4,
+                                            arith.estimator_correct_1v4, arith.phase_alarm_1v1,
+                                            arith.alarm_limit_1v1,
+                                            arith.ESTIMATORS[RELEASE_1V4].keeps, False)
+        assert noisy_worst(channel) > 2 * SMALLEST_DRIFT
