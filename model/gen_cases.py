@@ -1287,7 +1287,7 @@ match A change nothing but its read-back.""")
     # prediction-only updates, whose p the holdover starts from. A is large
     # enough that A2 formed from the previous update's A, or wrapped instead
     # of saturated above 741,455, moves a third or more of the brackets.
-    changes = ((-30, 0x00060000), (2, 0x000C0000), (5, -0x00090000), (12, 0x00018D37),
+    changes = ((-30, 0x00060000), (2, 0x000C0000), (-2, -0x00090000), (12, 0x00018D37),
                (30, 0x000B5000), (-60, 0x00030000))
     for step, (offset, value) in enumerate(changes):
         write_a(base + step, offset, value)
@@ -1299,8 +1299,8 @@ match A change nothing but its read-back.""")
     for channel in channels:
         run.set_channel(channel, tracking[channel] | chan_cfg(forced=1), frame=hold - 1)
     plim_bracket(hold - 1)
-    hold_changes = {1: (3, 0x00070000), 4: (-30, -0x000C8000), 7: (10, 0x00020000),
-                    10: (-60, 0x000A0000)}
+    hold_changes = {1: (3, 0x00070000), 4: (-22, -0x000C8000), 7: (-3, 0x00020000),
+                    10: (10, 0x000A0000)}
     for frame in range(hold, hold + length):
         step = frame - hold
         if step in hold_changes:
