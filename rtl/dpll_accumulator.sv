@@ -18,33 +18,50 @@ module dpll_accumulator (
   input  logic [47:0] term0_in,
   input  logic [47:0] term1_in,
   output logic        valid,
-  output logic [4:0]  dest,
+  output logic [5:0]  dest,
   output logic [2:0]  gate,
   output logic [57:0] result,
   output logic [57:0] raw
 );
 
   // Product term shifts
-  localparam logic [4:0] PS_OFF         = 5'd0;
-  localparam logic [4:0] PS_NONE        = 5'd1;
-  localparam logic [4:0] PS_LEFT1       = 5'd2;
-  localparam logic [4:0] PS_LEFT23      = 5'd3;
-  localparam logic [4:0] PS_RIGHT7      = 5'd4;
-  localparam logic [4:0] PS_RIGHT8      = 5'd5;
-  localparam logic [4:0] PS_RIGHT9      = 5'd6;
-  localparam logic [4:0] PS_RIGHT21     = 5'd7;
-  localparam logic [4:0] PS_RIGHT22     = 5'd8;
-  localparam logic [4:0] PS_RIGHT23     = 5'd9;
-  localparam logic [4:0] PS_RIGHT24     = 5'd10;
-  localparam logic [4:0] PS_RIGHT30     = 5'd11;
-  localparam logic [4:0] PS_RIGHT31     = 5'd12;
-  localparam logic [4:0] PS_RIGHT32     = 5'd13;
-  localparam logic [4:0] PS_LEFT2       = 5'd14;
-  localparam logic [4:0] PS_LEFT11      = 5'd15;
-  localparam logic [4:0] PS_RIGHT12     = 5'd16;
-  localparam logic [4:0] PS_LOW7_LEFT25 = 5'd17;
-  localparam logic [4:0] PS_LEFT8       = 5'd18;
-  localparam logic [4:0] PS_RIGHT15     = 5'd19;
+  // A LOW code takes an unsigned field of the product, and a code ending in
+  // LOW24 keeps 24 bits of the shifted product.
+  localparam logic [5:0] PS_OFF           = 6'd0;
+  localparam logic [5:0] PS_NONE          = 6'd1;
+  localparam logic [5:0] PS_LEFT1         = 6'd2;
+  localparam logic [5:0] PS_LEFT23        = 6'd3;
+  localparam logic [5:0] PS_RIGHT7        = 6'd4;
+  localparam logic [5:0] PS_RIGHT8        = 6'd5;
+  localparam logic [5:0] PS_RIGHT9        = 6'd6;
+  localparam logic [5:0] PS_RIGHT21       = 6'd7;
+  localparam logic [5:0] PS_RIGHT22       = 6'd8;
+  localparam logic [5:0] PS_RIGHT23       = 6'd9;
+  localparam logic [5:0] PS_RIGHT24       = 6'd10;
+  localparam logic [5:0] PS_RIGHT30       = 6'd11;
+  localparam logic [5:0] PS_RIGHT31       = 6'd12;
+  localparam logic [5:0] PS_RIGHT32       = 6'd13;
+  localparam logic [5:0] PS_LEFT2         = 6'd14;
+  localparam logic [5:0] PS_LEFT11        = 6'd15;
+  localparam logic [5:0] PS_RIGHT12       = 6'd16;
+  localparam logic [5:0] PS_LOW7_LEFT25   = 6'd17;
+  localparam logic [5:0] PS_LEFT8         = 6'd18;
+  localparam logic [5:0] PS_RIGHT15       = 6'd19;
+  localparam logic [5:0] PS_RIGHT16       = 6'd20;
+  localparam logic [5:0] PS_RIGHT20       = 6'd21;
+  localparam logic [5:0] PS_RIGHT35       = 6'd22;
+  localparam logic [5:0] PS_RIGHT44       = 6'd23;
+  localparam logic [5:0] PS_RIGHT45       = 6'd24;
+  localparam logic [5:0] PS_LEFT3         = 6'd25;
+  localparam logic [5:0] PS_LOW12_LEFT12  = 6'd26;
+  localparam logic [5:0] PS_LOW21_LEFT3   = 6'd27;
+  localparam logic [5:0] PS_LOW22_LEFT2   = 6'd28;
+  localparam logic [5:0] PS_LOW22_LEFT26  = 6'd29;
+  localparam logic [5:0] PS_LOW23_LEFT1   = 6'd30;
+  localparam logic [5:0] PS_LOW45_LEFT3   = 6'd31;
+  localparam logic [5:0] PS_RIGHT11_LOW24 = 6'd32;
+  localparam logic [5:0] PS_RIGHT20_LOW24 = 6'd33;
+  localparam logic [5:0] PS_RIGHT21_LOW24 = 6'd34;
 
   // Result formats
   localparam logic [2:0] FM_RAW         = 3'd0;
@@ -70,42 +87,61 @@ module dpll_accumulator (
 
   // Each multiplier's products take their own set of shifts, so each term
   // has an alignment mux of its own, narrower than one for every shift.
-  function automatic logic [57:0] align_term0(input logic [47:0] product, input logic [4:0] shift);
+  function automatic logic [57:0] align_term0(input logic [47:0] product, input logic [5:0] shift);
     logic [57:0] value;
     value = {{10{product[47]}}, product};
     case (shift)
-      PS_NONE:        align_term0 = value;
-      PS_LEFT1:       align_term0 = value << 1;
-      PS_LEFT2:       align_term0 = value << 2;
-      PS_LEFT8:       align_term0 = value << 8;
-      PS_LEFT11:      align_term0 = value << 11;
-      PS_LEFT23:      align_term0 = value << 23;
-      PS_LOW7_LEFT25: align_term0 = {26'd0, product[6:0], 25'd0};
-      PS_RIGHT7:      align_term0 = $signed(value) >>> 7;
-      PS_RIGHT8:      align_term0 = $signed(value) >>> 8;
-      PS_RIGHT9:      align_term0 = $signed(value) >>> 9;
-      PS_RIGHT21:     align_term0 = $signed(value) >>> 21;
-      PS_RIGHT24:     align_term0 = $signed(value) >>> 24;
-      default:        align_term0 = '0;
+      PS_NONE:          align_term0 = value;
+      PS_LEFT1:         align_term0 = value << 1;
+      PS_LEFT2:         align_term0 = value << 2;
+      PS_LEFT8:         align_term0 = value << 8;
+      PS_LEFT11:        align_term0 = value << 11;
+      PS_LEFT23:        align_term0 = value << 23;
+      PS_LOW7_LEFT25:   align_term0 = {26'd0, product[6:0], 25'd0};
+      PS_LOW12_LEFT12:  align_term0 = {34'd0, product[11:0], 12'd0};
+      PS_LOW21_LEFT3:   align_term0 = {34'd0, product[20:0], 3'd0};
+      PS_LOW45_LEFT3:   align_term0 = {10'd0, product[44:0], 3'd0};
+      PS_RIGHT7:        align_term0 = $signed(value) >>> 7;
+      PS_RIGHT8:        align_term0 = $signed(value) >>> 8;
+      PS_RIGHT9:        align_term0 = $signed(value) >>> 9;
+      PS_RIGHT12:       align_term0 = $signed(value) >>> 12;
+      PS_RIGHT16:       align_term0 = $signed(value) >>> 16;
+      PS_RIGHT20:       align_term0 = $signed(value) >>> 20;
+      PS_RIGHT21:       align_term0 = $signed(value) >>> 21;
+      PS_RIGHT24:       align_term0 = $signed(value) >>> 24;
+      PS_RIGHT45:       align_term0 = $signed(value) >>> 45;
+      PS_RIGHT21_LOW24: align_term0 = {34'd0, product[44:21]};
+      default:          align_term0 = '0;
     endcase
   endfunction
 
-  function automatic logic [57:0] align_term1(input logic [47:0] product, input logic [4:0] shift);
+  function automatic logic [57:0] align_term1(input logic [47:0] product, input logic [5:0] shift);
     logic [57:0] value;
     value = {{10{product[47]}}, product};
     case (shift)
-      PS_NONE:    align_term1 = value;
-      PS_LEFT2:   align_term1 = value << 2;
-      PS_RIGHT12: align_term1 = $signed(value) >>> 12;
-      PS_RIGHT15: align_term1 = $signed(value) >>> 15;
-      PS_RIGHT21: align_term1 = $signed(value) >>> 21;
-      PS_RIGHT22: align_term1 = $signed(value) >>> 22;
-      PS_RIGHT23: align_term1 = $signed(value) >>> 23;
-      PS_RIGHT24: align_term1 = $signed(value) >>> 24;
-      PS_RIGHT30: align_term1 = $signed(value) >>> 30;
-      PS_RIGHT31: align_term1 = $signed(value) >>> 31;
-      PS_RIGHT32: align_term1 = $signed(value) >>> 32;
-      default:    align_term1 = '0;
+      PS_NONE:          align_term1 = value;
+      PS_LEFT2:         align_term1 = value << 2;
+      PS_LEFT3:         align_term1 = value << 3;
+      PS_LOW12_LEFT12:  align_term1 = {34'd0, product[11:0], 12'd0};
+      PS_LOW21_LEFT3:   align_term1 = {34'd0, product[20:0], 3'd0};
+      PS_LOW22_LEFT2:   align_term1 = {34'd0, product[21:0], 2'd0};
+      PS_LOW22_LEFT26:  align_term1 = {10'd0, product[21:0], 26'd0};
+      PS_LOW23_LEFT1:   align_term1 = {34'd0, product[22:0], 1'd0};
+      PS_RIGHT12:       align_term1 = $signed(value) >>> 12;
+      PS_RIGHT15:       align_term1 = $signed(value) >>> 15;
+      PS_RIGHT20:       align_term1 = $signed(value) >>> 20;
+      PS_RIGHT21:       align_term1 = $signed(value) >>> 21;
+      PS_RIGHT22:       align_term1 = $signed(value) >>> 22;
+      PS_RIGHT23:       align_term1 = $signed(value) >>> 23;
+      PS_RIGHT24:       align_term1 = $signed(value) >>> 24;
+      PS_RIGHT30:       align_term1 = $signed(value) >>> 30;
+      PS_RIGHT31:       align_term1 = $signed(value) >>> 31;
+      PS_RIGHT32:       align_term1 = $signed(value) >>> 32;
+      PS_RIGHT35:       align_term1 = $signed(value) >>> 35;
+      PS_RIGHT44:       align_term1 = $signed(value) >>> 44;
+      PS_RIGHT11_LOW24: align_term1 = {34'd0, product[34:11]};
+      PS_RIGHT20_LOW24: align_term1 = {34'd0, product[43:20]};
+      default:          align_term1 = '0;
     endcase
   endfunction
 
@@ -138,24 +174,24 @@ module dpll_accumulator (
   logic [47:0] limit_value;
   logic        diagonal;
 
-  assign use_term0 = ctl[20:16] != PS_OFF;
-  assign term0_negate = ctl[21];
-  assign term1_negate = ctl[27] & (ctl[26:22] != PS_OFF);
+  assign use_term0 = ctl[18:13] != PS_OFF;
+  assign term0_negate = ctl[19];
+  assign term1_negate = ctl[26] & (ctl[25:20] != PS_OFF);
 
   // The products come from the X2 adders in this cycle. Their shift and
   // complement are taken here, so the accumulate stage starts from registers.
-  assign second_value = ctl[15] ? ~second_in : second_in;
-  assign term0_value = align_term0(term0_in, ctl[20:16]) ^ {58{term0_negate}};
-  assign term1_value = align_term1(term1_in, ctl[26:22]) ^ {58{term1_negate}};
+  assign second_value = ctl[12] ? ~second_in : second_in;
+  assign term0_value = align_term0(term0_in, ctl[18:13]) ^ {58{term0_negate}};
+  assign term1_value = align_term1(term1_in, ctl[25:20]) ^ {58{term1_negate}};
 
   // A limit is read at operand select like any other operand, so it must be
   // loaded before the row that clamps against it issues.
-  assign limit_value = ctl[31] ? limit_fwlim : limit_ilim;
+  assign limit_value = ctl[30] ? limit_fwlim : limit_ilim;
 
   // The diagonal's format is a clamp to 0 and 2^47 - 1, decoded here into
   // the clamp's bounds. The accumulate stage then keeps the result formats
   // of the frozen design and no level is added to its result mux.
-  assign diagonal = ctl[30:28] == FM_DIAGONAL;
+  assign diagonal = ctl[29:27] == FM_DIAGONAL;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -168,14 +204,14 @@ module dpll_accumulator (
   always_ff @(posedge clk) begin
     base          <= base_in;
     addend_x      <= use_term0 ? term0_value : second_value;
-    carry_x       <= use_term0 ? term0_negate : ctl[15];
+    carry_x       <= use_term0 ? term0_negate : ctl[12];
     addend_y      <= term1_value;
     carry_y       <= term1_negate;
-    format        <= diagonal ? FM_CLAMP : ctl[30:28];
+    format        <= diagonal ? FM_CLAMP : ctl[29:27];
     limit         <= diagonal ? DIAGONAL_MAX : limit_value;
-    limit_negated <= diagonal ? '0 : (ctl[31] ? limit_fwlim_negated : limit_ilim_negated);
+    limit_negated <= diagonal ? '0 : (ctl[30] ? limit_fwlim_negated : limit_ilim_negated);
     floor_zero    <= diagonal;
-    dest          <= ctl[36:32];
+    dest          <= ctl[36:31];
     gate          <= ctl[39:37];
     keep_sum      <= ctl[40];
   end

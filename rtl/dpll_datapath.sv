@@ -8,14 +8,14 @@ module dpll_datapath (
   input  logic        scan_en,
 
   // Microinstruction of the next row
-  input  logic [9:0]  mul0_ctl,
-  input  logic [9:0]  mul1_ctl,
+  input  logic [10:0] mul0_ctl,
+  input  logic [10:0] mul1_ctl,
   input  logic [41:0] acc0_ctl,
   input  logic [41:0] acc1_ctl,
-  input  logic [36:0] acc0_base_hot,
-  input  logic [41:0] acc0_second_hot,
-  input  logic [36:0] acc1_base_hot,
-  input  logic [41:0] acc1_second_hot,
+  input  logic [45:0] acc0_base_hot,
+  input  logic [59:0] acc0_second_hot,
+  input  logic [45:0] acc1_base_hot,
+  input  logic [59:0] acc1_second_hot,
   input  logic [5:0]  norm_ctl,
   input  logic [4:0]  gains_load,
   input  logic [3:0]  state_load,
@@ -26,7 +26,7 @@ module dpll_datapath (
   input  logic        hist_store,
   input  logic        edge_load,
   input  logic [1:0]  block_check,
-  input  logic [1:0]  fine_check,
+  input  logic [3:0]  fine_check,
   input  logic        step_advance,
   input  logic        alarm_eval,
   input  logic        avg_commit,
@@ -68,21 +68,23 @@ module dpll_datapath (
   // ==========================================================================
 
   // Multiplier operand a
-  localparam logic [3:0] MA_PN_HIGH   = 4'd0;
-  localparam logic [3:0] MA_PN_LOW    = 4'd1;
-  localparam logic [3:0] MA_EDGE_DIFF = 4'd2;
-  localparam logic [3:0] MA_KI        = 4'd3;
-  localparam logic [3:0] MA_KP        = 4'd4;
-  localparam logic [3:0] MA_COEF_A    = 4'd5;
-  localparam logic [3:0] MA_COEF_A2   = 4'd6;
-  localparam logic [3:0] MA_SN        = 4'd7;
-  localparam logic [3:0] MA_RECIP     = 4'd8;
-  localparam logic [3:0] MA_N1        = 4'd9;
-  localparam logic [3:0] MA_N2        = 4'd10;
-  localparam logic [3:0] MA_K1        = 4'd11;
-  localparam logic [3:0] MA_K2        = 4'd12;
-  localparam logic [3:0] MA_HOLD_TERM = 4'd13;
-  localparam logic [3:0] MA_THIRD     = 4'd14;
+  localparam logic [4:0] MA_PN_HIGH   = 5'd0;
+  localparam logic [4:0] MA_PN_LOW    = 5'd1;
+  localparam logic [4:0] MA_EDGE_DIFF = 5'd2;
+  localparam logic [4:0] MA_KI        = 5'd3;
+  localparam logic [4:0] MA_KP        = 5'd4;
+  localparam logic [4:0] MA_COEF_A    = 5'd5;
+  localparam logic [4:0] MA_COEF_A2   = 5'd6;
+  localparam logic [4:0] MA_SN        = 5'd7;
+  localparam logic [4:0] MA_RECIP     = 5'd8;
+  localparam logic [4:0] MA_N1        = 5'd9;
+  localparam logic [4:0] MA_N2        = 5'd10;
+  localparam logic [4:0] MA_K1        = 5'd11;
+  localparam logic [4:0] MA_K2_HIGH   = 5'd12;
+  localparam logic [4:0] MA_HOLD_TERM = 5'd13;
+  localparam logic [4:0] MA_THIRD     = 5'd14;
+  localparam logic [4:0] MA_K2_LOW    = 5'd15;
+  localparam logic [4:0] MA_N2_LOW    = 5'd16;
 
   // Multiplier operand b
   localparam logic [4:0] MB_FW16        = 5'd0;
@@ -104,6 +106,9 @@ module dpll_datapath (
   localparam logic [4:0] MB_COV11_LOW   = 5'd16;
   localparam logic [4:0] MB_Q2_HIGH     = 5'd17;
   localparam logic [4:0] MB_Q2_LOW      = 5'd18;
+  localparam logic [4:0] MB_COEF_A      = 5'd19;
+  localparam logic [4:0] MB_COV11_FINE  = 5'd20;
+  localparam logic [4:0] MB_COV12_FINE  = 5'd21;
 
   // Accumulator operands
   localparam logic [5:0] OP_ZERO            = 6'd0;
@@ -143,42 +148,66 @@ module dpll_datapath (
   localparam logic [5:0] OP_COV02_RIGHT16   = 6'd34;
   localparam logic [5:0] OP_FREQ_WORD_LEFT8 = 6'd35;
   localparam logic [5:0] OP_EST_F_RIGHT24   = 6'd36;
+  localparam logic [5:0] OP_FINE11          = 6'd37;
+  localparam logic [5:0] OP_FINE12          = 6'd38;
+  localparam logic [5:0] OP_FINE22          = 6'd39;
+  localparam logic [5:0] OP_FINE22_TOP      = 6'd40;
+  localparam logic [5:0] OP_LOW11           = 6'd41;
+  localparam logic [5:0] OP_LOW12           = 6'd42;
+  localparam logic [5:0] OP_HOLD11          = 6'd43;
+  localparam logic [5:0] OP_HOLD22          = 6'd44;
+  localparam logic [5:0] OP_FINE_D          = 6'd45;
 
-  // Shifts of the second operand
-  localparam int SO_FREQ_WORD_RIGHT16 = 37;
-  localparam int SO_COV22_LEFT1       = 38;
-  localparam int SO_SN_RIGHT1         = 39;
-  localparam int SO_AVG_ACC_SHIFTED   = 40;
-  localparam int SO_ACC1_RAW_RIGHT32  = 41;
+  // Shifted second operands
+  localparam int SO_FREQ_WORD_RIGHT16 = 46;
+  localparam int SO_COV22_LEFT1       = 47;
+  localparam int SO_SN_RIGHT1         = 48;
+  localparam int SO_AVG_ACC_SHIFTED   = 49;
+  localparam int SO_ACC1_RAW_RIGHT32  = 50;
+  localparam int SO_FINE22_TOP_LEFT1  = 51;
+  localparam int SO_Q2_LOW12_LEFT36   = 52;
+  localparam int SO_Q2_RIGHT12        = 53;
+  localparam int SO_Q2_LOW12_LEFT12   = 54;
+  localparam int SO_LOW11_RIGHT24     = 55;
+  localparam int SO_LOW12_RIGHT24     = 56;
+  localparam int SO_LOW22_RIGHT48     = 57;
+  localparam int SO_ACC1_RAW_RIGHT48  = 58;
+  localparam int SO_ACC1_RAW_RIGHT24  = 59;
 
   // Destinations
-  localparam logic [4:0] DS_FW16       = 5'd1;
-  localparam logic [4:0] DS_PERIOD     = 5'd2;
-  localparam logic [4:0] DS_EDGE_TIME  = 5'd3;
-  localparam logic [4:0] DS_PHASE_ERR  = 5'd4;
-  localparam logic [4:0] DS_INTEG      = 5'd5;
-  localparam logic [4:0] DS_FREQ_WORD  = 5'd6;
-  localparam logic [4:0] DS_HOLD_TERM  = 5'd7;
-  localparam logic [4:0] DS_EST_P      = 5'd8;
-  localparam logic [4:0] DS_EST_F      = 5'd9;
-  localparam logic [4:0] DS_EST_D      = 5'd10;
-  localparam logic [4:0] DS_COV00      = 5'd11;
-  localparam logic [4:0] DS_COV01      = 5'd12;
-  localparam logic [4:0] DS_COV02      = 5'd13;
-  localparam logic [4:0] DS_COV11      = 5'd14;
-  localparam logic [4:0] DS_COV12      = 5'd15;
-  localparam logic [4:0] DS_COV22      = 5'd16;
-  localparam logic [4:0] DS_NORM_VALUE = 5'd17;
-  localparam logic [4:0] DS_RECIP      = 5'd18;
-  localparam logic [4:0] DS_NEWTON_U   = 5'd19;
-  localparam logic [4:0] DS_FINE       = 5'd20;
-  localparam logic [4:0] DS_K1         = 5'd21;
-  localparam logic [4:0] DS_K2         = 5'd22;
-  localparam logic [4:0] DS_SPLIT      = 5'd23;
-  localparam logic [4:0] DS_AVG_ACC    = 5'd24;
-  localparam logic [4:0] DS_NEW_SAMPLE = 5'd25;
-  localparam logic [4:0] DS_HIST_SUM   = 5'd26;
-  localparam logic [4:0] DS_HOLD_WORD  = 5'd27;
+  localparam logic [5:0] DS_FW16       = 6'd1;
+  localparam logic [5:0] DS_PERIOD     = 6'd2;
+  localparam logic [5:0] DS_EDGE_TIME  = 6'd3;
+  localparam logic [5:0] DS_PHASE_ERR  = 6'd4;
+  localparam logic [5:0] DS_INTEG      = 6'd5;
+  localparam logic [5:0] DS_FREQ_WORD  = 6'd6;
+  localparam logic [5:0] DS_HOLD_TERM  = 6'd7;
+  localparam logic [5:0] DS_EST_P      = 6'd8;
+  localparam logic [5:0] DS_EST_F      = 6'd9;
+  localparam logic [5:0] DS_EST_D      = 6'd10;
+  localparam logic [5:0] DS_COV00      = 6'd11;
+  localparam logic [5:0] DS_COV01      = 6'd12;
+  localparam logic [5:0] DS_COV02      = 6'd13;
+  localparam logic [5:0] DS_COV11      = 6'd14;
+  localparam logic [5:0] DS_COV12      = 6'd15;
+  localparam logic [5:0] DS_COV22      = 6'd16;
+  localparam logic [5:0] DS_NORM_VALUE = 6'd17;
+  localparam logic [5:0] DS_RECIP      = 6'd18;
+  localparam logic [5:0] DS_NEWTON_U   = 6'd19;
+  localparam logic [5:0] DS_FINE       = 6'd20;
+  localparam logic [5:0] DS_K1         = 6'd21;
+  localparam logic [5:0] DS_K2         = 6'd22;
+  localparam logic [5:0] DS_SPLIT      = 6'd23;
+  localparam logic [5:0] DS_AVG_ACC    = 6'd24;
+  localparam logic [5:0] DS_NEW_SAMPLE = 6'd25;
+  localparam logic [5:0] DS_HIST_SUM   = 6'd26;
+  localparam logic [5:0] DS_HOLD_WORD  = 6'd27;
+  localparam logic [5:0] DS_COEF_A2    = 6'd28;
+  localparam logic [5:0] DS_LOW11      = 6'd29;
+  localparam logic [5:0] DS_LOW12      = 6'd30;
+  localparam logic [5:0] DS_LOW22      = 6'd31;
+  localparam logic [5:0] DS_HOLD11     = 6'd32;
+  localparam logic [5:0] DS_HOLD22     = 6'd33;
 
   // Write conditions
   localparam logic [2:0] GT_ALWAYS = 3'd0;
@@ -188,13 +217,19 @@ module dpll_datapath (
   localparam logic [2:0] GT_STEP   = 3'd4;
 
   // Block hold checks
-  localparam logic [1:0] BC_ACC1_OUTSIDE = 2'd1;
-  localparam logic [1:0] BC_ACC1_ABOVE   = 2'd2;
-  localparam logic [1:0] BC_ACC0_ABOVE   = 2'd3;
+  localparam logic [1:0] BC_ACC0_ABOVE   = 2'd1;
+  localparam logic [1:0] BC_ACC1_OUTSIDE = 2'd2;
+  localparam logic [1:0] BC_ACC1_ABOVE   = 2'd3;
 
   // Fine word checks
-  localparam logic [1:0] FC_ALWAYS = 2'd1;
-  localparam logic [1:0] FC_TRACK  = 2'd2;
+  localparam logic [3:0] FC_ALWAYS   = 4'd1;
+  localparam logic [3:0] FC_TRACK    = 4'd2;
+  localparam logic [3:0] FC_STEP_COV = 4'd3;
+  localparam logic [3:0] FC_STEP_22  = 4'd4;
+  localparam logic [3:0] FC_NEW_22   = 4'd5;
+  localparam logic [3:0] FC_NEW_D    = 4'd6;
+  localparam logic [3:0] FC_NEW_11   = 4'd7;
+  localparam logic [3:0] FC_NEW_12   = 4'd8;
 
   // Normalisation
   localparam logic [1:0] NO_NONE  = 2'd0;
@@ -202,8 +237,8 @@ module dpll_datapath (
   localparam logic [1:0] NO_SHIFT = 2'd2;
 
   // Sources and destinations other than these are S and Sn
-  localparam logic [1:0] NS_COV11        = 2'd2;
-  localparam logic [1:0] NS_COV12_RIGHT2 = 2'd3;
+  localparam logic [1:0] NS_COV11_WIDE = 2'd2;
+  localparam logic [1:0] NS_COV12_WIDE = 2'd3;
 
   localparam logic [1:0] ND_N1 = 2'd2;
   localparam logic [1:0] ND_N2 = 2'd3;
@@ -256,21 +291,35 @@ module dpll_datapath (
   logic [31:0] fine;
   logic [15:0] step_count;
   logic        step_due;
+  logic [47:0] cov_fine;
+  logic [47:0] fine22;
+  logic [23:0] fine_d;
+
+  // Fine sums and the step's covariance words, held between their rows
+  logic [31:0] low11;
+  logic [31:0] low12;
+  logic [57:0] low22;
+  logic [47:0] hold11;
+  logic [47:0] hold22;
 
   // Intermediate values
   logic [15:0] edge_diff;
   logic [23:0] fw16;
   logic [47:0] period;
   logic [23:0] phase_err;
-  logic [47:0] norm_value;
+  logic [57:0] norm_value;
   logic [5:0]  norm_shift;
   logic [23:0] sn;
   logic [23:0] recip;
   logic [23:0] newton_u;
   logic [23:0] n1;
   logic [23:0] n2;
+  logic [22:0] n2_low;
   logic [23:0] k1;
-  logic [23:0] k2;
+  // K2 enters the multipliers as K2[47:24] and K2[23:1]
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [47:0] k2;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        block_held;
   logic [23:0] hold_term;
   logic [47:0] old_sample;
@@ -303,7 +352,7 @@ module dpll_datapath (
     zext32 = {26'd0, value};
   endfunction
 
-  function automatic logic [23:0] mult_a(input logic [3:0] sel);
+  function automatic logic [23:0] mult_a(input logic [4:0] sel);
     case (sel)
       MA_PN_HIGH:   mult_a = pn[46:23];
       MA_PN_LOW:    mult_a = {1'b0, pn[22:0]};
@@ -317,7 +366,9 @@ module dpll_datapath (
       MA_N1:        mult_a = n1;
       MA_N2:        mult_a = n2;
       MA_K1:        mult_a = k1;
-      MA_K2:        mult_a = k2;
+      MA_K2_HIGH:   mult_a = k2[47:24];
+      MA_K2_LOW:    mult_a = {1'b0, k2[23:1]};
+      MA_N2_LOW:    mult_a = {1'b0, n2_low};
       MA_HOLD_TERM: mult_a = hold_term;
       MA_THIRD:     mult_a = THIRD_VALUE;
       default:      mult_a = '0;
@@ -327,7 +378,8 @@ module dpll_datapath (
   // A 48-bit operand X enters as its signed high half X[47:24] and its low
   // half X[23:1], and X[0] is dropped. The two products are aligned and
   // summed in one accumulation, where a high half alone left a covariance
-  // near R with terms of 0 or -1.
+  // near R with terms of 0 or -1. A covariance word with its fine word adds
+  // a third part, X[0] over the fine word's top 22 bits.
   function automatic logic [23:0] mult_b(input logic [4:0] sel);
     case (sel)
       MB_FW16:        mult_b = fw16;
@@ -349,6 +401,9 @@ module dpll_datapath (
       MB_COV11_LOW:   mult_b = {1'b0, cov11[23:1]};
       MB_Q2_HIGH:     mult_b = {16'd0, q2[31:24]};
       MB_Q2_LOW:      mult_b = {1'b0, q2[23:1]};
+      MB_COEF_A:      mult_b = coef_a;
+      MB_COV11_FINE:  mult_b = {1'b0, cov11[0], cov_fine[23:2]};
+      MB_COV12_FINE:  mult_b = {1'b0, cov12[0], cov_fine[47:26]};
       default:        mult_b = '0;
     endcase
   endfunction
@@ -369,7 +424,7 @@ module dpll_datapath (
 
   assign cov02_right16 = $signed(ext48(cov02)) >>> 16;
 
-  function automatic logic [57:0] acc_operand(input logic [36:0] hot);
+  function automatic logic [57:0] acc_operand(input logic [45:0] hot);
     acc_operand = ({58{hot[OP_ACC0_RAW]}}        & acc0_raw)
                 | ({58{hot[OP_ACC1_RAW]}}        & acc1_raw)
                 | ({58{hot[OP_PN]}}              & ext48(pn))
@@ -402,10 +457,19 @@ module dpll_datapath (
                 | ({58{hot[OP_PHASE_MAG]}}       & {26'd0, phase_magnitude[47:16]})
                 | ({58{hot[OP_FINE]}}            & zext32(fine))
                 | ({58{hot[OP_PERIOD]}}          & ext48(period))
-                | ({58{hot[OP_NORM_VALUE]}}      & ext48(norm_value))
+                | ({58{hot[OP_NORM_VALUE]}}      & norm_value)
                 | ({58{hot[OP_COV02_RIGHT16]}}   & cov02_right16)
                 | ({58{hot[OP_FREQ_WORD_LEFT8]}} & {{2{freq_word[47]}}, freq_word, 8'd0})
-                | ({58{hot[OP_EST_F_RIGHT24]}}   & {{2{est_f[47]}}, est_f, fine[31:24]});
+                | ({58{hot[OP_EST_F_RIGHT24]}}   & {{2{est_f[47]}}, est_f, fine[31:24]})
+                | ({58{hot[OP_FINE11]}}          & {34'd0, cov_fine[23:0]})
+                | ({58{hot[OP_FINE12]}}          & {34'd0, cov_fine[47:24]})
+                | ({58{hot[OP_FINE22]}}          & {10'd0, fine22})
+                | ({58{hot[OP_FINE22_TOP]}}      & {34'd0, fine22[47:24]})
+                | ({58{hot[OP_LOW11]}}           & {{26{low11[31]}}, low11})
+                | ({58{hot[OP_LOW12]}}           & {{26{low12[31]}}, low12})
+                | ({58{hot[OP_HOLD11]}}          & ext48(hold11))
+                | ({58{hot[OP_HOLD22]}}          & ext48(hold22))
+                | ({58{hot[OP_FINE_D]}}          & {34'd0, fine_d});
   endfunction
 
   // Shifted second operands are selected like any other operand, so no
@@ -418,13 +482,22 @@ module dpll_datapath (
   assign acc1_raw_right32 = $signed(acc1_raw) >>> 32;
   assign avg_acc_shifted = $signed(ext55(avg_acc)) >>> avg_log;
 
-  function automatic logic [57:0] second_operand(input logic [41:0] hot);
-    second_operand = acc_operand(hot[36:0])
+  function automatic logic [57:0] second_operand(input logic [59:0] hot);
+    second_operand = acc_operand(hot[45:0])
                    | ({58{hot[SO_FREQ_WORD_RIGHT16]}} & freq_word_right16)
                    | ({58{hot[SO_COV22_LEFT1]}}       & (ext48(cov22) << 1))
                    | ({58{hot[SO_SN_RIGHT1]}}         & {35'd0, sn[23:1]})
                    | ({58{hot[SO_AVG_ACC_SHIFTED]}}   & avg_acc_shifted)
-                   | ({58{hot[SO_ACC1_RAW_RIGHT32]}}  & acc1_raw_right32);
+                   | ({58{hot[SO_ACC1_RAW_RIGHT32]}}  & acc1_raw_right32)
+                   | ({58{hot[SO_FINE22_TOP_LEFT1]}}  & {33'd0, fine22[47:24], 1'b0})
+                   | ({58{hot[SO_Q2_LOW12_LEFT36]}}   & {10'd0, q2[11:0], 36'd0})
+                   | ({58{hot[SO_Q2_RIGHT12]}}        & {38'd0, q2[31:12]})
+                   | ({58{hot[SO_Q2_LOW12_LEFT12]}}   & {34'd0, q2[11:0], 12'd0})
+                   | ({58{hot[SO_LOW11_RIGHT24]}}     & {{50{low11[31]}}, low11[31:24]})
+                   | ({58{hot[SO_LOW12_RIGHT24]}}     & {{50{low12[31]}}, low12[31:24]})
+                   | ({58{hot[SO_LOW22_RIGHT48]}}     & {{48{low22[57]}}, low22[57:48]})
+                   | ({58{hot[SO_ACC1_RAW_RIGHT48]}}  & {{48{acc1_raw[57]}}, acc1_raw[57:48]})
+                   | ({58{hot[SO_ACC1_RAW_RIGHT24]}}  & {{24{acc1_raw[57]}}, acc1_raw[57:24]});
   endfunction
 
   // ==========================================================================
@@ -441,12 +514,12 @@ module dpll_datapath (
   // T stage operand registers
   always_ff @(posedge clk) begin
     if (mul0_ctl[0]) begin
-      mul0_a <= mult_a(mul0_ctl[4:1]);
-      mul0_b <= mult_b(mul0_ctl[9:5]);
+      mul0_a <= mult_a(mul0_ctl[5:1]);
+      mul0_b <= mult_b(mul0_ctl[10:6]);
     end
     if (mul1_ctl[0]) begin
-      mul1_a <= mult_a(mul1_ctl[4:1]);
-      mul1_b <= mult_b(mul1_ctl[9:5]);
+      mul1_a <= mult_a(mul1_ctl[5:1]);
+      mul1_b <= mult_b(mul1_ctl[10:6]);
     end
   end
 
@@ -472,8 +545,8 @@ module dpll_datapath (
   logic [57:0] acc1_result;
   logic        acc0_valid;
   logic        acc1_valid;
-  logic [4:0]  acc0_dest;
-  logic [4:0]  acc1_dest;
+  logic [5:0]  acc0_dest;
+  logic [5:0]  acc1_dest;
   logic [2:0]  acc0_gate;
   logic [2:0]  acc1_gate;
 
@@ -532,8 +605,8 @@ module dpll_datapath (
   assign gate0_open = acc0_valid & gate_open(acc0_gate);
   assign gate1_open = acc1_valid & gate_open(acc1_gate);
 
-  logic [31:0] write0;
-  logic [31:0] write1;
+  logic [63:0] write0;
+  logic [63:0] write1;
 
   always_comb begin
     write0 = '0;
@@ -542,7 +615,7 @@ module dpll_datapath (
     write1[acc1_dest] = gate1_open;
   end
 
-  function automatic logic [57:0] acc_pick(input logic [4:0] dest_code, input logic [57:0] value0, input logic [57:0] value1);
+  function automatic logic [57:0] acc_pick(input logic [5:0] dest_code, input logic [57:0] value0, input logic [57:0] value1);
     acc_pick = (acc0_dest == dest_code) ? value0 : value1;
   endfunction
 
@@ -550,22 +623,26 @@ module dpll_datapath (
   // Normalisation
   // ==========================================================================
 
-  logic [47:0] norm_in;
+  // P11 and P12 enter with their fine words as 72-bit values, and S sits in
+  // the top 48 bits, so the shifted value's bits 71:48 are Sn, N1 or N2H.
+  logic [71:0] norm_source;
+  logic [71:0] norm_in;
+  logic [6:0]  sign_run;
   logic [1:0]  norm_op;
   logic [1:0]  norm_dest;
   logic [47:0] norm_positive;
   logic [5:0]  norm_count;
-  logic [5:0]  sign_run;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [47:0] norm_shifted;
+  logic [71:0] norm_shifted;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [23:0] norm_high;
+  logic [22:0] norm_low;
 
-  function automatic logic [5:0] leading_zeros(input logic [46:0] value);
-    leading_zeros = 6'd47;
-    for (int i = 0; i < 47; i++) begin
+  function automatic logic [6:0] leading_zeros(input logic [70:0] value);
+    leading_zeros = 7'd71;
+    for (int i = 0; i < 71; i++) begin
       if (value[i]) begin
-        leading_zeros = 6'(46 - i);
+        leading_zeros = 7'(70 - i);
       end
     end
   endfunction
@@ -578,28 +655,36 @@ module dpll_datapath (
     end
   end
 
-  always_ff @(posedge clk) begin
-    norm_dest <= norm_ctl[5:4];
+  always_comb begin
     case (norm_ctl[3:2])
-      NS_COV11:        norm_in <= cov11;
-      NS_COV12_RIGHT2: norm_in <= {{2{cov12[47]}}, cov12[47:2]};
-      default:         norm_in <= norm_value;
+      NS_COV11_WIDE: norm_source = {cov11, cov_fine[23:0]};
+      NS_COV12_WIDE: norm_source = {{2{cov12[47]}}, cov12, cov_fine[47:26]};
+      default:       norm_source = {norm_value[47:0], 24'd0};
     endcase
   end
 
+  // The sign run of the wide source is counted as it is loaded, so that the
+  // shift stage keeps only the shifter and a compare.
+  always_ff @(posedge clk) begin
+    norm_dest <= norm_ctl[5:4];
+    norm_in <= norm_source;
+    sign_run <= leading_zeros(norm_source[70:0] ^ {71{norm_source[71]}});
+  end
+
   // S below 1 counts as 1, so the shift is 0 to 46
-  assign norm_positive = (norm_in[47] || norm_in == '0) ? 48'd1 : norm_in;
-  assign norm_count = leading_zeros(norm_positive[46:0]);
+  assign norm_positive = (norm_in[71] || norm_in[71:24] == '0) ? 48'd1 : norm_in[71:24];
+  assign norm_count = 6'(leading_zeros({norm_positive[46:0], 24'd0}));
 
   // Left shift saturates when it would drop a bit that differs from the sign
-  assign sign_run = leading_zeros(norm_in[46:0] ^ {47{norm_in[47]}});
   assign norm_shifted = norm_in << norm_shift;
 
   always_comb begin
-    if (norm_shift > sign_run) begin
-      norm_high = norm_in[47] ? 24'h800000 : 24'h7FFFFF;
+    if (7'(norm_shift) > sign_run) begin
+      norm_high = norm_in[71] ? 24'h800000 : 24'h7FFFFF;
+      norm_low = norm_in[71] ? 23'd0 : '1;
     end else begin
-      norm_high = norm_shifted[47:24];
+      norm_high = norm_shifted[71:48];
+      norm_low = norm_shifted[47:25];
     end
   end
 
@@ -612,15 +697,19 @@ module dpll_datapath (
   // than from the accumulate stage.
   logic acc0_above;
   logic acc0_below;
+  logic acc0_negative;
   logic acc1_above;
   logic acc1_outside;
   logic fine_check_open;
+  logic step_moves;
 
   assign acc0_above = !acc0_raw[57] && acc0_raw[56:47] != '0;
   assign acc0_below = acc0_raw[57] && acc0_raw[56:47] != '1;
+  assign acc0_negative = acc0_raw[57];
   assign acc1_above = !acc1_raw[57] && acc1_raw[56:47] != '0;
   assign acc1_outside = acc1_above || (acc1_raw[57] && (acc1_raw[56:47] != '1 || acc1_raw[46:0] == '0));
   assign fine_check_open = fine_check == FC_ALWAYS || (fine_check == FC_TRACK && track_update);
+  assign step_moves = step_due && !block_held;
 
   // ==========================================================================
   // Register file writes
@@ -647,7 +736,7 @@ module dpll_datapath (
         4'd6:    i_limit[31:0] <= gains_rdata;
         4'd7:    i_limit[47:32] <= gains_rdata[15:0];
         4'd8:    coef_a <= gains_rdata[23:0];
-        4'd9:    coef_a2 <= gains_rdata[23:0];
+        4'd9:    ;
         4'd10:   q0 <= gains_rdata;
         4'd11:   q1 <= gains_rdata;
         4'd12:   q2 <= gains_rdata;
@@ -831,6 +920,84 @@ module dpll_datapath (
     end
   end
 
+  // Fine words of the covariance and of d
+  // A step writes P11's and P12's fine words in row 25 and P22's in row 26,
+  // a tracking update each fine word in the row after its word. A word that
+  // saturates sets its fine word to all ones above and to 0 below, where
+  // below is under 0 for P11 and P22.
+  always_ff @(posedge clk) begin
+    if (est_load[4] && est_load[3:0] == 4'd11) begin
+      cov_fine <= est_rdata;
+    end else if (fine_check == FC_STEP_COV && step_moves) begin
+      cov_fine[47:24] <= low12[23:0];
+      cov_fine[23:0] <= hold11[47] ? 24'd0 : low11[23:0];
+    end else if (fine_check == FC_NEW_11 && track_update) begin
+      if (acc0_above) begin
+        cov_fine[23:0] <= '1;
+      end else if (acc0_negative) begin
+        cov_fine[23:0] <= '0;
+      end else begin
+        cov_fine[23:0] <= low11[23:0];
+      end
+    end else if (fine_check == FC_NEW_12 && track_update) begin
+      if (acc0_above) begin
+        cov_fine[47:24] <= '1;
+      end else if (acc0_below) begin
+        cov_fine[47:24] <= '0;
+      end else begin
+        cov_fine[47:24] <= low12[23:0];
+      end
+    end
+
+    if (est_load[4] && est_load[3:0] == 4'd12) begin
+      fine22 <= est_rdata;
+    end else if (fine_check == FC_STEP_22 && step_moves) begin
+      fine22 <= hold22[47] ? 48'd0 : low22[47:0];
+    end else if (fine_check == FC_NEW_22 && track_update) begin
+      if (acc0_above) begin
+        fine22 <= '1;
+      end else if (acc0_negative) begin
+        fine22 <= '0;
+      end else begin
+        fine22 <= low22[47:0];
+      end
+    end
+
+    if (est_load[4] && est_load[3:0] == 4'd10) begin
+      fine_d <= est_rdata[47:24];
+    end else if (fine_check == FC_NEW_D && track_update) begin
+      if (acc0_above) begin
+        fine_d <= '1;
+      end else if (acc0_below) begin
+        fine_d <= '0;
+      end else begin
+        fine_d <= low12[23:0];
+      end
+    end
+  end
+
+  // Sums held between rows
+  always_ff @(posedge clk) begin
+    if (write0[DS_LOW11] || write1[DS_LOW11]) begin
+      low11 <= 32'(acc_pick(DS_LOW11, acc0_result, acc1_result));
+    end
+    if (write0[DS_LOW12] || write1[DS_LOW12]) begin
+      low12 <= 32'(acc_pick(DS_LOW12, acc0_result, acc1_result));
+    end
+    if (write0[DS_LOW22] || write1[DS_LOW22]) begin
+      low22 <= acc_pick(DS_LOW22, acc0_result, acc1_result);
+    end
+    if (write0[DS_HOLD11] || write1[DS_HOLD11]) begin
+      hold11 <= 48'(acc_pick(DS_HOLD11, acc0_result, acc1_result));
+    end
+    if (write0[DS_HOLD22] || write1[DS_HOLD22]) begin
+      hold22 <= 48'(acc_pick(DS_HOLD22, acc0_result, acc1_result));
+    end
+    if (write0[DS_COEF_A2] || write1[DS_COEF_A2]) begin
+      coef_a2 <= 24'(acc_pick(DS_COEF_A2, acc0_result, acc1_result));
+    end
+  end
+
   // History sample
   always_ff @(posedge clk) begin
     if (hist_load) begin
@@ -865,7 +1032,7 @@ module dpll_datapath (
       k1 <= 24'(acc_pick(DS_K1, acc0_result, acc1_result));
     end
     if (write0[DS_K2] || write1[DS_K2]) begin
-      k2 <= 24'(acc_pick(DS_K2, acc0_result, acc1_result));
+      k2 <= 48'(acc_pick(DS_K2, acc0_result, acc1_result));
     end
     if (write0[DS_SPLIT] || write1[DS_SPLIT]) begin
       split_operand <= 47'(acc_pick(DS_SPLIT, acc0_result, acc1_result) >> 1);
@@ -875,27 +1042,34 @@ module dpll_datapath (
   // Normalisation results
   always_ff @(posedge clk) begin
     if (norm_op == NO_COUNT) begin
-      norm_value <= norm_positive;
+      norm_value <= {10'd0, norm_positive};
       norm_shift <= norm_count;
     end else if (write0[DS_NORM_VALUE] || write1[DS_NORM_VALUE]) begin
-      norm_value <= 48'(acc_pick(DS_NORM_VALUE, acc0_result, acc1_result));
+      norm_value <= acc_pick(DS_NORM_VALUE, acc0_result, acc1_result);
     end
     if (norm_op == NO_SHIFT) begin
       case (norm_dest)
-        ND_N1:   n1 <= norm_high;
-        ND_N2:   n2 <= norm_high;
-        default: sn <= norm_high;
+        ND_N1: begin
+          n1 <= norm_high;
+        end
+        ND_N2: begin
+          n2 <= norm_high;
+          n2_low <= norm_low;
+        end
+        default: begin
+          sn <= norm_high;
+        end
       endcase
     end
   end
 
   // Hold of the (f, d) block
-  // |X12| is checked first, from acc1, then X22 from acc1 and X11 from acc0.
+  // X11 is checked first, from acc0, then |X12| and X22 from acc1.
   always_ff @(posedge clk) begin
     case (block_check)
-      BC_ACC1_OUTSIDE: block_held <= acc1_outside;
+      BC_ACC0_ABOVE:   block_held <= acc0_above;
+      BC_ACC1_OUTSIDE: block_held <= block_held || acc1_outside;
       BC_ACC1_ABOVE:   block_held <= block_held || acc1_above;
-      BC_ACC0_ABOVE:   block_held <= block_held || acc0_above;
       default:         ;
     endcase
   end
@@ -955,7 +1129,9 @@ module dpll_datapath (
           4'd7:    est_wdata <= cov12;
           4'd8:    est_wdata <= cov22;
           4'd9:    est_wdata <= {16'd0, fine};
-          default: est_wdata <= {32'd0, step_count};
+          4'd10:   est_wdata <= {fine_d, 8'd0, step_count};
+          4'd11:   est_wdata <= cov_fine;
+          default: est_wdata <= fine22;
         endcase
       end
     end

@@ -57,14 +57,14 @@ module dpll_sequencer #(
   output logic [3:0]              hist_bank,
 
   // Datapath microinstruction
-  output logic [9:0]              mul0_ctl,
-  output logic [9:0]              mul1_ctl,
+  output logic [10:0]             mul0_ctl,
+  output logic [10:0]             mul1_ctl,
   output logic [41:0]             acc0_ctl,
   output logic [41:0]             acc1_ctl,
-  output logic [36:0]             acc0_base_hot,
-  output logic [41:0]             acc0_second_hot,
-  output logic [36:0]             acc1_base_hot,
-  output logic [41:0]             acc1_second_hot,
+  output logic [45:0]             acc0_base_hot,
+  output logic [59:0]             acc0_second_hot,
+  output logic [45:0]             acc1_base_hot,
+  output logic [59:0]             acc1_second_hot,
   output logic [5:0]              norm_ctl,
   output logic [4:0]              gains_load,
   output logic [3:0]              state_load,
@@ -75,7 +75,7 @@ module dpll_sequencer #(
   output logic                    hist_store,
   output logic                    edge_load,
   output logic [1:0]              block_check,
-  output logic [1:0]              fine_check,
+  output logic [3:0]              fine_check,
   output logic                    step_advance,
   output logic                    alarm_eval,
   output logic                    avg_commit,
@@ -108,21 +108,23 @@ module dpll_sequencer #(
   // ==========================================================================
 
   // Multiplier operand a
-  localparam logic [3:0] MA_PN_HIGH   = 4'd0;
-  localparam logic [3:0] MA_PN_LOW    = 4'd1;
-  localparam logic [3:0] MA_EDGE_DIFF = 4'd2;
-  localparam logic [3:0] MA_KI        = 4'd3;
-  localparam logic [3:0] MA_KP        = 4'd4;
-  localparam logic [3:0] MA_COEF_A    = 4'd5;
-  localparam logic [3:0] MA_COEF_A2   = 4'd6;
-  localparam logic [3:0] MA_SN        = 4'd7;
-  localparam logic [3:0] MA_RECIP     = 4'd8;
-  localparam logic [3:0] MA_N1        = 4'd9;
-  localparam logic [3:0] MA_N2        = 4'd10;
-  localparam logic [3:0] MA_K1        = 4'd11;
-  localparam logic [3:0] MA_K2        = 4'd12;
-  localparam logic [3:0] MA_HOLD_TERM = 4'd13;
-  localparam logic [3:0] MA_THIRD     = 4'd14;
+  localparam logic [4:0] MA_PN_HIGH   = 5'd0;
+  localparam logic [4:0] MA_PN_LOW    = 5'd1;
+  localparam logic [4:0] MA_EDGE_DIFF = 5'd2;
+  localparam logic [4:0] MA_KI        = 5'd3;
+  localparam logic [4:0] MA_KP        = 5'd4;
+  localparam logic [4:0] MA_COEF_A    = 5'd5;
+  localparam logic [4:0] MA_COEF_A2   = 5'd6;
+  localparam logic [4:0] MA_SN        = 5'd7;
+  localparam logic [4:0] MA_RECIP     = 5'd8;
+  localparam logic [4:0] MA_N1        = 5'd9;
+  localparam logic [4:0] MA_N2        = 5'd10;
+  localparam logic [4:0] MA_K1        = 5'd11;
+  localparam logic [4:0] MA_K2_HIGH   = 5'd12;
+  localparam logic [4:0] MA_HOLD_TERM = 5'd13;
+  localparam logic [4:0] MA_THIRD     = 5'd14;
+  localparam logic [4:0] MA_K2_LOW    = 5'd15;
+  localparam logic [4:0] MA_N2_LOW    = 5'd16;
 
   // Multiplier operand b
   localparam logic [4:0] MB_FW16        = 5'd0;
@@ -144,6 +146,9 @@ module dpll_sequencer #(
   localparam logic [4:0] MB_COV11_LOW   = 5'd16;
   localparam logic [4:0] MB_Q2_HIGH     = 5'd17;
   localparam logic [4:0] MB_Q2_LOW      = 5'd18;
+  localparam logic [4:0] MB_COEF_A      = 5'd19;
+  localparam logic [4:0] MB_COV11_FINE  = 5'd20;
+  localparam logic [4:0] MB_COV12_FINE  = 5'd21;
 
   // Accumulator operands
   localparam logic [5:0] OP_ZERO            = 6'd0;
@@ -183,40 +188,71 @@ module dpll_sequencer #(
   localparam logic [5:0] OP_COV02_RIGHT16   = 6'd34;
   localparam logic [5:0] OP_FREQ_WORD_LEFT8 = 6'd35;
   localparam logic [5:0] OP_EST_F_RIGHT24   = 6'd36;
+  localparam logic [5:0] OP_FINE11          = 6'd37;
+  localparam logic [5:0] OP_FINE12          = 6'd38;
+  localparam logic [5:0] OP_FINE22          = 6'd39;
+  localparam logic [5:0] OP_FINE22_TOP      = 6'd40;
+  localparam logic [5:0] OP_LOW11           = 6'd41;
+  localparam logic [5:0] OP_LOW12           = 6'd42;
+  localparam logic [5:0] OP_HOLD11          = 6'd43;
+  localparam logic [5:0] OP_HOLD22          = 6'd44;
+  localparam logic [5:0] OP_FINE_D          = 6'd45;
 
-  // Shifts of the second operand
-  localparam logic [2:0] CS_NONE    = 3'd0;
-  localparam logic [2:0] CS_LEFT1   = 3'd1;
-  localparam logic [2:0] CS_RIGHT1  = 3'd2;
-  localparam logic [2:0] CS_RIGHT16 = 3'd3;
-  localparam logic [2:0] CS_AVG_LOG = 3'd4;
-  localparam logic [2:0] CS_RIGHT32 = 3'd5;
 
-  // Shifts of a product term
-  // Each multiplier's term takes only the shifts its products need: mult0's
-  // NONE, LEFT1, LEFT2, LEFT8, LEFT11, LEFT23, LOW7_LEFT25, RIGHT7, RIGHT8,
-  // RIGHT9, RIGHT21 and RIGHT24, mult1's NONE, LEFT2, RIGHT12, RIGHT15 and
-  // RIGHT21 to RIGHT32. Any other shift gives a term of 0.
-  localparam logic [4:0] PS_OFF         = 5'd0;
-  localparam logic [4:0] PS_NONE        = 5'd1;
-  localparam logic [4:0] PS_LEFT1       = 5'd2;
-  localparam logic [4:0] PS_LEFT23      = 5'd3;
-  localparam logic [4:0] PS_RIGHT7      = 5'd4;
-  localparam logic [4:0] PS_RIGHT8      = 5'd5;
-  localparam logic [4:0] PS_RIGHT9      = 5'd6;
-  localparam logic [4:0] PS_RIGHT21     = 5'd7;
-  localparam logic [4:0] PS_RIGHT22     = 5'd8;
-  localparam logic [4:0] PS_RIGHT23     = 5'd9;
-  localparam logic [4:0] PS_RIGHT24     = 5'd10;
-  localparam logic [4:0] PS_RIGHT30     = 5'd11;
-  localparam logic [4:0] PS_RIGHT31     = 5'd12;
-  localparam logic [4:0] PS_RIGHT32     = 5'd13;
-  localparam logic [4:0] PS_LEFT2       = 5'd14;
-  localparam logic [4:0] PS_LEFT11      = 5'd15;
-  localparam logic [4:0] PS_RIGHT12     = 5'd16;
-  localparam logic [4:0] PS_LOW7_LEFT25 = 5'd17;
-  localparam logic [4:0] PS_LEFT8       = 5'd18;
-  localparam logic [4:0] PS_RIGHT15     = 5'd19;
+  // Shifted second operands, selected by codes of their own
+  localparam logic [5:0] OP_FREQ_WORD_RIGHT16 = 6'd46;
+  localparam logic [5:0] OP_COV22_LEFT1     = 6'd47;
+  localparam logic [5:0] OP_SN_RIGHT1       = 6'd48;
+  localparam logic [5:0] OP_AVG_ACC_SHIFTED = 6'd49;
+  localparam logic [5:0] OP_ACC1_RAW_RIGHT32 = 6'd50;
+  localparam logic [5:0] OP_FINE22_TOP_LEFT1 = 6'd51;
+  localparam logic [5:0] OP_Q2_LOW12_LEFT36 = 6'd52;
+  localparam logic [5:0] OP_Q2_RIGHT12      = 6'd53;
+  localparam logic [5:0] OP_Q2_LOW12_LEFT12 = 6'd54;
+  localparam logic [5:0] OP_LOW11_RIGHT24   = 6'd55;
+  localparam logic [5:0] OP_LOW12_RIGHT24   = 6'd56;
+  localparam logic [5:0] OP_LOW22_RIGHT48   = 6'd57;
+  localparam logic [5:0] OP_ACC1_RAW_RIGHT48 = 6'd58;
+  localparam logic [5:0] OP_ACC1_RAW_RIGHT24 = 6'd59;
+
+  // Product term shifts
+  // A LOW code takes an unsigned field of the product, and a code ending in
+  // LOW24 keeps 24 bits of the shifted product.
+  localparam logic [5:0] PS_OFF           = 6'd0;
+  localparam logic [5:0] PS_NONE          = 6'd1;
+  localparam logic [5:0] PS_LEFT1         = 6'd2;
+  localparam logic [5:0] PS_LEFT23        = 6'd3;
+  localparam logic [5:0] PS_RIGHT7        = 6'd4;
+  localparam logic [5:0] PS_RIGHT8        = 6'd5;
+  localparam logic [5:0] PS_RIGHT9        = 6'd6;
+  localparam logic [5:0] PS_RIGHT21       = 6'd7;
+  localparam logic [5:0] PS_RIGHT22       = 6'd8;
+  localparam logic [5:0] PS_RIGHT23       = 6'd9;
+  localparam logic [5:0] PS_RIGHT24       = 6'd10;
+  localparam logic [5:0] PS_RIGHT30       = 6'd11;
+  localparam logic [5:0] PS_RIGHT31       = 6'd12;
+  localparam logic [5:0] PS_RIGHT32       = 6'd13;
+  localparam logic [5:0] PS_LEFT2         = 6'd14;
+  localparam logic [5:0] PS_LEFT11        = 6'd15;
+  localparam logic [5:0] PS_RIGHT12       = 6'd16;
+  localparam logic [5:0] PS_LOW7_LEFT25   = 6'd17;
+  localparam logic [5:0] PS_LEFT8         = 6'd18;
+  localparam logic [5:0] PS_RIGHT15       = 6'd19;
+  localparam logic [5:0] PS_RIGHT16       = 6'd20;
+  localparam logic [5:0] PS_RIGHT20       = 6'd21;
+  localparam logic [5:0] PS_RIGHT35       = 6'd22;
+  localparam logic [5:0] PS_RIGHT44       = 6'd23;
+  localparam logic [5:0] PS_RIGHT45       = 6'd24;
+  localparam logic [5:0] PS_LEFT3         = 6'd25;
+  localparam logic [5:0] PS_LOW12_LEFT12  = 6'd26;
+  localparam logic [5:0] PS_LOW21_LEFT3   = 6'd27;
+  localparam logic [5:0] PS_LOW22_LEFT2   = 6'd28;
+  localparam logic [5:0] PS_LOW22_LEFT26  = 6'd29;
+  localparam logic [5:0] PS_LOW23_LEFT1   = 6'd30;
+  localparam logic [5:0] PS_LOW45_LEFT3   = 6'd31;
+  localparam logic [5:0] PS_RIGHT11_LOW24 = 6'd32;
+  localparam logic [5:0] PS_RIGHT20_LOW24 = 6'd33;
+  localparam logic [5:0] PS_RIGHT21_LOW24 = 6'd34;
 
   // Result formats
   localparam logic [2:0] FM_RAW         = 3'd0;
@@ -228,34 +264,40 @@ module dpll_sequencer #(
   localparam logic [2:0] FM_DIAGONAL    = 3'd6;
 
   // Destinations
-  localparam logic [4:0] DS_NONE       = 5'd0;
-  localparam logic [4:0] DS_FW16       = 5'd1;
-  localparam logic [4:0] DS_PERIOD     = 5'd2;
-  localparam logic [4:0] DS_EDGE_TIME  = 5'd3;
-  localparam logic [4:0] DS_PHASE_ERR  = 5'd4;
-  localparam logic [4:0] DS_INTEG      = 5'd5;
-  localparam logic [4:0] DS_FREQ_WORD  = 5'd6;
-  localparam logic [4:0] DS_HOLD_TERM  = 5'd7;
-  localparam logic [4:0] DS_EST_P      = 5'd8;
-  localparam logic [4:0] DS_EST_F      = 5'd9;
-  localparam logic [4:0] DS_EST_D      = 5'd10;
-  localparam logic [4:0] DS_COV00      = 5'd11;
-  localparam logic [4:0] DS_COV01      = 5'd12;
-  localparam logic [4:0] DS_COV02      = 5'd13;
-  localparam logic [4:0] DS_COV11      = 5'd14;
-  localparam logic [4:0] DS_COV12      = 5'd15;
-  localparam logic [4:0] DS_COV22      = 5'd16;
-  localparam logic [4:0] DS_NORM_VALUE = 5'd17;
-  localparam logic [4:0] DS_RECIP      = 5'd18;
-  localparam logic [4:0] DS_NEWTON_U   = 5'd19;
-  localparam logic [4:0] DS_FINE       = 5'd20;
-  localparam logic [4:0] DS_K1         = 5'd21;
-  localparam logic [4:0] DS_K2         = 5'd22;
-  localparam logic [4:0] DS_SPLIT      = 5'd23;
-  localparam logic [4:0] DS_AVG_ACC    = 5'd24;
-  localparam logic [4:0] DS_NEW_SAMPLE = 5'd25;
-  localparam logic [4:0] DS_HIST_SUM   = 5'd26;
-  localparam logic [4:0] DS_HOLD_WORD  = 5'd27;
+  localparam logic [5:0] DS_NONE       = 6'd0;
+  localparam logic [5:0] DS_FW16       = 6'd1;
+  localparam logic [5:0] DS_PERIOD     = 6'd2;
+  localparam logic [5:0] DS_EDGE_TIME  = 6'd3;
+  localparam logic [5:0] DS_PHASE_ERR  = 6'd4;
+  localparam logic [5:0] DS_INTEG      = 6'd5;
+  localparam logic [5:0] DS_FREQ_WORD  = 6'd6;
+  localparam logic [5:0] DS_HOLD_TERM  = 6'd7;
+  localparam logic [5:0] DS_EST_P      = 6'd8;
+  localparam logic [5:0] DS_EST_F      = 6'd9;
+  localparam logic [5:0] DS_EST_D      = 6'd10;
+  localparam logic [5:0] DS_COV00      = 6'd11;
+  localparam logic [5:0] DS_COV01      = 6'd12;
+  localparam logic [5:0] DS_COV02      = 6'd13;
+  localparam logic [5:0] DS_COV11      = 6'd14;
+  localparam logic [5:0] DS_COV12      = 6'd15;
+  localparam logic [5:0] DS_COV22      = 6'd16;
+  localparam logic [5:0] DS_NORM_VALUE = 6'd17;
+  localparam logic [5:0] DS_RECIP      = 6'd18;
+  localparam logic [5:0] DS_NEWTON_U   = 6'd19;
+  localparam logic [5:0] DS_FINE       = 6'd20;
+  localparam logic [5:0] DS_K1         = 6'd21;
+  localparam logic [5:0] DS_K2         = 6'd22;
+  localparam logic [5:0] DS_SPLIT      = 6'd23;
+  localparam logic [5:0] DS_AVG_ACC    = 6'd24;
+  localparam logic [5:0] DS_NEW_SAMPLE = 6'd25;
+  localparam logic [5:0] DS_HIST_SUM   = 6'd26;
+  localparam logic [5:0] DS_HOLD_WORD  = 6'd27;
+  localparam logic [5:0] DS_COEF_A2    = 6'd28;
+  localparam logic [5:0] DS_LOW11      = 6'd29;
+  localparam logic [5:0] DS_LOW12      = 6'd30;
+  localparam logic [5:0] DS_LOW22      = 6'd31;
+  localparam logic [5:0] DS_HOLD11     = 6'd32;
+  localparam logic [5:0] DS_HOLD22     = 6'd33;
 
   // Write conditions
   localparam logic [2:0] GT_ALWAYS = 3'd0;
@@ -269,21 +311,27 @@ module dpll_sequencer #(
   localparam logic RS_KEEP   = 1'b1;
 
   // Block hold checks
-  localparam logic [1:0] BC_ACC1_OUTSIDE = 2'd1;
-  localparam logic [1:0] BC_ACC1_ABOVE   = 2'd2;
-  localparam logic [1:0] BC_ACC0_ABOVE   = 2'd3;
+  localparam logic [1:0] BC_ACC0_ABOVE   = 2'd1;
+  localparam logic [1:0] BC_ACC1_OUTSIDE = 2'd2;
+  localparam logic [1:0] BC_ACC1_ABOVE   = 2'd3;
 
   // Fine word checks
-  localparam logic [1:0] FC_ALWAYS = 2'd1;
-  localparam logic [1:0] FC_TRACK  = 2'd2;
+  localparam logic [3:0] FC_ALWAYS   = 4'd1;
+  localparam logic [3:0] FC_TRACK    = 4'd2;
+  localparam logic [3:0] FC_STEP_COV = 4'd3;
+  localparam logic [3:0] FC_STEP_22  = 4'd4;
+  localparam logic [3:0] FC_NEW_22   = 4'd5;
+  localparam logic [3:0] FC_NEW_D    = 4'd6;
+  localparam logic [3:0] FC_NEW_11   = 4'd7;
+  localparam logic [3:0] FC_NEW_12   = 4'd8;
 
   // Normalisation
   localparam logic [1:0] NO_COUNT = 2'd1;
   localparam logic [1:0] NO_SHIFT = 2'd2;
 
-  localparam logic [1:0] NS_VALUE        = 2'd0;
-  localparam logic [1:0] NS_COV11        = 2'd2;
-  localparam logic [1:0] NS_COV12_RIGHT2 = 2'd3;
+  localparam logic [1:0] NS_VALUE      = 2'd0;
+  localparam logic [1:0] NS_COV11_WIDE = 2'd2;
+  localparam logic [1:0] NS_COV12_WIDE = 2'd3;
 
   localparam logic [1:0] ND_SN = 2'd0;
   localparam logic [1:0] ND_N1 = 2'd2;
@@ -297,47 +345,26 @@ module dpll_sequencer #(
   localparam int LAST_CHANNEL = CHANNELS - 1;
   localparam int CHANNEL_BITS = $clog2(CHANNELS);
 
-  function automatic logic [9:0] mul(input logic [3:0] a_sel, input logic [4:0] b_sel);
+  function automatic logic [10:0] mul(input logic [4:0] a_sel, input logic [4:0] b_sel);
     mul = {b_sel, a_sel, 1'b1};
   endfunction
 
   function automatic logic [41:0] acc(
     input logic [5:0] base_sel,
     input logic [5:0] second_sel,
-    input logic [2:0] second_shift,
     input logic       second_negate,
-    input logic [4:0] term0_shift,
+    input logic [5:0] term0_shift,
     input logic       term0_negate,
-    input logic [4:0] term1_shift,
+    input logic [5:0] term1_shift,
     input logic       term1_negate,
     input logic [2:0] format,
     input logic       limit_fwlim,
-    input logic [4:0] dest,
+    input logic [5:0] dest,
     input logic [2:0] gate,
     input logic       running_sum
   );
     acc = {1'b1, running_sum, gate, dest, limit_fwlim, format, term1_negate, term1_shift, term0_negate,
-           term0_shift, second_negate, second_shift, second_sel, base_sel};
-  endfunction
-
-  // The five shifted second operands that the microprogram uses
-  function automatic logic [41:0] second_hot(input logic [5:0] operand, input logic [2:0] shift);
-    second_hot = 42'd1 << operand;
-    if (shift == CS_RIGHT16 && operand == OP_FREQ_WORD) begin
-      second_hot = 42'd1 << 37;
-    end
-    if (shift == CS_LEFT1 && operand == OP_COV22) begin
-      second_hot = 42'd1 << 38;
-    end
-    if (shift == CS_RIGHT1 && operand == OP_SN) begin
-      second_hot = 42'd1 << 39;
-    end
-    if (shift == CS_AVG_LOG && operand == OP_AVG_ACC) begin
-      second_hot = 42'd1 << 40;
-    end
-    if (shift == CS_RIGHT32 && operand == OP_ACC1_RAW) begin
-      second_hot = 42'd1 << 41;
-    end
+           term0_shift, second_negate, second_sel, base_sel};
   endfunction
 
   function automatic logic [5:0] norm(input logic [1:0] op, input logic [1:0] source, input logic [1:0] dest);
@@ -412,14 +439,14 @@ module dpll_sequencer #(
   // Step microprogram
   // ==========================================================================
 
-  logic [9:0]  rom_mul0;
-  logic [9:0]  rom_mul1;
+  logic [10:0] rom_mul0;
+  logic [10:0] rom_mul1;
   logic [41:0] rom_acc0;
   logic [41:0] rom_acc1;
   logic [5:0]  rom_norm;
   logic        rom_edge_load;
   logic [1:0]  rom_block_check;
-  logic [1:0]  rom_fine_check;
+  logic [3:0]  rom_fine_check;
   logic        rom_step_advance;
   logic        rom_alarm_eval;
   logic        rom_avg_commit;
@@ -441,154 +468,167 @@ module dpll_sequencer #(
     rom_avg_commit = 1'b0;
     rom_snap_commit = 1'b0;
     case (lead_row)
-      // Step sums: P11 + P12 + P22 + Q1 in acc0, P12 + 2 P22 in acc1
+      // Step sums: P11 + Q1 + P12 + P22 in acc0, P12 + 2 P22 in acc1
       7'd4: begin
-        rom_acc0 = acc(OP_COV11, OP_Q1, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
-        rom_acc1 = acc(OP_ZERO, OP_FREQ_WORD, CS_RIGHT16, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_FW16, GT_ALWAYS, RS_UPDATE);
+        rom_acc0 = acc(OP_COV11, OP_Q1, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+        rom_acc1 = acc(OP_ZERO, OP_FREQ_WORD_RIGHT16, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_FW16, GT_ALWAYS, RS_UPDATE);
       end
       7'd5: begin
         rom_edge_load = 1'b1;
       end
       7'd6: begin
-        rom_acc0 = acc(OP_ACC0_RAW, OP_COV12, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
-        rom_acc1 = acc(OP_COV12, OP_COV22, CS_LEFT1, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+        rom_acc0 = acc(OP_ACC0_RAW, OP_COV12, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+        rom_acc1 = acc(OP_COV12, OP_COV22_LEFT1, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+        rom_mul0 = mul(MA_COEF_A, MB_COEF_A);
+      end
+      // The fine words' sums wait in low11 and low12 while acc0 and acc1 keep the word sums
+      7'd7: begin
+        rom_acc0 = acc(OP_FINE11, OP_FINE12, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_LOW11, GT_ALWAYS, RS_KEEP);
       end
       7'd8: begin
-        rom_acc0 = acc(OP_ACC0_RAW, OP_COV22, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
-        rom_mul1 = mul(MA_COEF_A2, MB_COV11_HIGH);
+        rom_acc0 = acc(OP_ACC0_RAW, OP_COV22, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+        rom_acc1 = acc(OP_ZERO, OP_ZERO, 1'b0, PS_RIGHT16, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_COEF_A2, GT_ALWAYS, RS_KEEP);
       end
       7'd9: begin
+        rom_acc0 = acc(OP_LOW11, OP_FINE22_TOP, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_LOW11, GT_ALWAYS, RS_KEEP);
+        rom_acc1 = acc(OP_FINE12, OP_FINE22_TOP_LEFT1, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_LOW12, GT_ALWAYS, RS_KEEP);
         rom_mul0 = mul(MA_COEF_A, MB_COV11_HIGH);
         rom_mul1 = mul(MA_COEF_A, MB_COV11_LOW);
       end
       // acc0 keeps the sum of row 8 for row 16, so its rows 10 to 14 write
-      // registers only. Parts of P00' and P01' wait in new_sample and period,
-      // and D = f - FW in split_operand for its products.
+      // registers only. Parts of P00' and P01' wait in new_sample, period and
+      // cov01, and D = f - FW in split_operand for its products.
       7'd10: begin
-        rom_acc0 = acc(OP_EST_F, OP_FREQ_WORD, CS_NONE, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_SPLIT, GT_ALWAYS, RS_KEEP);
-        rom_acc1 = acc(OP_Q0, OP_ZERO, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_RIGHT24, 1'b0, FM_RAW, 1'b0, DS_NEW_SAMPLE, GT_ALWAYS, RS_UPDATE);
+        rom_acc0 = acc(OP_EST_F, OP_FREQ_WORD, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_SPLIT, GT_ALWAYS, RS_KEEP);
+        rom_acc1 = acc(OP_FINE22, OP_Q2_LOW12_LEFT36, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_LOW22, GT_ALWAYS, RS_KEEP);
+        rom_mul1 = mul(MA_COEF_A2, MB_COV11_HIGH);
       end
       7'd11: begin
-        rom_acc0 = acc(OP_COV02_RIGHT16, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT8, 1'b0, PS_RIGHT31, 1'b0, FM_RAW, 1'b0, DS_PERIOD, GT_ALWAYS, RS_KEEP);
-        rom_acc1 = acc(OP_ACC1_RAW, OP_Q2, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_NORM_VALUE, GT_ALWAYS, RS_UPDATE);
+        rom_acc0 = acc(OP_COV02_RIGHT16, OP_ZERO, 1'b0, PS_RIGHT8, 1'b0, PS_RIGHT31, 1'b0, FM_RAW, 1'b0, DS_PERIOD, GT_ALWAYS, RS_KEEP);
+        rom_acc1 = acc(OP_ACC1_RAW, OP_Q2_RIGHT12, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_NORM_VALUE, GT_ALWAYS, RS_UPDATE);
         rom_mul0 = mul(MA_COEF_A, MB_COV12_HIGH);
         rom_mul1 = mul(MA_COEF_A, MB_COV12_LOW);
       end
       7'd12: begin
-        rom_acc1 = acc(OP_COV22, OP_Q2, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+        rom_acc0 = acc(OP_Q0, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_RIGHT24, 1'b0, FM_RAW, 1'b0, DS_NEW_SAMPLE, GT_ALWAYS, RS_KEEP);
+        rom_acc1 = acc(OP_COV22, OP_Q2_RIGHT12, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_HOLD22, GT_ALWAYS, RS_UPDATE);
         rom_mul0 = mul(MA_COEF_A, MB_COV01_HIGH);
         rom_mul1 = mul(MA_COEF_A, MB_COV01_LOW);
       end
       7'd13: begin
-        rom_acc0 = acc(OP_COV02, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT8, 1'b0, PS_RIGHT31, 1'b0, FM_SAT48, 1'b0, DS_COV02, GT_ALWAYS, RS_KEEP);
-        rom_acc1 = acc(OP_FINE, OP_EST_D, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_FINE, GT_ALWAYS, RS_UPDATE);
+        rom_acc0 = acc(OP_COV02, OP_ZERO, 1'b0, PS_RIGHT8, 1'b0, PS_RIGHT31, 1'b0, FM_SAT48, 1'b0, DS_COV02, GT_ALWAYS, RS_KEEP);
+        rom_acc1 = acc(OP_FINE, OP_EST_D, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_FINE, GT_ALWAYS, RS_UPDATE);
         rom_mul0 = mul(MA_PN_HIGH, MB_FW16);
         rom_mul1 = mul(MA_PN_LOW, MB_FW16);
-        rom_block_check = BC_ACC1_OUTSIDE;
       end
       7'd14: begin
-        rom_acc0 = acc(OP_NEW_SAMPLE, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT7, 1'b0, PS_RIGHT30, 1'b0, FM_RAW, 1'b0, DS_NEW_SAMPLE, GT_ALWAYS, RS_KEEP);
+        rom_acc0 = acc(OP_NEW_SAMPLE, OP_ZERO, 1'b0, PS_RIGHT7, 1'b0, PS_RIGHT30, 1'b0, FM_RAW, 1'b0, DS_NEW_SAMPLE, GT_ALWAYS, RS_KEEP);
+        rom_acc1 = acc(OP_COV01, OP_PERIOD, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_COV01, GT_ALWAYS, RS_KEEP);
         rom_mul0 = mul(MA_THIRD, MB_Q2_HIGH);
         rom_mul1 = mul(MA_THIRD, MB_Q2_LOW);
-        rom_block_check = BC_ACC1_ABOVE;
       end
       7'd15: begin
-        rom_acc0 = acc(OP_EST_F, OP_ACC1_RAW, CS_RIGHT32, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_EST_F, GT_ALWAYS, RS_UPDATE);
-        rom_acc1 = acc(OP_PN, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT9, 1'b0, PS_RIGHT32, 1'b0, FM_SAT48, 1'b0, DS_PERIOD, GT_ALWAYS, RS_UPDATE);
+        rom_acc0 = acc(OP_EST_F, OP_ACC1_RAW_RIGHT32, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_EST_F, GT_ALWAYS, RS_UPDATE);
+        rom_acc1 = acc(OP_PN, OP_ZERO, 1'b0, PS_RIGHT9, 1'b0, PS_RIGHT32, 1'b0, FM_SAT48, 1'b0, DS_PERIOD, GT_ALWAYS, RS_UPDATE);
         rom_mul0 = mul(MA_COEF_A, MB_SPLIT_HIGH);
         rom_mul1 = mul(MA_COEF_A, MB_SPLIT_LOW);
       end
       7'd16: begin
-        rom_acc0 = acc(OP_ACC0_RAW, OP_ZERO, CS_NONE, 1'b0, PS_NONE, 1'b0, PS_RIGHT23, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
-        rom_acc1 = acc(OP_COV01, OP_PERIOD, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+        rom_acc0 = acc(OP_ACC0_RAW, OP_ZERO, 1'b0, PS_RIGHT12, 1'b0, PS_RIGHT35, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+        rom_acc1 = acc(OP_LOW11, OP_ZERO, 1'b0, PS_LOW12_LEFT12, 1'b0, PS_RIGHT11_LOW24, 1'b0, FM_RAW, 1'b0, DS_LOW11, GT_ALWAYS, RS_KEEP);
         rom_mul0 = mul(MA_COEF_A, MB_COV12_HIGH);
         rom_step_advance = 1'b1;
       end
       7'd17: begin
-        rom_acc1 = acc(OP_EST_P, OP_ZERO, CS_NONE, 1'b0, PS_LEFT8, 1'b0, PS_RIGHT15, 1'b0, FM_SAT48, 1'b0, DS_EST_P, GT_ALWAYS, RS_UPDATE);
+        rom_acc0 = acc(OP_LOW12, OP_Q2_LOW12_LEFT12, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_LOW12, GT_ALWAYS, RS_KEEP);
+        rom_acc1 = acc(OP_EST_P, OP_ZERO, 1'b0, PS_LEFT8, 1'b0, PS_RIGHT15, 1'b0, FM_SAT48, 1'b0, DS_EST_P, GT_ALWAYS, RS_UPDATE);
         rom_mul0 = mul(MA_EDGE_DIFF, MB_PERIOD_HIGH);
         rom_mul1 = mul(MA_EDGE_DIFF, MB_PERIOD_LOW);
         rom_fine_check = FC_ALWAYS;
       end
-      // The (f, d) block moves only in the update that closes a step, and is held
-      // as a whole when X11, |X12| or X22 would pass 2^47 - 1.
       7'd18: begin
-        rom_acc0 = acc(OP_ACC1_RAW, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT24, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_COV01, GT_ALWAYS, RS_UPDATE);
-        rom_acc1 = acc(OP_ACC0_RAW, OP_ZERO, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_DIAGONAL, 1'b0, DS_COV11, GT_STEP, RS_UPDATE);
-        rom_block_check = BC_ACC0_ABOVE;
+        rom_acc0 = acc(OP_COV01, OP_ZERO, 1'b0, PS_RIGHT24, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_COV01, GT_ALWAYS, RS_KEEP);
       end
       7'd19: begin
-        rom_acc0 = acc(OP_ZERO, OP_HOLD_SOURCE, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_CLAMP, 1'b1, DS_HOLD_WORD, GT_HOLD, RS_UPDATE);
-        rom_acc1 = acc(OP_EDGE_TIME, OP_ZERO, CS_NONE, 1'b0, PS_LEFT23, 1'b0, PS_NONE, 1'b0, FM_RAW, 1'b0, DS_EDGE_TIME, GT_TRACK, RS_UPDATE);
+        rom_acc0 = acc(OP_ZERO, OP_HOLD_SOURCE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_CLAMP, 1'b1, DS_HOLD_WORD, GT_HOLD, RS_UPDATE);
+        rom_acc1 = acc(OP_EDGE_TIME, OP_ZERO, 1'b0, PS_LEFT23, 1'b0, PS_NONE, 1'b0, FM_RAW, 1'b0, DS_EDGE_TIME, GT_TRACK, RS_UPDATE);
       end
+      // X11 and X12 take their fine sums' carries
       7'd20: begin
-        rom_acc0 = acc(OP_COV11, OP_R_NOISE, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_NORM_VALUE, GT_ALWAYS, RS_UPDATE);
-        rom_acc1 = acc(OP_NORM_VALUE, OP_ZERO, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_COV12, GT_STEP, RS_UPDATE);
+        rom_acc0 = acc(OP_ACC0_RAW, OP_LOW11_RIGHT24, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_HOLD11, GT_ALWAYS, RS_UPDATE);
+        rom_acc1 = acc(OP_NORM_VALUE, OP_LOW12_RIGHT24, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_NORM_VALUE, GT_ALWAYS, RS_UPDATE);
       end
       7'd21: begin
-        rom_acc0 = acc(OP_SNAP_TS, OP_EDGE_TIME, CS_NONE, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_WRAP_SAT24, 1'b0, DS_PHASE_ERR, GT_ALWAYS, RS_UPDATE);
-        rom_acc1 = acc(OP_COV00, OP_NEW_SAMPLE, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_DIAGONAL, 1'b0, DS_COV00, GT_ALWAYS, RS_UPDATE);
+        rom_acc0 = acc(OP_SNAP_TS, OP_EDGE_TIME, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_WRAP_SAT24, 1'b0, DS_PHASE_ERR, GT_ALWAYS, RS_UPDATE);
+        rom_acc1 = acc(OP_COV00, OP_NEW_SAMPLE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_DIAGONAL, 1'b0, DS_COV00, GT_ALWAYS, RS_KEEP);
       end
+      // The (f, d) block moves only in the update that closes a step, and is held
+      // as a whole when X11, |X12| or X22 would pass 2^47 - 1.
       7'd22: begin
-        rom_acc1 = acc(OP_COV22, OP_Q2, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_DIAGONAL, 1'b0, DS_COV22, GT_STEP, RS_UPDATE);
-        rom_norm = norm(NO_COUNT, NS_VALUE, ND_SN);
+        rom_acc1 = acc(OP_HOLD22, OP_LOW22_RIGHT48, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_HOLD22, GT_ALWAYS, RS_UPDATE);
+        rom_block_check = BC_ACC0_ABOVE;
       end
       // Alarm margin W, then W^2 - P00' left in acc1 for the alarm in row 33
       7'd23: begin
-        rom_acc0 = acc(OP_PHASE_LIMIT, OP_PHASE_MAG, CS_NONE, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_HOLD_TERM, GT_ALWAYS, RS_UPDATE);
+        rom_acc0 = acc(OP_PHASE_LIMIT, OP_PHASE_MAG, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_HOLD_TERM, GT_ALWAYS, RS_UPDATE);
         rom_mul1 = mul(MA_KI, MB_PHASE_ERR);
+        rom_block_check = BC_ACC1_OUTSIDE;
       end
       7'd24: begin
-        rom_acc1 = acc(OP_HIST_SUM, OP_OLD_SAMPLE, CS_NONE, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_HIST_SUM, GT_SAMPLE, RS_UPDATE);
-        rom_norm = norm(NO_SHIFT, NS_VALUE, ND_SN);
+        rom_acc0 = acc(OP_HOLD11, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_DIAGONAL, 1'b0, DS_COV11, GT_STEP, RS_UPDATE);
+        rom_acc1 = acc(OP_HIST_SUM, OP_OLD_SAMPLE, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_HIST_SUM, GT_SAMPLE, RS_UPDATE);
+        rom_block_check = BC_ACC1_ABOVE;
       end
       7'd25: begin
-        rom_acc0 = acc(OP_INTEG, OP_ZERO, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_NONE, 1'b0, FM_CLAMP, 1'b0, DS_INTEG, GT_TRACK, RS_UPDATE);
+        rom_acc0 = acc(OP_INTEG, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_NONE, 1'b0, FM_CLAMP, 1'b0, DS_INTEG, GT_TRACK, RS_UPDATE);
+        rom_acc1 = acc(OP_NORM_VALUE, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_COV12, GT_STEP, RS_UPDATE);
+        rom_fine_check = FC_STEP_COV;
       end
       7'd26: begin
-        rom_acc1 = acc(OP_SEED, OP_SN, CS_RIGHT1, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_RECIP, GT_ALWAYS, RS_UPDATE);
-        rom_norm = norm(NO_SHIFT, NS_COV11, ND_N1);
+        rom_acc1 = acc(OP_HOLD22, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_DIAGONAL, 1'b0, DS_COV22, GT_STEP, RS_UPDATE);
+        rom_fine_check = FC_STEP_22;
       end
       7'd27: begin
         rom_mul1 = mul(MA_KP, MB_PHASE_ERR);
       end
       7'd28: begin
-        rom_mul0 = mul(MA_SN, MB_RECIP);
-        rom_norm = norm(NO_SHIFT, NS_COV12_RIGHT2, ND_N2);
+        rom_acc0 = acc(OP_COV11, OP_R_NOISE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_NORM_VALUE, GT_ALWAYS, RS_UPDATE);
       end
       7'd29: begin
-        rom_acc0 = acc(OP_INTEG, OP_ZERO, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_NONE, 1'b0, FM_CLAMP, 1'b1, DS_FREQ_WORD, GT_TRACK, RS_UPDATE);
+        rom_acc0 = acc(OP_INTEG, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_NONE, 1'b0, FM_CLAMP, 1'b1, DS_FREQ_WORD, GT_TRACK, RS_UPDATE);
         rom_mul1 = mul(MA_HOLD_TERM, MB_HOLD_TERM);
       end
       7'd30: begin
-        rom_acc1 = acc(OP_TWO45, OP_ZERO, CS_NONE, 1'b0, PS_NONE, 1'b1, PS_OFF, 1'b0, FM_SAT24_SHR23, 1'b0, DS_NEWTON_U, GT_ALWAYS, RS_UPDATE);
+        rom_norm = norm(NO_COUNT, NS_VALUE, ND_SN);
       end
       // v is taken in 2^-8 FW units from f' and the top of its fine word
       7'd31: begin
-        rom_acc0 = acc(OP_FREQ_WORD_LEFT8, OP_EST_F_RIGHT24, CS_NONE, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_SPLIT, GT_ALWAYS, RS_UPDATE);
-        rom_acc1 = acc(OP_ZERO, OP_COV00, CS_NONE, 1'b1, PS_OFF, 1'b0, PS_NONE, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+        rom_acc0 = acc(OP_FREQ_WORD_LEFT8, OP_EST_F_RIGHT24, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_SPLIT, GT_ALWAYS, RS_UPDATE);
+        rom_acc1 = acc(OP_ZERO, OP_COV00, 1'b1, PS_OFF, 1'b0, PS_NONE, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
       end
       7'd32: begin
-        rom_mul0 = mul(MA_RECIP, MB_NEWTON_U);
+        rom_norm = norm(NO_SHIFT, NS_VALUE, ND_SN);
       end
       7'd33: begin
-        rom_acc0 = acc(OP_AVG_ACC, OP_FREQ_WORD, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_AVG_ACC, GT_TRACK, RS_UPDATE);
+        rom_acc0 = acc(OP_AVG_ACC, OP_FREQ_WORD, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_AVG_ACC, GT_TRACK, RS_UPDATE);
         rom_alarm_eval = 1'b1;
       end
       7'd34: begin
-        rom_acc1 = acc(OP_ZERO, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT21, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_RECIP, GT_ALWAYS, RS_UPDATE);
+        rom_acc1 = acc(OP_SEED, OP_SN_RIGHT1, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_RECIP, GT_ALWAYS, RS_UPDATE);
+        rom_norm = norm(NO_SHIFT, NS_COV11_WIDE, ND_N1);
       end
       7'd35: begin
-        rom_acc0 = acc(OP_ZERO, OP_AVG_ACC, CS_AVG_LOG, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_NEW_SAMPLE, GT_ALWAYS, RS_UPDATE);
+        rom_acc0 = acc(OP_ZERO, OP_AVG_ACC_SHIFTED, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_NEW_SAMPLE, GT_ALWAYS, RS_UPDATE);
       end
       7'd36: begin
         rom_mul0 = mul(MA_SN, MB_RECIP);
+        rom_norm = norm(NO_SHIFT, NS_COV12_WIDE, ND_N2);
       end
       7'd37: begin
-        rom_acc0 = acc(OP_HIST_SUM, OP_NEW_SAMPLE, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_HIST_SUM, GT_SAMPLE, RS_UPDATE);
+        rom_acc0 = acc(OP_HIST_SUM, OP_NEW_SAMPLE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_HIST_SUM, GT_SAMPLE, RS_UPDATE);
       end
       7'd38: begin
-        rom_acc1 = acc(OP_TWO45, OP_ZERO, CS_NONE, 1'b0, PS_NONE, 1'b1, PS_OFF, 1'b0, FM_SAT24_SHR23, 1'b0, DS_NEWTON_U, GT_ALWAYS, RS_UPDATE);
+        rom_acc1 = acc(OP_TWO45, OP_ZERO, 1'b0, PS_NONE, 1'b1, PS_OFF, 1'b0, FM_SAT24_SHR23, 1'b0, DS_NEWTON_U, GT_ALWAYS, RS_UPDATE);
       end
       // The commit takes priority over the history sum's write, so it follows
       // row 37 by two rows.
@@ -600,50 +640,99 @@ module dpll_sequencer #(
         rom_snap_commit = 1'b1;
       end
       7'd42: begin
-        rom_acc1 = acc(OP_ZERO, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT21, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_RECIP, GT_ALWAYS, RS_UPDATE);
+        rom_acc1 = acc(OP_ZERO, OP_ZERO, 1'b0, PS_RIGHT21, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_RECIP, GT_ALWAYS, RS_UPDATE);
       end
       7'd44: begin
         rom_mul0 = mul(MA_SN, MB_RECIP);
       end
       7'd46: begin
-        rom_acc1 = acc(OP_TWO45, OP_ZERO, CS_NONE, 1'b0, PS_NONE, 1'b1, PS_OFF, 1'b0, FM_SAT24_SHR23, 1'b0, DS_NEWTON_U, GT_ALWAYS, RS_UPDATE);
+        rom_acc1 = acc(OP_TWO45, OP_ZERO, 1'b0, PS_NONE, 1'b1, PS_OFF, 1'b0, FM_SAT24_SHR23, 1'b0, DS_NEWTON_U, GT_ALWAYS, RS_UPDATE);
       end
       7'd48: begin
         rom_mul0 = mul(MA_RECIP, MB_NEWTON_U);
       end
       7'd50: begin
-        rom_acc1 = acc(OP_ZERO, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT21, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_RECIP, GT_ALWAYS, RS_UPDATE);
+        rom_acc1 = acc(OP_ZERO, OP_ZERO, 1'b0, PS_RIGHT21, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_RECIP, GT_ALWAYS, RS_UPDATE);
       end
-      // Gains K1 and K2
       7'd52: begin
-        rom_mul0 = mul(MA_N1, MB_RECIP);
-        rom_mul1 = mul(MA_N2, MB_RECIP);
+        rom_mul0 = mul(MA_SN, MB_RECIP);
       end
       7'd54: begin
-        rom_acc0 = acc(OP_ZERO, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT21, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_K1, GT_ALWAYS, RS_UPDATE);
-        rom_acc1 = acc(OP_ZERO, OP_ZERO, CS_NONE, 1'b0, PS_OFF, 1'b0, PS_RIGHT21, 1'b0, FM_SAT24, 1'b0, DS_K2, GT_ALWAYS, RS_UPDATE);
+        rom_acc1 = acc(OP_TWO45, OP_ZERO, 1'b0, PS_NONE, 1'b1, PS_OFF, 1'b0, FM_SAT24_SHR23, 1'b0, DS_NEWTON_U, GT_ALWAYS, RS_UPDATE);
       end
-      // Correction of f and d
       7'd56: begin
+        rom_mul0 = mul(MA_RECIP, MB_NEWTON_U);
+      end
+      7'd58: begin
+        rom_acc1 = acc(OP_ZERO, OP_ZERO, 1'b0, PS_RIGHT21, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_RECIP, GT_ALWAYS, RS_UPDATE);
+      end
+      // Gains K1 and K2, K2 with 48 bits from the two parts of N2
+      7'd60: begin
+        rom_mul0 = mul(MA_N1, MB_RECIP);
+      end
+      7'd61: begin
+        rom_mul0 = mul(MA_N2_LOW, MB_RECIP);
+        rom_mul1 = mul(MA_N2, MB_RECIP);
+      end
+      7'd62: begin
+        rom_acc0 = acc(OP_ZERO, OP_ZERO, 1'b0, PS_RIGHT21, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_K1, GT_ALWAYS, RS_UPDATE);
+      end
+      7'd63: begin
+        rom_acc1 = acc(OP_ZERO, OP_ZERO, 1'b0, PS_RIGHT20, 1'b0, PS_LEFT3, 1'b0, FM_SAT48, 1'b0, DS_K2, GT_ALWAYS, RS_UPDATE);
+      end
+      // Correction of f, d and P22
+      7'd64: begin
         rom_mul0 = mul(MA_K1, MB_SPLIT_HIGH);
         rom_mul1 = mul(MA_K1, MB_SPLIT_LOW);
       end
-      7'd57: begin
-        rom_mul0 = mul(MA_K2, MB_SPLIT_HIGH);
-        rom_mul1 = mul(MA_K2, MB_SPLIT_LOW);
+      7'd65: begin
+        rom_mul0 = mul(MA_K2_HIGH, MB_COV12_HIGH);
+        rom_mul1 = mul(MA_K2_HIGH, MB_COV12_LOW);
       end
-      // The fine word's sum carries (K1 * vL) >>> 30 above bit 32, and row 60 adds
+      // The fine word's sum carries (K1 * vL) >>> 30 above bit 32, and row 68 adds
       // that to f' + ((K1 * vH) >>> 7) from acc0.
-      7'd58: begin
-        rom_acc0 = acc(OP_EST_F, OP_ZERO, CS_NONE, 1'b0, PS_RIGHT7, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
-        rom_acc1 = acc(OP_FINE, OP_ZERO, CS_NONE, 1'b0, PS_LOW7_LEFT25, 1'b0, PS_LEFT2, 1'b0, FM_RAW, 1'b0, DS_FINE, GT_TRACK, RS_UPDATE);
-        rom_mul0 = mul(MA_K2, MB_COV12_HIGH);
-        rom_mul1 = mul(MA_K2, MB_COV12_LOW);
+      7'd66: begin
+        rom_acc0 = acc(OP_EST_F, OP_ZERO, 1'b0, PS_RIGHT7, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+        rom_acc1 = acc(OP_FINE, OP_ZERO, 1'b0, PS_LOW7_LEFT25, 1'b0, PS_LEFT2, 1'b0, FM_RAW, 1'b0, DS_FINE, GT_TRACK, RS_UPDATE);
       end
-      // Rows 59 to 62 take P11 and P12 as K x R while K1 is at least one half,
-      // and as (1 - K1) P' below.
-      7'd59: begin
-        rom_acc1 = acc(OP_EST_D, OP_ZERO, CS_NONE, 1'b0, PS_LEFT11, 1'b0, PS_RIGHT12, 1'b0, FM_SAT48, 1'b0, DS_EST_D, GT_TRACK, RS_UPDATE);
+      // P22's word in acc0 and its fine word in acc1, from row 67 to row 73
+      7'd67: begin
+        rom_acc0 = acc(OP_COV22, OP_ZERO, 1'b0, PS_LEFT1, 1'b1, PS_RIGHT22, 1'b1, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+        rom_acc1 = acc(OP_FINE22, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_LOW22_LEFT26, 1'b1, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+        rom_mul0 = mul(MA_K2_HIGH, MB_COV12_FINE);
+        rom_mul1 = mul(MA_K2_LOW, MB_COV12_HIGH);
+      end
+      7'd68: begin
+        rom_acc0 = acc(OP_ACC0_RAW, OP_ACC1_RAW_RIGHT32, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_EST_F, GT_TRACK, RS_UPDATE);
+        rom_mul0 = mul(MA_K2_HIGH, MB_SPLIT_HIGH);
+        rom_mul1 = mul(MA_K2_HIGH, MB_SPLIT_LOW);
+      end
+      7'd69: begin
+        rom_acc0 = acc(OP_ACC0_RAW, OP_ZERO, 1'b0, PS_RIGHT45, 1'b1, PS_RIGHT22, 1'b1, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+        rom_acc1 = acc(OP_ACC1_RAW, OP_ZERO, 1'b0, PS_LOW45_LEFT3, 1'b1, PS_LOW22_LEFT26, 1'b1, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+        rom_mul0 = mul(MA_K2_LOW, MB_COV12_LOW);
+        rom_mul1 = mul(MA_K2_LOW, MB_COV12_FINE);
+      end
+      7'd70: begin
+        rom_acc0 = acc(OP_EST_D, OP_ZERO, 1'b0, PS_LEFT11, 1'b0, PS_RIGHT12, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+        rom_acc1 = acc(OP_FINE_D, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_LOW12_LEFT12, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+        rom_mul0 = mul(MA_K2_LOW, MB_SPLIT_HIGH);
+        rom_mul1 = mul(MA_K2_LOW, MB_SPLIT_LOW);
+        rom_fine_check = FC_TRACK;
+      end
+      // K2L * P12'F is below 2^46, so it reaches P22's word as 0
+      7'd71: begin
+        rom_acc0 = acc(OP_ACC0_RAW, OP_ZERO, 1'b0, PS_RIGHT45, 1'b1, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+        rom_acc1 = acc(OP_ACC1_RAW, OP_ZERO, 1'b0, PS_LOW45_LEFT3, 1'b1, PS_RIGHT20, 1'b1, FM_RAW, 1'b0, DS_LOW22, GT_ALWAYS, RS_UPDATE);
+      end
+      7'd72: begin
+        rom_acc0 = acc(OP_ACC0_RAW, OP_ZERO, 1'b0, PS_RIGHT12, 1'b0, PS_RIGHT35, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+        rom_acc1 = acc(OP_ACC1_RAW, OP_ZERO, 1'b0, PS_LOW12_LEFT12, 1'b0, PS_RIGHT11_LOW24, 1'b0, FM_RAW, 1'b0, DS_LOW12, GT_ALWAYS, RS_UPDATE);
+      end
+      // Rows 73 to 80 take P11 and P12 as K x R while K1 is at least one half,
+      // and as (1 - K1) P' below, each word in acc0 and its fine word in acc1.
+      7'd73: begin
+        rom_acc0 = acc(OP_ACC0_RAW, OP_ACC1_RAW_RIGHT48, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_DIAGONAL, 1'b0, DS_COV22, GT_TRACK, RS_UPDATE);
         if (gain_half) begin
           rom_mul0 = mul(MA_K1, MB_NOISE_HIGH);
           rom_mul1 = mul(MA_K1, MB_NOISE_LOW);
@@ -652,31 +741,69 @@ module dpll_sequencer #(
           rom_mul1 = mul(MA_K1, MB_COV11_LOW);
         end
       end
-      7'd60: begin
-        rom_acc0 = acc(OP_ACC0_RAW, OP_ACC1_RAW, CS_RIGHT32, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_EST_F, GT_TRACK, RS_UPDATE);
-        rom_acc1 = acc(OP_COV22, OP_ZERO, CS_NONE, 1'b0, PS_LEFT1, 1'b1, PS_RIGHT22, 1'b1, FM_DIAGONAL, 1'b0, DS_COV22, GT_TRACK, RS_UPDATE);
+      7'd74: begin
+        rom_acc0 = acc(OP_ACC0_RAW, OP_ACC1_RAW_RIGHT24, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_EST_D, GT_TRACK, RS_UPDATE);
         if (gain_half) begin
-          rom_mul0 = mul(MA_K2, MB_NOISE_HIGH);
-          rom_mul1 = mul(MA_K2, MB_NOISE_LOW);
+          rom_mul0 = mul(MA_K2_HIGH, MB_NOISE_HIGH);
+          rom_mul1 = mul(MA_K2_HIGH, MB_NOISE_LOW);
         end else begin
           rom_mul0 = mul(MA_K1, MB_COV12_HIGH);
           rom_mul1 = mul(MA_K1, MB_COV12_LOW);
         end
       end
-      7'd61: begin
+      7'd75: begin
         if (gain_half) begin
-          rom_acc1 = acc(OP_ZERO, OP_ZERO, CS_NONE, 1'b0, PS_NONE, 1'b0, PS_RIGHT23, 1'b0, FM_DIAGONAL, 1'b0, DS_COV11, GT_TRACK, RS_UPDATE);
+          rom_acc0 = acc(OP_ZERO, OP_ZERO, 1'b0, PS_NONE, 1'b0, PS_RIGHT23, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+          rom_acc1 = acc(OP_ZERO, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_LOW23_LEFT1, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
         end else begin
-          rom_acc1 = acc(OP_COV11, OP_ZERO, CS_NONE, 1'b0, PS_LEFT1, 1'b1, PS_RIGHT22, 1'b1, FM_DIAGONAL, 1'b0, DS_COV11, GT_TRACK, RS_UPDATE);
+          rom_acc0 = acc(OP_COV11, OP_ZERO, 1'b0, PS_LEFT1, 1'b1, PS_RIGHT22, 1'b1, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+          rom_acc1 = acc(OP_FINE11, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_LOW22_LEFT2, 1'b1, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+          rom_mul0 = mul(MA_K1, MB_COV11_FINE);
+        end
+        rom_fine_check = FC_NEW_22;
+      end
+      7'd76: begin
+        if (gain_half) begin
+          rom_acc0 = acc(OP_ZERO, OP_ZERO, 1'b0, PS_LEFT2, 1'b0, PS_RIGHT21, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+          rom_acc1 = acc(OP_ZERO, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_LOW21_LEFT3, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+          rom_mul0 = mul(MA_K2_LOW, MB_NOISE_HIGH);
+          rom_mul1 = mul(MA_K2_LOW, MB_NOISE_LOW);
+        end else begin
+          rom_acc0 = acc(OP_COV12, OP_ZERO, 1'b0, PS_LEFT1, 1'b1, PS_RIGHT22, 1'b1, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+          rom_acc1 = acc(OP_FINE12, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_LOW22_LEFT2, 1'b1, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+          rom_mul0 = mul(MA_K1, MB_COV12_FINE);
+        end
+        rom_fine_check = FC_NEW_D;
+      end
+      7'd77: begin
+        if (gain_half) begin
+          rom_acc0 = acc(OP_ACC0_RAW, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+          rom_acc1 = acc(OP_ACC1_RAW, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_LOW11, GT_ALWAYS, RS_UPDATE);
+        end else begin
+          rom_acc0 = acc(OP_ACC0_RAW, OP_ZERO, 1'b0, PS_RIGHT45, 1'b1, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+          rom_acc1 = acc(OP_ACC1_RAW, OP_ZERO, 1'b0, PS_RIGHT21_LOW24, 1'b1, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_LOW11, GT_ALWAYS, RS_UPDATE);
         end
       end
-      7'd62: begin
+      7'd78: begin
         if (gain_half) begin
-          rom_acc1 = acc(OP_ZERO, OP_ZERO, CS_NONE, 1'b0, PS_LEFT2, 1'b0, PS_RIGHT21, 1'b0, FM_SAT48, 1'b0, DS_COV12, GT_TRACK, RS_UPDATE);
+          rom_acc0 = acc(OP_ACC0_RAW, OP_ZERO, 1'b0, PS_RIGHT21, 1'b0, PS_RIGHT44, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+          rom_acc1 = acc(OP_ACC1_RAW, OP_ZERO, 1'b0, PS_LOW21_LEFT3, 1'b0, PS_RIGHT20_LOW24, 1'b0, FM_RAW, 1'b0, DS_LOW12, GT_ALWAYS, RS_UPDATE);
         end else begin
-          rom_acc1 = acc(OP_COV12, OP_ZERO, CS_NONE, 1'b0, PS_LEFT1, 1'b1, PS_RIGHT22, 1'b1, FM_SAT48, 1'b0, DS_COV12, GT_TRACK, RS_UPDATE);
+          rom_acc0 = acc(OP_ACC0_RAW, OP_ZERO, 1'b0, PS_RIGHT45, 1'b1, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+          rom_acc1 = acc(OP_ACC1_RAW, OP_ZERO, 1'b0, PS_RIGHT21_LOW24, 1'b1, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_LOW12, GT_ALWAYS, RS_UPDATE);
         end
-        rom_fine_check = FC_TRACK;
+      end
+      7'd79: begin
+        rom_acc0 = acc(OP_ACC0_RAW, OP_ACC1_RAW_RIGHT24, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_DIAGONAL, 1'b0, DS_COV11, GT_TRACK, RS_UPDATE);
+      end
+      7'd80: begin
+        rom_acc0 = acc(OP_ACC0_RAW, OP_ACC1_RAW_RIGHT24, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_COV12, GT_TRACK, RS_UPDATE);
+      end
+      7'd81: begin
+        rom_fine_check = FC_NEW_11;
+      end
+      7'd82: begin
+        rom_fine_check = FC_NEW_12;
       end
       default: begin
       end
@@ -718,12 +845,11 @@ module dpll_sequencer #(
       acc0_ctl <= lead_valid ? rom_acc0 : '0;
       acc1_ctl <= lead_valid ? rom_acc1 : '0;
       // Operand selects also leave one-hot, so the datapath's operand muxes
-      // decode nothing in the cycle that uses them. The second operand's
-      // shifts are folded into its select.
-      acc0_base_hot <= lead_valid ? 37'd1 << rom_acc0[5:0] : '0;
-      acc0_second_hot <= lead_valid ? second_hot(rom_acc0[11:6], rom_acc0[14:12]) : '0;
-      acc1_base_hot <= lead_valid ? 37'd1 << rom_acc1[5:0] : '0;
-      acc1_second_hot <= lead_valid ? second_hot(rom_acc1[11:6], rom_acc1[14:12]) : '0;
+      // decode nothing in the cycle that uses them.
+      acc0_base_hot <= lead_valid ? 46'd1 << rom_acc0[5:0] : '0;
+      acc0_second_hot <= lead_valid ? 60'd1 << rom_acc0[11:6] : '0;
+      acc1_base_hot <= lead_valid ? 46'd1 << rom_acc1[5:0] : '0;
+      acc1_second_hot <= lead_valid ? 60'd1 << rom_acc1[11:6] : '0;
       norm_ctl <= lead_valid ? rom_norm : '0;
       edge_load <= lead_valid & rom_edge_load;
       block_check <= lead_valid ? rom_block_check : '0;
@@ -757,11 +883,11 @@ module dpll_sequencer #(
       4'd0:    row_gains_word = 4'd11;
       4'd1:    row_gains_word = 4'd13;
       4'd2:    row_gains_word = 4'd8;
-      4'd3:    row_gains_word = 4'd9;
+      4'd3:    row_gains_word = 4'd12;
       4'd4:    row_gains_word = 4'd10;
       4'd5:    row_gains_word = 4'd2;
       4'd6:    row_gains_word = 4'd3;
-      4'd7:    row_gains_word = 4'd12;
+      4'd7:    row_gains_word = 4'd9;
       4'd8:    row_gains_word = 4'd15;
       4'd9:    row_gains_word = 4'd1;
       4'd10:   row_gains_word = 4'd0;
@@ -772,19 +898,21 @@ module dpll_sequencer #(
       default: row_gains_word = 4'd14;
     endcase
 
-    row_est_read = ctl_valid && ctl_row <= 7'd10;
+    row_est_read = ctl_valid && ctl_row <= 7'd12;
     case (ctl_row[3:0])
       4'd0:    row_est_read_word = 4'd6;
       4'd1:    row_est_read_word = 4'd7;
       4'd2:    row_est_read_word = 4'd8;
-      4'd3:    row_est_read_word = 4'd3;
-      4'd4:    row_est_read_word = 4'd4;
-      4'd5:    row_est_read_word = 4'd5;
-      4'd6:    row_est_read_word = 4'd1;
-      4'd7:    row_est_read_word = 4'd2;
+      4'd3:    row_est_read_word = 4'd11;
+      4'd4:    row_est_read_word = 4'd12;
+      4'd5:    row_est_read_word = 4'd1;
+      4'd6:    row_est_read_word = 4'd5;
+      4'd7:    row_est_read_word = 4'd4;
+      4'd8:    row_est_read_word = 4'd2;
       4'd9:    row_est_read_word = 4'd9;
       4'd10:   row_est_read_word = 4'd10;
-      default: row_est_read_word = 4'd0;
+      4'd11:   row_est_read_word = 4'd0;
+      default: row_est_read_word = 4'd3;
     endcase
 
     row_state_read = ctl_valid && ctl_row <= 7'd4;
@@ -796,10 +924,17 @@ module dpll_sequencer #(
       default: row_state_read_word = 3'd4;
     endcase
 
-    // The fine word and the step count (words 9 and 10) go first, in rows 85
-    // and 86, and words 0 to 8 follow in rows 87 to 95.
-    row_est_write = ctl_valid && ctl_row >= 7'd85;
-    row_est_write_word = ctl_row >= 7'd87 ? 4'(ctl_row - 7'd87) : 4'(ctl_row - 7'd76);
+    // The covariance fine words (words 11 and 12) go first, in rows 83 and
+    // 84, then the fine word and the step count (words 9 and 10) in rows 85
+    // and 86, and words 0 to 8 in rows 87 to 95.
+    row_est_write = ctl_valid && ctl_row >= 7'd83;
+    case (ctl_row)
+      7'd83:   row_est_write_word = 4'd11;
+      7'd84:   row_est_write_word = 4'd12;
+      7'd85:   row_est_write_word = 4'd9;
+      7'd86:   row_est_write_word = 4'd10;
+      default: row_est_write_word = 4'(ctl_row - 7'd87);
+    endcase
     row_state_write = ctl_valid && ctl_row >= 7'd91;
     row_state_write_word = 3'(ctl_row - 7'd91);
   end

@@ -143,14 +143,14 @@ module troyes_dpll #(
   logic [63:0] hist_selected;
 
   // Microinstruction
-  logic [9:0]  mul0_ctl;
-  logic [9:0]  mul1_ctl;
+  logic [10:0] mul0_ctl;
+  logic [10:0] mul1_ctl;
   logic [41:0] acc0_ctl;
   logic [41:0] acc1_ctl;
-  logic [36:0] acc0_base_hot;
-  logic [41:0] acc0_second_hot;
-  logic [36:0] acc1_base_hot;
-  logic [41:0] acc1_second_hot;
+  logic [45:0] acc0_base_hot;
+  logic [59:0] acc0_second_hot;
+  logic [45:0] acc1_base_hot;
+  logic [59:0] acc1_second_hot;
   logic [5:0]  norm_ctl;
   logic [4:0]  gains_load;
   logic [3:0]  state_load;
@@ -161,7 +161,7 @@ module troyes_dpll #(
   logic        hist_store;
   logic        edge_load;
   logic [1:0]  block_check;
-  logic [1:0]  fine_check;
+  logic [3:0]  fine_check;
   logic        step_advance;
   logic        alarm_eval;
   logic        avg_commit;
