@@ -295,12 +295,14 @@ module dpll_datapath (
   logic [47:0] fine22;
   logic [23:0] fine_d;
 
-  // Fine sums and the step's covariance words, held between their rows
+  // Fine sums and the step's covariance words, held between their rows.
+  // P22 + (Q2 >>> 12) can pass 2^47 - 1, so X22 is held with the
+  // accumulator's own width, and X11 with it.
   logic [31:0] low11;
   logic [31:0] low12;
   logic [57:0] low22;
-  logic [47:0] hold11;
-  logic [47:0] hold22;
+  logic [57:0] hold11;
+  logic [57:0] hold22;
 
   // Intermediate values
   logic [15:0] edge_diff;
@@ -467,8 +469,8 @@ module dpll_datapath (
                 | ({58{hot[OP_FINE22_TOP]}}      & {34'd0, fine22[47:24]})
                 | ({58{hot[OP_LOW11]}}           & {{26{low11[31]}}, low11})
                 | ({58{hot[OP_LOW12]}}           & {{26{low12[31]}}, low12})
-                | ({58{hot[OP_HOLD11]}}          & ext48(hold11))
-                | ({58{hot[OP_HOLD22]}}          & ext48(hold22))
+                | ({58{hot[OP_HOLD11]}}          & hold11)
+                | ({58{hot[OP_HOLD22]}}          & hold22)
                 | ({58{hot[OP_FINE_D]}}          & {34'd0, fine_d});
   endfunction
 
@@ -736,7 +738,6 @@ module dpll_datapath (
         4'd6:    i_limit[31:0] <= gains_rdata;
         4'd7:    i_limit[47:32] <= gains_rdata[15:0];
         4'd8:    coef_a <= gains_rdata[23:0];
-        4'd9:    ;
         4'd10:   q0 <= gains_rdata;
         4'd11:   q1 <= gains_rdata;
         4'd12:   q2 <= gains_rdata;
@@ -930,7 +931,7 @@ module dpll_datapath (
       cov_fine <= est_rdata;
     end else if (fine_check == FC_STEP_COV && step_moves) begin
       cov_fine[47:24] <= low12[23:0];
-      cov_fine[23:0] <= hold11[47] ? 24'd0 : low11[23:0];
+      cov_fine[23:0] <= hold11[57] ? 24'd0 : low11[23:0];
     end else if (fine_check == FC_NEW_11 && track_update) begin
       if (acc0_above) begin
         cov_fine[23:0] <= '1;
@@ -952,7 +953,7 @@ module dpll_datapath (
     if (est_load[4] && est_load[3:0] == 4'd12) begin
       fine22 <= est_rdata;
     end else if (fine_check == FC_STEP_22 && step_moves) begin
-      fine22 <= hold22[47] ? 48'd0 : low22[47:0];
+      fine22 <= hold22[57] ? 48'd0 : low22[47:0];
     end else if (fine_check == FC_NEW_22 && track_update) begin
       if (acc0_above) begin
         fine22 <= '1;
@@ -988,10 +989,10 @@ module dpll_datapath (
       low22 <= acc_pick(DS_LOW22, acc0_result, acc1_result);
     end
     if (write0[DS_HOLD11] || write1[DS_HOLD11]) begin
-      hold11 <= 48'(acc_pick(DS_HOLD11, acc0_result, acc1_result));
+      hold11 <= acc_pick(DS_HOLD11, acc0_result, acc1_result);
     end
     if (write0[DS_HOLD22] || write1[DS_HOLD22]) begin
-      hold22 <= 48'(acc_pick(DS_HOLD22, acc0_result, acc1_result));
+      hold22 <= acc_pick(DS_HOLD22, acc0_result, acc1_result);
     end
     if (write0[DS_COEF_A2] || write1[DS_COEF_A2]) begin
       coef_a2 <= 24'(acc_pick(DS_COEF_A2, acc0_result, acc1_result));

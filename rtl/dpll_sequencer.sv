@@ -866,6 +866,7 @@ module dpll_sequencer #(
   // ==========================================================================
 
   logic       row_gains_read;
+  logic       row_gains_held;
   logic [3:0] row_gains_word;
   logic       row_state_read;
   logic [2:0] row_state_read_word;
@@ -876,9 +877,12 @@ module dpll_sequencer #(
   logic       row_est_write;
   logic [3:0] row_est_write_word;
 
-  // Reads in the order the recursion needs them
+  // Reads in the order the recursion needs them. Row 7 reads nothing, but
+  // AXI is still held off until row 16, since the model's bus timing, and
+  // so every bench run, has the port busy through row 15.
   always_comb begin
-    row_gains_read = ctl_valid && ctl_row <= 7'd15;
+    row_gains_held = ctl_valid && ctl_row <= 7'd15;
+    row_gains_read = row_gains_held && ctl_row != 7'd7;
     case (ctl_row[3:0])
       4'd0:    row_gains_word = 4'd11;
       4'd1:    row_gains_word = 4'd13;
@@ -887,7 +891,6 @@ module dpll_sequencer #(
       4'd4:    row_gains_word = 4'd10;
       4'd5:    row_gains_word = 4'd2;
       4'd6:    row_gains_word = 4'd3;
-      4'd7:    row_gains_word = 4'd9;
       4'd8:    row_gains_word = 4'd15;
       4'd9:    row_gains_word = 4'd1;
       4'd10:   row_gains_word = 4'd0;
@@ -1336,7 +1339,7 @@ module dpll_sequencer #(
   assign datapath_next = row_gains_read;
   assign monitor_next = next_in_window && next_window_cycle[3:0] <= 4'd3;
   assign apply_next = next_in_window && next_window_cycle >= 8'd250 && next_window_cycle <= 8'd252;
-  assign gains_grant = rst_n && gains_req && !datapath_next && !monitor_next && (!gains_req_window || apply_next);
+  assign gains_grant = rst_n && gains_req && !row_gains_held && !monitor_next && (!gains_req_window || apply_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
