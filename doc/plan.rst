@@ -915,6 +915,10 @@ hold on the three sums in cycles 22 to 24.
 A2 is formed in cycle 8 from the product A * A of cycle 6, and its product
 with P11H issues in cycle 10. The u_gains read of A2 is dropped, and Q2 is
 read in cycle 3 so that the fine sums of the step can take it from cycle 7.
+Cycle 7 is still kept from AXI, because the bus timing of the reference
+model, and so every bench run, has the port busy in slot cycles 0 to 15.
+With cycle 7 granted to AXI the reset_sys run fails on the response of an
+AXI write.
 The estimator words are read in cycles 0 to 12 in the order P11, P12, P22,
 the P11 and P12 fine words, the P22 fine word, f, P02, P01, d, fine, the
 step word, p and P00, so that each is ready for its first use.
@@ -968,7 +972,7 @@ u_estimator          13 reads (0 to 12), 13 writes    11 reads, 11 writes
                      (83 to 95)                       (85 to 95)
 u_history[c/2]       1 read and 1 write when a        the same
                      sample is complete
-free u_gains cycles  7 and 16 to 95 (AXI)             16 to 95
+free u_gains cycles  16 to 95 (AXI)                   the same
 ==================== ================================ =======================
 
 The RTL of release 1.4 needs, beside the 1.2 datapath, the registers of the
