@@ -19,7 +19,7 @@ if [ -z "$runs" ]; then
 fi
 
 mkdir -p $build
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j ${BENCH_JOBS:-4} -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps -DFUNCTIONAL --top-module troyes_dpll_tb -Mdir $build \
     tb/troyes_dpll_tb.sv rtl/*.sv \
     $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
