@@ -2,7 +2,7 @@
 # measure.mk - power and placement measurements of the layout
 # ------------------------------------------------------------------------------
 
-.PHONY: measure-power measure-gates measure-placement picture-units
+.PHONY: measure-power measure-gates measure-reference-gates measure-placement picture-units
 
 # These targets read the layouts and the sign-off run as they stand and name
 # no file prerequisites, so that FLOW_DIR and SIGNOFF_OUT can point at a kept
@@ -27,6 +27,11 @@ measure-power:
 measure-gates:
 	python3 scripts/gate_duty.py --def $(FINAL_DEF) --activity $(SIGNOFF_OUT)/activity/activity.tcl \
 	    --power $(SIGNOFF_OUT)/power/instances.tsv
+
+# The reference output gates in an RTL simulation of the workload, with the
+# release 1.2 stimulus. Needs no layout.
+measure-reference-gates:
+	python3 scripts/reference_gate_duty.py --jobs $(THREADS)
 
 # ------------------------------------------------------------------------------
 # Placement
