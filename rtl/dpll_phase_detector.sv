@@ -34,6 +34,7 @@ module dpll_phase_detector (
   logic        chosen_change;
   logic        load_pending;
   logic [41:0] edge_cycle;
+  logic        outputs_clear;
   logic        output_load;
   logic        output_clk;
 
@@ -120,11 +121,15 @@ module dpll_phase_detector (
     end
   end
 
-  // Outputs, clocked only in the load cycle and while cleared. The gate is
+  // Outputs, clocked only in the load cycle and to clear them. The gate is
   // written here because its enable reads the sys_clk reset, which passes
   // the reset synchronizer's test bypass and so reads the ports test_mode
   // and rst_n; synthesis infers no gate for such an enable (run 040).
-  assign output_load = !sample_enable || load_pending;
+  // A disabled unit clocks its outputs only while they are not yet zero.
+  // Testing the outputs themselves, not a flag, needs no register and
+  // clears any power-up value exactly as release 1.3 does.
+  assign outputs_clear = (ts == '0) && (cnt == '0);
+  assign output_load   = (!sample_enable && !outputs_clear) || load_pending;
 
   clock_gate u_output_gate (
     .clk     (clk),
