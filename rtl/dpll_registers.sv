@@ -12,6 +12,7 @@ module dpll_registers #(
   input  logic                  cfg_rst_n_sync,
   /* verilator lint_on SYNCASYNCNET */
   input  logic                  cfg_sys_rst_n,
+  input  logic                  scan_en,
 
   input  logic                  bus_valid,
   input  logic                  bus_write,
@@ -230,11 +231,18 @@ module dpll_registers #(
     end
   end
 
-  always_ff @(posedge sys_clk) begin
-    if (first_half) begin
-      read_capture    <= register_rdata;
-      fw_high_capture <= fw_high_select;
-    end
+  logic capture_clk;
+
+  clock_gate u_capture_gate (
+    .clk     (sys_clk),
+    .enable  (first_half),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    read_capture    <= register_rdata;
+    fw_high_capture <= fw_high_select;
   end
 
   // ==========================================================================
@@ -435,14 +443,9 @@ module dpll_registers #(
       response_toggle  <= 1'b0;
       response_error   <= 1'b0;
       held_error       <= 1'b0;
-      read_data        <= '0;
       staged_valid     <= 1'b0;
       staged_pending   <= 1'b0;
       staged_pair      <= '0;
-      staged_low_data  <= '0;
-      staged_low_strb  <= '0;
-      staged_high_data <= '0;
-      staged_high_strb <= '0;
       apply_high       <= 1'b0;
       gains_req        <= 1'b0;
       gains_req_write  <= 1'b0;
@@ -460,21 +463,13 @@ module dpll_registers #(
         response_toggle <= command_toggle;
         response_error  <= answer_error;
       end
-      if (exec_state == EXEC_DATA && gains_rvalid)
-        read_data <= gains_rdata;
 
       // staging register
       if (stage_low) begin
         staged_valid    <= 1'b1;
         staged_pair     <= gains_word[7:1];
-        staged_low_data <= bus_wdata;
-        staged_low_strb <= bus_wstrb;
       end else if (pair_applied) begin
         staged_valid <= 1'b0;
-      end
-      if (stage_high) begin
-        staged_high_data <= bus_wdata;
-        staged_high_strb <= bus_wstrb;
       end
       staged_pending <= staged_pending_next;
       apply_high     <= apply_high_next;
@@ -493,6 +488,66 @@ module dpll_registers #(
         gains_req_wdata <= apply_high_next ? staged_high_data : staged_low_data;
         gains_req_bm    <= {{8{apply_strb[3]}}, {8{apply_strb[2]}}, {8{apply_strb[1]}}, {8{apply_strb[0]}}};
       end
+    end
+  end
+
+  // read data and staged words
+  logic read_data_load;
+  logic staged_low_load;
+  logic staged_high_load;
+  logic read_data_clk;
+  logic staged_low_clk;
+  logic staged_high_clk;
+
+  assign read_data_load   = !cfg_rst_n_sync || (exec_state == EXEC_DATA && gains_rvalid);
+  assign staged_low_load  = !cfg_rst_n_sync || stage_low;
+  assign staged_high_load = !cfg_rst_n_sync || stage_high;
+
+  clock_gate u_read_data_gate (
+    .clk     (sys_clk),
+    .enable  (read_data_load),
+    .scan_en (scan_en),
+    .gclk    (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    if (!cfg_rst_n_sync)
+      read_data <= '0;
+    else
+      read_data <= gains_rdata;
+  end
+
+  clock_gate u_staged_low_gate (
+    .clk     (sys_clk),
+    .enable  (staged_low_load),
+    .scan_en (scan_en),
+    .gclk    (staged_low_clk)
+  );
+
+  always_ff @(posedge staged_low_clk) begin
+    if (!cfg_rst_n_sync) begin
+      staged_low_data <= '0;
+      staged_low_strb <= '0;
+    end else begin
+      staged_low_data <= bus_wdata;
+      staged_low_strb <= bus_wstrb;
+    end
+  end
+
+  clock_gate u_staged_high_gate (
+    .clk     (sys_clk),
+    .enable  (staged_high_load),
+    .scan_en (scan_en),
+    .gclk    (staged_high_clk)
+  );
+
+  always_ff @(posedge staged_high_clk) begin
+    if (!cfg_rst_n_sync) begin
+      staged_high_data <= '0;
+      staged_high_strb <= '0;
+    end else begin
+      staged_high_data <= bus_wdata;
+      staged_high_strb <= bus_wstrb;
     end
   end
 

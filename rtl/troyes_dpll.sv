@@ -467,6 +467,7 @@ module troyes_dpll #(
     .cfg_clk           (cfg_clk_root),
     .cfg_rst_n_sync    (cfg_rst_n_sync),
     .cfg_sys_rst_n     (cfg_sys_rst_n),
+    .scan_en           (scan_en),
     .bus_valid         (bus_valid),
     .bus_write         (bus_write),
     .bus_addr          (bus_addr),

@@ -35,4 +35,4 @@ def test_release_rtl_reads(tmp_path):
     files = sorted(os.path.join(rtl, name) for name in os.listdir(rtl) if name.endswith(".sv"))
     result = subprocess.run([sys.executable, SCRIPT, str(tmp_path)] + files, capture_output=True, text=True)
     assert result.returncode == 0, result.stderr
-    assert "17 clock gates" in result.stdout
+    assert "21 clock gates" in result.stdout
