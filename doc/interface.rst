@@ -130,7 +130,8 @@ the cfg_clk reset alone. RO registers reflect sys_clk state.
 address    name                type contents
 ========== =================== ==== ==========================================
 0x0000     ID                  RO   0x54445031
-0x0004     CONFIG              RO   [3:0] CHANNELS, [15:8] version 1
+0x0004     CONFIG              RO   [3:0] CHANNELS, [15:8] version
+                                    (section 4.2)
 0x0008     CTRL                RW   [5:0] FINE_SPLIT, reset value 32
 0x000C     STATUS              RO   [7:0] synth_status, [8] alarm
 0x0010     REF_ENABLE          RW   [15:0] input enables
@@ -223,6 +224,26 @@ if the staged low word belongs to the same pair. Otherwise the high word is
 answered with SLVERR and nothing changes. A completed pair is applied to the
 memory in window cycles 250 and 251 of the next monitor window, and both
 words change between two updates, so no update reads half of a pair.
+
+4.2 Version
+-----------
+
+CONFIG bits 15:8 hold the version of the register map. The version that
+each release reads is given in the following table.
+
+======= =======
+release version
+======= =======
+1.0     1
+1.1     1
+1.2     1
+1.3     1
+1.4     2
+======= =======
+
+Releases 1.0 to 1.3 all read version 1, so software cannot tell them apart
+by CONFIG. From release 1.4 on, the version lets software tell the units of
+Q1, Q2 and A2 (section 4.1) of one release from those of another.
 
 5 Cases where requests meet
 ===========================

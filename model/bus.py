@@ -4,6 +4,7 @@
 
 from dataclasses import dataclass, field
 
+from .arith import RELEASE
 from .reference import AmbiguousStimulus
 from .scenario import (AXI_FLAG_UNCHECKED, AXI_READ, AXI_WRITE, AXI_WRITE_READ, PHASE_ANY,
                        PIN_BOTH_RST, PIN_CFG_RST, PIN_RST, RESP_OKAY,
@@ -28,7 +29,9 @@ ADDR_CHAN = 0x0100
 ADDR_GAINS = 0x1000
 
 ID_VALUE = 0x54445031
-VERSION = 1
+
+# CONFIG version by release
+CONFIG_VERSIONS = {"1.0": 1, "1.1": 1, "1.2": 1, "1.3": 1, "1.4": 2}
 
 CHAN_CFG = 0x0
 CHAN_STATUS = 0x4
@@ -177,8 +180,11 @@ class BusResult:
 
 
 class Bus:
-    def __init__(self, scenario):
+    def __init__(self, scenario, release=RELEASE):
+        if release not in CONFIG_VERSIONS:
+            raise ValueError(f"no CONFIG version for release {release}")
         self.scenario = scenario
+        self.version = CONFIG_VERSIONS[release]
         self.channels = scenario.channels
         self.frame = frame_cycles(scenario.channels)
         self.sys_windows, self.cfg_windows = reset_windows(scenario)
@@ -381,7 +387,7 @@ class Bus:
         if kind == "id":
             op.rdata, op.rmask = ID_VALUE, 0xFFFFFFFF
         elif kind == "config":
-            op.rdata, op.rmask = self.channels | (VERSION << 8), 0xFF0F
+            op.rdata, op.rmask = self.channels | (self.version << 8), 0xFF0F
         elif addr in self.registers:
             bits = {"ctrl": CTRL_BITS, "ref_enable": REF_ENABLE_BITS,
                     "alarm_mask": alarm_mask_bits(self.channels),

@@ -108,7 +108,7 @@ class Engine:
         self.release = release
         self.channels = scenario.channels
         self.frame = frame_cycles(scenario.channels)
-        self.bus = Bus(scenario).run()
+        self.bus = Bus(scenario, release).run()
         self.stats = {"track": 0, "predict": 0, "buildout": 0, "hold": 0,
                       "init": 0, "turns": 0, "bad_turns": 0, "too_fast": 0,
                       "boundary_included": 0, "boundary_excluded": 0,
