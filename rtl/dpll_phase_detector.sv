@@ -25,6 +25,9 @@ module dpll_phase_detector (
   logic        edge_toggle;
   logic [5:0]  fine_held;
   logic [15:0] count_held;
+  logic        ratio_clk;
+  logic        held_load;
+  logic        held_clk;
 
   logic        sample_enable;
   logic        rise_sample;
@@ -41,8 +44,15 @@ module dpll_phase_detector (
   // ratio, loaded while the domain is held in reset
   // ref_rst_n is low for at least two ref_clk edges before release, and
   // REF_RATIO is static then, so this crossing needs no synchronizer.
+  clock_gate u_ratio_gate (
+    .clk     (ref_clk),
+    .enable  (!ref_rst_n),
+    .scan_en (scan_en),
+    .gclk    (ratio_clk)
+  );
+
   /* verilator lint_off SYNCASYNCNET */
-  always_ff @(posedge ref_clk) begin
+  always_ff @(posedge ratio_clk) begin
     if (!ref_rst_n) begin
       if (ratio == 16'd0)
         ratio_last <= 16'd0;
@@ -59,15 +69,35 @@ module dpll_phase_detector (
     if (!ref_rst_n) begin
       divide_count <= '0;
       edge_toggle  <= 1'b0;
-      fine_held    <= '0;
-      count_held   <= '0;
     end else if (divided_edge) begin
       divide_count <= '0;
       edge_toggle  <= ~edge_toggle;
-      fine_held    <= ref_fine;
-      count_held   <= count_held + 16'd1;
     end else begin
       divide_count <= divide_count + 16'd1;
+    end
+  end
+
+  // held code and count
+  // The gate is open while the clear is low, so that a simulator that
+  // starts with the clear already low still clears the bank at clock edges.
+  // The load condition stays inside the block because the gate also passes
+  // the edge at which the clear ends, where the bank must hold.
+  assign held_load = !ref_rst_n || divided_edge;
+
+  clock_gate u_held_gate (
+    .clk     (ref_clk),
+    .enable  (held_load),
+    .scan_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge ref_rst_n) begin
+    if (!ref_rst_n) begin
+      fine_held  <= '0;
+      count_held <= '0;
+    end else if (divided_edge) begin
+      fine_held  <= ref_fine;
+      count_held <= count_held + 16'd1;
     end
   end
 
