@@ -9,7 +9,7 @@
 set -euo pipefail
 
 work=build/verif/gate_edge
-cases=${CASES:-tests/cases/release_1v2/}
+cases=${CASES:-tests/cases/release_1v4/}
 run=${GATE_EDGE_RUN:-registers}
 status=0
 
