@@ -4,13 +4,13 @@
 # ------------------------------------------------------------------------------
 # Usage: tests/cases/gate_edge_mutants.sh   from the repository root
 # Each mutant is applied to its own copy of the RTL under build/, and the
-# script passes only if the run fails with the gate's name in BENCH FAIL.
+# script passes only if the run named beside it fails with the gate's name in
+# BENCH FAIL.
 
 set -euo pipefail
 
 work=build/verif/gate_edge
 cases=${CASES:-tests/cases/release_1v4/}
-run=${GATE_EDGE_RUN:-registers}
 status=0
 
 # A parameter of the wrapper inverts the clock at the cell's CLK pin, as
@@ -20,10 +20,10 @@ invert_parameter=(clock_gate.sv
     clock_gate.sv
     "s/\.CLK  (clk)/.CLK  (INVERT ? ~clk : clk)/")
 
-# bad_rtl NAME GATE FILE EXPRESSION [FILE EXPRESSION ...]
+# bad_rtl NAME GATE RUN FILE EXPRESSION [FILE EXPRESSION ...]
 bad_rtl() {
-    local name=$1 gate=$2 folder=$work/$1
-    shift 2
+    local name=$1 gate=$2 run=$3 folder=$work/$1
+    shift 3
     rm -rf "$folder"
     mkdir -p "$folder"
     cp -r rtl "$folder/rtl"
@@ -51,8 +51,10 @@ bad_rtl() {
 }
 
 # Mutant 10 of sign-off's draw for release 1.3: the bank loads half a cycle
-# early and its readers take it a cycle later, so no port word differs.
-bad_rtl ref10_output_gate g_ref[10].u_ref.u_output_gate.u_cell "${invert_parameter[@]}" \
+# early and its readers take it a cycle later, so no port word differs. The
+# gate stays closed while input 10 is disabled and its outputs are zero, so
+# the run must enable the input.
+bad_rtl ref10_output_gate g_ref[10].u_ref.u_output_gate.u_cell averager "${invert_parameter[@]}" \
     dpll_phase_detector.sv \
     "s/module dpll_phase_detector (/module dpll_phase_detector #(parameter bit GATE_INVERT = 1'b0) (/" \
     dpll_phase_detector.sv \
@@ -61,12 +63,13 @@ bad_rtl ref10_output_gate g_ref[10].u_ref.u_output_gate.u_cell "${invert_paramet
     "s/dpll_phase_detector u_ref (/dpll_phase_detector #(.GATE_INVERT(n == 10)) u_ref (/"
 
 # The synthesizer port's last word of channel 7
-bad_rtl channel7_word_gate u_synth_port.g_last_word[7].u_word_gate.u_cell "${invert_parameter[@]}" \
+bad_rtl channel7_word_gate u_synth_port.g_last_word[7].u_word_gate.u_cell registers \
+    "${invert_parameter[@]}" \
     dpll_synth_port.sv \
     "s/clock_gate u_word_gate (/clock_gate #(.INVERT(c == 7)) u_word_gate (/"
 
 # The frequency monitor's good and idle counts
-bad_rtl monitor_count_gate u_freq_monitor.u_count_gate.u_cell "${invert_parameter[@]}" \
+bad_rtl monitor_count_gate u_freq_monitor.u_count_gate.u_cell registers "${invert_parameter[@]}" \
     dpll_freq_monitor.sv \
     "s/clock_gate u_count_gate (/clock_gate #(.INVERT(1'b1)) u_count_gate (/"
 
