@@ -640,3 +640,242 @@ The findings and their fixes are given in the following table. The release
        clock muxes and the gates: 30.97 mW in release 1.2 and 16.56 mW
        in 1.3. The register clock pins are given apart.
      - ``make measure-power``, run 045
+
+
+7 Review of the release 1.4 estimator
+=====================================
+
+The release 1.4 changes to the estimator (sections 5.1, 5.4, 5.6, 6.1 and
+6.2 of the specification and section 4 of the interface document) were
+reviewed independently of their writing, against the requirements as
+sections 1 and 2 of the specification restate them and against release 1.2
+as section 5 of this review left it. Cases were worked by hand and run on the
+reference model, its floating-point reference, the slot table and
+``python3 -m model.check_slots``. Edges are counted from 0, as the tests
+count them.
+
+The following were found sound. The step's sums match the discretisation in
+the stored units with Q2 in 2^-42 FW units squared per update squared, and
+Q2 converts per second as the interface states (Q2 = 1 is 1.9 x 10^-31 and
+2^32 - 1 is 8.2 x 10^-22 per second cubed at eight channels). The shifts of
+K2, d, P22 and both forms of the P11 and P12 rows match their units, and K2H
+has release 1.2's scale. P12 never falls below 0, so ``P12' / S`` stays
+below 1.5 / tau and K2 within its 48 bits. Each addend can be split at the
+fine word by flooring, so that every fine part is at least 0 and no carry is
+negative, and the saturations take a word and its fine word as one value. A reference at
+-4.6 ppm with minus the smallest drift (the noisy case mirrored) holds the
+bound of d and its settled term, and d ends within 2% of the drift. A2
+saturates from ``|A|`` of 741,456, and the A2 word has no effect. The gains
+are read in slot cycles 0 to 15 and written over AXI in cycles 16 to 95 only,
+so no word changes within an update, and a Q1 or Q2 written within a step acts
+at the step. The 13 estimator words fit the channel's 16 (160 of 256 words at
+ten channels), and INIT writes every fine word as 0. The largest Q2 of
+release 1.4 is 2^12 below that of 1.2, but a 1 Hz reference whose drift steps
+from 0 to 10^-8 per second is followed from the fifth edge after the step
+within 2.5 x 10^-11 in f and 0.5% in d. With Q1 = Q2 = 2^32 - 1 the block is
+held in the 180th step of a holdover and stays positive semi-definite.
+
+The figures of section 5.4 that the named tests give were run again and
+match: 6.4 x 10^-12 and 0.35% for the 1 Hz reference, 1.271 x 10^-16 and
+1.416 x 10^-16 for the smallest drift with 2.3 x 10^-14 after its holdover,
+5.2 x 10^-12 for the largest, 1.143 x 10^-16, 1.152 x 10^-16 and
+2.3 x 10^-18 (2.0%) for the noisy case with settled excesses of 22 and 9.1
+LSB, its final P11, P12, P22 and K2 (2^-43), the bound table's excesses of
+the 1 Hz, drift and noisy cases, and the short P22 fine word reported in the
+noisy case's edge 1,225. The floating-point K2 falls below release 1.2's step
+of 2^-37 from edge 2,517 of that case.
+
+The tests named are in tests/test_review_1v4.py. The findings are given in
+the following table, and each test named there is a strict expected failure
+unless stated otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The slot table and section 6.2 are those of release 1.2, and
+       ``python3 -m model.check_slots`` passes them. The table reads A2 from
+       gains word 9 in cycle 3 and issues A2*P11H in cycle 8. Formed from A,
+       A2 cannot be ready then: A, read in cycle 2, is usable from cycle 6,
+       A x A lands in cycle 8 and its saturated sum is usable from cycle 10.
+       The table reads and writes 11 estimator words where section 6.1 and
+       the model's engine hold 13 (the engine writes the new words in rows
+       83 and 84, which the table lacks), and it issues 37 products where
+       the 1.4 equations need 48 (A x A, N2H*Y and N2L*Y, four for d, six
+       for P22, three and four for the rows of P11 and P12). The 96-cycle
+       slot, the dependent step of eight cycles and the two multipliers are
+       therefore not shown to hold for release 1.4, and the figures of
+       section 6.2 (37 products, 52 accumulations, 11 reads, a chain of 59
+       cycles) are those of 1.2.
+     - serious
+     - Proposed: a release 1.4 table that ``model.check_slots`` passes,
+       with 13 reads and writes, the 48 products, the fine words' sums and
+       carries in the chain, and the figures of section 6.2 taken from it.
+       For A2: A x A on mult1 in cycle 6, A2 on acc1 in cycle 8 beside the
+       running sum X12A, A2*P11H on mult1 in cycle 10 and Y00A on acc0 in
+       cycle 12 beside X11C, with the read of word 9 dropped. This part alone
+       passes ``model.check_slots`` on a copy of the table (38 products).
+       The checker should also count the products that the equations need.
+     - ``test_slot_table_forms_a2_from_a``,
+       ``test_slot_table_moves_every_1v4_estimator_word`` and
+       ``test_slot_table_issues_every_1v4_product``
+   * - R2
+     - The covariance stops falling when the noisy case runs past its
+       20,000 edges. With K1 near 1.3 x 10^-4 (about 1,100 in Q0.23) the products
+       of the P12 row floor to 0 once K1 P12 is below one fine12 LSB, so P12
+       keeps 5,931 fine12 LSB (3.5 x 10^-4 LSB) from edge 20,448 on, where
+       the reference falls to 1.5 x 10^-4 by edge 40,000. The steps keep
+       adding this P12 to P11, which stays near 10.5 LSB (the reference's
+       is 1.06 at edge 300,000). Every correction still takes K2 P12' from
+       P22, so the block is indefinite (``P12^2 > 4 P11 P22``) from edge
+       113,059 and P22 is 0 from edge 120,640. K1 and K2 are then fixed, and
+       over edges 270,000 to 300,000 d strays up to 1.2 x 10^-18 per second
+       from the drift against 3.6 x 10^-20 for the reference. That is 1% of
+       the smallest drift and inside the settled term of d (largest excess
+       13 LSB). At the case's own 20,000th edge P22 is already 5.2 times the
+       reference's (3.9 x 10^-8 against 7.6 x 10^-9), inside B(P22). Section
+       5.4 states that the covariance and the drift gain keep falling however
+       small they get and that the block stays positive semi-definite.
+     - moderate
+     - Open. Proposed: a P12 row that cannot floor K1 P12' to 0 while P12
+       is above 0 (a fine word of 48 bits for P12 as for P22, with the row's
+       products taken on it), a correction of P22 that keeps
+       ``P12^2 <= 4 P11 P22``, and the noisy case run to 120,000 edges with
+       a settled bound on P11, P12 and P22 relative to the reference.
+     - ``test_noisy_case_covariance_keeps_falling`` and
+       ``test_noisy_case_block_stays_positive_semidefinite``
+   * - R3
+     - The 1 Hz cases never compare p and P00 to P02 between edges, because
+       their prediction-only updates run f, d and the step alone. Run in
+       full after the 30th edge of the 1 Hz case, P01 leaves B plus 1/4 LSB
+       per update in the 183rd prediction-only update at four channels, the
+       3,070th at eight and the 6,920th at ten, and P02 in the 3,658th at
+       eight channels and the 2,386th at ten. With A = 2^16, ``(A * P11L) >>> 31`` floors away some
+       0.45 LSB of P01 in every update, and with P12 below 2^16 (25,496 at
+       eight channels) both products of P02' are 0, so P02 stays 0 while the
+       reference's grows by ``P12 / 2^16``, 0.39 LSB per update. By update
+       32,768 P01 is 1.0 x 10^4 and P02 4.7 x 10^3 LSB beyond the allowance
+       at eight channels. The allowance of 1/4 LSB per update was measured
+       in release 1.2 with an edge in every update, and release 1.4 lowered
+       B(P01) from 2^11 to 2^3 on the same cases.
+     - moderate
+     - Open. Proposed: an allowance of one LSB per update for each floored
+       product (two for P02, four for P01 with ``P02 >>> 16``), or the P12
+       terms taken with its fine word, and the 1 Hz cases run with their
+       prediction-only updates in full over one interval between edges.
+     - ``test_time_error_terms_between_one_hertz_edges`` at four, eight and
+       ten channels
+   * - R4
+     - Section 5.4 gives the bound after every update, but the 1 Hz, drift
+       and noisy cases compare the covariance at the edges only. Compared
+       after each step between edges, P12 of the 1 Hz case at four channels
+       is 4.12 x 10^6 against 2.91 x 10^6 one step after the second edge,
+       and the excess of P11 reaches 2.2 x 10^7 LSB, ten times B(P11). In
+       the noisy case P11 is 2.56 x 10^6 against 2.87 x 10^5 three steps
+       after the second edge. P22 after that edge is 2.6 x 10^5 against
+       9.9 x 10^3, from the cancellation that section 5.4 names, and the
+       steps carry it into P11 with n^2 and into P12 with 2n.
+     - minor
+     - Proposed: allowances of ``n^2 B(P22)`` for P11 and ``2n B(P22)``
+       for P12 after n steps since the last edge, or the bound stated at
+       tracking updates and at the end of a holdover only, as measured.
+     - ``test_covariance_between_one_hertz_edges`` (1 Hz case at four
+       channels, noisy case)
+   * - R5
+     - The fast case holds its bound at its one setting only (eight
+       channels, 10^-9 per second, R matched to noise of 10^-12). Compared
+       in every 64th update as there, f passes B(f) by 3.8 x 10^3 FW units
+       in update 32,896, the first after the second step, at ten channels.
+       With the largest drift and noise of 10^-11 at eight channels, f
+       passes it by 9.3 x 10^4 and d passes B(d) by 1.5 x 10^10 LSB, and
+       with R = 2^32 - 1 P12 passes B(P12) by 1.4 x 10^6. The P22 left by
+       the first step (7.4 times the reference's before the second step
+       with the largest drift) raises K1 at the second step. The fixed-point
+       f is then nearer the true frequency than the reference's, so the
+       bound fails, not the estimate.
+     - minor
+     - Proposed: the fast case run at four, eight and ten channels, at both
+       drifts and at both ends of R, and B set from those runs.
+     - ``test_fast_reference_beyond_plan_setting`` (ten channels, largest
+       drift, R of 2^32 - 1)
+   * - R6
+     - S is formed from P11 without its fine word. With R = 1 (FW noise of
+       one FW unit, 3.6 x 10^-15) and an edge in every update, a P11 below
+       one LSB gives S = 1, so K1 equals P11 and the K x R row writes P11
+       back unchanged. After 3,000 updates P11 is 0.9993 LSB against the
+       reference's 3.5 x 10^-4, and f is 2.1 FW units from the true
+       frequency where the reference's f is 0.03 from it. Neither B(f) nor
+       B(P11) reports it. With R = 2 P11 follows the reference within 5%.
+     - minor
+     - Proposed: S formed from P11 with its fine word, normalised from 72
+       bits as N1 is, or R of at least 2 in the interface document, section
+       4.1.
+     - ``test_fast_reference_with_smallest_r_averages``
+   * - R7
+     - The interface document, section 4.1, says that software tells the
+       releases apart by the version field of CONFIG, but its register map
+       gives version 1 alone, the model's bus returns 1 for every release,
+       and the release 1.4 bench case ``registers`` expects 0x108 (version
+       1, eight channels). Software that writes Q2 in the 1.2 unit to
+       release 1.4 gets 1/4,096 of the drift noise it meant, and software
+       for 1.4 on release 1.2 gets 4,096 times as much and leaves A2
+       unwritten, which no reset clears.
+     - moderate
+     - Proposed: the register map gives version 1 for releases 1.0 to 1.3
+       and 2 for release 1.4, the model's bus returns 2 with release 1.4,
+       and the release 1.4 cases are written again.
+     - ``test_register_map_gives_release_1v4_version`` and
+       ``test_release_1v4_bench_reads_version_2``
+   * - R8
+     - Section 5.4 says that the Q2 / 3 term is at most two fine11 LSB below
+       its value. ``(Q2H * 5592405) << 12`` is short by Q2H x 1,365, and
+       Q2[0] is dropped, so the term is 1,365 fine11 LSB short at Q2 = 1 and
+       350,891 at Q2 = 2^32 - 1 (0.021 P11 LSB). The 1.2 text made the same
+       claim for a shortfall of up to 86 P11 LSB. Section 5.4 also gives the
+       block hold in the 180th step of release 1.4 and the 44th of 1.2, but
+       the same procedure (Q1 = Q2 = 2^32 - 1, 300 tracking updates, then
+       steps of 2^15 updates in HOLD) holds the block in the 180th and 45th
+       holdover steps.
+     - minor
+     - Proposed: the text gives the shortfall as at most 0.021 P11 LSB and
+       counts both hold steps alike.
+     - ``test_q2_third_within_two_fine11_lsb`` and
+       ``test_block_hold_steps_as_the_plan_counts_them``
+   * - R9
+     - B(P11) = 2^21 and B(P12) = 2^20 LSB exceed the covariance that every
+       case settles to (P11 near 10^6 in the 1 Hz cases, 15.8 in the noisy
+       case, 2.4 at the end of a step of the fast case), and the largest Q2
+       adds 2^18.4 LSB to P11 and 2^20 to P12 in a step. Two faults that a
+       1.4 RTL could hold pass every case of the bound table: a step that
+       leaves Q2 out of X11 and X12
+       (tests/cases/estimator_1v4_step_without_q2_cross_terms.py), which
+       with Q1 = 0 and Q2 = 2^32 - 1 leaves P22 8.7% above the reference
+       after 150 edges at eight channels, and N1 formed from P11 without its
+       fine word (tests/cases/estimator_1v4_n1_without_fine11.py), which
+       makes K1 18% low at the end of the fast case's first step (211
+       against 256).
+     - moderate
+     - Proposed: a settled bound on P11, P12 and P22 relative to the
+       reference, which would also show R2 in the noisy case, and a 1 Hz
+       case at the largest Q2, with the bound's values set by measurement.
+     - ``test_plan_cases_report_bad_arithmetic`` with both bad inputs
+
+The cases found sound are ``test_negative_offset_and_drift_hold_the_bound``
+and ``test_largest_q2_follows_a_drift_step``, which pass. Each fails on a bad
+input in tests/cases, d's fine word read as signed
+(``test_negative_case_fails_on_signed_fine_d``) and a step that ignores Q2
+(``test_drift_step_fails_on_step_without_q2``).
+
+No RTL or slot table of release 1.4 exists, so the schedule, the widths of
+the fine words' sums in the accumulators and the INIT slot program were
+judged from the text only. A fine22 word of 48 unsigned bits with its carry
+needs a wider sum than a signed 48-bit accumulation, and the 1.3 RTL's
+accumulators are 58 bits wide. The bench cases of tests/cases/release_1v4
+were not simulated, and the holdover run of the bench and the long case were
+run only as tests/test_estimator_1v4.py runs them.
