@@ -912,8 +912,9 @@ P12 (76 to 82). The step sums the fine words first (cycles 7 to 17), adds
 their carries to X11, X12 and X22 in cycles 20 to 22, and tests the block
 hold on the three sums in cycles 22 to 24.
 
-A2 is formed in cycle 8 from the product A * A of cycle 6, and its product
-with P11H issues in cycle 10. The u_gains read of A2 is dropped, and Q2 is
+A x A issues on mult0 in cycle 6, A2 is formed from it on acc1 in cycle 8
+beside the running sum X12A, and A2 * P11H issues on mult1 in cycle 10. The
+u_gains read of A2 is dropped, and Q2 is
 read in cycle 3 so that the fine sums of the step can take it from cycle 7.
 The estimator words are read in cycles 0 to 12 in the order P11, P12, P22,
 the P11 and P12 fine words, the P22 fine word, f, P02, P01, d, fine, the

@@ -23,17 +23,18 @@ from test_estimator_1v2 import (LARGEST_DRIFT, OFFSET, ONE_HERTZ_DRIFT,  # noqa:
 from test_estimator_1v4 import (NOISY_SIGMA, Channel, fast_reference, settled_violations,  # noqa: E402
                                 values, violations)
 
-SLOT_TABLE = os.path.join(ROOT, "model", "slot_table.csv")
+SLOT_TABLES = {"1.2": os.path.join(ROOT, "model", "slot_table.csv"),
+               "1.4": os.path.join(ROOT, "model", "slot_table_1v4.csv")}
 INTERFACE = os.path.join(ROOT, "doc", "interface.rst")
 REGISTERS_1V4 = os.path.join(ROOT, "tests", "cases", "release_1v4", "registers.stim.hex")
 
-FAULT_SLOT_A2 = ("the slot table still reads A2 from gains word 9 in cycle 3 and issues "
+FAULT_SLOT_A2 = ("the release 1.2 slot table reads A2 from gains word 9 in cycle 3 and issues "
                  "A2*P11H in cycle 8; A is usable from cycle 6, so A x A lands in cycle 8 "
                  "and a saturated A2 is usable from cycle 10 at the earliest")
-FAULT_SLOT_WORDS = ("the slot table reads and writes the 11 estimator words of release 1.2, "
-                    "where release 1.4 holds 13")
-FAULT_SLOT_PRODUCTS = ("the slot table issues the 37 products of release 1.2, where the "
-                       "equations of release 1.4 need 48")
+FAULT_SLOT_WORDS = ("the release 1.2 slot table reads and writes 11 estimator words, where "
+                    "release 1.4 holds 13")
+FAULT_SLOT_PRODUCTS = ("the release 1.2 slot table issues 37 products, where the equations "
+                       "of release 1.4 need 48")
 FAULT_P12_FREEZE = ("the K1 products of the P12 row floor to 0 once K1 P12 is below one "
                     "fine LSB, so P12 stops at 5,931 fine LSB from edge 20,448 of the noisy "
                     "case and P11 and P22 leave the reference")
@@ -112,8 +113,8 @@ PRODUCTS_1V4 = {"time error and A x A": 11, "period and edge": 4, "Q2 / 3": 2,
                 "f": 2, "d": 4, "P22": 6, "P11 row": 3, "P12 row": 4}
 
 
-def slot_table():
-    rows, latencies, errors = check_slots.parse(SLOT_TABLE)
+def slot_table(release):
+    rows, latencies, errors = check_slots.parse(SLOT_TABLES[release])
     assert not errors
     return rows, latencies
 
@@ -122,9 +123,16 @@ def names(row):
     return [name for token in row.operands for name, _ in check_slots.parts(token)]
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError, reason=FAULT_SLOT_A2)
-def test_slot_table_forms_a2_from_a():
-    rows, latencies = slot_table()
+def tables(reason):
+    """The 1.4 table, and the 1.2 table that the review found standing for it."""
+    return [pytest.param("1.2", marks=pytest.mark.xfail(strict=True, raises=AssertionError,
+                                                        reason=reason)),
+            "1.4"]
+
+
+@pytest.mark.parametrize("release", tables(FAULT_SLOT_A2))
+def test_slot_table_forms_a2_from_a(release):
+    rows, latencies = slot_table(release)
     assert not [row for row in rows if row.unit == "u_gains" and row.result == "A2"], \
         "A2 read from its gains word"
     squares = [row for row in rows if row.kind == "mul" and set(names(row)) == {"A"}]
@@ -134,17 +142,17 @@ def test_slot_table_forms_a2_from_a():
     assert all(row.cycle >= ready for row in rows if "A2" in names(row))
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError, reason=FAULT_SLOT_WORDS)
-def test_slot_table_moves_every_1v4_estimator_word():
-    rows, _ = slot_table()
+@pytest.mark.parametrize("release", tables(FAULT_SLOT_WORDS))
+def test_slot_table_moves_every_1v4_estimator_word(release):
+    rows, _ = slot_table(release)
     words = engine.ESTIMATOR_READS[RELEASE_1V4]
     for kind in ("read", "write"):
         assert sum(row.unit == "u_estimator" and row.kind == kind for row in rows) == words
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError, reason=FAULT_SLOT_PRODUCTS)
-def test_slot_table_issues_every_1v4_product():
-    rows, _ = slot_table()
+@pytest.mark.parametrize("release", tables(FAULT_SLOT_PRODUCTS))
+def test_slot_table_issues_every_1v4_product(release):
+    rows, _ = slot_table(release)
     assert sum(row.kind == "mul" for row in rows) >= sum(PRODUCTS_1V4.values())
 
 
