@@ -360,13 +360,18 @@ In the units of 5.1 the step is the white-drift-noise discretisation
 ``P12 += tau P22 + tau q / 2`` and ``P22 += q`` with tau = 2^15 and q the
 drift variance added per step, so every term is a sum of the stored words.
 The sums are exact except that the low 24 bits of fine22 do not reach P11
-and P12. 5592405 is ``floor(2^24 / 3)``, so the Q2 / 3 term is at most two
-LSB of fine11 below its value. In a holdover P11 grows fastest, about
+and P12, and that the Q2 / 3 term is short. 5592405 is ``floor(2^24 / 3)``,
+so the product of Q2H is 1,365 fine11 LSB short for each unit of Q2H, and
+Q2[0] is dropped. The term is thus at most 350,891 fine11 LSB (0.021 P11
+LSB) below its value, at Q2 = 2^32 - 1
+(``test_q2_third_short_by_at_most_0_021_p11_lsb``). In a holdover P11 grows fastest, about
 n^3 Q2 / 3 after n steps, and the block is held as a whole when any entry
 would pass 2^47 - 1, which keeps it positive semi-definite and the gains'
 ratios sane in a holdover of any length. With Q1 and Q2 at 2^32 - 1 the hold
-comes in the 180th step after a lock (``test_block_holds_in_long_holdovers_1v4``;
-the 44th in release 1.2, whose Q2 is 2^12 coarser).
+comes in the 180th step of a holdover that follows 300 tracking updates, and
+in the 45th in release 1.2, whose Q2 is 2^12 coarser
+(``test_block_holds_in_long_holdovers_1v4``,
+``test_block_hold_steps_as_the_plan_counts_them``).
 
 A tracked reference never reaches the hold. Between two edges k updates
 apart the block takes n = ceil(k / 2^15) steps, and P11 grows by at most
