@@ -508,9 +508,14 @@ after every update, in the cases measured below:
    |x - x_ref| <= B(x) + |x_ref| / 2^16
    p only:        plus |A| for each update since the last tracking or
                   build-out update
-   P00 to P02:    plus 1/4 for each such update, within 2^15 of them
+   P00, P01, P02: plus 4, 5 and 2 for each such update, within 2^15 of them
+   P11 only:      plus n B(P12) + n^2 B(P22) after n steps since that update
+   P12 only:      plus 2n B(P22) after n steps since that update
    d only:        at most 2^6 from the 1,000th edge of the case with FW
                   noise of 10^-12 and the smallest drift
+
+In the settled cases named below, P11, P12 and P22 also stay within
+2^-6, 2^-5 and 2^-4 of ``|x_ref|``, with no absolute term.
 
 p's allowance covers f's own difference from the reference, which p
 integrates with a = A / 2^16. The split D's floors take at most
@@ -518,67 +523,137 @@ integrates with a = A / 2^16. The split D's floors take at most
 per update in the first HOLD update of the Q = 0 case in release 1.2, so the
 allowance stays ``|A|``.
 
-Every A product of P00, P01 and P02 is floored, so with P11 and P12 below
-2^16 and A = 2^16 all of them are 0, and these words grow only by Q0 while
-the reference's grow with the updates. Locked for 300 updates at +4.6 ppm with
-Q0 = Q1 = Q2 = 0 and then held over for 2^15 updates from the estimator, P00,
-P01 and P02 went beyond B by at most 0.062, 0.076 and 0.059 LSB per update
-in release 1.2 (``test_time_error_terms_hold_their_bound_within_a_step``),
-and P00 passes B itself from HOLD update 1,674 (the design review, section 5,
-S4). Their allowance is thus given per update and holds for a holdover
-within one step (0.25 s at eight channels). Beyond it the difference of P00
-grows with the square of the updates, so the alarm's standard deviation is
-bounded for that holdover length only.
+The time-error terms take one LSB per update for each floored product and
+each product left out. P00 floors three products and leaves out
+``A2 * P11L``, P01 floors four (with ``P02 >>> 16``) and leaves out
+``A * P12L``, and P02 floors two. With P12 below 2^16 and A = 2^16 both
+products of P02 are 0, so P02 stays 0 while the reference's grows by
+``P12 / 2^16`` in every update. The 1 Hz cases, run in full for 2^15
+prediction-only updates after their 30th edge, move P01 and P02 away from the
+reference by at most 0.71 and 0.47 LSB per update, at ten channels
+(``test_time_error_terms_between_one_hertz_edges``). A copy whose P01 leaves
+out ``A * P11L`` (tests/cases/estimator_1v4_p01_without_p11_low.py) breaks
+the allowance of P01 (``test_time_error_check_fails_without_a_product``).
+The allowance holds for 2^15 updates after an edge, a holdover of one step
+(0.25 s at eight channels). Beyond it the difference of P00 grows with the
+square of the updates, so the alarm's standard deviation is bounded for that
+holdover length only.
 
-f is compared with its fine word. The following table gives B(x) and the
-largest excess over the relative term that each case reached on release
-1.4, as tests/test_estimator_1v4.py runs them. The holdover run is the
-bench's (every channel, its updates taken from the model's run). The long
-case of release 1.1 (a drifting +4.6 ppm reference tracked for 300 updates,
-5,000 held, 300 tracked and 3,000 held, Q0 = R = 2^20, Q1 = 2^16, Q2 =
-2^16 in release 1.4's unit) is run from the estimator and from the averager.
-The 1 Hz cases track a +4.6 ppm reference drifting by 10^-10 per second with
-FW noise of 10^-11 for 150 edges and hold over for 600 s. The drift cases
-track 1 Hz edges for 1,500 s at the smallest drift (FW rounding only,
-R = 2^20) and 150 s at the largest (noise 10^-11) with Q1 = Q2 = 0, and hold
-over for 3,600 s and 600 s. The noisy case is the design review's S2
-(section 5, 20,000 edges). The Q = 0 case is the long case with Q1 = Q2 = 0. The fast
-case has an edge in every update (a 156.25 MHz reference divided to the
-update rate) at +4.6 ppm drifting by 10^-9 per second with FW noise of
-10^-12, for three steps, compared in every 64th update. After a holdover of
-many steps only f, d and FW are compared, because the covariance's
-difference then grows with the square of the steps. Each B is at least
-twice the largest excess, rounded up to a power of two, or release 1.2's
-value where the excess is 0. A copy of release 1.4 whose P22 fine word keeps
-24 bits (tests/cases/estimator_1v4_short_p22_fine.py) breaks the settled
-bound of d in the 1,225th edge of the noisy case.
+Between edges the block changes only in its steps. Each step adds P12 and
+P22 to P11 and twice P22 to P12 in stored units, so a difference of P22 left
+by an edge reaches P12 with 2n and P11 with n^2 after n steps, and the
+allowances of P11 and P12 carry B in the same way. The cases with 1 Hz
+edges are compared after every step between their edges as well as at the
+edges. A copy whose step adds P22 to P12 once
+(tests/cases/estimator_1v4_step_single_p22.py) breaks the bound of P12 in
+the steps after the first edge (``test_covariance_check_fails_on_step_with_single_p22``).
+
+B covers the first tracking updates after INIT and the first step, where
+``P22' - K2 P12'`` cancels terms near 2^40 with K2 known to about 2^-21 of
+itself, and is far above the covariance that a case settles to. The settled
+term bounds the covariance against the reference alone. It applies from the
+100th edge of the 1 Hz, drift and largest-Q2 cases, at the edges and after
+every step, and to P11 and P12 of the fast cases from their 4,096th update
+to their second step. It does not apply to the noisy case, whose covariance
+leaves the reference slowly (P22 is 5.2 times the reference's at its
+20,000th edge, see the limits below). A step that leaves the Q2 terms out of
+X11 and X12 (tests/cases/estimator_1v4_step_without_q2_cross_terms.py)
+breaks the settled term of P22 in the 1 Hz case at the largest Q2, where P22
+moves 25% above the reference, and N1 formed from P11 without its fine word
+(tests/cases/estimator_1v4_n1_without_fine11.py) breaks that of P11 in the
+fast case, where P11 is 12% above the reference before the second step
+(``test_plan_cases_report_bad_arithmetic``). A copy whose P22 fine word
+keeps 24 bits (tests/cases/estimator_1v4_short_p22_fine.py) breaks the
+settled bound of d in the 1,225th edge of the noisy case
+(``test_bound_check_fails_on_bad_arithmetic_1v4``).
+
+The cases are those of tests/test_estimator_1v4.py, and each B is at least
+twice the largest excess that they reach, rounded up to a power of two.
+f, FW, p and P00 to P02 reach no excess beyond their allowances, and keep
+small values of B. The holdover run is the bench's (every channel, its
+updates taken from the model's run). The long case of release 1.1 (a
+drifting +4.6 ppm reference tracked for 300 updates, 5,000 held, 300 tracked
+and 3,000 held, Q0 = R = 2^20, Q1 = 2^16, Q2 = 2^16 in release 1.4's unit) is
+run from the estimator and from the averager. The 1 Hz cases track a
++4.6 ppm reference drifting by 10^-10 per second with FW noise of 10^-11 for
+150 edges and hold over for 600 s, with Q1 and Q2 set to 10^-26 and 10^-30
+per second (Q2 = 5 at eight channels). The largest-Q2 case is the 1 Hz case
+at eight channels with Q1 = 0 and Q2 = 2^32 - 1. The drift cases track 1 Hz
+edges for 1,500 s at the smallest drift (FW rounding only, R = 2^20) and
+150 s at the largest (noise 10^-11) with Q1 = Q2 = 0, and hold over for
+3,600 s and 600 s. The noisy case is the design review's S2 (section 5,
+20,000 edges). The Q = 0 case is the long case with Q1 = Q2 = 0. After a
+holdover of many steps only f, d and FW are compared, because the
+covariance's difference then grows with the square of the steps.
+
+The following table gives B(x) and the largest excess over the relative term
+and the allowances that each of these cases reached on release 1.4.
 
 ===== ====== ======== ======== ======== ======== ======== ======== ======== ========
-word  B(x)   holdover long     1 Hz,    1 Hz,    smallest noisy    Q = 0    fast
-             run      case     4        8 and    and
-                      (both)   channels 10       largest
+word  B(x)   holdover long     1 Hz,    1 Hz,    1 Hz,    smallest noisy    Q = 0
+             run      case     4        8 and    largest  and
+                      (both)   channels 10       Q2       largest
 ===== ====== ======== ======== ======== ======== ======== ======== ======== ========
-f     2^9    0        0        0        0        0        0        0        130
-d     2^33   7.8e6    2.2e5    3.9e7    1.8e7    1.7e7    1.6e7    8.5e6    2.6e9
+f     2^9    0        0        0        0        0        0        0        0
+d     2^27   7.8e6    2.2e5    3.9e7    1.8e7    1.8e7    1.7e7    1.6e7    8.5e6
 FW    2^9    0        0        0        0        0        0        0        0
 p     2^4    0        0        0        0        0        0        0        0
 P00   4      0        0        0        0        0        0        0        0
-P01   2^3    4.0      0        0        0        0        0        0        0
-P02   2^9    6.7      180      0        0        0        0        190      0
-P11   2^21   0        0.061    6.2e5    4.2e4    5.2e4    1.2e4    0.061    3.2e4
-P12   2^20   0        0.12     5.0e5    4.4e4    6.6e4    1.8e4    0.12     6.3e4
-P22   2^21   1.9e5    1.9e5    6.0e5    5.8e4    1.3e5    2.5e5    2.5e5    1.8e5
+P01   2^3    0        0        0        0        0        0        0        0
+P02   2^3    0        0        0        0        0        0        0        0
+P11   2^21   0        0.061    6.2e5    4.2e4    5.4e4    5.2e4    1.2e4    0.061
+P12   2^20   0        0.12     5.0e5    4.4e4    4.3e4    6.6e4    1.8e4    0.12
+P22   2^21   1.9e5    1.9e5    6.0e5    5.8e4    5.0e5    1.3e5    2.5e5    2.5e5
 ===== ====== ======== ======== ======== ======== ======== ======== ======== ========
 
-The terms of d, P11, P12 and P22 come from the first tracking updates after
-INIT and from the first step, where ``P22' - K2 P12'`` cancels terms near
-2^40 with K2 known to about 2^-21 of itself. In the fast case P22 then stays
-near 1.8 x 10^5 against 8.3 x 10^2 until the second step, and d carries the
-difference of those updates, 0.3 of the drift (9.3 x 10^9 LSB).
-B(d) of 2^33 LSB is 9.2 x 10^-10 per second at eight channels, against 2^37
-in release 1.2. The settled term of d, 2^6 LSB, is 6.9 x 10^-18 per second,
-6% of the smallest drift (largest excess 22 from the 1,000th edge, 9.1 from
-the 3,000th).
+The fast cases have an edge in every update (a 156.25 MHz reference divided
+to the update rate) at +4.6 ppm with FW noise of 10^-12, for three steps,
+compared in every 64th update. They run at four, eight and ten channels, at
+the smallest and the largest drift, with R matched to the noise and with
+R = 2^32 - 1, and at the setting of the plan (eight channels, 10^-9 per
+second, R matched). Their bound, B_fast, is B except for f, d and P12. The
+following table gives B_fast and the largest excess over the channel counts.
+
+===== ======== ======== ======== ======== ==========
+word  B_fast   plan     smallest largest  R of
+               setting  drift    drift    2^32 - 1
+===== ======== ======== ======== ======== ==========
+f     2^19     130      0        2.2e5    0
+d     2^36     2.6e9    4.4e6    3.1e10   3.0e8
+FW    2^9      0        0        0        0
+p     2^4      0        0        0        0
+P00   4        0        0        0        0
+P01   2^3      0        0        0        0
+P02   2^3      0        0        0        0
+P11   2^21     3.2e4    3.2e4    3.2e4    6.9e5
+P12   2^22     6.3e4    6.4e4    6.4e4    1.4e6
+P22   2^21     1.8e5    1.8e5    1.8e5    7.2e5
+===== ======== ======== ======== ======== ==========
+
+In the fast cases P22 stays near 1.8 x 10^5 against 8.3 x 10^2 from the
+first step to the second, and at the second step that P22 raises K1, so f
+and d carry the difference of those updates. With the largest drift this is
+2.2 x 10^5 FW units in f and 3.1 x 10^10 LSB in d, at ten channels in the
+first update after the second step. B(d) of 2^27 LSB is 1.4 x 10^-11 per
+second at eight channels, and B_fast(d) of 2^36 LSB is 7.4 x 10^-9.
+
+The following table gives the settled term and the largest relative
+difference that each settled case reached.
+
+===== ======== ======== ======== ======== ======== ==========
+word  settled  1 Hz,    1 Hz,    1 Hz,    smallest fast, to
+      term     4        8 and    largest  and      the second
+               channels 10       Q2       largest  step
+===== ======== ======== ======== ======== ======== ==========
+P11   2^-6     7.4e-3   9.7e-4   8.3e-7   6.7e-3   3.8e-3
+P12   2^-5     1.5e-2   2.0e-3   5.7e-7   1.3e-2   3.8e-3
+P22   2^-4     2.2e-2   2.8e-3   1.2e-6   2.0e-2   not compared
+===== ======== ======== ======== ======== ======== ==========
+
+The settled term of d, 2^6 LSB, is 6.9 x 10^-18 per second, 6% of the
+smallest drift (largest excess 22 from the 1,000th edge, 9.1 from the
+3,000th). ``python3 tests/figures_1v4.py`` prints the excesses and relative
+differences of every case.
 
 The following figures were measured on release 1.4 of the model
 (``test_one_hertz_reference_converges_and_holds_over_1v4``,

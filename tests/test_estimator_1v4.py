@@ -45,30 +45,53 @@ def releases(reason):
 
 ADVANCE = {RELEASE_1V2: arith.frequency_advance_1v2, RELEASE_1V4: arith.frequency_advance_1v4}
 
-# |fixed - float| <= BOUND[x] + |float| / 2^16, with p's and P00 to P02's
-# allowances per update as in release 1.2. Words are compared with their fine
-# words, in the units of the high word.
-BOUND = {"f": 1 << 9, "d": 1 << 33, "FW": 1 << 9, "p": 1 << 4,
-         "P00": 4, "P01": 1 << 3, "P02": 1 << 9,
+# |fixed - float| <= BOUND[x] + |float| / 2^16 plus the allowances of excess().
+# Words are compared with their fine words, in the units of the high word.
+BOUND = {"f": 1 << 9, "d": 1 << 27, "FW": 1 << 9, "p": 1 << 4,
+         "P00": 4, "P01": 1 << 3, "P02": 1 << 3,
          "P11": 1 << 21, "P12": 1 << 20, "P22": 1 << 21}
+# An edge in every update
+FAST_BOUND = {**BOUND, "f": 1 << 19, "d": 1 << 36, "P12": 1 << 22}
 FREQUENCY_WORDS = ("f", "d", "FW")
+COVARIANCE_WORDS = ("P11", "P12", "P22")
 FINE_WORDS = {"P11": ("fine11", arith.FINE11_BITS), "P12": ("fine12", arith.FINE12_BITS),
               "P22": ("fine22", arith.FINE22_BITS), "d": ("fine_d", arith.FINE_D_BITS)}
+
+# One LSB per update for each floored product and each product left out
+TIME_ERROR_ALLOWANCE = {"P00": 4, "P01": 5, "P02": 2}
 
 
 class Channel(test_estimator_1v2.Channel):
     def __init__(self, release, channels, **changes):
         super().__init__(release, channels, **changes)
         self.tracked = 0
+        self.steps = 0
+        self.watch = None
+        self.bound = BOUND
 
     def update(self, kind, word=None):
+        closes = self.fixed.step == arith.STEP_UPDATES - 1
         super().update(kind, word)
         self.tracked += kind == UPDATE_TRACK
+        if kind in (UPDATE_TRACK, UPDATE_BUILDOUT):
+            self.steps = 0
+        else:
+            self.steps += closes
 
     def advance(self, count):
-        ADVANCE[self.release](self.fixed, self.gains, count)
-        float_ref.advance_1v2(self.real, self.gains, count)
-        self.since_edge += count
+        """count prediction-only updates; with watch set, compared after each step."""
+        while count:
+            run = count
+            if self.watch is not None and not self.fixed.step & arith.STEP_WAIT:
+                run = min(count, arith.STEP_UPDATES - self.fixed.step)
+            if not self.fixed.step & arith.STEP_WAIT:
+                self.steps += (self.fixed.step + run) >> arith.STEP_LOG
+            ADVANCE[self.release](self.fixed, self.gains, run)
+            float_ref.advance_1v2(self.real, self.gains, run)
+            self.since_edge += run
+            count -= run
+            if self.watch is not None and self.fixed.step == 0:
+                self.watch(self)
 
 
 def values(state):
@@ -83,19 +106,52 @@ def values(state):
 
 
 def excess(channel, name):
+    bound = channel.bound
     fixed, real = values(channel.fixed)[name], values(channel.real)[name]
     allowed = test_estimator_1v2.RELATIVE * abs(real)
+    steps = channel.steps
     if name == "p":
         allowed += abs(channel.gains.A) * channel.since_edge
-    elif name in test_estimator_1v2.TIME_ERROR_TERMS:
-        allowed += test_estimator_1v2.TIME_ERROR_ALLOWANCE * channel.since_edge
+    elif name in TIME_ERROR_ALLOWANCE:
+        allowed += TIME_ERROR_ALLOWANCE[name] * channel.since_edge
+    elif name == "P11":
+        allowed += steps * bound["P12"] + steps ** 2 * bound["P22"]
+    elif name == "P12":
+        allowed += 2 * steps * bound["P22"]
     return abs(fixed - real) - allowed
 
 
 def violations(channel, where, names=None):
     return ["%s: %s %.6g against %.6g" % (where, name, values(channel.fixed)[name],
                                           values(channel.real)[name])
-            for name in names or BOUND if excess(channel, name) > BOUND[name]]
+            for name in names or BOUND if excess(channel, name) > channel.bound[name]]
+
+
+# Settled covariance, relative to the reference alone
+SETTLED_RELATIVE = {"P11": 2.0 ** -6, "P12": 2.0 ** -5, "P22": 2.0 ** -4}
+SETTLED_EDGE = 100
+FAST_SETTLED = (1 << 12, arith.STEP_UPDATES)
+
+
+def relative_error(channel, name):
+    fixed, real = values(channel.fixed)[name], values(channel.real)[name]
+    return abs(fixed - real) / abs(real) if real else float(fixed != 0)
+
+
+def settled_covariance_violations(channel, where, names=COVARIANCE_WORDS):
+    return ["%s: %s %.6g against %.6g" % (where, name, values(channel.fixed)[name],
+                                          values(channel.real)[name])
+            for name in names if relative_error(channel, name) > SETTLED_RELATIVE[name]]
+
+
+def compare_steps(found, settled_from=None):
+    """A watch that compares the words after every step between edges."""
+    def watch(channel):
+        where = "edge %d + step %d" % (channel.tracked - 1, channel.steps)
+        found.extend(violations(channel, where))
+        if settled_from is not None and channel.tracked > settled_from:
+            found.extend(settled_covariance_violations(channel, where))
+    return watch
 
 
 class Worst:
@@ -134,9 +190,12 @@ def test_smallest_drift_resolved_with_fw_noise(release):
     channel = Channel(release, 8, R=units.r_word(NOISY_SIGMA), Q1=0, Q2=0)
     channel.update(UPDATE_BUILDOUT)
     worst = 0.0
+    found = []
+    channel.watch = compare_steps(found)
     for number, _ in edges_of(channel, 1.0, NOISY_EDGES, SMALLEST_DRIFT, NOISY_SIGMA, seed=3):
-        assert not violations(channel, "edge %d" % number, ("d",))
+        assert not violations(channel, "edge %d" % number)
         assert not settled_violations(channel, number)
+        assert not found, found[:5]
         if number >= NOISY_EDGES - NOISY_LAST:
             worst = max(worst, abs(channel.drift() - SMALLEST_DRIFT))
     reference = channel.real.d * units.d_lsb
@@ -206,6 +265,17 @@ def test_a2_saturates_at_its_word():
 # f after the holdover, measured 2.3e-14 and 5.2e-12
 HELD_1V4 = {"smallest": 2.5e-14, "largest": 5.5e-12}
 
+def tracked_edges(channel, edges, drift, sigma, found, seed=1, settled_from=SETTLED_EDGE):
+    """1 Hz edges, compared at every edge and after every step between edges."""
+    channel.watch = compare_steps(found, settled_from)
+    for number, truth in edges_of(channel, 1.0, edges, drift, sigma, seed=seed):
+        found += violations(channel, "edge %d" % number)
+        if number >= settled_from:
+            found += settled_covariance_violations(channel, "edge %d" % number)
+        yield number, truth
+    channel.watch = None
+
+
 @pytest.mark.parametrize("channels", [4, 8, 10])
 def test_one_hertz_reference_converges_and_holds_over_1v4(channels):
     units = EstimatorUnits(RELEASE_1V4, channels)
@@ -214,9 +284,8 @@ def test_one_hertz_reference_converges_and_holds_over_1v4(channels):
     assert channel.gains.Q2 >= 1
     channel.update(UPDATE_BUILDOUT)
     found = []
-    for number, truth in edges_of(channel, 1.0, ONE_HERTZ_EDGES, ONE_HERTZ_DRIFT,
-                                  ONE_HERTZ_SIGMA):
-        found += violations(channel, "edge %d" % number)
+    for number, truth in tracked_edges(channel, ONE_HERTZ_EDGES, ONE_HERTZ_DRIFT,
+                                       ONE_HERTZ_SIGMA, found):
         # within 6.5e-12 and 0.35% measured from the 30th edge
         if number >= 30:
             assert abs(channel.frequency() - truth) < 7e-12, "f at edge %d" % number
@@ -232,6 +301,17 @@ def test_one_hertz_reference_converges_and_holds_over_1v4(channels):
     assert not violations(channel, "holdover", FREQUENCY_WORDS)
 
 
+def test_one_hertz_reference_at_largest_q2_1v4():
+    """The 1 Hz case at eight channels with Q1 = 0 and Q2 = 2^32 - 1."""
+    units = EstimatorUnits(RELEASE_1V4, 8)
+    channel = Channel(RELEASE_1V4, 8, R=units.r_word(ONE_HERTZ_SIGMA), Q1=0, Q2=arith.MAX32)
+    channel.update(UPDATE_BUILDOUT)
+    found = []
+    for _ in tracked_edges(channel, ONE_HERTZ_EDGES, ONE_HERTZ_DRIFT, ONE_HERTZ_SIGMA, found):
+        pass
+    assert not found, found[:5]
+
+
 @pytest.mark.parametrize("case", sorted(DRIFTS))
 def test_drift_resolved_and_held_1v4(case):
     drift, sigma, R, edges, holdover, accepted = DRIFTS[case]
@@ -240,8 +320,7 @@ def test_drift_resolved_and_held_1v4(case):
     channel.update(UPDATE_BUILDOUT)
     drifts = []
     found = []
-    for number, _ in edges_of(channel, 1.0, edges, drift, sigma, seed=3):
-        found += violations(channel, "edge %d" % number)
+    for number, _ in tracked_edges(channel, edges, drift, sigma, found, seed=3):
         if number >= edges // 2:
             drifts.append(channel.drift())
     assert not found, found[:5]
@@ -287,18 +366,41 @@ def fast_reference(channel, updates=FAST_UPDATES, drift=1e-9, sigma=1e-12, seed=
         yield number, truth
 
 
-def test_fast_reference_follows_float_reference_1v4():
-    units = EstimatorUnits(RELEASE_1V4, 8)
-    channel = Channel(RELEASE_1V4, 8, R=units.r_word(1e-12), Q1=units.q1_word(1e-26),
-                      Q2=units.q2_word(1e-30))
+# Channels, drift and R of the fast cases; None matches R to the FW noise of 10^-12
+FAST_CASES = {"plan": (8, 1e-9, None)}
+FAST_CASES.update({"%d channels, %s drift, R %s" % (channels, size, "2^32 - 1" if R else "matched"):
+                   (channels, drift, R)
+                   for channels in (4, 8, 10)
+                   for size, drift in (("smallest", SMALLEST_DRIFT), ("largest", LARGEST_DRIFT))
+                   for R in (None, arith.MAX32)})
+
+
+def fast_case(setting, updates=FAST_UPDATES):
+    """Violations of the fast case, compared in every 64th update, with the
+    settled term on P11 and P12 from the 4,096th update to the second step."""
+    channels, drift, R = FAST_CASES[setting]
+    units = EstimatorUnits(RELEASE_1V4, channels)
+    channel = Channel(RELEASE_1V4, channels, R=R or units.r_word(1e-12),
+                      Q1=units.q1_word(1e-26), Q2=units.q2_word(1e-30))
+    channel.bound = FAST_BOUND
     channel.update(UPDATE_BUILDOUT)
     found = []
-    for number, _ in fast_reference(channel):
+    for number, _ in fast_reference(channel, updates, drift):
         if number % 64 == 0:
             found += violations(channel, "update %d" % number)
+            if FAST_SETTLED[0] <= number < FAST_SETTLED[1]:
+                found += settled_covariance_violations(channel, "update %d" % number,
+                                                       ("P11", "P12"))
+    return found, channel
+
+
+@pytest.mark.parametrize("setting", list(FAST_CASES))
+def test_fast_reference_follows_float_reference_1v4(setting):
+    found, channel = fast_case(setting)
     assert not found, found[:5]
-    # d is learned step by step
-    assert 0.9 < channel.drift() / 1e-9 < 1.1
+    if setting == "plan":
+        # d is learned step by step
+        assert 0.9 < channel.drift() / 1e-9 < 1.1
 
 
 # ----------------------------------------------------------------------------

@@ -40,24 +40,13 @@ FAULT_P12_FREEZE = ("the K1 products of the P12 row floor to 0 once K1 P12 is be
                     "case and P11 and P22 leave the reference")
 FAULT_INDEFINITE = ("with P12 stopped, every correction still takes K2 P12' from P22, so "
                     "P12^2 passes 4 P11 P22 in edge 113,059 and P22 is 0 from edge 120,640")
-FAULT_TIME_ERROR = ("a floored product of P01' or P02' loses up to one LSB per update, and "
-                    "with P12 below 2^16 P02 stays 0, against an allowance of 1/4 LSB per "
-                    "update; the 1 Hz cases never compare these words between edges")
-FAULT_BETWEEN_EDGES = ("the error of P22 left by the first edges grows with the steps "
-                       "between edges into P11 and P12, which the 1 Hz cases compare at the "
-                       "edges only")
-FAULT_FAST = ("the error of P22 left by the first step reaches K1 at the second step, so "
-              "the fast case leaves B(f), B(d) or B(P12) away from its one setting")
 FAULT_SMALLEST_R = ("S takes P11 without its fine word, so with R = 1 and an edge in every "
                     "update K1 = P11 and P11 = K1 R stay at one LSB")
+FAULT_SMALL_R = ("with an edge in every update P11 stops falling once K1 P11 is below one "
+                 "fine11 LSB, near sqrt(R) 2^-12, which R = 2 reaches some 5,800 updates into "
+                 "a step")
 FAULT_VERSION = ("the register map gives CONFIG version 1 for every release, and the release "
                  "1.4 bench case and the model's bus expect 1")
-FAULT_THIRD = ("(Q2H * 5592405) << 12 falls short of Q2H 2^36 / 3 by Q2H x 1,365 fine11 LSB, "
-               "and Q2[0] is dropped")
-FAULT_HOLD_COUNT = ("the same procedure holds the block in its 180th holdover step in release "
-                    "1.4 and its 45th in release 1.2, where the plan gives the 44th")
-FAULT_UNSEEN = ("B(P11) = 2^21 and B(P12) = 2^20 exceed the settled covariance of every "
-                "case, and no case sets a Q2 whose step terms reach them")
 
 
 def load_case(name):
@@ -186,22 +175,32 @@ def test_noisy_case_block_stays_positive_semidefinite():
 # ----------------------------------------------------------------------------
 
 TIME_ERROR_WORDS = ("p", "P00", "P01", "P02")
-PREDICTIONS = 8000
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError, reason=FAULT_TIME_ERROR)
-@pytest.mark.parametrize("channels", [4, 8, 10])
-def test_time_error_terms_between_one_hertz_edges(channels):
-    """The 1 Hz case to its 30th edge, then prediction-only updates in full."""
+def time_error_between_edges(channels):
+    """The 1 Hz case to its 30th edge, then 2^15 prediction-only updates in full."""
     channel = one_hertz_channel(channels)
     for number, _ in edges(channel, 30, ONE_HERTZ_DRIFT, ONE_HERTZ_SIGMA):
         if number == 29:
             break
     found = []
-    for update in range(1, PREDICTIONS + 1):
+    for update in range(1, STEP_UPDATES + 1):
         channel.update(UPDATE_PREDICT)
         found += violations(channel, "update %d" % update, TIME_ERROR_WORDS)
+    return found
+
+
+@pytest.mark.parametrize("channels", [4, 8, 10])
+def test_time_error_terms_between_one_hertz_edges(channels):
+    found = time_error_between_edges(channels)
     assert not found, found[:3]
+
+
+def test_time_error_check_fails_without_a_product(monkeypatch):
+    monkeypatch.setattr(arith, "time_error_predict_1v4",
+                        load_case("estimator_1v4_p01_without_p11_low").time_error_predict)
+    found = time_error_between_edges(8)
+    assert found and all(" P01 " in line for line in found), found[:3]
 
 
 def compare_each_step(channel, found):
@@ -216,9 +215,7 @@ def compare_each_step(channel, found):
     return interval
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError, reason=FAULT_BETWEEN_EDGES)
-@pytest.mark.parametrize("case", ["1 Hz, 4 channels", "noisy"])
-def test_covariance_between_one_hertz_edges(case):
+def covariance_between_edges(case):
     if case == "noisy":
         channel, drift, sigma, seed = noisy_channel(), SMALLEST_DRIFT, NOISY_SIGMA, 3
     else:
@@ -226,7 +223,20 @@ def test_covariance_between_one_hertz_edges(case):
     found = []
     for _ in edges(channel, 5, drift, sigma, seed, interval=compare_each_step(channel, found)):
         pass
+    return found
+
+
+@pytest.mark.parametrize("case", ["1 Hz, 4 channels", "noisy"])
+def test_covariance_between_one_hertz_edges(case):
+    found = covariance_between_edges(case)
     assert not found, found[:3]
+
+
+def test_covariance_check_fails_on_step_with_single_p22(monkeypatch):
+    monkeypatch.setattr(arith, "covariance_step_1v4",
+                        load_case("estimator_1v4_step_single_p22").covariance_step)
+    found = covariance_between_edges("1 Hz, 4 channels")
+    assert found and found[0].startswith("edge 0 + "), found[:3]
 
 
 # ----------------------------------------------------------------------------
@@ -240,14 +250,15 @@ FAST_SETTINGS = {
 }
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError, reason=FAULT_FAST)
 @pytest.mark.parametrize("setting", sorted(FAST_SETTINGS))
 def test_fast_reference_beyond_plan_setting(setting):
-    """The plan's fast case, compared in every 64th update, to just past the second step."""
+    """The review's fast settings, compared in every 64th update to just past the
+    second step, against the bound of the fast cases."""
     channels, drift, sigma, R = FAST_SETTINGS[setting]
     units = EstimatorUnits(RELEASE_1V4, channels)
     channel = Channel(RELEASE_1V4, channels, R=R or units.r_word(sigma),
                       Q1=units.q1_word(1e-26), Q2=units.q2_word(1e-30))
+    channel.bound = test_estimator_1v4.FAST_BOUND
     channel.update(UPDATE_BUILDOUT)
     found = []
     for number, _ in fast_reference(channel, STEP_UPDATES + 256, drift, sigma):
@@ -360,40 +371,45 @@ PLAN_CASES = [
      test_estimator_1v4.test_one_hertz_reference_converges_and_holds_over_1v4(channels))
     for channels in (4, 8, 10)
 ] + [
+    ("1 Hz, largest Q2", test_estimator_1v4.test_one_hertz_reference_at_largest_q2_1v4),
     ("smallest drift", lambda: test_estimator_1v4.test_drift_resolved_and_held_1v4("smallest")),
     ("largest drift", lambda: test_estimator_1v4.test_drift_resolved_and_held_1v4("largest")),
     ("noisy", lambda: test_estimator_1v4.test_smallest_drift_resolved_with_fw_noise(RELEASE_1V4)),
     ("Q = 0", test_estimator_1v4.test_bound_holds_without_process_noise_1v4),
-    ("fast", test_estimator_1v4.test_fast_reference_follows_float_reference_1v4),
     ("long case", lambda: test_estimator_1v4.test_long_case_follows_float_reference_1v4(None)),
+] + [
+    ("fast, " + setting,
+     lambda setting=setting: test_estimator_1v4.test_fast_reference_follows_float_reference_1v4(
+         setting))
+    for setting in test_estimator_1v4.FAST_CASES
 ]
 
+# Bad arithmetic, the function that it replaces and the first plan case that reports it
 BAD_ARITHMETIC = {
-    "estimator_1v4_step_without_q2_cross_terms": ("covariance_step_1v4", "covariance_step"),
-    "estimator_1v4_n1_without_fine11": ("kalman_gains_1v4", "kalman_gains"),
+    "estimator_1v4_step_without_q2_cross_terms": ("covariance_step_1v4", "covariance_step",
+                                                  "1 Hz, largest Q2"),
+    "estimator_1v4_n1_without_fine11": ("kalman_gains_1v4", "kalman_gains", "fast, plan"),
 }
 
 
 def install(name, monkeypatch):
-    target, source = BAD_ARITHMETIC[name]
+    target, source, _ = BAD_ARITHMETIC[name]
     monkeypatch.setattr(arith, target, getattr(load_case(name), source))
 
 
-def reporting_cases():
-    reporting = []
+def first_reporting_case():
     for name, case in PLAN_CASES:
         try:
             case()
         except AssertionError:
-            reporting.append(name)
-    return reporting
+            return name
+    return None
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError, reason=FAULT_UNSEEN)
 @pytest.mark.parametrize("bad", sorted(BAD_ARITHMETIC))
 def test_plan_cases_report_bad_arithmetic(bad, monkeypatch):
     install(bad, monkeypatch)
-    assert reporting_cases()
+    assert first_reporting_case() == BAD_ARITHMETIC[bad][2]
 
 
 # ----------------------------------------------------------------------------
