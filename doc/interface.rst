@@ -191,7 +191,8 @@ k    name       contents
                 (Q2 = 1 is q2 = 1.9 x 10^-31 and 2^32 - 1 is 8.2 x 10^-22 at
                 eight channels). Up to release 1.3 the unit is 2^-30, with
                 2^126 in place of 2^138 (Q2 = 1 is 7.9 x 10^-28)
-13   R          FW measurement noise, FW units squared, at least 1
+13   R          FW measurement noise, FW units squared, at least 64 from
+                release 1.4 and at least 1 before it
                 (R = (s x 2^48)^2 for a fractional-frequency deviation s)
 14   PLIM       phase alarm limit, compared in HOLD with ``|p| >>> 16`` plus
                 one standard deviation of it, where p is counted from the
@@ -203,6 +204,15 @@ k    name       contents
 
 The units of Q2 and the use of A2 changed in release 1.4, and Q1 kept its
 unit. Software tells the releases apart by the version field of CONFIG.
+
+R must be at least 64 in release 1.4, an FW deviation of 2.8 x 10^-14. With
+an edge in every update and a smaller R, P11 stops falling within a step far
+above its true value (at R = 1 it stays at one LSB), and f is then averaged
+over fewer edges than R allows. The limit is measured in section 5.4 of the
+specification. Q2 should be at least 1 where a reference is tracked for
+hours without drift noise, because with Q2 = 0 the covariance stops falling
+after some 20,000 edges at 1 Hz and the block turns indefinite after about
+113,000.
 
 From release 1.4 an update takes A and A2 from one read of A, so no update
 mixes two values of A. p keeps the terms summed with the old A, and A and

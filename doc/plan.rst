@@ -179,7 +179,7 @@ Q1          32       process noise of f per step, unsigned, P11 units
 Q2          32       process noise of d per step, unsigned, 2^-42 FW units
                      squared per update squared (2^-12 P22 units)
 R           32       FW measurement noise, unsigned, FW units squared, at
-                     least 1
+                     least 64
 K1          24       P11' / S, Q0.23
 K2          48       P12' / S in 2^-61 per update (P12 / S x 2^45)
 v           48       ``FW - f'`` in 2^-8 FW units, saturated
@@ -288,7 +288,8 @@ Release 1.4 changes the 1.2 estimator as follows.
   d gains a fine word of 24 bits, and K2 is a 48-bit word in steps of 2^-61
   per update. Each fine word is summed with a carry into its word, as f's
   fine word is, so that the covariance and the drift gain keep falling with
-  the tracking time however small they get.
+  the tracking time far below the words' LSBs. Without drift noise they
+  stop after some 20,000 edges at 1 Hz (see the limits below).
 * Q2 is given in steps of 2^-42 FW units squared per update squared, 2^12
   finer than in 1.2, so that the drift noise of a 1 Hz case is a nonzero
   word.
@@ -671,11 +672,40 @@ below the drift), and over the last 2,000 edges d stays within
 2.3 x 10^-18 per second of the drift (2% of it). Release 1.2 stays within
 7.3 x 10^-14 there.
 
-One limit of release 1.2 remains open. A fast reference learns d only after
-each step, since P12 falls with every correction within a step, so its drift
-converges over several steps (0.93 of a 10^-9 per second drift after three
-steps at eight channels with FW noise of 10^-12, against 0.78 in release
-1.2, ``test_fast_reference_follows_float_reference_1v4``).
+Three limits remain open in release 1.4. A fast reference learns d only
+after each step, since P12 falls with every correction within a step, so its
+drift converges over several steps (0.93 of a 10^-9 per second drift after
+three steps at eight channels with FW noise of 10^-12, against 0.78 in
+release 1.2, ``test_fast_reference_follows_float_reference_1v4``).
+
+With an edge in every update, P11 stops falling within a step once
+``K1 P11`` is below one fine11 LSB, near ``sqrt(R) 2^-12`` LSB. S is formed
+from P11 without its fine word, so with R = 1 a P11 below one LSB gives
+S = 1, K1 equals P11, and the K x R row writes P11 back unchanged. At the end
+of a step with Q1 = Q2 = 0 and FW noise of one FW unit, P11 is 32,450 times
+the reference's at R = 1, 5.7 times at R = 2, 2.0 times at R = 16 and 1.19
+times at R = 64, where the reference's is 1.96 x 10^-3 LSB
+(``test_fast_reference_with_smallest_r_averages``). The interface therefore
+requires R of at least 64, an FW deviation of 2.8 x 10^-14.
+
+Without drift noise (Q2 = 0) the covariance of a long track stops falling.
+In the noisy case run past its 20,000 edges, K1 is near 1.3 x 10^-4 and the
+K1 products of the P12 row floor to 0 once ``K1 P12`` is below one fine12
+LSB, so P12 keeps 5,931 fine12 LSB from edge 20,448 on. d's error is then
+held at about 1% of the smallest drift (1.2 x 10^-18 per second over edges
+270,000 to 300,000, against 3.6 x 10^-20 for the reference), inside the
+settled term of d. Every correction still takes ``K2 P12'`` from P22, so the
+block is indefinite from edge 113,059 and P22 is 0 from edge 120,640, after
+about 33 hours of continuous 1 Hz tracking at eight channels. K1 and K2 are
+then fixed. Any drift noise prevents this in that case. With Q2 = 1, the
+smallest nonzero value, and with Q2 = 5, which a drift noise of 10^-30 per
+second cubed gives at eight channels, P11, P12 and P22 end within 1% of the
+reference after 121,000 edges, P22 stays above 0 and the block stays
+positive semi-definite (``test_noisy_case_block_stays_positive_semidefinite``,
+which fails at Q2 = 0 as an expected failure). The fix needs a 48-bit fine
+word for P12 as for P22 (a 14th estimator word), with the row's products
+taken on it, and a correction of P22 that keeps ``P12^2 <= 4 P11 P22``. It
+costs more products and an RTL change, and is left out of release 1.4.
 
 Release 1.2 differs from 1.4 as follows. Its covariance had no fine words,
 so with small or no process noise ``P22' - K2 P12'`` stopped falling once

@@ -67,9 +67,9 @@ def one_hertz_channel(channels, **changes):
     return channel
 
 
-def noisy_channel():
+def noisy_channel(Q2=0):
     units = EstimatorUnits(RELEASE_1V4, 8)
-    channel = Channel(RELEASE_1V4, 8, R=units.r_word(NOISY_SIGMA), Q1=0, Q2=0)
+    channel = Channel(RELEASE_1V4, 8, R=units.r_word(NOISY_SIGMA), Q1=0, Q2=Q2)
     channel.update(UPDATE_BUILDOUT)
     return channel
 
@@ -162,12 +162,21 @@ def test_noisy_case_covariance_keeps_falling():
         assert 0.5 < value / reference < 2, "%s %.4g against %.4g" % (name, value, reference)
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError, reason=FAULT_INDEFINITE)
-def test_noisy_case_block_stays_positive_semidefinite():
-    channel = noisy_channel()
-    for number, _ in edges(channel, 120000, SMALLEST_DRIFT, NOISY_SIGMA, seed=3):
+@pytest.mark.parametrize("Q2", [
+    pytest.param(0, marks=pytest.mark.xfail(strict=True, raises=AssertionError,
+                                            reason=FAULT_INDEFINITE)),
+    1, 5])
+def test_noisy_case_block_stays_positive_semidefinite(Q2):
+    """The noisy case to 121,000 edges; Q2 = 5 is a drift noise of 10^-30 per
+    second cubed at eight channels."""
+    channel = noisy_channel(Q2)
+    for number, _ in edges(channel, 121000, SMALLEST_DRIFT, NOISY_SIGMA, seed=3):
         block = wide(channel.fixed)
+        assert block["P22"] > 0, "P22 is 0 at edge %d" % number
         assert block["P12"] ** 2 <= 4 * block["P11"] * block["P22"], "edge %d" % number
+    for name, value in wide(channel.fixed).items():
+        reference = getattr(channel.real, name)
+        assert abs(value / reference - 1) < 0.01, "%s %.4g against %.4g" % (name, value, reference)
 
 
 # ----------------------------------------------------------------------------
@@ -271,13 +280,22 @@ def test_fast_reference_beyond_plan_setting(setting):
 # Smallest R
 # ----------------------------------------------------------------------------
 
-@pytest.mark.xfail(strict=True, raises=AssertionError, reason=FAULT_SMALLEST_R)
-def test_fast_reference_with_smallest_r_averages():
-    channel = Channel(RELEASE_1V4, 8, R=1, Q1=0, Q2=0)
+# P11 against the reference at the end of a step with an edge in every update
+SMALLEST_R_UPDATES = STEP_UPDATES + 64
+
+
+@pytest.mark.parametrize("R", [
+    pytest.param(1, marks=pytest.mark.xfail(strict=True, raises=AssertionError,
+                                            reason=FAULT_SMALLEST_R)),
+    pytest.param(2, marks=pytest.mark.xfail(strict=True, raises=AssertionError,
+                                            reason=FAULT_SMALL_R)),
+    64])
+def test_fast_reference_with_smallest_r_averages(R):
+    channel = Channel(RELEASE_1V4, 8, R=R, Q1=0, Q2=0)
     channel.update(UPDATE_BUILDOUT)
-    for _ in fast_reference(channel, 3000, 0.0, 2.0 ** -48):
+    for _ in fast_reference(channel, SMALLEST_R_UPDATES, 0.0, 2.0 ** -48):
         pass
-    fixed, reference = wide(channel.fixed)["P11"], channel.real.P11
+    fixed, reference = values(channel.fixed)["P11"], channel.real.P11
     assert fixed < 2 * reference, "P11 %.4g against %.4g" % (fixed, reference)
 
 
