@@ -3,7 +3,8 @@
 # ============================================================================
 # Runs the bound cases of tests/test_estimator_1v4.py and prints, for each
 # case, the largest excess of every word over its relative term and
-# allowances, and the largest relative error of the settled covariance.
+# allowances, the largest relative error of the settled covariance, and for
+# the time-error terms the largest difference per update since the edge.
 
 import os
 import sys
@@ -12,6 +13,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "tests"))
 
 import test_estimator_1v4 as cases  # noqa: E402
+import test_review_1v4 as review  # noqa: E402
 
 VIOLATIONS = cases.violations
 SETTLED = cases.settled_covariance_violations
@@ -21,10 +23,17 @@ class Record:
     def __init__(self):
         self.excess = dict.fromkeys(cases.BOUND, 0.0)
         self.relative = dict.fromkeys(cases.COVARIANCE_WORDS, 0.0)
+        self.per_update = dict.fromkeys(cases.TIME_ERROR_ALLOWANCE, 0.0)
 
     def violations(self, channel, where, names=None):
         for name in names or cases.BOUND:
             self.excess[name] = max(self.excess[name], cases.excess(channel, name))
+            if name in self.per_update and channel.since_edge:
+                fixed = cases.values(channel.fixed)[name]
+                real = cases.values(channel.real)[name]
+                difference = abs(fixed - real) - abs(real) * cases.test_estimator_1v2.RELATIVE
+                self.per_update[name] = max(self.per_update[name],
+                                            difference / channel.since_edge)
         return VIOLATIONS(channel, where, names)
 
     def settled(self, channel, where, names=cases.COVARIANCE_WORDS):
@@ -52,7 +61,10 @@ RUNS = [
     ("Q = 0", cases.test_bound_holds_without_process_noise_1v4),
 ] + [("fast, " + setting, lambda setting=setting:
       cases.test_fast_reference_follows_float_reference_1v4(setting))
-     for setting in cases.FAST_CASES]
+     for setting in cases.FAST_CASES] + [
+    ("between 1 Hz edges, %d channels" % channels,
+     lambda channels=channels: review.test_time_error_terms_between_one_hertz_edges(channels))
+    for channels in (4, 8, 10)]
 
 
 def main(selected):
@@ -62,6 +74,7 @@ def main(selected):
             continue
         record = Record()
         cases.violations, cases.settled_covariance_violations = record.violations, record.settled
+        review.violations = record.violations
         try:
             run()
             result = "pass"
@@ -70,9 +83,11 @@ def main(selected):
             status = 1
         finally:
             cases.violations, cases.settled_covariance_violations = VIOLATIONS, SETTLED
+            review.violations = VIOLATIONS
         print("%-45s %s" % (name, result))
         print("    excess   " + "  ".join("%s %.2g" % item for item in record.excess.items()))
         print("    relative " + "  ".join("%s %.3g" % item for item in record.relative.items()))
+        print("    per update " + "  ".join("%s %.3g" % item for item in record.per_update.items()))
         sys.stdout.flush()
     return status
 
