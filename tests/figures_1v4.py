@@ -5,6 +5,8 @@
 # case, the largest excess of every word over its relative term and
 # allowances, the largest relative error of the settled covariance, and for
 # the time-error terms the largest difference per update since the edge.
+# With "R", it prints P11 against the reference at the end of a step with an
+# edge in every update, for the R values of the interface rule.
 
 import os
 import sys
@@ -67,7 +69,20 @@ RUNS = [
     for channels in (4, 8, 10)]
 
 
+def smallest_r():
+    for R in (1, 2, 16, 64):
+        channel = cases.Channel(cases.RELEASE_1V4, 8, R=R, Q1=0, Q2=0)
+        channel.update(cases.UPDATE_BUILDOUT)
+        for _ in cases.fast_reference(channel, review.SMALLEST_R_UPDATES, 0.0, 2.0 ** -48):
+            pass
+        fixed, real = cases.values(channel.fixed)["P11"], channel.real.P11
+        print("R = %-3d P11 %.4g against %.4g, %.4g times" % (R, fixed, real, fixed / real))
+
+
 def main(selected):
+    if selected == ["R"]:
+        smallest_r()
+        return 0
     status = 0
     for name, run in RUNS:
         if selected and not any(word in name for word in selected):
