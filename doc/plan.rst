@@ -365,12 +365,12 @@ and P12, and that the Q2 / 3 term is short. 5592405 is ``floor(2^24 / 3)``,
 so the product of Q2H is 1,365 fine11 LSB short for each unit of Q2H, and
 Q2[0] is dropped. The term is thus at most 350,891 fine11 LSB (0.021 P11
 LSB) below its value, at Q2 = 2^32 - 1
-(``test_q2_third_short_by_at_most_0_021_p11_lsb``). In a holdover P11 grows fastest, about
-n^3 Q2 / 3 after n steps, and the block is held as a whole when any entry
-would pass 2^47 - 1, which keeps it positive semi-definite and the gains'
-ratios sane in a holdover of any length. With Q1 and Q2 at 2^32 - 1 the hold
-comes in the 180th step of a holdover that follows 300 tracking updates, and
-in the 45th in release 1.2, whose Q2 is 2^12 coarser
+(``test_q2_third_short_by_at_most_0_021_p11_lsb``). In a holdover P11 grows
+fastest, about n^3 Q2 / 3 after n steps, and the block is held as a whole
+when any entry would pass 2^47 - 1, which keeps it positive semi-definite
+and the gains' ratios sane in a holdover of any length. With Q1 and Q2 at
+2^32 - 1 the hold comes in the 180th step of a holdover that follows 300
+tracking updates, and in the 45th in release 1.2, whose Q2 is 2^12 coarser
 (``test_block_holds_in_long_holdovers_1v4``,
 ``test_block_hold_steps_as_the_plan_counts_them``).
 
@@ -543,11 +543,12 @@ holdover length only.
 Between edges the block changes only in its steps. Each step adds P12 and
 P22 to P11 and twice P22 to P12 in stored units, so a difference of P22 left
 by an edge reaches P12 with 2n and P11 with n^2 after n steps, and the
-allowances of P11 and P12 carry B in the same way. The cases with 1 Hz
-edges are compared after every step between their edges as well as at the
-edges. A copy whose step adds P22 to P12 once
+allowances of P11 and P12 carry B in the same way. The cases with 1 Hz edges
+are compared after every step between their edges as well as at the edges. A
+copy whose step adds P22 to P12 once
 (tests/cases/estimator_1v4_step_single_p22.py) breaks the bound of P12 in
-the steps after the first edge (``test_covariance_check_fails_on_step_with_single_p22``).
+the steps after the first edge
+(``test_covariance_check_fails_on_step_with_single_p22``).
 
 B covers the first tracking updates after INIT and the first step, where
 ``P22' - K2 P12'`` cancels terms near 2^40 with K2 known to about 2^-21 of
@@ -557,12 +558,12 @@ term bounds the covariance against the reference alone. It applies from the
 every step, and to P11 and P12 of the fast cases from their 4,096th update
 to their second step. It does not apply to the noisy case, whose covariance
 leaves the reference slowly (P22 is 5.2 times the reference's at its
-20,000th edge, see the limits below). A step that leaves the Q2 terms out of
-X11 and X12 (tests/cases/estimator_1v4_step_without_q2_cross_terms.py)
-breaks the settled term of P22 in the 1 Hz case at the largest Q2, where P22
-moves 25% above the reference, and N1 formed from P11 without its fine word
-(tests/cases/estimator_1v4_n1_without_fine11.py) breaks that of P11 in the
-fast case, where P11 is 12% above the reference before the second step
+20,000th edge, as the design review gives in section 7, R2, and see the
+limits below). A step that leaves the Q2 terms out of X11 and X12
+(tests/cases/estimator_1v4_step_without_q2_cross_terms.py) breaks the
+settled term in the 1 Hz case at the largest Q2, and N1 formed from P11
+without its fine word (tests/cases/estimator_1v4_n1_without_fine11.py) breaks
+it in the fast case at the setting of the plan
 (``test_plan_cases_report_bad_arithmetic``). A copy whose P22 fine word
 keeps 24 bits (tests/cases/estimator_1v4_short_p22_fine.py) breaks the
 settled bound of d in the 1,225th edge of the noisy case
@@ -681,31 +682,37 @@ release 1.2, ``test_fast_reference_follows_float_reference_1v4``).
 With an edge in every update, P11 stops falling within a step once
 ``K1 P11`` is below one fine11 LSB, near ``sqrt(R) 2^-12`` LSB. S is formed
 from P11 without its fine word, so with R = 1 a P11 below one LSB gives
-S = 1, K1 equals P11, and the K x R row writes P11 back unchanged. At the end
-of a step with Q1 = Q2 = 0 and FW noise of one FW unit, P11 is 32,450 times
-the reference's at R = 1, 5.7 times at R = 2, 2.0 times at R = 16 and 1.19
-times at R = 64, where the reference's is 1.96 x 10^-3 LSB
-(``test_fast_reference_with_smallest_r_averages``). The interface therefore
-requires R of at least 64, an FW deviation of 2.8 x 10^-14.
+S = 1, K1 equals P11, and the K x R row writes P11 back unchanged. At the
+end of a step with Q1 = Q2 = 0 and FW noise of one FW unit, P11 is 32,450
+times the reference's at R = 1, 5.7 times at R = 2, 2.0 times at R = 16 and
+1.19 times at R = 64, where the reference's is 1.96 x 10^-3 LSB
+(``python3 tests/figures_1v4.py R``, and
+``test_fast_reference_with_smallest_r_averages`` at R = 1, 2 and 64). The
+interface therefore requires R of at least 64, an FW deviation of
+2.8 x 10^-14.
 
 Without drift noise (Q2 = 0) the covariance of a long track stops falling.
 In the noisy case run past its 20,000 edges, K1 is near 1.3 x 10^-4 and the
 K1 products of the P12 row floor to 0 once ``K1 P12`` is below one fine12
 LSB, so P12 keeps 5,931 fine12 LSB from edge 20,448 on. d's error is then
 held at about 1% of the smallest drift (1.2 x 10^-18 per second over edges
-270,000 to 300,000, against 3.6 x 10^-20 for the reference), inside the
-settled term of d. Every correction still takes ``K2 P12'`` from P22, so the
-block is indefinite from edge 113,059 and P22 is 0 from edge 120,640, after
-about 33 hours of continuous 1 Hz tracking at eight channels. K1 and K2 are
-then fixed. Any drift noise prevents this in that case. With Q2 = 1, the
-smallest nonzero value, and with Q2 = 5, which a drift noise of 10^-30 per
-second cubed gives at eight channels, P11, P12 and P22 end within 1% of the
-reference after 121,000 edges, P22 stays above 0 and the block stays
-positive semi-definite (``test_noisy_case_block_stays_positive_semidefinite``,
-which fails at Q2 = 0 as an expected failure). The fix needs a 48-bit fine
-word for P12 as for P22 (a 14th estimator word), with the row's products
-taken on it, and a correction of P22 that keeps ``P12^2 <= 4 P11 P22``. It
-costs more products and an RTL change, and is left out of release 1.4.
+270,000 to 300,000, against 3.6 x 10^-20 for the reference, as the design
+review gives in section 7, R2), inside the settled term of d. Every
+correction still takes ``K2 P12'`` from P22, so the block is indefinite from
+edge 113,059 and P22 is 0 from edge 120,640, after about 33 hours of
+continuous 1 Hz tracking at eight channels
+(``test_noisy_case_covariance_keeps_falling`` and
+``test_noisy_case_block_stays_positive_semidefinite`` at Q2 = 0, expected
+failures). K1 and K2 are then fixed. Drift noise prevents this in that case.
+With Q2 = 1, the smallest nonzero value, and with Q2 = 5, which a drift
+noise of 10^-30 per second cubed gives at eight channels, P11, P12 and P22
+end within 1% of the reference after 121,000 edges, P22 stays above 0 and
+the block stays positive semi-definite
+(``test_noisy_case_block_stays_positive_semidefinite``). The fix needs a
+48-bit fine word for P12 as for P22 (a 14th estimator word), with the row's
+products taken on it, and a correction of P22 that keeps
+``P12^2 <= 4 P11 P22``. It costs more products and an RTL change, and is
+left out of release 1.4.
 
 Release 1.2 differs from 1.4 as follows. Its covariance had no fine words,
 so with small or no process noise ``P22' - K2 P12'`` stopped falling once
@@ -1024,8 +1031,8 @@ hold on the three sums in cycles 22 to 24.
 
 A x A issues on mult0 in cycle 6, A2 is formed from it on acc1 in cycle 8
 beside the running sum X12A, and A2 * P11H issues on mult1 in cycle 10. The
-u_gains read of A2 is dropped, and Q2 is
-read in cycle 3 so that the fine sums of the step can take it from cycle 7.
+u_gains read of A2 is dropped, and Q2 is read in cycle 3 so that the fine
+sums of the step can take it from cycle 7.
 The estimator words are read in cycles 0 to 12 in the order P11, P12, P22,
 the P11 and P12 fine words, the P22 fine word, f, P02, P01, d, fine, the
 step word, p and P00, so that each is ready for its first use.
