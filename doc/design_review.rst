@@ -685,9 +685,11 @@ the 1 Hz, drift and noisy cases, and the short P22 fine word reported in the
 noisy case's edge 1,225. The floating-point K2 falls below release 1.2's step
 of 2^-37 from edge 2,517 of that case.
 
-The tests named are in tests/test_review_1v4.py. The findings are given in
-the following table, and each test named there is a strict expected failure
-unless stated otherwise.
+The tests named are in tests/test_review_1v4.py unless another file is
+given. The findings and their fixes are given in the following table. A test
+named in the Fix or Covered by column passes unless the table calls it a
+strict expected failure, except those of R7, which stay strict expected
+failures until CONFIG reads version 2.
 
 .. list-table::
    :header-rows: 1
@@ -714,17 +716,17 @@ unless stated otherwise.
        section 6.2 (37 products, 52 accumulations, 11 reads, a chain of 59
        cycles) are those of 1.2.
      - serious
-     - Proposed: a release 1.4 table that ``model.check_slots`` passes,
-       with 13 reads and writes, the 48 products, the fine words' sums and
-       carries in the chain, and the figures of section 6.2 taken from it.
-       For A2: A x A on mult1 in cycle 6, A2 on acc1 in cycle 8 beside the
-       running sum X12A, A2*P11H on mult1 in cycle 10 and Y00A on acc0 in
-       cycle 12 beside X11C, with the read of word 9 dropped. This part alone
-       passes ``model.check_slots`` on a copy of the table (38 products).
-       The checker should also count the products that the equations need.
+     - The release 1.4 slot table, model/slot_table_1v4.csv, forms A2 from A
+       (A x A on mult0 in cycle 6, A2 on acc1 in cycle 8, A2*P11H on mult1 in
+       cycle 10), reads and writes the 13 estimator words and issues the 48
+       products. ``python3 -m model.check_slots model/slot_table_1v4.csv``
+       passes it with 80 accumulations and a chain of 67 cycles, and section
+       6.2 of the specification describes it with these figures. The three
+       tests check the 1.4 table and pass, and stay strict expected failures
+       on the 1.2 table.
      - ``test_slot_table_forms_a2_from_a``,
        ``test_slot_table_moves_every_1v4_estimator_word`` and
-       ``test_slot_table_issues_every_1v4_product``
+       ``test_slot_table_issues_every_1v4_product``, each on both tables
    * - R2
      - The covariance stops falling when the noisy case runs past its
        20,000 edges. With K1 near 1.3 x 10^-4 (about 1,100 in Q0.23) the products
@@ -743,13 +745,21 @@ unless stated otherwise.
        5.4 states that the covariance and the drift gain keep falling however
        small they get and that the block stays positive semi-definite.
      - moderate
-     - Open. Proposed: a P12 row that cannot floor K1 P12' to 0 while P12
-       is above 0 (a fine word of 48 bits for P12 as for P22, with the row's
-       products taken on it), a correction of P22 that keeps
-       ``P12^2 <= 4 P11 P22``, and the noisy case run to 120,000 edges with
-       a settled bound on P11, P12 and P22 relative to the reference.
+     - Open in release 1.4. The fix needs a 48-bit P12 fine word (a 14th
+       estimator word), more products and an RTL change that the release does
+       not carry. Section 5.4 states the effect: d's error held at about 1% of
+       the smallest drift from edge 20,448, the block indefinite from edge
+       113,059 and P22 = 0 from edge 120,640, some 33 hours of continuous 1 Hz
+       tracking at eight channels without drift noise. With Q2 = 1 or Q2 = 5
+       (a drift noise of 10^-30 per second cubed) the case ends within 1% of
+       the reference after 121,000 edges, with P22 above 0 and the block
+       positive semi-definite, and the interface document, section 4.1, asks
+       for Q2 of at least 1 in long tracking. Proposed fix: a P12 fine word of
+       48 bits with the row's products taken on it, and a correction of P22
+       that keeps ``P12^2 <= 4 P11 P22``.
      - ``test_noisy_case_covariance_keeps_falling`` and
-       ``test_noisy_case_block_stays_positive_semidefinite``
+       ``test_noisy_case_block_stays_positive_semidefinite`` at Q2 = 0 (strict
+       expected failures), the latter at Q2 = 1 and 5 (pass)
    * - R3
      - The 1 Hz cases never compare p and P00 to P02 between edges, because
        their prediction-only updates run f, d and the step alone. Run in
@@ -765,12 +775,14 @@ unless stated otherwise.
        in release 1.2 with an edge in every update, and release 1.4 lowered
        B(P01) from 2^11 to 2^3 on the same cases.
      - moderate
-     - Open. Proposed: an allowance of one LSB per update for each floored
-       product (two for P02, four for P01 with ``P02 >>> 16``), or the P12
-       terms taken with its fine word, and the 1 Hz cases run with their
-       prediction-only updates in full over one interval between edges.
+     - Section 5.4 allows 4, 5 and 2 LSB per update for P00, P01 and P02, one
+       for each floored product and each product left out, within 2^15 updates
+       of an edge. The 1 Hz cases run in full for 2^15 prediction-only updates
+       after their 30th edge stay within it (P01 and P02 at most 0.71 and 0.47
+       LSB per update), and a P01 without ``A * P11L``
+       (tests/cases/estimator_1v4_p01_without_p11_low.py) breaks it.
      - ``test_time_error_terms_between_one_hertz_edges`` at four, eight and
-       ten channels
+       ten channels (pass), ``test_time_error_check_fails_without_a_product``
    * - R4
      - Section 5.4 gives the bound after every update, but the 1 Hz, drift
        and noisy cases compare the covariance at the edges only. Compared
@@ -782,11 +794,15 @@ unless stated otherwise.
        9.9 x 10^3, from the cancellation that section 5.4 names, and the
        steps carry it into P11 with n^2 and into P12 with 2n.
      - minor
-     - Proposed: allowances of ``n^2 B(P22)`` for P11 and ``2n B(P22)``
-       for P12 after n steps since the last edge, or the bound stated at
-       tracking updates and at the end of a holdover only, as measured.
-     - ``test_covariance_between_one_hertz_edges`` (1 Hz case at four
-       channels, noisy case)
+     - Section 5.4 allows ``n B(P12) + n^2 B(P22)`` for P11 and ``2n B(P22)``
+       for P12 after n steps since the last edge, and the 1 Hz, drift,
+       largest-Q2 and noisy cases are compared after every step between their
+       edges. A step that adds P22 to P12 once
+       (tests/cases/estimator_1v4_step_single_p22.py) breaks the bound after
+       the first edge.
+     - ``test_covariance_between_one_hertz_edges`` (pass),
+       ``test_covariance_check_fails_on_step_with_single_p22``, and the cases
+       of tests/test_estimator_1v4.py with 1 Hz edges
    * - R5
      - The fast case holds its bound at its one setting only (eight
        channels, 10^-9 per second, R matched to noise of 10^-12). Compared
@@ -800,10 +816,16 @@ unless stated otherwise.
        f is then nearer the true frequency than the reference's, so the
        bound fails, not the estimate.
      - minor
-     - Proposed: the fast case run at four, eight and ten channels, at both
-       drifts and at both ends of R, and B set from those runs.
-     - ``test_fast_reference_beyond_plan_setting`` (ten channels, largest
-       drift, R of 2^32 - 1)
+     - The fast case runs at four, eight and ten channels, at the smallest and
+       the largest drift, and with R matched and R = 2^32 - 1, beside the
+       specification's setting. Its bound B_fast is B with f, d and P12 raised
+       to 2^19, 2^36 and 2^22, at least twice the largest excesses
+       (2.2 x 10^5, 3.1 x 10^10 and 1.4 x 10^6), and section 5.4 gives its
+       table.
+     - ``test_fast_reference_follows_float_reference_1v4`` (13 settings) in
+       tests/test_estimator_1v4.py and
+       ``test_fast_reference_beyond_plan_setting`` (the three settings above,
+       pass)
    * - R6
      - S is formed from P11 without its fine word. With R = 1 (FW noise of
        one FW unit, 3.6 x 10^-15) and an edge in every update, a P11 below
@@ -813,10 +835,15 @@ unless stated otherwise.
        frequency where the reference's f is 0.03 from it. Neither B(f) nor
        B(P11) reports it. With R = 2 P11 follows the reference within 5%.
      - minor
-     - Proposed: S formed from P11 with its fine word, normalised from 72
-       bits as N1 is, or R of at least 2 in the interface document, section
-       4.1.
-     - ``test_fast_reference_with_smallest_r_averages``
+     - The interface document, section 4.1, requires R of at least 64 in
+       release 1.4. Run to the end of a step, the case leaves P11 at 1.19
+       times the reference's at R = 64, 2.0 times at R = 16, 5.7 at R = 2 and
+       32,450 at R = 1 (section 5.4). The case passes at R = 64, and R = 1 (S
+       = 1, so P11 stays at one LSB) and R = 2 (P11 stops near
+       ``sqrt(R) 2^-12`` within the step) stay strict expected failures below
+       the rule.
+     - ``test_fast_reference_with_smallest_r_averages`` at R = 64 (pass), and
+       at R = 1 and 2 (strict expected failures)
    * - R7
      - The interface document, section 4.1, says that software tells the
        releases apart by the version field of CONFIG, but its register map
@@ -827,9 +854,7 @@ unless stated otherwise.
        for 1.4 on release 1.2 gets 4,096 times as much and leaves A2
        unwritten, which no reset clears.
      - moderate
-     - Proposed: the register map gives version 1 for releases 1.0 to 1.3
-       and 2 for release 1.4, the model's bus returns 2 with release 1.4,
-       and the release 1.4 cases are written again.
+     - CONFIG reads version 2 from release 1.4 (interface section on CONFIG).
      - ``test_register_map_gives_release_1v4_version`` and
        ``test_release_1v4_bench_reads_version_2``
    * - R8
@@ -843,10 +868,16 @@ unless stated otherwise.
        steps of 2^15 updates in HOLD) holds the block in the 180th and 45th
        holdover steps.
      - minor
-     - Proposed: the text gives the shortfall as at most 0.021 P11 LSB and
-       counts both hold steps alike.
-     - ``test_q2_third_within_two_fine11_lsb`` and
-       ``test_block_hold_steps_as_the_plan_counts_them``
+     - Section 5.4 gives the shortfall as at most 350,891 fine11 LSB (0.021
+       P11 LSB) at Q2 = 2^32 - 1, and the hold in the 180th holdover step of
+       release 1.4 and the 45th of 1.2, both after 300 tracking updates. The
+       tests check these figures and pass. A Q2 / 3 without its low product
+       (tests/cases/estimator_1v4_third_without_low_half.py) and a step
+       without Q2 (tests/cases/estimator_1v4_step_without_q2.py) fail them.
+     - ``test_q2_third_short_by_at_most_0_021_p11_lsb``,
+       ``test_block_hold_steps_as_the_plan_counts_them``,
+       ``test_q2_third_check_fails_without_low_half`` and
+       ``test_hold_step_count_fails_on_step_without_q2``
    * - R9
      - B(P11) = 2^21 and B(P12) = 2^20 LSB exceed the covariance that every
        case settles to (P11 near 10^6 in the 1 Hz cases, 15.8 in the noisy
@@ -861,10 +892,20 @@ unless stated otherwise.
        makes K1 18% low at the end of the fast case's first step (211
        against 256).
      - moderate
-     - Proposed: a settled bound on P11, P12 and P22 relative to the
-       reference, which would also show R2 in the noisy case, and a 1 Hz
-       case at the largest Q2, with the bound's values set by measurement.
-     - ``test_plan_cases_report_bad_arithmetic`` with both bad inputs
+     - Section 5.4 adds a settled term against the reference alone: P11, P12
+       and P22 within 2^-6, 2^-5 and 2^-4 from the 100th edge of the 1 Hz,
+       drift and largest-Q2 cases, and P11 and P12 from the 4,096th update to
+       the second step of the fast cases, each at least twice the largest
+       difference measured (7.4 x 10^-3, 1.5 x 10^-2 and 2.2 x 10^-2). The
+       1 Hz case at eight channels with Q1 = 0 and Q2 = 2^32 - 1 joins the
+       cases. The step without Q2's cross terms breaks the settled term in
+       that case, and N1 without P11's fine word breaks it in the fast case at
+       the specification's setting. B(d) falls from 2^33 to 2^27 and B(P02)
+       from 2^9 to 2^3. The settled term leaves out the noisy case, whose
+       covariance leaves the reference (R2).
+     - ``test_plan_cases_report_bad_arithmetic`` with both bad inputs (pass),
+       ``test_one_hertz_reference_at_largest_q2_1v4`` in
+       tests/test_estimator_1v4.py
 
 The cases found sound are ``test_negative_offset_and_drift_hold_the_bound``
 and ``test_largest_q2_follows_a_drift_step``, which pass. Each fails on a bad
