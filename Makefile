@@ -63,7 +63,7 @@ release-rebuild: release-tree
 
 model-check:
 	$(PYTHON) -m model.check_slots
-	$(PYTHON) -m pytest -q tests
+	$(PYTHON) -m pytest -q tests --ignore=tests/test_scan_enable.py
 
 # Every run of the release's case folder, the runs that sign-off's list of
 # twelve leaves out among them (slow_drift)
@@ -100,7 +100,9 @@ $(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%: $(FORMAL_RTL)/done
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/eco_function
 
-test: model-check bench mutant-proofs signoff-function
+# The scan enable check needs the placed netlist, so make test runs the
+# flow to placement.
+test: model-check bench mutant-proofs signoff-function scan-enable
 
 # ------------------------------------------------------------------------------
 # Continuous integration: function, flow to placement, equivalence, early

@@ -200,7 +200,9 @@ if {[llength $lockups]} {
 # scan_en, which case analysis holds at 0 here. The kit checks SCD hold with
 # no condition on SCE, and repairing those checks at this mode's hold margin
 # put 650 delay cells on the chains (run 041). Before the scan swap there is
-# no scan flop.
+# no scan flop. scripts/check_scan_enable.py proves the SCE part on the placed
+# netlist (make test) and on the routed one (make signoff): every SCE reaches
+# scan_en through buffers and inverter pairs alone.
 set scan_flops [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*" *]
 if {[llength $scan_flops]} {
     set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == SCD"]

@@ -158,6 +158,14 @@ check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 	    --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(PLACED_DEF)
 
+# Every SCE pin on scan_en, on which the func SDC's hold exception at the
+# SCD pins rests, then the check on its bad inputs.
+.PHONY: scan-enable measure-scan-enable
+
+scan-enable: $(FLOW_DIR)/3_place.v
+	python3 scripts/check_scan_enable.py $<
+	SCAN_ENABLE_NETLIST=$< python3 -m pytest -q tests/test_scan_enable.py
+
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(EARLY_OUT)
 
@@ -174,7 +182,8 @@ $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 
 # Each measurement is a target of its own, so that make -k runs the others
 # after a miss.
-measure: measure-timing measure-schedule measure-utilization measure-power measure-placement
+measure: measure-timing measure-schedule measure-utilization measure-power measure-placement \
+         measure-scan-enable
 
 measure-timing: $(FINAL_REPORTS)
 	python3 scripts/compare_timing.py --flow $(FLOW_DIR) --signoff $(SIGNOFF_OUT) --corners $(REPORT_CORNERS)
@@ -187,6 +196,9 @@ measure-schedule: $(FINAL_DEF) $(FINAL_REPORTS) $(CTS_OFFSETS)
 	python3 scripts/check_schedule.py --schedule $(SCHEDULE) --def $(FINAL_DEF) --insertion-limit $(INSERTION_LIMIT) \
 	    $(foreach corner,$(REPORT_CORNERS),--spef $(corner)=$(FLOW_DIR)/parasitics/final_$(corner)/$(corner).spef \
 	        --derived $(corner)=$(FLOW_DIR)/4_cts_offsets_$(corner).csv)
+
+measure-scan-enable: $(FLOW_DIR)/6_final.v
+	python3 scripts/check_scan_enable.py $<
 
 measure-utilization: $(FINAL_DEF) $(VIEWS_DIR)/done
 	python3 scripts/check_utilization.py --settings flow/settings.tcl --def $(FINAL_DEF) \
@@ -212,7 +224,7 @@ signoff-layout: gds views timing offsets schedule-slack
 .NOTPARALLEL: signoff-steps
 
 signoff-steps: signoff-run view-check measure-timing measure-schedule measure-utilization measure-power \
-               measure-placement scan-sim x-sim
+               measure-placement measure-scan-enable scan-sim x-sim
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)

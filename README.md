@@ -359,7 +359,7 @@ The make targets are given in the following table.
 
 | target | runs |
 |---|---|
-| `make test` | the model's checks, the mutant proofs and sign-off's lock, design, bench, mutant and coverage checks on `rtl/` |
+| `make test` | the model's checks, the mutant proofs and sign-off's lock, design, bench, mutant and coverage checks on `rtl/`, then the flow to placement and the scan enable check on the placed netlist with its bad inputs |
 | `make place`, `make cts`, `make route`, `make eco`, `make gds`, `make views` | a stage of the current release, after the 1.0 floorplan that it starts from |
 | `make check-floorplan`, `make equivalence`, `make early` | the floorplan check, the equivalence check of the placed netlist against `rtl/` and the early sign-off on the placed layout |
 | `make signoff` | every stage, `signoff run` on `signoff/troyes_dpll_eco.toml` (recorded), the project's measurements, scan and reset simulations |
