@@ -7,3 +7,9 @@
 # on long nets. A higher price of period lets it size those up; the setting
 # is stored in the database, so the later stages keep it.
 set_opt_config -area_per_period 20 -effort high
+
+# laypnr's hold repair also pads ends that already meet the margin. In scan
+# shift, round one of the ECO found two ends under 0.05 ns and added 269
+# cells on 172 ends that met it by up to 0.12 ns (run 048). Shift hold
+# repair mends the misses alone.
+set shift_hold_options {-hold_missed_only}
