@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/corners.tcl
+source tools/eco_repair.tcl
 
 read_db $flow_dir/5_route.odb
 source flow/parasitics.tcl
@@ -305,11 +306,13 @@ write_state $report "func, repaired"
 # Shift hold repair
 # ------------------------------------------------------------------------------
 
-# Shift has 40 ns of setup everywhere, so no cell gets smaller here.
+# Shift has 40 ns of setup everywhere, so no cell gets smaller here. The
+# repair mends only the ends under the margin: left to pad those that met it,
+# round one put 269 cells on 172 ends to cure two (run 048).
 read_sdc -mode scan_shift $shift_sdc
 set_mode scan_shift
 write_state $report "scan_shift, routed"
-repair_timing -hold -hold_margin $shift_hold_margin -skip_size_down
+repair_timing -hold -hold_margin $shift_hold_margin -skip_size_down {*}$shift_hold_options
 write_state $report "scan_shift, repaired"
 
 # ------------------------------------------------------------------------------
