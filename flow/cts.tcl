@@ -798,6 +798,136 @@ source flow/scan_order.tcl
 detailed_placement
 
 # ------------------------------------------------------------------------------
+# Late gated banks
+# ------------------------------------------------------------------------------
+
+# A clock gate at the far end of a long branch hangs on a leaf of the root
+# tree and drives a bank tree of its own, so its registers come last. In
+# run 045 the bank of u_synth_port.g_last_word[7], 1.2 mm from the sys_clk
+# pin, set the insertion at 2.504 ns at slow, over release 1.3's 2.5 ns.
+# While the latest sys_clk register stands behind a gate and is later than
+# the target, that gate takes its clock from the net one level up the tree.
+# The net must have room for one more load, and the leaf must keep another.
+# The gate stays, or moves beside that net's driver or halfway there,
+# whichever brings the latest register of sys_clk earliest: beside the
+# driver the net's other loads see little more wire, but the gate then
+# drives the way to its bank. A move that brings no register earlier is
+# taken back. The target is on estimated wires, which read 2.507 ns where
+# the routed layout read 2.504 (run 045).
+set lift_target 2.450   ;# ns, slow corner
+set lifts       8
+
+proc latest_register {clock skipped} {
+    set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
+    set latest ""
+    set latest_arrival -1.0
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        set name [get_full_name $pin]
+        set arrival [pin_arrival $name]
+        if {$arrival eq "" || $name in $skipped} {
+            continue
+        }
+        if {$arrival > $half} {
+            set arrival [expr {$arrival - $half}]
+        }
+        if {$arrival > $latest_arrival} {
+            set latest $name
+            set latest_arrival $arrival
+        }
+    }
+    return [list $latest $latest_arrival]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# First clock gate up the tree from a register's clock pin, through buffers
+proc gate_of {pin} {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    while {1} {
+        set driver [driver_of [$iterm getNet]]
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_slgcp_* $master]} {
+            return $driver
+        }
+        if {![string match sg13g2_buf_* $master]} {
+            return ""
+        }
+        set iterm [$driver findITerm A]
+    }
+}
+
+proc input_count {net} {
+    return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+}
+
+for {set lift 0} {$lift < $lifts} {incr lift} {
+    estimate_parasitics -placement
+    lassign [latest_register sys_clk $scheduled_names] pin before
+    if {$before <= $lift_target} {
+        break
+    }
+    set gate [gate_of $pin]
+    if {$gate eq ""} {
+        puts [format "lift: %s at %.3f ns stands behind no gate" $pin $before]
+        break
+    }
+    set input [$gate findITerm CLK]
+    set net   [$input getNet]
+    set leaf  [driver_of $net]
+    if {$leaf eq "" || ![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+        puts "lift: [$gate getName] stands right behind the root"
+        break
+    }
+    set parent [[$leaf findITerm A] getNet]
+    if {[input_count $parent] >= $cts_cluster_size || [input_count $net] < 2} {
+        puts "lift: [$gate getName] cannot leave [$net getName] for [$parent getName]"
+        break
+    }
+
+    lassign [$gate getLocation] gate_x gate_y
+    lassign [[driver_of $parent] getLocation] driver_x driver_y
+    set places [list [list $gate_x $gate_y] [list $driver_x $driver_y] \
+        [list [expr {($gate_x + $driver_x) / 2}] [expr {($gate_y + $driver_y) / 2}]]]
+    $input disconnect
+    $input connect $parent
+    set best ""
+    set best_arrival $before
+    foreach place $places {
+        $gate setLocation {*}$place
+        estimate_parasitics -placement
+        lassign [latest_register sys_clk $scheduled_names] latest after
+        if {$after < $best_arrival} {
+            set best $place
+            set best_arrival $after
+        }
+    }
+    if {$best eq ""} {
+        $input disconnect
+        $input connect $net
+        $gate setLocation $gate_x $gate_y
+        puts "lift: [$gate getName] stays on [$net getName], since no place brings the latest register earlier"
+        break
+    }
+    $gate setLocation {*}$best
+    puts [format "lift: %s from %s to %s at (%.1f, %.1f) um, latest register from %.3f to %.3f ns" \
+        [$gate getName] [$net getName] [$parent getName] \
+        [expr {double([lindex $best 0]) / $dbu}] [expr {double([lindex $best 1]) / $dbu}] $before $best_arrival]
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "lift: latest sys_clk register %s at %.3f ns" {*}[latest_register sys_clk $scheduled_names]]
+
+# ------------------------------------------------------------------------------
 # Repair after the tree
 # ------------------------------------------------------------------------------
 
