@@ -4,9 +4,9 @@
 
 source flow/settings.tcl
 source flow/corners.tcl
-source tools/eco_repair.tcl
 
 read_db $flow_dir/5_route.odb
+source tools/eco_repair.tcl
 source flow/parasitics.tcl
 set block [ord::get_db_block]
 set report $flow_dir/6_eco.txt
