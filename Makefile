@@ -18,7 +18,7 @@ all: place
 
 # Commit of every release and the layout folder that its own make builds.
 # rtl/ holds the release being made; an earlier release is rebuilt from its
-# commit in build/releases/<1v0|1v1|1v2|1v3>/.
+# commit in build/releases/<1v0|1v1|1v2|1v3|1v4>/.
 COMMIT_1.0 := 8f4252039c0d332059e4c0f9b309fb6b77a0319a
 COMMIT_1.1 := 07bf3e4fd3cd9c470dac5d194cd78a799bc1ec7f
 COMMIT_1.2 := 03f14b4bcb3daa2aac43d62eca5f56aefcabef75
@@ -28,8 +28,9 @@ LAYOUT_1.0 := build/troyes_dpll
 LAYOUT_1.1 := build/troyes_dpll_eco
 LAYOUT_1.2 := build/troyes_dpll_eco
 LAYOUT_1.3 := build/troyes_dpll_eco
+LAYOUT_1.4 := build/troyes_dpll_eco
 
-RELEASE      ?= 1.3
+RELEASE      ?= 1.4
 RELEASE_TREE  = build/releases/$(subst .,v,$(RELEASE))
 
 # A release tree's make reads its own settings, so the paths that flow.mk
@@ -67,9 +68,9 @@ model-check:
 	$(PYTHON) -m pytest -q tests --ignore=tests/test_scan_enable.py
 
 # Every run of the release's case folder, the runs that sign-off's list of
-# twelve leaves out among them (slow_drift)
+# twelve leaves out among them (slow_drift, slow_drift_noise, gains_pair)
 bench:
-	CASES=tests/cases/release_1v2/ tb/run_bench.sh
+	CASES=tests/cases/release_1v4/ tb/run_bench.sh
 
 # Written clock gates fed the inverted clock, one RTL copy each, which the
 # bench's gate edge check must fail

@@ -688,8 +688,7 @@ of 2^-37 from edge 2,517 of that case.
 The tests named are in tests/test_review_1v4.py unless another file is
 given. The findings and their fixes are given in the following table. A test
 named in the Fix or Covered by column passes unless the table calls it a
-strict expected failure, except those of R7, which stay strict expected
-failures until CONFIG reads version 2.
+strict expected failure.
 
 .. list-table::
    :header-rows: 1
@@ -854,7 +853,9 @@ failures until CONFIG reads version 2.
        for 1.4 on release 1.2 gets 4,096 times as much and leaves A2
        unwritten, which no reset clears.
      - moderate
-     - CONFIG reads version 2 from release 1.4 (interface section on CONFIG).
+     - CONFIG reads version 2 from release 1.4, and the interface document
+       gives the version of every release (section 4.2). The bench run
+       ``registers`` of release 1.4 reads it twice.
      - ``test_register_map_gives_release_1v4_version`` and
        ``test_release_1v4_bench_reads_version_2``
    * - R8

@@ -1,11 +1,11 @@
 # ------------------------------------------------------------------------------
-# troyes_dpll_eco.toml - sign-off configuration of release 1.3
+# troyes_dpll_eco.toml - sign-off configuration of release 1.4
 # ------------------------------------------------------------------------------
 
 # A name of its own for each release, so that the recorded figures and the
 # open items of two releases never share a row.
 include  = "signoff/troyes_dpll.limits.toml"
-name     = "troyes_dpll_1v3"
+name     = "troyes_dpll_1v4"
 design   = "design.json"
 patience = 3
 
@@ -28,18 +28,22 @@ gds   = "$layout.gds"
 [frozen]
 start  = "build/releases/1v0/build/troyes_dpll/1_floorplan.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "releases 1.1 to 1.3 keep the chip's view of release 1.0: its ports, pin shapes and order, die and core"
+reason = "releases 1.1 to 1.4 keep the chip's view of release 1.0: its ports, pin shapes and order, die and core"
 
 # ------------------------------------------------------------------------------
 # Bench runs beyond the twelve of design.json
 # ------------------------------------------------------------------------------
 
 # slow_drift holds a reference with an edge every 40 frames at the largest
-# Q2 and a drifting reference through a holdover, the cases of release 1.2.
+# Q2 and a drifting reference through a holdover. slow_drift_noise tracks a
+# drifting reference with phase noise through covariance steps, and
+# gains_pair writes A around the channel's own slot, in LOCK and in HOLD.
 [[extra_bench]]
 top      = "troyes_dpll_tb"
 files    = ["tb/troyes_dpll_tb.sv"]
-plusargs = ["+test=slow_drift +cases=tests/cases/release_1v2/"]
+plusargs = ["+test=slow_drift +cases=tests/cases/release_1v4/",
+            "+test=slow_drift_noise +cases=tests/cases/release_1v4/",
+            "+test=gains_pair +cases=tests/cases/release_1v4/"]
 
 # ------------------------------------------------------------------------------
 # Decks

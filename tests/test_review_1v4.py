@@ -314,13 +314,14 @@ def register_row(address):
     return " ".join(" ".join(row).split())
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError, reason=FAULT_VERSION)
 def test_register_map_gives_release_1v4_version():
     row = register_row("0x0004")
-    assert re.search(r"\b2\b[^.]*1\.4", row), row
+    assert "version" in row, row
+    versions = dict(re.findall(r"^(1\.\d)\s+(\d+)\s*$", open(INTERFACE).read(), re.M))
+    assert versions.get("1.4") == "2", versions
+    assert all(versions.get(release) == "1" for release in ("1.0", "1.1", "1.2", "1.3")), versions
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError, reason=FAULT_VERSION)
 def test_release_1v4_bench_reads_version_2():
     words = open(REGISTERS_1V4).read().splitlines()
     at = next(index for index, line in enumerate(words) if line.startswith("// read 0x0004"))
