@@ -109,7 +109,7 @@ signoff-function:
 
 # The scan enable check needs the placed netlist, so make test runs the
 # flow to placement.
-test: model-check bench mutant-proofs signoff-function scan-enable
+test: model-check bench bench-gate-edge mutant-proofs signoff-function scan-enable
 
 # ------------------------------------------------------------------------------
 # Continuous integration: function, flow to placement, equivalence, early

@@ -16,8 +16,11 @@ module gate_edge_check (
 
   localparam int SYS_ROOT = 16;
 
-  int    root = -1;
-  string name;
+  // Roots that every rise so far has matched: bits 0 to 15 are ref_clk[n]
+  // and bit 16 is sys_clk. Several bench clocks can rise at one instant, so
+  // the root is narrowed rise by rise rather than taken from the first.
+  logic [SYS_ROOT:0] roots = '1;
+  string             name;
 
   // instance path of the cell, without this checker's own name
   initial begin
@@ -25,45 +28,44 @@ module gate_edge_check (
     name = name.substr(0, name.len() - 19);
   end
 
-  function automatic int reference_now(input longint now);
+  function automatic logic [SYS_ROOT:0] rising_now(input longint now);
+    logic [SYS_ROOT:0] rising;
     for (int n = 0; n < 16; n++)
-      if (troyes_dpll_tb.ref_rise_ps[n] == now)
-        return n;
-    return -1;
+      rising[n] = troyes_dpll_tb.ref_rise_ps[n] == now;
+    rising[SYS_ROOT] = troyes_dpll_tb.sys_rise_ps == now;
+    return rising;
+  endfunction
+
+  function automatic string root_names(input logic [SYS_ROOT:0] mask);
+    string names;
+    if (mask == '1)
+      return "every root clock";
+    names = "";
+    for (int n = 0; n <= SYS_ROOT; n++)
+      if (mask[n])
+        names = {names, names.len() > 0 ? " " : "", n == SYS_ROOT ? "sys_clk" : $sformatf("ref_clk[%0d]", n)};
+    return names.len() > 0 ? names : "no root clock";
   endfunction
 
   always @(posedge gclk) begin
-    longint now;
-    bit     sys_now;
-    bit     scan_now;
-    int     reference;
-    bit     on_time;
+    longint            now;
+    logic [SYS_ROOT:0] rising;
+    logic [SYS_ROOT:0] previous;
 
-    now       = $time;
-    sys_now   = troyes_dpll_tb.sys_rise_ps == now;
-    scan_now  = troyes_dpll_tb.scan_rise_ps == now;
-    reference = reference_now(now);
+    now    = $time;
+    rising = rising_now(now);
+    previous = roots;
 
-    // Root from the first rise in functional mode. In test mode scan_clk
-    // drives every root and rises with sys_clk, and a reference root's
-    // clock mux may pass a rising edge as test_mode moves.
-    if (root < 0 && !troyes_dpll_tb.test_mode)
-      root = reference >= 0 ? reference : sys_now ? SYS_ROOT : -1;
-    if (scan_now)
-      on_time = 1'b1;
-    else if (root == SYS_ROOT)
-      on_time = sys_now;
-    else if (root >= 0)
-      on_time = reference == root || troyes_dpll_tb.test_change_ps == now;
-    else
-      on_time = 1'b0;
-
-    if (!on_time && troyes_dpll_tb.cycle >= 2 && !troyes_dpll_tb.finished) begin
-      troyes_dpll_tb.fail($sformatf("gated clock of %s rises at %0d ps, off the edges of %s",
-                                    name, now,
-                                    root == SYS_ROOT ? "sys_clk"
-                                    : root >= 0 ? $sformatf("ref_clk[%0d]", root)
-                                    : "every root clock"));
+    // In test mode scan_clk drives every root and rises with sys_clk, and a
+    // reference root's clock mux may pass a rising edge as test_mode moves.
+    if (troyes_dpll_tb.scan_rise_ps != now && troyes_dpll_tb.test_change_ps != now
+        && !troyes_dpll_tb.test_mode) begin
+      roots = roots & rising;
+      if (roots == '0 && troyes_dpll_tb.cycle >= 2 && !troyes_dpll_tb.finished)
+        troyes_dpll_tb.fail($sformatf("gated clock of %s rises at %0d ps, off the edges of %s",
+                                      name, now, root_names(previous)));
+      if (roots == '0)
+        roots = previous;
     end
   end
 
