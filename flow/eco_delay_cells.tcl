@@ -81,15 +81,23 @@ write_state $report "func, delay cells stepped down ([dict size $stepped_cells] 
 # setup than it had before this round.
 read_sdc -mode scan_shift $shift_sdc
 set_mode scan_shift
+# A cell on a path that shift does not time (a reference domain's data, say)
+# has no slack there and keeps the size that func chose.
 dict for {name master} $stepped_cells {
     set output [get_pins $name/X]
     set size [lsearch $delay_sizes [get_property [get_cells $name] ref_name]]
-    while {[through_slack $output min] < $hold_margin && $size > [lsearch $delay_sizes $master]} {
+    set slack [through_slack $output min]
+    while {$slack ne "" && $slack < $hold_margin && $size > [lsearch $delay_sizes $master]} {
         incr size -1
         replace_cell [get_cells $name] [get_lib_cells */[lindex $delay_sizes $size]]
+        set slack [through_slack $output min]
     }
-    puts [format "delay cell %-16s %s in scan shift, hold %+.3f ns" $name \
-        [lindex $delay_sizes $size] [through_slack $output min]]
+    if {$slack eq ""} {
+        set slack "untimed"
+    } else {
+        set slack [format "%+.3f ns" $slack]
+    }
+    puts [format "delay cell %-16s %s in scan shift, hold %s" $name [lindex $delay_sizes $size] $slack]
 }
 write_state $report "scan_shift, after the delay cells"
 
