@@ -809,13 +809,17 @@ detailed_placement
 # the target, that gate takes its clock from the net one level up the tree.
 # The net must have room for one more load, and the leaf must keep another.
 # The gate stays, or moves beside that net's driver or halfway there,
-# whichever brings the latest register of sys_clk earliest: beside the
+# whichever leaves the latest register of sys_clk earliest: beside the
 # driver the net's other loads see little more wire, but the gate then
-# drives the way to its bank. A move that brings no register earlier is
-# taken back. The target is on estimated wires, which read 2.507 ns where
-# the routed layout read 2.504 (run 045).
-set lift_target 2.450   ;# ns, slow corner
-set lifts       8
+# drives the way to its bank. Several banks at the far end of the tree lie
+# within a few ps, and a move loads the net above, so a move may leave
+# another register up to the tolerance later than the latest before it.
+# The moves after the earliest latest register are taken back at the end.
+# The first trial moved one gate and the routed insertion read 2.516 ns, on
+# other banks that had been 2.496 ns late on estimated wires (run 048).
+set lift_target    2.400   ;# ns, slow corner
+set lift_tolerance 0.010
+set lifts          16
 
 proc latest_register {clock skipped} {
     set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
@@ -870,17 +874,19 @@ proc input_count {net} {
     return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
 }
 
-for {set lift 0} {$lift < $lifts} {incr lift} {
-    estimate_parasitics -placement
-    lassign [latest_register sys_clk $scheduled_names] pin before
-    if {$before <= $lift_target} {
-        break
-    }
+set lifted {}
+set moves {}
+estimate_parasitics -placement
+lassign [latest_register sys_clk $scheduled_names] pin before
+set best_latest $before
+set best_moves  0
+for {set lift 0} {$lift < $lifts && $before > $lift_target} {incr lift} {
     set gate [gate_of $pin]
-    if {$gate eq ""} {
-        puts [format "lift: %s at %.3f ns stands behind no gate" $pin $before]
+    if {$gate eq "" || $gate in $lifted} {
+        puts [format "lift: %s at %.3f ns has no gate left to move" $pin $before]
         break
     }
+    lappend lifted $gate
     set input [$gate findITerm CLK]
     set net   [$input getNet]
     set leaf  [driver_of $net]
@@ -901,13 +907,14 @@ for {set lift 0} {$lift < $lifts} {incr lift} {
     $input disconnect
     $input connect $parent
     set best ""
-    set best_arrival $before
+    set best_arrival [expr {$before + $lift_tolerance}]
     foreach place $places {
         $gate setLocation {*}$place
         estimate_parasitics -placement
         lassign [latest_register sys_clk $scheduled_names] latest after
-        if {$after < $best_arrival} {
-            set best $place
+        set own [pin_arrival $pin]
+        if {$after < $best_arrival && $own < $before} {
+            set best [list $place $latest $after $own]
             set best_arrival $after
         }
     }
@@ -915,13 +922,29 @@ for {set lift 0} {$lift < $lifts} {incr lift} {
         $input disconnect
         $input connect $net
         $gate setLocation $gate_x $gate_y
-        puts "lift: [$gate getName] stays on [$net getName], since no place brings the latest register earlier"
+        puts "lift: [$gate getName] stays on [$net getName], since no place brings its bank earlier"
         break
     }
-    $gate setLocation {*}$best
-    puts [format "lift: %s from %s to %s at (%.1f, %.1f) um, latest register from %.3f to %.3f ns" \
+    lassign $best place latest after own
+    $gate setLocation {*}$place
+    lappend moves [list $gate $net $gate_x $gate_y]
+    puts [format "lift: %s from %s to %s at (%.1f, %.1f) um, its bank from %.3f to %.3f ns, latest register %.3f ns" \
         [$gate getName] [$net getName] [$parent getName] \
-        [expr {double([lindex $best 0]) / $dbu}] [expr {double([lindex $best 1]) / $dbu}] $before $best_arrival]
+        [expr {double([lindex $place 0]) / $dbu}] [expr {double([lindex $place 1]) / $dbu}] $before $own $after]
+    set pin    $latest
+    set before $after
+    if {$after < $best_latest} {
+        set best_latest $after
+        set best_moves  [llength $moves]
+    }
+}
+foreach move [lreverse [lrange $moves $best_moves end]] {
+    lassign $move gate net gate_x gate_y
+    set input [$gate findITerm CLK]
+    $input disconnect
+    $input connect $net
+    $gate setLocation $gate_x $gate_y
+    puts "lift: [$gate getName] back on [$net getName]"
 }
 detailed_placement
 estimate_parasitics -placement
