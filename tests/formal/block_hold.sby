@@ -2,12 +2,12 @@
 # block_hold.sby - proof of the (f, d) block hold decision
 # ------------------------------------------------------------------------------
 # No bench run reaches the hold, so the decision is proved instead. The check
-# forms X11, X12 and X22 from the P11, P12, P22, Q1 and Q2 that the step sums
-# read, and every write that waits for the step must open exactly when the
-# step is due and all three lie within 2^47 - 1. The memories are black
-# boxes, so the words take every value. The two products of Q2 / 3 are taken
-# from the multipliers as they reach acc0, since a proof of them against
-# Q2 * 5592405 did not finish. Task x12_open takes an X12 of -2^47 as within
+# forms X11, X12 and X22 from the P11, P12, P22, fine words, Q1 and Q2 that
+# the step sums read, and every write that waits for the step, the step's
+# fine words among them, must open exactly when the step is due and all
+# three words lie within 2^47 - 1. The memories are black boxes, so the words
+# take every value. The two products of Q2 / 3 are taken as they reach the
+# accumulators, since a proof of them against Q2 * 5592405 did not finish. Task x12_open takes an X12 of -2^47 as within
 # range, which the design holds, and must fail.
 
 [tasks]
@@ -15,16 +15,21 @@ rule
 x12_open
 
 [options]
-mode prove
+rule: mode prove
+x12_open: mode bmc
 timeout 1800
 rule: expect pass
 x12_open: expect fail
 rule: depth 16
-x12_open: depth 24
+x12_open: depth 32
+x12_open: skip 20
 
 # pdr had not closed the proof of the running sums after seven minutes.
-# With each sum asserted as it lands, induction closes after 11 cycles. The
-# bad input fails 19 cycles after the reset.
+# Each sum is asserted from the cycle it lands until its last reader, so
+# that induction closes within 16 cycles. The bad input needs only the base
+# case, which reaches the step writes of rows 24 to 26 from the reset, and
+# it fails 25 cycles after the reset. Its first 20 cycles are not checked,
+# since no step write comes earlier.
 [engines]
 smtbmc yices
 
@@ -48,6 +53,11 @@ cutpoint -blackbox
 
 # Channel status banks run on gated clocks, so their registers are cut too.
 cutpoint w:u_sequencer.g_status*.mode_bits w:u_sequencer.g_status*.input_bits w:u_sequencer.g_status*.valid_bit w:u_sequencer.g_status*.second_bit w:u_sequencer.g_status*.alarm_bit
+
+# The products are cut too, since the check takes the two products of Q2 / 3
+# as they reach the accumulators and no other product enters the step sums.
+# With the multipliers in, the induction had not finished after 18 minutes.
+cutpoint w:u_datapath.mul0_product w:u_datapath.mul1_product
 
 # An x that techmap leaves, such as a shift out of range, may take any value.
 memory_map

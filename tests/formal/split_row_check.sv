@@ -67,9 +67,9 @@ module split_row_check #(
   logic split_read;
   logic raw_read;
 
-  function automatic logic split_operand_b(input logic [9:0] ctl);
-    split_operand_b = ctl[0] && (ctl[9:5] == troyes_dpll.u_datapath.MB_SPLIT_HIGH
-                                 || ctl[9:5] == troyes_dpll.u_datapath.MB_SPLIT_LOW);
+  function automatic logic split_operand_b(input logic [10:0] ctl);
+    split_operand_b = ctl[0] && (ctl[10:6] == troyes_dpll.u_datapath.MB_SPLIT_HIGH
+                                 || ctl[10:6] == troyes_dpll.u_datapath.MB_SPLIT_LOW);
   endfunction
 
   assign split_read = split_operand_b(troyes_dpll.u_datapath.mul0_ctl)

@@ -49,6 +49,10 @@ module track_update_check #(
                         && troyes_dpll.u_sequencer.ctl_row == 7'd16;
   assign estimator_read = troyes_dpll.u_datapath.est_store[4]
                           || troyes_dpll.u_datapath.fine_check == troyes_dpll.u_datapath.FC_TRACK
+                          || troyes_dpll.u_datapath.fine_check == troyes_dpll.u_datapath.FC_NEW_22
+                          || troyes_dpll.u_datapath.fine_check == troyes_dpll.u_datapath.FC_NEW_D
+                          || troyes_dpll.u_datapath.fine_check == troyes_dpll.u_datapath.FC_NEW_11
+                          || troyes_dpll.u_datapath.fine_check == troyes_dpll.u_datapath.FC_NEW_12
                           || troyes_dpll.u_datapath.step_advance;
 
   always_comb begin
