@@ -67,9 +67,9 @@ model-check:
 	$(PYTHON) -m pytest -q tests
 
 # Every run of the release's case folder, the runs that sign-off's list of
-# twelve leaves out among them (slow_drift)
+# twelve leaves out among them (slow_drift, slow_drift_noise, gains_pair)
 bench:
-	CASES=tests/cases/release_1v2/ tb/run_bench.sh
+	CASES=tests/cases/release_1v4/ tb/run_bench.sh
 
 # Written clock gates fed the inverted clock, one RTL copy each, which the
 # bench's gate edge check must fail
