@@ -251,6 +251,8 @@ their enables
 The difference reaches the AXI read data, which reads the captures and the
 cfg_clk registers; it was not traced to a cause in this run. The change is
 kept in ``/var/cache/troyes_dpll/cg13/rtl_stage2.diff`` and stays open.
+The trial changes of this run, both diffs in ``/var/cache/troyes_dpll/cg13``
+among them, were not kept, and run 047 writes the gates again.
 
 6 Counts before and after
 =========================
