@@ -516,13 +516,19 @@ The findings and their fixes are given in the following table. The release
        workload, where gates that close once their bank is cleared would
        save about 4.4 mW.
      - serious
-     - Open. Measured: the 16 reference output gates pass 57.4% of the
-       cycles of sys_clk (18.8% to 100% by input), and a flop behind them
-       draws 3.33 uW against 0.29 uW behind the other gates and
-       4.90 uW without a gate. An enable that closes the gate once a
-       disabled bank is cleared is an RTL change for a later release,
-       listed in ``signoff/pending`` (``clock_gating_reference_enable``).
-     - ``make measure-gates`` (``scripts/gate_duty.py``), run 045
+     - Measured on release 1.3: the 16 reference output gates pass 57.4%
+       of the cycles of sys_clk (18.8% to 100% by input), and a flop
+       behind them draws 3.33 uW against 0.29 uW behind the other gates
+       and 4.90 uW without a gate. Fixed in release 1.4 (commit 488b423):
+       a disabled unit's gate opens only while its outputs are not zero,
+       so each bank is cleared once. The gates pass 3.5% of the cycles
+       of the workload in RTL simulation (0.0% to 12.0% by input), and the
+       RTL is proved equal to release 1.3. About 3.2 mW saved at the flops,
+       an estimate (plan section 14.5).
+     - ``make measure-gates`` (``scripts/gate_duty.py``), run 045; ``make
+       measure-reference-gates`` (``scripts/reference_gate_duty.py``,
+       ``tests/test_reference_gate_duty.py``) and ``make rtl-equivalence
+       RTL_GOLDEN=7f8f3ea``, run 047
    * - P2
      - Plan section 14.3 gives no figure for the gating of the 1,649 flops
        behind the 30 written gates, and the release sign-off cannot isolate
@@ -625,11 +631,22 @@ The findings and their fixes are given in the following table. The release
        monitor's memory address) were left ungated by choice. About 2.8 mW
        of clock power is at stake.
      - moderate
-     - Open. The written gates of these banks are not in the release, and
-       plan section 11.1 names the failing case. Listed in
+     - Partly fixed in release 1.4. The read captures, the gains read data
+       and the staged words (152 flops, commit f3d912d) and each reference
+       domain's ratio and held code and count (608 flops, commit d680f1b)
+       stand behind written gates proved equal to release 1.3. The
+       difference of run 040 comes from the clear that a gate on a cleared
+       bank holds in its enable. The gate passes the edge at which the
+       clear ends, where the gated register loaded and release 1.3's held,
+       and the proof's model lets that edge count after the clear. The
+       design releases the clear away from a counting edge, so this is an
+       artefact of the proof, and keeping each load condition inside the
+       gated block removes it. With that form the reference domains prove
+       equal, but for the cfg_clk register file and the AXI slave (677
+       flops) no relation is found (exit 2), so they stay ungated. Listed in
        ``signoff/pending`` (``clock_gating_unproved_banks``).
-     - Not covered. The gates of run 040 section 5 are outside the
-       repository.
+     - ``make rtl-equivalence RTL_GOLDEN=7f8f3ea`` and the trials in
+       ``runs/047/``, run 047
    * - P10
      - The requirement gives release 1.2's clock share as 31.0 mW, the tree,
        test clock muxes and gates of the class table, while the plan quotes

@@ -1036,37 +1036,46 @@ doc/schedule.rst.
 11.1 Gated and ungated banks
 ----------------------------
 
-In release 1.3, 4,837 of the 8,220 flops stand behind 390 clock gates, all
-on sys_clk (release 1.2: 3,188 behind 360; run 040, counted by
+In release 1.4, 5,597 of the 8,220 flops stand behind 426 clock gates,
+4,989 of them on sys_clk and 608 on the reference clocks (release 1.3: 4,837
+behind 390, all on sys_clk; runs 040 and 047, counted by
 ``scripts/clock_gating.py``). Synthesis infers 344 gates on 2,732 flops. The
-RTL writes 46 gates: the 16 of the sequencer's status words and the
-synthesizer port's last words, and 30 on the banks whose enables read the
-sys_clk reset, which passes the reset synchronizer's test bypass and so
-reads the ports ``test_mode`` and ``rst_n``: the reference timestamps and
-counts, the frequency monitor's turn-cycle, product, count and deviation
-registers, the sequencer's slot samples and gains port, the synthesizer
-word and channel, and the datapath's edge difference. Synthesis infers no
-gate for an enable that reads a port behind the test clock mux, and the
-bypass stays, since it makes the reset act at once in test mode (section
-7.3). A written gate's enable is the bank's load condition or its reset,
-and it drives up to 96 flops, with a tree behind it.
+RTL writes 82 gates. Sixteen are those of the sequencer's status words and
+the synthesizer port's last words. Thirty are on the banks whose enables
+read the sys_clk reset, which passes the reset synchronizer's test bypass
+and so reads the ports ``test_mode`` and ``rst_n``: the reference timestamps
+and counts, the frequency monitor's turn-cycle, product, count and
+deviation registers, the sequencer's slot samples and gains port, the
+synthesizer word and channel, and the datapath's edge difference. Four are
+on the register file's sys_clk banks, whose enables read cfg_clk registers
+behind the built clear: the read captures, the gains read data and the two
+staged words. Thirty-two are in the reference domains, one on each ratio
+and one on each held code and count. Synthesis infers no gate for an enable
+that reads a port behind the test clock mux, and the bypass stays, since it
+makes the reset act at once in test mode (section 7.3). A written gate's
+enable is the bank's load condition or its reset, and it drives up to 96
+flops, with a tree behind it. A bank with an asynchronous clear keeps its
+load condition inside the block as well, because its gate is open at the
+edge where the clear ends. A reference unit's output gate opens while the
+unit is disabled only until its outputs are zero, so a disabled bank is
+cleared once.
 
-The ungated flops and the reason for each are given in the following table.
+The ungated flops of release 1.4 and the reason for each are given in the
+following table.
 
 ======================================  ======  ================================================
 flops                                   count   reason
 ======================================  ======  ================================================
-no enable, counts, sets under 4 bits    1,748   nothing to gate, or below the bound of 4 bits
+no enable, counts, sets under 4 bits    1,756   nothing to gate, or below the bound of 4 bits;
+                                                the reference domains' divide counts, toggles
+                                                and reset synchronizers (304) among them
 cfg_clk register file and AXI slave       677   the asynchronous clear is built in logic
                                                 (divider hold, clear delay, synchronizer), and
-                                                synthesis keeps the enables behind such a clear;
-                                                written gates are not yet proved equal
-gains access and read captures on         185   the enables read cfg_clk registers behind that
-sys_clk                                         clear; as above
-reference domains                         616   the clear is the synchronizer's bypass, and the
-                                                held code and count load on an edge compare that
-                                                is unknown while the domain is held in reset; as
-                                                above
+                                                synthesis keeps the enables behind such a
+                                                clear. Written gates are not proved equal to
+                                                release 1.3 (run 047)
+gains request outputs and state on         33   load in every cycle or hold state
+sys_clk
 sys_clk counters and state, reset         157   no enable that synthesis takes (time counter,
                                                 monitor counts), frame counters with three
                                                 enables, the monitor's memory address
@@ -1152,19 +1161,20 @@ times its input capacitance (17.0 against 3.7 fF).
 ----------------------------------
 
 The registers behind a clock gate and those without are given in the
-following table (``scripts/clock_gating.py``, run 040). A register without a
-gate takes a clock edge in every cycle of its clock, whatever its enable.
-The reasons for the ungated banks of release 1.3 are given in section 11.1.
+following table (``scripts/clock_gating.py``, runs 040 and 047). A register
+without a gate takes a clock edge in every cycle of its clock, whatever its
+enable. The reasons for the ungated banks of release 1.4 are given in section 11.1.
 
-============================ ============ ============
-registers                    release 1.2  release 1.3
-============================ ============ ============
-sys_clk, behind a gate       3,188        4,837
-sys_clk, without a gate      3,439        1,790
-cfg_clk, without a gate      681          681
-reference clocks, no gate    912          912
-all                          8,220        8,220
-============================ ============ ============
+============================ ============ ============ ============
+registers                    release 1.2  release 1.3  release 1.4
+============================ ============ ============ ============
+sys_clk, behind a gate       3,188        4,837        4,989
+sys_clk, without a gate      3,439        1,790        1,638
+cfg_clk, without a gate      681          681          681
+reference clocks, gated      0            0            608
+reference clocks, no gate    912          912          304
+all                          8,220        8,220        8,220
+============================ ============ ============ ============
 
 14.3 Measures
 -------------
@@ -1274,3 +1284,40 @@ their cycles, because a disabled input's bank is cleared in every cycle with
 its gate open, and the workload leaves seven inputs disabled throughout and
 the others for the first 18% of the run. A gate that closes once its bank
 is cleared would save about 3 mW more (design review, section 6, P1).
+
+14.5 Release 1.4 estimate
+-------------------------
+
+Release 1.4 is to draw at most 34 mW on the workload at typical. Its clock
+gating changes are estimated from the flops' own power of release
+1.3 (section 14.4), taking a gated flop's clock pin power as proportional
+to its gate's open share. No layout or sign-off of release 1.4 exists, so
+the figures in the following table are estimates (run 047).
+
+============================================ ======== ======== =========
+change                                       1.3 (mW) 1.4 (mW) saving
+                                                               (mW)
+============================================ ======== ======== =========
+reference output flops, 1,024, gates open    3.41     0.21     3.20
+57.4% then 3.5% of cycles
+register file's sys_clk banks, 152 flops:    0.74     0.12     0.62
+ungated, then 48 open in half the cycles
+and 104 only on gains accesses
+reference domains' ratio, held code and      0.42     0.24     0.18
+count, 342 flops of the 9 running inputs
+36 more clock gates                          0        0.02     -0.02
+total                                                          3.98
+============================================ ======== ======== =========
+
+At 3.5% open a reference output flop comes to 0.20 uW, in line with the
+datapath's flops at 3.1% (0.40 uW) and the monitor's at 3.9% (0.28 uW). A
+reference clock flop is taken to draw 4.90 uW scaled by its clock's rate
+against sys_clk, 2.26 summed over the nine inputs that the workload runs.
+The ratio then loads only in reset, and the held code and count are taken
+to load on every reference edge, the case of a ratio of 1. The estimate
+brings the workload from 37.08 to about 33.1 mW, 0.9 mW under the target. The tree cells behind the 16 reference output gates also toggle
+only while their gate is open, which saves more but is not estimated,
+since section 14.4 gives no tree power by gate. The changes add 116 cells
+to synthesis (52,560 against 52,444) and 0.6% of standard-cell area, among
+them the zero tests of the reference units' outputs, which switch only when
+the outputs load.
