@@ -1317,7 +1317,7 @@ The ratio then loads only in reset, and the held code and count are taken
 to load on every reference edge, the case of a ratio of 1. The estimate
 brings the workload from 37.08 to about 33.1 mW, 0.9 mW under the target. The tree cells behind the 16 reference output gates also toggle
 only while their gate is open, which saves more but is not estimated,
-since section 14.4 gives no tree power by gate. The changes add 116 cells
-to synthesis (52,560 against 52,444) and 0.6% of standard-cell area, among
+since section 14.4 gives no tree power by gate. The changes add 175 cells
+to synthesis (52,619 against 52,444) and 0.5% of standard-cell area, among
 them the zero tests of the reference units' outputs, which switch only when
 the outputs load.

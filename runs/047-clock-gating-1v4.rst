@@ -148,7 +148,7 @@ gains request outputs and state     33      load in every cycle or hold state, s
 =========================
 
 ``make synth THREADS=3`` was run on release 1.3's RTL (``build/base13``) and
-on this branch, and ``scripts/clock_gating.py`` counted both netlists. The
+on commit b8cde33, and ``scripts/clock_gating.py`` counted both netlists. The
 units that change are given in the following table.
 
 ==================  =====  =========  =========  =========  =========  ===========
@@ -165,11 +165,9 @@ reference domain's 16 and 22. By clock root, sys_clk holds 4,989 gated and
 1,638 ungated flops (1.3: 4,837 and 1,790), the reference clocks 608 gated
 and 304 ungated (1.3: 0 and 912), and cfg_clk's 681 stay ungated. The
 ungated reference flops are the divide counts, toggles and reset
-synchronizers, 19 a domain. The final count is from the synthesis of
-commit d680f1b with CONFIG at version 1, made by ``make rtl-equivalence``
-with the project's synthesis script, since the thread budget left no room
-for a second synthesis while the proofs ran. It gave 52,560 cells against
-52,444 and 835,948 um2 of standard cells against 831,051, a growth of 0.6%.
+synchronizers, 19 a domain. Synthesis of commit b8cde33 gave 52,619 cells
+against 52,444 and 835,285 um2 of standard cells against 831,051, a growth
+of 0.5%.
 Every written gate has SCE on ``scan_en`` (82 of 426, the inferred gates
 being tied until the scan swap).
 
@@ -210,7 +208,10 @@ the same bench on commits fe3b34d and d680f1b          13 pass, ``registers`` fa
                                                        00000108 under mask 0000ff0f``), as
                                                        expected
 ``make measure-reference-gates``, commit 488b423       PASS, 3.5%
-``python3 -m pytest -q tests``, commit fe3b34d          102 passed, 12 xfailed in 31 s
+``make mutant-proofs PROOF_JOBS=3``, commit d680f1b    every proof passes and every bad input
+                                                       fails as listed, 16 min 3 s
+``make measure-reference-gates``, commit b8cde33       PASS, 3.5%
+``python3 -m pytest -q tests``, commit b8cde33         104 passed, 12 xfailed in 35 s
 ``scripts/clock_gating.py`` on both syntheses          PASS
 =====================================================  ===========================================
 
@@ -229,6 +230,7 @@ gates drive 32 to 48 flops each and need a tree of their own, and the 32
 reference gates add a level to each reference tree. The cfg_clk trials
 were not tried with a budget longer than 600 s. No gate was written for
 the 27 flops that release 1.3 left on their enables by choice.
-``make mutant-proofs PROOF_JOBS=3``, whose proofs read the RTL with the
-written gates as enables (23 gates now), had not finished when this record
-was written.
+The CI flow lane (placement, the placed netlist's equivalence, the early
+sign-off) and sign-off's function checks (bench under sign-off, mutants,
+coverage) were not run. The bench's ``registers`` run fails on CONFIG
+until its release 1.4 words are written.
