@@ -128,7 +128,11 @@ suspects), on banks that also clear asynchronously, on the reset
 synchronizer's bypass output. With the load conditions kept inside the
 gated blocks (``refs2.patch``) the reference domains proved equal, which
 confirms the cause. The cfg_clk banks in the same form still found no
-relation within 600 s, and a longer budget was not tried.
+relation. Run again with 1,500 s, the search ended after 16 min with no
+relation and no port that differs, before its budget was spent, so a longer
+budget does not decide it. The checker then asks for a named reset, which
+the project's job does not give, so the cfg_clk register file and the AXI
+slave stay ungated.
 
 The banks that stay ungated are given in the following table.
 
@@ -227,8 +231,8 @@ The layout, the clock tree, sign-off, power analysis and the layout's gate
 activity (``make measure-gates``) were not run, so the power figures are
 estimates and the new gates' enables are not timed. The four new sys_clk
 gates drive 32 to 48 flops each and need a tree of their own, and the 32
-reference gates add a level to each reference tree. The cfg_clk trials
-were not tried with a budget longer than 600 s. No gate was written for
+reference gates add a level to each reference tree. The cfg_clk gates were
+not tried in a job with a named reset. No gate was written for
 the 27 flops that release 1.3 left on their enables by choice.
 The CI flow lane (placement, the placed netlist's equivalence, the early
 sign-off) and sign-off's function checks (bench under sign-off, mutants,
