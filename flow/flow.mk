@@ -188,7 +188,7 @@ measure: measure-timing measure-schedule measure-utilization measure-power measu
 measure-timing: $(FINAL_REPORTS)
 	python3 scripts/compare_timing.py --flow $(FLOW_DIR) --signoff $(SIGNOFF_OUT) --corners $(REPORT_CORNERS)
 
-# Release 1.3 holds the insertion at slow to 2.5 ns, under the
+# Releases 1.3 and 1.4 hold the insertion at slow to 2.5 ns, under the
 # specification's 2.7.
 INSERTION_LIMIT ?= 2.5
 
@@ -224,7 +224,7 @@ signoff-layout: gds views timing offsets schedule-slack
 .NOTPARALLEL: signoff-steps
 
 signoff-steps: signoff-run view-check measure-timing measure-schedule measure-utilization measure-power \
-               measure-placement measure-scan-enable scan-sim x-sim
+               measure-placement measure-scan-enable measure-reference-gates scan-sim x-sim
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
