@@ -372,10 +372,15 @@ unless stated otherwise.
        the last 2,000 edges. B(d) of 2^37 LSB is 1.5 x 10^-8 per second,
        above the largest drift, so the bound holds throughout.
      - serious
-     - Open. P12 and P22 need about 2^20 more range below their LSB (a
-       shared exponent for the (f, d) block, or wider words), and B(d)
-       should be stated against the smallest drift.
-     - ``test_smallest_drift_resolved_with_fw_noise``
+     - Fixed in release 1.4. P11 and P12 gain 24-bit fine words, P22 a
+       48-bit fine word and d a 24-bit fine word, K2 is 48 bits in steps of
+       2^-61 per update (plan section 5.4). Over the last 2,000 edges the
+       fixed-point d is within 2.3 x 10^-18 per second of the drift (2% of
+       it), and the floating-point d ends 0.5% below it. Release 1.2 stays
+       a strict expected failure. Section 7 (R2) gives the limit of this
+       fix beyond 20,000 edges without drift noise.
+     - ``test_smallest_drift_resolved_with_fw_noise`` on release 1.4
+       (tests/test_estimator_1v4.py), the bench run ``slow_drift_noise``
    * - S3
      - An averager word within half a fw16 unit of f gives g = 0, so p does
        not move. Locked at +4.6 ppm with Q0 = Q1 = Q2 = 0, then held over
@@ -438,18 +443,26 @@ unless stated otherwise.
        day, 7 x 10^4 times the aging. The 1 Hz case's drift noise of
        10^-30 rounds to Q2 = 0, so that case runs without drift noise.
      - minor
-     - Open, with S2. A finer Q2 needs a finer P22.
-     - ``test_q2_holds_the_drift_noise_of_the_one_hertz_case``
+     - Fixed in release 1.4. Q2 is in steps of 2^-42 FW units squared per
+       update squared, so 10^-30 per second cubed maps to Q2 = 5 at eight
+       channels, and the largest Q2 is 8.2 x 10^-22 (interface section
+       4.1).
+     - ``test_q2_holds_the_drift_noise_of_the_one_hertz_case`` on release
+       1.4 (tests/test_estimator_1v4.py)
    * - S7
      - A and A2 are separate narrow words, so an update between their
        writes uses the new A with the old A2. A written in HOLD changes the
        scale of the later terms of p but not of the stored p, so the alarm
        compares a sum of two scales with PLIM.
      - minor
-     - Interface section 4.1 states that A, A2 and PLIM are changed only
-       while the channel is disabled or tracking. Forming A2 in the slot
-       from A (a free product) is open.
-     - Not covered.
+     - Fixed in release 1.4. A2 is formed in the slot from one read of A
+       (an A x A product in cycle 6), and the A2 gains word has no effect.
+       The interface still asks that A and PLIM change only while the
+       channel is disabled or tracking, since p keeps the terms summed with
+       the old A.
+     - The bench run ``gains_pair`` (A written around the channel's own
+       slot in LOCK and in HOLD, A2 written with values that do not match
+       A), and the S7 case of tests/test_estimator_1v4.py
    * - S8
      - Section 5.4 gives the largest P22 as 2^40 "(section 5.6)", but the
        INIT values are in 5.4, and the condition

@@ -63,10 +63,38 @@ word name    release 1.2
 Because p counts from the last observed edge, a holdover starts with the
 time error accrued since that edge, where release 1.1 started it from zero
 at the last LOCK update. With a slow reference (1 Hz) the phase alarm can
-therefore be raised earlier in a holdover than in release 1.1. A, A2 and PLIM must be changed only while the channel is disabled or in
-LOCK with a tracked reference. The two words that release 1.2 adds to each
-channel's estimator memory (the fine word of f and the step count) are
-internal and cannot be reached over AXI.
+therefore be raised earlier in a holdover than in release 1.1. A, A2 and
+PLIM must be changed only while the channel is disabled or in LOCK with a
+tracked reference. The two words that release 1.2 adds to each channel's
+estimator memory (the fine word of f and the step count) are internal and
+cannot be reached over AXI.
+
+Release 1.4 changes the estimator again, and CONFIG reads version 2 (the
+Troyes-DPLL interface, section 4.2), so that software can tell it from
+releases 1.0 to 1.3, which all read 1. The gains words of the following
+table change in release 1.4. Q1, R, A, PLIM and the other words keep their
+units.
+
+==== ======= ===================================================================
+word name    release 1.4
+==== ======= ===================================================================
+9    A2      no effect. Every update forms ``min((A * A) >>> 16, 2^23 - 1)``
+             from the A that it reads, so no update mixes two values of A. A
+             write is kept and reads back as written.
+12   Q2      process noise of d per step in 2^-42 FW units squared per update
+             squared, 2^12 finer than in release 1.2 (Q2 = 1 is 1.9 x 10^-31
+             per second cubed at eight channels). A word written for release
+             1.2 or 1.3 gives 4,096 times less drift noise on release 1.4.
+13   R       at least 64, where earlier releases took any R of at least 1.
+==== ======= ===================================================================
+
+The holdover words that software reads (FW, and through the status words the
+phase alarm) keep their units. The estimator holds f, d, P11, P12 and P22
+with fine words in its memory (13 words a channel against 11), so a drift
+as small as the oscillator's aging is resolved under FW noise and a
+holdover carries it on. Over a long holdover the words therefore differ
+from those of release 1.3 by the drift that 1.3 could not resolve, and
+from the first updates by the finer K2.
 
 The measured figures below are those of run 045 (commit 7f8f3ea, release
 1.3), the routed layout that ``make signoff`` built from a clean clone of
