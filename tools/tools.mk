@@ -103,8 +103,8 @@ x-sim: $(SIM_NETLIST)
 # The RTL in rtl/ against the RTL of a release's commit, with test_mode and
 # scan_en held at 0: the golden is the release's RTL, the candidate rtl/
 # through synthesis (tools/rtl_equivalence.sh). RTL_GOLDEN names the commit,
-# release 1.2's by default; RTL_CANDIDATE another folder to check.
-RTL_GOLDEN     ?= 03f14b4
+# release 1.3's by default; RTL_CANDIDATE another folder to check.
+RTL_GOLDEN     ?= 7f8f3ea
 RTL_CANDIDATE  ?= rtl
 RTL_EQ_DIR     ?= $(BUILD_DIR)/rtl_equivalence
 
