@@ -130,7 +130,8 @@ the cfg_clk reset alone. RO registers reflect sys_clk state.
 address    name                type contents
 ========== =================== ==== ==========================================
 0x0000     ID                  RO   0x54445031
-0x0004     CONFIG              RO   [3:0] CHANNELS, [15:8] version 1
+0x0004     CONFIG              RO   [3:0] CHANNELS, [15:8] version
+                                    (section 4.2)
 0x0008     CTRL                RW   [5:0] FINE_SPLIT, reset value 32
 0x000C     STATUS              RO   [7:0] synth_status, [8] alarm
 0x0010     REF_ENABLE          RW   [15:0] input enables
@@ -173,19 +174,26 @@ k    name       contents
 6, 7 ILIM       integrator limit (wide pair)
 8    A          [23:0] converts D / 2^16, the frequency of the reference
                 less that of the output, into p per update, Q8.16
-9    A2         [23:0] A^2 / 2^16, Q8.16, signed; it holds that value only
-                for ``|A|`` up to 741,455 (A = 2^20 would give 0)
+9    A2         not used from release 1.4, which forms
+                ``min((A * A) >>> 16, 2^23 - 1)`` from A in every update;
+                a write is kept and reads back as written. Up to release
+                1.3: [23:0] A^2 / 2^16, Q8.16, signed, which holds that
+                value only for ``|A|`` up to 741,455
 10   Q0         process noise of P00 per prediction-only or HOLD update, in
                 its units (var(p) / 2^32)
 11   Q1         process noise of f per step of 2^15 updates, FW units
-                squared; Q1 = q1 x 2^96 x 2^15 / N for a fractional-frequency
-                variance q1 added per second at N updates per second (Q1 = 1
-                is q1 = 5.0 x 10^-29 at eight channels)
-12   Q2         process noise of d per step, 2^-30 FW units squared per
-                update squared; Q2 = q2 x 2^126 x 2^15 / N^3 for a drift
-                variance q2 (per second squared) added per second (Q2 = 1 is
-                q2 = 7.9 x 10^-28 at eight channels)
-13   R          FW measurement noise, FW units squared, at least 1
+                squared, in every release; Q1 = q1 x 2^96 x 2^15 / N for a
+                fractional-frequency variance q1 added per second at N
+                updates per second (Q1 = 1 is q1 = 5.0 x 10^-29 at eight
+                channels)
+12   Q2         process noise of d per step, 2^-42 FW units squared per
+                update squared from release 1.4; Q2 = q2 x 2^138 x 2^15 / N^3
+                for a drift variance q2 (per second squared) added per second
+                (Q2 = 1 is q2 = 1.9 x 10^-31 and 2^32 - 1 is 8.2 x 10^-22 at
+                eight channels). Up to release 1.3 the unit is 2^-30, with
+                2^126 in place of 2^138 (Q2 = 1 is 7.9 x 10^-28)
+13   R          FW measurement noise, FW units squared, at least 64 from
+                release 1.4 and at least 1 before it
                 (R = (s x 2^48)^2 for a fractional-frequency deviation s)
 14   PLIM       phase alarm limit, compared in HOLD with ``|p| >>> 16`` plus
                 one standard deviation of it, where p is counted from the
@@ -195,11 +203,25 @@ k    name       contents
 15   AVG_LOG    [2:0] averaging interval, 2^AVG_LOG tracking updates
 ==== ========== ==============================================================
 
-A and A2 are separate words and are read in every update, so an update
-between their two writes uses the new A with the old A2, and p keeps the
-terms summed with the old A. A, A2 and PLIM must therefore be changed only
-while the channel is disabled or in LOCK with a tracked reference, where p
-restarts from 0 at the next edge.
+The units of Q2 and the use of A2 changed in release 1.4, and Q1 kept its
+unit. Software tells the releases apart by the version field of CONFIG.
+
+R must be at least 64 in release 1.4, an FW deviation of 2.8 x 10^-14. With
+an edge in every update and a smaller R, P11 stops falling within a step far
+above its true value (at R = 1 it stays at one LSB), and f is then averaged
+over fewer edges than R allows. The limit is measured in section 5.4 of the
+specification. Q2 should be at least 1 where a reference is tracked for
+hours without drift noise, because with Q2 = 0 the covariance stops falling
+after some 20,000 edges at 1 Hz and the block turns indefinite after about
+113,000.
+
+From release 1.4 an update takes A and A2 from one read of A, so no update
+mixes two values of A. p keeps the terms summed with the old A, and A and
+PLIM must therefore be changed only while the channel is disabled or in LOCK
+with a tracked reference, where p restarts from 0 at the next edge. Up to
+release 1.3 A and A2 are separate words read in every update, so an update
+between their two writes uses the new A with the old A2, and the same rule
+holds for A2.
 
 The monitor settings of input n are at word ``160 + 4n``, as given in the
 following table.
@@ -223,6 +245,26 @@ if the staged low word belongs to the same pair. Otherwise the high word is
 answered with SLVERR and nothing changes. A completed pair is applied to the
 memory in window cycles 250 and 251 of the next monitor window, and both
 words change between two updates, so no update reads half of a pair.
+
+4.2 Version
+-----------
+
+CONFIG bits 15:8 hold the version of the register map. The version that
+each release reads is given in the following table.
+
+======= =======
+release version
+======= =======
+1.0     1
+1.1     1
+1.2     1
+1.3     1
+1.4     2
+======= =======
+
+Releases 1.0 to 1.3 all read version 1, so software cannot tell them apart
+by CONFIG. From release 1.4 on, the version lets software tell the units of
+Q1, Q2 and A2 (section 4.1) of one release from those of another.
 
 5 Cases where requests meet
 ===========================

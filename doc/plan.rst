@@ -128,7 +128,7 @@ reset of the toggle is never taken as an edge.
 ------------------
 
 The following table gives the formats of the values that the datapath holds
-in release 1.2. Signed values are two's complement. ``sat(x, n)`` clamps x
+in release 1.4. Signed values are two's complement. ``sat(x, n)`` clamps x
 to the signed n-bit range, ``clamp(x, L)`` clamps x to ``[-L, +L]``, and
 ``>>>`` is an arithmetic shift right (rounding toward minus infinity). An
 update interval is the frame of section 2 (7.70 us at eight channels), and a
@@ -155,6 +155,7 @@ fine        32       fraction of f, 2^-32 FW units, unsigned (the word's
 d           48       estimated drift, 2^-32 FW units per update interval
                      (1.07 x 10^-19 per second at eight channels, range
                      +-2^15 FW units per update, +-1.5 x 10^-5 per second)
+fine_d      24       fraction of d, 2^-56 FW units per update, unsigned
 step        16       update count within the channel's step, and in bit 15
                      the wait for the first tracking update after INIT
 P00         48       var(p) / 2^32, so sqrt(P00) is a standard deviation of
@@ -162,18 +163,25 @@ P00         48       var(p) / 2^32, so sqrt(P00) is a standard deviation of
 P01, P02    48       cov(p, f) / 2^16, and cov(p, d) with d taken in FW
                      units per update
 P11         48       var(f), FW units squared
+fine11      24       fraction of P11, 2^-24 FW units squared, unsigned
 P12         48       cov(f, d), 2^-16 FW units squared per update
+fine12      24       fraction of P12, 2^-40 FW units squared per update,
+                     unsigned
 P22         48       var(d), 2^-30 FW units squared per update squared
+fine22      48       fraction of P22, 2^-78 FW units squared per update
+                     squared, unsigned
 A           24       D / 2^16 to p per update, Q8.16
-A2          24       A^2 / 2^16, Q8.16
+A2          24       ``min((A * A) >>> 16, 2^23 - 1)``, Q8.16, formed in the
+                     slot from the A of the same update
 Q0          32       process noise of P00 per prediction-only or HOLD
                      update, unsigned, P00 units
 Q1          32       process noise of f per step, unsigned, P11 units
-Q2          32       process noise of d per step, unsigned, P22 units
+Q2          32       process noise of d per step, unsigned, 2^-42 FW units
+                     squared per update squared (2^-12 P22 units)
 R           32       FW measurement noise, unsigned, FW units squared, at
-                     least 1
+                     least 64
 K1          24       P11' / S, Q0.23
-K2          24       P12' / S in 2^-37 per update (P12 / S x 2^21)
+K2          48       P12' / S in 2^-61 per update (P12 / S x 2^45)
 v           48       ``FW - f'`` in 2^-8 FW units, saturated
 AVG_ACC     55       sum of FW over the current averaging interval
 HSUM        55       sum of the 128 history samples
@@ -262,8 +270,9 @@ its time-error terms in a prediction-only update), and send FW again.
 The estimator serves an oscillator whose drift lies between an aging of
 1 x 10^-11 per day (1.16 x 10^-16 per second) and a thermal ramp of
 1 x 10^-8 per second, tracked from references of 1 Hz up to one edge in
-every update. Its state (p, f with its fine word, d) and the upper triangle
-of its covariance are held in ``u_estimator``. While a reference is
+every update. Its state (p, and f and d with their fine words) and the
+upper triangle of its covariance with the fine words of P11, P12 and P22
+are held in ``u_estimator``. While a reference is
 tracked, f and d estimate its frequency offset and drift from the FW of each
 tracking update, and in HOLD they carry the estimate on. p is the time error
 of the output against the reference, counted from the last observed edge.
@@ -273,26 +282,52 @@ holdover starts from the error accrued since the last edge. FW is a
 measurement of f alone and carries no information about p, so no gain for p
 is computed.
 
-Release 1.2 changes the 1.1 estimator as follows.
+Release 1.4 changes the 1.2 estimator as follows.
 
-* f gains a fine word of 32 fraction bits, and d is counted in 2^-32 FW
-  units per update, so that it resolves the smallest drift about 1,000 times
-  at eight channels (675 times at four) and holds the largest.
-* The covariance of (f, d) advances once per step of 2^15 updates, exactly
-  and in closed form, so that a reference of 1 Hz can no longer carry P11
-  to the ceiling between its edges. Q1 and Q2 are given per step.
-* p and P00 to P02 are kept in prediction-only updates, so that a holdover
-  after them carries the time error since the last edge. p takes the
-  whole difference of f and the word sent, with no dead band.
-* The corrected P11 and P12 are formed as ``(1 - K1) P'`` while K1 is below
-  one half and as K x R above, and K2 carries 2^14 of extra scale.
+* P11, P12 and P22 gain fine words of 24, 24 and 48 bits below their LSBs,
+  d gains a fine word of 24 bits, and K2 is a 48-bit word in steps of 2^-61
+  per update. Each fine word is summed with a carry into its word, as f's
+  fine word is, so that the covariance and the drift gain keep falling with
+  the tracking time far below the words' LSBs. Without drift noise they
+  stop after some 20,000 edges at 1 Hz (see the limits below).
+* Q2 is given in steps of 2^-42 FW units squared per update squared, 2^12
+  finer than in 1.2, so that the drift noise of a 1 Hz case is a nonzero
+  word.
+* A2 is formed in every update from the A read in the same slot, so that no
+  update uses an A with the A2 of another. The A2 gains word has no effect.
 
-``pos(x) = min(max(x, 0), 2^47 - 1)`` saturates a diagonal entry and
-``sat80`` saturates the 80-bit value ``F = f x 2^32 + fine``. A 48-bit
-signed operand X enters the multipliers as ``XH = X[47:24]`` (signed) and
-``XL = X[23:1]`` (unsigned, zero-extended to 24 bits), so that
-``X = XH * 2^24 + XL * 2 + X[0]``. Each product is floored on its own, and
-the sum of the products is exact and is saturated once.
+The fine words were chosen over a shared exponent of the (f, d) block by the
+numbers of the case that release 1.2 fails (1 Hz edges at eight channels,
+FW noise of 10^-12 with R matched to it, the smallest drift, Q1 = Q2 = 0,
+20,000 edges). At its end the floating-point reference holds P11 = 15.8,
+P12 = 6.0 x 10^-4 and P22 = 7.6 x 10^-9 in stored units, and K2 is
+1.15 x 10^-13 per update (2^-43). Under one exponent P11 and P22, 2^31
+apart, would leave P22 at most 16 bits of a 48-bit word, and R, Q1 and Q2
+would each need a shift by the exponent ahead of the accumulators. The fine
+words keep the 1.2 words and their units and extend each sum by a second
+accumulation with a carry, which the datapath already performs for f. They
+cost two estimator words (13 of the channel's 16), 11 products and 28
+accumulations more per slot and a 72-bit normaliser, and the longest chain
+grows from 59 to 67 cycles of the 96 (section 6.2). P22
+needs a whole word below its LSB, because it falls to 2^-27 LSB in that
+case and must keep some 16 bits there. K2 needs 24 more bits, because 1.2's
+step of 2^-37 floors the drift gain to 0 from about the 2,500th edge, and
+d needs its fine word because each correction then moves d by less than
+one LSB (without it d strays by 3.8 times the drift over the last 2,000
+edges, ``test_noisy_case_needs_the_fine_word_of_d``).
+
+The saturations are taken on a word and its fine word as one value, so a
+fine word is all ones where its word saturates at the top and 0 at the
+bottom. ``pos(x) = min(max(x, 0), 2^47 - 1)`` saturates a diagonal entry,
+and ``sat80`` saturates the 80-bit value ``F = f x 2^32 + fine``. The wide values are ``P11x = P11 x 2^24 +
+fine11``, ``P12x = P12 x 2^24 + fine12``, ``P22x = P22 x 2^48 + fine22``
+and ``dx = d x 2^24 + fine_d``. A 48-bit signed operand X enters the
+multipliers as ``XH = X[47:24]`` (signed) and ``XL = X[23:1]`` (unsigned,
+zero-extended to 24 bits), so that ``X = XH * 2^24 + XL * 2 + X[0]``. A
+72-bit value Z (P11x or P12x) enters as ``ZH = Z[71:48]`` (signed),
+``ZM = Z[47:25]`` and ``ZF = Z[24:2]``, so that ZH and ZM are the XH and XL
+of the word itself. Each product is floored on its own,
+and the sum of the products is exact and is saturated once.
 
 Every update in LOCK and HOLD predicts f, d and the step from the values
 stored at the update's start. The covariance of (f, d) changes only in the
@@ -304,42 +339,50 @@ update that closes a step:
                                   a carry, f + (d >>> 32) + carry gives f';
                                   if that saturates, fine' = all ones (f' > 0)
                                   or 0 (f' < 0)
-   d'    = d
+   d'    = d                      fine_d' = fine_d (does not reach f)
    STEP  = (step == 2^15 - 1)     step' = (step + 1) modulo 2^15, or
                                   step' = step while step[15] is set and
                                   the update is not a tracking update
 
    Q2H   = Q2[31:24]              Q2L = Q2[23:1]
-   X11   = P11 + P12 + P22 + Q1 + Q2H * 5592405 + ((Q2L * 5592405) >>> 23)
-   X12   = P12 + 2 * P22 + Q2                               (all exact)
-   X22   = P22 + Q2
-   if STEP and X11, |X12| and X22 are all at most 2^47 - 1:
-       P11' = pos(X11)   P12' = X12   P22' = pos(X22)
+   T22   = P22x >>> 24                                     (72 bits)
+   X11   = P11x + P12x + T22 + (Q1 << 24) + ((Q2H * 5592405) << 12)
+                                          + ((Q2L * 5592405) >>> 11)
+   X12   = P12x + 2 * T22 + (Q2 << 12)
+   X22   = P22x + (Q2 << 36)
+   if STEP and X11 >>> 24, |X12 >>> 24| and X22 >>> 48 are all at most
+   2^47 - 1:
+       P11x' = pos(X11)  P12x' = X12  P22x' = pos(X22)
    else:
-       P11' = P11        P12' = P12   P22' = P22             (held)
+       P11x' = P11x      P12x' = P12x P22x' = P22x          (held)
 
-In the units of 5.1 the step is the exact white-drift-noise discretisation
+In the units of 5.1 the step is the white-drift-noise discretisation
 ``P11 += 2 tau P12 + tau^2 P22 + Q1 + tau^2 q / 3``,
 ``P12 += tau P22 + tau q / 2`` and ``P22 += q`` with tau = 2^15 and q the
 drift variance added per step, so every term is a sum of the stored words.
-5592405 is ``floor(2^24 / 3)``, so the Q2 / 3 term is at most two LSB below
-its value. In a holdover P11 grows fastest, about n^3 Q2 / 3 after n steps,
-and the block is held as a whole when any entry would pass 2^47 - 1, which
-keeps it positive semi-definite and the gains' ratios sane in a holdover of
-any length. With Q1 and Q2 at 2^32 - 1 the hold comes in the 44th step after
-a lock (``test_block_holds_in_long_holdovers_1v2``).
+The sums are exact except that the low 24 bits of fine22 do not reach P11
+and P12, and that the Q2 / 3 term is short. 5592405 is ``floor(2^24 / 3)``,
+so the product of Q2H is 1,365 fine11 LSB short for each unit of Q2H, and
+Q2[0] is dropped. The term is thus at most 350,891 fine11 LSB (0.021 P11
+LSB) below its value, at Q2 = 2^32 - 1
+(``test_q2_third_short_by_at_most_0_021_p11_lsb``). In a holdover P11 grows
+fastest, about n^3 Q2 / 3 after n steps, and the block is held as a whole
+when any entry would pass 2^47 - 1, which keeps it positive semi-definite
+and the gains' ratios sane in a holdover of any length. With Q1 and Q2 at
+2^32 - 1 the hold comes in the 180th step of a holdover that follows 300
+tracking updates, and in the 45th in release 1.2, whose Q2 is 2^12 coarser
+(``test_block_holds_in_long_holdovers_1v4``,
+``test_block_hold_steps_as_the_plan_counts_them``).
 
 A tracked reference never reaches the hold. Between two edges k updates
 apart the block takes n = ceil(k / 2^15) steps, and P11 grows by at most
 ``n^2 P22 + n Q1 + n^3 Q2 / 3``, all in the stored words' units. The largest
-P22 is its INIT value of 2^40 (section 5.4), and a 1 Hz reference gives n of 7, 4
-and 4 at four, eight and ten channels, so P11 stays below 2^45.7 for every Q
-that the interface accepts (peak 2^45.63 at four channels with Q1, Q2 and R
-at 2^32 - 1, the largest before an edge in 20 edges). A divided edge spacing
-of k updates keeps the block moving while ``n^2 P22 < 2^47`` in stored units,
-that is up to 11 steps (0.36 x 10^6 updates, 2.8 s at eight channels) from
-the first edge after INIT, and
-longer once d is learned and P22 has fallen.
+P22 is its INIT value of 2^40, and a 1 Hz reference gives n of 7, 4 and 4 at
+four, eight and ten channels, so P11 stays below 2^45.7 for every Q that the
+interface accepts. A divided edge spacing of k updates keeps the block
+moving while ``n^2 P22 < 2^47`` in stored units, that is up to 11 steps
+(0.36 x 10^6 updates, 2.8 s at eight channels) from the first edge after
+INIT, and longer once d is learned and P22 has fallen.
 
 Every prediction-only and HOLD update also predicts the time error, with u
 the FW stored at the update's start, that is the word sent over the interval
@@ -347,6 +390,7 @@ that the update closes (the loop's FW in LOCK):
 
 .. code-block:: text
 
+   A2   = min((A * A) >>> 16, 2^23 - 1)
    D    = sat(f - u, 48)             DH = D[47:24]   DL = D[23:1]
    p'   = sat(p + ((A * DH) << 8) + ((A * DL) >>> 15), 48)
    P00' = pos(P00 + ((A * P01H) >>> 7) + ((A * P01L) >>> 30)
@@ -359,16 +403,18 @@ With a = A / 2^16, ``p' = p + a (f - u)`` gives
 ``var(p') = var(p) + 2a cov(p, f) + a^2 var(f)``,
 ``cov(p', f') = cov(p, f) + cov(p, d) + a var(f) + a cov(f, d)`` and
 ``cov(p', d') = cov(p, d) + a cov(f, d)``, which are the three lines above
-in the units of 5.1. ``A2 * P11L`` and ``A * P12L`` in P01' are below one LSB
-and are left out. Tracking and build-out updates write p, P00, P01 and P02
-as 0. In LOCK, p thus sums the difference between the estimated frequency
-and the loop's word since the last edge. From the estimator in HOLD, u is
-the previous f' unless FWLIM clamped it, so p then moves only while the word
-is clamped. From the averager, p accumulates the difference between f and
-the history average. D is split like a covariance word, so p's LSB stays
-2^-16 of an FW unit per update at A = 2^16 and an averager word within
-2^15 FW units of f still moves p. Dropping D[0] and flooring ``A * DL``
-make p at most 1 + ``|A|`` / 2^16 LSB low per update.
+in the units of 5.1. The time-error terms take P11 and P12 without their
+fine words. ``A2 * P11L`` and ``A * P12L`` in P01' are below one LSB and are
+left out. A2 saturates for ``|A|`` above 741,455 (a above 11.3). Tracking
+and build-out updates write p, P00, P01 and P02 as 0. In LOCK, p thus sums
+the difference between the estimated frequency and the loop's word since
+the last edge. From the estimator in HOLD, u is the previous f' unless FWLIM
+clamped it, so p then moves only while the word is clamped. From the
+averager, p accumulates the difference between f and the history average.
+D is split like a covariance word, so p's LSB stays 2^-16 of an FW unit per
+update at A = 2^16 and an averager word within 2^15 FW units of f still
+moves p. Dropping D[0] and flooring ``A * DL`` make p at most
+1 + ``|A|`` / 2^16 LSB low per update.
 
 A tracking update also corrects the estimate, with its new FW as the
 measurement of f. The reciprocal of the innovation variance S is found by
@@ -385,158 +431,301 @@ normalisation and three Newton-Raphson steps, as in release 1.1:
        c  = sat((2^45 - t) >>> 23, 24)                     (Q2.21)
        Y  = sat((Y * c) >>> 21, 24)
 
-   N1   = sat(sat(P11' << (z - 1), 48) >>> 24, 24)
-   N2   = sat(sat((P12' >>> 2) << (z - 1), 48) >>> 24, 24)
+   N1   = sat(sat(P11x' << (z - 1), 72) >>> 48, 24)
+   U    = sat((P12x' >>> 2) << (z - 1), 72)
+   N2H  = sat(U >>> 48, 24)                  N2L = U[47:25]
    K1   = sat((N1 * Y) >>> 21, 24)                         (Q0.23)
-   K2   = sat((N2 * Y) >>> 21, 24)                         (2^-37 per update)
+   K2   = sat(((N2H * Y) << 3) + ((N2L * Y) >>> 20), 48)   (2^-61 per update)
+   K2H  = K2[47:24]                          K2L = K2[23:1]
 
    v    = sat(((FW - f') << 8) - fine'[31:24], 48)          (2^-8 FW units)
    F    = sat80(F' + ((K1 * vH) << 25) + ((K1 * vL) << 2))
-   d    = sat(d' + ((K2 * vH) << 11) + ((K2 * vL) >>> 12), 48)
+   dx   = sat(dx' + ((K2H * vH) << 35) + ((K2H * vL) << 12)
+                  + ((K2L * vH) << 12) + ((K2L * vL) >>> 11), 72)
 
-   P22  = pos(P22' - ((K2 * P12'H) << 1) - ((K2 * P12'L) >>> 22))
+   P22x = pos(P22x' - ((K2H * P12'H) << 49) - ((K2H * P12'M) << 26)
+                    - ((K2H * P12'F) << 3) - ((K2L * P12'H) << 26)
+                    - ((K2L * P12'M) << 3) - ((K2L * P12'F) >>> 20))
    if K1[22]:                                              (K1 >= 1/2)
-       RH  = R[31:23]                      RL = R[22:0]
-       P11 = pos((K1 * RH) + ((K1 * RL) >>> 23))
-       P12 = sat(((K2 * RH) << 2) + ((K2 * RL) >>> 21), 48)
+       RH   = R[31:23]                     RL = R[22:0]
+       P11x = pos(((K1 * RH) << 24) + ((K1 * RL) << 1))
+       P12x = sat(((K2H * RH) << 26) + ((K2H * RL) << 3) + ((K2L * RH) << 3)
+                  + ((K2L * RL) >>> 20), 72)
    else:
-       P11 = pos(P11' - ((K1 * P11'H) << 1) - ((K1 * P11'L) >>> 22))
-       P12 = sat(P12' - ((K1 * P12'H) << 1) - ((K1 * P12'L) >>> 22), 48)
+       P11x = pos(P11x' - ((K1 * P11'H) << 25) - ((K1 * P11'M) << 2)
+                        - ((K1 * P11'F) >>> 21))
+       P12x = sat(P12x' - ((K1 * P12'H) << 25) - ((K1 * P12'M) << 2)
+                        - ((K1 * P12'F) >>> 21), 72)
 
 The f correction is exact. It is formed in two words like the prediction:
 ``fine' + ((K1 * vH)[6:0] << 25) + ((K1 * vL)[29:0] << 2)`` (below 2^34) gives
 the new fine word and a carry of 0 to 2, and
 ``f' + ((K1 * vH) >>> 7) + ((K1 * vL) >>> 30) + carry``, saturated to 48
-bits, gives f, with the fine word saturated as in the prediction.
+bits, gives f, with the fine word saturated as in the prediction. d and the
+rows of the covariance are formed in the same way, the fine word's sum
+first and its carry into the word's sum.
 
-K2 is ``P12' / S`` scaled by 2^21 in stored units, that is the drift gain in
-steps of 2^-37 per update, 2^14 finer than 1.1's Q0.23. The headroom of the
-``>>> 2`` in N2 holds the largest ratio, since ``P12' / S`` stays below
-3 x 2^-16 per update (at most 1.5 / tau after a step, and falling with every
-correction in between). The measurement takes f alone, so the rows are
-``P11 = (1 - K1) P11'``, ``P12 = (1 - K1) P12'`` and
-``P22 = P22' - K2 P12'``. Written as K x R while K1 is at least one half and
-as ``(1 - K1) P'`` below, each row keeps its precision whether P11' is far
-above R (the first edges) or far below it (many edges in a step), and P11
-never changes sign. K1 never exceeds 1 - 2^-23, so ``(1 - K1) P11'`` stays
-positive.
+K2 is ``P12' / S`` scaled by 2^45 in stored units, that is the drift gain in
+steps of 2^-61 per update. Its upper half K2H is release 1.2's K2. The
+headroom of the ``>>> 2`` in U holds the largest ratio, since ``P12' / S``
+stays below 3 x 2^-16 per update (at most 1.5 / tau after a step, and
+falling with every correction in between). The measurement takes f alone,
+so the rows are ``P11 = (1 - K1) P11'``, ``P12 = (1 - K1) P12'`` and
+``P22 = P22' - K2 P12'``. Written as K x R while K1 is at least one half
+and as ``(1 - K1) P'`` below, each row keeps its precision whether P11' is
+far above R (the first edges) or far below it (many edges in a step), and
+P11 never changes sign. K1 never exceeds 1 - 2^-23, so ``(1 - K1) P11'``
+stays positive. N1 takes P11 with its fine word, so K1 keeps its precision
+when P11 falls to a few LSB, as it does with a fast reference.
 
-The two INIT updates write p, f, fine, d, P00, P01, P02 and P12 as 0, P11 and
-P22 as 2^40 and the step count as 2^16 - 128, that is 2^15 - 128 with bit 15
-set. P11 of 2^40 (2^20 FW units, 3.7 x 10^-9) gives K1 above 0.996 in the
-first tracking update for any R. P22 of 2^40 is a standard deviation of 32 FW
-units per update, which covers the largest drift at every channel count (1.48
-x 10^-8 per second at eight channels, 1.24 x 10^-8 at ten). The step count
-advances only once the channel has had a tracking update since INIT, and the
-first step then comes 127 updates after that update, so that the bench's runs
-see a step. Until the first edge P12 is 0, so the first correction leaves d
-at 0 however late the edge comes. A step before it would give P12 = 2 P22
-beside P11 = P22, and the first edge would take the reference's offset as
-drift (``test_first_edge_after_a_step_converges``). The wait costs a test of
+The two INIT updates write p, f, fine, d, fine_d, P00, P01, P02, P12 and
+every covariance fine word as 0, P11 and P22 as 2^40 and the step count as
+2^16 - 128, that is 2^15 - 128 with bit 15 set. P11 of 2^40 (2^20 FW units,
+3.7 x 10^-9) gives K1 above 0.996 in the first tracking update for any R.
+P22 of 2^40 is a standard deviation of 32 FW units per update, which covers
+the largest drift at every channel count (1.48 x 10^-8 per second at eight
+channels, 1.24 x 10^-8 at ten). The step count advances only once the
+channel has had a tracking update since INIT, and the first step then comes
+127 updates after that update, so that the bench's runs see a step. Until
+the first edge P12 is 0, so the first correction leaves d at 0 however late
+the edge comes. A step before it would give P12 = 2 P22 beside P11 = P22,
+and the first edge would take the reference's offset as drift
+(``test_first_edge_after_a_step_converges``). The wait costs a test of
 bit 15, and the first advance clears it, so a count that wraps in a long
 holdover never waits again.
 
 The model holds a floating-point reference of this estimator
 (model/float_ref.py): the same equations in real arithmetic, with the
 saturations, the block hold, the step and the selection of the rows by K1,
-but with exact gains (``1 / S``), an exact Q2 / 3 and no floored product or
-split operand. From the same INIT state, the same FW of every tracking
-update and the same history average of every HOLD update from the averager,
-each word x of the fixed-point estimator stays within the following bound of
-the reference value x_ref after every update, in the cases measured below:
+but with exact gains (``1 / S``), an exact Q2 / 3 and A2, and no floored
+product, split operand or fine word. From the same INIT state, the same FW
+of every tracking update and the same history average of every HOLD update
+from the averager, each word x of the fixed-point estimator, taken with its
+fine word, stays within the following bound of the reference value x_ref
+after every update, in the cases measured below:
 
 .. code-block:: text
 
    |x - x_ref| <= B(x) + |x_ref| / 2^16
    p only:        plus |A| for each update since the last tracking or
                   build-out update
-   P00 to P02:    plus 1/4 for each such update, within 2^15 of them
+   P00, P01, P02: plus 4, 5 and 2 for each such update, within 2^15 of them
+   P11 only:      plus n B(P12) + n^2 B(P22) after n steps since that update
+   P12 only:      plus 2n B(P22) after n steps since that update
+   d only:        at most 2^6 from the 1,000th edge of the case with FW
+                  noise of 10^-12 and the smallest drift
+
+In the settled cases named below, P11, P12 and P22 also stay within
+2^-6, 2^-5 and 2^-4 of ``|x_ref|``, with no absolute term.
 
 p's allowance covers f's own difference from the reference, which p
 integrates with a = A / 2^16. The split D's floors take at most
-1 + ``|A|`` / 2^16 LSB per update, but f's difference reached 0.46 ``|A|`` per update in the first HOLD
-update of the Q = 0 case (``test_bound_holds_without_process_noise``), so
-the allowance stays ``|A|``.
+1 + ``|A|`` / 2^16 LSB per update, but f's difference reached 0.46 ``|A|``
+per update in the first HOLD update of the Q = 0 case in release 1.2, so the
+allowance stays ``|A|``.
 
-Every A product of P00, P01 and P02 is floored, so with P11 and P12 below
-2^16 and A = 2^16 all of them are 0, and these words grow only by Q0 while
-the reference's grow with the updates. Locked for 300 updates at +4.6 ppm with
-Q0 = Q1 = Q2 = 0 and then held over for 2^15 updates from the estimator, P00,
-P01 and P02 went beyond B by at most 0.062, 0.076 and 0.059 LSB per update
-(``test_time_error_terms_hold_their_bound_within_a_step``), and P00 passes B
-itself from HOLD update 1,674 (the design review, section 5, S4). Their allowance is thus given per update and
-holds for a holdover within one step (0.25 s at eight channels). Beyond it
-the difference of P00 grows with the square of the updates, so the alarm's
-standard deviation is bounded for that holdover length only.
+The time-error terms take one LSB per update for each floored product and
+each product left out. P00 floors three products and leaves out
+``A2 * P11L``, P01 floors four (with ``P02 >>> 16``) and leaves out
+``A * P12L``, and P02 floors two. With P12 below 2^16 and A = 2^16 both
+products of P02 are 0, so P02 stays 0 while the reference's grows by
+``P12 / 2^16`` in every update. The 1 Hz cases, run in full for 2^15
+prediction-only updates after their 30th edge, move P01 and P02 away from the
+reference by at most 0.71 and 0.47 LSB per update, at ten channels
+(``test_time_error_terms_between_one_hertz_edges``). A copy whose P01 leaves
+out ``A * P11L`` (tests/cases/estimator_1v4_p01_without_p11_low.py) breaks
+the allowance of P01 (``test_time_error_check_fails_without_a_product``).
+The allowance holds for 2^15 updates after an edge, a holdover of one step
+(0.25 s at eight channels). Beyond it the difference of P00 grows with the
+square of the updates, so the alarm's standard deviation is bounded for that
+holdover length only.
 
-f is compared with its fine word. The following table gives B(x) and the
-largest excess over the relative term that each case reached. The holdover
-run is the bench's (every channel, its updates taken from the model's run).
-The long case of release 1.1 (a drifting +4.6 ppm reference tracked for 300
-updates, 5,000 held, 300 tracked and 3,000 held, Q0 = R = 2^20,
-Q1 = Q2 = 2^16) is run from the estimator and from the averager. The 1 Hz
-cases track a +4.6 ppm reference drifting by 10^-10 per second with FW noise
-of 10^-11 for 150 edges and hold over for 600 s. The drift cases track 1 Hz
+Between edges the block changes only in its steps. Each step adds P12 and
+P22 to P11 and twice P22 to P12 in stored units, so a difference of P22 left
+by an edge reaches P12 with 2n and P11 with n^2 after n steps, and the
+allowances of P11 and P12 carry B in the same way. The cases with 1 Hz edges
+are compared after every step between their edges as well as at the edges. A
+copy whose step adds P22 to P12 once
+(tests/cases/estimator_1v4_step_single_p22.py) breaks the bound of P12 in
+the steps after the first edge
+(``test_covariance_check_fails_on_step_with_single_p22``).
+
+B covers the first tracking updates after INIT and the first step, where
+``P22' - K2 P12'`` cancels terms near 2^40 with K2 known to about 2^-21 of
+itself, and is far above the covariance that a case settles to. The settled
+term bounds the covariance against the reference alone. It applies from the
+100th edge of the 1 Hz, drift and largest-Q2 cases, at the edges and after
+every step, and to P11 and P12 of the fast cases from their 4,096th update
+to their second step. It does not apply to the noisy case, whose covariance
+leaves the reference slowly (P22 is 5.2 times the reference's at its
+20,000th edge, as the design review gives in section 7, R2, and see the
+limits below). A step that leaves the Q2 terms out of X11 and X12
+(tests/cases/estimator_1v4_step_without_q2_cross_terms.py) breaks the
+settled term in the 1 Hz case at the largest Q2, and N1 formed from P11
+without its fine word (tests/cases/estimator_1v4_n1_without_fine11.py) breaks
+it in the fast case at the setting of the plan
+(``test_plan_cases_report_bad_arithmetic``). A copy whose P22 fine word
+keeps 24 bits (tests/cases/estimator_1v4_short_p22_fine.py) breaks the
+settled bound of d in the 1,225th edge of the noisy case
+(``test_bound_check_fails_on_bad_arithmetic_1v4``).
+
+The cases are those of tests/test_estimator_1v4.py, and each B is at least
+twice the largest excess that they reach, rounded up to a power of two.
+f, FW, p and P00 to P02 reach no excess beyond their allowances, and keep
+small values of B. The holdover run is the bench's (every channel, its
+updates taken from the model's run). The long case of release 1.1 (a
+drifting +4.6 ppm reference tracked for 300 updates, 5,000 held, 300 tracked
+and 3,000 held, Q0 = R = 2^20, Q1 = 2^16, Q2 = 2^16 in release 1.4's unit) is
+run from the estimator and from the averager. The 1 Hz cases track a
++4.6 ppm reference drifting by 10^-10 per second with FW noise of 10^-11 for
+150 edges and hold over for 600 s, with Q1 and Q2 set to 10^-26 and 10^-30
+per second (Q2 = 5 at eight channels). The largest-Q2 case is the 1 Hz case
+at eight channels with Q1 = 0 and Q2 = 2^32 - 1. The drift cases track 1 Hz
 edges for 1,500 s at the smallest drift (FW rounding only, R = 2^20) and
 150 s at the largest (noise 10^-11) with Q1 = Q2 = 0, and hold over for
-3,600 s and 600 s. The Q = 0 case is the long case with Q1 = Q2 = 0. After a
+3,600 s and 600 s. The noisy case is the design review's S2 (section 5,
+20,000 edges). The Q = 0 case is the long case with Q1 = Q2 = 0. After a
 holdover of many steps only f, d and FW are compared, because the
-covariance's difference then grows with the square of the steps. Each B is
-at least twice the largest excess, rounded up to a power of two.
-tests/test_estimator_1v2.py checks the bound on every case and checks that a
-1.2 copy with 1.1's K2 step of 2^-23 breaks it.
+covariance's difference then grows with the square of the steps.
 
-======= ====== ========= ========= ========= ========= ========= =========
-word    B(x)   holdover  long      long,     1 Hz,     smallest  Q = 0
-               run       case      averager  8 and 10  and
-                                             channels  largest
-======= ====== ========= ========= ========= ========= ========= =========
-f       2^28   9.8e7     0         0         0         0         1.0e4
-d       2^37   5.1e10    1.8e7     1.8e7     1.8e7     1.7e7     6.0e8
-FW      2^15   1.5e4     0         0         0         0         1.0e4
-p       2^4    0         0         0         0         0         0
-P00     4      0         0         0         0         0         0
-P01     2^11   6.2       7.6e2     7.6e2     0         0         7.7e2
-P02     2^12   0         1.4e3     1.4e3     0         0         1.4e3
-P11     2^19   22        78        78        1.5e5     1.6e5     78
-P12     2^19   1.6       39        39        4.4e4     1.8e5     39
-P22     2^21   1.9e5     2.0e5     2.0e5     5.8e4     9.2e5     2.5e5
-======= ====== ========= ========= ========= ========= ========= =========
+The following table gives B(x) and the largest excess over the relative term
+and the allowances that each of these cases reached on release 1.4.
 
-The terms of f and d come from the holdover run's channels, whose FW swings
-by up to 5 x 10^8 in their first updates, so that a gain's last LSB times the
-innovation is some 10^4 FW units and the following innovations carry it. The
-terms of P11, P12 and P22 come from the first tracking updates after INIT,
-where ``P22' - K2 P12'`` cancels terms near 2^39 with K2 known to 2^-22. The
-P01 and P02 terms are the floored A products summed over the 5,000 updates
-of a holdover. With Q1 = Q2 = 0, P11 after 300 tracking updates of the long
-case is 6,055 against 6,026, where release 1.1 gave 40,571 against 13,911.
-P22 there stays within its absolute term but not near the reference
-(268,249 against 14,348), because the error of those first updates is never
-forgotten without process noise.
+===== ====== ======== ======== ======== ======== ======== ======== ======== ========
+word  B(x)   holdover long     1 Hz,    1 Hz,    1 Hz,    smallest noisy    Q = 0
+             run      case     4        8 and    largest  and
+                      (both)   channels 10       Q2       largest
+===== ====== ======== ======== ======== ======== ======== ======== ======== ========
+f     2^9    0        0        0        0        0        0        0        0
+d     2^27   7.8e6    2.2e5    3.9e7    1.8e7    1.8e7    1.7e7    1.6e7    8.5e6
+FW    2^9    0        0        0        0        0        0        0        0
+p     2^4    0        0        0        0        0        0        0        0
+P00   4      0        0        0        0        0        0        0        0
+P01   2^3    0        0        0        0        0        0        0        0
+P02   2^3    0        0        0        0        0        0        0        0
+P11   2^21   0        0.061    6.2e5    4.2e4    5.4e4    5.2e4    1.2e4    0.061
+P12   2^20   0        0.12     5.0e5    4.4e4    4.3e4    6.6e4    1.8e4    0.12
+P22   2^21   1.9e5    1.9e5    6.0e5    5.8e4    5.0e5    1.3e5    2.5e5    2.5e5
+===== ====== ======== ======== ======== ======== ======== ======== ======== ========
 
-The following figures were measured on the model
-(``test_one_hertz_reference_converges_and_holds_over``,
-``test_drift_resolved_and_held``). A 1 Hz reference converges at four, eight
-and ten channels to within 5 x 10^-12 of its frequency and 0.4% of its drift
-by the 30th edge, and to 1.3 x 10^-12 and 0.04% by the 150th. The smallest
-drift is resolved over a 1,500 s run (mean of the last 750 edges
-1.142 x 10^-16 against 1.157 x 10^-16 per second), and after 3,600 s of
-holdover f is 3.2 x 10^-14 from the reference. The largest drift is held to
-8.6 x 10^-12 after 600 s of holdover.
+The fast cases have an edge in every update (a 156.25 MHz reference divided
+to the update rate) at +4.6 ppm with FW noise of 10^-12, for three steps,
+compared in every 64th update. They run at four, eight and ten channels, at
+the smallest and the largest drift, with R matched to the noise and with
+R = 2^32 - 1, and at the setting of the plan (eight channels, 10^-9 per
+second, R matched). Their bound, B_fast, is B except for f, d and P12. The
+following table gives B_fast and the largest excess over the channel counts.
 
-Two limits of release 1.2 are open. The covariance has no room below its
-LSBs, so with small or no process noise ``P22' - K2 P12'`` stops falling
-once K2 P12' is below one LSB, near P22 of 20 to 40 (3 x 10^-8 FW units
-squared per update squared), and P11 stops near sqrt(R) when a fast
-reference gives many edges in one step. The estimator then acts with a
-fixed gain, so the d noise floor is set by R rather than by the tracking
-time (about 2 x 10^-14 per second with FW noise of 10^-12 at 1 Hz and R
-matched to it, and 1.2 x 10^-17 per second with R = 2^20 and FW rounding
-only). A fast reference learns d only after each step, since P12 falls with
-every correction within a step, so its drift converges over several steps
-(0.78 of a 10^-9 per second drift after three steps at eight channels with
-FW noise of 10^-12).
+===== ======== ======== ======== ======== ==========
+word  B_fast   plan     smallest largest  R of
+               setting  drift    drift    2^32 - 1
+===== ======== ======== ======== ======== ==========
+f     2^19     130      0        2.2e5    0
+d     2^36     2.6e9    4.4e6    3.1e10   3.0e8
+FW    2^9      0        0        0        0
+p     2^4      0        0        0        0
+P00   4        0        0        0        0
+P01   2^3      0        0        0        0
+P02   2^3      0        0        0        0
+P11   2^21     3.2e4    3.2e4    3.2e4    6.9e5
+P12   2^22     6.3e4    6.4e4    6.4e4    1.4e6
+P22   2^21     1.8e5    1.8e5    1.8e5    7.2e5
+===== ======== ======== ======== ======== ==========
+
+In the fast cases P22 stays near 1.8 x 10^5 against 8.3 x 10^2 from the
+first step to the second, and at the second step that P22 raises K1, so f
+and d carry the difference of those updates. With the largest drift this is
+2.2 x 10^5 FW units in f and 3.1 x 10^10 LSB in d, at ten channels in the
+first update after the second step. B(d) of 2^27 LSB is 1.4 x 10^-11 per
+second at eight channels, and B_fast(d) of 2^36 LSB is 7.4 x 10^-9.
+
+The following table gives the settled term and the largest relative
+difference that each settled case reached.
+
+===== ======== ======== ======== ======== ======== ==========
+word  settled  1 Hz,    1 Hz,    1 Hz,    smallest fast, to
+      term     4        8 and    largest  and      the second
+               channels 10       Q2       largest  step
+===== ======== ======== ======== ======== ======== ==========
+P11   2^-6     7.4e-3   9.7e-4   8.3e-7   6.7e-3   3.8e-3
+P12   2^-5     1.5e-2   2.0e-3   5.7e-7   1.3e-2   3.8e-3
+P22   2^-4     2.2e-2   2.8e-3   1.2e-6   2.0e-2   not compared
+===== ======== ======== ======== ======== ======== ==========
+
+The settled term of d, 2^6 LSB, is 6.9 x 10^-18 per second, 6% of the
+smallest drift (largest excess 22 from the 1,000th edge, 9.1 from the
+3,000th). ``python3 tests/figures_1v4.py`` prints the excesses and relative
+differences of every case.
+
+The following figures were measured on release 1.4 of the model
+(``test_one_hertz_reference_converges_and_holds_over_1v4``,
+``test_drift_resolved_and_held_1v4``,
+``test_smallest_drift_resolved_with_fw_noise``). A 1 Hz reference converges
+at four, eight and ten channels to within 6.5 x 10^-12 of its frequency and
+0.35% of its drift from the 30th edge on. The smallest drift is resolved
+over a 1,500 s run with R = 2^20 (mean of the last 750 edges
+1.271 x 10^-16 against 1.157 x 10^-16 per second, where the
+floating-point reference gives 1.416 x 10^-16), and after 3,600 s of
+holdover f is 2.3 x 10^-14 from the reference. The largest drift is held to
+5.2 x 10^-12 after 600 s of holdover. In the noisy case d ends at
+1.143 x 10^-16 per second, the floating-point d at 1.152 x 10^-16 (0.5%
+below the drift), and over the last 2,000 edges d stays within
+2.3 x 10^-18 per second of the drift (2% of it). Release 1.2 stays within
+7.3 x 10^-14 there.
+
+Three limits remain open in release 1.4. A fast reference learns d only
+after each step, since P12 falls with every correction within a step, so its
+drift converges over several steps (0.93 of a 10^-9 per second drift after
+three steps at eight channels with FW noise of 10^-12, against 0.78 in
+release 1.2, ``test_fast_reference_follows_float_reference_1v4``).
+
+With an edge in every update, P11 stops falling within a step once
+``K1 P11`` is below one fine11 LSB, near ``sqrt(R) 2^-12`` LSB. S is formed
+from P11 without its fine word, so with R = 1 a P11 below one LSB gives
+S = 1, K1 equals P11, and the K x R row writes P11 back unchanged. At the
+end of a step with Q1 = Q2 = 0 and FW noise of one FW unit, P11 is 32,450
+times the reference's at R = 1, 5.7 times at R = 2, 2.0 times at R = 16 and
+1.19 times at R = 64, where the reference's is 1.96 x 10^-3 LSB
+(``python3 tests/figures_1v4.py R``, and
+``test_fast_reference_with_smallest_r_averages`` at R = 1, 2 and 64). The
+interface therefore requires R of at least 64, an FW deviation of
+2.8 x 10^-14.
+
+Without drift noise (Q2 = 0) the covariance of a long track stops falling.
+In the noisy case run past its 20,000 edges, K1 is near 1.3 x 10^-4 and the
+K1 products of the P12 row floor to 0 once ``K1 P12`` is below one fine12
+LSB, so P12 keeps 5,931 fine12 LSB from edge 20,448 on. d's error is then
+held at about 1% of the smallest drift (1.2 x 10^-18 per second over edges
+270,000 to 300,000, against 3.6 x 10^-20 for the reference, as the design
+review gives in section 7, R2), inside the settled term of d. Every
+correction still takes ``K2 P12'`` from P22, so the block is indefinite from
+edge 113,059 and P22 is 0 from edge 120,640, after about 33 hours of
+continuous 1 Hz tracking at eight channels
+(``test_noisy_case_covariance_keeps_falling`` and
+``test_noisy_case_block_stays_positive_semidefinite`` at Q2 = 0, expected
+failures). K1 and K2 are then fixed. Drift noise prevents this in that case.
+With Q2 = 1, the smallest nonzero value, and with Q2 = 5, which a drift
+noise of 10^-30 per second cubed gives at eight channels, P11, P12 and P22
+end within 1% of the reference after 121,000 edges, P22 stays above 0 and
+the block stays positive semi-definite
+(``test_noisy_case_block_stays_positive_semidefinite``). The fix needs a
+48-bit fine word for P12 as for P22 (a 14th estimator word), with the row's
+products taken on it, and a correction of P22 that keeps
+``P12^2 <= 4 P11 P22``. It costs more products and an RTL change, and is
+left out of release 1.4.
+
+Release 1.2 differs from 1.4 as follows. Its covariance had no fine words,
+so with small or no process noise ``P22' - K2 P12'`` stopped falling once
+K2 P12' was below one LSB, near P22 of 9 to 40, and P11 stopped near
+sqrt(R) when a fast reference gave many edges in one step. Its K2 was the
+24-bit K2H of 1.4 and d had no fine word. The estimator then acted with a
+fixed gain, so the d noise floor was set by R rather than by the tracking
+time (d swung by up to 7.3 x 10^-14 per second with FW noise of 10^-12 at
+1 Hz and R matched to it). Its Q2 was in P22 units (7.9 x 10^-28 per second cubed at
+eight channels), and its A2 came from the gains word. The 1.2 bench cases
+(tests/cases/release_1v2) and tests/test_estimator_1v2.py describe it, and
+each case that 1.4 fixes is a strict expected failure on 1.2 in
+tests/test_estimator_1v4.py.
 
 Release 1.0 took ``P >>> 24`` as the 24-bit operand of every covariance
 product, so the matrix lost its sign within about ten tracking updates. It
@@ -549,7 +738,7 @@ slower than about one edge in 1,900 updates at Q1 = Q2 = 2^16 carried P11 past
 update (4.6 x 10^-10 per second) held no aging, its holdovers after
 prediction-only updates started from p = 0, its floored g made an averager
 word one unit above f raise the alarm after 1,001 updates at PLIM 1,000, and
-its bound failed with Q1 = Q2 = 0. Release 1.2 answers these with the step,
+its bound failed with Q1 = Q2 = 0. Release 1.2 answered these with the step,
 the fine word and d's unit, p counted from the last edge, the split D and
 the finer P12 and P22, each covered by a case of
 tests/test_estimator_1v2.py that is a strict expected failure on 1.1.
@@ -665,6 +854,45 @@ saturation PLIM brackets of channels 5 and 6  p takes D whole, so the least
                                               follows the new p
 ========== ================================== ==============================
 
+The bench cases of release 1.4 (tests/cases/release_1v4, written by
+``python3 -m model.gen_cases --release 1.4``) have the stimulus of the 1.2
+cases except the expected CHAN_FW reads of the holdover run and the PLIM
+brackets of the saturation run. They
+differ from the 1.2 cases in the runs of the following table, and the other
+eight runs are the same. The largest change of a word is given in FW units.
+d's fine word, A2 formed from A and Q2's unit move no word of these runs,
+and K2's lower half moves slow_drift alone
+(``test_bench_words_do_not_follow_the_change``,
+``test_bench_words_follow_the_lower_half_of_k2``).
+
+========== ================================== ==============================
+run        moved from 1.2                     cause in the estimator
+========== ================================== ==============================
+holdover   estimator words of channels 0, 2,  N1 takes P11 with its fine
+           4 and 5 from frame 35, of channel  word, and the fine words of
+           3 from frame 45 and of channel 6   P11 and P12 enter the step's
+           from frame 166, up to 20,266       sums and N2 from the first
+                                              step, so K1 and K2 differ in
+                                              their last bits
+holdover   CHAN_FW_LO reads of channel 2 in   they read the moved words
+           frames 35 to 43 and of channel 6
+           in frames 167 to 177 (stimulus)
+rates      estimator words of channel 2       as in the holdover run
+           (frame 29) and channel 0 (51 to
+           57), up to 72
+saturation estimator words of channel 2       as in the holdover run
+           (frames 38 to 190), of channels 5
+           and 6 (66 to 190) and of channel
+           7 (185 to 190), up to 1.8 x 10^7,
+           and the PLIM brackets of 5 and 6
+           in frames 66 to 81 (stimulus)
+reset_cfg  channel 1's holdover word in frame N1 takes P11 with its fine
+           9, by 67                           word
+slow_drift holdover words of channel 1 from   K2's lower half, which 1.2
+           frame 221, up to 1,185             floored, corrects d between
+                                              the slow edges
+========== ================================== ==============================
+
 No bench run saturates f with its fine word, and none moved for it. The
 innovation v saturates at 2^39 FW units, and within a step K1 sums to at
 most ``ln(2^47)``, about 33, over the corrections, so f moves by less than
@@ -743,8 +971,10 @@ memory         words     contents
 u_chan_state   16c+0..4  E and LASTCNT; I, mode, stored input; FW;
                          AVG_ACC and count; HSUM and history pointer
 u_history[h]   0..255    samples of channel 2h (0..127) and 2h+1 (128..255)
-u_estimator    16c+0..10 p, f, d, P00, P01, P02, P11, P12, P22, the fine
-                         word of f, the step count
+u_estimator    16c+0..12 p, f, d, P00, P01, P02, P11, P12, P22, the fine
+                         word of f, the step count with d's fine word in
+                         bits 47:24, the fine words of P12 (bits 47:24) and
+                         P11 (bits 23:0), the fine word of P22
 u_monitor      16n+0..1  last timestamp; last count, qualified, good and
                          idle counts
 u_gains        16c+0..15 channel gains and limits (section 8 of interface)
@@ -767,11 +997,12 @@ read either running sum as an operand, and the block hold, the saturation
 of the fine word and the phase alarm are taken from running sums. The step
 count is a counter of its own beside the accumulators.
 
-The per-cycle table of one slot is model/slot_table.csv. It lists the
-products of each multiplier, each accumulation with its addends and the
-running sum that its accumulator holds after it, the register that holds
-each result, the step counter, the checks, and the reads and writes of each
-memory. The reference model checks it with ``python3 -m model.check_slots``,
+The per-cycle table of one slot of release 1.4 is model/slot_table_1v4.csv,
+and that of release 1.2 is model/slot_table.csv. Each lists the products of
+each multiplier, each accumulation with its addends and the running sum that
+its accumulator holds after it, the register that holds each result, the
+step counter, the checks, and the reads and writes of each memory. The
+reference model checks a table with ``python3 -m model.check_slots TABLE``,
 which fails a table that breaks any of these rules:
 
 * at most one product per multiplier and one access per macro in a cycle
@@ -785,48 +1016,88 @@ which fails a table that breaks any of these rules:
 * each memory word read and written at most once within the channel's 16
 * the longest dependent chain within the 96 cycles of the slot
 
-acc0 keeps the step's sum X11C (P11 + Q1 + P12 + P22) from cycle 8 to
-cycle 16, where the two Q2 / 3 products are added to it, while its rows 10,
-11, 13 and 14 write their results to registers only. Four registers that
-take other values later in the slot hold partial results meanwhile, as
-given in the following table.
+A word and its fine word are summed in two accumulations of one cycle, the
+word's terms in one accumulator and the fine word's in the other. Each
+product that reaches both is split there into a floored high part and an
+unsigned low field, so each pair of products moves the two sums together. A
+later row adds the fine sum's carry, taken as an arithmetic shift of the
+other accumulator's running sum, to the word's sum, and the checks unit then
+takes the fine word from the fine sum, all ones or 0 where the word
+saturates. The correction of f (cycles 66 to 70) is formed in this way, as
+in release 1.2, and so are d (70 to 76), P22 (67 to 75), P11 (75 to 81) and
+P12 (76 to 82). The step sums the fine words first (cycles 7 to 17), adds
+their carries to X11, X12 and X22 in cycles 20 to 22, and tests the block
+hold on the three sums in cycles 22 to 24.
+
+A x A issues on mult0 in cycle 6, A2 is formed from it on acc1 in cycle 8
+beside the running sum X12A, and A2 * P11H issues on mult1 in cycle 10. The
+u_gains read of A2 is dropped, and Q2 is read in cycle 3 so that the fine
+sums of the step can take it from cycle 7. Cycle 7 is still kept from AXI,
+because the bus timing of the reference model, and so every bench run, has
+the port busy in slot cycles 0 to 15. With cycle 7 granted to AXI the
+reset_sys run fails on the response of an AXI write.
+The estimator words are read in cycles 0 to 12 in the order P11, P12, P22,
+the P11 and P12 fine words, the P22 fine word, f, P02, P01, d, fine, the
+step word, p and P00, so that each is ready for its first use.
+
+Registers that take other values later in the slot hold partial results
+meanwhile, as given in the following table. low11, low12, low22, hold11 and
+hold22 are new in release 1.4.
 
 ============= ======================================== ================
 register      partial result                           later value
 ============= ======================================== ================
 split_operand D = sat(f - FW, 48), cycle 10            v, cycle 31
 period        Z01A, part of P01', cycle 11             Pc, cycle 15
-new_sample    Y00A and Y00, parts of P00', cycles 10   SAMPLE, cycle 35
+cov01         Z01, part of P01', cycle 14              P01', cycle 18
+new_sample    Y00A and Y00, parts of P00', cycles 12   SAMPLE, cycle 35
               and 14
-norm_value    X12 (saturated), cycle 11                S, cycle 20
+norm_value    X12 before and after its carry, cycles   S, cycle 28
+              11 and 20
+low11         fine sums of X11, cycles 7, 9 and 16     QL2, cycle 77
+low12         fine sums of X12, cycles 9 and 17        DL2 and RL2,
+                                                       cycles 72 and 78
+low22         fine sum of X22, cycle 10                PL3, cycle 71
+hold11        X11 with its carry, cycle 20             none
+hold22        X22 before and after its carry, cycles   none
+              12 and 22
 ============= ======================================== ================
 
-The correction of f is formed in two accumulations. In cycle 58 acc0 forms
-f' + (K1 vH >>> 7) and acc1 forms the fine word with its carry, and in
-cycle 60 acc0 adds the two running sums into F_HI. The time-error terms,
-the step's sums and the correction are formed in every update and kept by
-write conditions (the time-error terms in prediction-only and HOLD updates,
-the step in the update that closes it, the correction in tracking updates),
-so one table serves every kind of update, and each write row lists every
-source of its word. The longest chain, from the read of P11 through the
-step's sum X11, the block hold, P11', S, the three Newton-Raphson steps, K1
-and the two words of the corrected f, takes 59 cycles. The following table
-gives the figures that ``python3 -m model.check_slots`` reports for the
-table.
+The time-error terms, the step's sums and the correction are formed in every
+update and kept by write conditions (the time-error terms in prediction-only
+and HOLD updates, the step in the update that closes it, the correction in
+tracking updates), so one table serves every kind of update, and each write
+row lists every source of its word. The longest chain, from the read of P11
+through the step's sums and the carry of X11, the block hold, P11', S, the
+three Newton-Raphson steps, K2 and the three sums of P22 to the write of
+P22's fine word, takes 67 cycles. The following table gives the figures that
+``python3 -m model.check_slots model/slot_table_1v4.csv`` reports, with
+release 1.2's beside them.
 
-==================== =========================================================
-item                 per slot
-==================== =========================================================
-products             37 (mult0 20, mult1 17, at most 192)
-accumulations        52 (acc0 23, acc1 29), at most three addends each
-running sums         one per accumulator, kept by 4 rows of acc0
-longest chain        59 cycles, 8 steps of 8
-u_gains reads        slot cycles 0 to 15
-u_chan_state         5 reads at the start, 5 writes at the end
-u_estimator          11 reads at the start, 11 writes at the end (85 to 95)
-u_history[c/2]       1 read and 1 write when a sample is complete
-free u_gains cycles  every cycle from 16 to 95 (AXI)
-==================== =========================================================
+==================== ================================ =======================
+item                 release 1.4                      release 1.2
+==================== ================================ =======================
+products             48 (mult0 27, mult1 21)          37 (20, 17)
+accumulations        80 (acc0 42, acc1 38)            52 (23, 29)
+rows that keep the   15                               4
+running sum
+longest chain        67 cycles, 9 steps of 8          59 cycles, 8 steps
+u_gains reads        slot cycles 0 to 6 and 8 to 15   cycles 0 to 15
+u_chan_state         5 reads at the start, 5 writes   the same
+                     at the end
+u_estimator          13 reads (0 to 12), 13 writes    11 reads, 11 writes
+                     (83 to 95)                       (85 to 95)
+u_history[c/2]       1 read and 1 write when a        the same
+                     sample is complete
+free u_gains cycles  16 to 95 (AXI)                   the same
+==================== ================================ =======================
+
+The RTL of release 1.4 needs, beside the 1.2 datapath, the registers of the
+fine words (cov_fine, fine22 and fine_d), low11, low12, low22, hold11,
+hold22 and n2_low, a 48-bit k2, a normaliser that shifts 72-bit values and
+returns two fields for N2, the second-operand shifts ``>>> 12`` and
+``<< 36`` of Q2, and for each multiplier the high and low alignments of
+the split products.
 
 In INIT the channel's slot writes its state and estimator words with the
 values of section 5.4 and writes 64 history samples with zeros in each of
@@ -1036,37 +1307,46 @@ doc/schedule.rst.
 11.1 Gated and ungated banks
 ----------------------------
 
-In release 1.3, 4,837 of the 8,220 flops stand behind 390 clock gates, all
-on sys_clk (release 1.2: 3,188 behind 360; run 040, counted by
+In release 1.4, 5,597 of the 8,220 flops stand behind 426 clock gates,
+4,989 of them on sys_clk and 608 on the reference clocks (release 1.3: 4,837
+behind 390, all on sys_clk; runs 040 and 047, counted by
 ``scripts/clock_gating.py``). Synthesis infers 344 gates on 2,732 flops. The
-RTL writes 46 gates: the 16 of the sequencer's status words and the
-synthesizer port's last words, and 30 on the banks whose enables read the
-sys_clk reset, which passes the reset synchronizer's test bypass and so
-reads the ports ``test_mode`` and ``rst_n``: the reference timestamps and
-counts, the frequency monitor's turn-cycle, product, count and deviation
-registers, the sequencer's slot samples and gains port, the synthesizer
-word and channel, and the datapath's edge difference. Synthesis infers no
-gate for an enable that reads a port behind the test clock mux, and the
-bypass stays, since it makes the reset act at once in test mode (section
-7.3). A written gate's enable is the bank's load condition or its reset,
-and it drives up to 96 flops, with a tree behind it.
+RTL writes 82 gates. Sixteen are those of the sequencer's status words and
+the synthesizer port's last words. Thirty are on the banks whose enables
+read the sys_clk reset, which passes the reset synchronizer's test bypass
+and so reads the ports ``test_mode`` and ``rst_n``: the reference timestamps
+and counts, the frequency monitor's turn-cycle, product, count and
+deviation registers, the sequencer's slot samples and gains port, the
+synthesizer word and channel, and the datapath's edge difference. Four are
+on the register file's sys_clk banks, whose enables read cfg_clk registers
+behind the built clear: the read captures, the gains read data and the two
+staged words. Thirty-two are in the reference domains, one on each ratio
+and one on each held code and count. Synthesis infers no gate for an enable
+that reads a port behind the test clock mux, and the bypass stays, since it
+makes the reset act at once in test mode (section 7.3). A written gate's
+enable is the bank's load condition or its reset, and it drives up to 96
+flops, with a tree behind it. A bank with an asynchronous clear keeps its
+load condition inside the block as well, because its gate is open at the
+edge where the clear ends. A reference unit's output gate opens while the
+unit is disabled only until its outputs are zero, so a disabled bank is
+cleared once.
 
-The ungated flops and the reason for each are given in the following table.
+The ungated flops of release 1.4 and the reason for each are given in the
+following table.
 
 ======================================  ======  ================================================
 flops                                   count   reason
 ======================================  ======  ================================================
-no enable, counts, sets under 4 bits    1,748   nothing to gate, or below the bound of 4 bits
+no enable, counts, sets under 4 bits    1,756   nothing to gate, or below the bound of 4 bits;
+                                                the reference domains' divide counts, toggles
+                                                and reset synchronizers (304) among them
 cfg_clk register file and AXI slave       677   the asynchronous clear is built in logic
                                                 (divider hold, clear delay, synchronizer), and
-                                                synthesis keeps the enables behind such a clear;
-                                                written gates are not yet proved equal
-gains access and read captures on         185   the enables read cfg_clk registers behind that
-sys_clk                                         clear; as above
-reference domains                         616   the clear is the synchronizer's bypass, and the
-                                                held code and count load on an edge compare that
-                                                is unknown while the domain is held in reset; as
-                                                above
+                                                synthesis keeps the enables behind such a
+                                                clear. Written gates are not proved equal to
+                                                release 1.3 (run 047)
+gains request outputs and state on         33   load in every cycle or hold state
+sys_clk
 sys_clk counters and state, reset         157   no enable that synthesis takes (time counter,
                                                 monitor counts), frame counters with three
                                                 enables, the monitor's memory address
@@ -1152,19 +1432,20 @@ times its input capacitance (17.0 against 3.7 fF).
 ----------------------------------
 
 The registers behind a clock gate and those without are given in the
-following table (``scripts/clock_gating.py``, run 040). A register without a
-gate takes a clock edge in every cycle of its clock, whatever its enable.
-The reasons for the ungated banks of release 1.3 are given in section 11.1.
+following table (``scripts/clock_gating.py``, runs 040 and 047). A register
+without a gate takes a clock edge in every cycle of its clock, whatever its
+enable. The reasons for the ungated banks of release 1.4 are given in section 11.1.
 
-============================ ============ ============
-registers                    release 1.2  release 1.3
-============================ ============ ============
-sys_clk, behind a gate       3,188        4,837
-sys_clk, without a gate      3,439        1,790
-cfg_clk, without a gate      681          681
-reference clocks, no gate    912          912
-all                          8,220        8,220
-============================ ============ ============
+============================ ============ ============ ============
+registers                    release 1.2  release 1.3  release 1.4
+============================ ============ ============ ============
+sys_clk, behind a gate       3,188        4,837        4,989
+sys_clk, without a gate      3,439        1,790        1,638
+cfg_clk, without a gate      681          681          681
+reference clocks, gated      0            0            608
+reference clocks, no gate    912          912          304
+all                          8,220        8,220        8,220
+============================ ============ ============ ============
 
 14.3 Measures
 -------------
@@ -1274,3 +1555,40 @@ their cycles, because a disabled input's bank is cleared in every cycle with
 its gate open, and the workload leaves seven inputs disabled throughout and
 the others for the first 18% of the run. A gate that closes once its bank
 is cleared would save about 3 mW more (design review, section 6, P1).
+
+14.5 Release 1.4 estimate
+-------------------------
+
+Release 1.4 is to draw at most 34 mW on the workload at typical. Its clock
+gating changes are estimated from the flops' own power of release
+1.3 (section 14.4), taking a gated flop's clock pin power as proportional
+to its gate's open share. No layout or sign-off of release 1.4 exists, so
+the figures in the following table are estimates (run 047).
+
+============================================ ======== ======== =========
+change                                       1.3 (mW) 1.4 (mW) saving
+                                                               (mW)
+============================================ ======== ======== =========
+reference output flops, 1,024, gates open    3.41     0.21     3.20
+57.4% then 3.5% of cycles
+register file's sys_clk banks, 152 flops:    0.74     0.12     0.62
+ungated, then 48 open in half the cycles
+and 104 only on gains accesses
+reference domains' ratio, held code and      0.42     0.24     0.18
+count, 342 flops of the 9 running inputs
+36 more clock gates                          0        0.02     -0.02
+total                                                          3.98
+============================================ ======== ======== =========
+
+At 3.5% open a reference output flop comes to 0.20 uW, in line with the
+datapath's flops at 3.1% (0.40 uW) and the monitor's at 3.9% (0.28 uW). A
+reference clock flop is taken to draw 4.90 uW scaled by its clock's rate
+against sys_clk, 2.26 summed over the nine inputs that the workload runs.
+The ratio then loads only in reset, and the held code and count are taken
+to load on every reference edge, the case of a ratio of 1. The estimate
+brings the workload from 37.08 to about 33.1 mW, 0.9 mW under the target. The tree cells behind the 16 reference output gates also toggle
+only while their gate is open, which saves more but is not estimated,
+since section 14.4 gives no tree power by gate. The changes add 175 cells
+to synthesis (52,619 against 52,444) and 0.5% of standard-cell area, among
+them the zero tests of the reference units' outputs, which switch only when
+the outputs load.
