@@ -307,12 +307,16 @@ write_state $report "func, repaired"
 # ------------------------------------------------------------------------------
 
 # Shift has 40 ns of setup everywhere, so no cell gets smaller here. The
-# repair mends only the ends under the margin: left to pad those that met it,
-# round one put 269 cells on 172 ends to cure two (run 048).
+# repair mends only the ends under its margin: left to pad those that met it,
+# round one put 269 cells on 172 ends to cure two (run 048). The margin is
+# 30 ps over that of the tree stage, because the final timing, one corner a
+# session, read the scan_clk port budgets 16 ps tighter than this session
+# and left s_axi_rdata at +0.038 ns at fast (run 048).
+set eco_shift_hold_margin [expr {$shift_hold_margin + 0.030}]
 read_sdc -mode scan_shift $shift_sdc
 set_mode scan_shift
 write_state $report "scan_shift, routed"
-repair_timing -hold -hold_margin $shift_hold_margin -skip_size_down {*}$shift_hold_options
+repair_timing -hold -hold_margin $eco_shift_hold_margin -skip_size_down {*}$shift_hold_options
 write_state $report "scan_shift, repaired"
 
 # ------------------------------------------------------------------------------
