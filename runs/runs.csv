@@ -45,3 +45,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,cells
 044,2026-12-21,39e92ad,signoff,0.075,0.000,0.126,16,0,1122787,66047,"release 1.3 clean make signoff with port buffers at their pins: SIGNOFF PASS troyes_dpll_1v3 (29 checks); setup at slow +0.075 ns on ref_clk11 fine codes behind an oversized delay cell; clock slew 66.2 ps at typical on a size-4 leaf in the synthesizer strip; insertion 2.496 ns; view check 8 misses (synth_status setup at typical, flat timing read the SDC before the wires; passes when corrected); 37.07 mW (clock 16.55); hold buffers 1067 cells 0.96%"
 045,2026-12-21,7f8f3ea,signoff,0.124,0.000,0.126,16,0,1122809,66047,"release 1.3: clean make signoff SIGNOFF PASS troyes_dpll_1v3 (29 checks; frozen 0 changes); 37.08 mW (clock 16.56) against 57.83; view check 0 misses; insertion 2.504 ns, 4 ps over the release's 2.5 ns (listed); reference inputs 545 to 836 um from their pins (listed); hold buffers 1067 cells 0.96%; clock slew 56.8 ps; scan-sim and x-sim pass; mutants 29 of 30 and 19 of 20"
 046,2026-12-21,7f8f3ea,release,0.124,0.000,0.126,16,0,1122809,66047,signoff run --release on the layout of run 045: SIGNOFF PASS troyes_dpll_1v3 with 30 checks (record 18 of 18)
+048,2026-12-21,bdf63fa,eco,0.163,0.000,0.144,19,0,1121243,66833,"release 1.4 flow on the 1.3 RTL, no sign-off run: eleven late gates moved up the root tree, insertion 2.496 ns (2.504 on the baseline), shift hold in the ECO rounds mended only under 0.08 ns, hold cells 883 (0.84%) against 1067, scan enable check passes on 3_place.v and 6_final.v; router DRC report empty"
