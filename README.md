@@ -344,7 +344,11 @@ swap, the power grid, placement, clock tree with the same skew schedule, routing
 stage run the scripts of 1.0; the ECO stage runs twice, the second time on
 the first round's extracted wires, and a third round steps down oversized
 hold delay cells on the second round's (run 044). The repair prices period
-higher against area (run 030, tools/README.rst). After placement about 1% of the
+higher against area (run 030, tools/README.rst). After the clock tree is built, the
+gates of the latest sys_clk banks take their clock from one level further
+up the root tree while the latest register is later than 2.4 ns on
+estimated wires, and the ECO rounds repair shift hold only at ends under
+their margin of 0.08 ns (run 048). After placement about 1% of the
 standard-cell area is added as spare cells for later metal-only fixes
 (section "Spare cells" below). Its sign-off configuration is
 `signoff/troyes_dpll_eco.toml`, under the name of the release (`troyes_dpll_1v3`), with the
