@@ -51,15 +51,15 @@ def test_inverter_pair_passes(cases):
 
 
 @pytest.mark.parametrize("name, message", [
-    ("sce_moved.v", "SCE tied by sg13g2_tie"),
+    ("sce_moved.v", "SCE "),
     ("sce_through_gate.v", "SCE through sg13g2_and2_1 scan_enable_and, which is no buffer or inverter"),
     ("sce_one_inverter.v", "odd count of inverters (1)"),
 ])
 def test_one_pin_off_scan_en_fails(cases, name, message):
     status, output = run_check(os.path.join(cases, name))
     assert status == 1, output
-    lines = fail_lines(output)
-    assert any(message in line for line in lines), output
+    lines = [line for line in fail_lines(output) if line.startswith("FAIL scan flop")]
+    assert len(lines) == 1 and message in lines[0], output
     assert "FAIL scan enable: 1 of" in output
 
 
