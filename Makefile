@@ -7,7 +7,7 @@ DESIGN  := troyes_dpll
 JOBS    ?= 8
 PYTHON  ?= python3
 
-.PHONY: all test model-check bench bench-gate-edge mutant-proofs ci signoff-function signoff \
+.PHONY: all test model-check bench bench-gate-edge mutant-proofs branch-proofs ci signoff-function signoff \
         release release-tree release-rebuild
 
 all: place
@@ -103,10 +103,56 @@ $(FORMAL_RTL)/done: $(wildcard rtl/*.sv) tests/formal/ungate.py
 $(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%: $(FORMAL_RTL)/done
 	cd tests/formal && MAKEFLAGS= sby -f -j $(PROOF_JOBS) --prefix $(CURDIR)/build/formal/$* $*.sby
 
+# Branches that no bench run reaches, proved on the datapath and the
+# sequencer with their ports free, and the two Q2 / 3 products of the
+# multiplier for every Q2. Only the proofs run here; their bad inputs are run
+# by tests/test_branch_proofs.py.
+BRANCH_PROOFS := fine_saturation fine_schedule third_operands
+FORMAL_CASES  := build/formal/cases
+
+.PHONY: branch-proofs third-products $(addprefix branch-proof-,$(BRANCH_PROOFS))
+
+branch-proofs: $(addprefix branch-proof-,$(BRANCH_PROOFS)) third-products
+
+# sby copies every file of a proof, the bad inputs' copies among them.
+branch-proof-fine_saturation: $(FORMAL_CASES)/dpll_datapath_fine_swapped.sv \
+    $(FORMAL_CASES)/dpll_accumulator_sat48_short.sv
+branch-proof-fine_schedule: $(FORMAL_CASES)/dpll_sequencer_fine_row_7.sv
+branch-proof-third_operands: $(FORMAL_CASES)/dpll_datapath_third_wrong.sv
+
+$(addprefix branch-proof-,$(BRANCH_PROOFS)): branch-proof-%: $(FORMAL_RTL)/done
+	cd tests/formal && MAKEFLAGS= sby -f -j $(PROOF_JOBS) --prefix $(CURDIR)/build/formal/$* $*.sby rule
+
+# Bad inputs: an RTL copy edited by a sed script of tests/cases/, which must
+# change the copy
+define case_copy
+	mkdir -p $(@D)
+	sed -f $< $(1) > $@
+	if cmp -s $@ $(1); then rm $@; echo "$<: the copy equals $(1)"; exit 1; fi
+endef
+
+$(FORMAL_CASES)/dpll_datapath_fine_swapped.sv: tests/cases/fine_saturation_swapped.sed $(FORMAL_RTL)/done
+	$(call case_copy,$(FORMAL_RTL)/dpll_datapath.sv)
+
+$(FORMAL_CASES)/dpll_accumulator_sat48_short.sv: tests/cases/sat48_short.sed $(FORMAL_RTL)/done
+	$(call case_copy,$(FORMAL_RTL)/dpll_accumulator.sv)
+
+$(FORMAL_CASES)/dpll_sequencer_fine_row_7.sv: tests/cases/fine_check_row_7.sed $(FORMAL_RTL)/done
+	$(call case_copy,$(FORMAL_RTL)/dpll_sequencer.sv)
+
+$(FORMAL_CASES)/dpll_datapath_third_wrong.sv: tests/cases/third_value_wrong.sed $(FORMAL_RTL)/done
+	$(call case_copy,$(FORMAL_RTL)/dpll_datapath.sv)
+
+build/verif/cases/dpll_mult24_dropped_bit.sv: tests/cases/mult24_dropped_bit.sed rtl/dpll_mult24.sv
+	$(call case_copy,rtl/dpll_mult24.sv)
+
+third-products:
+	THREADS=$(PROOF_JOBS) tb/run_mult24_third.sh rtl/dpll_mult24.sv
+
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/eco_function
 
-test: model-check bench mutant-proofs signoff-function
+test: model-check bench mutant-proofs branch-proofs signoff-function
 
 # ------------------------------------------------------------------------------
 # Continuous integration: function, flow to placement, equivalence, early
