@@ -359,7 +359,7 @@ The make targets are given in the following table.
 
 | target | runs |
 |---|---|
-| `make test` | the model's checks, the mutant proofs and sign-off's lock, design, bench, mutant and coverage checks on `rtl/` |
+| `make test` | the model's checks, the mutant proofs, the branch proofs and sign-off's lock, design, bench, mutant and coverage checks on `rtl/` |
 | `make place`, `make cts`, `make route`, `make eco`, `make gds`, `make views` | a stage of the current release, after the 1.0 floorplan that it starts from |
 | `make check-floorplan`, `make equivalence`, `make early` | the floorplan check, the equivalence check of the placed netlist against `rtl/` and the early sign-off on the placed layout |
 | `make signoff` | every stage, `signoff run` on `signoff/troyes_dpll_eco.toml` (recorded), the project's measurements, scan and reset simulations |
@@ -455,7 +455,9 @@ which runs the slot-table check of the reference model, the model's tests,
 every bench run of the release's cases, the formal proofs of the mutants
 that no run can catch and of the estimator's block hold (on a view of the
 RTL whose written clock gates are enables, with scan_en at 0, from
-`tests/formal/ungate.py`, since the proofs run on one clock), and the sign-off
+`tests/formal/ungate.py`, since the proofs run on one clock), the proofs of
+branches that no bench run reaches (`make branch-proofs`: the fine words'
+saturations and the Q2 / 3 products, the specification's section 5.4), and the sign-off
 command's lock, design, bench, mutant and coverage checks.
 It checks the RTL in `rtl/`. CI (`.ci/run`) runs its parts side by side
 with the flow through placement, the floorplan check, the equivalence check
