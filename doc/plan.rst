@@ -591,6 +591,48 @@ below the drift), and over the last 2,000 edges d stays within
 2.3 x 10^-18 per second of the drift (2% of it). Release 1.2 stays within
 7.3 x 10^-14 there.
 
+No bench run saturates f with its fine word, so the fine words' checks are
+proved on the RTL, and so are the two Q2 / 3 products that the block-hold
+proof takes from the multipliers. The proofs run with every port of their
+unit free, on the RTL whose written clock gates are enables, and
+``make branch-proofs`` runs them in ``make test`` at two threads. Each has a
+bad input, an RTL copy made by a sed script of tests/cases/, which
+tests/test_branch_proofs.py runs and which must fail. The following table
+gives each check, with its time and that of its bad input in one run on the
+release 1.4 RTL.
+
+=================== ============================================== ====== ==========================
+check               covers                                         time   bad input (time)
+=================== ============================================== ====== ==========================
+fine_saturation.sby on the datapath, to depth 3 by k-induction:    46 s   f's all ones and 0 swapped
+                    every fine check leaves its fine word all ones        (48 s), 48-bit range test
+                    above 2^47 - 1, 0 below -2^47 (below 0 for            without bit 56 (39 s)
+                    P11, P22, X11 and X22) and the low field
+                    otherwise, for each of the 16 codes, and SAT48
+                    and the diagonal clamp saturate the word from
+                    the sum that the running sum keeps
+fine_schedule.sby   on the sequencer, to depth 8: no fine word is  10 s   f's check in row 7 (15 s)
+                    loaded, nor f's written by an accumulator,
+                    while a fine check is issued, which
+                    fine_saturation assumes
+third_operands.sby  on the datapath, to depth 3: MA_THIRD with     31 s   5592404 selected (41 s)
+                    MB_Q2_HIGH or MB_Q2_LOW loads 5592405 and
+                    Q2[31:24] or Q2[23:1] of the issuing cycle
+                    into either multiplier, and the high product
+                    is Q2[31:24] x 5592405
+mult24_third_tb.sv  in Verilator: dpll_mult24 gives Q2[31:24] x    9 s    bit 10 of Booth row 5
+                    5592405 and Q2[23:1] x 5592405 for all 2^8 and        dropped (20 s, 4,194,304
+                    2^23 values                                           values differ)
+=================== ============================================== ====== ==========================
+
+The diagonal clamp compares the sum less 2^47 - 1 in 58 bits, which wraps
+for a sum within 2^47 of -2^57, so the proof checks pos only above that
+range. The proofs do not show that a check reads the sum of the row that
+the slot table names (row 15's f + (FINE_LO >>> 32) for FINE_P), which the
+slot table and the bench runs carry. A formal proof of the low product
+against Q2[23:1] x 5592405 had not finished after 5 minutes, so that
+product rests on the exhaustive run.
+
 One limit of release 1.2 remains open. A fast reference learns d only after
 each step, since P12 falls with every correction within a step, so its drift
 converges over several steps (0.93 of a 10^-9 per second drift after three
