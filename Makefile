@@ -117,7 +117,8 @@ branch-proofs: $(addprefix branch-proof-,$(BRANCH_PROOFS)) third-products
 # sby copies every file of a proof, the bad inputs' copies among them.
 branch-proof-fine_saturation: $(FORMAL_CASES)/dpll_datapath_fine_swapped.sv \
     $(FORMAL_CASES)/dpll_accumulator_sat48_short.sv
-branch-proof-fine_schedule: $(FORMAL_CASES)/dpll_sequencer_fine_row_7.sv
+branch-proof-fine_schedule: $(FORMAL_CASES)/dpll_sequencer_fine_row_7.sv \
+    $(FORMAL_CASES)/dpll_sequencer_fine_row_14.sv
 branch-proof-third_operands: $(FORMAL_CASES)/dpll_datapath_third_wrong.sv
 
 $(addprefix branch-proof-,$(BRANCH_PROOFS)): branch-proof-%: $(FORMAL_RTL)/done
@@ -138,6 +139,9 @@ $(FORMAL_CASES)/dpll_accumulator_sat48_short.sv: tests/cases/sat48_short.sed $(F
 	$(call case_copy,$(FORMAL_RTL)/dpll_accumulator.sv)
 
 $(FORMAL_CASES)/dpll_sequencer_fine_row_7.sv: tests/cases/fine_check_row_7.sed $(FORMAL_RTL)/done
+	$(call case_copy,$(FORMAL_RTL)/dpll_sequencer.sv)
+
+$(FORMAL_CASES)/dpll_sequencer_fine_row_14.sv: tests/cases/fine_check_row_14.sed $(FORMAL_RTL)/done
 	$(call case_copy,$(FORMAL_RTL)/dpll_sequencer.sv)
 
 $(FORMAL_CASES)/dpll_datapath_third_wrong.sv: tests/cases/third_value_wrong.sed $(FORMAL_RTL)/done

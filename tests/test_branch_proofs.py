@@ -42,10 +42,25 @@ def test_sat48_short_fails(tmp_path):
     assert "failed assertion" in log and "accumulator_format_check.sv" in log, log
 
 
-def test_fine_check_in_row_7_fails(tmp_path):
+def assertion_line(name, text):
+    with open(os.path.join(FORMAL, name)) as handle:
+        lines = [number for number, line in enumerate(handle, 1) if text in line]
+    assert len(lines) == 1, f"{name}: {text} found on lines {lines}"
+    return f"{name}:{lines[0]}."
+
+
+def test_fine_check_in_row_7_fails_on_the_load(tmp_path):
     log = failing_task(tmp_path, "fine_schedule", "row_7",
                        "build/formal/cases/dpll_sequencer_fine_row_7.sv")
-    assert "failed assertion" in log and "fine_schedule_check.sv" in log, log
+    assert "failed assertion" in log, log
+    assert assertion_line("fine_schedule_check.sv", "assert (!fine_load);") in log, log
+
+
+def test_fine_check_in_row_14_fails_on_the_write(tmp_path):
+    log = failing_task(tmp_path, "fine_schedule", "row_14",
+                       "build/formal/cases/dpll_sequencer_fine_row_14.sv")
+    assert "failed assertion" in log, log
+    assert assertion_line("fine_schedule_check.sv", "assert (!fine_write);") in log, log
 
 
 def test_third_value_wrong_fails(tmp_path):

@@ -15,7 +15,11 @@ fine_swapped
 sat48_short
 
 [options]
-mode prove
+# A bad input runs as a bounded check alone. Beside the induction it once
+# ended in a solver error as the induction wrote its trace.
+rule: mode prove
+fine_swapped: mode bmc
+sat48_short: mode bmc
 depth 3
 timeout 600
 rule: expect pass

@@ -32,7 +32,12 @@ module fine_schedule_check (
 
   always_comb begin
     if (started && fine_check != 4'd0)
-      assert (!fine_load && !fine_write);
+      assert (!fine_load);
+  end
+
+  always_comb begin
+    if (started && fine_check != 4'd0)
+      assert (!fine_write);
   end
 
 endmodule

@@ -14,7 +14,10 @@ rule
 third_wrong
 
 [options]
-mode prove
+# A bad input runs as a bounded check alone. Beside the induction it once
+# ended in a solver error as the induction wrote its trace.
+rule: mode prove
+third_wrong: mode bmc
 depth 3
 timeout 600
 rule: expect pass
