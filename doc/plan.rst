@@ -597,31 +597,31 @@ proof takes from the multipliers. The proofs run with every port of their
 unit free, on the RTL whose written clock gates are enables, and
 ``make branch-proofs`` runs them in ``make test`` at two threads. Each has a
 bad input, an RTL copy made by a sed script of tests/cases/, which
-tests/test_branch_proofs.py runs and which must fail. The following table
-gives each check, with its time and that of its bad input in one run on the
-release 1.4 RTL.
+tests/test_branch_proofs.py runs and which must fail (the formal ones as
+bounded checks). The following table gives each check, with its time and
+that of its bad input in one run on the release 1.4 RTL.
 
 =================== ============================================== ====== ==========================
 check               covers                                         time   bad input (time)
 =================== ============================================== ====== ==========================
-fine_saturation.sby on the datapath, to depth 3 by k-induction:    46 s   f's all ones and 0 swapped
-                    every fine check leaves its fine word all ones        (48 s), 48-bit range test
-                    above 2^47 - 1, 0 below -2^47 (below 0 for            without bit 56 (39 s)
+fine_saturation.sby on the datapath, to depth 3 by k-induction:    43 s   f's all ones and 0 swapped
+                    every fine check leaves its fine word all ones        (43 s), 48-bit range test
+                    above 2^47 - 1, 0 below -2^47 (below 0 for            without bit 56 (34 s)
                     P11, P22, X11 and X22) and the low field
                     otherwise, for each of the 16 codes, and SAT48
                     and the diagonal clamp saturate the word from
                     the sum that the running sum keeps
-fine_schedule.sby   on the sequencer, to depth 8: no fine word is  10 s   f's check in row 7 (15 s)
-                    loaded, nor f's written by an accumulator,
-                    while a fine check is issued, which
-                    fine_saturation assumes
-third_operands.sby  on the datapath, to depth 3: MA_THIRD with     31 s   5592404 selected (41 s)
+fine_schedule.sby   on the sequencer, to depth 8: no fine word is  10 s   f's check in row 7, as
+                    loaded, nor f's written by an accumulator,            fine22 is loaded (10 s),
+                    while a fine check is issued, which                   and in row 14, as f's is
+                    fine_saturation assumes                               written (12 s)
+third_operands.sby  on the datapath, to depth 3: MA_THIRD with     35 s   5592404 selected (28 s)
                     MB_Q2_HIGH or MB_Q2_LOW loads 5592405 and
                     Q2[31:24] or Q2[23:1] of the issuing cycle
                     into either multiplier, and the high product
                     is Q2[31:24] x 5592405
-mult24_third_tb.sv  in Verilator: dpll_mult24 gives Q2[31:24] x    9 s    bit 10 of Booth row 5
-                    5592405 and Q2[23:1] x 5592405 for all 2^8 and        dropped (20 s, 4,194,304
+mult24_third_tb.sv  in Verilator: dpll_mult24 gives Q2[31:24] x    12 s   bit 10 of Booth row 5
+                    5592405 and Q2[23:1] x 5592405 for all 2^8 and        dropped (18 s, 4,194,304
                     2^23 values                                           values differ)
 =================== ============================================== ====== ==========================
 
