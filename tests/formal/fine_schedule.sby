@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# fine_schedule.sby - proof that no fine check meets a load or write of its word
+# fine_schedule.sby - proof that fine checks meet no load or write
 # ------------------------------------------------------------------------------
 # The fine saturation proof assumes that no row loads a fine word from the
 # estimator memory or writes f's fine word from an accumulator while a fine
