@@ -111,7 +111,14 @@ $(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%: $(FORMAL_RTL)/done
 BRANCH_PROOFS := fine_saturation fine_schedule third_operands
 FORMAL_CASES  := build/formal/cases
 
-.PHONY: branch-proofs third-products $(addprefix branch-proof-,$(BRANCH_PROOFS))
+.PHONY: branch-proofs branch-cases third-products $(addprefix branch-proof-,$(BRANCH_PROOFS))
+
+# Every bad input's copy, since sby copies each file of a proof for any of
+# its tasks
+BRANCH_CASES := $(addprefix $(FORMAL_CASES)/,dpll_datapath_fine_swapped.sv dpll_accumulator_sat48_short.sv \
+    dpll_sequencer_fine_row_7.sv dpll_sequencer_fine_row_14.sv dpll_datapath_third_wrong.sv)
+
+branch-cases: $(BRANCH_CASES)
 
 branch-proofs: $(addprefix branch-proof-,$(BRANCH_PROOFS)) third-products
 

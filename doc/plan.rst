@@ -1306,6 +1306,16 @@ netlist. The macros ring the outline with their pin edges facing the logic,
 windows and the power grid are derived in the floorplan scripts (flow/) and
 recorded in runs/.
 
+Releases 1.1 to 1.4 keep the outline of release 1.0, whose floorplan holds
+the starting utilization of 52% (0.520 with its netlist). A later release's
+own cells raise it on the same outline, and must leave room for the tree,
+repair and hold cells under the placer's density of 0.62. Release 1.3 grew
+from 0.518 at the floorplan to 0.573 routed, so a release's floorplan is
+held to at most 0.56. Release 1.4 stands at 0.546, with 57,734 synthesized
+cells against 52,444 in release 1.3. ``scripts/check_floorplan.py`` checks
+both figures (``--start``), and tests/cases/dense_floorplan.sh shows it
+failing with the density lowered to 0.58.
+
 Signals route on Metal1 to Metal5. The grid uses Metal5 horizontal and
 TopMetal1 vertical stripes with the supply pins on TopMetal1. TopMetal2 is
 left to the chip. ``u_monitor`` is rotated and gets a TopMetal1 macro grid of

@@ -156,7 +156,7 @@ $(FINAL_SPEF): $(STAMP_DIR)/extract_final.sha
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
-	    --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(PLACED_DEF)
+	    --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(PLACED_DEF) $(if $(ECO_START_DEF),--start $(ECO_START_DEF))
 
 # Every SCE pin on scan_en, on which the func SDC's hold exception at the
 # SCD pins rests, then the check on its bad inputs.

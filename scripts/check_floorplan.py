@@ -21,6 +21,7 @@ from collections import defaultdict
 # ------------------------------------------------------------------------------
 
 UTILIZATION_TOLERANCE = 0.01          # absolute, on 0.52
+LAYOUT_GROWTH = 0.06                  # release 1.3: 0.518 at the floorplan, 0.573 routed
 EDGE_MARGIN_TOLERANCE = 4.0           # um, for snapping to the row and site grid
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_PINS = {"VDD!": "VDD", "VDDARRAY!": "VDD", "VSS!": "VSS"}
@@ -85,7 +86,7 @@ def read_settings(path):
                 values[name] = text
         except (KeyError, SyntaxError, ValueError):
             values[name] = text
-    for needed in ("utilization", "keepout_width", "keepout_height", "macro_halo", "macro_margin",
+    for needed in ("utilization", "place_density", "keepout_width", "keepout_height", "macro_halo", "macro_margin",
                    "site_width", "row_height", "scan_chains", "die_margin", "macro_instances", "history_back"):
         if needed not in values:
             raise Miss(f"settings: {needed} not found in {path}")
@@ -389,7 +390,7 @@ def find_macros(settings, design, lef):
     return found
 
 
-def check_utilization(report, settings, design, lef):
+def floorplan_utilization(settings, design, lef):
     die = design["die"]
     core = core_box(settings, die)
     keepout = keepout_box(settings, die)
@@ -402,11 +403,30 @@ def check_utilization(report, settings, design, lef):
         else:
             cells += size_area
     free = area(core) - area((keepout[0], keepout[1], core[2], core[3]))
-    utilization = (cells + macros) / free
+    return (cells + macros) / free, (f"cells {cells:.0f} um2, macros {macros:.0f} um2, "
+                                     f"core less keep-out {free:.0f} um2")
+
+
+def check_utilization(report, settings, design, lef, start=None):
+    utilization, areas = floorplan_utilization(settings, design, lef)
     target = settings["utilization"]
-    report.item(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                f"utilization at the floorplan {utilization:.4f} (target {target:.2f} +- {UTILIZATION_TOLERANCE}; "
-                f"cells {cells:.0f} um2, macros {macros:.0f} um2, core less keep-out {free:.0f} um2)")
+    if start is None:
+        report.item(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                    f"utilization at the floorplan {utilization:.4f} (target {target:.2f} +- "
+                    f"{UTILIZATION_TOLERANCE}; {areas})")
+    else:
+        # A release on an earlier release's outline starts from that
+        # floorplan, which holds the starting utilization. Its own cells must
+        # leave the tree and repair their growth under the placer's density.
+        start_utilization, start_areas = floorplan_utilization(settings, start, lef)
+        report.item(abs(start_utilization - target) <= UTILIZATION_TOLERANCE,
+                    f"utilization of the start floorplan {start_utilization:.4f} (target {target:.2f} +- "
+                    f"{UTILIZATION_TOLERANCE}; {start_areas})")
+        limit = settings["place_density"] - LAYOUT_GROWTH
+        report.item(utilization <= limit,
+                    f"utilization at the floorplan {utilization:.4f} (at most {limit:.3f}, the placer's density "
+                    f"{settings['place_density']:.2f} less {LAYOUT_GROWTH} for the tree and repair; {areas})")
+    die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     report.item(abs(width / height - 1.6) < 0.01, f"die {width:.2f} x {height:.2f} um, ratio {width / height:.3f} (1.6)")
 
@@ -699,6 +719,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan, after the scan swap")
     parser.add_argument("--placed", required=True, help="DEF after placement")
+    parser.add_argument("--start", help="floorplan DEF of the release whose outline this one keeps")
     parser.add_argument("--lef", nargs="*", default=None)
     arguments = parser.parse_args()
 
@@ -716,8 +737,12 @@ def main():
             unknown = {entry["master"] for entry in design["components"].values()} - set(lef)
             if unknown:
                 raise Miss(f"{design['path']}: no LEF for {' '.join(sorted(unknown))}")
+        start = None
+        if arguments.start:
+            start = read_def(arguments.start, whole=False)
+            print(f"start floorplan {arguments.start}")
         print(f"floorplan {arguments.floorplan}")
-        check_utilization(report, settings, floorplan, lef)
+        check_utilization(report, settings, floorplan, lef, start)
         print(f"placed {arguments.placed}")
         unplaced = [name for name, entry in placed["components"].items() if entry["at"] is None]
         report.item(not unplaced, f"every instance placed ({len(unplaced)} not)")

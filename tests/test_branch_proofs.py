@@ -18,7 +18,8 @@ def make(target):
 
 def failing_task(tmp_path, proof, task, copy):
     """Runs one task that expects a failure, and returns sby's log."""
-    make(copy)
+    make("branch-cases")
+    assert os.path.exists(os.path.join(ROOT, copy)), copy
     env = dict(os.environ, MAKEFLAGS="")
     result = subprocess.run(["sby", "-f", "-j", THREADS, "--prefix", str(tmp_path / proof),
                              proof + ".sby", task],
