@@ -104,10 +104,10 @@ $(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%: $(FORMAL_RTL)/done
 	cd tests/formal && MAKEFLAGS= sby -f -j $(PROOF_JOBS) --prefix $(CURDIR)/build/formal/$* $*.sby
 
 # Branches that no bench run reaches, proved on the datapath and the
-# sequencer with their ports free, and the two Q2 / 3 products of the
-# multiplier for every Q2. Only the proofs run here; their bad inputs are run
+# sequencer with their ports free, f's prediction checked over one slot, and
+# the two Q2 / 3 products of the multiplier for every Q2. Only the proofs run here; their bad inputs are run
 # by tests/test_branch_proofs.py.
-BRANCH_PROOFS := fine_saturation fine_schedule third_operands
+BRANCH_PROOFS := fine_saturation fine_schedule fine_prediction third_operands
 FORMAL_CASES  := build/formal/cases
 
 .PHONY: branch-proofs third-products $(addprefix branch-proof-,$(BRANCH_PROOFS))
@@ -117,6 +117,7 @@ branch-proofs: $(addprefix branch-proof-,$(BRANCH_PROOFS)) third-products
 # sby copies every file of a proof, the bad inputs' copies among them.
 branch-proof-fine_saturation: $(FORMAL_CASES)/dpll_datapath_fine_swapped.sv \
     $(FORMAL_CASES)/dpll_accumulator_sat48_short.sv
+branch-proof-fine_prediction: $(FORMAL_CASES)/dpll_datapath_fine_swapped.sv
 branch-proof-fine_schedule: $(FORMAL_CASES)/dpll_sequencer_fine_row_7.sv \
     $(FORMAL_CASES)/dpll_sequencer_fine_row_14.sv
 branch-proof-third_operands: $(FORMAL_CASES)/dpll_datapath_third_wrong.sv

@@ -36,6 +36,12 @@ def test_fine_word_swapped_fails(tmp_path):
     assert "failed assertion" in log and "fine_saturation_check.sv" in log, log
 
 
+def test_fine_word_swapped_fails_the_prediction(tmp_path):
+    log = failing_task(tmp_path, "fine_prediction", "fine_swapped",
+                       "build/formal/cases/dpll_datapath_fine_swapped.sv")
+    assert "failed assertion" in log and "fine_prediction_check.sv" in log, log
+
+
 def test_sat48_short_fails(tmp_path):
     log = failing_task(tmp_path, "fine_saturation", "sat48_short",
                        "build/formal/cases/dpll_accumulator_sat48_short.sv")
