@@ -593,7 +593,7 @@ below the drift), and over the last 2,000 edges d stays within
 
 No bench run saturates f with its fine word, so the fine words' checks are
 proved on the RTL, and so are the two Q2 / 3 products that the block-hold
-proof takes from the multipliers. The proofs run with every port of their
+proof takes from the multipliers. The checks run with the inputs of their
 unit free, on the RTL whose written clock gates are enables, and
 ``make branch-proofs`` runs them in ``make test`` at two threads. Each has a
 bad input, an RTL copy made by a sed script of tests/cases/, which
@@ -615,6 +615,10 @@ fine_schedule.sby   on the sequencer, to depth 8: no fine word is  10 s   f's ch
                     loaded, nor f's written by an accumulator,            fine22 is loaded (10 s),
                     while a fine check is issued, which                   and in row 14, as f's is
                     fine_saturation assumes                               written (12 s)
+fine_prediction.sby on the sequencer and the datapath, bounded to  122 s  f's all ones and 0 swapped
+                    the first slot after the reset: f and its fine        (114 s)
+                    word after row 17 equal sat80(f x 2^32 + fine
+                    + d) of the words that rows 13 and 15 read
 third_operands.sby  on the datapath, to depth 3: MA_THIRD with     35 s   5592404 selected (28 s)
                     MB_Q2_HIGH or MB_Q2_LOW loads 5592405 and
                     Q2[31:24] or Q2[23:1] of the issuing cycle
@@ -627,11 +631,11 @@ mult24_third_tb.sv  in Verilator: dpll_mult24 gives Q2[31:24] x    12 s   bit 10
 
 The diagonal clamp compares the sum less 2^47 - 1 in 58 bits, which wraps
 for a sum within 2^47 of -2^57, so the proof checks pos only above that
-range. The proofs do not show that a check reads the sum of the row that
-the slot table names (row 15's f + (FINE_LO >>> 32) for FINE_P), which the
-slot table and the bench runs carry. A formal proof of the low product
-against Q2[23:1] x 5592405 had not finished after 5 minutes, so that
-product rests on the exhaustive run.
+range. Only fine_prediction ties a check to the row whose sum it reads, and
+only for FINE_P in one slot. The step's and the tracking update's checks
+read the rows that the slot table names, which the bench runs carry. A
+formal proof of the low product against Q2[23:1] x 5592405 had not finished
+after 5 minutes, so that product rests on the exhaustive run.
 
 One limit of release 1.2 remains open. A fast reference learns d only after
 each step, since P12 falls with every correction within a step, so its drift
