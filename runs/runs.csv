@@ -28,7 +28,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,cells
 027,2026-12-20,8f42520,release,0.069,0.000,0.075,1670,0,1128087,68833,signoff run --release on the layout of run 026: SIGNOFF PASS with 30 checks (record within 2%); nothing open
 028,2026-12-20,fd288d0,function,,,,,,,,mutants of seeds 2 and 3: 27 of 30 and 18 of 20; 26 of 30 and 17 of 20; reset_cfg and averager catch draw 2 no. 5 and draw 3 no. 92; no. 103 proved equivalent by PDR (make mutant-proofs); bench 11.6 s in 12 runs
 029,2026-12-20,7384819,eco,-0.107,-0.691,0.029,1166,0,1139900,68486,release 1.1 on the 1.0 floorplan with 780 spare cells (1.00%): flow reports only; slow setup misses on accumulator operands; schedule misses on histories 2 and 3 also without spares; CI on a clean clone 531 s
-030,2026-12-20,07bf3e4,eco,0.136,0.000,0.122,2128,0,,,release 1.1 closure: one-hot operand selects (RTL), repair price of period 20 and a second ECO round; flow reports at slow/fast and schedule check (0 misses); separate checkout at 4 threads
+030,2026-12-20,07bf3e4,eco,0.136,0.000,0.122,2128,0,,,"release 1.1 closure: one-hot operand selects (RTL), repair price of period 20 and a second ECO round; flow reports at slow/fast and schedule check (0 misses); separate checkout at 4 threads"
 031,2026-12-20,07bf3e4,signoff,0.118,0.000,0.122,2128,0,1146897,68316,release 1.1: clean make signoff SIGNOFF PASS (29 checks; frozen ports pins pin order outline 0 changes) and every project script passes; insertion 2.396 ns; schedule within 102 ps; hold buffers 0.59%; 780 spare cells; 56.2 mW
 032,2026-12-20,07bf3e4,release,0.118,0.000,0.122,2128,0,1146897,68316,signoff run --release on the layout of run 031: SIGNOFF PASS with 30 checks (record 18 of 18 within 2%); nothing open
 033,2026-12-20,f535fd2,function,,,,,,,,release 1.1 survivors no. 2 96 and 98 proved equivalent by PDR (0.6 to 9.5 s each; make mutant-proofs 62 s with track_update); each bad-input task fails; bench unchanged; sign-off mutant check not rerun
