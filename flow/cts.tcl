@@ -56,6 +56,46 @@ foreach inst [lsort -unique $cfg_source] {
 detailed_placement
 
 # ------------------------------------------------------------------------------
+# Clock gates beside their banks
+# ------------------------------------------------------------------------------
+
+# Placement leaves a clock gate where its enable logic pulls it. In release
+# 1.4 four gates stood 0.5 to 1 mm from their registers, and each drove the
+# whole wire to its bank's first buffer alone: 1.34 ns of slew and 1.02 ns of
+# delay, and the routed insertion read 2.924 ns at slow (run 049). A gate
+# farther than gate_reach from the middle of its registers moves there, so
+# that the tree's buffered wire carries the clock to it and the enable takes
+# the long wire, which repair after the tree buffers.
+set gate_reach 100.0
+foreach gate [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set sink_x {}
+    set sink_y {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] ne $gate && [$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sink_x $x
+            lappend sink_y $y
+        }
+    }
+    if {![llength $sink_x]} {
+        continue
+    }
+    set middle_x [lindex [lsort -integer $sink_x] [expr {[llength $sink_x] / 2}]]
+    set middle_y [lindex [lsort -integer $sink_y] [expr {[llength $sink_y] / 2}]]
+    lassign [$gate getLocation] gate_x gate_y
+    set distance [expr {(abs($gate_x - $middle_x) + abs($gate_y - $middle_y)) / double($dbu)}]
+    if {$distance > $gate_reach} {
+        $gate setLocation $middle_x $middle_y
+        puts [format "gate beside its bank: %s moved %.0f um to (%.1f, %.1f)" [$gate getName] $distance \
+            [expr {$middle_x / double($dbu)}] [expr {$middle_y / double($dbu)}]]
+    }
+}
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Skew schedule
 # ------------------------------------------------------------------------------
 
