@@ -65,8 +65,10 @@ detailed_placement
 # delay, and the routed insertion read 2.924 ns at slow (run 049). A gate
 # farther than gate_reach from the middle of its registers moves there, so
 # that the tree's buffered wire carries the clock to it and the enable takes
-# the long wire, which repair after the tree buffers.
-set gate_reach 100.0
+# the long wire, which repair after the tree buffers. A reach of 100 um moved
+# 227 gates, and their enable wires crowded the second ECO round's route
+# (378 tracks of overflow, setup at -0.391 ns); 300 um moves the 53 farthest.
+set gate_reach 300.0
 foreach gate [$block getInsts] {
     if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
         continue
