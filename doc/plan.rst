@@ -943,7 +943,18 @@ reset_cfg  channel 1's holdover word in frame N1 takes P11 with its fine
 slow_drift holdover words of channel 1 from   K2's lower half, which 1.2
            frame 221, up to 1,185             floored, corrects d between
                                               the slow edges
+registers  the two CONFIG reads, 0x208        CONFIG reads version 2
+           against 0x108 (stimulus)           (interface section 4.2)
 ========== ================================== ==============================
+
+Release 1.4 adds two runs, both in sign-off's extra bench list. slow_drift_noise
+tracks a reference with an edge every three frames, a drift of 0.01 ppm per
+edge and 2 fine units rms of phase noise for 400 frames, through a covariance
+step and four forced holdovers, so that d moves in each of the 78 corrections
+after the step. gains_pair writes A at slot offsets from -60 to +30 cycles of
+two pairs of channels, while they track and in HOLD, and writes A2 with values
+that do not match A, and every update must match the model, in which A2 is
+formed from the update's own A.
 
 No bench run saturates f with its fine word, and none moved for it. The
 innovation v saturates at 2^39 FW units, and within a step K1 sums to at
