@@ -80,8 +80,8 @@ write_state $report "func, delay cells stepped down ([dict size $stepped_cells] 
 # ended at -0.393 ns at slow on a read capture of the register file, behind
 # a size-1 buffer that took 0.97 ns on the new wire. A miss on the final
 # wires is repaired once more, and routed with the steps above.
-set worst [find_timing_paths -path_delay max -group_path_count 1]
-if {[llength $worst] && [[lindex $worst 0] slack] < 0} {
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$worst < 0} {
     repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
     write_state $report "func, setup repaired on the final wires"
 }
