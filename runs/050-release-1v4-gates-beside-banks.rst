@@ -33,7 +33,17 @@ registers, so these cfg_clk to sys_clk paths were already the worst of run
 slack would fail it.
 
 The third round now repairs setup once more when the final wires leave a
-miss, and routes the changes with its other steps (commit 6241df6). That
-change was tried from this run's routed database (the ECO stage only, at
-5 threads) beside run 051, which builds release 1.4 from a clean clone of
-the same commit.
+miss, and routes the changes with its other steps. Its first form (commit
+6241df6) took the slack of the first path that ``find_timing_paths``
+returned, which belongs to one path group, and repaired nothing when tried
+from this run's routed database (the ECO stage alone, in this run's build
+folder). Run 051, a clean clone of that commit, was stopped in its routing
+for this reason. The round now reads the worst slack over every group
+(commit 7cf8335), and from the same routed database it repaired the miss:
+
+.. code-block:: text
+
+   == func, routed                          worst slack max -0.393   tns max -0.402
+   == func, setup repaired on the final wires  worst slack max  0.151   tns max  0.000
+
+Run 052 builds release 1.4 from a clean clone of commit 7cf8335.

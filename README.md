@@ -60,6 +60,100 @@ function of release 1.2: it recovers power and margin in the layout.
 | interface logic against its pins (centroid) | release 1.3: within 400 um | AXI slave and register file 347 um, synthesizer port 82 um; reference inputs 545 to 836 um (missed, listed) |
 | global-route overflow | release 1.3: under 1,000 tracks | 16 tracks |
 
+## Release 1.4
+
+Release 1.4 changes the function of the holdover estimator and of CONFIG,
+closes the clock gates that release 1.3 left open, and is built on the 1.0
+floorplan with the 1.3 flow, placed again. The testbench of 1.2 is no longer
+locked. Every run of the 1.2 bench stays in the 1.4 bench, and the runs
+whose expected words change are written again from the model into
+`tests/cases/release_1v4/` (below). The 1.2 cases stay, so that releases
+1.2 and 1.3 still rebuild from their commits.
+
+* **Drift resolved under FW noise (design review S2, serious).** P11 and P12
+  gain 24-bit fine words, P22 a 48-bit fine word and d a 24-bit fine word,
+  held in two more estimator words (13 a channel), and K2 is 48 bits in
+  steps of 2^-61 per update (plan section 5.4). Fine words were chosen over
+  a shared exponent, since P11 and P22 end 2^31 apart in the noisy case and
+  one exponent would leave P22 16 bits. With FW noise of 10^-12 at 1 Hz and
+  the smallest drift, the fixed-point d stays within 2.3 x 10^-18 per
+  second of the drift (2% of it) over the last 2,000 of 20,000 edges, where
+  release 1.2 swung by 7.3 x 10^-14, and the floating-point d ends 0.5%
+  below the drift (`test_smallest_drift_resolved_with_fw_noise`).
+* **Q2 (S6).** Q2 is in steps of 2^-42 FW units squared per update squared,
+  2^12 finer, so a drift noise of 10^-30 per second cubed maps to Q2 = 5 at
+  eight channels.
+* **A and A2 (S7).** Every update forms A2 from its own read of A (an A x A
+  product in slot cycle 6), so no update mixes two values of A. The A2 word
+  has no effect.
+* **CONFIG** reads version 2 (1.0 to 1.3 read 1), so that software can tell
+  the units of Q2 and the use of A2 apart.
+* **The slot.** 48 products (37 in 1.2), 80 accumulations, a chain of 67
+  cycles (59), a 72-bit normaliser behind its own register; the slot stays
+  96 cycles, a dependent step 8 cycles, the accumulate-with-saturation one
+  cycle, and the update interval 1,024 cycles at eight channels.
+* **Review.** The 1.4 estimator was reviewed independently of its writing
+  (doc/design_review.rst, section 7): nine findings, each with its failing
+  case in `tests/test_review_1v4.py`. Eight are answered (the slot table,
+  the bound between edges and after steps, the fast case over channels,
+  drifts and R, R of at least 64, CONFIG, two figures, a settled bound
+  tight enough to catch two bad arithmetics). R2 stays open: without drift
+  noise, P12 stops falling after about 20,000 edges at 1 Hz and the (f, d)
+  block turns indefinite at edge 113,059 (about 31 hours), where d's error
+  stays near 1% of the smallest drift; Q2 of 1 or more prevents it.
+* **Branches that no run reaches** are proved (`make branch-proofs`): the
+  fine words' saturations, sat80 among them, for every check code on the
+  datapath with its ports free, the schedule of those checks on the
+  sequencer, f's prediction over one slot, and the operands of the two
+  Q2 / 3 products; the products themselves are simulated for every Q2
+  (2^8 and 2^23 values). The block-hold proof passes on the 1.4 RTL.
+* **Clock gates (design review P1 and P9).** A reference unit's output gate
+  now opens only while its timestamp or count is not zero, so a disabled
+  input's bank is cleared once: the 16 gates pass 3.5% of the workload's
+  cycles in RTL simulation (`make measure-reference-gates`; 57.4% in 1.3).
+  Run 040's difference at `s_axi_rdata[11]` was traced to the proof, not the
+  design: a gate whose enable holds an asynchronous clear passes the edge
+  at which the clear ends, which the checker counts and the design never
+  sees (run 047). The register file's sys_clk banks and each reference
+  domain's ratio and held code and count are gated, each proved equal to
+  release 1.3 at every output with the test inputs held; the cfg_clk
+  register file and AXI slave (677 flops) stay ungated, since no relation
+  was found within 16 minutes.
+* **Checks.** A bench check fails a run when a written gate's clock rises
+  off its root clock's edges, which catches a bank loading on the wrong
+  edge (`tb/gate_edge_check.sv`, `make bench-gate-edge`). A netlist check
+  holds every SCE pin to `scan_en` through buffers and inverter pairs, on
+  which the func SDC's hold exception at the scan data pins rests
+  (`scripts/check_scan_enable.py`, on the placed netlist in `make test` and
+  on the routed one in `make signoff`).
+* **Flow.** Clock gates that stand over 100 um from their registers move
+  beside them before the trees are built, gates of late banks move up the
+  root tree, and the ECO's scan-shift hold repair mends only the ends under
+  its margin (runs 048 to 050).
+
+### Release note
+
+For an integrator, the ports, pins, their edges and places, clocks, budgets
+and the views' pin sets are those of release 1.0, and the register map keeps
+every address and field. CONFIG bits 15:8 read version 2 (releases 1.0 to
+1.3 read 1; doc/interface.rst, section 4.2). The gains words change as
+follows (doc/interface.rst, section 4.1; doc/integration.rst):
+
+| word | 1.3 | 1.4 |
+|---|---|---|
+| A2 (9) | A^2 / 2^16, read in every update beside A | no effect: every update forms min((A x A) >>> 16, 2^23 - 1) from the A it reads; a write is kept and reads back |
+| Q2 (12) | d noise per step in 2^-30 FW units squared per update squared (Q2 = 1 is 7.9 x 10^-28 per second cubed at eight channels) | 2^-42 FW units squared per update squared (Q2 = 1 is 1.9 x 10^-31, the largest 8.2 x 10^-22); a word written for 1.3 gives 4,096 times less drift noise |
+| R (13) | at least 1 | at least 64 |
+
+Q1, R's unit, A, PLIM and every other word keep their meaning, and the
+interface advises Q2 of at least 1 for long tracking (design review R2). The
+holdover words that software reads keep their units. They differ from
+release 1.3's wherever the drift matters: the estimator now resolves a drift
+as small as the oscillator's aging under FW noise and carries it through a
+holdover, and from the first tracking updates its finer K2 and N1 move the
+last bits of f and d (the bench runs holdover, rates, saturation, reset_cfg
+and slow_drift changed for this, plan section 5.6).
+
 ## Release 1.3
 
 Release 1.3 recovers the power and the margins that release 1.2 gave away
