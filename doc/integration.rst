@@ -96,11 +96,23 @@ holdover carries it on. Over a long holdover the words therefore differ
 from those of release 1.3 by the drift that 1.3 could not resolve, and
 from the first updates by the finer K2.
 
-The measured figures below are those of run 045 (commit 7f8f3ea, release
-1.3), the routed layout that ``make signoff`` built from a clean clone of
-that commit, and of its sign-off run (``troyes_dpll_1v3``), unless a table
-or sentence names another run. Timing figures are given at the slow
-(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners.
+Release 1.4's layout (run 052, commit 7cf8335, sign-off ``troyes_dpll_1v4``)
+keeps the outline, pins, pin order, macros and grid of release 1.0 (frozen
+check: 0 changes), and its hand-off views passed the view check at an empty
+top with 0 misses. Its clock arrives later than release 1.3's: the sys_clk
+insertion at slow is 2.813 ns (mean 2.454 ns, release 1.3: 2.504 and
+2.298), over the specification's 2.7 ns, so a chip that balances its own
+registers against the block must take the latency from the release 1.4
+views, not from the tables below. Setup at slow is +0.134 ns, hold at fast
++0.137 ns, the static IR drop 0.032% and the power on the workload
+33.95 mW at typical.
+
+The other measured figures below are those of run 045 (commit 7f8f3ea,
+release 1.3), the routed layout that ``make signoff`` built from a clean
+clone of that commit, and of its sign-off run (``troyes_dpll_1v3``), unless a
+table or sentence names another run. They were not measured again on release
+1.4's layout. Timing figures are given at the slow (1.08 V, 125 C), typical
+(1.20 V, 25 C) and fast (1.32 V, -40 C) corners.
 
 2 Abstract
 ==========

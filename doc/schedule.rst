@@ -74,16 +74,41 @@ layout at the clock-tree stage, because a tap chain's delay scales with the
 corner by a factor of its own and no single figure holds at every corner
 within 150 ps.
 
-The measured figures below are those of run 045 (commit 7f8f3ea, release
-1.3), the layout that ``make signoff`` built from a clean clone of that
-commit on the floorplan of release 1.0. Its routed figures are of the final
-layout after the third ECO round. The routed parasitics are the open
-timer's extraction, scaled per corner as sign-off scales them (capacitance
-1.12, 1.00 and 0.88). The sign-off command passed on this layout, and so
-did the utilization check of ``make signoff``. The schedule check missed
-release 1.3's insertion target at slow by 4 ps (section 5). The schedule
-itself is that of release 1.2, and the figures of earlier releases are not
-repeated here.
+Release 1.4 keeps this schedule. Its routed offsets in run 052 (commit
+7cf8335), the layout that ``make signoff`` built from a clean clone of that
+commit, are given in the following table, in ns against the unscheduled
+registers' mean, with the derived targets of the tree stage at typical and
+fast. Every group is within 0.061 ns of its target at every corner. The
+insertion delay at slow is 2.813 ns (mean 2.454 ns) and misses the
+specification's 2.7 ns, and the skew among unscheduled registers is 0.535,
+0.341 and 0.241 ns at slow, typical and fast (README, release 1.4).
+
+================  ==========  ==========  ==========  ==========  ==========
+group             slow        slow        typical     typical     fast
+                  schedule    routed      derived     routed      routed
+================  ==========  ==========  ==========  ==========  ==========
+sram_history0     -0.850      -0.882      -0.494      -0.555      -0.358
+sram_history1     -0.850      -0.896      -0.531      -0.545      -0.336
+sram_history2     -0.850      -0.820      -0.539      -0.495      -0.308
+sram_history3     -0.850      -0.886      -0.476      -0.526      -0.315
+sram_chan_state   -0.850      -0.900      -0.516      -0.567      -0.368
+sram_estimator    -0.850      -0.871      -0.494      -0.541      -0.348
+sram_gains        -0.850      -0.809      -0.483      -0.485      -0.292
+sram_monitor      -0.850      -0.902      -0.548      -0.573      -0.375
+cfg_divider       -0.900      -0.868      -0.536      -0.525      -0.326
+================  ==========  ==========  ==========  ==========  ==========
+
+The other measured figures below are those of run 045 (commit 7f8f3ea,
+release 1.3), the layout that ``make signoff`` built from a clean clone of
+that commit on the floorplan of release 1.0, and were not measured again on
+release 1.4's layout. Its routed figures are of the final layout after the
+third ECO round. The routed parasitics are the open timer's extraction,
+scaled per corner as sign-off scales them (capacitance 1.12, 1.00 and
+0.88). The sign-off command passed on this layout, and so did the
+utilization check of ``make signoff``. The schedule check missed release
+1.3's insertion target at slow by 4 ps (section 5). The schedule itself is
+that of release 1.2, and the figures of earlier releases are not repeated
+here.
 
 2 Scheduled groups
 ==================

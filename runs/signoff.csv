@@ -63,3 +63,19 @@ troyes_dpll_1v3,synth_cells,52436
 troyes_dpll_1v3,timed_endpoints,35537
 troyes_dpll_1v3,update_slack_cycles,0
 troyes_dpll_1v3,wire_length_um,5.68879e+06
+troyes_dpll_1v4,bench_channels,8
+troyes_dpll_1v4,bench_update_cycles,1024
+troyes_dpll_1v4,cell_area_um2,1.29876e+06
+troyes_dpll_1v4,core_area_um2,3.37984e+06
+troyes_dpll_1v4,die_area_um2,3.39535e+06
+troyes_dpll_1v4,excepted_endpoints,18569
+troyes_dpll_1v4,exceptions,18
+troyes_dpll_1v4,hold_slack_ns,0.058715
+troyes_dpll_1v4,max_delays_ns,15.5
+troyes_dpll_1v4,period_ns,7.5
+troyes_dpll_1v4,power_mw,33.9544
+troyes_dpll_1v4,setup_slack_ns,0.134275
+troyes_dpll_1v4,synth_cells,58227
+troyes_dpll_1v4,timed_endpoints,37184
+troyes_dpll_1v4,update_slack_cycles,0
+troyes_dpll_1v4,wire_length_um,8.15609e+06

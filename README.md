@@ -11,19 +11,22 @@ AXI4-Lite. The block is one hardened level in IHP SG13G2 with eight
 single-port SRAMs, taken from SystemVerilog to layout at 133 MHz with full
 scan, inferred clock gates and a written clock-skew schedule.
 
-<img src="doc/images/routed.png" alt="Routed layout of release 1.3, clock wires drawn" width="480">
+<img src="doc/images/routed.png" alt="Routed layout of release 1.4, clock wires drawn" width="480">
 
-**Release 1.3 is signed off.** `make signoff` from a clean checkout of commit
-7f8f3ea, with an empty build folder and an empty HOME, gave `SIGNOFF PASS
-troyes_dpll_1v3` (29 checks passed; lock, rebuilt, levels, faults and record
-not applicable) in 56 minutes (run 045). Of the project's scripts run by `make signoff`, the schedule check
-misses release 1.3's 2.5 ns insertion target by 4 ps (2.504 ns) and the
-placement measurement misses on the sixteen reference inputs, both listed
-below, and every other script passed, the view check among them with 0
-misses. The release
-run on the same layout (`make release`) gave `SIGNOFF PASS` with 30 checks, the record among them (run 046). The
-table of targets gives the figures of run 045. Release 1.3 changes no
-function of release 1.2: it recovers power and margin in the layout.
+**Release 1.4 passes the sign-off command, with two of the project's own
+checks missed.** `make signoff` from a clean checkout of commit 7cf8335,
+with an empty build folder, an empty HOME and a bare PATH, gave `SIGNOFF
+PASS troyes_dpll_1v4` (29 checks passed; lock, rebuilt, levels, faults and
+record not applicable) in 65 minutes (run 052), and the release run on the
+same layout (`make release`) gave the verdict of run 053. Of the project's
+scripts, the schedule check misses the insertion delay at slow, 2.813 ns
+against the specification's 2.7 ns and the release's 2.5 ns, after three
+attempts, and the placement measurement misses on the reference inputs, both
+listed below. Every other script passed, the view check among them with 0
+misses. Release 1.4 is therefore not signed off in full: the insertion limit
+of the specification is not met. The table of targets gives the figures of
+run 052. Release 1.4 changes the function of the holdover estimator and of
+CONFIG, and gates most of the flops that release 1.3 left ungated.
 
 | release | commit | run | verdict | what changed |
 |---|---|---|---|---|
@@ -31,34 +34,37 @@ function of release 1.2: it recovers power and margin in the layout.
 | 1.1 | 07bf3e4 | 031, 032 | `SIGNOFF PASS` (29 checks), release run `SIGNOFF PASS` (30) | holdover estimator (covariance arithmetic, meaning of p and of the phase alarm, lock-time terms), one-hot operand selects, 780 spare cells; same outline, pins, macros, grid and skew schedule |
 | 1.2 | 03f14b4 | 038, 039 | `SIGNOFF PASS` (29 checks), release run `SIGNOFF PASS` (30) | holdover estimator for slow references and real drift (fine word of f, d in 2^-32 FW units per update, covariance step of 2^15 updates, p from the last edge), RTL in `rtl/`, port buffers at their pins, a tree behind every clock gate, tap chains trimmed; same outline, pins, macros, grid and skew schedule |
 | 1.3 | 7f8f3ea | 045, 046 | `SIGNOFF PASS` (29 checks), release run `SIGNOFF PASS` (30) | power from 57.8 to 37.1 mW with the function of 1.2: placement with the 1.0 pins fixed and the synthesizer port at its pins, 30 clock gates written in the RTL (4,837 of 8,220 flops gated), tree cells of sizes 2 to 8 under a size-16 root, scan chains in leaf order, oversized hold cells stepped down; same outline, pins, macros, grid and skew schedule |
+| 1.4 | 7cf8335 | 052, 053 | `SIGNOFF PASS` (29 checks), release run: see run 053; insertion 2.813 ns over the specification's 2.7 ns (listed) | holdover estimator with fine words below P11, P12, P22 and d, a 48-bit K2, Q2 2^12 finer and A2 formed from A, CONFIG version 2, reference output gates that close once cleared, gates on the register file's sys_clk banks and the reference domains (6,017 of 8,805 flops gated), clock gates moved beside far banks; same outline, pins, macros, grid and skew schedule |
 
-| target | limit | measured (run 045, commit 7f8f3ea) |
+| target | limit | measured (run 052, commit 7cf8335) |
 |---|---|---|
-| sys_clk setup, func, slow corner, 5% OCV, 0.2 ns uncertainty | WNS >= 0 at 7.5 ns | +0.124 ns, TNS 0 (typical +0.624, fast +0.851) |
-| hold, func, slow, typical and fast | >= 0 | +0.342, +0.205, +0.126 ns |
-| setup and hold, scan_shift | >= 0 | setup +8.907 ns; hold +0.186, +0.130, +0.082 ns |
-| flow timing against sign-off | worst 20 setup and hold endpoints within 30 ps | within 14 ps at every mode and corner |
+| sys_clk setup, func, slow corner, 5% OCV, 0.2 ns uncertainty | WNS >= 0 at 7.5 ns (release 1.4: at least +0.112 ns) | +0.134 ns, TNS 0 (typical +0.657, fast +0.872) |
+| hold, func, slow, typical and fast | >= 0 (release 1.4: at least +0.118 ns at fast) | +0.388, +0.224, +0.137 ns |
+| setup and hold, scan_shift | >= 0 | setup +8.829 ns; hold +0.230, +0.149, +0.059 ns |
+| flow timing against sign-off | worst 20 setup and hold endpoints within 30 ps | within 13 ps at every mode and corner |
 | update interval at 8 channels | 96 x 8 + 256 = 1,024 cycles | 1,024 cycles (bench `workload`) |
-| synthesized cells | planned 30,000, corrected to 55,000; ceiling 60,000 | 52,444 (48,351 without buffers and ties) |
-| utilization | 52% at the floorplan | 57.3% routed |
-| outline | 1.6:1, at most 3,470,000 um2 | 2330.40 x 1456.98 um, 3,395,346 um2, that of release 1.0 |
+| synthesized cells | planned 30,000, corrected to 55,000; locked 60,000 | 58,227 by sign-off's count (release 1.3: 52,444), 5.9% over the corrected plan; 8,743 registers |
+| utilization | 52% at the floorplan of release 1.0, whose outline 1.4 keeps; at most 0.56 at a later release's floorplan | 0.520 at the start floorplan, 0.546 at release 1.4's, 57.9% routed |
+| outline | 1.6:1, at most 3,470,000 um2 | 2330.40 x 1456.98 um, 3,395,346 um2, that of release 1.0 (frozen check: 0 changes) |
 | north-east keep-out | W/4 x H/3, empty | empty of cells and grid, and a placement and routing blockage on every layer (floorplan check on the placed layout in CI) |
-| sys_clk insertion delay, slow | 2.7 ns (release 1.3: 2.5 ns) | 2.504 ns (mean 2.298 ns), 4 ps over release 1.3's 2.5 ns (listed) |
-| skew among unscheduled registers | 0.6 ns | 0.336 ns slow, 0.222 typical, 0.161 fast |
-| scheduled arrivals | within 1.0 ns of nominal, routed within 150 ps of the schedule | -0.82 to -0.94 ns routed at slow; every group within 43 ps of its target at every corner |
-| hold buffers | under 8% of standard-cell area (release 1.3: 0.8%) | 1,067 cells, 0.96% (release 1.3's 0.8% missed, listed); none between a port and its buffer |
-| spare cells | about 1% of standard-cell area | 60 groups, 780 cells, 10,233 um2, 1.01% |
+| sys_clk insertion delay, slow | 2.7 ns (release 1.4: 2.5 ns) | **2.813 ns** (mean 2.454 ns), missed after three attempts (listed) |
+| skew among unscheduled registers | 0.6 ns | 0.535 ns slow, 0.341 typical, 0.241 fast |
+| scheduled arrivals | within 1.0 ns of nominal, routed within 150 ps of the schedule | -0.81 to -0.90 ns routed at slow; every group within 61 ps of its target at every corner |
+| hold buffers | under 8% of standard-cell area (release 1.4: at most 0.96%, 0.8% listed) | 1,039 cells, 0.84% |
+| spare cells | about 1% of standard-cell area | 62 groups, 806 cells, 10,574 um2 |
 | signal layers | Metal1 to Metal5 | 0 router violations, 0 antenna faults |
-| slew, capacitance, fanout | Liberty's and the SDC's | met; clock slew at registers 56.8 ps at typical (limit 150; release 1.3: 60) |
-| static IR drop | 3% per rail | 0.038% VDD, 0.032% VSS at 37.1 mW, ideal supplies on every TopMetal1 pin |
+| global-route overflow | release 1.4: under 1,000 tracks | 939 tracks (release 1.3: 16) |
+| slew, capacitance, fanout | Liberty's and the SDC's | met; clock slew at registers 70.7 ps at typical (limit 150; release 1.4's 60 ps missed, listed) |
+| static IR drop | 3% per rail | 0.032% at 33.95 mW, ideal supplies on every TopMetal1 pin |
 | DRC, LVS | clean | 0 DRC markers (extra rules and density left out), LVS 12 of 12 |
-| equivalence, netlists against RTL | proved | sign-off `equiv` and `rtl`; the equivalence checker in CI on the placement; the 1.3 RTL against 1.2's (`make rtl-equivalence`) |
-| testbench, coverage, mutants | 12 runs, 90% lines and branches, 85% of 30 and 70% of 20 mutants | 12 runs and `slow_drift` pass; 99.0% lines, 98.2% branches; 29 of 30 and 19 of 20 mutants |
-| scan shift and four-state reset simulation | every chain, no unknown control output | 8 chains, 8,220 flops, 0 wrong bits; no unknown after reset |
-| hand-off views at an empty top | every port within the view check's tolerances | 0 misses (1.2: six `ref_fine` hold misses) |
-| power on the workload, typical | release 1.3: at most 46 mW, clock's share stated | 37.08 mW, clock 16.56 mW (tree, test clock muxes and gates) |
-| interface logic against its pins (centroid) | release 1.3: within 400 um | AXI slave and register file 347 um, synthesizer port 82 um; reference inputs 545 to 836 um (missed, listed) |
-| global-route overflow | release 1.3: under 1,000 tracks | 16 tracks |
+| equivalence, netlists against RTL | proved | sign-off `equiv` and `rtl`; the equivalence checker in CI on the placement; the 1.4 gates against release 1.3's RTL (`make rtl-equivalence`, run 047) |
+| testbench, coverage, mutants | 12 runs, 90% lines and branches, 85% of 30 and 70% of 20 mutants | 12 runs and `slow_drift`, `slow_drift_noise`, `gains_pair` pass; 98.4% lines, 97.1% branches; 29 of 30 and 19 of 20 mutants (the survivors: a gate's clock inverted, caught by the bench's gate edge check outside sign-off, listed; a control mutant proved equal) |
+| scan shift and four-state reset simulation | every chain, no unknown control output | 8 chains, 8,743 flops, 0 wrong bits; no unknown after reset |
+| scan enable of every scan flop and clock gate | on `scan_en` through buffers | 9,226 SCE pins on `scan_en` |
+| hand-off views at an empty top | every port within the view check's tolerances | 0 misses |
+| power on the workload, typical | release 1.4: at most 34 mW, clock's share stated | 33.95 mW, clock 14.66 mW (tree, test clock muxes and gates) |
+| reference output gates on the workload | release 1.4: at most 20% of cycles | 3.5% (RTL simulation, `make measure-reference-gates`) |
+| interface logic against its pins (centroid) | within 400 um | AXI slave and register file 271 um, synthesizer port 87 um; reference inputs 359 to 858 um (missed, listed) |
 
 ## Release 1.4
 
@@ -153,6 +159,80 @@ as small as the oscillator's aging under FW noise and carries it through a
 holdover, and from the first tracking updates its finer K2 and N1 move the
 last bits of f and d (the bench runs holdover, rates, saturation, reset_cfg
 and slow_drift changed for this, plan section 5.6).
+
+### Power by class
+
+The power of both releases by class is given in the following table
+(`make measure-power`, typical corner, the workload of release 1.3).
+
+| class | 1.3, run 045 (mW) | 1.4, run 052 (mW) |
+|---|---|---|
+| clock tree buffers and their wires | 15.60 | 13.55 |
+| test clock muxes | 0.02 | 0.02 |
+| clock gates | 0.94 | 1.09 |
+| register clock pins | 17.38 | 14.12 |
+| register outputs | 0.37 | 0.53 |
+| combinational logic | 2.45 | 4.30 |
+| memories | 0.31 | 0.34 |
+| leakage | 0.02 | 0.02 |
+| total | 37.08 | 33.95 |
+| clock's share (tree, muxes and gates) | 16.56 | 14.66 |
+
+The reference output gates and the new gates of the register file and the
+reference domains take 3.3 mW off the register clock pins and 2.1 mW off the
+tree, against 523 more flops. The estimator's wider arithmetic adds 1.9 mW of
+combinational power.
+
+### Layout
+
+Release 1.4 is built on release 1.0's floorplan and grid with the 1.3 flow,
+placed again. Its 58,227 cells raise the floorplan's utilization from 0.518
+to 0.546 on the same outline, and global routing ends 939 tracks over the
+adjusted capacity, against 16 in release 1.3. The clock nets then route
+about 0.3 ns later than the tree's estimate, where release 1.3's routed
+within 0.04 ns of it, and the insertion delay at slow is 2.813 ns. Three
+changes were tried against it (runs 048 to 052): the gates of late banks
+move up the root tree, and clock gates that placement left far from their
+registers move beside them before the trees are built (the first clean run,
+049, read 2.924 ns behind a gate 994 um from its bank, which drove the
+whole wire alone with 1.34 ns of slew). Moving every gate beyond 100 um
+(227 gates) overflowed the ECO's route; beyond 300 um (53 gates) the
+insertion fell to 2.813 ns. The ECO's third round now repairs setup again
+when the second round's route leaves a miss (run 050). The distances of the
+interface units from their pins are given in the following table (placed
+layouts).
+
+| unit | 1.3 centroid, farthest flop (um) | 1.4 centroid, farthest flop (um) |
+|---|---|---|
+| AXI slave and register file | 347, 1,229 | 271, 1,239 |
+| synthesizer port | 82, 343 | 87, 343 |
+| reference inputs 0 to 15 | 545 to 836, up to 1,423 | 359 to 858, up to 1,519 |
+
+### Trades
+
+Every figure of run 045's table holds or improves except the following,
+each named with its reason.
+
+| figure | 1.3 (run 045) | 1.4 (run 052) | reason |
+|---|---|---|---|
+| sys_clk insertion at slow | 2.504 ns | 2.813 ns | congestion of 10% more cells on the same outline; listed, above |
+| skew at slow | 0.336 ns | 0.535 ns | the same late clock nets; within 0.6 ns |
+| clock slew at registers, typical | 56.8 ps | 70.7 ps | on the synthesizer port's last-word banks at the congested east strip; within 150 ps, release 1.4's 60 ps listed |
+| global-route overflow | 16 tracks | 939 tracks | 10% more cells on the same outline; within release 1.4's 1,000 |
+| hold, scan_shift, fast | +0.082 ns | +0.059 ns | the ECO mends shift hold only under its margin (run 048), which leaves fewer hold cells (1,039 against 1,067) |
+| schedule, largest deviation | 43 ps | 61 ps | within 150 ps |
+| coverage | 99.0% lines, 98.2% branches | 98.4%, 97.1% | the fine words' saturations, which no bench run reaches, are proved instead (plan section 5.4) |
+| synthesized cells | 52,444 | 58,227 | the estimator's fine words, 48-bit K2 and normaliser, over the corrected 55,000 and under the locked 60,000 |
+
+### Open in release 1.4
+
+The items that release 1.4 leaves open are those of `signoff/pending` and of
+the list under "Status" below: the insertion delay at slow, the clock slew
+at the synthesizer port's banks, the surviving gate-clock mutant that only
+the bench's own check catches, the hold-buffer share over 0.8%, the
+reference inputs' placement, the cfg_clk register file and AXI slave left
+ungated, and the estimator review's R2 (P12 without drift noise in very long
+tracking).
 
 ## Release 1.3
 
@@ -496,52 +576,48 @@ The integration notes say how a metal-only fix would use them.
 ## Status
 
 Closed: the specification, the reference model with a floating-point
-reference of the estimator, the RTL of release 1.3 in `rtl/` (earlier
-releases rebuilt from their commits), the self-checking testbench, the
-constraints of both modes, synthesis with clock gating, floorplan and power
-grid, scan with eight chains, placement, spare cells, the clock tree with
-its skew schedule (doc/schedule.rst), routing, the ECO stage on extracted
-wires, GDS, the hand-off views with their check at an empty top, the
-integration notes (doc/integration.rst) and the power plan (plan section
-14).
+reference of the estimator, the RTL of release 1.4 in `rtl/` (earlier
+releases rebuilt from their commits), the self-checking testbench with its
+gate edge check, the constraints of both modes, synthesis with clock gating,
+floorplan and power grid, scan with eight chains and the scan-enable
+netlist check, placement, spare cells, the clock tree with its skew schedule
+(doc/schedule.rst), routing, the ECO stage on extracted wires, GDS, the
+hand-off views with their check at an empty top, the integration notes
+(doc/integration.rst) and the power plan (plan section 14). The 1.2
+estimator review's S2, S6 and S7, the reference output gates (P1), the CONFIG
+version and the two RTL branches that no run reached are closed in release
+1.4.
 
 Open, each listed in `signoff/pending`:
 
-* The sys_clk insertion delay at slow is 2.504 ns, 4 ps over release
-  1.3's 2.5 ns (the specification's 2.7 ns holds), on the synthesizer
-  port's last-word bank at the far end of its strip; the clock leaf sizing
-  that holds the clock slew at 60 ps added about 8 ps there.
-* Mutant 10 of sign-off's mutant run, the clock inverted at the written gate
-  of reference 10's output bank, survives every bench run (29 of 30 caught;
-  release 1.2: 30 of 30). The bench is locked for this release.
-* Hold buffers take 0.96% of the standard-cell area (1,067 cells) against
-  release 1.3's 0.8% (release 1.2: 1.25%), after three attempts (runs 041 to
-  044); the SRAM write data and register D inputs hold the rest.
-* The reference inputs' logic stands 545 to 836 um from its pins against
-  400 um; boxes at the west pins broke their paths at placement (run 041).
-* 1,478 flops with enables stay ungated (the cfg_clk register file and AXI
-  slave, the gains access and the reference domains), since their written
-  gates were not proved equal to release 1.2 (design review P9).
-* The 16 reference output gates are open in 57% of the workload's cycles,
-  because a disabled input's bank is cleared in every cycle; a gate that
-  closes once the bank is cleared would save about 3 mW (design review P1).
-* The review of the 1.2 estimator (doc/design_review.rst, section 5) left
-  three findings open. With FW noise the drift estimate stalls at a noise
-  floor far above the smallest drift that the plan states (S2, serious: at
-  1 Hz with 10^-12 of FW noise, d swings by 7 x 10^-14 per second, while the
-  floating-point reference resolves the drift), since P12 and P22 need
-  about 2^20 more range below their LSBs. Q2 = 1 is too coarse for an aging
-  oscillator's drift noise (S6), and A and A2 are separate words, which
-  the interface now says may be changed only while a channel is disabled
-  or tracking (S7).
-* Two branches of the 1.2 RTL are not covered by a run. The saturation of f
-  with its fine word cannot be reached in a bench run (over 2 x 10^5
-  updates), and the block-hold proof takes the two Q2 / 3 products from the
-  multipliers rather than proving them.
+* The sys_clk insertion delay at slow is 2.813 ns against the
+  specification's 2.7 ns and release 1.4's 2.5 ns, after three attempts
+  (runs 048 to 052). Release 1.4's cells raise global-route overflow to 939
+  tracks on release 1.0's outline, and the clock nets route about 0.3 ns
+  later than the tree's estimate. Release 1.4 is not signed off in full
+  while this stands.
+* The clock slew at registers is 70.7 ps at typical on the synthesizer
+  port's banks, against release 1.4's 60 ps (the specification's 150 ps
+  holds).
+* The mutant with the clock inverted at reference 10's output gate survives
+  sign-off's mutant run (29 of 30). The bench's gate edge check catches it
+  and two other inverted gates (`make bench-gate-edge`), but the sign-off
+  command refuses a bench that binds into the design, so it cannot count
+  it (a limit of the command).
+* Hold buffers take 0.84% of the standard-cell area (1,039 cells) against
+  0.8%, after three attempts in release 1.3 and the shift-hold change of
+  release 1.4.
+* The reference inputs' logic stands 359 to 858 um from its pins against
+  400 um.
+* The cfg_clk register file and AXI slave (677 flops) stay ungated: their
+  written gates found no relation with release 1.3 in the equivalence check
+  within 16 minutes (run 047).
+* The 1.4 estimator review's R2: without drift noise, P12 stops falling
+  after about 20,000 edges of a 1 Hz reference and the (f, d) block turns
+  indefinite at edge 113,059 (about 31 hours), where d's error stays near
+  1% of the smallest drift; Q2 of at least 1 prevents it.
 * The IR-drop figure assumes ideal supplies at the block's TopMetal1 pins,
   so the chip's own drop must be budgeted on top of it.
-* The CONFIG register still reads version 1, so software cannot tell the
-  releases apart.
 
 ## Building and testing
 
