@@ -23,6 +23,7 @@ COMMIT_1.0 := 8f4252039c0d332059e4c0f9b309fb6b77a0319a
 COMMIT_1.1 := 07bf3e4fd3cd9c470dac5d194cd78a799bc1ec7f
 COMMIT_1.2 := 03f14b4bcb3daa2aac43d62eca5f56aefcabef75
 COMMIT_1.3 := 7f8f3ea97489554d5951ba25ccc669c8f19785b4
+COMMIT_1.4 := 7cf8335da7ca73eedc6262047e27580ce0cc2984
 
 LAYOUT_1.0 := build/troyes_dpll
 LAYOUT_1.1 := build/troyes_dpll_eco
