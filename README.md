@@ -625,20 +625,24 @@ The test command is
 
     make test
 
-which runs the slot-table check of the reference model, the model's tests,
-every bench run of the release's cases, the formal proofs of the mutants
+which runs the slot-table checks of the reference model (release 1.2's and
+1.4's tables), the model's tests, every bench run of the release's cases,
+the gate edge check on its bad inputs (`make bench-gate-edge`), the formal
+proofs of the mutants
 that no run can catch and of the estimator's block hold (on a view of the
 RTL whose written clock gates are enables, with scan_en at 0, from
 `tests/formal/ungate.py`, since the proofs run on one clock), the proofs of
 branches that no bench run reaches (`make branch-proofs`: the fine words'
 saturations and the Q2 / 3 products, the specification's section 5.4), and the sign-off
-command's lock, design, bench, mutant and coverage checks.
+command's lock, design, bench, mutant and coverage checks, then the flow to
+placement and the scan-enable check on the placed netlist.
 It checks the RTL in `rtl/`. CI (`.ci/run`) runs its parts side by side
-with the flow through placement, the floorplan check, the equivalence check
-of the placed netlist against the RTL and the early sign-off on the placed
-layout. Every step runs even after a failed one. On a clean clone of
-5e7a5b1 with an empty HOME and a bare PATH, CI passed in 13 minutes
-(799 s), and its longest step is the block-hold proof. The
+with the flow through placement, the scan-enable check, the floorplan check,
+the equivalence check of the placed netlist against the RTL and the early
+sign-off on the placed layout. Every step runs even after a failed one. On a
+clean clone of 773195a with an empty HOME and a bare PATH, CI passed every
+step in 23 minutes (1,407 s), and its longest step is the block-hold proof
+(963 s). The
 flow needs the commit of release 1.0 in the clone's history, since it
 starts from that release's floorplan, and CI says so and fails when the
 commit is missing.
