@@ -1665,3 +1665,10 @@ since section 14.4 gives no tree power by gate. The changes add 175 cells
 to synthesis (52,619 against 52,444) and 0.5% of standard-cell area, among
 them the zero tests of the reference units' outputs, which switch only when
 the outputs load.
+
+The release 1.4 layout (run 052) draws 33.95 mW on the workload at typical,
+within the 34 mW target, with 14.66 mW in the clock (tree 13.55, test clock
+muxes 0.02, gates 1.09). Against release 1.3 the register clock pins fell
+by 3.26 mW and the tree by 2.05 mW, close to the estimate of the gates, while
+the estimator's wider arithmetic added 1.85 mW of combinational power and
+the 523 more flops their share, which the estimate above leaves out.
