@@ -18,7 +18,8 @@ checks missed.** `make signoff` from a clean checkout of commit 7cf8335,
 with an empty build folder, an empty HOME and a bare PATH, gave `SIGNOFF
 PASS troyes_dpll_1v4` (29 checks passed; lock, rebuilt, levels, faults and
 record not applicable) in 65 minutes (run 052), and the release run on the
-same layout (`make release`) gave the verdict of run 053. Of the project's
+same layout (`make release`) gave `SIGNOFF PASS` with 30 checks, the record
+among them (run 053). Of the project's
 scripts, the schedule check misses the insertion delay at slow, 2.813 ns
 against the specification's 2.7 ns and the release's 2.5 ns, after three
 attempts, and the placement measurement misses on the reference inputs, both
@@ -34,7 +35,7 @@ CONFIG, and gates most of the flops that release 1.3 left ungated.
 | 1.1 | 07bf3e4 | 031, 032 | `SIGNOFF PASS` (29 checks), release run `SIGNOFF PASS` (30) | holdover estimator (covariance arithmetic, meaning of p and of the phase alarm, lock-time terms), one-hot operand selects, 780 spare cells; same outline, pins, macros, grid and skew schedule |
 | 1.2 | 03f14b4 | 038, 039 | `SIGNOFF PASS` (29 checks), release run `SIGNOFF PASS` (30) | holdover estimator for slow references and real drift (fine word of f, d in 2^-32 FW units per update, covariance step of 2^15 updates, p from the last edge), RTL in `rtl/`, port buffers at their pins, a tree behind every clock gate, tap chains trimmed; same outline, pins, macros, grid and skew schedule |
 | 1.3 | 7f8f3ea | 045, 046 | `SIGNOFF PASS` (29 checks), release run `SIGNOFF PASS` (30) | power from 57.8 to 37.1 mW with the function of 1.2: placement with the 1.0 pins fixed and the synthesizer port at its pins, 30 clock gates written in the RTL (4,837 of 8,220 flops gated), tree cells of sizes 2 to 8 under a size-16 root, scan chains in leaf order, oversized hold cells stepped down; same outline, pins, macros, grid and skew schedule |
-| 1.4 | 7cf8335 | 052, 053 | `SIGNOFF PASS` (29 checks), release run: see run 053; insertion 2.813 ns over the specification's 2.7 ns (listed) | holdover estimator with fine words below P11, P12, P22 and d, a 48-bit K2, Q2 2^12 finer and A2 formed from A, CONFIG version 2, reference output gates that close once cleared, gates on the register file's sys_clk banks and the reference domains (6,017 of 8,805 flops gated), clock gates moved beside far banks; same outline, pins, macros, grid and skew schedule |
+| 1.4 | 7cf8335 | 052, 053 | `SIGNOFF PASS` (29 checks), release run `SIGNOFF PASS` (30); insertion 2.813 ns over the specification's 2.7 ns (listed) | holdover estimator with fine words below P11, P12, P22 and d, a 48-bit K2, Q2 2^12 finer and A2 formed from A, CONFIG version 2, reference output gates that close once cleared, gates on the register file's sys_clk banks and the reference domains (6,017 of 8,805 flops gated), clock gates moved beside far banks; same outline, pins, macros, grid and skew schedule |
 
 | target | limit | measured (run 052, commit 7cf8335) |
 |---|---|---|
