@@ -49,5 +49,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,cells
 048,2026-12-21,bdf63fa,eco,0.163,0.000,0.144,19,0,1121243,66833,"release 1.4 flow on the 1.3 RTL, no sign-off run: eleven late gates moved up the root tree, insertion 2.496 ns (2.504 on the baseline), shift hold in the ECO rounds mended only under 0.08 ns, hold cells 883 (0.84%) against 1067, scan enable check passes on 3_place.v and 6_final.v; router DRC report empty"
 049,2026-12-21,5cbfee8,signoff,0.086,0.000,0.141,911,0,1297303,78435,"release 1.4 first clean make signoff: SIGNOFF PASS troyes_dpll_1v4 (29 checks); insertion 2.924 ns at slow behind a clock gate 994 um from its bank (1.34 ns of slew on its output); 34.17 mW; hold buffers 1110 cells 0.93%; view check 0 misses"
 050,2026-12-21,b9cc702,eco,-0.393,-0.402,0.137,939,0,,,"53 clock gates over 300 um from their registers moved beside them; tree estimate 2.525 ns; the second ECO round's route left -0.393 ns on a register file read capture; stopped before sign-off; a trial of 227 moves (100 um) overflowed the ECO route (-0.391 ns)"
+051,2026-12-21,6241df6,route,,,,,,,,"clean make signoff of 6241df6, stopped in routing: its third-round setup repair read the slack of one path group and repaired nothing when tried from run 050 (record in run 050)"
 052,2026-12-21,7cf8335,signoff,0.134,0.000,0.137,939,0,1298758,79547,"release 1.4 clean make signoff: SIGNOFF PASS troyes_dpll_1v4 (29 checks); insertion 2.813 ns at slow (listed, over the specification's 2.7); reference inputs 359 to 858 um (listed); 33.95 mW (clock 14.66); hold buffers 1039 cells 0.84%; clock slew 70.7 ps; view check 0 misses; scan-sim and x-sim pass"
 053,2026-12-21,7cf8335,release,0.134,0.000,0.137,939,0,1298758,79547,signoff run --release on the layout of run 052: SIGNOFF PASS troyes_dpll_1v4 with 30 checks (record 18 of 18)
