@@ -71,7 +71,7 @@ model-check:
 # Every run of the release's case folder, the runs that sign-off's list of
 # twelve leaves out among them (slow_drift, slow_drift_noise, gains_pair)
 bench:
-	CASES=tests/cases/release_1v4/ tb/run_bench.sh
+	CASES=tests/cases/release_1v5/ tb/run_bench.sh
 
 # Written clock gates fed the inverted clock, one RTL copy each, which the
 # bench's gate edge check must fail

@@ -63,18 +63,18 @@
     "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +cases=tests/cases/release_1v4/",
-      "+test=registers +cases=tests/cases/release_1v4/",
-      "+test=switch +cases=tests/cases/release_1v4/",
-      "+test=holdover +cases=tests/cases/release_1v4/",
-      "+test=monitor +cases=tests/cases/release_1v4/",
-      "+test=saturation +cases=tests/cases/release_1v4/",
-      "+test=finecode +cases=tests/cases/release_1v4/",
-      "+test=rates +cases=tests/cases/release_1v4/",
-      "+test=gains_access +cases=tests/cases/release_1v4/",
-      "+test=averager +cases=tests/cases/release_1v4/",
-      "+test=reset_sys +cases=tests/cases/release_1v4/",
-      "+test=reset_cfg +cases=tests/cases/release_1v4/"
+      "+test=workload +cases=tests/cases/release_1v5/",
+      "+test=registers +cases=tests/cases/release_1v5/",
+      "+test=switch +cases=tests/cases/release_1v5/",
+      "+test=holdover +cases=tests/cases/release_1v5/",
+      "+test=monitor +cases=tests/cases/release_1v5/",
+      "+test=saturation +cases=tests/cases/release_1v5/",
+      "+test=finecode +cases=tests/cases/release_1v5/",
+      "+test=rates +cases=tests/cases/release_1v5/",
+      "+test=gains_access +cases=tests/cases/release_1v5/",
+      "+test=averager +cases=tests/cases/release_1v5/",
+      "+test=reset_sys +cases=tests/cases/release_1v5/",
+      "+test=reset_cfg +cases=tests/cases/release_1v5/"
     ]
   },
   "spec": "doc/plan.rst",

@@ -260,6 +260,7 @@ release version
 1.2     1
 1.3     1
 1.4     2
+1.5     3
 ======= =======
 
 Releases 1.0 to 1.3 all read version 1, so software cannot tell them apart

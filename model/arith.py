@@ -19,7 +19,8 @@ RELEASE_1V0 = "1.0"
 RELEASE_1V1 = "1.1"
 RELEASE_1V2 = "1.2"
 RELEASE_1V4 = "1.4"
-RELEASES = (RELEASE_1V0, RELEASE_1V1, RELEASE_1V2, RELEASE_1V4)
+RELEASE_1V5 = "1.5"
+RELEASES = (RELEASE_1V0, RELEASE_1V1, RELEASE_1V2, RELEASE_1V4, RELEASE_1V5)
 RELEASE = RELEASE_1V2
 
 # Release 1.2 estimator: covariance step of 2^15 updates, 32 fraction bits of f
@@ -174,7 +175,7 @@ def initial_state(release=RELEASE_1V0, mode=MODE_HOLD):
         state.P00 = 0
         state.P11 = INIT_COVARIANCE_1V1
         state.P22 = INIT_COVARIANCE_1V1
-    elif release in (RELEASE_1V2, RELEASE_1V4):
+    elif release in (RELEASE_1V2, RELEASE_1V4, RELEASE_1V5):
         state.P00 = 0
         state.P11 = INIT_P11_1V2
         state.P22 = INIT_P22_1V2
@@ -661,6 +662,7 @@ SCALES = {
     RELEASE_1V1: (0, 1, 0),
     RELEASE_1V2: (FINE_BITS, STEP_UPDATES, -30),
     RELEASE_1V4: (FINE_BITS, STEP_UPDATES, -30 - Q2_SHIFT_1V4),
+    RELEASE_1V5: (FINE_BITS, STEP_UPDATES, -30 - Q2_SHIFT_1V4),
 }
 
 
@@ -784,6 +786,8 @@ ESTIMATORS = {
     RELEASE_1V2: Estimator(estimator_predict_1v2, estimator_correct_1v2, phase_alarm_1v1,
                            alarm_limit_1v1, (UPDATE_HOLD, UPDATE_PREDICT), False),
     RELEASE_1V4: Estimator(estimator_predict_1v4, estimator_correct_1v4, phase_alarm_1v1,
+                           alarm_limit_1v1, (UPDATE_HOLD, UPDATE_PREDICT), False),
+    RELEASE_1V5: Estimator(estimator_predict_1v4, estimator_correct_1v4, phase_alarm_1v1,
                            alarm_limit_1v1, (UPDATE_HOLD, UPDATE_PREDICT), False),
 }
 

@@ -31,7 +31,7 @@ ADDR_GAINS = 0x1000
 ID_VALUE = 0x54445031
 
 # CONFIG version by release
-CONFIG_VERSIONS = {"1.0": 1, "1.1": 1, "1.2": 1, "1.3": 1, "1.4": 2}
+CONFIG_VERSIONS = {"1.0": 1, "1.1": 1, "1.2": 1, "1.3": 1, "1.4": 2, "1.5": 3}
 
 CHAN_CFG = 0x0
 CHAN_STATUS = 0x4

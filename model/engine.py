@@ -27,7 +27,7 @@ ESTIMATOR_WRITES_1V2 = (("fine", 85), ("step", 86)) + ESTIMATOR_WRITES
 # step count)
 ESTIMATOR_WRITES_1V4 = (("fine11", 83), ("fine12", 83), ("fine22", 84),
                         ("fine_d", 86)) + ESTIMATOR_WRITES_1V2
-ESTIMATOR_READS = {arith.RELEASE_1V2: 11, arith.RELEASE_1V4: 13}
+ESTIMATOR_READS = {arith.RELEASE_1V2: 11, arith.RELEASE_1V4: 13, arith.RELEASE_1V5: 13}
 
 
 # ----------------------------------------------------------------------------
@@ -177,7 +177,8 @@ class Engine:
         Test mode holds every macro's A_MEN at 0, so such a write is lost and
         the word keeps what it held before the slot that starts at START."""
         writes = {arith.RELEASE_1V2: ESTIMATOR_WRITES_1V2,
-                  arith.RELEASE_1V4: ESTIMATOR_WRITES_1V4}.get(self.release, ESTIMATOR_WRITES)
+                  arith.RELEASE_1V4: ESTIMATOR_WRITES_1V4,
+                  arith.RELEASE_1V5: ESTIMATOR_WRITES_1V4}.get(self.release, ESTIMATOR_WRITES)
         return {name: getattr(state, name) for name, row in writes
                 if self.test_mode_edge(start + row + 1)}
 

@@ -6,7 +6,7 @@ import math
 from dataclasses import dataclass
 
 from .arith import (INIT_P11_1V2, INIT_P22_1V2, INIT_STEP_COUNT, Q2_SHIFT_1V4, RELEASE_1V2,
-                    RELEASE_1V4, STEP_UPDATES, STEP_WAIT, UPDATE_HOLD, UPDATE_PREDICT,
+                    RELEASE_1V4, RELEASE_1V5, STEP_UPDATES, STEP_WAIT, UPDATE_HOLD, UPDATE_PREDICT,
                     UPDATE_TRACK)
 
 MAX48 = float((1 << 47) - 1)
@@ -255,11 +255,11 @@ def update_1v2(state, gains, kind, word=None):
 
 
 def new_state(release=RELEASE_1V2):
-    if release == RELEASE_1V4:
+    if release in (RELEASE_1V4, RELEASE_1V5):
         return FloatEstimator1v4()
     return FloatEstimator1v2() if release == RELEASE_1V2 else FloatEstimator()
 
 
 def update_of(release=RELEASE_1V2):
-    return update_1v2 if release in (RELEASE_1V2, RELEASE_1V4) else update
+    return update_1v2 if release in (RELEASE_1V2, RELEASE_1V4, RELEASE_1V5) else update
 

@@ -4,9 +4,9 @@
 """Writes tests/cases/<run>.stim.hex and <run>.expect.hex for every bench run.
 
 Run from the repository root as ``python3 -m model.gen_cases``. With
-``--release 1.1``, ``1.2`` or ``1.4`` the expected data follow the holdover
-estimator of that release and the files go to tests/cases/release_1v1/,
-release_1v2/ or release_1v4/. Both files are
+``--release 1.1``, ``1.2``, ``1.4`` or ``1.5`` the expected data follow the
+holdover estimator of that release and the files go to tests/cases/release_1v1/,
+release_1v2/, release_1v4/ or release_1v5/. Both files are
 plain 64-bit hex words, one a line, with ``//`` comments, for ``$readmemh``.
 Cycles count sys_clk rising edges from the testbench origin (cycle 0 is the
 first edge). Reference times are Q32 fine units (1/64 of a sys_clk period) from
@@ -61,7 +61,8 @@ CASES = os.path.join("tests", "cases")
 RELEASE_CASES = {arith.RELEASE_1V0: CASES,
                  arith.RELEASE_1V1: os.path.join(CASES, "release_1v1"),
                  arith.RELEASE_1V2: os.path.join(CASES, "release_1v2"),
-                 arith.RELEASE_1V4: os.path.join(CASES, "release_1v4")}
+                 arith.RELEASE_1V4: os.path.join(CASES, "release_1v4"),
+                 arith.RELEASE_1V5: os.path.join(CASES, "release_1v5")}
 
 # ----------------------------------------------------------------------------
 # References: period (ns), ratio, offset (ppm)
@@ -1379,6 +1380,9 @@ RUNS = {
 # Runs written for one release only
 RELEASE_RUNS = {arith.RELEASE_1V2: {"slow_drift": run_slow_drift},
                 arith.RELEASE_1V4: {"slow_drift": run_slow_drift,
+                                    "slow_drift_noise": run_slow_drift_noise,
+                                    "gains_pair": run_gains_pair},
+                arith.RELEASE_1V5: {"slow_drift": run_slow_drift,
                                     "slow_drift_noise": run_slow_drift_noise,
                                     "gains_pair": run_gains_pair}}
 

@@ -50,7 +50,7 @@ module dpll_registers #(
 );
 
   localparam logic [31:0] ID_VALUE     = 32'h5444_5031;
-  localparam logic [31:0] CONFIG_VALUE = {16'd0, 8'd2, 4'd0, 4'(CHANNELS)};
+  localparam logic [31:0] CONFIG_VALUE = {16'd0, 8'd3, 4'd0, 4'(CHANNELS)};
 
   localparam logic [1:0] EXEC_IDLE    = 2'd0;
   localparam logic [1:0] EXEC_REQUEST = 2'd1;

@@ -41,9 +41,9 @@ reason = "releases 1.1 to 1.4 keep the chip's view of release 1.0: its ports, pi
 [[extra_bench]]
 top      = "troyes_dpll_tb"
 files    = ["tb/troyes_dpll_tb.sv"]
-plusargs = ["+test=slow_drift +cases=tests/cases/release_1v4/",
-            "+test=slow_drift_noise +cases=tests/cases/release_1v4/",
-            "+test=gains_pair +cases=tests/cases/release_1v4/"]
+plusargs = ["+test=slow_drift +cases=tests/cases/release_1v5/",
+            "+test=slow_drift_noise +cases=tests/cases/release_1v5/",
+            "+test=gains_pair +cases=tests/cases/release_1v5/"]
 
 # ------------------------------------------------------------------------------
 # Decks

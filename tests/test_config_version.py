@@ -21,7 +21,7 @@ def config_reads(release):
             if op.kind == AXI_READ and op.addr == bus.ADDR_CONFIG]
 
 
-@pytest.mark.parametrize("release, version", [("1.0", 1), ("1.1", 1), ("1.2", 1), ("1.3", 1), ("1.4", 2)])
+@pytest.mark.parametrize("release, version", [("1.0", 1), ("1.1", 1), ("1.2", 1), ("1.3", 1), ("1.4", 2), ("1.5", 3)])
 def test_config_reads_the_version_of_its_release(release, version):
     reads = config_reads(release)
     assert len(reads) == 2
@@ -31,5 +31,5 @@ def test_config_reads_the_version_of_its_release(release, version):
 
 
 def test_release_without_a_version_fails():
-    with pytest.raises(ValueError, match="no CONFIG version for release 1.5"):
-        config_reads("1.5")
+    with pytest.raises(ValueError, match="no CONFIG version for release 1.6"):
+        config_reads("1.6")
