@@ -424,7 +424,8 @@ event               ports
 ``rst_n`` alone     ``synth_valid`` and the AXI ready outputs are low. A gains
                     access accepted before the reset is answered with SLVERR.
                     cfg_clk_o keeps running, and the configuration registers
-                    and ``u_gains`` keep their contents.
+                    (except REF_TOO_FAST, which clears) and ``u_gains`` keep
+                    their contents.
 ``cfg_rst_n`` alone The AXI slave is idle with its ready outputs low, and
                     every channel and input is disabled. The sys_clk logic
                     and cfg_clk_o keep running.
@@ -436,8 +437,11 @@ input disabled      That input is not qualified, and the channels that use it
 =================== ============================================================
 
 After any reset the first AXI access is accepted in the first cfg_clk cycle
-in which the cfg_clk copy of the sys_clk reset is released, and at the
-earliest in the second cfg_clk cycle after ``cfg_rst_n`` is released. While
+in which the cfg_clk copy of the sys_clk reset is released. A request that
+waits at the release of ``cfg_rst_n`` is accepted in the third cfg_clk cycle
+that begins after the release at the earliest, and in the fourth at the
+latest, where the release falls in the setup and hold window of the reset
+synchronizer's first stage. While
 ``test_mode`` is 1 the synchronizers pass the port resets straight through.
 
 7 Test

@@ -109,6 +109,8 @@ sys_clk cycles).
 access                          latency      reason
 =============================== ============ ==================================
 register write or read          1 to 2       register path
+unmapped address                1 to 2       register path, answered with
+                                             SLVERR
 gains memory, narrow write      2 to 12      waits for a free u_gains cycle
 gains memory, read              2 to 12      waits for a free u_gains cycle
 wide low or high word, idle     2 to 3       staged only
@@ -119,6 +121,12 @@ read of a pending wide pair     up to 520    waits likewise
 
 The busy and pending waits last at most one frame plus 8 cfg_clk cycles
 (``FRAME / 2 + 8``).
+
+An access accepted while an earlier access of the other direction is still
+being performed waits for it, and its latency grows by that wait. A register
+write behind a gains read, for example, can be answered after 4 cycles, and a
+gains read behind a wide write that waits for the staging register after
+several hundred.
 
 4 Register map
 ==============
@@ -136,7 +144,8 @@ address    name                type contents
 0x000C     STATUS              RO   [7:0] synth_status, [8] alarm
 0x0010     REF_ENABLE          RW   [15:0] input enables
 0x0014     ALARM_MASK          RW   [9:0] channel phase alarms, [16] too
-                                    fast inputs, [17] synthesizer unlocked
+                                    fast inputs, [17] synthesizer unlocked;
+                                    a 1 passes the source to ``alarm``
 0x0018     REF_QUALIFIED       RO   [15:0] qualified inputs
 0x001C     REF_TOO_FAST        W1C  [15:0] sticky too-fast flags
 0x0040+4n  REF_RATIO[n]        RW   [15:0] divide ratio R of input n, reset 1
@@ -154,7 +163,12 @@ address    name                type contents
 ========== =================== ==== ==========================================
 
 Channel registers exist for c below CHANNELS. REF_TOO_FAST is cleared bit by
-bit by writing 1.
+bit by writing 1. The monitor sets a bit at the end of the input's turn, and
+a set wins over a write of 1 in the same cycle. Either reset clears
+REF_TOO_FAST. CHAN_FW_HI[c] holds bits 47:32 captured by the last read of
+CHAN_FW_LO[c] of the same channel, and reads 0 after the cfg_clk reset. After
+the sys_clk reset CHAN_FW_LO[c] and CHAN_FW_HI[c] read 0 until the channel
+sends a word again.
 
 4.1 Gains memory
 ----------------

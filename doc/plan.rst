@@ -73,7 +73,11 @@ after 2^42 cycles (9.2 hours). All time differences are taken modulo 2^48.
 -----------------------------
 
 Each input n has a pre-divider in its own clock domain. After the reference
-domain leaves reset, it counts rising edges of ``ref_clk[n]``. The R-th
+domain leaves reset, it counts rising edges of ``ref_clk[n]``. The domain
+leaves reset at the second rising edge of ``ref_clk[n]`` after the enable
+reaches the sys_clk side, which is the sys_clk cycle after the REF_ENABLE
+write or after the release of the sys_clk reset with the input enabled, and
+the third edge is the first counted. The R-th
 counted edge is the first divided edge, and every R-th edge after it is
 another, where R is ``REF_RATIO[n]`` (a value of 0 acts as 1). R may change
 only while the input is disabled.
@@ -109,7 +113,8 @@ The detector then forms the timestamp from the cycle in which the chosen
 sampler changed, and loads the timestamp and the held edge count together
 into its output registers. For every fine code these registers hold the new
 values from cycle ``k + 4`` on. A snapshot taken in cycle S therefore holds
-every divided edge with ``k <= S - 4``.
+every divided edge with ``k <= S - 4``. A channel takes its snapshot in slot
+cycle 0, and the monitor takes its own in turn cycle 0.
 
 There is no acknowledge. The held code and count are read at least three
 cycles after the edge and stay stable for one divided period, so the divided
@@ -217,8 +222,8 @@ The channel then enters HOLD with every estimate zero, so its first output is
 the nominal frequency (FW = 0), and it changes mode at each update as
 follows.
 
-* With no active input, a channel in LOCK enters HOLD and clears p. A
-  channel in HOLD stays there.
+* With no active input, a channel in LOCK enters HOLD. A channel in HOLD
+  stays there.
 * With an active input that differs from the stored one, or while in HOLD,
   the update is a phase build-out: E and the stored edge count are loaded
   from the snapshot of the active input, the stored input becomes the active
@@ -840,13 +845,13 @@ per update and raises no alarm in 10,000 updates at PLIM 1,000
 2^15 - 1 FW units above f raises it within 4,000 updates, as the reference
 does (``test_averager_half_unit_above_f_raises_alarm``).
 
-The ``alarm`` output is the OR of:
+The ``alarm`` output is the OR of the following sources, each passed only
+while its ``ALARM_MASK`` bit is 1, so the reset value 0 passes none:
 
-* each enabled channel's phase alarm, masked by ``ALARM_MASK[c]``;
-* any bit of ``REF_TOO_FAST`` that belongs to an enabled input, masked by
+* each enabled channel's phase alarm, with ``ALARM_MASK[c]``;
+* any bit of ``REF_TOO_FAST`` that belongs to an enabled input, with
   ``ALARM_MASK[16]``;
-* ``synth_status[0]`` low (synthesizer unlocked), masked by
-  ``ALARM_MASK[17]``.
+* ``synth_status[0]`` low (synthesizer unlocked), with ``ALARM_MASK[17]``.
 
 The bench cases of release 1.2 (tests/cases/release_1v2, written by
 ``python3 -m model.gen_cases --release 1.2``) have the stimulus of the 1.1
@@ -981,17 +986,20 @@ memory. The products ``dc x PNOM`` and ``dc x TOL`` are formed by shift and
 add in the turn's 16 cycles.
 
 #. On the first turn after the input is enabled or the sys_clk reset is
-   released, the snapshot is stored and nothing is judged.
+   released, the snapshot is stored, the good and idle counts clear, and
+   nothing is judged.
 #. If dc = 0, the idle count grows by one and saturates at 2^24 - 1. The
-   input is disqualified once the count exceeds TIMEOUT, so a TIMEOUT of
-   2^24 - 1 never disqualifies an idle input.
+   input is disqualified and its good count cleared once the idle count
+   exceeds TIMEOUT, so a TIMEOUT of 2^24 - 1 never disqualifies an idle
+   input.
 #. Otherwise the idle count clears. The input is too fast if
    ``dt < 384 x dc``, which sets its ``REF_TOO_FAST`` bit. It is bad if too
    fast, if ``dc x PNOM`` reaches 2^47, or if
    ``|dt - dc x PNOM| > dc x TOL``.
 #. A bad turn disqualifies the input and clears its good count. A good turn
-   adds one to the good count (saturating at 63), and the input is qualified
-   once the count reaches QUAL (at least 1).
+   adds one to the good count (saturating at 63), and after a good turn the
+   input is qualified exactly while the count is at least QUAL (at least 1),
+   so a raised QUAL disqualifies it at its next good turn.
 
 A disabled input is not qualified.
 
@@ -1233,7 +1241,8 @@ event            effect
 rst_n alone      sys_clk logic clears, the frame restarts at cycle 0, every
                  enabled channel passes INIT again, every input's monitor
                  restarts, all reference domains reset; ``synth_valid`` is
-                 low; registers survive; ``u_gains`` survives; the other
+                 low; registers survive except REF_TOO_FAST, which clears;
+                 ``u_gains`` survives; the other
                  memories are rewritten by INIT; AXI ready outputs are low,
                  and a gains access accepted before the reset is answered
                  with SLVERR; cfg_clk and cfg_clk_o keep running
@@ -1254,9 +1263,12 @@ cfg_clk edges also find it asserted. A simulation that starts from random or
 unknown register contents therefore clears the domain too.
 
 After any reset the first AXI access is accepted in the first cfg_clk cycle
-in which the cfg_clk copy of the sys_clk reset is released, and at the
-earliest in the second cfg_clk cycle after the cfg_clk reset is released,
-because the ready registers are cleared by that reset.
+in which the cfg_clk copy of the sys_clk reset is released. After the cfg_clk
+reset, whose synchronizer and ready registers add three cfg_clk edges, a
+request that waits at the release is accepted in the third cfg_clk cycle
+that begins after the release at the earliest, and in the fourth at the
+latest, where the release falls in the setup and hold window of the
+synchronizer's first stage.
 
 7.3 Modes
 ---------
