@@ -29,9 +29,13 @@ def word(value):
     return "%016x" % (value & MASK64)
 
 
+def issue_cycle(op):
+    return op.cycle if op.stim_cycle is None else op.stim_cycle
+
+
 def stim_lines(scenario):
     segments = sorted(scenario.segments, key=lambda item: (item.input, item.time_q))
-    axi = sorted(scenario.axi, key=lambda item: item.cycle)
+    axi = sorted(scenario.axi, key=issue_cycle)
     pins = sorted(scenario.pins, key=lambda item: item.cycle)
     lines = []
 
@@ -55,9 +59,10 @@ def stim_lines(scenario):
 
     lines.append("// AXI: cycle addr kind strb resp, wdata, rdata rmask, timing")
     for op in axi:
+        cycle = issue_cycle(op)
         lines.append("// %s 0x%04x at cycle %d %s" % (OP_NAMES[op.kind], op.addr,
-                                                    op.cycle, op.note))
-        lines.append(word(op.cycle | op.addr << 32 | op.kind << 48 | op.strb << 52
+                                                    cycle, op.note))
+        lines.append(word(cycle | op.addr << 32 | op.kind << 48 | op.strb << 52
                           | op.resp << 56))
         lines.append(word(op.data))
         lines.append(word(op.rdata | op.rmask << 32))

@@ -88,6 +88,13 @@ class AxiOp:
     wvalid_delay: int = 0
     flags: int = 0
     note: str = ""
+    # Issue cycle of the stimulus when the model is given another one. The
+    # model widens every acceptance to a window of cycles, so an operation
+    # that must land in one exact cycle is issued there while the model sees
+    # it a few cycles away, where its outcome is certain. Whatever the write
+    # decides must then be judged by the testbench's own checks, since the
+    # model's words follow the other cycle.
+    stim_cycle: int = None
     # filled by the model
     resp: int = RESP_OKAY
     rdata: int = 0
