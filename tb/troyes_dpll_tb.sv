@@ -171,6 +171,31 @@ module troyes_dpll_tb;
   longint ref_rise_ps [16];
   longint test_change_ps = -1;
 
+  // Run checks of the repair runs, set by setup_run_checks
+  localparam longint      SIGN_TARGET = 64'd5629499534;    // +20 ppm
+  localparam logic [47:0] PHASE_FLOOR = 48'hFFFFFF800000;  // e at -2^23
+
+  bit          loose [16];
+  bit          checked_words [16];
+  bit          enable_check = 1'b0;
+  bit          zero_due [16];
+  bit          enable_on [16];
+  int          enables_checked = 0;
+  int          sign_channel = -1;
+  longint      sign_last = 0;
+  bit          sign_seen = 1'b0;
+  int          hold_channel = -1;
+  longint      hold_write = -1;
+  longint      hold_low = 0;
+  longint      hold_high = 0;
+  bit          hold_done = 1'b0;
+  int          words_checked = 0;
+  bit          gains_check = 1'b0;
+  logic [31:0] gains_written [256];
+  bit          gains_known [256];
+  int          reads_checked = 0;
+  bit          check_failed [4];
+
   // --------------------------------------------------------------------------
   // Failure reporting
   // --------------------------------------------------------------------------
@@ -252,7 +277,159 @@ module troyes_dpll_tb;
 
     $display("run %s: %0d channels, %0d cycles, %0d AXI operations, %0d updates, sys_clk %0d ps",
              test_name, channels, end_cycle, axi_count, update_count, period_ps);
+    setup_run_checks();
   end
+
+  // --------------------------------------------------------------------------
+  // Run checks
+  // --------------------------------------------------------------------------
+
+  // These checks hold whatever the expected data say. A loose channel's
+  // words are left out of the comparison with the data and are judged by
+  // the checks alone.
+
+  task automatic setup_run_checks();
+    foreach (loose[c])
+      loose[c] = 1'b0;
+    foreach (checked_words[c])
+      checked_words[c] = 1'b0;
+    foreach (zero_due[c])
+      zero_due[c] = 1'b0;
+    foreach (enable_on[c])
+      enable_on[c] = 1'b0;
+    foreach (gains_known[w])
+      gains_known[w] = 1'b0;
+    foreach (check_failed[i])
+      check_failed[i] = 1'b0;
+
+    case (test_name)
+      "repair_sign": sign_channel = 0;
+      "repair_average": hold_channel = 0;
+      "repair_enable": begin
+        enable_check = 1'b1;
+        foreach (loose[c])
+          loose[c] = c < 8 && c != 3;
+        checked_words[3] = 1'b1;
+      end
+      "repair_pairs": begin
+        enable_check = 1'b1;
+        gains_check = 1'b1;
+        for (int c = 0; c < 4; c++) begin
+          loose[c] = 1'b1;
+          checked_words[c] = 1'b1;
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
+  // Each check counts one error and lists its later misses, so that the
+  // comparison keeps its share of the errors that end a run.
+  task automatic run_check_fail(input int which, input string reason);
+    if (!check_failed[which]) begin
+      check_failed[which] = 1'b1;
+      fail(reason);
+    end else begin
+      $display("[cycle %0d] MISS %s", cycle, reason);
+    end
+  endtask
+
+  task automatic check_run_word(input int channel, input logic [47:0] word);
+    longint value;
+    value = longint'($signed(word));
+
+    // first word after an enable: 0, from the end of INIT
+    if (zero_due[channel]) begin
+      zero_due[channel] = 1'b0;
+      enables_checked++;
+      if (word !== '0)
+        run_check_fail(0, $sformatf("channel %0d sent %h as its first word after its enable, where INIT gives 0",
+                                    channel, word));
+    end
+
+    // KP = 1 and KI = 0: the word is the phase error of the old or the new PN
+    if (checked_words[channel]) begin
+      words_checked++;
+      if (word !== '0 && !(test_name == "repair_pairs" && word === PHASE_FLOOR))
+        run_check_fail(1, $sformatf("channel %0d sent %h, a phase error that neither PN gives",
+                                    channel, word));
+    end
+
+    if (channel == sign_channel) begin
+      sign_last = value;
+      sign_seen = 1'b1;
+    end
+
+    // holdover word against the words that the channel sent before it
+    if (channel == hold_channel && !hold_done) begin
+      if (hold_write >= 0 && cycle > hold_write + 96) begin
+        hold_done = 1'b1;
+        if (value < hold_low || value > hold_high)
+          run_check_fail(2, $sformatf("first holdover word of channel %0d is %0d, outside the words sent before it (%0d to %0d)",
+                                      channel, value, hold_low, hold_high));
+      end else begin
+        if (value < hold_low)
+          hold_low = value;
+        if (value > hold_high)
+          hold_high = value;
+      end
+    end
+  endtask
+
+  task automatic note_run_write(input logic [15:0] addr, input logic [31:0] data,
+                                input logic [3:0] strb, input longint accepted);
+    int channel;
+    if (addr >= 16'h0100 && addr < 16'h0200 && addr[3:0] == 4'h0 && strb[0]) begin
+      channel = int'(addr[7:4]);
+      if (enable_check && data[0] && !enable_on[channel])
+        zero_due[channel] = 1'b1;
+      enable_on[channel] = data[0];
+      if (channel == hold_channel && strb[1] && data[13] && hold_write < 0)
+        hold_write = accepted;
+    end
+  endtask
+
+  task automatic note_run_response(input logic [15:0] addr, input bit write,
+                                   input logic [31:0] data, input logic [3:0] strb,
+                                   input int resp);
+    int word;
+    if (!gains_check || addr < 16'h1000 || addr >= 16'h1400)
+      return;
+    word = int'(addr[9:2]);
+    if (write && resp == 0 && strb == 4'hF) begin
+      gains_written[word] = data;
+      gains_known[word] = 1'b1;
+    end else if (!write && gains_known[word]) begin
+      reads_checked++;
+      if (data !== gains_written[word])
+        run_check_fail(3, $sformatf("gains word %0d reads %h, %h was written and acknowledged",
+                                    word, data, gains_written[word]));
+    end
+  endtask
+
+  task automatic finish_run_checks();
+    // After 100 edges the loop has pulled in about a third of the offset.
+    if (sign_channel >= 0) begin
+      if (!sign_seen)
+        fail($sformatf("no word of channel %0d to judge its sign", sign_channel));
+      else if (sign_last <= SIGN_TARGET / 8 || sign_last >= 2 * SIGN_TARGET)
+        fail($sformatf("channel %0d ends at FW %0d, where a reference 20 ppm fast moves it towards +%0d",
+                       sign_channel, sign_last, SIGN_TARGET));
+    end
+    if (hold_channel >= 0 && !hold_done)
+      fail($sformatf("no holdover word of channel %0d to judge", hold_channel));
+    if (enable_check) begin
+      foreach (zero_due[c])
+        if (zero_due[c])
+          fail($sformatf("no word of channel %0d after its enable", c));
+      if (enables_checked == 0)
+        fail("no enable to judge");
+    end
+    if (gains_check && reads_checked == 0)
+      fail("no gains read to judge");
+    if (words_checked == 0 && (test_name == "repair_enable" || test_name == "repair_pairs"))
+      fail("no phase-error word to judge");
+  endtask
 
   // --------------------------------------------------------------------------
   // Clocks
@@ -436,8 +613,11 @@ module troyes_dpll_tb;
           end
           if (kind != PIN_RST) begin
             cfg_rst_n = value[0];
-            if (!value[0])
+            if (!value[0]) begin
               cfg_low_since = cycle;
+              foreach (enable_on[c])
+                enable_on[c] = 1'b0;
+            end
           end
           if (value[0]) begin
             last_release = cycle;
@@ -465,6 +645,12 @@ module troyes_dpll_tb;
   // --------------------------------------------------------------------------
 
 
+  // expected words of loose channels are passed over
+  task automatic skip_loose();
+    while (update_index < update_count && loose[int'(expected[update_base + update_index][51:48])])
+      update_index++;
+  endtask
+
   function automatic bit in_sys_reset();
     return rst_n == 1'b0 || (epoch >= 0 && cycle < epoch_start[epoch & 7] + 2);
   endfunction
@@ -480,7 +666,11 @@ module troyes_dpll_tb;
         if (in_sys_reset())
           fail("synth_valid high in reset");
         channel = int'(synth_channel);
-        if (update_index >= update_count) begin
+        check_run_word(channel, synth_freq_word);
+        skip_loose();
+        if (loose[channel & 15]) begin
+          // judged by the run checks alone
+        end else if (update_index >= update_count) begin
           fail($sformatf("unexpected update of channel %0d, word %h", channel, synth_freq_word));
         end else begin
           entry = expected[update_base + update_index];
@@ -614,6 +804,7 @@ module troyes_dpll_tb;
     bit     prev_ar;
     bit     prev_b;
     bit     prev_r;
+    longint aw_cycle;
     string  what;
 
     #1;
@@ -677,6 +868,9 @@ module troyes_dpll_tb;
         if (prev_aw && aw_done < 0) begin
           aw_done = cfg_count - 1;
           s_axi_awvalid = 1'b0;
+          // accepted at the cfg_clk edge one sys_clk cycle back
+          aw_cycle = cycle - 1;
+          note_run_write(addr, wdata, 4'(strb), aw_cycle);
         end
         if (prev_w && w_done < 0) begin
           w_done = cfg_count - 1;
@@ -710,6 +904,7 @@ module troyes_dpll_tb;
                            what, b_first - 1 - aw_done, latency_max));
           if (int'(bresp_q) != resp && !unchecked)
             fail($sformatf("%s: BRESP %0d, expected %0d", what, bresp_q, resp));
+          note_run_response(addr, 1'b1, wdata, 4'(strb), int'(bresp_q));
         end
         if (rvalid_q && r_first < 0 && want_read) begin
           if (ar_done < 0)
@@ -722,6 +917,7 @@ module troyes_dpll_tb;
             fail($sformatf("%s: RRESP %0d, expected %0d", what, rresp_q, resp));
           if (((rdata_q ^ rdata) & rmask) != 0 || $isunknown(rdata_q & rmask))
             fail($sformatf("%s: read %h, expected %h under mask %h", what, rdata_q, rdata, rmask));
+          note_run_response(addr, 1'b0, rdata_q, 4'(strb), int'(rresp_q));
         end
         if (b_first >= 0 && b_done < 0 && cfg_count - b_first >= ready_delay)
           s_axi_bready = 1'b1;
@@ -747,6 +943,8 @@ module troyes_dpll_tb;
         $display("[cycle %0d] %s: valid in cfg cycle %0d, accepted %0d/%0d, response %0d/%0d, read %h",
                  cycle, what, raised, aw_done >= 0 ? aw_done : ar_done, ar_done,
                  b_first, r_first, rdata_q);
+      if (verbose && want_write && aw_done >= 0)
+        $display("[cycle %0d] %s: write accepted in cycle %0d", cycle, what, aw_cycle);
       s_axi_awvalid = 1'b0;
       s_axi_wvalid  = 1'b0;
       s_axi_arvalid = 1'b0;
@@ -766,8 +964,10 @@ module troyes_dpll_tb;
     wait_until(cycle_time(end_cycle));
     if (axi_done != axi_count)
       fail($sformatf("%0d of %0d AXI operations done at the end", axi_done, axi_count));
+    skip_loose();
     if (update_index != update_count)
       fail($sformatf("%0d of %0d updates seen at the end", update_index, update_count));
+    finish_run_checks();
     if (test_name == "workload") begin
       seen = 0;
       foreach (channel_seen[c])
