@@ -7,7 +7,7 @@ DESIGN  := troyes_dpll
 JOBS    ?= 8
 PYTHON  ?= python3
 
-.PHONY: all test model-check bench bench-gate-edge mutant-proofs branch-proofs ci signoff-function signoff \
+.PHONY: all test model-check bench bench-phase-detector bench-gate-edge mutant-proofs branch-proofs ci signoff-function signoff \
         release release-tree release-rebuild
 
 all: place
@@ -72,6 +72,11 @@ model-check:
 # twelve leaves out among them (slow_drift, slow_drift_noise, gains_pair)
 bench:
 	CASES=tests/cases/release_1v5/ tb/run_bench.sh
+
+# The phase detector alone: a reference swept through every fine code at the
+# corners of the toggle delay and the code's alignment. SPLIT sets fine_split.
+bench-phase-detector:
+	SPLIT=$(SPLIT) tb/run_phase_detector.sh
 
 # Written clock gates fed the inverted clock, one RTL copy each, which the
 # bench's gate edge check must fail
@@ -168,7 +173,7 @@ signoff-function:
 
 # The scan enable check needs the placed netlist, so make test runs the
 # flow to placement.
-test: model-check bench bench-gate-edge mutant-proofs branch-proofs signoff-function scan-enable
+test: model-check bench bench-phase-detector bench-gate-edge mutant-proofs branch-proofs signoff-function scan-enable
 
 # ------------------------------------------------------------------------------
 # Continuous integration: function, flow to placement, equivalence, early
