@@ -69,7 +69,8 @@ model-check:
 	$(PYTHON) -m pytest -q tests --ignore=tests/test_scan_enable.py
 
 # Every run of the release's case folder, the runs that sign-off's list of
-# twelve leaves out among them (slow_drift, slow_drift_noise, gains_pair)
+# twelve leaves out among them (slow_drift, slow_drift_noise, gains_pair and
+# the four repair runs)
 bench:
 	CASES=tests/cases/release_1v5/ tb/run_bench.sh
 

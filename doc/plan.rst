@@ -956,6 +956,60 @@ two pairs of channels, while they track and in HOLD, and writes A2 with values
 that do not match A, and every update must match the model, in which A2 is
 formed from the update's own A.
 
+Release 1.5 adds four runs, all in sign-off's extra bench list, and the
+testbench judges each of them by checks of its own as well as against the
+expected data. Those checks follow from the rules of this specification and
+hold whatever the model says. A channel whose words follow a write issued in
+one exact cycle is loose: the model is given that write a few cycles away,
+where its outcome is certain, so the channel's words are left out of the
+comparison and judged by the checks alone. The runs are given in the
+following table.
+
+============== ================================= ==============================
+run            stimulus                          check of the testbench
+============== ================================= ==============================
+repair_sign    channel 0 tracks in0, 20 ppm      the last word lies between
+               fast (divided period PN / (1 +    1/8 and 2 times +20 ppm
+               20 ppm), PN two frames), for 100  (5.63 x 10^9 FW units)
+               edges with KP = 2^23 - 1 and
+               KI = 81,919
+repair_average channel 0 tracks in0 (0.93        the first holdover word lies
+               frame, 30 ppm short of PN) at     within the words that the
+               AVG_LOG 0, 7 from frame 16 and 0  channel sent before it
+               eight updates later, and holds
+               over from the averager 262
+               updates after AVG_LOG 7
+repair_enable  channels 0 to 2 and 4 to 7 on in0 the first word after each
+               are disabled and enabled again by enable is 0 (loose
+               writes accepted from 6 cycles     channels 0 to 2 and 4 to 7);
+               before to 6 cycles after slot     every word of channel 3 is 0
+               cycle 0; channel 3 tracks in3
+               (1,000 cycles, ratio 1) with PN
+               its period, KP = 1 and KI = 0,
+               and REF_RATIO[3] is written 2
+               right after in3 is enabled again
+repair_pairs   channels 0 to 3 track in0 (30     every word of channels 0 to 3
+               cycles) with PN its period, KP =  is 0 or -2^23 (loose); a
+               1 and KI = 0; PN is written P + 5 gains read returns the last
+               and 2^32 + P + 5 with the high    acknowledged write; the first
+               word accepted in window cycles    word after each enable is 0
+               246 to 252; PNOM[10] is written
+               as a pair and cfg_rst_n alone is
+               pulsed before its window; the
+               channels are enabled after it
+               around slot cycle 0
+============== ================================= ==============================
+
+The phase detector has a testbench of its own (``make
+bench-phase-detector``). A reference at ratio 1 with a period of 12 cycles
+and 0.1 fine unit sweeps every fine code twice. The toggle reaches the
+samplers a set delay after the reference edge, and the code is offset from
+the block's sys_clk edge. The testbench fails when two successive timestamps
+differ from the period by 32 fine units or more, or when a code is never
+stamped. It runs a toggle delay of 0.2 ns with codes 0.3 ns late, and the
+four corners of a toggle delay of 0 to 1.6 ns and an offset of +-0.5 ns,
+with the FINE_SPLIT of its SPLIT setting (32 by default).
+
 No bench run saturates f with its fine word, and none moved for it. The
 innovation v saturates at 2^39 FW units, and within a step K1 sums to at
 most ``ln(2^47)``, about 33, over the corrections, so f moves by less than

@@ -53,6 +53,7 @@ from . import arith, bus
 from .builder import GAINS_GAP, SYS_PERIOD_NS, Run, chan_cfg, default_gains, fine_period
 from .casefile import write_case
 from .engine import Engine
+from .gen_repairs import REPAIR_RUNS
 from .reference import AmbiguousStimulus
 from .scenario import (AXI_FLAG_UNCHECKED, ONE, PHASE_CFG_HIGH, PHASE_CFG_LOW, RESP_SLVERR,
                        SEGMENT_CONTINUE, SEGMENT_START, Segment)
@@ -1384,7 +1385,8 @@ RELEASE_RUNS = {arith.RELEASE_1V2: {"slow_drift": run_slow_drift},
                                     "gains_pair": run_gains_pair},
                 arith.RELEASE_1V5: {"slow_drift": run_slow_drift,
                                     "slow_drift_noise": run_slow_drift_noise,
-                                    "gains_pair": run_gains_pair}}
+                                    "gains_pair": run_gains_pair,
+                                    **REPAIR_RUNS}}
 
 
 def runs_of(release):

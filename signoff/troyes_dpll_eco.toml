@@ -38,12 +38,20 @@ reason = "releases 1.1 to 1.4 keep the chip's view of release 1.0: its ports, pi
 # Q2 and a drifting reference through a holdover. slow_drift_noise tracks a
 # drifting reference with phase noise through covariance steps, and
 # gains_pair writes A around the channel's own slot, in LOCK and in HOLD.
+# The repair runs check the sign of the word, the averager after AVG_LOG is
+# lowered, enables at the first cycle of a slot, a ratio written after an
+# enable, wide pairs near window cycle 250 and a pair that meets cfg_rst_n;
+# the testbench judges them by checks of its own besides the expected data.
 [[extra_bench]]
 top      = "troyes_dpll_tb"
 files    = ["tb/troyes_dpll_tb.sv"]
 plusargs = ["+test=slow_drift +cases=tests/cases/release_1v5/",
             "+test=slow_drift_noise +cases=tests/cases/release_1v5/",
-            "+test=gains_pair +cases=tests/cases/release_1v5/"]
+            "+test=gains_pair +cases=tests/cases/release_1v5/",
+            "+test=repair_sign +cases=tests/cases/release_1v5/",
+            "+test=repair_average +cases=tests/cases/release_1v5/",
+            "+test=repair_enable +cases=tests/cases/release_1v5/",
+            "+test=repair_pairs +cases=tests/cases/release_1v5/"]
 
 # ------------------------------------------------------------------------------
 # Decks
