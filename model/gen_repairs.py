@@ -9,7 +9,7 @@ names, channels and figures that those checks use are fixed here and there
 alike."""
 
 from . import bus
-from .builder import SYS_PERIOD_NS, WIDE_HIGH_OFFSET, Run, chan_cfg, default_gains
+from .builder import SYS_PERIOD_NS, Run, chan_cfg, default_gains
 
 FINE_PER_FRAME = 1024 * 64
 
@@ -93,10 +93,9 @@ of the words that the channel sent before it.""")
 # ----------------------------------------------------------------------------
 
 # Channels whose enable is written around the first cycle of their slot, and
-# the issue cycle of each write from that cycle. A write issued in cycle
-# 2n - 1 or 2n - 2 of the frame is accepted in cycle 2n + 2, so these are
-# accepted from six cycles before the slot to six after it, the fourth in
-# slot cycle 0.
+# the issue cycle of each write from that cycle. A write issued in slot cycle
+# 2n - 1 or 2n - 2 is accepted in slot cycle 2n + 2, so these are accepted
+# from six cycles before the slot to six after it, the fourth in slot cycle 0.
 ENABLE_CHANNELS = (0, 1, 2, 4, 5, 6, 7)
 ENABLE_OFFSETS = (-9, -7, -5, -3, -1, 1, 3)
 
@@ -137,7 +136,7 @@ which must leave in3 at ratio 1 until its next enable.""")
     for channel, offset in zip(ENABLE_CHANNELS, ENABLE_OFFSETS):
         op = run.write(bus.ADDR_CHAN + 16 * channel, chan_cfg(primary=0),
                        at=run.slot(frame + 2, channel, -40),
-                       note="CHAN_CFG[%d] on at slot cycle %d" % (channel, offset))
+                       note="CHAN_CFG[%d] on, issued in slot cycle %d" % (channel, offset))
         op.stim_cycle = run.slot(frame + 2, channel, offset)
 
     # in3 off and on, then its ratio
@@ -202,7 +201,7 @@ around the first cycle of its slot; the first word after it must be 0.""")
         run.gains_write(word, PAIR_PERIOD + 5, at=run.at(frame, 300),
                         note="PN[%d] low, P + 5" % channel)
         op = run.gains_write(word + 1, 1, at=run.window(frame, 270),
-                             note="PN[%d] high at window cycle %d" % (channel, 250 + offset))
+                             note="PN[%d] high, issued in window cycle %d" % (channel, 250 + offset))
         op.stim_cycle = run.window(frame, 250 + offset)
         frame += 2
 
@@ -221,7 +220,7 @@ around the first cycle of its slot; the first word after it must be 0.""")
     for channel, offset in zip(PAIR_CHANNELS, REENABLE_OFFSETS):
         op = run.write(bus.ADDR_CHAN + 16 * channel, chan_cfg(primary=0),
                        at=run.slot(frame + 4, channel, -40),
-                       note="CHAN_CFG[%d] on at slot cycle %d" % (channel, offset))
+                       note="CHAN_CFG[%d] on, issued in slot cycle %d" % (channel, offset))
         op.stim_cycle = run.slot(frame + 4, channel, offset)
     run.end(frame + 8)
     return run
