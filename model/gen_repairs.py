@@ -113,7 +113,9 @@ cycle of its own slot. The first word of every channel after its enable must
 be 0. Channel 3 tracks in3 (1000 cycles, ratio 1) with PN its exact period,
 KP = 1 and KI = 0, so its word is its phase error and stays 0. in3 is
 disabled and enabled, and REF_RATIO[3] is written 2 right after the enable,
-which must leave in3 at ratio 1 until its next enable.""")
+which must leave in3 at ratio 1 until its next enable. Last, REF_RATIO[3]
+is written 1, rst_n is pulsed, which takes that ratio, and REF_RATIO[3] is
+written 2 right after the release, which must leave in3 at ratio 1.""")
     period = 20 * 64
     pn3 = RATIO_PERIOD * 64
     gains = {channel: default_gains(period, KP=1 << 20, KI=1 << 12)
@@ -150,7 +152,21 @@ which must leave in3 at ratio 1 until its next enable.""")
     run.read(bus.ADDR_REF_RATIO + 4 * RATIO_INPUT)
     if run.cursor >= edge + RATIO_PERIOD - 100:
         raise ValueError("REF_RATIO[3] is written after the next edge of in3")
-    run.end(run.frame_of(enable.cycle) + 10)
+
+    # Ratio 1 again for the sys reset, which takes it, and 2 right after
+    # its release
+    frame = run.frame_of(enable.cycle) + 10
+    run.write(bus.ADDR_REF_RATIO + 4 * RATIO_INPUT, 1, at=run.at(frame, 300),
+              note="REF_RATIO[3] 1, for the next sys reset")
+    while edge < run.at(frame + 1, 300):
+        edge += RATIO_PERIOD
+    run.sys_reset(edge + 2, edge + 42, note="rst_n with in3 enabled")
+    run.write(bus.ADDR_REF_RATIO + 4 * RATIO_INPUT, 2, at=edge + 42,
+              note="REF_RATIO[3] 2 right after rst_n")
+    run.read(bus.ADDR_REF_RATIO + 4 * RATIO_INPUT)
+    if run.cursor >= edge + RATIO_PERIOD - 100:
+        raise ValueError("REF_RATIO[3] is written after the next edge of in3")
+    run.end(10)
     return run
 
 

@@ -323,9 +323,12 @@ module troyes_dpll_tb;
     endcase
   endtask
 
-  // Each check counts one error and lists its later misses, so that the
-  // comparison keeps its share of the errors that end a run.
-  task automatic run_check_fail(input int which, input string reason);
+  // Each check counts one error and lists its later misses. A channel that
+  // fails a check turns loose, so that its comparison does not end the run
+  // before the later parts of the run are judged.
+  task automatic run_check_fail(input int which, input string reason, input int channel = -1);
+    if (channel >= 0)
+      loose[channel & 15] = 1'b1;
     if (!check_failed[which]) begin
       check_failed[which] = 1'b1;
       fail(reason);
@@ -344,7 +347,7 @@ module troyes_dpll_tb;
       enables_checked++;
       if (word !== '0)
         run_check_fail(0, $sformatf("channel %0d sent %h as its first word after its enable, where INIT gives 0",
-                                    channel, word));
+                                    channel, word), channel);
     end
 
     // KP = 1 and KI = 0: the word is the phase error of the old or the new PN
@@ -352,7 +355,7 @@ module troyes_dpll_tb;
       words_checked++;
       if (word !== '0 && !(test_name == "repair_pairs" && word === PHASE_FLOOR))
         run_check_fail(1, $sformatf("channel %0d sent %h, a phase error that neither PN gives",
-                                    channel, word));
+                                    channel, word), channel);
     end
 
     if (channel == sign_channel) begin
@@ -366,7 +369,7 @@ module troyes_dpll_tb;
         hold_done = 1'b1;
         if (value < hold_low || value > hold_high)
           run_check_fail(2, $sformatf("first holdover word of channel %0d is %0d, outside the words sent before it (%0d to %0d)",
-                                      channel, value, hold_low, hold_high));
+                                      channel, value, hold_low, hold_high), channel);
       end else begin
         if (value < hold_low)
           hold_low = value;
