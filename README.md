@@ -634,7 +634,8 @@ The test command is
 
 which runs the slot-table checks of the reference model (release 1.2's and
 1.4's tables), the model's tests, every bench run of the release's cases,
-the gate edge check on its bad inputs (`make bench-gate-edge`), the formal
+the phase detector's fine-code sweeps (`make bench-phase-detector`), the
+gate edge check on its bad inputs (`make bench-gate-edge`), the formal
 proofs of the mutants
 that no run can catch and of the estimator's block hold (on a view of the
 RTL whose written clock gates are enables, with scan_en at 0, from
