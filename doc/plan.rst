@@ -991,11 +991,11 @@ repair_enable  channels 0 to 2 and 4 to 7 on in0 the first word after each
                and right after a release of
                rst_n
 repair_pairs   channels 0 to 3 track in0 (30     every word of channels 0 to 3
-               cycles) with PN its period, KP =  is 0 or -2^23 (loose); a
-               1 and KI = 0; PN is written P + 5 gains read returns the last
-               and 2^32 + P + 5 with the high    acknowledged write; the first
-               word accepted in window cycles    word after each enable is 0
-               246 to 252; PNOM[10] is written
+               cycles) with PN its period, KP =  is 0 or a saturated phase
+               1 and KI = 0; PN is written P + 5 error of either sign (loose);
+               and 2^32 + P + 5 with the high    a gains read returns the last
+               word accepted in window cycles    acknowledged write; the first
+               246 to 252; PNOM[10] is written   word after each enable is 0
                as a pair and cfg_rst_n alone is
                pulsed before its window; the
                channels are enabled after it

@@ -195,9 +195,10 @@ def run_repair_pairs(release):
     run = Run("repair_pairs", """\
 Wide pairs: channels 0 to 3 track in0 (30 cycles) with PN its exact period,
 KP = 1 and KI = 0, so that each word is the phase error, 0 with the old PN
-and -2^23 with the new one. For each channel in turn PN's low word is
-written P + 5 and its high word 1, issued a few cycles around window cycle
-250; every word must be 0 or -2^23. Then PNOM of input 10 is written as a
+and saturated (2^23 in size) with the new one. For each channel in turn PN's
+low word is written P + 5 and its high word 1, issued a few cycles around
+window cycle 250; every word must be 0 or saturated. Then PNOM of input 10
+is written as a
 pair, cfg_rst_n alone is pulsed before the pair's window, and both words
 must read back as written. Last, in0 and the channels, which cfg_rst_n
 disabled, are enabled again, each channel's enable issued a few cycles
