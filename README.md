@@ -619,6 +619,12 @@ Open, each listed in `signoff/pending`:
   1% of the smallest drift; Q2 of at least 1 prevents it.
 * The IR-drop figure assumes ideal supplies at the block's TopMetal1 pins,
   so the chip's own drop must be budgeted on top of it.
+* The release 1.5 repair runs (`repair_sign`, `repair_average`,
+  `repair_enable`, `repair_pairs`) and the phase detector's own testbench
+  (`make bench-phase-detector`) fail on the RTL in `rtl/`, each on a check
+  of the testbench's own (plan section 5.6), until the repairs of release
+  1.5 are in the RTL and the model. Sign-off's coverage and mutant checks
+  run the repair runs too, so they fail until then.
 
 ## Building and testing
 
@@ -628,7 +634,8 @@ The test command is
 
 which runs the slot-table checks of the reference model (release 1.2's and
 1.4's tables), the model's tests, every bench run of the release's cases,
-the gate edge check on its bad inputs (`make bench-gate-edge`), the formal
+the phase detector's fine-code sweeps (`make bench-phase-detector`), the
+gate edge check on its bad inputs (`make bench-gate-edge`), the formal
 proofs of the mutants
 that no run can catch and of the estimator's block hold (on a view of the
 RTL whose written clock gates are enables, with scan_en at 0, from
