@@ -289,7 +289,9 @@ build-out                         update after a build-out is a new build-out
 configuration change of a         CHAN_CFG is sampled in slot cycle 0, gains
 running channel                   in slot cycles 0 to 15; a change takes
                                   effect from the first slot that starts
-                                  after it is written
+                                  after it is written, and an enable that
+                                  has risen by that sample starts INIT in
+                                  the same slot
 48-bit value written as two       staged, applied whole in the monitor
 words                             window; a second wide write waits while
                                   the first is pending

@@ -966,6 +966,7 @@ module dpll_sequencer #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]  primary_now;
   logic [3:0]  secondary_now;
+  logic        channel_request_now;
   logic        channel_init_now;
 
   logic [CHANNEL_BITS-1:0] channel_index;
@@ -982,7 +983,11 @@ module dpll_sequencer #(
   end
   assign primary_now = cfg_now[7:4];
   assign secondary_now = cfg_now[11:8];
-  assign channel_init_now = init_request[channel_index] || mode[channel_index] == MODE_INIT;
+
+  // A rise first seen in this cycle counts with the requests already taken,
+  // so the enable and its INIT come from the same sample of CHAN_CFG.
+  assign channel_request_now = init_request[channel_index] || (cfg_now[0] && !enable_seen[channel_index]);
+  assign channel_init_now = channel_request_now || mode[channel_index] == MODE_INIT;
 
   // Slot cycle 0 samples the configuration, the qualifications and both
   // snapshots. The registers with a reset are clocked only in that cycle and
@@ -1011,7 +1016,7 @@ module dpll_sequencer #(
     end else begin
       slot_enabled <= cfg_now[0];
       init_update <= channel_init_now;
-      slot_second <= !init_request[channel_index] && init_second[channel_index];
+      slot_second <= !channel_request_now && init_second[channel_index];
       slot_cfg <= cfg_now[14:4];
       slot_qualified <= qualified;
     end
@@ -1174,10 +1179,10 @@ module dpll_sequencer #(
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
         enable_seen[c] <= cfg_chan[c*16];
-        if (cfg_chan[c*16] && !enable_seen[c]) begin
-          init_request[c] <= 1'b1;
-        end else if (!in_window && slot_cycle == 7'd0 && channel == 4'(c) && cfg_chan[c*16]) begin
+        if (!in_window && slot_cycle == 7'd0 && channel == 4'(c) && cfg_chan[c*16]) begin
           init_request[c] <= 1'b0;
+        end else if (cfg_chan[c*16] && !enable_seen[c]) begin
+          init_request[c] <= 1'b1;
         end
       end
     end
