@@ -414,9 +414,9 @@ block's hold at every corner.
 ``rst_n`` resets the sys_clk domain and ``cfg_rst_n`` the cfg_clk domain,
 both active low. Each is synchronized in its own domain on assertion and on
 release, and must be held low for at least four sys_clk cycles with sys_clk
-running. The first frame starts at the second rising edge of sys_clk at
-which ``rst_n`` is sampled high. What each reset does at the ports is given
-in the following table.
+running. Both must be asserted together at power-up. The first frame
+starts at the second rising edge of sys_clk at which ``rst_n`` is sampled
+high. What each reset does at the ports is given in the following table.
 
 =================== ============================================================
 event               ports
@@ -424,12 +424,16 @@ event               ports
 ``rst_n`` alone     ``synth_valid`` and the AXI ready outputs are low. A gains
                     access accepted before the reset is answered with SLVERR.
                     cfg_clk_o keeps running, and the configuration registers
-                    and ``u_gains`` keep their contents.
+                    and ``u_gains`` keep their contents. A wide pair answered
+                    OKAY before the reset is written after the release.
 ``cfg_rst_n`` alone The AXI slave is idle with its ready outputs low, and
                     every channel and input is disabled. The sys_clk logic
-                    and cfg_clk_o keep running.
-both                As both of the above. cfg_clk_o stops low at the third
-                    sys_clk edge after the later assertion and restarts after
+                    and cfg_clk_o keep running, ``u_gains`` keeps its
+                    contents, and a wide pair answered OKAY before the reset
+                    is still written.
+both                As both of the above, except that a wide pair not yet
+                    written is lost. cfg_clk_o stops low at the third sys_clk
+                    edge after the later assertion and restarts after
                     release.
 input disabled      That input is not qualified, and the channels that use it
                     switch or enter holdover.

@@ -246,6 +246,24 @@ answered with SLVERR and nothing changes. A completed pair is applied to the
 memory in window cycles 250 and 251 of the next monitor window, and both
 words change between two updates, so no update reads half of a pair.
 
+What each reset does to the staging register is given in the following
+table.
+
+=================== ================================= =======================
+reset               completed pair                    staged low word alone
+=================== ================================= =======================
+``rst_n`` alone     applied in the first monitor      kept
+                    window after the release
+``cfg_rst_n`` alone applied in the next monitor       dropped
+                    window, as without the reset
+both together       lost if not yet applied           dropped
+=================== ================================= =======================
+
+The staging register is cleared only while both resets are asserted at
+once, so both must be asserted together at power-up. A pair that both
+resets meet between its two words keeps its new low word beside the old
+high word, and must be written again.
+
 4.2 Version
 -----------
 

@@ -1224,6 +1224,8 @@ or its input is disabled, and released by a synchronizer on its own clock.
 
 Each reset must be held low for at least four sys_clk cycles, so that
 the cfg_clk copy of the sys_clk reset, sampled on cfg_clk, always sees it.
+The wide-pair staging register in sys_clk clears only while both resets
+are asserted, so both are asserted together at power-up.
 
 The following table gives what each reset does alone.
 
@@ -1233,15 +1235,18 @@ event            effect
 rst_n alone      sys_clk logic clears, the frame restarts at cycle 0, every
                  enabled channel passes INIT again, every input's monitor
                  restarts, all reference domains reset; ``synth_valid`` is
-                 low; registers survive; ``u_gains`` survives; the other
+                 low; registers survive; ``u_gains`` survives, and a
+                 completed wide pair is applied after the release; the other
                  memories are rewritten by INIT; AXI ready outputs are low,
                  and a gains access accepted before the reset is answered
                  with SLVERR; cfg_clk and cfg_clk_o keep running
 cfg_rst_n alone  registers clear (every channel and input disabled); AXI is
                  idle with ready outputs low; sys_clk logic keeps running;
-                 memories survive; cfg_clk and cfg_clk_o keep running
-both             as both of the above; cfg_clk and cfg_clk_o stop low
-                 at the third sys_clk edge and restart after release
+                 memories survive, and a completed wide pair is still
+                 applied; cfg_clk and cfg_clk_o keep running
+both             as both of the above, but the staging register clears;
+                 cfg_clk and cfg_clk_o stop low at the third sys_clk edge
+                 and restart after release
 input disabled   that reference domain and its detector clear; the input is
                  not qualified; channels using it switch or enter HOLD
 ================ ============================================================

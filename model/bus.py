@@ -4,7 +4,7 @@
 
 from dataclasses import dataclass, field
 
-from .arith import RELEASE
+from .arith import RELEASE, RELEASE_1V5
 from .reference import AmbiguousStimulus
 from .scenario import (AXI_FLAG_UNCHECKED, AXI_READ, AXI_WRITE, AXI_WRITE_READ, PHASE_ANY,
                        PIN_BOTH_RST, PIN_CFG_RST, PIN_RST, RESP_OKAY,
@@ -184,6 +184,7 @@ class Bus:
         if release not in CONFIG_VERSIONS:
             raise ValueError(f"no CONFIG version for release {release}")
         self.scenario = scenario
+        self.release = release
         self.version = CONFIG_VERSIONS[release]
         self.channels = scenario.channels
         self.frame = frame_cycles(scenario.channels)
@@ -206,6 +207,7 @@ class Bus:
         self.staged = None
         self.pending = None
         self.cfg_applied = 0
+        self.sys_applied = 1
         self.result = BusResult(self.registers, self.gains, self.sys_windows,
                                 self.cfg_windows, self.epochs)
 
@@ -277,10 +279,70 @@ class Bus:
     def run(self):
         end = (START_RELEASE_CYCLE, START_RELEASE_CYCLE)
         for op in sorted(self.scenario.axi, key=lambda item: item.cycle):
-            self.apply_cfg_resets(max(op.cycle, end[0]))
+            self.apply_resets(max(op.cycle, end[0]))
             end = self.operate(op, end)
-        self.apply_cfg_resets(1 << 60)
+        self.apply_resets(1 << 60)
         return self.result
+
+    def apply_resets(self, cycle):
+        if self.release != RELEASE_1V5:
+            self.apply_cfg_resets(cycle)
+            return
+        # From 1.5 a completed pair survives either reset alone, so the resets
+        # are taken in the order in which they are asserted.
+        while True:
+            sys_next = (self.sys_windows[self.sys_applied]
+                        if self.sys_applied < len(self.sys_windows) else None)
+            cfg_next = (self.cfg_windows[self.cfg_applied]
+                        if self.cfg_applied < len(self.cfg_windows) else None)
+            if cfg_next is not None and (cfg_next.assert_low == 0 or cfg_next.assert_low <= cycle) \
+                    and (sys_next is None or cfg_next.assert_low <= sys_next.assert_low):
+                self.apply_cfg_resets(cfg_next.assert_low)
+            elif sys_next is not None and sys_next.assert_low <= cycle:
+                self.sys_reset_staging(sys_next)
+                self.sys_applied += 1
+            else:
+                return
+
+    def overlapping(self, window, others):
+        for other in others:
+            if other.assert_low <= window.active_high and other.release >= window.assert_low:
+                return other
+        return None
+
+    def sys_reset_staging(self, window):
+        """rst_n alone: a pending pair is applied in the first window after the release.
+
+        A reset that meets the pair as it is applied leaves it written before
+        the reset or again after the release."""
+        if self.pending is None or self.overlapping(window, self.cfg_windows):
+            return
+        apply_cycle, pair, old = self.pending
+        if window.assert_low > apply_cycle + 2:
+            return
+        moved = self.next_apply(window.epoch)
+        low = apply_cycle if window.active_high + 1 >= apply_cycle else moved
+        for word in (pair, pair + 1):
+            _, _, value = self.gains[word].changes.pop()
+            self.gains[word].change(low, moved + 2, value)
+        self.pending = (moved, pair, old)
+
+    def drop_pending(self, window):
+        """Both resets together clear a pair that has not been applied."""
+        apply_cycle, pair, old = self.pending
+        self.pending = None
+        sys = self.overlapping(window, self.sys_windows)
+        if sys.assert_low > apply_cycle + 2:
+            return
+        if sys.active_high + 1 < apply_cycle:
+            for word, value in zip((pair, pair + 1), old):
+                self.gains[word].changes.pop()
+                self.gains_shadow[word] = value
+            return
+        for word in (pair, pair + 1):
+            self.gains_shadow[word] = None
+            self.gains[word].change(min(sys.assert_low, apply_cycle),
+                                    max(window.active_high, sys.active_high, apply_cycle + 2), None)
 
     def apply_cfg_resets(self, cycle):
         """Clears the RW registers for every cfg reset asserted before cycle."""
@@ -295,10 +357,13 @@ class Bus:
                 self.shadow[addr] = value
                 self.registers[addr].change(window.active_low, window.active_high, value)
             self.staged = None
-            if self.pending is not None:
+            if self.pending is not None and self.release == RELEASE_1V5:
+                if self.overlapping(window, self.sys_windows):
+                    self.drop_pending(window)
+            elif self.pending is not None:
                 # A reset that meets a pair before it has landed may leave
                 # either word or both unwritten.
-                apply_cycle, pair = self.pending
+                apply_cycle, pair, _ = self.pending
                 if window.assert_low <= apply_cycle + 2:
                     for word in (pair, pair + 1):
                         self.gains_shadow[word] = None
@@ -513,7 +578,7 @@ class Bus:
             raise AmbiguousStimulus(
                 "wide pair completed at cycle %d near window cycle 250 (%s)"
                 % (op.cycle, op.note))
-        self.pending = (apply_cycle, pair)
+        self.pending = (apply_cycle, pair, (self.gains_shadow[pair], self.gains_shadow[pair + 1]))
         for target, data, strb in ((pair, low_data, low_strb), (pair + 1, op.data, op.strb)):
             mask = strobe_mask(strb)
             old = self.gains_shadow[target]

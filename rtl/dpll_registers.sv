@@ -326,12 +326,14 @@ module dpll_registers #(
   logic        apply_high;
   logic        apply_high_next;
   logic        staged_pending_next;
+  logic        staging_clear;
 
   logic        present_command;
   logic        present_apply;
   logic [3:0]  apply_strb;
 
-  assign command_pending = (command_toggle != response_toggle);
+  // no command is taken while the cfg_clk reset is active
+  assign command_pending = (command_toggle != response_toggle) & cfg_rst_n_sync;
 
   // wide pairs: PN, FWLIM, ILIM of each channel, PNOM of each input
   always_comb begin
@@ -437,22 +439,17 @@ module dpll_registers #(
   assign present_apply   = staged_pending_next & ~present_command & sys_rst_n;
   assign apply_strb      = apply_high_next ? staged_high_strb : staged_low_strb;
 
+  // A completed pair and its requests are cleared only while both resets are
+  // asserted, so that either reset alone leaves the pair to be applied.
+  assign staging_clear = ~sys_rst_n & ~cfg_rst_n_sync;
+
   always_ff @(posedge sys_clk) begin
     if (!cfg_rst_n_sync) begin
-      exec_state       <= EXEC_IDLE;
-      response_toggle  <= 1'b0;
-      response_error   <= 1'b0;
-      held_error       <= 1'b0;
-      staged_valid     <= 1'b0;
-      staged_pending   <= 1'b0;
-      staged_pair      <= '0;
-      apply_high       <= 1'b0;
-      gains_req        <= 1'b0;
-      gains_req_write  <= 1'b0;
-      gains_req_window <= 1'b0;
-      gains_req_addr   <= '0;
-      gains_req_wdata  <= '0;
-      gains_req_bm     <= '0;
+      exec_state      <= EXEC_IDLE;
+      response_toggle <= 1'b0;
+      response_error  <= 1'b0;
+      held_error      <= 1'b0;
+      staged_valid    <= 1'b0;
     end else begin
       exec_state <= exec_state_next;
 
@@ -464,13 +461,29 @@ module dpll_registers #(
         response_error  <= answer_error;
       end
 
-      // staging register
-      if (stage_low) begin
-        staged_valid    <= 1'b1;
-        staged_pair     <= gains_word[7:1];
-      end else if (pair_applied) begin
+      // lone low word
+      if (stage_low)
+        staged_valid <= 1'b1;
+      else if (pair_applied)
         staged_valid <= 1'b0;
-      end
+    end
+  end
+
+  always_ff @(posedge sys_clk) begin
+    if (staging_clear) begin
+      staged_pending   <= 1'b0;
+      staged_pair      <= '0;
+      apply_high       <= 1'b0;
+      gains_req        <= 1'b0;
+      gains_req_write  <= 1'b0;
+      gains_req_window <= 1'b0;
+      gains_req_addr   <= '0;
+      gains_req_wdata  <= '0;
+      gains_req_bm     <= '0;
+    end else begin
+      // staging register
+      if (stage_low)
+        staged_pair <= gains_word[7:1];
       staged_pending <= staged_pending_next;
       apply_high     <= apply_high_next;
 
@@ -500,8 +513,8 @@ module dpll_registers #(
   logic staged_high_clk;
 
   assign read_data_load   = !cfg_rst_n_sync || (exec_state == EXEC_DATA && gains_rvalid);
-  assign staged_low_load  = !cfg_rst_n_sync || stage_low;
-  assign staged_high_load = !cfg_rst_n_sync || stage_high;
+  assign staged_low_load  = staging_clear || stage_low;
+  assign staged_high_load = staging_clear || stage_high;
 
   clock_gate u_read_data_gate (
     .clk     (sys_clk),
@@ -525,7 +538,7 @@ module dpll_registers #(
   );
 
   always_ff @(posedge staged_low_clk) begin
-    if (!cfg_rst_n_sync) begin
+    if (staging_clear) begin
       staged_low_data <= '0;
       staged_low_strb <= '0;
     end else begin
@@ -542,7 +555,7 @@ module dpll_registers #(
   );
 
   always_ff @(posedge staged_high_clk) begin
-    if (!cfg_rst_n_sync) begin
+    if (staging_clear) begin
       staged_high_data <= '0;
       staged_high_strb <= '0;
     end else begin
