@@ -243,8 +243,12 @@ A wide pair is written low word first. The low word is held in the staging
 register and never reaches the memory alone. The high word completes the pair
 if the staged low word belongs to the same pair. Otherwise the high word is
 answered with SLVERR and nothing changes. A completed pair is applied to the
-memory in window cycles 250 and 251 of the next monitor window, and both
-words change between two updates, so no update reads half of a pair.
+memory in the next monitor window, in window cycles 250 and 251, or 251 and
+252 where another AXI access takes cycle 250. Both words are written in one
+window and in adjacent cycles, so no update reads half of a pair. A pair
+whose high word is accepted too late for cycle 251 waits for the next
+window. Where ``rst_n`` falls between the two words, the pair is written
+whole again after the release, before any update reads it.
 
 What each reset does to the staging register is given in the following
 table.

@@ -434,8 +434,9 @@ module dpll_registers #(
 
   assign staged_pending_next = (staged_pending & ~pair_applied) | stage_high;
 
-  // request for the next cycle
-  assign present_command = (exec_state_next == EXEC_REQUEST);
+  // Request for the next cycle. A command goes ahead of a pair's low word
+  // but never between its two words.
+  assign present_command = (exec_state_next == EXEC_REQUEST) & ~apply_high_next;
   assign present_apply   = staged_pending_next & ~present_command & sys_rst_n;
   assign apply_strb      = apply_high_next ? staged_high_strb : staged_low_strb;
 

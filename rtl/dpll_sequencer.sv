@@ -1339,11 +1339,14 @@ module dpll_sequencer #(
     end
   end
 
-  // Staged pairs go to the memory in window cycles 250 to 252, so a pair
-  // whose high word follows its low word at once lands in 250 and 251.
+  // A staged pair is written in window cycles 250 and 251 or 251 and 252.
+  // Its low word is granted only where the high word still fits in the
+  // window, and the register file asks for the high word in the cycle after
+  // the low one, ahead of any other access.
   assign datapath_next = row_gains_read;
   assign monitor_next = next_in_window && next_window_cycle[3:0] <= 4'd3;
-  assign apply_next = next_in_window && next_window_cycle >= 8'd250 && next_window_cycle <= 8'd252;
+  assign apply_next = next_in_window && (gains_req_addr[0] ? next_window_cycle inside {8'd251, 8'd252}
+                                                             : next_window_cycle inside {8'd250, 8'd251});
   assign gains_grant = rst_n && gains_req && !row_gains_held && !monitor_next && (!gains_req_window || apply_next);
 
   always_ff @(posedge clk) begin
