@@ -164,8 +164,9 @@ for {set n 0} {$n < $ref_count} {incr n} {
     # Held data is qualified by the synchronized toggle, so it has no hold relation.
     set_false_path -hold -from $held -to [get_clocks {sys_clk cfg_clk}]
 
-    # The divide ratio changes only while its input is disabled, and the
-    # enable is the domain's reset, so one ref_clk period bounds both.
+    # The divide ratio is held in sys_clk and loads only while its input is
+    # disabled, and the enable is the domain's reset, so both change only
+    # while the domain is held in reset, and one ref_clk period bounds them.
     set_max_delay $ref_period -ignore_clock_latency -from [get_clocks {sys_clk cfg_clk}] -to [get_clocks ref_clk$n]
 
     # Ratio and enable are static while the reference domain runs.

@@ -317,9 +317,10 @@ running channel                   in slot cycles 0 to 15; a change takes
 48-bit value written as two       staged, applied whole in the monitor
 words                             window; a second wide write waits while
                                   the first is pending
-write of REF_RATIO while enabled  stored at once, but takes effect in the
-                                  reference domain only after the input is
-                                  disabled and enabled again
+write of REF_RATIO while enabled  stored and read back at once, but takes
+                                  effect in the reference domain only after
+                                  the input is disabled and enabled again,
+                                  or after ``rst_n``
 rst_n during a gains access       the access is answered with SLVERR and
                                   never reaches the memory
 ================================= ===========================================

@@ -75,8 +75,13 @@ after 2^42 cycles (9.2 hours). All time differences are taken modulo 2^48.
 Each input n has a pre-divider in its own clock domain. After the reference
 domain leaves reset, it counts rising edges of ``ref_clk[n]``. The R-th
 counted edge is the first divided edge, and every R-th edge after it is
-another, where R is ``REF_RATIO[n]`` (a value of 0 acts as 1). R may change
-only while the input is disabled.
+another, where R is ``REF_RATIO[n]`` (a value of 0 acts as 1). The divider
+compares against R - 1 held in a sys_clk register, which loads only while
+the input is disabled, and so also throughout the sys_clk reset. The
+reference domain is held in reset then, and it leaves reset two ref_clk
+edges after the enable at the earliest, so it reads a static value. A
+write of ``REF_RATIO`` while the input is enabled takes effect at the next
+enable or after the sys_clk reset.
 
 ``ref_fine[6n+5:6n]`` is the interpolator's code for the rising edge of
 ``ref_clk[n]`` at which it is sampled. It gives the position of that edge

@@ -41,26 +41,24 @@ module dpll_phase_detector (
   logic        output_load;
   logic        output_clk;
 
-  // ratio, loaded while the domain is held in reset
-  // ref_rst_n is low for at least two ref_clk edges before release, and
-  // REF_RATIO is static then, so this crossing needs no synchronizer.
+  // ratio, held in sys_clk
+  // It loads only while the input is disabled (the sys_clk reset clears the
+  // enable too), when the reference domain is held in reset. The domain
+  // leaves reset at the second ref_clk edge after the enable at the
+  // earliest, so the divider reads a static value and needs no synchronizer.
   clock_gate u_ratio_gate (
-    .clk     (ref_clk),
-    .enable  (!ref_rst_n),
+    .clk     (clk),
+    .enable  (!enable),
     .scan_en (scan_en),
     .gclk    (ratio_clk)
   );
 
-  /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge ratio_clk) begin
-    if (!ref_rst_n) begin
-      if (ratio == 16'd0)
-        ratio_last <= 16'd0;
-      else
-        ratio_last <= ratio - 16'd1;
-    end
+    if (ratio == 16'd0)
+      ratio_last <= 16'd0;
+    else
+      ratio_last <= ratio - 16'd1;
   end
-  /* verilator lint_on SYNCASYNCNET */
 
   // pre-divider
   assign divided_edge = (divide_count == ratio_last);

@@ -175,9 +175,8 @@ reason = "fine code and edge count held for one divided period and read only aft
 
 [[crossing]]
 scheme = "static"
-from   = ["u_registers.ref_ratio"]
-to     = ["g_ref[*].u_ref.ratio_last"]
-reason = "the ratio is loaded by the reference domain only while it is held in reset, and may change only while the input is disabled"
+from   = ["g_ref[*].u_ref.ratio_last"]
+reason = "divide ratio held in sys_clk, loaded only while its input is disabled, when the reference domain is held in reset; static from the enable until the next disable"
 
 # ------------------------------------------------------------------------------
 # Structure
