@@ -135,12 +135,15 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 set toggles  [get_cells *.edge_toggle*]
 set samplers [get_pins {*.u_sample_rise.first_stage*/D *.u_sample_fall.first_stage*/D}]
 
-# The divided edge reaches its two samplers, half a sys_clk cycle apart,
-# within a 1.6 ns window (under a quarter cycle) measured with both clock
-# latencies, so the fine code can choose the right sample near a sys_clk edge.
+# The divided edge reaches both samplers, half a sys_clk cycle apart, 0 to
+# 1.6 ns after the reference edge, counted with both clock latencies and
+# with the samplers' setup and hold. Each sampler takes a window of 32 fine
+# codes, whose toggles then span 3.75 + 1.6 ns of the 7.5 ns cycle, so at
+# the default FINE_SPLIT every code stays 1.05 ns from its sampler's edges.
 set_max_delay 1.600 -from $toggles -to $samplers
 
-# Lower edge of the same window, kept with clock latencies at every corner.
+# Lower edge of the same window. The margin above holds for a toggle as
+# fast as the sampler's hold, so the bound needs to be no higher.
 set_min_delay 0.000 -from $toggles -to $samplers
 
 # ------------------------------------------------------------------------------

@@ -52,11 +52,16 @@ The findings of the first review are given in the following table.
        edges are stamped one cycle (64 codes) later, and a slowly drifting
        reference gets a 7.5 ns square wave on its phase error.
      - serious
-     - Two samples of the toggle half a cycle apart, chosen by the fine code;
-       a min/max delay window on the toggle path narrower than a quarter
-       cycle.
-     - Bench run ``test=finecode``; the toggle window in the sign-off
-       timing report (slack in func and scan_shift at every corner).
+     - Two samples of the toggle half a cycle apart, each taking a window
+       of 32 fine codes, with the early codes' falling sample taken a cycle
+       later; a 0 to 1.6 ns delay window on the toggle path, which leaves
+       every code 1.05 ns from its sampler's edges and so bounds the code's
+       alignment with the block's sys_clk to 1.05 ns (specification section
+       4.3).
+     - Bench run ``test=finecode`` (every code, zero toggle delay); the
+       toggle window in the sign-off timing report (slack in func and
+       scan_shift at every corner). No bench run drives a toggle delay or a
+       misaligned code.
    * - O3
      - With an acknowledge, a 1 Hz reference at ratio 1 loses two edges in
        three; without a minimum ratio, 156.25 MHz divided by 4 or less

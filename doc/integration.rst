@@ -408,6 +408,28 @@ trees to the block's insertion of section 4.2, or delay the inputs by it.
 A code that changes at the pin edge with no such balance misses the
 block's hold at every corner.
 
+5.4 Fine code alignment
+-----------------------
+
+The fine code gives the position of a reference edge in 64 steps from the
+sys_clk rising edge at the block's pin, and the block takes its coarse cycle
+from one of two samplers of the reference toggle, chosen by the code
+(Troyes-DPLL specification, section 4.3). The toggle path is timed to reach
+the samplers 0 to 1.6 ns after the reference edge, with both clock trees'
+insertion counted from the pins, and at the reset value of ``FINE_SPLIT`` (9)
+every code keeps at least 1.05 ns from its sampler's edges. The chip must
+therefore hold the interpolator's step 0 within 1.05 ns of the sys_clk
+rising edge at the block's pin, at every corner. An edge outside that
+tolerance can be stamped one sys_clk cycle (64 steps) off.
+
+The layout adds the skew of the samplers' sys_clk against the insertion to
+which the chip aligns the code. A chip that aligns the code to the mean
+arrival of section 4.2, as it does the port budgets, loses from the 1.05 ns
+the difference between that mean and the samplers' own arrival, which has
+not been measured on a layout of release 1.5. A constant offset of the code
+can be taken up by ``FINE_SPLIT``, whose every step moves the samplers'
+windows by one code (117 ps).
+
 6 Resets
 ========
 
@@ -761,3 +783,6 @@ not limits of the specification. The following was not checked.
   open timer.
 * The fine-code window of the specification at the pins does not match the
   constraints (section 5.3), and the chip's timing of ``ref_fine`` is open.
+* The samplers' sys_clk skew against the mean insertion, which the fine
+  code's alignment tolerance of section 5.4 loses where the chip aligns the
+  code to that mean, was not measured on a layout of release 1.5.

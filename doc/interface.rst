@@ -132,7 +132,10 @@ address    name                type contents
 0x0000     ID                  RO   0x54445031
 0x0004     CONFIG              RO   [3:0] CHANNELS, [15:8] version
                                     (section 4.2)
-0x0008     CTRL                RW   [5:0] FINE_SPLIT, reset value 32
+0x0008     CTRL                RW   [5:0] FINE_SPLIT, first code of the
+                                    rising-edge sampler's window, a value
+                                    above 32 acting as 32 (Troyes-DPLL
+                                    specification, section 4.3), reset 9
 0x000C     STATUS              RO   [7:0] synth_status, [8] alarm
 0x0010     REF_ENABLE          RW   [15:0] input enables
 0x0014     ALARM_MASK          RW   [9:0] channel phase alarms, [16] too

@@ -102,19 +102,49 @@ The timestamp of a divided edge that falls in cycle k with fine code f is
 Each divided edge inverts a toggle register in ``ref_clk[n]``. The toggle is
 sampled by two first-stage registers, one on the rising and one on the
 falling edge of sys_clk, each followed by its own synchronizer stage. The
-fine code chooses the sample. A code below ``FINE_SPLIT`` (default 32) uses
-the rising-edge sample, and any other code the falling-edge sample. In each
-case the chosen sampler sees the toggle at least a quarter cycle away from its
-own clock edge, so the coarse cycle k is never taken one cycle off. The
-toggle path is held to a window that keeps this true at both corners
-(section 9), and ``FINE_SPLIT`` is a register so that the split can follow
-the measured window.
+fine code chooses the sample by windows of 32 codes. With s the value of
+``FINE_SPLIT`` (a value above 32 acts as 32), the codes are used as given in
+the following table.
 
-The detector then forms the timestamp from the cycle in which the chosen
-sampler changed, and loads the timestamp and the held edge count together
-into its output registers. For every fine code these registers hold the new
-values from cycle ``k + 4`` on. A snapshot taken in cycle S therefore holds
-every divided edge with ``k <= S - 4``.
+============ =================== ===============================================
+codes        sample              edge that takes the toggle
+============ =================== ===============================================
+below s      falling edge        the falling edge of cycle k, a cycle early, so
+                                 the change is taken one register later
+s to s + 31  rising edge         the rising edge that ends cycle k
+from s + 32  falling edge        the falling edge of cycle k + 1
+============ =================== ===============================================
+
+The toggle reaches the samplers 0 to 1.6 ns after the reference edge
+(section 9). The 32 codes of one window span 3.75 ns, so their toggles
+arrive over 5.35 ns of the 7.5 ns cycle, which leaves 2.15 ns to share
+between the two edges of the chosen sampler around them. The reset value
+of ``FINE_SPLIT``, 9, shares it most evenly, with the margins given in the
+following table, in ns after the sys_clk rising edge at the block's pin.
+
+============ ========= ================ =================== ==================
+codes        sampler   toggle arrival   edge before, margin edge after, margin
+============ ========= ================ =================== ==================
+0 to 8       falling   0.00 to 2.66     -3.75, 3.75         3.75, 1.09
+9 to 40      rising    1.05 to 6.41     0.00, 1.05          7.50, 1.09
+41 to 63     falling   4.80 to 9.10     3.75, 1.05          11.25, 2.15
+============ ========= ================ =================== ==================
+
+Every code thus keeps at least 1.05 ns from its sampler's edges, and the
+coarse cycle k is never taken one cycle off while the code's step 0 lies
+within 1.05 ns of the sys_clk edge at the pin, as the toggle window counts
+it. That is the alignment of the interpolator against the block's sys_clk
+that the chip must hold. The window is timed with both clock trees'
+insertion and with the samplers' setup and hold, so the layout adds one
+term, the skew of the samplers' sys_clk against the insertion to which the
+chip aligns the code. ``FINE_SPLIT`` is a register so that the windows can
+follow a measured offset of the code, each step moving them by 117 ps.
+
+Every chosen change shows in cycle ``k + 2``. The detector then forms the
+timestamp from that cycle, and loads the timestamp and the held edge count
+together into its output registers. For every fine code these registers
+hold the new values from cycle ``k + 4`` on. A snapshot taken in cycle S
+therefore holds every divided edge with ``k <= S - 4``.
 
 There is no acknowledge. The held code and count are read at least three
 cycles after the edge and stay stable for one divided period, so the divided
@@ -1300,18 +1330,20 @@ sum.
 
 Setup is closed at slow_1p08V_125C with 5% OCV derates on cells and nets,
 and hold at the slow and fast corners, with 200 ps of setup and 50 ps of hold
-uncertainty on every clock. The port budgets are given in
-doc/interface.rst.
+uncertainty on every clock. The port budgets are given in the interface
+specification (Troyes-DPLL interface, section 1).
 
-The reference toggle path is bounded by ``set_min_delay`` and
-``set_max_delay`` counted with clock latencies, so that the arrival at both
-samplers, measured from the reference edge at the pin against the sys_clk
-edge at the pin, falls in a window narrower than a quarter cycle at both
-corners. ``FINE_SPLIT`` follows the middle of that window. Every other path
-between a reference clock and another clock is bounded by ``set_max_delay
--ignore_clock_latency`` with ``set_false_path -hold``. ``ref_fine`` is valid
-from 2.0 ns before its sampling ``ref_clk`` edge to that edge, an input delay
-of 0.0 ns to the reference period less 2.0 ns from the previous edge.
+The reference toggle path is bounded by ``set_min_delay`` 0.0 ns and
+``set_max_delay`` 1.6 ns counted with clock latencies, so that the arrival at
+both samplers, measured from the reference edge at the pin against the
+sys_clk edge at the pin, falls in a window of 0 to 1.6 ns at every corner,
+with the samplers' setup and hold inside it. Section 4.3 derives the
+1.05 ns that this window leaves every code against its sampler's edges.
+Every other path between a reference clock and another clock is bounded by
+``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
+``ref_fine`` is valid from 2.0 ns before its sampling ``ref_clk`` edge to that
+edge, an input delay of 0.0 ns to the reference period less 2.0 ns from the
+previous edge.
 
 In scan shift every flop takes its scan input, since ``scan_en`` is held at
 1 and each flop's next state is its scan data while its scan enable is high.

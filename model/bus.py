@@ -33,6 +33,10 @@ ID_VALUE = 0x54445031
 # CONFIG version by release
 CONFIG_VERSIONS = {"1.0": 1, "1.1": 1, "1.2": 1, "1.3": 1, "1.4": 2, "1.5": 3}
 
+# Reset value of FINE_SPLIT: the split code up to 1.4, the first code of the
+# rising-edge sampler's window from 1.5
+FINE_SPLIT_RESET = {"1.5": 9}
+
 CHAN_CFG = 0x0
 CHAN_STATUS = 0x4
 CHAN_FW_LO = 0x8
@@ -193,7 +197,8 @@ class Bus:
         self.wide_low = wide_low_words(self.channels)
 
         self.registers = {}
-        self.reset_values = {ADDR_CTRL: 32, ADDR_REF_ENABLE: 0, ADDR_ALARM_MASK: 0}
+        self.reset_values = {ADDR_CTRL: FINE_SPLIT_RESET.get(release, 32),
+                             ADDR_REF_ENABLE: 0, ADDR_ALARM_MASK: 0}
         for number in range(16):
             self.reset_values[ADDR_REF_RATIO + 4 * number] = 1
         for channel in range(self.channels):

@@ -11,7 +11,7 @@ module dpll_phase_detector (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        enable,
-  input  logic [5:0]  fine_split,
+  input  logic [5:0]  fine_first,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [47:0] time_now,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -34,6 +34,9 @@ module dpll_phase_detector (
   logic        fall_sample;
   logic        rise_previous;
   logic        fall_previous;
+  logic        fall_delayed;
+  logic        code_early;
+  logic        code_rising;
   logic        chosen_change;
   logic        load_pending;
   logic [41:0] edge_cycle;
@@ -123,11 +126,20 @@ module dpll_phase_detector (
   );
 
   // sampler chosen by the fine code
-  // fine_held is read here two cycles after the edge at the latest.  In the
-  // cycle in which it changes, neither sampler shows a change, so the
-  // selection cannot pass a false one.
+  // The rising-edge sampler takes the 32 codes from fine_first on, and the
+  // falling-edge sampler the others. An early code (below fine_first) meets
+  // the falling edge in the middle of its own cycle, a cycle ahead of the
+  // late codes, so its change is taken one register later, and every chosen
+  // change shows in cycle k+2. A falling sample changes in cycle k+1 only
+  // for an edge in the first half of cycle k, whose held code has settled
+  // by the end of cycle k+1, so a stale code never selects it.
+  assign code_early  = fine_held < fine_first;
+  assign code_rising = !code_early && 7'(fine_held) < 7'(fine_first) + 7'd32;
+
   always_comb begin
-    if (fine_held < fine_split)
+    if (code_early)
+      chosen_change = fall_previous ^ fall_delayed;
+    else if (code_rising)
       chosen_change = rise_sample ^ rise_previous;
     else
       chosen_change = fall_sample ^ fall_previous;
@@ -141,10 +153,12 @@ module dpll_phase_detector (
     if (!sample_enable) begin
       rise_previous <= 1'b0;
       fall_previous <= 1'b0;
+      fall_delayed  <= 1'b0;
       load_pending  <= 1'b0;
     end else begin
       rise_previous <= rise_sample;
       fall_previous <= fall_sample;
+      fall_delayed  <= fall_previous;
       load_pending  <= chosen_change;
     end
   end

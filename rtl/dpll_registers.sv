@@ -109,7 +109,7 @@ module dpll_registers #(
 
   always_ff @(posedge cfg_clk or negedge cfg_rst_n_sync) begin
     if (!cfg_rst_n_sync) begin
-      fine_split <= 6'd32;
+      fine_split <= 6'd9;
       ref_enable <= '0;
       alarm_mask <= '0;
     end else if (register_write && is_low) begin

@@ -79,6 +79,7 @@ module troyes_dpll #(
   logic [47:0]      time_now;
   logic [16*48-1:0] ts_all;
   logic [16*16-1:0] cnt_all;
+  logic [5:0]       fine_first;
 
   // Register bus
   logic        bus_valid;
@@ -222,6 +223,9 @@ module troyes_dpll #(
   // Reference inputs
   // ==========================================================================
 
+  // first code of the rising-edge sampler, FINE_SPLIT above 32 acting as 32
+  assign fine_first = (cfg_fine_split > 6'd32) ? 6'd32 : cfg_fine_split;
+
   for (genvar n = 0; n < 16; n++) begin : g_ref
     dpll_phase_detector u_ref (
       .ref_clk    (ref_clk_root[n]),
@@ -232,7 +236,7 @@ module troyes_dpll #(
       .rst_n      (sys_rst_n),
       .scan_en    (scan_en),
       .enable     (ref_enable_sys[n]),
-      .fine_split (cfg_fine_split),
+      .fine_first (fine_first),
       .time_now   (time_now),
       .ts         (ts_all[48*n +: 48]),
       .cnt        (cnt_all[16*n +: 16])
