@@ -435,8 +435,9 @@ module dpll_registers #(
   assign staged_pending_next = (staged_pending & ~pair_applied) | stage_high;
 
   // Request for the next cycle. A command goes ahead of a pair's low word
-  // but never between its two words.
-  assign present_command = (exec_state_next == EXEC_REQUEST) & ~apply_high_next;
+  // but never between its two words, and none goes out while the cfg_clk
+  // reset is active, since the request registers run on through it.
+  assign present_command = (exec_state_next == EXEC_REQUEST) & ~apply_high_next & cfg_rst_n_sync;
   assign present_apply   = staged_pending_next & ~present_command & sys_rst_n;
   assign apply_strb      = apply_high_next ? staged_high_strb : staged_low_strb;
 
