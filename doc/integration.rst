@@ -96,6 +96,16 @@ holdover carries it on. Over a long holdover the words therefore differ
 from those of release 1.3 by the drift that 1.3 could not resolve, and
 from the first updates by the finer K2.
 
+Release 1.5 reads CONFIG version 3. Its ``FINE_SPLIT`` is the first code of
+the rising-edge sampler's window, reset to 9, where release 1.4 took it as
+the code from which the falling-edge sample is used, reset to 32. Software
+that wrote ``FINE_SPLIT`` for release 1.4 must leave it at its reset value
+on release 1.5 or set it from the code's measured offset (section 5.4).
+Both resets must be asserted together at power-up, and a wide pair answered
+OKAY is written through either reset alone (section 6). A write of
+``REF_RATIO`` takes effect at the next enable of its input or after
+``rst_n``.
+
 Release 1.4's layout (run 052, commit 7cf8335, sign-off ``troyes_dpll_1v4``)
 keeps the outline, pins, pin order, macros and grid of release 1.0 (frozen
 check: 0 changes), and its hand-off views passed the view check at an empty
