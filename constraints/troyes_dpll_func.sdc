@@ -135,12 +135,15 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 set toggles  [get_cells *.edge_toggle*]
 set samplers [get_pins {*.u_sample_rise.first_stage*/D *.u_sample_fall.first_stage*/D}]
 
-# The divided edge reaches its two samplers, half a sys_clk cycle apart,
-# within a 1.6 ns window (under a quarter cycle) measured with both clock
-# latencies, so the fine code can choose the right sample near a sys_clk edge.
+# The divided edge reaches both samplers, half a sys_clk cycle apart, 0 to
+# 1.6 ns after the reference edge, counted with both clock latencies and
+# with the samplers' setup and hold. Each sampler takes a window of 32 fine
+# codes, whose toggles then span 3.75 + 1.6 ns of the 7.5 ns cycle, so at
+# the default FINE_SPLIT every code stays 1.05 ns from its sampler's edges.
 set_max_delay 1.600 -from $toggles -to $samplers
 
-# Lower edge of the same window, kept with clock latencies at every corner.
+# Lower edge of the same window. The margin above holds for a toggle as
+# fast as the sampler's hold, so the bound needs to be no higher.
 set_min_delay 0.000 -from $toggles -to $samplers
 
 # ------------------------------------------------------------------------------
@@ -164,8 +167,9 @@ for {set n 0} {$n < $ref_count} {incr n} {
     # Held data is qualified by the synchronized toggle, so it has no hold relation.
     set_false_path -hold -from $held -to [get_clocks {sys_clk cfg_clk}]
 
-    # The divide ratio changes only while its input is disabled, and the
-    # enable is the domain's reset, so one ref_clk period bounds both.
+    # The divide ratio is held in sys_clk and loads only while its input is
+    # disabled, and the enable is the domain's reset, so both change only
+    # while the domain is held in reset, and one ref_clk period bounds them.
     set_max_delay $ref_period -ignore_clock_latency -from [get_clocks {sys_clk cfg_clk}] -to [get_clocks ref_clk$n]
 
     # Ratio and enable are static while the reference domain runs.

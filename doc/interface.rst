@@ -140,7 +140,10 @@ address    name                type contents
 0x0000     ID                  RO   0x54445031
 0x0004     CONFIG              RO   [3:0] CHANNELS, [15:8] version
                                     (section 4.2)
-0x0008     CTRL                RW   [5:0] FINE_SPLIT, reset value 32
+0x0008     CTRL                RW   [5:0] FINE_SPLIT, first code of the
+                                    rising-edge sampler's window, a value
+                                    above 32 acting as 32 (Troyes-DPLL
+                                    specification, section 4.3), reset 9
 0x000C     STATUS              RO   [7:0] synth_status, [8] alarm
 0x0010     REF_ENABLE          RW   [15:0] input enables
 0x0014     ALARM_MASK          RW   [9:0] channel phase alarms, [16] too
@@ -257,8 +260,30 @@ A wide pair is written low word first. The low word is held in the staging
 register and never reaches the memory alone. The high word completes the pair
 if the staged low word belongs to the same pair. Otherwise the high word is
 answered with SLVERR and nothing changes. A completed pair is applied to the
-memory in window cycles 250 and 251 of the next monitor window, and both
-words change between two updates, so no update reads half of a pair.
+memory in the next monitor window, in window cycles 250 and 251, or 251 and
+252 where another AXI access takes cycle 250. Both words are written in one
+window and in adjacent cycles, so no update reads half of a pair. A pair
+whose high word is accepted too late for cycle 251 waits for the next
+window. Where ``rst_n`` falls between the two words, the pair is written
+whole again after the release, before any update reads it.
+
+What each reset does to the staging register is given in the following
+table.
+
+=================== ================================= =======================
+reset               completed pair                    staged low word alone
+=================== ================================= =======================
+``rst_n`` alone     applied in the first monitor      kept
+                    window after the release
+``cfg_rst_n`` alone applied in the next monitor       dropped
+                    window, as without the reset
+both together       lost if not yet applied           dropped
+=================== ================================= =======================
+
+The staging register is cleared only while both resets are asserted at
+once, so both must be asserted together at power-up. A pair that both
+resets meet between its two words keeps its new low word beside the old
+high word, and must be written again.
 
 4.2 Version
 -----------
@@ -303,13 +328,16 @@ build-out                         update after a build-out is a new build-out
 configuration change of a         CHAN_CFG is sampled in slot cycle 0, gains
 running channel                   in slot cycles 0 to 15; a change takes
                                   effect from the first slot that starts
-                                  after it is written
+                                  after it is written, and an enable that
+                                  has risen by that sample starts INIT in
+                                  the same slot
 48-bit value written as two       staged, applied whole in the monitor
 words                             window; a second wide write waits while
                                   the first is pending
-write of REF_RATIO while enabled  stored at once, but takes effect in the
-                                  reference domain only after the input is
-                                  disabled and enabled again
+write of REF_RATIO while enabled  stored and read back at once, but takes
+                                  effect in the reference domain only after
+                                  the input is disabled and enabled again,
+                                  or after ``rst_n``
 rst_n during a gains access       the access is answered with SLVERR and
                                   never reaches the memory
 ================================= ===========================================

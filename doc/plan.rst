@@ -79,8 +79,13 @@ reaches the sys_clk side, which is the sys_clk cycle after the REF_ENABLE
 write or after the release of the sys_clk reset with the input enabled, and
 the third edge is the first counted. The R-th
 counted edge is the first divided edge, and every R-th edge after it is
-another, where R is ``REF_RATIO[n]`` (a value of 0 acts as 1). R may change
-only while the input is disabled.
+another, where R is ``REF_RATIO[n]`` (a value of 0 acts as 1). The divider
+compares against R - 1 held in a sys_clk register, which loads only while
+the input is disabled, and so also throughout the sys_clk reset. The
+reference domain is held in reset then, and it leaves reset two ref_clk
+edges after the enable at the earliest, so it reads a static value. A
+write of ``REF_RATIO`` while the input is enabled takes effect at the next
+enable or after the sys_clk reset.
 
 ``ref_fine[6n+5:6n]`` is the interpolator's code for the rising edge of
 ``ref_clk[n]`` at which it is sampled. It gives the position of that edge
@@ -101,20 +106,50 @@ The timestamp of a divided edge that falls in cycle k with fine code f is
 Each divided edge inverts a toggle register in ``ref_clk[n]``. The toggle is
 sampled by two first-stage registers, one on the rising and one on the
 falling edge of sys_clk, each followed by its own synchronizer stage. The
-fine code chooses the sample. A code below ``FINE_SPLIT`` (default 32) uses
-the rising-edge sample, and any other code the falling-edge sample. In each
-case the chosen sampler sees the toggle at least a quarter cycle away from its
-own clock edge, so the coarse cycle k is never taken one cycle off. The
-toggle path is held to a window that keeps this true at both corners
-(section 9), and ``FINE_SPLIT`` is a register so that the split can follow
-the measured window.
+fine code chooses the sample by windows of 32 codes. With s the value of
+``FINE_SPLIT`` (a value above 32 acts as 32), the codes are used as given in
+the following table.
 
-The detector then forms the timestamp from the cycle in which the chosen
-sampler changed, and loads the timestamp and the held edge count together
-into its output registers. For every fine code these registers hold the new
-values from cycle ``k + 4`` on. A snapshot taken in cycle S therefore holds
-every divided edge with ``k <= S - 4``. A channel takes its snapshot in slot
-cycle 0, and the monitor takes its own in turn cycle 0.
+============ =================== ===============================================
+codes        sample              edge that takes the toggle
+============ =================== ===============================================
+below s      falling edge        the falling edge of cycle k, a cycle early, so
+                                 the change is taken one register later
+s to s + 31  rising edge         the rising edge that ends cycle k
+from s + 32  falling edge        the falling edge of cycle k + 1
+============ =================== ===============================================
+
+The toggle reaches the samplers 0 to 1.6 ns after the reference edge
+(section 9). The 32 codes of one window span 3.75 ns, so their toggles
+arrive over 5.35 ns of the 7.5 ns cycle, which leaves 2.15 ns to share
+between the two edges of the chosen sampler around them. The reset value
+of ``FINE_SPLIT``, 9, shares it most evenly, with the margins given in the
+following table, in ns after the sys_clk rising edge at the block's pin.
+
+============ ========= ================ =================== ==================
+codes        sampler   toggle arrival   edge before, margin edge after, margin
+============ ========= ================ =================== ==================
+0 to 8       falling   0.00 to 2.66     -3.75, 3.75         3.75, 1.09
+9 to 40      rising    1.05 to 6.41     0.00, 1.05          7.50, 1.09
+41 to 63     falling   4.80 to 9.10     3.75, 1.05          11.25, 2.15
+============ ========= ================ =================== ==================
+
+Every code thus keeps at least 1.05 ns from its sampler's edges, and the
+coarse cycle k is never taken one cycle off while the code's step 0 lies
+within 1.05 ns of the sys_clk edge at the pin, as the toggle window counts
+it. That is the alignment of the interpolator against the block's sys_clk
+that the chip must hold. The window is timed with both clock trees'
+insertion and with the samplers' setup and hold, so the layout adds one
+term, the skew of the samplers' sys_clk against the insertion to which the
+chip aligns the code. ``FINE_SPLIT`` is a register so that the windows can
+follow a measured offset of the code, each step moving them by 117 ps.
+
+Every chosen change shows in cycle ``k + 2``. The detector then forms the
+timestamp from that cycle, and loads the timestamp and the held edge count
+together into its output registers. For every fine code these registers
+hold the new values from cycle ``k + 4`` on. A snapshot taken in cycle S
+therefore holds every divided edge with ``k <= S - 4``. A channel takes
+its snapshot in slot cycle 0, and the monitor takes its own in turn cycle 0.
 
 There is no acknowledge. The held code and count are read at least three
 cycles after the edge and stay stable for one divided period, so the divided
@@ -1288,6 +1323,8 @@ or its input is disabled, and released by a synchronizer on its own clock.
 
 Each reset must be held low for at least four sys_clk cycles, so that
 the cfg_clk copy of the sys_clk reset, sampled on cfg_clk, always sees it.
+The wide-pair staging register in sys_clk clears only while both resets
+are asserted, so both are asserted together at power-up.
 
 The following table gives what each reset does alone.
 
@@ -1298,15 +1335,18 @@ rst_n alone      sys_clk logic clears, the frame restarts at cycle 0, every
                  enabled channel passes INIT again, every input's monitor
                  restarts, all reference domains reset; ``synth_valid`` is
                  low; registers survive except REF_TOO_FAST, which clears;
-                 ``u_gains`` survives; the other
+                 ``u_gains`` survives, and a completed wide pair is applied
+                 after the release; the other
                  memories are rewritten by INIT; AXI ready outputs are low,
                  and a gains access accepted before the reset is answered
                  with SLVERR; cfg_clk and cfg_clk_o keep running
 cfg_rst_n alone  registers clear (every channel and input disabled); AXI is
                  idle with ready outputs low; sys_clk logic keeps running;
-                 memories survive; cfg_clk and cfg_clk_o keep running
-both             as both of the above; cfg_clk and cfg_clk_o stop low
-                 at the third sys_clk edge and restart after release
+                 memories survive, and a completed wide pair is still
+                 applied; cfg_clk and cfg_clk_o keep running
+both             as both of the above, but the staging register clears;
+                 cfg_clk and cfg_clk_o stop low at the third sys_clk edge
+                 and restart after release
 input disabled   that reference domain and its detector clear; the input is
                  not qualified; channels using it switch or enter HOLD
 ================ ============================================================
@@ -1358,18 +1398,20 @@ sum.
 
 Setup is closed at slow_1p08V_125C with 5% OCV derates on cells and nets,
 and hold at the slow and fast corners, with 200 ps of setup and 50 ps of hold
-uncertainty on every clock. The port budgets are given in
-doc/interface.rst.
+uncertainty on every clock. The port budgets are given in the interface
+specification (Troyes-DPLL interface, section 1).
 
-The reference toggle path is bounded by ``set_min_delay`` and
-``set_max_delay`` counted with clock latencies, so that the arrival at both
-samplers, measured from the reference edge at the pin against the sys_clk
-edge at the pin, falls in a window narrower than a quarter cycle at both
-corners. ``FINE_SPLIT`` follows the middle of that window. Every other path
-between a reference clock and another clock is bounded by ``set_max_delay
--ignore_clock_latency`` with ``set_false_path -hold``. ``ref_fine`` is valid
-from 2.0 ns before its sampling ``ref_clk`` edge to that edge, an input delay
-of 0.0 ns to the reference period less 2.0 ns from the previous edge.
+The reference toggle path is bounded by ``set_min_delay`` 0.0 ns and
+``set_max_delay`` 1.6 ns counted with clock latencies, so that the arrival at
+both samplers, measured from the reference edge at the pin against the
+sys_clk edge at the pin, falls in a window of 0 to 1.6 ns at every corner,
+with the samplers' setup and hold inside it. Section 4.3 derives the
+1.05 ns that this window leaves every code against its sampler's edges.
+Every other path between a reference clock and another clock is bounded by
+``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
+``ref_fine`` is valid from 2.0 ns before its sampling ``ref_clk`` edge to that
+edge, an input delay of 0.0 ns to the reference period less 2.0 ns from the
+previous edge.
 
 In scan shift every flop takes its scan input, since ``scan_en`` is held at
 1 and each flop's next state is its scan data while its scan enable is high.

@@ -966,6 +966,7 @@ module dpll_sequencer #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]  primary_now;
   logic [3:0]  secondary_now;
+  logic        channel_request_now;
   logic        channel_init_now;
 
   logic [CHANNEL_BITS-1:0] channel_index;
@@ -982,7 +983,11 @@ module dpll_sequencer #(
   end
   assign primary_now = cfg_now[7:4];
   assign secondary_now = cfg_now[11:8];
-  assign channel_init_now = init_request[channel_index] || mode[channel_index] == MODE_INIT;
+
+  // A rise first seen in this cycle counts with the requests already taken,
+  // so the enable and its INIT come from the same sample of CHAN_CFG.
+  assign channel_request_now = init_request[channel_index] || (cfg_now[0] && !enable_seen[channel_index]);
+  assign channel_init_now = channel_request_now || mode[channel_index] == MODE_INIT;
 
   // Slot cycle 0 samples the configuration, the qualifications and both
   // snapshots. The registers with a reset are clocked only in that cycle and
@@ -1011,7 +1016,7 @@ module dpll_sequencer #(
     end else begin
       slot_enabled <= cfg_now[0];
       init_update <= channel_init_now;
-      slot_second <= !init_request[channel_index] && init_second[channel_index];
+      slot_second <= !channel_request_now && init_second[channel_index];
       slot_cfg <= cfg_now[14:4];
       slot_qualified <= qualified;
     end
@@ -1174,10 +1179,10 @@ module dpll_sequencer #(
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
         enable_seen[c] <= cfg_chan[c*16];
-        if (cfg_chan[c*16] && !enable_seen[c]) begin
-          init_request[c] <= 1'b1;
-        end else if (!in_window && slot_cycle == 7'd0 && channel == 4'(c) && cfg_chan[c*16]) begin
+        if (!in_window && slot_cycle == 7'd0 && channel == 4'(c) && cfg_chan[c*16]) begin
           init_request[c] <= 1'b0;
+        end else if (cfg_chan[c*16] && !enable_seen[c]) begin
+          init_request[c] <= 1'b1;
         end
       end
     end
@@ -1334,11 +1339,14 @@ module dpll_sequencer #(
     end
   end
 
-  // Staged pairs go to the memory in window cycles 250 to 252, so a pair
-  // whose high word follows its low word at once lands in 250 and 251.
+  // A staged pair is written in window cycles 250 and 251 or 251 and 252.
+  // Its low word is granted only where the high word still fits in the
+  // window, and the register file asks for the high word in the cycle after
+  // the low one, ahead of any other access.
   assign datapath_next = row_gains_read;
   assign monitor_next = next_in_window && next_window_cycle[3:0] <= 4'd3;
-  assign apply_next = next_in_window && next_window_cycle >= 8'd250 && next_window_cycle <= 8'd252;
+  assign apply_next = next_in_window && (gains_req_addr[0] ? next_window_cycle inside {8'd251, 8'd252}
+                                                             : next_window_cycle inside {8'd250, 8'd251});
   assign gains_grant = rst_n && gains_req && !row_gains_held && !monitor_next && (!gains_req_window || apply_next);
 
   always_ff @(posedge clk) begin
