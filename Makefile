@@ -75,7 +75,7 @@ bench:
 	CASES=tests/cases/release_1v5/ tb/run_bench.sh
 
 # The phase detector alone: a reference swept through every fine code at the
-# corners of the toggle delay and the code's alignment. SPLIT sets fine_split.
+# corners of the toggle delay and the code's alignment. SPLIT sets FINE_SPLIT.
 bench-phase-detector:
 	SPLIT=$(SPLIT) tb/run_phase_detector.sh
 

@@ -68,7 +68,7 @@ export THREADS
 LAYOUT_SCRIPTS ?= flow/settings.tcl flow/views.tcl flow/parasitics.tcl
 
 .PHONY: synth floorplan place cts route eco timing offsets schedule-slack gds views view-check measure \
-        signoff-layout signoff-steps signoff-run measure-timing measure-schedule measure-utilization release-layout check-floorplan early picture FORCE
+        signoff-layout signoff-steps signoff-run measure-timing measure-schedule measure-fine-margin measure-utilization release-layout check-floorplan early picture FORCE
 .DELETE_ON_ERROR:
 
 # ------------------------------------------------------------------------------
@@ -183,7 +183,7 @@ $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 # Each measurement is a target of its own, so that make -k runs the others
 # after a miss.
 measure: measure-timing measure-schedule measure-utilization measure-power measure-placement \
-         measure-scan-enable
+         measure-scan-enable measure-fine-margin
 
 measure-timing: $(FINAL_REPORTS)
 	python3 scripts/compare_timing.py --flow $(FLOW_DIR) --signoff $(SIGNOFF_OUT) --corners $(REPORT_CORNERS)
@@ -196,6 +196,11 @@ measure-schedule: $(FINAL_DEF) $(FINAL_REPORTS) $(CTS_OFFSETS)
 	python3 scripts/check_schedule.py --schedule $(SCHEDULE) --def $(FINAL_DEF) --insertion-limit $(INSERTION_LIMIT) \
 	    $(foreach corner,$(REPORT_CORNERS),--spef $(corner)=$(FLOW_DIR)/parasitics/final_$(corner)/$(corner).spef \
 	        --derived $(corner)=$(FLOW_DIR)/4_cts_offsets_$(corner).csv)
+
+# The toggle window's routed ends against the fine-code windows of FINE_SPLIT
+measure-fine-margin: $(FINAL_DEF) $(FINAL_REPORTS)
+	python3 scripts/fine_margin.py --def $(FINAL_DEF) \
+	    $(foreach corner,$(REPORT_CORNERS),--spef $(corner)=$(FLOW_DIR)/parasitics/final_$(corner)/$(corner).spef)
 
 measure-scan-enable: $(FLOW_DIR)/6_final.v
 	python3 scripts/check_scan_enable.py $<
@@ -224,7 +229,7 @@ signoff-layout: gds views timing offsets schedule-slack
 .NOTPARALLEL: signoff-steps
 
 signoff-steps: signoff-run view-check measure-timing measure-schedule measure-utilization measure-power \
-               measure-placement measure-scan-enable measure-reference-gates scan-sim x-sim
+               measure-placement measure-scan-enable measure-fine-margin measure-reference-gates scan-sim x-sim
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)

@@ -37,7 +37,7 @@ module phase_detector_tb;
     .rst_n      (rst_n),
     .scan_en    (1'b0),
     .enable     (enable),
-    .fine_split (fine_split),
+    .fine_first (fine_split),
     .time_now   (time_now),
     .ts         (ts),
     .cnt        (cnt)
@@ -60,7 +60,7 @@ module phase_detector_tb;
     if (!$value$plusargs("offset_ns=%f", offset_ns))
       offset_ns = 0.3;
     if (!$value$plusargs("split=%d", split))
-      split = 32;
+      split = 9;
     if (!$value$plusargs("edges=%d", edges))
       edges = 1300;
     fine_split = 6'(split);

@@ -3,19 +3,20 @@
 # run_phase_detector.sh - fine-code sweeps of the phase detector
 # ============================================================================
 # Usage: tb/run_phase_detector.sh   from the repository root. RTL=folder/
-# builds the detector of that folder. SPLIT sets fine_split (32). TOGGLE_NS
-# and OFFSET_NS, each two values, bound the toggle delay and the code's
-# offset from the block's sys_clk edge (0 to 1.6 ns and +-0.5 ns); every
-# corner runs, and the case of a 0.2 ns toggle with codes 0.3 ns late.
+# builds the detector of that folder. SPLIT sets FINE_SPLIT, the first code
+# of the rising sampler (9). TOGGLE_NS and OFFSET_NS, each two values, bound
+# the toggle delay and the code's offset from the block's sys_clk edge (0 to
+# 1.6 ns and +-1.0 ns); every corner runs, and the case of a 0.2 ns toggle
+# with codes 0.3 ns late.
 
 set -e
 build=${BENCH_BUILD:-build/verif/phase_detector}
 rtl=${RTL:-rtl/}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 udp=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
-split=${SPLIT:-32}
+split=${SPLIT:-9}
 toggles=${TOGGLE_NS:-0.0 1.6}
-offsets=${OFFSET_NS:--0.5 0.5}
+offsets=${OFFSET_NS:--1.0 1.0}
 
 mkdir -p $build
 verilator --binary --timing -j ${BENCH_JOBS:-4} -Wno-fatal -Wno-lint -Wno-style \

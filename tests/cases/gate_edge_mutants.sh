@@ -10,7 +10,7 @@
 set -euo pipefail
 
 work=build/verif/gate_edge
-cases=${CASES:-tests/cases/release_1v4/}
+cases=${CASES:-tests/cases/release_1v5/}
 status=0
 
 # A parameter of the wrapper inverts the clock at the cell's CLK pin, as
