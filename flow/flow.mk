@@ -188,7 +188,7 @@ measure: measure-timing measure-schedule measure-utilization measure-power measu
 measure-timing: $(FINAL_REPORTS)
 	python3 scripts/compare_timing.py --flow $(FLOW_DIR) --signoff $(SIGNOFF_OUT) --corners $(REPORT_CORNERS)
 
-# Releases 1.3 and 1.4 hold the insertion at slow to 2.5 ns, under the
+# Releases 1.3 to 1.5 hold the insertion at slow to 2.5 ns, under the
 # specification's 2.7.
 INSERTION_LIMIT ?= 2.5
 

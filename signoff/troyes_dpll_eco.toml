@@ -1,11 +1,11 @@
 # ------------------------------------------------------------------------------
-# troyes_dpll_eco.toml - sign-off configuration of release 1.4
+# troyes_dpll_eco.toml - sign-off configuration of release 1.5
 # ------------------------------------------------------------------------------
 
 # A name of its own for each release, so that the recorded figures and the
 # open items of two releases never share a row.
 include  = "signoff/troyes_dpll.limits.toml"
-name     = "troyes_dpll_1v4"
+name     = "troyes_dpll_1v5"
 design   = "design.json"
 patience = 3
 
@@ -28,7 +28,7 @@ gds   = "$layout.gds"
 [frozen]
 start  = "build/releases/1v0/build/troyes_dpll/1_floorplan.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "releases 1.1 to 1.4 keep the chip's view of release 1.0: its ports, pin shapes and order, die and core"
+reason = "releases 1.1 to 1.5 keep the chip's view of release 1.0: its ports, pin shapes and order, die and core"
 
 # ------------------------------------------------------------------------------
 # Bench runs beyond the twelve of design.json
