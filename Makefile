@@ -66,6 +66,7 @@ release-rebuild: release-tree
 model-check:
 	$(PYTHON) -m model.check_slots
 	$(PYTHON) -m model.check_slots model/slot_table_1v4.csv
+	$(PYTHON) -m model.check_slots model/slot_table_1v5.csv
 	$(PYTHON) -m pytest -q tests --ignore=tests/test_scan_enable.py
 
 # Every run of the release's case folder, the runs that sign-off's list of

@@ -200,11 +200,30 @@ def predicted_edge(E, m, Pc):
     return (E + ((m * CH) << 23) + m * CL) & MASK48
 
 
-def tracking_update(state, gains, ts, cnt):
+def corrected_period_1v5(PN, FW):
+    """PN / (1 + x) with x = fw16 / 2^32, as PN (1 - x) (1 + x^2)."""
+    fw16 = sat(FW >> 16, 24)
+    PH = field_bits(PN, 46, 23)
+    PL = field_bits(PN, 22, 0)
+    first = sat(PN - ((PH * fw16) >> 9) - ((PL * fw16) >> 32), 48)
+    square = (fw16 * fw16) >> 32
+    CH = field_bits(first, 46, 23)
+    CL = field_bits(first, 22, 0)
+    return sat(first + ((CH * square) >> 9) + ((CL * square) >> 32), 48)
+
+
+def tracking_update(state, gains, ts, cnt, release=RELEASE_1V0):
     m = (cnt - state.LASTCNT) & MASK16
-    Pc = corrected_period(gains.PN, state.FW)
-    Ep = predicted_edge(state.E, m, Pc)
-    e = sat(signed(ts - Ep, 48), 24)
+    if release == RELEASE_1V5:
+        # a positive word is a fast reference, so an early edge (ts before
+        # Ep) gives a positive error
+        Pc = corrected_period_1v5(gains.PN, state.FW)
+        Ep = predicted_edge(state.E, m, Pc)
+        e = sat(signed(Ep - ts, 48), 24)
+    else:
+        Pc = corrected_period(gains.PN, state.FW)
+        Ep = predicted_edge(state.E, m, Pc)
+        e = sat(signed(ts - Ep, 48), 24)
 
     state.I = clamp(state.I + gains.KI * e, gains.ILIM)
     state.FW = clamp(state.I + gains.KP * e, gains.FWLIM)
@@ -732,7 +751,13 @@ class EstimatorUnits:
 # Frequency-history averager
 # ----------------------------------------------------------------------------
 
-def averager_add(state, gains):
+def averager_add(state, gains, release=RELEASE_1V0):
+    if release == RELEASE_1V5 and state.avg_count >= (1 << gains.AVG_LOG):
+        # AVG_LOG was lowered below the count: the interval restarts, with
+        # no sample and without this word
+        state.AVG_ACC = 0
+        state.avg_count = 0
+        return
     state.AVG_ACC += state.FW
     state.avg_count += 1
     if state.avg_count < (1 << gains.AVG_LOG):
@@ -828,8 +853,8 @@ def channel_update(state, gains, active, snapshot, source_estimator, release=REL
         estimator.predict(state, gains, UPDATE_PREDICT in estimator.keeps)
         return UPDATE_PREDICT, state.FW
 
-    tracking_update(state, gains, ts, cnt)
+    tracking_update(state, gains, ts, cnt, release)
     estimator.predict(state, gains, False)
     estimator.correct(state, gains)
-    averager_add(state, gains)
+    averager_add(state, gains, release)
     return UPDATE_TRACK, state.FW

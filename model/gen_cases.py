@@ -127,9 +127,25 @@ def monitor_for(period_ns, ratio, qual=2, timeout=3, tolerance_ppm=200.0):
     return (pnom, tol, qual, timeout)
 
 
+class Offsets:
+    """Release whose sign of a reference's offset the runs follow.
+
+    From release 1.5 an offset of +y ppm is a reference (1 + y) times the
+    nominal frequency, so its period is the nominal one divided by (1 + y).
+    The cases of earlier releases took +y as a period (1 + y) times the
+    nominal one, and keep that stimulus."""
+    release = arith.RELEASE_1V0
+
+
+def offset_period(period_ns, ppm):
+    if Offsets.release == arith.RELEASE_1V5:
+        return period_ns / (1 + ppm * 1e-6)
+    return period_ns * (1 + ppm * 1e-6)
+
+
 def start_reference(run, number, cycle, preset=None, phase_fine=0.0):
     period_ns, ratio, ppm = preset or REFERENCES[number]
-    return run.reference(number, cycle, period_ns * (1 + ppm * 1e-6), phase_fine=phase_fine)
+    return run.reference(number, cycle, offset_period(period_ns, ppm), phase_fine=phase_fine)
 
 
 # ----------------------------------------------------------------------------
@@ -327,13 +343,13 @@ update right after a build-out, and a channel without automatic switching.""")
     lost = run.at(base + 8, 500)
     run.scenario.segments.sort(key=lambda item: item.time_q)
     run.reference_stop(2, lost)
-    run.reference_restart(2, run.at(base + 14, 100), 51.440329 * (1 + 5e-6), phase_fine=7.0)
+    run.reference_restart(2, run.at(base + 14, 100), offset_period(51.440329, 5.0), phase_fine=7.0)
     run.wait_until(run.at(base + 13, 300))
     run.read_status([1], what=("status",))
 
     # in0 bad for one turn: a phase jump of 300 fine units, out of tolerance
     jump = run.at(base + 18, 500)
-    run.reference_change(0, jump, period_ns=100.0 * (1 + 20e-6), step_fine=300.0)
+    run.reference_change(0, jump, period_ns=offset_period(100.0, 20.0), step_fine=300.0)
     run.wait_until(run.at(base + 20, 300))
     run.read_status([0, 2], what=("status",))
     run.end(base + 24)
@@ -358,7 +374,7 @@ within the holdover.""")
     start_reference(run, 4, 20, preset=(1000.0, 1, 60.0))
     start_reference(run, 6, 20, preset=(200.0, 1, -3.0))
     frame_ns = run.frame * SYS_PERIOD_NS
-    run.reference(1, run.at(0, 800), frame_ns * (1 + 40e-6))
+    run.reference(1, run.at(0, 800), offset_period(frame_ns, 40.0))
     monitors = {n: monitor_for(REFERENCES[n][0], 1, qual=2, timeout=2) for n in (0, 2, 4, 6)}
     monitors[1] = monitor_for(frame_ns, 1, qual=2, timeout=2)
     estimator = dict(KP=1 << 21, KI=1 << 15, A=BRACKET_A, A2=BRACKET_A * BRACKET_A >> 16,
@@ -453,8 +469,8 @@ within the holdover.""")
     # holdover by disqualification: in6 moves 3000 ppm for three frames
     shift = run.at(base + 10, 100)
     run.scenario.segments.sort(key=lambda item: item.time_q)
-    run.reference_change(6, shift, period_ns=200.0 * (1 + 3000e-6))
-    run.reference_change(6, shift + 3 * run.frame, period_ns=200.0 * (1 - 3e-6))
+    run.reference_change(6, shift, period_ns=offset_period(200.0, 3000.0))
+    run.reference_change(6, shift + 3 * run.frame, period_ns=offset_period(200.0, -3.0))
     for frame in range(base + 11, base + 18):
         run.alarm_check(run.at(frame, 500))
     run.wait_until(run.at(base + 12, 600))
@@ -514,8 +530,8 @@ that follow the qualification.""")
 
     # in1 moves out of tolerance (+5000 ppm) and back
     run.scenario.segments.sort(key=lambda item: item.time_q)
-    run.reference_change(1, run.at(base + 3, 100), period_ns=100.0 * (1 + 5000e-6))
-    run.reference_change(1, run.at(base + 7, 100), period_ns=100.0 * (1 + 50e-6))
+    run.reference_change(1, run.at(base + 3, 100), period_ns=offset_period(100.0, 5000.0))
+    run.reference_change(1, run.at(base + 7, 100), period_ns=offset_period(100.0, 50.0))
 
     # in2 stops for five frames, then returns
     run.reference_stop(2, run.at(base + 12, 300))
@@ -584,7 +600,7 @@ def covariance_corners(run, start, release):
     Channel 5's PLIM is one below the least PLIM that keeps the model's phase
     alarm low in each HOLD update, and channel 6's is that limit."""
     frame_ns = run.frame * SYS_PERIOD_NS
-    run.reference(3, run.at(0, 800), frame_ns * (1 + 40e-6))
+    run.reference(3, run.at(0, 800), offset_period(frame_ns, 40.0))
     small = dict(KP=1 << 21, KI=1 << 15, A=TWIN_A, A2=0, Q0=0, Q1=0, Q2=1 << 4, R=1 << 12)
     twins = {channel: default_gains(nominal_fine(frame_ns, 1), **small) for channel in (5, 6)}
     run.wait_until(run.at(start))
@@ -727,8 +743,8 @@ for the next enable.""")
     slow_mask = 1 << slow_20k | 1 << slow_8k
     enable = run.set_inputs(slow_mask)
     frame = run.frame_of(enable.cycle)
-    run.slow_reference(slow_20k, run.at(frame, 300), 50000.0 * (1 + 10e-6))
-    run.slow_reference(slow_8k, run.at(frame, 400), 125000.0 * (1 - 4e-6))
+    run.slow_reference(slow_20k, run.at(frame, 300), offset_period(50000.0, 10.0))
+    run.slow_reference(slow_8k, run.at(frame, 400), offset_period(125000.0, -4.0))
     run.configure({0: gains[0], 1: gains[1]}, {})
     run.set_channel(0, chan_cfg(primary=slow_20k, estimator=1))
     run.set_channel(1, chan_cfg(primary=slow_8k, estimator=1))
@@ -1176,7 +1192,7 @@ about 1 ppm over the run, so that d, learned after the covariance step of the
 estimator, so that f moves by d in every update.""")
     slow, drifting = 0, 1
     frame_ns = run.frame * SYS_PERIOD_NS
-    slow_ns = 40 * frame_ns * (1 + 20e-6)
+    slow_ns = offset_period(40 * frame_ns, 20.0)
     monitors = {slow: monitor_for(slow_ns, 1, qual=1, timeout=100),
                 drifting: monitor_for(OFFSET_PERIOD_NS, 1, qual=2, timeout=2)}
     gains = {0: default_gains(nominal_fine(slow_ns, 1), KP=1 << 12, KI=1 << 4,
@@ -1213,7 +1229,7 @@ d in the words; channel 1 has a small R and a large Q2, so its gains stay
 high.""")
     number = 5
     frame_ns = run.frame * SYS_PERIOD_NS
-    period_ns = 3 * frame_ns * (1 + 0.5e-6)
+    period_ns = offset_period(3 * frame_ns, 0.5)
     pn = nominal_fine(period_ns, 1)
     monitors = {number: monitor_for(period_ns, 1, qual=1, timeout=5, tolerance_ppm=200.0)}
     gains = {0: default_gains(pn, KP=(1 << 23) - 1, KI=1 << 18, Q1=1 << 12, Q2=1 << 10,
@@ -1251,7 +1267,7 @@ limit, so the alarms pin p and P00 of every update. From release 1.4 A2 is
 formed from the A of the same update, and writes of the A2 word that do not
 match A change nothing but its read-back.""")
     frame_ns = run.frame * SYS_PERIOD_NS
-    period_ns = 2 * frame_ns * (1 + 40e-6)
+    period_ns = offset_period(2 * frame_ns, 40.0)
     pairs = ((2, 3), (4, 5))
     channels = [channel for pair in pairs for channel in pair]
     # R at its largest keeps P11 above 2^24 through the holdover and Q0 is
@@ -1408,6 +1424,14 @@ def build_finecode():
 
 
 def build(name, release):
+    previous, Offsets.release = Offsets.release, release
+    try:
+        return build_run(name, release)
+    finally:
+        Offsets.release = previous
+
+
+def build_run(name, release):
     if name == "finecode":
         return build_finecode()
     if name == "holdover":

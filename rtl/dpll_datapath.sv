@@ -85,6 +85,7 @@ module dpll_datapath (
   localparam logic [4:0] MA_THIRD     = 5'd14;
   localparam logic [4:0] MA_K2_LOW    = 5'd15;
   localparam logic [4:0] MA_N2_LOW    = 5'd16;
+  localparam logic [4:0] MA_FW16      = 5'd17;
 
   // Multiplier operand b
   localparam logic [4:0] MB_FW16        = 5'd0;
@@ -373,6 +374,7 @@ module dpll_datapath (
       MA_N2_LOW:    mult_a = {1'b0, n2_low};
       MA_HOLD_TERM: mult_a = hold_term;
       MA_THIRD:     mult_a = THIRD_VALUE;
+      MA_FW16:      mult_a = fw16;
       default:      mult_a = '0;
     endcase
   endfunction
@@ -719,8 +721,12 @@ module dpll_datapath (
 
   logic [2:0] store_word;
   logic [15:0] cnt_next;
+  logic avg_restart;
 
+  // An interval that already holds 2^AVG_LOG words or more (AVG_LOG lowered
+  // while it ran) is dropped with this update's word, and no sample is written.
   assign sample_due = ({1'b0, avg_cnt} + 9'd1) == (9'd1 << avg_log);
+  assign avg_restart = {1'b0, avg_cnt} >= (9'd1 << avg_log);
   assign new_edge = edge_diff != '0;
   assign cnt_next = snap_cnt;
   assign store_word = state_store[2:0];
@@ -824,8 +830,8 @@ module dpll_datapath (
       avg_acc <= state_rdata[54:0];
       avg_cnt <= state_rdata[62:55];
     end else if (avg_commit && track_update) begin
-      avg_cnt <= sample_due ? 8'd0 : avg_cnt + 8'd1;
-      if (sample_due) begin
+      avg_cnt <= (sample_due || avg_restart) ? 8'd0 : avg_cnt + 8'd1;
+      if (sample_due || avg_restart) begin
         avg_acc <= '0;
       end
     end else if (write0[DS_AVG_ACC] || write1[DS_AVG_ACC]) begin

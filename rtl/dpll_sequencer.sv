@@ -125,6 +125,7 @@ module dpll_sequencer #(
   localparam logic [4:0] MA_THIRD     = 5'd14;
   localparam logic [4:0] MA_K2_LOW    = 5'd15;
   localparam logic [4:0] MA_N2_LOW    = 5'd16;
+  localparam logic [4:0] MA_FW16      = 5'd17;
 
   // Multiplier operand b
   localparam logic [4:0] MB_FW16        = 5'd0;
@@ -527,9 +528,10 @@ module dpll_sequencer #(
         rom_mul0 = mul(MA_THIRD, MB_Q2_HIGH);
         rom_mul1 = mul(MA_THIRD, MB_Q2_LOW);
       end
+      // The first-order period PN (1 - x) waits in period for its x^2 term
       7'd15: begin
         rom_acc0 = acc(OP_EST_F, OP_ACC1_RAW_RIGHT32, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_EST_F, GT_ALWAYS, RS_UPDATE);
-        rom_acc1 = acc(OP_PN, OP_ZERO, 1'b0, PS_RIGHT9, 1'b0, PS_RIGHT32, 1'b0, FM_SAT48, 1'b0, DS_PERIOD, GT_ALWAYS, RS_UPDATE);
+        rom_acc1 = acc(OP_PN, OP_ZERO, 1'b0, PS_RIGHT9, 1'b1, PS_RIGHT32, 1'b1, FM_SAT48, 1'b0, DS_PERIOD, GT_ALWAYS, RS_UPDATE);
         rom_mul0 = mul(MA_COEF_A, MB_SPLIT_HIGH);
         rom_mul1 = mul(MA_COEF_A, MB_SPLIT_LOW);
       end
@@ -537,113 +539,120 @@ module dpll_sequencer #(
         rom_acc0 = acc(OP_ACC0_RAW, OP_ZERO, 1'b0, PS_RIGHT12, 1'b0, PS_RIGHT35, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
         rom_acc1 = acc(OP_LOW11, OP_ZERO, 1'b0, PS_LOW12_LEFT12, 1'b0, PS_RIGHT11_LOW24, 1'b0, FM_RAW, 1'b0, DS_LOW11, GT_ALWAYS, RS_KEEP);
         rom_mul0 = mul(MA_COEF_A, MB_COV12_HIGH);
+        rom_mul1 = mul(MA_FW16, MB_FW16);
         rom_step_advance = 1'b1;
       end
       7'd17: begin
         rom_acc0 = acc(OP_LOW12, OP_Q2_LOW12_LEFT12, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_LOW12, GT_ALWAYS, RS_KEEP);
         rom_acc1 = acc(OP_EST_P, OP_ZERO, 1'b0, PS_LEFT8, 1'b0, PS_RIGHT15, 1'b0, FM_SAT48, 1'b0, DS_EST_P, GT_ALWAYS, RS_UPDATE);
-        rom_mul0 = mul(MA_EDGE_DIFF, MB_PERIOD_HIGH);
-        rom_mul1 = mul(MA_EDGE_DIFF, MB_PERIOD_LOW);
         rom_fine_check = FC_ALWAYS;
       end
+      // x^2 in hold_term until W takes the register in row 23
       7'd18: begin
         rom_acc0 = acc(OP_COV01, OP_ZERO, 1'b0, PS_RIGHT24, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_COV01, GT_ALWAYS, RS_KEEP);
+        rom_acc1 = acc(OP_ZERO, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_RIGHT32, 1'b0, FM_RAW, 1'b0, DS_HOLD_TERM, GT_ALWAYS, RS_KEEP);
       end
       7'd19: begin
         rom_acc0 = acc(OP_ZERO, OP_HOLD_SOURCE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_CLAMP, 1'b1, DS_HOLD_WORD, GT_HOLD, RS_UPDATE);
-        rom_acc1 = acc(OP_EDGE_TIME, OP_ZERO, 1'b0, PS_LEFT23, 1'b0, PS_NONE, 1'b0, FM_RAW, 1'b0, DS_EDGE_TIME, GT_TRACK, RS_UPDATE);
       end
       // X11 and X12 take their fine sums' carries
       7'd20: begin
         rom_acc0 = acc(OP_ACC0_RAW, OP_LOW11_RIGHT24, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_HOLD11, GT_ALWAYS, RS_UPDATE);
         rom_acc1 = acc(OP_NORM_VALUE, OP_LOW12_RIGHT24, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_NORM_VALUE, GT_ALWAYS, RS_UPDATE);
+        rom_mul0 = mul(MA_HOLD_TERM, MB_PERIOD_HIGH);
+        rom_mul1 = mul(MA_HOLD_TERM, MB_PERIOD_LOW);
       end
       7'd21: begin
-        rom_acc0 = acc(OP_SNAP_TS, OP_EDGE_TIME, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_WRAP_SAT24, 1'b0, DS_PHASE_ERR, GT_ALWAYS, RS_UPDATE);
         rom_acc1 = acc(OP_COV00, OP_NEW_SAMPLE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_DIAGONAL, 1'b0, DS_COV00, GT_ALWAYS, RS_KEEP);
       end
       // The (f, d) block moves only in the update that closes a step, and is held
       // as a whole when X11, |X12| or X22 would pass 2^47 - 1.
       7'd22: begin
+        rom_acc0 = acc(OP_PERIOD, OP_ZERO, 1'b0, PS_RIGHT9, 1'b0, PS_RIGHT32, 1'b0, FM_SAT48, 1'b0, DS_PERIOD, GT_ALWAYS, RS_KEEP);
         rom_acc1 = acc(OP_HOLD22, OP_LOW22_RIGHT48, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_HOLD22, GT_ALWAYS, RS_UPDATE);
         rom_block_check = BC_ACC0_ABOVE;
       end
       // Alarm margin W, then W^2 - P00' left in acc1 for the alarm in row 33
       7'd23: begin
         rom_acc0 = acc(OP_PHASE_LIMIT, OP_PHASE_MAG, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_HOLD_TERM, GT_ALWAYS, RS_UPDATE);
-        rom_mul1 = mul(MA_KI, MB_PHASE_ERR);
         rom_block_check = BC_ACC1_OUTSIDE;
       end
       7'd24: begin
         rom_acc0 = acc(OP_HOLD11, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_DIAGONAL, 1'b0, DS_COV11, GT_STEP, RS_UPDATE);
         rom_acc1 = acc(OP_HIST_SUM, OP_OLD_SAMPLE, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_HIST_SUM, GT_SAMPLE, RS_UPDATE);
+        rom_mul0 = mul(MA_EDGE_DIFF, MB_PERIOD_HIGH);
+        rom_mul1 = mul(MA_EDGE_DIFF, MB_PERIOD_LOW);
         rom_block_check = BC_ACC1_ABOVE;
       end
       7'd25: begin
-        rom_acc0 = acc(OP_INTEG, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_NONE, 1'b0, FM_CLAMP, 1'b0, DS_INTEG, GT_TRACK, RS_UPDATE);
         rom_acc1 = acc(OP_NORM_VALUE, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_COV12, GT_STEP, RS_UPDATE);
         rom_fine_check = FC_STEP_COV;
       end
       7'd26: begin
+        rom_acc0 = acc(OP_EDGE_TIME, OP_ZERO, 1'b0, PS_LEFT23, 1'b0, PS_NONE, 1'b0, FM_RAW, 1'b0, DS_EDGE_TIME, GT_TRACK, RS_KEEP);
         rom_acc1 = acc(OP_HOLD22, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_DIAGONAL, 1'b0, DS_COV22, GT_STEP, RS_UPDATE);
         rom_fine_check = FC_STEP_22;
       end
-      7'd27: begin
-        rom_mul1 = mul(MA_KP, MB_PHASE_ERR);
-      end
+      // Phase error Ep - ts, positive for an early edge
       7'd28: begin
         rom_acc0 = acc(OP_COV11, OP_R_NOISE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_NORM_VALUE, GT_ALWAYS, RS_UPDATE);
+        rom_acc1 = acc(OP_EDGE_TIME, OP_SNAP_TS, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_WRAP_SAT24, 1'b0, DS_PHASE_ERR, GT_ALWAYS, RS_KEEP);
       end
       7'd29: begin
-        rom_acc0 = acc(OP_INTEG, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_NONE, 1'b0, FM_CLAMP, 1'b1, DS_FREQ_WORD, GT_TRACK, RS_UPDATE);
         rom_mul1 = mul(MA_HOLD_TERM, MB_HOLD_TERM);
       end
       7'd30: begin
+        rom_mul1 = mul(MA_KI, MB_PHASE_ERR);
         rom_norm = norm(NO_COUNT, NS_VALUE, ND_SN);
       end
-      // v is taken in 2^-8 FW units from f' and the top of its fine word
       7'd31: begin
-        rom_acc0 = acc(OP_FREQ_WORD_LEFT8, OP_EST_F_RIGHT24, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_SPLIT, GT_ALWAYS, RS_UPDATE);
         rom_acc1 = acc(OP_ZERO, OP_COV00, 1'b1, PS_OFF, 1'b0, PS_NONE, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
       end
       7'd32: begin
+        rom_acc0 = acc(OP_INTEG, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_NONE, 1'b0, FM_CLAMP, 1'b0, DS_INTEG, GT_TRACK, RS_KEEP);
         rom_norm = norm(NO_SHIFT, NS_VALUE, ND_SN);
       end
       7'd33: begin
-        rom_acc0 = acc(OP_AVG_ACC, OP_FREQ_WORD, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_AVG_ACC, GT_TRACK, RS_UPDATE);
         rom_alarm_eval = 1'b1;
       end
       7'd34: begin
         rom_acc1 = acc(OP_SEED, OP_SN_RIGHT1, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_RECIP, GT_ALWAYS, RS_UPDATE);
+        rom_mul1 = mul(MA_KP, MB_PHASE_ERR);
         rom_norm = norm(NO_SHIFT, NS_COV11_WIDE, ND_N1);
       end
-      7'd35: begin
-        rom_acc0 = acc(OP_ZERO, OP_AVG_ACC_SHIFTED, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_NEW_SAMPLE, GT_ALWAYS, RS_UPDATE);
-      end
       7'd36: begin
+        rom_acc0 = acc(OP_INTEG, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_NONE, 1'b0, FM_CLAMP, 1'b1, DS_FREQ_WORD, GT_TRACK, RS_KEEP);
         rom_mul0 = mul(MA_SN, MB_RECIP);
         rom_norm = norm(NO_SHIFT, NS_COV12_WIDE, ND_N2);
       end
-      7'd37: begin
-        rom_acc0 = acc(OP_HIST_SUM, OP_NEW_SAMPLE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_HIST_SUM, GT_SAMPLE, RS_UPDATE);
-      end
+      // v is taken in 2^-8 FW units from f' and the top of its fine word
       7'd38: begin
+        rom_acc0 = acc(OP_FREQ_WORD_LEFT8, OP_EST_F_RIGHT24, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_SPLIT, GT_ALWAYS, RS_KEEP);
         rom_acc1 = acc(OP_TWO45, OP_ZERO, 1'b0, PS_NONE, 1'b1, PS_OFF, 1'b0, FM_SAT24_SHR23, 1'b0, DS_NEWTON_U, GT_ALWAYS, RS_UPDATE);
       end
-      // The commit takes priority over the history sum's write, so it follows
-      // row 37 by two rows.
       7'd39: begin
-        rom_avg_commit = 1'b1;
+        rom_acc0 = acc(OP_AVG_ACC, OP_FREQ_WORD, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_AVG_ACC, GT_TRACK, RS_KEEP);
       end
       7'd40: begin
         rom_mul0 = mul(MA_RECIP, MB_NEWTON_U);
         rom_snap_commit = 1'b1;
       end
+      7'd41: begin
+        rom_acc0 = acc(OP_ZERO, OP_AVG_ACC_SHIFTED, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_NEW_SAMPLE, GT_ALWAYS, RS_KEEP);
+      end
       7'd42: begin
         rom_acc1 = acc(OP_ZERO, OP_ZERO, 1'b0, PS_RIGHT21, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_RECIP, GT_ALWAYS, RS_UPDATE);
       end
+      7'd43: begin
+        rom_acc0 = acc(OP_HIST_SUM, OP_NEW_SAMPLE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_HIST_SUM, GT_SAMPLE, RS_KEEP);
+      end
       7'd44: begin
         rom_mul0 = mul(MA_SN, MB_RECIP);
+      end
+      // The commit takes priority over the history sum's write, so it follows
+      // row 43 by two rows.
+      7'd45: begin
+        rom_avg_commit = 1'b1;
       end
       7'd46: begin
         rom_acc1 = acc(OP_TWO45, OP_ZERO, 1'b0, PS_NONE, 1'b1, PS_OFF, 1'b0, FM_SAT24_SHR23, 1'b0, DS_NEWTON_U, GT_ALWAYS, RS_UPDATE);
