@@ -127,8 +127,18 @@ reset of the toggle is never taken as an edge.
 5.1 Number formats
 ------------------
 
+Every frequency is an offset from nominal, positive for a faster clock. A
+reference (1 + y) times its nominal frequency has the divided period
+PN / (1 + y) and the offset y x 2^48 FW units, and a synthesizer that
+multiplies its nominal frequency by (1 + FW x 2^-48) follows the word. I, FW,
+f, D and the holdover words take this sign, and d is positive while the
+reference's frequency rises. The phase error e and the time error p are
+positive while the reference leads the output, that is for an edge that comes
+before its prediction. The words of releases 1.0 to 1.4, whose prediction
+is PN (1 + FW x 2^-48), carry the opposite sign.
+
 The following table gives the formats of the values that the datapath holds
-in release 1.4. Signed values are two's complement. ``sat(x, n)`` clamps x
+in release 1.5. Signed values are two's complement. ``sat(x, n)`` clamps x
 to the signed n-bit range, ``clamp(x, L)`` clamps x to ``[-L, +L]``, and
 ``>>>`` is an arithmetic shift right (rounding toward minus infinity). An
 update interval is the frame of section 2 (7.70 us at eight channels), and a
@@ -139,14 +149,14 @@ value       width    unit and meaning
 =========== ======== ========================================================
 ts, E       48       fine units (T/64), modulo 2^48
 PN, Pc      48       divided period in fine units, unsigned, below 2^46
-e           24       phase error in fine units, saturated
+e           24       phase error ``Ep - ts`` in fine units, saturated
 KP, KI      24       loop gains, signed integers, FW units per fine unit
 I, FW       48       fractional frequency offset, 2^-48 per LSB (FW units)
 ILIM, FWLIM 48       positive limits of I and FW
 fw16        24       ``sat(FW >>> 16, 24)``, 2^-32 per LSB (+-1,953 ppm)
 p           48       time error of the output against the reference since
-                     the last observed edge (reference less output), FW
-                     units x update intervals, scaled by A / 2^16
+                     the last observed edge (reference phase less output
+                     phase), FW units x update intervals, scaled by A / 2^16
 D           48       ``sat(f - u, 48)``, FW units, the estimated frequency
                      less the word sent
 f           48       estimated frequency offset of the reference, FW units
@@ -240,14 +250,17 @@ with ``sat(x, 48)`` elsewhere.
 
 .. code-block:: text
 
-   # corrected period
+   # corrected period PN (1 - x)(1 + x^2), with x = fw16 x 2^-32
    PH   = PN[46:23]                      PL = {0, PN[22:0]}
-   Pc   = PN + ((PH * fw16) >>> 9) + ((PL * fw16) >>> 32)
+   P1   = sat(PN - ((PH * fw16) >>> 9) - ((PL * fw16) >>> 32), 48)
+   X2   = (fw16 * fw16) >>> 32
+   BH   = P1[46:23]                      BL = {0, P1[22:0]}
+   Pc   = sat(P1 + ((BH * X2) >>> 9) + ((BL * X2) >>> 32), 48)
 
    # predicted edge and phase error
    CH   = Pc[46:23]                      CL = {0, Pc[22:0]}
    Ep   = E + ((m * CH) << 23) + (m * CL)            (modulo 2^48)
-   e    = sat(signed48(ts - Ep), 24)
+   e    = sat(signed48(Ep - ts), 24)
 
    # PI loop filter
    I    = clamp(I + KI * e, ILIM)
@@ -255,10 +268,41 @@ with ``sat(x, 48)`` elsewhere.
    E    = Ep
    LASTCNT = cnt
 
-fw16 is taken from FW before this update. The gains act once per tracking
-update, that is once per reference sample, whatever m is: a reference slower
-than the update rate gives one sample per edge, and a faster one gives one
-sample per update. The user's gain calculation must use that sample rate.
+fw16 is taken from FW before this update. Pc is the period of a reference
+at the offset x, ``PN / (1 + x)``, taken to the term in x^3:
+``(1 - x)(1 + x^2) = 1 - x + x^2 - x^3``. A positive word shortens Pc, and
+an edge that comes early gives a positive e, so positive KP and KI close a
+negative feedback loop that settles at ``FW = y x 2^48`` for a reference
+(1 + y) times nominal.
+
+Over the range of fw16 (``|x| < 2^-9``) the term left out,
+``x^4 / (1 + x)``, and the floor of X2 make Pc the period of an offset x'
+between x and x + 1.07 x 2^-32 (the largest, 1.064 x 2^-32, at
+fw16 = 8,375,029). The four floored products then keep Pc within 2 fine
+units of that period, so
+
+.. code-block:: text
+
+   PN / (1 + x) - 2 - 1.07 x 2^-32 x PN  <  Pc  <  PN / (1 + x) + 2
+
+in fine units for every fw16 (``test_prediction_follows_the_series_over_fw16``
+checks all 2^24 values at four PN). The first-order form PN (1 - x) would be
+off by x^2, up to 16,384 x 2^-32 at the ends of the range.
+
+Pc is a whole number of fine units, so the loop holds it at the measured
+period only on average. The word settles where Pc steps past the measured
+period and dithers about that step. Its mean must lie within
+``1.07 x 2^-32 + 3 (1 + y)^2 / PN`` of y, which allows the floors' 2 fine
+units and one step of Pc (2.3 x 10^-6 at PN = 1,310,720). With that PN,
+eight channels, KP = 8,388,607 and KI = 81,919, the mean word over the last
+1,000 of some 3,000 edges is 0.60 ppm above y for a reference 20 ppm fast,
+and 0.28 ppm and 0.47 ppm below y at +1,900 ppm and -1,900 ppm
+(``test_word_settles_at_the_reference_offset``).
+
+The gains act once per tracking update, that is once per reference sample,
+whatever m is: a reference slower than the update rate gives one sample per
+edge, and a faster one gives one sample per update. The user's gain
+calculation must use that sample rate.
 
 A prediction-only update and a build-out update change nothing in this
 section except what 5.2 states, run only the estimator's prediction (with
@@ -806,6 +850,12 @@ the pointer advances modulo 128, and AVG_ACC and the count clear. The
 holdover average is ``HSUM >>> 7``. The history is written with zeros in
 INIT, so the average ramps up over the first 128 samples.
 
+AVG_LOG is read in every update and may change between updates. A tracking
+update that finds the count already at ``2^AVG_LOG`` or above, as after
+AVG_LOG is lowered, clears AVG_ACC and the count and writes no sample, so
+every sample is the average of the ``2^AVG_LOG`` words of its own interval
+(``test_every_sample_averages_its_interval``).
+
 5.6 Holdover output and alarm
 -----------------------------
 
@@ -956,6 +1006,15 @@ two pairs of channels, while they track and in HOLD, and writes A2 with values
 that do not match A, and every update must match the model, in which A2 is
 formed from the update's own A.
 
+The bench cases of release 1.5 (tests/cases/release_1v5, written by
+``python3 -m model.gen_cases --release 1.5``) have the runs of release 1.4.
+A reference that a run sets y ppm off nominal runs y ppm fast, with its
+period divided by (1 + y) where the cases of releases 1.0 to 1.4 multiply
+it, so every run but finecode has new stimulus. The words of every run but
+gains_pair move with the sign and the prediction of section 5.3. gains_pair
+keeps its words, since its PN is its reference's own period and its few
+tracking updates see the same phase errors.
+
 No bench run saturates f with its fine word, and none moved for it. The
 innovation v saturates at 2^39 FW units, and within a step K1 sums to at
 most ``ln(2^47)``, about 33, over the corrections, so f moves by less than
@@ -1060,13 +1119,14 @@ read either running sum as an operand, and the block hold, the saturation
 of the fine word and the phase alarm are taken from running sums. The step
 count is a counter of its own beside the accumulators.
 
-The per-cycle table of one slot of release 1.4 is model/slot_table_1v4.csv,
-and that of release 1.2 is model/slot_table.csv. Each lists the products of
-each multiplier, each accumulation with its addends and the running sum that
-its accumulator holds after it, the register that holds each result, the
-step counter, the checks, and the reads and writes of each memory. The
-reference model checks a table with ``python3 -m model.check_slots TABLE``,
-which fails a table that breaks any of these rules:
+The per-cycle table of one slot of release 1.5 is model/slot_table_1v5.csv,
+and those of releases 1.4 and 1.2 are model/slot_table_1v4.csv and
+model/slot_table.csv. Each lists the products of each multiplier, each
+accumulation with its addends and the running sum that its accumulator
+holds after it, the register that holds each result, the step counter, the
+checks, and the reads and writes of each memory. The reference model checks
+a table with ``python3 -m model.check_slots TABLE``, which fails a table that
+breaks any of these rules:
 
 * at most one product per multiplier and one access per macro in a cycle
 * at most three addends in an accumulation, and at most one product of each
@@ -1103,18 +1163,49 @@ The estimator words are read in cycles 0 to 12 in the order P11, P12, P22,
 the P11 and P12 fine words, the P22 fine word, f, P02, P01, d, fine, the
 step word, p and P00, so that each is ready for its first use.
 
+The corrected period of section 5.3 takes P1 on acc1 in cycle 15 from the
+products of cycle 13. fw16 x fw16 issues on mult1 in cycle 16, and acc1 sums
+X2 into hold_term in cycle 18, the first cycle after cycle 7 in which an
+accumulator is free. BH x X2 and BL x X2 issue in cycle 20 and acc0 forms Pc
+in cycle 22. The tracking update then takes cycles that the step and the
+Newton-Raphson steps leave free on acc0, acc1 and mult1, as given in the
+following table. Each of its accumulations keeps its accumulator's running
+sum.
+
+====== ========== ======================================================
+cycle  unit       operation
+====== ========== ======================================================
+24     mult0/1    m x CH and m x CL
+26     acc0       Ep
+28     acc1       e
+30     mult1      KI x e
+32     acc0       I
+34     mult1      KP x e
+36     acc0       FW
+38     acc0       v
+39     acc0       AVG_ACC + FW
+41     acc0       sample
+43     acc0       HSUM
+45     commit     the averager's count, AVG_ACC and the history pointer
+====== ========== ======================================================
+
+The commit follows the sum of HSUM by two cycles, since it takes priority
+over that register's write.
+
 Registers that take other values later in the slot hold partial results
 meanwhile, as given in the following table. low11, low12, low22, hold11 and
-hold22 are new in release 1.4.
+hold22 are new in release 1.4, and hold_term holds X2 from release 1.5.
 
 ============= ======================================== ================
 register      partial result                           later value
 ============= ======================================== ================
-split_operand D = sat(f - FW, 48), cycle 10            v, cycle 31
-period        Z01A, part of P01', cycle 11             Pc, cycle 15
+split_operand D = sat(f - FW, 48), cycle 10            v, cycle 38
+period        Z01A, part of P01', cycle 11, then P1,   Pc, cycle 22
+              cycle 15
 cov01         Z01, part of P01', cycle 14              P01', cycle 18
-new_sample    Y00A and Y00, parts of P00', cycles 12   SAMPLE, cycle 35
+new_sample    Y00A and Y00, parts of P00', cycles 12   SAMPLE, cycle 41
               and 14
+hold_term     X2, cycle 18                             W, cycle 23
 norm_value    X12 before and after its carry, cycles   S, cycle 28
               11 and 20
 low11         fine sums of X11, cycles 7, 9 and 16     QL2, cycle 77
@@ -1133,34 +1224,35 @@ tracking updates), so one table serves every kind of update, and each write
 row lists every source of its word. The longest chain, from the read of P11
 through the step's sums and the carry of X11, the block hold, P11', S, the
 three Newton-Raphson steps, K2 and the three sums of P22 to the write of
-P22's fine word, takes 67 cycles. The following table gives the figures that
-``python3 -m model.check_slots model/slot_table_1v4.csv`` reports, with
-release 1.2's beside them.
+P22's fine word, takes 67 cycles in releases 1.4 and 1.5. The following
+table gives the figures that ``python3 -m model.check_slots`` reports on the
+table of each release.
 
-==================== ================================ =======================
-item                 release 1.4                      release 1.2
-==================== ================================ =======================
-products             48 (mult0 27, mult1 21)          37 (20, 17)
-accumulations        80 (acc0 42, acc1 38)            52 (23, 29)
-rows that keep the   15                               4
+==================== ============================== ================ ==================
+item                 release 1.5                    release 1.4      release 1.2
+==================== ============================== ================ ==================
+products             51 (mult0 28, mult1 23)        48 (27, 21)      37 (20, 17)
+accumulations        82 (acc0 43, acc1 39)          80 (42, 38)      52 (23, 29)
+rows that keep the   25                             15               4
 running sum
-longest chain        67 cycles, 9 steps of 8          59 cycles, 8 steps
-u_gains reads        slot cycles 0 to 6 and 8 to 15   cycles 0 to 15
-u_chan_state         5 reads at the start, 5 writes   the same
-                     at the end
-u_estimator          13 reads (0 to 12), 13 writes    11 reads, 11 writes
-                     (83 to 95)                       (85 to 95)
-u_history[c/2]       1 read and 1 write when a        the same
+longest chain        67 cycles, 9 steps of 8        the same         59 cycles, 8 steps
+u_gains reads        slot cycles 0 to 6 and 8 to 15 the same         cycles 0 to 15
+u_chan_state         5 reads at the start, 5        the same         the same
+                     writes at the end
+u_estimator          13 reads (0 to 12), 13 writes  the same         11 reads, 11
+                     (83 to 95)                                      writes (85 to 95)
+u_history[c/2]       1 read and 1 write when a      the same         the same
                      sample is complete
-free u_gains cycles  16 to 95 (AXI)                   the same
-==================== ================================ =======================
+free u_gains cycles  16 to 95 (AXI)                 the same         the same
+==================== ============================== ================ ==================
 
 The RTL of release 1.4 needs, beside the 1.2 datapath, the registers of the
 fine words (cov_fine, fine22 and fine_d), low11, low12, low22, hold11,
 hold22 and n2_low, a 48-bit k2, a normaliser that shifts 72-bit values and
 returns two fields for N2, the second-operand shifts ``>>> 12`` and
 ``<< 36`` of Q2, and for each multiplier the high and low alignments of
-the split products.
+the split products. Release 1.5 adds fw16 to the first operand of the
+multipliers and the compare of the averager's count with ``2^AVG_LOG``.
 
 In INIT the channel's slot writes its state and estimator words with the
 values of section 5.4 and writes 64 history samples with zeros in each of
