@@ -91,8 +91,8 @@ def test_prediction_shortens_the_period_of_a_fast_reference(release):
 # Loop with a fast reference
 # ----------------------------------------------------------------------------
 
-def fast_reference_words(release, channels, ppm, frames, tolerance=400):
-    """FW of every tracking update of channel 0 on input 0, ppm fast."""
+def fast_reference_run(channels, ppm, frames, tolerance=400, hold=0):
+    """Channel 0 on input 0, a reference ppm fast, then hold frames of holdover."""
     run = Run("fast_reference", "Channel 0 tracks input 0, a reference ppm fast.",
               channels=channels)
     PN = 20 * run.frame * 64
@@ -104,7 +104,16 @@ def fast_reference_words(release, channels, ppm, frames, tolerance=400):
     enable = run.set_inputs(0x0001)
     run.reference(0, enable.cycle + 64, period_ns)
     enable = run.set_channel(0, chan_cfg(primary=0, estimator=1))
-    run.end(run.frame_of(enable.cycle) + frames)
+    end = run.frame_of(enable.cycle) + frames
+    if hold:
+        run.set_channel(0, chan_cfg(primary=0, estimator=1, forced=1), frame=end)
+    run.end(end + hold)
+    return run, PN
+
+
+def fast_reference_words(release, channels, ppm, frames, tolerance=400):
+    """FW of every tracking update of channel 0 on input 0, ppm fast."""
+    run, PN = fast_reference_run(channels, ppm, frames, tolerance)
     updates = Engine(run.scenario, release).run().updates
     words = [arith.signed(update.word, 48) for update in updates if update.kind == UPDATE_TRACK]
     return PN, words
@@ -135,6 +144,20 @@ def settled_error(release, ppm):
 def test_word_settles_at_the_reference_offset(release, ppm):
     error, bound = settled_error(release, ppm)
     assert abs(error) < bound
+
+
+@pytest.mark.parametrize("release", releases(FAULT_SIGN))
+def test_holdover_word_keeps_the_reference_offset(release):
+    run, _ = fast_reference_run(8, 20.0, 6000, hold=10)
+    updates = Engine(run.scenario, release).run().updates
+    last = max(index for index, update in enumerate(updates) if update.kind == UPDATE_TRACK)
+    tracked = [arith.signed(update.word, 48) for update in updates[:last + 1]
+               if update.kind == UPDATE_TRACK][-50:]
+    held = [arith.signed(update.word, 48) for update in updates[last:]
+            if update.kind == UPDATE_HOLD]
+    assert len(held) >= 8
+    assert min(tracked) <= held[0] <= max(tracked)
+    assert abs(held[-1] / 2 ** 48 - 20e-6) < 2e-6
 
 
 # ----------------------------------------------------------------------------
