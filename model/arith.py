@@ -136,6 +136,7 @@ class ChannelState:
     # u_chan_state
     E: int = 0
     LASTCNT: int = 0
+    fine_E: int = 0
     I: int = 0
     mode: int = MODE_INIT
     stored_input: int = 0
@@ -201,25 +202,41 @@ def predicted_edge(E, m, Pc):
 
 
 def corrected_period_1v5(PN, FW):
-    """PN / (1 + x) with x = fw16 / 2^32, as PN (1 - x) (1 + x^2)."""
+    """PN (1 - x + x^2 - x^3) with x = fw16 / 2^32: whole fine units and a
+    32-bit fraction."""
     fw16 = sat(FW >> 16, 24)
+    square = (fw16 * fw16) >> 24
+    bend = square - ((square * fw16) >> 32)
     PH = field_bits(PN, 46, 23)
     PL = field_bits(PN, 22, 0)
-    first = sat(PN - ((PH * fw16) >> 9) - ((PL * fw16) >> 32), 48)
-    square = (fw16 * fw16) >> 32
-    CH = field_bits(first, 46, 23)
-    CL = field_bits(first, 22, 0)
-    return sat(first + ((CH * square) >> 9) + ((CL * square) >> 32), 48)
+    first_high, first_low = PH * fw16, PL * fw16
+    bend_high, bend_low = PH * bend, PL * bend
+
+    word = PN + (bend_high >> 17) + (bend_low >> 40) - (first_high >> 9) - (first_low >> 32)
+    fine = ((field_bits(bend_high, 16, 0) << 15) + field_bits(bend_low, 39, 8)
+            - (field_bits(first_high, 8, 0) << 23) - field_bits(first_low, 31, 0))
+    return sat(word + (fine >> 32), 48), fine & MASK32
+
+
+def predicted_edge_1v5(E, fine_E, m, Pc, fine_Pc):
+    CH = field_bits(Pc, 46, 23)
+    CL = field_bits(Pc, 22, 0)
+    FH = field_bits(fine_Pc, 31, 9)
+    FL = field_bits(fine_Pc, 8, 0)
+    fine = fine_E + ((m * FH) << 9) + m * FL
+    word = E + ((m * CH) << 23) + m * CL + (fine >> 32)
+    return word & MASK48, fine & MASK32
 
 
 def tracking_update(state, gains, ts, cnt, release=RELEASE_1V0):
     m = (cnt - state.LASTCNT) & MASK16
     if release == RELEASE_1V5:
-        # a positive word is a fast reference, so an early edge (ts before
-        # Ep) gives a positive error
-        Pc = corrected_period_1v5(gains.PN, state.FW)
-        Ep = predicted_edge(state.E, m, Pc)
+        # Ep keeps the fraction of m Pc and e takes the whole part of Ep,
+        # positive for an edge that comes early
+        Pc, fine_Pc = corrected_period_1v5(gains.PN, state.FW)
+        Ep, fine_Ep = predicted_edge_1v5(state.E, state.fine_E, m, Pc, fine_Pc)
         e = sat(signed(Ep - ts, 48), 24)
+        state.fine_E = fine_Ep
     else:
         Pc = corrected_period(gains.PN, state.FW)
         Ep = predicted_edge(state.E, m, Pc)
@@ -842,6 +859,7 @@ def channel_update(state, gains, active, snapshot, source_estimator, release=REL
     state.phase_alarm = 0
     if active != state.stored_input or state.mode == MODE_HOLD:
         state.E = ts
+        state.fine_E = 0
         state.LASTCNT = cnt
         state.stored_input = active
         state.stored_valid = 1

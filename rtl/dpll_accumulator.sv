@@ -26,7 +26,7 @@ module dpll_accumulator (
 
   // Product term shifts
   // A LOW code takes an unsigned field of the product, and a code ending in
-  // LOW24 keeps 24 bits of the shifted product.
+  // LOW24 or LOW32 keeps that many bits of the shifted product.
   localparam logic [5:0] PS_OFF           = 6'd0;
   localparam logic [5:0] PS_NONE          = 6'd1;
   localparam logic [5:0] PS_LEFT1         = 6'd2;
@@ -62,6 +62,13 @@ module dpll_accumulator (
   localparam logic [5:0] PS_RIGHT11_LOW24 = 6'd32;
   localparam logic [5:0] PS_RIGHT20_LOW24 = 6'd33;
   localparam logic [5:0] PS_RIGHT21_LOW24 = 6'd34;
+  localparam logic [5:0] PS_RIGHT17       = 6'd35;
+  localparam logic [5:0] PS_LOW17_LEFT15  = 6'd36;
+  localparam logic [5:0] PS_LOW9_LEFT23   = 6'd37;
+  localparam logic [5:0] PS_LEFT9         = 6'd38;
+  localparam logic [5:0] PS_RIGHT40       = 6'd39;
+  localparam logic [5:0] PS_RIGHT8_LOW32  = 6'd40;
+  localparam logic [5:0] PS_LOW32         = 6'd41;
 
   // Result formats
   localparam logic [2:0] FM_RAW         = 3'd0;
@@ -95,10 +102,13 @@ module dpll_accumulator (
       PS_LEFT1:         align_term0 = value << 1;
       PS_LEFT2:         align_term0 = value << 2;
       PS_LEFT8:         align_term0 = value << 8;
+      PS_LEFT9:         align_term0 = value << 9;
       PS_LEFT11:        align_term0 = value << 11;
       PS_LEFT23:        align_term0 = value << 23;
       PS_LOW7_LEFT25:   align_term0 = {26'd0, product[6:0], 25'd0};
+      PS_LOW9_LEFT23:   align_term0 = {26'd0, product[8:0], 23'd0};
       PS_LOW12_LEFT12:  align_term0 = {34'd0, product[11:0], 12'd0};
+      PS_LOW17_LEFT15:  align_term0 = {26'd0, product[16:0], 15'd0};
       PS_LOW21_LEFT3:   align_term0 = {34'd0, product[20:0], 3'd0};
       PS_LOW45_LEFT3:   align_term0 = {10'd0, product[44:0], 3'd0};
       PS_RIGHT7:        align_term0 = $signed(value) >>> 7;
@@ -106,6 +116,7 @@ module dpll_accumulator (
       PS_RIGHT9:        align_term0 = $signed(value) >>> 9;
       PS_RIGHT12:       align_term0 = $signed(value) >>> 12;
       PS_RIGHT16:       align_term0 = $signed(value) >>> 16;
+      PS_RIGHT17:       align_term0 = $signed(value) >>> 17;
       PS_RIGHT20:       align_term0 = $signed(value) >>> 20;
       PS_RIGHT21:       align_term0 = $signed(value) >>> 21;
       PS_RIGHT24:       align_term0 = $signed(value) >>> 24;
@@ -127,6 +138,7 @@ module dpll_accumulator (
       PS_LOW22_LEFT2:   align_term1 = {34'd0, product[21:0], 2'd0};
       PS_LOW22_LEFT26:  align_term1 = {10'd0, product[21:0], 26'd0};
       PS_LOW23_LEFT1:   align_term1 = {34'd0, product[22:0], 1'd0};
+      PS_LOW32:         align_term1 = {26'd0, product[31:0]};
       PS_RIGHT12:       align_term1 = $signed(value) >>> 12;
       PS_RIGHT15:       align_term1 = $signed(value) >>> 15;
       PS_RIGHT20:       align_term1 = $signed(value) >>> 20;
@@ -138,9 +150,11 @@ module dpll_accumulator (
       PS_RIGHT31:       align_term1 = $signed(value) >>> 31;
       PS_RIGHT32:       align_term1 = $signed(value) >>> 32;
       PS_RIGHT35:       align_term1 = $signed(value) >>> 35;
+      PS_RIGHT40:       align_term1 = $signed(value) >>> 40;
       PS_RIGHT44:       align_term1 = $signed(value) >>> 44;
       PS_RIGHT11_LOW24: align_term1 = {34'd0, product[34:11]};
       PS_RIGHT20_LOW24: align_term1 = {34'd0, product[43:20]};
+      PS_RIGHT8_LOW32:  align_term1 = {26'd0, product[39:8]};
       default:          align_term1 = '0;
     endcase
   endfunction

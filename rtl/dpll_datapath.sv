@@ -12,9 +12,9 @@ module dpll_datapath (
   input  logic [10:0] mul1_ctl,
   input  logic [41:0] acc0_ctl,
   input  logic [41:0] acc1_ctl,
-  input  logic [45:0] acc0_base_hot,
+  input  logic [46:0] acc0_base_hot,
   input  logic [59:0] acc0_second_hot,
-  input  logic [45:0] acc1_base_hot,
+  input  logic [46:0] acc1_base_hot,
   input  logic [59:0] acc1_second_hot,
   input  logic [5:0]  norm_ctl,
   input  logic [4:0]  gains_load,
@@ -110,6 +110,8 @@ module dpll_datapath (
   localparam logic [4:0] MB_COEF_A      = 5'd19;
   localparam logic [4:0] MB_COV11_FINE  = 5'd20;
   localparam logic [4:0] MB_COV12_FINE  = 5'd21;
+  localparam logic [4:0] MB_PERIOD_FINE_HIGH = 5'd22;
+  localparam logic [4:0] MB_PERIOD_FINE_LOW  = 5'd23;
 
   // Accumulator operands
   localparam logic [5:0] OP_ZERO            = 6'd0;
@@ -158,8 +160,10 @@ module dpll_datapath (
   localparam logic [5:0] OP_HOLD11          = 6'd43;
   localparam logic [5:0] OP_HOLD22          = 6'd44;
   localparam logic [5:0] OP_FINE_D          = 6'd45;
+  localparam logic [5:0] OP_EDGE_FINE       = 6'd46;
 
-  // Shifted second operands
+  // Shifted second operands, whose codes from 46 up differ from the base
+  // operands' codes
   localparam int SO_FREQ_WORD_RIGHT16 = 46;
   localparam int SO_COV22_LEFT1       = 47;
   localparam int SO_SN_RIGHT1         = 48;
@@ -209,6 +213,8 @@ module dpll_datapath (
   localparam logic [5:0] DS_LOW22      = 6'd31;
   localparam logic [5:0] DS_HOLD11     = 6'd32;
   localparam logic [5:0] DS_HOLD22     = 6'd33;
+  localparam logic [5:0] DS_PERIOD_FINE = 6'd34;
+  localparam logic [5:0] DS_EDGE_FINE  = 6'd35;
 
   // Write conditions
   localparam logic [2:0] GT_ALWAYS = 3'd0;
@@ -273,6 +279,7 @@ module dpll_datapath (
 
   // Channel state
   logic [47:0] edge_time;
+  logic [31:0] edge_fine;
   logic [15:0] last_cnt;
   logic [47:0] integ;
   logic [54:0] avg_acc;
@@ -309,6 +316,7 @@ module dpll_datapath (
   logic [15:0] edge_diff;
   logic [23:0] fw16;
   logic [47:0] period;
+  logic [31:0] period_fine;
   logic [23:0] phase_err;
   logic [57:0] norm_value;
   logic [5:0]  norm_shift;
@@ -331,7 +339,8 @@ module dpll_datapath (
   // overlap in a slot: D = f - FW until its products issue, then the
   // innovation v. The first rows park parts of P00', P01' and P12' in
   // new_sample, period and norm_value, which take their own values later in
-  // the slot.
+  // the slot. period also holds x^2 and x^2 (1 - x) for the period's
+  // products, below 2^23 and read as its low half.
   logic [47:1] split_operand;
   logic [47:0] new_sample;
 
@@ -408,6 +417,8 @@ module dpll_datapath (
       MB_COEF_A:      mult_b = coef_a;
       MB_COV11_FINE:  mult_b = {1'b0, cov11[0], cov_fine[23:2]};
       MB_COV12_FINE:  mult_b = {1'b0, cov12[0], cov_fine[47:26]};
+      MB_PERIOD_FINE_HIGH: mult_b = {1'b0, period_fine[31:9]};
+      MB_PERIOD_FINE_LOW:  mult_b = {15'd0, period_fine[8:0]};
       default:        mult_b = '0;
     endcase
   endfunction
@@ -428,7 +439,7 @@ module dpll_datapath (
 
   assign cov02_right16 = $signed(ext48(cov02)) >>> 16;
 
-  function automatic logic [57:0] acc_operand(input logic [45:0] hot);
+  function automatic logic [57:0] acc_operand(input logic [46:0] hot);
     acc_operand = ({58{hot[OP_ACC0_RAW]}}        & acc0_raw)
                 | ({58{hot[OP_ACC1_RAW]}}        & acc1_raw)
                 | ({58{hot[OP_PN]}}              & ext48(pn))
@@ -473,7 +484,8 @@ module dpll_datapath (
                 | ({58{hot[OP_LOW12]}}           & {{26{low12[31]}}, low12})
                 | ({58{hot[OP_HOLD11]}}          & hold11)
                 | ({58{hot[OP_HOLD22]}}          & hold22)
-                | ({58{hot[OP_FINE_D]}}          & {34'd0, fine_d});
+                | ({58{hot[OP_FINE_D]}}          & {34'd0, fine_d})
+                | ({58{hot[OP_EDGE_FINE]}}       & zext32(edge_fine));
   endfunction
 
   // Shifted second operands are selected like any other operand, so no
@@ -487,7 +499,7 @@ module dpll_datapath (
   assign avg_acc_shifted = $signed(ext55(avg_acc)) >>> avg_log;
 
   function automatic logic [57:0] second_operand(input logic [59:0] hot);
-    second_operand = acc_operand(hot[45:0])
+    second_operand = acc_operand({1'b0, hot[45:0]})
                    | ({58{hot[SO_FREQ_WORD_RIGHT16]}} & freq_word_right16)
                    | ({58{hot[SO_COV22_LEFT1]}}       & (ext48(cov22) << 1))
                    | ({58{hot[SO_SN_RIGHT1]}}         & {35'd0, sn[23:1]})
@@ -810,6 +822,14 @@ module dpll_datapath (
       end
     end
 
+    if (state_load[3] && state_load[2:0] == 3'd5) begin
+      edge_fine <= state_rdata[31:0];
+    end else if (write0[DS_EDGE_FINE] || write1[DS_EDGE_FINE]) begin
+      edge_fine <= 32'(acc_pick(DS_EDGE_FINE, acc0_result, acc1_result));
+    end else if (snap_commit && buildout_update) begin
+      edge_fine <= '0;
+    end
+
     if (state_load[3] && state_load[2:0] == 3'd1) begin
       integ <= state_rdata[47:0];
     end else if (write0[DS_INTEG] || write1[DS_INTEG]) begin
@@ -1023,6 +1043,9 @@ module dpll_datapath (
     if (write0[DS_PERIOD] || write1[DS_PERIOD]) begin
       period <= 48'(acc_pick(DS_PERIOD, acc0_result, acc1_result));
     end
+    if (write0[DS_PERIOD_FINE] || write1[DS_PERIOD_FINE]) begin
+      period_fine <= 32'(acc_pick(DS_PERIOD_FINE, acc0_result, acc1_result));
+    end
     if (write0[DS_PHASE_ERR] || write1[DS_PHASE_ERR]) begin
       phase_err <= 24'(acc_pick(DS_PHASE_ERR, acc0_result, acc1_result));
     end
@@ -1110,7 +1133,8 @@ module dpll_datapath (
         3'd1:    state_wdata <= {9'd0, status_bits, init_update ? 48'd0 : integ};
         3'd2:    state_wdata <= init_update ? 64'd0 : {16'd0, freq_word};
         3'd3:    state_wdata <= init_update ? 64'd0 : {1'b0, avg_cnt, avg_acc};
-        default: state_wdata <= init_update ? 64'd0 : {2'd0, hist_ptr, hist_sum};
+        3'd4:    state_wdata <= init_update ? 64'd0 : {2'd0, hist_ptr, hist_sum};
+        default: state_wdata <= init_update ? 64'd0 : {32'd0, edge_fine};
       endcase
     end
 

@@ -61,9 +61,9 @@ module dpll_sequencer #(
   output logic [10:0]             mul1_ctl,
   output logic [41:0]             acc0_ctl,
   output logic [41:0]             acc1_ctl,
-  output logic [45:0]             acc0_base_hot,
+  output logic [46:0]             acc0_base_hot,
   output logic [59:0]             acc0_second_hot,
-  output logic [45:0]             acc1_base_hot,
+  output logic [46:0]             acc1_base_hot,
   output logic [59:0]             acc1_second_hot,
   output logic [5:0]              norm_ctl,
   output logic [4:0]              gains_load,
@@ -150,6 +150,8 @@ module dpll_sequencer #(
   localparam logic [4:0] MB_COEF_A      = 5'd19;
   localparam logic [4:0] MB_COV11_FINE  = 5'd20;
   localparam logic [4:0] MB_COV12_FINE  = 5'd21;
+  localparam logic [4:0] MB_PERIOD_FINE_HIGH = 5'd22;
+  localparam logic [4:0] MB_PERIOD_FINE_LOW  = 5'd23;
 
   // Accumulator operands
   localparam logic [5:0] OP_ZERO            = 6'd0;
@@ -198,9 +200,10 @@ module dpll_sequencer #(
   localparam logic [5:0] OP_HOLD11          = 6'd43;
   localparam logic [5:0] OP_HOLD22          = 6'd44;
   localparam logic [5:0] OP_FINE_D          = 6'd45;
+  localparam logic [5:0] OP_EDGE_FINE       = 6'd46;
 
-
-  // Shifted second operands, selected by codes of their own
+  // Shifted second operands, selected by codes of their own. From 46 up a
+  // second operand's code names another value than a base operand's.
   localparam logic [5:0] OP_FREQ_WORD_RIGHT16 = 6'd46;
   localparam logic [5:0] OP_COV22_LEFT1     = 6'd47;
   localparam logic [5:0] OP_SN_RIGHT1       = 6'd48;
@@ -218,7 +221,7 @@ module dpll_sequencer #(
 
   // Product term shifts
   // A LOW code takes an unsigned field of the product, and a code ending in
-  // LOW24 keeps 24 bits of the shifted product.
+  // LOW24 or LOW32 keeps that many bits of the shifted product.
   localparam logic [5:0] PS_OFF           = 6'd0;
   localparam logic [5:0] PS_NONE          = 6'd1;
   localparam logic [5:0] PS_LEFT1         = 6'd2;
@@ -254,6 +257,13 @@ module dpll_sequencer #(
   localparam logic [5:0] PS_RIGHT11_LOW24 = 6'd32;
   localparam logic [5:0] PS_RIGHT20_LOW24 = 6'd33;
   localparam logic [5:0] PS_RIGHT21_LOW24 = 6'd34;
+  localparam logic [5:0] PS_RIGHT17       = 6'd35;
+  localparam logic [5:0] PS_LOW17_LEFT15  = 6'd36;
+  localparam logic [5:0] PS_LOW9_LEFT23   = 6'd37;
+  localparam logic [5:0] PS_LEFT9         = 6'd38;
+  localparam logic [5:0] PS_RIGHT40       = 6'd39;
+  localparam logic [5:0] PS_RIGHT8_LOW32  = 6'd40;
+  localparam logic [5:0] PS_LOW32         = 6'd41;
 
   // Result formats
   localparam logic [2:0] FM_RAW         = 3'd0;
@@ -299,6 +309,8 @@ module dpll_sequencer #(
   localparam logic [5:0] DS_LOW22      = 6'd31;
   localparam logic [5:0] DS_HOLD11     = 6'd32;
   localparam logic [5:0] DS_HOLD22     = 6'd33;
+  localparam logic [5:0] DS_PERIOD_FINE = 6'd34;
+  localparam logic [5:0] DS_EDGE_FINE  = 6'd35;
 
   // Write conditions
   localparam logic [2:0] GT_ALWAYS = 3'd0;
@@ -516,11 +528,12 @@ module dpll_sequencer #(
         rom_mul0 = mul(MA_COEF_A, MB_COV01_HIGH);
         rom_mul1 = mul(MA_COEF_A, MB_COV01_LOW);
       end
+      // x^2 in 2^-40 from fw16 * fw16, parked in period with x^2 (1 - x)
+      // after it until the period's products issue in row 25
       7'd13: begin
         rom_acc0 = acc(OP_COV02, OP_ZERO, 1'b0, PS_RIGHT8, 1'b0, PS_RIGHT31, 1'b0, FM_SAT48, 1'b0, DS_COV02, GT_ALWAYS, RS_KEEP);
         rom_acc1 = acc(OP_FINE, OP_EST_D, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_FINE, GT_ALWAYS, RS_UPDATE);
-        rom_mul0 = mul(MA_PN_HIGH, MB_FW16);
-        rom_mul1 = mul(MA_PN_LOW, MB_FW16);
+        rom_mul1 = mul(MA_FW16, MB_FW16);
       end
       7'd14: begin
         rom_acc0 = acc(OP_NEW_SAMPLE, OP_ZERO, 1'b0, PS_RIGHT7, 1'b0, PS_RIGHT30, 1'b0, FM_RAW, 1'b0, DS_NEW_SAMPLE, GT_ALWAYS, RS_KEEP);
@@ -528,10 +541,9 @@ module dpll_sequencer #(
         rom_mul0 = mul(MA_THIRD, MB_Q2_HIGH);
         rom_mul1 = mul(MA_THIRD, MB_Q2_LOW);
       end
-      // The first-order period PN (1 - x) waits in period for its x^2 term
       7'd15: begin
         rom_acc0 = acc(OP_EST_F, OP_ACC1_RAW_RIGHT32, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_EST_F, GT_ALWAYS, RS_UPDATE);
-        rom_acc1 = acc(OP_PN, OP_ZERO, 1'b0, PS_RIGHT9, 1'b1, PS_RIGHT32, 1'b1, FM_SAT48, 1'b0, DS_PERIOD, GT_ALWAYS, RS_UPDATE);
+        rom_acc1 = acc(OP_ZERO, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_RIGHT24, 1'b0, FM_RAW, 1'b0, DS_PERIOD, GT_ALWAYS, RS_KEEP);
         rom_mul0 = mul(MA_COEF_A, MB_SPLIT_HIGH);
         rom_mul1 = mul(MA_COEF_A, MB_SPLIT_LOW);
       end
@@ -539,28 +551,25 @@ module dpll_sequencer #(
         rom_acc0 = acc(OP_ACC0_RAW, OP_ZERO, 1'b0, PS_RIGHT12, 1'b0, PS_RIGHT35, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
         rom_acc1 = acc(OP_LOW11, OP_ZERO, 1'b0, PS_LOW12_LEFT12, 1'b0, PS_RIGHT11_LOW24, 1'b0, FM_RAW, 1'b0, DS_LOW11, GT_ALWAYS, RS_KEEP);
         rom_mul0 = mul(MA_COEF_A, MB_COV12_HIGH);
-        rom_mul1 = mul(MA_FW16, MB_FW16);
         rom_step_advance = 1'b1;
       end
       7'd17: begin
         rom_acc0 = acc(OP_LOW12, OP_Q2_LOW12_LEFT12, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_LOW12, GT_ALWAYS, RS_KEEP);
         rom_acc1 = acc(OP_EST_P, OP_ZERO, 1'b0, PS_LEFT8, 1'b0, PS_RIGHT15, 1'b0, FM_SAT48, 1'b0, DS_EST_P, GT_ALWAYS, RS_UPDATE);
+        rom_mul1 = mul(MA_FW16, MB_PERIOD_LOW);
         rom_fine_check = FC_ALWAYS;
       end
-      // x^2 in hold_term until W takes the register in row 23
       7'd18: begin
         rom_acc0 = acc(OP_COV01, OP_ZERO, 1'b0, PS_RIGHT24, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_COV01, GT_ALWAYS, RS_KEEP);
-        rom_acc1 = acc(OP_ZERO, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_RIGHT32, 1'b0, FM_RAW, 1'b0, DS_HOLD_TERM, GT_ALWAYS, RS_KEEP);
       end
       7'd19: begin
         rom_acc0 = acc(OP_ZERO, OP_HOLD_SOURCE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_CLAMP, 1'b1, DS_HOLD_WORD, GT_HOLD, RS_UPDATE);
+        rom_acc1 = acc(OP_PERIOD, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_RIGHT32, 1'b1, FM_RAW, 1'b0, DS_PERIOD, GT_ALWAYS, RS_KEEP);
       end
       // X11 and X12 take their fine sums' carries
       7'd20: begin
         rom_acc0 = acc(OP_ACC0_RAW, OP_LOW11_RIGHT24, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_HOLD11, GT_ALWAYS, RS_UPDATE);
         rom_acc1 = acc(OP_NORM_VALUE, OP_LOW12_RIGHT24, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_NORM_VALUE, GT_ALWAYS, RS_UPDATE);
-        rom_mul0 = mul(MA_HOLD_TERM, MB_PERIOD_HIGH);
-        rom_mul1 = mul(MA_HOLD_TERM, MB_PERIOD_LOW);
       end
       7'd21: begin
         rom_acc1 = acc(OP_COV00, OP_NEW_SAMPLE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_DIAGONAL, 1'b0, DS_COV00, GT_ALWAYS, RS_KEEP);
@@ -568,7 +577,6 @@ module dpll_sequencer #(
       // The (f, d) block moves only in the update that closes a step, and is held
       // as a whole when X11, |X12| or X22 would pass 2^47 - 1.
       7'd22: begin
-        rom_acc0 = acc(OP_PERIOD, OP_ZERO, 1'b0, PS_RIGHT9, 1'b0, PS_RIGHT32, 1'b0, FM_SAT48, 1'b0, DS_PERIOD, GT_ALWAYS, RS_KEEP);
         rom_acc1 = acc(OP_HOLD22, OP_LOW22_RIGHT48, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_HOLD22, GT_ALWAYS, RS_UPDATE);
         rom_block_check = BC_ACC0_ABOVE;
       end
@@ -580,94 +588,115 @@ module dpll_sequencer #(
       7'd24: begin
         rom_acc0 = acc(OP_HOLD11, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_DIAGONAL, 1'b0, DS_COV11, GT_STEP, RS_UPDATE);
         rom_acc1 = acc(OP_HIST_SUM, OP_OLD_SAMPLE, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_HIST_SUM, GT_SAMPLE, RS_UPDATE);
-        rom_mul0 = mul(MA_EDGE_DIFF, MB_PERIOD_HIGH);
-        rom_mul1 = mul(MA_EDGE_DIFF, MB_PERIOD_LOW);
         rom_block_check = BC_ACC1_ABOVE;
       end
       7'd25: begin
         rom_acc1 = acc(OP_NORM_VALUE, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_COV12, GT_STEP, RS_UPDATE);
+        rom_mul0 = mul(MA_PN_HIGH, MB_PERIOD_LOW);
+        rom_mul1 = mul(MA_PN_LOW, MB_PERIOD_LOW);
         rom_fine_check = FC_STEP_COV;
       end
       7'd26: begin
-        rom_acc0 = acc(OP_EDGE_TIME, OP_ZERO, 1'b0, PS_LEFT23, 1'b0, PS_NONE, 1'b0, FM_RAW, 1'b0, DS_EDGE_TIME, GT_TRACK, RS_KEEP);
         rom_acc1 = acc(OP_HOLD22, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_DIAGONAL, 1'b0, DS_COV22, GT_STEP, RS_UPDATE);
         rom_fine_check = FC_STEP_22;
       end
-      // Phase error Ep - ts, positive for an early edge
+      // Corrected period: whole fine units in acc0, the 2^-32 fraction in acc1,
+      // and the fraction's carry added in row 31
+      7'd27: begin
+        rom_acc0 = acc(OP_PN, OP_ZERO, 1'b0, PS_RIGHT17, 1'b0, PS_RIGHT40, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+        rom_acc1 = acc(OP_ZERO, OP_ZERO, 1'b0, PS_LOW17_LEFT15, 1'b0, PS_RIGHT8_LOW32, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+        rom_mul0 = mul(MA_PN_HIGH, MB_FW16);
+        rom_mul1 = mul(MA_PN_LOW, MB_FW16);
+      end
       7'd28: begin
         rom_acc0 = acc(OP_COV11, OP_R_NOISE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_NORM_VALUE, GT_ALWAYS, RS_UPDATE);
-        rom_acc1 = acc(OP_EDGE_TIME, OP_SNAP_TS, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_WRAP_SAT24, 1'b0, DS_PHASE_ERR, GT_ALWAYS, RS_KEEP);
       end
       7'd29: begin
+        rom_acc0 = acc(OP_ACC0_RAW, OP_ZERO, 1'b0, PS_RIGHT9, 1'b1, PS_RIGHT32, 1'b1, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
+        rom_acc1 = acc(OP_ACC1_RAW, OP_ZERO, 1'b0, PS_LOW9_LEFT23, 1'b1, PS_LOW32, 1'b1, FM_RAW, 1'b0, DS_PERIOD_FINE, GT_ALWAYS, RS_UPDATE);
         rom_mul1 = mul(MA_HOLD_TERM, MB_HOLD_TERM);
       end
       7'd30: begin
-        rom_mul1 = mul(MA_KI, MB_PHASE_ERR);
         rom_norm = norm(NO_COUNT, NS_VALUE, ND_SN);
       end
       7'd31: begin
+        rom_acc0 = acc(OP_ACC0_RAW, OP_ACC1_RAW_RIGHT32, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_PERIOD, GT_ALWAYS, RS_KEEP);
         rom_acc1 = acc(OP_ZERO, OP_COV00, 1'b1, PS_OFF, 1'b0, PS_NONE, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
       end
       7'd32: begin
-        rom_acc0 = acc(OP_INTEG, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_NONE, 1'b0, FM_CLAMP, 1'b0, DS_INTEG, GT_TRACK, RS_KEEP);
         rom_norm = norm(NO_SHIFT, NS_VALUE, ND_SN);
       end
+      // Predicted edge: the fraction in acc1 from row 35, the whole fine units
+      // in acc0 from row 36, and the fraction's carry added in row 38
       7'd33: begin
+        rom_mul0 = mul(MA_EDGE_DIFF, MB_PERIOD_FINE_HIGH);
+        rom_mul1 = mul(MA_EDGE_DIFF, MB_PERIOD_FINE_LOW);
         rom_alarm_eval = 1'b1;
       end
       7'd34: begin
         rom_acc1 = acc(OP_SEED, OP_SN_RIGHT1, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_RECIP, GT_ALWAYS, RS_UPDATE);
-        rom_mul1 = mul(MA_KP, MB_PHASE_ERR);
+        rom_mul0 = mul(MA_EDGE_DIFF, MB_PERIOD_HIGH);
+        rom_mul1 = mul(MA_EDGE_DIFF, MB_PERIOD_LOW);
         rom_norm = norm(NO_SHIFT, NS_COV11_WIDE, ND_N1);
       end
+      7'd35: begin
+        rom_acc1 = acc(OP_EDGE_FINE, OP_ZERO, 1'b0, PS_LEFT9, 1'b0, PS_NONE, 1'b0, FM_RAW, 1'b0, DS_EDGE_FINE, GT_TRACK, RS_UPDATE);
+      end
       7'd36: begin
-        rom_acc0 = acc(OP_INTEG, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_NONE, 1'b0, FM_CLAMP, 1'b1, DS_FREQ_WORD, GT_TRACK, RS_KEEP);
+        rom_acc0 = acc(OP_EDGE_TIME, OP_ZERO, 1'b0, PS_LEFT23, 1'b0, PS_NONE, 1'b0, FM_RAW, 1'b0, DS_NONE, GT_ALWAYS, RS_UPDATE);
         rom_mul0 = mul(MA_SN, MB_RECIP);
         rom_norm = norm(NO_SHIFT, NS_COV12_WIDE, ND_N2);
       end
-      // v is taken in 2^-8 FW units from f' and the top of its fine word
       7'd38: begin
-        rom_acc0 = acc(OP_FREQ_WORD_LEFT8, OP_EST_F_RIGHT24, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_SPLIT, GT_ALWAYS, RS_KEEP);
+        rom_acc0 = acc(OP_ACC0_RAW, OP_ACC1_RAW_RIGHT32, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_EDGE_TIME, GT_TRACK, RS_KEEP);
         rom_acc1 = acc(OP_TWO45, OP_ZERO, 1'b0, PS_NONE, 1'b1, PS_OFF, 1'b0, FM_SAT24_SHR23, 1'b0, DS_NEWTON_U, GT_ALWAYS, RS_UPDATE);
       end
-      7'd39: begin
-        rom_acc0 = acc(OP_AVG_ACC, OP_FREQ_WORD, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_AVG_ACC, GT_TRACK, RS_KEEP);
-      end
+      // Phase error Ep - ts from the whole part of Ep, positive for an early edge
       7'd40: begin
+        rom_acc1 = acc(OP_EDGE_TIME, OP_SNAP_TS, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_WRAP_SAT24, 1'b0, DS_PHASE_ERR, GT_ALWAYS, RS_KEEP);
         rom_mul0 = mul(MA_RECIP, MB_NEWTON_U);
         rom_snap_commit = 1'b1;
       end
-      7'd41: begin
-        rom_acc0 = acc(OP_ZERO, OP_AVG_ACC_SHIFTED, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_NEW_SAMPLE, GT_ALWAYS, RS_KEEP);
-      end
       7'd42: begin
         rom_acc1 = acc(OP_ZERO, OP_ZERO, 1'b0, PS_RIGHT21, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_RECIP, GT_ALWAYS, RS_UPDATE);
-      end
-      7'd43: begin
-        rom_acc0 = acc(OP_HIST_SUM, OP_NEW_SAMPLE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_HIST_SUM, GT_SAMPLE, RS_KEEP);
+        rom_mul1 = mul(MA_KI, MB_PHASE_ERR);
       end
       7'd44: begin
+        rom_acc0 = acc(OP_INTEG, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_NONE, 1'b0, FM_CLAMP, 1'b0, DS_INTEG, GT_TRACK, RS_KEEP);
         rom_mul0 = mul(MA_SN, MB_RECIP);
-      end
-      // The commit takes priority over the history sum's write, so it follows
-      // row 43 by two rows.
-      7'd45: begin
-        rom_avg_commit = 1'b1;
+        rom_mul1 = mul(MA_KP, MB_PHASE_ERR);
       end
       7'd46: begin
+        rom_acc0 = acc(OP_INTEG, OP_ZERO, 1'b0, PS_OFF, 1'b0, PS_NONE, 1'b0, FM_CLAMP, 1'b1, DS_FREQ_WORD, GT_TRACK, RS_KEEP);
         rom_acc1 = acc(OP_TWO45, OP_ZERO, 1'b0, PS_NONE, 1'b1, PS_OFF, 1'b0, FM_SAT24_SHR23, 1'b0, DS_NEWTON_U, GT_ALWAYS, RS_UPDATE);
       end
+      // v is taken in 2^-8 FW units from f' and the top of its fine word
       7'd48: begin
+        rom_acc0 = acc(OP_FREQ_WORD_LEFT8, OP_EST_F_RIGHT24, 1'b1, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_SPLIT, GT_ALWAYS, RS_KEEP);
         rom_mul0 = mul(MA_RECIP, MB_NEWTON_U);
+      end
+      7'd49: begin
+        rom_acc0 = acc(OP_AVG_ACC, OP_FREQ_WORD, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_AVG_ACC, GT_TRACK, RS_KEEP);
       end
       7'd50: begin
         rom_acc1 = acc(OP_ZERO, OP_ZERO, 1'b0, PS_RIGHT21, 1'b0, PS_OFF, 1'b0, FM_SAT24, 1'b0, DS_RECIP, GT_ALWAYS, RS_UPDATE);
       end
+      7'd51: begin
+        rom_acc0 = acc(OP_ZERO, OP_AVG_ACC_SHIFTED, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_SAT48, 1'b0, DS_NEW_SAMPLE, GT_ALWAYS, RS_KEEP);
+      end
       7'd52: begin
         rom_mul0 = mul(MA_SN, MB_RECIP);
       end
+      7'd53: begin
+        rom_acc0 = acc(OP_HIST_SUM, OP_NEW_SAMPLE, 1'b0, PS_OFF, 1'b0, PS_OFF, 1'b0, FM_RAW, 1'b0, DS_HIST_SUM, GT_SAMPLE, RS_KEEP);
+      end
       7'd54: begin
         rom_acc1 = acc(OP_TWO45, OP_ZERO, 1'b0, PS_NONE, 1'b1, PS_OFF, 1'b0, FM_SAT24_SHR23, 1'b0, DS_NEWTON_U, GT_ALWAYS, RS_UPDATE);
+      end
+      // The commit takes priority over the history sum's write, so it follows
+      // row 53 by two rows.
+      7'd55: begin
+        rom_avg_commit = 1'b1;
       end
       7'd56: begin
         rom_mul0 = mul(MA_RECIP, MB_NEWTON_U);
@@ -855,9 +884,9 @@ module dpll_sequencer #(
       acc1_ctl <= lead_valid ? rom_acc1 : '0;
       // Operand selects also leave one-hot, so the datapath's operand muxes
       // decode nothing in the cycle that uses them.
-      acc0_base_hot <= lead_valid ? 46'd1 << rom_acc0[5:0] : '0;
+      acc0_base_hot <= lead_valid ? 47'd1 << rom_acc0[5:0] : '0;
       acc0_second_hot <= lead_valid ? 60'd1 << rom_acc0[11:6] : '0;
-      acc1_base_hot <= lead_valid ? 46'd1 << rom_acc1[5:0] : '0;
+      acc1_base_hot <= lead_valid ? 47'd1 << rom_acc1[5:0] : '0;
       acc1_second_hot <= lead_valid ? 60'd1 << rom_acc1[11:6] : '0;
       norm_ctl <= lead_valid ? rom_norm : '0;
       edge_load <= lead_valid & rom_edge_load;
@@ -927,13 +956,14 @@ module dpll_sequencer #(
       default: row_est_read_word = 4'd3;
     endcase
 
-    row_state_read = ctl_valid && ctl_row <= 7'd4;
+    row_state_read = ctl_valid && ctl_row <= 7'd5;
     case (ctl_row[2:0])
       3'd0:    row_state_read_word = 3'd2;
       3'd1:    row_state_read_word = 3'd0;
       3'd2:    row_state_read_word = 3'd1;
       3'd3:    row_state_read_word = 3'd3;
-      default: row_state_read_word = 3'd4;
+      3'd4:    row_state_read_word = 3'd4;
+      default: row_state_read_word = 3'd5;
     endcase
 
     // The covariance fine words (words 11 and 12) go first, in rows 83 and
@@ -947,8 +977,9 @@ module dpll_sequencer #(
       7'd86:   row_est_write_word = 4'd10;
       default: row_est_write_word = 4'(ctl_row - 7'd87);
     endcase
-    row_state_write = ctl_valid && ctl_row >= 7'd91;
-    row_state_write_word = 3'(ctl_row - 7'd91);
+    // E's fraction (word 5) goes in row 90, words 0 to 4 in rows 91 to 95
+    row_state_write = ctl_valid && ctl_row >= 7'd90;
+    row_state_write_word = ctl_row == 7'd90 ? 3'd5 : 3'(ctl_row - 7'd91);
   end
 
   // ==========================================================================

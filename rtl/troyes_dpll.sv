@@ -147,9 +147,9 @@ module troyes_dpll #(
   logic [10:0] mul1_ctl;
   logic [41:0] acc0_ctl;
   logic [41:0] acc1_ctl;
-  logic [45:0] acc0_base_hot;
+  logic [46:0] acc0_base_hot;
   logic [59:0] acc0_second_hot;
-  logic [45:0] acc1_base_hot;
+  logic [46:0] acc1_base_hot;
   logic [59:0] acc1_second_hot;
   logic [5:0]  norm_ctl;
   logic [4:0]  gains_load;

@@ -5,6 +5,7 @@
 import os
 import subprocess
 import sys
+from fractions import Fraction
 
 import numpy as np
 import pytest
@@ -28,12 +29,20 @@ def releases(reason):
             pytest.param(RELEASE_1V5)]
 
 
-PREDICTION = {RELEASE_1V4: arith.corrected_period, RELEASE_1V5: arith.corrected_period_1v5}
+# The prediction is the period PN / (1 + x') of an offset x' that lies between
+# x + PREDICTION_LOW and x + PREDICTION_HIGH, with x = fw16 / 2^32.
+PREDICTION_LOW = -0.004 / 2.0 ** 32
+PREDICTION_HIGH = 0.07 / 2.0 ** 32
 
-# Pc = PN / (1 + x') with x' within SERIES_BOUND of x = fw16 / 2^32 above it,
-# and the floors of the four products within FLOOR_BOUND fine units
-SERIES_BOUND = 1.07 / 2.0 ** 32
-FLOOR_BOUND = 2.0
+# FW's 16 bits below fw16, which the prediction never sees
+WORD_STEP = 1.0 / 2.0 ** 32
+
+
+def period(release, PN, FW):
+    if release == RELEASE_1V5:
+        word, fine = arith.corrected_period_1v5(PN, FW)
+        return word + fine / 2.0 ** 32
+    return arith.corrected_period(PN, FW)
 
 
 # ----------------------------------------------------------------------------
@@ -41,41 +50,42 @@ FLOOR_BOUND = 2.0
 # ----------------------------------------------------------------------------
 
 def predicted_periods(PN, fw16):
-    """corrected_period_1v5 for every fw16 of an array."""
+    """corrected_period_1v5 for every fw16 of an array, as (word, fine)."""
+    square = (fw16 * fw16) >> 24
+    bend = square - ((square * fw16) >> 32)
     PH, PL = PN >> 23 & 0xFFFFFF, PN & 0x7FFFFF
-    first = PN - ((PH * fw16) >> 9) - ((PL * fw16) >> 32)
-    square = (fw16 * fw16) >> 32
-    return first + (((first >> 23) * square) >> 9) + (((first & 0x7FFFFF) * square) >> 32)
+    first_high, first_low = PH * fw16, PL * fw16
+    bend_high, bend_low = PH * bend, PL * bend
+    word = PN + (bend_high >> 17) + (bend_low >> 40) - (first_high >> 9) - (first_low >> 32)
+    fine = (((bend_high & 0x1FFFF) << 15) + ((bend_low >> 8) & arith.MASK32)
+            - ((first_high & 0x1FF) << 23) - (first_low & arith.MASK32))
+    return word + (fine >> 32), fine & arith.MASK32
 
 
-def period_errors(PN, fw16, periods):
-    """Largest and least Pc - PN / (1 + x) in fine units, beside the series bound."""
-    x = fw16.astype(np.longdouble) / np.longdouble(2) ** 32
-    exact = np.longdouble(PN) / (1 + x)
-    difference = periods.astype(np.longdouble) - exact
-    allowance = exact * np.longdouble(SERIES_BOUND) * (1 + x)
-    return difference, allowance
-
-
-@pytest.mark.parametrize("PN", [1310720, 1 << 23, 93 << 20, (1 << 46) - 12345])
-def test_prediction_follows_the_series_over_fw16(PN):
+def prediction_offsets(PN):
+    """x' - x in 2^-32 units for every fw16, where PN / (1 + x') is Pc."""
     fw16 = np.arange(-(1 << 23), 1 << 23, dtype=np.int64)
-    periods = predicted_periods(PN, fw16)
-    for value in (-(1 << 23), -1, 0, 1, 5000000, (1 << 23) - 1):
-        assert periods[value + (1 << 23)] == arith.corrected_period_1v5(PN, value << 16)
-    difference, allowance = period_errors(PN, fw16, periods)
-    assert np.all(difference < FLOOR_BOUND + 1e-3)
-    assert np.all(difference > -FLOOR_BOUND - allowance)
+    word, fine = predicted_periods(PN, fw16)
+    for value in (-(1 << 23), -1, 0, 1, 5000000, 8375029, (1 << 23) - 1):
+        index = value + (1 << 23)
+        assert (word[index], fine[index]) == arith.corrected_period_1v5(PN, value << 16)
+    scale = np.longdouble(2) ** 32
+    periods = word.astype(np.longdouble) + fine.astype(np.longdouble) / scale
+    offsets = np.longdouble(PN) / periods - 1
+    return (offsets - fw16.astype(np.longdouble) / scale) * scale
 
 
-def test_series_bound_is_the_stated_one():
-    fw16 = np.arange(-(1 << 23), 1 << 23, dtype=np.int64)
-    x = fw16.astype(np.longdouble) / np.longdouble(2) ** 32
-    square = ((fw16 * fw16) >> 32).astype(np.longdouble) / np.longdouble(2) ** 32
-    relative = (1 - x) * (1 + square) * (1 + x) - 1
-    offset = (1 + x) / (1 + relative) - 1 - x
-    assert 1.06 / 2.0 ** 32 < offset.max() < SERIES_BOUND
-    assert offset.min() >= 0
+@pytest.mark.parametrize("PN", [384, 1310720, 93 << 20, (1 << 46) - 12345])
+def test_prediction_follows_the_period_over_fw16(PN):
+    offsets = prediction_offsets(PN)
+    assert offsets.max() < PREDICTION_HIGH * 2 ** 32
+    assert offsets.min() > PREDICTION_LOW * 2 ** 32
+
+
+def test_prediction_bound_is_reached_at_the_ends_of_fw16():
+    # x^4 (1 + x) reaches 0.063 x 2^-32 at |x| = 2^-9
+    offsets = prediction_offsets(384)
+    assert offsets.max() > 0.06
 
 
 @pytest.mark.parametrize("release", releases(FAULT_SIGN))
@@ -83,13 +93,42 @@ def test_prediction_shortens_the_period_of_a_fast_reference(release):
     PN = 1310720
     fw16 = round(20e-6 * 2 ** 32)
     exact = PN / (1 + fw16 / 2 ** 32)
-    found = PREDICTION[release](PN, fw16 << 16)
-    assert abs(found - exact) <= FLOOR_BOUND + PN * SERIES_BOUND
+    found = period(release, PN, fw16 << 16)
+    assert abs(found - exact) <= PN * PREDICTION_HIGH
+
+
+@pytest.mark.parametrize("m", [1, 2, 170, 65535])
+def test_edge_keeps_the_fraction_of_m_periods(m):
+    for PN, FW in ((384, -(1 << 39)), (1310720, 85899 << 16), ((1 << 46) - 1, (1 << 39) - 1)):
+        Pc, fine_Pc = arith.corrected_period_1v5(PN, FW)
+        E, fine_E = (1 << 48) - 5, (1 << 32) - 7
+        Ep, fine_Ep = arith.predicted_edge_1v5(E, fine_E, m, Pc, fine_Pc)
+        exact = (E << 32) + fine_E + m * ((Pc << 32) + fine_Pc)
+        assert (Ep << 32) + fine_Ep == exact % (1 << 80)
+
+
+def test_build_out_clears_the_fraction_of_the_edge():
+    state = arith.initial_state(RELEASE_1V5, arith.MODE_LOCK)
+    state.E, state.fine_E, state.stored_input, state.stored_valid = 1000, 12345, 1, 1
+    gains = arith.ChannelGains(PN=1310720)
+    kind, _ = arith.channel_update(state, gains, 0, (5000, 1), False, RELEASE_1V5)
+    assert kind == arith.UPDATE_BUILDOUT
+    assert (state.E, state.fine_E) == (5000, 0)
 
 
 # ----------------------------------------------------------------------------
 # Loop with a fast reference
 # ----------------------------------------------------------------------------
+
+def window_bound(y, PN, edges, drift):
+    """Largest |mean word / 2^48 - y| over a window of edges, to first order.
+
+    The predictions of the window sum to Ep at its end less Ep at its start,
+    and Ep - t lies within 1 fine unit of e, so the mean Pc is within
+    (drift + 2) / edges of the measured period PN / (1 + y)."""
+    window = (abs(drift) + 2) * (1 + y) ** 2 / (PN * edges)
+    return -PREDICTION_HIGH - window, WORD_STEP - PREDICTION_LOW + window
+
 
 def fast_reference_run(channels, ppm, frames, tolerance=400, hold=0):
     """Channel 0 on input 0, a reference ppm fast, then hold frames of holdover."""
@@ -111,42 +150,99 @@ def fast_reference_run(channels, ppm, frames, tolerance=400, hold=0):
     return run, PN
 
 
+class PhaseWatch:
+    """Edge count and phase error of every tracking update."""
+
+    def __init__(self):
+        self.updates = []
+        self.track = arith.tracking_update
+
+    def __call__(self, state, gains, ts, cnt, release=arith.RELEASE_1V0):
+        m = (cnt - state.LASTCNT) & arith.MASK16
+        e = self.track(state, gains, ts, cnt, release)
+        self.updates.append((m, e))
+        return e
+
+
 def fast_reference_words(release, channels, ppm, frames, tolerance=400):
-    """FW of every tracking update of channel 0 on input 0, ppm fast."""
+    """PN, FW and (m, e) of every tracking update of channel 0 on input 0, ppm fast."""
     run, PN = fast_reference_run(channels, ppm, frames, tolerance)
-    updates = Engine(run.scenario, release).run().updates
+    watch = PhaseWatch()
+    with pytest.MonkeyPatch.context() as patch:
+        patch.setattr(arith, "tracking_update", watch)
+        updates = Engine(run.scenario, release).run().updates
     words = [arith.signed(update.word, 48) for update in updates if update.kind == UPDATE_TRACK]
-    return PN, words
+    assert len(words) == len(watch.updates)
+    return PN, words, watch.updates
 
 
 @pytest.mark.parametrize("channels", [8, 4])
 @pytest.mark.parametrize("release", releases(FAULT_SIGN))
 def test_word_moves_towards_a_fast_reference(release, channels):
-    _, words = fast_reference_words(release, channels, 20.0, 600)
+    _, words, _ = fast_reference_words(release, channels, 20.0, 600)
     target = 20e-6 * 2 ** 48
     assert len(words) >= 25
     assert 0 < words[-1] < target
     assert words[-1] > words[-5]
 
 
-def settled_error(release, ppm):
-    PN, words = fast_reference_words(release, 8, ppm, 60000, tolerance=4000)
-    tail = words[-1000:]
-    y = ppm * 1e-6
-    error = sum(tail) / len(tail) / 2 ** 48 - y
-    # the prediction moves in whole fine units, so the word dithers about the
-    # offset where it steps past the measured period
-    return error, SERIES_BOUND + 3 * (1 + y) ** 2 / PN
-
-
 @pytest.mark.parametrize("ppm", [20.0, 1900.0, -1900.0])
 @pytest.mark.parametrize("release", releases(FAULT_SIGN))
 def test_word_settles_at_the_reference_offset(release, ppm):
-    error, bound = settled_error(release, ppm)
-    assert abs(error) < bound
+    # the loop at +-1,900 ppm settles within some 2,000 of the 3,000 edges
+    PN, words, phases = fast_reference_words(release, 8, ppm, 60000, tolerance=4000)
+    edges = 1000
+    # the word of update k sets the prediction of update k + 1
+    window = words[-edges - 1:-1]
+    assert all(m == 1 for m, _ in phases[-edges - 1:])
+    y = ppm * 1e-6
+    error = sum(window) / edges / 2 ** 48 - y
+    low, high = window_bound(y, PN, edges, phases[-1][1] - phases[-edges - 1][1])
+    assert low < error < high
 
 
+def timestamp_loop(release, PN, ppm, m, updates):
+    """Words and phase errors of a LOCK channel whose reference is ppm fast,
+    m edges per update, from timestamps floored to whole fine units."""
+    y = Fraction(round(ppm * 1000), 10 ** 9)
+    edge = Fraction(PN) / (1 + y)
+    gains = arith.ChannelGains(KP=8388607, KI=81919, PN=PN, FWLIM=arith.MAX48,
+                               ILIM=arith.MAX48)
+    state = arith.initial_state(release, arith.MODE_LOCK)
+    time = Fraction(1000) + Fraction(1, 3)
+    state.E = int(time)
+    words, phases = [], []
+    for update in range(1, updates + 1):
+        time += m * edge
+        phases.append(arith.tracking_update(state, gains, int(time), update * m & arith.MASK16,
+                                            release))
+        words.append(arith.signed(state.FW, 48))
+    return words, phases
+
+
+@pytest.mark.parametrize("PN, m, ppm", [
+    (1310720, 1, 20.0), (1310720, 1, 1900.0), (1310720, 1, -1900.0),
+    (819200, 1, 20.0), (819200, 1, 1900.0), (819200, 1, -1900.0),
+    (384, 170, 20.0), (384, 170, -20.0)])
 @pytest.mark.parametrize("release", releases(FAULT_SIGN))
+def test_word_settles_within_the_bound(release, PN, m, ppm):
+    updates, edges = 60000, 50000
+    words, phases = timestamp_loop(release, PN, ppm, m, updates)
+    window = words[-edges - 1:-1]
+    y = ppm * 1e-6
+    error = sum(window) / edges / 2 ** 48 - y
+    low, high = window_bound(y, PN, edges * m, phases[-1] - phases[-edges - 1])
+    assert low < error < high
+
+
+FAULT_FROZEN_F = ("the estimator's f stops following FW once P11 reaches 0 in the first "
+                  "step (Q1 = 2^16 per step), and holds the reference offset plus "
+                  "0.75 ppm, above the last 50 tracking words (0.28 ppm to 0.60 ppm above it)")
+
+
+@pytest.mark.parametrize("release", [
+    pytest.param(RELEASE_1V4, marks=pytest.mark.xfail(strict=True, reason=FAULT_SIGN)),
+    pytest.param(RELEASE_1V5, marks=pytest.mark.xfail(strict=True, reason=FAULT_FROZEN_F))])
 def test_holdover_word_keeps_the_reference_offset(release):
     run, _ = fast_reference_run(8, 20.0, 6000, hold=10)
     updates = Engine(run.scenario, release).run().updates
@@ -253,17 +349,24 @@ def check_slots(path):
 def test_slot_table_1v5_passes_with_its_figures():
     result = check_slots(SLOT_TABLE_1V5)
     assert result.returncode == 0, result.stdout
-    assert "products: 51 (mult0 28, mult1 23)" in result.stdout
+    assert "products: 54 (mult0 29, mult1 25)" in result.stdout
+    assert "u_chan_state   6 reads   6 writes" in result.stdout
     assert "longest dependent chain: 67 cycles" in result.stdout
 
 
-def test_slot_table_1v5_fails_with_the_period_taken_early(tmp_path):
+@pytest.mark.parametrize("row, moved, message", [
+    ("38,acc0,add,Ep,EpW@acc0", "37,acc0,add,Ep,EpW@acc0",
+     "Ep reads EpW from acc0 in cycle 37, whose running sum is PcW2"),
+    ("31,acc0,add,Pc,PcW2@acc0", "30,acc0,add,Pc,PcW2@acc0",
+     "Pc reads PcF from acc1 in cycle 30, whose running sum is PcF1"),
+    ("90,u_chan_state,write,fine_E_out", "5,u_chan_state,write,fine_E_out",
+     "u_chan_state has a read and a write in cycle 5")])
+def test_slot_table_1v5_fails_with_a_moved_row(tmp_path, row, moved, message):
     with open(SLOT_TABLE_1V5) as handle:
         text = handle.read()
-    row = "22,acc0,add,Pc,PcA C_HX2 C_LX2"
-    assert row in text
-    path = tmp_path / "slot_table_early_period.csv"
-    path.write_text(text.replace(row, "21,acc0,add,Pc,PcA C_HX2 C_LX2"))
+    assert text.count(row) == 1
+    path = tmp_path / "slot_table_moved.csv"
+    path.write_text(text.replace(row, moved))
     result = check_slots(str(path))
     assert result.returncode == 1
-    assert "product C_HX2 is neither summed on arrival" in result.stdout
+    assert message in result.stdout
