@@ -148,12 +148,17 @@ step is 2^15 update intervals of one channel (0.252 s at eight channels).
 value       width    unit and meaning
 =========== ======== ========================================================
 ts, E       48       fine units (T/64), modulo 2^48
+fine_E      32       fraction of E, 2^-32 fine units, unsigned
 PN, Pc      48       divided period in fine units, unsigned, below 2^46
-e           24       phase error ``Ep - ts`` in fine units, saturated
+fine_Pc     32       fraction of Pc, 2^-32 fine units, unsigned
+e           24       phase error ``Ep - ts`` in fine units from the whole
+                     part of Ep, saturated
 KP, KI      24       loop gains, signed integers, FW units per fine unit
 I, FW       48       fractional frequency offset, 2^-48 per LSB (FW units)
 ILIM, FWLIM 48       positive limits of I and FW
 fw16        24       ``sat(FW >>> 16, 24)``, 2^-32 per LSB (+-1,953 ppm)
+X2, B       24       x^2 and x^2 (1 - x) of section 5.3, 2^-40 per LSB,
+                     unsigned, below 2^23
 p           48       time error of the output against the reference since
                      the last observed edge (reference phase less output
                      phase), FW units x update intervals, scaled by A / 2^16
@@ -250,54 +255,105 @@ with ``sat(x, 48)`` elsewhere.
 
 .. code-block:: text
 
-   # corrected period PN (1 - x)(1 + x^2), with x = fw16 x 2^-32
+   # corrected period PN (1 - x + x^2 - x^3), with x = fw16 x 2^-32
+   X2   = (fw16 * fw16) >>> 24
+   B    = X2 - ((X2 * fw16) >>> 32)
    PH   = PN[46:23]                      PL = {0, PN[22:0]}
-   P1   = sat(PN - ((PH * fw16) >>> 9) - ((PL * fw16) >>> 32), 48)
-   X2   = (fw16 * fw16) >>> 32
-   BH   = P1[46:23]                      BL = {0, P1[22:0]}
-   Pc   = sat(P1 + ((BH * X2) >>> 9) + ((BL * X2) >>> 32), 48)
+   W    = PN + ((PH * B) >>> 17) + ((PL * B) >>> 40)
+            - ((PH * fw16) >>> 9) - ((PL * fw16) >>> 32)
+   F    = ((PH * B)[16:0] << 15) + (PL * B)[39:8]
+            - ((PH * fw16)[8:0] << 23) - (PL * fw16)[31:0]
+   Pc   = sat(W + (F >>> 32), 48)        fine_Pc = F[31:0]
 
    # predicted edge and phase error
    CH   = Pc[46:23]                      CL = {0, Pc[22:0]}
-   Ep   = E + ((m * CH) << 23) + (m * CL)            (modulo 2^48)
+   FH   = {0, fine_Pc[31:9]}             FL = fine_Pc[8:0]
+   G    = fine_E + ((m * FH) << 9) + (m * FL)
+   Ep   = E + ((m * CH) << 23) + (m * CL) + (G >>> 32)     (modulo 2^48)
    e    = sat(signed48(Ep - ts), 24)
 
    # PI loop filter
    I    = clamp(I + KI * e, ILIM)
    FW   = clamp(I + KP * e, FWLIM)
-   E    = Ep
+   E    = Ep                             fine_E = G[31:0]
    LASTCNT = cnt
 
-fw16 is taken from FW before this update. Pc is the period of a reference
-at the offset x, ``PN / (1 + x)``, taken to the term in x^3:
-``(1 - x)(1 + x^2) = 1 - x + x^2 - x^3``. A positive word shortens Pc, and
-an edge that comes early gives a positive e, so positive KP and KI close a
-negative feedback loop that settles at ``FW = y x 2^48`` for a reference
-(1 + y) times nominal.
+fw16 is taken from FW before this update. Pc with its fraction fine_Pc is
+the period of a reference at the offset x, ``PN / (1 + x)``, taken to the
+term in x^3. X2 is x^2 and B is x^2 (1 - x), both in 2^-40 units. W and F
+split each product of PH and PL into a high part, summed in whole fine
+units, and a low field, summed in 2^-32 fine units, so the pair differs from
+``PN (1 - x + B x 2^-40)`` only by the floor of ``(PL * B) >>> 8``. Ep with
+G is ``E + m x Pc`` exactly, and fine_E carries its fraction to the next
+update. e is taken from the whole part of Ep, that is from Ep floored,
+against a timestamp in whole fine units. A build-out loads E from the
+snapshot and clears fine_E, and INIT writes both as 0.
 
-Over the range of fw16 (``|x| < 2^-9``) the term left out,
-``x^4 / (1 + x)``, and the floor of X2 make Pc the period of an offset x'
-between x and x + 1.07 x 2^-32 (the largest, 1.064 x 2^-32, at
-fw16 = 8,375,029). The four floored products then keep Pc within 2 fine
-units of that period, so
+A positive word shortens Pc, and an edge that comes early gives a positive
+e, so positive KP and KI close a negative feedback loop that settles at
+``FW = y x 2^48`` for a reference (1 + y) times nominal.
+
+Pc is the period ``PN / (1 + x')`` of an offset x' close to x. The term left
+out, ``x^4 / (1 + x)``, the floors of X2 and of ``X2 * fw16`` (each below
+one LSB of 2^-40) and the floor of ``(PL * B) >>> 8`` (below 2^-32 fine
+units) give, to first order,
 
 .. code-block:: text
 
-   PN / (1 + x) - 2 - 1.07 x 2^-32 x PN  <  Pc  <  PN / (1 + x) + 2
+   x' - x = (1 + x) x^4 - (1 + x)^2 g 2^-40 + (1 + x)^2 r / PN
 
-in fine units for every fw16 (``test_prediction_follows_the_series_over_fw16``
-checks all 2^24 values at four PN). The first-order form PN (1 - x) would be
-off by x^2, up to 16,384 x 2^-32 at the ends of the range.
+with ``-(1 - x) < g < 1`` and ``0 <= r < 2^-32``. Over the range of fw16
+(``|x| < 2^-9``) and for PN from 384 fine units, the shortest divided period
+that the frequency monitor accepts (section 5.7), up to 2^46, the three
+terms contribute at most 0.063, 0.004 and 0.003 x 2^-32, so
 
-Pc is a whole number of fine units, so the loop holds it at the measured
-period only on average. The word settles where Pc steps past the measured
-period and dithers about that step. Its mean must lie within
-``1.07 x 2^-32 + 3 (1 + y)^2 / PN`` of y, which allows the floors' 2 fine
-units and one step of Pc (2.3 x 10^-6 at PN = 1,310,720). With that PN,
-eight channels, KP = 8,388,607 and KI = 81,919, the mean word over the last
-1,000 of some 3,000 edges is 0.60 ppm above y for a reference 20 ppm fast,
-and 0.28 ppm and 0.47 ppm below y at +1,900 ppm and -1,900 ppm
+.. code-block:: text
+
+   -0.004 x 2^-32  <  x' - x  <  0.07 x 2^-32
+
+The largest offset over all 2^24 values of fw16 is 0.066 x 2^-32, at
+PN = 384 and the ends of the range (``test_prediction_follows_the_period_over_fw16``
+checks every value at four PN).
+
+In LOCK the loop settles where the mean of Pc over the edges equals the
+measured period ``PN / (1 + y)``, so the mean of x' is y. The 16 bits of FW
+below fw16 never reach the prediction and add between 0 and 2^-32 to the
+word. The settled mean word therefore lies within
+
+.. code-block:: text
+
+   -0.07 x 2^-32  <  mean(FW) x 2^-48 - y  <  1.004 x 2^-32
+
+that is within 1.07 x 2^-32 (2.5 x 10^-10) of y. A mean over a window of N
+tracking updates, each m edges after the last, also carries the window's
+phase drift. The predictions of the window sum to the change of Ep across
+it, and Ep less the true time of its edge differs from e by less than one
+fine unit, so the window's mean moves by less than
+``(|De| + 2) (1 + y)^2 / (N x m x PN)``, where De is the change of e across
+the window.
+
+The following table gives the mean word of the last N tracking updates,
+less y, in units of 2^-32, with KP = 8,388,607, KI = 81,919 and timestamps floored to
+whole fine units. The timestamp loop runs 60,000 updates of the tracking
+update alone (``test_word_settles_within_the_bound``), and the runs at eight
+channels take 3,000 edges in the reference model
 (``test_word_settles_at_the_reference_offset``).
+
+============= =========== ======== ======= ======= =========== ===========
+source        PN          m        N       y (ppm) mean - y    bound
+============= =========== ======== ======= ======= =========== ===========
+timestamps    1,310,720   1        50,000  20      0.44        -0.20, 1.14
+timestamps    1,310,720   1        50,000  1,900   0.53        -0.20, 1.14
+timestamps    1,310,720   1        50,000  -1,900  0.09        -0.20, 1.14
+timestamps    819,200     1        50,000  20      0.45        -0.28, 1.21
+timestamps    819,200     1        50,000  1,900   0.53        -0.28, 1.22
+timestamps    819,200     1        50,000  -1,900  0.10        -0.28, 1.21
+timestamps    384         170      50,000  20      0.46        -2.70, 3.64
+timestamps    384         170      50,000  -20     0.51        -2.70, 3.64
+model runs    1,310,720   1        1,000   20      0.34        -6.62, 7.56
+model runs    1,310,720   1        1,000   1,900   0.13        -6.65, 7.58
+model runs    1,310,720   1        1,000   -1,900  0.67        -6.60, 7.53
+============= =========== ======== ======= ======= =========== ===========
 
 The gains act once per tracking update, that is once per reference sample,
 whatever m is: a reference slower than the update rate gives one sample per
@@ -1010,10 +1066,8 @@ The bench cases of release 1.5 (tests/cases/release_1v5, written by
 ``python3 -m model.gen_cases --release 1.5``) have the runs of release 1.4.
 A reference that a run sets y ppm off nominal runs y ppm fast, with its
 period divided by (1 + y) where the cases of releases 1.0 to 1.4 multiply
-it, so every run but finecode has new stimulus. The words of every run but
-gains_pair move with the sign and the prediction of section 5.3. gains_pair
-keeps its words, since its PN is its reference's own period and its few
-tracking updates see the same phase errors.
+it, so every run but finecode has new stimulus. The words of every run move
+with the sign and the prediction of section 5.3.
 
 No bench run saturates f with its fine word, and none moved for it. The
 innovation v saturates at 2^39 FW units, and within a step K1 sums to at
@@ -1090,8 +1144,9 @@ for each pair of channels. The following table gives what each holds.
 ============== ========= ===================================================
 memory         words     contents
 ============== ========= ===================================================
-u_chan_state   16c+0..4  E and LASTCNT; I, mode, stored input; FW;
-                         AVG_ACC and count; HSUM and history pointer
+u_chan_state   16c+0..5  E and LASTCNT; I, mode, stored input; FW;
+                         AVG_ACC and count; HSUM and history pointer;
+                         fine_E in bits 31:0
 u_history[h]   0..255    samples of channel 2h (0..127) and 2h+1 (128..255)
 u_estimator    16c+0..12 p, f, d, P00, P01, P02, P11, P12, P22, the fine
                          word of f, the step count with d's fine word in
@@ -1163,49 +1218,68 @@ The estimator words are read in cycles 0 to 12 in the order P11, P12, P22,
 the P11 and P12 fine words, the P22 fine word, f, P02, P01, d, fine, the
 step word, p and P00, so that each is ready for its first use.
 
-The corrected period of section 5.3 takes P1 on acc1 in cycle 15 from the
-products of cycle 13. fw16 x fw16 issues on mult1 in cycle 16, and acc1 sums
-X2 into hold_term in cycle 18, the first cycle after cycle 7 in which an
-accumulator is free. BH x X2 and BL x X2 issue in cycle 20 and acc0 forms Pc
-in cycle 22. The tracking update then takes cycles that the step and the
-Newton-Raphson steps leave free on acc0, acc1 and mult1, as given in the
-following table. Each of its accumulations keeps its accumulator's running
-sum.
+The corrected period of section 5.3 starts from fw16, which acc1 forms in
+cycle 4. fw16 x fw16 issues on mult1 in cycle 13, acc1 takes X2 into the
+period register in cycle 15, X2 x fw16 issues on mult1 in cycle 17, and acc1
+replaces X2 with B in cycle 19. The four products of Pc need both
+accumulators in the cycle they arrive, and the step, the estimator's
+prediction, the holdover word and the alarm margin keep at least one of the
+two busy in every cycle from 6 to 26. PH x B and PL x B therefore issue in
+cycle 25 and PH x fw16 and PL x fw16 in cycle 27. acc0 sums W and acc1 sums
+F in cycles 27 and 29, acc1 writes fine_Pc in cycle 29, and acc0 adds F's
+carry and writes Pc in cycle 31. The predicted edge sums G in acc1 and E's
+word in acc0, each from its own pair of products of m, and acc0 then adds
+G's carry. The tracking update then takes
+cycles that the Newton-Raphson steps leave free on acc0, acc1 and mult1, as
+given in the following table. Every row of the table but those that sum W,
+F, G and E's word keeps its accumulator's running sum.
 
 ====== ========== ======================================================
 cycle  unit       operation
 ====== ========== ======================================================
-24     mult0/1    m x CH and m x CL
-26     acc0       Ep
-28     acc1       e
-30     mult1      KI x e
-32     acc0       I
-34     mult1      KP x e
-36     acc0       FW
-38     acc0       v
-39     acc0       AVG_ACC + FW
-41     acc0       sample
-43     acc0       HSUM
-45     commit     the averager's count, AVG_ACC and the history pointer
+25     mult0/1    PH x B and PL x B
+27     mult0/1    PH x fw16 and PL x fw16
+27     acc0/1     W from PN and the high parts, F from the low fields
+29     acc0/1     W and F take the products of fw16, fine_Pc
+31     acc0       Pc, with the carry of F
+33     mult0/1    m x FH and m x FL
+34     mult0/1    m x CH and m x CL
+35     acc1       G, fine_E when tracking
+36     acc0       E + (m x CH << 23) + m x CL
+38     acc0       Ep, with the carry of G
+40     acc1       e
+42     mult1      KI x e
+44     acc0       I
+44     mult1      KP x e
+46     acc0       FW
+48     acc0       v
+49     acc0       AVG_ACC + FW
+51     acc0       sample
+53     acc0       HSUM
+55     commit     the averager's count, AVG_ACC and the history pointer
 ====== ========== ======================================================
+
+Each carry row reads the other accumulator's running sum, which no row may
+replace in between. G is therefore summed in cycle 35, after the
+Newton-Raphson seed Y0 has taken acc1 in cycle 34, and E's word, whose
+products cannot arrive in the same cycle as G's, in cycle 36.
 
 The commit follows the sum of HSUM by two cycles, since it takes priority
 over that register's write.
 
 Registers that take other values later in the slot hold partial results
 meanwhile, as given in the following table. low11, low12, low22, hold11 and
-hold22 are new in release 1.4, and hold_term holds X2 from release 1.5.
+hold22 are new in release 1.4.
 
 ============= ======================================== ================
 register      partial result                           later value
 ============= ======================================== ================
-split_operand D = sat(f - FW, 48), cycle 10            v, cycle 38
-period        Z01A, part of P01', cycle 11, then P1,   Pc, cycle 22
-              cycle 15
+split_operand D = sat(f - FW, 48), cycle 10            v, cycle 48
+period        Z01A, part of P01', cycle 11, then X2    Pc, cycle 31
+              and B, cycles 15 and 19
 cov01         Z01, part of P01', cycle 14              P01', cycle 18
-new_sample    Y00A and Y00, parts of P00', cycles 12   SAMPLE, cycle 41
+new_sample    Y00A and Y00, parts of P00', cycles 12   SAMPLE, cycle 51
               and 14
-hold_term     X2, cycle 18                             W, cycle 23
 norm_value    X12 before and after its carry, cycles   S, cycle 28
               11 and 20
 low11         fine sums of X11, cycles 7, 9 and 16     QL2, cycle 77
@@ -1224,21 +1298,24 @@ tracking updates), so one table serves every kind of update, and each write
 row lists every source of its word. The longest chain, from the read of P11
 through the step's sums and the carry of X11, the block hold, P11', S, the
 three Newton-Raphson steps, K2 and the three sums of P22 to the write of
-P22's fine word, takes 67 cycles in releases 1.4 and 1.5. The following
-table gives the figures that ``python3 -m model.check_slots`` reports on the
+P22's fine word, takes 67 cycles in releases 1.4 and 1.5. In release 1.5
+the chain of the tracking update, from the read of FW through Pc, Ep and e
+to the new FW, takes 36 cycles, and the new FW is usable from cycle 48. The
+following table gives the figures that ``python3 -m model.check_slots`` reports on the
 table of each release.
 
 ==================== ============================== ================ ==================
 item                 release 1.5                    release 1.4      release 1.2
 ==================== ============================== ================ ==================
-products             51 (mult0 28, mult1 23)        48 (27, 21)      37 (20, 17)
-accumulations        82 (acc0 43, acc1 39)          80 (42, 38)      52 (23, 29)
-rows that keep the   25                             15               4
+products             54 (mult0 29, mult1 25)        48 (27, 21)      37 (20, 17)
+accumulations        88 (acc0 46, acc1 42)          80 (42, 38)      52 (23, 29)
+rows that keep the   26                             15               4
 running sum
 longest chain        67 cycles, 9 steps of 8        the same         59 cycles, 8 steps
 u_gains reads        slot cycles 0 to 6 and 8 to 15 the same         cycles 0 to 15
-u_chan_state         5 reads at the start, 5        the same         the same
-                     writes at the end
+u_chan_state         6 reads (0 to 5), 6 writes     5 reads (0 to    the same as 1.4
+                     (90 to 95)                     4), 5 writes
+                                                    (91 to 95)
 u_estimator          13 reads (0 to 12), 13 writes  the same         11 reads, 11
                      (83 to 95)                                      writes (85 to 95)
 u_history[c/2]       1 read and 1 write when a      the same         the same
@@ -1252,7 +1329,11 @@ hold22 and n2_low, a 48-bit k2, a normaliser that shifts 72-bit values and
 returns two fields for N2, the second-operand shifts ``>>> 12`` and
 ``<< 36`` of Q2, and for each multiplier the high and low alignments of
 the split products. Release 1.5 adds fw16 to the first operand of the
-multipliers and the compare of the averager's count with ``2^AVG_LOG``.
+multipliers and the two fields of fine_Pc to the second, the registers
+period_fine and edge_fine, fine_E as a base operand of the accumulators,
+the alignments ``>>> 17``, ``>>> 40`` and ``<< 9`` and the low fields
+``[8:0] << 23``, ``[16:0] << 15``, ``[31:0]`` and ``[39:8]`` of the
+products, and the compare of the averager's count with ``2^AVG_LOG``.
 
 In INIT the channel's slot writes its state and estimator words with the
 values of section 5.4 and writes 64 history samples with zeros in each of

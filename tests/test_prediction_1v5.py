@@ -235,9 +235,9 @@ def test_word_settles_within_the_bound(release, PN, m, ppm):
     assert low < error < high
 
 
-FAULT_FROZEN_F = ("the estimator's f stops following FW once P11 reaches 0 in the first "
-                  "step (Q1 = 2^16 per step), and holds the reference offset plus "
-                  "0.75 ppm, above the last 50 tracking words (0.28 ppm to 0.60 ppm above it)")
+FAULT_FROZEN_F = ("P11 is 0 from the 70th tracking update on (Q1 = 2^16 per step), so K1 is 0 "
+                  "and f moves only by d from then. The first holdover word lies 0.75 ppm "
+                  "above the offset and the last 50 tracking words 0.28 to 0.60 ppm above it")
 
 
 @pytest.mark.parametrize("release", [
