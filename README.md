@@ -619,12 +619,6 @@ Open, each listed in `signoff/pending`:
   1% of the smallest drift; Q2 of at least 1 prevents it.
 * The IR-drop figure assumes ideal supplies at the block's TopMetal1 pins,
   so the chip's own drop must be budgeted on top of it.
-* The release 1.5 repair runs (`repair_sign`, `repair_average`,
-  `repair_enable`, `repair_pairs`) and the phase detector's own testbench
-  (`make bench-phase-detector`) fail on the RTL in `rtl/`, each on a check
-  of the testbench's own (plan section 5.6), until the repairs of release
-  1.5 are in the RTL and the model. Sign-off's coverage and mutant checks
-  run the repair runs too, so they fail until then.
 
 ## Building and testing
 
