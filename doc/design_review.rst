@@ -956,3 +956,153 @@ needs a wider sum than a signed 48-bit accumulation, and the 1.3 RTL's
 accumulators are 58 bits wide. The bench cases of tests/cases/release_1v4
 were not simulated, and the holdover run of the bench and the long case were
 run only as tests/test_estimator_1v4.py runs them.
+
+8 Review of release 1.5
+=======================
+
+The release 1.5 changes were reviewed independently of their writing: the
+divide ratio and the fine-code windows (sections 4.2 and 4.3 of the
+specification), the sign convention, the prediction of the period and its
+bounds (sections 5.1 and 5.3), the single sample of CHAN_CFG (section 5.2 and
+section 5 of the interface document), the averager's restart (section 5.5),
+the memory words and the slot table (sections 6.1 and 6.2), and the wide
+pairs through each reset (section 7.2 and section 4.1 of the interface
+document). Cases were worked by hand and on the reference model at release
+1.5, the slot table was checked with ``python3 -m model.check_slots``, and the
+RTL was read where the text and the model leave an outcome open. No RTL
+simulation was run for this review.
+
+The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A slow reference whose divided period lies near 2^46 fine units.
+       Section 5.1 gives Pc as below 2^46, and section 5.3 states the bound of
+       the prediction for PN up to 2^46, but ``PN / (1 + x)`` passes 2^46
+       whenever PN is above ``2^46 (1 + x)``. PN = 2^46 - 2^30 with the word
+       at -100 ppm gives Pc = 2^46 + 5,963,733,447, so CH = Pc[46:23] is
+       0x8002C6. The multipliers are signed and the datapath feeds
+       ``period[46:23]`` unchanged (operand MB_PERIOD_HIGH), so m x CH is
+       taken as m x (-8,387,898). For m = 1 Ep is then 2^47 from the edge,
+       and an edge exactly on time gives e = -2^23 in every tracking update.
+       The model takes CH unsigned and predicts the edge right, so no bench
+       run can show the fault, and ``test_edge_keeps_the_fraction_of_m_periods``
+       runs PN = 2^46 - 1 only with a positive word. The interface document
+       sets no limit on PN, and a 1 Hz reference at a ratio above 8,246 has a
+       divided period above 2^46 fine units. PH = PN[46:23] fails in the same
+       way for PN of 2^46 and above.
+     - moderate
+     - Open. Proposed: limit PN to below 2^46 - 2^37 in the interface
+       document, section 4.1 (a divided period under 8,230 s), which keeps Pc
+       below 2^46 for every fw16 because the series falls short of
+       ``PN / (1 + x)``. The model takes CH and PH as the signed operands that
+       the multipliers see, and a case at PN = 2^46 - 2^30 and -100 ppm fails
+       on a model or RTL that lets Pc pass 2^46.
+     - Open
+   * - V2
+     - A channel disabled and enabled again between two samples of its
+       CHAN_CFG, by writes of 0 and of the enable 100 cycles apart in the
+       middle of one frame. Section 5.2 says that a channel enters INIT
+       whenever its enable rises, and the sequencer latches every rise in
+       ``init_request``, so the RTL's next slot starts INIT and the channel
+       sends nothing for two updates. The model compares only the enables of
+       two successive slot samples, finds 1 in both and sends a tracking
+       word in each of those updates (channel 0 on in0 at 20 cycles, eight
+       channels, the writes accepted in cycles 15,678 and 15,778 between the
+       slot samples of cycles 15,378 and 16,402). The interface document,
+       section 5, gives no outcome for a fall and a rise between two samples,
+       and no bench run holds one, since repair_enable disables its channels
+       a frame before it enables them. A pulse of ``cfg_rst_n`` followed by an
+       enable within one frame meets the same difference.
+     - moderate
+     - Open. Proposed: the interface document, section 5, states that a
+       fall and a rise of the enable between two samples start INIT at the
+       next sample, as the RTL does. The model's engine takes every change of
+       CHAN_CFG bit 0 between samples, and repair_enable gains a channel that
+       is disabled and enabled again within one frame.
+     - Open
+   * - V3
+     - Section 5.3 gives the largest x' - x over all 2^24 values of fw16 as
+       0.066 x 2^-32, at PN = 384 and the ends of the range. Computed exactly
+       from ``corrected_period_1v5``, PN = 384 reaches 0.0677 x 2^-32 at fw16
+       = 8,384,513, and the largest offset for PN from 384 to 520 is
+       0.0688 x 2^-32 at PN = 392 and fw16 = 8,384,515. The peak lies where
+       the x^4 term meets the largest floors, 4,092 codes short of the end of
+       the range, where PN = 384 gives 0.0587. The figure 0.066 is that of
+       PN = 1,310,720 and of PN near 2^46. The bound of 0.07 x 2^-32 holds,
+       since the three terms sum to at most 0.0692, but the stated figure is
+       wrong, and ``test_prediction_bound_is_reached_at_the_ends_of_fw16``
+       checks only that PN = 384 passes 0.06.
+     - moderate
+     - Open. Proposed: section 5.3 gives the largest offset as
+       0.069 x 2^-32, near PN = 392 and fw16 = 8,384,515, and 0.066 at the
+       long periods. The test sweeps PN from 384 to 520 and checks that
+       figure.
+     - Open
+   * - V4
+     - The merge of the prediction change left section 5.6 of the
+       specification broken. The table of the four release 1.5 runs stands
+       ahead of the paragraphs that introduce the release 1.5 cases, a line
+       of equals signs follows the phase detector's paragraph, and the
+       paragraph that introduces the runs ends in the header of an empty
+       table, so docutils reports two malformed tables there. The phase
+       detector's paragraph also describes the testbench of release 1.4: a
+       FINE_SPLIT of 32 by default and code offsets of +-0.5 ns, where
+       ``make bench-phase-detector`` runs FINE_SPLIT 9 and offsets of
+       +-1.0 ns. Under release 1.5's meaning a FINE_SPLIT of 32 puts codes 0
+       to 31 on the falling sampler, and with the code aligned to the sys_clk
+       edge and a toggle delay of 1.6 ns codes 18 to 31 and 50 to 63 are then
+       stamped a cycle off, so a run made as the text says fails.
+     - minor
+     - Open. Proposed: restore the order of the release 1.5 text and its run
+       table, remove the stray line, and give the testbench's FINE_SPLIT of 9
+       and offsets of +-1.0 ns.
+     - Open
+   * - V5
+     - Section 6.2 says that a staged wide write is applied to ``u_gains`` in
+       window cycles 250 and 251 and that every other ``u_gains`` cycle of
+       the window is free for AXI. The interface document, section 4.1, and
+       the sequencer's grant (the low word in cycle 250 or 251, the high word
+       in 251 or 252) move the pair to cycles 251 and 252 when an AXI access
+       takes cycle 250, so cycle 252 is then not free. A testbench written
+       from section 6.2 expects an AXI access in window cycle 252 to be
+       granted after one in cycle 250.
+     - minor
+     - Open. Proposed: section 6.2 gives the rule once, with cycles 250 and
+       251, or 251 and 252 where an AXI access takes cycle 250.
+     - Open
+
+The other parts were worked through and found to hold. The margins of
+section 4.3 were recomputed (toggle arrivals of 0.00 to 2.65, 1.05 to 6.40
+and 4.80 to 9.10 ns, at least 1.05 ns from every sampler edge), and a cycle
+model of the detector's sampler choice, taken from the RTL, stamps every code
+right at toggle delays of 0 and 1.6 ns for every FINE_SPLIT from 0 to 18 with
+the code aligned to the pin edge. A change between any two of those settings,
+taking effect in any cycle from k - 1 to k + 5 of an edge in flight, neither
+loses nor repeats that edge, and the RTL takes a value above 32 as 32. The
+RTL's ratio register loads only while its input is disabled, so a write of
+REF_RATIO just after an enable or just after a release of ``rst_n`` leaves
+the divider at its old ratio until the next enable. For the
+prediction, the splits of W and F, the three terms of ``x' - x`` (0.063,
+0.004 and 0.003 x 2^-32), the settled bound of -0.07 to 1.004 x 2^-32 and the
+window terms of the bound table (-0.20 to 1.14, -0.28 to 1.21 and -2.70 to
+3.64) were recomputed, and X2 and B stay below 2^23 at fw16 = -2^23. E near
+its wrap with a fraction, m up to 65,535, a build-out in mid-track (fine_E
+cleared), INIT (both written as 0) and a prediction-only update (fine_E kept)
+give the results that section 5.3 states. Every AVG_LOG from 0 to 7, changed
+to every other value at every count of a running interval, leaves each sample
+the mean of the 2^AVG_LOG words of its own interval, and the RTL's restart
+compare matches the model's. ``python3 -m model.check_slots`` passes the
+release 1.5 table with 54 products, 88 accumulations, 26 rows that keep the
+running sum and a chain of 67 cycles, and the latencies of the tracking
+update's chain sum to the 36 cycles of section 6.2. The wide pairs were traced
+in the RTL through each row of the reset table of the interface document,
+section 4.1, and through ``rst_n`` between the two words of a pair.
