@@ -287,7 +287,7 @@ README and in section 5.4 of the plan.
        test.
    * - R4
      - g is floored, so in a holdover from the averager a word one FW unit
-       above f gives g = -1 in every update: |p| >>> 16 rises by one per
+       above f gives g = -1 in every update: ``|p| >>> 16`` rises by one per
        update and the alarm rises at update 1,001 with PLIM = 1,000, while
        the true error is 0.015 units.
      - minor
@@ -295,7 +295,7 @@ README and in section 5.4 of the plan.
        difference as the covariance terms are.
      - Not covered.
    * - R5
-     - A2 = A^2 / 2^16 fits its signed 24-bit field only for |A| up to
+     - A2 = A^2 / 2^16 fits its signed 24-bit field only for ``|A|`` up to
        741,455; A = 2^20 stores A2 = 0.
      - minor
      - doc/interface.rst gives the range of A for which A2 holds A^2 / 2^16,

@@ -36,19 +36,21 @@ write_state $report "func, routed"
 
 # Long tap wires route faster than the clock-tree stage estimates them, so
 # some SRAM clocks came 0.2 to 0.3 ns earlier than their aim (run 021). On
-# extracted wires each tap chain whose sink is off its slow offset by more
-# than the tolerance takes its clock from the nearby tree net that brings it
-# closest; both tree nets are routed again below.
+# extracted wires each tap chain whose sink is late by more than the
+# tolerance takes its clock from the nearby tree net that brings it closest;
+# both tree nets are routed again below. An early sink keeps its net and
+# takes trims, whose delay is known, since a move's prediction leaves out
+# the new wire: the divider, moved in both repair rounds, ended 0.157 ns
+# early where one trim would have brought it within 0.01 ns (run 054).
 source flow/schedule.tcl
 set schedule [read_schedule $skew_schedule]
 set tap_tolerance 0.060
 set tap_reach     300.0   ;# um from the chain's head to a new tree net
 
-# A chain that stays early by more than the tolerance on every tree net in
-# reach takes delay buffers ahead of its head, at least one, since an early
-# sink eats into the 1.0 ns bound and a late one only into the routed
-# tolerance. Routed wires left the divider 0.070 ns and history 2 0.109 ns
-# early with no closer net (run 035).
+# An early chain takes delay buffers ahead of its head, at least one, since
+# an early sink eats into the 1.0 ns bound and a late one only into the
+# routed tolerance. Routed wires left the divider 0.070 ns and history 2
+# 0.109 ns early with no closer net (run 035).
 set tap_trim_buffer sg13g2_buf_2
 set tap_trim_delay  0.155   ;# ns a trim on routed wires at the slow corner (run 035)
 set tap_trims       3
@@ -144,7 +146,11 @@ foreach row $schedule {
         set best ""
         set best_error [expr {abs($error)}]
         set remaining  $error
-        foreach net [$block getNets] {
+        set candidates {}
+        if {$error > 0} {
+            set candidates [$block getNets]
+        }
+        foreach net $candidates {
             if {[$net getSigType] ne "CLOCK" || $net eq $tree_net || [string match *_tap* [$net getName]] ||
                 ![dict exists $own_tree $net]} {
                 continue
