@@ -186,7 +186,8 @@ k    name       contents
 0    KP         [23:0] proportional gain, signed
 1    KI         [23:0] integral gain, signed
 2, 3 PN         nominal divided period, fine units: word 2 bits 31:0, word 3
-                bits 47:32 in [15:0] (wide pair)
+                bits 47:32 in [15:0] (wide pair); below 2^46 - 2^37
+                (8,230 s at 133 MHz)
 4, 5 FWLIM      frequency word limit (wide pair)
 6, 7 ILIM       integrator limit (wide pair)
 8    A          [23:0] converts D / 2^16, the frequency of the reference

@@ -189,7 +189,8 @@ value       width    unit and meaning
 =========== ======== ========================================================
 ts, E       48       fine units (T/64), modulo 2^48
 fine_E      32       fraction of E, 2^-32 fine units, unsigned
-PN, Pc      48       divided period in fine units, unsigned, below 2^46
+PN, Pc      48       divided period in fine units, unsigned; PN below
+                     2^46 - 2^37, so that Pc stays below 2^46 at every word
 fine_Pc     32       fraction of Pc, 2^-32 fine units, unsigned
 e           24       phase error ``Ep - ts`` in fine units from the whole
                      part of Ep, saturated
@@ -344,16 +345,17 @@ units) give, to first order,
 
 with ``-(1 - x) < g < 1`` and ``0 <= r < 2^-32``. Over the range of fw16
 (``|x| < 2^-9``) and for PN from 384 fine units, the shortest divided period
-that the frequency monitor accepts (section 5.7), up to 2^46, the three
+that the frequency monitor accepts (section 5.7), up to 2^46 - 2^37, the three
 terms contribute at most 0.063, 0.004 and 0.003 x 2^-32, so
 
 .. code-block:: text
 
    -0.004 x 2^-32  <  x' - x  <  0.07 x 2^-32
 
-The largest offset over all 2^24 values of fw16 is 0.066 x 2^-32, at
-PN = 384 and the ends of the range (``test_prediction_follows_the_period_over_fw16``
-checks every value at four PN).
+Over all 2^24 values of fw16 the largest offset is 0.068 x 2^-32 at
+PN = 384 (fw16 = 8,384,513) and 0.069 x 2^-32 at PN = 392, the largest for
+PN from 384 to 520 (``test_prediction_follows_the_period_over_fw16`` checks
+every value at four PN).
 
 In LOCK the loop settles where the mean of Pc over the edges equals the
 measured period ``PN / (1 + y)``, so the mean of x' is y. The 16 bits of FW
@@ -1102,6 +1104,23 @@ two pairs of channels, while they track and in HOLD, and writes A2 with values
 that do not match A, and every update must match the model, in which A2 is
 formed from the update's own A.
 
+The bench cases of release 1.5 (tests/cases/release_1v5, written by
+``python3 -m model.gen_cases --release 1.5``) have the runs of release 1.4.
+A reference that a run sets y ppm off nominal runs y ppm fast, with its
+period divided by (1 + y) where the cases of releases 1.0 to 1.4 multiply
+it, so every run but finecode has new stimulus. The words of every run move
+with the sign and the prediction of section 5.3.
+
+Release 1.5 adds four runs, all in sign-off's extra bench list, and the
+testbench judges each of them by checks of its own as well as against the
+expected data. Those checks follow from the rules of this specification and
+hold whatever the model says. A channel whose words follow a write issued in
+one exact cycle is loose: the model is given that write a few cycles away,
+where its outcome is certain, so the channel's words are left out of the
+comparison and judged by the checks alone. The runs are given in the
+following table.
+
+============== ================================= ==============================
 run            stimulus                          check of the testbench
 ============== ================================= ==============================
 repair_sign    channel 0 tracks in0, 20 ppm      the last word lies between
@@ -1145,26 +1164,9 @@ samplers a set delay after the reference edge, and the code is offset from
 the block's sys_clk edge. The testbench fails when two successive timestamps
 differ from the period by 32 fine units or more, or when a code is never
 stamped. It runs a toggle delay of 0.2 ns with codes 0.3 ns late, and the
-four corners of a toggle delay of 0 to 1.6 ns and an offset of +-0.5 ns,
-with the FINE_SPLIT of its SPLIT setting (32 by default).
-=======
-The bench cases of release 1.5 (tests/cases/release_1v5, written by
-``python3 -m model.gen_cases --release 1.5``) have the runs of release 1.4.
-A reference that a run sets y ppm off nominal runs y ppm fast, with its
-period divided by (1 + y) where the cases of releases 1.0 to 1.4 multiply
-it, so every run but finecode has new stimulus. The words of every run move
-with the sign and the prediction of section 5.3.
+four corners of a toggle delay of 0 to 1.6 ns and an offset of +-1.0 ns,
+with the FINE_SPLIT of its SPLIT setting (9 by default).
 
-Release 1.5 adds four runs, all in sign-off's extra bench list, and the
-testbench judges each of them by checks of its own as well as against the
-expected data. Those checks follow from the rules of this specification and
-hold whatever the model says. A channel whose words follow a write issued in
-one exact cycle is loose: the model is given that write a few cycles away,
-where its outcome is certain, so the channel's words are left out of the
-comparison and judged by the checks alone. The runs are given in the
-following table.
-
-============== ================================= =======================
 No bench run saturates f with its fine word, and none moved for it. The
 innovation v saturates at 2^39 FW units, and within a step K1 sums to at
 most ``ln(2^47)``, about 33, over the corrections, so f moves by less than
@@ -1443,8 +1445,9 @@ In the monitor window, turn n reads the monitor settings of input n from
 cycles 1 and 2, and writes them back in turn cycles 14 and 15. The
 ``u_monitor`` reads start one cycle into the turn because the port is driven
 by registers and the window start is known only in its first cycle. A staged wide
-write is applied to ``u_gains`` in window cycles 250 and 251. Every other
-``u_gains`` cycle of the window is free for AXI.
+write is applied to ``u_gains`` in two adjacent window cycles, 250 and 251,
+or 251 and 252 where an AXI access takes cycle 250. Every other ``u_gains``
+cycle of the window is free for AXI.
 
 6.3 Configuration access
 ------------------------
