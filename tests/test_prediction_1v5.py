@@ -2,6 +2,7 @@
 # test_prediction_1v5.py - release 1.5 period prediction and averager
 # ============================================================================
 
+import importlib.util
 import os
 import subprocess
 import sys
@@ -62,13 +63,19 @@ def predicted_periods(PN, fw16):
     return word + (fine >> 32), fine & arith.MASK32
 
 
-def prediction_offsets(PN):
-    """x' - x in 2^-32 units for every fw16, where PN / (1 + x') is Pc."""
-    fw16 = np.arange(-(1 << 23), 1 << 23, dtype=np.int64)
-    word, fine = predicted_periods(PN, fw16)
-    for value in (-(1 << 23), -1, 0, 1, 5000000, 8375029, (1 << 23) - 1):
-        index = value + (1 << 23)
-        assert (word[index], fine[index]) == arith.corrected_period_1v5(PN, value << 16)
+def prediction_offsets(PN, fw16=None, prediction=None):
+    """x' - x in 2^-32 units for each fw16 (every value by default), where
+    PN / (1 + x') is Pc. A function given as prediction stands in for
+    predicted_periods and is not compared with the model."""
+    if fw16 is None:
+        fw16 = np.arange(-(1 << 23), 1 << 23, dtype=np.int64)
+    if prediction is None:
+        word, fine = predicted_periods(PN, fw16)
+        for value in (-(1 << 23), -1, 0, 1, 5000000, 8375029, 8384515, (1 << 23) - 1):
+            for index in np.flatnonzero(fw16 == value):
+                assert (word[index], fine[index]) == arith.corrected_period_1v5(PN, value << 16)
+    else:
+        word, fine = prediction(PN, fw16)
     scale = np.longdouble(2) ** 32
     periods = word.astype(np.longdouble) + fine.astype(np.longdouble) / scale
     offsets = np.longdouble(PN) / periods - 1
@@ -86,6 +93,37 @@ def test_prediction_bound_is_reached_at_the_ends_of_fw16():
     # x^4 (1 + x) reaches 0.063 x 2^-32 at |x| = 2^-9
     offsets = prediction_offsets(384)
     assert offsets.max() > 0.06
+
+
+PREDICTION_WITHOUT_CUBE = os.path.join(ROOT, "tests", "cases", "prediction_1v5_without_cube.py")
+FAULT_CUBE = ("without the x^3 term the prediction is PN (1 - x + x^2), whose offset "
+              "reaches x^3, some 32 x 2^-32, at the ends of fw16")
+
+
+def load_prediction(path):
+    spec = importlib.util.spec_from_file_location(os.path.basename(path)[:-3], path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module.predicted_periods
+
+
+@pytest.mark.parametrize("prediction", [
+    pytest.param(None, id="release_1v5"),
+    pytest.param(PREDICTION_WITHOUT_CUBE, id="without_cube",
+                 marks=pytest.mark.xfail(strict=True, reason=FAULT_CUBE))])
+def test_largest_offset_of_the_short_periods(prediction):
+    """The largest x' - x for PN from 384 to 520 lies between 0.068 and
+    0.07 x 2^-32 (0.0688 at PN = 392, fw16 = 8,384,515).
+
+    Only fw16 within 8,608 codes of either end of its range is swept, from
+    8,380,000 up and from -2^23 to -8,380,001, which holds the peak at every
+    PN and keeps the run short. The whole range is swept at four PN above."""
+    if prediction is not None:
+        prediction = load_prediction(prediction)
+    top = np.arange(8380000, 1 << 23, dtype=np.int64)
+    fw16 = np.concatenate((-top - 1, top))
+    largest = max(prediction_offsets(PN, fw16, prediction).max() for PN in range(384, 521))
+    assert 0.068 <= largest <= 0.07
 
 
 @pytest.mark.parametrize("release", releases(FAULT_SIGN))
@@ -114,6 +152,33 @@ def test_build_out_clears_the_fraction_of_the_edge():
     kind, _ = arith.channel_update(state, gains, 0, (5000, 1), False, RELEASE_1V5)
     assert kind == arith.UPDATE_BUILDOUT
     assert (state.E, state.fine_E) == (5000, 0)
+
+
+# ----------------------------------------------------------------------------
+# Prediction at the longest periods
+# ----------------------------------------------------------------------------
+
+# PN stays below 2^46 - 2^37, so Pc stays below 2^46 and the high operand
+# CH = Pc[46:23] stays positive in the signed multiplier. Pc is largest at the
+# lowest fw16.
+PN_LIMIT = (1 << 46) - (1 << 37)
+MINUS_100_PPM = round(-100e-6 * 2 ** 32)
+FAULT_LONG_PERIOD = ("PN = 2^46 - 2^30 lies above the limit, and at -100 ppm Pc is "
+                     "2^46 + 5,963,733,447, so CH is 0x8002C6, negative to the multiplier")
+
+
+@pytest.mark.parametrize("PN, fw16", [
+    *[(PN, fw16) for PN in (PN_LIMIT - 1, PN_LIMIT - 2, PN_LIMIT - (1 << 20))
+      for fw16 in (-(1 << 23), -(1 << 23) + 1, -(1 << 23) + 1000)],
+    (PN_LIMIT - 1, MINUS_100_PPM),
+    (PN_LIMIT - 1, (1 << 23) - 1),
+    pytest.param((1 << 46) - (1 << 30), MINUS_100_PPM, id="above_the_limit",
+                 marks=pytest.mark.xfail(strict=True, reason=FAULT_LONG_PERIOD))])
+def test_period_stays_below_2_46_up_to_the_limit_of_PN(PN, fw16):
+    Pc, _ = arith.corrected_period_1v5(PN, fw16 << 16)
+    CH = arith.signed(arith.field_bits(Pc, 46, 23), 24)
+    assert CH >= 0
+    assert Pc < 1 << 46
 
 
 # ----------------------------------------------------------------------------
