@@ -86,6 +86,7 @@ class ChannelSlot:
     state: arith.ChannelState = field(default_factory=arith.ChannelState)
     previous_enable: bool = False
     init_updates: int = 0
+    sample: int = 0
 
 
 @dataclass
@@ -374,6 +375,14 @@ class Engine:
             slot.init_updates = 0
             return None
 
+        # From 1.5 an enable that falls and rises between two samples asks
+        # for INIT, as any rise does, and restarts one already running.
+        if self.release == arith.RELEASE_1V5 and slot.previous_enable \
+                and self.enable_cleared(channel, slot.sample, cycle, what):
+            slot.previous_enable = False
+            slot.init_updates = 0
+        slot.sample = cycle
+
         held = self.estimator_writes_held(cycle, state)
         if not slot.previous_enable or slot.init_updates:
             # INIT writes the initial words and sends nothing
@@ -438,6 +447,32 @@ class Engine:
         for name, value in held.items():
             setattr(state, name, value)
         return update
+
+    def enable_cleared(self, channel, after, cycle, what):
+        """True when CHAN_CFG bit 0 is 0 in some cycle between the samples at
+        AFTER and CYCLE, both of which find it set."""
+        register = self.bus.registers[ADDR_CHAN + 16 * channel]
+        cleared = None
+        unsure = None
+        for low, high, value in register.changes:
+            if high <= after:
+                continue
+            if low > cycle:
+                break
+            if not value & 1:
+                if cleared is None:
+                    cleared = high
+            elif cleared is not None:
+                # the rise may land in the cycle of the fall
+                if low <= cleared:
+                    unsure = (cleared, high)
+                else:
+                    return True
+                cleared = None
+        if unsure is not None:
+            raise AmbiguousStimulus("%s: CHAN_CFG[%d] falls and rises within [%d, %d]"
+                                    % (what, channel, *unsure))
+        return False
 
     def note_snapshot(self, taken, cycle):
         _, _, position, following = taken

@@ -229,6 +229,26 @@ def test_first_output_is_nominal_after_init():
     assert {update.kind for update in result.updates[1:]} == {"track"}
 
 
+FAULT_SAMPLED_ENABLE = ("up to release 1.4 the model compares the enables of two successive "
+                        "samples alone, finds both set and tracks on")
+
+
+@pytest.mark.parametrize("release", [
+    pytest.param(arith.RELEASE_1V4, marks=pytest.mark.xfail(strict=True, reason=FAULT_SAMPLED_ENABLE)),
+    arith.RELEASE_1V5])
+def test_enable_cleared_between_samples_starts_init(release):
+    run = one_channel_run()
+    frame = run.frame_of(run.cursor) + 4
+    run.write(bus.ADDR_CHAN, 0, at=run.slot(frame, 0, 300), note="CHAN_CFG[0] off")
+    enable = run.write(bus.ADDR_CHAN, chan_cfg(primary=0), at=run.slot(frame, 0, 400),
+                       note="CHAN_CFG[0] on")
+    run.end(frame + 6)
+    result = Engine(run.scenario, release).run()
+    later = [update for update in result.updates if update.cycle > enable.cycle]
+    assert later[0].kind == "buildout" and later[0].word == 0
+    assert later[0].cycle - 96 == run.slot(frame + 3, 0)
+
+
 @pytest.mark.parametrize("release", arith.RELEASES)
 def test_committed_cases_match_generator(tmp_path, release):
     runs = gen_cases.runs_of(release)
