@@ -103,6 +103,12 @@ ENABLE_OFFSETS = (-9, -7, -5, -3, -1, 1, 3)
 RATIO_INPUT = 3
 RATIO_PERIOD = 1000
 
+# Channel 3 is disabled and enabled again between two samples of its
+# CHAN_CFG, by writes issued this many cycles after its slot starts
+REENABLE_CHANNEL = 3
+REENABLE_OFF = 300
+REENABLE_ON = 400
+
 
 def run_repair_enable(release):
     run = Run("repair_enable", """\
@@ -111,8 +117,10 @@ Channels 0 to 2 and 4 to 7 track in0 (20 cycles) and are disabled; two
 frames later each is enabled by a write issued a few cycles around the first
 cycle of its own slot. The first word of every channel after its enable must
 be 0. Channel 3 tracks in3 (1000 cycles, ratio 1) with PN its exact period,
-KP = 1 and KI = 0, so its word is its phase error and stays 0. in3 is
-disabled and enabled, and REF_RATIO[3] is written 2 right after the enable,
+KP = 1 and KI = 0, so its word is its phase error and stays 0. Channel 3 is
+disabled and enabled again 100 cycles apart in the middle of one frame,
+between two samples of its CHAN_CFG, so its next slot starts INIT and it
+sends nothing for two updates, then 0. in3 is disabled and enabled, and REF_RATIO[3] is written 2 right after the enable,
 which must leave in3 at ratio 1 until its next enable. Last, REF_RATIO[3]
 is written 1, rst_n is pulsed, which takes that ratio, and REF_RATIO[3] is
 written 2 right after the release, which must leave in3 at ratio 1.""")
@@ -140,6 +148,18 @@ written 2 right after the release, which must leave in3 at ratio 1.""")
                        at=run.slot(frame + 2, channel, -40),
                        note="CHAN_CFG[%d] on, issued in slot cycle %d" % (channel, offset))
         op.stim_cycle = run.slot(frame + 2, channel, offset)
+
+    # channel 3 off and on within one frame
+    frame += 8
+    tracking = chan_cfg(primary=RATIO_INPUT)
+    run.write(bus.ADDR_CHAN + 16 * REENABLE_CHANNEL, 0,
+              at=run.slot(frame, REENABLE_CHANNEL, REENABLE_OFF),
+              note="CHAN_CFG[%d] off after its slot start" % REENABLE_CHANNEL)
+    run.write(bus.ADDR_CHAN + 16 * REENABLE_CHANNEL, tracking,
+              at=run.slot(frame, REENABLE_CHANNEL, REENABLE_ON),
+              note="CHAN_CFG[%d] on before its next slot start" % REENABLE_CHANNEL)
+    if run.cursor >= run.slot(frame + 1, REENABLE_CHANNEL, -40):
+        raise ValueError("CHAN_CFG[%d] is enabled after its next slot start" % REENABLE_CHANNEL)
 
     # in3 off and on, then its ratio
     frame += 8
