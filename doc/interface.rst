@@ -332,6 +332,9 @@ running channel                   in slot cycles 0 to 15; a change takes
                                   after it is written, and an enable that
                                   has risen by that sample starts INIT in
                                   the same slot
+fall and rise of a channel's      INIT starts at the next sample, as for any
+enable between two samples        rise, also where ``cfg_rst_n`` clears the
+                                  enable
 48-bit value written as two       staged, applied whole in the monitor
 words                             window; a second wide write waits while
                                   the first is pending

@@ -1141,10 +1141,12 @@ repair_enable  channels 0 to 2 and 4 to 7 on in0 the first word after each
                cycle 0; channel 3 tracks in3
                (1,000 cycles, ratio 1) with PN
                its period, KP = 1 and KI = 0,
-               and REF_RATIO[3] is written 2
-               right after in3 is enabled again
-               and right after a release of
-               rst_n
+               is disabled and enabled again
+               100 cycles apart between two
+               slot samples, and REF_RATIO[3]
+               is written 2 right after in3 is
+               enabled again and right after a
+               release of rst_n
 repair_pairs   channels 0 to 3 track in0 (30     every word of channels 0 to 3
                cycles) with PN its period, KP =  is 0 or a saturated phase
                1 and KI = 0; PN is written P + 5 error of either sign (loose);
