@@ -120,10 +120,11 @@ be 0. Channel 3 tracks in3 (1000 cycles, ratio 1) with PN its exact period,
 KP = 1 and KI = 0, so its word is its phase error and stays 0. Channel 3 is
 disabled and enabled again 100 cycles apart in the middle of one frame,
 between two samples of its CHAN_CFG, so its next slot starts INIT and it
-sends nothing for two updates, then 0. in3 is disabled and enabled, and REF_RATIO[3] is written 2 right after the enable,
-which must leave in3 at ratio 1 until its next enable. Last, REF_RATIO[3]
-is written 1, rst_n is pulsed, which takes that ratio, and REF_RATIO[3] is
-written 2 right after the release, which must leave in3 at ratio 1.""")
+sends nothing for two updates, then 0. in3 is disabled and enabled, and
+REF_RATIO[3] is written 2 right after the enable, which must leave in3 at
+ratio 1 until its next enable. Last, REF_RATIO[3] is written 1, rst_n is
+pulsed, which takes that ratio, and REF_RATIO[3] is written 2 right after
+the release, which must leave in3 at ratio 1.""")
     period = 20 * 64
     pn3 = RATIO_PERIOD * 64
     gains = {channel: default_gains(period, KP=1 << 20, KI=1 << 12)
