@@ -17,7 +17,9 @@ reviewed in the same way, by a reviewer who had only the requirements and
 the 1.1 specification, and its findings are in section 4. The release 1.2
 estimator was reviewed against its specification and reference model, and its
 findings are in section 5. The power plan of release 1.3 was reviewed by a
-reviewer who had not written it, and its findings are in section 6. The "Covered by" column names the bench run,
+reviewer who had not written it, and its findings are in section 6. The
+release 1.4 estimator and the changes of release 1.5 were reviewed in the
+same way, and their findings are in sections 7 and 8. The "Covered by" column names the bench run,
 script or sign-off item that shows each case; a row whose coverage does not
 exist yet says so.
 
@@ -1000,13 +1002,15 @@ The findings are given in the following table.
        divided period above 2^46 fine units. PH = PN[46:23] fails in the same
        way for PN of 2^46 and above.
      - moderate
-     - Open. Proposed: limit PN to below 2^46 - 2^37 in the interface
-       document, section 4.1 (a divided period under 8,230 s), which keeps Pc
-       below 2^46 for every fw16 because the series falls short of
-       ``PN / (1 + x)``. The model takes CH and PH as the signed operands that
-       the multipliers see, and a case at PN = 2^46 - 2^30 and -100 ppm fails
-       on a model or RTL that lets Pc pass 2^46.
-     - Open
+     - Fixed in the specification. PN must be below 2^46 - 2^37 (interface
+       document, section 4.1, a divided period under 8,230 s, and section 5.1
+       of the specification), which keeps Pc below 2^46 for every fw16, so
+       CH and PH stay non-negative as the signed multipliers take them. The
+       RTL is unchanged.
+     - ``test_period_stays_below_2_46_up_to_the_limit_of_PN`` (Pc below 2^46
+       and CH non-negative at the limit; PN = 2^46 - 2^30 at -100 ppm is its
+       strict expected failure, with CH = -8,387,898). No bench run holds a
+       period near the limit.
    * - V2
      - A channel disabled and enabled again between two samples of its
        CHAN_CFG, by writes of 0 and of the enable 100 cycles apart in the
@@ -1023,12 +1027,17 @@ The findings are given in the following table.
        a frame before it enables them. A pulse of ``cfg_rst_n`` followed by an
        enable within one frame meets the same difference.
      - moderate
-     - Open. Proposed: the interface document, section 5, states that a
-       fall and a rise of the enable between two samples start INIT at the
-       next sample, as the RTL does. The model's engine takes every change of
-       CHAN_CFG bit 0 between samples, and repair_enable gains a channel that
-       is disabled and enabled again within one frame.
-     - Open
+     - Fixed in the model and the specification. The interface document,
+       section 5, states that a fall and a rise of the enable between two
+       samples start INIT at the next sample, as the RTL does, and the
+       release 1.5 model starts INIT for an enable found cleared in any cycle
+       between two samples that both find it set.
+     - ``test_enable_cleared_between_samples_starts_init`` (strict expected
+       failure on the 1.4 model), and repair_enable, whose channel 3 is
+       disabled and enabled again within one frame. The model without the
+       change expects two tracking words there, and the bench fails on them.
+       The cfg_rst_n pulse and a rise that falls again before the sample are
+       not in a run.
    * - V3
      - Section 5.3 gives the largest x' - x over all 2^24 values of fw16 as
        0.066 x 2^-32, at PN = 384 and the ends of the range. Computed exactly
@@ -1042,11 +1051,11 @@ The findings are given in the following table.
        wrong, and ``test_prediction_bound_is_reached_at_the_ends_of_fw16``
        checks only that PN = 384 passes 0.06.
      - moderate
-     - Open. Proposed: section 5.3 gives the largest offset as
-       0.069 x 2^-32, near PN = 392 and fw16 = 8,384,515, and 0.066 at the
-       long periods. The test sweeps PN from 384 to 520 and checks that
-       figure.
-     - Open
+     - Fixed. Section 5.3 gives 0.068 x 2^-32 at PN = 384 and
+       0.069 x 2^-32 at PN = 392, the largest for PN from 384 to 520.
+     - ``test_largest_offset_of_the_short_periods`` sweeps PN from 384 to
+       520 near both ends of fw16 and finds 0.0688 x 2^-32 at PN = 392; a
+       prediction without its x^3 term is its strict expected failure.
    * - V4
      - The merge of the prediction change left section 5.6 of the
        specification broken. The table of the four release 1.5 runs stands
@@ -1062,10 +1071,10 @@ The findings are given in the following table.
        edge and a toggle delay of 1.6 ns codes 18 to 31 and 50 to 63 are then
        stamped a cycle off, so a run made as the text says fails.
      - minor
-     - Open. Proposed: restore the order of the release 1.5 text and its run
-       table, remove the stray line, and give the testbench's FINE_SPLIT of 9
-       and offsets of +-1.0 ns.
-     - Open
+     - Fixed. The release 1.5 text stands in order ahead of its run table,
+       the stray line is gone, and the paragraph gives FINE_SPLIT 9 and
+       offsets of +-1.0 ns.
+     - docutils reads the specification without an error.
    * - V5
      - Section 6.2 says that a staged wide write is applied to ``u_gains`` in
        window cycles 250 and 251 and that every other ``u_gains`` cycle of
@@ -1076,9 +1085,9 @@ The findings are given in the following table.
        from section 6.2 expects an AXI access in window cycle 252 to be
        granted after one in cycle 250.
      - minor
-     - Open. Proposed: section 6.2 gives the rule once, with cycles 250 and
-       251, or 251 and 252 where an AXI access takes cycle 250.
-     - Open
+     - Fixed. Section 6.2 gives cycles 250 and 251, or 251 and 252 where an
+       AXI access takes cycle 250.
+     - repair_pairs (pairs completed in window cycles 246 to 252).
 
 The other parts were worked through and found to hold. The margins of
 section 4.3 were recomputed (toggle arrivals of 0.00 to 2.65, 1.05 to 6.40

@@ -41,7 +41,7 @@ write_state $report "func, routed"
 # both tree nets are routed again below. An early sink keeps its net and
 # takes trims, whose delay is known, since a move's prediction leaves out
 # the new wire: the divider, moved in both repair rounds, ended 0.157 ns
-# early where one trim would have brought it within 0.01 ns (run 054).
+# early, and one trim instead left it 0.011 ns late (run 054).
 source flow/schedule.tcl
 set schedule [read_schedule $skew_schedule]
 set tap_tolerance 0.060
