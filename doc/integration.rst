@@ -96,6 +96,16 @@ holdover carries it on. Over a long holdover the words therefore differ
 from those of release 1.3 by the drift that 1.3 could not resolve, and
 from the first updates by the finer K2.
 
+Release 1.5 reads CONFIG version 3. Its ``FINE_SPLIT`` is the first code of
+the rising-edge sampler's window, reset to 9, where release 1.4 took it as
+the code from which the falling-edge sample is used, reset to 32. Software
+that wrote ``FINE_SPLIT`` for release 1.4 must leave it at its reset value
+on release 1.5 or set it from the code's measured offset (section 5.4).
+Both resets must be asserted together at power-up, and a wide pair answered
+OKAY is written through either reset alone (section 6). A write of
+``REF_RATIO`` takes effect at the next enable of its input or after
+``rst_n``.
+
 Release 1.4's layout (run 052, commit 7cf8335, sign-off ``troyes_dpll_1v4``)
 keeps the outline, pins, pin order, macros and grid of release 1.0 (frozen
 check: 0 changes), and its hand-off views passed the view check at an empty
@@ -408,15 +418,37 @@ trees to the block's insertion of section 4.2, or delay the inputs by it.
 A code that changes at the pin edge with no such balance misses the
 block's hold at every corner.
 
+5.4 Fine code alignment
+-----------------------
+
+The fine code gives the position of a reference edge in 64 steps from the
+sys_clk rising edge at the block's pin, and the block takes its coarse cycle
+from one of two samplers of the reference toggle, chosen by the code
+(Troyes-DPLL specification, section 4.3). The toggle path is timed to reach
+the samplers 0 to 1.6 ns after the reference edge, with both clock trees'
+insertion counted from the pins, and at the reset value of ``FINE_SPLIT`` (9)
+every code keeps at least 1.05 ns from its sampler's edges. The chip must
+therefore hold the interpolator's step 0 within 1.05 ns of the sys_clk
+rising edge at the block's pin, at every corner. An edge outside that
+tolerance can be stamped one sys_clk cycle (64 steps) off.
+
+The layout adds the skew of the samplers' sys_clk against the insertion to
+which the chip aligns the code. A chip that aligns the code to the mean
+arrival of section 4.2, as it does the port budgets, loses from the 1.05 ns
+the difference between that mean and the samplers' own arrival, which has
+not been measured on a layout of release 1.5. A constant offset of the code
+can be taken up by ``FINE_SPLIT``, whose every step moves the samplers'
+windows by one code (117 ps).
+
 6 Resets
 ========
 
 ``rst_n`` resets the sys_clk domain and ``cfg_rst_n`` the cfg_clk domain,
 both active low. Each is synchronized in its own domain on assertion and on
 release, and must be held low for at least four sys_clk cycles with sys_clk
-running. The first frame starts at the second rising edge of sys_clk at
-which ``rst_n`` is sampled high. What each reset does at the ports is given
-in the following table.
+running. Both must be asserted together at power-up. The first frame
+starts at the second rising edge of sys_clk at which ``rst_n`` is sampled
+high. What each reset does at the ports is given in the following table.
 
 =================== ============================================================
 event               ports
@@ -425,12 +457,16 @@ event               ports
                     access accepted before the reset is answered with SLVERR.
                     cfg_clk_o keeps running, and the configuration registers
                     (except REF_TOO_FAST, which clears) and ``u_gains`` keep
-                    their contents.
+                    their contents. A wide pair answered OKAY before the reset
+                    is written after the release.
 ``cfg_rst_n`` alone The AXI slave is idle with its ready outputs low, and
                     every channel and input is disabled. The sys_clk logic
-                    and cfg_clk_o keep running.
-both                As both of the above. cfg_clk_o stops low at the third
-                    sys_clk edge after the later assertion and restarts after
+                    and cfg_clk_o keep running, ``u_gains`` keeps its
+                    contents, and a wide pair answered OKAY before the reset
+                    is still written.
+both                As both of the above, except that a wide pair not yet
+                    written is lost. cfg_clk_o stops low at the third sys_clk
+                    edge after the later assertion and restarts after
                     release.
 input disabled      That input is not qualified, and the channels that use it
                     switch or enter holdover.
@@ -761,3 +797,6 @@ not limits of the specification. The following was not checked.
   open timer.
 * The fine-code window of the specification at the pins does not match the
   constraints (section 5.3), and the chip's timing of ``ref_fine`` is open.
+* The samplers' sys_clk skew against the mean insertion, which the fine
+  code's alignment tolerance of section 5.4 loses where the chip aligns the
+  code to that mean, was not measured on a layout of release 1.5.

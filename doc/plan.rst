@@ -79,8 +79,13 @@ reaches the sys_clk side, which is the sys_clk cycle after the REF_ENABLE
 write or after the release of the sys_clk reset with the input enabled, and
 the third edge is the first counted. The R-th
 counted edge is the first divided edge, and every R-th edge after it is
-another, where R is ``REF_RATIO[n]`` (a value of 0 acts as 1). R may change
-only while the input is disabled.
+another, where R is ``REF_RATIO[n]`` (a value of 0 acts as 1). The divider
+compares against R - 1 held in a sys_clk register, which loads only while
+the input is disabled, and so also throughout the sys_clk reset. The
+reference domain is held in reset then, and it leaves reset two ref_clk
+edges after the enable at the earliest, so it reads a static value. A
+write of ``REF_RATIO`` while the input is enabled takes effect at the next
+enable or after the sys_clk reset.
 
 ``ref_fine[6n+5:6n]`` is the interpolator's code for the rising edge of
 ``ref_clk[n]`` at which it is sampled. It gives the position of that edge
@@ -101,20 +106,50 @@ The timestamp of a divided edge that falls in cycle k with fine code f is
 Each divided edge inverts a toggle register in ``ref_clk[n]``. The toggle is
 sampled by two first-stage registers, one on the rising and one on the
 falling edge of sys_clk, each followed by its own synchronizer stage. The
-fine code chooses the sample. A code below ``FINE_SPLIT`` (default 32) uses
-the rising-edge sample, and any other code the falling-edge sample. In each
-case the chosen sampler sees the toggle at least a quarter cycle away from its
-own clock edge, so the coarse cycle k is never taken one cycle off. The
-toggle path is held to a window that keeps this true at both corners
-(section 9), and ``FINE_SPLIT`` is a register so that the split can follow
-the measured window.
+fine code chooses the sample by windows of 32 codes. With s the value of
+``FINE_SPLIT`` (a value above 32 acts as 32), the codes are used as given in
+the following table.
 
-The detector then forms the timestamp from the cycle in which the chosen
-sampler changed, and loads the timestamp and the held edge count together
-into its output registers. For every fine code these registers hold the new
-values from cycle ``k + 4`` on. A snapshot taken in cycle S therefore holds
-every divided edge with ``k <= S - 4``. A channel takes its snapshot in slot
-cycle 0, and the monitor takes its own in turn cycle 0.
+============ =================== ===============================================
+codes        sample              edge that takes the toggle
+============ =================== ===============================================
+below s      falling edge        the falling edge of cycle k, a cycle early, so
+                                 the change is taken one register later
+s to s + 31  rising edge         the rising edge that ends cycle k
+from s + 32  falling edge        the falling edge of cycle k + 1
+============ =================== ===============================================
+
+The toggle reaches the samplers 0 to 1.6 ns after the reference edge
+(section 9). The 32 codes of one window span 3.75 ns, so their toggles
+arrive over 5.35 ns of the 7.5 ns cycle, which leaves 2.15 ns to share
+between the two edges of the chosen sampler around them. The reset value
+of ``FINE_SPLIT``, 9, shares it most evenly, with the margins given in the
+following table, in ns after the sys_clk rising edge at the block's pin.
+
+============ ========= ================ =================== ==================
+codes        sampler   toggle arrival   edge before, margin edge after, margin
+============ ========= ================ =================== ==================
+0 to 8       falling   0.00 to 2.66     -3.75, 3.75         3.75, 1.09
+9 to 40      rising    1.05 to 6.41     0.00, 1.05          7.50, 1.09
+41 to 63     falling   4.80 to 9.10     3.75, 1.05          11.25, 2.15
+============ ========= ================ =================== ==================
+
+Every code thus keeps at least 1.05 ns from its sampler's edges, and the
+coarse cycle k is never taken one cycle off while the code's step 0 lies
+within 1.05 ns of the sys_clk edge at the pin, as the toggle window counts
+it. That is the alignment of the interpolator against the block's sys_clk
+that the chip must hold. The window is timed with both clock trees'
+insertion and with the samplers' setup and hold, so the layout adds one
+term, the skew of the samplers' sys_clk against the insertion to which the
+chip aligns the code. ``FINE_SPLIT`` is a register so that the windows can
+follow a measured offset of the code, each step moving them by 117 ps.
+
+Every chosen change shows in cycle ``k + 2``. The detector then forms the
+timestamp from that cycle, and loads the timestamp and the held edge count
+together into its output registers. For every fine code these registers
+hold the new values from cycle ``k + 4`` on. A snapshot taken in cycle S
+therefore holds every divided edge with ``k <= S - 4``. A channel takes
+its snapshot in slot cycle 0, and the monitor takes its own in turn cycle 0.
 
 There is no acknowledge. The held code and count are read at least three
 cycles after the edge and stay stable for one divided period, so the divided
@@ -132,8 +167,18 @@ reset of the toggle is never taken as an edge.
 5.1 Number formats
 ------------------
 
+Every frequency is an offset from nominal, positive for a faster clock. A
+reference (1 + y) times its nominal frequency has the divided period
+PN / (1 + y) and the offset y x 2^48 FW units, and a synthesizer that
+multiplies its nominal frequency by (1 + FW x 2^-48) follows the word. I, FW,
+f, D and the holdover words take this sign, and d is positive while the
+reference's frequency rises. The phase error e and the time error p are
+positive while the reference leads the output, that is for an edge that comes
+before its prediction. The words of releases 1.0 to 1.4, whose prediction
+is PN (1 + FW x 2^-48), carry the opposite sign.
+
 The following table gives the formats of the values that the datapath holds
-in release 1.4. Signed values are two's complement. ``sat(x, n)`` clamps x
+in release 1.5. Signed values are two's complement. ``sat(x, n)`` clamps x
 to the signed n-bit range, ``clamp(x, L)`` clamps x to ``[-L, +L]``, and
 ``>>>`` is an arithmetic shift right (rounding toward minus infinity). An
 update interval is the frame of section 2 (7.70 us at eight channels), and a
@@ -143,15 +188,21 @@ step is 2^15 update intervals of one channel (0.252 s at eight channels).
 value       width    unit and meaning
 =========== ======== ========================================================
 ts, E       48       fine units (T/64), modulo 2^48
-PN, Pc      48       divided period in fine units, unsigned, below 2^46
-e           24       phase error in fine units, saturated
+fine_E      32       fraction of E, 2^-32 fine units, unsigned
+PN, Pc      48       divided period in fine units, unsigned; PN below
+                     2^46 - 2^37, so that Pc stays below 2^46 at every word
+fine_Pc     32       fraction of Pc, 2^-32 fine units, unsigned
+e           24       phase error ``Ep - ts`` in fine units from the whole
+                     part of Ep, saturated
 KP, KI      24       loop gains, signed integers, FW units per fine unit
 I, FW       48       fractional frequency offset, 2^-48 per LSB (FW units)
 ILIM, FWLIM 48       positive limits of I and FW
 fw16        24       ``sat(FW >>> 16, 24)``, 2^-32 per LSB (+-1,953 ppm)
+X2, B       24       x^2 and x^2 (1 - x) of section 5.3, 2^-40 per LSB,
+                     unsigned, below 2^23
 p           48       time error of the output against the reference since
-                     the last observed edge (reference less output), FW
-                     units x update intervals, scaled by A / 2^16
+                     the last observed edge (reference phase less output
+                     phase), FW units x update intervals, scaled by A / 2^16
 D           48       ``sat(f - u, 48)``, FW units, the estimated frequency
                      less the word sent
 f           48       estimated frequency offset of the reference, FW units
@@ -245,25 +296,111 @@ with ``sat(x, 48)`` elsewhere.
 
 .. code-block:: text
 
-   # corrected period
+   # corrected period PN (1 - x + x^2 - x^3), with x = fw16 x 2^-32
+   X2   = (fw16 * fw16) >>> 24
+   B    = X2 - ((X2 * fw16) >>> 32)
    PH   = PN[46:23]                      PL = {0, PN[22:0]}
-   Pc   = PN + ((PH * fw16) >>> 9) + ((PL * fw16) >>> 32)
+   W    = PN + ((PH * B) >>> 17) + ((PL * B) >>> 40)
+            - ((PH * fw16) >>> 9) - ((PL * fw16) >>> 32)
+   F    = ((PH * B)[16:0] << 15) + (PL * B)[39:8]
+            - ((PH * fw16)[8:0] << 23) - (PL * fw16)[31:0]
+   Pc   = sat(W + (F >>> 32), 48)        fine_Pc = F[31:0]
 
    # predicted edge and phase error
    CH   = Pc[46:23]                      CL = {0, Pc[22:0]}
-   Ep   = E + ((m * CH) << 23) + (m * CL)            (modulo 2^48)
-   e    = sat(signed48(ts - Ep), 24)
+   FH   = {0, fine_Pc[31:9]}             FL = fine_Pc[8:0]
+   G    = fine_E + ((m * FH) << 9) + (m * FL)
+   Ep   = E + ((m * CH) << 23) + (m * CL) + (G >>> 32)     (modulo 2^48)
+   e    = sat(signed48(Ep - ts), 24)
 
    # PI loop filter
    I    = clamp(I + KI * e, ILIM)
    FW   = clamp(I + KP * e, FWLIM)
-   E    = Ep
+   E    = Ep                             fine_E = G[31:0]
    LASTCNT = cnt
 
-fw16 is taken from FW before this update. The gains act once per tracking
-update, that is once per reference sample, whatever m is: a reference slower
-than the update rate gives one sample per edge, and a faster one gives one
-sample per update. The user's gain calculation must use that sample rate.
+fw16 is taken from FW before this update. Pc with its fraction fine_Pc is
+the period of a reference at the offset x, ``PN / (1 + x)``, taken to the
+term in x^3. X2 is x^2 and B is x^2 (1 - x), both in 2^-40 units. W and F
+split each product of PH and PL into a high part, summed in whole fine
+units, and a low field, summed in 2^-32 fine units, so the pair differs from
+``PN (1 - x + B x 2^-40)`` only by the floor of ``(PL * B) >>> 8``. Ep with
+G is ``E + m x Pc`` exactly, and fine_E carries its fraction to the next
+update. e is taken from the whole part of Ep, that is from Ep floored,
+against a timestamp in whole fine units. A build-out loads E from the
+snapshot and clears fine_E, and INIT writes both as 0.
+
+A positive word shortens Pc, and an edge that comes early gives a positive
+e, so positive KP and KI close a negative feedback loop that settles at
+``FW = y x 2^48`` for a reference (1 + y) times nominal.
+
+Pc is the period ``PN / (1 + x')`` of an offset x' close to x. The term left
+out, ``x^4 / (1 + x)``, the floors of X2 and of ``X2 * fw16`` (each below
+one LSB of 2^-40) and the floor of ``(PL * B) >>> 8`` (below 2^-32 fine
+units) give, to first order,
+
+.. code-block:: text
+
+   x' - x = (1 + x) x^4 - (1 + x)^2 g 2^-40 + (1 + x)^2 r / PN
+
+with ``-(1 - x) < g < 1`` and ``0 <= r < 2^-32``. Over the range of fw16
+(``|x| < 2^-9``) and for PN from 384 fine units, the shortest divided period
+that the frequency monitor accepts (section 5.7), up to 2^46 - 2^37, the three
+terms contribute at most 0.063, 0.004 and 0.003 x 2^-32, so
+
+.. code-block:: text
+
+   -0.004 x 2^-32  <  x' - x  <  0.07 x 2^-32
+
+Over all 2^24 values of fw16 the largest offset is 0.068 x 2^-32 at
+PN = 384 (fw16 = 8,384,513) and 0.069 x 2^-32 at PN = 392, the largest for
+PN from 384 to 520 (``test_prediction_follows_the_period_over_fw16`` checks
+every value at four PN).
+
+In LOCK the loop settles where the mean of Pc over the edges equals the
+measured period ``PN / (1 + y)``, so the mean of x' is y. The 16 bits of FW
+below fw16 never reach the prediction and add between 0 and 2^-32 to the
+word. The settled mean word therefore lies within
+
+.. code-block:: text
+
+   -0.07 x 2^-32  <  mean(FW) x 2^-48 - y  <  1.004 x 2^-32
+
+that is within 1.07 x 2^-32 (2.5 x 10^-10) of y. A mean over a window of N
+tracking updates, each m edges after the last, also carries the window's
+phase drift. The predictions of the window sum to the change of Ep across
+it, and Ep less the true time of its edge differs from e by less than one
+fine unit, so the window's mean moves by less than
+``(|De| + 2) (1 + y)^2 / (N x m x PN)``, where De is the change of e across
+the window.
+
+The following table gives the mean word of the last N tracking updates,
+less y, in units of 2^-32, with KP = 8,388,607, KI = 81,919 and timestamps floored to
+whole fine units. The timestamp loop runs 60,000 updates of the tracking
+update alone (``test_word_settles_within_the_bound``), and the runs at eight
+channels take 3,000 edges in the reference model
+(``test_word_settles_at_the_reference_offset``).
+
+============= =========== ======== ======= ======= =========== ===========
+source        PN          m        N       y (ppm) mean - y    bound
+============= =========== ======== ======= ======= =========== ===========
+timestamps    1,310,720   1        50,000  20      0.44        -0.20, 1.14
+timestamps    1,310,720   1        50,000  1,900   0.53        -0.20, 1.14
+timestamps    1,310,720   1        50,000  -1,900  0.09        -0.20, 1.14
+timestamps    819,200     1        50,000  20      0.45        -0.28, 1.21
+timestamps    819,200     1        50,000  1,900   0.53        -0.28, 1.22
+timestamps    819,200     1        50,000  -1,900  0.10        -0.28, 1.21
+timestamps    384         170      50,000  20      0.46        -2.70, 3.64
+timestamps    384         170      50,000  -20     0.51        -2.70, 3.64
+model runs    1,310,720   1        1,000   20      0.34        -6.62, 7.56
+model runs    1,310,720   1        1,000   1,900   0.13        -6.65, 7.58
+model runs    1,310,720   1        1,000   -1,900  0.67        -6.60, 7.53
+============= =========== ======== ======= ======= =========== ===========
+
+The gains act once per tracking update, that is once per reference sample,
+whatever m is: a reference slower than the update rate gives one sample per
+edge, and a faster one gives one sample per update. The user's gain
+calculation must use that sample rate.
 
 A prediction-only update and a build-out update change nothing in this
 section except what 5.2 states, run only the estimator's prediction (with
@@ -811,6 +948,12 @@ the pointer advances modulo 128, and AVG_ACC and the count clear. The
 holdover average is ``HSUM >>> 7``. The history is written with zeros in
 INIT, so the average ramps up over the first 128 samples.
 
+AVG_LOG is read in every update and may change between updates. A tracking
+update that finds the count already at ``2^AVG_LOG`` or above, as after
+AVG_LOG is lowered, clears AVG_ACC and the count and writes no sample, so
+every sample is the average of the ``2^AVG_LOG`` words of its own interval
+(``test_every_sample_averages_its_interval``).
+
 5.6 Holdover output and alarm
 -----------------------------
 
@@ -961,6 +1104,71 @@ two pairs of channels, while they track and in HOLD, and writes A2 with values
 that do not match A, and every update must match the model, in which A2 is
 formed from the update's own A.
 
+The bench cases of release 1.5 (tests/cases/release_1v5, written by
+``python3 -m model.gen_cases --release 1.5``) have the runs of release 1.4.
+A reference that a run sets y ppm off nominal runs y ppm fast, with its
+period divided by (1 + y) where the cases of releases 1.0 to 1.4 multiply
+it, so every run but finecode has new stimulus. The words of every run move
+with the sign and the prediction of section 5.3.
+
+Release 1.5 adds four runs, all in sign-off's extra bench list, and the
+testbench judges each of them by checks of its own as well as against the
+expected data. Those checks follow from the rules of this specification and
+hold whatever the model says. A channel whose words follow a write issued in
+one exact cycle is loose: the model is given that write a few cycles away,
+where its outcome is certain, so the channel's words are left out of the
+comparison and judged by the checks alone. The runs are given in the
+following table.
+
+============== ================================= ==============================
+run            stimulus                          check of the testbench
+============== ================================= ==============================
+repair_sign    channel 0 tracks in0, 20 ppm      the last word lies between
+               fast (divided period PN / (1 +    1/8 and 2 times +20 ppm
+               20 ppm), PN two frames), for 100  (5.63 x 10^9 FW units)
+               edges with KP = 2^23 - 1 and
+               KI = 81,919
+repair_average channel 0 tracks in0 (0.93        the first holdover word lies
+               frame, 30 ppm short of PN) at     within the words that the
+               AVG_LOG 0, 7 from frame 16 and 0  channel sent before it
+               eight updates later, and holds
+               over from the averager 262
+               updates after AVG_LOG 7
+repair_enable  channels 0 to 2 and 4 to 7 on in0 the first word after each
+               are disabled and enabled again by enable is 0 (loose
+               writes accepted from 6 cycles     channels 0 to 2 and 4 to 7);
+               before to 6 cycles after slot     every word of channel 3 is 0
+               cycle 0; channel 3 tracks in3
+               (1,000 cycles, ratio 1) with PN
+               its period, KP = 1 and KI = 0,
+               is disabled and enabled again
+               100 cycles apart between two
+               slot samples, and REF_RATIO[3]
+               is written 2 right after in3 is
+               enabled again and right after a
+               release of rst_n
+repair_pairs   channels 0 to 3 track in0 (30     every word of channels 0 to 3
+               cycles) with PN its period, KP =  is 0 or a saturated phase
+               1 and KI = 0; PN is written P + 5 error of either sign (loose);
+               and 2^32 + P + 5 with the high    a gains read returns the last
+               word accepted in window cycles    acknowledged write; the first
+               246 to 252; PNOM[10] is written   word after each enable is 0
+               as a pair and cfg_rst_n alone is
+               pulsed before its window; the
+               channels are enabled after it
+               around slot cycle 0
+============== ================================= ==============================
+
+The phase detector has a testbench of its own (``make
+bench-phase-detector``). A reference at ratio 1 with a period of 12 cycles
+and 0.1 fine unit sweeps every fine code twice. The toggle reaches the
+samplers a set delay after the reference edge, and the code is offset from
+the block's sys_clk edge. The testbench fails when two successive timestamps
+differ from the period by 32 fine units or more, or when a code is never
+stamped. It runs a toggle delay of 0.2 ns with codes 0.3 ns late, and the
+four corners of a toggle delay of 0 to 1.6 ns and an offset of +-1.0 ns,
+with the FINE_SPLIT of its SPLIT setting (9 by default).
+
 No bench run saturates f with its fine word, and none moved for it. The
 innovation v saturates at 2^39 FW units, and within a step K1 sums to at
 most ``ln(2^47)``, about 33, over the corrections, so f moves by less than
@@ -1039,8 +1247,9 @@ for each pair of channels. The following table gives what each holds.
 ============== ========= ===================================================
 memory         words     contents
 ============== ========= ===================================================
-u_chan_state   16c+0..4  E and LASTCNT; I, mode, stored input; FW;
-                         AVG_ACC and count; HSUM and history pointer
+u_chan_state   16c+0..5  E and LASTCNT; I, mode, stored input; FW;
+                         AVG_ACC and count; HSUM and history pointer;
+                         fine_E in bits 31:0
 u_history[h]   0..255    samples of channel 2h (0..127) and 2h+1 (128..255)
 u_estimator    16c+0..12 p, f, d, P00, P01, P02, P11, P12, P22, the fine
                          word of f, the step count with d's fine word in
@@ -1068,13 +1277,14 @@ read either running sum as an operand, and the block hold, the saturation
 of the fine word and the phase alarm are taken from running sums. The step
 count is a counter of its own beside the accumulators.
 
-The per-cycle table of one slot of release 1.4 is model/slot_table_1v4.csv,
-and that of release 1.2 is model/slot_table.csv. Each lists the products of
-each multiplier, each accumulation with its addends and the running sum that
-its accumulator holds after it, the register that holds each result, the
-step counter, the checks, and the reads and writes of each memory. The
-reference model checks a table with ``python3 -m model.check_slots TABLE``,
-which fails a table that breaks any of these rules:
+The per-cycle table of one slot of release 1.5 is model/slot_table_1v5.csv,
+and those of releases 1.4 and 1.2 are model/slot_table_1v4.csv and
+model/slot_table.csv. Each lists the products of each multiplier, each
+accumulation with its addends and the running sum that its accumulator
+holds after it, the register that holds each result, the step counter, the
+checks, and the reads and writes of each memory. The reference model checks
+a table with ``python3 -m model.check_slots TABLE``, which fails a table that
+breaks any of these rules:
 
 * at most one product per multiplier and one access per macro in a cycle
 * at most three addends in an accumulation, and at most one product of each
@@ -1111,6 +1321,55 @@ The estimator words are read in cycles 0 to 12 in the order P11, P12, P22,
 the P11 and P12 fine words, the P22 fine word, f, P02, P01, d, fine, the
 step word, p and P00, so that each is ready for its first use.
 
+The corrected period of section 5.3 starts from fw16, which acc1 forms in
+cycle 4. fw16 x fw16 issues on mult1 in cycle 13, acc1 takes X2 into the
+period register in cycle 15, X2 x fw16 issues on mult1 in cycle 17, and acc1
+replaces X2 with B in cycle 19. The four products of Pc need both
+accumulators in the cycle they arrive, and the step, the estimator's
+prediction, the holdover word and the alarm margin keep at least one of the
+two busy in every cycle from 6 to 26. PH x B and PL x B therefore issue in
+cycle 25 and PH x fw16 and PL x fw16 in cycle 27. acc0 sums W and acc1 sums
+F in cycles 27 and 29, acc1 writes fine_Pc in cycle 29, and acc0 adds F's
+carry and writes Pc in cycle 31. The predicted edge sums G in acc1 and E's
+word in acc0, each from its own pair of products of m, and acc0 then adds
+G's carry. The tracking update then takes
+cycles that the Newton-Raphson steps leave free on acc0, acc1 and mult1, as
+given in the following table. Every row of the table but those that sum W,
+F, G and E's word keeps its accumulator's running sum.
+
+====== ========== ======================================================
+cycle  unit       operation
+====== ========== ======================================================
+25     mult0/1    PH x B and PL x B
+27     mult0/1    PH x fw16 and PL x fw16
+27     acc0/1     W from PN and the high parts, F from the low fields
+29     acc0/1     W and F take the products of fw16, fine_Pc
+31     acc0       Pc, with the carry of F
+33     mult0/1    m x FH and m x FL
+34     mult0/1    m x CH and m x CL
+35     acc1       G, fine_E when tracking
+36     acc0       E + (m x CH << 23) + m x CL
+38     acc0       Ep, with the carry of G
+40     acc1       e
+42     mult1      KI x e
+44     acc0       I
+44     mult1      KP x e
+46     acc0       FW
+48     acc0       v
+49     acc0       AVG_ACC + FW
+51     acc0       sample
+53     acc0       HSUM
+55     commit     the averager's count, AVG_ACC and the history pointer
+====== ========== ======================================================
+
+Each carry row reads the other accumulator's running sum, which no row may
+replace in between. G is therefore summed in cycle 35, after the
+Newton-Raphson seed Y0 has taken acc1 in cycle 34, and E's word, whose
+products cannot arrive in the same cycle as G's, in cycle 36.
+
+The commit follows the sum of HSUM by two cycles, since it takes priority
+over that register's write.
+
 Registers that take other values later in the slot hold partial results
 meanwhile, as given in the following table. low11, low12, low22, hold11 and
 hold22 are new in release 1.4.
@@ -1118,10 +1377,11 @@ hold22 are new in release 1.4.
 ============= ======================================== ================
 register      partial result                           later value
 ============= ======================================== ================
-split_operand D = sat(f - FW, 48), cycle 10            v, cycle 31
-period        Z01A, part of P01', cycle 11             Pc, cycle 15
+split_operand D = sat(f - FW, 48), cycle 10            v, cycle 48
+period        Z01A, part of P01', cycle 11, then X2    Pc, cycle 31
+              and B, cycles 15 and 19
 cov01         Z01, part of P01', cycle 14              P01', cycle 18
-new_sample    Y00A and Y00, parts of P00', cycles 12   SAMPLE, cycle 35
+new_sample    Y00A and Y00, parts of P00', cycles 12   SAMPLE, cycle 51
               and 14
 norm_value    X12 before and after its carry, cycles   S, cycle 28
               11 and 20
@@ -1141,34 +1401,42 @@ tracking updates), so one table serves every kind of update, and each write
 row lists every source of its word. The longest chain, from the read of P11
 through the step's sums and the carry of X11, the block hold, P11', S, the
 three Newton-Raphson steps, K2 and the three sums of P22 to the write of
-P22's fine word, takes 67 cycles. The following table gives the figures that
-``python3 -m model.check_slots model/slot_table_1v4.csv`` reports, with
-release 1.2's beside them.
+P22's fine word, takes 67 cycles in releases 1.4 and 1.5. In release 1.5
+the chain of the tracking update, from the read of FW through Pc, Ep and e
+to the new FW, takes 36 cycles, and the new FW is usable from cycle 48. The
+following table gives the figures that ``python3 -m model.check_slots`` reports on the
+table of each release.
 
-==================== ================================ =======================
-item                 release 1.4                      release 1.2
-==================== ================================ =======================
-products             48 (mult0 27, mult1 21)          37 (20, 17)
-accumulations        80 (acc0 42, acc1 38)            52 (23, 29)
-rows that keep the   15                               4
+==================== ============================== ================ ==================
+item                 release 1.5                    release 1.4      release 1.2
+==================== ============================== ================ ==================
+products             54 (mult0 29, mult1 25)        48 (27, 21)      37 (20, 17)
+accumulations        88 (acc0 46, acc1 42)          80 (42, 38)      52 (23, 29)
+rows that keep the   26                             15               4
 running sum
-longest chain        67 cycles, 9 steps of 8          59 cycles, 8 steps
-u_gains reads        slot cycles 0 to 6 and 8 to 15   cycles 0 to 15
-u_chan_state         5 reads at the start, 5 writes   the same
-                     at the end
-u_estimator          13 reads (0 to 12), 13 writes    11 reads, 11 writes
-                     (83 to 95)                       (85 to 95)
-u_history[c/2]       1 read and 1 write when a        the same
+longest chain        67 cycles, 9 steps of 8        the same         59 cycles, 8 steps
+u_gains reads        slot cycles 0 to 6 and 8 to 15 the same         cycles 0 to 15
+u_chan_state         6 reads (0 to 5), 6 writes     5 reads (0 to    the same as 1.4
+                     (90 to 95)                     4), 5 writes
+                                                    (91 to 95)
+u_estimator          13 reads (0 to 12), 13 writes  the same         11 reads, 11
+                     (83 to 95)                                      writes (85 to 95)
+u_history[c/2]       1 read and 1 write when a      the same         the same
                      sample is complete
-free u_gains cycles  16 to 95 (AXI)                   the same
-==================== ================================ =======================
+free u_gains cycles  16 to 95 (AXI)                 the same         the same
+==================== ============================== ================ ==================
 
 The RTL of release 1.4 needs, beside the 1.2 datapath, the registers of the
 fine words (cov_fine, fine22 and fine_d), low11, low12, low22, hold11,
 hold22 and n2_low, a 48-bit k2, a normaliser that shifts 72-bit values and
 returns two fields for N2, the second-operand shifts ``>>> 12`` and
 ``<< 36`` of Q2, and for each multiplier the high and low alignments of
-the split products.
+the split products. Release 1.5 adds fw16 to the first operand of the
+multipliers and the two fields of fine_Pc to the second, the registers
+period_fine and edge_fine, fine_E as a base operand of the accumulators,
+the alignments ``>>> 17``, ``>>> 40`` and ``<< 9`` and the low fields
+``[8:0] << 23``, ``[16:0] << 15``, ``[31:0]`` and ``[39:8]`` of the
+products, and the compare of the averager's count with ``2^AVG_LOG``.
 
 In INIT the channel's slot writes its state and estimator words with the
 values of section 5.4 and writes 64 history samples with zeros in each of
@@ -1179,8 +1447,9 @@ In the monitor window, turn n reads the monitor settings of input n from
 cycles 1 and 2, and writes them back in turn cycles 14 and 15. The
 ``u_monitor`` reads start one cycle into the turn because the port is driven
 by registers and the window start is known only in its first cycle. A staged wide
-write is applied to ``u_gains`` in window cycles 250 and 251. Every other
-``u_gains`` cycle of the window is free for AXI.
+write is applied to ``u_gains`` in two adjacent window cycles, 250 and 251,
+or 251 and 252 where an AXI access takes cycle 250. Every other ``u_gains``
+cycle of the window is free for AXI.
 
 6.3 Configuration access
 ------------------------
@@ -1232,6 +1501,8 @@ or its input is disabled, and released by a synchronizer on its own clock.
 
 Each reset must be held low for at least four sys_clk cycles, so that
 the cfg_clk copy of the sys_clk reset, sampled on cfg_clk, always sees it.
+The wide-pair staging register in sys_clk clears only while both resets
+are asserted, so both are asserted together at power-up.
 
 The following table gives what each reset does alone.
 
@@ -1242,15 +1513,18 @@ rst_n alone      sys_clk logic clears, the frame restarts at cycle 0, every
                  enabled channel passes INIT again, every input's monitor
                  restarts, all reference domains reset; ``synth_valid`` is
                  low; registers survive except REF_TOO_FAST, which clears;
-                 ``u_gains`` survives; the other
+                 ``u_gains`` survives, and a completed wide pair is applied
+                 after the release; the other
                  memories are rewritten by INIT; AXI ready outputs are low,
                  and a gains access accepted before the reset is answered
                  with SLVERR; cfg_clk and cfg_clk_o keep running
 cfg_rst_n alone  registers clear (every channel and input disabled); AXI is
                  idle with ready outputs low; sys_clk logic keeps running;
-                 memories survive; cfg_clk and cfg_clk_o keep running
-both             as both of the above; cfg_clk and cfg_clk_o stop low
-                 at the third sys_clk edge and restart after release
+                 memories survive, and a completed wide pair is still
+                 applied; cfg_clk and cfg_clk_o keep running
+both             as both of the above, but the staging register clears;
+                 cfg_clk and cfg_clk_o stop low at the third sys_clk edge
+                 and restart after release
 input disabled   that reference domain and its detector clear; the input is
                  not qualified; channels using it switch or enter HOLD
 ================ ============================================================
@@ -1302,18 +1576,20 @@ sum.
 
 Setup is closed at slow_1p08V_125C with 5% OCV derates on cells and nets,
 and hold at the slow and fast corners, with 200 ps of setup and 50 ps of hold
-uncertainty on every clock. The port budgets are given in
-doc/interface.rst.
+uncertainty on every clock. The port budgets are given in the interface
+specification (Troyes-DPLL interface, section 1).
 
-The reference toggle path is bounded by ``set_min_delay`` and
-``set_max_delay`` counted with clock latencies, so that the arrival at both
-samplers, measured from the reference edge at the pin against the sys_clk
-edge at the pin, falls in a window narrower than a quarter cycle at both
-corners. ``FINE_SPLIT`` follows the middle of that window. Every other path
-between a reference clock and another clock is bounded by ``set_max_delay
--ignore_clock_latency`` with ``set_false_path -hold``. ``ref_fine`` is valid
-from 2.0 ns before its sampling ``ref_clk`` edge to that edge, an input delay
-of 0.0 ns to the reference period less 2.0 ns from the previous edge.
+The reference toggle path is bounded by ``set_min_delay`` 0.0 ns and
+``set_max_delay`` 1.6 ns counted with clock latencies, so that the arrival at
+both samplers, measured from the reference edge at the pin against the
+sys_clk edge at the pin, falls in a window of 0 to 1.6 ns at every corner,
+with the samplers' setup and hold inside it. Section 4.3 derives the
+1.05 ns that this window leaves every code against its sampler's edges.
+Every other path between a reference clock and another clock is bounded by
+``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
+``ref_fine`` is valid from 2.0 ns before its sampling ``ref_clk`` edge to that
+edge, an input delay of 0.0 ns to the reference period less 2.0 ns from the
+previous edge.
 
 In scan shift every flop takes its scan input, since ``scan_en`` is held at
 1 and each flop's next state is its scan data while its scan enable is high.

@@ -136,6 +136,7 @@ class ChannelState:
     # u_chan_state
     E: int = 0
     LASTCNT: int = 0
+    fine_E: int = 0
     I: int = 0
     mode: int = MODE_INIT
     stored_input: int = 0
@@ -200,11 +201,46 @@ def predicted_edge(E, m, Pc):
     return (E + ((m * CH) << 23) + m * CL) & MASK48
 
 
-def tracking_update(state, gains, ts, cnt):
+def corrected_period_1v5(PN, FW):
+    """PN (1 - x + x^2 - x^3) with x = fw16 / 2^32: whole fine units and a
+    32-bit fraction."""
+    fw16 = sat(FW >> 16, 24)
+    square = (fw16 * fw16) >> 24
+    bend = square - ((square * fw16) >> 32)
+    PH = field_bits(PN, 46, 23)
+    PL = field_bits(PN, 22, 0)
+    first_high, first_low = PH * fw16, PL * fw16
+    bend_high, bend_low = PH * bend, PL * bend
+
+    word = PN + (bend_high >> 17) + (bend_low >> 40) - (first_high >> 9) - (first_low >> 32)
+    fine = ((field_bits(bend_high, 16, 0) << 15) + field_bits(bend_low, 39, 8)
+            - (field_bits(first_high, 8, 0) << 23) - field_bits(first_low, 31, 0))
+    return sat(word + (fine >> 32), 48), fine & MASK32
+
+
+def predicted_edge_1v5(E, fine_E, m, Pc, fine_Pc):
+    CH = field_bits(Pc, 46, 23)
+    CL = field_bits(Pc, 22, 0)
+    FH = field_bits(fine_Pc, 31, 9)
+    FL = field_bits(fine_Pc, 8, 0)
+    fine = fine_E + ((m * FH) << 9) + m * FL
+    word = E + ((m * CH) << 23) + m * CL + (fine >> 32)
+    return word & MASK48, fine & MASK32
+
+
+def tracking_update(state, gains, ts, cnt, release=RELEASE_1V0):
     m = (cnt - state.LASTCNT) & MASK16
-    Pc = corrected_period(gains.PN, state.FW)
-    Ep = predicted_edge(state.E, m, Pc)
-    e = sat(signed(ts - Ep, 48), 24)
+    if release == RELEASE_1V5:
+        # Ep keeps the fraction of m Pc and e takes the whole part of Ep,
+        # positive for an edge that comes early
+        Pc, fine_Pc = corrected_period_1v5(gains.PN, state.FW)
+        Ep, fine_Ep = predicted_edge_1v5(state.E, state.fine_E, m, Pc, fine_Pc)
+        e = sat(signed(Ep - ts, 48), 24)
+        state.fine_E = fine_Ep
+    else:
+        Pc = corrected_period(gains.PN, state.FW)
+        Ep = predicted_edge(state.E, m, Pc)
+        e = sat(signed(ts - Ep, 48), 24)
 
     state.I = clamp(state.I + gains.KI * e, gains.ILIM)
     state.FW = clamp(state.I + gains.KP * e, gains.FWLIM)
@@ -732,7 +768,13 @@ class EstimatorUnits:
 # Frequency-history averager
 # ----------------------------------------------------------------------------
 
-def averager_add(state, gains):
+def averager_add(state, gains, release=RELEASE_1V0):
+    if release == RELEASE_1V5 and state.avg_count >= (1 << gains.AVG_LOG):
+        # AVG_LOG was lowered below the count: the interval restarts, with
+        # no sample and without this word
+        state.AVG_ACC = 0
+        state.avg_count = 0
+        return
     state.AVG_ACC += state.FW
     state.avg_count += 1
     if state.avg_count < (1 << gains.AVG_LOG):
@@ -817,6 +859,7 @@ def channel_update(state, gains, active, snapshot, source_estimator, release=REL
     state.phase_alarm = 0
     if active != state.stored_input or state.mode == MODE_HOLD:
         state.E = ts
+        state.fine_E = 0
         state.LASTCNT = cnt
         state.stored_input = active
         state.stored_valid = 1
@@ -828,8 +871,8 @@ def channel_update(state, gains, active, snapshot, source_estimator, release=REL
         estimator.predict(state, gains, UPDATE_PREDICT in estimator.keeps)
         return UPDATE_PREDICT, state.FW
 
-    tracking_update(state, gains, ts, cnt)
+    tracking_update(state, gains, ts, cnt, release)
     estimator.predict(state, gains, False)
     estimator.correct(state, gains)
-    averager_add(state, gains)
+    averager_add(state, gains, release)
     return UPDATE_TRACK, state.FW

@@ -1,11 +1,11 @@
 # ------------------------------------------------------------------------------
-# troyes_dpll_eco.toml - sign-off configuration of release 1.4
+# troyes_dpll_eco.toml - sign-off configuration of release 1.5
 # ------------------------------------------------------------------------------
 
 # A name of its own for each release, so that the recorded figures and the
 # open items of two releases never share a row.
 include  = "signoff/troyes_dpll.limits.toml"
-name     = "troyes_dpll_1v4"
+name     = "troyes_dpll_1v5"
 design   = "design.json"
 patience = 3
 
@@ -28,7 +28,7 @@ gds   = "$layout.gds"
 [frozen]
 start  = "build/releases/1v0/build/troyes_dpll/1_floorplan.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "releases 1.1 to 1.4 keep the chip's view of release 1.0: its ports, pin shapes and order, die and core"
+reason = "releases 1.1 to 1.5 keep the chip's view of release 1.0: its ports, pin shapes and order, die and core"
 
 # ------------------------------------------------------------------------------
 # Bench runs beyond the twelve of design.json
@@ -38,12 +38,20 @@ reason = "releases 1.1 to 1.4 keep the chip's view of release 1.0: its ports, pi
 # Q2 and a drifting reference through a holdover. slow_drift_noise tracks a
 # drifting reference with phase noise through covariance steps, and
 # gains_pair writes A around the channel's own slot, in LOCK and in HOLD.
+# The repair runs check the sign of the word, the averager after AVG_LOG is
+# lowered, enables at the first cycle of a slot, a ratio written after an
+# enable, wide pairs near window cycle 250 and a pair that meets cfg_rst_n;
+# the testbench judges them by checks of its own besides the expected data.
 [[extra_bench]]
 top      = "troyes_dpll_tb"
 files    = ["tb/troyes_dpll_tb.sv"]
 plusargs = ["+test=slow_drift +cases=tests/cases/release_1v5/",
             "+test=slow_drift_noise +cases=tests/cases/release_1v5/",
-            "+test=gains_pair +cases=tests/cases/release_1v5/"]
+            "+test=gains_pair +cases=tests/cases/release_1v5/",
+            "+test=repair_sign +cases=tests/cases/release_1v5/",
+            "+test=repair_average +cases=tests/cases/release_1v5/",
+            "+test=repair_enable +cases=tests/cases/release_1v5/",
+            "+test=repair_pairs +cases=tests/cases/release_1v5/"]
 
 # ------------------------------------------------------------------------------
 # Decks
@@ -175,9 +183,8 @@ reason = "fine code and edge count held for one divided period and read only aft
 
 [[crossing]]
 scheme = "static"
-from   = ["u_registers.ref_ratio"]
-to     = ["g_ref[*].u_ref.ratio_last"]
-reason = "the ratio is loaded by the reference domain only while it is held in reset, and may change only while the input is disabled"
+from   = ["g_ref[*].u_ref.ratio_last"]
+reason = "divide ratio held in sys_clk, loaded only while its input is disabled, when the reference domain is held in reset; static from the enable until the next disable"
 
 # ------------------------------------------------------------------------------
 # Structure
