@@ -29,7 +29,7 @@ measure-gates:
 	    --power $(SIGNOFF_OUT)/power/instances.tsv
 
 # The reference output gates in an RTL simulation of the workload, with the
-# release 1.2 stimulus. Needs no layout.
+# cases of the release in rtl/. Needs no layout.
 measure-reference-gates:
 	python3 scripts/reference_gate_duty.py --jobs $(THREADS)
 

@@ -102,7 +102,7 @@ def read_probes(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"))
-    parser.add_argument("--cases", default=os.path.join(ROOT, "tests", "cases", "release_1v2"))
+    parser.add_argument("--cases", default=os.path.join(ROOT, "tests", "cases", "release_1v5"))
     parser.add_argument("--run", default="workload")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "verif", "gate_duty"))
     parser.add_argument("--jobs", type=int, default=4)
