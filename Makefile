@@ -70,8 +70,8 @@ model-check:
 	$(PYTHON) -m pytest -q tests --ignore=tests/test_scan_enable.py
 
 # Every run of the release's case folder, the runs that sign-off's list of
-# twelve leaves out among them (slow_drift, slow_drift_noise, gains_pair and
-# the four repair runs)
+# twelve leaves out among them (slow_drift, slow_drift_noise, gains_pair, the
+# four repair runs and fw_capture)
 bench:
 	CASES=tests/cases/release_1v5/ tb/run_bench.sh
 

@@ -1111,9 +1111,9 @@ period divided by (1 + y) where the cases of releases 1.0 to 1.4 multiply
 it, so every run but finecode has new stimulus. The words of every run move
 with the sign and the prediction of section 5.3.
 
-Release 1.5 adds four runs, all in sign-off's extra bench list, and the
-testbench judges each of them by checks of its own as well as against the
-expected data. Those checks follow from the rules of this specification and
+Release 1.5 adds five runs, all in sign-off's extra bench list. The
+testbench judges the four repair runs by checks of its own as well as
+against the expected data. Those checks follow from the rules of this specification and
 hold whatever the model says. A channel whose words follow a write issued in
 one exact cycle is loose: the model is given that write a few cycles away,
 where its outcome is certain, so the channel's words are left out of the
@@ -1157,6 +1157,10 @@ repair_pairs   channels 0 to 3 track in0 (30     every word of channels 0 to 3
                pulsed before its window; the
                channels are enabled after it
                around slot cycle 0
+fw_capture     every channel tracks in0 with PN  CHAN_FW_LO and CHAN_FW_HI of
+               five fine units short of its      every channel against the
+               period, so each word is negative  expected data (no check of
+               and bits 47:32 read 0xFFFF        its own)
 ============== ================================= ==============================
 
 The phase detector has a testbench of its own (``make

@@ -195,6 +195,27 @@ references from 1 MHz to 156.25 MHz (ratios 1, 2, 8 and 16), status reads.""")
     return run
 
 
+def run_fw_capture(release=arith.RELEASE_1V5):
+    run = Run("fw_capture", """\
+Every channel tracks in0 with PN five fine units short of its period, so
+that each word is negative and bits 47:32 of CHAN_FW read 0xFFFF, and the
+CHAN_FW pair of every channel is read twice, so that a capture missing at
+any channel shows.""")
+    run.write(bus.ADDR_REF_RATIO, 1)
+    start_reference(run, 0, 20)
+    gains = default_gains(nominal_fine(100.0, 1) - 5, KP=1 << 22)
+    run.configure({channel: gains for channel in range(8)}, {0: monitor_for(100.0, 1, qual=1)})
+    run.set_inputs(0x1)
+    for channel in range(8):
+        run.set_channel(channel, chan_cfg(primary=0))
+    frame = run.frame_of(run.cursor)
+    for offset in (6, 9):
+        run.wait_until(run.at(frame + offset, 30))
+        run.read_status(what=("fw",))
+    run.end(frame + 11)
+    return run
+
+
 def run_registers():
     run = Run("registers", """\
 Register map: identity, reset values, read-write registers with byte strobes,
@@ -1399,7 +1420,8 @@ RELEASE_RUNS = {arith.RELEASE_1V2: {"slow_drift": run_slow_drift},
                 arith.RELEASE_1V4: {"slow_drift": run_slow_drift,
                                     "slow_drift_noise": run_slow_drift_noise,
                                     "gains_pair": run_gains_pair},
-                arith.RELEASE_1V5: {"slow_drift": run_slow_drift,
+                arith.RELEASE_1V5: {"fw_capture": run_fw_capture,
+                                    "slow_drift": run_slow_drift,
                                     "slow_drift_noise": run_slow_drift_noise,
                                     "gains_pair": run_gains_pair,
                                     **REPAIR_RUNS}}

@@ -42,6 +42,7 @@ reason = "releases 1.1 to 1.5 keep the chip's view of release 1.0: its ports, pi
 # lowered, enables at the first cycle of a slot, a ratio written after an
 # enable, wide pairs near window cycle 250 and a pair that meets cfg_rst_n;
 # the testbench judges them by checks of its own besides the expected data.
+# fw_capture reads the CHAN_FW pair of every channel with bits 47:32 set.
 [[extra_bench]]
 top      = "troyes_dpll_tb"
 files    = ["tb/troyes_dpll_tb.sv"]
@@ -51,7 +52,8 @@ plusargs = ["+test=slow_drift +cases=tests/cases/release_1v5/",
             "+test=repair_sign +cases=tests/cases/release_1v5/",
             "+test=repair_average +cases=tests/cases/release_1v5/",
             "+test=repair_enable +cases=tests/cases/release_1v5/",
-            "+test=repair_pairs +cases=tests/cases/release_1v5/"]
+            "+test=repair_pairs +cases=tests/cases/release_1v5/",
+            "+test=fw_capture +cases=tests/cases/release_1v5/"]
 
 # ------------------------------------------------------------------------------
 # Decks
