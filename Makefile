@@ -18,20 +18,22 @@ all: place
 
 # Commit of every release and the layout folder that its own make builds.
 # rtl/ holds the release being made; an earlier release is rebuilt from its
-# commit in build/releases/<1v0|1v1|1v2|1v3|1v4>/.
+# commit in build/releases/<1v0|1v1|1v2|1v3|1v4|1v5>/.
 COMMIT_1.0 := 8f4252039c0d332059e4c0f9b309fb6b77a0319a
 COMMIT_1.1 := 07bf3e4fd3cd9c470dac5d194cd78a799bc1ec7f
 COMMIT_1.2 := 03f14b4bcb3daa2aac43d62eca5f56aefcabef75
 COMMIT_1.3 := 7f8f3ea97489554d5951ba25ccc669c8f19785b4
 COMMIT_1.4 := 7cf8335da7ca73eedc6262047e27580ce0cc2984
+COMMIT_1.5 := 186d44abb22a39661327da546a8b0b8ae5dbf7b2
 
 LAYOUT_1.0 := build/troyes_dpll
 LAYOUT_1.1 := build/troyes_dpll_eco
 LAYOUT_1.2 := build/troyes_dpll_eco
 LAYOUT_1.3 := build/troyes_dpll_eco
 LAYOUT_1.4 := build/troyes_dpll_eco
+LAYOUT_1.5 := build/troyes_dpll_eco
 
-RELEASE      ?= 1.4
+RELEASE      ?= 1.5
 RELEASE_TREE  = build/releases/$(subst .,v,$(RELEASE))
 
 # A release tree's make reads its own settings, so the paths that flow.mk

@@ -432,11 +432,13 @@ therefore hold the interpolator's step 0 within 1.05 ns of the sys_clk
 rising edge at the block's pin, at every corner. An edge outside that
 tolerance can be stamped one sys_clk cycle (64 steps) off.
 
-The layout adds the skew of the samplers' sys_clk against the insertion to
-which the chip aligns the code. A chip that aligns the code to the mean
-arrival of section 4.2, as it does the port budgets, loses from the 1.05 ns
-the difference between that mean and the samplers' own arrival, which has
-not been measured on a layout of release 1.5. A constant offset of the code
+On the layout of release 1.5 the routed toggle paths, with the samplers'
+own clock arrival, setup and hold and the clock uncertainty, leave step 0
+free to lie from 1.203 ns before to 1.280 ns after the sys_clk edge at the
+pin at every corner (``make measure-fine-margin``, run 057). A chip that
+aligns the code to the mean arrival of section 4.2, as it does the port
+budgets, loses from these figures the difference between that mean and the
+sys_clk pin, which has not been measured. A constant offset of the code
 can be taken up by ``FINE_SPLIT``, whose every step moves the samplers'
 windows by one code (117 ps).
 
@@ -797,6 +799,6 @@ not limits of the specification. The following was not checked.
   open timer.
 * The fine-code window of the specification at the pins does not match the
   constraints (section 5.3), and the chip's timing of ``ref_fine`` is open.
-* The samplers' sys_clk skew against the mean insertion, which the fine
-  code's alignment tolerance of section 5.4 loses where the chip aligns the
-  code to that mean, was not measured on a layout of release 1.5.
+* The difference between the mean insertion and the sys_clk pin, which the
+  fine code's alignment tolerance of section 5.4 loses where the chip aligns
+  the code to that mean, was not measured.

@@ -139,9 +139,10 @@ coarse cycle k is never taken one cycle off while the code's step 0 lies
 within 1.05 ns of the sys_clk edge at the pin, as the toggle window counts
 it. That is the alignment of the interpolator against the block's sys_clk
 that the chip must hold. The window is timed with both clock trees'
-insertion and with the samplers' setup and hold, so the layout adds one
-term, the skew of the samplers' sys_clk against the insertion to which the
-chip aligns the code. ``FINE_SPLIT`` is a register so that the windows can
+insertion and with the samplers' setup and hold, so the routed toggle
+paths give the layout's own figure: on release 1.5's layout step 0 may lie
+from 1.203 ns before to 1.280 ns after the sys_clk edge at the pin at every
+corner (``make measure-fine-margin``, run 057). ``FINE_SPLIT`` is a register so that the windows can
 follow a measured offset of the code, each step moving them by 117 ps.
 
 Every chosen change shows in cycle ``k + 2``. The detector then forms the

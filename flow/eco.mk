@@ -50,7 +50,7 @@ EARLY_OUT      ?= build/signoff/eco_early
 
 # The previous release's netlist and layout come from its rebuilt tree
 # (make release-rebuild RELEASE=1.2).
-PREVIOUS       ?= 1.3
+PREVIOUS       ?= 1.4
 PREVIOUS_DIR    = build/releases/$(subst .,v,$(PREVIOUS))/$(LAYOUT_$(PREVIOUS))
 
 define previous_file

@@ -52,3 +52,8 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,cells
 051,2026-12-21,6241df6,route,,,,,,,,"clean make signoff of 6241df6, stopped in routing: its third-round setup repair read the slack of one path group and repaired nothing when tried from run 050 (record in run 050)"
 052,2026-12-21,7cf8335,signoff,0.134,0.000,0.137,939,0,1298758,79547,"release 1.4 clean make signoff: SIGNOFF PASS troyes_dpll_1v4 (29 checks); insertion 2.813 ns at slow (listed, over the specification's 2.7); reference inputs 359 to 858 um (listed); 33.95 mW (clock 14.66); hold buffers 1039 cells 0.84%; clock slew 70.7 ps; view check 0 misses; scan-sim and x-sim pass"
 053,2026-12-21,7cf8335,release,0.134,0.000,0.137,939,0,1298758,79547,signoff run --release on the layout of run 052: SIGNOFF PASS troyes_dpll_1v4 with 30 checks (record 18 of 18)
+054,2026-12-22,a1f7205,eco,0.069,0.000,0.146,319,,,,"release 1.5 layout on the 1.0 floorplan (8 and 12 threads, same figures): divider tap moved twice by the ECO, routed 0.157 ns early and beyond 1.0 ns (schedule miss); insertion 2.688 ns"
+055,2026-12-22,a1f7205,eco,0.070,0.000,0.146,319,,,,"run 054 with early taps trimmed on their own nets (flow/eco.tcl): every scheduled group within 61 ps; insertion 2.683 ns; fine-code margin 1.203 and 1.280 ns"
+056,2026-12-22,577f891,signoff,0.066,0.000,0.080,319,0,1291328,78683,"release 1.5 clean make signoff: SIGNOFF PASS troyes_dpll_1v5 (29 checks); reference gate script failed on the 1.2 cases (fixed in 186d44a); insertion 2.683 ns over the release's 2.5; control mutant 107 survived (fw_capture added)"
+057,2026-12-22,186d44a,signoff,0.066,0.000,0.080,319,0,1291328,78683,"release 1.5 clean make signoff: SIGNOFF PASS troyes_dpll_1v5 (29 checks); every script passed but the release's insertion bar (2.683 ns, specification's 2.7 met); 36.65 mW; hold buffers 929 cells 0.75%; clock slew 61.0 ps"
+058,2026-12-22,186d44a,release,0.066,0.000,0.080,319,0,1291328,78683,"signoff run --release on the layout of run 057: SIGNOFF PASS troyes_dpll_1v5 with 30 checks (record 18 of 18)"

@@ -79,3 +79,19 @@ troyes_dpll_1v4,synth_cells,58227
 troyes_dpll_1v4,timed_endpoints,37184
 troyes_dpll_1v4,update_slack_cycles,0
 troyes_dpll_1v4,wire_length_um,8.15609e+06
+troyes_dpll_1v5,bench_channels,8
+troyes_dpll_1v5,bench_update_cycles,1024
+troyes_dpll_1v5,cell_area_um2,1.29133e+06
+troyes_dpll_1v5,core_area_um2,3.37984e+06
+troyes_dpll_1v5,die_area_um2,3.39535e+06
+troyes_dpll_1v5,excepted_endpoints,19756
+troyes_dpll_1v5,exceptions,18
+troyes_dpll_1v5,hold_slack_ns,0.080307
+troyes_dpll_1v5,max_delays_ns,15.5
+troyes_dpll_1v5,period_ns,7.5
+troyes_dpll_1v5,power_mw,36.6527
+troyes_dpll_1v5,setup_slack_ns,0.065632
+troyes_dpll_1v5,synth_cells,58569
+troyes_dpll_1v5,timed_endpoints,38103
+troyes_dpll_1v5,update_slack_cycles,0
+troyes_dpll_1v5,wire_length_um,7.78108e+06
