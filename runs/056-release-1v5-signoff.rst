@@ -51,6 +51,10 @@ power by class, the view check (0 misses), the scan-enable check (9,316 SCE
 pins), the fine-code margin (step 0 from 1.203 ns before to 1.280 ns after
 the sys_clk edge at the pin), the reference output gates, the scan shift
 simulation (8 chains, 8,825 flops) and the four-state reset simulation.
+The fine-code margin script, run by hand on run 057's layout with
+``--first 0`` (the rising sampler's window at codes 0 to 31), fails as it
+must: ``FAIL fine_margin: 48 input and corner rows under 1.05 ns``, with step
+0 free only from 2.335 ns before to 0.148 ns after the pin's edge.
 
 2 Surviving control mutant
 ==========================
