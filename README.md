@@ -677,9 +677,8 @@ Open, each listed in `signoff/pending` unless said otherwise:
   after about 20,000 edges of a 1 Hz reference and the (f, d) block turns
   indefinite at edge 113,059 (about 31 hours), where d's error stays near
   1% of the smallest drift; Q2 of at least 1 prevents it.
-* Not in `signoff/pending`: the model test
-  `test_holdover_word_keeps_the_reference_offset` stays a strict expected
-  failure. With R = 64, far below the word's real noise at PN = 1,310,720,
+* The model test `test_holdover_word_keeps_the_reference_offset` stays a
+  strict expected failure. With R = 64, far below the word's real noise at PN = 1,310,720,
   P11 reaches 0 after 70 tracking updates and f stops following FW, so the
   first holdover word lies 0.75 ppm above y while the last tracking words
   lie 0.28 to 0.60 ppm above it.
