@@ -170,8 +170,8 @@ bit by writing 1. The monitor sets a bit at the end of the input's turn, and
 a set wins over a write of 1 in the same cycle. Either reset clears
 REF_TOO_FAST. CHAN_FW_HI[c] holds bits 47:32 captured by the last read of
 CHAN_FW_LO[c] of the same channel, and reads 0 after the cfg_clk reset. After
-the sys_clk reset CHAN_FW_LO[c] and CHAN_FW_HI[c] read 0 until the channel
-sends a word again.
+the sys_clk reset CHAN_FW_LO[c] reads 0 until the channel sends a word again,
+and CHAN_FW_HI[c] keeps its capture.
 
 4.1 Gains memory
 ----------------
