@@ -1112,7 +1112,7 @@ period divided by (1 + y) where the cases of releases 1.0 to 1.4 multiply
 it, so every run but finecode has new stimulus. The words of every run move
 with the sign and the prediction of section 5.3.
 
-Release 1.5 adds five runs, all in sign-off's extra bench list. The
+Release 1.5 adds six runs, all in sign-off's extra bench list. The
 testbench judges the four repair runs by checks of its own as well as
 against the expected data. Those checks follow from the rules of this specification and
 hold whatever the model says. A channel whose words follow a write issued in
@@ -1162,6 +1162,12 @@ fw_capture     every channel tracks in0 with PN  CHAN_FW_LO and CHAN_FW_HI of
                five fine units short of its      every channel against the
                period, so each word is negative  expected data (no check of
                and bits 47:32 read 0xFFFF        its own)
+switch_upper   channels 0 and 1 lose in0 and in2 every word against the expected
+               for eight frames, track their     data (no check of its own)
+               secondaries in12 and in15 at
+               other offsets and revert;
+               channel 2 tracks its secondary
+               in8 throughout
 ============== ================================= ==============================
 
 The phase detector has a testbench of its own (``make

@@ -216,6 +216,43 @@ any channel shows.""")
     return run
 
 
+def run_switch_upper(release=arith.RELEASE_1V5):
+    run = Run("switch_upper", """\
+Switches to secondaries among inputs 8 to 15: channels 0 and 1 lose their
+primaries for eight frames and track in12 and in15, whose offsets differ
+from those of in0 and in2, and revert. Channel 2 tracks in8 as its
+secondary from the start, since its primary in3 is never enabled.""")
+    start_reference(run, 0, 20, preset=(100.0, 1, 20.0))
+    start_reference(run, 12, 20, preset=(100.0, 1, -30.0), phase_fine=211.3)
+    start_reference(run, 2, 20, preset=(51.440329, 1, 5.0))
+    start_reference(run, 15, 20, preset=(51.440329, 1, -25.0), phase_fine=77.9)
+    start_reference(run, 8, 20, preset=(78.125, 1, 12.0), phase_fine=31.6)
+    monitors = {0: monitor_for(100.0, 1, qual=1, timeout=2),
+                12: monitor_for(100.0, 1, qual=1, timeout=2),
+                2: monitor_for(51.440329, 1, qual=1, timeout=2),
+                15: monitor_for(51.440329, 1, qual=1, timeout=2),
+                8: monitor_for(78.125, 1, qual=1, timeout=2)}
+    gains = {0: default_gains(nominal_fine(100.0, 1), KP=1 << 21, KI=1 << 14),
+             1: default_gains(nominal_fine(51.440329, 1), KP=1 << 20, KI=1 << 13),
+             2: default_gains(nominal_fine(78.125, 1), KP=1 << 20, KI=1 << 13)}
+    run.configure(gains, monitors)
+    run.set_inputs(0x9105)
+    run.set_channel(0, chan_cfg(primary=0, secondary=12, automatic=1))
+    run.set_channel(1, chan_cfg(primary=2, secondary=15, automatic=1))
+    run.set_channel(2, chan_cfg(primary=3, secondary=8, automatic=1))
+    base = run.frame_of(run.cursor) + 6
+
+    # primaries off for eight frames, then on again
+    run.set_inputs(0x9100, frame=base, channel=3, note="in0 and in2 off")
+    run.wait_until(run.at(base + 2, 300))
+    run.read_status([0, 1, 2], what=("status",))
+    run.set_inputs(0x9105, frame=base + 8, channel=3, note="in0 and in2 on")
+    run.wait_until(run.at(base + 11, 300))
+    run.read_status([0, 1, 2])
+    run.end(base + 14)
+    return run
+
+
 def run_registers():
     run = Run("registers", """\
 Register map: identity, reset values, read-write registers with byte strobes,
@@ -1421,6 +1458,7 @@ RELEASE_RUNS = {arith.RELEASE_1V2: {"slow_drift": run_slow_drift},
                                     "slow_drift_noise": run_slow_drift_noise,
                                     "gains_pair": run_gains_pair},
                 arith.RELEASE_1V5: {"fw_capture": run_fw_capture,
+                                    "switch_upper": run_switch_upper,
                                     "slow_drift": run_slow_drift,
                                     "slow_drift_noise": run_slow_drift_noise,
                                     "gains_pair": run_gains_pair,

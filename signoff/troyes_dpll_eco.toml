@@ -43,6 +43,7 @@ reason = "releases 1.1 to 1.5 keep the chip's view of release 1.0: its ports, pi
 # enable, wide pairs near window cycle 250 and a pair that meets cfg_rst_n;
 # the testbench judges them by checks of its own besides the expected data.
 # fw_capture reads the CHAN_FW pair of every channel with bits 47:32 set.
+# switch_upper tracks secondaries among inputs 8 to 15.
 [[extra_bench]]
 top      = "troyes_dpll_tb"
 files    = ["tb/troyes_dpll_tb.sv"]
@@ -53,7 +54,8 @@ plusargs = ["+test=slow_drift +cases=tests/cases/release_1v5/",
             "+test=repair_average +cases=tests/cases/release_1v5/",
             "+test=repair_enable +cases=tests/cases/release_1v5/",
             "+test=repair_pairs +cases=tests/cases/release_1v5/",
-            "+test=fw_capture +cases=tests/cases/release_1v5/"]
+            "+test=fw_capture +cases=tests/cases/release_1v5/",
+            "+test=switch_upper +cases=tests/cases/release_1v5/"]
 
 # ------------------------------------------------------------------------------
 # Decks
