@@ -7,7 +7,7 @@ DESIGN  := troyes_dpll
 JOBS    ?= 8
 PYTHON  ?= python3
 
-.PHONY: all test model-check bench bench-phase-detector bench-gate-edge mutant-proofs branch-proofs ci signoff-function signoff \
+.PHONY: all test model-check bench bench-phase-detector bench-gate-edge bench-port-mutants mutant-proofs branch-proofs ci signoff-function signoff \
         release release-tree release-rebuild
 
 all: place
@@ -73,7 +73,7 @@ model-check:
 
 # Every run of the release's case folder, the runs that sign-off's list of
 # twelve leaves out among them (slow_drift, slow_drift_noise, gains_pair, the
-# four repair runs and fw_capture)
+# four repair runs, fw_capture and switch_upper)
 bench:
 	CASES=tests/cases/release_1v5/ tb/run_bench.sh
 
@@ -86,6 +86,11 @@ bench-phase-detector:
 # bench's gate edge check must fail
 bench-gate-edge:
 	tests/cases/gate_edge_mutants.sh
+
+# One-line RTL faults, one RTL copy each, which a bench run must fail on a
+# frequency word
+bench-port-mutants:
+	tests/cases/port_mutants.sh
 
 # Mutants that no run can catch, proved equal to the RTL, the longest first
 # so that make -j starts it first. sby reads its files relative to the
@@ -177,7 +182,7 @@ signoff-function:
 
 # The scan enable check needs the placed netlist, so make test runs the
 # flow to placement.
-test: model-check bench bench-phase-detector bench-gate-edge mutant-proofs branch-proofs signoff-function scan-enable
+test: model-check bench bench-phase-detector bench-gate-edge bench-port-mutants mutant-proofs branch-proofs signoff-function scan-enable
 
 # ------------------------------------------------------------------------------
 # Continuous integration: function, flow to placement, equivalence, early

@@ -694,7 +694,9 @@ The test command is
 which runs the slot-table checks of the reference model (the tables of
 releases 1.2, 1.4 and 1.5), the model's tests, every bench run of the release's cases,
 the phase detector's fine-code sweeps (`make bench-phase-detector`), the
-gate edge check on its bad inputs (`make bench-gate-edge`), the formal
+gate edge check on its bad inputs (`make bench-gate-edge`), one-line RTL
+faults that a bench run must fail on a frequency word (`make
+bench-port-mutants`), the formal
 proofs of the mutants
 that no run can catch and of the estimator's block hold (on a view of the
 RTL whose written clock gates are enables, with scan_en at 0, from
