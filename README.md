@@ -25,8 +25,9 @@ against the specification's 2.7 ns). The release's own power, clock-slew and
 placement bars are missed too, and all four are listed below. The table of
 targets gives the figures of run 057. Release 1.5 makes the frequency word
 the reference's own offset and repairs six mechanisms of release 1.4 at its
-ports; commit c48343d adds the bench run `fw_capture`, which CI signs off
-with the function checks.
+ports. Commits c48343d and b4ad297 add the bench runs `fw_capture` and
+`switch_upper` (a switch to secondaries among inputs 8 to 15), which CI signs
+off with the function checks.
 
 | release | commit | run | verdict | what changed |
 |---|---|---|---|---|
