@@ -710,9 +710,9 @@ It checks the RTL in `rtl/`. CI (`.ci/run`) runs its parts side by side
 with the flow through placement, the scan-enable check, the floorplan check,
 the equivalence check of the placed netlist against the RTL and the early
 sign-off on the placed layout. Every step runs even after a failed one. On a
-clean clone of 773195a with an empty HOME and a bare PATH, CI passed every
-step in 23 minutes (1,407 s), and its longest step is the block-hold proof
-(963 s). The
+clean clone of 03f6ce0 with an empty HOME and a bare PATH, CI passed every
+step in 29 minutes (1,744 s), and its longest step is the block-hold proof
+(871 s). The
 flow needs the commit of release 1.0 in the clone's history, since it
 starts from that release's floorplan, and CI says so and fails when the
 commit is missing.
